@@ -1,0 +1,253 @@
+.. ==============================================================
+.. microarchitecture.rst
+.. Units, their boundaries and the lane partition ports
+.. ==============================================================
+
+=======================================
+Percentile aggregator: microarchitecture
+=======================================
+
+1 Hierarchy
+===========
+
+The top level ``aggregator`` instantiates the units below and four copies
+of the hardened partition ``lane`` (u_lane0 to u_lane3). One module is
+kept in each file, named as the module.
+
+.. table:: Top-level units
+
+   =====================  ===========================  ======================================================
+   Instance               Module                       Job
+   =====================  ===========================  ======================================================
+   u_reset_core           reset_sync                   rst_n into clk: port enable and synchronous reset
+   u_reset_lite           reset_sync                   lite_rst_n into lite_clk
+   u_ingress              row_ingress                  row port, skid register, pass and batch tracking
+   u_counter              hash_counter                 pass-one counts in four fakeregfile_64x64 banks
+   u_planner              lane_planner                 capacity rule, lane table loads, unplaced statuses
+   u_carry                carry_table                  fakeram7_64x28 of continuing groups
+   u_scatter              scatter_router               two broadcast stages of pass-two rows to the lanes
+   u_egress               result_egress                arbitration of lanes and planner, result port
+   u_registers            lite_registers               AXI4-Lite slave and register file
+   u_tap                  jtag_tap                     IEEE 1149.1 controller and data registers
+   u_mbist                top_mbist                    MBIST of the top macros, collector of all 25 results
+   u_sequencer            batch_sequencer              phases, fraction capture, MBIST grant
+   =====================  ===========================  ======================================================
+
+.. table:: Lane units
+
+   =====================  ===========================  ======================================================
+   Instance               Module                       Job
+   =====================  ===========================  ======================================================
+   u_match                group_match                  64-entry group table, claims broadcast rows
+   u_writer               lane_writer                  fill counts and pending keys, key-store writes
+   u_store                key_store                    four fakeram_256x64 behind wrappers, port arbitration
+   u_runs                 run_table                    fakeram7_64x28 of group regions and counts
+   u_final                final_pass                   sequence of reads, sorts, merges and carry writes
+   u_sorter               bitonic_sorter               W-key sorting network, pipelined
+   u_merge                merge_unit                   two-run merge at two keys a cycle
+   u_rank                 rank_select                  rank taps and FP32 interpolation
+   u_results              result_queue                 result FIFO toward the top
+   u_mbist                lane_mbist                   MBIST of the lane's five macros
+   =====================  ===========================  ======================================================
+
+Shared modules live in rtl/common: reset_sync, sync_2ff (a two-flop
+synchronizer on a non-scan flop pair), clock_gate (ICGx1_ASAP7_75t_R with
+its test enable on test_mode), fifo_sync, fp32_sub, fp32_mul and fp32_add
+as needed. Memory wrappers live in rtl/memory: sram_256x64, sram_64x28 and
+regfile_64x64. Each wrapper registers the macro's inputs, holds the BIST
+multiplexer ahead of that register, and instantiates the kit macro. The
+simulation models of the three macros, with the kit's module and port
+names, are in tb/models.
+
+2 Lane partition ports
+======================
+
+Every lane output is driven by a flop, and every lane input ends at a
+flop after at most a few gates. Widths are fixed here and shared by the
+top and the lane.
+
+.. table:: Lane ports
+
+   ======================  =====  =====  ===================================================================
+   Port                    Dir    Width  Description
+   ======================  =====  =====  ===================================================================
+   clk                     in     1      core clock
+   rst_n                   in     1      synchronous reset from the top, active low, registered on entry
+   row_valid               in     2      pass-two row present, one bit a slot
+   row_group               in     32     group IDs, slot 1 in [31:16]
+   row_key                 in     64     keys, slot 1 in [63:32]
+   row_claim               out    2      slot s matched a group of this lane; three cycles after row_valid
+   plan_clear              in     1      one-cycle pulse: forget the batch's table, keep the carry area
+   plan_load               in     1      one-cycle pulse: add the group below to the table
+   plan_group              in     16     group ID
+   plan_count0             in     11     slot-0 rows of this batch
+   plan_count1             in     11     slot-1 rows of this batch
+   plan_carried            in     1      the group has keys in the carry area
+   plan_continue           in     1      the group continues: its sorted keys go to the carry area
+   plan_status             in     2      0 none, 1 UNPLACED (carried group refused), 2 CARRY_FULL
+   plan_final              in     1      one-cycle pulse: pass two has ended, start the final pass
+   cfg_fraction            in     64     four 1.15 fractions, fraction 0 in [15:0], captured with plan_clear
+   cfg_count               in     3      fraction count 1 to 4, captured with plan_clear
+   result_valid            out    1      result beat valid
+   result_ready            in     1      result beat taken
+   result_data             out    64     CONT in [31:0], DISC in [63:32]
+   result_user             out    22     group [15:0], fraction [17:16], status [21:18]
+   result_last             out    1      last beat of a group
+   lane_idle               out    1      no batch in the lane: the final pass and its results are done
+   bist_start              in     1      level: run MBIST while high, results held after done
+   bist_done               out    1      MBIST of all five macros has ended
+   bist_fail               out    5      per macro: key store 0 to 3, run table
+   bist_fail_addr          out    38     first failing address, 8 bits each for the key store, 6 for the run table
+   scan_enable             in     1      scan shift enable
+   test_mode               in     1      clock-gate test enable, reset bypass
+   scan_in                 in     4      chain inputs
+   scan_out                out    4      chain outputs
+   ======================  =====  =====  ===================================================================
+
+The lane registers rst_n once and uses it as a synchronous reset for every
+flop. While plan_load pulses arrive after plan_clear, the lane computes
+each group's side bases itself by accumulating ``ceil(count/2)`` per side,
+in plan order, above its carry area. A group that is already in the lane's
+table as carried is loaded again with plan_carried set, and the lane adds
+the new rows to it.
+
+In the RTL the scan ports are present from the start. scan_out is tied to
+0 until the flow stitches the chains.
+
+3 Row path budget
+=================
+
+The row path from the port to the key store is eight cycles, with no
+arbitration on the way. Edge 0 is the clk edge at which the beat is
+accepted, and edge ``k`` captures the register below:
+
+.. table:: Row path stages
+
+   =====  ===========================  =========================================
+   Edge   Register                     Unit
+   =====  ===========================  =========================================
+   0      port skid register           row_ingress
+   1      pass decode                  row_ingress
+   2      broadcast stage 1            scatter_router
+   3      broadcast stage 2            scatter_router
+   4      lane port register           lane
+   5      group match                  group_match
+   6      address and pair select      lane_writer
+   7      macro input register         sram_256x64 wrapper
+   8      macro write                  fakeram_256x64
+   =====  ===========================  =========================================
+
+Each side of a lane takes at most one row a cycle, and the two slots of a
+beat go to different sides, so no key-store macro sees two requests in a
+cycle on this path.
+
+4 Top internal interfaces
+=========================
+
+The top units are joined by valid-qualified buses on clk. Each unit's
+ports are listed in its source. The main ones are:
+
+* row_ingress to hash_counter: ``count_valid``, ``count_ready``, two slots
+  of ``{present, group[15:0], continue}``, ``count_last`` on the beat that
+  ends pass one.
+* hash_counter to lane_planner: a read-out stream of ``{group, n0, n1,
+  continue}`` entries, four a cycle at most, and ``counter_lost`` for the
+  DROPPED_ROWS and COUNTER_FULL accounting.
+* lane_planner to each lane: the plan_* ports of section 2, and to
+  result_egress a queue of UNPLACED and CARRY_FULL group records.
+* row_ingress to scatter_router: ``row_valid[1:0]``, ``row_group[31:0]``,
+  ``row_key[63:0]`` in pass two.
+* The four lanes' row_claim bits are ORed at the top. A present row that
+  no lane claims is counted in DROPPED_ROWS and sets STATUS.MISMATCH.
+* batch_sequencer: holds the phase of each batch, captures FRACTION01,
+  FRACTION23 and FRACTION_COUNT at the first pass-one beat, gives
+  plan_final after the last pass-two row has reached the lanes (eight
+  cycles after the tlast beat), and grants MBIST only when every lane is
+  idle, no batch is open and the result queues are empty.
+
+5 Memory wrappers
+=================
+
+Each wrapper registers the macro inputs after its BIST multiplexer. Read
+data is the macro's output: it is valid two cycles after the request
+(one for the input register, one for the macro). A write leaves the read
+data unchanged. In the register file a read and a write of one address at
+one edge return the old word.
+
+.. table:: sram_256x64 and sram_64x28 ports (ADDR 8 or 6, DATA 64 or 28)
+
+   ==============  =====  ======  ==================================================
+   Port            Dir    Width   Description
+   ==============  =====  ======  ==================================================
+   clk             in     1       core clock
+   req             in     1       access in this cycle
+   write           in     1       write when 1, read when 0
+   addr            in     ADDR    word address
+   wdata           in     DATA    write data
+   rdata           out    DATA    read data, two cycles after req
+   bist_mode       in     1       the BIST port owns the macro
+   bist_req        in     1       BIST access
+   bist_write      in     1       BIST write
+   bist_addr       in     ADDR    BIST address
+   bist_wdata      in     DATA    BIST write data
+   ==============  =====  ======  ==================================================
+
+regfile_64x64 has a read port (ren, raddr[5:0], rdata[63:0]) and a write
+port (wen, waddr[5:0], wdata[63:0], wmask[63:0], a 1 in wmask writes
+that bit), and the BIST port bist_mode, bist_ren, bist_raddr, bist_wen,
+bist_waddr, bist_wdata (BIST writes whole words).
+
+6 Key-store access in the lane
+==============================
+
+key_store has two owners that are never active together: lane_writer in
+pass two, and final_pass in the final pass. MBIST takes the macros
+through the wrappers' BIST ports.
+
+* lane_writer: ``wr_valid[1:0]``, ``wr_word0[9:0]``, ``wr_word1[9:0]``,
+  ``wr_data0[63:0]``, ``wr_data1[63:0]``. Side ``s`` writes lane word
+  ``wr_word<s>``, whose bit 9 equals ``s``.
+* final_pass: one read and one write a cycle, ``fp_rd_valid``,
+  ``fp_rd_word[9:0]``, ``fp_wr_valid``, ``fp_wr_word[9:0]``,
+  ``fp_wr_data[63:0]``; ``fp_rd_data[63:0]`` and ``fp_rd_data_valid``
+  return two cycles after the read. A read and a write in one cycle must
+  lie in different macros, and final_pass guarantees it.
+
+Lane word ``a`` lies in macro ``2 * a[9] + a[0]``, address ``a[8:1]``.
+
+7 Sorted key stream
+===================
+
+final_pass hands each group to rank_select as a stream of beats with
+valid and ready. A beat carries two keys, key ``2e`` in [31:0] and key
+``2e + 1`` in [63:32]; the last beat of an odd group holds the pad key in
+[63:32].
+
+.. table:: Sorted stream
+
+   ==============  =====  ======  ==================================================
+   Signal          Dir    Width   Description
+   ==============  =====  ======  ==================================================
+   sort_valid      out    1       beat valid
+   sort_ready      in     1       rank_select takes the beat
+   sort_first      out    1       first beat of a group
+   sort_last       out    1       last beat of a group
+   sort_keys       out    64      two sorted keys
+   sort_group      out    16      group ID, held for the whole group
+   sort_count      out    11      rows of the group, ``n``
+   sort_status     out    4       status code of the group
+   sort_nodata     out    1       single beat with no keys: the group gives zero data
+   ==============  =====  ======  ==================================================
+
+rank_select captures its fractions and fraction count from cfg_* at
+plan_clear, and gives FRACTION_COUNT result beats a group to
+result_queue, which is a FIFO of at least 16 beats with valid and ready
+toward the lane's result_* ports.
+
+8 MBIST engines
+===============
+
+lane_mbist and top_mbist each test five macros in parallel through the
+wrappers' BIST ports, one operation a cycle per macro. They start when
+bist_start rises and hold done, fail and the first failing address until
+the next start. test_mode and scan_enable do not change them.
