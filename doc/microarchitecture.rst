@@ -83,6 +83,7 @@ top and the lane.
    plan_count0             in     11     slot-0 rows of this batch
    plan_count1             in     11     slot-1 rows of this batch
    plan_carried            in     1      the group has keys in the carry area
+   plan_carry_count        in     11     keys of the group in the carry area, when plan_carried
    plan_continue           in     1      the group continues: its sorted keys go to the carry area
    plan_status             in     2      0 none, 1 UNPLACED (carried group refused), 2 CARRY_FULL
    plan_final              in     1      one-cycle pulse: pass two has ended, start the final pass
@@ -244,7 +245,36 @@ plan_clear, and gives FRACTION_COUNT result beats a group to
 result_queue, which is a FIFO of at least 16 beats with valid and ready
 toward the lane's result_* ports.
 
-8 MBIST engines
+8 Run table and final pass
+==========================
+
+The run table holds one 28-bit entry for each group of the lane, at the
+group's table index (plan order). final_pass reads an entry by index, and
+gets it two cycles later with the group ID and the carried key count,
+which the run_table module keeps beside the macro.
+
+.. table:: Run table entry
+
+   ========  ==============  ==================================================
+   Bits      Field           Description
+   ========  ==============  ==================================================
+   10:0      count0          slot-0 rows of this batch
+   21:11     count1          slot-1 rows of this batch
+   22        continue        sorted keys go to the carry area
+   23        carried         the group has keys in the carry area
+   25:24     status          plan_status of the load
+   27:26     --              zero
+   ========  ==============  ==================================================
+
+The lane also gives final_pass the number of groups and the carry-area
+words ``sum(ceil(carry_count / 2))`` of the batch. final_pass rebuilds
+each group's side bases by running sums in plan order, as lane_writer
+did: side 0 upward from the end of the carry area, side 1 downward from
+word 1023. It compares the rows that each side received, which
+lane_writer keeps per group and hands over, with the counts, and marks a
+group MISMATCH on any difference.
+
+9 MBIST engines
 ===============
 
 lane_mbist and top_mbist each test five macros in parallel through the
