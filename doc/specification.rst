@@ -1,0 +1,273 @@
+.. ==============================================================
+.. specification.rst
+.. Percentile aggregator datasheet
+.. ==============================================================
+
+=====================================
+Percentile aggregator: specification
+=====================================
+
+1 Description
+=============
+
+The aggregator computes PERCENTILE_CONT, PERCENTILE_DISC and MEDIAN for
+every group of a batch of rows. An analytics query accelerator carries
+eight of these blocks, one for each query pipeline. Rows arrive on a
+128-bit AXI4-Stream, two rows a beat, each with a 16-bit group ID and an
+FP32 value coded as an order-preserving key. Results leave on a 64-bit
+AXI4-Stream. Fractions and status are reached over AXI4-Lite, and
+production test over an IEEE 1149.1 TAP.
+
+The block is built in ASAP7 at 1.1 GHz as two levels. The hardened
+partition ``lane`` holds the key store, the sorter, the merge and the rank
+selection, and is placed four times. The top level ``aggregator`` holds the
+row front end, the hash counters, the planner, the carry table, the result
+port, the registers and the test logic.
+
+The ports and registers are given in the interface datasheet, the exact
+function in the function datasheet, and the units and the lane's ports in
+the microarchitecture datasheet. This document gives the plan of the block:
+data flow, clocks, modes, floorplan, power and test.
+
+2 Data flow
+===========
+
+A batch of up to 4,096 rows is sent twice and moves through five phases,
+listed below with their lengths for a full batch.
+
+.. table:: Phases of a batch
+
+   ============  ==========  ====================================================  ===============
+   Phase         Where       Work                                                  Cycles
+   ============  ==========  ====================================================  ===============
+   Pass one      top         rows counted per group and beat slot                  2,048
+   Plan          top         groups placed in lanes, lane tables loaded            at most 96
+   Pass two      top, lanes  rows broadcast, claimed and written to the key store  2,048
+   Final pass    lanes       blocks sorted, runs merged, ranks selected            512 a merge pass
+   Results       top         result beats leave on the 64-bit stream               groups x fractions
+   ============  ==========  ====================================================  ===============
+
+The final pass overlaps the result port. For 256 groups of 16 rows and
+four fractions the result port carries 1,024 beats and sets the length of
+that phase. The batch then takes about 2,048 + 96 + 2,048 + 1,024 + 60 =
+5,276 cycles against the limit of 5,400, where 60 cycles cover the
+pipelines between the phases. The 124 cycles left are the whole margin, so
+each phase is measured by the testbench's workload run. Pass one of the
+next batch uses only the top, and overlaps the final pass of the current
+one.
+
+2.1 Sorter width
+----------------
+
+The sorter width W sets the lane's size and the number of merge passes.
+Groups of up to 2W rows are sorted as two blocks and merged once while
+they stream to rank selection. Each halving of W adds one merge pass of
+about 512 cycles for a full lane, so W = 4 misses the batch limit. W is 8,
+and the cell counts of the first synthesis are recorded in the run table.
+
+2.2 Row path
+------------
+
+The row path from the port to a lane's key store takes eight cycles with
+no arbitration: the port register, pass decode, two broadcast stages along
+the band, the lane's port register, the group match, the writer's address
+and pair select, and the macro input register. The ingress credit loop
+outside the block is sized on this latency. The two slots of a beat go to
+different sides of the key store, so no macro ever sees two requests in a
+cycle on this path.
+
+3 Clocks, resets and modes
+==========================
+
+The three clocks are listed below. lite_clk is divided from clk outside
+the block and enters on its own port, rising with every second clk edge.
+Both are defined from time zero, so paths between them are timed as
+synchronous. tck is asynchronous to both.
+
+.. table:: Clocks
+
+   ==========  =========  ====================  ===========================
+   Clock       Port       Period                Domain
+   ==========  =========  ====================  ===========================
+   clk         clk        909 ps (10 ns shift)  datapath, lanes, MBIST
+   lite_clk    lite_clk   1,818 ps (10 ns shift) AXI4-Lite registers
+   tck         tck        20 ns                 TAP
+   ==========  =========  ====================  ===========================
+
+Each clock has its own reset port, and its behaviour is given in the
+interface datasheet. Every flop on clk and lite_clk is a scan flop with a
+synchronous reset, because ASAP7 has no scan flop with an asynchronous
+reset. The exceptions are listed in section 7.
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps in every mode. The
+slow corner is SS at 0.63 V and 100 C with 5% on-chip variation on cells
+and nets, and 10% on the SRAM macros, whose Liberty has a typical corner
+only. Hold is also checked at FF.
+
+The four modes are listed below. test_mode and the MBIST enable come from
+TAP data registers. scan_enable is a port.
+
+.. table:: Modes
+
+   ========  =======  ========  ===========  =========  ===================================
+   Mode      clk      lite_clk  scan_enable  test_mode  Use
+   ========  =======  ========  ===========  =========  ===================================
+   func      909 ps   1,818 ps  0            0          normal operation
+   shift     10 ns    10 ns     1            1          scan shift, both clocks in phase
+   capture   909 ps   1,818 ps  0            1          at-speed launch and capture
+   mbist     909 ps   1,818 ps  0            0          MBIST engines own the macros
+   ========  =======  ========  ===========  =========  ===================================
+
+The MBIST enable is synchronized into clk and granted only at a batch
+boundary, with the row port closed and every lane and result queue empty.
+When it is cleared, the carry table and lane tables are cleared and the
+row port opens again.
+
+4 Port budgets
+==============
+
+Port budgets count from the mean clock arrival at the registers. The
+budgets below are the specification's, and a minimum delay of zero is
+assumed for hold.
+
+.. table:: Port budgets
+
+   ==============  ===========  ==========  ==============  ===============
+   Interface       Ports        Clock       Input delay     Output delay
+   ==============  ===========  ==========  ==============  ===============
+   rows            s_rows_*     clk         364 ps          409 ps
+   results         m_results_*  clk         364 ps          409 ps
+   registers       s_axil_*     lite_clk    909 ps          909 ps
+   JTAG            tms, tdi     tck         10 ns           --
+   JTAG            tdo          tck (fall)  --              10 ns
+   ==============  ===========  ==========  ==============  ===============
+
+A lane's inputs all end at a flop after a few gates and its outputs are
+all driven by a flop. Its port budgets are set from the top's wire delays
+along the band and down into the lane.
+
+5 Floorplan
+===========
+
+The block is a 4:1 strip between the scan-filter engine on its north edge
+and the join engine on its south edge. Rows enter on the north edge,
+results leave on the east edge toward the output writer, and AXI4-Lite and
+JTAG sit on the west edge.
+
+5.1 Sizes
+---------
+
+A lane of 21,000 cells at about 0.14 um2 each, plus 15% for repair, clock
+tree and scan, takes about 3,380 um2 of cells. Its five macros take 2,897
+um2 (four 16.72 x 42.0 um and one 14.63 x 6.0 um). At 53% utilization the
+lane core is about (3,380 + 2,897) / 0.53, or 11,850 um2. Four lanes side
+by side with channels of at most 10 um, under a band about 33 um high,
+give a die of about 540 x 135 um. These figures are redone from each
+synthesis, and the run table records the sizes in use.
+
+5.2 Placement
+-------------
+
+* The band runs along the whole north edge. The row ports and the hash
+  counters sit at its centre, the register, JTAG and scan logic at its west
+  end, and the result egress at its east end. Pins on the west and east
+  edges stay within the band's height, because the lanes block M1 to M6
+  below it.
+* The four lanes sit side by side below the band, lane 0 at the west, with
+  their ports on their north edges facing the band.
+* In a lane, the four key-store macros stand in two columns of two, flush
+  with the west and east core edges. All pins of the macros are on their
+  left edge on M4, so the west column is mirrored and every pin edge faces
+  the lane's centre. The run table sits at the centre of the south edge.
+  The logic fills the centre, with the writer near the ports and the merge
+  and rank selection between the macro columns.
+
+5.3 Routing and power grid
+--------------------------
+
+Lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry VDD and
+VSS from a bump array at a 50 um pitch over the whole strip, VDD and VSS
+alternating in a checkerboard. Each lane's grid ends on M6 with its supply
+pins there, and the top reaches them through M7 straps from the M8 and M9
+mesh. M5 straps cross each macro to reach its M4 supply stripes. Each
+bump is given to the drop analysis as several source points on the M9
+straps under its pad.
+
+6 Power
+=======
+
+The supply is one VDD and one VSS. The static drop limit is 3% at 1.25
+times the power of pass two with all lanes merging, with 1.6 mW for each
+256x64 macro, 0.8 mW for each 64x64 and 0.5 mW for each 64x28 on top of
+their Liberty power. The drop is measured at 1.0 times the workload's
+power, so the limit becomes 3% / 1.25 = 2.4%. The drops of the two levels
+add, and the limit is shared as 0.4% inside a lane and 2.0% at the top.
+
+A lane draws about 20 mW, about 1.6 W/mm2. At this density the top's
+share needs the bumps entered as several points on their straps. The
+workload run's power window covers a batch in which all four lanes merge
+without waiting for the result port.
+
+7 Test
+======
+
+7.1 Scan
+--------
+
+Scan covers every flop on clk and lite_clk, in four chains a lane and
+eight at the top, stitched in placement order after global placement. At
+the top, scan channel ``i`` runs through top chain ``i`` and then two lane
+chains, so that the eight channels have equal length within 5%. A lockup
+latch (DLLx1) sits wherever a chain passes between clk and lite_clk or
+between two clock trees. Clock gates are the kit's ICG cell behind a
+wrapper, with the test enable on test_mode.
+
+The flops below are kept out of the chains, because they hold the test
+setup during shift and must reset without a clock. No chain ends on a
+synchronizer's first stage.
+
+.. table:: Flops outside the scan chains
+
+   ==============================  ================================================
+   Flops                           Reason
+   ==============================  ================================================
+   TAP controller and IR           reset by trst_n with tck stopped
+   test_mode and MBIST enable      hold the test setup during shift
+   reset synchronizers             asynchronous assertion of each reset
+   two-flop synchronizers          first stage may go metastable
+   ==============================  ================================================
+
+7.2 MBIST
+---------
+
+MBIST is written in RTL. One TAP instruction starts the engines of all 25
+macros at once. Each engine runs a six-element march (March C-, 10
+operations a word), a checkerboard and its inverse (4 a word) and an
+address-parity pattern and its inverse (4 a word), as described in *Study
+of methods for checking memory chips of radio-electronic equipment*,
+chapter III, sections 2.1 and 2.2. The comparator sits beside each macro.
+The 256-word macros set the length, 18 x 256 = 4,608 operations, against
+the limit of 20,000 core cycles. Each macro reports pass or fail and its
+first failing address in the TAP's MBIST_RESULT register.
+
+8 Memories
+==========
+
+The 25 macros are the kit's abstract SRAM views listed below. Each sits
+behind a wrapper that holds the BIST multiplexer and registers the macro
+inputs. The project writes its own simulation model of each type, because
+the kit ships none for the 64x28, one with the wrong ports for the 64x64,
+and one for the 256x64 that ORs each write into the old word. The macros'
+Liberty has one typical corner, so every figure that rests on their timing
+or power is an estimate.
+
+.. table:: Macros
+
+   =====================  =====================  ==============  ==========
+   Use                    Macro                  Size (um)       Count
+   =====================  =====================  ==============  ==========
+   hash counters (top)    fakeregfile_64x64      8.36 x 28.0     4
+   carry table (top)      fakeram7_64x28         14.63 x 6.0     1
+   key store (lane)       fakeram_256x64         16.72 x 42.0    4 a lane
+   run table (lane)       fakeram7_64x28         14.63 x 6.0     1 a lane
+   =====================  =====================  ==============  ==========
