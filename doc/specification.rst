@@ -86,13 +86,13 @@ synchronous. tck is asynchronous to both.
 
 .. table:: Clocks
 
-   ==========  =========  ====================  ===========================
-   Clock       Port       Period                Domain
-   ==========  =========  ====================  ===========================
-   clk         clk        909 ps (10 ns shift)  datapath, lanes, MBIST
-   lite_clk    lite_clk   1,818 ps (10 ns shift) AXI4-Lite registers
-   tck         tck        20 ns                 TAP
-   ==========  =========  ====================  ===========================
+   ==========  =========  ======================  ===========================
+   Clock       Port       Period                  Domain
+   ==========  =========  ======================  ===========================
+   clk         clk        909 ps (10 ns shift)    datapath, lanes, MBIST
+   lite_clk    lite_clk   1,818 ps (10 ns shift)  AXI4-Lite registers
+   tck         tck        20 ns                   TAP
+   ==========  =========  ======================  ===========================
 
 Each clock has its own reset port, and its behaviour is given in the
 interface datasheet. Every flop on clk and lite_clk is a scan flop with a
