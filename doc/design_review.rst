@@ -16,46 +16,90 @@ case, its severity, the fix or the reason for none, and the testbench run
 or flow run that covers it. Runs named ``test=NAME`` are runs of the
 top-level testbench.
 
-.. table:: Review findings
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 6 34 8 34 18
 
-   =====  ==================================================================  ========  ===============================================================  ==================================
-   Item   Failing case                                                        Severity  Fix                                                              Cover
-   =====  ==================================================================  ========  ===============================================================  ==================================
-   R1     Two groups of one lane write words in one single-port macro in one  high      Key store split into two sides by beat slot, each group with a   test=pairs, key-store assertions
-          beat, and an A,B,A,B order grows a queue without bound.                       region on each side and a pending key a side.
-   R2     With 256 random IDs about 26 groups find their set full, and IDs    high      Hashed set and tag, two ways a word, a second-choice set in      test=collisions
-          0x0005, 0x0105 and 0x0205 collide under an identity hash.                     another bank, a 32-entry overflow store, and a status for a
-                                                                                        group still left without a place.
-   R3     A beat with two rows of one group makes two requests to one bank,   medium    Two rows of one group in a beat make one request.                test=orders, test=workload
-          so clustered 16-row groups run pass one at half rate.
-   R4     A planner whose every decision depends on the one before places    high      Four placements a cycle, one a lane, with no decision depending  test=workload (plan length)
-          one group a cycle, and the batch comes to about 5,444 cycles.                 on another in the same cycle, within 96 cycles.
-   R5     The kit's 256x64 model ORs writes, so a rewritten word is wrong,    high      Own models of all three macro types, and the pad key dropped     test=odd, test=mbist
-          and a padded odd group ranks a key twice.                                     by count.
-   R6     One group of 1,024 rows and 255 of 12 can't be placed, and a        high      One placement rule in words, stated in the function datasheet    test=capacity, test=carry
-          65th continuing group loses its rows silently.                                and applied by the reference model, and status codes for a
-                                                                                        refused group and a full carry table.
-   R7     With tck stopped, synchronous-reset TAP flops keep their power-up   high      TAP, test-mode and MBIST-enable bits and reset synchronizers on  test=mbist_midpass, test=resets
-          state, and a ready stays high to the next edge after reset.                   asynchronous-reset flops, and every ready closed by the
-                                                                                        asynchronously cleared port enable.
-   R8     The MBIST instruction loaded in mid pass two switches the BIST      medium    Enable synchronized into clk and granted only at a batch         test=mbist_midpass
-          multiplexers at a time unrelated to clk, and rows are lost.                   boundary, with the tables cleared when MBIST ends.
-   R9     One source point a bump reads 2.7% drop against a top share of     medium    Bumps in a 50 um checkerboard, each entered as several points    sign-off ir at the top
-          about 2%.                                                                     on the M9 straps under its pad.
-   R10    One side of a lane takes groups of 511 and 513 rows, within 1,024   high      Capacity rule counted in words, ``ceil(n_s / 2)`` a group and     test=capacity
-          rows but 513 words, so the last word overwrites another group.               side, merge space in words too.
-   R11    A continuing group stays in the middle of its lane, and the next    high      The carry area is packed at word 0 of side 0 after the final     test=carry
-          batch's large group finds only two smaller free pieces.                      pass, and the planner charges its words to side 0.
-   R12    Every beat pairs two groups of one counter bank, so pass one runs   high      None yet. The order is legal and the bank takes one request a    test=orders (listed as a miss)
-          at half rate and the batch takes about 7,300 cycles.                          cycle. Listed as open.
-   R13    A reset of one clock domain that is asserted just before that       high      Each reset reaches the logic through a two-flop synchronizer     test=resets
-          domain's clock edge changes flops inside their setup window, while            on both edges, and only the port enable is cleared
-          the other domain samples them.                                                asynchronously.
-   R14    The power window covers lanes that wait on the result port half     medium    The workload run adds a batch of long groups, and the power      test=workload, sign-off power
-          of the time, so the drop is understated.                                      window covers all four merge units running.
-   R15    Fractions written for the next batch while the current batch        medium    Fractions and their count are captured at the batch's first      test=registers
-          drains change the current batch's results.                                    pass-one beat and held with the batch.
-   =====  ==================================================================  ========  ===============================================================  ==================================
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - Two groups of one lane write words in one single-port macro in one beat, and an A,B,A,B order grows a queue without bound.
+     - high
+     - Key store split into two sides by beat slot, each group with a region on each side and a pending key a side.
+     - test=pairs, key-store assertions
+   * - R2
+     - With 256 random IDs about 26 groups find their set full, and IDs 0x0005, 0x0105 and 0x0205 collide under an identity hash.
+     - high
+     - Hashed set and tag, two ways a word, a second-choice set in another bank, a 32-entry overflow store, and a status for a group still left without a place.
+     - test=collisions
+   * - R3
+     - A beat with two rows of one group makes two requests to one bank, so clustered 16-row groups run pass one at half rate.
+     - medium
+     - Two rows of one group in a beat make one request.
+     - test=orders, test=workload
+   * - R4
+     - A planner whose every decision depends on the one before places one group a cycle, and the batch comes to about 5,444 cycles.
+     - igh
+     - our placements a cycle, one a lane, with no decision depending on another in the same cycle, within 96 cycles.
+     - est=workload (plan length)
+   * - R5
+     - The kit's 256x64 model ORs writes, so a rewritten word is wrong, and a padded odd group ranks a key twice.
+     - high
+     - Own models of all three macro types, and the pad key dropped by count.
+     - test=odd, test=mbist
+   * - R6
+     - One group of 1,024 rows and 255 of 12 can't be placed, and a 65th continuing group loses its rows silently.
+     - high
+     - One placement rule in words, stated in the function datasheet and applied by the reference model, and status codes for a refused group and a full carry table.
+     - test=capacity, test=carry
+   * - R7
+     - With tck stopped, synchronous-reset TAP flops keep their power-up state, and a ready stays high to the next edge after reset.
+     - high
+     - TAP, test-mode and MBIST-enable bits and reset synchronizers on asynchronous-reset flops, and every ready closed by the asynchronously cleared port enable.
+     - test=mbist_midpass, test=resets
+   * - R8
+     - The MBIST instruction loaded in mid pass two switches the BIST multiplexers at a time unrelated to clk, and rows are lost.
+     - medium
+     - Enable synchronized into clk and granted only at a batch boundary, with the tables cleared when MBIST ends.
+     - test=mbist_midpass
+   * - R9
+     - One source point a bump reads 2.7% drop against a top share of about 2%.
+     - edium
+     - umps in a 50 um checkerboard, each entered as several points on the M9 straps under its pad.
+     - ign-off ir at the top
+   * - R10
+     - One side of a lane takes groups of 511 and 513 rows, within 1,024 rows but 513 words, so the last word overwrites another group.
+     - high
+     - Capacity rule counted in words, ``ceil(n_s / 2)`` a group and ide, merge space in words too.
+     - test=capacity
+   * - R11
+     - A continuing group stays in the middle of its lane, and the next batch's large group finds only two smaller free pieces.
+     - high
+     - The carry area is packed at word 0 of side 0 after the final ass, and the planner charges its words to side 0.
+     - test=carry
+   * - R12
+     - Every beat pairs two groups of one counter bank, so pass one runs at half rate and the batch takes about 7,300 cycles.
+     - high
+     - None yet. The order is legal and the bank takes one request a cycle. Listed as open.
+     - test=orders (listed as a miss)
+   * - R13
+     - A reset of one clock domain that is asserted just before that domain's clock edge changes flops inside their setup window, while the other domain samples them.
+     - high
+     - Each reset reaches the logic through a two-flop synchronizer on both edges, and only the port enable is cleared asynchronously.
+     - test=resets
+   * - R14
+     - The power window covers lanes that wait on the result port half of the time, so the drop is understated.
+     - medium
+     - The workload run adds a batch of long groups, and the power window covers all four merge units running.
+     - test=workload, sign-off power
+   * - R15
+     - Fractions written for the next batch while the current batch drains change the current batch's results.
+     - medium
+     - Fractions and their count are captured at the batch's first pass-one beat and held with the batch.
+     - test=registers
 
 Items R10 to R15 came from a second reading of the plan after the first
 review.
