@@ -1,0 +1,68 @@
+# ==============================================================
+# lane.toml
+# Sign-off configuration of the lane partition
+# ==============================================================
+
+include = "signoff/lane.limits.toml"
+design  = "designs/lane.json"
+
+[files]
+synth = "build/lane/synth.v"
+def   = "build/lane/final.def"
+gds   = "build/lane/final.gds"
+
+# --------------------------------------------------------------
+# Modes
+# --------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/lane.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/lane.sdc"]
+vars = { SDC_MODE = "shift" }
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/lane.sdc"]
+vars = { SDC_MODE = "capture" }
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/lane.sdc"]
+vars = { SDC_MODE = "mbist" }
+
+# --------------------------------------------------------------
+# Macros
+# --------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+# Only the top's bench instantiates the hash counter banks.
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.sv"]
+
+# --------------------------------------------------------------
+# Test logic added by the layout flow
+# --------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_enable = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chain wiring are put in after the floorplan; the RTL ties scan_out low"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes between clock trees"
