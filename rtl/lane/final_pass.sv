@@ -9,6 +9,11 @@ module final_pass #(
   input  logic        clk,
   input  logic        rst_n,
 
+  // Plan loads, for the end of side 0
+  input  logic        plan_clear,
+  input  logic        plan_load,
+  input  logic [10:0] plan_count0,
+
   // Batch control
   input  logic        plan_final,
   input  logic [6:0]  group_count,
@@ -53,7 +58,7 @@ module final_pass #(
   // Placeholder until the engine lands: every group ends at once
   logic unused;
 
-  assign unused = ^{group_count, carry_words, run_entry, run_group, run_carry_count,
+  assign unused = ^{plan_clear, plan_load, plan_count0, group_count, carry_words, run_entry, run_group, run_carry_count,
                     fill_count0, fill_count1, fill_over, fp_rd_data, fp_rd_data_valid,
                     sort_ready, 8'(W)};
 
