@@ -1,0 +1,301 @@
+// ==============================================================
+// lane_writer.sv
+// Side regions, fill counts and key-store writes
+// ==============================================================
+
+module lane_writer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+
+  // Plan loads, from the lane port register
+  input  logic        plan_clear,
+  input  logic        plan_load,
+  input  logic [5:0]  load_index,
+  input  logic [10:0] plan_count0,
+  input  logic [10:0] plan_count1,
+  input  logic        plan_carried,
+  input  logic [10:0] plan_carry_count,
+
+  // Rows: keys from the port register (edge 4), match from group_match (edge 5)
+  input  logic [63:0] row_key,
+  input  logic [1:0]  match_valid,
+  input  logic [63:0] match_select0,
+  input  logic [63:0] match_select1,
+
+  // Key-store writes (edge 6), side s writes lane word wr_word<s>
+  output logic [1:0]  wr_valid,
+  output logic [9:0]  wr_word0,
+  output logic [9:0]  wr_word1,
+  output logic [63:0] wr_data0,
+  output logic [63:0] wr_data1,
+
+  // Carry-area words of the batch, sum of ceil(carry_count / 2)
+  output logic [9:0]  carry_words,
+
+  // Fill read for the final pass: fill_index in cycle t gives the
+  // rows written per side and the overflow flags in cycle t + 2.
+  // A side answers only in cycles without a matched row on it.
+  input  logic [5:0]  fill_index,
+  output logic [10:0] fill_count0,
+  output logic [10:0] fill_count1,
+  output logic [1:0]  fill_over
+);
+
+  localparam logic [31:0] PAD_KEY = 32'hFFFF_FFFF;
+
+  typedef struct packed {
+    logic [10:0] fill;       // rows written
+    logic [10:0] remaining;  // rows still expected
+    logic [8:0]  address;    // next word, side 0 relative to the carry area
+    logic        full;       // remaining is zero
+    logic        over;       // a row beyond the count was dropped
+  } group_state_t;
+
+  // ------------------------------------------------------------
+  // Region bases in plan order
+  // ------------------------------------------------------------
+  logic [9:0]  side0_used;
+  logic [9:0]  side1_used;
+  logic [9:0]  count0_words;
+  logic [9:0]  count1_words;
+  logic [9:0]  carry_count_words;
+
+  assign count0_words      = plan_count0[10:1] + 10'(plan_count0[0]);
+  assign count1_words      = plan_count1[10:1] + 10'(plan_count1[0]);
+  assign carry_count_words = plan_carry_count[10:1] + 10'(plan_carry_count[0]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || plan_clear) begin
+      side0_used  <= '0;
+      side1_used  <= '0;
+      carry_words <= '0;
+    end else if (plan_load) begin
+      side0_used <= side0_used + count0_words;
+      side1_used <= side1_used + count1_words;
+      if (plan_carried) begin
+        carry_words <= carry_words + carry_count_words;
+      end
+    end
+  end
+
+  // Side 0 regions are kept relative to the end of the carry area,
+  // because the carried groups that set its size are loaded first.
+  // Side 1 regions count down from word 1023 (address 511 of side 1).
+  group_state_t [1:0] load_state;
+
+  always_comb begin
+    load_state[0].fill      = '0;
+    load_state[0].remaining = plan_count0;
+    load_state[0].address   = side0_used[8:0];
+    load_state[0].full      = plan_count0 == '0;
+    load_state[0].over      = 1'b0;
+    load_state[1].fill      = '0;
+    load_state[1].remaining = plan_count1;
+    load_state[1].address   = ~side1_used[8:0];
+    load_state[1].full      = plan_count1 == '0;
+    load_state[1].over      = 1'b0;
+  end
+
+  logic [63:0] load_select;
+
+  for (genvar g = 0; g < 64; g++) begin : g_load
+    assign load_select[g] = plan_load && load_index == 6'(g);
+  end
+
+  // ------------------------------------------------------------
+  // Key delay to the match stage
+  // ------------------------------------------------------------
+  logic [63:0] match_key;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      match_key <= '0;
+    end else begin
+      match_key <= row_key;
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Fill read index
+  // ------------------------------------------------------------
+  logic [5:0]  fill_index_q;
+  logic [63:0] fill_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_index_q <= '0;
+    end else begin
+      fill_index_q <= fill_index;
+    end
+  end
+
+  for (genvar g = 0; g < 64; g++) begin : g_fill
+    assign fill_select[g] = fill_index_q == 6'(g);
+  end
+
+  // ------------------------------------------------------------
+  // Per side: group state, row stage and update stage
+  // ------------------------------------------------------------
+  logic [1:0][63:0] match_select;
+  logic [1:0][9:0]  word;
+  logic [1:0][63:0] data;
+  logic [1:0][10:0] fill_count;
+
+  assign match_select[0] = match_select0;
+  assign match_select[1] = match_select1;
+
+  for (genvar s = 0; s < 2; s++) begin : g_side
+    group_state_t [63:0] state_masked;
+    logic [63:0][31:0]   pending_masked;
+    logic [63:0]         select;
+    logic [63:0]         update_hit;
+    logic [63:0]         group_write;
+    group_state_t        read_state;
+    logic [31:0]         read_pending;
+    group_state_t        row_state;
+    logic [31:0]         row_pending;
+    logic [31:0]         key;
+    logic                same_group;
+
+    // Update stage registers (edge 6)
+    logic                update_valid;
+    logic [63:0]         update_select;
+    group_state_t        update_state;
+    logic [31:0]         update_key;
+    group_state_t        next_state;
+    group_state_t        write_state;
+    logic [31:0]         write_pending;
+
+    assign key = match_key[32*s +: 32];
+
+    // The final pass reads fill counts through the row multiplexer,
+    // because no rows arrive while it runs.
+    assign select = match_valid[s] ? match_select[s] : fill_select;
+
+    // Group state, one clock gate per group
+    for (genvar g = 0; g < 64; g++) begin : g_group
+      logic         gated_clk;
+      group_state_t state;
+      logic [31:0]  pending;
+
+      assign update_hit[g]  = update_valid && update_select[g];
+      assign group_write[g] = load_select[g] || update_hit[g] || !rst_n;
+
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (group_write[g]),
+        .test_mode (test_mode),
+        .gated_clk (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        if (!rst_n) begin
+          state   <= '0;
+          pending <= '0;
+        end else begin
+          state   <= write_state;
+          pending <= write_pending;
+        end
+      end
+
+      assign state_masked[g]   = select[g] ? state : '0;
+      assign pending_masked[g] = select[g] ? pending : '0;
+    end
+
+    // One-hot read
+    always_comb begin
+      read_state   = '0;
+      read_pending = '0;
+      for (int g = 0; g < 64; g++) begin
+        read_state   = read_state | state_masked[g];
+        read_pending = read_pending | pending_masked[g];
+      end
+    end
+
+    // A row of the same group in the previous cycle has not been
+    // written back yet, so its next state is forwarded.
+    assign same_group = update_valid && |(update_select & match_select[s]);
+
+    always_comb begin
+      next_state = update_state;
+      if (update_state.full) begin
+        next_state.over = 1'b1;
+      end else begin
+        next_state.fill      = update_state.fill + 11'd1;
+        next_state.remaining = update_state.remaining - 11'd1;
+        next_state.full      = update_state.remaining == 11'd1;
+        if (update_state.fill[0]) begin
+          if (s == 0) begin
+            next_state.address = update_state.address + 9'd1;
+          end else begin
+            next_state.address = update_state.address - 9'd1;
+          end
+        end
+      end
+    end
+
+    assign row_state   = same_group ? next_state : read_state;
+    assign row_pending = same_group ? update_key : read_pending;
+
+    // Loads and updates never meet, because rows arrive only after
+    // the plan phase.
+    assign write_state   = plan_load ? load_state[s] : next_state;
+    assign write_pending = plan_load ? '0 : update_key;
+
+    // Row stage: address and pair select
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        wr_valid[s]   <= 1'b0;
+        word[s]       <= '0;
+        data[s]       <= '0;
+        update_valid  <= 1'b0;
+        update_select <= '0;
+        update_state  <= '0;
+        update_key    <= '0;
+      end else begin
+        wr_valid[s] <= match_valid[s] && !row_state.full;
+        if (s == 0) begin
+          word[s] <= {1'b0, row_state.address + carry_words[8:0]};
+        end else begin
+          word[s] <= {1'b1, row_state.address};
+        end
+        if (row_state.fill[0]) begin
+          data[s] <= {key, row_pending};
+        end else begin
+          data[s] <= {PAD_KEY, key};
+        end
+        update_valid  <= match_valid[s];
+        update_select <= match_select[s];
+        update_state  <= row_state;
+        update_key    <= key;
+      end
+    end
+
+    // Fill read
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fill_count[s] <= '0;
+        fill_over[s]  <= 1'b0;
+      end else begin
+        fill_count[s] <= read_state.fill;
+        fill_over[s]  <= read_state.over;
+      end
+    end
+
+    // Row budget: a matched row with room is written at the next edge
+    assert property (@(posedge clk) disable iff (!rst_n)
+      match_valid[s] && !row_state.full |=> wr_valid[s]);
+  end
+
+  assign wr_word0    = word[0];
+  assign wr_word1    = word[1];
+  assign wr_data0    = data[0];
+  assign wr_data1    = data[1];
+  assign fill_count0 = fill_count[0];
+  assign fill_count1 = fill_count[1];
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(plan_load && (match_valid != '0 || g_side[0].update_valid || g_side[1].update_valid)));
+
+endmodule
