@@ -1,0 +1,173 @@
+// ==============================================================
+// top_mbist.sv
+// Top macro MBIST engines and result collector
+// ==============================================================
+
+module top_mbist (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         bist_start,
+
+  // wrapper BIST ports, shared mode
+  output logic         bist_mode,
+
+  // hash counter banks, bank b in bits [6b +: 6] and [64b +: 64]
+  output logic [3:0]   counter_ren,
+  output logic [23:0]  counter_raddr,
+  output logic [3:0]   counter_wen,
+  output logic [23:0]  counter_waddr,
+  output logic [255:0] counter_wdata,
+  input  logic [255:0] counter_rdata,
+
+  // carry table
+  output logic         carry_req,
+  output logic         carry_write,
+  output logic [5:0]   carry_addr,
+  output logic [27:0]  carry_wdata,
+  input  logic [27:0]  carry_rdata,
+
+  // lane results, lane l in bits [l], [5l +: 5] and [38l +: 38]
+  input  logic [3:0]   lane_bist_done,
+  input  logic [19:0]  lane_bist_fail,
+  input  logic [151:0] lane_bist_fail_addr,
+
+  // to the TAP, record m in bits [9m +: 9]
+  output logic         mbist_done,
+  output logic         mbist_running,
+  output logic [224:0] mbist_record
+);
+
+  logic [4:0]      engine_mode;
+  logic [4:0]      engine_done;
+  logic [4:0]      engine_fail;
+  logic [4:0][7:0] engine_fail_addr;
+
+  // ------------------------------------------------------------
+  // Hash counter bank engines
+  // ------------------------------------------------------------
+  // One operation a cycle, so each access goes to either the read or
+  // the write port and both take the engine address.
+  for (genvar b = 0; b < 4; b++) begin : g_counter
+    logic        request;
+    logic        write;
+    logic [5:0]  address;
+    logic [63:0] wdata;
+
+    mbist_engine #(
+      .ADDR_WIDTH (6),
+      .DATA_WIDTH (64),
+      .DEPTH      (64)
+    ) u_engine (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .start      (bist_start),
+      .bist_mode  (engine_mode[b]),
+      .bist_req   (request),
+      .bist_write (write),
+      .bist_addr  (address),
+      .bist_wdata (wdata),
+      .rdata      (counter_rdata[64*b +: 64]),
+      .done       (engine_done[b]),
+      .fail       (engine_fail[b]),
+      .fail_addr  (engine_fail_addr[b][5:0])
+    );
+
+    assign counter_ren[b]            = request && !write;
+    assign counter_wen[b]            = request && write;
+    assign counter_raddr[6*b +: 6]   = address;
+    assign counter_waddr[6*b +: 6]   = address;
+    assign counter_wdata[64*b +: 64] = wdata;
+
+    assign engine_fail_addr[b][7:6] = 2'b00;
+  end
+
+  // ------------------------------------------------------------
+  // Carry table engine
+  // ------------------------------------------------------------
+  mbist_engine #(
+    .ADDR_WIDTH (6),
+    .DATA_WIDTH (28),
+    .DEPTH      (64)
+  ) u_carry_engine (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start      (bist_start),
+    .bist_mode  (engine_mode[4]),
+    .bist_req   (carry_req),
+    .bist_write (carry_write),
+    .bist_addr  (carry_addr),
+    .bist_wdata (carry_wdata),
+    .rdata      (carry_rdata),
+    .done       (engine_done[4]),
+    .fail       (engine_fail[4]),
+    .fail_addr  (engine_fail_addr[4][5:0])
+  );
+
+  assign engine_fail_addr[4][7:6] = 2'b00;
+
+  assign bist_mode = |engine_mode;
+
+  // ------------------------------------------------------------
+  // Run state
+  // ------------------------------------------------------------
+  // A lane clears its done some cycles after the top sees the start,
+  // so a lane counts as done only after its done has been seen low in
+  // this run. That keeps a stale done of the last run out of DONE,
+  // whatever the number of register stages on the way to the lanes.
+  logic       start_seen;
+  logic       start_rise;
+  logic [3:0] lane_done_q;
+  logic [3:0] lane_armed;
+  logic       all_done;
+
+  assign start_rise = bist_start && !start_seen;
+  assign all_done   = &engine_done && &(lane_done_q & lane_armed);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_seen    <= 1'b0;
+      lane_done_q   <= '0;
+      lane_armed    <= '0;
+      mbist_done    <= 1'b0;
+      mbist_running <= 1'b0;
+    end else begin
+      start_seen  <= bist_start;
+      lane_done_q <= lane_bist_done;
+
+      if (start_rise) begin
+        lane_armed    <= '0;
+        mbist_done    <= 1'b0;
+        mbist_running <= 1'b1;
+      end else if (!bist_start) begin
+        mbist_running <= 1'b0;
+      end else if (mbist_running) begin
+        lane_armed <= lane_armed | ~lane_done_q;
+        if (all_done) begin
+          mbist_done    <= 1'b1;
+          mbist_running <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Result records
+  // ------------------------------------------------------------
+  // The records are not registered here. They are read only in the
+  // TAP clock, qualified by DONE, and every bit has been static since
+  // before DONE rose.
+  for (genvar m = 0; m < 5; m++) begin : g_top_record
+    assign mbist_record[9*m +: 9] = {engine_fail_addr[m], engine_fail[m]};
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_lane_record
+    for (genvar k = 0; k < 5; k++) begin : g_macro
+      localparam int RECORD = 5 + 5 * l + k;
+      localparam int LOW    = 38 * l + 8 * k;
+      localparam int WIDTH  = k == 4 ? 6 : 8;
+
+      assign mbist_record[9*RECORD +: 9] = {8'(lane_bist_fail_addr[LOW +: WIDTH]), lane_bist_fail[5*l + k]};
+    end
+  end
+
+endmodule
