@@ -110,24 +110,19 @@ module top_mbist (
   // ------------------------------------------------------------
   // Run state
   // ------------------------------------------------------------
-  // A lane clears its done some cycles after the top sees the start,
-  // so a lane counts as done only after its done has been seen low in
-  // this run. That keeps a stale done of the last run out of DONE,
-  // whatever the number of register stages on the way to the lanes.
+  // A lane's done from the last run stays high for a few cycles after
+  // a new start. That cannot end the run early, because the top
+  // engines' own done is low for over a thousand cycles after the start.
   logic       start_seen;
   logic       start_rise;
   logic [3:0] lane_done_q;
-  logic [3:0] lane_armed;
-  logic       all_done;
 
   assign start_rise = bist_start && !start_seen;
-  assign all_done   = &engine_done && &(lane_done_q & lane_armed);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_seen    <= 1'b0;
       lane_done_q   <= '0;
-      lane_armed    <= '0;
       mbist_done    <= 1'b0;
       mbist_running <= 1'b0;
     end else begin
@@ -135,17 +130,13 @@ module top_mbist (
       lane_done_q <= lane_bist_done;
 
       if (start_rise) begin
-        lane_armed    <= '0;
         mbist_done    <= 1'b0;
         mbist_running <= 1'b1;
       end else if (!bist_start) begin
         mbist_running <= 1'b0;
-      end else if (mbist_running) begin
-        lane_armed <= lane_armed | ~lane_done_q;
-        if (all_done) begin
-          mbist_done    <= 1'b1;
-          mbist_running <= 1'b0;
-        end
+      end else if (mbist_running && &engine_done && &lane_done_q) begin
+        mbist_done    <= 1'b1;
+        mbist_running <= 1'b0;
       end
     end
   end
