@@ -23,7 +23,8 @@ module lane_writer (
   input  logic [63:0] match_select0,
   input  logic [63:0] match_select1,
 
-  // Key-store writes (edge 6), side s writes lane word wr_word<s>
+  // Key-store writes, registered at edge 6 before the carry-area offset
+  // of side 0; side s writes lane word wr_word<s>
   output logic [1:0]  wr_valid,
   output logic [9:0]  wr_word0,
   output logic [9:0]  wr_word1,
@@ -117,28 +118,27 @@ module lane_writer (
   end
 
   // ------------------------------------------------------------
-  // Fill read index
+  // Fill read select
   // ------------------------------------------------------------
-  logic [5:0]  fill_index_q;
+  // The index is decoded before its register, to keep the decoder off
+  // the row multiplexer that it shares.
   logic [63:0] fill_select;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      fill_index_q <= '0;
-    end else begin
-      fill_index_q <= fill_index;
-    end
-  end
-
   for (genvar g = 0; g < 64; g++) begin : g_fill
-    assign fill_select[g] = fill_index_q == 6'(g);
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fill_select[g] <= 1'b0;
+      end else begin
+        fill_select[g] <= fill_index == 6'(g);
+      end
+    end
   end
 
   // ------------------------------------------------------------
   // Per side: group state, row stage and update stage
   // ------------------------------------------------------------
   logic [1:0][63:0] match_select;
-  logic [1:0][9:0]  word;
+  logic [1:0][8:0]  word;
   logic [1:0][63:0] data;
   logic [1:0][10:0] fill_count;
 
@@ -239,9 +239,10 @@ module lane_writer (
     assign row_pending = same_group ? update_key : read_pending;
 
     // Loads and updates never meet, because rows arrive only after
-    // the plan phase.
+    // the plan phase. A load leaves the pending key as it is, because
+    // the first row of a group never reads it.
     assign write_state   = plan_load ? load_state[s] : next_state;
-    assign write_pending = plan_load ? '0 : update_key;
+    assign write_pending = update_key;
 
     // Row stage: address and pair select
     always_ff @(posedge clk) begin
@@ -255,11 +256,7 @@ module lane_writer (
         update_key    <= '0;
       end else begin
         wr_valid[s] <= match_valid[s] && !row_state.full;
-        if (s == 0) begin
-          word[s] <= {1'b0, row_state.address + carry_words[8:0]};
-        end else begin
-          word[s] <= {1'b1, row_state.address};
-        end
+        word[s]     <= row_state.address;
         if (row_state.fill[0]) begin
           data[s] <= {key, row_pending};
         end else begin
@@ -288,8 +285,10 @@ module lane_writer (
       match_valid[s] && !row_state.full |=> wr_valid[s]);
   end
 
-  assign wr_word0    = word[0];
-  assign wr_word1    = word[1];
+  // The carry area is added behind the row register, where the key
+  // store has slack, rather than behind the group multiplexer.
+  assign wr_word0    = {1'b0, word[0] + carry_words[8:0]};
+  assign wr_word1    = {1'b1, word[1]};
   assign wr_data0    = data[0];
   assign wr_data1    = data[1];
   assign fill_count0 = fill_count[0];
