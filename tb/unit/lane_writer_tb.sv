@@ -1,6 +1,6 @@
 // ==============================================================
 // lane_writer_tb.sv
-// Group match, writer and key store on the row path
+// Group table, writer, key store and run table
 // ==============================================================
 
 module lane_writer_tb;
@@ -56,9 +56,16 @@ module lane_writer_tb;
   logic [10:0] fill_count0;
   logic [10:0] fill_count1;
   logic [1:0]  fill_over;
-  logic [63:0] fp_rd_data;
-  logic        fp_rd_data_valid;
+  logic [63:0]  fp_rd_data;
+  logic         fp_rd_data_valid;
   logic [255:0] bist_rdata;
+  logic         plan_continue;
+  logic [1:0]   plan_status;
+  logic         run_read;
+  logic [5:0]   run_index;
+  logic [27:0]  run_entry;
+  logic [10:0]  run_carry_count;
+  logic [27:0]  runs_bist_rdata;
 
   group_match u_match (
     .clk           (clk),
@@ -129,6 +136,30 @@ module lane_writer_tb;
     .bist_rdata       (bist_rdata)
   );
 
+  run_table u_runs (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .test_mode        (1'b0),
+    .plan_load        (plan_load),
+    .load_index       (load_index),
+    .plan_count0      (plan_count0),
+    .plan_count1      (plan_count1),
+    .plan_continue    (plan_continue),
+    .plan_carried     (plan_carried),
+    .plan_carry_count (plan_carry_count),
+    .plan_status      (plan_status),
+    .run_read         (run_read),
+    .run_index        (run_index),
+    .run_entry        (run_entry),
+    .run_carry_count  (run_carry_count),
+    .bist_mode        (1'b0),
+    .bist_req         (1'b0),
+    .bist_write       (1'b0),
+    .bist_addr        (6'd0),
+    .bist_wdata       (28'd0),
+    .bist_rdata       (runs_bist_rdata)
+  );
+
   // ------------------------------------------------------------
   // Reference model
   // ------------------------------------------------------------
@@ -147,6 +178,8 @@ module lane_writer_tb;
   logic        over         [64][2];
   logic [31:0] pending      [64][2];
   int          side_used    [2];
+  logic [27:0] entry        [64];
+  int          carried_keys [64];
   int          carry_area;
   write_t      expected     [2][$];
   bit [1:0]    expected_claim [int];
@@ -246,6 +279,10 @@ module lane_writer_tb;
     row_group        = '0;
     row_key          = '0;
     fill_index       = '0;
+    plan_continue    = 1'b0;
+    plan_status      = '0;
+    run_read         = 1'b0;
+    run_index        = '0;
     fp_rd_valid      = 1'b0;
     fp_rd_word       = '0;
   endtask
@@ -267,6 +304,10 @@ module lane_writer_tb;
     plan_count1      = 11'(count1);
     plan_carried     = carry_count > 0;
     plan_carry_count = 11'(carry_count);
+    plan_continue    = 1'($urandom_range(0, 1));
+    plan_status      = 2'($urandom_range(0, 2));
+    entry[groups]    = {2'b00, plan_status, plan_carried, plan_continue, plan_count1, plan_count0};
+    carried_keys[groups] = carry_count;
     group_id[groups] = id;
     count[groups]    = '{count0, count1};
     base[groups]     = '{side_used[0], side_used[1]};
@@ -308,6 +349,22 @@ module lane_writer_tb;
       end
       if (read_group != group_id[i]) begin
         $error("group %0d: read group %h, expected %h", i, read_group, group_id[i]);
+        errors++;
+      end
+    end
+  endtask
+
+  task automatic check_runs();
+    for (int i = 0; i < groups; i++) begin
+      run_read  = 1'b1;
+      run_index = 6'(i);
+      @(negedge clk);
+      run_read  = 1'b0;
+      run_index = 6'($urandom_range(0, 63));
+      @(negedge clk);
+      if (run_entry != entry[i] || run_carry_count != 11'(carried_keys[i])) begin
+        $error("group %0d: run entry %h carried %0d, expected %h carried %0d", i, run_entry, run_carry_count,
+               entry[i], carried_keys[i]);
         errors++;
       end
     end
@@ -397,6 +454,7 @@ module lane_writer_tb;
     beat(NONE, 0, 16'h0D05, 32'h7000_0003);
     drain();
     check_fill();
+    check_runs();
     check_image();
     $display("directed: %0d and %0d writes", writes_seen[0], writes_seen[1]);
 
@@ -442,6 +500,7 @@ module lane_writer_tb;
       end
       drain();
       check_fill();
+      check_runs();
       check_image();
       $display("batch %0d: %0d groups, %0d carried, carry words %0d, writes %0d and %0d", batch, groups,
                carried_total, carry_words, writes_seen[0], writes_seen[1]);
