@@ -1,0 +1,43 @@
+# ==============================================================
+# flow.mk
+# Tool commands behind the project's make targets
+# ==============================================================
+
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# --------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------
+# gatesyn runs tools/synth.tcl and reads its settings from the
+# environment that the level's recipe exports.
+SYNTHESIZE   = gatesyn --run-record $(SYNTH_DIR)/synth.run.json $(TOOLS_DIR)/synth.tcl
+SYNTH_VERSION = gatesyn --version
+
+# --------------------------------------------------------------
+# Place and route
+# --------------------------------------------------------------
+# The OpenROAD flow scripts run on laypnr, which takes OpenROAD's Tcl.
+# OpenROAD itself reads no database of laypnr, so layouts leave a
+# stage as DEF.
+export OPENROAD_EXE = /usr/local/bin/laypnr
+LAYOUT_SHELL  = $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES)
+LAYOUT_VERSION = $(OPENROAD_EXE) -version
+
+# Repairs and reports foretell sign-off's derated timing.
+export PNR_AIM = 1
+
+# Failing paths by register, for triage, after detailed placement.
+export POST_DETAIL_PLACE_TCL = $(TOOLS_DIR)/hooks/failing_paths.tcl
+
+# --------------------------------------------------------------
+# Equivalence
+# --------------------------------------------------------------
+WRITE_REFERENCE = gatesyn ref
+EQUIVALENCE     = eqcheck --config
+EQUIV_VERSION   = eqcheck --version
+
+# --------------------------------------------------------------
+# Simulation
+# --------------------------------------------------------------
+SIMULATE     = poppy sim
+SIM_VERSION  = poppy --version

@@ -1,0 +1,52 @@
+# ==============================================================
+# synth.tcl
+# gatesyn script: RTL to a flat mapped netlist
+# ==============================================================
+
+set top     $::env(DESIGN_NAME)
+set out_dir $::env(SYNTH_DIR)
+file mkdir $out_dir
+
+set_thread_count $::env(NUM_CORES)
+
+# --------------------------------------------------------------
+# Libraries
+# --------------------------------------------------------------
+# The slow corner's cells first, since the first file sets the units,
+# then the macros' views.
+foreach lib [concat $::env(SYNTH_LIBS) $::env(SYNTH_MACRO_LIBS)] {
+  read_liberty $lib
+}
+foreach lef $::env(SYNTH_LEFS) {
+  read_lef $lef
+}
+set_dont_use $::env(DONT_USE_CELLS)
+
+# --------------------------------------------------------------
+# Sources
+# --------------------------------------------------------------
+set files {}
+foreach pattern $::env(SYNTH_FILES) {
+  lappend files {*}[lsort [glob $pattern]]
+}
+read_rtl -top $top -ignore_assertions {*}$files
+
+# Registers keep their names and stay even where they are constant or
+# equal to another from reset on, so that the sign-off RTL check can
+# pair every flop of the netlist with its source.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# --------------------------------------------------------------
+# Constraints
+# --------------------------------------------------------------
+read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+
+# --------------------------------------------------------------
+# Build and write
+# --------------------------------------------------------------
+synthesize -stages $out_dir/stages
+report_results > $out_dir/synth_results.txt
+report_cell_usage > $out_dir/synth_cells.txt
+write_netlist $out_dir/synth.v
