@@ -28,20 +28,492 @@ module rank_select (
   input  logic        result_ready,
   output logic [63:0] result_data,
   output logic [21:0] result_user,
-  output logic        result_last
+  output logic        result_last,
+
+  // No accepted beat is still waiting for its results to leave
+  output logic        rank_idle
 );
 
-  // Placeholder until the datapath lands
-  logic unused;
+  localparam int FRACTIONS = 4;
+  localparam int ENTRIES   = 8;
 
-  assign unused = ^{plan_clear, cfg_fraction, cfg_count, sort_valid, sort_first,
-                    sort_last, sort_keys, sort_group, sort_count, sort_status,
-                    sort_nodata, result_ready, clk, rst_n};
+  // ============================================================
+  // Configuration
+  // ============================================================
 
-  assign sort_ready   = 1'b0;
-  assign result_valid = 1'b0;
-  assign result_data  = '0;
-  assign result_user  = '0;
-  assign result_last  = 1'b0;
+  logic [15:0] fraction [FRACTIONS];
+  logic [1:0]  fraction_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fraction[0]   <= 16'h4000;
+      fraction[1]   <= '0;
+      fraction[2]   <= '0;
+      fraction[3]   <= '0;
+      fraction_last <= '0;
+    end else if (plan_clear) begin
+      for (int j = 0; j < FRACTIONS; j++) begin
+        if (cfg_fraction[16*j +: 16] > 16'h8000) begin
+          fraction[j] <= 16'h8000;
+        end else begin
+          fraction[j] <= cfg_fraction[16*j +: 16];
+        end
+      end
+      case (cfg_count)
+        3'd0:    fraction_last <= 2'd0;
+        3'd1:    fraction_last <= 2'd0;
+        3'd2:    fraction_last <= 2'd1;
+        3'd3:    fraction_last <= 2'd2;
+        default: fraction_last <= 2'd3;
+      endcase
+    end
+  end
+
+  // ============================================================
+  // Sorted stream: input, rank products and capture
+  // ============================================================
+
+  // Both stages move together and hold while a finished group waits for
+  // the job buffer.
+  logic stall;
+  logic s1_valid;
+  logic s1_last;
+  logic job_full;
+  logic job_release;
+
+  assign stall      = s1_valid & s1_last & job_full & ~job_release;
+  assign sort_ready = rst_n & ~stall;
+
+  // Input stage
+  logic        s0_valid;
+  logic        s0_first;
+  logic        s0_last;
+  logic [63:0] s0_keys;
+  logic [15:0] s0_group;
+  logic [3:0]  s0_status;
+  logic        s0_nodata;
+  logic [10:0] s0_count_less;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s0_valid      <= 1'b0;
+      s0_first      <= 1'b0;
+      s0_last       <= 1'b0;
+      s0_keys       <= '0;
+      s0_group      <= '0;
+      s0_status     <= '0;
+      s0_nodata     <= 1'b0;
+      s0_count_less <= '0;
+    end else if (!stall) begin
+      s0_valid      <= sort_valid;
+      s0_first      <= sort_first;
+      s0_last       <= sort_last;
+      s0_keys       <= sort_keys;
+      s0_group      <= sort_group;
+      s0_status     <= sort_status;
+      s0_nodata     <= sort_nodata;
+      s0_count_less <= sort_count - 11'd1;
+    end
+  end
+
+  // Capture stage, with the rank products F * (n - 1) of each beat
+  logic        s1_first;
+  logic [63:0] s1_keys;
+  logic [15:0] s1_group;
+  logic [3:0]  s1_status;
+  logic        s1_nodata;
+  logic [9:0]  s1_index;
+  logic [25:0] s1_product [FRACTIONS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid  <= 1'b0;
+      s1_first  <= 1'b0;
+      s1_last   <= 1'b0;
+      s1_keys   <= '0;
+      s1_group  <= '0;
+      s1_status <= '0;
+      s1_nodata <= 1'b0;
+      s1_index  <= '0;
+      for (int j = 0; j < FRACTIONS; j++) begin
+        s1_product[j] <= '0;
+      end
+    end else if (!stall) begin
+      s1_valid  <= s0_valid;
+      s1_first  <= s0_first;
+      s1_last   <= s0_last;
+      s1_keys   <= s0_keys;
+      s1_group  <= s0_group;
+      s1_status <= s0_status;
+      s1_nodata <= s0_nodata;
+      if (s0_valid) begin
+        s1_index <= s0_first ? 10'd0 : s1_index + 10'd1;
+      end
+      for (int j = 0; j < FRACTIONS; j++) begin
+        if (fraction[j][15]) begin
+          s1_product[j] <= {s0_count_less, 15'd0};
+        end else begin
+          s1_product[j] <= {11'd0, fraction[j][14:0]} * {15'd0, s0_count_less};
+        end
+      end
+    end
+  end
+
+  // Ranks of the group: from the products at its first beat, then held
+  logic [10:0] rank_lo   [FRACTIONS];
+  logic [14:0] rank_frac [FRACTIONS];
+  logic        rank_step [FRACTIONS];
+  logic [1:0]  rank_fraction_last;
+  logic [10:0] group_lo   [FRACTIONS];
+  logic [14:0] group_frac [FRACTIONS];
+  logic        group_step [FRACTIONS];
+  logic [1:0]  group_fraction_last;
+
+  // The DISC rank is ceil(F * n / 32768) - 1, and F * n = F * (n - 1) + F,
+  // so it is lo or lo + 1.
+  always_comb begin
+    for (int j = 0; j < FRACTIONS; j++) begin
+      if (s1_first) begin
+        group_lo[j]   = s1_product[j][25:15];
+        group_frac[j] = s1_product[j][14:0];
+        group_step[j] = ({2'b00, s1_product[j][14:0]} + {1'b0, fraction[j]}) > 17'h0_8000;
+      end else begin
+        group_lo[j]   = rank_lo[j];
+        group_frac[j] = rank_frac[j];
+        group_step[j] = rank_step[j];
+      end
+    end
+    group_fraction_last = s1_first ? fraction_last : rank_fraction_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int j = 0; j < FRACTIONS; j++) begin
+        rank_lo[j]   <= '0;
+        rank_frac[j] <= '0;
+        rank_step[j] <= 1'b0;
+      end
+      rank_fraction_last <= '0;
+    end else if (!stall && s1_valid && s1_first) begin
+      for (int j = 0; j < FRACTIONS; j++) begin
+        rank_lo[j]   <= group_lo[j];
+        rank_frac[j] <= group_frac[j];
+        rank_step[j] <= group_step[j];
+      end
+      rank_fraction_last <= group_fraction_last;
+    end
+  end
+
+  // Key decoding
+  logic [31:0] value_even;
+  logic [31:0] value_odd;
+
+  assign value_even = s1_keys[31] ? {1'b0, s1_keys[30:0]}  : ~s1_keys[31:0];
+  assign value_odd  = s1_keys[63] ? {1'b0, s1_keys[62:32]} : ~s1_keys[63:32];
+
+  // x[lo] and x[lo + 1]. With lo odd, x[lo + 1] opens the next beat.
+  logic [31:0] cap_lo     [FRACTIONS];
+  logic [31:0] cap_hi     [FRACTIONS];
+  logic        hi_pending [FRACTIONS];
+  logic        group_open;
+  logic [31:0] take_lo    [FRACTIONS];
+  logic [31:0] take_hi    [FRACTIONS];
+  logic        lo_hit     [FRACTIONS];
+
+  always_comb begin
+    for (int j = 0; j < FRACTIONS; j++) begin
+      lo_hit[j]  = s1_index == group_lo[j][10:1];
+      take_lo[j] = cap_lo[j];
+      take_hi[j] = cap_hi[j];
+      if (lo_hit[j]) begin
+        take_lo[j] = group_lo[j][0] ? value_odd : value_even;
+      end
+      if (lo_hit[j] && !group_lo[j][0]) begin
+        take_hi[j] = value_odd;
+      end else if (hi_pending[j] && !s1_first) begin
+        take_hi[j] = value_even;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int j = 0; j < FRACTIONS; j++) begin
+        cap_lo[j]     <= '0;
+        cap_hi[j]     <= '0;
+        hi_pending[j] <= 1'b0;
+      end
+      group_open <= 1'b0;
+    end else if (!stall && s1_valid) begin
+      for (int j = 0; j < FRACTIONS; j++) begin
+        cap_lo[j]     <= take_lo[j];
+        cap_hi[j]     <= take_hi[j];
+        hi_pending[j] <= lo_hit[j] & group_lo[j][0];
+      end
+      group_open <= ~s1_last;
+    end
+  end
+
+  // ============================================================
+  // Job buffer: one finished group
+  // ============================================================
+
+  // The next group captures while this one issues, so a group's keys are
+  // copied here with its last beat.
+  logic [31:0] job_lo   [FRACTIONS];
+  logic [31:0] job_hi   [FRACTIONS];
+  logic [14:0] job_frac [FRACTIONS];
+  logic        job_step [FRACTIONS];
+  logic [15:0] job_group;
+  logic [3:0]  job_status;
+  logic        job_nodata;
+  logic [1:0]  job_fraction_last;
+  logic        job_load;
+  logic [1:0]  issue_index;
+  logic        issue;
+  logic        issue_last;
+
+  assign job_load    = s1_valid & s1_last & ~stall;
+  assign job_release = issue & issue_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int j = 0; j < FRACTIONS; j++) begin
+        job_lo[j]   <= '0;
+        job_hi[j]   <= '0;
+        job_frac[j] <= '0;
+        job_step[j] <= 1'b0;
+      end
+      job_group         <= '0;
+      job_status        <= '0;
+      job_nodata        <= 1'b0;
+      job_fraction_last <= '0;
+    end else if (job_load) begin
+      for (int j = 0; j < FRACTIONS; j++) begin
+        job_lo[j]   <= take_lo[j];
+        job_hi[j]   <= take_hi[j];
+        job_frac[j] <= group_frac[j];
+        job_step[j] <= group_step[j];
+      end
+      job_group         <= s1_group;
+      job_status        <= s1_status;
+      job_nodata        <= s1_nodata;
+      job_fraction_last <= group_fraction_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_full    <= 1'b0;
+      issue_index <= '0;
+    end else begin
+      job_full <= job_load | (job_full & ~job_release);
+      if (issue) begin
+        issue_index <= issue_last ? 2'd0 : issue_index + 2'd1;
+      end
+    end
+  end
+
+  // ============================================================
+  // Issue: one fraction a cycle while result entries are free
+  // ============================================================
+
+  // An interpolation uses the adder twice, seven cycles apart, so it is
+  // issued only on even cycles and its addition always falls on an odd one.
+  logic        even_cycle;
+  logic [2:0]  tail;
+  logic [2:0]  head;
+  logic [3:0]  entries_used;
+  logic        pop;
+  logic [31:0] issue_lo;
+  logic [31:0] issue_hi;
+  logic [14:0] issue_frac;
+  logic        bypass;
+  logic [3:0]  frac_zeros;
+
+  assign issue_lo   = job_lo[issue_index];
+  assign issue_hi   = job_hi[issue_index];
+  assign issue_frac = job_frac[issue_index];
+  assign issue_last = issue_index == job_fraction_last;
+
+  // With f == 0 the result is x[lo] as it stands, NaN payload included
+  assign bypass = job_nodata | (issue_frac == 15'd0);
+  assign issue  = job_full & (entries_used != 4'(ENTRIES)) & (bypass | even_cycle);
+
+  always_comb begin
+    frac_zeros = 4'd0;
+    for (int i = 0; i < 15; i++) begin
+      if (issue_frac[i]) begin
+        frac_zeros = 4'(14 - i);
+      end
+    end
+  end
+
+  logic        i_valid;
+  logic [2:0]  i_tag;
+  logic [31:0] i_lo;
+  logic [31:0] i_hi;
+  logic [14:0] i_scale_mant;
+  logic [3:0]  i_scale_shift;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      even_cycle    <= 1'b0;
+      i_valid       <= 1'b0;
+      i_tag         <= '0;
+      i_lo          <= '0;
+      i_hi          <= '0;
+      i_scale_mant  <= '0;
+      i_scale_shift <= '0;
+    end else begin
+      even_cycle    <= ~even_cycle;
+      i_valid       <= issue & ~bypass;
+      i_tag         <= tail;
+      i_lo          <= issue_lo;
+      i_hi          <= issue_hi;
+      i_scale_mant  <= issue_frac << frac_zeros;
+      i_scale_shift <= frac_zeros + 4'd1;
+    end
+  end
+
+  // ============================================================
+  // Interpolation: d = x[hi] - x[lo], m = f * d, r = x[lo] + m
+  // ============================================================
+
+  localparam int ADD_STAGES = 4;
+  localparam int MUL_STAGES = 3;
+  localparam int ADD_TURN   = ADD_STAGES + MUL_STAGES - 1;
+  localparam int ALL_STAGES = 2 * ADD_STAGES + MUL_STAGES;
+
+  logic [31:0] adder_a;
+  logic [31:0] adder_b;
+  logic [31:0] adder_sum;
+  logic [31:0] scaled;
+  logic        add_turn;
+  logic [2:0]  add_tag;
+  logic [14:0] scale_mant_delay  [ADD_STAGES];
+  logic [3:0]  scale_shift_delay [ADD_STAGES];
+  logic        valid_delay       [ALL_STAGES];
+  logic [2:0]  tag_delay         [ALL_STAGES];
+  logic [31:0] entry_cont        [ENTRIES];
+
+  // Until its sum arrives, an entry's CONT field holds x[lo]
+  assign add_turn = valid_delay[ADD_TURN];
+  assign add_tag  = tag_delay[ADD_TURN];
+  assign adder_a  = add_turn ? entry_cont[add_tag] : i_hi;
+  assign adder_b  = add_turn ? scaled : {~i_lo[31], i_lo[30:0]};
+
+  fp32_add u_adder (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .a     (adder_a),
+    .b     (adder_b),
+    .sum   (adder_sum)
+  );
+
+  fp32_mul u_scale (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .value       (adder_sum),
+    .scale_mant  (scale_mant_delay[ADD_STAGES-1]),
+    .scale_shift (scale_shift_delay[ADD_STAGES-1]),
+    .product     (scaled)
+  );
+
+  // Fraction and tags beside the arithmetic
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < ADD_STAGES; k++) begin
+        scale_mant_delay[k]  <= '0;
+        scale_shift_delay[k] <= '0;
+      end
+      for (int k = 0; k < ALL_STAGES; k++) begin
+        valid_delay[k] <= 1'b0;
+        tag_delay[k]   <= '0;
+      end
+    end else begin
+      scale_mant_delay[0]  <= i_scale_mant;
+      scale_shift_delay[0] <= i_scale_shift;
+      for (int k = 1; k < ADD_STAGES; k++) begin
+        scale_mant_delay[k]  <= scale_mant_delay[k-1];
+        scale_shift_delay[k] <= scale_shift_delay[k-1];
+      end
+      valid_delay[0] <= i_valid;
+      tag_delay[0]   <= i_tag;
+      for (int k = 1; k < ALL_STAGES; k++) begin
+        valid_delay[k] <= valid_delay[k-1];
+        tag_delay[k]   <= tag_delay[k-1];
+      end
+    end
+  end
+
+  // ============================================================
+  // Result entries
+  // ============================================================
+
+  // An entry is taken at issue, so the arithmetic never waits. A bypassed
+  // fraction is complete at once, the others when their sum arrives.
+  logic [31:0] entry_disc [ENTRIES];
+  logic [21:0] entry_user [ENTRIES];
+  logic        entry_last [ENTRIES];
+  logic        entry_done [ENTRIES];
+  logic        complete;
+  logic [2:0]  complete_tag;
+  logic [31:0] issue_disc;
+
+  assign complete     = valid_delay[ALL_STAGES-1];
+  assign complete_tag = tag_delay[ALL_STAGES-1];
+  assign issue_disc   = job_step[issue_index] ? issue_hi : issue_lo;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < ENTRIES; k++) begin
+        entry_cont[k] <= '0;
+        entry_disc[k] <= '0;
+        entry_user[k] <= '0;
+        entry_last[k] <= 1'b0;
+        entry_done[k] <= 1'b0;
+      end
+    end else begin
+      for (int k = 0; k < ENTRIES; k++) begin
+        if (issue && tail == 3'(k)) begin
+          entry_cont[k] <= job_nodata ? 32'd0 : issue_lo;
+          entry_disc[k] <= job_nodata ? 32'd0 : issue_disc;
+          entry_user[k] <= {job_status, issue_index, job_group};
+          entry_last[k] <= issue_last;
+          entry_done[k] <= bypass;
+        end else if (complete && complete_tag == 3'(k)) begin
+          entry_cont[k] <= adder_sum;
+          entry_done[k] <= 1'b1;
+        end else if (pop && head == 3'(k)) begin
+          entry_done[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail         <= '0;
+      head         <= '0;
+      entries_used <= '0;
+    end else begin
+      if (issue) begin
+        tail <= tail + 3'd1;
+      end
+      if (pop) begin
+        head <= head + 3'd1;
+      end
+      entries_used <= entries_used + {3'd0, issue} - {3'd0, pop};
+    end
+  end
+
+  assign result_valid = rst_n & entry_done[head];
+  assign pop          = result_valid & result_ready;
+  assign result_data  = {entry_disc[head], entry_cont[head]};
+  assign result_user  = entry_user[head];
+  assign result_last  = entry_last[head];
+
+  assign rank_idle = ~s0_valid & ~s1_valid & ~group_open & ~job_full & (entries_used == 4'd0);
 
 endmodule
