@@ -28,10 +28,7 @@ module rank_select (
   input  logic        result_ready,
   output logic [63:0] result_data,
   output logic [21:0] result_user,
-  output logic        result_last,
-
-  // No accepted beat is still waiting for its results to leave
-  output logic        rank_idle
+  output logic        result_last
 );
 
   localparam int FRACTIONS = 4;
@@ -215,7 +212,6 @@ module rank_select (
   logic [31:0] cap_lo     [FRACTIONS];
   logic [31:0] cap_hi     [FRACTIONS];
   logic        hi_pending [FRACTIONS];
-  logic        group_open;
   logic [31:0] take_lo    [FRACTIONS];
   logic [31:0] take_hi    [FRACTIONS];
   logic        lo_hit     [FRACTIONS];
@@ -243,14 +239,12 @@ module rank_select (
         cap_hi[j]     <= '0;
         hi_pending[j] <= 1'b0;
       end
-      group_open <= 1'b0;
     end else if (!stall && s1_valid) begin
       for (int j = 0; j < FRACTIONS; j++) begin
         cap_lo[j]     <= take_lo[j];
         cap_hi[j]     <= take_hi[j];
         hi_pending[j] <= lo_hit[j] & group_lo[j][0];
       end
-      group_open <= ~s1_last;
     end
   end
 
@@ -513,7 +507,5 @@ module rank_select (
   assign result_data  = {entry_disc[head], entry_cont[head]};
   assign result_user  = entry_user[head];
   assign result_last  = entry_last[head];
-
-  assign rank_idle = ~s0_valid & ~s1_valid & ~group_open & ~job_full & (entries_used == 4'd0);
 
 endmodule

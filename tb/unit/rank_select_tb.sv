@@ -54,7 +54,6 @@ module rank_select_tb;
   logic [63:0] result_data;
   logic [21:0] result_user;
   logic        result_last;
-  logic        rank_idle;
 
   rank_select u_rank (
     .clk          (clk),
@@ -75,8 +74,7 @@ module rank_select_tb;
     .result_ready (result_ready),
     .result_data  (result_data),
     .result_user  (result_user),
-    .result_last  (result_last),
-    .rank_idle    (rank_idle)
+    .result_last  (result_last)
   );
 
   // ============================================================
@@ -138,7 +136,7 @@ module rank_select_tb;
       endcase
 
       if (rst_n) begin
-        if ($isunknown({sort_ready, result_valid, rank_idle})) begin
+        if ($isunknown({sort_ready, result_valid})) begin
           $display("ERROR: cycle %0d: a control output is unknown", cycle);
           errors++;
         end
@@ -170,10 +168,6 @@ module rank_select_tb;
             stream_beats++;
           end
         end
-        if (rank_idle && received != promised) begin
-          $display("ERROR: cycle %0d: rank_idle high with %0d beats still owed", cycle, promised - received);
-          errors++;
-        end
         if (errors >= MAX_ERRORS) begin
           $fatal(1, "stopped after %0d errors", errors);
         end
@@ -193,11 +187,6 @@ module rank_select_tb;
       if (waited > TIMEOUT) begin
         $fatal(1, "timeout: %0d of %0d beats received", received, promised);
       end
-    end
-    @(negedge clk);
-    if (!rank_idle) begin
-      $display("ERROR: cycle %0d: rank_idle low after every beat was received", cycle);
-      errors++;
     end
   endtask
 
