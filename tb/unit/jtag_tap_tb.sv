@@ -138,7 +138,10 @@ module jtag_tap_tb;
     mbist_running = 1'b0;
     mbist_record  = '0;
 
-    // Reset with tck stopped
+    // Reset with tck stopped. trst_n starts high so that the simulator
+    // sees the falling edge of the asynchronous reset.
+    trst_n = 1'b1;
+    #1;
     trst_n = 1'b0;
     #20;
     trst_n = 1'b1;

@@ -350,6 +350,11 @@ module top_mbist_tb;
     tms    = 1'b1;
     tdi    = 1'b0;
     rst_n       = 1'b0;
+    grant_rst_n = 1'b1;
+    trst_n      = 1'b1;
+
+    // Asynchronous resets start high so that the simulator sees them fall
+    #1;
     grant_rst_n = 1'b0;
     trst_n      = 1'b0;
     #40;
