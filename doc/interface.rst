@@ -235,7 +235,12 @@ until it is configured.
 
 The TAP follows IEEE 1149.1. The instruction register has 4 bits and
 captures 0b0101. tdo is driven only in Shift-IR and Shift-DR and is 0
-otherwise.
+otherwise. Test-Logic-Reset, whether reached by trst_n or by five tck
+cycles with tms high, clears test_mode and the MBIST enable.
+
+An MBIST run overwrites every macro. The carry table and the lane tables
+are cleared when the MBIST enable is cleared, so no group is carried
+across an MBIST run, and the next batch starts from empty tables.
 
 .. table:: TAP instructions
 
@@ -243,9 +248,9 @@ otherwise.
    Code    Instruction     DR bits  Data register
    ======  ==============  =======  ===================================================================
    0x1     IDCODE          32       0x0A66_A001 (manufacturer field 0x000), loaded by Test-Logic-Reset
-   0x8     TEST_MODE       1        Update-DR sets test_mode to the shifted bit
+   0x8     TEST_MODE       1        captures test_mode, Update-DR sets it to the shifted bit
    0x9     MBIST_CONTROL   1        Update-DR sets the MBIST enable to the shifted bit; captures it
-   0xA     MBIST_RESULT    226      captured results, section 5.1
+   0xA     MBIST_RESULT    227      captured results, section 5.1
    0xF     BYPASS          1        captures 0
    other   BYPASS          1        captures 0
    ======  ==============  =======  ===================================================================
@@ -253,7 +258,7 @@ otherwise.
 5.1 MBIST results
 -----------------
 
-MBIST_RESULT captures 226 bits, shifted out least significant bit first.
+MBIST_RESULT captures 227 bits, shifted out least significant bit first.
 Bit 0 is DONE and bit 1 is RUNNING. Then follow 25 macro records of 9
 bits each, record ``m`` at bits ``2 + 9m`` to ``10 + 9m``: bit 0 of the
 record is FAIL, and bits 8 to 1 are the first failing word address

@@ -169,7 +169,9 @@ ports are listed in its source. The main ones are:
 5 Memory wrappers
 =================
 
-Each wrapper registers the macro inputs after its BIST multiplexer. Read
+Each wrapper registers the macro inputs after its BIST multiplexer. The
+input registers have no reset: every owner holds its request low while in
+reset, so the macro enable is low from the first clock edge. Read
 data is the macro's output: it is valid two cycles after the request
 (one for the input register, one for the macro). A write leaves the read
 data unchanged. In the register file a read and a write of one address at
