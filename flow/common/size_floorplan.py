@@ -1,0 +1,97 @@
+#!/usr/bin/env python3
+# ==============================================================
+# size_floorplan.py
+# Lane core and strip outline from synthesis areas
+# ==============================================================
+"""Prints the lane's core and the top's strip for config.mk.
+
+The lane core holds the synthesized cells, grown by the share that
+repair, the clock tree and scan add, plus its macros, at the planned
+utilization. Its height is chosen so that four lanes side by side under
+the top's band make a strip of about four to one, and is never less than
+the two key-store macros of a column with a routing gap between them.
+"""
+
+import argparse
+import math
+import re
+from pathlib import Path
+
+SITE_HEIGHT = 0.270
+SITE_WIDTH = 0.054
+MANUFACTURING_GRID = 0.001
+
+
+def cell_area(stat_path):
+    """Standard-cell area of a synthesis report, macros left out."""
+    total = 0.0
+    for line in Path(stat_path).read_text().splitlines():
+        found = re.match(r"\s*(\d+)\s+([\d.]+)\s+(\S+)\s*$", line)
+        if not found:
+            continue
+        area, cell = float(found[2]), found[3]
+        if cell != "cells" and not cell.startswith(("fakeram", "fakeregfile", "lane")):
+            total += area
+    return total
+
+
+def macro_size(lef_path):
+    text = Path(lef_path).read_text()
+    found = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text)
+    return float(found[1]), float(found[2])
+
+
+def snap(value, step):
+    return math.ceil(value / step - 1e-9) * step
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lane-stat", required=True)
+    parser.add_argument("--top-stat")
+    parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--utilization", type=float, default=0.53)
+    parser.add_argument("--growth", type=float, default=0.15)
+    parser.add_argument("--top-utilization", type=float, default=0.50)
+    parser.add_argument("--band", type=float, default=33.0, help="top band height when the top has no synthesis yet")
+    parser.add_argument("--channel", type=float, default=6.0)
+    parser.add_argument("--margin", type=float, default=1.08)
+    args = parser.parse_args()
+
+    lef = Path(args.lef_dir)
+    store_w, store_h = macro_size(lef / "fakeram_256x64.lef")
+    runs_w, runs_h = macro_size(lef / "fakeram7_64x28.lef")
+    counter_w, counter_h = macro_size(lef / "fakeregfile_64x64.lef")
+
+    # Lane core area
+    lane_cells = cell_area(args.lane_stat)
+    lane_macros = 4 * store_w * store_h + runs_w * runs_h
+    lane_core = (lane_cells * (1 + args.growth) + lane_macros) / args.utilization
+
+    # Top band height over the strip's width, found by iteration
+    top_cells = cell_area(args.top_stat) if args.top_stat else None
+    top_macros = 4 * counter_w * counter_h + runs_w * runs_h
+    band = args.band
+    for _ in range(20):
+        height = (-band + math.sqrt(band * band + 4 * lane_core)) / 2
+        height = max(height, 2 * store_h + 4 * SITE_HEIGHT)
+        height = snap(height, 2 * SITE_HEIGHT)
+        width = snap(lane_core / height, 4 * SITE_WIDTH)
+        lane_die_w = width + 2 * args.margin
+        lane_die_h = height + 2 * args.margin
+        strip_w = 4 * lane_die_w + 3 * args.channel + 2 * args.margin
+        if top_cells is None:
+            break
+        band_area = (top_cells * (1 + args.growth) + top_macros) / args.top_utilization
+        band = snap(band_area / (strip_w - 2 * args.margin), 2 * SITE_HEIGHT)
+    strip_h = band + lane_die_h + args.margin
+
+    print(f"# lane cells {lane_cells:.0f} um2, macros {lane_macros:.0f} um2, core {lane_core:.0f} um2")
+    print(f"LANE_DIE_AREA  = 0 0 {lane_die_w:.3f} {lane_die_h:.3f}")
+    print(f"LANE_CORE_AREA = {args.margin:.3f} {args.margin:.3f} {args.margin + width:.3f} {args.margin + height:.3f}")
+    print(f"# top band {band:.2f} um, strip {strip_w:.2f} x {strip_h:.2f} um, aspect {strip_w / strip_h:.2f}")
+    print(f"TOP_DIE_AREA   = 0 0 {strip_w:.3f} {strip_h:.3f}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,66 @@
+# ==============================================================
+# macros.tcl
+# Lane macro placement, found by master name
+# ==============================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+
+set site_width 0.054
+set row_height 0.270
+
+proc instances_of {block master_name} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# --------------------------------------------------------------
+# Key store
+# --------------------------------------------------------------
+# Macros 0 and 1 (side 0) stand in the west column, 2 and 3 (side 1) in
+# the east column, one flush with the south core edge and one with the
+# north. All pins are on a macro's left edge, so the west column is
+# mirrored about its vertical axis to turn the pins toward the centre.
+set store [instances_of $block fakeram_256x64]
+if {[llength $store] != 4} {
+  error "macros.tcl: expected 4 fakeram_256x64 instances, found [llength $store]"
+}
+set store_cell   [[$block findInst [lindex $store 0]] getMaster]
+set store_width  [expr {[$store_cell getWidth] / double($dbu)}]
+set store_height [expr {[$store_cell getHeight] / double($dbu)}]
+
+set west_x $core_lx
+set east_x [expr {floor(($core_ux - $store_width) / $site_width) * $site_width}]
+set south_y $core_ly
+set north_y [expr {$core_ly + floor(($core_uy - $core_ly - $store_height) / $row_height) * $row_height}]
+
+place_macro -macro_name [lindex $store 0] -location [list $west_x $south_y] -orientation MY -exact
+place_macro -macro_name [lindex $store 1] -location [list $west_x $north_y] -orientation MY -exact
+place_macro -macro_name [lindex $store 2] -location [list $east_x $south_y] -orientation R0 -exact
+place_macro -macro_name [lindex $store 3] -location [list $east_x $north_y] -orientation R0 -exact
+
+# --------------------------------------------------------------
+# Run table
+# --------------------------------------------------------------
+# Centre of the south edge, between the two key-store columns.
+set runs [instances_of $block fakeram7_64x28]
+if {[llength $runs] != 1} {
+  error "macros.tcl: expected 1 fakeram7_64x28 instance, found [llength $runs]"
+}
+set runs_width [expr {[[[$block findInst $runs] getMaster] getWidth] / double($dbu)}]
+set runs_x [expr {round(($core_lx + $core_ux - $runs_width) / 2 / $site_width) * $site_width}]
+place_macro -macro_name $runs -location [list $runs_x $south_y] -orientation R0 -exact
+
+foreach name [concat $store $runs] {
+  [$block findInst $name] setPlacementStatus FIRM
+}

@@ -1,0 +1,103 @@
+# ==============================================================
+# level.mk
+# Synthesis and layout of one level (LEVEL=lane or aggregator)
+# ==============================================================
+
+LEVEL ?= lane
+ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export FLOW_HOME ?= /opt/orfs/flow
+export NUM_CORES ?= 4
+
+include $(ROOT)/tools/flow.mk
+include $(ROOT)/flow/$(LEVEL)/config.mk
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+include $(PLATFORM_DIR)/config.mk
+
+BUILD_DIR   := $(ROOT)/build/$(LEVEL)
+SYNTH_DIR   := $(BUILD_DIR)/synth
+ORFS_DIR    := $(BUILD_DIR)/orfs
+RESULTS     := $(ORFS_DIR)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+SYNTH_FILES ?= $(VERILOG_FILES)
+
+# The platform bars DFFHQx4, which has no scan twin, only in its own
+# synthesis; the list is given on the command line so it holds in
+# layout too. Scan flops and clock gates stay free for resizing.
+LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
+
+# --------------------------------------------------------------
+# Synthesis
+# --------------------------------------------------------------
+.PHONY: synth
+synth: $(BUILD_DIR)/synth.v
+
+$(BUILD_DIR)/synth.v: $(SYNTH_FILES) $(SDC_FILE) $(ROOT)/tools/synth.tcl $(ROOT)/flow/$(LEVEL)/config.mk
+	mkdir -p $(SYNTH_DIR)
+	DESIGN_NAME=$(DESIGN_NAME) SYNTH_DIR=$(SYNTH_DIR) SDC_FILE=$(SDC_FILE) SDC_MODE=$(SDC_MODE) \
+	SYNTH_FILES="$(SYNTH_FILES)" SYNTH_LIBS="$(WC_NLDM_LIB_FILES)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	SYNTH_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" DONT_USE_CELLS="$(LAYOUT_DONT_USE) SDF* ICG*" \
+	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
+	cp $(SYNTH_DIR)/synth.v $@
+
+# --------------------------------------------------------------
+# Layout
+# --------------------------------------------------------------
+ORFS = $(MAKE) --no-print-directory -C $(BUILD_DIR) -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(ROOT)/flow/$(LEVEL)/config.mk WORK_HOME=$(ORFS_DIR) \
+       SYNTH_NETLIST_FILES=$(BUILD_DIR)/synth.v DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+
+.PHONY: floorplan place cts route finish
+floorplan place cts route finish: $(BUILD_DIR)/synth.v
+	$(ORFS) $@
+
+# Placed and final layouts leave the flow as DEF.
+$(BUILD_DIR)/placed.def: $(RESULTS)/3_place.odb
+	ODB=$< DEF=$@ $(LAYOUT_SHELL) $(ROOT)/flow/common/write_def.tcl
+
+$(BUILD_DIR)/final.def: $(RESULTS)/6_final.odb
+	ODB=$< DEF=$@ $(LAYOUT_SHELL) $(ROOT)/flow/common/write_def.tcl
+
+$(RESULTS)/3_place.odb: $(BUILD_DIR)/synth.v
+	$(ORFS) place
+
+$(RESULTS)/6_final.odb: $(BUILD_DIR)/synth.v
+	$(ORFS) finish
+
+# --------------------------------------------------------------
+# Slow-corner timing of a stage in every sign-off mode
+# --------------------------------------------------------------
+MODES  = func shift capture mbist
+STAGE ?= 3_place
+
+.PHONY: timing
+timing: $(RESULTS)/$(STAGE).odb
+	mkdir -p $(BUILD_DIR)/timing
+	for mode in $(MODES); do \
+	  SDC_MODE=$$mode ODB=$< SDC_FILE=$(SDC_FILE) LIBS="$(SLOW_LIB_FILES)" \
+	  PROPAGATED=$(if $(filter 3_%,$(STAGE)),0,1) \
+	  $(LAYOUT_SHELL) $(ROOT)/flow/common/mode_timing.tcl > $(BUILD_DIR)/timing/$(STAGE)_$$mode.rpt 2>&1 || exit 1; \
+	done
+	grep -h "^MODE" $(BUILD_DIR)/timing/$(STAGE)_*.rpt | tee $(BUILD_DIR)/timing/$(STAGE).summary
+
+# --------------------------------------------------------------
+# Views of a hardened block for the level above
+# --------------------------------------------------------------
+VIEW_STAGE ?= 6_final
+VIEW_LIBS_slow    = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+VIEW_LIBS_typical = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
+VIEW_LIBS_fast    = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+.PHONY: views
+views: $(RESULTS)/$(VIEW_STAGE).odb
+	for role in slow typical fast; do \
+	  case $$role in slow) libs="$(VIEW_LIBS_slow)";; typical) libs="$(VIEW_LIBS_typical)";; fast) libs="$(VIEW_LIBS_fast)";; esac; \
+	  SDC_MODE=func SDC_VIEWS=1 ODB=$< SDC_FILE=$(SDC_FILE) LIBS="$$libs" ROLE=$$role DESIGN_NAME=$(DESIGN_NAME) \
+	  PROPAGATED=$(if $(filter 3_%,$(VIEW_STAGE)),0,1) SPEF=$(RESULTS)/6_final.spef \
+	  LIB_OUT=$(BUILD_DIR)/$(DESIGN_NAME)_$$role.lib \
+	  $(LAYOUT_SHELL) $(ROOT)/flow/common/write_views.tcl > $(BUILD_DIR)/views_$$role.log 2>&1 || (tail -20 $(BUILD_DIR)/views_$$role.log; exit 1); \
+	done
+	ODB=$< LEF_OUT=$(BUILD_DIR)/$(DESIGN_NAME).lef $(LAYOUT_SHELL) $(ROOT)/flow/common/write_lef.tcl > $(BUILD_DIR)/views_lef.log 2>&1
+
+.PHONY: placed-def final-def
+placed-def: $(BUILD_DIR)/placed.def
+final-def: $(BUILD_DIR)/final.def
