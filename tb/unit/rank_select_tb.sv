@@ -16,11 +16,14 @@ module rank_select_tb;
   localparam logic [3:0] RECORD_END    = 4'hF;
 
   // Stream and measure keep both valid and ready high, measure also
-  // counts the cycles of its batch.
+  // counts the cycles of its batch. A reset batch is cut short by a reset
+  // after a few beats, and its remaining beats are dropped.
+  localparam int RESET_AFTER_MAX = 12;
   localparam logic [3:0] MODE_RANDOM       = 4'd0;
   localparam logic [3:0] MODE_STREAM       = 4'd1;
   localparam logic [3:0] MODE_BACKPRESSURE = 4'd2;
   localparam logic [3:0] MODE_MEASURE      = 4'd3;
+  localparam logic [3:0] MODE_RESET        = 4'd4;
 
   logic clk;
   logic rst_n;
@@ -101,6 +104,9 @@ module rank_select_tb;
   int          stream_beats;
   int          stream_stalls;
   int          stream_batches;
+  int          batch_end;
+  int          reset_countdown;
+  int          resets;
 
   function automatic int fraction_beats(logic [2:0] count_field);
     if (count_field == 3'd0) begin
@@ -134,6 +140,14 @@ module rank_select_tb;
         MODE_BACKPRESSURE: result_ready = $urandom_range(99) < 15;
         default:           result_ready = $urandom_range(99) < 70;
       endcase
+
+      if (!rst_n && (sort_ready || result_valid)) begin
+        $display("ERROR: cycle %0d: sort_ready or result_valid high in reset", cycle);
+        errors++;
+      end
+      if (!rst_n) begin
+        held_valid = 1'b0;
+      end
 
       if (rst_n) begin
         if ($isunknown({sort_ready, result_valid})) begin
@@ -244,8 +258,20 @@ module rank_select_tb;
     stream_batches++;
   endtask
 
+  // Reset in mid-batch, then skip to the next batch's beats
+  task automatic reset_in_batch();
+    sort_valid = 1'b0;
+    rst_n      = 1'b0;
+    repeat (RESET_CYCLES) @(negedge clk);
+    rst_n    = 1'b1;
+    received = batch_end;
+    promised = batch_end;
+    resets++;
+  endtask
+
   task automatic start_batch(logic [3:0] batch_mode, logic [66:0] batch_config);
     mode                = batch_mode;
+    reset_countdown     = $urandom_range(RESET_AFTER_MAX, 1);
     stream_first_beat   = -1;
     stream_first_result = 0;
     stream_last_result  = 0;
@@ -283,6 +309,8 @@ module rank_select_tb;
     promised       = 0;
     mode           = MODE_RANDOM;
     stream_batches = 0;
+    batch_end      = 0;
+    resets         = 0;
     stimulus_file  = "rank_select_stimulus.hex";
     expected_file  = "rank_select_expected.hex";
 
@@ -304,9 +332,20 @@ module rank_select_tb;
             report_stream();
           end
           beats_per_group = fraction_beats(record[66:64]);
+          batch_end += int'(record[119:96]);
           start_batch(record[123:120], record[66:0]);
         end
         RECORD_BEAT: begin
+          if (mode == MODE_RESET && reset_countdown == 0) begin
+            continue;
+          end
+          if (mode == MODE_RESET) begin
+            reset_countdown--;
+            if (reset_countdown == 0) begin
+              reset_in_batch();
+              continue;
+            end
+          end
           send_beat(record[97:0]);
           if (record[96]) begin
             promised += beats_per_group;
@@ -329,6 +368,7 @@ module rank_select_tb;
             $display("ERROR: no batch was measured");
             errors++;
           end
+          $display("resets in mid-batch: %0d", resets);
           if (errors != 0) begin
             $fatal(1, "FAIL: %0d errors, %0d beats checked", errors, received);
           end

@@ -27,6 +27,7 @@ MODE_RANDOM = 0
 MODE_STREAM = 1
 MODE_BACKPRESSURE = 2
 MODE_MEASURE = 3
+MODE_RESET = 4
 
 
 # --------------------------------------------------------------
@@ -180,8 +181,15 @@ class Vectors:
         self.expected = []
         self.fractions = [16384, 0, 0, 0]
         self.count_field = 1
+        self.config_index = None
+        self.batch_mode = MODE_RANDOM
+        self.reset_ranges = []
 
     def config(self, fractions, count_field, mode):
+        self.close_batch()
+        self.config_index = len(self.stimulus)
+        self.batch_start = len(self.expected)
+        self.batch_mode = mode
         self.fractions = list(fractions)
         self.count_field = count_field
         word = 0
@@ -219,7 +227,16 @@ class Vectors:
         user = (status << 18) | (index << 16) | group
         self.expected.append((int(last) << 86) | (user << 64) | data)
 
+    def close_batch(self):
+        # Bits [119:96] of a configuration record count its batch's beats
+        if self.config_index is not None:
+            beats = len(self.expected) - self.batch_start
+            self.stimulus[self.config_index] |= beats << 96
+            if self.batch_mode == MODE_RESET:
+                self.reset_ranges.append(range(self.batch_start, len(self.expected)))
+
     def end(self):
+        self.close_batch()
         self.stimulus.append(RECORD_END << 124)
         self.expected.append(1 << 95)
 
@@ -334,13 +351,17 @@ def main():
     vectors = Vectors()
     directed_batches(vectors, rng)
     stream_batch(vectors, rng, 64)
-    modes = [MODE_RANDOM, MODE_RANDOM, MODE_BACKPRESSURE, MODE_STREAM]
+    modes = [MODE_RANDOM, MODE_RANDOM, MODE_BACKPRESSURE, MODE_STREAM, MODE_RANDOM, MODE_RESET]
     for index in range(args.batches):
         random_batch(vectors, rng, rng.randint(1, 40), modes[index % len(modes)])
     stream_batch(vectors, rng, 32)
     vectors.end()
 
-    if 0 <= args.mutate < len(vectors.expected) - 1:
+    if args.mutate >= 0:
+        if args.mutate >= len(vectors.expected) - 1:
+            sys.exit(f"--mutate {args.mutate}: only {len(vectors.expected) - 1} beats")
+        if any(args.mutate in beats for beats in vectors.reset_ranges):
+            sys.exit(f"--mutate {args.mutate}: the beat lies in a batch that a reset may cut")
         vectors.expected[args.mutate] ^= 1
 
     command = " ".join(["tests/cases/fp32_lerp_vectors.py"] + sys.argv[1:])
