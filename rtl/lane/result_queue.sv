@@ -99,21 +99,14 @@ module result_queue (
   // Output register
   // ------------------------------------------------------------
   // out_ready is not registered at the lane port: it reaches the pop
-  // condition and this clock gate through a few gates, so that a beat
-  // can leave every cycle under the valid and ready handshake.
-  logic out_clk;
-
-  clock_gate u_out_gate (
-    .clk       (clk),
-    .enable    (pop || !rst_n),
-    .test_mode (test_mode),
-    .gated_clk (out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
+  // condition through a few gates, so that a beat can leave every cycle
+  // under the valid and ready handshake. The output register has no
+  // clock gate, because the gate's delay would come out of the output
+  // budget.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       {out_last, out_user, out_data} <= '0;
-    end else begin
+    end else if (pop) begin
       {out_last, out_user, out_data} <= entry[read_pointer];
     end
   end
