@@ -1,0 +1,121 @@
+// ==============================================================
+// word_walker.sv
+// Word addresses over up to three key-store segments
+// ==============================================================
+
+module word_walker (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // Walk: skip words of the segment chain, then give count words
+  input  logic             load,
+  input  logic [2:0][9:0]  load_base,
+  input  logic [2:0][10:0] load_length,
+  input  logic [10:0]      load_skip,
+  input  logic [10:0]      load_count,
+
+  input  logic             step,
+  output logic             busy,
+  output logic             valid,
+  output logic [9:0]       word,
+  output logic [1:0]       segment,
+  output logic             segment_first,
+  output logic             segment_last,
+  output logic             last
+);
+
+  logic [2:0][9:0]  base;
+  logic [2:0][10:0] length;
+  logic [1:0]       current;
+  logic [10:0]      segment_left;
+  logic [10:0]      left;
+  logic [10:0]      skip_left;
+  logic             seeking;
+  logic [1:0]       first_used;
+  logic [1:0]       next_used;
+
+  // ------------------------------------------------------------
+  // Segment order, empty segments passed over
+  // ------------------------------------------------------------
+  always_comb begin
+    if (load_length[0] != '0) begin
+      first_used = 2'd0;
+    end else if (load_length[1] != '0) begin
+      first_used = 2'd1;
+    end else begin
+      first_used = 2'd2;
+    end
+  end
+
+  always_comb begin
+    if (current == 2'd0 && length[1] != '0) begin
+      next_used = 2'd1;
+    end else begin
+      next_used = 2'd2;
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Walk state
+  // ------------------------------------------------------------
+  // A walk without a skip starts at once. A skip moves through one
+  // segment a cycle before the first word is given.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      base         <= '0;
+      length       <= '0;
+      current      <= '0;
+      segment_left <= '0;
+      left         <= '0;
+      skip_left    <= '0;
+      seeking      <= 1'b0;
+      word         <= '0;
+    end else if (load) begin
+      base      <= load_base;
+      length    <= load_length;
+      left      <= load_count;
+      skip_left <= load_skip;
+      if (load_skip == '0) begin
+        seeking      <= 1'b0;
+        current      <= first_used;
+        word         <= load_base[first_used];
+        segment_left <= load_length[first_used];
+      end else begin
+        seeking <= 1'b1;
+        current <= 2'd0;
+      end
+    end else if (seeking) begin
+      if (skip_left >= length[current] && current != 2'd2) begin
+        skip_left <= skip_left - length[current];
+        current   <= current + 2'd1;
+      end else begin
+        seeking      <= 1'b0;
+        word         <= base[current] + skip_left[9:0];
+        segment_left <= length[current] - skip_left;
+      end
+    end else if (step) begin
+      left <= left - 11'd1;
+      if (segment_left == 11'd1) begin
+        current      <= next_used;
+        word         <= base[next_used];
+        segment_left <= length[next_used];
+      end else begin
+        word         <= word + 10'd1;
+        segment_left <= segment_left - 11'd1;
+      end
+    end
+  end
+
+  assign busy          = seeking || left != '0;
+  assign valid         = !seeking && left != '0;
+  assign segment       = current;
+  assign segment_first = segment_left == length[current];
+  assign segment_last  = segment_left == 11'd1;
+  assign last          = left == 11'd1;
+
+  // A step is taken only on a word that is there, and a new walk
+  // may be loaded with the step of the last word
+  assert property (@(posedge clk) disable iff (!rst_n) step |-> valid);
+  assert property (@(posedge clk) disable iff (!rst_n) step && load |-> last);
+
+endmodule

@@ -1,0 +1,607 @@
+// ==============================================================
+// final_pass_tb.sv
+// Final pass on the key store against a reference sort
+// ==============================================================
+
+module final_pass_tb #(
+  parameter int W = 8
+);
+
+  localparam logic [31:0] PAD_KEY = 32'hFFFF_FFFF;
+
+  // ------------------------------------------------------------
+  // Clock, reset and the unit
+  // ------------------------------------------------------------
+  logic clk;
+  logic rst_n;
+
+  initial begin
+    clk = 1'b0;
+    forever #5 clk = !clk;
+  end
+
+  logic        plan_clear;
+  logic        plan_load;
+  logic [10:0] plan_count0;
+  logic        plan_final;
+  logic [6:0]  group_count;
+  logic [9:0]  carry_words;
+  logic        final_busy;
+  logic        final_done;
+  logic        run_read;
+  logic [5:0]  run_index;
+  logic [27:0] run_entry;
+  logic [15:0] run_group;
+  logic [10:0] run_carry_count;
+  logic [5:0]  fill_index;
+  logic [10:0] fill_count0;
+  logic [10:0] fill_count1;
+  logic [1:0]  fill_over;
+  logic        fp_rd_valid;
+  logic [9:0]  fp_rd_word;
+  logic [63:0] fp_rd_data;
+  logic        fp_rd_data_valid;
+  logic        fp_wr_valid;
+  logic [9:0]  fp_wr_word;
+  logic [63:0] fp_wr_data;
+  logic        sort_valid;
+  logic        sort_ready;
+  logic        sort_first;
+  logic        sort_last;
+  logic [63:0] sort_keys;
+  logic [15:0] sort_group;
+  logic [10:0] sort_count;
+  logic [3:0]  sort_status;
+  logic        sort_nodata;
+
+  final_pass #(.W(W)) u_final (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .plan_clear       (plan_clear),
+    .plan_load        (plan_load),
+    .plan_count0      (plan_count0),
+    .plan_final       (plan_final),
+    .group_count      (group_count),
+    .carry_words      (carry_words),
+    .final_busy       (final_busy),
+    .final_done       (final_done),
+    .run_read         (run_read),
+    .run_index        (run_index),
+    .run_entry        (run_entry),
+    .run_group        (run_group),
+    .run_carry_count  (run_carry_count),
+    .fill_index       (fill_index),
+    .fill_count0      (fill_count0),
+    .fill_count1      (fill_count1),
+    .fill_over        (fill_over),
+    .fp_rd_valid      (fp_rd_valid),
+    .fp_rd_word       (fp_rd_word),
+    .fp_rd_data       (fp_rd_data),
+    .fp_rd_data_valid (fp_rd_data_valid),
+    .fp_wr_valid      (fp_wr_valid),
+    .fp_wr_word       (fp_wr_word),
+    .fp_wr_data       (fp_wr_data),
+    .sort_valid       (sort_valid),
+    .sort_ready       (sort_ready),
+    .sort_first       (sort_first),
+    .sort_last        (sort_last),
+    .sort_keys        (sort_keys),
+    .sort_group       (sort_group),
+    .sort_count       (sort_count),
+    .sort_status      (sort_status),
+    .sort_nodata      (sort_nodata)
+  );
+
+  // Key store with the macro models, preloaded through the writer port
+  logic [1:0]  wr_valid;
+  logic [9:0]  wr_word0;
+  logic [9:0]  wr_word1;
+  logic [63:0] wr_data0;
+  logic [63:0] wr_data1;
+
+  key_store u_store (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .wr_valid         (wr_valid),
+    .wr_word0         (wr_word0),
+    .wr_word1         (wr_word1),
+    .wr_data0         (wr_data0),
+    .wr_data1         (wr_data1),
+    .fp_rd_valid      (fp_rd_valid),
+    .fp_rd_word       (fp_rd_word),
+    .fp_wr_valid      (fp_wr_valid),
+    .fp_wr_word       (fp_wr_word),
+    .fp_wr_data       (fp_wr_data),
+    .fp_rd_data       (fp_rd_data),
+    .fp_rd_data_valid (fp_rd_data_valid),
+    .bist_mode        (1'b0),
+    .bist_req         (4'b0),
+    .bist_write       (4'b0),
+    .bist_addr        (32'b0),
+    .bist_wdata       (256'b0),
+    .bist_rdata       ()
+  );
+
+  function automatic logic [63:0] store_word(int address);
+    int line;
+    line = (address >> 1) & 255;
+    case ({address[9], address[0]})
+      2'd0:    return u_store.g_macro[0].u_sram.u_macro.memory[line];
+      2'd1:    return u_store.g_macro[1].u_sram.u_macro.memory[line];
+      2'd2:    return u_store.g_macro[2].u_sram.u_macro.memory[line];
+      default: return u_store.g_macro[3].u_sram.u_macro.memory[line];
+    endcase
+  endfunction
+
+  // ------------------------------------------------------------
+  // Run table and fill counts, two cycles after the index
+  // ------------------------------------------------------------
+  logic [27:0] table_entry [64];
+  logic [15:0] table_group [64];
+  logic [10:0] table_carry [64];
+  logic [10:0] table_fill0 [64];
+  logic [10:0] table_fill1 [64];
+  logic [5:0]  run_index_q;
+  logic [5:0]  fill_index_q;
+
+  always @(posedge clk) begin
+    run_index_q     <= run_index;
+    fill_index_q    <= fill_index;
+    run_entry       <= table_entry[run_index_q];
+    run_group       <= table_group[run_index_q];
+    run_carry_count <= table_carry[run_index_q];
+    fill_count0     <= table_fill0[fill_index_q];
+    fill_count1     <= table_fill1[fill_index_q];
+    fill_over       <= '0;
+  end
+
+  // ------------------------------------------------------------
+  // Batch model
+  // ------------------------------------------------------------
+  class group_model;
+    int          id;
+    int          status;
+    bit          carried;
+    bit          continuing;
+    bit          mismatch;
+    logic [31:0] side0 [$];
+    logic [31:0] side1 [$];
+    logic [31:0] carried_keys [$];
+    logic [31:0] sorted [$];
+
+    function int new_count();
+      return side0.size() + side1.size();
+    endfunction
+
+    function int total();
+      return new_count() + carried_keys.size();
+    endfunction
+
+    function bit nodata();
+      return status == 1 || mismatch || (new_count() == 0 && !carried);
+    endfunction
+
+    function bit stored();
+      return continuing && status == 0 && !mismatch;
+    endfunction
+  endclass
+
+  group_model  batch [$];
+  group_model  carry_next [$];
+  logic [31:0] expected_keys [$];
+  int          expected_group [$];
+  int          expected_count [$];
+  int          expected_status [$];
+  bit          expected_nodata [$];
+  bit          expected_first [$];
+  bit          expected_last [$];
+  int          errors;
+  int          beats_checked;
+  int          ready_percent;
+  int          group_serial;
+
+  function automatic logic [31:0] random_key(int spread);
+    case ($urandom_range(0, 9))
+      0:       return PAD_KEY;
+      1:       return 32'h0;
+      2:       return 32'hFFFF_FFFE;
+      default: return spread == 0 ? $urandom() : 32'h4000_0000 + $urandom_range(0, spread);
+    endcase
+  endfunction
+
+  function automatic int words(int keys);
+    return (keys + 1) / 2;
+  endfunction
+
+  // Capacity rule of the planner for the lane, with the group added
+  function automatic bit fits(group_model candidate, int carry_area);
+    int side0;
+    int side1;
+    int merge;
+    int count;
+    side0 = carry_area;
+    side1 = 0;
+    merge = 0;
+    count = 0;
+    foreach (batch[i]) begin
+      side0 += words(batch[i].side0.size());
+      side1 += words(batch[i].side1.size());
+      if (batch[i].new_count() > 2 * W && words(batch[i].new_count()) > merge) begin
+        merge = words(batch[i].new_count());
+      end
+      count++;
+    end
+    side0 += words(candidate.side0.size());
+    side1 += words(candidate.side1.size());
+    if (candidate.new_count() > 2 * W && words(candidate.new_count()) > merge) begin
+      merge = words(candidate.new_count());
+    end
+    return count < 64 && side0 <= 512 && side1 <= 512 && side0 + side1 + merge <= 1024;
+  endfunction
+
+  task automatic fill_group(group_model g, int count0, int count1, int spread);
+    g.side0 = {};
+    g.side1 = {};
+    for (int i = 0; i < count0; i++) begin
+      g.side0.push_back(random_key(spread));
+    end
+    for (int i = 0; i < count1; i++) begin
+      g.side1.push_back(random_key(spread));
+    end
+  endtask
+
+  // Continuing groups of the last batch come first, then new groups
+  // of the given sizes while they fit
+  task automatic make_batch(int small_groups, int max_small, int large_groups, int continue_percent,
+                            int spread, bit even_split);
+    int carry_area;
+    int carry_total;
+    int carry_entries;
+    batch      = {};
+    carry_area = 0;
+    foreach (carry_next[i]) begin
+      carry_area += words(carry_next[i].sorted.size());
+    end
+    foreach (carry_next[i]) begin
+      group_model g;
+      g              = new();
+      g.id           = carry_next[i].id;
+      g.carried      = 1'b1;
+      g.carried_keys = carry_next[i].sorted;
+      if ($urandom_range(0, 9) == 0) begin
+        g.status = 1;
+      end else begin
+        fill_group(g, $urandom_range(0, 3) == 0 ? 0 : $urandom_range(0, 40),
+                   $urandom_range(0, 3) == 0 ? 0 : $urandom_range(0, 40), spread);
+        if ($urandom_range(0, 5) == 0) begin
+          fill_group(g, $urandom_range(100, 300), $urandom_range(0, 200), spread);
+        end
+        if (!fits(g, carry_area)) begin
+          fill_group(g, 0, 0, spread);
+        end
+      end
+      batch.push_back(g);
+    end
+    carry_next = {};
+
+    for (int i = 0; i < small_groups + large_groups; i++) begin
+      group_model g;
+      int         count;
+      g    = new();
+      g.id = group_serial++;
+      if (i < large_groups) begin
+        count = $urandom_range(300, 1024);
+      end else begin
+        count = $urandom_range(1, max_small);
+      end
+      if (even_split) begin
+        fill_group(g, count / 2, count - count / 2, spread);
+      end else begin
+        int count0;
+        count0 = $urandom_range(0, count);
+        fill_group(g, count0, count - count0, spread);
+      end
+      if (fits(g, carry_area)) begin
+        batch.push_back(g);
+      end
+    end
+
+    // Continue, carry-table room and mismatch
+    carry_total   = 0;
+    carry_entries = 0;
+    foreach (batch[i]) begin
+      group_model g;
+      g = batch[i];
+      if (g.status == 0 && $urandom_range(1, 100) <= continue_percent) begin
+        if (carry_entries < 64 && g.total() <= 1024 && carry_total + words(g.total()) <= 512) begin
+          g.continuing   = 1'b1;
+          carry_total   += words(g.total());
+          carry_entries += 1;
+        end else begin
+          g.status = 2;
+        end
+      end else if (g.status == 0 && !g.carried && g.new_count() != 0 && $urandom_range(0, 29) == 0) begin
+        g.mismatch = 1'b1;
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------
+  // Loading a batch: plan loads, key-store words and run table
+  // ------------------------------------------------------------
+  task automatic write_word(int side, int address, logic [63:0] data);
+    @(negedge clk);
+    wr_valid = '0;
+    if (side == 0) begin
+      wr_valid[0] = 1'b1;
+      wr_word0    = 10'(address);
+      wr_data0    = data;
+    end else begin
+      wr_valid[1] = 1'b1;
+      wr_word1    = 10'(address);
+      wr_data1    = data;
+    end
+  endtask
+
+  task automatic load_batch(output int carry_area);
+    int side0_used;
+    int side1_used;
+    carry_area = 0;
+    foreach (batch[i]) begin
+      if (batch[i].carried) begin
+        carry_area += words(batch[i].carried_keys.size());
+      end
+    end
+
+    @(negedge clk);
+    plan_clear = 1'b1;
+    @(negedge clk);
+    plan_clear = 1'b0;
+    foreach (batch[i]) begin
+      group_model g;
+      g = batch[i];
+      @(negedge clk);
+      plan_load   = 1'b1;
+      plan_count0 = 11'(g.side0.size());
+      table_entry[i] = {2'b00, 2'(g.status), g.carried, g.continuing, 11'(g.side1.size()), 11'(g.side0.size())};
+      table_group[i] = 16'(g.id);
+      table_carry[i] = g.carried ? 11'(g.carried_keys.size()) : '0;
+      table_fill0[i] = 11'(g.side0.size());
+      table_fill1[i] = 11'(g.side1.size()) + (g.mismatch ? 11'd1 : 11'd0);
+    end
+    @(negedge clk);
+    plan_load = 1'b0;
+
+    // Side regions as the writer leaves them
+    side0_used = carry_area;
+    side1_used = 0;
+    foreach (batch[i]) begin
+      group_model g;
+      g = batch[i];
+      for (int k = 0; k < g.side0.size(); k += 2) begin
+        write_word(0, side0_used + k / 2,
+                   {k + 1 < g.side0.size() ? g.side0[k + 1] : PAD_KEY, g.side0[k]});
+      end
+      for (int k = 0; k < g.side1.size(); k += 2) begin
+        write_word(1, 1023 - side1_used - k / 2,
+                   {k + 1 < g.side1.size() ? g.side1[k + 1] : PAD_KEY, g.side1[k]});
+      end
+      side0_used += words(g.side0.size());
+      side1_used += words(g.side1.size());
+    end
+    @(negedge clk);
+    wr_valid = '0;
+  endtask
+
+  // Expected stream, and the next batch's carried groups
+  task automatic expect_batch();
+    foreach (batch[i]) begin
+      group_model  g;
+      logic [31:0] all [$];
+      g   = batch[i];
+      all = {g.side0, g.side1, g.carried_keys};
+      all.sort();
+      g.sorted = all;
+      if (g.nodata()) begin
+        expected_keys.push_back('0);
+        expected_keys.push_back('0);
+        expected_group.push_back(g.id);
+        expected_count.push_back(g.total());
+        expected_status.push_back(g.status == 1 ? 1 : 3);
+        expected_nodata.push_back(1'b1);
+        expected_first.push_back(1'b1);
+        expected_last.push_back(1'b1);
+      end else if (g.stored()) begin
+        carry_next.push_back(g);
+      end else begin
+        for (int k = 0; k < all.size(); k += 2) begin
+          expected_keys.push_back(all[k]);
+          expected_keys.push_back(k + 1 < all.size() ? all[k + 1] : PAD_KEY);
+          expected_group.push_back(g.id);
+          expected_count.push_back(all.size());
+          expected_status.push_back(g.status);
+          expected_nodata.push_back(1'b0);
+          expected_first.push_back(k == 0);
+          expected_last.push_back(k + 2 >= all.size());
+        end
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------
+  // Sorted stream checker
+  // ------------------------------------------------------------
+  always @(negedge clk) begin
+    sort_ready <= $urandom_range(1, 100) <= ready_percent;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && sort_valid && sort_ready) begin
+      if (expected_group.size() == 0) begin
+        $error("beat of group %0d with none expected", sort_group);
+        errors++;
+      end else begin
+        logic [63:0] keys;
+        int          group;
+        int          count;
+        int          status;
+        bit          nodata;
+        bit          first;
+        bit          last;
+        keys[31:0]  = expected_keys.pop_front();
+        keys[63:32] = expected_keys.pop_front();
+        group       = expected_group.pop_front();
+        count       = expected_count.pop_front();
+        status      = expected_status.pop_front();
+        nodata      = expected_nodata.pop_front();
+        first       = expected_first.pop_front();
+        last        = expected_last.pop_front();
+        if ((!nodata && sort_keys != keys) || sort_group != 16'(group) || sort_count != 11'(count)
+            || sort_status != 4'(status) || sort_nodata != nodata || sort_first != first || sort_last != last) begin
+          $error("beat %0d: keys %h group %0d count %0d status %0d nodata %b first %b last %b, expected %h %0d %0d %0d %b %b %b",
+                 beats_checked, sort_keys, sort_group, sort_count, sort_status, sort_nodata, sort_first, sort_last,
+                 keys, group, count, status, nodata, first, last);
+          errors++;
+        end
+        beats_checked++;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------
+  // One batch through the final pass
+  // ------------------------------------------------------------
+  task automatic run_batch(string name, output int cycles);
+    int carry_area;
+    int guard;
+    int dest;
+    load_batch(carry_area);
+    expect_batch();
+
+    @(negedge clk);
+    plan_final  = 1'b1;
+    group_count = 7'(batch.size());
+    carry_words = 10'(carry_area);
+    @(negedge clk);
+    plan_final = 1'b0;
+    cycles     = 1;
+    guard      = 0;
+    while (!final_done && guard < 200000) begin
+      @(negedge clk);
+      cycles++;
+      guard++;
+    end
+    if (!final_done) begin
+      $error("%s: no final_done", name);
+      errors++;
+    end
+    @(negedge clk);
+    if (final_busy || final_done) begin
+      $error("%s: busy %b done %b after the end", name, final_busy, final_done);
+      errors++;
+    end
+    if (expected_group.size() != 0) begin
+      $error("%s: %0d beats never came", name, expected_group.size());
+      errors++;
+      expected_keys   = {};
+      expected_group  = {};
+      expected_count  = {};
+      expected_status = {};
+      expected_nodata = {};
+      expected_first  = {};
+      expected_last   = {};
+    end
+
+    // Carry area, packed in plan order from word 0
+    dest = 0;
+    foreach (carry_next[i]) begin
+      for (int k = 0; k < carry_next[i].sorted.size(); k += 2) begin
+        logic [63:0] want;
+        logic [63:0] got;
+        want = {k + 1 < carry_next[i].sorted.size() ? carry_next[i].sorted[k + 1] : PAD_KEY,
+                carry_next[i].sorted[k]};
+        got  = store_word(dest + k / 2);
+        if (got != want) begin
+          $error("%s: carry word %0d of group %0d: %h, expected %h", name, dest + k / 2, carry_next[i].id, got, want);
+          errors++;
+        end
+      end
+      dest += words(carry_next[i].sorted.size());
+    end
+    $display("%s: %0d groups, %0d carried out, %0d cycles", name, batch.size(), carry_next.size(), cycles);
+  endtask
+
+  // ------------------------------------------------------------
+  // Tests
+  // ------------------------------------------------------------
+  initial begin
+    int cycles;
+    errors        = 0;
+    beats_checked = 0;
+    ready_percent = 100;
+    group_serial  = 1;
+    rst_n         = 1'b0;
+    plan_clear    = 1'b0;
+    plan_load     = 1'b0;
+    plan_count0   = '0;
+    plan_final    = 1'b0;
+    group_count   = '0;
+    carry_words   = '0;
+    wr_valid      = '0;
+    wr_word0      = '0;
+    wr_word1      = '0;
+    wr_data0      = '0;
+    wr_data1      = '0;
+    for (int i = 0; i < 64; i++) begin
+      table_entry[i] = '0;
+      table_group[i] = '0;
+      table_carry[i] = '0;
+      table_fill0[i] = '0;
+      table_fill1[i] = '0;
+    end
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+
+    // Throughput: 64 groups of 16 keys, no back-pressure
+    make_batch(64, 16, 0, 0, 0, 1'b1);
+    foreach (batch[i]) begin
+      fill_group(batch[i], 8, 8, 0);
+    end
+    run_batch("throughput", cycles);
+    $display("FIGURE final_pass_cycles_64x16 %0d", cycles);
+
+    // Small groups with odd counts, back-pressure
+    ready_percent = 60;
+    make_batch(64, 64, 0, 0, 0, 1'b0);
+    run_batch("small", cycles);
+    make_batch(64, 2 * W, 0, 0, 4, 1'b0);
+    run_batch("small narrow keys", cycles);
+
+    // Large groups
+    make_batch(6, 40, 2, 0, 0, 1'b0);
+    run_batch("large", cycles);
+    make_batch(3, 20, 1, 0, 8, 1'b0);
+    run_batch("large narrow keys", cycles);
+
+    // Continuing groups over several batches
+    for (int b = 0; b < 6; b++) begin
+      make_batch(20, 64, b % 3 == 1 ? 1 : 0, 40, b % 2 == 0 ? 0 : 16, 1'b0);
+      run_batch($sformatf("carry %0d", b), cycles);
+    end
+    make_batch(5, 30, 0, 0, 0, 1'b0);
+    run_batch("carry end", cycles);
+
+    // Empty batch
+    batch = {};
+    run_batch("empty", cycles);
+
+    if (errors == 0) begin
+      $display("PASS final_pass_tb W=%0d, %0d beats", W, beats_checked);
+    end else begin
+      $fatal(1, "FAIL final_pass_tb W=%0d: %0d errors", W, errors);
+    end
+    $finish;
+  end
+
+endmodule
