@@ -23,8 +23,8 @@ module lane_writer (
   input  logic [63:0] match_select0,
   input  logic [63:0] match_select1,
 
-  // Key-store writes, registered at edge 6 before the carry-area offset
-  // of side 0; side s writes lane word wr_word<s>
+  // Key-store writes from the edge-6 register, with the carry area added
+  // to side 0 behind it. Side s writes lane word wr_word<s>.
   output logic [1:0]  wr_valid,
   output logic [9:0]  wr_word0,
   output logic [9:0]  wr_word1,
@@ -81,8 +81,9 @@ module lane_writer (
   end
 
   // Side 0 regions are kept relative to the end of the carry area,
-  // because the carried groups that set its size are loaded first.
-  // Side 1 regions count down from word 1023 (address 511 of side 1).
+  // whose size is known only after the last carried group has loaded.
+  // Side 1 regions count down from word 1023 (address 511 of side 1),
+  // and each region fills downward from its top word.
   group_state_t [1:0] load_state;
 
   always_comb begin
