@@ -137,8 +137,10 @@ For fraction ``F`` (``F`` clamped to 32768) and ``n`` rows:
 * otherwise ``d = x[hi] - x[lo]``, ``m = f * d``, ``r = x[lo] + m``, each
   an FP32 operation rounded to nearest, ties to even.
 
-Subnormal operands and results of the three operations are flushed to
-zero of the same sign. A NaN operand or an invalid operation
+Subnormal operands of the three operations are flushed to zero of the
+same sign before the operation. Each result is rounded as in IEEE 754
+binary32, on the subnormal grid where it falls there, and a result that
+is then subnormal is flushed to zero of the same sign. A NaN operand or an invalid operation
 (infinity minus infinity) gives 0x7FC00000. An overflow gives infinity
 of the result's sign.
 

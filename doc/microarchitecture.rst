@@ -52,8 +52,8 @@ kept in each file, named as the module.
 
 Shared modules live in rtl/common: reset_sync, sync_2ff (a two-flop
 synchronizer on a non-scan flop pair), clock_gate (ICGx1_ASAP7_75t_R with
-its test enable on test_mode), fifo_sync, fp32_sub, fp32_mul and fp32_add
-as needed. Memory wrappers live in rtl/memory: sram_256x64, sram_64x28 and
+its test enable on test_mode), fifo_sync, fp32_add (add and subtract) and
+fp32_mul (an FP32 value by a 1.15 fraction). Memory wrappers live in rtl/memory: sram_256x64, sram_64x28 and
 regfile_64x64. Each wrapper registers the macro's inputs, holds the BIST
 multiplexer ahead of that register, and instantiates the kit macro. The
 simulation models of the three macros, with the kit's module and port
