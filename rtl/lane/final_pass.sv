@@ -59,7 +59,8 @@ module final_pass #(
   /* verilator lint_off PINCONNECTEMPTY */
 
   localparam int PAIRS       = W / 2;
-  localparam int SLOTS       = 4;
+  localparam int PAIR_COUNT  = 3;
+  localparam int SLOTS       = 2 * PAIR_COUNT;
   localparam int QUEUE_DEPTH = 4;
   localparam int FIFO_DEPTH  = 4;
 
@@ -632,7 +633,9 @@ module final_pass #(
   logic             write_data_valid;
   logic             block_take;
   logic             block_last_beat;
-  logic [1:0]       block_slot;
+  logic [1:0]       block_pair;
+  logic             block_half;
+  logic [2:0]       block_slot;
   logic [4:0]       block_beat;
   logic [10:0]      block_words_left;
   logic [1:0]  read_pick;
@@ -835,26 +838,32 @@ module final_pass #(
   logic [SLOTS-1:0]                  slot_done;
   logic [SLOTS-1:0]                  slot_take;
   logic [SLOTS-1:0]                  slot_finish;
-  logic [1:0]                        slot_write;
+  logic [1:0]                        write_pair;
+  logic                              write_half;
   logic                              pair_release;
-  logic                              release_pair;
+  logic [1:0]                        release_pair;
   logic                              pair_reserve;
 
   assign pair_reserve = input_grant && input_need_pair;
   assign pair_release = slot_done[{release_pair, 1'b0}] && slot_done[{release_pair, 1'b1}];
+
+  function automatic logic [1:0] next_pair(logic [1:0] pair);
+    return pair == 2'(PAIR_COUNT - 1) ? '0 : pair + 2'd1;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run_slot     <= '0;
       slot_filled  <= '0;
       slot_done    <= '0;
-      slot_write   <= '0;
-      release_pair <= 1'b0;
-      pair_credit  <= 2'd2;
+      write_pair   <= '0;
+      write_half   <= 1'b0;
+      release_pair <= '0;
+      pair_credit  <= 2'(PAIR_COUNT);
     end else begin
       pair_credit <= pair_credit + 2'(pair_release) - 2'(pair_reserve);
       if (pair_release) begin
-        release_pair <= !release_pair;
+        release_pair <= next_pair(release_pair);
       end
       for (int s = 0; s < SLOTS; s++) begin
         if (slot_take[s]) begin
@@ -871,14 +880,17 @@ module final_pass #(
         end
       end
       if (block_valid) begin
-        run_slot[slot_write]    <= block_keys;
-        slot_filled[slot_write] <= 1'b1;
-        if (block_end && !slot_write[0]) begin
-          slot_done[slot_write + 2'd1]   <= 1'b1;
-          slot_filled[slot_write + 2'd1] <= 1'b1;
-          slot_write                     <= slot_write + 2'd2;
+        run_slot[{write_pair, write_half}]    <= block_keys;
+        slot_filled[{write_pair, write_half}] <= 1'b1;
+        if (block_end && !write_half) begin
+          slot_done[{write_pair, 1'b1}]   <= 1'b1;
+          slot_filled[{write_pair, 1'b1}] <= 1'b1;
+        end
+        if (block_end || write_half) begin
+          write_pair <= next_pair(write_pair);
+          write_half <= 1'b0;
         end else begin
-          slot_write <= slot_write + 2'd1;
+          write_half <= 1'b1;
         end
       end
     end
@@ -895,21 +907,21 @@ module final_pass #(
   logic        run_b_ready;
   logic [4:0]  run_a_beats_in;
   logic [4:0]  run_b_beats_in;
-  logic        run_pair;
+  logic [1:0]  run_pair;
   logic        run_a_valid;
   logic        run_b_valid;
-  logic [5:0]  run_a_head;
-  logic [5:0]  run_b_head;
+  logic [6:0]  run_a_head;
+  logic [6:0]  run_b_head;
   logic [4:0]  run_a_taken;
   logic [4:0]  run_b_taken;
-  logic [1:0]  run_a_slot;
-  logic [1:0]  run_b_slot;
+  logic [2:0]  run_a_slot;
+  logic [2:0]  run_b_slot;
   logic        buffer_a_valid;
   logic        buffer_b_valid;
   logic        buffer_a_take;
   logic        buffer_b_take;
 
-  fifo_sync #(.WIDTH(6), .DEPTH(2)) u_run_a (
+  fifo_sync #(.WIDTH(7), .DEPTH(2)) u_run_a (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (run_a_push),
@@ -921,7 +933,7 @@ module final_pass #(
     .level     ()
   );
 
-  fifo_sync #(.WIDTH(6), .DEPTH(2)) u_run_b (
+  fifo_sync #(.WIDTH(7), .DEPTH(2)) u_run_b (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (run_b_push),
@@ -933,8 +945,8 @@ module final_pass #(
     .level     ()
   );
 
-  assign run_a_slot     = {run_a_head[5], 1'b0};
-  assign run_b_slot     = {run_b_head[5], 1'b1};
+  assign run_a_slot     = {run_a_head[6:5], 1'b0};
+  assign run_b_slot     = {run_b_head[6:5], 1'b1};
   assign buffer_a_valid = run_a_valid && slot_filled[run_a_slot];
   assign buffer_b_valid = run_b_valid && slot_filled[run_b_slot];
 
@@ -1189,6 +1201,7 @@ module final_pass #(
 
   // Block writer: blocks of a large group leave the run buffer in
   // slot order, the last one cut to the group's words
+  assign block_slot      = {block_pair, block_half};
   assign block_take      = write_source == SOURCE_BLOCK && write_grant;
   assign block_last_beat = block_beat == 5'(PAIRS - 1) || block_words_left == 11'd1;
 
@@ -1277,7 +1290,7 @@ module final_pass #(
     carry_count_b   = head.new_count;
     run_a_push      = 1'b0;
     run_b_push      = 1'b0;
-    run_pair        = back_pair[1];
+    run_pair        = back_pair;
     run_a_beats_in  = 5'((head.new_count > 11'(W) ? 11'(W) : head.new_count) + 11'd1 >> 1);
     run_b_beats_in  = 5'((head.new_count - 11'(W) + 11'd1) >> 1);
     walker_a_load   = 1'b0;
@@ -1436,7 +1449,8 @@ module final_pass #(
       run_offset       <= '0;
       job_a            <= '0;
       job_b            <= '0;
-      block_slot       <= '0;
+      block_pair       <= '0;
+      block_half       <= 1'b0;
       block_beat       <= '0;
       block_words_left <= '0;
       walk_start       <= 1'b0;
@@ -1449,7 +1463,8 @@ module final_pass #(
         block_words_left <= block_words_left - 11'd1;
         if (block_last_beat) begin
           block_beat <= '0;
-          block_slot <= block_slot + 2'd1;
+          block_pair <= block_half ? next_pair(block_pair) : block_pair;
+          block_half <= !block_half;
         end else begin
           block_beat <= block_beat + 5'd1;
         end
@@ -1464,7 +1479,7 @@ module final_pass #(
           end else if (running && walk_mode == WALK_SORT) begin
             if (head_valid && !head.nodata && head_simple) begin
               if (info_ready && main_job_ready && run_a_ready && run_b_ready) begin
-                back_pair <= back_pair + 2'd2;
+                back_pair <= next_pair(back_pair);
               end
             end else if (head_valid && !head.nodata) begin
               back_state <= BACK_DRAIN;
@@ -1492,7 +1507,7 @@ module final_pass #(
 
         BACK_SMALL: begin
           if (head.new_count != '0) begin
-            back_pair <= back_pair + 2'd2;
+            back_pair <= next_pair(back_pair);
           end
           back_state <= BACK_FINISH;
         end
@@ -1507,7 +1522,8 @@ module final_pass #(
             back_state       <= BACK_BLOCKS;
             write_source     <= SOURCE_BLOCK;
             input_in_merge   <= !levels[0];
-            block_slot       <= back_pair;
+            block_pair       <= back_pair;
+            block_half       <= 1'b0;
             block_beat       <= '0;
             block_words_left <= 11'(new_words);
             level            <= 3'd1;
@@ -1517,7 +1533,7 @@ module final_pass #(
 
         BACK_BLOCKS: begin
           if (!write_busy) begin
-            back_pair  <= block_slot[0] ? block_slot + 2'd1 : block_slot;
+            back_pair  <= block_half ? next_pair(block_pair) : block_pair;
             back_state <= BACK_LEVEL;
           end
         end
