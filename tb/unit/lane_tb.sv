@@ -1,6 +1,6 @@
 // ==============================================================
 // lane_tb.sv
-// Lane partition ports, claims, idle, results and MBIST
+// Lane ports, claims, idle, two batches with carry, MBIST
 // ==============================================================
 
 module lane_tb;
@@ -95,6 +95,7 @@ module lane_tb;
   int          errors;
   logic [15:0] group_id   [GROUPS];
   int          count      [GROUPS][2];
+  logic        continuing [GROUPS];
   logic [31:0] keys       [GROUPS][64];
   int          key_count  [GROUPS];
   int          beats_seen [GROUPS];
@@ -159,7 +160,7 @@ module lane_tb;
       end else begin
         int fraction;
         fraction = beats_seen[index];
-        if (int'(result_user[17:16]) != fraction || result_user[21:18] != 4'd0 ||
+        if (continuing[index] || int'(result_user[17:16]) != fraction || result_user[21:18] != 4'd0 ||
             result_last != (fraction == fraction_total - 1)) begin
           $error("group %h beat %0d: user %h last %b", group_id[index], fraction, result_user, result_last);
           errors++;
@@ -220,45 +221,34 @@ module lane_tb;
     row_valid = '0;
   endtask
 
-  // ------------------------------------------------------------
-  // Sequence
-  // ------------------------------------------------------------
-  initial begin
+  // One batch: carried groups first, then new ones, every group gets
+  // exactly its counts, mixed with foreign rows
+  task automatic run_batch(int batch, int carried);
     int load_cycle;
     int left [GROUPS][2];
     int sent;
 
-    errors         = 0;
-    cycle          = 0;
-    fraction_total = 3;
-    fractions      = '{16'h4000, 16'h0CCD, 16'h7FFF, 16'h0000};
-    idle_inputs();
-    rst_n = 1'b0;
-    repeat (16) @(negedge clk);
-    rst_n = 1'b1;
-    repeat (4) @(negedge clk);
-    if (lane_idle !== 1'b1 || row_claim !== 2'b00 || result_valid !== 1'b0 || bist_done !== 1'b0 ||
-        scan_out !== 4'd0) begin
-      $error("outputs after reset: idle %b claim %b valid %b bist_done %b", lane_idle, row_claim,
-             result_valid, bist_done);
-      errors++;
-    end
-
-    // Plan: odd and even side counts, one group with no rows on a side
     plan_clear   = 1'b1;
     cfg_fraction = {fractions[3], fractions[2], fractions[1], fractions[0]};
     cfg_count    = 3'(fraction_total);
     @(negedge clk);
     plan_clear = 1'b0;
     for (int i = 0; i < GROUPS; i++) begin
-      group_id[i]  = 16'(16'h0100 + 7 * i);
-      key_count[i] = 0;
-      count[i][0]  = $urandom_range(1, 9);
-      count[i][1]  = i == 3 ? 0 : $urandom_range(0, 8);
-      plan_load    = 1'b1;
-      plan_group   = group_id[i];
-      plan_count0  = 11'(count[i][0]);
-      plan_count1  = 11'(count[i][1]);
+      if (i >= carried) begin
+        group_id[i]  = 16'(256 * batch + 7 * i);
+        key_count[i] = 0;
+      end
+      continuing[i]    = batch == 1 && i % 4 == 1;
+      beats_seen[i]    = 0;
+      count[i][0]      = $urandom_range(1, 9);
+      count[i][1]      = i == 3 ? 0 : $urandom_range(0, 8);
+      plan_load        = 1'b1;
+      plan_group       = group_id[i];
+      plan_count0      = 11'(count[i][0]);
+      plan_count1      = 11'(count[i][1]);
+      plan_carried     = i < carried;
+      plan_carry_count = i < carried ? 11'(key_count[i]) : '0;
+      plan_continue    = continuing[i];
       if (i == 0) begin
         load_cycle = cycle;
       end
@@ -271,7 +261,6 @@ module lane_tb;
     end
     repeat (4) @(negedge clk);
 
-    // Rows: every group gets exactly its counts, mixed with foreign rows
     for (int i = 0; i < GROUPS; i++) begin
       left[i] = count[i];
     end
@@ -306,19 +295,58 @@ module lane_tb;
       @(negedge clk);
     end
     if (lane_idle !== 1'b1) begin
-      $error("lane_idle did not rise after the final pass");
+      $error("batch %0d: lane_idle did not rise after the final pass", batch);
       errors++;
     end
     if (result_valid) begin
-      $error("lane_idle high with a result beat waiting");
+      $error("batch %0d: lane_idle high with a result beat waiting", batch);
       errors++;
     end
     for (int i = 0; i < GROUPS; i++) begin
-      if (beats_seen[i] != fraction_total) begin
-        $error("group %h: %0d result beats, expected %0d", group_id[i], beats_seen[i], fraction_total);
+      if (beats_seen[i] != (continuing[i] ? 0 : fraction_total)) begin
+        $error("group %h: %0d result beats", group_id[i], beats_seen[i]);
         errors++;
       end
     end
+  endtask
+
+  // ------------------------------------------------------------
+  // Sequence
+  // ------------------------------------------------------------
+  initial begin
+    int carried;
+
+    errors         = 0;
+    cycle          = 0;
+    fraction_total = 3;
+    fractions      = '{16'h4000, 16'h0CCD, 16'h7FFF, 16'h0000};
+    idle_inputs();
+    rst_n = 1'b0;
+    repeat (16) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+    if (lane_idle !== 1'b1 || row_claim !== 2'b00 || result_valid !== 1'b0 || bist_done !== 1'b0 ||
+        scan_out !== 4'd0) begin
+      $error("outputs after reset: idle %b claim %b valid %b bist_done %b", lane_idle, row_claim,
+             result_valid, bist_done);
+      errors++;
+    end
+
+    // Every fourth group continues into the second batch, whose plan
+    // takes those groups first with their keys in the carry area
+    run_batch(1, 0);
+    carried = 0;
+    for (int i = 0; i < GROUPS; i++) begin
+      if (continuing[i]) begin
+        group_id[carried]  = group_id[i];
+        key_count[carried] = key_count[i];
+        for (int k = 0; k < key_count[i]; k++) begin
+          keys[carried][k] = keys[i][k];
+        end
+        carried++;
+      end
+    end
+    run_batch(2, carried);
 
     // MBIST of the five macros
     bist_start = 1'b1;
