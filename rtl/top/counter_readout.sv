@@ -1,0 +1,323 @@
+// ==============================================================
+// counter_readout.sv
+// Counter entries to the planner, one stream a bank
+// ==============================================================
+
+// Each bank streams its entries in word and way order, one a step, and
+// bank 3 goes on with the overflow store. The i-th entry of the list
+// goes to lane (i + round) mod 4. In the fast order every stream starts
+// at a step that puts the four streams on four different lanes. In the
+// list order each stream starts where the previous one ends.
+module counter_readout (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  // Control from the planner
+  input  logic          start,
+  input  logic          fast,
+  input  logic [1:0]    round,
+  input  logic          advance,
+  output logic          finished,
+
+  // Entries in the counter
+  input  logic [511:0]  way_valid,
+  input  logic [23:0]   bank_entries,     // banks 0 to 2
+  input  logic [31:0]   overflow_valid,
+  input  logic [511:0]  overflow_group,
+  input  logic [351:0]  overflow_count0,
+  input  logic [351:0]  overflow_count1,
+  input  logic [31:0]   overflow_continue,
+
+  // Register file reads
+  output logic [3:0]    bank_ren,
+  output logic [23:0]   bank_raddr,
+  input  logic [255:0]  bank_rdata,
+
+  // One entry slot a lane
+  output logic [3:0]    entry_valid,
+  output logic [63:0]   entry_group,
+  output logic [43:0]   entry_count0,
+  output logic [43:0]   entry_count1,
+  output logic [3:0]    entry_continue,
+  output logic [9:0]    entry_index
+);
+
+  typedef struct packed {
+    logic       second;
+    logic       carry_on;
+    logic [10:0] count1;
+    logic [10:0] count0;
+    logic [7:0]  tag;
+  } way_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic [1:0] lane;
+    logic       overflow;
+    logic [5:0] word;
+    logic       way;
+    logic       reuse;
+  } slot_t;
+
+  function automatic logic [5:0] lowest64(input logic [63:0] bits);
+    lowest64 = '0;
+    for (int i = 63; i >= 0; i--) begin
+      if (bits[i]) begin
+        lowest64 = 6'(i);
+      end
+    end
+  endfunction
+
+  function automatic logic [4:0] lowest32(input logic [31:0] bits);
+    lowest32 = '0;
+    for (int i = 31; i >= 0; i--) begin
+      if (bits[i]) begin
+        lowest32 = 5'(i);
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------
+  // Stream starts
+  // ------------------------------------------------------------
+  // Bases are the list index of each bank's first entry. They follow
+  // the entry counts one cycle late, which settle long before a start.
+  logic [3:0][9:0] base;
+  logic [3:0][9:0] first_step;
+  logic [3:0][1:0] lane_offset;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      base <= '0;
+    end else begin
+      base[0] <= '0;
+      base[1] <= 10'(bank_entries[7:0]);
+      base[2] <= 10'(bank_entries[7:0]) + 10'(bank_entries[15:8]);
+      base[3] <= 10'(bank_entries[7:0]) + 10'(bank_entries[15:8]) + 10'(bank_entries[23:16]);
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      if (fast) begin
+        first_step[b]  = 10'(2'(base[b][1:0] - 2'(b)));
+        lane_offset[b] = 2'(b);
+      end else begin
+        first_step[b]  = base[b];
+        lane_offset[b] = 2'd0;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Streams
+  // ------------------------------------------------------------
+  logic            running;
+  logic [9:0]      step;
+  logic [3:0][9:0] stream_first;
+  logic [3:0][1:0] stream_offset;
+  logic [3:0][63:0] pending;
+  logic [3:0]      second_pending;
+  logic [3:0][5:0] current_word;
+  logic [31:0]     overflow_pending;
+  logic [3:0]      stream_busy;
+  logic [3:0]      stream_on;
+  slot_t [3:0]     slot;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      stream_busy[b] = |pending[b] || second_pending[b] || (b == 3 && |overflow_pending);
+      stream_on[b]   = running && advance && stream_busy[b] && step >= stream_first[b];
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic [5:0] next_word;
+      logic       next_way0;
+      next_word      = lowest64(pending[b]);
+      next_way0      = way_valid[128*b + 2*next_word];
+      slot[b]        = '0;
+      slot[b].valid  = stream_on[b];
+      slot[b].lane   = 2'(step[1:0] + stream_offset[b] + round);
+      if (second_pending[b]) begin
+        slot[b].word  = current_word[b];
+        slot[b].way   = 1'b1;
+        slot[b].reuse = 1'b1;
+      end else if (|pending[b]) begin
+        slot[b].word = next_word;
+        slot[b].way  = !next_way0;
+      end else begin
+        slot[b].overflow = 1'b1;
+        slot[b].word     = {1'b0, lowest32(overflow_pending)};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running          <= 1'b0;
+      step             <= '0;
+      stream_first     <= '0;
+      stream_offset    <= '0;
+      pending          <= '0;
+      second_pending   <= '0;
+      current_word     <= '0;
+      overflow_pending <= '0;
+    end else if (start) begin
+      running          <= 1'b1;
+      step             <= '0;
+      stream_first     <= first_step;
+      stream_offset    <= lane_offset;
+      second_pending   <= '0;
+      overflow_pending <= overflow_valid;
+      for (int b = 0; b < 4; b++) begin
+        for (int w = 0; w < 64; w++) begin
+          pending[b][w] <= |way_valid[128*b + 2*w +: 2];
+        end
+      end
+    end else if (running && !(|stream_busy)) begin
+      running <= 1'b0;
+    end else if (running && advance) begin
+      step <= step + 10'd1;
+      for (int b = 0; b < 4; b++) begin
+        if (stream_on[b]) begin
+          if (second_pending[b]) begin
+            second_pending[b] <= 1'b0;
+          end else if (|pending[b]) begin
+            pending[b]        <= pending[b] & (pending[b] - 64'd1);
+            current_word[b]   <= slot[b].word;
+            second_pending[b] <= &way_valid[128*b + 2*slot[b].word +: 2];
+          end else begin
+            overflow_pending <= overflow_pending & (overflow_pending - 32'd1);
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_ren[b]          = slot[b].valid && !slot[b].overflow && !slot[b].reuse;
+      bank_raddr[6*b +: 6] = slot[b].word;
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Macro read and entry decode
+  // ------------------------------------------------------------
+  slot_t [3:0]      read_slot;
+  slot_t [3:0]      data_slot;
+  logic [3:0][63:0] hold;
+  logic             read_busy;
+  logic             running_end;
+  logic             draining;
+
+  assign read_busy = (|{read_slot[0].valid, read_slot[1].valid, read_slot[2].valid, read_slot[3].valid})
+                  || (|{data_slot[0].valid, data_slot[1].valid, data_slot[2].valid, data_slot[3].valid});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_slot <= '0;
+      data_slot <= '0;
+    end else begin
+      read_slot <= slot;
+      data_slot <= read_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (data_slot[b].valid && !data_slot[b].reuse && !data_slot[b].overflow) begin
+          hold[b] <= bank_rdata[64*b +: 64];
+        end
+      end
+    end
+  end
+
+  // Group ID from place and tag: h[7:0] = {word, bank} in the primary
+  // set and {word ^ tag[5:0], bank ^ 2} in the second set
+  logic [3:0]       decoded_open;
+  logic [3:0][15:0] decoded_group;
+  logic [3:0][10:0] decoded_count0;
+  logic [3:0][10:0] decoded_count1;
+  logic [3:0]       decoded_continue;
+  logic [3:0][9:0]  decoded_index;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      logic [63:0] word_data;
+      way_t        way;
+      logic [7:0]  hash_low;
+      logic [4:0]  entry;
+      word_data = data_slot[b].reuse ? hold[b] : bank_rdata[64*b +: 64];
+      way       = way_t'(data_slot[b].way ? word_data[63:32] : word_data[31:0]);
+      entry     = data_slot[b].word[4:0];
+      if (way.second) begin
+        hash_low = {data_slot[b].word ^ way.tag[5:0], 2'(b) ^ 2'd2};
+      end else begin
+        hash_low = {data_slot[b].word, 2'(b)};
+      end
+      if (data_slot[b].overflow) begin
+        decoded_group[b]    = overflow_group[16*entry +: 16];
+        decoded_count0[b]   = overflow_count0[11*entry +: 11];
+        decoded_count1[b]   = overflow_count1[11*entry +: 11];
+        decoded_continue[b] = overflow_continue[entry];
+        decoded_index[b]    = {5'b10000, entry};
+      end else begin
+        decoded_group[b]    = {way.tag, hash_low ^ way.tag};
+        decoded_count0[b]   = way.count0;
+        decoded_count1[b]   = way.count1;
+        decoded_continue[b] = way.carry_on;
+        decoded_index[b]    = {1'b0, 2'(b), data_slot[b].word, data_slot[b].way};
+      end
+      // A settled entry has both counts cleared
+      decoded_open[b] = data_slot[b].valid && (decoded_count0[b] != '0 || decoded_count1[b] != '0);
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Lane slots
+  // ------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid    <= '0;
+      entry_group    <= '0;
+      entry_count0   <= '0;
+      entry_count1   <= '0;
+      entry_continue <= '0;
+      entry_index    <= '0;
+      finished       <= 1'b0;
+    end else begin
+      entry_valid <= '0;
+      for (int b = 0; b < 4; b++) begin
+        if (decoded_open[b]) begin
+          entry_valid[data_slot[b].lane]          <= 1'b1;
+          entry_group[16*data_slot[b].lane +: 16] <= decoded_group[b];
+          entry_count0[11*data_slot[b].lane +: 11] <= decoded_count0[b];
+          entry_count1[11*data_slot[b].lane +: 11] <= decoded_count1[b];
+          entry_continue[data_slot[b].lane]       <= decoded_continue[b];
+          entry_index                             <= decoded_index[b];
+        end
+      end
+      finished <= running_end;
+    end
+  end
+
+  // Finished once the streams are empty and the last entry is out
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      draining <= 1'b0;
+    end else if (start) begin
+      draining <= 1'b1;
+    end else if (running_end) begin
+      draining <= 1'b0;
+    end
+  end
+
+  assign running_end = draining && !running && !read_busy && !start;
+
+endmodule
