@@ -1,6 +1,6 @@
 // ==============================================================
 // lane_tb.sv
-// Lane ports, claims, idle, two batches with carry, MBIST
+// Lane ports, claims, idle, carry, reset and MBIST
 // ==============================================================
 
 module lane_tb;
@@ -223,7 +223,7 @@ module lane_tb;
 
   // One batch: carried groups first, then new ones, every group gets
   // exactly its counts, mixed with foreign rows
-  task automatic run_batch(int batch, int carried);
+  task automatic run_batch(int batch, int carried, bit reset_in_final);
     int load_cycle;
     int left [GROUPS][2];
     int sent;
@@ -291,6 +291,10 @@ module lane_tb;
     plan_final = 1'b1;
     @(negedge clk);
     plan_final = 1'b0;
+    if (reset_in_final) begin
+      reset_lane();
+      return;
+    end
     for (int wait_cycles = 0; wait_cycles < 20000 && lane_idle !== 1'b1; wait_cycles++) begin
       @(negedge clk);
     end
@@ -308,6 +312,22 @@ module lane_tb;
         errors++;
       end
     end
+  endtask
+
+  // A reset of the minimum length in mid-batch: the batch is lost, the
+  // outputs are at their reset values, and the first plan_clear comes
+  // one cycle after rst_n rises, as from the top's own reset.
+  task automatic reset_lane();
+    repeat ($urandom_range(20, 200)) @(negedge clk);
+    rst_n = 1'b0;
+    repeat (16) @(negedge clk);
+    if (lane_idle !== 1'b1 || row_claim !== 2'b00 || result_valid !== 1'b0) begin
+      $error("outputs in reset: idle %b claim %b valid %b", lane_idle, row_claim, result_valid);
+      errors++;
+    end
+    expected_claim.delete();
+    rst_n = 1'b1;
+    @(negedge clk);
   endtask
 
   // ------------------------------------------------------------
@@ -334,7 +354,7 @@ module lane_tb;
 
     // Every fourth group continues into the second batch, whose plan
     // takes those groups first with their keys in the carry area
-    run_batch(1, 0);
+    run_batch(1, 0, 1'b0);
     carried = 0;
     for (int i = 0; i < GROUPS; i++) begin
       if (continuing[i]) begin
@@ -346,7 +366,11 @@ module lane_tb;
         carried++;
       end
     end
-    run_batch(2, carried);
+    run_batch(2, carried, 1'b0);
+
+    // Reset during a final pass, then a batch right after it
+    run_batch(3, 0, 1'b1);
+    run_batch(4, 0, 1'b0);
 
     // MBIST of the five macros
     bist_start = 1'b1;
