@@ -106,7 +106,9 @@ top and the lane.
    ======================  =====  =====  ===================================================================
 
 The lane registers rst_n once and uses it as a synchronous reset for every
-flop. While plan_load pulses arrive after plan_clear, the lane computes
+flop. A transfer on the lane's ports is taken from the second cycle after
+rst_n rises at the lane. result_ready is the one input that reaches logic
+before a flop, because the result handshake can't take a cycle of delay. While plan_load pulses arrive after plan_clear, the lane computes
 each group's side bases itself by accumulating ``ceil(count/2)`` per side,
 in plan order, above its carry area. A group that is already in the lane's
 table as carried is loaded again with plan_carried set, and the lane adds
@@ -207,6 +209,10 @@ key_store has two owners that are never active together: lane_writer in
 pass two, and final_pass in the final pass. MBIST takes the macros
 through the wrappers' BIST ports.
 
+Within a region, side 0 fills upward from its lowest word and side 1
+downward from its highest word. final_pass reads each region whole, so
+the order of words inside a region carries no meaning.
+
 * lane_writer: ``wr_valid[1:0]``, ``wr_word0[9:0]``, ``wr_word1[9:0]``,
   ``wr_data0[63:0]``, ``wr_data1[63:0]``. Side ``s`` writes lane word
   ``wr_word<s>``, whose bit 9 equals ``s``.
@@ -252,8 +258,9 @@ toward the lane's result_* ports.
 
 The run table holds one 28-bit entry for each group of the lane, at the
 group's table index (plan order). final_pass reads an entry by index, and
-gets it two cycles later with the group ID and the carried key count,
-which the run_table module keeps beside the macro.
+gets it two cycles later with the carried key count, which the run_table
+module keeps in flops beside the macro, and the group ID, which comes
+from group_match's table.
 
 .. table:: Run table entry
 
