@@ -6,23 +6,25 @@
 // A group's primary set (bank b) and second set (bank b ^ 2) always lie
 // in one pair of banks, so each pair keeps its own queue in arrival
 // order and needs no other pair except for the overflow store.
-module counter_pair (
+module counter_pair #(
+  parameter int DEPTH = 16
+) (
   input  logic          clk,
   input  logic          rst_n,
   input  logic          batch_start,
 
   // Requests in age order, request 0 at the tail first
   input  logic [1:0]    push_count,
-  input  logic [25:0]   push_request0,
-  input  logic [25:0]   push_request1,
+  input  logic [26:0]   push_request0,
+  input  logic [26:0]   push_request1,
   output logic          push_ready,
   output logic          pair_idle,
 
   // Oldest request not yet done, for overflow order
   output logic          head_valid,
-  output logic [5:0]    head_sequence,
+  output logic [6:0]    head_sequence,
   input  logic          other_valid,
-  input  logic [5:0]    other_sequence,
+  input  logic [6:0]    other_sequence,
 
   // Overflow store
   input  logic [31:0]   overflow_valid,
@@ -83,7 +85,7 @@ module counter_pair (
     logic        add1;
     logic        carry_on;
     logic        lookup;
-    logic [5:0]  order;
+    logic [6:0]  order;
   } request_t;
 
   typedef struct packed {
@@ -145,13 +147,16 @@ module counter_pair (
   // ------------------------------------------------------------
   // Entries stay from push until their count is done, so that a
   // flush can issue them again.
-  request_t [7:0] queue;
-  logic [7:0]     queue_wide;
-  logic [3:0]     head;
-  logic [3:0]     issue;
-  logic [3:0]     tail;
-  logic [3:0]     live;
-  logic [3:0]     head_next;
+  localparam int INDEX   = $clog2(DEPTH);
+  localparam int POINTER = INDEX + 1;
+
+  request_t [DEPTH-1:0] queue;
+  logic [DEPTH-1:0]     queue_wide;
+  logic [POINTER-1:0]   head;
+  logic [POINTER-1:0]   issue;
+  logic [POINTER-1:0]   tail;
+  logic [POINTER-1:0]   live;
+  logic [POINTER-1:0]   head_next;
   logic [1:0]     done_count;
   logic           flush;
   logic           spill_set_valid;
@@ -164,12 +169,12 @@ module counter_pair (
   assign push0      = request_t'(push_request0);
   assign push1      = request_t'(push_request1);
   assign live       = tail - head;
-  assign push_ready = live <= 4'd6;
-  assign pair_idle  = live == 4'd0;
-  assign head_next  = head + 4'(done_count);
+  assign push_ready = live <= POINTER'(DEPTH - 2);
+  assign pair_idle  = live == '0;
+  assign head_next  = head + POINTER'(done_count);
 
-  assign head_valid    = live != 4'd0;
-  assign head_sequence = queue[head[2:0]].order;
+  assign head_valid    = live != '0;
+  assign head_sequence = queue[head[INDEX-1:0]].order;
 
   // A set that spills in this cycle already counts for new requests
   assign push_wide0 = push0.lookup
@@ -184,10 +189,10 @@ module counter_pair (
       queue <= '0;
     end else begin
       if (push_count != 2'd0) begin
-        queue[tail[2:0]] <= push0;
+        queue[tail[INDEX-1:0]] <= push0;
       end
       if (push_count == 2'd2) begin
-        queue[3'(tail[2:0] + 3'd1)] <= push1;
+        queue[INDEX'(tail[INDEX-1:0] + 1'b1)] <= push1;
       end
     end
   end
@@ -196,16 +201,16 @@ module counter_pair (
     if (!rst_n) begin
       queue_wide <= '0;
     end else begin
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < DEPTH; i++) begin
         if (spill_set_valid && spill_set == {hash_bank(queue[i].group), hash_word(queue[i].group)}) begin
           queue_wide[i] <= 1'b1;
         end
       end
       if (push_count != 2'd0) begin
-        queue_wide[tail[2:0]] <= push_wide0;
+        queue_wide[tail[INDEX-1:0]] <= push_wide0;
       end
       if (push_count == 2'd2) begin
-        queue_wide[3'(tail[2:0] + 3'd1)] <= push_wide1;
+        queue_wide[INDEX'(tail[INDEX-1:0] + 1'b1)] <= push_wide1;
       end
     end
   end
@@ -216,7 +221,7 @@ module counter_pair (
       tail <= '0;
     end else begin
       head <= head_next;
-      tail <= tail + 4'(push_count);
+      tail <= tail + POINTER'(push_count);
     end
   end
 
@@ -233,13 +238,13 @@ module counter_pair (
   logic       issue1;
   logic       bank0;
   logic       bank1;
-  logic [3:0] issue_plus;
+  logic [POINTER-1:0] issue_plus;
 
-  assign issue_plus = issue + 4'd1;
-  assign candidate0 = queue[issue[2:0]];
-  assign candidate1 = queue[issue_plus[2:0]];
-  assign wide0      = queue_wide[issue[2:0]];
-  assign wide1      = queue_wide[issue_plus[2:0]];
+  assign issue_plus = issue + 1'b1;
+  assign candidate0 = queue[issue[INDEX-1:0]];
+  assign candidate1 = queue[issue_plus[INDEX-1:0]];
+  assign wide0      = queue_wide[issue[INDEX-1:0]];
+  assign wide1      = queue_wide[issue_plus[INDEX-1:0]];
   assign available0 = issue != tail;
   assign available1 = available0 && issue_plus != tail;
   assign bank0      = hash_bank(candidate0.group);
@@ -255,7 +260,7 @@ module counter_pair (
     end else if (flush) begin
       issue <= head_next;
     end else begin
-      issue <= issue + 4'(issue0) + 4'(issue1);
+      issue <= issue + POINTER'(issue0) + POINTER'(issue1);
     end
   end
 
@@ -469,7 +474,7 @@ module counter_pair (
   logic            overflow_spill;
   logic [1:0]      lose;
   logic            overflow_older;
-  logic [5:0]      sequence_gap;
+  logic [6:0]      sequence_gap;
 
   assign request        = count_stage.request;
   assign overflow_spill = !spill_free[0] && !overflow_full;
@@ -478,7 +483,7 @@ module counter_pair (
   // Another pair holds an older request: overflow entries are given
   // strictly in arrival order, so this request waits for it.
   assign sequence_gap   = request[0].order - other_sequence;
-  assign overflow_older = other_valid && sequence_gap != 6'd0 && !sequence_gap[5];
+  assign overflow_older = other_valid && sequence_gap != '0 && !sequence_gap[6];
 
   always_comb begin
     for (int q = 0; q < 2; q++) begin

@@ -56,7 +56,6 @@ module counter_readout (
     logic       overflow;
     logic [5:0] word;
     logic       way;
-    logic       reuse;
   } slot_t;
 
   function automatic logic [5:0] lowest64(input logic [63:0] bits);
@@ -140,10 +139,10 @@ module counter_readout (
       slot[b]        = '0;
       slot[b].valid  = stream_on[b];
       slot[b].lane   = 2'(step[1:0] + stream_offset[b] + round);
+      // The second way of a word reads the word again
       if (second_pending[b]) begin
-        slot[b].word  = current_word[b];
-        slot[b].way   = 1'b1;
-        slot[b].reuse = 1'b1;
+        slot[b].word = current_word[b];
+        slot[b].way  = 1'b1;
       end else if (|pending[b]) begin
         slot[b].word = next_word;
         slot[b].way  = !next_way0;
@@ -198,7 +197,7 @@ module counter_readout (
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_ren[b]          = slot[b].valid && !slot[b].overflow && !slot[b].reuse;
+      bank_ren[b]          = slot[b].valid && !slot[b].overflow;
       bank_raddr[6*b +: 6] = slot[b].word;
     end
   end
@@ -208,7 +207,6 @@ module counter_readout (
   // ------------------------------------------------------------
   slot_t [3:0]      read_slot;
   slot_t [3:0]      data_slot;
-  logic [3:0][63:0] hold;
   logic             read_busy;
   logic             running_end;
   logic             draining;
@@ -223,18 +221,6 @@ module counter_readout (
     end else begin
       read_slot <= slot;
       data_slot <= read_slot;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      hold <= '0;
-    end else begin
-      for (int b = 0; b < 4; b++) begin
-        if (data_slot[b].valid && !data_slot[b].reuse && !data_slot[b].overflow) begin
-          hold[b] <= bank_rdata[64*b +: 64];
-        end
-      end
     end
   end
 
@@ -253,7 +239,7 @@ module counter_readout (
       way_t        way;
       logic [7:0]  hash_low;
       logic [4:0]  entry;
-      word_data = data_slot[b].reuse ? hold[b] : bank_rdata[64*b +: 64];
+      word_data = bank_rdata[64*b +: 64];
       way       = way_t'(data_slot[b].way ? word_data[63:32] : word_data[31:0]);
       entry     = data_slot[b].word[4:0];
       if (way.second) begin

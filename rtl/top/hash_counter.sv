@@ -72,9 +72,9 @@ module hash_counter (
   logic [1:0]  present;
   logic        older_valid;
   logic        younger_valid;
-  logic [25:0] older_request;
-  logic [25:0] younger_request;
-  logic [5:0]  order;
+  logic [26:0] older_request;
+  logic [26:0] younger_request;
+  logic [6:0]  order;
   logic        older_pair;
   logic        younger_pair;
   logic [1:0]  pair_ready;
@@ -97,7 +97,7 @@ module hash_counter (
                        count_continue[0] || (same_group && count_continue[1]), 1'b0, order};
       if (present[1] && !same_group) begin
         younger_valid   = 1'b1;
-        younger_request = {count_group1, 2'b01, count_continue[1], 1'b0, 6'(order + 6'd1)};
+        younger_request = {count_group1, 2'b01, count_continue[1], 1'b0, 7'(order + 7'd1)};
       end
     end else if (present[1]) begin
       older_valid   = 1'b1;
@@ -109,18 +109,18 @@ module hash_counter (
     if (!rst_n) begin
       order <= '0;
     end else begin
-      order <= order + 6'(older_valid) + 6'(younger_valid);
+      order <= order + 7'(older_valid) + 7'(younger_valid);
     end
   end
 
   // The pair is h[0] = g[0] ^ g[8]
-  assign older_pair   = older_request[10] ^ older_request[18];
-  assign younger_pair = younger_request[10] ^ younger_request[18];
+  assign older_pair   = older_request[11] ^ older_request[19];
+  assign younger_pair = younger_request[11] ^ younger_request[19];
   assign count_ready  = &pair_ready;
 
   logic [1:0][1:0]  push_count;
-  logic [1:0][25:0] push_first;
-  logic [1:0][25:0] push_second;
+  logic [1:0][26:0] push_first;
+  logic [1:0][26:0] push_second;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -139,7 +139,7 @@ module hash_counter (
   // ------------------------------------------------------------
   logic [1:0]        pair_idle;
   logic [1:0]        head_valid;
-  logic [1:0][5:0]   head_order;
+  logic [1:0][6:0]   head_order;
   logic [1:0]        overflow_write;
   logic [1:0][4:0]   overflow_index;
   logic [1:0][38:0]  overflow_entry;

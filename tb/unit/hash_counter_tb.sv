@@ -583,6 +583,8 @@ module hash_counter_tb;
       shuffle_rows(rows, row_continue);
       rows_to_beats(rows, row_continue, beats);
       run_batch($sformatf("random 256 x 16, run %0d", s), beats, count_cycles, fast_cycles);
+      check(count_cycles <= 2150, "pass one of 256 random groups of 16 takes more than 2150 cycles");
+      check(fast_cycles <= 90, "fast read-out of 256 random groups takes more than 90 cycles");
     end
 
     // Groups 0 to 255, 16 rows each, in group order and shuffled
@@ -626,7 +628,8 @@ module hash_counter_tb;
     rows_to_beats(rows, row_continue, beats);
     run_batch("256 groups on one set, full", beats, count_cycles, fast_cycles);
 
-    // Every beat pairs two groups of one bank
+    // Every beat pairs two groups of one bank, first rotating over the
+    // banks, then always bank 0, which halves the rate
     beats.delete();
     for (int i = 0; i < 1024; i++) begin
       beat_t beat;
@@ -638,7 +641,21 @@ module hash_counter_tb;
       beat.carry_on = 2'b00;
       beats.push_back(beat);
     end
-    run_batch("two groups of one bank a beat", beats, count_cycles, fast_cycles);
+    run_batch("two groups of one bank, rotating", beats, count_cycles, fast_cycles);
+    check(count_cycles <= 1040, "pass one with rotating bank pairs is not at full rate");
+    beats.delete();
+    for (int i = 0; i < 1024; i++) begin
+      beat_t beat;
+      int bank;
+      bank          = 0;
+      beat.present  = 2'b11;
+      beat.group0   = ((i % 32) * 8) | bank;
+      beat.group1   = ((i % 32) * 8 + 4) | bank;
+      beat.carry_on = 2'b00;
+      beats.push_back(beat);
+    end
+    run_batch("two groups of bank 0 a beat", beats, count_cycles, fast_cycles);
+    check(count_cycles <= 2070, "pass one with two groups of bank 0 a beat is below half rate");
 
     // Two rows of one group in a beat, continue on one slot only
     beats.delete();
