@@ -1,0 +1,210 @@
+.. ==============================================================
+.. verification.rst
+.. Top-level verification plan and its coverage
+.. ==============================================================
+
+======================================
+Percentile aggregator: verification
+======================================
+
+1 Testbench
+===========
+
+The top-level testbench ``aggregator_tb`` (tb/aggregator_tb.sv) drives the
+block only at its ports, as the interface datasheet describes them, and
+compares what leaves the result port with the reference model
+(model/aggregator_model.py). Neither the bench nor the model was written
+from the RTL. The model is run ahead of time by model/make_cases.py, which
+writes each case into tests/cases, and the bench reads those files at run
+time. The bench uses no DPI, writes no file and reaches no signal inside
+the block, so it runs unchanged in Verilator, on the synthesized netlist
+and on the final netlist.
+
+clk runs at the period given by ``+period_ns``. lite_clk toggles on every
+rising edge of clk, so it rises with every second clk edge and is in phase
+with it. tck runs at 20 ns with its first edge at 7.3 ns, unrelated to
+clk. Inputs are driven 100 ps after the clock edge and outputs are
+sampled at the edge.
+
+1.1 Row source and result sink
+------------------------------
+
+The row source sends the beats of a case in file order, honours
+s_rows_tready and, where the run asks for it, inserts gaps of one to four
+cycles before a fraction of the beats. Before a batch's first beat it
+writes CONTROL, FRACTION01 and FRACTION23, or it writes them right after
+the previous batch's first beat when the case asks for that order.
+
+The result sink drives m_results_tready at random with a set probability.
+Because the order of groups is free, the sink takes the group ID of the
+first beat of each group and matches it against the oldest batch whose
+pass one has ended and which still expects that group. From there every
+beat of the group must equal the model's beat, tdata, tuser and tlast
+bit for bit, in fraction order. A beat that no open batch expects, a
+missing group, a changed beat under back-pressure and a group left open
+at the end are errors. After the last batch the bench reads DROPPED_ROWS,
+STATUS, BATCH_COUNT, GROUP_COUNT and CARRY_COUNT and compares them with
+the case.
+
+1.2 Register and test ports
+---------------------------
+
+The AXI4-Lite master keeps bready and rready high, offers the write
+address and data in the same cycle and checks that no response arrives
+without a request. The JTAG master drives tms and tdi after the falling
+edge of tck and samples tdo on the rising edge, and checks that tdo is 0
+outside Shift-IR and Shift-DR. Every scan checks that the instruction
+register captures 0101.
+
+1.3 Reset monitors
+------------------
+
+In every run, s_rows_tready and m_results_tvalid must be low at each clk
+edge at which rst_n is low, and the register port's readies and valids
+must be low at each lite_clk edge at which lite_rst_n is low. The readies
+must also stay low for the first two edges after the release, because the
+port enable is set three cycles after it.
+
+2 Reference model
+=================
+
+The model follows the function datasheet. Where that datasheet leaves a
+choice open, the model takes the reading below, and the cases avoid the
+choices marked as not tested.
+
+.. table:: Readings taken by the model
+
+   ================================  ====================================================================
+   Point                             Reading
+   ================================  ====================================================================
+   plan order                        carried groups in carry-table order, then by round and, in a round,
+                                     by place in the counter list
+   GROUP_COUNT                       every group that the plan took up: carried groups and counter
+                                     entries, placed or UNPLACED
+   rows of a lost group              counted in DROPPED_ROWS in pass one, and again in pass two as rows
+                                     that no lane claims, which also sets STATUS.MISMATCH
+   rows of an UNPLACED group         not claimed in pass two, so counted in DROPPED_ROWS with
+                                     STATUS.MISMATCH
+   refused carried group             loaded into its lane, counted among its 64 groups, its carried words
+                                     still charged to side 0; its new rows are claimed and dropped
+                                     without a count
+   merge space of a carried group    ``ceil((n0 + n1) / 2)`` of the new rows only
+   subnormal FP32 results            rounded as IEEE 754 with gradual underflow, then flushed; results
+                                     that round across the smallest normal are not tested
+   beats of the wrong pass           dropped with no count in DROPPED_ROWS; the cases send such beats
+                                     without rows
+   ================================  ====================================================================
+
+The model's own tests (model/test_aggregator_model.py) hold hand-worked
+cases: the median of 1 to 15 is 8, the median of 1.0 and 2.0 is 1.5 with
+a DISC of 1.0, PERCENTILE_CONT at 0.25 of 1, 2, 3 and 4 is 1.75, and
+special values, counter placement, the capacity rule and the carry table
+are covered too. They run with ``python3 model/test_aggregator_model.py``
+or with pytest.
+
+3 Runs
+======
+
+The bench has the runs listed below, each chosen with ``+test=NAME``. A
+run passes when its last line is BENCH PASS. The right column names the
+design-review findings that the run covers.
+
+.. table:: Testbench runs
+
+   ==============  ========================================================================  ===============
+   Run             Checks                                                                    Findings
+   ==============  ========================================================================  ===============
+   workload        three back-to-back batches of 4,096 rows in 256 groups of 16 with four    R3, R4, R9,
+                   fractions, then 64 groups of 64 rows; no gaps and no back-pressure;       R14
+                   batch time, plan length and the power window
+   orders          256 groups of 16 in clustered order, random order, and the order in       R3, R12
+                   which every beat pairs two groups of one counter bank, one bank at a
+                   time; batch time of each
+   capacity        260 groups (the 65th offer of each lane is UNPLACED); 511 and 513 rows    R6, R10
+                   in slot 0 of one lane and then exactly 512 words; 1,024 rows with merge
+                   space filling a lane and two more rows moving on; four lanes at 1,000
+                   rows refusing a 50-row group
+   collisions      256 random IDs from two seeds; IDs 0x0005, 0x0105 and 0x0205; 200 IDs    R2
+                   with one primary set, filling it, the second sets and the overflow
+                   store, and losing the rest (COUNTER_FULL); the next batch clean
+   pairs           A,B,A,B beats of two groups of one lane, both rows of a beat in one       R1
+                   group, then two groups of one lane in every beat
+   odd             odd group sizes from 1 to 65; keys equal to the pad key, infinities,      R5
+                   NaNs, subnormals and both zeros; fractions 0, 1, 32767 and 0xFFFF;
+                   back-to-back batches with the same IDs
+   carry           groups continuing over five batches, a group with no new rows, a          R6, R11
+                   carried group refused by its lane, CARRY_FULL past 1,024 rows, past a
+                   lane's 512 carry words and at 64 entries
+   registers       reset values, read-write registers and byte strobes, read-only            R15
+                   registers, SLVERR and a zero read outside the map, ignored address
+                   bits, a read and a write offered together, W1C of STATUS around a set,
+                   fractions written after a batch's first beat holding for the next
+                   batch only, FRACTION_COUNT 0 and 7, beats of the wrong pass
+   resets          each reset alone in mid traffic, a transfer offered on the reset edge,    R7, R13
+                   the first access after each release, rst_n in each of eight cycles of
+                   a STATUS write and a BATCH_COUNT read, lite_rst_n in each of eight clk
+                   cycles of a write and a read, trst_n in each tck cycle of the MBIST
+                   enable scan, all three resets together at their minimum length
+   mbist           TAP instructions (IDCODE, BYPASS, an unused code), four MBIST runs each   R5, R8
+                   with a stuck-at fault in one macro (lane key store, counter bank, lane
+                   run table, carry table): DONE, RUNNING, every record's pass or fail
+                   and first failing address, results kept after the enable is cleared,
+                   row port closed and STATE.MBIST_ACTIVE set while MBIST runs
+   mbist_midpass   power-up with tck stopped and trst_n low (MBIST enable stays 0, rows      R7, R8
+                   accepted), MBIST requested in mid pass two and granted only after the
+                   batch's last result beat, the first batch after MBIST with its carry
+                   table cleared
+   ==============  ========================================================================  ===============
+
+Each run with a case also checks every result beat and the final
+registers of that case. The minimum reset lengths used are 16 clk cycles
+for rst_n, 8 lite_clk cycles for lite_rst_n and 20 ns for trst_n.
+
+4 Figures
+=========
+
+The runs print the figures below as ``FIGURE name value`` lines. Cycle
+counts are clk cycles between the two port events named.
+
+.. table:: Figures
+
+   ========================  =============  ==================================================================  =========
+   Figure                    Run            From and to                                                         Limit
+   ========================  =============  ==================================================================  =========
+   batch_cycles              workload       first accepted pass-one beat to the last result beat, worst of the  5,400
+                                            three batches of 16-row groups
+   plan_cycles               workload       pass-one tlast to the first accepted pass-two beat                  --
+   pass_one_cycles           workload       first to last accepted pass-one beat                                --
+   long_batch_cycles         workload       as batch_cycles, for 64 groups of 64 rows                           --
+   merge_start_ns            workload       16 cycles after the long batch's pass-two tlast                     --
+   merge_end_ns              workload       the earliest of the four lanes' last result beats of that batch     --
+   order_NAME_cycles         orders         as batch_cycles, for each order                                     5,400
+   mbist_cycles              mbist          Update-DR of the MBIST enable to the first Capture-DR that sees     20,000
+                                            DONE, polled every 110 cycles or so
+   ========================  =============  ==================================================================  =========
+
+The power window from merge_start_ns to merge_end_ns covers the final
+pass of the long batch. Its groups need three merge passes each and give
+only 256 result beats, so the four lanes merge without waiting for the
+result port.
+
+5 Not checked
+=============
+
+The bench cannot see the following, or does not try:
+
+* The coincident cycle of a W1C write and a status set. The internal
+  latency of both paths is not visible at the ports, so the registers run
+  checks only that a set well before the write is cleared and one after
+  it stays, in a sweep of 24 offsets.
+* test_mode. It has no port and no readable register, so after power-up
+  with tck stopped only its effects are checked: resets act and rows flow.
+* Saturation of the pass-one counts at 2,047 and of DROPPED_ROWS at
+  2^32 - 1, and BATCH_COUNT wrapping. No case reaches them within a run's
+  time.
+* A continuing group whose pass two mismatches, and a batch with no result
+  beats: the function datasheet leaves their outcome open.
+* Scan shift and capture, and the flow's scan chains. A separate scan
+  simulation covers them.
+* Faults in more than four of the 25 macros. The four runs take one macro
+  of each kind.
