@@ -65,8 +65,10 @@ module bitonic_sorter #(
   end
 
   // ------------------------------------------------------------
-  // Network, a register after every second layer
+  // Network, a register after every layer
   // ------------------------------------------------------------
+  // One compare-exchange layer is a 32-bit compare and a select that
+  // drives 64 multiplexers, which takes most of a cycle.
   // Layer t belongs to merge phase p (blocks of 2^p keys) and
   // compares keys 2^(p-s-1) apart, s being its step in the phase.
   function automatic int layer_phase(int t);
@@ -125,22 +127,16 @@ module bitonic_sorter #(
       end
     end
 
-    if (t % 2 == 1 || t == LAYERS - 1) begin : g_register
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          keys_out  <= '0;
-          valid_out <= 1'b0;
-          end_out   <= 1'b0;
-        end else begin
-          keys_out  <= exchanged;
-          valid_out <= valid_in;
-          end_out   <= end_in;
-        end
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        keys_out  <= '0;
+        valid_out <= 1'b0;
+        end_out   <= 1'b0;
+      end else begin
+        keys_out  <= exchanged;
+        valid_out <= valid_in;
+        end_out   <= end_in;
       end
-    end else begin : g_wire
-      assign keys_out  = exchanged;
-      assign valid_out = valid_in;
-      assign end_out   = end_in;
     end
   end
 

@@ -101,6 +101,7 @@ module final_pass #(
     logic [9:0]  side0_words;
     logic [9:0]  side1_base;
     logic [9:0]  side1_words;
+    logic [10:0] read_words;
     logic [9:0]  carry_base;
     logic [9:0]  carry_run_words;
     logic [9:0]  stack_base;
@@ -343,6 +344,7 @@ module final_pass #(
 
   always_comb begin
     push_group            = split_group;
+    push_group.read_words = 11'(split_group.side0_words) + 11'(split_group.side1_words);
     push_group.side0_base = side0_next;
     push_group.side1_base = 10'(side1_end - {1'b0, split_group.side1_words});
     push_group.carry_base = carry_next;
@@ -372,11 +374,9 @@ module final_pass #(
   // ============================================================
   // Group queue
   // ============================================================
-  // The head is the group of the back end (or of the copy in the
-  // end walks). The reader takes groups ahead of the head.
+  // The head, entry 0, is the group of the back end (or of the copy
+  // in the end walks). The reader takes groups ahead of the head.
   group_t [QUEUE_DEPTH-1:0] queue;
-  logic [1:0]               queue_head;
-  logic [1:0]               queue_tail;
   logic                     queue_pop;
   logic [2:0]               reader_ahead;
   logic                     reader_take;
@@ -387,22 +387,21 @@ module final_pass #(
   group_t                   reader_group;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign head         = queue[queue_head];
-  assign reader_group = queue[queue_head + reader_ahead[1:0]];
+  assign head         = queue[0];
+  assign reader_group = queue[reader_ahead[1:0]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue       <= '0;
-      queue_head  <= '0;
-      queue_tail  <= '0;
       queue_level <= '0;
     end else begin
-      if (fetch_push) begin
-        queue[queue_tail] <= push_group;
-        queue_tail        <= queue_tail + 2'd1;
-      end
       if (queue_pop) begin
-        queue_head <= queue_head + 2'd1;
+        for (int i = 0; i < QUEUE_DEPTH - 1; i++) begin
+          queue[i] <= queue[i+1];
+        end
+      end
+      if (fetch_push) begin
+        queue[2'(queue_level - 3'(queue_pop))] <= push_group;
       end
       queue_level <= queue_level + 3'(fetch_push) - 3'(queue_pop);
     end
@@ -462,7 +461,7 @@ module final_pass #(
     .load_base     ({10'd0, reader_group.side1_base, reader_group.side0_base}),
     .load_length   ({11'd0, 1'b0, reader_group.side1_words, 1'b0, reader_group.side0_words}),
     .load_skip     ('0),
-    .load_count    (11'(reader_group.side0_words) + 11'(reader_group.side1_words)),
+    .load_count    (reader_group.read_words),
     .step          (input_grant),
     .busy          (),
     .valid         (input_valid),
@@ -528,6 +527,7 @@ module final_pass #(
   logic [3:0]       stream_grant;
   logic [3:0]       stream_return;
   logic [3:1][2:0]  stream_flight;
+  logic [3:1][2:0]  stream_credit;
   logic [3:1][2:0]  stream_level;
   logic [3:1]       stream_room;
   logic [3:1]       fifo_valid;
@@ -593,14 +593,17 @@ module final_pass #(
   );
 
   for (genvar s = 1; s < 4; s++) begin : g_stream
-    // A read is started only while its queue has room on return
-    assign stream_room[s] = {1'b0, stream_level[s]} + {1'b0, stream_flight[s]} < 4'(FIFO_DEPTH);
+    // A read is started only while its queue has room on return. The
+    // credit counts the free entries less the reads in flight.
+    assign stream_room[s] = stream_credit[s] != '0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         stream_flight[s] <= '0;
+        stream_credit[s] <= 3'(FIFO_DEPTH);
       end else begin
         stream_flight[s] <= stream_flight[s] + 3'(stream_grant[s]) - 3'(stream_return[s]);
+        stream_credit[s] <= stream_credit[s] + 3'(fifo_valid[s] && fifo_ready[s]) - 3'(stream_grant[s]);
       end
     end
 
@@ -1549,7 +1552,13 @@ module final_pass #(
 
         BACK_SIZE: begin
           job_a      <= keys_left > run_keys ? run_keys : keys_left;
-          job_b      <= keys_left > run_keys ? (keys_left - run_keys > run_keys ? run_keys : keys_left - run_keys) : '0;
+          if ({1'b0, keys_left} > {run_keys, 1'b0}) begin
+            job_b <= run_keys;
+          end else if (keys_left > run_keys) begin
+            job_b <= keys_left - run_keys;
+          end else begin
+            job_b <= '0;
+          end
           back_state <= BACK_JOB;
         end
 

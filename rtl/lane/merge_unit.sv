@@ -42,6 +42,8 @@ module merge_unit (
   logic        pending;
   logic [10:0] pending_count [2];
   logic [10:0] pending_beats [2];
+  logic [1:0]  pending_empty;
+  logic [1:0]  pending_last_odd;
   logic        active;
   logic [10:0] out_left;
   logic        first;
@@ -52,18 +54,25 @@ module merge_unit (
   assign job_ready = !pending;
   assign load      = pending && (!active || finish);
 
-  assign pending_beats[0] = (pending_count[0] + 11'd1) >> 1;
-  assign pending_beats[1] = (pending_count[1] + 11'd1) >> 1;
-
+  // Beat counts and flags of the pending job are set on its arrival,
+  // to keep them off the load path
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending          <= 1'b0;
       pending_count[0] <= '0;
       pending_count[1] <= '0;
+      pending_beats[0] <= '0;
+      pending_beats[1] <= '0;
+      pending_empty    <= '0;
+      pending_last_odd <= '0;
     end else if (job_valid && job_ready) begin
       pending          <= 1'b1;
       pending_count[0] <= job_count_a;
       pending_count[1] <= job_count_b;
+      pending_beats[0] <= (job_count_a + 11'd1) >> 1;
+      pending_beats[1] <= (job_count_b + 11'd1) >> 1;
+      pending_empty    <= {job_count_b == '0, job_count_a == '0};
+      pending_last_odd <= {job_count_b == 11'd1, job_count_a == 11'd1};
     end else if (load) begin
       pending <= 1'b0;
     end
@@ -100,11 +109,11 @@ module merge_unit (
     logic [2:0]        kept;
 
     assign have[r]     = fill[r] >= 3'd2 || beats[r] == '0;
-    assign in_ready[r] = load ? pending_beats[r] != '0 : active && beats[r] != '0 && fill[r] <= 3'd3;
+    assign in_ready[r] = load ? !pending_empty[r] : active && beats[r] != '0 && fill[r] <= 3'd3;
     assign pull[r]     = in_ready[r] && in_valid[r];
 
     // The second key of the last beat of an odd run is a pad
-    assign last_odd = load ? pending_beats[r] == 11'd1 && pending_count[r][0] : beats[r] == 11'd1 && odd[r];
+    assign last_odd = load ? pending_last_odd[r] : beats[r] == 11'd1 && odd[r];
     assign key_low  = {1'b0, in_keys[r][31:0]};
     assign key_high = last_odd ? PAD_SLOT : {1'b0, in_keys[r][63:32]};
 

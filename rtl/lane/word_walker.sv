@@ -27,12 +27,15 @@ module word_walker (
   logic [2:0][9:0]  base;
   logic [2:0][10:0] length;
   logic [1:0]       current;
+  logic [9:0]       current_base;
+  logic [10:0]      current_length;
   logic [10:0]      segment_left;
   logic [10:0]      left;
   logic [10:0]      skip_left;
   logic             seeking;
   logic [1:0]       first_used;
   logic [1:0]       next_used;
+  logic             skip_past;
 
   // ------------------------------------------------------------
   // Segment order, empty segments passed over
@@ -59,46 +62,60 @@ module word_walker (
   // Walk state
   // ------------------------------------------------------------
   // A walk without a skip starts at once. A skip moves through one
-  // segment a cycle before the first word is given.
+  // segment a cycle before the first word is given. The base and
+  // length of the current segment are kept in their own registers to
+  // keep the segment select off the arithmetic.
+  assign skip_past = skip_left >= current_length && current != 2'd2;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      base         <= '0;
-      length       <= '0;
-      current      <= '0;
-      segment_left <= '0;
-      left         <= '0;
-      skip_left    <= '0;
-      seeking      <= 1'b0;
-      word         <= '0;
+      base           <= '0;
+      length         <= '0;
+      current        <= '0;
+      current_base   <= '0;
+      current_length <= '0;
+      segment_left   <= '0;
+      left           <= '0;
+      skip_left      <= '0;
+      seeking        <= 1'b0;
+      word           <= '0;
     end else if (load) begin
       base      <= load_base;
       length    <= load_length;
       left      <= load_count;
       skip_left <= load_skip;
       if (load_skip == '0) begin
-        seeking      <= 1'b0;
-        current      <= first_used;
-        word         <= load_base[first_used];
-        segment_left <= load_length[first_used];
+        seeking        <= 1'b0;
+        current        <= first_used;
+        current_base   <= load_base[first_used];
+        current_length <= load_length[first_used];
+        word           <= load_base[first_used];
+        segment_left   <= load_length[first_used];
       end else begin
-        seeking <= 1'b1;
-        current <= 2'd0;
+        seeking        <= 1'b1;
+        current        <= 2'd0;
+        current_base   <= load_base[0];
+        current_length <= load_length[0];
       end
     end else if (seeking) begin
-      if (skip_left >= length[current] && current != 2'd2) begin
-        skip_left <= skip_left - length[current];
-        current   <= current + 2'd1;
+      if (skip_past) begin
+        skip_left      <= skip_left - current_length;
+        current        <= current + 2'd1;
+        current_base   <= base[current + 2'd1];
+        current_length <= length[current + 2'd1];
       end else begin
         seeking      <= 1'b0;
-        word         <= base[current] + skip_left[9:0];
-        segment_left <= length[current] - skip_left;
+        word         <= current_base + skip_left[9:0];
+        segment_left <= current_length - skip_left;
       end
     end else if (step) begin
       left <= left - 11'd1;
       if (segment_left == 11'd1) begin
-        current      <= next_used;
-        word         <= base[next_used];
-        segment_left <= length[next_used];
+        current        <= next_used;
+        current_base   <= base[next_used];
+        current_length <= length[next_used];
+        word           <= base[next_used];
+        segment_left   <= length[next_used];
       end else begin
         word         <= word + 10'd1;
         segment_left <= segment_left - 11'd1;
@@ -109,7 +126,7 @@ module word_walker (
   assign busy          = seeking || left != '0;
   assign valid         = !seeking && left != '0;
   assign segment       = current;
-  assign segment_first = segment_left == length[current];
+  assign segment_first = segment_left == current_length;
   assign segment_last  = segment_left == 11'd1;
   assign last          = left == 11'd1;
 
