@@ -57,11 +57,6 @@ $(BUILD_DIR)/placed.def: $(RESULTS)/3_place.odb
 $(BUILD_DIR)/final.def: $(RESULTS)/6_final.odb
 	ODB=$< DEF=$@ $(LAYOUT_SHELL) $(ROOT)/flow/common/write_def.tcl
 
-$(RESULTS)/3_place.odb: $(BUILD_DIR)/synth.v
-	$(ORFS) place
-
-$(RESULTS)/6_final.odb: $(BUILD_DIR)/synth.v
-	$(ORFS) finish
 
 # --------------------------------------------------------------
 # Slow-corner timing of a stage in every sign-off mode
@@ -69,23 +64,33 @@ $(RESULTS)/6_final.odb: $(BUILD_DIR)/synth.v
 MODES  = func shift capture mbist
 STAGE ?= 3_place
 
+# Reports read the tables as they stand (REPORT_AIM=0); repairs in the
+# flow aim at sign-off's reading.
+REPORT_AIM ?= 0
+
 .PHONY: timing
 timing: $(RESULTS)/$(STAGE).odb
 	mkdir -p $(BUILD_DIR)/timing
 	for mode in $(MODES); do \
-	  SDC_MODE=$$mode ODB=$< SDC_FILE=$(SDC_FILE) LIBS="$(SLOW_LIB_FILES)" \
+	  SDC_MODE=$$mode ODB=$< SDC_FILE=$(SDC_FILE) LIBS="$(SLOW_LIB_FILES)" PNR_AIM=$(REPORT_AIM) \
 	  PROPAGATED=$(if $(filter 3_%,$(STAGE)),0,1) \
 	  $(LAYOUT_SHELL) $(ROOT)/flow/common/mode_timing.tcl > $(BUILD_DIR)/timing/$(STAGE)_$$mode.rpt 2>&1 || exit 1; \
 	done
-	grep -h "^MODE" $(BUILD_DIR)/timing/$(STAGE)_*.rpt | tee $(BUILD_DIR)/timing/$(STAGE).summary
+	ODB=$< $(LAYOUT_SHELL) $(ROOT)/flow/common/layout_stats.tcl > $(BUILD_DIR)/timing/$(STAGE)_stats.rpt 2>&1
+	ODB=$< MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) REPORT=$(BUILD_DIR)/timing/$(STAGE)_congestion.rpt \
+	  $(LAYOUT_SHELL) $(ROOT)/flow/common/congestion.tcl > $(BUILD_DIR)/timing/$(STAGE)_congestion.log 2>&1
+	grep -h "^MODE" $(BUILD_DIR)/timing/$(STAGE)_*.rpt > $(BUILD_DIR)/timing/$(STAGE).summary
+	grep -h "^STATS" $(BUILD_DIR)/timing/$(STAGE)_stats.rpt >> $(BUILD_DIR)/timing/$(STAGE).summary
+	grep -h "GRT-9038\|^Total" $(BUILD_DIR)/timing/$(STAGE)_congestion.log | tail -2 >> $(BUILD_DIR)/timing/$(STAGE).summary
+	cat $(BUILD_DIR)/timing/$(STAGE).summary
 
 # --------------------------------------------------------------
 # Views of a hardened block for the level above
 # --------------------------------------------------------------
 VIEW_STAGE ?= 6_final
 VIEW_LIBS_slow    = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
-VIEW_LIBS_typical = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
-VIEW_LIBS_fast    = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+VIEW_LIBS_typical = $(TC_NLDM_LIB_FILES) $(subst _slow.lib,_typical.lib,$(MACRO_LIBS))
+VIEW_LIBS_fast    = $(BC_NLDM_LIB_FILES) $(subst _slow.lib,_fast.lib,$(MACRO_LIBS))
 
 .PHONY: views
 views: $(RESULTS)/$(VIEW_STAGE).odb
@@ -101,3 +106,35 @@ views: $(RESULTS)/$(VIEW_STAGE).odb
 .PHONY: placed-def final-def
 placed-def: $(BUILD_DIR)/placed.def
 final-def: $(BUILD_DIR)/final.def
+
+# --------------------------------------------------------------
+# GDS and hand-off
+# --------------------------------------------------------------
+.PHONY: gds handoff-files
+gds: $(BUILD_DIR)/final.gds
+
+$(BUILD_DIR)/final.gds: $(RESULTS)/6_final.odb
+	cp $(RESULTS)/6_final.gds $@
+
+handoff-files:
+	mkdir -p $(HANDOFF_DIR)/$(LEVEL)
+	cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/$(LEVEL)/$(DESIGN_NAME).gds
+	cp $(BUILD_DIR)/$(DESIGN_NAME).lef $(BUILD_DIR)/$(DESIGN_NAME)_*.lib $(HANDOFF_DIR)/$(LEVEL)/
+	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/$(LEVEL)/$(DESIGN_NAME).v
+	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/$(LEVEL)/$(DESIGN_NAME).spef
+	cp $(SDC_FILE) $(HANDOFF_DIR)/$(LEVEL)/$(DESIGN_NAME).sdc
+	cp $(RESULTS)/scan_chains.txt $(HANDOFF_DIR)/$(LEVEL)/$(DESIGN_NAME)_scan_chains.txt
+
+# --------------------------------------------------------------
+# Picture of a layout
+# --------------------------------------------------------------
+# OpenROAD's save_image writes no file on this machine (GUI-0078), so
+# KLayout draws the placement from the DEF.
+PICTURE_DEF ?= $(BUILD_DIR)/placed.def
+PICTURE_PNG ?= $(BUILD_DIR)/$(DESIGN_NAME)_placed.png
+PICTURE_WIDTH ?= 600
+
+.PHONY: picture
+picture: $(PICTURE_DEF)
+	LEFS="$(SC_LEF) $(ADDITIONAL_LEFS)" DEF=$< PNG=$(PICTURE_PNG) WIDTH=$(PICTURE_WIDTH) \
+	  klayout -zz -r $(ROOT)/flow/common/picture.py

@@ -1,0 +1,70 @@
+# ==============================================================
+# Makefile
+# Build, layout, sign-off and hand-off of both levels
+# ==============================================================
+
+LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/level.mk
+HANDOFF    = build/handoff
+
+.PHONY: synth-lane place-lane synth-top place-top ci signoff handoff cases lint
+
+# --------------------------------------------------------------
+# Lane partition
+# --------------------------------------------------------------
+synth-lane:
+	$(LEVEL_MAKE) LEVEL=lane synth
+
+place-lane: synth-lane
+	$(LEVEL_MAKE) LEVEL=lane place placed-def timing
+
+# --------------------------------------------------------------
+# Top level
+# --------------------------------------------------------------
+# The top reads the lane's abstract and timing views. Until the lane
+# is routed they come from its placed database.
+build/lane/lane_slow.lib build/lane/lane.lef:
+	$(LEVEL_MAKE) LEVEL=lane place
+	$(LEVEL_MAKE) LEVEL=lane views VIEW_STAGE=3_place
+
+synth-top: build/lane/lane_slow.lib
+	$(LEVEL_MAKE) LEVEL=aggregator synth
+
+place-top: synth-top build/lane/lane.lef
+	$(LEVEL_MAKE) LEVEL=aggregator place placed-def timing
+
+# --------------------------------------------------------------
+# Continuous integration and sign-off
+# --------------------------------------------------------------
+ci:
+	bash .ci/run
+
+# Every level from a clean build to GDS, then the sign-off command and
+# the project's own checks.
+signoff:
+	rm -rf build/lane build/aggregator
+	$(LEVEL_MAKE) LEVEL=lane finish final-def gds
+	$(LEVEL_MAKE) LEVEL=lane views
+	$(LEVEL_MAKE) LEVEL=aggregator finish final-def gds
+	signoff run signoff/lane.toml
+	signoff run signoff/aggregator.toml
+	python3 scripts/check_floorplan.py lane build/lane/final.def
+	python3 scripts/check_floorplan.py aggregator build/aggregator/final.def
+
+# --------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------
+handoff:
+	mkdir -p $(HANDOFF)
+	for level in lane aggregator; do \
+	  $(LEVEL_MAKE) LEVEL=$$level finish final-def gds views handoff-files HANDOFF_DIR=$(abspath $(HANDOFF)) || exit 1; \
+	done
+
+# --------------------------------------------------------------
+# Tests and lint
+# --------------------------------------------------------------
+cases:
+	python3 model/make_cases.py
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	  --top-module aggregator $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

@@ -1,0 +1,91 @@
+# ==============================================================
+# config.mk
+# Layout flow settings of the aggregator top level
+# ==============================================================
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+LANE_DIR  := $(FLOW_ROOT)/build/lane
+
+export DESIGN_NAME     = aggregator
+export DESIGN_NICKNAME = aggregator
+export PLATFORM        = asap7
+
+# --------------------------------------------------------------
+# Sources and constraints
+# --------------------------------------------------------------
+# The lane is a hardened block: synthesis and layout take its views,
+# not its RTL.
+export VERILOG_FILES = $(sort $(wildcard $(FLOW_ROOT)/rtl/common/*.sv)) \
+                       $(sort $(wildcard $(FLOW_ROOT)/rtl/memory/*.sv)) \
+                       $(sort $(wildcard $(FLOW_ROOT)/rtl/top/*.sv))
+export SDC_FILE      = $(FLOW_ROOT)/constraints/aggregator.sdc
+export SDC_ORIGINAL  = $(SDC_FILE)
+export SDC_MODE      = all
+
+# --------------------------------------------------------------
+# Libraries and corners
+# --------------------------------------------------------------
+export ASAP7_USE_VT = LVT RVT SLVT
+
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                    $(PLATFORM_DIR)/lef/fakeram7_64x28.lef \
+                    $(LANE_DIR)/lane.lef
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                    $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib \
+                    $(LANE_DIR)/lane_slow.lib
+
+export ADDITIONAL_LEFS += $(MACRO_LEFS)
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+export ADDITIONAL_GDS  += $(LANE_DIR)/final.gds
+export GDS_ALLOW_EMPTY  = fake.*
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib $(LANE_DIR)/lane_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib $(LANE_DIR)/lane_fast.lib
+
+# --------------------------------------------------------------
+# Floorplan
+# --------------------------------------------------------------
+# Strip outline from flow/common/size_floorplan.py on the first
+# syntheses of both levels.
+export DIE_AREA  = 0 0 664.704 162.600
+export CORE_AREA = 1.080 1.080 663.624 161.520
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+export LANE_CHANNEL        = 6.0
+export FOOTPRINT_TCL       = $(FLOW_ROOT)/flow/aggregator/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/aggregator/macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export PDN_TCL             = $(FLOW_ROOT)/flow/aggregator/pdn.tcl
+
+export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/common/scan_swap.tcl
+
+# --------------------------------------------------------------
+# Placement and scan
+# --------------------------------------------------------------
+export PLACE_DENSITY         = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/common/scan_stitch.tcl
+export SCAN_CHAINS           = 8
+export SCAN_PORT_IN          = scan_in
+export SCAN_PORT_OUT         = scan_out
+export SCAN_ENABLE_PORT      = scan_enable
+export SCAN_EXCLUDE          = u_reset_core.* u_reset_lite.*
+export SCAN_BLOCK_CHAINS     = 2
+
+# --------------------------------------------------------------
+# Clock tree and repair
+# --------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_ROOT)/flow/common/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# --------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------
+export SKIP_REPORT_METRICS = 1

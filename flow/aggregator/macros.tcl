@@ -1,0 +1,82 @@
+# ==============================================================
+# macros.tcl
+# Lanes and band macros of the top, found by master name
+# ==============================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
+
+set site_width 0.054
+set row_height 0.270
+set halo       2.0
+
+proc instances_of {block master_name} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc size_of {block name} {
+  set master [[$block findInst $name] getMaster]
+  set dbu [$block getDbUnitsPerMicron]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+proc on_site {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+# --------------------------------------------------------------
+# Lanes
+# --------------------------------------------------------------
+# Side by side along the south core edge, lane 0 at the west, ports up
+# toward the band. LANE_CHANNEL is the routing channel between them.
+set lanes [instances_of $block lane]
+if {[llength $lanes] != 4} {
+  error "macros.tcl: expected 4 lane instances, found [llength $lanes]"
+}
+lassign [size_of $block [lindex $lanes 0]] lane_width lane_height
+set channel $::env(LANE_CHANNEL)
+set x $core_lx
+foreach lane $lanes {
+  place_macro -macro_name $lane -location [list [on_site $x $site_width] $core_ly] -orientation R0 -exact
+  set x [expr {$x + $lane_width + $channel}]
+}
+set band_ly [expr {$core_ly + $lane_height}]
+
+# --------------------------------------------------------------
+# Hash counter banks and carry table
+# --------------------------------------------------------------
+# The four counter banks stand in a row at the centre of the band, next
+# to the row ports, each with its pin edge to the west and a channel for
+# its pins; the carry table follows east of them, beside the planner.
+set banks [instances_of $block fakeregfile_64x64]
+set carry [instances_of $block fakeram7_64x28]
+if {[llength $banks] != 4 || [llength $carry] != 1} {
+  error "macros.tcl: expected 4 fakeregfile_64x64 and 1 fakeram7_64x28, found [llength $banks] and [llength $carry]"
+}
+lassign [size_of $block [lindex $banks 0]] bank_width bank_height
+lassign [size_of $block $carry] carry_width carry_height
+
+set pin_channel 10.0
+set row_width [expr {4 * ($bank_width + $pin_channel) + $carry_width + $pin_channel}]
+set x [expr {($core_lx + $core_ux - $row_width) / 2 + $pin_channel}]
+set y [on_site [expr {$band_ly + $halo + ($core_uy - $band_ly - 2 * $halo - $bank_height) / 2}] $row_height]
+foreach bank $banks {
+  place_macro -macro_name $bank -location [list [on_site $x $site_width] $y] -orientation R0 -exact
+  set x [expr {$x + $bank_width + $pin_channel}]
+}
+place_macro -macro_name $carry -location [list [on_site $x $site_width] $y] -orientation R0 -exact
+
+foreach name [concat $lanes $banks $carry] {
+  [$block findInst $name] setPlacementStatus FIRM
+}
