@@ -253,7 +253,7 @@ module final_pass_tb #(
   // Continuing groups of the last batch come first, then new groups
   // of the given sizes while they fit
   task automatic make_batch(int small_groups, int max_small, int large_groups, int continue_percent,
-                            int spread, bit even_split);
+                            int spread, bit even_split, int mismatch_percent = 3);
     int carry_area;
     int carry_total;
     int carry_entries;
@@ -320,7 +320,7 @@ module final_pass_tb #(
         end else begin
           g.status = 2;
         end
-      end else if (g.status == 0 && !g.carried && g.new_count() != 0 && $urandom_range(0, 29) == 0) begin
+      end else if (g.status == 0 && !g.carried && g.new_count() != 0 && $urandom_range(1, 100) <= mismatch_percent) begin
         g.mismatch = 1'b1;
       end
     end
@@ -564,12 +564,16 @@ module final_pass_tb #(
     repeat (4) @(negedge clk);
 
     // Throughput: 64 groups of 16 keys, no back-pressure
-    make_batch(64, 16, 0, 0, 0, 1'b1);
+    make_batch(64, 16, 0, 0, 0, 1'b1, 0);
     foreach (batch[i]) begin
       fill_group(batch[i], 8, 8, 0);
     end
     run_batch("throughput", cycles);
     $display("FIGURE final_pass_cycles_64x16 %0d", cycles);
+    if (W == 8 && cycles > 600) begin
+      $error("64 groups of 16 keys took %0d cycles, above the 600 allowed", cycles);
+      errors++;
+    end
 
     // Small groups with odd counts, back-pressure
     ready_percent = 60;
