@@ -45,8 +45,8 @@ module lite_registers (
   input  logic [4:0]  status_set,
   input  logic [2:0]  state,
   input  logic        batch_done,
-  input  logic [2:0]  dropped_rows,
-  input  logic [8:0]  group_count,
+  input  logic [3:0]  dropped_rows,
+  input  logic [9:0]  group_count,
   input  logic [6:0]  carry_count
 );
 
@@ -176,11 +176,11 @@ module lite_registers (
   logic [4:0]  status_clear;
   logic [31:0] batch_count;
   logic [31:0] dropped_count;
-  logic [2:0]  dropped_add;
+  logic [3:0]  dropped_add;
   logic [32:0] dropped_sum;
 
   assign status_clear = (clear_toggle ^ toggle_seen) ? clear_mask : 5'b00000;
-  assign dropped_sum  = {1'b0, dropped_count} + {30'd0, dropped_add};
+  assign dropped_sum  = {1'b0, dropped_count} + {29'd0, dropped_add};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -224,7 +224,7 @@ module lite_registers (
       ADDR_STATE:        read_value = {29'd0, state};
       ADDR_BATCH_COUNT:  read_value = batch_count;
       ADDR_DROPPED_ROWS: read_value = dropped_count;
-      ADDR_GROUP_COUNT:  read_value = {23'd0, group_count};
+      ADDR_GROUP_COUNT:  read_value = {22'd0, group_count};
       ADDR_CARRY_COUNT:  read_value = {25'd0, carry_count};
       default:           read_mapped = 1'b0;
     endcase

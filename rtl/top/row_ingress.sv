@@ -33,7 +33,6 @@ module row_ingress (
   output logic [15:0]  count_group0,
   output logic [15:0]  count_group1,
   output logic [1:0]   count_continue,
-  output logic         count_last,
 
   // Pass two toward the scatter router
   output logic [1:0]   row_valid,
@@ -65,6 +64,10 @@ module row_ingress (
   // ------------------------------------------------------------
   // Acceptance and pass tracking
   // ------------------------------------------------------------
+  // The counter needs no end marker. The request that carries the
+  // tlast is marked here only to tell the sequencer when pass one has
+  // been handed over.
+  logic  count_last;
   logic  accept;
   logic  expect_two;
   logic  pass_one_begun;
