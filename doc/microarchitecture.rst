@@ -290,3 +290,168 @@ lane_mbist and top_mbist each test five macros in parallel through the
 wrappers' BIST ports, one operation a cycle per macro. They start when
 bist_start rises and hold done, fail and the first failing address until
 the next start. test_mode and scan_enable do not change them.
+
+10 Final pass
+=============
+
+final_pass takes the lane's groups in plan order, sorts each group's
+keys in blocks of W and merges the blocks two keys a cycle. A group
+leaves on the sorted stream of section 7, or, when it continues, its
+sorted keys are written to the carry area. The sorter (u_sorter), the
+main merge unit (u_merge) and a second merge unit for carried runs
+(u_merge_carry) are instantiated inside u_final, so the lane holds
+final_pass only. The run table, the fill counts and the key store must
+not change from plan_final to final_done.
+
+10.1 Ports
+----------
+
+The ports below are those of final_pass that sections 6 and 7 do not
+list. Every read port returns its data two cycles after the index.
+
+.. table:: final_pass control and read ports
+
+   ================  =====  =====  =============================================================
+   Port              Dir    Width  Description
+   ================  =====  =====  =============================================================
+   plan_clear        in     1      clears the side-0 word count
+   plan_load         in     1      adds ``ceil(plan_count0 / 2)`` to the side-0 word count
+   plan_count0       in     11     slot-0 rows of the group loaded
+   plan_final        in     1      starts the final pass; ignored while final_busy is high
+   group_count       in     7      groups in the table, sampled with plan_final
+   carry_words       in     10     carry-area words of the batch, sampled with plan_final
+   final_busy        out    1      high from the cycle after plan_final until final_done
+   final_done        out    1      one-cycle pulse after the last beat is taken and the last
+                                   carry word is written
+   run_read          out    1      run-table read
+   run_index         out    6      table index of the read
+   run_entry         in     28     entry of section 8
+   run_group         in     16     group ID
+   run_carry_count   in     11     carried keys of the group
+   fill_index        out    6      equal to run_index
+   fill_count0/1     in     11     rows received per side
+   fill_over         in     2      a side received a row beyond its count
+   ================  =====  =====  =============================================================
+
+10.2 Group classes
+------------------
+
+A fetch pipeline reads each entry and its fill counts, decides the
+group's class and rebuilds its region bases by running sums. Up to four
+groups wait in a queue ahead of the engine. With ``n = count0 + count1``
+new keys, the classes are as follows.
+
+.. table:: Group classes
+
+   ================================================  ======================================================
+   Group                                             Path
+   ================================================  ======================================================
+   UNPLACED, MISMATCH, or no rows and not carried    one nodata beat with its status
+   ``n <= 2W``, not carried, not continuing          small: blocks merged from the run buffer, pipelined
+   ``n > 2W``                                        large: merge levels in the key store
+   carried                                           the carried run is merged in by u_merge_carry
+   continuing with status 0                          keys stored, then moved to the carry area
+   ================================================  ======================================================
+
+A side whose fill count differs from its count, or whose fill_over bit
+is set, makes the group MISMATCH. UNPLACED takes precedence over
+MISMATCH, and MISMATCH over CARRY_FULL. A CARRY_FULL group is ranked as
+a normal group. sort_count is the group's total, carried keys included.
+
+10.3 Reading and sorting
+------------------------
+
+The reader reads the side-0 region upward, then the side-1 region
+upward from its lowest word, one word a cycle. A side with an odd count
+has its pad in the last word written, which is the top word of side 0
+and the lowest word of side 1. That key is dropped by count, never by
+value, and a realigner joins the keys again into pairs, so a block
+holds keys ``kW`` to ``kW + W - 1`` of the group. The last block of a
+group is filled with pad keys, which sort last. Groups with an odd ``n``
+are followed by one idle read cycle, in which the realigner sends its
+last key.
+
+The sorter registers every compare-exchange layer. At W = 8 a block
+leaves seven cycles after its last pair. Blocks go to a run buffer of
+three slot pairs, one pair a small group. A pair is reserved at the
+first read of its group and freed when the merge unit has taken both
+blocks, so the reader is at most three groups ahead of the merge.
+
+10.4 Large groups
+-----------------
+
+A large group merges its runs alternately between two areas of
+``ceil(n / 2)`` words, until two runs remain:
+
+* the merge space M, which starts at the end of side 0 (carry words plus
+  the side-0 words of every group of the batch);
+* the group's own regions R, its side-0 region followed by its side-1
+  region, which hold ``w0 + w1`` words.
+
+With ``k`` the number of levels that leave more than two runs, the
+blocks are written to R when ``k`` is odd and to M when it is even, so
+the last level always writes M. Writing blocks into R while R is still
+being read is safe, because each key lands at or after the position it
+was read from, and only once its block has been sorted. The final merge
+reads both runs from M. Large groups are not overlapped with other
+groups, so each costs its reads, every level and a drain.
+
+10.5 Carried and continuing groups
+----------------------------------
+
+u_merge_carry merges the carried run, read from the carry area, with
+the output of u_merge. Ties go to the carried run. A carried group with
+no new rows is its carried run alone.
+
+The capacity rule of the specification reserves no words for the
+sorted keys of continuing groups, so they are stored in the group's own
+words. A continuing group's output goes, in order, to its stack part,
+its side-0 region and its carried run. The stack part is
+``s = max(0, ceil(n / 2) - w0)`` words. The parts are stacked downward
+from word 1023, and the stack never passes the side-1 regions already
+read, because each part is at most ``w1``. The stack part and side 0
+hold at least the new keys, so the merge with the carried run never
+writes a carried word before it is read.
+
+Once every group has been processed, two more walks over the table move
+the stored keys. The first copies each group's words below word 512 to a
+staging area that starts at word 512. The second copies each group's
+stack part and staged words to the carry area, packed in plan order
+from word 0. The carry area is at most 512 words, so the staging area
+and the stack never meet, and the second walk copies only from words
+512 and above into words below 512.
+
+A continuing group that is MISMATCH sends its nodata beat, and its
+words in the carry area are kept but hold no defined keys. The
+specification does not say what such a group carries into the next
+batch.
+
+10.6 Key-store access
+--------------------
+
+Each cycle final_pass issues at most one read and one write, in
+different macros. The carried run reads first, the two runs of a level
+merge take turns, and the reader takes the cycles left. When the read
+and the write fall in one macro, they take turns.
+
+10.7 Performance
+----------------
+
+The figures below were measured in the unit testbench with sort_ready
+held high. The first beat of a batch leaves 34 cycles after plan_final.
+
+.. table:: Final pass, 64 groups of 16 keys (8 on each side)
+
+   =====  ========  ==========================================
+   W      Cycles    Path of a 16-key group
+   =====  ========  ==========================================
+   4      3,495     large, one level
+   8      586       small, two blocks
+   16     719       small, one block
+   =====  ========  ==========================================
+
+At W = 8 the pass is about 14% above the plan's 512 cycles, because a
+slot pair is held for about 28 cycles from the group's first read to
+the end of its merge. At W = 4 every 16-key group takes the large path,
+which is not pipelined across groups, so a halving of W costs far more
+than the one merge pass of 512 cycles in the plan.
