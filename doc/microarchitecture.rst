@@ -427,7 +427,7 @@ specification does not say what such a group carries into the next
 batch.
 
 10.6 Key-store access
---------------------
+---------------------
 
 Each cycle final_pass issues at most one read and one write, in
 different macros. The carried run reads first, the two runs of a level
