@@ -3,6 +3,12 @@
 // Lane assignment of counted groups and carry table rebuild
 // ==============================================================
 
+// Carried groups are planned first, one a cycle, each into its own lane.
+// The counter list then goes through a fast check: when every lane can
+// take all its first-round offers however large they are within the
+// counter's maxima, and no listed group continues, every offer is taken
+// whatever the order, and the counter gives four entries a cycle. Any
+// other list is planned one entry a cycle in exact order, round by round.
 module lane_planner (
   input  logic         clk,
   input  logic         rst_n,
@@ -11,10 +17,9 @@ module lane_planner (
 
   // Hash counter list summary
   input  logic [9:0]   list_size,
-  input  logic [10:0]  list_max_words0,
-  input  logic [10:0]  list_max_words1,
-  input  logic [11:0]  list_max_words,
-  input  logic [10:0]  list_max_merge,
+  input  logic [10:0]  list_max_count0,
+  input  logic [10:0]  list_max_count1,
+  input  logic [11:0]  list_max_rows,
   input  logic         list_continuing,
 
   // Hash counter lookup of carried groups
@@ -76,45 +81,579 @@ module lane_planner (
   output logic         carry_full_event
 );
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic unused;
-  assign unused = ^{clk, rst_n, plan_start, list_size, list_max_words0, list_max_words1,
-                    list_max_words, list_max_merge, list_continuing, lookup_done, lookup_found,
-                    lookup_count0, lookup_count1, lookup_continue, read_valid, read_group,
-                    read_count0, read_count1, read_continue, read_entry, read_end,
-                    carry_read_data, carry_count, carry_lane_words, unplaced_ready};
-  /* verilator lint_on UNUSEDSIGNAL */
+  localparam logic [1:0] STATUS_NONE       = 2'd0;
+  localparam logic [1:0] STATUS_UNPLACED   = 2'd1;
+  localparam logic [1:0] STATUS_CARRY_FULL = 2'd2;
 
-  assign plan_done               = 1'b0;
-  assign lookup_valid            = 1'b0;
-  assign lookup_group            = '0;
-  assign read_start              = 1'b0;
-  assign read_fast               = 1'b0;
-  assign read_round              = '0;
-  assign read_ready              = 1'b0;
-  assign read_settle             = 1'b0;
-  assign read_settle_entry       = '0;
-  assign carry_read              = 1'b0;
-  assign carry_read_index        = '0;
-  assign carry_write             = 1'b0;
-  assign carry_write_index       = '0;
-  assign carry_write_data        = '0;
-  assign carry_commit            = 1'b0;
-  assign carry_commit_count      = '0;
-  assign carry_commit_lane_words = '0;
-  assign plan_clear              = 1'b0;
-  assign plan_load               = '0;
-  assign plan_group              = '0;
-  assign plan_count0             = '0;
-  assign plan_count1             = '0;
-  assign plan_carried            = '0;
-  assign plan_carry_count        = '0;
-  assign plan_continue           = '0;
-  assign plan_status             = '0;
-  assign unplaced_valid          = 1'b0;
-  assign unplaced_group          = '0;
-  assign group_count             = '0;
-  assign unplaced_event          = 1'b0;
-  assign carry_full_event        = 1'b0;
+  typedef enum logic [2:0] {
+    PLAN_IDLE,
+    PLAN_CARRIED,
+    PLAN_CHECK,
+    PLAN_FAST,
+    PLAN_LIST,
+    PLAN_ROUND,
+    PLAN_FINISH
+  } plan_state_t;
+
+  plan_state_t state;
+  logic [2:0]  wait_count;
+  logic [1:0]  round;
+  logic        refused;
+  logic        sequence_busy;
+  logic        fast_accept;
+  logic        list_phase;
+
+  // ------------------------------------------------------------
+  // Carried groups: table read, counter lookup
+  // ------------------------------------------------------------
+  // Table entry: [15:0] group, [17:16] lane, [27:18] rows minus one
+  logic [6:0]  carried_total;
+  logic [6:0]  carried_read;
+  logic [6:0]  carried_back;
+  logic [1:0]  read_pipe;
+  logic        carried_issue;
+  logic        pending_push;
+  logic        pending_pop;
+  logic        pending_valid;
+  logic [27:0] pending_entry;
+  logic        pending_space;
+  logic [3:0]  pending_level;
+
+  // The table has one port: no read is issued while a continuing group
+  // is decided, since its write follows a cycle later. At most seven
+  // entries are read and wait for their counts.
+  assign carried_issue = state == PLAN_CARRIED && carried_read != carried_total
+                      && !(second.valid && second.carry_on)
+                      && pending_level + 4'(carry_read) + 4'(read_pipe[0]) + 4'(read_pipe[1]) < 4'd7;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      carry_read       <= 1'b0;
+      carry_read_index <= '0;
+      read_pipe        <= '0;
+      lookup_valid     <= 1'b0;
+      lookup_group     <= '0;
+    end else begin
+      carry_read       <= carried_issue;
+      carry_read_index <= carried_read[5:0];
+      read_pipe        <= {read_pipe[0], carry_read};
+      lookup_valid     <= read_pipe[1];
+      lookup_group     <= carry_read_data[15:0];
+    end
+  end
+
+  assign pending_push = read_pipe[1];
+  assign pending_pop  = lookup_done;
+
+  fifo_sync #(
+    .WIDTH (28),
+    .DEPTH (8)
+  ) u_pending (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (pending_push),
+    .in_ready  (pending_space),
+    .in_data   (carry_read_data),
+    .out_valid (pending_valid),
+    .out_ready (pending_pop),
+    .out_data  (pending_entry),
+    .level     (pending_level)
+  );
+
+  assert property (@(posedge clk) disable iff (!rst_n) pending_push |-> pending_space);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || plan_start) begin
+      carried_read <= '0;
+      carried_back <= '0;
+    end else begin
+      carried_read <= carried_read + 7'(carried_issue);
+      carried_back <= carried_back + 7'(lookup_done);
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Groups in sequence: two precompute stages and a decision
+  // ------------------------------------------------------------
+  // Stage inputs come from a lookup answer or a list-order entry
+  logic        input_valid;
+  logic [1:0]  input_lane;
+  logic [15:0] input_group;
+  logic [10:0] input_count0;
+  logic [10:0] input_count1;
+  logic        input_continue;
+  logic        input_carried;
+  logic [10:0] input_carry_count;
+  logic [9:0]  input_entry;
+
+  always_comb begin
+    input_valid       = 1'b0;
+    input_lane        = '0;
+    input_group       = '0;
+    input_count0      = '0;
+    input_count1      = '0;
+    input_continue    = 1'b0;
+    input_carried     = 1'b0;
+    input_carry_count = '0;
+    input_entry       = read_entry;
+    if (lookup_done && pending_valid) begin
+      input_valid       = 1'b1;
+      input_lane        = pending_entry[17:16];
+      input_group       = pending_entry[15:0];
+      input_carried     = 1'b1;
+      input_carry_count = 11'(pending_entry[27:18]) + 11'd1;
+      if (lookup_found) begin
+        input_count0   = lookup_count0;
+        input_count1   = lookup_count1;
+        input_continue = lookup_continue;
+      end
+    end else if (state == PLAN_LIST) begin
+      for (int l = 0; l < 4; l++) begin
+        if (read_valid[l]) begin
+          input_valid    = 1'b1;
+          input_lane     = 2'(l);
+          input_group    = read_group[16*l +: 16];
+          input_count0   = read_count0[11*l +: 11];
+          input_count1   = read_count1[11*l +: 11];
+          input_continue = read_continue[l];
+        end
+      end
+    end
+  end
+
+  typedef struct packed {
+    logic        valid;
+    logic [1:0]  lane;
+    logic [15:0] group;
+    logic [10:0] count0;
+    logic [10:0] count1;
+    logic        carry_on;
+    logic        carried;
+    logic [10:0] carry_count;
+    logic [9:0]  entry;
+    logic [10:0] words0;
+    logic [10:0] words1;
+    logic [11:0] total_rows;
+    logic [11:0] words;
+    logic [10:0] merge;
+    logic [10:0] carry_words;
+  } group_t;
+
+  group_t      first;
+  group_t      second;
+  logic [11:0] first_rows;
+
+  // words_s = ceil(n_s / 2), rows = n0 + n1, total rows with carried keys
+  always_ff @(posedge clk) begin
+    if (!rst_n || plan_start) begin
+      first      <= '0;
+      first_rows <= '0;
+    end else begin
+      first             <= '0;
+      first.valid       <= input_valid;
+      first.lane        <= input_lane;
+      first.group       <= input_group;
+      first.count0      <= input_count0;
+      first.count1      <= input_count1;
+      first.carry_on    <= input_continue;
+      first.carried     <= input_carried;
+      first.carry_count <= input_carry_count;
+      first.entry       <= input_entry;
+      first.words0      <= 11'(input_count0[10:1]) + 11'(input_count0[0]);
+      first.words1      <= 11'(input_count1[10:1]) + 11'(input_count1[0]);
+      first_rows        <= 12'(input_count0) + 12'(input_count1);
+      first.total_rows  <= 12'(input_count0) + 12'(input_count1) + 12'(input_carry_count);
+    end
+  end
+
+  // Merge space ceil(n / 2) for more than 16 rows, carry words
+  always_ff @(posedge clk) begin
+    if (!rst_n || plan_start) begin
+      second <= '0;
+    end else begin
+      second             <= first;
+      second.words       <= 12'(first.words0) + 12'(first.words1);
+      second.merge       <= first_rows > 12'd16 ? 11'(first_rows[11:1]) + 11'(first_rows[0]) : 11'd0;
+      second.carry_words <= 11'(first.total_rows[11:1]) + 11'(first.total_rows[0]);
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Lane loads
+  // ------------------------------------------------------------
+  // Each lane keeps its groups, the words of each side with the carried
+  // words on side 0, the total, the largest merge space, and the total
+  // plus that merge space.
+  logic [3:0][6:0]  lane_groups;
+  logic [3:0][9:0]  lane_side0;
+  logic [3:0][9:0]  lane_side1;
+  logic [3:0][10:0] lane_total;
+  logic [3:0][10:0] lane_merge;
+  logic [3:0][10:0] lane_peak;
+
+  logic [12:0] side0_sum;
+  logic [12:0] side1_sum;
+  logic [12:0] peak_sum;
+  logic [12:0] merge_sum;
+  logic        fits;
+  logic        accept;
+  logic        refuse;
+  logic        final_round;
+
+  assign side0_sum = 13'(lane_side0[second.lane]) + 13'(second.words0);
+  assign side1_sum = 13'(lane_side1[second.lane]) + 13'(second.words1);
+  assign peak_sum  = 13'(lane_peak[second.lane]) + 13'(second.words);
+  assign merge_sum = 13'(lane_total[second.lane]) + 13'(second.words) + 13'(second.merge);
+
+  assign fits = lane_groups[second.lane] < 7'd64 && side0_sum <= 13'd512 && side1_sum <= 13'd512
+             && peak_sum <= 13'd1024 && merge_sum <= 13'd1024;
+
+  assign final_round = round == 2'd3;
+  assign accept      = second.valid && fits;
+  assign refuse      = second.valid && !fits;
+
+  // Fast list: every lane has been checked to take all its offers. The
+  // last decisions of a list round fall into the wait after it.
+  assign fast_accept = state == PLAN_FAST;
+  assign list_phase  = state == PLAN_LIST || state == PLAN_ROUND;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_groups <= '0;
+      lane_side0  <= '0;
+      lane_side1  <= '0;
+      lane_total  <= '0;
+      lane_merge  <= '0;
+      lane_peak   <= '0;
+    end else if (plan_start) begin
+      lane_groups <= '0;
+      lane_side1  <= '0;
+      lane_merge  <= '0;
+      for (int l = 0; l < 4; l++) begin
+        lane_side0[l] <= carry_lane_words[10*l +: 10];
+        lane_total[l] <= 11'(carry_lane_words[10*l +: 10]);
+        lane_peak[l]  <= 11'(carry_lane_words[10*l +: 10]);
+      end
+    end else if (accept) begin
+      lane_groups[second.lane] <= lane_groups[second.lane] + 7'd1;
+      lane_side0[second.lane]  <= 10'(side0_sum);
+      lane_side1[second.lane]  <= 10'(side1_sum);
+      lane_total[second.lane]  <= 11'(lane_total[second.lane] + 11'(second.words));
+      if (lane_merge[second.lane] >= second.merge) begin
+        lane_peak[second.lane] <= 11'(peak_sum);
+      end else begin
+        lane_merge[second.lane] <= second.merge;
+        lane_peak[second.lane]  <= 11'(merge_sum);
+      end
+    end else if (refuse && second.carried) begin
+      // A refused carried group still takes a place in its lane's table
+      lane_groups[second.lane] <= lane_groups[second.lane] + 7'd1;
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Carry table rebuild in plan order
+  // ------------------------------------------------------------
+  logic [6:0]       carry_entries;
+  logic [3:0][9:0]  carry_area;
+  logic [12:0]      carry_area_sum;
+  logic             carry_full;
+  logic             carry_new;
+
+  assign carry_area_sum = 13'(carry_area[second.lane]) + 13'(second.carry_words);
+  assign carry_full     = carry_entries == 7'd64 || second.total_rows > 12'd1024 || carry_area_sum > 13'd512;
+  assign carry_new      = accept && second.carry_on && !carry_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || plan_start) begin
+      carry_entries <= '0;
+      carry_area    <= '0;
+    end else if (carry_new) begin
+      carry_entries            <= carry_entries + 7'd1;
+      carry_area[second.lane]  <= 10'(carry_area_sum);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      carry_write       <= 1'b0;
+      carry_write_index <= '0;
+      carry_write_data  <= '0;
+    end else begin
+      carry_write       <= carry_new;
+      carry_write_index <= carry_entries[5:0];
+      carry_write_data  <= {10'(second.total_rows - 12'd1), second.lane, second.group};
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Plan loads, settles and UNPLACED records
+  // ------------------------------------------------------------
+  // A refused carried group is loaded with no rows, because its lane
+  // sizes regions from the counts and has no room for them.
+  logic       unplaced_push;
+  logic       unplaced_space;
+  logic [3:0] unplaced_level;
+
+  assign unplaced_push = refuse && !second.carried && final_round && list_phase;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      plan_load        <= '0;
+      plan_group       <= '0;
+      plan_count0      <= '0;
+      plan_count1      <= '0;
+      plan_carried     <= '0;
+      plan_carry_count <= '0;
+      plan_continue    <= '0;
+      plan_status      <= '0;
+    end else if (fast_accept) begin
+      plan_load <= read_valid;
+      for (int l = 0; l < 4; l++) begin
+        plan_group[16*l +: 16]       <= read_group[16*l +: 16];
+        plan_count0[11*l +: 11]      <= read_count0[11*l +: 11];
+        plan_count1[11*l +: 11]      <= read_count1[11*l +: 11];
+        plan_carried[l]              <= 1'b0;
+        plan_carry_count[11*l +: 11] <= '0;
+        plan_continue[l]             <= 1'b0;
+        plan_status[2*l +: 2]        <= STATUS_NONE;
+      end
+    end else begin
+      plan_load <= '0;
+      if (accept || (refuse && second.carried)) begin
+        plan_load[second.lane]                   <= 1'b1;
+        plan_group[16*second.lane +: 16]         <= second.group;
+        plan_count0[11*second.lane +: 11]        <= accept ? second.count0 : 11'd0;
+        plan_count1[11*second.lane +: 11]        <= accept ? second.count1 : 11'd0;
+        plan_carried[second.lane]                <= second.carried;
+        plan_carry_count[11*second.lane +: 11]   <= second.carry_count;
+        plan_continue[second.lane]               <= carry_new;
+        if (!accept) begin
+          plan_status[2*second.lane +: 2] <= STATUS_UNPLACED;
+        end else if (second.carry_on && carry_full) begin
+          plan_status[2*second.lane +: 2] <= STATUS_CARRY_FULL;
+        end else begin
+          plan_status[2*second.lane +: 2] <= STATUS_NONE;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_settle       <= 1'b0;
+      read_settle_entry <= '0;
+      unplaced_event    <= 1'b0;
+      carry_full_event  <= 1'b0;
+    end else begin
+      read_settle       <= list_phase && !second.carried && (accept || unplaced_push);
+      read_settle_entry <= second.entry;
+      unplaced_event    <= unplaced_push || (refuse && second.carried);
+      carry_full_event  <= accept && second.carry_on && carry_full;
+    end
+  end
+
+  fifo_sync #(
+    .WIDTH (16),
+    .DEPTH (8)
+  ) u_unplaced (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (unplaced_push),
+    .in_ready  (unplaced_space),
+    .in_data   (second.group),
+    .out_valid (unplaced_valid),
+    .out_ready (unplaced_ready),
+    .out_data  (unplaced_group),
+    .level     (unplaced_level)
+  );
+
+  // Up to six entries are on their way from the counter when the
+  // read-out stops, so it stops with two records in the queue
+  assign read_ready = unplaced_level <= 4'd2;
+
+  assert property (@(posedge clk) disable iff (!rst_n) unplaced_push |-> unplaced_space);
+
+  // ------------------------------------------------------------
+  // Fast check of the list
+  // ------------------------------------------------------------
+  // Lane l gets ceil((size - l) / 4) first-round offers, at most k. The
+  // check holds for every lane when k groups of the largest words each
+  // fit: side s words ceil(max n_s / 2), both sides together at most
+  // min(W0 + W1, floor(max n / 2) + 1), merge space from the largest n.
+  logic [7:0]       check_offers;
+  logic [10:0]      check_words0;
+  logic [10:0]      check_words1;
+  logic [11:0]      check_words_rows;
+  logic [10:0]      check_merge;
+  logic [11:0]      check_words;
+  logic [18:0]      check_product0;
+  logic [18:0]      check_product1;
+  logic [18:0]      check_product;
+  logic [3:0]       check_lane;
+  logic             check_pass;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_offers     <= '0;
+      check_words0     <= '0;
+      check_words1     <= '0;
+      check_words_rows <= '0;
+      check_merge      <= '0;
+      check_words      <= '0;
+      check_product0   <= '0;
+      check_product1   <= '0;
+      check_product    <= '0;
+      check_lane       <= '0;
+    end else begin
+      check_offers     <= 8'((11'(list_size) + 11'd3) >> 2);
+      check_words0     <= 11'(list_max_count0[10:1]) + 11'(list_max_count0[0]);
+      check_words1     <= 11'(list_max_count1[10:1]) + 11'(list_max_count1[0]);
+      check_words_rows <= 12'(list_max_rows[11:1]) + 12'd1;
+      check_merge      <= list_max_rows > 12'd16 ? 11'(list_max_rows[11:1]) + 11'(list_max_rows[0]) : 11'd0;
+      check_words      <= 12'(check_words0) + 12'(check_words1) < check_words_rows
+                        ? 12'(check_words0) + 12'(check_words1) : check_words_rows;
+      check_product0   <= 19'(check_offers[6:0]) * 19'(check_words0);
+      check_product1   <= 19'(check_offers[6:0]) * 19'(check_words1);
+      check_product    <= 19'(check_offers[6:0]) * 19'(check_words);
+      for (int l = 0; l < 4; l++) begin
+        check_lane[l] <= 20'(lane_groups[l]) + 20'(check_offers) <= 20'd64
+                      && 20'(lane_side0[l]) + 20'(check_product0) <= 20'd512
+                      && 20'(lane_side1[l]) + 20'(check_product1) <= 20'd512
+                      && 20'(lane_peak[l]) + 20'(check_product) <= 20'd1024
+                      && 20'(lane_total[l]) + 20'(check_product) + 20'(check_merge) <= 20'd1024;
+      end
+    end
+  end
+
+  assign check_pass = &check_lane && !list_continuing;
+
+  // ------------------------------------------------------------
+  // Sequence
+  // ------------------------------------------------------------
+  assign sequence_busy = first.valid || second.valid || input_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state         <= PLAN_IDLE;
+      carried_total <= '0;
+      wait_count    <= '0;
+      round      <= '0;
+      refused    <= 1'b0;
+      read_start <= 1'b0;
+      read_fast  <= 1'b0;
+      read_round <= '0;
+      plan_clear <= 1'b0;
+      plan_done  <= 1'b0;
+    end else begin
+      read_start <= 1'b0;
+      plan_clear <= 1'b0;
+      plan_done  <= 1'b0;
+      case (state)
+        PLAN_IDLE: begin
+          if (plan_start) begin
+            state         <= PLAN_CARRIED;
+            carried_total <= carry_count;
+            plan_clear    <= 1'b1;
+          end
+        end
+        PLAN_CARRIED: begin
+          if (carried_back == carried_total && !sequence_busy) begin
+            state      <= PLAN_CHECK;
+            wait_count <= '0;
+          end
+        end
+        // The check follows the summary all the time. Lane loads reach
+        // it two cycles after the last carried group.
+        PLAN_CHECK: begin
+          wait_count <= wait_count + 3'd1;
+          if (wait_count == 3'd2) begin
+            read_start <= 1'b1;
+            read_round <= '0;
+            round      <= '0;
+            refused    <= 1'b0;
+            if (check_pass) begin
+              state     <= PLAN_FAST;
+              read_fast <= 1'b1;
+            end else begin
+              state     <= PLAN_LIST;
+              read_fast <= 1'b0;
+            end
+          end
+        end
+        PLAN_FAST: begin
+          if (read_end) begin
+            state <= PLAN_FINISH;
+          end
+        end
+        PLAN_LIST: begin
+          if (refuse && !second.carried) begin
+            refused <= 1'b1;
+          end
+          if (read_end) begin
+            state      <= PLAN_ROUND;
+            wait_count <= '0;
+          end
+        end
+        // Last decisions and settles land before the next round reads
+        PLAN_ROUND: begin
+          wait_count <= wait_count + 3'd1;
+          if (refuse && !second.carried) begin
+            refused <= 1'b1;
+          end
+          if (wait_count == 3'd4) begin
+            if ((refused || refuse) && !final_round) begin
+              state      <= PLAN_LIST;
+              round      <= round + 2'd1;
+              read_start <= 1'b1;
+              read_fast  <= 1'b0;
+              read_round <= round + 2'd1;
+              refused    <= 1'b0;
+            end else begin
+              state <= PLAN_FINISH;
+            end
+          end
+        end
+        PLAN_FINISH: begin
+          state     <= PLAN_IDLE;
+          plan_done <= 1'b1;
+        end
+        default: begin
+          state <= PLAN_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Commit and register outputs
+  // ------------------------------------------------------------
+  logic [9:0] planned;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || plan_start) begin
+      planned <= '0;
+    end else if (fast_accept) begin
+      planned <= planned + 10'($countones(read_valid));
+    end else if (second.valid && (accept || second.carried || unplaced_push)) begin
+      planned <= planned + 10'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_count             <= '0;
+      carry_commit            <= 1'b0;
+      carry_commit_count      <= '0;
+      carry_commit_lane_words <= '0;
+    end else begin
+      carry_commit <= state == PLAN_FINISH;
+      if (state == PLAN_FINISH) begin
+        group_count             <= planned;
+        carry_commit_count      <= carry_entries;
+        carry_commit_lane_words <= carry_area;
+      end
+    end
+  end
 
 endmodule
