@@ -143,6 +143,7 @@ def wrapper(module, design):
 # Commands
 # --------------------------------------------------------------
 def prepare(arguments):
+    arguments.out = os.path.abspath(arguments.out)
     os.makedirs(arguments.out, exist_ok=True)
     with open(arguments.design) as handle:
         design = json.load(handle)
@@ -192,7 +193,7 @@ def prepare(arguments):
     with open(os.path.join(arguments.out, "files.f"), "w") as handle:
         handle.write("\n".join(sources) + "\n")
 
-    plusargs = [f"+chains={os.path.join(os.path.abspath(arguments.out), 'chains.txt')}"]
+    plusargs = [f"+chains={os.path.join(arguments.out, 'chains.txt')}"]
     if uses_tap:
         plusargs.append("+tap")
     with open(os.path.join(arguments.out, "plusargs.txt"), "w") as handle:

@@ -66,6 +66,7 @@ class Reader:
     def __init__(self, tokens):
         self.tokens = list(tokens)
         self.position = 0
+        self.widths = {}
 
     def peek(self, ahead=0):
         index = self.position + ahead
@@ -124,6 +125,10 @@ class Reader:
                 return [f"{name}[{bit}]" for bit in range(high, low + step, step)]
             self.take("]")
             return [f"{name}[{high}]"]
+        if self.widths.get(name):
+            high, low = self.widths[name]
+            step = -1 if high >= low else 1
+            return [f"{name}[{bit}]" for bit in range(high, low + step, step)]
         return [name]
 
 
@@ -137,6 +142,7 @@ def read_netlist(paths):
             if reader.take() != "module":
                 continue
             module = Module(reader.take())
+            reader.widths = {}
             reader.skip_statement()
             while reader.peek() != "endmodule":
                 keyword = reader.peek()
@@ -144,7 +150,9 @@ def read_netlist(paths):
                     reader.take()
                     width = reader.range() if reader.peek() == "[" else None
                     while True:
-                        module.ports[reader.take()] = (keyword, width)
+                        port = reader.take()
+                        module.ports[port] = (keyword, width)
+                        reader.widths[port] = width
                         if reader.take() == ";":
                             break
                 elif keyword == "assign":
@@ -155,7 +163,12 @@ def read_netlist(paths):
                     reader.take(";")
                     module.aliases.extend(zip(left, right))
                 elif keyword in ("wire", "supply0", "supply1", "tri", "reg"):
-                    reader.skip_statement()
+                    reader.take()
+                    width = reader.range() if reader.peek() == "[" else None
+                    while True:
+                        reader.widths[reader.take()] = width
+                        if reader.take() == ";":
+                            break
                 else:
                     master = reader.take()
                     name = reader.take()
@@ -317,9 +330,9 @@ def trace_chain(connectivity, index, blocks, block_chains, port_in="scan_in", po
             if name != end:
                 raise TraceError(f"chain {index} ends at {name}, not at {end}")
             break
-        if name in visited:
+        if (name, pin) in visited:
             raise TraceError(f"chain {index} loops at {name}")
-        visited.add(name)
+        visited.add((name, pin))
         master = connectivity.master(name)
         if kind == "flop":
             length += 1
