@@ -32,9 +32,10 @@ export POST_DETAIL_PLACE_TCL = $(TOOLS_DIR)/hooks/failing_paths.tcl
 # --------------------------------------------------------------
 # Equivalence
 # --------------------------------------------------------------
-WRITE_REFERENCE = gatesyn ref
-EQUIVALENCE     = eqcheck --config
-EQUIV_VERSION   = eqcheck --version
+# tools/equiv.sh writes the reference with gatesyn and the job file,
+# and runs eqcheck on the layout's netlist.
+EQUIVALENCE_SCRIPT = bash $(TOOLS_DIR)/equiv.sh
+EQUIV_VERSION      = eqcheck --version
 
 # --------------------------------------------------------------
 # Simulation
