@@ -138,3 +138,34 @@ PICTURE_WIDTH ?= 600
 picture: $(PICTURE_DEF)
 	LEFS="$(SC_LEF) $(ADDITIONAL_LEFS)" DEF=$< PNG=$(PICTURE_PNG) WIDTH=$(PICTURE_WIDTH) \
 	  klayout -zz -r $(ROOT)/flow/common/picture.py
+
+# --------------------------------------------------------------
+# Checks of a placed level, for continuous integration
+# --------------------------------------------------------------
+# Each mode's constraints must match every name and leave no endpoint
+# unconstrained; macros must be legal and every supply pin connected.
+CHECK_STAGE ?= 3_place
+
+.PHONY: placed-checks
+placed-checks:
+	mkdir -p $(BUILD_DIR)/checks
+	for mode in $(MODES) all; do \
+	  SDC_MODE=$$mode ODB=$(RESULTS)/$(CHECK_STAGE).odb SDC_FILE=$(SDC_FILE) LIBS="$(SLOW_LIB_FILES)" \
+	  $(LAYOUT_SHELL) $(ROOT)/flow/common/ci_checks.tcl > $(BUILD_DIR)/checks/$$mode.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/checks/$$mode.log; exit 1; }; \
+	  if grep -E "not found|unconstrained endpoints|^CHECK \S+ [1-9]|^Error|ERROR" $(BUILD_DIR)/checks/$$mode.log; then \
+	    echo "placed checks failed in mode $$mode"; exit 1; \
+	  fi; \
+	  echo "placed checks passed in mode $$mode"; \
+	done
+
+# --------------------------------------------------------------
+# Equivalence of the placed netlist with the RTL
+# --------------------------------------------------------------
+.PHONY: equiv
+equiv:
+	ODB=$(RESULTS)/$(CHECK_STAGE).odb NETLIST=$(BUILD_DIR)/checks/$(CHECK_STAGE).v \
+	  $(LAYOUT_SHELL) $(ROOT)/flow/common/write_netlist.tcl > $(BUILD_DIR)/checks/write_netlist.log 2>&1
+	TOP=$(DESIGN_NAME) RTL_FILES="$(SYNTH_FILES)" LIBS="$(SLOW_LIB_FILES)" NETLIST=$(BUILD_DIR)/checks/$(CHECK_STAGE).v \
+	  STAGES=$(SYNTH_DIR)/stages WORK=$(BUILD_DIR)/equiv CLOCKS="$(EQUIV_CLOCKS)" SCAN_ENABLE=$(SCAN_ENABLE_PORT) \
+	  SCAN_OUT=$(SCAN_PORT_OUT) $(EQUIVALENCE_SCRIPT)

@@ -75,6 +75,7 @@ export SCAN_PORT_OUT         = scan_out
 export SCAN_ENABLE_PORT      = scan_enable
 export SCAN_EXCLUDE          = u_reset_core.* u_reset_lite.*
 export SCAN_BLOCK_CHAINS     = 2
+export EQUIV_CLOCKS          = clk lite_clk tck
 
 # --------------------------------------------------------------
 # Clock tree and repair

@@ -323,3 +323,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $chain_file
 puts "scan_stitch: $flop_count flops in $chain_count chains of at most $length, $lockups lockup latches"
+
+# The new buffers and latches join the supply nets.
+global_connect
