@@ -1,14 +1,40 @@
 # ==============================================================
 # checks.mk
-# Project checks that run on poppy
+# Project checks that run on poppy and laypnr
 # ==============================================================
 
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+CHAIN_DIR   ?= $(CHECKS_ROOT)/build/handoff
 
-.PHONY: xcheck
+.PHONY: xcheck scan-shift scan-shift-lane scan-shift-aggregator chains chains-lane chains-aggregator
 
 # --------------------------------------------------------------
 # Unknown control outputs after reset
 # --------------------------------------------------------------
 xcheck:
 	bash $(CHECKS_ROOT)/tools/xcheck.sh
+
+# --------------------------------------------------------------
+# Scan shift through every chain
+# --------------------------------------------------------------
+# SCAN_STAGE=3_place runs on the placed databases before routing.
+scan-shift: scan-shift-lane scan-shift-aggregator
+
+scan-shift-lane scan-shift-aggregator: scan-shift-%:
+	bash $(CHECKS_ROOT)/tools/scan_shift.sh $*
+
+# --------------------------------------------------------------
+# Chain and TAP description for the test program
+# --------------------------------------------------------------
+chains: chains-lane chains-aggregator
+
+chains-lane:
+	bash $(CHECKS_ROOT)/tools/scan_netlist.sh lane $(CHECKS_ROOT)/build/chains/lane.v
+	python3 $(CHECKS_ROOT)/scripts/chain_description.py --design $(CHECKS_ROOT)/designs/lane.json \
+	  --out $(CHAIN_DIR)/lane $(CHECKS_ROOT)/build/chains/lane.v
+
+chains-aggregator:
+	bash $(CHECKS_ROOT)/tools/scan_netlist.sh aggregator $(CHECKS_ROOT)/build/chains/aggregator.v
+	bash $(CHECKS_ROOT)/tools/scan_netlist.sh lane $(CHECKS_ROOT)/build/chains/lane.v
+	python3 $(CHECKS_ROOT)/scripts/chain_description.py --design $(CHECKS_ROOT)/design.json \
+	  --out $(CHAIN_DIR)/aggregator $(CHECKS_ROOT)/build/chains/aggregator.v $(CHECKS_ROOT)/build/chains/lane.v
