@@ -270,6 +270,7 @@ module lane_planner_tb;
   int     expected_groups;
   int     expected_unplaced_events;
   int     expected_carry_full_events;
+  int     dump;
 
   function automatic int hash_of(int group);
     return (group & 'hFF00) | ((group & 'hFF) ^ (group >> 8));
@@ -628,6 +629,17 @@ module lane_planner_tb;
 
     reference_count(beats);
     reference_plan();
+    if (dump != 0) begin
+      $fdisplay(dump, "batch %s", name);
+      foreach (carry_table_model[c]) begin
+        $fdisplay(dump, "carry %0d %0d %0d", carry_table_model[c].group, carry_table_model[c].lane,
+                  carry_table_model[c].rows);
+      end
+      foreach (beats[i]) begin
+        $fdisplay(dump, "beat %0d %0d %0d %0d", beats[i].present, beats[i].group0, beats[i].group1,
+                  beats[i].carry_on);
+      end
+    end
     count_pass(beats, count_cycles);
 
     for (int l = 0; l < 4; l++) begin
@@ -728,6 +740,26 @@ module lane_planner_tb;
       check(stored == {10'(expected_carry[c].rows - 1), 2'(expected_carry[c].lane), 16'(expected_carry[c].group)},
             $sformatf("%s: carry entry %0d is %h, expected group %h lane %0d rows %0d", name, c, stored,
                       expected_carry[c].group, expected_carry[c].lane, expected_carry[c].rows));
+    end
+    if (dump != 0) begin
+      $fdisplay(dump, "fast %0d", fast);
+      for (int l = 0; l < 4; l++) begin
+        foreach (got_loads[l][k]) begin
+          $fdisplay(dump, "load %0d %0d %0d %0d %0d %0d %0d %0d", l, got_loads[l][k].group,
+                    got_loads[l][k].count0, got_loads[l][k].count1, got_loads[l][k].carried,
+                    got_loads[l][k].carry_count, got_loads[l][k].carry_on, got_loads[l][k].status);
+        end
+      end
+      foreach (got_unplaced[u]) begin
+        $fdisplay(dump, "unplaced %0d", got_unplaced[u]);
+      end
+      for (int c = 0; c < int'(carry_count); c++) begin
+        logic [27:0] stored;
+        stored = u_carry.u_table.u_macro.memory[c];
+        $fdisplay(dump, "stored %0d %0d %0d", stored[15:0], stored[17:16], int'(stored[27:18]) + 1);
+      end
+      $fdisplay(dump, "groups %0d", group_count);
+      $fdisplay(dump, "lost %0d", got_lost);
     end
     carry_table_model = expected_carry;
 
@@ -837,6 +869,12 @@ module lane_planner_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    dump = 0;
+    if ($test$plusargs("dump")) begin
+      string dump_name;
+      void'($value$plusargs("dump=%s", dump_name));
+      dump = $fopen(dump_name, "w");
+    end
 
     reset_dut();
 
@@ -957,6 +995,9 @@ module lane_planner_tb;
     end
     batch_of("after a table clear", shapes, 0);
 
+    if (dump != 0) begin
+      $fclose(dump);
+    end
     if (errors == 0) begin
       $display("PASS lane_planner_tb");
     end else begin
