@@ -218,6 +218,7 @@ module xcheck_tb;
         fail("no result beat with tlast");
       end
     end while (!(m_results_tvalid === 1'b1 && m_results_tlast === 1'b1));
+    $display("%t: result group with tuser %h, %0d cycles after pass two", $realtime, m_results_tuser, waited);
   endtask
 
   // ------------------------------------------------------------
