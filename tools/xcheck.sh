@@ -46,9 +46,12 @@ mkdir -p "$RUN_DIR"
     echo "-y ${folder%/}"
   done
   python3 -c '
-import json, sys
-for path in json.load(open(sys.argv[1]))["files"]:
-    print(sys.argv[2] + "/" + path.removeprefix("rtl/"))
+import glob, json, sys
+for pattern in json.load(open(sys.argv[1]))["files"]:
+    paths = sorted(glob.glob(sys.argv[2] + "/" + pattern.removeprefix("rtl/")))
+    if not paths:
+        sys.exit("xcheck: design.json names " + pattern + ", which matches no file")
+    print("\n".join(paths))
 ' "$ROOT/design.json" "$RTL_DIR"
   echo "$ROOT/tb/xcheck_tb.sv"
 } > "$RUN_DIR/files.f"
