@@ -22,6 +22,6 @@ if [ ! -f "$ODB" ]; then
   exit 1
 fi
 mkdir -p "$(dirname "$OUT")"
-ODB=$ODB NETLIST=$OUT laypnr -exit -no_init "$ROOT/scripts/write_netlist.tcl" > "${OUT%.v}.log" 2>&1 \
+ODB=$ODB NETLIST=$OUT laypnr -exit -no_init "$ROOT/flow/common/write_netlist.tcl" > "${OUT%.v}.log" 2>&1 \
   || { tail -20 "${OUT%.v}.log"; exit 1; }
 echo "scan_netlist: $LEVEL $STAGE -> $OUT"
