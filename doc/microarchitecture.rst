@@ -279,9 +279,10 @@ The lane also gives final_pass the number of groups and the carry-area
 words ``sum(ceil(carry_count / 2))`` of the batch. final_pass rebuilds
 each group's side bases by running sums in plan order, as lane_writer
 did: side 0 upward from the end of the carry area, side 1 downward from
-word 1023. It compares the rows that each side received, which
-lane_writer keeps per group and hands over, with the counts, and marks a
-group MISMATCH on any difference.
+word 1023. lane_writer counts down the rows still missing on each side
+of a group, from the side's count at the load, and hands these counts
+over. final_pass marks a group MISMATCH when a side still misses rows
+or received one beyond its count.
 
 9 MBIST engines
 ===============
@@ -329,7 +330,7 @@ list. Every read port returns its data two cycles after the index.
    run_group         in     16     group ID
    run_carry_count   in     11     carried keys of the group
    fill_index        out    6      equal to run_index
-   fill_count0/1     in     11     rows received per side
+   fill_missing0/1   in     11     rows still missing per side
    fill_over         in     2      a side received a row beyond its count
    ================  =====  =====  =============================================================
 
@@ -353,8 +354,8 @@ new keys, the classes are as follows.
    continuing with status 0                          keys stored, then moved to the carry area
    ================================================  ======================================================
 
-A side whose fill count differs from its count, or whose fill_over bit
-is set, makes the group MISMATCH. UNPLACED takes precedence over
+A side with rows still missing, or whose fill_over bit is set, makes
+the group MISMATCH. UNPLACED takes precedence over
 MISMATCH, and MISMATCH over CARRY_FULL. A CARRY_FULL group is ranked as
 a normal group. sort_count is the group's total, carried keys included.
 

@@ -28,10 +28,10 @@ module final_pass #(
   input  logic [15:0] run_group,
   input  logic [10:0] run_carry_count,
 
-  // Received rows per side, two cycles after fill_index
+  // Rows still missing per side, two cycles after fill_index
   output logic [5:0]  fill_index,
-  input  logic [10:0] fill_count0,
-  input  logic [10:0] fill_count1,
+  input  logic [10:0] fill_missing0,
+  input  logic [10:0] fill_missing1,
   input  logic [1:0]  fill_over,
 
   // Key store, read data two cycles after fp_rd_valid
@@ -232,7 +232,7 @@ module final_pass #(
       raw_carried     <= run_entry[23];
       raw_status      <= run_entry[25:24];
       raw_carry_count <= run_entry[23] ? run_carry_count : '0;
-      raw_mismatch    <= fill_count0 != run_entry[10:0] || fill_count1 != run_entry[21:11] || fill_over != '0;
+      raw_mismatch    <= fill_missing0 != '0 || fill_missing1 != '0 || fill_over != '0;
     end
   end
 

@@ -154,8 +154,8 @@ module lane (
   logic [63:0] wr_data1;
   logic [9:0]  carry_words;
   logic [5:0]  fill_index;
-  logic [10:0] fill_count0;
-  logic [10:0] fill_count1;
+  logic [10:0] fill_missing0;
+  logic [10:0] fill_missing1;
   logic [1:0]  fill_over;
 
   lane_writer u_writer (
@@ -180,8 +180,8 @@ module lane (
     .wr_data1         (wr_data1),
     .carry_words      (carry_words),
     .fill_index       (fill_index),
-    .fill_count0      (fill_count0),
-    .fill_count1      (fill_count1),
+    .fill_missing0    (fill_missing0),
+    .fill_missing1    (fill_missing1),
     .fill_over        (fill_over)
   );
 
@@ -293,8 +293,8 @@ module lane (
     .run_group        (run_group),
     .run_carry_count  (run_carry_count),
     .fill_index       (fill_index),
-    .fill_count0      (fill_count0),
-    .fill_count1      (fill_count1),
+    .fill_missing0    (fill_missing0),
+    .fill_missing1    (fill_missing1),
     .fill_over        (fill_over),
     .fp_rd_valid      (fp_rd_valid),
     .fp_rd_word       (fp_rd_word),

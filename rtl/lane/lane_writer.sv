@@ -35,21 +35,22 @@ module lane_writer (
   output logic [9:0]  carry_words,
 
   // Fill read for the final pass: fill_index in cycle t gives the
-  // rows written per side and the overflow flags in cycle t + 2.
+  // rows still missing per side and the overflow flags in cycle t + 2.
   // A side answers only in cycles without a matched row on it.
   input  logic [5:0]  fill_index,
-  output logic [10:0] fill_count0,
-  output logic [10:0] fill_count1,
+  output logic [10:0] fill_missing0,
+  output logic [10:0] fill_missing1,
   output logic [1:0]  fill_over
 );
 
   localparam logic [31:0] PAD_KEY = 32'hFFFF_FFFF;
 
+  // The region is full when no rows remain. A row beyond the count
+  // is dropped and sets over.
   typedef struct packed {
-    logic [10:0] fill;       // rows written
     logic [10:0] remaining;  // rows still expected
     logic [8:0]  address;    // next word, side 0 relative to the carry area
-    logic        full;       // remaining is zero
+    logic        half;       // the next word holds a pending key
     logic        over;       // a row beyond the count was dropped
   } group_state_t;
 
@@ -87,15 +88,13 @@ module lane_writer (
   group_state_t [1:0] load_state;
 
   always_comb begin
-    load_state[0].fill      = '0;
     load_state[0].remaining = plan_count0;
     load_state[0].address   = side0_used[8:0];
-    load_state[0].full      = plan_count0 == '0;
+    load_state[0].half      = 1'b0;
     load_state[0].over      = 1'b0;
-    load_state[1].fill      = '0;
     load_state[1].remaining = plan_count1;
     load_state[1].address   = ~side1_used[8:0];
-    load_state[1].full      = plan_count1 == '0;
+    load_state[1].half      = 1'b0;
     load_state[1].over      = 1'b0;
   end
 
@@ -141,7 +140,7 @@ module lane_writer (
   logic [1:0][63:0] match_select;
   logic [1:0][8:0]  word;
   logic [1:0][63:0] data;
-  logic [1:0][10:0] fill_count;
+  logic [1:0][10:0] fill_missing;
 
   assign match_select[0] = match_select0;
   assign match_select[1] = match_select1;
@@ -155,6 +154,7 @@ module lane_writer (
     group_state_t        read_state;
     logic [31:0]         read_pending;
     group_state_t        row_state;
+    logic                row_full;
     logic [31:0]         row_pending;
     logic [31:0]         key;
     logic                same_group;
@@ -163,6 +163,7 @@ module lane_writer (
     logic                update_valid;
     logic [63:0]         update_select;
     group_state_t        update_state;
+    logic                update_full;
     logic [31:0]         update_key;
     group_state_t        next_state;
     group_state_t        write_state;
@@ -220,13 +221,12 @@ module lane_writer (
 
     always_comb begin
       next_state = update_state;
-      if (update_state.full) begin
+      if (update_full) begin
         next_state.over = 1'b1;
       end else begin
-        next_state.fill      = update_state.fill + 11'd1;
         next_state.remaining = update_state.remaining - 11'd1;
-        next_state.full      = update_state.remaining == 11'd1;
-        if (update_state.fill[0]) begin
+        next_state.half      = !update_state.half;
+        if (update_state.half) begin
           if (s == 0) begin
             next_state.address = update_state.address + 9'd1;
           end else begin
@@ -237,6 +237,7 @@ module lane_writer (
     end
 
     assign row_state   = same_group ? next_state : read_state;
+    assign row_full    = row_state.remaining == '0;
     assign row_pending = same_group ? update_key : read_pending;
 
     // Loads and updates never meet, because rows arrive only after
@@ -254,11 +255,12 @@ module lane_writer (
         update_valid  <= 1'b0;
         update_select <= '0;
         update_state  <= '0;
+        update_full   <= 1'b0;
         update_key    <= '0;
       end else begin
-        wr_valid[s] <= match_valid[s] && !row_state.full;
+        wr_valid[s] <= match_valid[s] && !row_full;
         word[s]     <= row_state.address;
-        if (row_state.fill[0]) begin
+        if (row_state.half) begin
           data[s] <= {key, row_pending};
         end else begin
           data[s] <= {PAD_KEY, key};
@@ -266,6 +268,7 @@ module lane_writer (
         update_valid  <= match_valid[s];
         update_select <= match_select[s];
         update_state  <= row_state;
+        update_full   <= row_full;
         update_key    <= key;
       end
     end
@@ -273,17 +276,17 @@ module lane_writer (
     // Fill read
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        fill_count[s] <= '0;
-        fill_over[s]  <= 1'b0;
+        fill_missing[s] <= '0;
+        fill_over[s]    <= 1'b0;
       end else begin
-        fill_count[s] <= read_state.fill;
-        fill_over[s]  <= read_state.over;
+        fill_missing[s] <= read_state.remaining;
+        fill_over[s]    <= read_state.over;
       end
     end
 
     // Row budget: a matched row with room is written at the next edge
     assert property (@(posedge clk) disable iff (!rst_n)
-      match_valid[s] && !row_state.full |=> wr_valid[s]);
+      match_valid[s] && !row_full |=> wr_valid[s]);
   end
 
   // The carry area is added behind the row register, where the key
@@ -292,8 +295,8 @@ module lane_writer (
   assign wr_word1    = {1'b1, word[1]};
   assign wr_data0    = data[0];
   assign wr_data1    = data[1];
-  assign fill_count0 = fill_count[0];
-  assign fill_count1 = fill_count[1];
+  assign fill_missing0 = fill_missing[0];
+  assign fill_missing1 = fill_missing[1];
 
   assert property (@(posedge clk) disable iff (!rst_n)
     !(plan_load && (match_valid != '0 || g_side[0].update_valid || g_side[1].update_valid)));

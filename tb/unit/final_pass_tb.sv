@@ -34,8 +34,8 @@ module final_pass_tb #(
   logic [15:0] run_group;
   logic [10:0] run_carry_count;
   logic [5:0]  fill_index;
-  logic [10:0] fill_count0;
-  logic [10:0] fill_count1;
+  logic [10:0] fill_missing0;
+  logic [10:0] fill_missing1;
   logic [1:0]  fill_over;
   logic        fp_rd_valid;
   logic [9:0]  fp_rd_word;
@@ -71,8 +71,8 @@ module final_pass_tb #(
     .run_group        (run_group),
     .run_carry_count  (run_carry_count),
     .fill_index       (fill_index),
-    .fill_count0      (fill_count0),
-    .fill_count1      (fill_count1),
+    .fill_missing0    (fill_missing0),
+    .fill_missing1    (fill_missing1),
     .fill_over        (fill_over),
     .fp_rd_valid      (fp_rd_valid),
     .fp_rd_word       (fp_rd_word),
@@ -134,13 +134,14 @@ module final_pass_tb #(
   endfunction
 
   // ------------------------------------------------------------
-  // Run table and fill counts, two cycles after the index
+  // Run table and missing rows, two cycles after the index
   // ------------------------------------------------------------
   logic [27:0] table_entry [64];
   logic [15:0] table_group [64];
   logic [10:0] table_carry [64];
-  logic [10:0] table_fill0 [64];
-  logic [10:0] table_fill1 [64];
+  logic [10:0] table_missing0 [64];
+  logic [10:0] table_missing1 [64];
+  logic [1:0]  table_over     [64];
   logic [5:0]  run_index_q;
   logic [5:0]  fill_index_q;
 
@@ -150,9 +151,9 @@ module final_pass_tb #(
     run_entry       <= table_entry[run_index_q];
     run_group       <= table_group[run_index_q];
     run_carry_count <= table_carry[run_index_q];
-    fill_count0     <= table_fill0[fill_index_q];
-    fill_count1     <= table_fill1[fill_index_q];
-    fill_over       <= '0;
+    fill_missing0   <= table_missing0[fill_index_q];
+    fill_missing1   <= table_missing1[fill_index_q];
+    fill_over       <= table_over[fill_index_q];
   end
 
   // ------------------------------------------------------------
@@ -366,8 +367,11 @@ module final_pass_tb #(
       table_entry[i] = {2'b00, 2'(g.status), g.carried, g.continuing, 11'(g.side1.size()), 11'(g.side0.size())};
       table_group[i] = 16'(g.id);
       table_carry[i] = g.carried ? 11'(g.carried_keys.size()) : '0;
-      table_fill0[i] = 11'(g.side0.size());
-      table_fill1[i] = 11'(g.side1.size()) + (g.mismatch ? 11'd1 : 11'd0);
+      // A mismatch is a row short on side 1 in even groups and a row
+      // too many on side 1 in odd ones
+      table_missing0[i] = '0;
+      table_missing1[i] = g.mismatch && i % 2 == 0 ? 11'd1 : 11'd0;
+      table_over[i]     = {g.mismatch && i % 2 == 1, 1'b0};
     end
     @(negedge clk);
     plan_load = 1'b0;
@@ -556,8 +560,9 @@ module final_pass_tb #(
       table_entry[i] = '0;
       table_group[i] = '0;
       table_carry[i] = '0;
-      table_fill0[i] = '0;
-      table_fill1[i] = '0;
+      table_missing0[i] = '0;
+      table_missing1[i] = '0;
+      table_over[i]     = '0;
     end
     repeat (4) @(negedge clk);
     rst_n = 1'b1;

@@ -53,8 +53,8 @@ module lane_writer_tb;
   logic [63:0] wr_data0;
   logic [63:0] wr_data1;
   logic [9:0]  carry_words;
-  logic [10:0] fill_count0;
-  logic [10:0] fill_count1;
+  logic [10:0] fill_missing0;
+  logic [10:0] fill_missing1;
   logic [1:0]  fill_over;
   logic [63:0]  fp_rd_data;
   logic         fp_rd_data_valid;
@@ -108,8 +108,8 @@ module lane_writer_tb;
     .wr_data1         (wr_data1),
     .carry_words      (carry_words),
     .fill_index       (fill_index),
-    .fill_count0      (fill_count0),
-    .fill_count1      (fill_count1),
+    .fill_missing0    (fill_missing0),
+    .fill_missing1    (fill_missing1),
     .fill_over        (fill_over)
   );
 
@@ -342,9 +342,10 @@ module lane_writer_tb;
       @(negedge clk);
       fill_index = '0;
       @(negedge clk);
-      if (fill_count0 != 11'(fill[i][0]) || fill_count1 != 11'(fill[i][1]) || fill_over != {over[i][1], over[i][0]}) begin
-        $error("group %0d: fill %0d %0d over %b, expected %0d %0d over %b", i, fill_count0, fill_count1,
-               fill_over, fill[i][0], fill[i][1], {over[i][1], over[i][0]});
+      if (fill_missing0 != 11'(count[i][0] - fill[i][0]) || fill_missing1 != 11'(count[i][1] - fill[i][1])
+          || fill_over != {over[i][1], over[i][0]}) begin
+        $error("group %0d: missing %0d %0d over %b, expected %0d %0d over %b", i, fill_missing0, fill_missing1,
+               fill_over, count[i][0] - fill[i][0], count[i][1] - fill[i][1], {over[i][1], over[i][0]});
         errors++;
       end
       if (read_group != group_id[i]) begin
