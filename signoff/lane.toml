@@ -36,6 +36,18 @@ sdc  = ["constraints/lane.sdc"]
 vars = { SDC_MODE = "mbist" }
 
 # --------------------------------------------------------------
+# Port budgets
+# --------------------------------------------------------------
+# Every lane port faces a flop of the top's band a short wire away; the
+# lane takes the top's stream shares of the period at each side.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.364]
+output_ns = [0.0, 0.409]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4
+
+# --------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------
 
