@@ -33,14 +33,34 @@ module bitonic_sorter #(
   // ------------------------------------------------------------
   // A block is launched when its last pair arrives or the group
   // ends. Pairs after the end of a group are filled with pad keys,
-  // which sort last.
+  // which sort last. The first layer of the network compares the two
+  // keys of a pair, so each pair passes it on its way in: even pairs
+  // ascending, odd pairs descending.
   logic [PAIRS-1:0][63:0] block;
   logic [PAIR_W-1:0]      pair_index;
   logic                   block_full;
   logic                   block_end;
   logic                   launch;
+  logic [31:0]            pair_low;
+  logic [31:0]            pair_high;
+  logic [63:0]            in_pair;
 
   assign launch = in_valid && (in_end || pair_index == PAIR_W'(PAIRS - 1));
+
+  always_comb begin
+    if (in_single) begin
+      pair_low  = in_keys[31:0];
+      pair_high = PAD_KEY;
+    end else if (in_keys[31:0] > in_keys[63:32]) begin
+      pair_low  = in_keys[63:32];
+      pair_high = in_keys[31:0];
+    end else begin
+      pair_low  = in_keys[31:0];
+      pair_high = in_keys[63:32];
+    end
+  end
+
+  assign in_pair = pair_index[0] ? {pair_low, pair_high} : {pair_high, pair_low};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -55,7 +75,7 @@ module bitonic_sorter #(
         pair_index <= launch ? '0 : pair_index + 1'b1;
         for (int p = 0; p < PAIRS; p++) begin
           if (PAIR_W'(p) == pair_index) begin
-            block[p] <= in_single ? {PAD_KEY, in_keys[31:0]} : in_keys;
+            block[p] <= in_pair;
           end else if (PAIR_W'(p) > pair_index && in_end) begin
             block[p] <= {PAD_KEY, PAD_KEY};
           end
@@ -65,12 +85,15 @@ module bitonic_sorter #(
   end
 
   // ------------------------------------------------------------
-  // Network, a register after every layer
+  // Network
   // ------------------------------------------------------------
-  // One compare-exchange layer is a 32-bit compare and a select that
-  // drives 64 multiplexers, which takes most of a cycle.
   // Layer t belongs to merge phase p (blocks of 2^p keys) and
   // compares keys 2^(p-s-1) apart, s being its step in the phase.
+  // Layer 0 sits in the block assembly. The later layers of a phase
+  // go in twos, spans 2d and d in one cycle, and a phase with an odd
+  // number of them leaves its last one alone. The network's last
+  // layer, when alone, drives the output without a register, because
+  // the run buffer behind it registers the block.
   function automatic int layer_phase(int t);
     int first;
     first = 0;
@@ -83,15 +106,23 @@ module bitonic_sorter #(
     return LOG_W;
   endfunction
 
-  function automatic int layer_span(int t);
+  function automatic int layer_step(int t);
     int p;
     p = layer_phase(t);
-    return 1 << (p - (t - p * (p - 1) / 2) - 1);
+    return t - p * (p - 1) / 2;
   endfunction
 
-  for (genvar t = 0; t < LAYERS; t++) begin : g_layer
-    localparam int PHASE = layer_phase(t);
-    localparam int SPAN  = layer_span(t);
+  function automatic int layer_span(int t);
+    return 1 << (layer_phase(t) - layer_step(t) - 1);
+  endfunction
+
+  for (genvar t = 1; t < LAYERS; t++) begin : g_layer
+    localparam int PHASE      = layer_phase(t);
+    localparam int STEP       = layer_step(t);
+    localparam int SPAN       = layer_span(t);
+    localparam bit OPENS_TWO  = STEP % 2 == 0 && STEP + 1 < PHASE;
+    localparam bit CLOSES_TWO = STEP % 2 == 1;
+    localparam bit REGISTERED = !OPENS_TWO && (CLOSES_TWO || t < LAYERS - 1);
 
     logic [W-1:0][31:0] keys_in;
     logic               valid_in;
@@ -101,7 +132,7 @@ module bitonic_sorter #(
     logic               valid_out;
     logic               end_out;
 
-    if (t == 0) begin : g_first
+    if (t == 1) begin : g_first
       assign keys_in  = block;
       assign valid_in = block_full;
       assign end_in   = block_end;
@@ -111,32 +142,117 @@ module bitonic_sorter #(
       assign end_in   = g_layer[t-1].end_out;
     end
 
-    for (genvar i = 0; i < W; i++) begin : g_key
-      localparam int PARTNER   = i ^ SPAN;
-      localparam bit ASCENDING = ((i >> PHASE) & 1) == 0;
+    if (OPENS_TWO) begin : g_open
+      assign exchanged = keys_in;
+    end else if (CLOSES_TWO) begin : g_two
+      // Keys a, b, c, d lie d apart. The first layer orders (a, c) and
+      // (b, d), the second the pairs that result. All six compares are
+      // made on the inputs, and the first layer's outcome picks the
+      // second layer's from them, so one compare lies on the path.
+      for (genvar i = 0; i < W; i++) begin : g_key
+        localparam bit ASCENDING = ((i >> PHASE) & 1) == 0;
 
-      if (PARTNER > i) begin : g_compare
-        logic greater;
-        logic swap;
+        if ((i & (3 * SPAN)) == 0) begin : g_compare
+          logic [31:0] a;
+          logic [31:0] b;
+          logic [31:0] c;
+          logic [31:0] d;
+          logic        a_above_c;
+          logic        b_above_d;
+          logic        a_above_b;
+          logic        a_above_d;
+          logic        c_above_b;
+          logic        c_above_d;
+          logic        swap_ac;
+          logic        swap_bd;
+          logic        first_above;
+          logic        second_above;
+          logic        swap_first;
+          logic        swap_second;
+          logic [31:0] a1;
+          logic [31:0] b1;
+          logic [31:0] c1;
+          logic [31:0] d1;
 
-        assign greater = keys_in[i] > keys_in[PARTNER];
-        assign swap    = ASCENDING ? greater : !greater;
+          assign a = g_layer[t-1].keys_in[i];
+          assign b = g_layer[t-1].keys_in[i + SPAN];
+          assign c = g_layer[t-1].keys_in[i + 2 * SPAN];
+          assign d = g_layer[t-1].keys_in[i + 3 * SPAN];
 
-        assign exchanged[i]       = swap ? keys_in[PARTNER] : keys_in[i];
-        assign exchanged[PARTNER] = swap ? keys_in[i] : keys_in[PARTNER];
+          assign a_above_c = a > c;
+          assign b_above_d = b > d;
+          assign a_above_b = a > b;
+          assign a_above_d = a > d;
+          assign c_above_b = c > b;
+          assign c_above_d = c > d;
+
+          assign swap_ac = ASCENDING ? a_above_c : !a_above_c;
+          assign swap_bd = ASCENDING ? b_above_d : !b_above_d;
+
+          assign a1 = swap_ac ? c : a;
+          assign c1 = swap_ac ? a : c;
+          assign b1 = swap_bd ? d : b;
+          assign d1 = swap_bd ? b : d;
+
+          // a1 > b1 and c1 > d1
+          always_comb begin
+            case ({swap_ac, swap_bd})
+              2'b00:   first_above = a_above_b;
+              2'b01:   first_above = a_above_d;
+              2'b10:   first_above = c_above_b;
+              default: first_above = c_above_d;
+            endcase
+            case ({swap_ac, swap_bd})
+              2'b00:   second_above = c_above_d;
+              2'b01:   second_above = c_above_b;
+              2'b10:   second_above = a_above_d;
+              default: second_above = a_above_b;
+            endcase
+          end
+
+          assign swap_first  = ASCENDING ? first_above : !first_above;
+          assign swap_second = ASCENDING ? second_above : !second_above;
+
+          assign exchanged[i]            = swap_first ? b1 : a1;
+          assign exchanged[i + SPAN]     = swap_first ? a1 : b1;
+          assign exchanged[i + 2 * SPAN] = swap_second ? d1 : c1;
+          assign exchanged[i + 3 * SPAN] = swap_second ? c1 : d1;
+        end
+      end
+    end else begin : g_one
+      for (genvar i = 0; i < W; i++) begin : g_key
+        localparam int PARTNER   = i ^ SPAN;
+        localparam bit ASCENDING = ((i >> PHASE) & 1) == 0;
+
+        if (PARTNER > i) begin : g_compare
+          logic greater;
+          logic swap;
+
+          assign greater = keys_in[i] > keys_in[PARTNER];
+          assign swap    = ASCENDING ? greater : !greater;
+
+          assign exchanged[i]       = swap ? keys_in[PARTNER] : keys_in[i];
+          assign exchanged[PARTNER] = swap ? keys_in[i] : keys_in[PARTNER];
+        end
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        keys_out  <= '0;
-        valid_out <= 1'b0;
-        end_out   <= 1'b0;
-      end else begin
-        keys_out  <= exchanged;
-        valid_out <= valid_in;
-        end_out   <= end_in;
+    if (REGISTERED) begin : g_register
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          keys_out  <= '0;
+          valid_out <= 1'b0;
+          end_out   <= 1'b0;
+        end else begin
+          keys_out  <= exchanged;
+          valid_out <= valid_in;
+          end_out   <= end_in;
+        end
       end
+    end else begin : g_pass
+      assign keys_out  = exchanged;
+      assign valid_out = valid_in;
+      assign end_out   = end_in;
     end
   end
 

@@ -475,6 +475,8 @@ module final_pass_tb #(
   // ------------------------------------------------------------
   // One batch through the final pass
   // ------------------------------------------------------------
+  int first_beat;
+
   task automatic run_batch(string name, output int cycles);
     int carry_area;
     int guard;
@@ -490,10 +492,14 @@ module final_pass_tb #(
     plan_final = 1'b0;
     cycles     = 1;
     guard      = 0;
+    first_beat = 0;
     while (!final_done && guard < 200000) begin
       @(negedge clk);
       cycles++;
       guard++;
+      if (sort_valid && first_beat == 0) begin
+        first_beat = cycles;
+      end
     end
     if (!final_done) begin
       $error("%s: no final_done", name);
@@ -575,6 +581,7 @@ module final_pass_tb #(
     end
     run_batch("throughput", cycles);
     $display("FIGURE final_pass_cycles_64x16 %0d", cycles);
+    $display("FIGURE final_pass_first_beat %0d", first_beat);
     if (W == 8 && cycles > 600) begin
       $error("64 groups of 16 keys took %0d cycles, above the 600 allowed", cycles);
       errors++;
