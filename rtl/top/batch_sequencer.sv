@@ -92,14 +92,13 @@ module batch_sequencer (
   front_t     front;
   logic       back_busy;
   logic       final_pending;
-  logic       mbist_claimed;
   logic [1:0] drain_wait;
   logic       plan_ready;
 
-  // The counter's idle flag can lag the last request by a cycle, so it
-  // is only believed two cycles after the tlast was handed over.
-  assign plan_ready = drain_wait == 2'd0 && counter_idle && !back_busy && !final_pending
-                   && !mbist_claimed;
+  // The counter's idle flag is only believed two cycles after the tlast
+  // was handed over, so that a flag registered inside the counter is
+  // also safe. The plan waits for the previous batch's last result.
+  assign plan_ready = counter_idle && !back_busy && !final_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -111,10 +110,7 @@ module batch_sequencer (
       plan_start <= 1'b0;
       case (front)
         FRONT_IDLE: begin
-          if (batch_start && pass_one_end) begin
-            front      <= FRONT_DRAIN;
-            drain_wait <= 2'd2;
-          end else if (batch_start) begin
+          if (batch_start) begin
             front <= FRONT_PASS_ONE;
           end
         end
@@ -222,8 +218,7 @@ module batch_sequencer (
     .data_out (enable_synced)
   );
 
-  assign boundary      = front == FRONT_IDLE && !batch_start;
-  assign mbist_claimed = mbist != MBIST_OFF;
+  assign boundary = front == FRONT_IDLE && !batch_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
