@@ -250,8 +250,11 @@ valid and ready. A beat carries two keys, key ``2e`` in [31:0] and key
 
 rank_select captures its fractions and fraction count from cfg_* at
 plan_clear, and gives FRACTION_COUNT result beats a group to
-result_queue, which is a FIFO of at least 16 beats with valid and ready
-toward the lane's result_* ports.
+result_queue. rank_select holds up to eight beats in its result
+entries, which it takes at issue and releases in order. result_queue
+is a FIFO of two beats behind the output register, so up to eleven
+beats wait in the lane. Its ready toward rank_select is registered, and
+result_ready reaches only the output register and the read side.
 
 8 Run table and final pass
 ==========================

@@ -3,7 +3,9 @@
 // Result beat FIFO toward the lane outputs
 // ==============================================================
 
-module result_queue (
+module result_queue #(
+  parameter int DEPTH = 2
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
@@ -25,16 +27,19 @@ module result_queue (
   output logic        empty
 );
 
-  localparam int DEPTH = 16;
-  localparam int WIDTH = 64 + 22 + 1;
+  // The pointers wrap by overflow, so DEPTH must be a power of two.
+  // rank_select's result entries hold the beats of about two more
+  // groups, which is why two entries here keep the port busy.
+  localparam int WIDTH   = 64 + 22 + 1;
+  localparam int POINTER = $clog2(DEPTH);
 
   // ------------------------------------------------------------
   // Pointers and occupancy
   // ------------------------------------------------------------
-  logic [3:0] write_pointer;
-  logic [3:0] read_pointer;
-  logic [4:0] count;
-  logic [4:0] next_count;
+  logic [POINTER-1:0] write_pointer;
+  logic [POINTER-1:0] read_pointer;
+  logic [POINTER:0]   count;
+  logic [POINTER:0]   next_count;
   logic       push;
   logic       pop;
 
@@ -44,9 +49,9 @@ module result_queue (
   always_comb begin
     next_count = count;
     if (push && !pop) begin
-      next_count = count + 5'd1;
+      next_count = count + 1'b1;
     end else if (pop && !push) begin
-      next_count = count - 5'd1;
+      next_count = count - 1'b1;
     end
   end
 
@@ -58,13 +63,13 @@ module result_queue (
       in_ready      <= 1'b0;
     end else begin
       if (push) begin
-        write_pointer <= write_pointer + 4'd1;
+        write_pointer <= write_pointer + 1'b1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 4'd1;
+        read_pointer <= read_pointer + 1'b1;
       end
       count    <= next_count;
-      in_ready <= next_count != 5'(DEPTH);
+      in_ready <= next_count != (POINTER+1)'(DEPTH);
     end
   end
 
@@ -79,7 +84,7 @@ module result_queue (
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    ((push && write_pointer == 4'(e)) || !rst_n),
+      .enable    ((push && write_pointer == POINTER'(e)) || !rst_n),
       .test_mode (test_mode),
       .gated_clk (gated_clk)
     );
@@ -124,6 +129,6 @@ module result_queue (
   assign empty = count == '0 && !out_valid;
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    count <= 5'(DEPTH));
+    count <= (POINTER+1)'(DEPTH));
 
 endmodule

@@ -3,7 +3,9 @@
 // Result queue order, depth and handshake
 // ==============================================================
 
-module result_queue_tb;
+module result_queue_tb #(
+  parameter int DEPTH = 2
+);
 
   // ------------------------------------------------------------
   // Clock and reset
@@ -31,7 +33,7 @@ module result_queue_tb;
   logic        out_last;
   logic        empty;
 
-  result_queue u_queue (
+  result_queue #(.DEPTH(DEPTH)) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .test_mode (1'b0),
@@ -116,10 +118,10 @@ module result_queue_tb;
     repeat (4) @(posedge clk);
     rst_n = 1'b1;
 
-    // Fill with the output stalled: 16 stored beats and the output one
+    // Fill with the output stalled: DEPTH stored beats and the output one
     repeat (40) @(posedge clk);
-    if (sent.size() != 17 || in_ready || !out_valid) begin
-      $error("stalled queue holds %0d beats, in_ready %b, expected 17 and low", sent.size(), in_ready);
+    if (sent.size() != DEPTH + 1 || in_ready || !out_valid) begin
+      $error("stalled queue holds %0d beats, in_ready %b, expected %0d and low", sent.size(), in_ready, DEPTH + 1);
       errors++;
     end
 
