@@ -17,7 +17,7 @@ module counter_pair #(
   input  logic [1:0]    push_count,
   input  logic [26:0]   push_request0,
   input  logic [26:0]   push_request1,
-  output logic          push_ready,
+  output logic [4:0]    queue_free,
   output logic          pair_idle,
 
   // Oldest request not yet done, for overflow order
@@ -33,11 +33,11 @@ module counter_pair #(
   input  logic [351:0]  overflow_count1,
   input  logic [31:0]   overflow_continue,
   input  logic          overflow_full,
-  input  logic [4:0]    overflow_free,
-  output logic          overflow_write,
+  output logic          overflow_insert,
+  output logic          overflow_update,
+  output logic          overflow_take,
   output logic [4:0]    overflow_index,
   output logic [38:0]   overflow_entry,
-  output logic          overflow_take,
 
   // Register files of the pair, bank 0 of the pair first
   output logic [1:0]    bank_ren,
@@ -152,6 +152,7 @@ module counter_pair #(
 
   request_t [DEPTH-1:0] queue;
   logic [DEPTH-1:0]     queue_wide;
+  logic [DEPTH-1:0]     queue_bank;
   logic [POINTER-1:0]   head;
   logic [POINTER-1:0]   issue;
   logic [POINTER-1:0]   tail;
@@ -161,6 +162,9 @@ module counter_pair #(
   logic           flush;
   logic           spill_set_valid;
   logic [6:0]     spill_set;
+  logic           spill_mark;
+  logic [6:0]     spill_marked;
+  logic           flushed;
   request_t       push0;
   request_t       push1;
   logic           push_wide0;
@@ -169,30 +173,44 @@ module counter_pair #(
   assign push0      = request_t'(push_request0);
   assign push1      = request_t'(push_request1);
   assign live       = tail - head;
-  assign push_ready = live <= POINTER'(DEPTH - 2);
+  assign queue_free = 5'(DEPTH) - 5'(live);
   assign pair_idle  = live == '0;
   assign head_next  = head + POINTER'(done_count);
 
-  assign head_valid    = live != '0;
-  assign head_sequence = queue[head[INDEX-1:0]].order;
+  // The other pair sees the head a cycle late, which can only make it
+  // older than it is
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid    <= 1'b0;
+      head_sequence <= '0;
+    end else begin
+      head_valid    <= live != '0;
+      head_sequence <= queue[head[INDEX-1:0]].order;
+    end
+  end
 
-  // A set that spills in this cycle already counts for new requests
+  // A spill is marked in the set a cycle after its count, and in the
+  // queue entries of that set a cycle later. A spill in the previous
+  // cycle already counts for new requests.
   assign push_wide0 = push0.lookup
                    || spilled[hash_bank(push0.group)][hash_word(push0.group)]
-                   || (spill_set_valid && spill_set == {hash_bank(push0.group), hash_word(push0.group)});
+                   || (spill_mark && spill_marked == {hash_bank(push0.group), hash_word(push0.group)});
   assign push_wide1 = push1.lookup
                    || spilled[hash_bank(push1.group)][hash_word(push1.group)]
-                   || (spill_set_valid && spill_set == {hash_bank(push1.group), hash_word(push1.group)});
+                   || (spill_mark && spill_marked == {hash_bank(push1.group), hash_word(push1.group)});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue <= '0;
+      queue      <= '0;
+      queue_bank <= '0;
     end else begin
       if (push_count != 2'd0) begin
-        queue[tail[INDEX-1:0]] <= push0;
+        queue[tail[INDEX-1:0]]      <= push0;
+        queue_bank[tail[INDEX-1:0]] <= hash_bank(push0.group);
       end
       if (push_count == 2'd2) begin
-        queue[INDEX'(tail[INDEX-1:0] + 1'b1)] <= push1;
+        queue[INDEX'(tail[INDEX-1:0] + 1'b1)]      <= push1;
+        queue_bank[INDEX'(tail[INDEX-1:0] + 1'b1)] <= hash_bank(push1.group);
       end
     end
   end
@@ -202,7 +220,7 @@ module counter_pair #(
       queue_wide <= '0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
-        if (spill_set_valid && spill_set == {hash_bank(queue[i].group), hash_word(queue[i].group)}) begin
+        if (spill_mark && spill_marked == {queue_bank[i], hash_word(queue[i].group)}) begin
           queue_wide[i] <= 1'b1;
         end
       end
@@ -247,12 +265,22 @@ module counter_pair #(
   assign wide1      = queue_wide[issue_plus[INDEX-1:0]];
   assign available0 = issue != tail;
   assign available1 = available0 && issue_plus != tail;
-  assign bank0      = hash_bank(candidate0.group);
-  assign bank1      = hash_bank(candidate1.group);
+  assign bank0      = queue_bank[issue[INDEX-1:0]];
+  assign bank1      = queue_bank[issue_plus[INDEX-1:0]];
   // A flush kills this cycle's issue in the pipeline registers below,
-  // not at the read ports, to keep the count loop off the macro inputs
-  assign issue0     = available0;
+  // not at the read ports, to keep the count loop off the macro inputs.
+  // The cycle after a flush issues nothing, so that the spill marks of
+  // the flushing request reach the queue first.
+  assign issue0     = available0 && !flushed;
   assign issue1     = issue0 && available1 && !wide0 && !wide1 && bank0 != bank1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flushed <= 1'b0;
+    end else begin
+      flushed <= flush;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -300,6 +328,7 @@ module counter_pair #(
   typedef struct packed {
     logic [1:0]      valid;
     request_t [1:0]  request;
+    logic [1:0][5:0] second_word;
     logic            wide;
     logic [1:0]      bank;
     logic [1:0]      active;
@@ -308,9 +337,25 @@ module counter_pair #(
     logic [1:0]      second;
   } stage_t;
 
-  stage_t read_stage;
-  stage_t merge_stage;
-  stage_t count_stage;
+  stage_t          read_stage;
+  stage_t          merge_stage;
+  stage_t          count_stage;
+  logic [1:0][1:0] merge_valid_bits;
+  logic [1:0][1:0] merge_second_bits;
+
+  // Valid bits reach the flops two cycles after their count. They are
+  // read here and completed with the two counts since at the merge.
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      merge_valid_bits  <= '0;
+      merge_second_bits <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        merge_valid_bits[k]  <= valid[k][read_stage.word[k]];
+        merge_second_bits[k] <= valid[!read_stage.bank[k]][read_stage.second_word[k]];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -319,6 +364,7 @@ module counter_pair #(
     end else begin
       read_stage.valid   <= {issue1, issue0};
       read_stage.request <= {candidate1, candidate0};
+      read_stage.second_word <= {second_word(candidate1.group), second_word(candidate0.group)};
       read_stage.wide    <= wide0;
       read_stage.bank    <= {bank1, bank0};
       read_stage.active  <= read_active;
@@ -338,6 +384,7 @@ module counter_pair #(
   way_t [1:0][1:0] merged;
   logic [1:0][1:0] merged_valid;
   logic [1:0]      forward;
+  logic [1:0]      forward_same;
   logic [1:0][1:0] second_valid;
   logic [1:0]      second_forward;
   logic            overflow_hit;
@@ -354,9 +401,16 @@ module counter_pair #(
           merged[k][j] = history1[k].value;
         end
       end
-      merged_valid[k] = valid[k][merge_stage.word[k]];
+      merged_valid[k] = merge_valid_bits[k]
+                      | (history2[k].valid && history2[k].word == merge_stage.word[k] ? history2[k].mask : 2'b00)
+                      | (history1[k].valid && history1[k].word == merge_stage.word[k] ? history1[k].mask : 2'b00);
       forward[k]      = merge_stage.active[k] && count_stage.active[k]
                      && count_stage.word[k] == merge_stage.word[k];
+      // A count written on bank k holds the tag and second-set bit of the
+      // request that owns the bank, so its match is known a cycle early
+      forward_same[k] = merge_stage.request[merge_stage.owner[k]].group[15:8]
+                        == count_stage.request[count_stage.owner[k]].group[15:8]
+                     && merge_stage.second[k] == count_stage.second[k];
     end
   end
 
@@ -366,27 +420,47 @@ module counter_pair #(
       logic       other_bank;
       logic [5:0] other_word;
       other_bank        = !merge_stage.bank[q];
-      other_word        = second_word(merge_stage.request[q].group);
-      second_valid[q]   = valid[other_bank][other_word];
+      other_word        = merge_stage.second_word[q];
+      second_valid[q]   = merge_second_bits[q]
+                        | (history2[other_bank].valid && history2[other_bank].word == other_word
+                           ? history2[other_bank].mask : 2'b00)
+                        | (history1[other_bank].valid && history1[other_bank].word == other_word
+                           ? history1[other_bank].mask : 2'b00);
       second_forward[q] = count_stage.active[other_bank] && count_stage.word[other_bank] == other_word;
     end
   end
 
-  // Overflow store match of a wide request
+  // Overflow store match of a wide request, a stage early. Group IDs in
+  // the store are unique, so the entry number is an OR of the matches.
+  // An overflow insert in between flushes this request.
+  logic       read_overflow_hit;
+  logic [4:0] read_overflow_index;
+
   always_comb begin
-    overflow_hit       = 1'b0;
-    overflow_hit_index = '0;
-    for (int e = 31; e >= 0; e--) begin
-      if (overflow_valid[e] && overflow_group[16*e +: 16] == merge_stage.request[0].group) begin
-        overflow_hit       = 1'b1;
-        overflow_hit_index = 5'(e);
+    read_overflow_hit   = 1'b0;
+    read_overflow_index = '0;
+    for (int e = 0; e < 32; e++) begin
+      if (overflow_valid[e] && overflow_group[16*e +: 16] == read_stage.request[0].group) begin
+        read_overflow_hit   = 1'b1;
+        read_overflow_index = read_overflow_index | 5'(e);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      overflow_hit       <= 1'b0;
+      overflow_hit_index <= '0;
+    end else begin
+      overflow_hit       <= read_overflow_hit && read_stage.wide;
+      overflow_hit_index <= read_overflow_index;
     end
   end
 
   way_t [1:0][1:0] count_data;
   logic [1:0][1:0] count_valid;
   logic [1:0]      count_forward;
+  logic [1:0]      count_forward_same;
   logic [1:0][1:0] count_second_valid;
   logic [1:0]      count_second_forward;
   logic            count_overflow_hit;
@@ -398,6 +472,7 @@ module counter_pair #(
       count_data           <= '0;
       count_valid          <= '0;
       count_forward        <= '0;
+      count_forward_same   <= '0;
       count_second_valid   <= '0;
       count_second_forward <= '0;
       count_overflow_hit   <= 1'b0;
@@ -407,9 +482,10 @@ module counter_pair #(
       count_data           <= merged;
       count_valid          <= merged_valid;
       count_forward        <= forward;
+      count_forward_same   <= forward_same;
       count_second_valid   <= second_valid;
       count_second_forward <= second_forward;
-      count_overflow_hit   <= overflow_hit && merge_stage.wide;
+      count_overflow_hit   <= overflow_hit;
       count_overflow_index <= overflow_hit_index;
     end
   end
@@ -418,8 +494,9 @@ module counter_pair #(
   // Count: one compare and one select after the registers
   // ------------------------------------------------------------
   // The count of the previous cycle is forwarded here. Both the merged
-  // and the forwarded way are incremented beside the compare, so that
-  // the loop through history1 is a compare and two selects.
+  // and the forwarded way are incremented beside the compare, and the
+  // forwarded way's match comes from a register, so that the loop
+  // through history1 is two selects.
   way_t [1:0][1:0] way;
   way_t [1:0][1:0] way_next;
   logic [1:0][1:0] way_used;
@@ -449,8 +526,9 @@ module counter_pair #(
         way[k][j]       = forward_way ? history1[k].value : count_data[k][j];
         way_next[k][j]  = forward_way ? forward_next : merged_next;
         way_used[k][j]  = count_valid[k][j] || forward_way;
-        way_match[k][j] = way_used[k][j] && way[k][j].tag == owner_tag
-                       && way[k][j].second == count_stage.second[k];
+        way_match[k][j] = forward_way ? count_forward_same[k]
+                                      : count_valid[k][j] && count_data[k][j].tag == owner_tag
+                                        && count_data[k][j].second == count_stage.second[k];
       end
       bank_hit[k]      = |way_match[k];
       bank_hit_way[k]  = !way_match[k][0];
@@ -591,7 +669,7 @@ module counter_pair #(
         end else if (spill_free[q]) begin
           write[!own[q]]        = 1'b1;
           write_insert[!own[q]] = 1'b1;
-          write_word[!own[q]]   = second_word(request[q].group);
+          write_word[!own[q]]   = count_stage.second_word[q];
           write_mask[!own[q]]   = spill_way[q] ? 2'b10 : 2'b01;
           write_value[!own[q]]  = new_way(request[q].group[15:8], request[q].add0, request[q].add1, request[q].carry_on, 1'b1);
         end
@@ -655,6 +733,32 @@ module counter_pair #(
   assign spill_set       = done0 && narrow0_spill ? {own[0], count_stage.word[own[0]]}
                                                   : {own[1], count_stage.word[own[1]]};
 
+  // Inserts, takes and spill marks are applied a cycle after the count
+  logic [1:0]      mark_insert;
+  logic [1:0]      mark_take;
+  logic [1:0][5:0] mark_word;
+  logic [1:0][1:0] mark_mask;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark_insert  <= '0;
+      mark_take    <= '0;
+      mark_word    <= '0;
+      mark_mask    <= '0;
+      spill_mark   <= 1'b0;
+      spill_marked <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        mark_insert[k] <= write_insert[k];
+        mark_take[k]   <= take[k];
+        mark_word[k]   <= take[k] ? take_word[k] : write_word[k];
+        mark_mask[k]   <= take[k] ? take_mask[k] : write_mask[k];
+      end
+      spill_mark   <= spill_set_valid;
+      spill_marked <= spill_set;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || batch_start) begin
       valid   <= '0;
@@ -662,17 +766,17 @@ module counter_pair #(
       entries <= '0;
     end else begin
       for (int k = 0; k < 2; k++) begin
-        if (write_insert[k]) begin
-          valid[k][write_word[k]] <= valid[k][write_word[k]] | write_mask[k];
-          entries[k]              <= entries[k] + 8'd1;
+        if (mark_insert[k]) begin
+          valid[k][mark_word[k]] <= valid[k][mark_word[k]] | mark_mask[k];
+          entries[k]             <= entries[k] + 8'd1;
         end
-        if (take[k]) begin
-          valid[k][take_word[k]] <= valid[k][take_word[k]] & ~take_mask[k];
+        if (mark_take[k]) begin
+          valid[k][mark_word[k]] <= valid[k][mark_word[k]] & ~mark_mask[k];
           entries[k]             <= entries[k] - 8'd1;
         end
       end
-      if (spill_set_valid) begin
-        spilled[spill_set[6]][spill_set[5:0]] <= 1'b1;
+      if (spill_mark) begin
+        spilled[spill_marked[6]][spill_marked[5:0]] <= 1'b1;
       end
     end
   end
@@ -696,25 +800,23 @@ module counter_pair #(
   assign overflow_insert0 = done0 && ((narrow0_spill && overflow_spill)
                                    || (count_stage.wide && !request[0].lookup && wide_overflow));
 
+  // The store puts an insert at its first free entry. An update and a
+  // take name the entry that matched.
+  assign overflow_insert = overflow_insert0;
+  assign overflow_update = done0 && count_stage.wide && count_overflow_hit && !wide_primary && !wide_second
+                        && !request[0].lookup;
+  assign overflow_take   = done0 && count_stage.wide && count_overflow_hit && !wide_primary && !wide_second
+                        && request[0].lookup;
+  assign overflow_index  = count_overflow_index;
+
   always_comb begin
-    overflow_write = 1'b0;
-    overflow_index = overflow_free;
-    overflow_entry = '0;
-    overflow_take  = 1'b0;
-    if (overflow_insert0) begin
-      overflow_write = 1'b1;
+    if (count_overflow_hit) begin
+      overflow_entry = {overflow_old_continue | request[0].carry_on,
+                        saturate(overflow_old_count1, request[0].add1),
+                        saturate(overflow_old_count0, request[0].add0),
+                        request[0].group};
+    end else begin
       overflow_entry = {request[0].carry_on, 11'(request[0].add1), 11'(request[0].add0), request[0].group};
-    end else if (done0 && count_stage.wide && count_overflow_hit && !wide_primary && !wide_second) begin
-      overflow_index = count_overflow_index;
-      if (request[0].lookup) begin
-        overflow_take = 1'b1;
-      end else begin
-        overflow_write = 1'b1;
-        overflow_entry = {overflow_old_continue | request[0].carry_on,
-                          saturate(overflow_old_count1, request[0].add1),
-                          saturate(overflow_old_count0, request[0].add0),
-                          request[0].group};
-      end
     end
   end
 
@@ -741,9 +843,11 @@ module counter_pair #(
       target0 = !own[0];
     end
     slot_updated[0]      = done0 && !request[0].lookup && !lose_done[0];
-    slot_value[0]        = overflow_write ? way_t'({1'b0, overflow_entry[38:16], 8'h00}) : write_value[target0];
-    slot_old_continue[0] = overflow_write ? (overflow_old_continue && !overflow_insert0)
-                                         : (!write_insert[target0] && way[target0][write_mask[target0][1]].carry_on);
+    slot_value[0]        = overflow_insert || overflow_update ? way_t'({1'b0, overflow_entry[38:16], 8'h00})
+                                                              : write_value[target0];
+    slot_old_continue[0] = overflow_insert || overflow_update ? overflow_update && overflow_old_continue
+                                                              : (!write_insert[target0]
+                                                                 && way[target0][write_mask[target0][1]].carry_on);
     slot_updated[1]      = done1 && !lose_done[1];
     slot_value[1]        = write_value[own[1]];
     slot_old_continue[1] = !write_insert[own[1]] && way[own[1]][write_mask[own[1]][1]].carry_on;

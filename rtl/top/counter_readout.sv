@@ -21,7 +21,8 @@ module counter_readout (
 
   // Entries in the counter
   input  logic [511:0]  way_valid,
-  input  logic [23:0]   bank_entries,     // banks 0 to 2
+  input  logic [31:0]   bank_entries,
+  input  logic [5:0]    overflow_entries,
   input  logic [31:0]   overflow_valid,
   input  logic [511:0]  overflow_group,
   input  logic [351:0]  overflow_count0,
@@ -58,21 +59,38 @@ module counter_readout (
     logic       way;
   } slot_t;
 
-  function automatic logic [5:0] lowest64(input logic [63:0] bits);
-    lowest64 = '0;
-    for (int i = 63; i >= 0; i--) begin
-      if (bits[i]) begin
-        lowest64 = 6'(i);
+  // Lowest set bit as a one-hot vector: the lowest non-empty group of
+  // eight, then the lowest bit in it, two short priority chains
+  function automatic logic [63:0] lowest_one64(input logic [63:0] bits);
+    logic [7:0] group_any;
+    logic [7:0] group_first;
+    logic       seen;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |bits[8*g +: 8];
+    end
+    seen = 1'b0;
+    for (int g = 0; g < 8; g++) begin
+      group_first[g] = group_any[g] && !seen;
+      seen           = seen || group_any[g];
+    end
+    for (int g = 0; g < 8; g++) begin
+      logic earlier;
+      earlier = 1'b0;
+      for (int i = 0; i < 8; i++) begin
+        lowest_one64[8*g + i] = group_first[g] && bits[8*g + i] && !earlier;
+        earlier                = earlier || bits[8*g + i];
       end
     end
   endfunction
 
-  function automatic logic [4:0] lowest32(input logic [31:0] bits);
-    lowest32 = '0;
-    for (int i = 31; i >= 0; i--) begin
-      if (bits[i]) begin
-        lowest32 = 5'(i);
-      end
+  function automatic logic [31:0] lowest_one32(input logic [31:0] bits);
+    lowest_one32 = 32'(lowest_one64({32'd0, bits}));
+  endfunction
+
+  function automatic logic [5:0] index64(input logic [63:0] one);
+    index64 = '0;
+    for (int i = 0; i < 64; i++) begin
+      index64 = index64 | (one[i] ? 6'(i) : 6'd0);
     end
   endfunction
 
@@ -113,29 +131,50 @@ module counter_readout (
   // ------------------------------------------------------------
   logic            running;
   logic [9:0]      step;
-  logic [3:0][9:0] stream_first;
   logic [3:0][1:0] stream_offset;
   logic [3:0][63:0] pending;
   logic [3:0]      second_pending;
   logic [3:0][5:0] current_word;
   logic [31:0]     overflow_pending;
+  logic [3:0][7:0] word_slots;
+  logic [5:0]      overflow_slots;
+  logic [3:0][9:0] stream_wait;
   logic [3:0]      stream_busy;
   logic [3:0]      stream_on;
   slot_t [3:0]     slot;
 
+  // Slots left and steps to wait are counted, so that no stream needs
+  // a wide OR or compare in front of its step
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      stream_busy[b] = |pending[b] || second_pending[b] || (b == 3 && |overflow_pending);
-      stream_on[b]   = running && advance && stream_busy[b] && step >= stream_first[b];
+      stream_busy[b] = word_slots[b] != '0 || (b == 3 && overflow_slots != '0);
+      stream_on[b]   = running && advance && stream_busy[b] && stream_wait[b] == '0;
+    end
+  end
+
+  // Lowest pending word as a one-hot vector, so that its way bits are
+  // an AND-OR rather than a multiplexer behind the encoder
+  logic [3:0][63:0] next_one;
+  logic [31:0]      overflow_next;
+
+  assign overflow_next = lowest_one32(overflow_pending);
+  logic [3:0]       next_way0;
+  logic [3:0]       next_double;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      next_one[b]    = lowest_one64(pending[b]);
+      next_way0[b]   = 1'b0;
+      next_double[b] = 1'b0;
+      for (int w = 0; w < 64; w++) begin
+        next_way0[b]   = next_way0[b] | (next_one[b][w] & way_valid[128*b + 2*w]);
+        next_double[b] = next_double[b] | (next_one[b][w] & way_valid[128*b + 2*w] & way_valid[128*b + 2*w + 1]);
+      end
     end
   end
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      logic [5:0] next_word;
-      logic       next_way0;
-      next_word      = lowest64(pending[b]);
-      next_way0      = way_valid[128*b + 2*next_word];
       slot[b]        = '0;
       slot[b].valid  = stream_on[b];
       slot[b].lane   = 2'(step[1:0] + stream_offset[b] + round);
@@ -143,12 +182,12 @@ module counter_readout (
       if (second_pending[b]) begin
         slot[b].word = current_word[b];
         slot[b].way  = 1'b1;
-      end else if (|pending[b]) begin
-        slot[b].word = next_word;
-        slot[b].way  = !next_way0;
+      end else if (word_slots[b] != '0) begin
+        slot[b].word = index64(next_one[b]);
+        slot[b].way  = !next_way0[b];
       end else begin
         slot[b].overflow = 1'b1;
-        slot[b].word     = {1'b0, lowest32(overflow_pending)};
+        slot[b].word     = index64({32'd0, overflow_next});
       end
     end
   end
@@ -157,8 +196,10 @@ module counter_readout (
     if (!rst_n) begin
       running          <= 1'b0;
       step             <= '0;
-      stream_first     <= '0;
+      stream_wait      <= '0;
       stream_offset    <= '0;
+      word_slots       <= '0;
+      overflow_slots   <= '0;
       pending          <= '0;
       second_pending   <= '0;
       current_word     <= '0;
@@ -166,8 +207,10 @@ module counter_readout (
     end else if (start) begin
       running          <= 1'b1;
       step             <= '0;
-      stream_first     <= first_step;
+      stream_wait      <= first_step;
       stream_offset    <= lane_offset;
+      word_slots       <= bank_entries;
+      overflow_slots   <= overflow_entries;
       second_pending   <= '0;
       overflow_pending <= overflow_valid;
       for (int b = 0; b < 4; b++) begin
@@ -180,15 +223,23 @@ module counter_readout (
     end else if (running && advance) begin
       step <= step + 10'd1;
       for (int b = 0; b < 4; b++) begin
+        if (stream_wait[b] != '0) begin
+          stream_wait[b] <= stream_wait[b] - 10'd1;
+        end
         if (stream_on[b]) begin
+          if (word_slots[b] != '0) begin
+            word_slots[b] <= word_slots[b] - 8'd1;
+          end else begin
+            overflow_slots <= overflow_slots - 6'd1;
+          end
           if (second_pending[b]) begin
             second_pending[b] <= 1'b0;
           end else if (|pending[b]) begin
-            pending[b]        <= pending[b] & (pending[b] - 64'd1);
+            pending[b]        <= pending[b] & ~next_one[b];
             current_word[b]   <= slot[b].word;
-            second_pending[b] <= &way_valid[128*b + 2*slot[b].word +: 2];
+            second_pending[b] <= next_double[b];
           end else begin
-            overflow_pending <= overflow_pending & (overflow_pending - 32'd1);
+            overflow_pending <= overflow_pending & ~overflow_next;
           end
         end
       end
@@ -286,7 +337,10 @@ module counter_readout (
           entry_count0[11*data_slot[b].lane +: 11] <= decoded_count0[b];
           entry_count1[11*data_slot[b].lane +: 11] <= decoded_count1[b];
           entry_continue[data_slot[b].lane]       <= decoded_continue[b];
-          entry_index                             <= decoded_index[b];
+        end
+        // The list order has one stream at a time
+        if (data_slot[b].valid) begin
+          entry_index <= decoded_index[b];
         end
       end
       finished <= running_end;

@@ -68,16 +68,15 @@ module hash_counter (
   // Two rows of one group in a beat make one request. A lookup of a
   // carried group takes the place of slot 0 after pass one.
   logic        take_beat;
-  logic        same_group;
   logic [1:0]  present;
+  logic        same_group;
   logic        older_valid;
   logic        younger_valid;
   logic [26:0] older_request;
   logic [26:0] younger_request;
-  logic [6:0]  order;
   logic        older_pair;
   logic        younger_pair;
-  logic [1:0]  pair_ready;
+  logic [6:0]  order;
 
   assign take_beat  = count_valid && count_ready;
   assign present    = take_beat ? count_present : 2'b00;
@@ -116,21 +115,42 @@ module hash_counter (
   // The pair is h[0] = g[0] ^ g[8]
   assign older_pair   = older_request[11] ^ older_request[19];
   assign younger_pair = younger_request[11] ^ younger_request[19];
-  assign count_ready  = &pair_ready;
 
+  // ------------------------------------------------------------
+  // Input register
+  // ------------------------------------------------------------
+  // The requests of a beat are registered before they reach the queues.
+  // The port takes a beat while both queues have room for it and for
+  // the requests in the register.
   logic [1:0][1:0]  push_count;
   logic [1:0][26:0] push_first;
   logic [1:0][26:0] push_second;
+  logic [1:0][4:0]  queue_free;
+  logic [1:0]       pair_room;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      logic older_here;
-      logic younger_here;
-      older_here     = older_valid && older_pair == 1'(p);
-      younger_here   = younger_valid && younger_pair == 1'(p);
-      push_count[p]  = 2'(older_here) + 2'(younger_here);
-      push_first[p]  = older_here ? older_request : younger_request;
-      push_second[p] = younger_request;
+      pair_room[p] = queue_free[p] >= 5'd2 + 5'(push_count[p]);
+    end
+  end
+
+  assign count_ready = &pair_room;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_count  <= '0;
+      push_first  <= '0;
+      push_second <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        logic older_here;
+        logic younger_here;
+        older_here     = older_valid && older_pair == 1'(p);
+        younger_here   = younger_valid && younger_pair == 1'(p);
+        push_count[p]  <= 2'(older_here) + 2'(younger_here);
+        push_first[p]  <= older_here ? older_request : younger_request;
+        push_second[p] <= younger_request;
+      end
     end
   end
 
@@ -140,10 +160,11 @@ module hash_counter (
   logic [1:0]        pair_idle;
   logic [1:0]        head_valid;
   logic [1:0][6:0]   head_order;
-  logic [1:0]        overflow_write;
+  logic [1:0]        overflow_insert;
+  logic [1:0]        overflow_update;
+  logic [1:0]        overflow_take;
   logic [1:0][4:0]   overflow_index;
   logic [1:0][38:0]  overflow_entry;
-  logic [1:0]        overflow_take;
   logic [1:0][1:0]   pair_ren;
   logic [1:0][11:0]  pair_raddr;
   logic [1:0][127:0] pair_rdata;
@@ -181,7 +202,7 @@ module hash_counter (
       .push_count        (push_count[p]),
       .push_request0     (push_first[p]),
       .push_request1     (push_second[p]),
-      .push_ready        (pair_ready[p]),
+      .queue_free        (queue_free[p]),
       .pair_idle         (pair_idle[p]),
       .head_valid        (head_valid[p]),
       .head_sequence     (head_order[p]),
@@ -193,11 +214,11 @@ module hash_counter (
       .overflow_count1   (overflow_count1),
       .overflow_continue (overflow_continue),
       .overflow_full     (overflow_full),
-      .overflow_free     (overflow_free),
-      .overflow_write    (overflow_write[p]),
+      .overflow_insert   (overflow_insert[p]),
+      .overflow_update   (overflow_update[p]),
+      .overflow_take     (overflow_take[p]),
       .overflow_index    (overflow_index[p]),
       .overflow_entry    (overflow_entry[p]),
-      .overflow_take     (overflow_take[p]),
       .bank_ren          (pair_ren[p]),
       .bank_raddr        (pair_raddr[p]),
       .bank_rdata        (pair_rdata[p]),
@@ -221,7 +242,7 @@ module hash_counter (
     );
   end
 
-  assign counter_idle = &pair_idle;
+  assign counter_idle = &pair_idle && push_count == '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -272,13 +293,19 @@ module hash_counter (
       overflow_continue <= '0;
       overflow_entries  <= '0;
     end else begin
+      // One insert a cycle at most: overflow entries go in arrival order
       for (int p = 0; p < 2; p++) begin
-        if (overflow_write[p]) begin
-          overflow_valid[overflow_index[p]]             <= 1'b1;
-          overflow_group[16*overflow_index[p] +: 16]    <= overflow_entry[p][15:0];
-          overflow_count0[11*overflow_index[p] +: 11]   <= overflow_entry[p][26:16];
-          overflow_count1[11*overflow_index[p] +: 11]   <= overflow_entry[p][37:27];
-          overflow_continue[overflow_index[p]]          <= overflow_entry[p][38];
+        if (overflow_insert[p]) begin
+          overflow_valid[overflow_free]           <= 1'b1;
+          overflow_group[16*overflow_free +: 16]  <= overflow_entry[p][15:0];
+          overflow_count0[11*overflow_free +: 11] <= overflow_entry[p][26:16];
+          overflow_count1[11*overflow_free +: 11] <= overflow_entry[p][37:27];
+          overflow_continue[overflow_free]        <= overflow_entry[p][38];
+        end
+        if (overflow_update[p]) begin
+          overflow_count0[11*overflow_index[p] +: 11] <= overflow_entry[p][26:16];
+          overflow_count1[11*overflow_index[p] +: 11] <= overflow_entry[p][37:27];
+          overflow_continue[overflow_index[p]]        <= overflow_entry[p][38];
         end
         if (overflow_take[p]) begin
           overflow_valid[overflow_index[p]] <= 1'b0;
@@ -288,9 +315,7 @@ module hash_counter (
         overflow_count0[11*settle_entry +: 11] <= '0;
         overflow_count1[11*settle_entry +: 11] <= '0;
       end
-      overflow_entries <= overflow_entries + 6'(overflow_write[0] && !overflow_valid[overflow_index[0]])
-                                           + 6'(overflow_write[1] && !overflow_valid[overflow_index[1]])
-                                           - 6'(overflow_take[0]) - 6'(overflow_take[1]);
+      overflow_entries <= overflow_entries + 6'(|overflow_insert) - 6'(overflow_take[0]) - 6'(overflow_take[1]);
     end
   end
 
@@ -301,7 +326,6 @@ module hash_counter (
   // the maxima over the entries because counts only grow. Entries taken
   // by carried groups stay in them, which only makes the planner's fast
   // check stricter.
-  logic [3:0]       candidate_valid;
   logic [3:0][10:0] candidate_count0;
   logic [3:0][10:0] candidate_count1;
   logic [3:0][11:0] candidate_rows;
@@ -313,17 +337,15 @@ module hash_counter (
 
   always_ff @(posedge clk) begin
     if (!rst_n || batch_start) begin
-      candidate_valid  <= '0;
       candidate_count0 <= '0;
       candidate_count1 <= '0;
       candidate_rows   <= '0;
     end else begin
       for (int c = 0; c < 4; c++) begin
-        candidate_valid[c]  <= update_valid[c/2][c%2];
-        candidate_count0[c] <= update_count0[c/2][11*(c%2) +: 11];
-        candidate_count1[c] <= update_count1[c/2][11*(c%2) +: 11];
-        candidate_rows[c]   <= 12'(update_count0[c/2][11*(c%2) +: 11])
-                             + 12'(update_count1[c/2][11*(c%2) +: 11]);
+        candidate_count0[c] <= update_valid[c/2][c%2] ? update_count0[c/2][11*(c%2) +: 11] : '0;
+        candidate_count1[c] <= update_valid[c/2][c%2] ? update_count1[c/2][11*(c%2) +: 11] : '0;
+        candidate_rows[c]   <= update_valid[c/2][c%2] ? 12'(update_count0[c/2][11*(c%2) +: 11])
+                                                      + 12'(update_count1[c/2][11*(c%2) +: 11]) : '0;
       end
     end
   end
@@ -335,21 +357,12 @@ module hash_counter (
       pair_max_rows   <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
-        logic [10:0] count0_a;
-        logic [10:0] count0_b;
-        logic [10:0] count1_a;
-        logic [10:0] count1_b;
-        logic [11:0] rows_a;
-        logic [11:0] rows_b;
-        count0_a = candidate_valid[2*p]   ? candidate_count0[2*p]   : '0;
-        count0_b = candidate_valid[2*p+1] ? candidate_count0[2*p+1] : '0;
-        count1_a = candidate_valid[2*p]   ? candidate_count1[2*p]   : '0;
-        count1_b = candidate_valid[2*p+1] ? candidate_count1[2*p+1] : '0;
-        rows_a   = candidate_valid[2*p]   ? candidate_rows[2*p]     : '0;
-        rows_b   = candidate_valid[2*p+1] ? candidate_rows[2*p+1]   : '0;
-        pair_max_count0[p] <= count0_a > count0_b ? count0_a : count0_b;
-        pair_max_count1[p] <= count1_a > count1_b ? count1_a : count1_b;
-        pair_max_rows[p]   <= rows_a > rows_b ? rows_a : rows_b;
+        pair_max_count0[p] <= candidate_count0[2*p] > candidate_count0[2*p+1] ? candidate_count0[2*p]
+                                                                               : candidate_count0[2*p+1];
+        pair_max_count1[p] <= candidate_count1[2*p] > candidate_count1[2*p+1] ? candidate_count1[2*p]
+                                                                               : candidate_count1[2*p+1];
+        pair_max_rows[p]   <= candidate_rows[2*p] > candidate_rows[2*p+1] ? candidate_rows[2*p]
+                                                                           : candidate_rows[2*p+1];
       end
     end
   end
@@ -396,12 +409,18 @@ module hash_counter (
 
   assign list_continuing = continuing != '0;
 
+  logic [8:0] pair_sum0;
+  logic [8:0] pair_sum1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pair_sum0 <= '0;
+      pair_sum1 <= '0;
       list_size <= '0;
     end else begin
-      list_size <= 10'(pair_entries[0][7:0]) + 10'(pair_entries[1][7:0])
-                 + 10'(pair_entries[0][15:8]) + 10'(pair_entries[1][15:8]) + 10'(overflow_entries);
+      pair_sum0 <= 9'(pair_entries[0][7:0]) + 9'(pair_entries[0][15:8]);
+      pair_sum1 <= 9'(pair_entries[1][7:0]) + 9'(pair_entries[1][15:8]);
+      list_size <= 10'(pair_sum0) + 10'(pair_sum1) + 10'(overflow_entries);
     end
   end
 
@@ -426,7 +445,8 @@ module hash_counter (
     .advance           (read_ready),
     .finished          (read_end),
     .way_valid         (way_valid),
-    .bank_entries      ({pair_entries[0][15:8], pair_entries[1][7:0], pair_entries[0][7:0]}),
+    .bank_entries      ({pair_entries[1][15:8], pair_entries[0][15:8], pair_entries[1][7:0], pair_entries[0][7:0]}),
+    .overflow_entries  (overflow_entries),
     .overflow_valid    (overflow_valid),
     .overflow_group    (overflow_group),
     .overflow_count0   (overflow_count0),

@@ -123,7 +123,7 @@ module lane_planner (
   // is decided, since its write follows a cycle later. At most seven
   // entries are read and wait for their counts.
   assign carried_issue = state == PLAN_CARRIED && carried_read != carried_total
-                      && !(second.valid && second.carry_on)
+                      && !(third.valid && third.carry_on)
                       && pending_level + 4'(carry_read) + 4'(read_pipe[0]) + 4'(read_pipe[1]) < 4'd7;
 
   always_ff @(posedge clk) begin
@@ -208,15 +208,14 @@ module lane_planner (
         input_continue = lookup_continue;
       end
     end else if (state == PLAN_LIST) begin
+      // One lane slot at a time in list order
+      input_valid = |read_valid;
       for (int l = 0; l < 4; l++) begin
-        if (read_valid[l]) begin
-          input_valid    = 1'b1;
-          input_lane     = 2'(l);
-          input_group    = read_group[16*l +: 16];
-          input_count0   = read_count0[11*l +: 11];
-          input_count1   = read_count1[11*l +: 11];
-          input_continue = read_continue[l];
-        end
+        input_lane     = input_lane | (read_valid[l] ? 2'(l) : 2'd0);
+        input_group    = input_group | (read_valid[l] ? read_group[16*l +: 16] : 16'd0);
+        input_count0   = input_count0 | (read_valid[l] ? read_count0[11*l +: 11] : 11'd0);
+        input_count1   = input_count1 | (read_valid[l] ? read_count1[11*l +: 11] : 11'd0);
+        input_continue = input_continue | (read_valid[l] && read_continue[l]);
       end
     end
   end
@@ -233,40 +232,52 @@ module lane_planner (
     logic [9:0]  entry;
     logic [10:0] words0;
     logic [10:0] words1;
-    logic [11:0] total_rows;
+    logic [12:0] total_rows;
     logic [11:0] words;
     logic [10:0] merge;
+    logic [10:0] words_merge;
     logic [10:0] carry_words;
   } group_t;
 
+  group_t      arrival;
   group_t      first;
   group_t      second;
+  group_t      third;
   logic [11:0] first_rows;
 
-  // words_s = ceil(n_s / 2), rows = n0 + n1, total rows with carried keys
+  // Arriving entry, registered once before the arithmetic
+  always_ff @(posedge clk) begin
+    if (!rst_n || plan_start) begin
+      arrival <= '0;
+    end else begin
+      arrival             <= '0;
+      arrival.valid       <= input_valid;
+      arrival.lane        <= input_lane;
+      arrival.group       <= input_group;
+      arrival.count0      <= input_count0;
+      arrival.count1      <= input_count1;
+      arrival.carry_on    <= input_continue;
+      arrival.carried     <= input_carried;
+      arrival.carry_count <= input_carry_count;
+      arrival.entry       <= input_entry;
+    end
+  end
+
+  // words_s = ceil(n_s / 2), rows = n0 + n1
   always_ff @(posedge clk) begin
     if (!rst_n || plan_start) begin
       first      <= '0;
       first_rows <= '0;
     end else begin
-      first             <= '0;
-      first.valid       <= input_valid;
-      first.lane        <= input_lane;
-      first.group       <= input_group;
-      first.count0      <= input_count0;
-      first.count1      <= input_count1;
-      first.carry_on    <= input_continue;
-      first.carried     <= input_carried;
-      first.carry_count <= input_carry_count;
-      first.entry       <= input_entry;
-      first.words0      <= 11'(input_count0[10:1]) + 11'(input_count0[0]);
-      first.words1      <= 11'(input_count1[10:1]) + 11'(input_count1[0]);
-      first_rows        <= 12'(input_count0) + 12'(input_count1);
-      first.total_rows  <= 12'(input_count0) + 12'(input_count1) + 12'(input_carry_count);
+      first             <= arrival;
+      first.words0      <= 11'(arrival.count0[10:1]) + 11'(arrival.count0[0]);
+      first.words1      <= 11'(arrival.count1[10:1]) + 11'(arrival.count1[0]);
+      first_rows        <= 12'(arrival.count0) + 12'(arrival.count1);
     end
   end
 
-  // Merge space ceil(n / 2) for more than 16 rows, carry words
+  // Merge space ceil(n / 2) for more than 16 rows, total rows with the
+  // carried keys, then their carry words
   always_ff @(posedge clk) begin
     if (!rst_n || plan_start) begin
       second <= '0;
@@ -274,43 +285,52 @@ module lane_planner (
       second             <= first;
       second.words       <= 12'(first.words0) + 12'(first.words1);
       second.merge       <= first_rows > 12'd16 ? 11'(first_rows[11:1]) + 11'(first_rows[0]) : 11'd0;
-      second.carry_words <= 11'(first.total_rows[11:1]) + 11'(first.total_rows[0]);
+      second.total_rows  <= 13'(first_rows) + 13'(first.carry_count);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || plan_start) begin
+      third <= '0;
+    end else begin
+      third             <= second;
+      third.carry_words <= 11'(second.total_rows[11:1]) + 11'(second.total_rows[0]);
+      third.words       <= second.words > 12'd2047 ? 12'd2047 : second.words;
+      third.words_merge <= 13'(second.words) + 13'(second.merge) > 13'd2047
+                         ? 11'd2047 : 11'(13'(second.words) + 13'(second.merge));
     end
   end
 
   // ------------------------------------------------------------
   // Lane loads
   // ------------------------------------------------------------
-  // Each lane keeps its groups, the words of each side with the carried
-  // words on side 0, the total, the largest merge space, and the total
-  // plus that merge space.
+  // Each lane keeps its groups, its largest merge space and the words
+  // still free: on each side (carried words on side 0), in total, and
+  // in total with the largest merge space. A group fits when its words
+  // are at most those free words, so the decision is compares only and
+  // the subtractions of the update run beside them. Words of a group
+  // stop at 2047, since no lane has more than 1024 free.
   logic [3:0][6:0]  lane_groups;
-  logic [3:0][9:0]  lane_side0;
-  logic [3:0][9:0]  lane_side1;
-  logic [3:0][10:0] lane_total;
+  logic [3:0][9:0]  lane_room0;
+  logic [3:0][9:0]  lane_room1;
+  logic [3:0][10:0] lane_room_total;
+  logic [3:0][10:0] lane_room_peak;
   logic [3:0][10:0] lane_merge;
-  logic [3:0][10:0] lane_peak;
 
-  logic [12:0] side0_sum;
-  logic [12:0] side1_sum;
-  logic [12:0] peak_sum;
-  logic [12:0] merge_sum;
   logic        fits;
   logic        accept;
   logic        refuse;
   logic        final_round;
 
-  assign side0_sum = 13'(lane_side0[second.lane]) + 13'(second.words0);
-  assign side1_sum = 13'(lane_side1[second.lane]) + 13'(second.words1);
-  assign peak_sum  = 13'(lane_peak[second.lane]) + 13'(second.words);
-  assign merge_sum = 13'(lane_total[second.lane]) + 13'(second.words) + 13'(second.merge);
-
-  assign fits = lane_groups[second.lane] < 7'd64 && side0_sum <= 13'd512 && side1_sum <= 13'd512
-             && peak_sum <= 13'd1024 && merge_sum <= 13'd1024;
+  assign fits = lane_groups[third.lane] < 7'd64
+             && third.words0 <= 11'(lane_room0[third.lane])
+             && third.words1 <= 11'(lane_room1[third.lane])
+             && 11'(third.words) <= lane_room_peak[third.lane]
+             && third.words_merge <= lane_room_total[third.lane];
 
   assign final_round = round == 2'd3;
-  assign accept      = second.valid && fits;
-  assign refuse      = second.valid && !fits;
+  assign accept      = third.valid && fits;
+  assign refuse      = third.valid && !fits;
 
   // Fast list: every lane has been checked to take all its offers. The
   // last decisions of a list round fall into the wait after it.
@@ -319,58 +339,57 @@ module lane_planner (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane_groups <= '0;
-      lane_side0  <= '0;
-      lane_side1  <= '0;
-      lane_total  <= '0;
-      lane_merge  <= '0;
-      lane_peak   <= '0;
+      lane_groups     <= '0;
+      lane_room0      <= '0;
+      lane_room1      <= '0;
+      lane_room_total <= '0;
+      lane_room_peak  <= '0;
+      lane_merge      <= '0;
     end else if (plan_start) begin
       lane_groups <= '0;
-      lane_side1  <= '0;
       lane_merge  <= '0;
       for (int l = 0; l < 4; l++) begin
-        lane_side0[l] <= carry_lane_words[10*l +: 10];
-        lane_total[l] <= 11'(carry_lane_words[10*l +: 10]);
-        lane_peak[l]  <= 11'(carry_lane_words[10*l +: 10]);
+        lane_room0[l]      <= 10'd512 - carry_lane_words[10*l +: 10];
+        lane_room1[l]      <= 10'd512;
+        lane_room_total[l] <= 11'd1024 - 11'(carry_lane_words[10*l +: 10]);
+        lane_room_peak[l]  <= 11'd1024 - 11'(carry_lane_words[10*l +: 10]);
       end
     end else if (accept) begin
-      lane_groups[second.lane] <= lane_groups[second.lane] + 7'd1;
-      lane_side0[second.lane]  <= 10'(side0_sum);
-      lane_side1[second.lane]  <= 10'(side1_sum);
-      lane_total[second.lane]  <= 11'(lane_total[second.lane] + 11'(second.words));
-      if (lane_merge[second.lane] >= second.merge) begin
-        lane_peak[second.lane] <= 11'(peak_sum);
+      lane_groups[third.lane]     <= lane_groups[third.lane] + 7'd1;
+      lane_room0[third.lane]      <= lane_room0[third.lane] - 10'(third.words0);
+      lane_room1[third.lane]      <= lane_room1[third.lane] - 10'(third.words1);
+      lane_room_total[third.lane] <= lane_room_total[third.lane] - 11'(third.words);
+      if (lane_merge[third.lane] >= third.merge) begin
+        lane_room_peak[third.lane] <= lane_room_peak[third.lane] - 11'(third.words);
       end else begin
-        lane_merge[second.lane] <= second.merge;
-        lane_peak[second.lane]  <= 11'(merge_sum);
+        lane_merge[third.lane]     <= third.merge;
+        lane_room_peak[third.lane] <= lane_room_total[third.lane] - third.words_merge;
       end
-    end else if (refuse && second.carried) begin
+    end else if (refuse && third.carried) begin
       // A refused carried group still takes a place in its lane's table
-      lane_groups[second.lane] <= lane_groups[second.lane] + 7'd1;
+      lane_groups[third.lane] <= lane_groups[third.lane] + 7'd1;
     end
   end
 
   // ------------------------------------------------------------
   // Carry table rebuild in plan order
   // ------------------------------------------------------------
-  logic [6:0]       carry_entries;
-  logic [3:0][9:0]  carry_area;
-  logic [12:0]      carry_area_sum;
-  logic             carry_full;
-  logic             carry_new;
+  logic [6:0]      carry_entries;
+  logic [3:0][9:0] carry_room;
+  logic            carry_full;
+  logic            carry_new;
 
-  assign carry_area_sum = 13'(carry_area[second.lane]) + 13'(second.carry_words);
-  assign carry_full     = carry_entries == 7'd64 || second.total_rows > 12'd1024 || carry_area_sum > 13'd512;
-  assign carry_new      = accept && second.carry_on && !carry_full;
+  assign carry_full = carry_entries == 7'd64 || third.total_rows > 13'd1024
+                   || third.carry_words > 11'(carry_room[third.lane]);
+  assign carry_new  = accept && third.carry_on && !carry_full;
 
   always_ff @(posedge clk) begin
     if (!rst_n || plan_start) begin
       carry_entries <= '0;
-      carry_area    <= '0;
+      carry_room    <= {4{10'd512}};
     end else if (carry_new) begin
-      carry_entries            <= carry_entries + 7'd1;
-      carry_area[second.lane]  <= 10'(carry_area_sum);
+      carry_entries          <= carry_entries + 7'd1;
+      carry_room[third.lane] <= carry_room[third.lane] - 10'(third.carry_words);
     end
   end
 
@@ -382,7 +401,7 @@ module lane_planner (
     end else begin
       carry_write       <= carry_new;
       carry_write_index <= carry_entries[5:0];
-      carry_write_data  <= {10'(second.total_rows - 12'd1), second.lane, second.group};
+      carry_write_data  <= {10'(third.total_rows - 13'd1), third.lane, third.group};
     end
   end
 
@@ -395,7 +414,7 @@ module lane_planner (
   logic       unplaced_space;
   logic [3:0] unplaced_level;
 
-  assign unplaced_push = refuse && !second.carried && final_round && list_phase;
+  assign unplaced_push = refuse && !third.carried && final_round && list_phase;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -420,20 +439,20 @@ module lane_planner (
       end
     end else begin
       plan_load <= '0;
-      if (accept || (refuse && second.carried)) begin
-        plan_load[second.lane]                   <= 1'b1;
-        plan_group[16*second.lane +: 16]         <= second.group;
-        plan_count0[11*second.lane +: 11]        <= accept ? second.count0 : 11'd0;
-        plan_count1[11*second.lane +: 11]        <= accept ? second.count1 : 11'd0;
-        plan_carried[second.lane]                <= second.carried;
-        plan_carry_count[11*second.lane +: 11]   <= second.carry_count;
-        plan_continue[second.lane]               <= carry_new;
+      if (accept || (refuse && third.carried)) begin
+        plan_load[third.lane]                   <= 1'b1;
+        plan_group[16*third.lane +: 16]         <= third.group;
+        plan_count0[11*third.lane +: 11]        <= accept ? third.count0 : 11'd0;
+        plan_count1[11*third.lane +: 11]        <= accept ? third.count1 : 11'd0;
+        plan_carried[third.lane]                <= third.carried;
+        plan_carry_count[11*third.lane +: 11]   <= third.carry_count;
+        plan_continue[third.lane]               <= carry_new;
         if (!accept) begin
-          plan_status[2*second.lane +: 2] <= STATUS_UNPLACED;
-        end else if (second.carry_on && carry_full) begin
-          plan_status[2*second.lane +: 2] <= STATUS_CARRY_FULL;
+          plan_status[2*third.lane +: 2] <= STATUS_UNPLACED;
+        end else if (third.carry_on && carry_full) begin
+          plan_status[2*third.lane +: 2] <= STATUS_CARRY_FULL;
         end else begin
-          plan_status[2*second.lane +: 2] <= STATUS_NONE;
+          plan_status[2*third.lane +: 2] <= STATUS_NONE;
         end
       end
     end
@@ -446,10 +465,10 @@ module lane_planner (
       unplaced_event    <= 1'b0;
       carry_full_event  <= 1'b0;
     end else begin
-      read_settle       <= list_phase && !second.carried && (accept || unplaced_push);
-      read_settle_entry <= second.entry;
-      unplaced_event    <= unplaced_push || (refuse && second.carried);
-      carry_full_event  <= accept && second.carry_on && carry_full;
+      read_settle       <= list_phase && !third.carried && (accept || unplaced_push);
+      read_settle_entry <= third.entry;
+      unplaced_event    <= unplaced_push || (refuse && third.carried);
+      carry_full_event  <= accept && third.carry_on && carry_full;
     end
   end
 
@@ -461,16 +480,16 @@ module lane_planner (
     .rst_n     (rst_n),
     .in_valid  (unplaced_push),
     .in_ready  (unplaced_space),
-    .in_data   (second.group),
+    .in_data   (third.group),
     .out_valid (unplaced_valid),
     .out_ready (unplaced_ready),
     .out_data  (unplaced_group),
     .level     (unplaced_level)
   );
 
-  // Up to six entries are on their way from the counter when the
-  // read-out stops, so it stops with two records in the queue
-  assign read_ready = unplaced_level <= 4'd2;
+  // Up to eight entries are on their way from the counter when the
+  // read-out stops, so it stops while any record waits
+  assign read_ready = unplaced_level == '0;
 
   assert property (@(posedge clk) disable iff (!rst_n) unplaced_push |-> unplaced_space);
 
@@ -479,49 +498,68 @@ module lane_planner (
   // ------------------------------------------------------------
   // Lane l gets ceil((size - l) / 4) first-round offers, at most k. The
   // check holds for every lane when k groups of the largest words each
-  // fit: side s words ceil(max n_s / 2), both sides together at most
-  // min(W0 + W1, floor(max n / 2) + 1), merge space from the largest n.
+  // fit, with the merge space of the largest n.
+  // k is rounded up to a power of two, so that each product k * W is a
+  // shift. The check is then at most twice as strict, and exact for 64
+  // offers. It follows its inputs all the time, five cycles behind.
   logic [7:0]       check_offers;
-  logic [10:0]      check_words0;
-  logic [10:0]      check_words1;
+  logic [2:0]       check_shift;
   logic [11:0]      check_words_rows;
+  logic [11:0]      check_words_both;
   logic [10:0]      check_merge;
-  logic [11:0]      check_words;
-  logic [18:0]      check_product0;
-  logic [18:0]      check_product1;
-  logic [18:0]      check_product;
+  logic [2:0][11:0] check_words;
+  logic [2:0][11:0] check_product;
+  logic [12:0]      check_product_merge;
   logic [3:0]       check_lane;
   logic             check_pass;
+  logic [7:0]       offers_less;
+
+  assign offers_less = check_offers - 8'd1;
+
+  // Products stop at 4095: no lane has more than 1024 free words
+  function automatic logic [11:0] shifted(input logic [11:0] words, input logic [2:0] shift);
+    logic [18:0] wide;
+    wide    = 19'(words) << shift;
+    shifted = wide > 19'd4095 ? 12'd4095 : 12'(wide);
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      check_offers     <= '0;
-      check_words0     <= '0;
-      check_words1     <= '0;
-      check_words_rows <= '0;
-      check_merge      <= '0;
-      check_words      <= '0;
-      check_product0   <= '0;
-      check_product1   <= '0;
-      check_product    <= '0;
-      check_lane       <= '0;
+      check_offers        <= '0;
+      check_shift         <= '0;
+      check_words_rows    <= '0;
+      check_words_both    <= '0;
+      check_merge         <= '0;
+      check_words         <= '0;
+      check_product       <= '0;
+      check_product_merge <= '0;
+      check_lane          <= '0;
     end else begin
       check_offers     <= 8'((11'(list_size) + 11'd3) >> 2);
-      check_words0     <= 11'(list_max_count0[10:1]) + 11'(list_max_count0[0]);
-      check_words1     <= 11'(list_max_count1[10:1]) + 11'(list_max_count1[0]);
+      check_words[0]   <= 12'(list_max_count0[10:1]) + 12'(list_max_count0[0]);
+      check_words[1]   <= 12'(list_max_count1[10:1]) + 12'(list_max_count1[0]);
       check_words_rows <= 12'(list_max_rows[11:1]) + 12'd1;
       check_merge      <= list_max_rows > 12'd16 ? 11'(list_max_rows[11:1]) + 11'(list_max_rows[0]) : 11'd0;
-      check_words      <= 12'(check_words0) + 12'(check_words1) < check_words_rows
-                        ? 12'(check_words0) + 12'(check_words1) : check_words_rows;
-      check_product0   <= 19'(check_offers[6:0]) * 19'(check_words0);
-      check_product1   <= 19'(check_offers[6:0]) * 19'(check_words1);
-      check_product    <= 19'(check_offers[6:0]) * 19'(check_words);
+      // Both sides together at most min(W0 + W1, floor(max n / 2) + 1)
+      check_words_both <= check_words[0] + check_words[1];
+      check_words[2]   <= check_words_both < check_words_rows ? check_words_both : check_words_rows;
+      // Bit length of k - 1, for k up to 64
+      check_shift <= '0;
+      for (int b = 0; b < 6; b++) begin
+        if (offers_less[b] && check_offers > 8'd1) begin
+          check_shift <= 3'(b + 1);
+        end
+      end
+      for (int c = 0; c < 3; c++) begin
+        check_product[c] <= shifted(check_words[c], check_shift);
+      end
+      check_product_merge <= 13'(check_product[2]) + 13'(check_merge);
       for (int l = 0; l < 4; l++) begin
-        check_lane[l] <= 20'(lane_groups[l]) + 20'(check_offers) <= 20'd64
-                      && 20'(lane_side0[l]) + 20'(check_product0) <= 20'd512
-                      && 20'(lane_side1[l]) + 20'(check_product1) <= 20'd512
-                      && 20'(lane_peak[l]) + 20'(check_product) <= 20'd1024
-                      && 20'(lane_total[l]) + 20'(check_product) + 20'(check_merge) <= 20'd1024;
+        check_lane[l] <= 8'(lane_groups[l]) + check_offers <= 8'd64
+                      && check_product[0] <= 12'(lane_room0[l])
+                      && check_product[1] <= 12'(lane_room1[l])
+                      && check_product[2] <= 12'(lane_room_peak[l])
+                      && check_product_merge <= 13'(lane_room_total[l]);
       end
     end
   end
@@ -531,7 +569,7 @@ module lane_planner (
   // ------------------------------------------------------------
   // Sequence
   // ------------------------------------------------------------
-  assign sequence_busy = first.valid || second.valid || input_valid;
+  assign sequence_busy = arrival.valid || first.valid || third.valid || input_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -564,10 +602,11 @@ module lane_planner (
           end
         end
         // The check follows the summary all the time. Lane loads reach
-        // it two cycles after the last carried group.
+        // it two cycles after the last carried group, and the list size
+        // after the takes of the carried lookups six cycles later.
         PLAN_CHECK: begin
           wait_count <= wait_count + 3'd1;
-          if (wait_count == 3'd2) begin
+          if (wait_count == (carried_total == '0 ? 3'd2 : 3'd7)) begin
             read_start <= 1'b1;
             read_round <= '0;
             round      <= '0;
@@ -587,7 +626,7 @@ module lane_planner (
           end
         end
         PLAN_LIST: begin
-          if (refuse && !second.carried) begin
+          if (refuse && !third.carried) begin
             refused <= 1'b1;
           end
           if (read_end) begin
@@ -598,7 +637,7 @@ module lane_planner (
         // Last decisions and settles land before the next round reads
         PLAN_ROUND: begin
           wait_count <= wait_count + 3'd1;
-          if (refuse && !second.carried) begin
+          if (refuse && !third.carried) begin
             refused <= 1'b1;
           end
           if (wait_count == 3'd4) begin
@@ -635,7 +674,7 @@ module lane_planner (
       planned <= '0;
     end else if (fast_accept) begin
       planned <= planned + 10'($countones(read_valid));
-    end else if (second.valid && (accept || second.carried || unplaced_push)) begin
+    end else if (third.valid && (accept || third.carried || unplaced_push)) begin
       planned <= planned + 10'd1;
     end
   end
@@ -651,7 +690,9 @@ module lane_planner (
       if (state == PLAN_FINISH) begin
         group_count             <= planned;
         carry_commit_count      <= carry_entries;
-        carry_commit_lane_words <= carry_area;
+        for (int l = 0; l < 4; l++) begin
+          carry_commit_lane_words[10*l +: 10] <= 10'd512 - carry_room[l];
+        end
       end
     end
   end

@@ -908,6 +908,14 @@ module lane_planner_tb;
     shapes.push_back('{ids[255], 512, 512, 1'b0});
     batch_of("255 groups of 12 and one of 1024", shapes, 0);
 
+    random_ids(256, ids);
+    shapes.delete();
+    for (int i = 0; i < 255; i++) begin
+      shapes.push_back(shape_of(ids[i], 12, 1'b0));
+    end
+    shapes.push_back('{ids[255], 513, 512, 1'b0});
+    batch_of("255 groups of 12 and one of 1025", shapes, 0);
+
     // Four groups of 1023 and one of 4
     random_ids(5, ids);
     shapes.delete();
@@ -916,6 +924,12 @@ module lane_planner_tb;
     end
     shapes.push_back(shape_of(ids[4], 4, 1'b0));
     batch_of("four groups of 1023 and one of 4", shapes, 0);
+    shapes.delete();
+    for (int i = 0; i < 4; i++) begin
+      shapes.push_back('{ids[i], 512, 512, 1'b0});
+    end
+    shapes.push_back(shape_of(ids[4], 4, 1'b0));
+    batch_of("four groups of 1024 and one of 4", shapes, 0);
 
     // Odd counts 511 and 513 in slot 0, offered to one lane: the list
     // is in bank order, so groups 0x0000 and 0x0004 are entries 0 and 4
