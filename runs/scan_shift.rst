@@ -1,11 +1,11 @@
 .. ==============================================================
 .. scan_shift.rst
-.. Scan shift simulation of the lane
+.. Scan shift simulation of the lane and the top
 .. ==============================================================
 
-=====================================
-Scan shift simulation of the lane
-=====================================
+==========================================
+Scan shift simulation of the lane and top
+==========================================
 
 1 Runs
 ======
@@ -44,29 +44,56 @@ before any simulation::
 
    scan_shift: chain 0: after u_final.u_walker_c.base[13]$_SDFFE_PP0P_ the scan path reaches nothing
 
-2 The top's structure
-=====================
+2 The top
+=========
 
-The top is not placed yet. To exercise what only the top has, a small
-design was synthesized and stitched outside the repository: two top
-chains of six flops on clk and lite_clk with lockup latches between the
-clocks, the block's TAP for test_mode, and two copies of a block with
-two chains each and a clock gate. Both channels of 18 flops passed.
-Without the TEST_MODE step the same run failed on every bit of both
-channels, because the gated flops of the block received no clock.
+The committed top outline could not be floorplanned with lanes of
+lane_r1's height, because its band holds too few east pins::
+
+   Error: floorplan.tcl, 117 pins.tcl: 91 east ports do not fit within the band
+
+A private export of commit f1a9c8d was therefore placed with a die of
+791.208 x 205.200 um, together with its own lane, and
+``tools/scan_shift.sh aggregator`` was run on it with
+``SCAN_STAGE=3_place``. The netlists of the top and of the lane, about
+364,000 cells with the four lane copies, took 17 s from netlist writing
+to verdict. The stitch reported 9,180 flops in 8 chains and 9 lockup
+latches, and the trace found the same.
+
+.. table:: Top runs of the scan shift simulation
+
+   ========================================  ======  ================================================
+   Run                                       Result  Report
+   ========================================  ======  ================================================
+   private placement, TEST_MODE set          pass    8 channels of 12,923 to 12,930, 0 wrong
+   same netlist, TEST_MODE step left out     fail    every bit of every channel wrong (unknown)
+   ========================================  ======  ================================================
+
+Without test_mode the clock gates stay closed and their flops hold
+unknown values, so the second run confirms that the bench's TAP
+sequence reaches test_mode. That run took 2 min 47 s, because the
+unknown values keep the whole design busy.
+
+Before the top existed, a small design was synthesized and stitched
+outside the repository with the same structure: two top chains on clk
+and lite_clk with lockup latches, the block's TAP and two copies of a
+block with two chains and a clock gate. It passed, and failed without
+the TEST_MODE step, as the top later did.
 
 3 Findings
 ==========
 
-The simulator warned that ``scan_port_scan_out_0`` to ``_3`` each name
-both a buffer and a net in the lane's netlist. The stitch gives the
+The simulator warned that ``scan_port_scan_out_0`` and the ports after
+it each name both a buffer and a net, in the lane's netlist and in the
+top's. The stitch gives the
 port buffer and its output net the same name, which Verilog does not
 allow in one module, so a stricter reader may refuse the netlist.
 
 4 Not checked
 =============
 
-The lane was simulated after placement only, with zero-delay cells and
-a 50 ps delay on flop and latch outputs, so shift timing is not
-checked here. The top's channels are not simulated until the top has a
-placed database.
+Both levels were simulated after placement only, with zero-delay cells
+and a 50 ps delay on flop and latch outputs, so shift timing is not
+checked here. The top's result rests on a placement outside the run
+table and is to be repeated on the top's first run and on the final
+netlists.
