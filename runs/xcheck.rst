@@ -10,7 +10,7 @@ Four-state reset check on the top's RTL
 1 Runs
 ======
 
-``make xcheck`` was run on the RTL of two commits and on two copies of
+``make xcheck`` was run on the RTL of three commits and on two copies of
 the RTL with one reset taken out. Each run started from an all-unknown
 state and ran about 2,000 to 4,000 clk cycles in under a second. The
 runs are listed below.
@@ -22,6 +22,7 @@ runs are listed below.
    ================================  ======  ===========  =======  =============================================
    work tree at commit 3a3d623       fail    3,030        0        pass-two beat not accepted
    commit 63844e5                    pass    2,005        0        --
+   commit 5d1ba55                    pass    2,005        0        --
    address_held without reset        fail    4,006        4,006    s_axil_awready is unknown at 21,385 ps
    skid_valid without reset          fail    2,003        2,007    s_rows_tready is unknown at 17,745 ps
    ================================  ======  ===========  =======  =============================================
