@@ -95,9 +95,11 @@ set_output_delay {*}$core_clock -max 409 $lane_outputs
 set_output_delay {*}$core_clock -min 0   $lane_outputs
 
 # --------------------------------------------------------------
-# Scan outputs
+# Scan ports
 # --------------------------------------------------------------
-if {$sdc_mode ni {shift all}} {
-  # The tester reads the chain outputs only while shifting at 10 ns.
+if {$sdc_mode ne "shift"} {
+  # The tester drives and reads the chains only while shifting at 10 ns;
+  # a chain may start and end far from its ports.
+  set_false_path -from [get_ports scan_in*]
   set_false_path -to [get_ports scan_out*]
 }
