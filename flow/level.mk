@@ -31,7 +31,7 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 .PHONY: synth
 synth: $(BUILD_DIR)/synth.v
 
-$(BUILD_DIR)/synth.v: $(SYNTH_FILES) $(SDC_FILE) $(ROOT)/tools/synth.tcl $(ROOT)/flow/$(LEVEL)/config.mk
+$(BUILD_DIR)/synth.v: $(SYNTH_FILES) $(SDC_FILE) $(MACRO_LIBS) $(ROOT)/tools/synth.tcl $(ROOT)/flow/$(LEVEL)/config.mk
 	mkdir -p $(SYNTH_DIR)
 	DESIGN_NAME=$(DESIGN_NAME) SYNTH_DIR=$(SYNTH_DIR) SDC_FILE=$(SDC_FILE) SDC_MODE=$(SDC_MODE) \
 	SYNTH_FILES="$(SYNTH_FILES)" SYNTH_LIBS="$(WC_NLDM_LIB_FILES)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \

@@ -50,8 +50,8 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfi
 # --------------------------------------------------------------
 # Strip outline from flow/common/size_floorplan.py on the first
 # syntheses of both levels.
-export DIE_AREA  = 0 0 664.704 162.600
-export CORE_AREA = 1.080 1.080 663.624 161.520
+export DIE_AREA  = 0 0 851.328 210.600
+export CORE_AREA = 1.080 1.080 850.248 209.520
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

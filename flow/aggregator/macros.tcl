@@ -59,6 +59,8 @@ set band_ly [expr {$core_ly + $lane_height}]
 # The four counter banks stand in a row at the centre of the band, next
 # to the row ports, each with its pin edge to the west and a channel for
 # its pins; the carry table follows east of them, beside the planner.
+# The row is flush with the north core edge, because the banks block M1
+# to M4 and the buses to the lanes run below them.
 set banks [instances_of $block fakeregfile_64x64]
 set carry [instances_of $block fakeram7_64x28]
 if {[llength $banks] != 4 || [llength $carry] != 1} {
@@ -70,12 +72,13 @@ lassign [size_of $block $carry] carry_width carry_height
 set pin_channel 10.0
 set row_width [expr {4 * ($bank_width + $pin_channel) + $carry_width + $pin_channel}]
 set x [expr {($core_lx + $core_ux - $row_width) / 2 + $pin_channel}]
-set y [on_site [expr {$band_ly + $halo + ($core_uy - $band_ly - 2 * $halo - $bank_height) / 2}] $row_height]
+set y [expr {$core_ly + floor(($core_uy - $core_ly - $bank_height) / $row_height) * $row_height}]
 foreach bank $banks {
   place_macro -macro_name $bank -location [list [on_site $x $site_width] $y] -orientation R0 -exact
   set x [expr {$x + $bank_width + $pin_channel}]
 }
-place_macro -macro_name $carry -location [list [on_site $x $site_width] $y] -orientation R0 -exact
+set carry_y [expr {$core_ly + floor(($core_uy - $core_ly - $carry_height) / $row_height) * $row_height}]
+place_macro -macro_name $carry -location [list [on_site $x $site_width] $carry_y] -orientation R0 -exact
 
 foreach name [concat $lanes $banks $carry] {
   [$block findInst $name] setPlacementStatus FIRM

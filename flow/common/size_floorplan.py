@@ -53,9 +53,12 @@ def main():
     parser.add_argument("--utilization", type=float, default=0.53)
     parser.add_argument("--growth", type=float, default=0.15)
     parser.add_argument("--top-utilization", type=float, default=0.50)
-    parser.add_argument("--band", type=float, default=33.0, help="top band height when the top has no synthesis yet")
+    parser.add_argument("--band", type=float, default=60.0, help="least band height, for the horizontal buses to the lanes")
+    parser.add_argument("--lane-core-area", type=float, help="lane core from an earlier synthesis, which then stays")
     parser.add_argument("--channel", type=float, default=6.0)
     parser.add_argument("--margin", type=float, default=1.08)
+    parser.add_argument("--lane-lef", help="outline of a lane already placed, which then stays")
+    parser.add_argument("--halo", type=float, default=2.0)
     args = parser.parse_args()
 
     lef = Path(args.lef_dir)
@@ -67,11 +70,16 @@ def main():
     lane_cells = cell_area(args.lane_stat)
     lane_macros = 4 * store_w * store_h + runs_w * runs_h
     lane_core = (lane_cells * (1 + args.growth) + lane_macros) / args.utilization
+    if args.lane_core_area:
+        lane_core = args.lane_core_area
 
     # Top band height over the strip's width, found by iteration
     top_cells = cell_area(args.top_stat) if args.top_stat else None
     top_macros = 4 * counter_w * counter_h + runs_w * runs_h
-    band = args.band
+    # The band holds the counter banks upright, with their halos, and
+    # leaves room below them for the buses to the lanes.
+    least_band = max(snap(args.band, 2 * SITE_HEIGHT), snap(counter_h + 2 * args.halo + 2 * SITE_HEIGHT, 2 * SITE_HEIGHT))
+    band = least_band
     for _ in range(20):
         height = (-band + math.sqrt(band * band + 4 * lane_core)) / 2
         height = max(height, 2 * store_h + 4 * SITE_HEIGHT)
@@ -79,18 +87,22 @@ def main():
         width = snap(lane_core / height, 4 * SITE_WIDTH)
         lane_die_w = width + 2 * args.margin
         lane_die_h = height + 2 * args.margin
+        if args.lane_lef:
+            lane_die_w, lane_die_h = macro_size(args.lane_lef)
+            width, height = lane_die_w - 2 * args.margin, lane_die_h - 2 * args.margin
         strip_w = 4 * lane_die_w + 3 * args.channel + 2 * args.margin
         if top_cells is None:
             break
         band_area = (top_cells * (1 + args.growth) + top_macros) / args.top_utilization
-        band = snap(band_area / (strip_w - 2 * args.margin), 2 * SITE_HEIGHT)
-    strip_h = band + lane_die_h + args.margin
+        band = max(least_band, snap(band_area / (strip_w - 2 * args.margin), 2 * SITE_HEIGHT))
+    strip_h = band + lane_die_h + 2 * args.margin
 
     print(f"# lane cells {lane_cells:.0f} um2, macros {lane_macros:.0f} um2, core {lane_core:.0f} um2")
     print(f"LANE_DIE_AREA  = 0 0 {lane_die_w:.3f} {lane_die_h:.3f}")
     print(f"LANE_CORE_AREA = {args.margin:.3f} {args.margin:.3f} {args.margin + width:.3f} {args.margin + height:.3f}")
     print(f"# top band {band:.2f} um, strip {strip_w:.2f} x {strip_h:.2f} um, aspect {strip_w / strip_h:.2f}")
     print(f"TOP_DIE_AREA   = 0 0 {strip_w:.3f} {strip_h:.3f}")
+    print(f"TOP_CORE_AREA  = {args.margin:.3f} {args.margin:.3f} {strip_w - args.margin:.3f} {strip_h - args.margin:.3f}")
 
 
 if __name__ == "__main__":

@@ -43,8 +43,8 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 # --------------------------------------------------------------
 # Outline from flow/common/size_floorplan.py on the first synthesis:
 # cells grown by 15% plus macros at 53% utilization.
-export DIE_AREA  = 0 0 192.240 159.840
-export CORE_AREA = 1.080 1.080 191.160 158.760
+export DIE_AREA  = 0 0 207.792 147.960
+export CORE_AREA = 1.080 1.080 206.712 146.880
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
