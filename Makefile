@@ -4,6 +4,8 @@
 # ==============================================================
 
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/level.mk
+
+include tools/checks.mk
 HANDOFF    = build/handoff
 
 .PHONY: synth-lane place-lane synth-top place-top ci signoff handoff cases lint
@@ -49,6 +51,7 @@ signoff:
 	signoff run signoff/aggregator.toml
 	python3 scripts/check_floorplan.py lane build/lane/final.def
 	python3 scripts/check_floorplan.py aggregator build/aggregator/final.def
+	$(MAKE) xcheck scan-shift
 
 # --------------------------------------------------------------
 # Hand-off views
