@@ -185,7 +185,7 @@ module counter_readout (
       end else if (word_slots[b] != '0) begin
         slot[b].word = index64(next_one[b]);
         slot[b].way  = !next_way0[b];
-      end else begin
+      end else if (b == 3) begin
         slot[b].overflow = 1'b1;
         slot[b].word     = index64({32'd0, overflow_next});
       end
@@ -238,7 +238,7 @@ module counter_readout (
             pending[b]        <= pending[b] & ~next_one[b];
             current_word[b]   <= slot[b].word;
             second_pending[b] <= next_double[b];
-          end else begin
+          end else if (b == 3) begin
             overflow_pending <= overflow_pending & ~overflow_next;
           end
         end
@@ -298,7 +298,7 @@ module counter_readout (
       end else begin
         hash_low = {data_slot[b].word, 2'(b)};
       end
-      if (data_slot[b].overflow) begin
+      if (b == 3 && data_slot[b].overflow) begin
         decoded_group[b]    = overflow_group[16*entry +: 16];
         decoded_count0[b]   = overflow_count0[11*entry +: 11];
         decoded_count1[b]   = overflow_count1[11*entry +: 11];

@@ -104,6 +104,44 @@ module lane_planner (
   logic        list_phase;
 
   // ------------------------------------------------------------
+  // Stages of a group decided in sequence
+  // ------------------------------------------------------------
+  typedef struct packed {
+    logic [1:0]  lane;
+    logic [15:0] group;
+    logic [10:0] count0;
+    logic [10:0] count1;
+    logic        carry_on;
+    logic        carried;
+    logic [10:0] carry_count;
+    logic [9:0]  entry;
+  } entry_t;
+
+  logic        arrival_valid;
+  entry_t      arrival_entry;
+  logic        first_valid;
+  entry_t      first_entry;
+  logic [10:0] first_words0;
+  logic [10:0] first_words1;
+  logic [11:0] first_rows;
+  logic        second_valid;
+  entry_t      second_entry;
+  logic [10:0] second_words0;
+  logic [10:0] second_words1;
+  logic [11:0] second_words;
+  logic [10:0] second_merge;
+  logic [12:0] second_total_rows;
+  logic        third_valid;
+  entry_t      third_entry;
+  logic [10:0] third_words0;
+  logic [10:0] third_words1;
+  logic [10:0] third_words;
+  logic [10:0] third_merge;
+  logic [10:0] third_words_merge;
+  logic [12:0] third_total_rows;
+  logic [10:0] third_carry_words;
+
+  // ------------------------------------------------------------
   // Carried groups: table read, counter lookup
   // ------------------------------------------------------------
   // Table entry: [15:0] group, [17:16] lane, [27:18] rows minus one
@@ -117,14 +155,14 @@ module lane_planner (
   logic        pending_valid;
   logic [27:0] pending_entry;
   logic        pending_space;
-  logic [3:0]  pending_level;
+  logic [2:0]  pending_level;
 
   // The table has one port: no read is issued while a continuing group
-  // is decided, since its write follows a cycle later. At most seven
+  // is decided, since its write follows a cycle later. At most four
   // entries are read and wait for their counts.
   assign carried_issue = state == PLAN_CARRIED && carried_read != carried_total
-                      && !(third.valid && third.carry_on)
-                      && pending_level + 4'(carry_read) + 4'(read_pipe[0]) + 4'(read_pipe[1]) < 4'd7;
+                      && !(third_valid && third_entry.carry_on)
+                      && pending_level + 3'(carry_read) + 3'(read_pipe[0]) + 3'(read_pipe[1]) < 3'd4;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -147,7 +185,7 @@ module lane_planner (
 
   fifo_sync #(
     .WIDTH (28),
-    .DEPTH (8)
+    .DEPTH (4)
   ) u_pending (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -173,7 +211,7 @@ module lane_planner (
   end
 
   // ------------------------------------------------------------
-  // Groups in sequence: two precompute stages and a decision
+  // Groups in sequence: arrival, three precompute stages, decision
   // ------------------------------------------------------------
   // Stage inputs come from a lookup answer or a list-order entry
   logic        input_valid;
@@ -220,84 +258,81 @@ module lane_planner (
     end
   end
 
-  typedef struct packed {
-    logic        valid;
-    logic [1:0]  lane;
-    logic [15:0] group;
-    logic [10:0] count0;
-    logic [10:0] count1;
-    logic        carry_on;
-    logic        carried;
-    logic [10:0] carry_count;
-    logic [9:0]  entry;
-    logic [10:0] words0;
-    logic [10:0] words1;
-    logic [12:0] total_rows;
-    logic [11:0] words;
-    logic [10:0] merge;
-    logic [10:0] words_merge;
-    logic [10:0] carry_words;
-  } group_t;
-
-  group_t      arrival;
-  group_t      first;
-  group_t      second;
-  group_t      third;
-  logic [11:0] first_rows;
-
   // Arriving entry, registered once before the arithmetic
   always_ff @(posedge clk) begin
     if (!rst_n || plan_start) begin
-      arrival <= '0;
+      arrival_valid <= 1'b0;
+      arrival_entry <= '0;
     end else begin
-      arrival             <= '0;
-      arrival.valid       <= input_valid;
-      arrival.lane        <= input_lane;
-      arrival.group       <= input_group;
-      arrival.count0      <= input_count0;
-      arrival.count1      <= input_count1;
-      arrival.carry_on    <= input_continue;
-      arrival.carried     <= input_carried;
-      arrival.carry_count <= input_carry_count;
-      arrival.entry       <= input_entry;
+      arrival_valid <= input_valid;
+      arrival_entry <= '{input_lane, input_group, input_count0, input_count1, input_continue,
+                         input_carried, input_carry_count, input_entry};
     end
   end
 
   // words_s = ceil(n_s / 2), rows = n0 + n1
   always_ff @(posedge clk) begin
     if (!rst_n || plan_start) begin
-      first      <= '0;
-      first_rows <= '0;
+      first_valid  <= 1'b0;
+      first_entry  <= '0;
+      first_words0 <= '0;
+      first_words1 <= '0;
+      first_rows   <= '0;
     end else begin
-      first             <= arrival;
-      first.words0      <= 11'(arrival.count0[10:1]) + 11'(arrival.count0[0]);
-      first.words1      <= 11'(arrival.count1[10:1]) + 11'(arrival.count1[0]);
-      first_rows        <= 12'(arrival.count0) + 12'(arrival.count1);
+      first_valid  <= arrival_valid;
+      first_entry  <= arrival_entry;
+      first_words0 <= 11'(arrival_entry.count0[10:1]) + 11'(arrival_entry.count0[0]);
+      first_words1 <= 11'(arrival_entry.count1[10:1]) + 11'(arrival_entry.count1[0]);
+      first_rows   <= 12'(arrival_entry.count0) + 12'(arrival_entry.count1);
     end
   end
 
   // Merge space ceil(n / 2) for more than 16 rows, total rows with the
-  // carried keys, then their carry words
+  // carried keys
   always_ff @(posedge clk) begin
     if (!rst_n || plan_start) begin
-      second <= '0;
+      second_valid      <= 1'b0;
+      second_entry      <= '0;
+      second_words0     <= '0;
+      second_words1     <= '0;
+      second_words      <= '0;
+      second_merge      <= '0;
+      second_total_rows <= '0;
     end else begin
-      second             <= first;
-      second.words       <= 12'(first.words0) + 12'(first.words1);
-      second.merge       <= first_rows > 12'd16 ? 11'(first_rows[11:1]) + 11'(first_rows[0]) : 11'd0;
-      second.total_rows  <= 13'(first_rows) + 13'(first.carry_count);
+      second_valid      <= first_valid;
+      second_entry      <= first_entry;
+      second_words0     <= first_words0;
+      second_words1     <= first_words1;
+      second_words      <= 12'(first_words0) + 12'(first_words1);
+      second_merge      <= first_rows > 12'd16 ? 11'(first_rows[11:1]) + 11'(first_rows[0]) : 11'd0;
+      second_total_rows <= 13'(first_rows) + 13'(first_entry.carry_count);
     end
   end
 
+  // Carry words of the total. Words of a group stop at 2047, since no
+  // lane has more than 1024 free.
   always_ff @(posedge clk) begin
     if (!rst_n || plan_start) begin
-      third <= '0;
+      third_valid       <= 1'b0;
+      third_entry       <= '0;
+      third_words0      <= '0;
+      third_words1      <= '0;
+      third_words       <= '0;
+      third_merge       <= '0;
+      third_words_merge <= '0;
+      third_total_rows  <= '0;
+      third_carry_words <= '0;
     end else begin
-      third             <= second;
-      third.carry_words <= 11'(second.total_rows[11:1]) + 11'(second.total_rows[0]);
-      third.words       <= second.words > 12'd2047 ? 12'd2047 : second.words;
-      third.words_merge <= 13'(second.words) + 13'(second.merge) > 13'd2047
-                         ? 11'd2047 : 11'(13'(second.words) + 13'(second.merge));
+      third_valid       <= second_valid;
+      third_entry       <= second_entry;
+      third_words0      <= second_words0;
+      third_words1      <= second_words1;
+      third_words       <= second_words > 12'd2047 ? 11'd2047 : 11'(second_words);
+      third_merge       <= second_merge;
+      third_words_merge <= 13'(second_words) + 13'(second_merge) > 13'd2047
+                         ? 11'd2047 : 11'(13'(second_words) + 13'(second_merge));
+      third_total_rows  <= second_total_rows;
+      third_carry_words <= 11'(second_total_rows[11:1]) + 11'(second_total_rows[0]);
     end
   end
 
@@ -322,15 +357,15 @@ module lane_planner (
   logic        refuse;
   logic        final_round;
 
-  assign fits = lane_groups[third.lane] < 7'd64
-             && third.words0 <= 11'(lane_room0[third.lane])
-             && third.words1 <= 11'(lane_room1[third.lane])
-             && 11'(third.words) <= lane_room_peak[third.lane]
-             && third.words_merge <= lane_room_total[third.lane];
+  assign fits = lane_groups[third_entry.lane] < 7'd64
+             && third_words0 <= 11'(lane_room0[third_entry.lane])
+             && third_words1 <= 11'(lane_room1[third_entry.lane])
+             && 11'(third_words) <= lane_room_peak[third_entry.lane]
+             && third_words_merge <= lane_room_total[third_entry.lane];
 
   assign final_round = round == 2'd3;
-  assign accept      = third.valid && fits;
-  assign refuse      = third.valid && !fits;
+  assign accept      = third_valid && fits;
+  assign refuse      = third_valid && !fits;
 
   // Fast list: every lane has been checked to take all its offers. The
   // last decisions of a list round fall into the wait after it.
@@ -355,19 +390,19 @@ module lane_planner (
         lane_room_peak[l]  <= 11'd1024 - 11'(carry_lane_words[10*l +: 10]);
       end
     end else if (accept) begin
-      lane_groups[third.lane]     <= lane_groups[third.lane] + 7'd1;
-      lane_room0[third.lane]      <= lane_room0[third.lane] - 10'(third.words0);
-      lane_room1[third.lane]      <= lane_room1[third.lane] - 10'(third.words1);
-      lane_room_total[third.lane] <= lane_room_total[third.lane] - 11'(third.words);
-      if (lane_merge[third.lane] >= third.merge) begin
-        lane_room_peak[third.lane] <= lane_room_peak[third.lane] - 11'(third.words);
+      lane_groups[third_entry.lane]     <= lane_groups[third_entry.lane] + 7'd1;
+      lane_room0[third_entry.lane]      <= lane_room0[third_entry.lane] - 10'(third_words0);
+      lane_room1[third_entry.lane]      <= lane_room1[third_entry.lane] - 10'(third_words1);
+      lane_room_total[third_entry.lane] <= lane_room_total[third_entry.lane] - 11'(third_words);
+      if (lane_merge[third_entry.lane] >= third_merge) begin
+        lane_room_peak[third_entry.lane] <= lane_room_peak[third_entry.lane] - 11'(third_words);
       end else begin
-        lane_merge[third.lane]     <= third.merge;
-        lane_room_peak[third.lane] <= lane_room_total[third.lane] - third.words_merge;
+        lane_merge[third_entry.lane]     <= third_merge;
+        lane_room_peak[third_entry.lane] <= lane_room_total[third_entry.lane] - third_words_merge;
       end
-    end else if (refuse && third.carried) begin
+    end else if (refuse && third_entry.carried) begin
       // A refused carried group still takes a place in its lane's table
-      lane_groups[third.lane] <= lane_groups[third.lane] + 7'd1;
+      lane_groups[third_entry.lane] <= lane_groups[third_entry.lane] + 7'd1;
     end
   end
 
@@ -379,9 +414,9 @@ module lane_planner (
   logic            carry_full;
   logic            carry_new;
 
-  assign carry_full = carry_entries == 7'd64 || third.total_rows > 13'd1024
-                   || third.carry_words > 11'(carry_room[third.lane]);
-  assign carry_new  = accept && third.carry_on && !carry_full;
+  assign carry_full = carry_entries == 7'd64 || third_total_rows > 13'd1024
+                   || third_carry_words > 11'(carry_room[third_entry.lane]);
+  assign carry_new  = accept && third_entry.carry_on && !carry_full;
 
   always_ff @(posedge clk) begin
     if (!rst_n || plan_start) begin
@@ -389,7 +424,7 @@ module lane_planner (
       carry_room    <= {4{10'd512}};
     end else if (carry_new) begin
       carry_entries          <= carry_entries + 7'd1;
-      carry_room[third.lane] <= carry_room[third.lane] - 10'(third.carry_words);
+      carry_room[third_entry.lane] <= carry_room[third_entry.lane] - 10'(third_carry_words);
     end
   end
 
@@ -401,7 +436,7 @@ module lane_planner (
     end else begin
       carry_write       <= carry_new;
       carry_write_index <= carry_entries[5:0];
-      carry_write_data  <= {10'(third.total_rows - 13'd1), third.lane, third.group};
+      carry_write_data  <= {10'(third_total_rows - 13'd1), third_entry.lane, third_entry.group};
     end
   end
 
@@ -414,7 +449,7 @@ module lane_planner (
   logic       unplaced_space;
   logic [3:0] unplaced_level;
 
-  assign unplaced_push = refuse && !third.carried && final_round && list_phase;
+  assign unplaced_push = refuse && !third_entry.carried && final_round && list_phase;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -439,20 +474,20 @@ module lane_planner (
       end
     end else begin
       plan_load <= '0;
-      if (accept || (refuse && third.carried)) begin
-        plan_load[third.lane]                   <= 1'b1;
-        plan_group[16*third.lane +: 16]         <= third.group;
-        plan_count0[11*third.lane +: 11]        <= accept ? third.count0 : 11'd0;
-        plan_count1[11*third.lane +: 11]        <= accept ? third.count1 : 11'd0;
-        plan_carried[third.lane]                <= third.carried;
-        plan_carry_count[11*third.lane +: 11]   <= third.carry_count;
-        plan_continue[third.lane]               <= carry_new;
+      if (accept || (refuse && third_entry.carried)) begin
+        plan_load[third_entry.lane]                   <= 1'b1;
+        plan_group[16*third_entry.lane +: 16]         <= third_entry.group;
+        plan_count0[11*third_entry.lane +: 11]        <= accept ? third_entry.count0 : 11'd0;
+        plan_count1[11*third_entry.lane +: 11]        <= accept ? third_entry.count1 : 11'd0;
+        plan_carried[third_entry.lane]                <= third_entry.carried;
+        plan_carry_count[11*third_entry.lane +: 11]   <= third_entry.carry_count;
+        plan_continue[third_entry.lane]               <= carry_new;
         if (!accept) begin
-          plan_status[2*third.lane +: 2] <= STATUS_UNPLACED;
-        end else if (third.carry_on && carry_full) begin
-          plan_status[2*third.lane +: 2] <= STATUS_CARRY_FULL;
+          plan_status[2*third_entry.lane +: 2] <= STATUS_UNPLACED;
+        end else if (third_entry.carry_on && carry_full) begin
+          plan_status[2*third_entry.lane +: 2] <= STATUS_CARRY_FULL;
         end else begin
-          plan_status[2*third.lane +: 2] <= STATUS_NONE;
+          plan_status[2*third_entry.lane +: 2] <= STATUS_NONE;
         end
       end
     end
@@ -465,10 +500,10 @@ module lane_planner (
       unplaced_event    <= 1'b0;
       carry_full_event  <= 1'b0;
     end else begin
-      read_settle       <= list_phase && !third.carried && (accept || unplaced_push);
-      read_settle_entry <= third.entry;
-      unplaced_event    <= unplaced_push || (refuse && third.carried);
-      carry_full_event  <= accept && third.carry_on && carry_full;
+      read_settle       <= list_phase && !third_entry.carried && (accept || unplaced_push);
+      read_settle_entry <= third_entry.entry;
+      unplaced_event    <= unplaced_push || (refuse && third_entry.carried);
+      carry_full_event  <= accept && third_entry.carry_on && carry_full;
     end
   end
 
@@ -480,7 +515,7 @@ module lane_planner (
     .rst_n     (rst_n),
     .in_valid  (unplaced_push),
     .in_ready  (unplaced_space),
-    .in_data   (third.group),
+    .in_data   (third_entry.group),
     .out_valid (unplaced_valid),
     .out_ready (unplaced_ready),
     .out_data  (unplaced_group),
@@ -569,7 +604,7 @@ module lane_planner (
   // ------------------------------------------------------------
   // Sequence
   // ------------------------------------------------------------
-  assign sequence_busy = arrival.valid || first.valid || third.valid || input_valid;
+  assign sequence_busy = arrival_valid || first_valid || second_valid || third_valid || input_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -626,7 +661,7 @@ module lane_planner (
           end
         end
         PLAN_LIST: begin
-          if (refuse && !third.carried) begin
+          if (refuse && !third_entry.carried) begin
             refused <= 1'b1;
           end
           if (read_end) begin
@@ -637,7 +672,7 @@ module lane_planner (
         // Last decisions and settles land before the next round reads
         PLAN_ROUND: begin
           wait_count <= wait_count + 3'd1;
-          if (refuse && !third.carried) begin
+          if (refuse && !third_entry.carried) begin
             refused <= 1'b1;
           end
           if (wait_count == 3'd4) begin
@@ -674,7 +709,7 @@ module lane_planner (
       planned <= '0;
     end else if (fast_accept) begin
       planned <= planned + 10'($countones(read_valid));
-    end else if (third.valid && (accept || third.carried || unplaced_push)) begin
+    end else if (third_valid && (accept || third_entry.carried || unplaced_push)) begin
       planned <= planned + 10'd1;
     end
   end
