@@ -265,6 +265,8 @@ module hash_counter_tb;
   // Stimulus
   // ------------------------------------------------------------
   int lost_seen;
+  int dump;
+  bit dump_entries;
 
   always @(posedge clk) begin
     if (counter_lost) begin
@@ -387,6 +389,10 @@ module hash_counter_tb;
                           reference_list[index].count0, reference_list[index].count1,
                           reference_list[index].carry_on));
           entry_ids.push_back(int'(read_entry));
+          if (dump != 0 && dump_entries) begin
+            $fdisplay(dump, "entry %0d %0d %0d %0d", slot_entry(lane).group, slot_entry(lane).count0,
+                      slot_entry(lane).count1, slot_entry(lane).carry_on);
+          end
         end
         index++;
         seen++;
@@ -475,13 +481,25 @@ module hash_counter_tb;
     bit skip[$];
     int ids[$];
     reference_beats(beats);
+    if (dump != 0) begin
+      $fdisplay(dump, "batch %s", name);
+      foreach (beats[i]) begin
+        $fdisplay(dump, "beat %0d %0d %0d %0d", beats[i].present, beats[i].group0, beats[i].group1,
+                  beats[i].carry_on);
+      end
+    end
     count_pass(beats, count_cycles);
+    if (dump != 0) begin
+      $fdisplay(dump, "lost %0d", lost_seen);
+    end
     check_summary();
     skip.delete();
     foreach (reference_list[i]) begin
       skip.push_back(1'b0);
     end
+    dump_entries = 1'b1;
     check_list(0, skip, ids);
+    dump_entries = 1'b0;
     check_fast(fast_cycles);
     $display("%-34s %5d beats %4d entries %4d lost rows  pass one %5d cycles  fast read-out %3d cycles",
              name, beats.size(), reference_list.size(), reference_lost, count_cycles, fast_cycles);
@@ -573,6 +591,13 @@ module hash_counter_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    dump         = 0;
+    dump_entries = 1'b0;
+    if ($test$plusargs("dump")) begin
+      string dump_name;
+      void'($value$plusargs("dump=%s", dump_name));
+      dump = $fopen(dump_name, "w");
+    end
 
     reset_dut();
 
@@ -689,6 +714,9 @@ module hash_counter_tb;
     run_batch("600 random groups, continue bits", beats, count_cycles, fast_cycles);
     check_lookups_and_rounds(groups);
 
+    if (dump != 0) begin
+      $fclose(dump);
+    end
     if (errors == 0) begin
       $display("PASS hash_counter_tb");
     end else begin
