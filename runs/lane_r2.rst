@@ -3,9 +3,9 @@
 .. Lane reshaped for the 4:1 strip
 .. ==============================================================
 
-=====================================
+========================================
 Run lane_r2: lane reshaped for the strip
-=====================================
+========================================
 
 1 Purpose
 =========
@@ -21,8 +21,8 @@ built from commit 5c395ff.
 
 The figures are in top_r2, which placed both levels from the same
 commit. Against lane_r1 the key figures moved as below; the RTL changed
-between the two runs as well (the writer lost 3,700 registers and the
-rank selector's product was pipelined).
+between the two runs as well: the lane lost 3,687 registers, and the
+rank selector's fraction product no longer fails.
 
 .. table:: Lane before and after
 

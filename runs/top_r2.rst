@@ -34,7 +34,7 @@ ideal clocks and estimated wires; shift mode runs at 10 ns.
    Setup, shift                      +9,002.8 ps           +575.2 ps
    Hold, worst mode                  +17.5 ps              +24.6 ps
    Global-route overflow             0                     2,018 (14.4% used)
-   Scan chains                       4 of 4,967 to 4,969   8 of 11,147 to 11,151
+   Scan chains                       4 of 4,967 to 4,969   8 of 11,149 to 11,151
    ================================  ====================  =====================
 
 Each top scan channel holds one top chain of 1,213 flops and two lane
