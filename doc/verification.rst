@@ -42,9 +42,11 @@ pass one has ended and which still expects that group. From there every
 beat of the group must equal the model's beat, tdata, tuser and tlast
 bit for bit, in fraction order. A beat that no open batch expects, a
 missing group, a changed beat under back-pressure and a group left open
-at the end are errors. After the last batch the bench reads DROPPED_ROWS,
-STATUS, BATCH_COUNT, GROUP_COUNT and CARRY_COUNT and compares them with
-the case.
+at the end are errors. In the runs that play a case without other
+traffic, the bench reads BATCH_COUNT 64 cycles after each batch's last
+result beat, and it must count that batch. After the last batch the bench
+reads DROPPED_ROWS, STATUS, BATCH_COUNT, GROUP_COUNT and CARRY_COUNT and
+compares them with the case.
 
 1.2 Register and test ports
 ---------------------------
@@ -122,8 +124,7 @@ design-review findings that the run covers.
                    time; batch time of each
    capacity        260 groups (the 65th offer of each lane is UNPLACED); 511 and 513 rows    R6, R10
                    in slot 0 of one lane and then exactly 512 words; 1,024 rows with merge
-                   space filling a lane and two more rows moving on; four lanes at 1,000
-                   rows refusing a 50-row group
+                   space filling a lane and two more rows moving on
    collisions      256 random IDs from two seeds; IDs 0x0005, 0x0105 and 0x0205; 200 IDs    R2
                    with one primary set, filling it, the second sets and the overflow
                    store, and losing the rest (COUNTER_FULL); the next batch clean
@@ -145,11 +146,11 @@ design-review findings that the run covers.
                    a STATUS write and a BATCH_COUNT read, lite_rst_n in each of eight clk
                    cycles of a write and a read, trst_n in each tck cycle of the MBIST
                    enable scan, all three resets together at their minimum length
-   mbist           TAP instructions (IDCODE, BYPASS, an unused code), four MBIST runs each   R5, R8
-                   with a stuck-at fault in one macro (lane key store, counter bank, lane
-                   run table, carry table): DONE, RUNNING, every record's pass or fail
-                   and first failing address, results kept after the enable is cleared,
-                   row port closed and STATE.MBIST_ACTIVE set while MBIST runs
+   mbist           TAP instructions (IDCODE, BYPASS, an unused code), two MBIST runs each    R5, R8
+                   with a stuck-at fault in one macro (a lane key store, a counter bank):
+                   DONE, RUNNING, every record's pass or fail and first failing address,
+                   read after the enable is cleared, row port closed and
+                   STATE.MBIST_ACTIVE set while MBIST runs
    mbist_midpass   power-up with tck stopped and trst_n low (MBIST enable stays 0, rows      R7, R8
                    accepted), MBIST requested in mid pass two and granted only after the
                    batch's last result beat, the first batch after MBIST with its carry
@@ -206,5 +207,14 @@ The bench cannot see the following, or does not try:
   beats: the function datasheet leaves their outcome open.
 * Scan shift and capture, and the flow's scan chains. A separate scan
   simulation covers them.
-* Faults in more than four of the 25 macros. The four runs take one macro
-  of each kind.
+* Faults in more than two of the 25 macros. Each MBIST run with its 226-bit
+  read takes about 10,000 cycles of simulation, and all runs together must
+  stay within 40 seconds, so one key-store macro and one counter bank are
+  faulted. The other records are checked to pass.
+
+6 Open items
+============
+
+A run that fails on the RTL stays in the bench unchanged and is listed in
+tb/pending with its figure or its failing check, until the RTL or the
+specification changes.

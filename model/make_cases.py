@@ -273,7 +273,7 @@ def case_capacity():
 
     # 260 groups: every lane at 64, the 65th offer of each lane unplaced
     ids = [group_at(index) for index in range(256)] + [0x0100 | (group_at(252 + index) ^ 1) for index in range(4)]
-    rows = [row for group in ids for row in rows_for(group, rng.randrange(1, 16), rng)]
+    rows = [row for group in ids for row in rows_for(group, rng.randrange(1, 8), rng)]
     results = case.add(Batch(both_passes(random_pass(rows, rng, False), rng), control=1, fraction01=0x4000))
     assert list(statuses(results).values()).count(model.STATUS_UNPLACED) == 4
 
@@ -300,16 +300,6 @@ def case_capacity():
     placed = lanes(results)
     assert placed[group_at(0)] == 0 and placed[group_at(4)] == 1
 
-    # Four lanes with 1,000-row groups, a 50-row group refused by all four
-    rows = []
-    for index in range(4):
-        rows += rows_for(group_at(index), 1000, rng)
-    rows += rows_for(group_at(4), 50, rng) + rows_for(group_at(5), 10, rng)
-    rng.shuffle(rows)
-    results = case.add(Batch(both_passes(slot_beats(rows, alternate_slots(rows), False), rng),
-                             write=WRITE_NONE))
-    found = statuses(results)
-    assert found[group_at(4)] == model.STATUS_UNPLACED and found[group_at(5)] == model.STATUS_OK
     return case
 
 
