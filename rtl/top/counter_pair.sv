@@ -22,9 +22,9 @@ module counter_pair #(
 
   // Oldest request not yet done, for overflow order
   output logic          head_valid,
-  output logic [6:0]    head_sequence,
+  output logic [6:0]    head_order,
   input  logic          other_valid,
-  input  logic [6:0]    other_sequence,
+  input  logic [6:0]    other_order,
 
   // Overflow store
   input  logic [31:0]   overflow_valid,
@@ -182,10 +182,10 @@ module counter_pair #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid    <= 1'b0;
-      head_sequence <= '0;
+      head_order <= '0;
     end else begin
       head_valid    <= live != '0;
-      head_sequence <= queue[head[INDEX-1:0]].order;
+      head_order <= queue[head[INDEX-1:0]].order;
     end
   end
 
@@ -552,7 +552,7 @@ module counter_pair #(
   logic            overflow_spill;
   logic [1:0]      lose;
   logic            overflow_older;
-  logic [6:0]      sequence_gap;
+  logic [6:0]      order_gap;
 
   assign request        = count_stage.request;
   assign overflow_spill = !spill_free[0] && !overflow_full;
@@ -560,8 +560,8 @@ module counter_pair #(
 
   // Another pair holds an older request: overflow entries are given
   // strictly in arrival order, so this request waits for it.
-  assign sequence_gap   = request[0].order - other_sequence;
-  assign overflow_older = other_valid && sequence_gap != '0 && !sequence_gap[6];
+  assign order_gap   = request[0].order - other_order;
+  assign overflow_older = other_valid && order_gap != '0 && !order_gap[6];
 
   always_comb begin
     for (int q = 0; q < 2; q++) begin
