@@ -43,15 +43,15 @@ vars = { SDC_MODE = "mbist" }
 
 [[macro]]
 name  = "fakeregfile_64x64"
-model = ["tb/models/fakeregfile_64x64.sv"]
+model = ["tb/models/memory_fault_pkg.sv", "tb/models/fakeregfile_64x64.sv"]
 
 [[macro]]
 name  = "fakeram7_64x28"
-model = ["tb/models/fakeram7_64x28.sv"]
+model = ["tb/models/memory_fault_pkg.sv", "tb/models/fakeram7_64x28.sv"]
 
 [[macro]]
 name  = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
+model = ["tb/models/memory_fault_pkg.sv", "tb/models/fakeram_256x64.sv"]
 
 # Hardened lane, placed four times. Its views come from its own run.
 [[macro]]

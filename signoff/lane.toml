@@ -53,16 +53,16 @@ load_ff   = 4
 
 [[macro]]
 name  = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
+model = ["tb/models/memory_fault_pkg.sv", "tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name  = "fakeram7_64x28"
-model = ["tb/models/fakeram7_64x28.sv"]
+model = ["tb/models/memory_fault_pkg.sv", "tb/models/fakeram7_64x28.sv"]
 
 # Only the top's bench instantiates the hash counter banks.
 [[macro]]
 name  = "fakeregfile_64x64"
-model = ["tb/models/fakeregfile_64x64.sv"]
+model = ["tb/models/memory_fault_pkg.sv", "tb/models/fakeregfile_64x64.sv"]
 
 # --------------------------------------------------------------
 # Test logic added by the layout flow
