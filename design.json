@@ -12,10 +12,37 @@
     {"port": "lite_rst_n", "active": "low", "sync": false},
     {"port": "trst_n",     "active": "low", "sync": false}
   ],
-  "bench": null,
+  "bench": {
+    "top": "aggregator_tb",
+    "files": [
+      "tb/models/memory_fault_pkg.sv",
+      "tb/models/fakeregfile_64x64.sv",
+      "tb/models/fakeram7_64x28.sv",
+      "tb/models/fakeram_256x64.sv",
+      "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v",
+      "tb/aggregator_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=orders",
+      "+test=capacity",
+      "+test=collisions",
+      "+test=pairs",
+      "+test=odd",
+      "+test=carry",
+      "+test=registers",
+      "+test=resets",
+      "+test=mbist",
+      "+test=mbist_midpass"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/aggregator_model.py",
-  "macros": ["fakeregfile_64x64", "fakeram7_64x28", "fakeram_256x64"],
+  "macros": ["fakeregfile_64x64", "fakeram7_64x28", "fakeram_256x64", "lane"],
   "platform": "asap7",
   "flow": null,
   "goal": {"figure": "area", "claimed": null},
