@@ -243,7 +243,7 @@ valid and ready. A beat carries two keys, key ``2e`` in [31:0] and key
    sort_last       out    1       last beat of a group
    sort_keys       out    64      two sorted keys
    sort_group      out    16      group ID, held for the whole group
-   sort_count      out    11      rows of the group, ``n``
+   sort_count      out    11      rows of the group, ``n``, held for the whole group
    sort_status     out    4       status code of the group
    sort_nodata     out    1       single beat with no keys: the group gives zero data
    ==============  =====  ======  ==================================================

@@ -70,15 +70,15 @@ module rank_select (
   // Sorted stream: input, rank products and capture
   // ============================================================
 
-  // Both stages move together and hold while a finished group waits for
-  // the job buffer.
+  // All three stages move together and hold while a finished group waits
+  // for the job buffer.
   logic stall;
-  logic s1_valid;
-  logic s1_last;
+  logic s2_valid;
+  logic s2_last;
   logic job_full;
   logic job_release;
 
-  assign stall      = s1_valid & s1_last & job_full & ~job_release;
+  assign stall      = s2_valid & s2_last & job_full & ~job_release;
   assign sort_ready = rst_n & ~stall;
 
   // Input stage
@@ -113,14 +113,18 @@ module rank_select (
     end
   end
 
-  // Capture stage, with the rank products F * (n - 1) of each beat
+  // Product stage, with F * (n - 1) in two parts. The product is made
+  // over two stages, because it missed the clock after placement when
+  // made in one. F = 32768 needs no case of its own at 16 bits.
+  logic        s1_valid;
   logic        s1_first;
+  logic        s1_last;
   logic [63:0] s1_keys;
   logic [15:0] s1_group;
   logic [3:0]  s1_status;
   logic        s1_nodata;
-  logic [9:0]  s1_index;
-  logic [25:0] s1_product [FRACTIONS];
+  logic [20:0] s1_upper [FRACTIONS];
+  logic [21:0] s1_lower [FRACTIONS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -131,9 +135,9 @@ module rank_select (
       s1_group  <= '0;
       s1_status <= '0;
       s1_nodata <= 1'b0;
-      s1_index  <= '0;
       for (int j = 0; j < FRACTIONS; j++) begin
-        s1_product[j] <= '0;
+        s1_upper[j] <= '0;
+        s1_lower[j] <= '0;
       end
     end else if (!stall) begin
       s1_valid  <= s0_valid;
@@ -143,61 +147,65 @@ module rank_select (
       s1_group  <= s0_group;
       s1_status <= s0_status;
       s1_nodata <= s0_nodata;
-      if (s0_valid) begin
-        s1_index <= s0_first ? 10'd0 : s1_index + 10'd1;
-      end
       for (int j = 0; j < FRACTIONS; j++) begin
-        if (fraction[j][15]) begin
-          s1_product[j] <= {s0_count_less, 15'd0};
-        end else begin
-          s1_product[j] <= {11'd0, fraction[j][14:0]} * {15'd0, s0_count_less};
-        end
+        s1_upper[j] <= {5'd0, fraction[j]} * {16'd0, s0_count_less[10:6]};
+        s1_lower[j] <= {6'd0, fraction[j]} * {16'd0, s0_count_less[5:0]};
       end
     end
   end
 
-  // Ranks of the group: from the products at its first beat, then held
-  logic [10:0] rank_lo   [FRACTIONS];
-  logic [14:0] rank_frac [FRACTIONS];
-  logic        rank_step [FRACTIONS];
-  logic [1:0]  rank_fraction_last;
-  logic [10:0] group_lo   [FRACTIONS];
-  logic [14:0] group_frac [FRACTIONS];
-  logic        group_step [FRACTIONS];
-  logic [1:0]  group_fraction_last;
-
-  // The DISC rank is ceil(F * n / 32768) - 1, and F * n = F * (n - 1) + F,
-  // so it is lo or lo + 1.
-  always_comb begin
-    for (int j = 0; j < FRACTIONS; j++) begin
-      if (s1_first) begin
-        group_lo[j]   = s1_product[j][25:15];
-        group_frac[j] = s1_product[j][14:0];
-        group_step[j] = ({2'b00, s1_product[j][14:0]} + {1'b0, fraction[j]}) > 17'h0_8000;
-      end else begin
-        group_lo[j]   = rank_lo[j];
-        group_frac[j] = rank_frac[j];
-        group_step[j] = rank_step[j];
-      end
-    end
-    group_fraction_last = s1_first ? fraction_last : rank_fraction_last;
-  end
+  // Capture stage, with the rank products of each beat
+  logic        s2_first;
+  logic [63:0] s2_keys;
+  logic [15:0] s2_group;
+  logic [3:0]  s2_status;
+  logic        s2_nodata;
+  logic [9:0]  s2_index;
+  logic [25:0] s2_product [FRACTIONS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      s2_valid  <= 1'b0;
+      s2_first  <= 1'b0;
+      s2_last   <= 1'b0;
+      s2_keys   <= '0;
+      s2_group  <= '0;
+      s2_status <= '0;
+      s2_nodata <= 1'b0;
+      s2_index  <= '0;
       for (int j = 0; j < FRACTIONS; j++) begin
-        rank_lo[j]   <= '0;
-        rank_frac[j] <= '0;
-        rank_step[j] <= 1'b0;
+        s2_product[j] <= '0;
       end
-      rank_fraction_last <= '0;
-    end else if (!stall && s1_valid && s1_first) begin
+    end else if (!stall) begin
+      s2_valid  <= s1_valid;
+      s2_first  <= s1_first;
+      s2_last   <= s1_last;
+      s2_keys   <= s1_keys;
+      s2_group  <= s1_group;
+      s2_status <= s1_status;
+      s2_nodata <= s1_nodata;
+      if (s1_valid) begin
+        s2_index <= s1_first ? 10'd0 : s2_index + 10'd1;
+      end
       for (int j = 0; j < FRACTIONS; j++) begin
-        rank_lo[j]   <= group_lo[j];
-        rank_frac[j] <= group_frac[j];
-        rank_step[j] <= group_step[j];
+        s2_product[j] <= 26'({s1_upper[j], 6'd0} + {4'd0, s1_lower[j]});
       end
-      rank_fraction_last <= group_fraction_last;
+    end
+  end
+
+  // Ranks of the group. sort_count is held for the whole group, so every
+  // beat of a group carries the products of its first beat. The DISC
+  // rank is ceil(F * n / 32768) - 1, and F * n = F * (n - 1) + F, so it
+  // is lo or lo + 1.
+  logic [10:0] group_lo   [FRACTIONS];
+  logic [14:0] group_frac [FRACTIONS];
+  logic        group_step [FRACTIONS];
+
+  always_comb begin
+    for (int j = 0; j < FRACTIONS; j++) begin
+      group_lo[j]   = s2_product[j][25:15];
+      group_frac[j] = s2_product[j][14:0];
+      group_step[j] = ({2'b00, s2_product[j][14:0]} + {1'b0, fraction[j]}) > 17'h0_8000;
     end
   end
 
@@ -205,8 +213,8 @@ module rank_select (
   logic [31:0] value_even;
   logic [31:0] value_odd;
 
-  assign value_even = s1_keys[31] ? {1'b0, s1_keys[30:0]}  : ~s1_keys[31:0];
-  assign value_odd  = s1_keys[63] ? {1'b0, s1_keys[62:32]} : ~s1_keys[63:32];
+  assign value_even = s2_keys[31] ? {1'b0, s2_keys[30:0]}  : ~s2_keys[31:0];
+  assign value_odd  = s2_keys[63] ? {1'b0, s2_keys[62:32]} : ~s2_keys[63:32];
 
   // x[lo] and x[lo + 1]. With lo odd, x[lo + 1] opens the next beat.
   logic [31:0] cap_lo     [FRACTIONS];
@@ -218,7 +226,7 @@ module rank_select (
 
   always_comb begin
     for (int j = 0; j < FRACTIONS; j++) begin
-      lo_hit[j]  = s1_index == group_lo[j][10:1];
+      lo_hit[j]  = s2_index == group_lo[j][10:1];
       take_lo[j] = cap_lo[j];
       take_hi[j] = cap_hi[j];
       if (lo_hit[j]) begin
@@ -226,7 +234,7 @@ module rank_select (
       end
       if (lo_hit[j] && !group_lo[j][0]) begin
         take_hi[j] = value_odd;
-      end else if (hi_pending[j] && !s1_first) begin
+      end else if (hi_pending[j] && !s2_first) begin
         take_hi[j] = value_even;
       end
     end
@@ -239,7 +247,7 @@ module rank_select (
         cap_hi[j]     <= '0;
         hi_pending[j] <= 1'b0;
       end
-    end else if (!stall && s1_valid) begin
+    end else if (!stall && s2_valid) begin
       for (int j = 0; j < FRACTIONS; j++) begin
         cap_lo[j]     <= take_lo[j];
         cap_hi[j]     <= take_hi[j];
@@ -267,7 +275,7 @@ module rank_select (
   logic        issue;
   logic        issue_last;
 
-  assign job_load    = s1_valid & s1_last & ~stall;
+  assign job_load    = s2_valid & s2_last & ~stall;
   assign job_release = issue & issue_last;
 
   always_ff @(posedge clk) begin
@@ -289,10 +297,10 @@ module rank_select (
         job_frac[j] <= group_frac[j];
         job_step[j] <= group_step[j];
       end
-      job_group         <= s1_group;
-      job_status        <= s1_status;
-      job_nodata        <= s1_nodata;
-      job_fraction_last <= group_fraction_last;
+      job_group         <= s2_group;
+      job_status        <= s2_status;
+      job_nodata        <= s2_nodata;
+      job_fraction_last <= fraction_last;
     end
   end
 
