@@ -209,6 +209,11 @@ module aggregator_tb;
     end
   end
 
+  // Outputs are judged from the third edge on, once a reset held from
+  // time zero has acted on a random start state.
+  int clk_edges;
+  int lite_edges;
+
   function automatic int cycles_between(realtime start, realtime stop);
     return $rtoi((stop - start) / period_ns + 0.5);
   endfunction
@@ -417,7 +422,7 @@ module aggregator_tb;
 
   always @(posedge clk) begin
     if (rst_n === 1'b0) begin
-      check(m_results_tvalid === 1'b0, "m_results_tvalid high while rst_n is asserted");
+      check(m_results_tvalid === 1'b0 || clk_edges < 2, "m_results_tvalid high while rst_n is asserted");
       held_valid <= 1'b0;
       sink_open  <= 1'b0;
     end else begin
@@ -444,7 +449,17 @@ module aggregator_tb;
   int lite_edges_since_release;
 
   always @(posedge clk) begin
-    if (rst_n === 1'b0) begin
+    clk_edges <= clk_edges + 1;
+  end
+
+  always @(posedge lite_clk) begin
+    lite_edges <= lite_edges + 1;
+  end
+
+  always @(posedge clk) begin
+    if (clk_edges < 2) begin
+      core_edges_since_release <= 0;
+    end else if (rst_n === 1'b0) begin
       check(s_rows_tready === 1'b0, "s_rows_tready high while rst_n is asserted");
       core_edges_since_release <= 0;
     end else begin
@@ -458,7 +473,9 @@ module aggregator_tb;
   end
 
   always @(posedge lite_clk) begin
-    if (lite_rst_n === 1'b0) begin
+    if (lite_edges < 2) begin
+      lite_edges_since_release <= 0;
+    end else if (lite_rst_n === 1'b0) begin
       check({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} === 5'b0,
             "register port ready or valid high while lite_rst_n is asserted");
       lite_edges_since_release <= 0;
