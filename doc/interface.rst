@@ -102,8 +102,10 @@ is accepted and ignored, and a tlast on such a beat still ends the pass.
 2.1 Flow control
 ----------------
 
-* In pass one, tready can be low for at most the depth of a counter
-  queue while two rows of one beat meet on a counter bank.
+* In pass one, tready is low while a counter queue is full. Rows whose
+  groups spread over the counter banks keep two rows a cycle. An order
+  in which every beat pairs two groups of one bank pair runs at half
+  rate, and its batch misses the batch time of the function datasheet.
 * Between the end of pass one and the end of the plan phase of that
   batch, tready is low for beats of pass two.
 * In pass two, tready is high from the cycle after the plan phase ends
