@@ -125,8 +125,8 @@ design-review findings that the run covers.
    capacity        260 groups (the 65th offer of each lane is UNPLACED); 511 and 513 rows    R6, R10
                    in slot 0 of one lane and then exactly 512 words; 1,024 rows with merge
                    space filling a lane and two more rows moving on
-   collisions      256 random IDs from two seeds; IDs 0x0005, 0x0105 and 0x0205; 200 IDs    R2
-                   with one primary set, filling it, the second sets and the overflow
+   collisions      256 random IDs from two seeds; IDs 0x0005, 0x0105 and 0x0205; 200         R2
+                   IDs with one primary set, filling it, the second sets and the overflow
                    store, and losing the rest (COUNTER_FULL); the next batch clean
    pairs           A,B,A,B beats of two groups of one lane, both rows of a beat in one       R1
                    group, then two groups of one lane in every beat
