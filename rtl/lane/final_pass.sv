@@ -85,6 +85,24 @@ module final_pass #(
   localparam logic [1:0] SOURCE_FINAL = 2'd2;
   localparam logic [1:0] SOURCE_COPY  = 2'd3;
 
+  // A group as the fetch pipeline sizes it, and as the queue holds it
+  // with its bases. Word counts that follow from one field by a
+  // rounding are left to the consumer.
+  typedef struct packed {
+    logic [15:0] group;
+    logic [1:0]  status;
+    logic        nodata;
+    logic        carried;
+    logic        stored;
+    logic        reserve;
+    logic        odd0;
+    logic        odd1;
+    logic [10:0] new_count;
+    logic [10:0] carry_count;
+    logic [9:0]  side0_words;
+    logic [9:0]  side1_words;
+  } sized_t;
+
   typedef struct packed {
     logic [15:0] group;
     logic [1:0]  status;
@@ -101,12 +119,9 @@ module final_pass #(
     logic [9:0]  side0_words;
     logic [9:0]  side1_base;
     logic [9:0]  side1_words;
-    logic [10:0] read_words;
     logic [9:0]  carry_base;
-    logic [9:0]  carry_run_words;
     logic [9:0]  stack_base;
     logic [9:0]  stack_words;
-    logic [9:0]  out_words;
     logic [9:0]  low_words;
     logic [9:0]  dest_base;
     logic [9:0]  stage_base;
@@ -237,7 +252,7 @@ module final_pass #(
   end
 
   // Stage 2: words per region and group class
-  group_t size_group;
+  sized_t size_group;
   logic   size_valid;
 
   always_ff @(posedge clk) begin
@@ -245,17 +260,15 @@ module final_pass #(
       size_valid <= 1'b0;
       size_group <= '0;
     end else begin
-      size_valid                 <= raw_valid;
-      size_group                 <= '0;
-      size_group.group           <= raw_group;
-      size_group.carried         <= raw_carried;
-      size_group.carry_count     <= raw_carry_count;
-      size_group.odd0            <= raw_count0[0];
-      size_group.odd1            <= raw_count1[0];
-      size_group.new_count       <= raw_count0 + raw_count1;
-      size_group.side0_words     <= 10'((raw_count0 + 11'd1) >> 1);
-      size_group.side1_words     <= 10'((raw_count1 + 11'd1) >> 1);
-      size_group.carry_run_words <= 10'((raw_carry_count + 11'd1) >> 1);
+      size_valid             <= raw_valid;
+      size_group.group       <= raw_group;
+      size_group.carried     <= raw_carried;
+      size_group.carry_count <= raw_carry_count;
+      size_group.odd0        <= raw_count0[0];
+      size_group.odd1        <= raw_count1[0];
+      size_group.new_count   <= raw_count0 + raw_count1;
+      size_group.side0_words <= 10'((raw_count0 + 11'd1) >> 1);
+      size_group.side1_words <= 10'((raw_count1 + 11'd1) >> 1);
       if (raw_status == STATUS_UNPLACED) begin
         size_group.status <= STATUS_UNPLACED;
       end else if (raw_mismatch) begin
@@ -271,86 +284,100 @@ module final_pass #(
   end
 
   // Stage 3: totals
-  group_t      total_group;
+  sized_t      total_group;
   logic        total_valid;
+  logic [10:0] total_count;
   logic [9:0]  total_new_words;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       total_valid     <= 1'b0;
       total_group     <= '0;
+      total_count     <= '0;
       total_new_words <= '0;
     end else begin
-      total_valid       <= size_valid;
-      total_group       <= size_group;
-      total_group.total <= size_group.new_count + size_group.carry_count;
-      total_new_words   <= 10'((size_group.new_count + 11'd1) >> 1);
+      total_valid     <= size_valid;
+      total_group     <= size_group;
+      total_count     <= size_group.new_count + size_group.carry_count;
+      total_new_words <= 10'((size_group.new_count + 11'd1) >> 1);
     end
   end
 
-  // Stage 4: carry-area words and the stack share
-  // A stored group's sorted keys fill its stack share, its side-0
-  // region and its carried run. The stack share plus side 0 holds at
-  // least the new keys, so the merge with the carried run never
-  // overtakes its own reads.
-  group_t      share_group;
-  logic        share_valid;
+  // Stage 4: output words, split into the stack share and the words
+  // below it. A stored group's sorted keys fill its stack share, its
+  // side-0 region and its carried run. The stack share plus side 0
+  // holds at least the new keys, so the merge with the carried run
+  // never overtakes its own reads.
+  logic [9:0]  total_out_words;
   logic [10:0] stack_excess;
+  sized_t      split_group;
+  logic        split_valid;
+  logic [10:0] split_total;
+  logic [9:0]  split_out_words;
+  logic [9:0]  split_stack_words;
+  logic [9:0]  split_low_words;
+
+  assign total_out_words = 10'((total_count + 11'd1) >> 1);
+  assign stack_excess    = {1'b0, total_new_words} - {1'b0, total_group.side0_words};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      share_valid  <= 1'b0;
-      share_group  <= '0;
-      stack_excess <= '0;
+      split_valid       <= 1'b0;
+      split_group       <= '0;
+      split_total       <= '0;
+      split_out_words   <= '0;
+      split_stack_words <= '0;
+      split_low_words   <= '0;
     end else begin
-      share_valid           <= total_valid;
-      share_group           <= total_group;
-      share_group.out_words <= 10'((total_group.total + 11'd1) >> 1);
-      stack_excess          <= {1'b0, total_new_words} - {1'b0, total_group.side0_words};
-    end
-  end
-
-  // Stage 5: stack words and staging words
-  group_t split_group;
-  logic   split_valid;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      split_valid <= 1'b0;
-      split_group <= '0;
-    end else begin
-      split_valid <= share_valid;
-      split_group <= share_group;
-      if (share_group.stored && !stack_excess[10]) begin
-        split_group.stack_words <= stack_excess[9:0];
-        split_group.low_words   <= share_group.out_words - stack_excess[9:0];
+      split_valid     <= total_valid;
+      split_group     <= total_group;
+      split_total     <= total_count;
+      split_out_words <= total_out_words;
+      if (total_group.stored && !stack_excess[10]) begin
+        split_stack_words <= stack_excess[9:0];
+        split_low_words   <= total_out_words - stack_excess[9:0];
       end else begin
-        split_group.stack_words <= '0;
-        split_group.low_words   <= share_group.stored ? share_group.out_words : '0;
+        split_stack_words <= '0;
+        split_low_words   <= total_group.stored ? total_out_words : '0;
       end
     end
   end
 
-  // Stage 6: running sums and the queue push
+  // Stage 5: running sums and the queue push
   logic [9:0]  side0_next;
   logic [10:0] side1_end;
   logic [9:0]  carry_next;
   logic [10:0] stack_top;
   logic [9:0]  dest_next;
   logic [9:0]  stage_next;
+  logic [9:0]  split_carry_words;
   group_t      push_group;
 
-  assign fetch_push = split_valid;
+  assign fetch_push        = split_valid;
+  assign split_carry_words = 10'((split_group.carry_count + 11'd1) >> 1);
 
   always_comb begin
-    push_group            = split_group;
-    push_group.read_words = 11'(split_group.side0_words) + 11'(split_group.side1_words);
-    push_group.side0_base = side0_next;
-    push_group.side1_base = 10'(side1_end - {1'b0, split_group.side1_words});
-    push_group.carry_base = carry_next;
-    push_group.stack_base = 10'(stack_top - {1'b0, split_group.stack_words});
-    push_group.dest_base  = dest_next;
-    push_group.stage_base = stage_next;
+    push_group.group       = split_group.group;
+    push_group.status      = split_group.status;
+    push_group.nodata      = split_group.nodata;
+    push_group.carried     = split_group.carried;
+    push_group.stored      = split_group.stored;
+    push_group.reserve     = split_group.reserve;
+    push_group.odd0        = split_group.odd0;
+    push_group.odd1        = split_group.odd1;
+    push_group.new_count   = split_group.new_count;
+    push_group.carry_count = split_group.carry_count;
+    push_group.total       = split_total;
+    push_group.side0_base  = side0_next;
+    push_group.side0_words = split_group.side0_words;
+    push_group.side1_base  = 10'(side1_end - {1'b0, split_group.side1_words});
+    push_group.side1_words = split_group.side1_words;
+    push_group.carry_base  = carry_next;
+    push_group.stack_base  = 10'(stack_top - {1'b0, split_stack_words});
+    push_group.stack_words = split_stack_words;
+    push_group.low_words   = split_low_words;
+    push_group.dest_base   = dest_next;
+    push_group.stage_base  = stage_next;
   end
 
   always_ff @(posedge clk) begin
@@ -364,10 +391,10 @@ module final_pass #(
     end else if (fetch_push) begin
       side0_next <= side0_next + split_group.side0_words;
       side1_end  <= side1_end - {1'b0, split_group.side1_words};
-      carry_next <= carry_next + (split_group.carried ? split_group.carry_run_words : '0);
-      stack_top  <= stack_top - {1'b0, split_group.stack_words};
-      dest_next  <= dest_next + (split_group.reserve ? split_group.out_words : '0);
-      stage_next <= stage_next + split_group.low_words;
+      carry_next <= carry_next + (split_group.carried ? split_carry_words : '0);
+      stack_top  <= stack_top - {1'b0, split_stack_words};
+      dest_next  <= dest_next + (split_group.reserve ? split_out_words : '0);
+      stage_next <= stage_next + split_low_words;
     end
   end
 
@@ -442,6 +469,9 @@ module final_pass #(
   logic        input_grant;
   logic        reader_load;
   logic        reader_free;
+  logic [10:0] reader_words;
+
+  assign reader_words = 11'(reader_group.side0_words) + 11'(reader_group.side1_words);
 
   assign reader_free = !reader_busy || (input_grant && input_last);
   assign reader_take = walk_mode == WALK_SORT && running && {1'b0, reader_ahead} < {1'b0, queue_level}
@@ -461,7 +491,7 @@ module final_pass #(
     .load_base     ({10'd0, reader_group.side1_base, reader_group.side0_base}),
     .load_length   ({11'd0, 1'b0, reader_group.side1_words, 1'b0, reader_group.side0_words}),
     .load_skip     ('0),
-    .load_count    (reader_group.read_words),
+    .load_count    (reader_words),
     .step          (input_grant),
     .busy          (),
     .valid         (input_valid),
@@ -1269,8 +1299,12 @@ module final_pass #(
   logic [2:0][9:0]  area_m_base;
   logic [2:0][10:0] area_m_length;
   logic [9:0]       new_words;
+  logic [9:0]       head_carry_words;
+  logic [9:0]       head_out_words;
 
-  assign new_words     = 10'((head.new_count + 11'd1) >> 1);
+  assign new_words        = 10'((head.new_count + 11'd1) >> 1);
+  assign head_carry_words = 10'((head.carry_count + 11'd1) >> 1);
+  assign head_out_words   = 10'((head.total + 11'd1) >> 1);
   assign area_r_base   = {10'd0, head.side1_base, head.side0_base};
   assign area_r_length = {11'd0, 1'b0, head.side1_words, 1'b0, head.side0_words};
   assign area_m_base   = {20'd0, merge_base};
@@ -1308,7 +1342,7 @@ module final_pass #(
     walker_b_skip   = run_offset + (run_keys >> 1);
     walker_b_count  = (job_b + 11'd1) >> 1;
     walker_c_base   = head.carry_base;
-    walker_c_count  = 11'(head.carry_run_words);
+    walker_c_count  = 11'(head_carry_words);
 
     case (back_state)
       BACK_IDLE: begin
@@ -1375,12 +1409,12 @@ module final_pass #(
       BACK_COPY: begin
         if (walk_mode == WALK_STAGE) begin
           walker_a_base   = {10'd0, head.carry_base, head.side0_base};
-          walker_a_length = {11'd0, 1'b0, head.carry_run_words, 1'b0, head.side0_words};
+          walker_a_length = {11'd0, 1'b0, head_carry_words, 1'b0, head.side0_words};
           walker_a_count  = 11'(head.low_words);
         end else begin
           walker_a_base   = {10'd0, 10'(10'd512 + head.stage_base), head.stack_base};
           walker_a_length = {11'd0, 1'b0, head.low_words, 1'b0, head.stack_words};
-          walker_a_count  = 11'(head.out_words);
+          walker_a_count  = 11'(head_out_words);
         end
         walker_a_skip = '0;
         if (head_valid && !walk_start) begin
@@ -1411,8 +1445,8 @@ module final_pass #(
       BACK_SMALL, BACK_FINAL: begin
         write_load   = head.stored;
         write_base   = {head.carry_base, head.side0_base, head.stack_base};
-        write_length = {1'b0, head.carry_run_words, 1'b0, head.side0_words, 1'b0, head.stack_words};
-        write_count  = 11'(head.out_words);
+        write_length = {1'b0, head_carry_words, 1'b0, head.side0_words, 1'b0, head.stack_words};
+        write_count  = 11'(head_out_words);
       end
       BACK_PLAN: begin
         write_load   = runs <= 11'd2;
@@ -1424,7 +1458,7 @@ module final_pass #(
       end
       BACK_COPY: begin
         write_base   = walk_mode == WALK_STAGE ? {20'd0, 10'(10'd512 + head.stage_base)} : {20'd0, head.dest_base};
-        write_length = {22'd0, walk_mode == WALK_STAGE ? 11'(head.low_words) : 11'(head.out_words)};
+        write_length = {22'd0, walk_mode == WALK_STAGE ? 11'(head.low_words) : 11'(head_out_words)};
         write_count  = write_length[0];
         write_load   = walker_a_load;
       end
