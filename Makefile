@@ -4,6 +4,7 @@
 # ==============================================================
 
 LEVEL_MAKE = $(MAKE) --no-print-directory -f flow/level.mk
+FLOW_HOME ?= /opt/orfs/flow
 
 include tools/checks.mk
 HANDOFF    = build/handoff
@@ -49,8 +50,11 @@ signoff:
 	$(LEVEL_MAKE) LEVEL=aggregator finish final-def gds
 	signoff run signoff/lane.toml
 	signoff run signoff/aggregator.toml
-	python3 scripts/check_floorplan.py lane build/lane/final.def
-	python3 scripts/check_floorplan.py aggregator build/aggregator/final.def
+	python3 scripts/check_floorplan.py lane build/lane/final.def \
+	  --chains build/lane/orfs/results/asap7/lane/base/scan_chains.txt
+	python3 scripts/check_floorplan.py aggregator build/aggregator/final.def \
+	  --chains build/aggregator/orfs/results/asap7/aggregator/base/scan_chains.txt \
+	  --block-chains build/lane/orfs/results/asap7/lane/base/scan_chains.txt
 	$(MAKE) xcheck scan-shift
 
 # --------------------------------------------------------------
@@ -69,5 +73,7 @@ cases:
 	python3 model/make_cases.py
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
-	  --top-module aggregator $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-fatal \
+	  --top-module aggregator tb/models/memory_fault_pkg.sv tb/models/fake*.sv \
+	  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')

@@ -15,6 +15,7 @@ import argparse
 import os
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -23,12 +24,15 @@ FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 # --------------------------------------------------------------
 # Targets
 # --------------------------------------------------------------
-UTILIZATION = {"lane": (0.50, 0.62), "aggregator": (0.0, 1.0)}
+UTILIZATION = {"lane": (0.50, 0.62), "aggregator": (0.0, 0.85)}
 TOP_LAYER = {"lane": "M6", "aggregator": "M7"}
 MAX_CHANNEL_UM = 10.0
 KEEP_OUT_UM = 1.9
 CHAIN_SPREAD = 0.05
 CHAINS = {"lane": 4, "aggregator": 8}
+BUMP_PITCH_UM = 50.0
+BUMP_FIRST_UM = 25.0
+PAD_UM = 16.0
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
@@ -226,13 +230,68 @@ def check_top(settings, die, components, pins, sizes, report):
     report.rule("row_pins_centre", bool(centred), f"rows span {min(rows, default=0):.1f} to {max(rows, default=0):.1f} um, die centre {middle:.1f}")
 
 
-def check_chains(level, path, report):
+def check_bumps(def_path, die, report):
+    """Every listed feed point sits on an M9 strap of its net under a pad
+    of the 50 um checkerboard, and every bump has at least two."""
+    config = tomllib.loads((ROOT / "signoff" / "aggregator.toml").read_text())
+    sources = config.get("power", {}).get("sources", {})
+    text = Path(def_path).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
+    section = text[text.index("\nSPECIALNETS"):text.index("END SPECIALNETS")]
+    straps = {}
+    for block in section.split("\n    - ")[1:]:
+        for x0, y0, x1, y1 in re.findall(r"M9 \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)", block):
+            if x0 == x1:
+                straps.setdefault(block.split()[0], []).append((int(x0) / units, int(y0) / units, int(y1) / units))
+
+    columns = int((die[2] - die[0] - 2 * BUMP_FIRST_UM) // BUMP_PITCH_UM) + 1
+    rows = int((die[3] - die[1] - 2 * BUMP_FIRST_UM) // BUMP_PITCH_UM) + 1
+    fed = {(i, j): 0 for i in range(columns) for j in range(rows)}
+    stray = []
+    for net in ("VDD", "VSS"):
+        for layer, x, y in sources.get(net, []):
+            i = round((x - BUMP_FIRST_UM) / BUMP_PITCH_UM)
+            j = round((y - BUMP_FIRST_UM) / BUMP_PITCH_UM)
+            bump_x, bump_y = BUMP_FIRST_UM + i * BUMP_PITCH_UM, BUMP_FIRST_UM + j * BUMP_PITCH_UM
+            on_strap = any(abs(sx - x) < 0.81 and low <= y <= high for sx, low, high in straps.get(net, []))
+            own = ("VDD" if (i + j) % 2 == 0 else "VSS") == net
+            if layer != "M9" or not on_strap or not own or (i, j) not in fed or \
+                    abs(x - bump_x) > PAD_UM / 2 or abs(y - bump_y) > PAD_UM / 2:
+                stray.append(f"{net} ({x}, {y})")
+            else:
+                fed[(i, j)] += 1
+    thin = [bump for bump, count in fed.items() if count < 2]
+    report.rule("bump_sources", not stray and not thin and fed,
+                f"{sum(fed.values())} points on {len(fed)} bumps; off the array or its straps: {stray[:3] or 'none'}; "
+                f"bumps with under two points: {thin[:3] or 'none'}")
+
+
+def chain_lengths(path):
     lengths = {}
     for line in Path(path).read_text().splitlines():
         if line.startswith("#") or not line.strip():
             continue
         chain = int(line.split()[0])
         lengths[chain] = lengths.get(chain, 0) + 1
+    return lengths
+
+
+def check_chains(level, path, block_path, report):
+    """Chain lengths in flops; at the top a block chain counts its own."""
+    lengths = {}
+    blocks = chain_lengths(block_path) if block_path else {}
+    for line in Path(path).read_text().splitlines():
+        if line.startswith("#") or not line.strip():
+            continue
+        words = line.split()
+        chain = int(words[0])
+        step = 1
+        if words[-1] == "block":
+            index = int(re.search(r"\[(\d+)\]", words[2])[1])
+            if index not in blocks:
+                raise ValueError(f"chain {chain} passes block chain {index}, which --block-chains does not give")
+            step = blocks[index]
+        lengths[chain] = lengths.get(chain, 0) + step
     longest = max(lengths.values(), default=0)
     shortest = min(lengths.values(), default=0)
     balanced = len(lengths) == CHAINS[level] and longest and shortest >= (1 - CHAIN_SPREAD) * longest
@@ -244,6 +303,7 @@ def main():
     parser.add_argument("level", choices=["lane", "aggregator"])
     parser.add_argument("def_file")
     parser.add_argument("--chains")
+    parser.add_argument("--block-chains", help="the lane's chain file, for the top's channels")
     parser.add_argument("--lef-dir", default=str(FLOW_HOME / "platforms/asap7/lef"))
     parser.add_argument("--lane-lef", default=str(ROOT / "build/lane/lane.lef"))
     args = parser.parse_args()
@@ -261,8 +321,9 @@ def main():
             check_lane(settings, die, components, pins, sizes, report)
         else:
             check_top(settings, die, components, pins, sizes, report)
+            check_bumps(args.def_file, die, report)
         if args.chains:
-            check_chains(args.level, args.chains, report)
+            check_chains(args.level, args.chains, args.block_chains, report)
     except (OSError, KeyError, ValueError, AttributeError, IndexError) as error:
         report.rule("inputs", False, f"could not be read: {error}")
 

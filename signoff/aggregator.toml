@@ -38,6 +38,18 @@ sdc  = ["constraints/aggregator.sdc"]
 vars = { SDC_MODE = "mbist" }
 
 # --------------------------------------------------------------
+# Port budgets in shift mode
+# --------------------------------------------------------------
+# The specification's budgets hold in the at-speed modes. While the
+# tester shifts at 10 ns the stream ports keep the same delays, which
+# the 10 ns period covers many times.
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.364]
+output_ns = [0.0, 0.409]
+
+# --------------------------------------------------------------
 # Macros
 # --------------------------------------------------------------
 
@@ -93,21 +105,341 @@ reason = "test_mode bypasses the reset synchronizers so that the tester drives t
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_tap.mbist_enable"]
-to     = ["u_sequencer.u_mbist_sync.*"]
+from   = ["u_tap.mbist_enable*"]
+to     = ["u_sequencer.u_mbist_sync.stages*"]
 reason = "the MBIST enable from the TAP is synchronized into clk and granted at a batch boundary"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_mbist.done"]
-reason = "DONE is synchronized into tck before the TAP captures the results"
+from   = ["u_mbist.mbist_done*", "u_mbist.mbist_running*"]
+to     = ["u_tap.u_done_sync.stages*", "u_tap.u_running_sync.stages*"]
+reason = "DONE and RUNNING are synchronized into tck before the TAP captures the results"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_mbist.result*"]
+from   = ["u_mbist.*fail*", "u_lane*"]
 reason = "the MBIST records are held from DONE until the next start and captured only after DONE reaches tck"
 
 [[crossing]]
 scheme = "static"
-from   = ["u_tap.test_mode"]
+from   = ["u_tap.test_mode*"]
 reason = "test_mode is set over JTAG before the test clocks start and held for the whole test"
+
+# --------------------------------------------------------------
+# Supply feed points
+# --------------------------------------------------------------
+# Bumps at a 50 um pitch over the strip, VDD and VSS in a checkerboard
+# from VDD at (25, 25) um. Each 16 um pad feeds the M9 straps of its net
+# beneath it, at its centre row and 6 um above and below, as written by
+# flow/common/bump_sources.py from the placed layout.
+[power]
+sources.VDD = [
+  ["M9", 28.080, 19.000],
+  ["M9", 28.080, 25.000],
+  ["M9", 28.080, 31.000],
+  ["M9", 18.080, 19.000],
+  ["M9", 18.080, 25.000],
+  ["M9", 18.080, 31.000],
+  ["M9", 28.080, 119.000],
+  ["M9", 28.080, 125.000],
+  ["M9", 28.080, 131.000],
+  ["M9", 18.080, 119.000],
+  ["M9", 18.080, 125.000],
+  ["M9", 18.080, 131.000],
+  ["M9", 78.080, 69.000],
+  ["M9", 78.080, 75.000],
+  ["M9", 78.080, 81.000],
+  ["M9", 68.080, 69.000],
+  ["M9", 68.080, 75.000],
+  ["M9", 68.080, 81.000],
+  ["M9", 78.080, 169.000],
+  ["M9", 78.080, 175.000],
+  ["M9", 78.080, 181.000],
+  ["M9", 68.080, 169.000],
+  ["M9", 68.080, 175.000],
+  ["M9", 68.080, 181.000],
+  ["M9", 128.080, 19.000],
+  ["M9", 128.080, 25.000],
+  ["M9", 128.080, 31.000],
+  ["M9", 118.080, 19.000],
+  ["M9", 118.080, 25.000],
+  ["M9", 118.080, 31.000],
+  ["M9", 128.080, 119.000],
+  ["M9", 128.080, 125.000],
+  ["M9", 128.080, 131.000],
+  ["M9", 118.080, 119.000],
+  ["M9", 118.080, 125.000],
+  ["M9", 118.080, 131.000],
+  ["M9", 178.080, 69.000],
+  ["M9", 178.080, 75.000],
+  ["M9", 178.080, 81.000],
+  ["M9", 168.080, 69.000],
+  ["M9", 168.080, 75.000],
+  ["M9", 168.080, 81.000],
+  ["M9", 178.080, 169.000],
+  ["M9", 178.080, 175.000],
+  ["M9", 178.080, 181.000],
+  ["M9", 168.080, 169.000],
+  ["M9", 168.080, 175.000],
+  ["M9", 168.080, 181.000],
+  ["M9", 228.080, 19.000],
+  ["M9", 228.080, 25.000],
+  ["M9", 228.080, 31.000],
+  ["M9", 218.080, 19.000],
+  ["M9", 218.080, 25.000],
+  ["M9", 218.080, 31.000],
+  ["M9", 228.080, 119.000],
+  ["M9", 228.080, 125.000],
+  ["M9", 228.080, 131.000],
+  ["M9", 218.080, 119.000],
+  ["M9", 218.080, 125.000],
+  ["M9", 218.080, 131.000],
+  ["M9", 278.080, 69.000],
+  ["M9", 278.080, 75.000],
+  ["M9", 278.080, 81.000],
+  ["M9", 268.080, 69.000],
+  ["M9", 268.080, 75.000],
+  ["M9", 268.080, 81.000],
+  ["M9", 278.080, 169.000],
+  ["M9", 278.080, 175.000],
+  ["M9", 278.080, 181.000],
+  ["M9", 268.080, 169.000],
+  ["M9", 268.080, 175.000],
+  ["M9", 268.080, 181.000],
+  ["M9", 328.080, 19.000],
+  ["M9", 328.080, 25.000],
+  ["M9", 328.080, 31.000],
+  ["M9", 318.080, 19.000],
+  ["M9", 318.080, 25.000],
+  ["M9", 318.080, 31.000],
+  ["M9", 328.080, 119.000],
+  ["M9", 328.080, 125.000],
+  ["M9", 328.080, 131.000],
+  ["M9", 318.080, 119.000],
+  ["M9", 318.080, 125.000],
+  ["M9", 318.080, 131.000],
+  ["M9", 378.080, 69.000],
+  ["M9", 378.080, 75.000],
+  ["M9", 378.080, 81.000],
+  ["M9", 368.080, 69.000],
+  ["M9", 368.080, 75.000],
+  ["M9", 368.080, 81.000],
+  ["M9", 378.080, 169.000],
+  ["M9", 378.080, 175.000],
+  ["M9", 378.080, 181.000],
+  ["M9", 368.080, 169.000],
+  ["M9", 368.080, 175.000],
+  ["M9", 368.080, 181.000],
+  ["M9", 428.080, 19.000],
+  ["M9", 428.080, 25.000],
+  ["M9", 428.080, 31.000],
+  ["M9", 418.080, 19.000],
+  ["M9", 418.080, 25.000],
+  ["M9", 418.080, 31.000],
+  ["M9", 428.080, 119.000],
+  ["M9", 428.080, 125.000],
+  ["M9", 428.080, 131.000],
+  ["M9", 418.080, 119.000],
+  ["M9", 418.080, 125.000],
+  ["M9", 418.080, 131.000],
+  ["M9", 478.080, 69.000],
+  ["M9", 478.080, 75.000],
+  ["M9", 478.080, 81.000],
+  ["M9", 468.080, 69.000],
+  ["M9", 468.080, 75.000],
+  ["M9", 468.080, 81.000],
+  ["M9", 478.080, 169.000],
+  ["M9", 478.080, 175.000],
+  ["M9", 478.080, 181.000],
+  ["M9", 468.080, 169.000],
+  ["M9", 468.080, 175.000],
+  ["M9", 468.080, 181.000],
+  ["M9", 528.080, 19.000],
+  ["M9", 528.080, 25.000],
+  ["M9", 528.080, 31.000],
+  ["M9", 518.080, 19.000],
+  ["M9", 518.080, 25.000],
+  ["M9", 518.080, 31.000],
+  ["M9", 528.080, 119.000],
+  ["M9", 528.080, 125.000],
+  ["M9", 528.080, 131.000],
+  ["M9", 518.080, 119.000],
+  ["M9", 518.080, 125.000],
+  ["M9", 518.080, 131.000],
+  ["M9", 578.080, 69.000],
+  ["M9", 578.080, 75.000],
+  ["M9", 578.080, 81.000],
+  ["M9", 568.080, 69.000],
+  ["M9", 568.080, 75.000],
+  ["M9", 568.080, 81.000],
+  ["M9", 578.080, 169.000],
+  ["M9", 578.080, 175.000],
+  ["M9", 578.080, 181.000],
+  ["M9", 568.080, 169.000],
+  ["M9", 568.080, 175.000],
+  ["M9", 568.080, 181.000],
+  ["M9", 628.080, 19.000],
+  ["M9", 628.080, 25.000],
+  ["M9", 628.080, 31.000],
+  ["M9", 618.080, 19.000],
+  ["M9", 618.080, 25.000],
+  ["M9", 618.080, 31.000],
+  ["M9", 628.080, 119.000],
+  ["M9", 628.080, 125.000],
+  ["M9", 628.080, 131.000],
+  ["M9", 618.080, 119.000],
+  ["M9", 618.080, 125.000],
+  ["M9", 618.080, 131.000],
+  ["M9", 678.080, 69.000],
+  ["M9", 678.080, 75.000],
+  ["M9", 678.080, 81.000],
+  ["M9", 668.080, 69.000],
+  ["M9", 668.080, 75.000],
+  ["M9", 668.080, 81.000],
+  ["M9", 678.080, 169.000],
+  ["M9", 678.080, 175.000],
+  ["M9", 678.080, 181.000],
+  ["M9", 668.080, 169.000],
+  ["M9", 668.080, 175.000],
+  ["M9", 668.080, 181.000],
+  ["M9", 728.080, 19.000],
+  ["M9", 728.080, 25.000],
+  ["M9", 728.080, 31.000],
+  ["M9", 718.080, 19.000],
+  ["M9", 718.080, 25.000],
+  ["M9", 718.080, 31.000],
+  ["M9", 728.080, 119.000],
+  ["M9", 728.080, 125.000],
+  ["M9", 728.080, 131.000],
+  ["M9", 718.080, 119.000],
+  ["M9", 718.080, 125.000],
+  ["M9", 718.080, 131.000],
+  ["M9", 778.080, 69.000],
+  ["M9", 778.080, 75.000],
+  ["M9", 778.080, 81.000],
+  ["M9", 768.080, 69.000],
+  ["M9", 768.080, 75.000],
+  ["M9", 768.080, 81.000],
+  ["M9", 778.080, 169.000],
+  ["M9", 778.080, 175.000],
+  ["M9", 778.080, 181.000],
+  ["M9", 768.080, 169.000],
+  ["M9", 768.080, 175.000],
+  ["M9", 768.080, 181.000],
+  ["M9", 828.080, 19.000],
+  ["M9", 828.080, 25.000],
+  ["M9", 828.080, 31.000],
+  ["M9", 818.080, 19.000],
+  ["M9", 818.080, 25.000],
+  ["M9", 818.080, 31.000],
+  ["M9", 828.080, 119.000],
+  ["M9", 828.080, 125.000],
+  ["M9", 828.080, 131.000],
+  ["M9", 818.080, 119.000],
+  ["M9", 818.080, 125.000],
+  ["M9", 818.080, 131.000],
+]
+sources.VSS = [
+  ["M9", 23.080, 69.000],
+  ["M9", 23.080, 75.000],
+  ["M9", 23.080, 81.000],
+  ["M9", 23.080, 169.000],
+  ["M9", 23.080, 175.000],
+  ["M9", 23.080, 181.000],
+  ["M9", 73.080, 19.000],
+  ["M9", 73.080, 25.000],
+  ["M9", 73.080, 31.000],
+  ["M9", 73.080, 119.000],
+  ["M9", 73.080, 125.000],
+  ["M9", 73.080, 131.000],
+  ["M9", 123.080, 69.000],
+  ["M9", 123.080, 75.000],
+  ["M9", 123.080, 81.000],
+  ["M9", 123.080, 169.000],
+  ["M9", 123.080, 175.000],
+  ["M9", 123.080, 181.000],
+  ["M9", 173.080, 19.000],
+  ["M9", 173.080, 25.000],
+  ["M9", 173.080, 31.000],
+  ["M9", 173.080, 119.000],
+  ["M9", 173.080, 125.000],
+  ["M9", 173.080, 131.000],
+  ["M9", 223.080, 69.000],
+  ["M9", 223.080, 75.000],
+  ["M9", 223.080, 81.000],
+  ["M9", 223.080, 169.000],
+  ["M9", 223.080, 175.000],
+  ["M9", 223.080, 181.000],
+  ["M9", 273.080, 19.000],
+  ["M9", 273.080, 25.000],
+  ["M9", 273.080, 31.000],
+  ["M9", 273.080, 119.000],
+  ["M9", 273.080, 125.000],
+  ["M9", 273.080, 131.000],
+  ["M9", 323.080, 69.000],
+  ["M9", 323.080, 75.000],
+  ["M9", 323.080, 81.000],
+  ["M9", 323.080, 169.000],
+  ["M9", 323.080, 175.000],
+  ["M9", 323.080, 181.000],
+  ["M9", 373.080, 19.000],
+  ["M9", 373.080, 25.000],
+  ["M9", 373.080, 31.000],
+  ["M9", 373.080, 119.000],
+  ["M9", 373.080, 125.000],
+  ["M9", 373.080, 131.000],
+  ["M9", 423.080, 69.000],
+  ["M9", 423.080, 75.000],
+  ["M9", 423.080, 81.000],
+  ["M9", 423.080, 169.000],
+  ["M9", 423.080, 175.000],
+  ["M9", 423.080, 181.000],
+  ["M9", 473.080, 19.000],
+  ["M9", 473.080, 25.000],
+  ["M9", 473.080, 31.000],
+  ["M9", 473.080, 119.000],
+  ["M9", 473.080, 125.000],
+  ["M9", 473.080, 131.000],
+  ["M9", 523.080, 69.000],
+  ["M9", 523.080, 75.000],
+  ["M9", 523.080, 81.000],
+  ["M9", 523.080, 169.000],
+  ["M9", 523.080, 175.000],
+  ["M9", 523.080, 181.000],
+  ["M9", 573.080, 19.000],
+  ["M9", 573.080, 25.000],
+  ["M9", 573.080, 31.000],
+  ["M9", 573.080, 119.000],
+  ["M9", 573.080, 125.000],
+  ["M9", 573.080, 131.000],
+  ["M9", 623.080, 69.000],
+  ["M9", 623.080, 75.000],
+  ["M9", 623.080, 81.000],
+  ["M9", 623.080, 169.000],
+  ["M9", 623.080, 175.000],
+  ["M9", 623.080, 181.000],
+  ["M9", 673.080, 19.000],
+  ["M9", 673.080, 25.000],
+  ["M9", 673.080, 31.000],
+  ["M9", 673.080, 119.000],
+  ["M9", 673.080, 125.000],
+  ["M9", 673.080, 131.000],
+  ["M9", 723.080, 69.000],
+  ["M9", 723.080, 75.000],
+  ["M9", 723.080, 81.000],
+  ["M9", 723.080, 169.000],
+  ["M9", 723.080, 175.000],
+  ["M9", 723.080, 181.000],
+  ["M9", 773.080, 19.000],
+  ["M9", 773.080, 25.000],
+  ["M9", 773.080, 31.000],
+  ["M9", 773.080, 119.000],
+  ["M9", 773.080, 125.000],
+  ["M9", 773.080, 131.000],
+  ["M9", 823.080, 69.000],
+  ["M9", 823.080, 75.000],
+  ["M9", 823.080, 81.000],
+  ["M9", 823.080, 169.000],
+  ["M9", 823.080, 175.000],
+  ["M9", 823.080, 181.000],
+]
