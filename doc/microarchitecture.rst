@@ -341,7 +341,7 @@ list. Every read port returns its data two cycles after the index.
 ------------------
 
 A fetch pipeline reads each entry and its fill counts, decides the
-group's class and rebuilds its region bases by running sums. Up to four
+group's class and rebuilds its region bases by running sums. Up to three
 groups wait in a queue ahead of the engine. With ``n = count0 + count1``
 new keys, the classes are as follows.
 
@@ -443,11 +443,18 @@ different macros. The carried run reads first, the two runs of a level
 merge take turns, and the reader takes the cycles left. When the read
 and the write fall in one macro, they take turns.
 
+Each read stream of the key store (the two runs of a level merge and
+the carried run) returns its words into a queue of three words, and a
+read is issued only while its queue has room for the word on its
+return. With three words a stream that the merge drains alone runs
+below one word a cycle, which makes large and carried groups about 4%
+slower than with four words.
+
 10.7 Performance
 ----------------
 
 The figures below were measured in the unit testbench with sort_ready
-held high. The first beat of a batch leaves 30 cycles after plan_final.
+held high. The first beat of a batch leaves 29 cycles after plan_final.
 
 .. table:: Final pass, 64 groups of 16 keys (8 on each side)
 

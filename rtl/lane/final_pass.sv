@@ -61,8 +61,9 @@ module final_pass #(
   localparam int PAIRS       = W / 2;
   localparam int PAIR_COUNT  = 3;
   localparam int SLOTS       = 2 * PAIR_COUNT;
-  localparam int QUEUE_DEPTH = 4;
-  localparam int FIFO_DEPTH  = 4;
+  localparam int QUEUE_DEPTH = 3;
+  localparam int FIFO_DEPTH  = 3;
+  localparam int INFO_DEPTH  = 2;
 
   localparam logic [1:0] STATUS_OK         = 2'd0;
   localparam logic [1:0] STATUS_UNPLACED   = 2'd1;
@@ -1128,7 +1129,7 @@ module final_pass #(
   logic        sort_free;
   logic        store_take;
 
-  fifo_sync #(.WIDTH($bits(info_t)), .DEPTH(4)) u_info (
+  fifo_sync #(.WIDTH($bits(info_t)), .DEPTH(INFO_DEPTH)) u_info (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (info_push),
