@@ -42,9 +42,9 @@ top-level testbench.
      - test=orders, test=workload
    * - R4
      - A planner whose every decision depends on the one before places one group a cycle, and the batch comes to about 5,444 cycles.
-     - igh
-     - our placements a cycle, one a lane, with no decision depending on another in the same cycle, within 96 cycles.
-     - est=workload (plan length)
+     - high
+     - Four placements a cycle, one a lane, with no decision depending on another in the same cycle, within 96 cycles.
+     - test=workload (plan length)
    * - R5
      - The kit's 256x64 model ORs writes, so a rewritten word is wrong, and a padded odd group ranks a key twice.
      - high
@@ -67,18 +67,18 @@ top-level testbench.
      - test=mbist_midpass
    * - R9
      - One source point a bump reads 2.7% drop against a top share of about 2%.
-     - edium
-     - umps in a 50 um checkerboard, each entered as several points on the M9 straps under its pad.
-     - ign-off ir at the top
+     - medium
+     - Bumps in a 50 um checkerboard, each entered as several points on the M9 straps under its pad.
+     - sign-off ir at the top
    * - R10
      - One side of a lane takes groups of 511 and 513 rows, within 1,024 rows but 513 words, so the last word overwrites another group.
      - high
-     - Capacity rule counted in words, ``ceil(n_s / 2)`` a group and ide, merge space in words too.
+     - Capacity rule counted in words, ``ceil(n_s / 2)`` a group and side, merge space in words too.
      - test=capacity
    * - R11
      - A continuing group stays in the middle of its lane, and the next batch's large group finds only two smaller free pieces.
      - high
-     - The carry area is packed at word 0 of side 0 after the final ass, and the planner charges its words to side 0.
+     - The carry area is packed at word 0 of side 0 after the final pass, and the planner charges its words to side 0.
      - test=carry
    * - R12
      - Every beat pairs two groups of one counter bank, so pass one runs at half rate and the batch takes about 7,300 cycles.

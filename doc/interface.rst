@@ -96,7 +96,9 @@ keys is numeric order of values. Only tkeep[0] and tkeep[8] are read.
 
 A batch is sent twice. The first pass (tuser 0) ends with tlast and the
 second pass (tuser 1) ends with tlast. The second pass carries the same
-rows as the first, in any order and any slot. A beat with no slot present
+rows as the first, in any order, with each group's rows in the same slot
+as in the first pass. A group whose count in a slot differs between the
+passes gives MISMATCH. A beat with no slot present
 is accepted and ignored, and a tlast on such a beat still ends the pass.
 
 2.1 Flow control
@@ -113,7 +115,8 @@ is accepted and ignored, and a tlast on such a beat still ends the pass.
 * Pass one of the next batch is accepted while the previous batch is in
   its final pass. Its pass two waits until the lanes are free.
 * A beat whose tuser differs from the pass that the block expects is
-  accepted and dropped, and sets STATUS.PROTOCOL.
+  accepted and dropped, and sets STATUS.PROTOCOL. Its rows are not
+  counted in DROPPED_ROWS.
 
 3 Result stream
 ===============
@@ -167,7 +170,8 @@ sticky bit of the same name in STATUS.
 
 A group that finds no counter entry in pass one has no result beats,
 because its ID is not kept. Its rows are counted in DROPPED_ROWS and it
-sets STATUS.COUNTER_FULL. A row in pass two that no lane claims is counted
+sets STATUS.COUNTER_FULL. In pass two no lane claims its rows, so they
+are counted in DROPPED_ROWS a second time and set STATUS.MISMATCH. A row in pass two that no lane claims is counted
 in DROPPED_ROWS and sets STATUS.MISMATCH.
 
 4 Register interface
@@ -199,7 +203,7 @@ registers.
    0x0C    FRACTION23        RW    0x0000_0000   [15:0] fraction 2, [31:16] fraction 3
    0x10    STATUS            W1C   0x0000_0000   [0] COUNTER_FULL, [1] UNPLACED, [2] CARRY_FULL, [3] MISMATCH, [4] PROTOCOL
    0x14    STATE             RO    --            [0] BUSY, [1] MBIST_ACTIVE, [2] PASS_TWO_OPEN
-   0x18    BATCH_COUNT       RO    0             batches whose last result beat has left, modulo 2^32
+   0x18    BATCH_COUNT       RO    0             batches that have left the block (section 4.2), modulo 2^32
    0x1C    DROPPED_ROWS      RO    0             rows dropped, saturating at 2^32-1
    0x20    GROUP_COUNT       RO    0             groups planned in the last plan phase
    0x24    CARRY_COUNT       RO    0             valid entries of the carry table
@@ -218,6 +222,17 @@ The fractions and FRACTION_COUNT are captured at the first accepted beat
 of a batch's pass one, and hold for that batch whatever is written later.
 The reset value gives one fraction of 0.5, so the block returns the median
 until it is configured.
+
+4.2 Batch count and state
+-------------------------
+
+A batch is counted in BATCH_COUNT once its last result beat has left and
+every lane has ended its final pass. A lane that packs continuing groups
+into its carry area ends its final pass after its last result beat, by
+at most 4,096 cycles. Otherwise the count follows the last result beat
+within 64 cycles. STATE.BUSY is high from a batch's first pass-one beat
+until it is counted, and STATE.PASS_TWO_OPEN while pass two of a batch
+is taken.
 
 5 JTAG and test ports
 =====================

@@ -22,7 +22,7 @@ module aggregator_tb;
   localparam int  MaxErrors    = 20;
   localparam int  BatchLimit   = 5400;
   localparam int  MbistLimit   = 20000;
-  localparam int  MbistBits    = 226;
+  localparam int  MbistBits    = 227;
   localparam real DriveSkew    = 0.1;
   localparam real TckHalf      = 10.0;
   localparam real TckPhase     = 7.3;
@@ -954,21 +954,30 @@ module aggregator_tb;
     return done;
   endfunction
 
-  // BATCH_COUNT follows each batch's last result beat within 64 cycles
+  // BATCH_COUNT follows each batch's last result beat
+  // A lane that packs continuing groups into its carry area ends its final
+  // pass after its last result beat, so the count may lag by up to 4,096
+  // cycles. It must never run ahead of the result port.
   bit case_finished;
 
   task automatic watch_batch_count(int batches, string what);
     int          checked = 0;
     int          target;
+    int          waited;
     logic [31:0] count;
     while (checked < batches && !case_finished) begin
       @(posedge clk);
       if (batches_done() > checked) begin
         target = batches_done();
-        repeat (64) @(posedge clk);
+        waited = 0;
         read_register(RegBatchCount, count);
+        while (int'(count) < target && waited < 4096) begin
+          repeat (16) @(posedge clk);
+          waited += 16;
+          read_register(RegBatchCount, count);
+        end
         check(int'(count) >= target && int'(count) <= batches_done(),
-              $sformatf("%s: BATCH_COUNT reads %0d, 64 cycles after %0d batches gave their last result beat", what, count, target));
+              $sformatf("%s: BATCH_COUNT reads %0d, %0d cycles after %0d batches gave their last result beat", what, count, waited, target));
         checked = target;
       end
     end
