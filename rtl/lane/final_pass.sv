@@ -485,7 +485,7 @@ module final_pass #(
   assign input_request   = reader_busy && input_valid && !reader_bubble
                            && (!input_need_pair || pair_credit != '0);
 
-  word_walker u_input_walker (
+  word_walker #(.SEGMENTS(2), .SKIP(1'b0)) u_input_walker (
     .clk           (clk),
     .rst_n         (rst_n),
     .load          (reader_load),
@@ -569,7 +569,7 @@ module final_pass #(
   assign stream_word[STREAM_INPUT]  = input_word;
   assign input_grant                = stream_grant[STREAM_INPUT];
 
-  word_walker u_walker_a (
+  word_walker #(.SEGMENTS(2)) u_walker_a (
     .clk           (clk),
     .rst_n         (rst_n),
     .load          (walker_a_load),
@@ -587,7 +587,7 @@ module final_pass #(
     .last          ()
   );
 
-  word_walker u_walker_b (
+  word_walker #(.SEGMENTS(2)) u_walker_b (
     .clk           (clk),
     .rst_n         (rst_n),
     .load          (walker_b_load),
@@ -605,7 +605,7 @@ module final_pass #(
     .last          ()
   );
 
-  word_walker u_walker_c (
+  word_walker #(.SEGMENTS(1), .SKIP(1'b0)) u_walker_c (
     .clk           (clk),
     .rst_n         (rst_n),
     .load          (walker_c_load),
@@ -1188,7 +1188,7 @@ module final_pass #(
   // Write port
   // ============================================================
 
-  word_walker u_write_walker (
+  word_walker #(.SKIP(1'b0)) u_write_walker (
     .clk           (clk),
     .rst_n         (rst_n),
     .load          (write_load),

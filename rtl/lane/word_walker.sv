@@ -3,7 +3,10 @@
 // Word addresses over up to three key-store segments
 // ==============================================================
 
-module word_walker (
+module word_walker #(
+  parameter int SEGMENTS = 3,
+  parameter bit SKIP     = 1'b1
+) (
   input  logic             clk,
   input  logic             rst_n,
 
@@ -26,6 +29,8 @@ module word_walker (
 
   logic [2:0][9:0]  base;
   logic [2:0][10:0] length;
+  logic [2:0][9:0]  next_base;
+  logic [2:0][10:0] next_length;
   logic [1:0]       current;
   logic [9:0]       current_base;
   logic [10:0]      current_length;
@@ -59,52 +64,108 @@ module word_walker (
   end
 
   // ------------------------------------------------------------
+  // Segments
+  // ------------------------------------------------------------
+  // Segments past SEGMENTS read as empty and have no registers.
+  always_comb begin
+    next_base   = base;
+    next_length = length;
+    if (load) begin
+      next_base   = load_base;
+      next_length = load_length;
+    end
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_segment
+    if (k < SEGMENTS) begin : g_kept
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          base[k]   <= '0;
+          length[k] <= '0;
+        end else begin
+          base[k]   <= next_base[k];
+          length[k] <= next_length[k];
+        end
+      end
+    end else begin : g_empty
+      assign base[k]   = '0;
+      assign length[k] = '0;
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Skip
+  // ------------------------------------------------------------
+  // A walk with a skip moves through one segment a cycle before the
+  // first word is given. Walkers built without SKIP always start at
+  // once.
+  logic [10:0] next_skip;
+  logic        next_seeking;
+
+  always_comb begin
+    next_skip    = skip_left;
+    next_seeking = seeking;
+    if (load) begin
+      next_skip    = load_skip;
+      next_seeking = load_skip != '0;
+    end else if (seeking) begin
+      if (skip_past) begin
+        next_skip = skip_left - current_length;
+      end else begin
+        next_seeking = 1'b0;
+      end
+    end
+  end
+
+  if (SKIP) begin : g_skip
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        skip_left <= '0;
+        seeking   <= 1'b0;
+      end else begin
+        skip_left <= next_skip;
+        seeking   <= next_seeking;
+      end
+    end
+  end else begin : g_no_skip
+    assign skip_left = '0;
+    assign seeking   = 1'b0;
+  end
+
+  // ------------------------------------------------------------
   // Walk state
   // ------------------------------------------------------------
-  // A walk without a skip starts at once. A skip moves through one
-  // segment a cycle before the first word is given. The base and
-  // length of the current segment are kept in their own registers to
-  // keep the segment select off the arithmetic.
+  // The base and length of the current segment are kept in their own
+  // registers to keep the segment select off the arithmetic.
   assign skip_past = skip_left >= current_length && current != 2'd2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      base           <= '0;
-      length         <= '0;
       current        <= '0;
       current_base   <= '0;
       current_length <= '0;
       segment_left   <= '0;
       left           <= '0;
-      skip_left      <= '0;
-      seeking        <= 1'b0;
       word           <= '0;
     end else if (load) begin
-      base      <= load_base;
-      length    <= load_length;
-      left      <= load_count;
-      skip_left <= load_skip;
-      if (load_skip == '0) begin
-        seeking        <= 1'b0;
+      left <= load_count;
+      if (!SKIP || load_skip == '0) begin
         current        <= first_used;
         current_base   <= load_base[first_used];
         current_length <= load_length[first_used];
         word           <= load_base[first_used];
         segment_left   <= load_length[first_used];
       end else begin
-        seeking        <= 1'b1;
         current        <= 2'd0;
         current_base   <= load_base[0];
         current_length <= load_length[0];
       end
     end else if (seeking) begin
       if (skip_past) begin
-        skip_left      <= skip_left - current_length;
         current        <= current + 2'd1;
         current_base   <= base[current + 2'd1];
         current_length <= length[current + 2'd1];
       end else begin
-        seeking      <= 1'b0;
         word         <= current_base + skip_left[9:0];
         segment_left <= current_length - skip_left;
       end
@@ -129,6 +190,14 @@ module word_walker (
   assign segment_first = segment_left == current_length;
   assign segment_last  = segment_left == 11'd1;
   assign last          = left == 11'd1;
+
+  // A walk uses only the segments and skip that the walker is built for
+  for (genvar k = SEGMENTS; k < 3; k++) begin : g_unused
+    assert property (@(posedge clk) disable iff (!rst_n) load |-> load_length[k] == '0);
+  end
+  if (!SKIP) begin : g_no_skip_check
+    assert property (@(posedge clk) disable iff (!rst_n) load |-> load_skip == '0);
+  end
 
   // A step is taken only on a word that is there, and a new walk
   // may be loaded with the step of the last word
