@@ -59,6 +59,7 @@ module final_pass #(
   /* verilator lint_off PINCONNECTEMPTY */
 
   localparam int PAIRS       = W / 2;
+  localparam int PAIR_BITS   = $clog2(PAIRS);
   localparam int PAIR_COUNT  = 3;
   localparam int SLOTS       = 2 * PAIR_COUNT;
   localparam int QUEUE_DEPTH = 3;
@@ -864,13 +865,11 @@ module final_pass #(
   // Run buffer
   // ============================================================
   // Sorted blocks fill the slots in order, two slots a pair. A group
-  // that ends on an even slot leaves its odd partner empty. A slot
-  // shifts down one pair of keys for each beat taken from it, so its
-  // readers always take pair 0.
+  // that ends on an even slot leaves its odd partner empty. A slot is
+  // written once and read by the beat count of its reader.
   logic [SLOTS-1:0][PAIRS-1:0][63:0] run_slot;
   logic [SLOTS-1:0]                  slot_filled;
   logic [SLOTS-1:0]                  slot_done;
-  logic [SLOTS-1:0]                  slot_take;
   logic [SLOTS-1:0]                  slot_finish;
   logic [1:0]                        write_pair;
   logic                              write_half;
@@ -900,11 +899,6 @@ module final_pass #(
         release_pair <= next_pair(release_pair);
       end
       for (int s = 0; s < SLOTS; s++) begin
-        if (slot_take[s]) begin
-          for (int p = 0; p < PAIRS - 1; p++) begin
-            run_slot[s][p] <= run_slot[s][p+1];
-          end
-        end
         if (slot_finish[s]) begin
           slot_done[s] <= 1'b1;
         end
@@ -1024,9 +1018,9 @@ module final_pass #(
   logic        main_out_last;
 
   assign main_a_valid = from_memory ? fifo_valid[STREAM_A] : buffer_a_valid;
-  assign main_a_keys  = from_memory ? fifo_keys[STREAM_A] : run_slot[run_a_slot][0];
+  assign main_a_keys  = from_memory ? fifo_keys[STREAM_A] : run_slot[run_a_slot][run_a_taken[PAIR_BITS-1:0]];
   assign main_b_valid = from_memory ? fifo_valid[STREAM_B] : buffer_b_valid;
-  assign main_b_keys  = from_memory ? fifo_keys[STREAM_B] : run_slot[run_b_slot][0];
+  assign main_b_keys  = from_memory ? fifo_keys[STREAM_B] : run_slot[run_b_slot][run_b_taken[PAIR_BITS-1:0]];
 
   assign buffer_a_take = !from_memory && main_a_ready && buffer_a_valid;
   assign buffer_b_take = !from_memory && main_b_ready && buffer_b_valid;
@@ -1086,27 +1080,17 @@ module final_pass #(
     .out_last    (carry_out_last)
   );
 
-  // Slot shifts and run-buffer releases
+  // Run-buffer releases
   always_comb begin
-    slot_take   = '0;
     slot_finish = '0;
-    if (buffer_a_take) begin
-      slot_take[run_a_slot] = 1'b1;
-      if (run_a_taken + 5'd1 == run_a_head[4:0]) begin
-        slot_finish[run_a_slot] = 1'b1;
-      end
+    if (buffer_a_take && run_a_taken + 5'd1 == run_a_head[4:0]) begin
+      slot_finish[run_a_slot] = 1'b1;
     end
-    if (buffer_b_take) begin
-      slot_take[run_b_slot] = 1'b1;
-      if (run_b_taken + 5'd1 == run_b_head[4:0]) begin
-        slot_finish[run_b_slot] = 1'b1;
-      end
+    if (buffer_b_take && run_b_taken + 5'd1 == run_b_head[4:0]) begin
+      slot_finish[run_b_slot] = 1'b1;
     end
-    if (block_take) begin
-      slot_take[block_slot] = 1'b1;
-      if (block_last_beat) begin
-        slot_finish[block_slot] = 1'b1;
-      end
+    if (block_take && block_last_beat) begin
+      slot_finish[block_slot] = 1'b1;
     end
   end
 
@@ -1210,7 +1194,7 @@ module final_pass #(
     case (write_source)
       SOURCE_BLOCK: begin
         write_data_valid = slot_filled[block_slot];
-        write_data       = run_slot[block_slot][0];
+        write_data       = run_slot[block_slot][block_beat[PAIR_BITS-1:0]];
       end
       SOURCE_LEVEL: begin
         write_data_valid = main_out_valid;
