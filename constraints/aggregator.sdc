@@ -139,10 +139,11 @@ set_output_delay {*}$core_clock -max 409 [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0   [get_ports scan_out*]
 
 if {$sdc_mode ne "shift"} {
-  # The tester drives and reads the chains only while shifting at 10 ns;
-  # a chain may start and end far from its ports.
-  set_false_path -from [get_ports scan_in*]
-  set_false_path -to [get_ports scan_out*]
+  # The tester drives and reads the chains only while shifting at 10 ns,
+  # and a chain may start and end far from its ports, so the at-speed
+  # modes hold these paths to the shift period; hold stays checked.
+  set_max_delay 10000 -from [get_ports scan_in*]
+  set_max_delay 10000 -to [get_ports scan_out*]
 }
 
 # --------------------------------------------------------------
