@@ -9,6 +9,11 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(ODB)
+
+# Behind a built tree, port budgets count from the mean clock arrival.
+if {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED)} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
