@@ -3,3 +3,4 @@ lane_r1,lane,placed,-10.4,-11.3,14.6,0,,14057.1,75978
 top_r1,aggregator,placed,-428.5,-339346.9,21.8,149604,,9133.6,60320
 lane_r2,lane,placed,-88.2,-345.5,17.5,0,,12459.2,70407
 top_r2,aggregator,placed,-208.3,-86625.7,24.6,2018,,8812.2,63374
+lane_r3,lane,clock tree,25.4,0.0,23.1,0,,12874.4,73332
