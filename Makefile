@@ -24,10 +24,11 @@ place-lane: synth-lane
 # Top level
 # --------------------------------------------------------------
 # The top reads the lane's abstract and timing views. Until the lane
-# is routed they come from its placed database.
+# is routed they come from its clock tree, so that its clock pin shows
+# the tree's root and insertion delay, not the load of every flop.
 build/lane/lane_slow.lib build/lane/lane.lef:
-	$(LEVEL_MAKE) LEVEL=lane place
-	$(LEVEL_MAKE) LEVEL=lane views VIEW_STAGE=3_place
+	$(LEVEL_MAKE) LEVEL=lane cts
+	$(LEVEL_MAKE) LEVEL=lane views VIEW_STAGE=4_cts
 
 synth-top: build/lane/lane_slow.lib
 	$(LEVEL_MAKE) LEVEL=aggregator synth

@@ -11,6 +11,9 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(ODB)
+if {$::env(PROPAGATED)} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
