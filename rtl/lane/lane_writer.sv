@@ -135,7 +135,7 @@ module lane_writer (
   end
 
   // ------------------------------------------------------------
-  // Per side: group state, row stage and update stage
+  // Per side: group state and row stage
   // ------------------------------------------------------------
   logic [1:0][63:0] match_select;
   logic [1:0][8:0]  word;
@@ -149,25 +149,13 @@ module lane_writer (
     group_state_t [63:0] state_masked;
     logic [63:0][31:0]   pending_masked;
     logic [63:0]         select;
-    logic [63:0]         update_hit;
     logic [63:0]         group_write;
     group_state_t        read_state;
     logic [31:0]         read_pending;
-    group_state_t        row_state;
     logic                row_full;
-    logic [31:0]         row_pending;
     logic [31:0]         key;
-    logic                same_group;
-
-    // Update stage registers (edge 6)
-    logic                update_valid;
-    logic [63:0]         update_select;
-    group_state_t        update_state;
-    logic                update_full;
-    logic [31:0]         update_key;
     group_state_t        next_state;
     group_state_t        write_state;
-    logic [31:0]         write_pending;
 
     assign key = match_key[32*s +: 32];
 
@@ -175,14 +163,15 @@ module lane_writer (
     // because no rows arrive while it runs.
     assign select = match_valid[s] ? match_select[s] : fill_select;
 
-    // Group state, one clock gate per group
+    // Group state, one clock gate per group. A row's group is written
+    // at the same edge as the row register, so the next row of the
+    // group reads its new state.
     for (genvar g = 0; g < 64; g++) begin : g_group
       logic         gated_clk;
       group_state_t state;
       logic [31:0]  pending;
 
-      assign update_hit[g]  = update_valid && update_select[g];
-      assign group_write[g] = load_select[g] || update_hit[g] || !rst_n;
+      assign group_write[g] = load_select[g] || match_select[s][g] || !rst_n;
 
       clock_gate u_gate (
         .clk       (clk),
@@ -197,7 +186,7 @@ module lane_writer (
           pending <= '0;
         end else begin
           state   <= write_state;
-          pending <= write_pending;
+          pending <= key;
         end
       end
 
@@ -215,61 +204,44 @@ module lane_writer (
       end
     end
 
-    // A row of the same group in the previous cycle has not been
-    // written back yet, so its next state is forwarded.
-    assign same_group = update_valid && |(update_select & match_select[s]);
+    assign row_full = read_state.remaining == '0;
 
     always_comb begin
-      next_state = update_state;
-      if (update_full) begin
+      next_state = read_state;
+      if (row_full) begin
         next_state.over = 1'b1;
       end else begin
-        next_state.remaining = update_state.remaining - 11'd1;
-        next_state.half      = !update_state.half;
-        if (update_state.half) begin
+        next_state.remaining = read_state.remaining - 11'd1;
+        next_state.half      = !read_state.half;
+        if (read_state.half) begin
           if (s == 0) begin
-            next_state.address = update_state.address + 9'd1;
+            next_state.address = read_state.address + 9'd1;
           end else begin
-            next_state.address = update_state.address - 9'd1;
+            next_state.address = read_state.address - 9'd1;
           end
         end
       end
     end
 
-    assign row_state   = same_group ? next_state : read_state;
-    assign row_full    = row_state.remaining == '0;
-    assign row_pending = same_group ? update_key : read_pending;
-
-    // Loads and updates never meet, because rows arrive only after
-    // the plan phase. A load leaves the pending key as it is, because
-    // the first row of a group never reads it.
-    assign write_state   = plan_load ? load_state[s] : next_state;
-    assign write_pending = update_key;
+    // Loads and rows never meet, because rows arrive only after the
+    // plan phase. A load leaves the pending key as it is, because the
+    // first row of a group never reads it.
+    assign write_state = plan_load ? load_state[s] : next_state;
 
     // Row stage: address and pair select
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        wr_valid[s]   <= 1'b0;
-        word[s]       <= '0;
-        data[s]       <= '0;
-        update_valid  <= 1'b0;
-        update_select <= '0;
-        update_state  <= '0;
-        update_full   <= 1'b0;
-        update_key    <= '0;
+        wr_valid[s] <= 1'b0;
+        word[s]     <= '0;
+        data[s]     <= '0;
       end else begin
         wr_valid[s] <= match_valid[s] && !row_full;
-        word[s]     <= row_state.address;
-        if (row_state.half) begin
-          data[s] <= {key, row_pending};
+        word[s]     <= read_state.address;
+        if (read_state.half) begin
+          data[s] <= {key, read_pending};
         end else begin
           data[s] <= {PAD_KEY, key};
         end
-        update_valid  <= match_valid[s];
-        update_select <= match_select[s];
-        update_state  <= row_state;
-        update_full   <= row_full;
-        update_key    <= key;
       end
     end
 
@@ -299,6 +271,6 @@ module lane_writer (
   assign fill_missing1 = fill_missing[1];
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(plan_load && (match_valid != '0 || g_side[0].update_valid || g_side[1].update_valid)));
+    !(plan_load && match_valid != '0));
 
 endmodule
