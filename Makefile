@@ -9,7 +9,7 @@ FLOW_HOME ?= /opt/orfs/flow
 include tools/checks.mk
 HANDOFF    = build/handoff
 
-.PHONY: synth-lane place-lane synth-top place-top ci signoff handoff cases lint
+.PHONY: synth-lane place-lane synth-top place-top ci signoff handoff cases test lint
 
 # --------------------------------------------------------------
 # Lane partition
@@ -72,6 +72,12 @@ handoff:
 # --------------------------------------------------------------
 cases:
 	python3 model/make_cases.py
+
+# Model unit tests and the testbench at both levels
+test:
+	python3 model/test_aggregator_model.py
+	signoff run signoff/aggregator.toml --only lock,design,bench -j 4 --out build/test/aggregator
+	signoff run signoff/lane.toml --only lock,design,bench -j 4 --out build/test/lane
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-fatal \
