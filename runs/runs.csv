@@ -4,3 +4,5 @@ top_r1,aggregator,placed,-428.5,-339346.9,21.8,149604,,9133.6,60320
 lane_r2,lane,placed,-88.2,-345.5,17.5,0,,12459.2,70407
 top_r2,aggregator,placed,-208.3,-86625.7,24.6,2018,,8812.2,63374
 lane_r3,lane,clock tree,25.4,0.0,23.1,0,,12874.4,73332
+top_r3,aggregator,placed,-182.8,-31926.3,18.0,2699,,8648.3,61236
+top_r3,aggregator,clock tree,-96.4,-4105.8,17.7,3666,,9455.3,64924
