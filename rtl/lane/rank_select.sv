@@ -113,9 +113,77 @@ module rank_select (
     end
   end
 
-  // Product stage, with F * (n - 1) in two parts. The product is made
-  // over two stages, because it missed the clock after placement when
-  // made in one. F = 32768 needs no case of its own at 16 bits.
+  // Product stage. F * (n - 1) is made over two stages, because it
+  // missed the clock after placement when made in one: its eleven
+  // partial products are reduced to a sum and a carry word and their
+  // low LOW_W bits are added here, and the capture stage adds the rest.
+  // The steps are written out as gates, because synthesis built the
+  // plain operators as ripple adders that missed the clock. F = 32768
+  // needs no case of its own at 16 bits.
+  localparam int PRODUCT_W = 27;
+  localparam int LOW_W     = 8;
+  localparam int HIGH_W    = PRODUCT_W - LOW_W;
+
+  typedef logic [PRODUCT_W-1:0] product_t;
+
+  function automatic product_t carry_out(product_t a, product_t b, product_t c);
+    return ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  // Partial products F * m[k] << k, reduced three to two in five levels
+  function automatic logic [1:0][PRODUCT_W-1:0] rank_terms(logic [15:0] f, logic [10:0] m);
+    product_t row [11];
+    product_t level1 [8];
+    product_t level2 [6];
+    product_t level3 [4];
+    product_t level4 [3];
+    for (int k = 0; k < 11; k++) begin
+      row[k] = m[k] ? product_t'(f) << k : '0;
+    end
+    for (int t = 0; t < 3; t++) begin
+      level1[2*t]     = row[3*t] ^ row[3*t+1] ^ row[3*t+2];
+      level1[2*t + 1] = carry_out(row[3*t], row[3*t+1], row[3*t+2]);
+    end
+    level1[6] = row[9];
+    level1[7] = row[10];
+    for (int t = 0; t < 2; t++) begin
+      level2[2*t]     = level1[3*t] ^ level1[3*t+1] ^ level1[3*t+2];
+      level2[2*t + 1] = carry_out(level1[3*t], level1[3*t+1], level1[3*t+2]);
+    end
+    level2[4] = level1[6];
+    level2[5] = level1[7];
+    for (int t = 0; t < 2; t++) begin
+      level3[2*t]     = level2[3*t] ^ level2[3*t+1] ^ level2[3*t+2];
+      level3[2*t + 1] = carry_out(level2[3*t], level2[3*t+1], level2[3*t+2]);
+    end
+    level4[0] = level3[0] ^ level3[1] ^ level3[2];
+    level4[1] = carry_out(level3[0], level3[1], level3[2]);
+    level4[2] = level3[3];
+    return {carry_out(level4[0], level4[1], level4[2]), level4[0] ^ level4[1] ^ level4[2]};
+  endfunction
+
+  // Prefix adder with a carry in, log2 levels of generate and
+  // propagate. The sum has a carry out above its top bit.
+  function automatic logic [HIGH_W:0] prefix_add(logic [HIGH_W-1:0] a, logic [HIGH_W-1:0] b, logic carry_in);
+    logic [HIGH_W:0] generate_bits;
+    logic [HIGH_W:0] propagate_bits;
+    logic [HIGH_W:0] generate_next;
+    logic [HIGH_W:0] propagate_next;
+    generate_bits  = {a & b, carry_in};
+    propagate_bits = {a | b, 1'b0};
+    for (int span = 1; span <= HIGH_W; span = span * 2) begin
+      generate_next  = generate_bits;
+      propagate_next = propagate_bits;
+      for (int i = span; i <= HIGH_W; i++) begin
+        generate_next[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i - span]);
+        propagate_next[i] = propagate_bits[i] & propagate_bits[i - span];
+      end
+      generate_bits  = generate_next;
+      propagate_bits = propagate_next;
+    end
+    return {1'b0, a ^ b} ^ generate_bits;
+  endfunction
+
   logic        s1_valid;
   logic        s1_first;
   logic        s1_last;
@@ -123,8 +191,19 @@ module rank_select (
   logic [15:0] s1_group;
   logic [3:0]  s1_status;
   logic        s1_nodata;
-  logic [20:0] s1_upper [FRACTIONS];
-  logic [21:0] s1_lower [FRACTIONS];
+  logic [LOW_W-1:0]  s1_low       [FRACTIONS];
+  logic              s1_low_carry [FRACTIONS];
+  logic [HIGH_W-1:0] s1_sum       [FRACTIONS];
+  logic [HIGH_W-1:0] s1_carry     [FRACTIONS];
+  product_t          terms        [FRACTIONS][2];
+  logic [LOW_W:0]    low_total    [FRACTIONS];
+
+  always_comb begin
+    for (int j = 0; j < FRACTIONS; j++) begin
+      {terms[j][1], terms[j][0]} = rank_terms(fraction[j], s0_count_less);
+      low_total[j] = {1'b0, terms[j][0][LOW_W-1:0]} + {1'b0, terms[j][1][LOW_W-1:0]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -136,8 +215,10 @@ module rank_select (
       s1_status <= '0;
       s1_nodata <= 1'b0;
       for (int j = 0; j < FRACTIONS; j++) begin
-        s1_upper[j] <= '0;
-        s1_lower[j] <= '0;
+        s1_low[j]       <= '0;
+        s1_low_carry[j] <= 1'b0;
+        s1_sum[j]       <= '0;
+        s1_carry[j]     <= '0;
       end
     end else if (!stall) begin
       s1_valid  <= s0_valid;
@@ -148,8 +229,10 @@ module rank_select (
       s1_status <= s0_status;
       s1_nodata <= s0_nodata;
       for (int j = 0; j < FRACTIONS; j++) begin
-        s1_upper[j] <= {5'd0, fraction[j]} * {16'd0, s0_count_less[10:6]};
-        s1_lower[j] <= {6'd0, fraction[j]} * {16'd0, s0_count_less[5:0]};
+        s1_low[j]       <= low_total[j][LOW_W-1:0];
+        s1_low_carry[j] <= low_total[j][LOW_W];
+        s1_sum[j]       <= terms[j][0][PRODUCT_W-1:LOW_W];
+        s1_carry[j]     <= terms[j][1][PRODUCT_W-1:LOW_W];
       end
     end
   end
@@ -188,7 +271,7 @@ module rank_select (
         s2_index <= s1_first ? 10'd0 : s2_index + 10'd1;
       end
       for (int j = 0; j < FRACTIONS; j++) begin
-        s2_product[j] <= 26'({s1_upper[j], 6'd0} + {4'd0, s1_lower[j]});
+        s2_product[j] <= 26'({prefix_add(s1_sum[j], s1_carry[j], s1_low_carry[j]), s1_low[j]});
       end
     end
   end
