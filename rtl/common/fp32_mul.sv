@@ -58,10 +58,39 @@ module fp32_mul (
   // Stage 2: sum, normalize by one place
   // ------------------------------------------------------------
 
-  // The 39-bit product lies in [2^37, 2^39)
-  logic [38:0] full_product;
+  // The 39-bit product lies in [2^37, 2^39). Its upper 31 bits are
+  // added by a prefix adder written out as gates, and the sticky bits
+  // are tested for zero without the carries, because synthesis built
+  // the plain sum as a ripple adder that missed the clock after
+  // placement. A + B is zero in its low n bits exactly when A ^ B
+  // equals (A | B) << 1 in them.
+  function automatic logic [30:0] prefix_add(logic [30:0] a, logic [30:0] b);
+    logic [30:0] generate_bits;
+    logic [30:0] propagate_bits;
+    logic [30:0] generate_next;
+    logic [30:0] propagate_next;
+    generate_bits  = a & b;
+    propagate_bits = a | b;
+    for (int span = 1; span < 31; span = span * 2) begin
+      generate_next  = generate_bits;
+      propagate_next = propagate_bits;
+      for (int i = span; i < 31; i++) begin
+        generate_next[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i - span]);
+        propagate_next[i] = propagate_bits[i] & propagate_bits[i - span];
+      end
+      generate_bits  = generate_next;
+      propagate_bits = propagate_next;
+    end
+    return (a ^ b) ^ (generate_bits << 1);
+  endfunction
 
-  assign full_product = {s1_high, 8'd0} + {7'd0, s1_low};
+  logic [38:0] full_product;
+  logic [30:0] upper_low;
+  logic [5:0]  middle_zero;
+
+  assign upper_low    = {7'd0, s1_low[31:8]};
+  assign full_product = {prefix_add(s1_high, upper_low), s1_low[7:0]};
+  assign middle_zero  = ~((s1_high[5:0] ^ upper_low[5:0]) ^ {s1_high[4:0] | upper_low[4:0], 1'b0});
 
   logic [22:0] s2_frac;
   logic        s2_guard;
@@ -86,12 +115,12 @@ module fp32_mul (
       if (full_product[38]) begin
         s2_frac   <= full_product[37:15];
         s2_guard  <= full_product[14];
-        s2_sticky <= full_product[13:0] != 14'd0;
+        s2_sticky <= middle_zero != '1 || s1_low[7:0] != '0;
         s2_exp    <= s1_exp + 10'd1;
       end else begin
         s2_frac   <= full_product[36:14];
         s2_guard  <= full_product[13];
-        s2_sticky <= full_product[12:0] != 13'd0;
+        s2_sticky <= middle_zero[4:0] != '1 || s1_low[7:0] != '0;
         s2_exp    <= s1_exp;
       end
       s2_sign <= s1_sign;
