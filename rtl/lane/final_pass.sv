@@ -87,9 +87,10 @@ module final_pass #(
   localparam logic [1:0] SOURCE_FINAL = 2'd2;
   localparam logic [1:0] SOURCE_COPY  = 2'd3;
 
-  // A group as the fetch pipeline sizes it, and as the queue holds it
-  // with its bases. Word counts that follow from one field by a
-  // rounding are left to the consumer.
+  // A group as the fetch pipeline sizes it, and as the queue holds it.
+  // Word counts that follow from one field by a rounding, and the
+  // region bases, which are running sums in plan order, are left to
+  // the consumers.
   typedef struct packed {
     logic [15:0] group;
     logic [1:0]  status;
@@ -117,16 +118,10 @@ module final_pass #(
     logic [10:0] new_count;
     logic [10:0] carry_count;
     logic [10:0] total;
-    logic [9:0]  side0_base;
     logic [9:0]  side0_words;
-    logic [9:0]  side1_base;
     logic [9:0]  side1_words;
-    logic [9:0]  carry_base;
-    logic [9:0]  stack_base;
     logic [9:0]  stack_words;
     logic [9:0]  low_words;
-    logic [9:0]  dest_base;
-    logic [9:0]  stage_base;
   } group_t;
 
   typedef struct packed {
@@ -315,7 +310,6 @@ module final_pass #(
   sized_t      split_group;
   logic        split_valid;
   logic [10:0] split_total;
-  logic [9:0]  split_out_words;
   logic [9:0]  split_stack_words;
   logic [9:0]  split_low_words;
 
@@ -327,14 +321,12 @@ module final_pass #(
       split_valid       <= 1'b0;
       split_group       <= '0;
       split_total       <= '0;
-      split_out_words   <= '0;
       split_stack_words <= '0;
       split_low_words   <= '0;
     end else begin
-      split_valid     <= total_valid;
-      split_group     <= total_group;
-      split_total     <= total_count;
-      split_out_words <= total_out_words;
+      split_valid <= total_valid;
+      split_group <= total_group;
+      split_total <= total_count;
       if (total_group.stored && !stack_excess[10]) begin
         split_stack_words <= stack_excess[9:0];
         split_low_words   <= total_out_words - stack_excess[9:0];
@@ -345,18 +337,10 @@ module final_pass #(
     end
   end
 
-  // Stage 5: running sums and the queue push
-  logic [9:0]  side0_next;
-  logic [10:0] side1_end;
-  logic [9:0]  carry_next;
-  logic [10:0] stack_top;
-  logic [9:0]  dest_next;
-  logic [9:0]  stage_next;
-  logic [9:0]  split_carry_words;
-  group_t      push_group;
+  // Stage 5: the queue push
+  group_t push_group;
 
-  assign fetch_push        = split_valid;
-  assign split_carry_words = 10'((split_group.carry_count + 11'd1) >> 1);
+  assign fetch_push = split_valid;
 
   always_comb begin
     push_group.group       = split_group.group;
@@ -370,34 +354,10 @@ module final_pass #(
     push_group.new_count   = split_group.new_count;
     push_group.carry_count = split_group.carry_count;
     push_group.total       = split_total;
-    push_group.side0_base  = side0_next;
     push_group.side0_words = split_group.side0_words;
-    push_group.side1_base  = 10'(side1_end - {1'b0, split_group.side1_words});
     push_group.side1_words = split_group.side1_words;
-    push_group.carry_base  = carry_next;
-    push_group.stack_base  = 10'(stack_top - {1'b0, split_stack_words});
     push_group.stack_words = split_stack_words;
     push_group.low_words   = split_low_words;
-    push_group.dest_base   = dest_next;
-    push_group.stage_base  = stage_next;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || walk_start) begin
-      side0_next <= walk_start ? carry_area : '0;
-      side1_end  <= 11'd1024;
-      carry_next <= '0;
-      stack_top  <= 11'd1024;
-      dest_next  <= '0;
-      stage_next <= '0;
-    end else if (fetch_push) begin
-      side0_next <= side0_next + split_group.side0_words;
-      side1_end  <= side1_end - {1'b0, split_group.side1_words};
-      carry_next <= carry_next + (split_group.carried ? split_carry_words : '0);
-      stack_top  <= stack_top - {1'b0, split_stack_words};
-      dest_next  <= dest_next + (split_group.reserve ? split_out_words : '0);
-      stage_next <= stage_next + split_low_words;
-    end
   end
 
   // ============================================================
@@ -472,8 +432,24 @@ module final_pass #(
   logic        reader_load;
   logic        reader_free;
   logic [10:0] reader_words;
+  logic [9:0]  reader_side0_base;
+  logic [10:0] reader_side1_end;
+  logic [9:0]  reader_side1_base;
 
-  assign reader_words = 11'(reader_group.side0_words) + 11'(reader_group.side1_words);
+  assign reader_words      = 11'(reader_group.side0_words) + 11'(reader_group.side1_words);
+  assign reader_side1_base = 10'(reader_side1_end - {1'b0, reader_group.side1_words});
+
+  // Region bases of the group that the reader takes next: side 0 upward
+  // from the end of the carry area, side 1 downward from word 1023
+  always_ff @(posedge clk) begin
+    if (!rst_n || walk_start) begin
+      reader_side0_base <= walk_start ? carry_area : '0;
+      reader_side1_end  <= 11'd1024;
+    end else if (reader_take) begin
+      reader_side0_base <= reader_side0_base + reader_group.side0_words;
+      reader_side1_end  <= reader_side1_end - {1'b0, reader_group.side1_words};
+    end
+  end
 
   assign reader_free = !reader_busy || (input_grant && input_last);
   assign reader_take = walk_mode == WALK_SORT && running && {1'b0, reader_ahead} < {1'b0, queue_level}
@@ -490,7 +466,7 @@ module final_pass #(
     .clk           (clk),
     .rst_n         (rst_n),
     .load          (reader_load),
-    .load_base     ({10'd0, reader_group.side1_base, reader_group.side0_base}),
+    .load_base     ({10'd0, reader_side1_base, reader_side0_base}),
     .load_length   ({11'd0, 1'b0, reader_group.side1_words, 1'b0, reader_group.side0_words}),
     .load_skip     ('0),
     .load_count    (reader_words),
@@ -1290,7 +1266,40 @@ module final_pass #(
   assign new_words        = 10'((head.new_count + 11'd1) >> 1);
   assign head_carry_words = 10'((head.carry_count + 11'd1) >> 1);
   assign head_out_words   = 10'((head.total + 11'd1) >> 1);
-  assign area_r_base   = {10'd0, head.side1_base, head.side0_base};
+
+  // Bases of the head group, running sums over the groups popped before
+  // it in plan order. Stored groups stack their shares downward from
+  // word 1023 and take carry-area and staging words in plan order.
+  logic [9:0]  head_side0_base;
+  logic [10:0] head_side1_end;
+  logic [9:0]  head_carry_base;
+  logic [10:0] head_stack_top;
+  logic [9:0]  head_dest_base;
+  logic [9:0]  head_stage_base;
+  logic [9:0]  head_side1_base;
+  logic [9:0]  head_stack_base;
+
+  assign head_side1_base = 10'(head_side1_end - {1'b0, head.side1_words});
+  assign head_stack_base = 10'(head_stack_top - {1'b0, head.stack_words});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || walk_start) begin
+      head_side0_base <= walk_start ? carry_area : '0;
+      head_side1_end  <= 11'd1024;
+      head_carry_base <= '0;
+      head_stack_top  <= 11'd1024;
+      head_dest_base  <= '0;
+      head_stage_base <= '0;
+    end else if (queue_pop) begin
+      head_side0_base <= head_side0_base + head.side0_words;
+      head_side1_end  <= head_side1_end - {1'b0, head.side1_words};
+      head_carry_base <= head_carry_base + (head.carried ? head_carry_words : '0);
+      head_stack_top  <= head_stack_top - {1'b0, head.stack_words};
+      head_dest_base  <= head_dest_base + (head.reserve ? head_out_words : '0);
+      head_stage_base <= head_stage_base + head.low_words;
+    end
+  end
+  assign area_r_base   = {10'd0, head_side1_base, head_side0_base};
   assign area_r_length = {11'd0, 1'b0, head.side1_words, 1'b0, head.side0_words};
   assign area_m_base   = {20'd0, merge_base};
   assign area_m_length = {22'd0, 1'b0, new_words};
@@ -1326,7 +1335,7 @@ module final_pass #(
     walker_b_length = walker_a_length;
     walker_b_skip   = run_offset + (run_keys >> 1);
     walker_b_count  = (job_b + 11'd1) >> 1;
-    walker_c_base   = head.carry_base;
+    walker_c_base   = head_carry_base;
     walker_c_count  = 11'(head_carry_words);
 
     case (back_state)
@@ -1393,11 +1402,11 @@ module final_pass #(
 
       BACK_COPY: begin
         if (walk_mode == WALK_STAGE) begin
-          walker_a_base   = {10'd0, head.carry_base, head.side0_base};
+          walker_a_base   = {10'd0, head_carry_base, head_side0_base};
           walker_a_length = {11'd0, 1'b0, head_carry_words, 1'b0, head.side0_words};
           walker_a_count  = 11'(head.low_words);
         end else begin
-          walker_a_base   = {10'd0, 10'(10'd512 + head.stage_base), head.stack_base};
+          walker_a_base   = {10'd0, 10'(10'd512 + head_stage_base), head_stack_base};
           walker_a_length = {11'd0, 1'b0, head.low_words, 1'b0, head.stack_words};
           walker_a_count  = 11'(head_out_words);
         end
@@ -1429,7 +1438,7 @@ module final_pass #(
     case (back_state)
       BACK_SMALL, BACK_FINAL: begin
         write_load   = head.stored;
-        write_base   = {head.carry_base, head.side0_base, head.stack_base};
+        write_base   = {head_carry_base, head_side0_base, head_stack_base};
         write_length = {1'b0, head_carry_words, 1'b0, head.side0_words, 1'b0, head.stack_words};
         write_count  = 11'(head_out_words);
       end
@@ -1442,7 +1451,7 @@ module final_pass #(
         write_load = 1'b1;
       end
       BACK_COPY: begin
-        write_base   = walk_mode == WALK_STAGE ? {20'd0, 10'(10'd512 + head.stage_base)} : {20'd0, head.dest_base};
+        write_base   = walk_mode == WALK_STAGE ? {20'd0, 10'(10'd512 + head_stage_base)} : {20'd0, head_dest_base};
         write_length = {22'd0, walk_mode == WALK_STAGE ? 11'(head.low_words) : 11'(head_out_words)};
         write_count  = write_length[0];
         write_load   = walker_a_load;
