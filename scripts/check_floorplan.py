@@ -24,7 +24,9 @@ FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 # --------------------------------------------------------------
 # Targets
 # --------------------------------------------------------------
-UTILIZATION = {"lane": (0.50, 0.62), "aggregator": (0.0, 0.85)}
+# The lane core is sized for 53%; placement moves it by a few points,
+# and RTL changes before the freeze by a few more.
+UTILIZATION = {"lane": (0.48, 0.58), "aggregator": (0.0, 0.85)}
 TOP_LAYER = {"lane": "M6", "aggregator": "M7"}
 MAX_CHANNEL_UM = 10.0
 KEEP_OUT_UM = 1.9
