@@ -349,38 +349,173 @@ module aggregator (
   logic [127:0] lane_row_group;
   logic [255:0] lane_row_key;
   logic [7:0]   lane_row_claim;
+  logic [7:0]   link_row_claim;
+  logic [7:0]   relay_row_claim;
+  logic [1:0]   relay_rst_n;
   logic [1:0]   unclaimed;
 
   scatter_router u_scatter (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .in_valid       (row_valid),
-    .in_group       (row_group),
-    .in_key         (row_key),
-    .lane_row_valid (lane_row_valid),
-    .lane_row_group (lane_row_group),
-    .lane_row_key   (lane_row_key),
-    .lane_row_claim (lane_row_claim),
-    .unclaimed      (unclaimed)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .broadcast_rst_n ({{2{relay_rst_n[1]}}, {2{relay_rst_n[0]}}}),
+    .in_valid        (row_valid),
+    .in_group        (row_group),
+    .in_key          (row_key),
+    .lane_row_valid  (lane_row_valid),
+    .lane_row_group  (lane_row_group),
+    .lane_row_key    (lane_row_key),
+    .lane_row_claim  (relay_row_claim),
+    .unclaimed       (unclaimed)
   );
 
   // ------------------------------------------------------------
-  // Lanes
+  // Relays
   // ------------------------------------------------------------
-  logic         lane_plan_clear;
+  // Every lane port passes two register stages on its way along the
+  // band: a relay for each pair of lanes and a link above each lane.
+  // The lane's reset takes the same two stages as its plan and
+  // configuration. The row path takes none.
+  logic         lane_clear;
   logic         plan_final;
   logic [63:0]  cfg_fraction;
   logic [2:0]   cfg_count;
-  logic [3:0]   lane_result_valid;
-  logic [3:0]   lane_result_ready;
-  logic [255:0] lane_result_data;
-  logic [87:0]  lane_result_user;
-  logic [3:0]   lane_result_last;
-  logic [3:0]   lane_idle;
   logic         bist_start;
-  logic [3:0]   lane_bist_done;
-  logic [19:0]  lane_bist_fail;
-  logic [151:0] lane_bist_fail_addr;
+  logic [1:0]   relay_plan_clear;
+  logic [1:0]   relay_plan_final;
+  logic [1:0]   relay_bist_start;
+  logic [127:0] relay_cfg_fraction;
+  logic [5:0]   relay_cfg_count;
+  logic [3:0]   relay_plan_load;
+  logic [63:0]  relay_plan_group;
+  logic [43:0]  relay_plan_count0;
+  logic [43:0]  relay_plan_count1;
+  logic [3:0]   relay_plan_carried;
+  logic [43:0]  relay_plan_carry_count;
+  logic [3:0]   relay_plan_continue;
+  logic [7:0]   relay_plan_status;
+  logic [3:0]   link_bist_done;
+  logic [19:0]  link_bist_fail;
+  logic [151:0] link_bist_fail_addr;
+  logic [3:0]   relay_bist_done;
+  logic [19:0]  relay_bist_fail;
+  logic [151:0] relay_bist_fail_addr;
+
+  // The lane tables are also cleared when MBIST ends
+  assign lane_clear = plan_clear || table_clear;
+
+  link_relay u_relay_west (
+    .clk                  (clk),
+    .rst_n                (core_rst_n),
+    .reset_out_n          (relay_rst_n[0]),
+    .plan_clear           (lane_clear),
+    .plan_final           (plan_final),
+    .bist_start           (bist_start),
+    .cfg_fraction         (cfg_fraction),
+    .cfg_count            (cfg_count),
+    .plan_clear_out       (relay_plan_clear[0]),
+    .plan_final_out       (relay_plan_final[0]),
+    .bist_start_out       (relay_bist_start[0]),
+    .cfg_fraction_out     (relay_cfg_fraction[63:0]),
+    .cfg_count_out        (relay_cfg_count[2:0]),
+    .plan_load            (plan_load[1:0]),
+    .plan_group           (plan_group[31:0]),
+    .plan_count0          (plan_count0[21:0]),
+    .plan_count1          (plan_count1[21:0]),
+    .plan_carried         (plan_carried[1:0]),
+    .plan_carry_count     (plan_carry_count[21:0]),
+    .plan_continue        (plan_continue[1:0]),
+    .plan_status          (plan_status[3:0]),
+    .plan_load_out        (relay_plan_load[1:0]),
+    .plan_group_out       (relay_plan_group[31:0]),
+    .plan_count0_out      (relay_plan_count0[21:0]),
+    .plan_count1_out      (relay_plan_count1[21:0]),
+    .plan_carried_out     (relay_plan_carried[1:0]),
+    .plan_carry_count_out (relay_plan_carry_count[21:0]),
+    .plan_continue_out    (relay_plan_continue[1:0]),
+    .plan_status_out      (relay_plan_status[3:0]),
+    .row_claim            (link_row_claim[3:0]),
+    .bist_done            (link_bist_done[1:0]),
+    .bist_fail            (link_bist_fail[9:0]),
+    .bist_fail_addr       (link_bist_fail_addr[75:0]),
+    .row_claim_out        (relay_row_claim[3:0]),
+    .bist_done_out        (relay_bist_done[1:0]),
+    .bist_fail_out        (relay_bist_fail[9:0]),
+    .bist_fail_addr_out   (relay_bist_fail_addr[75:0])
+  );
+
+  link_relay u_relay_east (
+    .clk                  (clk),
+    .rst_n                (core_rst_n),
+    .reset_out_n          (relay_rst_n[1]),
+    .plan_clear           (lane_clear),
+    .plan_final           (plan_final),
+    .bist_start           (bist_start),
+    .cfg_fraction         (cfg_fraction),
+    .cfg_count            (cfg_count),
+    .plan_clear_out       (relay_plan_clear[1]),
+    .plan_final_out       (relay_plan_final[1]),
+    .bist_start_out       (relay_bist_start[1]),
+    .cfg_fraction_out     (relay_cfg_fraction[127:64]),
+    .cfg_count_out        (relay_cfg_count[5:3]),
+    .plan_load            (plan_load[3:2]),
+    .plan_group           (plan_group[63:32]),
+    .plan_count0          (plan_count0[43:22]),
+    .plan_count1          (plan_count1[43:22]),
+    .plan_carried         (plan_carried[3:2]),
+    .plan_carry_count     (plan_carry_count[43:22]),
+    .plan_continue        (plan_continue[3:2]),
+    .plan_status          (plan_status[7:4]),
+    .plan_load_out        (relay_plan_load[3:2]),
+    .plan_group_out       (relay_plan_group[63:32]),
+    .plan_count0_out      (relay_plan_count0[43:22]),
+    .plan_count1_out      (relay_plan_count1[43:22]),
+    .plan_carried_out     (relay_plan_carried[3:2]),
+    .plan_carry_count_out (relay_plan_carry_count[43:22]),
+    .plan_continue_out    (relay_plan_continue[3:2]),
+    .plan_status_out      (relay_plan_status[7:4]),
+    .row_claim            (link_row_claim[7:4]),
+    .bist_done            (link_bist_done[3:2]),
+    .bist_fail            (link_bist_fail[19:10]),
+    .bist_fail_addr       (link_bist_fail_addr[151:76]),
+    .row_claim_out        (relay_row_claim[7:4]),
+    .bist_done_out        (relay_bist_done[3:2]),
+    .bist_fail_out        (relay_bist_fail[19:10]),
+    .bist_fail_addr_out   (relay_bist_fail_addr[151:76])
+  );
+
+  // ------------------------------------------------------------
+  // Lane links and lanes
+  // ------------------------------------------------------------
+  // The result chain runs from link 0 at the west end through each link
+  // to the egress. Entry l of the chain arrays is the input of link l,
+  // and entry 4 is the egress's input.
+  logic [3:0]       lane_rst_n;
+  logic [3:0]       lane_plan_clear;
+  logic [3:0]       lane_plan_load;
+  logic [63:0]      lane_plan_group;
+  logic [43:0]      lane_plan_count0;
+  logic [43:0]      lane_plan_count1;
+  logic [3:0]       lane_plan_carried;
+  logic [43:0]      lane_plan_carry_count;
+  logic [3:0]       lane_plan_continue;
+  logic [7:0]       lane_plan_status;
+  logic [3:0]       lane_plan_final;
+  logic [255:0]     lane_cfg_fraction;
+  logic [11:0]      lane_cfg_count;
+  logic [3:0]       lane_bist_start;
+  logic [3:0]       lane_result_valid;
+  logic [3:0]       lane_result_ready;
+  logic [255:0]     lane_result_data;
+  logic [87:0]      lane_result_user;
+  logic [3:0]       lane_result_last;
+  logic [3:0]       lane_idle;
+  logic [3:0]       lane_bist_done;
+  logic [19:0]      lane_bist_fail;
+  logic [151:0]     lane_bist_fail_addr;
+  logic [4:0]       chain_valid;
+  logic [4:0]       chain_ready;
+  logic [4:0][88:0] chain_beat;
+  logic [4:0]       chain_idle;
 
   // Chains are stitched by the layout flow, which replaces these ties
   /* verilator lint_off UNUSEDSIGNAL */
@@ -389,35 +524,92 @@ module aggregator (
 
   assign scan_out = 8'h00;
 
-  // The lane tables are also cleared when MBIST ends
-  assign lane_plan_clear = plan_clear || table_clear;
+  assign chain_valid[0] = 1'b0;
+  assign chain_beat[0]  = '0;
+  assign chain_idle[0]  = 1'b1;
+
+  lane_link #(
+    .LANE (0)
+  ) u_link0 (
+    .clk                 (clk),
+    .reset_in_n          (relay_rst_n[0]),
+    .lane_rst_n          (lane_rst_n[0]),
+    .plan_clear_in       (relay_plan_clear[0]),
+    .plan_load_in        (relay_plan_load[0]),
+    .plan_group_in       (relay_plan_group[15:0]),
+    .plan_count0_in      (relay_plan_count0[10:0]),
+    .plan_count1_in      (relay_plan_count1[10:0]),
+    .plan_carried_in     (relay_plan_carried[0]),
+    .plan_carry_count_in (relay_plan_carry_count[10:0]),
+    .plan_continue_in    (relay_plan_continue[0]),
+    .plan_status_in      (relay_plan_status[1:0]),
+    .plan_final_in       (relay_plan_final[0]),
+    .cfg_fraction_in     (relay_cfg_fraction[63:0]),
+    .cfg_count_in        (relay_cfg_count[2:0]),
+    .bist_start_in       (relay_bist_start[0]),
+    .plan_clear          (lane_plan_clear[0]),
+    .plan_load           (lane_plan_load[0]),
+    .plan_group          (lane_plan_group[15:0]),
+    .plan_count0         (lane_plan_count0[10:0]),
+    .plan_count1         (lane_plan_count1[10:0]),
+    .plan_carried        (lane_plan_carried[0]),
+    .plan_carry_count    (lane_plan_carry_count[10:0]),
+    .plan_continue       (lane_plan_continue[0]),
+    .plan_status         (lane_plan_status[1:0]),
+    .plan_final          (lane_plan_final[0]),
+    .cfg_fraction        (lane_cfg_fraction[63:0]),
+    .cfg_count           (lane_cfg_count[2:0]),
+    .bist_start          (lane_bist_start[0]),
+    .row_claim           (lane_row_claim[1:0]),
+    .bist_done           (lane_bist_done[0]),
+    .bist_fail           (lane_bist_fail[4:0]),
+    .bist_fail_addr      (lane_bist_fail_addr[37:0]),
+    .row_claim_out       (link_row_claim[1:0]),
+    .bist_done_out       (link_bist_done[0]),
+    .bist_fail_out       (link_bist_fail[4:0]),
+    .bist_fail_addr_out  (link_bist_fail_addr[37:0]),
+    .result_valid        (lane_result_valid[0]),
+    .result_ready        (lane_result_ready[0]),
+    .result_data         (lane_result_data[63:0]),
+    .result_user         (lane_result_user[21:0]),
+    .result_last         (lane_result_last[0]),
+    .lane_idle           (lane_idle[0]),
+    .chain_in_valid      (chain_valid[0]),
+    .chain_in_ready      (chain_ready[0]),
+    .chain_in_beat       (chain_beat[0]),
+    .chain_in_idle       (chain_idle[0]),
+    .chain_out_valid     (chain_valid[1]),
+    .chain_out_ready     (chain_ready[1]),
+    .chain_out_beat      (chain_beat[1]),
+    .chain_out_idle      (chain_idle[1])
+  );
 
   lane u_lane0 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (lane_rst_n[0]),
     .row_valid        (lane_row_valid[1:0]),
     .row_group        (lane_row_group[31:0]),
     .row_key          (lane_row_key[63:0]),
     .row_claim        (lane_row_claim[1:0]),
-    .plan_clear       (lane_plan_clear),
-    .plan_load        (plan_load[0]),
-    .plan_group       (plan_group[15:0]),
-    .plan_count0      (plan_count0[10:0]),
-    .plan_count1      (plan_count1[10:0]),
-    .plan_carried     (plan_carried[0]),
-    .plan_carry_count (plan_carry_count[10:0]),
-    .plan_continue    (plan_continue[0]),
-    .plan_status      (plan_status[1:0]),
-    .plan_final       (plan_final),
-    .cfg_fraction     (cfg_fraction),
-    .cfg_count        (cfg_count),
+    .plan_clear       (lane_plan_clear[0]),
+    .plan_load        (lane_plan_load[0]),
+    .plan_group       (lane_plan_group[15:0]),
+    .plan_count0      (lane_plan_count0[10:0]),
+    .plan_count1      (lane_plan_count1[10:0]),
+    .plan_carried     (lane_plan_carried[0]),
+    .plan_carry_count (lane_plan_carry_count[10:0]),
+    .plan_continue    (lane_plan_continue[0]),
+    .plan_status      (lane_plan_status[1:0]),
+    .plan_final       (lane_plan_final[0]),
+    .cfg_fraction     (lane_cfg_fraction[63:0]),
+    .cfg_count        (lane_cfg_count[2:0]),
     .result_valid     (lane_result_valid[0]),
     .result_ready     (lane_result_ready[0]),
     .result_data      (lane_result_data[63:0]),
     .result_user      (lane_result_user[21:0]),
     .result_last      (lane_result_last[0]),
     .lane_idle        (lane_idle[0]),
-    .bist_start       (bist_start),
+    .bist_start       (lane_bist_start[0]),
     .bist_done        (lane_bist_done[0]),
     .bist_fail        (lane_bist_fail[4:0]),
     .bist_fail_addr   (lane_bist_fail_addr[37:0]),
@@ -427,32 +619,88 @@ module aggregator (
     .scan_out         (lane_scan_out[3:0])
   );
 
+  lane_link #(
+    .LANE (1)
+  ) u_link1 (
+    .clk                 (clk),
+    .reset_in_n          (relay_rst_n[0]),
+    .lane_rst_n          (lane_rst_n[1]),
+    .plan_clear_in       (relay_plan_clear[0]),
+    .plan_load_in        (relay_plan_load[1]),
+    .plan_group_in       (relay_plan_group[31:16]),
+    .plan_count0_in      (relay_plan_count0[21:11]),
+    .plan_count1_in      (relay_plan_count1[21:11]),
+    .plan_carried_in     (relay_plan_carried[1]),
+    .plan_carry_count_in (relay_plan_carry_count[21:11]),
+    .plan_continue_in    (relay_plan_continue[1]),
+    .plan_status_in      (relay_plan_status[3:2]),
+    .plan_final_in       (relay_plan_final[0]),
+    .cfg_fraction_in     (relay_cfg_fraction[63:0]),
+    .cfg_count_in        (relay_cfg_count[2:0]),
+    .bist_start_in       (relay_bist_start[0]),
+    .plan_clear          (lane_plan_clear[1]),
+    .plan_load           (lane_plan_load[1]),
+    .plan_group          (lane_plan_group[31:16]),
+    .plan_count0         (lane_plan_count0[21:11]),
+    .plan_count1         (lane_plan_count1[21:11]),
+    .plan_carried        (lane_plan_carried[1]),
+    .plan_carry_count    (lane_plan_carry_count[21:11]),
+    .plan_continue       (lane_plan_continue[1]),
+    .plan_status         (lane_plan_status[3:2]),
+    .plan_final          (lane_plan_final[1]),
+    .cfg_fraction        (lane_cfg_fraction[127:64]),
+    .cfg_count           (lane_cfg_count[5:3]),
+    .bist_start          (lane_bist_start[1]),
+    .row_claim           (lane_row_claim[3:2]),
+    .bist_done           (lane_bist_done[1]),
+    .bist_fail           (lane_bist_fail[9:5]),
+    .bist_fail_addr      (lane_bist_fail_addr[75:38]),
+    .row_claim_out       (link_row_claim[3:2]),
+    .bist_done_out       (link_bist_done[1]),
+    .bist_fail_out       (link_bist_fail[9:5]),
+    .bist_fail_addr_out  (link_bist_fail_addr[75:38]),
+    .result_valid        (lane_result_valid[1]),
+    .result_ready        (lane_result_ready[1]),
+    .result_data         (lane_result_data[127:64]),
+    .result_user         (lane_result_user[43:22]),
+    .result_last         (lane_result_last[1]),
+    .lane_idle           (lane_idle[1]),
+    .chain_in_valid      (chain_valid[1]),
+    .chain_in_ready      (chain_ready[1]),
+    .chain_in_beat       (chain_beat[1]),
+    .chain_in_idle       (chain_idle[1]),
+    .chain_out_valid     (chain_valid[2]),
+    .chain_out_ready     (chain_ready[2]),
+    .chain_out_beat      (chain_beat[2]),
+    .chain_out_idle      (chain_idle[2])
+  );
+
   lane u_lane1 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (lane_rst_n[1]),
     .row_valid        (lane_row_valid[3:2]),
     .row_group        (lane_row_group[63:32]),
     .row_key          (lane_row_key[127:64]),
     .row_claim        (lane_row_claim[3:2]),
-    .plan_clear       (lane_plan_clear),
-    .plan_load        (plan_load[1]),
-    .plan_group       (plan_group[31:16]),
-    .plan_count0      (plan_count0[21:11]),
-    .plan_count1      (plan_count1[21:11]),
-    .plan_carried     (plan_carried[1]),
-    .plan_carry_count (plan_carry_count[21:11]),
-    .plan_continue    (plan_continue[1]),
-    .plan_status      (plan_status[3:2]),
-    .plan_final       (plan_final),
-    .cfg_fraction     (cfg_fraction),
-    .cfg_count        (cfg_count),
+    .plan_clear       (lane_plan_clear[1]),
+    .plan_load        (lane_plan_load[1]),
+    .plan_group       (lane_plan_group[31:16]),
+    .plan_count0      (lane_plan_count0[21:11]),
+    .plan_count1      (lane_plan_count1[21:11]),
+    .plan_carried     (lane_plan_carried[1]),
+    .plan_carry_count (lane_plan_carry_count[21:11]),
+    .plan_continue    (lane_plan_continue[1]),
+    .plan_status      (lane_plan_status[3:2]),
+    .plan_final       (lane_plan_final[1]),
+    .cfg_fraction     (lane_cfg_fraction[127:64]),
+    .cfg_count        (lane_cfg_count[5:3]),
     .result_valid     (lane_result_valid[1]),
     .result_ready     (lane_result_ready[1]),
     .result_data      (lane_result_data[127:64]),
     .result_user      (lane_result_user[43:22]),
     .result_last      (lane_result_last[1]),
     .lane_idle        (lane_idle[1]),
-    .bist_start       (bist_start),
+    .bist_start       (lane_bist_start[1]),
     .bist_done        (lane_bist_done[1]),
     .bist_fail        (lane_bist_fail[9:5]),
     .bist_fail_addr   (lane_bist_fail_addr[75:38]),
@@ -462,32 +710,88 @@ module aggregator (
     .scan_out         (lane_scan_out[7:4])
   );
 
+  lane_link #(
+    .LANE (2)
+  ) u_link2 (
+    .clk                 (clk),
+    .reset_in_n          (relay_rst_n[1]),
+    .lane_rst_n          (lane_rst_n[2]),
+    .plan_clear_in       (relay_plan_clear[1]),
+    .plan_load_in        (relay_plan_load[2]),
+    .plan_group_in       (relay_plan_group[47:32]),
+    .plan_count0_in      (relay_plan_count0[32:22]),
+    .plan_count1_in      (relay_plan_count1[32:22]),
+    .plan_carried_in     (relay_plan_carried[2]),
+    .plan_carry_count_in (relay_plan_carry_count[32:22]),
+    .plan_continue_in    (relay_plan_continue[2]),
+    .plan_status_in      (relay_plan_status[5:4]),
+    .plan_final_in       (relay_plan_final[1]),
+    .cfg_fraction_in     (relay_cfg_fraction[127:64]),
+    .cfg_count_in        (relay_cfg_count[5:3]),
+    .bist_start_in       (relay_bist_start[1]),
+    .plan_clear          (lane_plan_clear[2]),
+    .plan_load           (lane_plan_load[2]),
+    .plan_group          (lane_plan_group[47:32]),
+    .plan_count0         (lane_plan_count0[32:22]),
+    .plan_count1         (lane_plan_count1[32:22]),
+    .plan_carried        (lane_plan_carried[2]),
+    .plan_carry_count    (lane_plan_carry_count[32:22]),
+    .plan_continue       (lane_plan_continue[2]),
+    .plan_status         (lane_plan_status[5:4]),
+    .plan_final          (lane_plan_final[2]),
+    .cfg_fraction        (lane_cfg_fraction[191:128]),
+    .cfg_count           (lane_cfg_count[8:6]),
+    .bist_start          (lane_bist_start[2]),
+    .row_claim           (lane_row_claim[5:4]),
+    .bist_done           (lane_bist_done[2]),
+    .bist_fail           (lane_bist_fail[14:10]),
+    .bist_fail_addr      (lane_bist_fail_addr[113:76]),
+    .row_claim_out       (link_row_claim[5:4]),
+    .bist_done_out       (link_bist_done[2]),
+    .bist_fail_out       (link_bist_fail[14:10]),
+    .bist_fail_addr_out  (link_bist_fail_addr[113:76]),
+    .result_valid        (lane_result_valid[2]),
+    .result_ready        (lane_result_ready[2]),
+    .result_data         (lane_result_data[191:128]),
+    .result_user         (lane_result_user[65:44]),
+    .result_last         (lane_result_last[2]),
+    .lane_idle           (lane_idle[2]),
+    .chain_in_valid      (chain_valid[2]),
+    .chain_in_ready      (chain_ready[2]),
+    .chain_in_beat       (chain_beat[2]),
+    .chain_in_idle       (chain_idle[2]),
+    .chain_out_valid     (chain_valid[3]),
+    .chain_out_ready     (chain_ready[3]),
+    .chain_out_beat      (chain_beat[3]),
+    .chain_out_idle      (chain_idle[3])
+  );
+
   lane u_lane2 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (lane_rst_n[2]),
     .row_valid        (lane_row_valid[5:4]),
     .row_group        (lane_row_group[95:64]),
     .row_key          (lane_row_key[191:128]),
     .row_claim        (lane_row_claim[5:4]),
-    .plan_clear       (lane_plan_clear),
-    .plan_load        (plan_load[2]),
-    .plan_group       (plan_group[47:32]),
-    .plan_count0      (plan_count0[32:22]),
-    .plan_count1      (plan_count1[32:22]),
-    .plan_carried     (plan_carried[2]),
-    .plan_carry_count (plan_carry_count[32:22]),
-    .plan_continue    (plan_continue[2]),
-    .plan_status      (plan_status[5:4]),
-    .plan_final       (plan_final),
-    .cfg_fraction     (cfg_fraction),
-    .cfg_count        (cfg_count),
+    .plan_clear       (lane_plan_clear[2]),
+    .plan_load        (lane_plan_load[2]),
+    .plan_group       (lane_plan_group[47:32]),
+    .plan_count0      (lane_plan_count0[32:22]),
+    .plan_count1      (lane_plan_count1[32:22]),
+    .plan_carried     (lane_plan_carried[2]),
+    .plan_carry_count (lane_plan_carry_count[32:22]),
+    .plan_continue    (lane_plan_continue[2]),
+    .plan_status      (lane_plan_status[5:4]),
+    .plan_final       (lane_plan_final[2]),
+    .cfg_fraction     (lane_cfg_fraction[191:128]),
+    .cfg_count        (lane_cfg_count[8:6]),
     .result_valid     (lane_result_valid[2]),
     .result_ready     (lane_result_ready[2]),
     .result_data      (lane_result_data[191:128]),
     .result_user      (lane_result_user[65:44]),
     .result_last      (lane_result_last[2]),
     .lane_idle        (lane_idle[2]),
-    .bist_start       (bist_start),
+    .bist_start       (lane_bist_start[2]),
     .bist_done        (lane_bist_done[2]),
     .bist_fail        (lane_bist_fail[14:10]),
     .bist_fail_addr   (lane_bist_fail_addr[113:76]),
@@ -497,32 +801,88 @@ module aggregator (
     .scan_out         (lane_scan_out[11:8])
   );
 
+  lane_link #(
+    .LANE (3)
+  ) u_link3 (
+    .clk                 (clk),
+    .reset_in_n          (relay_rst_n[1]),
+    .lane_rst_n          (lane_rst_n[3]),
+    .plan_clear_in       (relay_plan_clear[1]),
+    .plan_load_in        (relay_plan_load[3]),
+    .plan_group_in       (relay_plan_group[63:48]),
+    .plan_count0_in      (relay_plan_count0[43:33]),
+    .plan_count1_in      (relay_plan_count1[43:33]),
+    .plan_carried_in     (relay_plan_carried[3]),
+    .plan_carry_count_in (relay_plan_carry_count[43:33]),
+    .plan_continue_in    (relay_plan_continue[3]),
+    .plan_status_in      (relay_plan_status[7:6]),
+    .plan_final_in       (relay_plan_final[1]),
+    .cfg_fraction_in     (relay_cfg_fraction[127:64]),
+    .cfg_count_in        (relay_cfg_count[5:3]),
+    .bist_start_in       (relay_bist_start[1]),
+    .plan_clear          (lane_plan_clear[3]),
+    .plan_load           (lane_plan_load[3]),
+    .plan_group          (lane_plan_group[63:48]),
+    .plan_count0         (lane_plan_count0[43:33]),
+    .plan_count1         (lane_plan_count1[43:33]),
+    .plan_carried        (lane_plan_carried[3]),
+    .plan_carry_count    (lane_plan_carry_count[43:33]),
+    .plan_continue       (lane_plan_continue[3]),
+    .plan_status         (lane_plan_status[7:6]),
+    .plan_final          (lane_plan_final[3]),
+    .cfg_fraction        (lane_cfg_fraction[255:192]),
+    .cfg_count           (lane_cfg_count[11:9]),
+    .bist_start          (lane_bist_start[3]),
+    .row_claim           (lane_row_claim[7:6]),
+    .bist_done           (lane_bist_done[3]),
+    .bist_fail           (lane_bist_fail[19:15]),
+    .bist_fail_addr      (lane_bist_fail_addr[151:114]),
+    .row_claim_out       (link_row_claim[7:6]),
+    .bist_done_out       (link_bist_done[3]),
+    .bist_fail_out       (link_bist_fail[19:15]),
+    .bist_fail_addr_out  (link_bist_fail_addr[151:114]),
+    .result_valid        (lane_result_valid[3]),
+    .result_ready        (lane_result_ready[3]),
+    .result_data         (lane_result_data[255:192]),
+    .result_user         (lane_result_user[87:66]),
+    .result_last         (lane_result_last[3]),
+    .lane_idle           (lane_idle[3]),
+    .chain_in_valid      (chain_valid[3]),
+    .chain_in_ready      (chain_ready[3]),
+    .chain_in_beat       (chain_beat[3]),
+    .chain_in_idle       (chain_idle[3]),
+    .chain_out_valid     (chain_valid[4]),
+    .chain_out_ready     (chain_ready[4]),
+    .chain_out_beat      (chain_beat[4]),
+    .chain_out_idle      (chain_idle[4])
+  );
+
   lane u_lane3 (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (lane_rst_n[3]),
     .row_valid        (lane_row_valid[7:6]),
     .row_group        (lane_row_group[127:96]),
     .row_key          (lane_row_key[255:192]),
     .row_claim        (lane_row_claim[7:6]),
-    .plan_clear       (lane_plan_clear),
-    .plan_load        (plan_load[3]),
-    .plan_group       (plan_group[63:48]),
-    .plan_count0      (plan_count0[43:33]),
-    .plan_count1      (plan_count1[43:33]),
-    .plan_carried     (plan_carried[3]),
-    .plan_carry_count (plan_carry_count[43:33]),
-    .plan_continue    (plan_continue[3]),
-    .plan_status      (plan_status[7:6]),
-    .plan_final       (plan_final),
-    .cfg_fraction     (cfg_fraction),
-    .cfg_count        (cfg_count),
+    .plan_clear       (lane_plan_clear[3]),
+    .plan_load        (lane_plan_load[3]),
+    .plan_group       (lane_plan_group[63:48]),
+    .plan_count0      (lane_plan_count0[43:33]),
+    .plan_count1      (lane_plan_count1[43:33]),
+    .plan_carried     (lane_plan_carried[3]),
+    .plan_carry_count (lane_plan_carry_count[43:33]),
+    .plan_continue    (lane_plan_continue[3]),
+    .plan_status      (lane_plan_status[7:6]),
+    .plan_final       (lane_plan_final[3]),
+    .cfg_fraction     (lane_cfg_fraction[255:192]),
+    .cfg_count        (lane_cfg_count[11:9]),
     .result_valid     (lane_result_valid[3]),
     .result_ready     (lane_result_ready[3]),
     .result_data      (lane_result_data[255:192]),
     .result_user      (lane_result_user[87:66]),
     .result_last      (lane_result_last[3]),
     .lane_idle        (lane_idle[3]),
-    .bist_start       (bist_start),
+    .bist_start       (lane_bist_start[3]),
     .bist_done        (lane_bist_done[3]),
     .bist_fail        (lane_bist_fail[19:15]),
     .bist_fail_addr   (lane_bist_fail_addr[151:114]),
@@ -535,30 +895,31 @@ module aggregator (
   // ------------------------------------------------------------
   // Result port
   // ------------------------------------------------------------
+  // The egress sits at the east end beside link 3 and takes the east
+  // relay's reset.
   logic [2:0] result_count;
   logic [2:0] status_seen;
   logic       egress_idle;
 
   result_egress u_egress (
-    .clk               (clk),
-    .rst_n             (core_rst_n),
-    .port_enable       (core_port_enable),
-    .lane_result_valid (lane_result_valid),
-    .lane_result_ready (lane_result_ready),
-    .lane_result_data  (lane_result_data),
-    .lane_result_user  (lane_result_user),
-    .lane_result_last  (lane_result_last),
-    .unplaced_valid    (unplaced_valid),
-    .unplaced_ready    (unplaced_ready),
-    .unplaced_group    (unplaced_group),
-    .fraction_count    (result_count),
-    .m_results_tvalid  (m_results_tvalid),
-    .m_results_tready  (m_results_tready),
-    .m_results_tdata   (m_results_tdata),
-    .m_results_tuser   (m_results_tuser),
-    .m_results_tlast   (m_results_tlast),
-    .status_seen       (status_seen),
-    .idle              (egress_idle)
+    .clk              (clk),
+    .rst_n            (relay_rst_n[1]),
+    .port_enable      (core_port_enable),
+    .chain_valid      (chain_valid[4]),
+    .chain_ready      (chain_ready[4]),
+    .chain_beat       (chain_beat[4]),
+    .chain_idle       (chain_idle[4]),
+    .unplaced_valid   (unplaced_valid),
+    .unplaced_ready   (unplaced_ready),
+    .unplaced_group   (unplaced_group),
+    .fraction_count   (result_count),
+    .m_results_tvalid (m_results_tvalid),
+    .m_results_tready (m_results_tready),
+    .m_results_tdata  (m_results_tdata),
+    .m_results_tuser  (m_results_tuser),
+    .m_results_tlast  (m_results_tlast),
+    .status_seen      (status_seen),
+    .idle             (egress_idle)
   );
 
   // ------------------------------------------------------------
@@ -652,9 +1013,9 @@ module aggregator (
     .carry_addr          (carry_bist_addr),
     .carry_wdata         (carry_bist_wdata),
     .carry_rdata         (carry_read_data),
-    .lane_bist_done      (lane_bist_done),
-    .lane_bist_fail      (lane_bist_fail),
-    .lane_bist_fail_addr (lane_bist_fail_addr),
+    .lane_bist_done      (relay_bist_done),
+    .lane_bist_fail      (relay_bist_fail),
+    .lane_bist_fail_addr (relay_bist_fail_addr),
     .mbist_done          (mbist_done),
     .mbist_running       (mbist_running),
     .mbist_record        (mbist_record)
@@ -675,7 +1036,6 @@ module aggregator (
     .counter_idle  (counter_idle),
     .plan_start    (plan_start),
     .plan_done     (plan_done),
-    .lane_idle     (lane_idle),
     .egress_idle   (egress_idle),
     .plan_final    (plan_final),
     .table_clear   (table_clear),

@@ -21,7 +21,6 @@ module batch_sequencer (
   input  logic        plan_done,
 
   // Lanes and result port
-  input  logic [3:0]  lane_idle,
   input  logic        egress_idle,
   output logic        plan_final,
   output logic        table_clear,
@@ -166,26 +165,41 @@ module batch_sequencer (
   // ------------------------------------------------------------
   // Back phases: final pass and results
   // ------------------------------------------------------------
-  // Lanes drop lane_idle two cycles after a plan load, and a lane with
-  // no group stays idle, so the hold-off covers only the lanes' port
-  // registers and the result queue's idle flag.
-  logic [2:0] back_holdoff;
+  // egress_idle covers the lanes, the result chain and the egress, and
+  // is registered once more here. A lane drops its idle two cycles after
+  // a plan load reaches it, long before plan_final, yet the hold-off of
+  // ten cycles spans a whole round trip from plan_final: two for the
+  // relay and lane link, two for the lane's port register and idle
+  // flag, four for the links of the chain, and one each for the egress
+  // and the register here.
+  localparam logic [3:0] BACK_HOLDOFF = 4'd10;
+
+  logic [3:0] back_holdoff;
+  logic       results_idle;
   logic       back_drained;
 
-  assign back_drained = back_holdoff == 3'd0 && &lane_idle && egress_idle;
+  assign back_drained = back_holdoff == 4'd0 && results_idle;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      results_idle <= 1'b0;
+    end else begin
+      results_idle <= egress_idle;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       back_busy    <= 1'b0;
-      back_holdoff <= 3'd0;
+      back_holdoff <= 4'd0;
       batch_done   <= 1'b0;
     end else begin
       batch_done <= 1'b0;
       if (plan_final) begin
         back_busy    <= 1'b1;
-        back_holdoff <= 3'd4;
-      end else if (back_holdoff != 3'd0) begin
-        back_holdoff <= back_holdoff - 3'd1;
+        back_holdoff <= BACK_HOLDOFF;
+      end else if (back_holdoff != 4'd0) begin
+        back_holdoff <= back_holdoff - 4'd1;
       end else if (back_busy && back_drained) begin
         back_busy  <= 1'b0;
         batch_done <= 1'b1;

@@ -1,6 +1,6 @@
 // ==============================================================
 // result_egress.sv
-// Result port arbitration over lanes and planner
+// Result port arbitration over the lane chain and planner
 // ==============================================================
 
 module result_egress (
@@ -8,12 +8,11 @@ module result_egress (
   input  logic         rst_n,
   input  logic         port_enable,
 
-  // Lane result ports, lane l in slice l
-  input  logic [3:0]   lane_result_valid,
-  output logic [3:0]   lane_result_ready,
-  input  logic [255:0] lane_result_data,
-  input  logic [87:0]  lane_result_user,
-  input  logic [3:0]   lane_result_last,
+  // Result chain from the last lane link, beats as the port carries them
+  input  logic         chain_valid,
+  output logic         chain_ready,
+  input  logic [88:0]  chain_beat,
+  input  logic         chain_idle,
 
   // Unplaced group records from the planner
   input  logic         unplaced_valid,
@@ -33,8 +32,9 @@ module result_egress (
   output logic         idle
 );
 
-  localparam int SOURCES      = 5;
-  localparam int PLANNER      = 4;
+  localparam int SOURCES      = 2;
+  localparam int CHAIN        = 0;
+  localparam int PLANNER      = 1;
   localparam int BEAT_WIDTH   = 64 + 24 + 1;
   localparam int QUEUE_DEPTH  = 4;
 
@@ -43,14 +43,36 @@ module result_egress (
   // ------------------------------------------------------------
   // Planner records as beats
   // ------------------------------------------------------------
-  // An unplaced group gives one beat for each configured fraction, with
-  // zero data and lane 0. The record is released after its last beat.
+  // The records wait in two entries here, so that the ready toward the
+  // planner is a flop. An unplaced group gives one beat for each
+  // configured fraction, with zero data and lane 0, and its record is
+  // released after its last beat.
+  logic        record_valid;
+  logic        record_done;
+  logic [15:0] record_group;
   logic [1:0]  fraction;
   logic        planner_last;
   logic [23:0] planner_user;
 
+  /* verilator lint_off PINCONNECTEMPTY */
+  fifo_sync #(
+    .WIDTH (16),
+    .DEPTH (2)
+  ) u_records (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (unplaced_valid),
+    .in_ready  (unplaced_ready),
+    .in_data   (unplaced_group),
+    .out_valid (record_valid),
+    .out_ready (record_done),
+    .out_data  (record_group),
+    .level     ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
   assign planner_last = {1'b0, fraction} == fraction_count - 3'd1;
-  assign planner_user = {2'd0, STATUS_UNPLACED, fraction, unplaced_group};
+  assign planner_user = {2'd0, STATUS_UNPLACED, fraction, record_group};
 
   // ------------------------------------------------------------
   // Source selection
@@ -65,22 +87,16 @@ module result_egress (
   logic                               take_last;
   logic [BEAT_WIDTH-1:0]              take_beat;
 
-  assign source_valid = {unplaced_valid, lane_result_valid};
-  assign source_last  = {planner_last, lane_result_last};
+  assign source_valid = {record_valid, chain_valid};
+  assign source_last  = {planner_last, chain_beat[0]};
 
-  for (genvar lane = 0; lane < 4; lane++) begin : g_source
-    assign source_beat[lane] = {lane_result_data[64*lane +: 64],
-                                2'(lane),
-                                lane_result_user[22*lane +: 22],
-                                lane_result_last[lane]};
-  end
-
+  assign source_beat[CHAIN]   = chain_beat;
   assign source_beat[PLANNER] = {64'd0, planner_user, planner_last};
 
-  assign lane_result_ready = grant[3:0] & {4{queue_ready}};
-  assign take              = |(grant & source_valid) && queue_ready;
-  assign take_last         = take && |(grant & source_last);
-  assign unplaced_ready    = take_last && grant[PLANNER];
+  assign chain_ready = grant[CHAIN] && queue_ready;
+  assign take        = |(grant & source_valid) && queue_ready;
+  assign take_last   = take && |(grant & source_last);
+  assign record_done = take_last && grant[PLANNER];
 
   always_comb begin
     take_beat = '0;
@@ -104,7 +120,7 @@ module result_egress (
   // ------------------------------------------------------------
   // A source keeps the grant from the first beat of a group to its
   // last, so the beats of a group leave together. Between groups the
-  // grant moves to the next valid source after the current one.
+  // grant moves to the other source when it has a beat.
   logic [SOURCES-1:0] next_grant;
   logic               move;
 
@@ -139,7 +155,7 @@ module result_egress (
   // Beat queue
   // ------------------------------------------------------------
   // The queue's ready comes from its fill level alone, so the ready to
-  // a lane is a flop and an AND gate.
+  // the chain is a flop and an AND gate.
   logic                  queue_valid;
   logic                  queue_pop;
   logic [BEAT_WIDTH-1:0] queue_beat;
@@ -185,6 +201,8 @@ module result_egress (
   // ------------------------------------------------------------
   // Status and idle
   // ------------------------------------------------------------
+  // Idle covers the lanes and the chain through chain_idle, and the
+  // planner's records from its own queue on.
   logic [3:0] beat_status;
 
   assign beat_status = m_results_tuser[21:18];
@@ -192,12 +210,12 @@ module result_egress (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_seen <= 3'b000;
-      idle        <= 1'b1;
+      idle        <= 1'b0;
     end else begin
       status_seen[0] <= handshake && beat_status == 4'd1;
       status_seen[1] <= handshake && beat_status == 4'd2;
       status_seen[2] <= handshake && beat_status == 4'd3;
-      idle           <= !output_valid && queue_level == '0 && !locked && !(|source_valid);
+      idle           <= chain_idle && !unplaced_valid && !(|source_valid) && !locked && queue_level == '0 && !output_valid;
     end
   end
 
