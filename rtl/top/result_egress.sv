@@ -36,7 +36,7 @@ module result_egress (
   localparam int CHAIN        = 0;
   localparam int PLANNER      = 1;
   localparam int BEAT_WIDTH   = 64 + 24 + 1;
-  localparam int QUEUE_DEPTH  = 4;
+  localparam int QUEUE_DEPTH  = 2;
 
   localparam logic [3:0] STATUS_UNPLACED = 4'd1;
 
@@ -159,7 +159,7 @@ module result_egress (
   logic                  queue_valid;
   logic                  queue_pop;
   logic [BEAT_WIDTH-1:0] queue_beat;
-  logic [2:0]            queue_level;
+  logic [1:0]            queue_level;
 
   fifo_sync #(
     .WIDTH (BEAT_WIDTH),
