@@ -375,13 +375,15 @@ group is filled with pad keys, which sort last. Groups with an odd ``n``
 are followed by one idle read cycle, in which the realigner sends its
 last key.
 
-The sorter orders each pair as it enters its block, which is the first
-compare-exchange layer. The later layers of a phase are taken two a
-cycle: all six compares of a group of four keys are made on the
-registered inputs, and the first layer's outcome selects the second
-layer's compares. A last layer left alone is not registered, because
-the run buffer registers the block. At W = 8 a block reaches the run
-buffer three cycles after its last pair. Blocks go to a run buffer of
+The sorter holds the first pair of every four keys and sorts the four
+by their six compares when the second pair enters, which does the
+network's first two phases, the fours ascending and descending in
+turn. The later layers of a phase are taken two a cycle: all six
+compares of a group of four keys are made on the registered inputs,
+and the first layer's outcome selects the second layer's compares. A
+last layer left alone is not registered, because the run buffer
+registers the block. At W = 8 a block reaches the run buffer two
+cycles after its last pair. Blocks go to a run buffer of
 three slot pairs, one pair a small group. A pair is reserved at the
 first read of its group and freed when the merge unit has taken both
 blocks, so the reader is at most three groups ahead of the merge.
@@ -454,16 +456,16 @@ slower than with four words.
 ----------------
 
 The figures below were measured in the unit testbench with sort_ready
-held high. The first beat of a batch leaves 29 cycles after plan_final.
+held high. The first beat of a batch leaves 28 cycles after plan_final.
 
 .. table:: Final pass, 64 groups of 16 keys (8 on each side)
 
    =====  ========  ==========================================
    W      Cycles    Path of a 16-key group
    =====  ========  ==========================================
-   4      3,493     large, one level
-   8      543       small, two blocks
-   16     609       small, one block
+   4      3,491     large, one level
+   8      541       small, two blocks
+   16     586       small, one block
    =====  ========  ==========================================
 
 At W = 8 the pass is about 6% above the plan's 512 cycles, because a

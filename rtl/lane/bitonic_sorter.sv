@@ -33,38 +33,65 @@ module bitonic_sorter #(
   // ------------------------------------------------------------
   // A block is launched when its last pair arrives or the group
   // ends. Pairs after the end of a group are filled with pad keys,
-  // which sort last. The first layer of the network compares the two
-  // keys of a pair, so each pair passes it on its way in: even pairs
-  // ascending, odd pairs descending.
+  // which sort last. The first pair of each four keys is held, and
+  // the second is sorted with it on its way in, which takes the
+  // network's first two phases: quads ascending and descending in
+  // turn. A group that ends on the first pair of a quad sorts it with
+  // two pad keys.
+  localparam int QUADS = PAIRS / 2;
+
   logic [PAIRS-1:0][63:0] block;
   logic [PAIR_W-1:0]      pair_index;
+  logic [PAIR_W:0]        pair_count;
   logic                   block_full;
   logic                   block_end;
   logic                   launch;
-  logic [31:0]            pair_low;
-  logic [31:0]            pair_high;
-  logic [63:0]            in_pair;
+  logic [63:0]            held;
+  logic                   quad_write;
+  logic                   quad_descending;
+  logic [3:0][31:0]       quad_in;
+  logic [3:0][31:0]       quad_sorted;
+  logic [3:0][1:0]        quad_rank;
 
-  assign launch = in_valid && (in_end || pair_index == PAIR_W'(PAIRS - 1));
+  assign launch          = in_valid && (in_end || pair_index == PAIR_W'(PAIRS - 1));
+  assign quad_write      = pair_index[0] || in_end;
+  assign pair_count      = {1'b0, pair_index};
+  assign quad_descending = QUADS > 1 && pair_count[1];
 
+  assign quad_in[0] = pair_index[0] ? held[31:0] : PAD_KEY;
+  assign quad_in[1] = pair_index[0] ? held[63:32] : PAD_KEY;
+  assign quad_in[2] = in_keys[31:0];
+  assign quad_in[3] = in_single ? PAD_KEY : in_keys[63:32];
+
+  // Rank of each key among the four, ties to the lower index
   always_comb begin
-    if (in_single) begin
-      pair_low  = in_keys[31:0];
-      pair_high = PAD_KEY;
-    end else if (in_keys[31:0] > in_keys[63:32]) begin
-      pair_low  = in_keys[63:32];
-      pair_high = in_keys[31:0];
-    end else begin
-      pair_low  = in_keys[31:0];
-      pair_high = in_keys[63:32];
+    for (int i = 0; i < 4; i++) begin
+      quad_rank[i] = '0;
+      for (int k = 0; k < 4; k++) begin
+        if (k < i && !(quad_in[k] > quad_in[i])) begin
+          quad_rank[i] = quad_rank[i] + 2'd1;
+        end else if (k > i && quad_in[i] > quad_in[k]) begin
+          quad_rank[i] = quad_rank[i] + 2'd1;
+        end
+      end
     end
   end
 
-  assign in_pair = pair_index[0] ? {pair_low, pair_high} : {pair_high, pair_low};
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      quad_sorted[m] = '0;
+      for (int i = 0; i < 4; i++) begin
+        if (quad_rank[i] == (quad_descending ? 2'(3 - m) : 2'(m))) begin
+          quad_sorted[m] = quad_sorted[m] | quad_in[i];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       block      <= '0;
+      held       <= '0;
       pair_index <= '0;
       block_full <= 1'b0;
       block_end  <= 1'b0;
@@ -73,11 +100,16 @@ module bitonic_sorter #(
       block_end  <= in_valid && in_end;
       if (in_valid) begin
         pair_index <= launch ? '0 : pair_index + 1'b1;
-        for (int p = 0; p < PAIRS; p++) begin
-          if (PAIR_W'(p) == pair_index) begin
-            block[p] <= in_pair;
-          end else if (PAIR_W'(p) > pair_index && in_end) begin
-            block[p] <= {PAD_KEY, PAD_KEY};
+        if (!quad_write) begin
+          held <= {quad_in[3], quad_in[2]};
+        end
+        for (int q = 0; q < QUADS; q++) begin
+          if (quad_write && PAIR_W'(q) == pair_index >> 1) begin
+            block[2 * q]     <= {quad_sorted[1], quad_sorted[0]};
+            block[2 * q + 1] <= {quad_sorted[3], quad_sorted[2]};
+          end else if (PAIR_W'(2 * q) > pair_index && in_end) begin
+            block[2 * q]     <= {PAD_KEY, PAD_KEY};
+            block[2 * q + 1] <= {PAD_KEY, PAD_KEY};
           end
         end
       end
@@ -89,9 +121,9 @@ module bitonic_sorter #(
   // ------------------------------------------------------------
   // Layer t belongs to merge phase p (blocks of 2^p keys) and
   // compares keys 2^(p-s-1) apart, s being its step in the phase.
-  // Layer 0 sits in the block assembly. The later layers of a phase
-  // go in twos, spans 2d and d in one cycle, and a phase with an odd
-  // number of them leaves its last one alone. The network's last
+  // Phases 1 and 2 (layers 0 to 2) sit in the block assembly. The
+  // later layers of a phase go in twos, spans 2d and d in one cycle,
+  // and a phase with an odd number of them leaves its last one alone. The network's last
   // layer, when alone, drives the output without a register, because
   // the run buffer behind it registers the block.
   function automatic int layer_phase(int t);
@@ -116,7 +148,7 @@ module bitonic_sorter #(
     return 1 << (layer_phase(t) - layer_step(t) - 1);
   endfunction
 
-  for (genvar t = 1; t < LAYERS; t++) begin : g_layer
+  for (genvar t = 3; t < LAYERS; t++) begin : g_layer
     localparam int PHASE      = layer_phase(t);
     localparam int STEP       = layer_step(t);
     localparam int SPAN       = layer_span(t);
@@ -132,7 +164,7 @@ module bitonic_sorter #(
     logic               valid_out;
     logic               end_out;
 
-    if (t == 1) begin : g_first
+    if (t == 3) begin : g_first
       assign keys_in  = block;
       assign valid_in = block_full;
       assign end_in   = block_end;
@@ -256,8 +288,14 @@ module bitonic_sorter #(
     end
   end
 
-  assign out_valid = g_layer[LAYERS-1].valid_out;
-  assign out_end   = g_layer[LAYERS-1].end_out;
-  assign out_keys  = g_layer[LAYERS-1].keys_out;
+  if (LAYERS > 3) begin : g_network_out
+    assign out_valid = g_layer[LAYERS-1].valid_out;
+    assign out_end   = g_layer[LAYERS-1].end_out;
+    assign out_keys  = g_layer[LAYERS-1].keys_out;
+  end else begin : g_block_out
+    assign out_valid = block_full;
+    assign out_end   = block_end;
+    assign out_keys  = block;
+  end
 
 endmodule
