@@ -87,10 +87,10 @@ module final_pass #(
   localparam logic [1:0] SOURCE_FINAL = 2'd2;
   localparam logic [1:0] SOURCE_COPY  = 2'd3;
 
-  // A group as the fetch pipeline sizes it, and as the queue holds it.
-  // Word counts that follow from one field by a rounding, and the
-  // region bases, which are running sums in plan order, are left to
-  // the consumers.
+  // A group as the fetch pipeline sizes it, and as the queue holds it
+  // with its side bases. Word counts that follow from one field by a
+  // rounding, and the bases of the carried run, stack share and copies,
+  // are left to the back end.
   typedef struct packed {
     logic [15:0] group;
     logic [1:0]  status;
@@ -118,7 +118,9 @@ module final_pass #(
     logic [10:0] new_count;
     logic [10:0] carry_count;
     logic [10:0] total;
+    logic [9:0]  side0_base;
     logic [9:0]  side0_words;
+    logic [9:0]  side1_base;
     logic [9:0]  side1_words;
     logic [9:0]  stack_words;
     logic [9:0]  low_words;
@@ -337,10 +339,24 @@ module final_pass #(
     end
   end
 
-  // Stage 5: the queue push
-  group_t push_group;
+  // Stage 5: side bases by running sums, and the queue push. Side 0
+  // runs upward from the end of the carry area, side 1 downward from
+  // word 1023.
+  logic [9:0]  side0_next;
+  logic [10:0] side1_end;
+  group_t      push_group;
 
   assign fetch_push = split_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || walk_start) begin
+      side0_next <= walk_start ? carry_area : '0;
+      side1_end  <= 11'd1024;
+    end else if (fetch_push) begin
+      side0_next <= side0_next + split_group.side0_words;
+      side1_end  <= side1_end - {1'b0, split_group.side1_words};
+    end
+  end
 
   always_comb begin
     push_group.group       = split_group.group;
@@ -354,7 +370,9 @@ module final_pass #(
     push_group.new_count   = split_group.new_count;
     push_group.carry_count = split_group.carry_count;
     push_group.total       = split_total;
+    push_group.side0_base  = side0_next;
     push_group.side0_words = split_group.side0_words;
+    push_group.side1_base  = 10'(side1_end - {1'b0, split_group.side1_words});
     push_group.side1_words = split_group.side1_words;
     push_group.stack_words = split_stack_words;
     push_group.low_words   = split_low_words;
@@ -432,24 +450,8 @@ module final_pass #(
   logic        reader_load;
   logic        reader_free;
   logic [10:0] reader_words;
-  logic [9:0]  reader_side0_base;
-  logic [10:0] reader_side1_end;
-  logic [9:0]  reader_side1_base;
 
-  assign reader_words      = 11'(reader_group.side0_words) + 11'(reader_group.side1_words);
-  assign reader_side1_base = 10'(reader_side1_end - {1'b0, reader_group.side1_words});
-
-  // Region bases of the group that the reader takes next: side 0 upward
-  // from the end of the carry area, side 1 downward from word 1023
-  always_ff @(posedge clk) begin
-    if (!rst_n || walk_start) begin
-      reader_side0_base <= walk_start ? carry_area : '0;
-      reader_side1_end  <= 11'd1024;
-    end else if (reader_take) begin
-      reader_side0_base <= reader_side0_base + reader_group.side0_words;
-      reader_side1_end  <= reader_side1_end - {1'b0, reader_group.side1_words};
-    end
-  end
+  assign reader_words = 11'(reader_group.side0_words) + 11'(reader_group.side1_words);
 
   assign reader_free = !reader_busy || (input_grant && input_last);
   assign reader_take = walk_mode == WALK_SORT && running && {1'b0, reader_ahead} < {1'b0, queue_level}
@@ -466,7 +468,7 @@ module final_pass #(
     .clk           (clk),
     .rst_n         (rst_n),
     .load          (reader_load),
-    .load_base     ({10'd0, reader_side1_base, reader_side0_base}),
+    .load_base     ({10'd0, reader_group.side1_base, reader_group.side0_base}),
     .load_length   ({11'd0, 1'b0, reader_group.side1_words, 1'b0, reader_group.side0_words}),
     .load_skip     ('0),
     .load_count    (reader_words),
@@ -1236,6 +1238,7 @@ module final_pass #(
   logic [2:0]  level;
   logic        input_in_merge;
   logic [10:0] run_keys;
+  logic [10:0] final_keys_b;
   logic [10:0] keys_left;
   logic [10:0] run_offset;
   logic [10:0] job_a;
@@ -1270,36 +1273,28 @@ module final_pass #(
   // Bases of the head group, running sums over the groups popped before
   // it in plan order. Stored groups stack their shares downward from
   // word 1023 and take carry-area and staging words in plan order.
-  logic [9:0]  head_side0_base;
-  logic [10:0] head_side1_end;
   logic [9:0]  head_carry_base;
   logic [10:0] head_stack_top;
   logic [9:0]  head_dest_base;
   logic [9:0]  head_stage_base;
-  logic [9:0]  head_side1_base;
   logic [9:0]  head_stack_base;
 
-  assign head_side1_base = 10'(head_side1_end - {1'b0, head.side1_words});
   assign head_stack_base = 10'(head_stack_top - {1'b0, head.stack_words});
 
   always_ff @(posedge clk) begin
     if (!rst_n || walk_start) begin
-      head_side0_base <= walk_start ? carry_area : '0;
-      head_side1_end  <= 11'd1024;
       head_carry_base <= '0;
       head_stack_top  <= 11'd1024;
       head_dest_base  <= '0;
       head_stage_base <= '0;
     end else if (queue_pop) begin
-      head_side0_base <= head_side0_base + head.side0_words;
-      head_side1_end  <= head_side1_end - {1'b0, head.side1_words};
       head_carry_base <= head_carry_base + (head.carried ? head_carry_words : '0);
       head_stack_top  <= head_stack_top - {1'b0, head.stack_words};
       head_dest_base  <= head_dest_base + (head.reserve ? head_out_words : '0);
       head_stage_base <= head_stage_base + head.low_words;
     end
   end
-  assign area_r_base   = {10'd0, head_side1_base, head_side0_base};
+  assign area_r_base   = {10'd0, head.side1_base, head.side0_base};
   assign area_r_length = {11'd0, 1'b0, head.side1_words, 1'b0, head.side0_words};
   assign area_m_base   = {20'd0, merge_base};
   assign area_m_length = {22'd0, 1'b0, new_words};
@@ -1381,7 +1376,7 @@ module final_pass #(
         info_push       = 1'b1;
         main_job_valid  = 1'b1;
         main_count_a    = run_keys;
-        main_count_b    = head.new_count - run_keys;
+        main_count_b    = final_keys_b;
         walker_a_base   = area_m_base;
         walker_a_length = area_m_length;
         walker_a_skip   = '0;
@@ -1389,7 +1384,7 @@ module final_pass #(
         walker_b_base   = area_m_base;
         walker_b_length = area_m_length;
         walker_b_skip   = {1'b0, run_keys[10:1]};
-        walker_b_count  = (head.new_count - run_keys + 11'd1) >> 1;
+        walker_b_count  = (final_keys_b + 11'd1) >> 1;
         walker_a_load   = 1'b1;
         walker_b_load   = 1'b1;
         carry_job_valid = head.carried;
@@ -1402,7 +1397,7 @@ module final_pass #(
 
       BACK_COPY: begin
         if (walk_mode == WALK_STAGE) begin
-          walker_a_base   = {10'd0, head_carry_base, head_side0_base};
+          walker_a_base   = {10'd0, head_carry_base, head.side0_base};
           walker_a_length = {11'd0, 1'b0, head_carry_words, 1'b0, head.side0_words};
           walker_a_count  = 11'(head.low_words);
         end else begin
@@ -1438,7 +1433,7 @@ module final_pass #(
     case (back_state)
       BACK_SMALL, BACK_FINAL: begin
         write_load   = head.stored;
-        write_base   = {head_carry_base, head_side0_base, head_stack_base};
+        write_base   = {head_carry_base, head.side0_base, head_stack_base};
         write_length = {1'b0, head_carry_words, 1'b0, head.side0_words, 1'b0, head.stack_words};
         write_count  = 11'(head_out_words);
       end
@@ -1476,6 +1471,7 @@ module final_pass #(
       level            <= '0;
       input_in_merge   <= 1'b0;
       run_keys         <= '0;
+      final_keys_b     <= '0;
       keys_left        <= '0;
       run_offset       <= '0;
       job_a            <= '0;
@@ -1598,10 +1594,13 @@ module final_pass #(
           end
         end
 
+        // The final merge's second run is sized here, to keep the
+        // subtraction off the merge unit's job inputs
         BACK_LEVEL_END: begin
           if (engine_idle) begin
             input_in_merge <= !input_in_merge;
             run_keys       <= run_keys << 1;
+            final_keys_b   <= head.new_count - (run_keys << 1);
             if (level == levels) begin
               back_state   <= BACK_FINAL;
               level_mode   <= 1'b0;
