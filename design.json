@@ -44,7 +44,7 @@
   "model": "model/aggregator_model.py",
   "macros": ["fakeregfile_64x64", "fakeram7_64x28", "fakeram_256x64", "lane"],
   "platform": "asap7",
-  "flow": null,
+  "flow": {"config": "flow/aggregator/config.mk", "sdc": ["constraints/aggregator.sdc"]},
   "goal": {"figure": "area", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
