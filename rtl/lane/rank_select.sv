@@ -81,7 +81,7 @@ module rank_select (
   assign stall      = s2_valid & s2_last & job_full & ~job_release;
   assign sort_ready = rst_n & ~stall;
 
-  // Input stage
+  // Input stage, with n - 1 in radix-4 digits {negative, two, one}
   logic        s0_valid;
   logic        s0_first;
   logic        s0_last;
@@ -89,7 +89,10 @@ module rank_select (
   logic [15:0] s0_group;
   logic [3:0]  s0_status;
   logic        s0_nodata;
-  logic [10:0] s0_count_less;
+  logic [5:0][2:0] s0_digit;
+  logic [12:0]     count_less;
+
+  assign count_less = {1'b0, sort_count - 11'd1, 1'b0};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -100,7 +103,7 @@ module rank_select (
       s0_group      <= '0;
       s0_status     <= '0;
       s0_nodata     <= 1'b0;
-      s0_count_less <= '0;
+      s0_digit      <= '0;
     end else if (!stall) begin
       s0_valid      <= sort_valid;
       s0_first      <= sort_first;
@@ -109,20 +112,22 @@ module rank_select (
       s0_group      <= sort_group;
       s0_status     <= sort_status;
       s0_nodata     <= sort_nodata;
-      s0_count_less <= sort_count - 11'd1;
+      for (int i = 0; i < 6; i++) begin
+        s0_digit[i][2] <= count_less[2*i + 2];
+        s0_digit[i][1] <= count_less[2*i +: 3] == 3'b100 || count_less[2*i +: 3] == 3'b011;
+        s0_digit[i][0] <= count_less[2*i + 1] ^ count_less[2*i];
+      end
     end
   end
 
   // Product stage. F * (n - 1) is made over two stages, because it
-  // missed the clock after placement when made in one: its eleven
-  // partial products are reduced to a sum and a carry word and their
-  // low LOW_W bits are added here, and the capture stage adds the rest.
-  // The steps are written out as gates, because synthesis built the
-  // plain operators as ripple adders that missed the clock. F = 32768
-  // needs no case of its own at 16 bits.
+  // missed the clock after placement when made in one. The input stage
+  // recodes n - 1 into six radix-4 digits from -2 to 2, this stage
+  // reduces the six partial products to a sum and a carry word, and
+  // the capture stage adds them. The steps are written out as gates,
+  // because synthesis built the plain operators as ripple adders that
+  // missed the clock. F = 32768 needs no case of its own at 16 bits.
   localparam int PRODUCT_W = 27;
-  localparam int LOW_W     = 8;
-  localparam int HIGH_W    = PRODUCT_W - LOW_W;
 
   typedef logic [PRODUCT_W-1:0] product_t;
 
@@ -130,58 +135,50 @@ module rank_select (
     return ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
-  // Partial products F * m[k] << k, reduced three to two in five levels
-  function automatic logic [1:0][PRODUCT_W-1:0] rank_terms(logic [15:0] f, logic [10:0] m);
-    product_t row [11];
-    product_t level1 [8];
-    product_t level2 [6];
-    product_t level3 [4];
-    product_t level4 [3];
-    for (int k = 0; k < 11; k++) begin
-      row[k] = m[k] ? product_t'(f) << k : '0;
+  // Partial products of digit i, {negative, two, one}, at 4^i. A
+  // negative one is inverted, and its +1 sits in the next row's free
+  // low bits. The top digit is never negative.
+  function automatic logic [1:0][PRODUCT_W-1:0] rank_terms(logic [15:0] f, logic [5:0][2:0] digit);
+    product_t row [6];
+    product_t magnitude;
+    product_t level1 [4];
+    product_t level2 [3];
+    for (int i = 0; i < 6; i++) begin
+      magnitude = digit[i][1] ? product_t'(f) << 1 : (digit[i][0] ? product_t'(f) : '0);
+      row[i]    = (digit[i][2] ? ~magnitude : magnitude) << (2 * i);
+      if (i > 0) begin
+        row[i][2 * i - 2] = digit[i - 1][2];
+      end
     end
-    for (int t = 0; t < 3; t++) begin
+    for (int t = 0; t < 2; t++) begin
       level1[2*t]     = row[3*t] ^ row[3*t+1] ^ row[3*t+2];
       level1[2*t + 1] = carry_out(row[3*t], row[3*t+1], row[3*t+2]);
     end
-    level1[6] = row[9];
-    level1[7] = row[10];
-    for (int t = 0; t < 2; t++) begin
-      level2[2*t]     = level1[3*t] ^ level1[3*t+1] ^ level1[3*t+2];
-      level2[2*t + 1] = carry_out(level1[3*t], level1[3*t+1], level1[3*t+2]);
-    end
-    level2[4] = level1[6];
-    level2[5] = level1[7];
-    for (int t = 0; t < 2; t++) begin
-      level3[2*t]     = level2[3*t] ^ level2[3*t+1] ^ level2[3*t+2];
-      level3[2*t + 1] = carry_out(level2[3*t], level2[3*t+1], level2[3*t+2]);
-    end
-    level4[0] = level3[0] ^ level3[1] ^ level3[2];
-    level4[1] = carry_out(level3[0], level3[1], level3[2]);
-    level4[2] = level3[3];
-    return {carry_out(level4[0], level4[1], level4[2]), level4[0] ^ level4[1] ^ level4[2]};
+    level2[0] = level1[0] ^ level1[1] ^ level1[2];
+    level2[1] = carry_out(level1[0], level1[1], level1[2]);
+    level2[2] = level1[3];
+    return {carry_out(level2[0], level2[1], level2[2]), level2[0] ^ level2[1] ^ level2[2]};
   endfunction
 
-  // Prefix adder with a carry in, log2 levels of generate and
-  // propagate. The sum has a carry out above its top bit.
-  function automatic logic [HIGH_W:0] prefix_add(logic [HIGH_W-1:0] a, logic [HIGH_W-1:0] b, logic carry_in);
-    logic [HIGH_W:0] generate_bits;
-    logic [HIGH_W:0] propagate_bits;
-    logic [HIGH_W:0] generate_next;
-    logic [HIGH_W:0] propagate_next;
-    generate_bits  = {a & b, carry_in};
-    propagate_bits = {a | b, 1'b0};
-    for (int span = 1; span <= HIGH_W; span = span * 2) begin
+  // Prefix adder, log2 levels of generate and propagate
+  function automatic product_t prefix_add(product_t a, product_t b);
+    product_t generate_bits;
+    product_t propagate_bits;
+    product_t generate_next;
+    product_t propagate_next;
+    generate_bits  = a & b;
+    propagate_bits = a | b;
+    for (int span = 1; span < PRODUCT_W; span = span * 2) begin
       generate_next  = generate_bits;
       propagate_next = propagate_bits;
-      for (int i = span; i <= HIGH_W; i++) begin
+      for (int i = span; i < PRODUCT_W; i++) begin
         generate_next[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i - span]);
         propagate_next[i] = propagate_bits[i] & propagate_bits[i - span];
       end
       generate_bits  = generate_next;
       propagate_bits = propagate_next;
     end
-    return {1'b0, a ^ b} ^ generate_bits;
+    return (a ^ b) ^ (generate_bits << 1);
   endfunction
 
   logic        s1_valid;
@@ -191,19 +188,8 @@ module rank_select (
   logic [15:0] s1_group;
   logic [3:0]  s1_status;
   logic        s1_nodata;
-  logic [LOW_W-1:0]  s1_low       [FRACTIONS];
-  logic              s1_low_carry [FRACTIONS];
-  logic [HIGH_W-1:0] s1_sum       [FRACTIONS];
-  logic [HIGH_W-1:0] s1_carry     [FRACTIONS];
-  product_t          terms        [FRACTIONS][2];
-  logic [LOW_W:0]    low_total    [FRACTIONS];
-
-  always_comb begin
-    for (int j = 0; j < FRACTIONS; j++) begin
-      {terms[j][1], terms[j][0]} = rank_terms(fraction[j], s0_count_less);
-      low_total[j] = {1'b0, terms[j][0][LOW_W-1:0]} + {1'b0, terms[j][1][LOW_W-1:0]};
-    end
-  end
+  product_t    s1_sum   [FRACTIONS];
+  product_t    s1_carry [FRACTIONS];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -215,10 +201,8 @@ module rank_select (
       s1_status <= '0;
       s1_nodata <= 1'b0;
       for (int j = 0; j < FRACTIONS; j++) begin
-        s1_low[j]       <= '0;
-        s1_low_carry[j] <= 1'b0;
-        s1_sum[j]       <= '0;
-        s1_carry[j]     <= '0;
+        s1_sum[j]   <= '0;
+        s1_carry[j] <= '0;
       end
     end else if (!stall) begin
       s1_valid  <= s0_valid;
@@ -229,10 +213,7 @@ module rank_select (
       s1_status <= s0_status;
       s1_nodata <= s0_nodata;
       for (int j = 0; j < FRACTIONS; j++) begin
-        s1_low[j]       <= low_total[j][LOW_W-1:0];
-        s1_low_carry[j] <= low_total[j][LOW_W];
-        s1_sum[j]       <= terms[j][0][PRODUCT_W-1:LOW_W];
-        s1_carry[j]     <= terms[j][1][PRODUCT_W-1:LOW_W];
+        {s1_carry[j], s1_sum[j]} <= rank_terms(fraction[j], s0_digit);
       end
     end
   end
@@ -271,7 +252,7 @@ module rank_select (
         s2_index <= s1_first ? 10'd0 : s2_index + 10'd1;
       end
       for (int j = 0; j < FRACTIONS; j++) begin
-        s2_product[j] <= 26'({prefix_add(s1_sum[j], s1_carry[j], s1_low_carry[j]), s1_low[j]});
+        s2_product[j] <= 26'(prefix_add(s1_sum[j], s1_carry[j]));
       end
     end
   end
@@ -476,7 +457,9 @@ module rank_select (
   logic [31:0] scaled;
   logic        add_turn;
   logic [2:0]  add_tag;
-  logic [14:0] scale_mant_delay  [ADD_STAGES];
+  logic [14:0] scale_mant_delay  [ADD_STAGES-1];
+  logic [7:0][2:0] scale_digit;
+  logic [16:0]     scale_bits;
   logic [3:0]  scale_shift_delay [ADD_STAGES];
   logic        valid_delay       [ALL_STAGES];
   logic [2:0]  tag_delay         [ALL_STAGES];
@@ -500,18 +483,24 @@ module rank_select (
     .clk         (clk),
     .rst_n       (rst_n),
     .value       (adder_sum),
-    .scale_mant  (scale_mant_delay[ADD_STAGES-1]),
+    .scale_digit (scale_digit),
     .scale_shift (scale_shift_delay[ADD_STAGES-1]),
     .product     (scaled)
   );
 
-  // Fraction and tags beside the arithmetic
+  // Fraction and tags beside the arithmetic. The fraction reaches the
+  // multiplier as radix-4 digits, recoded in the last delay stage.
+  assign scale_bits = {1'b0, scale_mant_delay[ADD_STAGES-2], 1'b0};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      for (int k = 0; k < ADD_STAGES - 1; k++) begin
+        scale_mant_delay[k] <= '0;
+      end
       for (int k = 0; k < ADD_STAGES; k++) begin
-        scale_mant_delay[k]  <= '0;
         scale_shift_delay[k] <= '0;
       end
+      scale_digit <= '0;
       for (int k = 0; k < ALL_STAGES; k++) begin
         valid_delay[k] <= 1'b0;
         tag_delay[k]   <= '0;
@@ -519,9 +508,16 @@ module rank_select (
     end else begin
       scale_mant_delay[0]  <= i_scale_mant;
       scale_shift_delay[0] <= i_scale_shift;
+      for (int k = 1; k < ADD_STAGES - 1; k++) begin
+        scale_mant_delay[k] <= scale_mant_delay[k-1];
+      end
       for (int k = 1; k < ADD_STAGES; k++) begin
-        scale_mant_delay[k]  <= scale_mant_delay[k-1];
         scale_shift_delay[k] <= scale_shift_delay[k-1];
+      end
+      for (int i = 0; i < 8; i++) begin
+        scale_digit[i][2] <= scale_bits[2*i + 2];
+        scale_digit[i][1] <= scale_bits[2*i +: 3] == 3'b100 || scale_bits[2*i +: 3] == 3'b011;
+        scale_digit[i][0] <= scale_bits[2*i + 1] ^ scale_bits[2*i];
       end
       valid_delay[0] <= i_valid;
       tag_delay[0]   <= i_tag;
