@@ -26,7 +26,10 @@ kept in each file, named as the module.
    u_planner              lane_planner                 capacity rule, lane table loads, unplaced statuses
    u_carry                carry_table                  fakeram7_64x28 of continuing groups
    u_scatter              scatter_router               two broadcast stages of pass-two rows to the lanes
-   u_egress               result_egress                arbitration of lanes and planner, result port
+   u_relay_west           link_relay                   register stage for the ports of lanes 0 and 1
+   u_relay_east           link_relay                   register stage for the ports of lanes 2 and 3
+   u_link0 to u_link3     lane_link                    register stage above each lane, result chain buffer
+   u_egress               result_egress                arbitration of result chain and planner, result port
    u_registers            lite_registers               AXI4-Lite slave and register file
    u_tap                  jtag_tap                     IEEE 1149.1 controller and data registers
    u_mbist                top_mbist                    MBIST of the top macros, collector of all 25 results
@@ -156,17 +159,80 @@ ports are listed in its source. The main ones are:
 * hash_counter to lane_planner: a read-out stream of ``{group, n0, n1,
   continue}`` entries, four a cycle at most, and ``counter_lost`` for the
   DROPPED_ROWS and COUNTER_FULL accounting.
-* lane_planner to each lane: the plan_* ports of section 2, and to
-  result_egress a queue of UNPLACED and CARRY_FULL group records.
+* lane_planner to each lane: the plan_* ports of section 2, through a
+  relay and the lane's link (section 4.1), and to result_egress a queue
+  of UNPLACED and CARRY_FULL group records.
 * row_ingress to scatter_router: ``row_valid[1:0]``, ``row_group[31:0]``,
   ``row_key[63:0]`` in pass two.
-* The four lanes' row_claim bits are ORed at the top. A present row that
-  no lane claims is counted in DROPPED_ROWS and sets STATUS.MISMATCH.
+* The four lanes' row_claim bits are ORed at the top after the link and
+  relay registers, at edge 8, and compared with the rows sent at edge 3.
+  A present row that no lane claims is counted in DROPPED_ROWS and sets
+  STATUS.MISMATCH.
 * batch_sequencer: holds the phase of each batch, captures FRACTION01,
   FRACTION23 and FRACTION_COUNT at the first pass-one beat, gives
   plan_final after the last pass-two row has reached the lanes (eight
   cycles after the tlast beat), and grants MBIST only when every lane is
-  idle, no batch is open and the result queues are empty.
+  idle, no batch is open and the result queues are empty. It takes the
+  lanes' idle from the egress (section 4.1).
+
+4.1 Lane links and relays
+-------------------------
+
+Every lane port but the rows passes two register stages along the band,
+so that no net between a lane port and a band unit is much longer than a
+lane's width. A relay serves each pair of lanes, and each lane has a
+link above its ports. The stages are given in the table below.
+
+.. table:: Stages between the band and a lane
+
+   ==========================================  ======  ===============================================
+   Lane ports                                  Stages  Path
+   ==========================================  ======  ===============================================
+   rst_n, plan_*, cfg_*, bist_start            2       band unit, relay, link, lane
+   row_claim, bist_done, bist_fail*            2       lane, link, relay, band unit
+   result_*, lane_idle                         1 to 4  lane, its link, each link to the east, egress
+   row_*                                       0       second broadcast stage (section 3)
+   ==========================================  ======  ===============================================
+
+The core reset is delayed with the data. Each stage is reset by its own
+copy of the reset, registered from the stage before, so it leaves reset
+in the cycle in which the first value sent after the reset reaches it.
+A lane thus sees its rst_n, plan and configuration in the order in
+which the band sent them, two cycles later. The egress and each lane's
+second broadcast stage take the reset of their relay. A reset of the
+minimum 16 cycles holds every stage in reset at once for several
+cycles, so nothing in flight survives it.
+
+The rows take no extra stage, so the last plan load of a batch reaches
+its lane five cycles ahead of the first pass-two row, where the lane
+needs two.
+
+Results run in a chain from link 0 at the west end through every link
+to the egress. Each link holds a buffer of two beats and adds the lane
+field to its own lane's beats. Link ``l`` takes beats from its lane and
+from link ``l - 1`` by whole groups: after a group of its own lane it
+serves up to ``l`` groups from the west, so that each lane gets a
+quarter of the port under load, and a side with nothing to send yields
+at once. The readies toward the lane and toward the link to the west
+are decoded from the buffer's fill level. A beat of lane ``l`` reaches
+the egress queue ``4 - l`` cycles later than a direct port would. The
+egress buffers the planner's records in two entries of its own, so its
+ready toward the planner is a flop too.
+
+Each link passes an idle flag east. It is set when the flag from the
+west is set, its lane is idle with no beat at its port, and its buffer
+is empty. A beat moves east at most one link a cycle and the flag
+exactly one, so the flag never shows the chain empty while a beat is on
+its way. The egress adds its queue, its output register and the
+planner's records, and the sequencer registers the result once more.
+Lanes drop their idle two cycles after a plan load reaches them, well
+before plan_final, yet the sequencer holds its busy for ten cycles
+after plan_final, a whole round trip, before it reads the flag.
+
+The stages add two cycles ahead of the final pass and one to four
+cycles to each result beat, three to five cycles of batch time in all.
+The workload run takes 5,335 cycles and the random order 5,378, against
+5,332 and 5,373 with the lane ports wired straight to the band units.
 
 5 Memory wrappers
 =================
