@@ -953,6 +953,23 @@ module final_pass #(
 
   assign run_a_slot     = {run_a_head[6:5], 1'b0};
   assign run_b_slot     = {run_b_head[6:5], 1'b1};
+
+  // Two read ports, even and odd slots. The block writer of a large
+  // group uses them while no job reads the buffer.
+  logic                 block_mode;
+  logic [2:0]           read_a_slot;
+  logic [2:0]           read_b_slot;
+  logic [PAIR_BITS-1:0] read_a_beat;
+  logic [PAIR_BITS-1:0] read_b_beat;
+  logic [63:0]          slot_a_keys;
+  logic [63:0]          slot_b_keys;
+
+  assign read_a_slot = block_mode ? {block_pair, 1'b0} : run_a_slot;
+  assign read_b_slot = block_mode ? {block_pair, 1'b1} : run_b_slot;
+  assign read_a_beat = block_mode ? block_beat[PAIR_BITS-1:0] : run_a_taken[PAIR_BITS-1:0];
+  assign read_b_beat = block_mode ? block_beat[PAIR_BITS-1:0] : run_b_taken[PAIR_BITS-1:0];
+  assign slot_a_keys = run_slot[read_a_slot][read_a_beat];
+  assign slot_b_keys = run_slot[read_b_slot][read_b_beat];
   assign buffer_a_valid = run_a_valid && slot_filled[run_a_slot];
   assign buffer_b_valid = run_b_valid && slot_filled[run_b_slot];
 
@@ -996,9 +1013,9 @@ module final_pass #(
   logic        main_out_last;
 
   assign main_a_valid = from_memory ? fifo_valid[STREAM_A] : buffer_a_valid;
-  assign main_a_keys  = from_memory ? fifo_keys[STREAM_A] : run_slot[run_a_slot][run_a_taken[PAIR_BITS-1:0]];
+  assign main_a_keys  = from_memory ? fifo_keys[STREAM_A] : slot_a_keys;
   assign main_b_valid = from_memory ? fifo_valid[STREAM_B] : buffer_b_valid;
-  assign main_b_keys  = from_memory ? fifo_keys[STREAM_B] : run_slot[run_b_slot][run_b_taken[PAIR_BITS-1:0]];
+  assign main_b_keys  = from_memory ? fifo_keys[STREAM_B] : slot_b_keys;
 
   assign buffer_a_take = !from_memory && main_a_ready && buffer_a_valid;
   assign buffer_b_take = !from_memory && main_b_ready && buffer_b_valid;
@@ -1172,7 +1189,7 @@ module final_pass #(
     case (write_source)
       SOURCE_BLOCK: begin
         write_data_valid = slot_filled[block_slot];
-        write_data       = run_slot[block_slot][block_beat[PAIR_BITS-1:0]];
+        write_data       = block_half ? slot_b_keys : slot_a_keys;
       end
       SOURCE_LEVEL: begin
         write_data_valid = main_out_valid;
@@ -1245,6 +1262,7 @@ module final_pass #(
   logic [10:0] job_b;
 
   assign finished     = back_state == BACK_DONE && !sort_valid;
+  assign block_mode   = back_state == BACK_BLOCKS;
   assign walk_fetched = !walk_start && fetch_index == groups && fetch_flight == '0 && queue_level == '0;
   assign head_valid  = queue_level != '0 && (walk_mode != WALK_SORT || reader_ahead != '0);
   assign head_large  = head.new_count > 11'(2 * W);
