@@ -150,7 +150,7 @@ module final_pass #(
     if (!rst_n || plan_clear) begin
       side0_loaded <= '0;
     end else if (plan_load) begin
-      side0_loaded <= side0_loaded + 10'((plan_count0 + 11'd1) >> 1);
+      side0_loaded <= side0_loaded + plan_count0[10:1] + 10'(plan_count0[0]);
     end
   end
 
@@ -1257,7 +1257,9 @@ module final_pass #(
   logic [10:0] run_keys;
   logic [10:0] final_keys_b;
   logic [10:0] keys_left;
+  logic [10:0] keys_rest;
   logic [10:0] run_offset;
+  logic [10:0] run_offset_next;
   logic [10:0] job_a;
   logic [10:0] job_b;
 
@@ -1306,9 +1308,11 @@ module final_pass #(
       head_dest_base  <= '0;
       head_stage_base <= '0;
     end else if (queue_pop) begin
-      head_carry_base <= head_carry_base + (head.carried ? head_carry_words : '0);
+      head_carry_base <= head_carry_base + (head.carried ? head.carry_count[10:1] : '0)
+                         + 10'(head.carried && head.carry_count[0]);
       head_stack_top  <= head_stack_top - {1'b0, head.stack_words};
-      head_dest_base  <= head_dest_base + (head.reserve ? head_out_words : '0);
+      head_dest_base  <= head_dest_base + (head.reserve ? head.total[10:1] : '0)
+                         + 10'(head.reserve && head.total[0]);
       head_stage_base <= head_stage_base + head.low_words;
     end
   end
@@ -1491,7 +1495,9 @@ module final_pass #(
       run_keys         <= '0;
       final_keys_b     <= '0;
       keys_left        <= '0;
+      keys_rest        <= '0;
       run_offset       <= '0;
+      run_offset_next  <= '0;
       job_a            <= '0;
       job_b            <= '0;
       block_pair       <= '0;
@@ -1592,8 +1598,12 @@ module final_pass #(
           back_state     <= BACK_SIZE;
         end
 
+        // The keys left after the job and the next job's offset are
+        // made here, to keep the subtractions off the job's cycle
         BACK_SIZE: begin
-          job_a      <= keys_left > run_keys ? run_keys : keys_left;
+          job_a           <= keys_left > run_keys ? run_keys : keys_left;
+          keys_rest       <= {1'b0, keys_left} > {run_keys, 1'b0} ? keys_left - 11'(run_keys << 1) : '0;
+          run_offset_next <= run_offset + run_keys;
           if ({1'b0, keys_left} > {run_keys, 1'b0}) begin
             job_b <= run_keys;
           end else if (keys_left > run_keys) begin
@@ -1606,9 +1616,9 @@ module final_pass #(
 
         BACK_JOB: begin
           if (!walker_busy[STREAM_A] && !walker_busy[STREAM_B] && main_job_ready) begin
-            keys_left  <= keys_left - job_a - job_b;
-            run_offset <= run_offset + run_keys;
-            back_state <= keys_left == job_a + job_b ? BACK_LEVEL_END : BACK_SIZE;
+            keys_left  <= keys_rest;
+            run_offset <= run_offset_next;
+            back_state <= keys_rest == '0 ? BACK_LEVEL_END : BACK_SIZE;
           end
         end
 

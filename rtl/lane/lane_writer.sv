@@ -57,15 +57,10 @@ module lane_writer (
   // ------------------------------------------------------------
   // Region bases in plan order
   // ------------------------------------------------------------
+  // Words are ceil(count / 2), added as count[10:1] with count[0] as
+  // the carry in, so that no incrementer stands ahead of the adder.
   logic [9:0]  side0_used;
   logic [9:0]  side1_used;
-  logic [9:0]  count0_words;
-  logic [9:0]  count1_words;
-  logic [9:0]  carry_count_words;
-
-  assign count0_words      = plan_count0[10:1] + 10'(plan_count0[0]);
-  assign count1_words      = plan_count1[10:1] + 10'(plan_count1[0]);
-  assign carry_count_words = plan_carry_count[10:1] + 10'(plan_carry_count[0]);
 
   always_ff @(posedge clk) begin
     if (!rst_n || plan_clear) begin
@@ -73,10 +68,10 @@ module lane_writer (
       side1_used  <= '0;
       carry_words <= '0;
     end else if (plan_load) begin
-      side0_used <= side0_used + count0_words;
-      side1_used <= side1_used + count1_words;
+      side0_used <= side0_used + plan_count0[10:1] + 10'(plan_count0[0]);
+      side1_used <= side1_used + plan_count1[10:1] + 10'(plan_count1[0]);
       if (plan_carried) begin
-        carry_words <= carry_words + carry_count_words;
+        carry_words <= carry_words + plan_carry_count[10:1] + 10'(plan_carry_count[0]);
       end
     end
   end
