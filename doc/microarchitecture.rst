@@ -42,7 +42,7 @@ kept in each file, named as the module.
    Instance               Module                       Job
    =====================  ===========================  ======================================================
    u_match                group_match                  64-entry group table, claims broadcast rows
-   u_writer               lane_writer                  fill counts and pending keys, key-store writes
+   u_writer               lane_writer                  missing-row counts and pending keys, key-store writes
    u_store                key_store                    four fakeram_256x64 behind wrappers, port arbitration
    u_runs                 run_table                    fakeram7_64x28 of group regions and counts
    u_final                final_pass                   sequence of reads, sorts, merges and carry writes
