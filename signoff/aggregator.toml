@@ -133,6 +133,11 @@ reason = "test_mode is set over JTAG before the test clocks start and held for t
 # beneath it, at its centre row and 6 um above and below, as written by
 # flow/common/bump_sources.py from the placed layout.
 [power]
+# The window covers the batch of long groups, in which every lane merges
+# without waiting for the result port.
+workload = "test=workload"
+from_ns  = "merge_start_ns"
+to_ns    = "merge_end_ns"
 sources.VDD = [
   ["M9", 28.080, 19.000],
   ["M9", 28.080, 25.000],

@@ -78,3 +78,13 @@ reason = "scan flops and chain wiring are put in after the floorplan; the RTL ti
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes between clock trees"
+
+# --------------------------------------------------------------
+# Power window
+# --------------------------------------------------------------
+# The batch of long groups, in which every lane merges without waiting
+# for the result port.
+[power]
+workload = "test=workload"
+from_ns  = "merge_start_ns"
+to_ns    = "merge_end_ns"
