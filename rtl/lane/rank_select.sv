@@ -82,13 +82,13 @@ module rank_select (
   assign sort_ready = rst_n & ~stall;
 
   // Input stage, with n - 1 in radix-4 digits {negative, two, one}
-  logic        s0_valid;
-  logic        s0_first;
-  logic        s0_last;
-  logic [63:0] s0_keys;
-  logic [15:0] s0_group;
-  logic [3:0]  s0_status;
-  logic        s0_nodata;
+  logic            s0_valid;
+  logic            s0_first;
+  logic            s0_last;
+  logic [63:0]     s0_keys;
+  logic [15:0]     s0_group;
+  logic [3:0]      s0_status;
+  logic            s0_nodata;
   logic [5:0][2:0] s0_digit;
   logic [12:0]     count_less;
 
@@ -451,19 +451,19 @@ module rank_select (
   localparam int ADD_TURN   = ADD_STAGES + MUL_STAGES - 1;
   localparam int ALL_STAGES = 2 * ADD_STAGES + MUL_STAGES;
 
-  logic [31:0] adder_a;
-  logic [31:0] adder_b;
-  logic [31:0] adder_sum;
-  logic [31:0] scaled;
-  logic        add_turn;
-  logic [2:0]  add_tag;
-  logic [14:0] scale_mant_delay  [ADD_STAGES-1];
+  logic [31:0]     adder_a;
+  logic [31:0]     adder_b;
+  logic [31:0]     adder_sum;
+  logic [31:0]     scaled;
+  logic            add_turn;
+  logic [2:0]      add_tag;
+  logic [14:0]     scale_mant_delay  [ADD_STAGES-1];
   logic [7:0][2:0] scale_digit;
   logic [16:0]     scale_bits;
-  logic [3:0]  scale_shift_delay [ADD_STAGES];
-  logic        valid_delay       [ALL_STAGES];
-  logic [2:0]  tag_delay         [ALL_STAGES];
-  logic [31:0] entry_cont        [ENTRIES];
+  logic [3:0]      scale_shift_delay [ADD_STAGES];
+  logic            valid_delay       [ALL_STAGES];
+  logic [2:0]      tag_delay         [ALL_STAGES];
+  logic [31:0]     entry_cont        [ENTRIES];
 
   // Until its sum arrives, an entry's CONT field holds x[lo]
   assign add_turn = valid_delay[ADD_TURN];
