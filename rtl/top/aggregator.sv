@@ -374,7 +374,8 @@ module aggregator (
   // Every lane port passes two register stages on its way along the
   // band: a relay for each pair of lanes and a link above each lane.
   // The lane's reset takes the same two stages as its plan and
-  // configuration. The row path takes none.
+  // configuration. The row path takes none, and the MBIST fail records
+  // only the link.
   logic         lane_clear;
   logic         plan_final;
   logic [63:0]  cfg_fraction;
@@ -397,8 +398,6 @@ module aggregator (
   logic [19:0]  link_bist_fail;
   logic [151:0] link_bist_fail_addr;
   logic [3:0]   relay_bist_done;
-  logic [19:0]  relay_bist_fail;
-  logic [151:0] relay_bist_fail_addr;
 
   // The lane tables are also cleared when MBIST ends
   assign lane_clear = plan_clear || table_clear;
@@ -435,12 +434,8 @@ module aggregator (
     .plan_status_out      (relay_plan_status[3:0]),
     .row_claim            (link_row_claim[3:0]),
     .bist_done            (link_bist_done[1:0]),
-    .bist_fail            (link_bist_fail[9:0]),
-    .bist_fail_addr       (link_bist_fail_addr[75:0]),
     .row_claim_out        (relay_row_claim[3:0]),
-    .bist_done_out        (relay_bist_done[1:0]),
-    .bist_fail_out        (relay_bist_fail[9:0]),
-    .bist_fail_addr_out   (relay_bist_fail_addr[75:0])
+    .bist_done_out        (relay_bist_done[1:0])
   );
 
   link_relay u_relay_east (
@@ -475,12 +470,8 @@ module aggregator (
     .plan_status_out      (relay_plan_status[7:4]),
     .row_claim            (link_row_claim[7:4]),
     .bist_done            (link_bist_done[3:2]),
-    .bist_fail            (link_bist_fail[19:10]),
-    .bist_fail_addr       (link_bist_fail_addr[151:76]),
     .row_claim_out        (relay_row_claim[7:4]),
-    .bist_done_out        (relay_bist_done[3:2]),
-    .bist_fail_out        (relay_bist_fail[19:10]),
-    .bist_fail_addr_out   (relay_bist_fail_addr[151:76])
+    .bist_done_out        (relay_bist_done[3:2])
   );
 
   // ------------------------------------------------------------
@@ -1014,8 +1005,8 @@ module aggregator (
     .carry_wdata         (carry_bist_wdata),
     .carry_rdata         (carry_read_data),
     .lane_bist_done      (relay_bist_done),
-    .lane_bist_fail      (relay_bist_fail),
-    .lane_bist_fail_addr (relay_bist_fail_addr),
+    .lane_bist_fail      (link_bist_fail),
+    .lane_bist_fail_addr (link_bist_fail_addr),
     .mbist_done          (mbist_done),
     .mbist_running       (mbist_running),
     .mbist_record        (mbist_record)

@@ -82,36 +82,31 @@ module lane_link #(
   // ------------------------------------------------------------
   // Toward the lane
   // ------------------------------------------------------------
+  // Only the strobes are reset, as in the relay
   always_ff @(posedge clk) begin
     if (!lane_rst_n) begin
-      plan_clear       <= 1'b0;
-      plan_load        <= 1'b0;
-      plan_group       <= '0;
-      plan_count0      <= '0;
-      plan_count1      <= '0;
-      plan_carried     <= 1'b0;
-      plan_carry_count <= '0;
-      plan_continue    <= 1'b0;
-      plan_status      <= '0;
-      plan_final       <= 1'b0;
-      cfg_fraction     <= '0;
-      cfg_count        <= '0;
-      bist_start       <= 1'b0;
+      plan_clear <= 1'b0;
+      plan_load  <= 1'b0;
+      plan_final <= 1'b0;
+      bist_start <= 1'b0;
     end else begin
-      plan_clear       <= plan_clear_in;
-      plan_load        <= plan_load_in;
-      plan_group       <= plan_group_in;
-      plan_count0      <= plan_count0_in;
-      plan_count1      <= plan_count1_in;
-      plan_carried     <= plan_carried_in;
-      plan_carry_count <= plan_carry_count_in;
-      plan_continue    <= plan_continue_in;
-      plan_status      <= plan_status_in;
-      plan_final       <= plan_final_in;
-      cfg_fraction     <= cfg_fraction_in;
-      cfg_count        <= cfg_count_in;
-      bist_start       <= bist_start_in;
+      plan_clear <= plan_clear_in;
+      plan_load  <= plan_load_in;
+      plan_final <= plan_final_in;
+      bist_start <= bist_start_in;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    plan_group       <= plan_group_in;
+    plan_count0      <= plan_count0_in;
+    plan_count1      <= plan_count1_in;
+    plan_carried     <= plan_carried_in;
+    plan_carry_count <= plan_carry_count_in;
+    plan_continue    <= plan_continue_in;
+    plan_status      <= plan_status_in;
+    cfg_fraction     <= cfg_fraction_in;
+    cfg_count        <= cfg_count_in;
   end
 
   // ------------------------------------------------------------
@@ -119,16 +114,17 @@ module lane_link #(
   // ------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!lane_rst_n) begin
-      row_claim_out      <= '0;
-      bist_done_out      <= 1'b0;
-      bist_fail_out      <= '0;
-      bist_fail_addr_out <= '0;
+      row_claim_out <= '0;
+      bist_done_out <= 1'b0;
     end else begin
-      row_claim_out      <= row_claim;
-      bist_done_out      <= bist_done;
-      bist_fail_out      <= bist_fail;
-      bist_fail_addr_out <= bist_fail_addr;
+      row_claim_out <= row_claim;
+      bist_done_out <= bist_done;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    bist_fail_out      <= bist_fail;
+    bist_fail_addr_out <= bist_fail_addr;
   end
 
   // ------------------------------------------------------------
@@ -174,11 +170,9 @@ module lane_link #(
 
   // The free entry is written in every cycle that has room, so the
   // valid from the link to the west, which comes a lane's width away,
-  // reaches only the pointers and never the enables of the data.
+  // reaches the pointers and turn flags but never the data enables.
   always_ff @(posedge clk) begin
-    if (!lane_rst_n) begin
-      entries <= '0;
-    end else if (buffer_ready) begin
+    if (buffer_ready) begin
       entries[write_pointer] <= offer_beat;
     end
   end

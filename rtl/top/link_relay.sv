@@ -41,12 +41,8 @@ module link_relay (
   // From the two lane links
   input  logic [3:0]   row_claim,
   input  logic [1:0]   bist_done,
-  input  logic [9:0]   bist_fail,
-  input  logic [75:0]  bist_fail_addr,
   output logic [3:0]   row_claim_out,
-  output logic [1:0]   bist_done_out,
-  output logic [9:0]   bist_fail_out,
-  output logic [75:0]  bist_fail_addr_out
+  output logic [1:0]   bist_done_out
 );
 
   // ------------------------------------------------------------
@@ -62,52 +58,47 @@ module link_relay (
   // ------------------------------------------------------------
   // Toward the lanes
   // ------------------------------------------------------------
+  // Only the strobes are reset. The fields that they qualify come from
+  // reset registers and are flushed within the minimum reset.
   always_ff @(posedge clk) begin
     if (!reset_out_n) begin
-      plan_clear_out       <= 1'b0;
-      plan_final_out       <= 1'b0;
-      bist_start_out       <= 1'b0;
-      cfg_fraction_out     <= '0;
-      cfg_count_out        <= '0;
-      plan_load_out        <= '0;
-      plan_group_out       <= '0;
-      plan_count0_out      <= '0;
-      plan_count1_out      <= '0;
-      plan_carried_out     <= '0;
-      plan_carry_count_out <= '0;
-      plan_continue_out    <= '0;
-      plan_status_out      <= '0;
+      plan_clear_out <= 1'b0;
+      plan_final_out <= 1'b0;
+      bist_start_out <= 1'b0;
+      plan_load_out  <= '0;
     end else begin
-      plan_clear_out       <= plan_clear;
-      plan_final_out       <= plan_final;
-      bist_start_out       <= bist_start;
-      cfg_fraction_out     <= cfg_fraction;
-      cfg_count_out        <= cfg_count;
-      plan_load_out        <= plan_load;
-      plan_group_out       <= plan_group;
-      plan_count0_out      <= plan_count0;
-      plan_count1_out      <= plan_count1;
-      plan_carried_out     <= plan_carried;
-      plan_carry_count_out <= plan_carry_count;
-      plan_continue_out    <= plan_continue;
-      plan_status_out      <= plan_status;
+      plan_clear_out <= plan_clear;
+      plan_final_out <= plan_final;
+      bist_start_out <= bist_start;
+      plan_load_out  <= plan_load;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    cfg_fraction_out     <= cfg_fraction;
+    cfg_count_out        <= cfg_count;
+    plan_group_out       <= plan_group;
+    plan_count0_out      <= plan_count0;
+    plan_count1_out      <= plan_count1;
+    plan_carried_out     <= plan_carried;
+    plan_carry_count_out <= plan_carry_count;
+    plan_continue_out    <= plan_continue;
+    plan_status_out      <= plan_status;
   end
 
   // ------------------------------------------------------------
   // From the lanes
   // ------------------------------------------------------------
+  // The MBIST fail bits and addresses skip this stage. They are read
+  // only in the TAP clock once DONE is set, and they settle before the
+  // lane's done, which takes both stages.
   always_ff @(posedge clk) begin
     if (!reset_out_n) begin
-      row_claim_out      <= '0;
-      bist_done_out      <= '0;
-      bist_fail_out      <= '0;
-      bist_fail_addr_out <= '0;
+      row_claim_out <= '0;
+      bist_done_out <= '0;
     end else begin
-      row_claim_out      <= row_claim;
-      bist_done_out      <= bist_done;
-      bist_fail_out      <= bist_fail;
-      bist_fail_addr_out <= bist_fail_addr;
+      row_claim_out <= row_claim;
+      bist_done_out <= bist_done;
     end
   end
 
