@@ -178,10 +178,11 @@ ports are listed in its source. The main ones are:
 4.1 Lane links and relays
 -------------------------
 
-Every lane port but the rows passes two register stages along the band,
-so that no net between a lane port and a band unit is much longer than a
-lane's width. A relay serves each pair of lanes, and each lane has a
-link above its ports. The stages are given in the table below.
+Every lane port but the rows and the MBIST fail records passes two
+register stages along the band, so that no net between a lane port and
+a band unit is much longer than a lane's width. A relay serves each
+pair of lanes, and each lane has a link above its ports. The stages
+are given in the table below.
 
 .. table:: Stages between the band and a lane
 
@@ -189,7 +190,8 @@ link above its ports. The stages are given in the table below.
    Lane ports                                  Stages  Path
    ==========================================  ======  ===============================================
    rst_n, plan_*, cfg_*, bist_start            2       band unit, relay, link, lane
-   row_claim, bist_done, bist_fail*            2       lane, link, relay, band unit
+   row_claim, bist_done                        2       lane, link, relay, band unit
+   bist_fail, bist_fail_addr                   1       lane, link, MBIST record
    result_*, lane_idle                         1 to 4  lane, its link, each link to the east, egress
    row_*                                       0       second broadcast stage (section 3)
    ==========================================  ======  ===============================================
@@ -201,11 +203,15 @@ A lane thus sees its rst_n, plan and configuration in the order in
 which the band sent them, two cycles later. The egress and each lane's
 second broadcast stage take the reset of their relay. A reset of the
 minimum 16 cycles holds every stage in reset at once for several
-cycles, so nothing in flight survives it.
+cycles, so nothing in flight survives it. Only the strobes in the
+stages are reset, and the fields that they qualify are flushed from
+reset registers within that time.
 
 The rows take no extra stage, so the last plan load of a batch reaches
 its lane five cycles ahead of the first pass-two row, where the lane
-needs two.
+needs two. The MBIST fail records take the link alone, because they are
+read only in the TAP clock once DONE is set, and they settle before the
+lane's done, which takes both stages.
 
 Results run in a chain from link 0 at the west end through every link
 to the egress. Each link holds a buffer of two beats and adds the lane
@@ -230,9 +236,10 @@ before plan_final, yet the sequencer holds its busy for ten cycles
 after plan_final, a whole round trip, before it reads the flag.
 
 The stages add two cycles ahead of the final pass and one to four
-cycles to each result beat, three to five cycles of batch time in all.
-The workload run takes 5,335 cycles and the random order 5,378, against
-5,332 and 5,373 with the lane ports wired straight to the band units.
+cycles to each result beat, which costs three cycles of batch time in
+the testbench. The workload run takes 5,333 cycles and the random
+order 5,376, against 5,330 and 5,373 with the lane ports wired straight
+to the band units.
 
 5 Memory wrappers
 =================
