@@ -12,7 +12,6 @@ set core_ux [expr {[$core xMax] / double($dbu)}]
 set core_uy [expr {[$core yMax] / double($dbu)}]
 
 set site_width 0.054
-set row_height 0.270
 
 proc instances_of {block master_name} {
   set found {}
@@ -39,10 +38,14 @@ set store_cell   [[$block findInst [lindex $store 0]] getMaster]
 set store_width  [expr {[$store_cell getWidth] / double($dbu)}]
 set store_height [expr {[$store_cell getHeight] / double($dbu)}]
 
-set west_x $core_lx
-set east_x [expr {floor(($core_ux - $store_width) / $site_width) * $site_width}]
-set south_y $core_ly
-set north_y [expr {$core_ly + floor(($core_uy - $core_ly - $store_height) / $row_height) * $row_height}]
+# Every macro pin is on M4, whose tracks lie every 0.048 um from the
+# die's edge, so each macro's y is a multiple of that pitch; off it, the
+# router finds no access point on any pin.
+set track_pitch 0.048
+set west_x  $core_lx
+set east_x  [expr {floor(($core_ux - $store_width) / $site_width) * $site_width}]
+set south_y [expr {ceil($core_ly / $track_pitch - 1e-6) * $track_pitch}]
+set north_y [expr {floor(($core_uy - $store_height) / $track_pitch + 1e-6) * $track_pitch}]
 
 place_macro -macro_name [lindex $store 0] -location [list $west_x $south_y] -orientation MY -exact
 place_macro -macro_name [lindex $store 1] -location [list $west_x $north_y] -orientation MY -exact
