@@ -201,22 +201,30 @@ module result_egress (
   // ------------------------------------------------------------
   // Status and idle
   // ------------------------------------------------------------
-  // Idle covers the lanes and the chain through chain_idle, and the
-  // planner's records from its own queue on.
-  logic [3:0] beat_status;
-
-  assign beat_status = m_results_tuser[21:18];
+  // tready reaches only flops beside the output register. The beat that
+  // left and its status are registered here and decoded a cycle later,
+  // because STATUS is kept at the far end of the band. Idle covers the
+  // lanes and the chain through chain_idle, and the planner's records
+  // from its own queue on.
+  logic       beat_left;
+  logic [3:0] left_status;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      beat_left   <= 1'b0;
       status_seen <= 3'b000;
       idle        <= 1'b0;
     end else begin
-      status_seen[0] <= handshake && beat_status == 4'd1;
-      status_seen[1] <= handshake && beat_status == 4'd2;
-      status_seen[2] <= handshake && beat_status == 4'd3;
+      beat_left      <= handshake;
+      status_seen[0] <= beat_left && left_status == 4'd1;
+      status_seen[1] <= beat_left && left_status == 4'd2;
+      status_seen[2] <= beat_left && left_status == 4'd3;
       idle           <= chain_idle && !unplaced_valid && !(|source_valid) && !locked && queue_level == '0 && !output_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    left_status <= m_results_tuser[21:18];
   end
 
 endmodule
