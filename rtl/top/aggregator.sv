@@ -887,15 +887,25 @@ module aggregator (
   // Result port
   // ------------------------------------------------------------
   // The egress sits at the east end beside link 3 and takes the east
-  // relay's reset.
+  // relay's reset. Its port has an enable of its own, because the core's
+  // enable serves the row port at the middle of the north edge, too far
+  // away for the result port's output budget.
   logic [2:0] result_count;
   logic [2:0] status_seen;
   logic       egress_idle;
+  logic       result_port_enable;
+
+  port_enable u_result_enable (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .enable    (result_port_enable)
+  );
 
   result_egress u_egress (
     .clk              (clk),
     .rst_n            (relay_rst_n[1]),
-    .port_enable      (core_port_enable),
+    .port_enable      (result_port_enable),
     .chain_valid      (chain_valid[4]),
     .chain_ready      (chain_ready[4]),
     .chain_beat       (chain_beat[4]),
