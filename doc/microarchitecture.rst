@@ -30,6 +30,7 @@ kept in each file, named as the module.
    u_relay_east           link_relay                   register stage for the ports of lanes 2 and 3
    u_link0 to u_link3     lane_link                    register stage above each lane, result chain buffer
    u_egress               result_egress                arbitration of result chain and planner, result port
+   u_result_enable        port_enable                  enable of the result port, cleared by rst_n
    u_registers            lite_registers               AXI4-Lite slave and register file
    u_tap                  jtag_tap                     IEEE 1149.1 controller and data registers
    u_mbist                top_mbist                    MBIST of the top macros, collector of all 25 results
@@ -234,6 +235,14 @@ planner's records, and the sequencer registers the result once more.
 Lanes drop their idle two cycles after a plan load reaches them, well
 before plan_final, yet the sequencer holds its busy for ten cycles
 after plan_final, a whole round trip, before it reads the flag.
+
+The result port sits at the east end, far from the core's port enable,
+which serves the row port at the middle of the north edge. It has an
+enable of its own beside it, cleared by rst_n and set three cycles
+after its release as the core's is. The egress registers the handshake
+and the status of the leaving beat beside its output register and
+decodes status_seen from them a cycle later, so tready reaches no flop
+beyond the output register.
 
 The stages add two cycles ahead of the final pass and one to four
 cycles to each result beat, which costs three cycles of batch time in
