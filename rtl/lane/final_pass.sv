@@ -752,7 +752,7 @@ module final_pass #(
     stream_return[tag_stream[2]] = tag_valid[2];
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) fp_rd_data_valid == tag_valid[2]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fp_rd_data_valid == tag_valid[2]);
 
   // ============================================================
   // Realigner and sorter
@@ -821,7 +821,7 @@ module final_pass #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) flush |-> !return_input);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) flush |-> !return_input);
 
   logic            block_valid;
   logic            block_end;
@@ -1705,19 +1705,19 @@ module final_pass #(
   // Checks
   // ------------------------------------------------------------
   // Entry bits 27:26 are zero
-  assert property (@(posedge clk) disable iff (!rst_n) read_pipe[2] |-> run_entry[27:26] == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_pipe[2] |-> run_entry[27:26] == '0);
 
   // Jobs of a complex group find the units drained
-  assert property (@(posedge clk) disable iff (!rst_n) main_job_valid |-> main_job_ready);
-  assert property (@(posedge clk) disable iff (!rst_n) carry_job_valid |-> carry_job_ready);
-  assert property (@(posedge clk) disable iff (!rst_n) info_push |-> info_ready);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) main_job_valid |-> main_job_ready);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) carry_job_valid |-> carry_job_ready);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) info_push |-> info_ready);
 
   // The key store takes one read and one write in different macros
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     fp_rd_valid && fp_wr_valid |-> {fp_rd_word[9], fp_rd_word[0]} != {fp_wr_word[9], fp_wr_word[0]});
 
   // A stream queue never overflows, because reads wait for room
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     stream_return[STREAM_A] |-> stream_level[STREAM_A] != 3'(FIFO_DEPTH));
 
 endmodule

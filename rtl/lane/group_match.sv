@@ -130,12 +130,12 @@ module group_match (
   // Assertions
   // ------------------------------------------------------------
   // The planner never places one group twice in a lane.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (match_select0 & (match_select0 - 64'd1)) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (match_select1 & (match_select1 - 64'd1)) == '0);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(plan_load && table_full));
 
 endmodule

@@ -90,11 +90,11 @@ module key_store (
     assign bist_rdata[64*m +: 64] = rdata[m];
 
     // At most one owner request a macro each cycle
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       32'(writer_hit[m]) + 32'(read_hit[m]) + 32'(write_hit[m]) <= 1);
 
     // A writer row reaches the macro input register at the next edge
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       wr_valid[SIDE] && writer_word[0] == 1'(BANK) |-> request[m] && write[m] && address[m] == writer_word[8:1]);
   end
 
@@ -120,13 +120,13 @@ module key_store (
   assign fp_rd_data_valid = read_valid_pipe[1];
 
   // Side s writes only its own half of the lane words
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     wr_valid[0] |-> !wr_word0[9]);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     wr_valid[1] |-> wr_word1[9]);
 
   // The two owners are never active together
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(wr_valid != '0 && (fp_rd_valid || fp_wr_valid)));
 
 endmodule

@@ -252,7 +252,7 @@ module lane_writer (
     end
 
     // Row budget: a matched row with room is written at the next edge
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       match_valid[s] && !row_full |=> wr_valid[s]);
   end
 
@@ -265,7 +265,7 @@ module lane_writer (
   assign fill_missing0 = fill_missing[0];
   assign fill_missing1 = fill_missing[1];
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(plan_load && match_valid != '0));
 
 endmodule

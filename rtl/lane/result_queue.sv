@@ -128,7 +128,7 @@ module result_queue #(
 
   assign empty = count == '0 && !out_valid;
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     count <= (POINTER+1)'(DEPTH));
 
 endmodule

@@ -99,7 +99,7 @@ module run_table (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(plan_load && run_read));
 
 endmodule

@@ -193,15 +193,15 @@ module word_walker #(
 
   // A walk uses only the segments and skip that the walker is built for
   for (genvar k = SEGMENTS; k < 3; k++) begin : g_unused
-    assert property (@(posedge clk) disable iff (!rst_n) load |-> load_length[k] == '0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) load |-> load_length[k] == '0);
   end
   if (!SKIP) begin : g_no_skip_check
-    assert property (@(posedge clk) disable iff (!rst_n) load |-> load_skip == '0);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) load |-> load_skip == '0);
   end
 
   // A step is taken only on a word that is there, and a new walk
   // may be loaded with the step of the last word
-  assert property (@(posedge clk) disable iff (!rst_n) step |-> valid);
-  assert property (@(posedge clk) disable iff (!rst_n) step && load |-> last);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) step |-> valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) step && load |-> last);
 
 endmodule
