@@ -42,12 +42,29 @@ $(BUILD_DIR)/synth.v: $(SYNTH_FILES) $(SDC_FILE) $(MACRO_LIBS) $(ROOT)/tools/syn
 # --------------------------------------------------------------
 # Layout
 # --------------------------------------------------------------
+# With the netlist from outside, the flow would remake its synthesis
+# outputs, and so every stage, on each call. The netlist and constraints
+# are laid in here and the flow takes them as they are (-o); a new copy
+# drops 1_synth.odb, so that every stage after it is redone.
+SYNTH_INPUTS = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+
+$(RESULTS)/1_2_yosys.v: $(BUILD_DIR)/synth.v
+	mkdir -p $(RESULTS)
+	cp $< $@
+	rm -f $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_2_yosys.sdc: $(SDC_FILE)
+	mkdir -p $(RESULTS)
+	cp $< $@
+	rm -f $(RESULTS)/1_synth.odb
+
 ORFS = $(MAKE) --no-print-directory -C $(BUILD_DIR) -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(ROOT)/flow/$(LEVEL)/config.mk WORK_HOME=$(ORFS_DIR) \
-       SYNTH_NETLIST_FILES=$(BUILD_DIR)/synth.v DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+       SYNTH_NETLIST_FILES=$(BUILD_DIR)/synth.v DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
+       -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 .PHONY: floorplan place cts route finish
-floorplan place cts route finish: $(BUILD_DIR)/synth.v
+floorplan place cts route finish: $(SYNTH_INPUTS)
 	$(ORFS) $@
 
 # Placed and final layouts leave the flow as DEF.
