@@ -194,7 +194,14 @@ proc attach_output {block name source_net} {
   lassign [port_location $bterm] x y
   set buffer_name "scan_port_[string map {[ _ ] {}} $name]"
   set buffer [odb::dbInst_create $block $::port_buffer $buffer_name]
-  set port_net [odb::dbNet_create $block $buffer_name]
+
+  # The port's net takes the port's name, as the flow's own port buffers
+  # do. Named after the buffer, it is written to Verilog as an assign,
+  # and the extracted parasitics of the net miss it.
+  set port_net [odb::dbNet_create $block $name]
+  if {$port_net eq "NULL"} {
+    error "scan_stitch.tcl: a net named $name is still in use"
+  }
   [$buffer findITerm A] connect $source_net
   [$buffer findITerm Y] connect $port_net
   $bterm connect $port_net
