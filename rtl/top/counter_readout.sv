@@ -24,10 +24,12 @@ module counter_readout (
   input  logic [31:0]   bank_entries,
   input  logic [5:0]    overflow_entries,
   input  logic [31:0]   overflow_valid,
-  input  logic [511:0]  overflow_group,
-  input  logic [351:0]  overflow_count0,
-  input  logic [351:0]  overflow_count1,
-  input  logic [31:0]   overflow_continue,
+
+  // Overflow store read, entry a cycle ahead of its data
+  output logic          overflow_reading,
+  output logic [4:0]    overflow_index,
+  input  logic [15:0]   overflow_hash,
+  input  logic [22:0]   overflow_counts,
 
   // Register file reads
   output logic [3:0]    bank_ren,
@@ -299,10 +301,10 @@ module counter_readout (
         hash_low = {data_slot[b].word, 2'(b)};
       end
       if (b == 3 && data_slot[b].overflow) begin
-        decoded_group[b]    = overflow_group[16*entry +: 16];
-        decoded_count0[b]   = overflow_count0[11*entry +: 11];
-        decoded_count1[b]   = overflow_count1[11*entry +: 11];
-        decoded_continue[b] = overflow_continue[entry];
+        decoded_group[b]    = {overflow_hash[15:8], overflow_hash[7:0] ^ overflow_hash[15:8]};
+        decoded_count0[b]   = overflow_counts[10:0];
+        decoded_count1[b]   = overflow_counts[21:11];
+        decoded_continue[b] = overflow_counts[22];
         decoded_index[b]    = {5'b10000, entry};
       end else begin
         decoded_group[b]    = {way.tag, hash_low ^ way.tag};
@@ -359,5 +361,8 @@ module counter_readout (
   end
 
   assign running_end = draining && !running && !read_busy && !start;
+
+  assign overflow_reading = draining;
+  assign overflow_index   = read_slot[3].word[4:0];
 
 endmodule

@@ -66,16 +66,22 @@ module hash_counter (
   // Requests of a beat
   // ------------------------------------------------------------
   // Two rows of one group in a beat make one request. A lookup of a
-  // carried group takes the place of slot 0 after pass one.
+  // carried group takes the place of slot 0 after pass one. A request
+  // holds the group's hash h = {g[15:8], g[7:0] ^ g[15:8]} without
+  // h[0], which is its pair.
+  function automatic logic [15:0] hash_of(input logic [15:0] group);
+    hash_of = {group[15:8], group[7:0] ^ group[15:8]};
+  endfunction
+
   logic        take_beat;
   logic [1:0]  present;
   logic        same_group;
+  logic [15:0] older_hash;
+  logic [15:0] younger_hash;
   logic        older_valid;
   logic        younger_valid;
-  logic [26:0] older_request;
-  logic [26:0] younger_request;
-  logic        older_pair;
-  logic        younger_pair;
+  logic [25:0] older_request;
+  logic [25:0] younger_request;
   logic [6:0]  order;
 
   assign take_beat  = count_valid && count_ready;
@@ -85,22 +91,23 @@ module hash_counter (
   always_comb begin
     older_valid     = 1'b0;
     younger_valid   = 1'b0;
-    older_request   = '0;
-    younger_request = '0;
+    older_hash      = hash_of(count_group0);
+    younger_hash    = hash_of(count_group1);
+    older_request   = {older_hash[15:1], 4'b0000, order};
+    younger_request = {younger_hash[15:1], 2'b01, count_continue[1], 1'b0, 7'(order + 7'd1)};
     if (lookup_valid) begin
       older_valid   = 1'b1;
-      older_request = {lookup_group, 4'b0001, order};
+      older_hash    = hash_of(lookup_group);
+      older_request = {older_hash[15:1], 4'b0001, order};
     end else if (present[0]) begin
       older_valid   = 1'b1;
-      older_request = {count_group0, 1'b1, same_group,
+      older_request = {older_hash[15:1], 1'b1, same_group,
                        count_continue[0] || (same_group && count_continue[1]), 1'b0, order};
-      if (present[1] && !same_group) begin
-        younger_valid   = 1'b1;
-        younger_request = {count_group1, 2'b01, count_continue[1], 1'b0, 7'(order + 7'd1)};
-      end
+      younger_valid = present[1] && !same_group;
     end else if (present[1]) begin
       older_valid   = 1'b1;
-      older_request = {count_group1, 2'b01, count_continue[1], 1'b0, order};
+      older_hash    = younger_hash;
+      older_request = {younger_hash[15:1], 2'b01, count_continue[1], 1'b0, order};
     end
   end
 
@@ -112,10 +119,6 @@ module hash_counter (
     end
   end
 
-  // The pair is h[0] = g[0] ^ g[8]
-  assign older_pair   = older_request[11] ^ older_request[19];
-  assign younger_pair = younger_request[11] ^ younger_request[19];
-
   // ------------------------------------------------------------
   // Input register
   // ------------------------------------------------------------
@@ -123,8 +126,8 @@ module hash_counter (
   // The port takes a beat while both queues have room for it and for
   // the requests in the register.
   logic [1:0][1:0]  push_count;
-  logic [1:0][26:0] push_first;
-  logic [1:0][26:0] push_second;
+  logic [1:0][25:0] push_first;
+  logic [1:0][25:0] push_second;
   logic [1:0][4:0]  queue_free;
   logic [1:0]       pair_room;
 
@@ -138,19 +141,19 @@ module hash_counter (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      push_count  <= '0;
-      push_first  <= '0;
-      push_second <= '0;
+      push_count <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
-        logic older_here;
-        logic younger_here;
-        older_here     = older_valid && older_pair == 1'(p);
-        younger_here   = younger_valid && younger_pair == 1'(p);
-        push_count[p]  <= 2'(older_here) + 2'(younger_here);
-        push_first[p]  <= older_here ? older_request : younger_request;
-        push_second[p] <= younger_request;
+        push_count[p] <= 2'(older_valid && older_hash[0] == 1'(p))
+                       + 2'(younger_valid && younger_hash[0] == 1'(p));
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      push_first[p]  <= older_valid && older_hash[0] == 1'(p) ? older_request : younger_request;
+      push_second[p] <= younger_request;
     end
   end
 
@@ -160,11 +163,16 @@ module hash_counter (
   logic [1:0]        pair_idle;
   logic [1:0]        head_valid;
   logic [1:0][6:0]   head_order;
+  logic [1:0]        overflow_write;
   logic [1:0]        overflow_insert;
-  logic [1:0]        overflow_update;
   logic [1:0]        overflow_take;
+  logic [1:0]        overflow_found;
   logic [1:0][4:0]   overflow_index;
-  logic [1:0][38:0]  overflow_entry;
+  logic [1:0][22:0]  overflow_counts;
+  logic [1:0][15:0]  overflow_group_hash;
+  logic [1:0]        overflow_rise;
+  logic [1:0]        overflow_need;
+  logic [22:0]       overflow_read;
   logic [1:0][1:0]   pair_ren;
   logic [1:0][11:0]  pair_raddr;
   logic [1:0][127:0] pair_rdata;
@@ -174,12 +182,12 @@ module hash_counter (
   logic [1:0][127:0] pair_wmask;
   logic [1:0][255:0] pair_way_valid;
   logic [1:0][15:0]  pair_entries;
+  logic [1:0][1:0]   written;
+  logic [1:0][21:0]  written_count0;
+  logic [1:0][21:0]  written_count1;
+  logic [1:0][1:0]   written_rise;
   logic [1:0]        pair_lost;
-  logic [1:0][2:0]   pair_lost_rows;
-  logic [1:0][1:0]   update_valid;
-  logic [1:0][21:0]  update_count0;
-  logic [1:0][21:0]  update_count1;
-  logic [1:0][1:0]   update_continue;
+  logic [1:0][1:0]   pair_lost_rows;
   logic [1:0]        pair_lookup_done;
   logic [1:0]        pair_lookup_found;
   logic [1:0][10:0]  pair_lookup_count0;
@@ -187,58 +195,62 @@ module hash_counter (
   logic [1:0]        pair_lookup_continue;
 
   logic [31:0]       overflow_valid;
-  logic [511:0]      overflow_group;
-  logic [351:0]      overflow_count0;
-  logic [351:0]      overflow_count1;
-  logic [31:0]       overflow_continue;
+  logic [31:0][15:0] overflow_hash;
+  logic [31:0][22:0] overflow_counts_held;
   logic              overflow_full;
-  logic [4:0]        overflow_free;
 
   for (genvar p = 0; p < 2; p++) begin : g_pair
-    counter_pair u_pair (
-      .clk               (clk),
-      .rst_n             (rst_n),
-      .batch_start       (batch_start),
-      .push_count        (push_count[p]),
-      .push_request0     (push_first[p]),
-      .push_request1     (push_second[p]),
-      .queue_free        (queue_free[p]),
-      .pair_idle         (pair_idle[p]),
-      .head_valid        (head_valid[p]),
-      .head_order        (head_order[p]),
-      .other_valid       (head_valid[1-p]),
-      .other_order       (head_order[1-p]),
-      .overflow_valid    (overflow_valid),
-      .overflow_group    (overflow_group),
-      .overflow_count0   (overflow_count0),
-      .overflow_count1   (overflow_count1),
-      .overflow_continue (overflow_continue),
-      .overflow_full     (overflow_full),
-      .overflow_insert   (overflow_insert[p]),
-      .overflow_update   (overflow_update[p]),
-      .overflow_take     (overflow_take[p]),
-      .overflow_index    (overflow_index[p]),
-      .overflow_entry    (overflow_entry[p]),
-      .bank_ren          (pair_ren[p]),
-      .bank_raddr        (pair_raddr[p]),
-      .bank_rdata        (pair_rdata[p]),
-      .bank_wen          (pair_wen[p]),
-      .bank_waddr        (pair_waddr[p]),
-      .bank_wdata        (pair_wdata[p]),
-      .bank_wmask        (pair_wmask[p]),
-      .way_valid         (pair_way_valid[p]),
-      .bank_entries      (pair_entries[p]),
-      .lost              (pair_lost[p]),
-      .lost_rows         (pair_lost_rows[p]),
-      .update_valid      (update_valid[p]),
-      .update_count0     (update_count0[p]),
-      .update_count1     (update_count1[p]),
-      .update_continue   (update_continue[p]),
-      .lookup_done       (pair_lookup_done[p]),
-      .lookup_found      (pair_lookup_found[p]),
-      .lookup_count0     (pair_lookup_count0[p]),
-      .lookup_count1     (pair_lookup_count1[p]),
-      .lookup_continue   (pair_lookup_continue[p])
+    counter_pair #(
+      .PAIR (1'(p))
+    ) u_pair (
+      .clk                 (clk),
+      .rst_n               (rst_n),
+      .batch_start         (batch_start),
+      .push_count          (push_count[p]),
+      .push_request0       (push_first[p]),
+      .push_request1       (push_second[p]),
+      .queue_free          (queue_free[p]),
+      .pair_idle           (pair_idle[p]),
+      .head_valid          (head_valid[p]),
+      .head_order          (head_order[p]),
+      .other_valid         (head_valid[1-p]),
+      .other_order         (head_order[1-p]),
+      .overflow_valid      (overflow_valid),
+      .overflow_hash       (overflow_hash),
+      .overflow_read       (overflow_read),
+      .overflow_full       (overflow_full),
+      .overflow_load       (p == 0 && overflow_reading),
+      .overflow_load_index (readout_overflow_index),
+      .overflow_yield      (p == 1 && overflow_need[0]),
+      .overflow_need       (overflow_need[p]),
+      .overflow_write      (overflow_write[p]),
+      .overflow_insert     (overflow_insert[p]),
+      .overflow_take       (overflow_take[p]),
+      .overflow_found      (overflow_found[p]),
+      .overflow_index      (overflow_index[p]),
+      .overflow_counts     (overflow_counts[p]),
+      .overflow_group_hash (overflow_group_hash[p]),
+      .overflow_rise       (overflow_rise[p]),
+      .bank_ren            (pair_ren[p]),
+      .bank_raddr          (pair_raddr[p]),
+      .bank_rdata          (pair_rdata[p]),
+      .bank_wen            (pair_wen[p]),
+      .bank_waddr          (pair_waddr[p]),
+      .bank_wdata          (pair_wdata[p]),
+      .bank_wmask          (pair_wmask[p]),
+      .way_valid           (pair_way_valid[p]),
+      .bank_entries        (pair_entries[p]),
+      .written             (written[p]),
+      .written_count0      (written_count0[p]),
+      .written_count1      (written_count1[p]),
+      .written_rise        (written_rise[p]),
+      .lost                (pair_lost[p]),
+      .lost_rows           (pair_lost_rows[p]),
+      .lookup_done         (pair_lookup_done[p]),
+      .lookup_found        (pair_lookup_found[p]),
+      .lookup_count0       (pair_lookup_count0[p]),
+      .lookup_count1       (pair_lookup_count1[p]),
+      .lookup_continue     (pair_lookup_continue[p])
     );
   end
 
@@ -250,7 +262,8 @@ module hash_counter (
       counter_lost_rows <= '0;
     end else begin
       counter_lost      <= |pair_lost;
-      counter_lost_rows <= 4'(pair_lost_rows[0]) + 4'(pair_lost_rows[1]);
+      counter_lost_rows <= (pair_lost[0] ? 4'(pair_lost_rows[0]) : 4'd0)
+                         + (pair_lost[1] ? 4'(pair_lost_rows[1]) : 4'd0);
     end
   end
 
@@ -266,144 +279,157 @@ module hash_counter (
   // ------------------------------------------------------------
   // Overflow store
   // ------------------------------------------------------------
-  // Entry: [15:0] group, [26:16] n0, [37:27] n1, [38] continue
-  logic [5:0] overflow_entries;
-  logic       settle_overflow;
-  logic [4:0] settle_entry;
+  // Entry: hashed group ID, and {continue, n1, n0}. Entries are given in
+  // order and freed only by the lookups after pass one, so the next
+  // insert goes to the entry after the last one given. The store has
+  // one port for counts, which pair 1 takes only when pair 0 needs none.
+  // A settle clears the counts through it in the plan phase.
+  logic [5:0]  overflow_next;
+  logic [5:0]  overflow_entries;
+  logic        settle_overflow;
+  logic        overflow_reading;
+  logic [4:0]  readout_overflow_index;
+  logic        port_pair;
+  logic [4:0]  port_index;
+  logic        port_write;
+  logic [4:0]  port_write_index;
+  logic [22:0] port_counts;
 
+  assign overflow_full   = overflow_next[5];
   assign settle_overflow = read_settle && read_settle_entry[9];
-  assign settle_entry    = read_settle_entry[4:0];
+  assign port_pair       = overflow_need[1] && !overflow_need[0];
+  assign port_index      = overflow_index[port_pair];
 
   always_comb begin
-    overflow_full = &overflow_valid;
-    overflow_free = '0;
-    for (int e = 31; e >= 0; e--) begin
-      if (!overflow_valid[e]) begin
-        overflow_free = 5'(e);
-      end
+    port_write       = |overflow_write;
+    port_write_index = overflow_found[port_pair] ? port_index : overflow_next[4:0];
+    port_counts      = overflow_counts[port_pair];
+    if (settle_overflow) begin
+      port_write       = 1'b1;
+      port_write_index = read_settle_entry[4:0];
+      port_counts      = '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || batch_start) begin
-      overflow_valid    <= '0;
-      overflow_group    <= '0;
-      overflow_count0   <= '0;
-      overflow_count1   <= '0;
-      overflow_continue <= '0;
-      overflow_entries  <= '0;
+      overflow_valid   <= '0;
+      overflow_next    <= '0;
+      overflow_entries <= '0;
     end else begin
-      // One insert a cycle at most: overflow entries go in arrival order
-      for (int p = 0; p < 2; p++) begin
-        if (overflow_insert[p]) begin
-          overflow_valid[overflow_free]           <= 1'b1;
-          overflow_group[16*overflow_free +: 16]  <= overflow_entry[p][15:0];
-          overflow_count0[11*overflow_free +: 11] <= overflow_entry[p][26:16];
-          overflow_count1[11*overflow_free +: 11] <= overflow_entry[p][37:27];
-          overflow_continue[overflow_free]        <= overflow_entry[p][38];
-        end
-        if (overflow_update[p]) begin
-          overflow_count0[11*overflow_index[p] +: 11] <= overflow_entry[p][26:16];
-          overflow_count1[11*overflow_index[p] +: 11] <= overflow_entry[p][37:27];
-          overflow_continue[overflow_index[p]]        <= overflow_entry[p][38];
-        end
-        if (overflow_take[p]) begin
-          overflow_valid[overflow_index[p]] <= 1'b0;
-        end
+      if (|overflow_insert) begin
+        overflow_valid[overflow_next[4:0]] <= 1'b1;
       end
-      if (settle_overflow) begin
-        overflow_count0[11*settle_entry +: 11] <= '0;
-        overflow_count1[11*settle_entry +: 11] <= '0;
+      if (|overflow_take) begin
+        overflow_valid[port_index] <= 1'b0;
       end
-      overflow_entries <= overflow_entries + 6'(|overflow_insert) - 6'(overflow_take[0]) - 6'(overflow_take[1]);
+      overflow_next    <= overflow_next + 6'(|overflow_insert);
+      overflow_entries <= overflow_entries + 6'(|overflow_insert) - 6'(|overflow_take);
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 32; e++) begin
+      if (|overflow_insert && overflow_next[4:0] == 5'(e)) begin
+        overflow_hash[e] <= overflow_group_hash[port_pair];
+      end
+      if (port_write && port_write_index == 5'(e)) begin
+        overflow_counts_held[e] <= port_counts;
+      end
+    end
+  end
+
+  // Pair 0's entry also serves the read-out, which runs after the last
+  // lookup and sets it through the pair a cycle ahead
+  assign overflow_read = overflow_counts_held[port_index];
 
   // ------------------------------------------------------------
   // List summary
   // ------------------------------------------------------------
-  // Running maxima of n0, n1 and n0 + n1 over every count, which are
-  // the maxima over the entries because counts only grow. Entries taken
-  // by carried groups stay in them, which only makes the planner's fast
-  // check stricter.
-  logic [3:0][10:0] candidate_count0;
-  logic [3:0][10:0] candidate_count1;
-  logic [3:0][11:0] candidate_rows;
-  logic [1:0][10:0] pair_max_count0;
-  logic [1:0][10:0] pair_max_count1;
-  logic [1:0][11:0] pair_max_rows;
+  // Maxima of n0, n1 and n0 + n1 over every count written. A count
+  // grows by one a request and n0 + n1 by at most two, so no count
+  // passes the maximum of the cycle before by more, and each maximum
+  // steps on an equal compare. The sums take a cycle of their own,
+  // which delays every candidate alike. Entries taken by carried groups
+  // stay in the maxima, which only makes the planner's fast check
+  // stricter.
+  logic [4:0]       candidate;
+  logic [4:0][10:0] candidate_count0;
+  logic [4:0][10:0] candidate_count1;
+  logic [4:0]       candidate_rise;
+  logic [4:0]       summed;
+  logic [4:0][11:0] summed_rows;
+  logic             overflow_written;
+  logic [10:0]      overflow_written_count0;
+  logic [10:0]      overflow_written_count1;
+  logic             overflow_written_rise;
   logic [9:0]       continuing;
   logic [2:0]       continue_rises;
+  logic [4:0]       step_count0;
+  logic [4:0]       step_count1;
+  logic [4:0]       step_rows;
+  logic [4:0]       jump_rows;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || batch_start) begin
-      candidate_count0 <= '0;
-      candidate_count1 <= '0;
-      candidate_rows   <= '0;
+    if (!rst_n) begin
+      overflow_written <= 1'b0;
     end else begin
-      for (int c = 0; c < 4; c++) begin
-        candidate_count0[c] <= update_valid[c/2][c%2] ? update_count0[c/2][11*(c%2) +: 11] : '0;
-        candidate_count1[c] <= update_valid[c/2][c%2] ? update_count1[c/2][11*(c%2) +: 11] : '0;
-        candidate_rows[c]   <= update_valid[c/2][c%2] ? 12'(update_count0[c/2][11*(c%2) +: 11])
-                                                      + 12'(update_count1[c/2][11*(c%2) +: 11]) : '0;
-      end
+      overflow_written <= |overflow_write;
     end
   end
 
   always_ff @(posedge clk) begin
+    overflow_written_count0 <= overflow_counts[port_pair][10:0];
+    overflow_written_count1 <= overflow_counts[port_pair][21:11];
+    overflow_written_rise   <= overflow_rise[port_pair];
+  end
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      candidate[c]        = written[c/2][c%2];
+      candidate_count0[c] = written_count0[c/2][11*(c%2) +: 11];
+      candidate_count1[c] = written_count1[c/2][11*(c%2) +: 11];
+      candidate_rise[c]   = written_rise[c/2][c%2];
+    end
+    candidate[4]        = overflow_written;
+    candidate_count0[4] = overflow_written_count0;
+    candidate_count1[4] = overflow_written_count1;
+    candidate_rise[4]   = overflow_written && overflow_written_rise;
+    for (int c = 0; c < 5; c++) begin
+      step_count0[c] = candidate[c] && 12'(candidate_count0[c]) == 12'(list_max_count0) + 12'd1;
+      step_count1[c] = candidate[c] && 12'(candidate_count1[c]) == 12'(list_max_count1) + 12'd1;
+      step_rows[c]   = summed[c] && summed_rows[c] == list_max_rows + 12'd1;
+      jump_rows[c]   = summed[c] && summed_rows[c] == list_max_rows + 12'd2;
+    end
+    continue_rises = 3'(candidate_rise[0]) + 3'(candidate_rise[1]) + 3'(candidate_rise[2])
+                   + 3'(candidate_rise[3]) + 3'(candidate_rise[4]);
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n || batch_start) begin
-      pair_max_count0 <= '0;
-      pair_max_count1 <= '0;
-      pair_max_rows   <= '0;
+      summed <= '0;
     end else begin
-      for (int p = 0; p < 2; p++) begin
-        pair_max_count0[p] <= candidate_count0[2*p] > candidate_count0[2*p+1] ? candidate_count0[2*p]
-                                                                               : candidate_count0[2*p+1];
-        pair_max_count1[p] <= candidate_count1[2*p] > candidate_count1[2*p+1] ? candidate_count1[2*p]
-                                                                               : candidate_count1[2*p+1];
-        pair_max_rows[p]   <= candidate_rows[2*p] > candidate_rows[2*p+1] ? candidate_rows[2*p]
-                                                                           : candidate_rows[2*p+1];
-      end
+      summed <= candidate;
     end
   end
 
-  function automatic logic [11:0] max3(input logic [11:0] a, input logic [11:0] b, input logic [11:0] c);
-    logic a_b;
-    logic a_c;
-    logic b_c;
-    a_b = a >= b;
-    a_c = a >= c;
-    b_c = b >= c;
-    if (a_b && a_c) begin
-      max3 = a;
-    end else if (!a_b && b_c) begin
-      max3 = b;
-    end else begin
-      max3 = c;
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 5; c++) begin
+      summed_rows[c] <= 12'(candidate_count0[c]) + 12'(candidate_count1[c]);
     end
-  endfunction
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || batch_start) begin
       list_max_count0 <= '0;
       list_max_count1 <= '0;
       list_max_rows   <= '0;
+      continuing      <= '0;
     end else begin
-      list_max_count0 <= 11'(max3(12'(list_max_count0), 12'(pair_max_count0[0]), 12'(pair_max_count0[1])));
-      list_max_count1 <= 11'(max3(12'(list_max_count1), 12'(pair_max_count1[0]), 12'(pair_max_count1[1])));
-      list_max_rows   <= max3(list_max_rows, pair_max_rows[0], pair_max_rows[1]);
-    end
-  end
-
-  // Continuing entries still in the list
-  assign continue_rises = 3'(update_continue[0][0]) + 3'(update_continue[0][1])
-                        + 3'(update_continue[1][0]) + 3'(update_continue[1][1]);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || batch_start) begin
-      continuing <= '0;
-    end else begin
-      continuing <= continuing + 10'(continue_rises) - 10'(lookup_done && lookup_found && lookup_continue);
+      list_max_count0 <= list_max_count0 + 11'(|step_count0);
+      list_max_count1 <= list_max_count1 + 11'(|step_count1);
+      list_max_rows   <= list_max_rows + (|jump_rows ? 12'd2 : 12'(|step_rows));
+      continuing      <= continuing + 10'(continue_rises) - 10'(lookup_done && lookup_found && lookup_continue);
     end
   end
 
@@ -437,30 +463,30 @@ module hash_counter (
                       pair_way_valid[1][127:0], pair_way_valid[0][127:0]};
 
   counter_readout u_readout (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .start             (read_start),
-    .fast              (read_fast),
-    .round             (read_round),
-    .advance           (read_ready),
-    .finished          (read_end),
-    .way_valid         (way_valid),
-    .bank_entries      ({pair_entries[1][15:8], pair_entries[0][15:8], pair_entries[1][7:0], pair_entries[0][7:0]}),
-    .overflow_entries  (overflow_entries),
-    .overflow_valid    (overflow_valid),
-    .overflow_group    (overflow_group),
-    .overflow_count0   (overflow_count0),
-    .overflow_count1   (overflow_count1),
-    .overflow_continue (overflow_continue),
-    .bank_ren          (readout_ren),
-    .bank_raddr        (readout_raddr),
-    .bank_rdata        (bank_rdata),
-    .entry_valid       (read_valid),
-    .entry_group       (read_group),
-    .entry_count0      (read_count0),
-    .entry_count1      (read_count1),
-    .entry_continue    (read_continue),
-    .entry_index       (read_entry)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .start            (read_start),
+    .fast             (read_fast),
+    .round            (read_round),
+    .advance          (read_ready),
+    .finished         (read_end),
+    .way_valid        (way_valid),
+    .bank_entries     ({pair_entries[1][15:8], pair_entries[0][15:8], pair_entries[1][7:0], pair_entries[0][7:0]}),
+    .overflow_entries (overflow_entries),
+    .overflow_valid   (overflow_valid),
+    .overflow_reading (overflow_reading),
+    .overflow_index   (readout_overflow_index),
+    .overflow_hash    (overflow_hash[port_index]),
+    .overflow_counts  (overflow_read),
+    .bank_ren         (readout_ren),
+    .bank_raddr       (readout_raddr),
+    .bank_rdata       (bank_rdata),
+    .entry_valid      (read_valid),
+    .entry_group      (read_group),
+    .entry_count0     (read_count0),
+    .entry_count1     (read_count1),
+    .entry_continue   (read_continue),
+    .entry_index      (read_entry)
   );
 
   // ------------------------------------------------------------
