@@ -150,7 +150,10 @@ module batch_sequencer (
   // written at edge 8, so plan_final is set at edge 8.
   logic [6:0] final_delay;
 
-  assign final_pending = |final_delay;
+  // plan_final itself counts as pending: back_busy is set one edge
+  // after it, and a plan started in that gap would clear the lanes in
+  // the middle of their final pass.
+  assign final_pending = |final_delay || plan_final;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
