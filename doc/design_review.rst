@@ -100,6 +100,37 @@ top-level testbench.
      - medium
      - Fractions and their count are captured at the batch's first pass-one beat and held with the batch.
      - test=registers
+   * - R16
+     - A batch sent right after the last pass-two beat starts its plan in the cycle of plan_final, before the sequencer marks the final pass busy, so the lanes are cleared mid final pass and one batch count covers two batches.
+     - high
+     - plan_final counts as pending in the sequencer, which also closes the gap ahead of an MBIST grant.
+     - test=carry (a continuing batch followed at once by an empty one)
+   * - R17
+     - A continuing group whose pass two mismatches is carried with no keys, and in the next batch returns an OK result from stale words.
+     - high
+     - The lane marks such a group by carry order and ends it with MISMATCH, releasing its words.
+     - test=carry
+   * - R18
+     - A continuing group of 1,024 rows fills the side-0 carry area, and in the next batch no side-0 word is left for its last rows, so it is UNPLACED and loses its keys.
+     - medium
+     - None. The behaviour is stated in the function datasheet and the carry area stays on side 0.
+     - listed as open
+   * - R19
+     - At W = 4 the final pass of a full lane takes 3,491 cycles instead of one more 512-cycle pass, because large groups are merged one at a time.
+     - medium
+     - None. W = 8 is the built width; the specification states the cost of W = 4.
+     - final-pass unit testbench at W = 4
+   * - R20
+     - An UNPLACED group's pass-two rows are claimed by no lane, so they count in DROPPED_ROWS and set MISMATCH although the passes match.
+     - low
+     - Stated in the function datasheet as the behaviour at the ports.
+     - test=capacity
+   * - R21
+     - The specification's floorplan sizes, power density and batch margin were those of the plan, not of the design as built.
+     - low
+     - Sizes, density and the batch-time budget rewritten from the runs.
+     - run records
 
-Items R10 to R15 came from a second reading of the plan after the first
-review.
+Items R10 to R15 came from a second reading of the plan, and items R16
+to R21 from a review of the architecture as built, with the band's
+register stages, the result chain and the carry area.

@@ -174,11 +174,26 @@ A continuing group ends in this batch with status CARRY_FULL when the
 carry table already has 64 entries, when its total would pass 1,024 rows,
 or when its lane's carry area would pass 512 words.
 
+A continuing group whose rows in this batch give MISMATCH is still
+carried, because its carry entry is written in the plan phase, before
+pass two. It gives no beats in this batch, and its lane keeps it marked.
+In the batch in which it ends it gives MISMATCH with zero data, whatever
+its new rows are, and its carried words are released.
+
+The carry area lies on side 0 only. A carried group whose new rows do
+not fit its lane in the next batch is UNPLACED (section 3.1) and loses its
+carried keys. This can happen to a group that filled the carry area: one
+of 1,024 rows that continues takes all 512 words, and the next batch
+then has no side-0 word for it.
+
 7 Pass mismatch
 ===============
 
-A pass-two row whose group no lane holds is dropped and counted in
-DROPPED_ROWS. A side of a group that receives more rows than its count
+A pass-two row whose group no lane holds is dropped, counted in
+DROPPED_ROWS and sets STATUS.MISMATCH. This includes the rows of an
+UNPLACED group that is not carried, whose passes may well match, and the
+rows of a group lost in pass one. The rows of a refused carried group are
+claimed by its lane and dropped there without being counted. A side of a group that receives more rows than its count
 drops the extra rows. A group with any side that received more or fewer
 rows than its count gives MISMATCH.
 

@@ -106,7 +106,7 @@ is accepted and ignored, and a tlast on such a beat still ends the pass.
 
 * In pass one, tready is low while a counter queue is full. Rows whose
   groups spread over the counter banks keep two rows a cycle. An order
-  in which every beat pairs two groups of one bank pair runs at half
+  in which every beat pairs two groups of one counter bank runs at half
   rate, and its batch misses the batch time of the function datasheet.
 * Between the end of pass one and the end of the plan phase of that
   batch, tready is low for beats of pass two.

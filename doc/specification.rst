@@ -49,21 +49,48 @@ listed below with their lengths for a full batch.
 
 The final pass overlaps the result port. For 256 groups of 16 rows and
 four fractions the result port carries 1,024 beats and sets the length of
-that phase. The batch then takes about 2,048 + 96 + 2,048 + 1,024 + 60 =
-5,276 cycles against the limit of 5,400, where 60 cycles cover the
-pipelines between the phases. The 124 cycles left are the whole margin, so
-each phase is measured by the testbench's workload run. Pass one of the
-next batch uses only the top, and overlaps the final pass of the current
-one.
+that phase. The budget below adds the phases and the hand-overs between
+them, with the latencies of the band's register stages.
+
+.. table:: Batch-time budget for 256 groups of 16 rows
+
+   ====================================================  ========
+   Step                                                  Cycles
+   ====================================================  ========
+   pass one, two rows a cycle                            2,048
+   counter drain and plan start                          about 5
+   plan phase                                            at most 96
+   pass two                                              2,048
+   row path to the key store and final-pass start        about 10
+   first group through sort, merge and rank selection    about 28
+   result chain to the port                              about 6
+   result port, one beat a cycle                         1,024
+   total                                                 about 5,265
+   ====================================================  ========
+
+The workload run measures 5,333 cycles, and 5,376 with rows in random
+order, against the limit of 5,400. The difference from the budget is the
+counter's queues in pass one, which stall for about 30 to 70 cycles
+where two rows of a beat meet on one bank. The margin of 24 to 67
+cycles is small, so each phase is printed by the workload run. Pass one
+of the next batch uses only the top, and overlaps the final pass of the
+current one.
 
 2.1 Sorter width
 ----------------
 
 The sorter width W sets the lane's size and the number of merge passes.
 Groups of up to 2W rows are sorted as two blocks and merged once while
-they stream to rank selection. Each halving of W adds one merge pass of
-about 512 cycles for a full lane, so W = 4 misses the batch limit. W is 8,
-and the cell counts of the first synthesis are recorded in the run table.
+they stream to rank selection, and these groups are overlapped with each
+other in the final pass. W is 8. The run table gives the lane's cell
+count at each synthesis.
+
+Larger groups take merge passes through the key store and are not
+overlapped, so a smaller W costs more than the requirement's estimate of
+one 512-cycle pass a halving. At W = 4 a full lane of 16-row groups takes
+3,491 cycles of final pass against 541 at W = 8, and the batch then
+misses its limit. W = 4 is built and tested in the unit testbenches but
+does not meet the batch time.
 
 2.2 Row path
 ------------
@@ -157,13 +184,24 @@ JTAG sit on the west edge.
 5.1 Sizes
 ---------
 
-A lane of 21,000 cells at about 0.14 um2 each, plus 15% for repair, clock
-tree and scan, takes about 3,380 um2 of cells. Its five macros take 2,897
-um2 (four 16.72 x 42.0 um and one 14.63 x 6.0 um). At 53% utilization the
-lane core is about (3,380 + 2,897) / 0.53, or 11,850 um2. Four lanes side
-by side with channels of at most 10 um, under a band about 33 um high,
-give a die of about 540 x 135 um. These figures are redone from each
-synthesis, and the run table records the sizes in use.
+The plan sized a lane from 21,000 cells. The lane as built synthesizes
+to about 61,000 cells, most of them flops that hold the writer's pending
+keys and the final pass's queues, and the top to about 54,000. The lane
+core was sized from its first synthesis at 53% utilization, and the
+band was widened until the top's logic routed around its macros. The
+sizes in use are listed below, and the run records give the figures
+behind them.
+
+.. table:: Floorplan sizes
+
+   ============================  ======================
+   Item                          Size
+   ============================  ======================
+   lane outline                  207.8 x 148.0 um
+   die                           851.3 x 210.6 um (4.04:1)
+   band height                   60.5 um
+   channels between lanes        6.0 um
+   ============================  ======================
 
 5.2 Placement
 -------------
@@ -203,8 +241,9 @@ their Liberty power. The drop is measured at 1.0 times the workload's
 power, so the limit becomes 3% / 1.25 = 2.4%. The drops of the two levels
 add, and the limit is shared as 0.4% inside a lane and 2.0% at the top.
 
-A lane draws about 20 mW, about 1.6 W/mm2. At this density the top's
-share needs the bumps entered as several points on their straps. The
+A lane draws about 20 mW over about 0.031 mm2, about 0.65 W/mm2. Each
+bump is entered as several points on its straps, because a single point
+a bump overstates the drop near it. The
 workload run's power window covers a batch in which all four lanes merge
 without waiting for the result port.
 
