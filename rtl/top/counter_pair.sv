@@ -740,7 +740,7 @@ module counter_pair #(
   assign overflow_insert     = flush_after0;
   assign overflow_write      = counted && (wide_overflow || wide_overflow_hit);
   assign overflow_take       = done0 && lookup && wide_overflow_hit;
-  assign overflow_found      = count_overflow_hit;
+  assign overflow_found      = present0 && wide && count_overflow_hit;
   assign overflow_index      = count_overflow_index;
   assign overflow_group_hash = {count_lane[0].tag, count_lane[primary_bank].word, primary_bank, PAIR};
 

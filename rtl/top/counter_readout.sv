@@ -321,30 +321,35 @@ module counter_readout (
   // ------------------------------------------------------------
   // Lane slots
   // ------------------------------------------------------------
+  // The entries leave straight from the macro data. No two streams
+  // give the same lane in a cycle, and the list order has one stream.
+  always_comb begin
+    entry_valid    = '0;
+    entry_group    = '0;
+    entry_count0   = '0;
+    entry_count1   = '0;
+    entry_continue = '0;
+    entry_index    = '0;
+    for (int l = 0; l < 4; l++) begin
+      for (int b = 0; b < 4; b++) begin
+        logic here;
+        here                     = decoded_open[b] && data_slot[b].lane == 2'(l);
+        entry_valid[l]           = entry_valid[l] | here;
+        entry_group[16*l +: 16]  = entry_group[16*l +: 16] | (here ? decoded_group[b] : 16'd0);
+        entry_count0[11*l +: 11] = entry_count0[11*l +: 11] | (here ? decoded_count0[b] : 11'd0);
+        entry_count1[11*l +: 11] = entry_count1[11*l +: 11] | (here ? decoded_count1[b] : 11'd0);
+        entry_continue[l]        = entry_continue[l] | (here && decoded_continue[b]);
+      end
+    end
+    for (int b = 0; b < 4; b++) begin
+      entry_index = entry_index | (data_slot[b].valid ? decoded_index[b] : 10'd0);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_valid    <= '0;
-      entry_group    <= '0;
-      entry_count0   <= '0;
-      entry_count1   <= '0;
-      entry_continue <= '0;
-      entry_index    <= '0;
-      finished       <= 1'b0;
+      finished <= 1'b0;
     end else begin
-      entry_valid <= '0;
-      for (int b = 0; b < 4; b++) begin
-        if (decoded_open[b]) begin
-          entry_valid[data_slot[b].lane]          <= 1'b1;
-          entry_group[16*data_slot[b].lane +: 16] <= decoded_group[b];
-          entry_count0[11*data_slot[b].lane +: 11] <= decoded_count0[b];
-          entry_count1[11*data_slot[b].lane +: 11] <= decoded_count1[b];
-          entry_continue[data_slot[b].lane]       <= decoded_continue[b];
-        end
-        // The list order has one stream at a time
-        if (data_slot[b].valid) begin
-          entry_index <= decoded_index[b];
-        end
-      end
       finished <= running_end;
     end
   end

@@ -283,14 +283,17 @@ module hash_counter (
   // order and freed only by the lookups after pass one, so the next
   // insert goes to the entry after the last one given. The store has
   // one port for counts, which pair 1 takes only when pair 0 needs none.
-  // A settle clears the counts through it in the plan phase.
+  // Its read side follows the matches alone, which come from registers,
+  // so that no path runs from one pair's outcome into the read-out. A
+  // settle clears the counts through the port in the plan phase.
   logic [5:0]  overflow_next;
   logic [5:0]  overflow_entries;
   logic        settle_overflow;
   logic        overflow_reading;
   logic [4:0]  readout_overflow_index;
   logic        port_pair;
-  logic [4:0]  port_index;
+  logic        read_pair;
+  logic [4:0]  read_index;
   logic        port_write;
   logic [4:0]  port_write_index;
   logic [22:0] port_counts;
@@ -298,11 +301,12 @@ module hash_counter (
   assign overflow_full   = overflow_next[5];
   assign settle_overflow = read_settle && read_settle_entry[9];
   assign port_pair       = overflow_need[1] && !overflow_need[0];
-  assign port_index      = overflow_index[port_pair];
+  assign read_pair       = overflow_found[1] && !overflow_found[0];
+  assign read_index      = overflow_index[read_pair];
 
   always_comb begin
     port_write       = |overflow_write;
-    port_write_index = overflow_found[port_pair] ? port_index : overflow_next[4:0];
+    port_write_index = overflow_found[port_pair] ? overflow_index[port_pair] : overflow_next[4:0];
     port_counts      = overflow_counts[port_pair];
     if (settle_overflow) begin
       port_write       = 1'b1;
@@ -321,7 +325,7 @@ module hash_counter (
         overflow_valid[overflow_next[4:0]] <= 1'b1;
       end
       if (|overflow_take) begin
-        overflow_valid[port_index] <= 1'b0;
+        overflow_valid[read_index] <= 1'b0;
       end
       overflow_next    <= overflow_next + 6'(|overflow_insert);
       overflow_entries <= overflow_entries + 6'(|overflow_insert) - 6'(|overflow_take);
@@ -341,7 +345,7 @@ module hash_counter (
 
   // Pair 0's entry also serves the read-out, which runs after the last
   // lookup and sets it through the pair a cycle ahead
-  assign overflow_read = overflow_counts_held[port_index];
+  assign overflow_read = overflow_counts_held[read_index];
 
   // ------------------------------------------------------------
   // List summary
@@ -476,7 +480,7 @@ module hash_counter (
     .overflow_valid   (overflow_valid),
     .overflow_reading (overflow_reading),
     .overflow_index   (readout_overflow_index),
-    .overflow_hash    (overflow_hash[port_index]),
+    .overflow_hash    (overflow_hash[read_index]),
     .overflow_counts  (overflow_read),
     .bank_ren         (readout_ren),
     .bank_raddr       (readout_raddr),
@@ -492,7 +496,8 @@ module hash_counter (
   // ------------------------------------------------------------
   // Register files
   // ------------------------------------------------------------
-  // A settled entry has its counts cleared, so later rounds pass it by
+  // A settled entry is cleared whole, so later rounds pass it by for its
+  // zero counts. Nothing reads its tag after the lookups.
   for (genvar b = 0; b < 4; b++) begin : g_bank
     localparam int P = b % 2;
     localparam int K = b / 2;
@@ -511,7 +516,7 @@ module hash_counter (
     assign wen    = pair_wen[P][K] || settle;
     assign waddr  = settle ? read_settle_entry[6:1] : pair_waddr[P][6*K +: 6];
     assign wdata  = settle ? 64'd0 : pair_wdata[P][64*K +: 64];
-    assign wmask  = settle ? (read_settle_entry[0] ? 64'h3FFF_FF00_0000_0000 : 64'h0000_0000_3FFF_FF00)
+    assign wmask  = settle ? {{32{read_settle_entry[0]}}, {32{!read_settle_entry[0]}}}
                            : pair_wmask[P][64*K +: 64];
 
     regfile_64x64 u_bank (
