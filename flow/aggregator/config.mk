@@ -56,7 +56,9 @@ export CORE_AREA = 1.080 1.080 850.248 209.520
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-export LANE_CHANNEL        = 6.0
+# Thirteen steps of 0.432 um, where the site grid and the M5 tracks of
+# the lanes' pins meet.
+export LANE_CHANNEL        = 5.616
 export FOOTPRINT_TCL       = $(FLOW_ROOT)/flow/aggregator/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/aggregator/macros.tcl
 export MACRO_PLACE_HALO    = 2 2
@@ -90,3 +92,4 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 # Reports
 # --------------------------------------------------------------
 export SKIP_REPORT_METRICS = 1
+export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/aggregator/final_report.tcl
