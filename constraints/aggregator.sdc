@@ -145,6 +145,13 @@ if {$sdc_mode ne "shift"} {
   set_max_delay 10000 -from [get_ports scan_in*]
   set_max_delay 10000 -to [get_ports scan_out*]
 }
+if {$sdc_mode eq "all"} {
+  # scan_enable is held still in every sign-off mode and changes only
+  # between shift and capture, with the clocks at the shift period. The
+  # layout flow times all modes at once, so it holds the enable to that
+  # period rather than buffering it to every flop at speed.
+  set_max_delay 10000 -from [get_ports scan_enable]
+}
 
 # --------------------------------------------------------------
 # Resets
