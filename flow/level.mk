@@ -76,10 +76,16 @@ $(BUILD_DIR)/final.def: $(RESULTS)/6_final.odb
 
 
 # --------------------------------------------------------------
-# Slow-corner timing of a stage in every sign-off mode
+# Timing of a stage in every sign-off mode
 # --------------------------------------------------------------
+# The final stage is timed on its extracted parasitics, at the slow
+# corner or, with TIMING_CORNER=fast, the fast one.
 MODES  = func shift capture mbist
 STAGE ?= 3_place
+TIMING_CORNER ?= slow
+TIMING_LIBS    = $(if $(filter fast,$(TIMING_CORNER)),$(FAST_LIB_FILES),$(SLOW_LIB_FILES))
+TIMING_SPEF    = $(if $(filter 6_final,$(STAGE)),$(RESULTS)/6_final.spef)
+TIMING_NAME    = $(STAGE)$(if $(filter fast,$(TIMING_CORNER)),_fast)
 
 # Reports read the tables as they stand (REPORT_AIM=0); repairs in the
 # flow aim at sign-off's reading.
@@ -89,17 +95,17 @@ REPORT_AIM ?= 0
 timing: $(RESULTS)/$(STAGE).odb
 	mkdir -p $(BUILD_DIR)/timing
 	for mode in $(MODES); do \
-	  SDC_MODE=$$mode ODB=$< SDC_FILE=$(SDC_FILE) LIBS="$(SLOW_LIB_FILES)" PNR_AIM=$(REPORT_AIM) \
-	  PROPAGATED=$(if $(filter 3_%,$(STAGE)),0,1) \
-	  $(LAYOUT_SHELL) $(ROOT)/flow/common/mode_timing.tcl > $(BUILD_DIR)/timing/$(STAGE)_$$mode.rpt 2>&1 || exit 1; \
+	  SDC_MODE=$$mode ODB=$< SDC_FILE=$(SDC_FILE) LIBS="$(TIMING_LIBS)" PNR_AIM=$(REPORT_AIM) \
+	  PROPAGATED=$(if $(filter 3_%,$(STAGE)),0,1) SPEF=$(TIMING_SPEF) \
+	  $(LAYOUT_SHELL) $(ROOT)/flow/common/mode_timing.tcl > $(BUILD_DIR)/timing/$(TIMING_NAME)_$$mode.rpt 2>&1 || exit 1; \
 	done
-	ODB=$< $(LAYOUT_SHELL) $(ROOT)/flow/common/layout_stats.tcl > $(BUILD_DIR)/timing/$(STAGE)_stats.rpt 2>&1
-	ODB=$< MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) REPORT=$(BUILD_DIR)/timing/$(STAGE)_congestion.rpt \
-	  $(LAYOUT_SHELL) $(ROOT)/flow/common/congestion.tcl > $(BUILD_DIR)/timing/$(STAGE)_congestion.log 2>&1
-	grep -h "^MODE" $(BUILD_DIR)/timing/$(STAGE)_*.rpt > $(BUILD_DIR)/timing/$(STAGE).summary
-	grep -h "^STATS" $(BUILD_DIR)/timing/$(STAGE)_stats.rpt >> $(BUILD_DIR)/timing/$(STAGE).summary
-	grep -h "GRT-9038\|^Total" $(BUILD_DIR)/timing/$(STAGE)_congestion.log | tail -2 >> $(BUILD_DIR)/timing/$(STAGE).summary
-	cat $(BUILD_DIR)/timing/$(STAGE).summary
+	ODB=$< $(LAYOUT_SHELL) $(ROOT)/flow/common/layout_stats.tcl > $(BUILD_DIR)/timing/$(TIMING_NAME)_stats.rpt 2>&1
+	grep -h "^MODE" $(foreach mode,$(MODES),$(BUILD_DIR)/timing/$(TIMING_NAME)_$(mode).rpt) > $(BUILD_DIR)/timing/$(TIMING_NAME).summary
+	grep -h "^STATS" $(BUILD_DIR)/timing/$(TIMING_NAME)_stats.rpt >> $(BUILD_DIR)/timing/$(TIMING_NAME).summary
+	$(if $(TIMING_SPEF),,ODB=$< MIN_CLK_ROUTING_LAYER=$(MIN_CLK_ROUTING_LAYER) REPORT=$(BUILD_DIR)/timing/$(STAGE)_congestion.rpt \
+	  $(LAYOUT_SHELL) $(ROOT)/flow/common/congestion.tcl > $(BUILD_DIR)/timing/$(STAGE)_congestion.log 2>&1; \
+	grep -h "GRT-9038\|^Total" $(BUILD_DIR)/timing/$(STAGE)_congestion.log | tail -2 >> $(BUILD_DIR)/timing/$(TIMING_NAME).summary)
+	cat $(BUILD_DIR)/timing/$(TIMING_NAME).summary
 
 # --------------------------------------------------------------
 # Views of a hardened block for the level above

@@ -1,10 +1,11 @@
 # ==============================================================
 # mode_timing.tcl
-# Slow-corner slack of one layout in one mode
+# Slack of one layout in one mode and corner
 # ==============================================================
 
 # One session per mode, because each mode reads the constraints anew.
-# LIBS lists the slow corner's Liberty files, macros included.
+# LIBS lists one corner's Liberty files, macros included. A routed
+# layout brings its extracted parasitics in SPEF.
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
@@ -20,7 +21,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(PROPAGATED)] && $::env(PROPAGATED)} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
