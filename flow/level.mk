@@ -162,6 +162,17 @@ picture: $(PICTURE_DEF)
 	LEFS="$(SC_LEF) $(ADDITIONAL_LEFS)" DEF=$< PNG=$(PICTURE_PNG) WIDTH=$(PICTURE_WIDTH) \
 	  klayout -zz -r $(ROOT)/flow/common/picture.py
 
+# Routed layout from the final GDS, signal layers up to the level's top.
+# At the top, the M7 supply straps hide the band's wiring, so the top's
+# picture is drawn up to M6.
+ROUTED_PNG ?= $(BUILD_DIR)/$(DESIGN_NAME)_routed.png
+PICTURE_TOP_LAYER ?= M6
+
+.PHONY: routed-picture
+routed-picture: $(BUILD_DIR)/final.gds
+	GDS=$< LYP=$(PLATFORM_DIR)/KLayout/asap7.lyp PNG=$(ROUTED_PNG) TOP_LAYER=$(PICTURE_TOP_LAYER) \
+	  WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen klayout -zz -r $(ROOT)/flow/common/routed_picture.py
+
 # --------------------------------------------------------------
 # Checks of a placed level, for continuous integration
 # --------------------------------------------------------------
