@@ -119,18 +119,6 @@ module lane_planner (
 
   logic        arrival_valid;
   entry_t      arrival_entry;
-  logic        first_valid;
-  entry_t      first_entry;
-  logic [10:0] first_words0;
-  logic [10:0] first_words1;
-  logic [11:0] first_rows;
-  logic        second_valid;
-  entry_t      second_entry;
-  logic [10:0] second_words0;
-  logic [10:0] second_words1;
-  logic [11:0] second_words;
-  logic [10:0] second_merge;
-  logic [12:0] second_total_rows;
   logic        third_valid;
   entry_t      third_entry;
   logic [10:0] third_words0;
@@ -211,7 +199,7 @@ module lane_planner (
   end
 
   // ------------------------------------------------------------
-  // Groups in sequence: arrival, three precompute stages, decision
+  // Groups in sequence: arrival, words, decision
   // ------------------------------------------------------------
   // Stage inputs come from a lookup answer or a list-order entry
   logic        input_valid;
@@ -262,78 +250,51 @@ module lane_planner (
   always_ff @(posedge clk) begin
     if (!rst_n || plan_start) begin
       arrival_valid <= 1'b0;
-      arrival_entry <= '0;
     end else begin
       arrival_valid <= input_valid;
-      arrival_entry <= '{input_lane, input_group, input_count0, input_count1, input_continue,
-                         input_carried, input_carry_count, input_entry};
     end
   end
 
-  // words_s = ceil(n_s / 2), rows = n0 + n1
+  always_ff @(posedge clk) begin
+    arrival_entry <= '{input_lane, input_group, input_count0, input_count1, input_continue,
+                       input_carried, input_carry_count, input_entry};
+  end
+
+  // Words of each side ceil(n_s / 2), merge space ceil(n / 2) for more
+  // than 16 rows, and the total with the carried keys. Words of a group
+  // stop at 2047, since no lane has more than 1024 free.
+  logic [11:0] rows;
+  logic [11:0] words;
+  logic [10:0] merge;
+  logic [12:0] words_merge;
+  logic [12:0] total_rows;
+
+  always_comb begin
+    rows        = 12'(arrival_entry.count0) + 12'(arrival_entry.count1);
+    words       = 12'((13'(arrival_entry.count0) + 13'(arrival_entry.count1)
+                      + 13'(arrival_entry.count0[0]) + 13'(arrival_entry.count1[0])) >> 1);
+    merge       = rows > 12'd16 ? 11'((13'(rows) + 13'd1) >> 1) : 11'd0;
+    words_merge = 13'(words) + 13'(merge);
+    total_rows  = 13'(rows) + 13'(arrival_entry.carry_count);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || plan_start) begin
-      first_valid  <= 1'b0;
-      first_entry  <= '0;
-      first_words0 <= '0;
-      first_words1 <= '0;
-      first_rows   <= '0;
+      third_valid <= 1'b0;
     end else begin
-      first_valid  <= arrival_valid;
-      first_entry  <= arrival_entry;
-      first_words0 <= 11'(arrival_entry.count0[10:1]) + 11'(arrival_entry.count0[0]);
-      first_words1 <= 11'(arrival_entry.count1[10:1]) + 11'(arrival_entry.count1[0]);
-      first_rows   <= 12'(arrival_entry.count0) + 12'(arrival_entry.count1);
+      third_valid <= arrival_valid;
     end
   end
 
-  // Merge space ceil(n / 2) for more than 16 rows, total rows with the
-  // carried keys
   always_ff @(posedge clk) begin
-    if (!rst_n || plan_start) begin
-      second_valid      <= 1'b0;
-      second_entry      <= '0;
-      second_words0     <= '0;
-      second_words1     <= '0;
-      second_words      <= '0;
-      second_merge      <= '0;
-      second_total_rows <= '0;
-    end else begin
-      second_valid      <= first_valid;
-      second_entry      <= first_entry;
-      second_words0     <= first_words0;
-      second_words1     <= first_words1;
-      second_words      <= 12'(first_words0) + 12'(first_words1);
-      second_merge      <= first_rows > 12'd16 ? 11'(first_rows[11:1]) + 11'(first_rows[0]) : 11'd0;
-      second_total_rows <= 13'(first_rows) + 13'(first_entry.carry_count);
-    end
-  end
-
-  // Carry words of the total. Words of a group stop at 2047, since no
-  // lane has more than 1024 free.
-  always_ff @(posedge clk) begin
-    if (!rst_n || plan_start) begin
-      third_valid       <= 1'b0;
-      third_entry       <= '0;
-      third_words0      <= '0;
-      third_words1      <= '0;
-      third_words       <= '0;
-      third_merge       <= '0;
-      third_words_merge <= '0;
-      third_total_rows  <= '0;
-      third_carry_words <= '0;
-    end else begin
-      third_valid       <= second_valid;
-      third_entry       <= second_entry;
-      third_words0      <= second_words0;
-      third_words1      <= second_words1;
-      third_words       <= second_words > 12'd2047 ? 11'd2047 : 11'(second_words);
-      third_merge       <= second_merge;
-      third_words_merge <= 13'(second_words) + 13'(second_merge) > 13'd2047
-                         ? 11'd2047 : 11'(13'(second_words) + 13'(second_merge));
-      third_total_rows  <= second_total_rows;
-      third_carry_words <= 11'(second_total_rows[11:1]) + 11'(second_total_rows[0]);
-    end
+    third_entry       <= arrival_entry;
+    third_words0      <= 11'(arrival_entry.count0[10:1]) + 11'(arrival_entry.count0[0]);
+    third_words1      <= 11'(arrival_entry.count1[10:1]) + 11'(arrival_entry.count1[0]);
+    third_words       <= words > 12'd2047 ? 11'd2047 : 11'(words);
+    third_merge       <= merge;
+    third_words_merge <= words_merge > 13'd2047 ? 11'd2047 : 11'(words_merge);
+    third_total_rows  <= total_rows;
+    third_carry_words <= 11'(total_rows[11:1]) + 11'(total_rows[0]);
   end
 
   // ------------------------------------------------------------
@@ -430,14 +391,15 @@ module lane_planner (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      carry_write       <= 1'b0;
-      carry_write_index <= '0;
-      carry_write_data  <= '0;
+      carry_write <= 1'b0;
     end else begin
-      carry_write       <= carry_new;
-      carry_write_index <= carry_entries[5:0];
-      carry_write_data  <= {10'(third_total_rows - 13'd1), third_entry.lane, third_entry.group};
+      carry_write <= carry_new;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    carry_write_index <= carry_entries[5:0];
+    carry_write_data  <= {10'(third_total_rows - 13'd1), third_entry.lane, third_entry.group};
   end
 
   // ------------------------------------------------------------
@@ -451,18 +413,22 @@ module lane_planner (
 
   assign unplaced_push = refuse && !third_entry.carried && final_round && list_phase;
 
+  // The lanes take the fields only with plan_load
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      plan_load        <= '0;
-      plan_group       <= '0;
-      plan_count0      <= '0;
-      plan_count1      <= '0;
-      plan_carried     <= '0;
-      plan_carry_count <= '0;
-      plan_continue    <= '0;
-      plan_status      <= '0;
+      plan_load <= '0;
     end else if (fast_accept) begin
       plan_load <= read_valid;
+    end else begin
+      plan_load <= '0;
+      if (accept || (refuse && third_entry.carried)) begin
+        plan_load[third_entry.lane] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fast_accept) begin
       for (int l = 0; l < 4; l++) begin
         plan_group[16*l +: 16]       <= read_group[16*l +: 16];
         plan_count0[11*l +: 11]      <= read_count0[11*l +: 11];
@@ -472,44 +438,42 @@ module lane_planner (
         plan_continue[l]             <= 1'b0;
         plan_status[2*l +: 2]        <= STATUS_NONE;
       end
-    end else begin
-      plan_load <= '0;
-      if (accept || (refuse && third_entry.carried)) begin
-        plan_load[third_entry.lane]                   <= 1'b1;
-        plan_group[16*third_entry.lane +: 16]         <= third_entry.group;
-        plan_count0[11*third_entry.lane +: 11]        <= accept ? third_entry.count0 : 11'd0;
-        plan_count1[11*third_entry.lane +: 11]        <= accept ? third_entry.count1 : 11'd0;
-        plan_carried[third_entry.lane]                <= third_entry.carried;
-        plan_carry_count[11*third_entry.lane +: 11]   <= third_entry.carry_count;
-        plan_continue[third_entry.lane]               <= carry_new;
-        if (!accept) begin
-          plan_status[2*third_entry.lane +: 2] <= STATUS_UNPLACED;
-        end else if (third_entry.carry_on && carry_full) begin
-          plan_status[2*third_entry.lane +: 2] <= STATUS_CARRY_FULL;
-        end else begin
-          plan_status[2*third_entry.lane +: 2] <= STATUS_NONE;
-        end
+    end else if (accept || (refuse && third_entry.carried)) begin
+      plan_group[16*third_entry.lane +: 16]       <= third_entry.group;
+      plan_count0[11*third_entry.lane +: 11]      <= accept ? third_entry.count0 : 11'd0;
+      plan_count1[11*third_entry.lane +: 11]      <= accept ? third_entry.count1 : 11'd0;
+      plan_carried[third_entry.lane]              <= third_entry.carried;
+      plan_carry_count[11*third_entry.lane +: 11] <= third_entry.carry_count;
+      plan_continue[third_entry.lane]             <= carry_new;
+      if (!accept) begin
+        plan_status[2*third_entry.lane +: 2] <= STATUS_UNPLACED;
+      end else if (third_entry.carry_on && carry_full) begin
+        plan_status[2*third_entry.lane +: 2] <= STATUS_CARRY_FULL;
+      end else begin
+        plan_status[2*third_entry.lane +: 2] <= STATUS_NONE;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_settle       <= 1'b0;
-      read_settle_entry <= '0;
-      unplaced_event    <= 1'b0;
-      carry_full_event  <= 1'b0;
+      read_settle      <= 1'b0;
+      unplaced_event   <= 1'b0;
+      carry_full_event <= 1'b0;
     end else begin
-      read_settle       <= list_phase && !third_entry.carried && (accept || unplaced_push);
-      read_settle_entry <= third_entry.entry;
-      unplaced_event    <= unplaced_push || (refuse && third_entry.carried);
-      carry_full_event  <= accept && third_entry.carry_on && carry_full;
+      read_settle      <= list_phase && !third_entry.carried && (accept || unplaced_push);
+      unplaced_event   <= unplaced_push || (refuse && third_entry.carried);
+      carry_full_event <= accept && third_entry.carry_on && carry_full;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    read_settle_entry <= third_entry.entry;
   end
 
   fifo_sync #(
     .WIDTH (16),
-    .DEPTH (8)
+    .DEPTH (6)
   ) u_unplaced (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -522,8 +486,9 @@ module lane_planner (
     .level     (unplaced_level)
   );
 
-  // Up to eight entries are on their way from the counter when the
-  // read-out stops, so it stops while any record waits
+  // Four entries are still on their way from the counter when the
+  // read-out stops, so it stops while any record waits, and five
+  // records can wait at once
   assign read_ready = unplaced_level == '0;
 
   assert property (@(posedge clk) disable iff (!rst_n) unplaced_push |-> unplaced_space);
@@ -559,43 +524,31 @@ module lane_planner (
   endfunction
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      check_offers        <= '0;
-      check_shift         <= '0;
-      check_words_rows    <= '0;
-      check_words_both    <= '0;
-      check_merge         <= '0;
-      check_words         <= '0;
-      check_product       <= '0;
-      check_product_merge <= '0;
-      check_lane          <= '0;
-    end else begin
-      check_offers     <= 8'((11'(list_size) + 11'd3) >> 2);
-      check_words[0]   <= 12'(list_max_count0[10:1]) + 12'(list_max_count0[0]);
-      check_words[1]   <= 12'(list_max_count1[10:1]) + 12'(list_max_count1[0]);
-      check_words_rows <= 12'(list_max_rows[11:1]) + 12'd1;
-      check_merge      <= list_max_rows > 12'd16 ? 11'(list_max_rows[11:1]) + 11'(list_max_rows[0]) : 11'd0;
-      // Both sides together at most min(W0 + W1, floor(max n / 2) + 1)
-      check_words_both <= check_words[0] + check_words[1];
-      check_words[2]   <= check_words_both < check_words_rows ? check_words_both : check_words_rows;
-      // Bit length of k - 1, for k up to 64
-      check_shift <= '0;
-      for (int b = 0; b < 6; b++) begin
-        if (offers_less[b] && check_offers > 8'd1) begin
-          check_shift <= 3'(b + 1);
-        end
+    check_offers     <= 8'((11'(list_size) + 11'd3) >> 2);
+    check_words[0]   <= 12'(list_max_count0[10:1]) + 12'(list_max_count0[0]);
+    check_words[1]   <= 12'(list_max_count1[10:1]) + 12'(list_max_count1[0]);
+    check_words_rows <= 12'(list_max_rows[11:1]) + 12'd1;
+    check_merge      <= list_max_rows > 12'd16 ? 11'(list_max_rows[11:1]) + 11'(list_max_rows[0]) : 11'd0;
+    // Both sides together at most min(W0 + W1, floor(max n / 2) + 1)
+    check_words_both <= check_words[0] + check_words[1];
+    check_words[2]   <= check_words_both < check_words_rows ? check_words_both : check_words_rows;
+    // Bit length of k - 1, for k up to 64
+    check_shift <= '0;
+    for (int b = 0; b < 6; b++) begin
+      if (offers_less[b] && check_offers > 8'd1) begin
+        check_shift <= 3'(b + 1);
       end
-      for (int c = 0; c < 3; c++) begin
-        check_product[c] <= shifted(check_words[c], check_shift);
-      end
-      check_product_merge <= 13'(check_product[2]) + 13'(check_merge);
-      for (int l = 0; l < 4; l++) begin
-        check_lane[l] <= 8'(lane_groups[l]) + check_offers <= 8'd64
-                      && check_product[0] <= 12'(lane_room0[l])
-                      && check_product[1] <= 12'(lane_room1[l])
-                      && check_product[2] <= 12'(lane_room_peak[l])
-                      && check_product_merge <= 13'(lane_room_total[l]);
-      end
+    end
+    for (int c = 0; c < 3; c++) begin
+      check_product[c] <= shifted(check_words[c], check_shift);
+    end
+    check_product_merge <= 13'(check_product[2]) + 13'(check_merge);
+    for (int l = 0; l < 4; l++) begin
+      check_lane[l] <= 8'(lane_groups[l]) + check_offers <= 8'd64
+                    && check_product[0] <= 12'(lane_room0[l])
+                    && check_product[1] <= 12'(lane_room1[l])
+                    && check_product[2] <= 12'(lane_room_peak[l])
+                    && check_product_merge <= 13'(lane_room_total[l]);
     end
   end
 
@@ -604,7 +557,7 @@ module lane_planner (
   // ------------------------------------------------------------
   // Sequence
   // ------------------------------------------------------------
-  assign sequence_busy = arrival_valid || first_valid || second_valid || third_valid || input_valid;
+  assign sequence_busy = arrival_valid || third_valid || input_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -704,13 +657,14 @@ module lane_planner (
   // ------------------------------------------------------------
   logic [9:0] planned;
 
+  // Every load and every UNPLACED record is a planned group. The loads
+  // are counted a cycle late, from their registers, which the wait
+  // before PLAN_FINISH covers.
   always_ff @(posedge clk) begin
     if (!rst_n || plan_start) begin
       planned <= '0;
-    end else if (fast_accept) begin
-      planned <= planned + 10'($countones(read_valid));
-    end else if (third_valid && (accept || third_entry.carried || unplaced_push)) begin
-      planned <= planned + 10'd1;
+    end else begin
+      planned <= planned + 10'($countones(plan_load)) + 10'(unplaced_push);
     end
   end
 
