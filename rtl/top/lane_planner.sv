@@ -263,19 +263,19 @@ module lane_planner (
   // Words of each side ceil(n_s / 2), merge space ceil(n / 2) for more
   // than 16 rows, and the total with the carried keys. Words of a group
   // stop at 2047, since no lane has more than 1024 free.
-  logic [11:0] rows;
-  logic [11:0] words;
-  logic [10:0] merge;
-  logic [12:0] words_merge;
-  logic [12:0] total_rows;
+  logic [11:0] group_rows;
+  logic [11:0] group_words;
+  logic [10:0] group_merge;
+  logic [12:0] group_words_merge;
+  logic [12:0] group_total;
 
   always_comb begin
-    rows        = 12'(arrival_entry.count0) + 12'(arrival_entry.count1);
-    words       = 12'((13'(arrival_entry.count0) + 13'(arrival_entry.count1)
-                      + 13'(arrival_entry.count0[0]) + 13'(arrival_entry.count1[0])) >> 1);
-    merge       = rows > 12'd16 ? 11'((13'(rows) + 13'd1) >> 1) : 11'd0;
-    words_merge = 13'(words) + 13'(merge);
-    total_rows  = 13'(rows) + 13'(arrival_entry.carry_count);
+    group_rows        = 12'(arrival_entry.count0) + 12'(arrival_entry.count1);
+    group_words       = 12'((13'(arrival_entry.count0) + 13'(arrival_entry.count1)
+                            + 13'(arrival_entry.count0[0]) + 13'(arrival_entry.count1[0])) >> 1);
+    group_merge       = group_rows > 12'd16 ? 11'((13'(group_rows) + 13'd1) >> 1) : 11'd0;
+    group_words_merge = 13'(group_words) + 13'(group_merge);
+    group_total       = 13'(group_rows) + 13'(arrival_entry.carry_count);
   end
 
   always_ff @(posedge clk) begin
@@ -290,11 +290,11 @@ module lane_planner (
     third_entry       <= arrival_entry;
     third_words0      <= 11'(arrival_entry.count0[10:1]) + 11'(arrival_entry.count0[0]);
     third_words1      <= 11'(arrival_entry.count1[10:1]) + 11'(arrival_entry.count1[0]);
-    third_words       <= words > 12'd2047 ? 11'd2047 : 11'(words);
-    third_merge       <= merge;
-    third_words_merge <= words_merge > 13'd2047 ? 11'd2047 : 11'(words_merge);
-    third_total_rows  <= total_rows;
-    third_carry_words <= 11'(total_rows[11:1]) + 11'(total_rows[0]);
+    third_words       <= group_words > 12'd2047 ? 11'd2047 : 11'(group_words);
+    third_merge       <= group_merge;
+    third_words_merge <= group_words_merge > 13'd2047 ? 11'd2047 : 11'(group_words_merge);
+    third_total_rows  <= group_total;
+    third_carry_words <= 11'(group_total[11:1]) + 11'(group_total[0]);
   end
 
   // ------------------------------------------------------------
