@@ -255,12 +255,27 @@ module counter_pair #(
   logic [POINTER-1:0] issue_plus;
   logic [POINTER-1:0] issue_plus2;
 
-  assign issue_plus  = issue + 1'b1;
-  assign issue_plus2 = issue + POINTER'(2);
-  assign candidate0 = queue[issue[INDEX-1:0]];
-  assign candidate1 = queue[issue_plus[INDEX-1:0]];
-  assign wide0      = wide_now[issue[INDEX-1:0]];
-  assign wide1      = wide_now[issue_plus[INDEX-1:0]];
+  // The two candidates are always one even and one odd entry, so each
+  // half of the queue is read once
+  logic [INDEX-2:0] even_index;
+  logic [INDEX-2:0] odd_index;
+  request_t         even_candidate;
+  request_t         odd_candidate;
+  logic             even_candidate_wide;
+  logic             odd_candidate_wide;
+
+  assign issue_plus          = issue + 1'b1;
+  assign issue_plus2         = issue + POINTER'(2);
+  assign even_index          = issue[INDEX-1:1] + (INDEX-1)'(issue[0]);
+  assign odd_index           = issue[INDEX-1:1];
+  assign even_candidate      = queue[{even_index, 1'b0}];
+  assign odd_candidate       = queue[{odd_index, 1'b1}];
+  assign even_candidate_wide = wide_now[{even_index, 1'b0}];
+  assign odd_candidate_wide  = wide_now[{odd_index, 1'b1}];
+  assign candidate0 = issue[0] ? odd_candidate : even_candidate;
+  assign candidate1 = issue[0] ? even_candidate : odd_candidate;
+  assign wide0      = issue[0] ? odd_candidate_wide : even_candidate_wide;
+  assign wide1      = issue[0] ? even_candidate_wide : odd_candidate_wide;
   assign available0 = issue != tail;
   assign available1 = available0 && issue_plus != tail;
   // A flush kills this cycle's issue in the pipeline registers below,
@@ -672,21 +687,25 @@ module counter_pair #(
   // ------------------------------------------------------------
   // Valid bits, spill marks and entry counts
   // ------------------------------------------------------------
-  // Inserts, takes and spill marks are applied a cycle after the count
+  // Inserts, takes and spill marks are applied a cycle after the count.
+  // A bank inserts or takes one way a cycle, so its valid bits change
+  // through one port: the way marked takes mark_insert.
   logic [1:0]      mark_insert;
   logic [1:0]      mark_take;
+  logic [1:0][1:0] mark_ways;
   logic [1:0][5:0] mark_word;
-  logic [1:0][1:0] mark_mask;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mark_insert <= '0;
       mark_take   <= '0;
+      mark_ways   <= '0;
       spill_mark  <= 1'b0;
     end else begin
       for (int k = 0; k < 2; k++) begin
         mark_insert[k] <= write[k] && !bank_hit[k];
         mark_take[k]   <= take[k];
+        mark_ways[k]   <= (write[k] && !bank_hit[k]) || take[k] ? write_mask[k] : 2'b00;
       end
       spill_mark <= spill0 || (present1 && done0 && !flush_after0 && spill1);
     end
@@ -695,7 +714,6 @@ module counter_pair #(
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
       mark_word[k] <= count_lane[k].word;
-      mark_mask[k] <= write_mask[k];
     end
     spill_marked <= spill0 ? {primary_bank, count_lane[primary_bank].word}
                            : {other_bank, count_lane[other_bank].word};
@@ -708,13 +726,18 @@ module counter_pair #(
       entries <= '0;
     end else begin
       for (int k = 0; k < 2; k++) begin
+        for (int w = 0; w < 64; w++) begin
+          for (int j = 0; j < 2; j++) begin
+            if (mark_word[k] == 6'(w) && mark_ways[k][j]) begin
+              valid[k][w][j] <= mark_insert[k];
+            end
+          end
+        end
         if (mark_insert[k]) begin
-          valid[k][mark_word[k]] <= valid[k][mark_word[k]] | mark_mask[k];
-          entries[k]             <= entries[k] + 8'd1;
+          entries[k] <= entries[k] + 8'd1;
         end
         if (mark_take[k]) begin
-          valid[k][mark_word[k]] <= valid[k][mark_word[k]] & ~mark_mask[k];
-          entries[k]             <= entries[k] - 8'd1;
+          entries[k] <= entries[k] - 8'd1;
         end
       end
       if (spill_mark) begin
