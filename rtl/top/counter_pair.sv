@@ -58,20 +58,20 @@ module counter_pair #(
   output logic [255:0]  way_valid,
   output logic [15:0]   bank_entries,
 
-  // Counts written last cycle, for the list summary
+  // Counts written last cycle, for the list summary and lookups
   output logic [1:0]    written,
   output logic [21:0]   written_count0,
   output logic [21:0]   written_count1,
   output logic [1:0]    written_rise,
+  output logic [1:0]    written_continue,
 
   // Results
   output logic          lost,
   output logic [1:0]    lost_rows,
   output logic          lookup_done,
   output logic          lookup_found,
-  output logic [10:0]   lookup_count0,
-  output logic [10:0]   lookup_count1,
-  output logic          lookup_continue
+  output logic          lookup_bank,
+  output logic          lookup_overflow
 );
 
   // ------------------------------------------------------------
@@ -677,10 +677,11 @@ module counter_pair #(
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      written[k]              = history1[k].valid;
+      written[k]                 = history1[k].valid;
       written_count0[11*k +: 11] = history1[k].value.count0;
       written_count1[11*k +: 11] = history1[k].value.count1;
-      written_rise[k]         = history1[k].valid && history1[k].rise;
+      written_rise[k]            = history1[k].valid && history1[k].rise;
+      written_continue[k]        = history1[k].value.carry_on;
     end
   end
 
@@ -796,21 +797,14 @@ module counter_pair #(
     end
   end
 
+  // A lookup adds nothing, so the way it finds is the value written to
+  // its bank's history, and the entry it finds in the overflow store the
+  // counts that the store's port takes, both a cycle later
   always_ff @(posedge clk) begin
     lost_rows       <= 2'(count_lane[0].add0) + 2'(count_lane[0].add1);
     lookup_found    <= wide_primary || wide_second || count_overflow_hit;
-    lookup_count0   <= old_counts.count0;
-    lookup_count1   <= old_counts.count1;
-    lookup_continue <= old_counts.carry_on;
-    if (wide_primary) begin
-      lookup_count0   <= way[primary_bank][bank_hit_way[primary_bank]].count0;
-      lookup_count1   <= way[primary_bank][bank_hit_way[primary_bank]].count1;
-      lookup_continue <= way[primary_bank][bank_hit_way[primary_bank]].carry_on;
-    end else if (wide_second) begin
-      lookup_count0   <= way[other_bank][bank_hit_way[other_bank]].count0;
-      lookup_count1   <= way[other_bank][bank_hit_way[other_bank]].count1;
-      lookup_continue <= way[other_bank][bank_hit_way[other_bank]].carry_on;
-    end
+    lookup_bank     <= wide_primary ? primary_bank : other_bank;
+    lookup_overflow <= !wide_primary && !wide_second;
   end
 
 endmodule

@@ -186,13 +186,13 @@ module hash_counter (
   logic [1:0][21:0]  written_count0;
   logic [1:0][21:0]  written_count1;
   logic [1:0][1:0]   written_rise;
+  logic [1:0][1:0]   written_continue;
   logic [1:0]        pair_lost;
   logic [1:0][1:0]   pair_lost_rows;
   logic [1:0]        pair_lookup_done;
   logic [1:0]        pair_lookup_found;
-  logic [1:0][10:0]  pair_lookup_count0;
-  logic [1:0][10:0]  pair_lookup_count1;
-  logic [1:0]        pair_lookup_continue;
+  logic [1:0]        pair_lookup_bank;
+  logic [1:0]        pair_lookup_overflow;
 
   logic [31:0]       overflow_valid;
   logic [31:0][15:0] overflow_hash;
@@ -244,13 +244,13 @@ module hash_counter (
       .written_count0      (written_count0[p]),
       .written_count1      (written_count1[p]),
       .written_rise        (written_rise[p]),
+      .written_continue    (written_continue[p]),
       .lost                (pair_lost[p]),
       .lost_rows           (pair_lost_rows[p]),
       .lookup_done         (pair_lookup_done[p]),
       .lookup_found        (pair_lookup_found[p]),
-      .lookup_count0       (pair_lookup_count0[p]),
-      .lookup_count1       (pair_lookup_count1[p]),
-      .lookup_continue     (pair_lookup_continue[p])
+      .lookup_bank         (pair_lookup_bank[p]),
+      .lookup_overflow     (pair_lookup_overflow[p])
     );
   end
 
@@ -265,15 +265,6 @@ module hash_counter (
       counter_lost_rows <= (pair_lost[0] ? 4'(pair_lost_rows[0]) : 4'd0)
                          + (pair_lost[1] ? 4'(pair_lost_rows[1]) : 4'd0);
     end
-  end
-
-  // Lookups go one at a time, so at most one pair answers in a cycle
-  always_comb begin
-    lookup_done     = |pair_lookup_done;
-    lookup_found    = pair_lookup_done[1] ? pair_lookup_found[1] : pair_lookup_found[0];
-    lookup_count0   = pair_lookup_done[1] ? pair_lookup_count0[1] : pair_lookup_count0[0];
-    lookup_count1   = pair_lookup_done[1] ? pair_lookup_count1[1] : pair_lookup_count1[0];
-    lookup_continue = pair_lookup_done[1] ? pair_lookup_continue[1] : pair_lookup_continue[0];
   end
 
   // ------------------------------------------------------------
@@ -367,6 +358,7 @@ module hash_counter (
   logic [10:0]      overflow_written_count0;
   logic [10:0]      overflow_written_count1;
   logic             overflow_written_rise;
+  logic             overflow_written_continue;
   logic [9:0]       continuing;
   logic [2:0]       continue_rises;
   logic [4:0]       step_count0;
@@ -383,9 +375,10 @@ module hash_counter (
   end
 
   always_ff @(posedge clk) begin
-    overflow_written_count0 <= overflow_counts[port_pair][10:0];
-    overflow_written_count1 <= overflow_counts[port_pair][21:11];
-    overflow_written_rise   <= overflow_rise[port_pair];
+    overflow_written_count0   <= overflow_counts[port_pair][10:0];
+    overflow_written_count1   <= overflow_counts[port_pair][21:11];
+    overflow_written_rise     <= overflow_rise[port_pair];
+    overflow_written_continue <= overflow_counts[port_pair][22];
   end
 
   always_comb begin
@@ -438,6 +431,29 @@ module hash_counter (
   end
 
   assign list_continuing = continuing != '0;
+
+  // Lookups go one at a time, so at most one pair answers in a cycle.
+  // The answer is the way written to its bank's history or the counts
+  // that the overflow store's port took.
+  logic lookup_pair;
+  logic lookup_bank;
+
+  assign lookup_pair = pair_lookup_done[1];
+  assign lookup_bank = pair_lookup_bank[lookup_pair];
+
+  always_comb begin
+    lookup_done  = |pair_lookup_done;
+    lookup_found = pair_lookup_found[lookup_pair];
+    if (pair_lookup_overflow[lookup_pair]) begin
+      lookup_count0   = overflow_written_count0;
+      lookup_count1   = overflow_written_count1;
+      lookup_continue = overflow_written_continue;
+    end else begin
+      lookup_count0   = written_count0[lookup_pair][11*lookup_bank +: 11];
+      lookup_count1   = written_count1[lookup_pair][11*lookup_bank +: 11];
+      lookup_continue = written_continue[lookup_pair][lookup_bank];
+    end
+  end
 
   logic [8:0] pair_sum0;
   logic [8:0] pair_sum1;
