@@ -56,7 +56,8 @@ signoff:
 	python3 scripts/check_floorplan.py aggregator build/aggregator/final.def \
 	  --chains build/aggregator/orfs/results/asap7/aggregator/base/scan_chains.txt \
 	  --block-chains build/lane/orfs/results/asap7/lane/base/scan_chains.txt
-	$(MAKE) xcheck scan-shift
+	python3 scripts/check_cells.py build/lane/final.def build/aggregator/final.def
+	$(MAKE) xcheck scan-shift flat-timing
 
 # --------------------------------------------------------------
 # Hand-off views
