@@ -6,7 +6,7 @@
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHAIN_DIR   ?= $(CHECKS_ROOT)/build/handoff
 
-.PHONY: xcheck scan-shift scan-shift-lane scan-shift-aggregator chains chains-lane chains-aggregator
+.PHONY: xcheck scan-shift scan-shift-lane scan-shift-aggregator chains chains-lane chains-aggregator flat-timing
 
 # --------------------------------------------------------------
 # Unknown control outputs after reset
@@ -38,3 +38,12 @@ chains-aggregator:
 	bash $(CHECKS_ROOT)/tools/scan_netlist.sh lane $(CHECKS_ROOT)/build/chains/lane.v
 	python3 $(CHECKS_ROOT)/scripts/chain_description.py --design $(CHECKS_ROOT)/design.json \
 	  --out $(CHAIN_DIR)/aggregator $(CHECKS_ROOT)/build/chains/aggregator.v $(CHECKS_ROOT)/build/chains/lane.v
+
+# --------------------------------------------------------------
+# Flat timing of the whole strip
+# --------------------------------------------------------------
+# Both levels' final netlists and parasitics from their sign-off runs,
+# timed together in laypnr, which reads the strip in about half a minute
+# where sta takes several.
+flat-timing:
+	bash $(CHECKS_ROOT)/tools/flat_timing.sh

@@ -1,0 +1,91 @@
+#!/usr/bin/env bash
+# ==============================================================
+# flat_timing.sh
+# Whole-strip timing in every mode and corner
+# ==============================================================
+#
+# Usage: tools/flat_timing.sh [LANE_RUN TOP_RUN]
+#
+# LANE_RUN and TOP_RUN are the sign-off folders of both levels (by
+# default build/signoff/lane and build/signoff/aggregator), whose final
+# netlists and extracted parasitics are timed together by
+# scripts/flat_timing.tcl in laypnr, one mode and corner a session. The
+# run passes only when every session prints its line with no negative
+# slack between registers and no unannotated net; paths from and to the
+# ports are printed, and judged by the top's own sign-off.
+
+set -euo pipefail
+
+ROOT=$(cd "$(dirname "$0")/.." && pwd)
+LANE_RUN=${1:-$ROOT/build/signoff/lane}
+TOP_RUN=${2:-$ROOT/build/signoff/aggregator}
+OUT=${FLAT_TIMING_DIR:-$ROOT/build/flat_timing}
+FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+LIB_DIR=$FLOW_HOME/platforms/asap7/lib/NLDM
+THREADS=${FLAT_TIMING_THREADS:-4}
+
+MODES="func shift capture mbist"
+MACROS="$LIB_DIR/fakeram_256x64.lib $LIB_DIR/fakeram7_64x28.lib $LIB_DIR/fakeregfile_64x64.lib"
+
+# Sign-off names each corner's parasitics after its Liberty corner.
+declare -A CORNER_TAG=([slow]=SS [fast]=FF)
+
+for file in "$LANE_RUN/layout/final.v" "$TOP_RUN/layout/final.v"; do
+  [ -f "$file" ] || { echo "flat_timing: no $file" >&2; exit 1; }
+done
+mkdir -p "$OUT"
+
+# --------------------------------------------------------------
+# One session a mode and corner
+# --------------------------------------------------------------
+pids=()
+for corner in slow fast; do
+  tag=${CORNER_TAG[$corner]}
+  libs="$(ls "$LIB_DIR"/asap7sc7p5t_*VT_${tag}_nldm_2*.lib* | tr '\n' ' ') $MACROS"
+  lane_spef=$(ls "$LANE_RUN"/parasitics/*${tag}*.spef 2> /dev/null | head -1)
+  top_spef=$(ls "$TOP_RUN"/parasitics/*${tag}*.spef 2> /dev/null | head -1)
+  if [ -z "$lane_spef" ] || [ -z "$top_spef" ]; then
+    echo "flat_timing: no $tag parasitics in $LANE_RUN or $TOP_RUN" >&2
+    exit 1
+  fi
+  for mode in $MODES; do
+    (
+      cd "$ROOT"
+      SDC_MODE=$mode CORNER=$corner LIBS="$libs" SDC_FILE=$ROOT/constraints/aggregator.sdc \
+      LANE_NETLIST=$LANE_RUN/layout/final.v TOP_NETLIST=$TOP_RUN/layout/final.v \
+      LANE_SPEF=$lane_spef TOP_SPEF=$top_spef REPORT_DIR=$OUT \
+        laypnr -exit -no_init -threads "$THREADS" "$ROOT/scripts/flat_timing.tcl" \
+        > "$OUT/${mode}_${corner}.rpt" 2>&1
+    ) &
+    pids+=($!)
+  done
+  for pid in "${pids[@]}"; do
+    wait "$pid" || true
+  done
+  pids=()
+done
+
+# --------------------------------------------------------------
+# Verdict
+# --------------------------------------------------------------
+failed=0
+for corner in slow fast; do
+  for mode in $MODES; do
+    line=$(grep -h "^FLAT $mode $corner " "$OUT/${mode}_${corner}.rpt" || true)
+    if [ -z "$line" ]; then
+      echo "flat_timing: $mode $corner gave no result (log $OUT/${mode}_${corner}.rpt)"
+      grep -m3 -E "Error|ERROR" "$OUT/${mode}_${corner}.rpt" || true
+      failed=1
+      continue
+    fi
+    echo "$line"
+    if ! echo "$line" | awk '{ exit !($5 >= 0 && $9 >= 0 && $17 == 0 && $19 == 4) }'; then
+      failed=1
+    fi
+  done
+done
+if [ "$failed" -ne 0 ]; then
+  echo "flat_timing: FAIL"
+  exit 1
+fi
+echo "flat_timing: every mode meets setup and hold at both corners"
