@@ -99,32 +99,28 @@ module counter_readout (
   // ------------------------------------------------------------
   // Stream starts
   // ------------------------------------------------------------
-  // Bases are the list index of each bank's first entry. They follow
-  // the entry counts one cycle late, which settle long before a start.
-  logic [3:0][9:0] base;
-  logic [3:0][9:0] first_step;
-  logic [3:0][1:0] lane_offset;
+  // In the list order a stream starts once every stream below it has
+  // ended. In the fast order stream b waits (base - b) mod 4 steps,
+  // where base, the list index of its bank's first entry, is needed
+  // only mod 4. The bases follow the entry counts one cycle late, which
+  // settle long before a start.
+  logic [3:0][1:0] base;
+  logic [3:0][1:0] first_step;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       base <= '0;
     end else begin
       base[0] <= '0;
-      base[1] <= 10'(bank_entries[7:0]);
-      base[2] <= 10'(bank_entries[7:0]) + 10'(bank_entries[15:8]);
-      base[3] <= 10'(bank_entries[7:0]) + 10'(bank_entries[15:8]) + 10'(bank_entries[23:16]);
+      base[1] <= bank_entries[1:0];
+      base[2] <= bank_entries[1:0] + bank_entries[9:8];
+      base[3] <= bank_entries[1:0] + bank_entries[9:8] + bank_entries[17:16];
     end
   end
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      if (fast) begin
-        first_step[b]  = 10'(2'(base[b][1:0] - 2'(b)));
-        lane_offset[b] = 2'(b);
-      end else begin
-        first_step[b]  = base[b];
-        lane_offset[b] = 2'd0;
-      end
+      first_step[b] = fast ? base[b] - 2'(b) : 2'd0;
     end
   end
 
@@ -132,25 +128,32 @@ module counter_readout (
   // Streams
   // ------------------------------------------------------------
   logic            running;
+  logic            fast_order;
   logic [9:0]      step;
-  logic [3:0][1:0] stream_offset;
   logic [3:0][63:0] pending;
   logic [3:0]      second_pending;
   logic [3:0][5:0] current_word;
   logic [31:0]     overflow_pending;
   logic [3:0][7:0] word_slots;
   logic [5:0]      overflow_slots;
-  logic [3:0][9:0] stream_wait;
+  logic [3:0][1:0] stream_wait;
   logic [3:0]      stream_busy;
+  logic [3:0]      stream_ready;
   logic [3:0]      stream_on;
   slot_t [3:0]     slot;
 
-  // Slots left and steps to wait are counted, so that no stream needs
-  // a wide OR or compare in front of its step
+  // Slots left are counted, so that no stream needs a wide OR in front
+  // of its step
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       stream_busy[b] = word_slots[b] != '0 || (b == 3 && overflow_slots != '0);
-      stream_on[b]   = running && advance && stream_busy[b] && stream_wait[b] == '0;
+    end
+    for (int b = 0; b < 4; b++) begin
+      stream_ready[b] = stream_wait[b] == '0;
+      for (int lower = 0; lower < b; lower++) begin
+        stream_ready[b] = stream_ready[b] && (fast_order || !stream_busy[lower]);
+      end
+      stream_on[b] = running && advance && stream_busy[b] && stream_ready[b];
     end
   end
 
@@ -179,7 +182,7 @@ module counter_readout (
     for (int b = 0; b < 4; b++) begin
       slot[b]        = '0;
       slot[b].valid  = stream_on[b];
-      slot[b].lane   = 2'(step[1:0] + stream_offset[b] + round);
+      slot[b].lane   = step[1:0] + (fast_order ? 2'(b) : 2'd0) + round;
       // The second way of a word reads the word again
       if (second_pending[b]) begin
         slot[b].word = current_word[b];
@@ -197,9 +200,9 @@ module counter_readout (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running          <= 1'b0;
+      fast_order       <= 1'b0;
       step             <= '0;
       stream_wait      <= '0;
-      stream_offset    <= '0;
       word_slots       <= '0;
       overflow_slots   <= '0;
       pending          <= '0;
@@ -208,9 +211,9 @@ module counter_readout (
       overflow_pending <= '0;
     end else if (start) begin
       running          <= 1'b1;
+      fast_order       <= fast;
       step             <= '0;
       stream_wait      <= first_step;
-      stream_offset    <= lane_offset;
       word_slots       <= bank_entries;
       overflow_slots   <= overflow_entries;
       second_pending   <= '0;
@@ -226,7 +229,7 @@ module counter_readout (
       step <= step + 10'd1;
       for (int b = 0; b < 4; b++) begin
         if (stream_wait[b] != '0) begin
-          stream_wait[b] <= stream_wait[b] - 10'd1;
+          stream_wait[b] <= stream_wait[b] - 2'd1;
         end
         if (stream_on[b]) begin
           if (word_slots[b] != '0) begin
