@@ -99,6 +99,14 @@ module counter_pair #(
     logic [6:0]  order;
   } request_t;
 
+  // A way that matched keeps its tag and second-set bit, which the
+  // request holds, so the count stage carries the counts alone
+  typedef struct packed {
+    logic        carry_on;
+    logic [10:0] count1;
+    logic [10:0] count0;
+  } counts_t;
+
   typedef struct packed {
     logic       valid;
     logic       rise;
@@ -107,18 +115,28 @@ module counter_pair #(
     way_t       value;
   } history_t;
 
+  typedef struct packed {
+    logic       valid;
+    logic [5:0] word;
+    logic [1:0] mask;
+    way_t       value;
+  } older_t;
+
   localparam logic [10:0] COUNT_LIMIT = 11'd2047;
 
   function automatic logic [10:0] saturate(input logic [10:0] count, input logic add);
     saturate = (add && count != COUNT_LIMIT) ? count + 11'd1 : count;
   endfunction
 
-  function automatic way_t increment(input way_t way, input logic add0, input logic add1,
-                                     input logic carry_on);
-    increment          = way;
-    increment.count0   = saturate(way.count0, add0);
-    increment.count1   = saturate(way.count1, add1);
-    increment.carry_on = way.carry_on | carry_on;
+  function automatic counts_t increment(input counts_t counts, input logic add0, input logic add1,
+                                        input logic carry_on);
+    increment.count0   = saturate(counts.count0, add0);
+    increment.count1   = saturate(counts.count1, add1);
+    increment.carry_on = counts.carry_on | carry_on;
+  endfunction
+
+  function automatic counts_t counts_of(input way_t way);
+    counts_of = {way.carry_on, way.count1, way.count0};
   endfunction
 
   // Second word h[7:2] ^ h[13:8]
@@ -413,7 +431,7 @@ module counter_pair #(
   // Merge: macro data with the two counts not yet in the macro
   // ------------------------------------------------------------
   history_t [1:0] history1;
-  history_t [1:0] history2;
+  older_t [1:0]   history2;
 
   way_t [1:0][1:0] merged;
   logic [1:0][1:0] merged_valid;
@@ -450,7 +468,7 @@ module counter_pair #(
     end
   end
 
-  way_t [1:0][1:0] count_data;
+  counts_t [1:0][1:0] count_data;
   logic [1:0][1:0] count_valid;
   logic [1:0][1:0] count_match;
   logic [1:0]      count_forward;
@@ -480,7 +498,11 @@ module counter_pair #(
 
   always_ff @(posedge clk) begin
     count_lane           <= merge_lane;
-    count_data           <= merged;
+    for (int k = 0; k < 2; k++) begin
+      for (int j = 0; j < 2; j++) begin
+        count_data[k][j] <= counts_of(merged[k][j]);
+      end
+    end
     count_valid          <= merged_valid;
     count_match          <= merged_match;
     count_forward_same   <= forward_same;
@@ -495,8 +517,8 @@ module counter_pair #(
   // and the forwarded way are incremented beside the select, and the
   // forwarded way's match comes from a register, so that the loop
   // through history1 is two selects.
-  way_t [1:0][1:0] way;
-  way_t [1:0][1:0] way_next;
+  counts_t [1:0][1:0] way;
+  counts_t [1:0][1:0] way_next;
   logic [1:0][1:0] way_used;
   logic [1:0][1:0] way_match;
   logic [1:0]      bank_hit;
@@ -507,15 +529,15 @@ module counter_pair #(
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       for (int j = 0; j < 2; j++) begin
-        logic forward_way;
-        way_t merged_next;
-        way_t forward_next;
+        logic    forward_way;
+        counts_t merged_next;
+        counts_t forward_next;
         forward_way     = count_forward[k] && history1[k].valid && history1[k].mask[j];
         merged_next     = increment(count_data[k][j], count_lane[k].add0, count_lane[k].add1,
                                     count_lane[k].carry_on);
-        forward_next    = increment(history1[k].value, count_lane[k].add0, count_lane[k].add1,
+        forward_next    = increment(counts_of(history1[k].value), count_lane[k].add0, count_lane[k].add1,
                                     count_lane[k].carry_on);
-        way[k][j]       = forward_way ? history1[k].value : count_data[k][j];
+        way[k][j]       = forward_way ? counts_of(history1[k].value) : count_data[k][j];
         way_next[k][j]  = forward_way ? forward_next : merged_next;
         way_used[k][j]  = count_valid[k][j] || forward_way;
         way_match[k][j] = forward_way ? count_forward_same[k] : count_valid[k][j] && count_match[k][j];
@@ -629,7 +651,7 @@ module counter_pair #(
       fresh.second   = reads_second(count_control, k);
       if (bank_hit[k]) begin
         write_mask[k]  = bank_hit_way[k] ? 2'b10 : 2'b01;
-        write_value[k] = way_next[k][bank_hit_way[k]];
+        write_value[k] = {reads_second(count_control, k), way_next[k][bank_hit_way[k]], count_lane[k].tag};
         write_rise[k]  = count_lane[k].carry_on && !way[k][bank_hit_way[k]].carry_on;
       end else begin
         write_mask[k]  = bank_free_way[k] ? 2'b10 : 2'b01;
@@ -668,7 +690,6 @@ module counter_pair #(
       history1[k].word  <= count_lane[k].word;
       history1[k].mask  <= write_mask[k];
       history1[k].value <= write_value[k];
-      history2[k].rise  <= history1[k].rise;
       history2[k].word  <= history1[k].word;
       history2[k].mask  <= history1[k].mask;
       history2[k].value <= history1[k].value;

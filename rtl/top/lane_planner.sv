@@ -234,14 +234,15 @@ module lane_planner (
         input_continue = lookup_continue;
       end
     end else if (state == PLAN_LIST) begin
-      // One lane slot at a time in list order
+      // One lane slot at a time in list order. The counter gives zero
+      // on every slot without an entry.
       input_valid = |read_valid;
       for (int l = 0; l < 4; l++) begin
         input_lane     = input_lane | (read_valid[l] ? 2'(l) : 2'd0);
-        input_group    = input_group | (read_valid[l] ? read_group[16*l +: 16] : 16'd0);
-        input_count0   = input_count0 | (read_valid[l] ? read_count0[11*l +: 11] : 11'd0);
-        input_count1   = input_count1 | (read_valid[l] ? read_count1[11*l +: 11] : 11'd0);
-        input_continue = input_continue | (read_valid[l] && read_continue[l]);
+        input_group    = input_group | read_group[16*l +: 16];
+        input_count0   = input_count0 | read_count0[11*l +: 11];
+        input_count1   = input_count1 | read_count1[11*l +: 11];
+        input_continue = input_continue | read_continue[l];
       end
     end
   end
@@ -670,19 +671,22 @@ module lane_planner (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      group_count             <= '0;
-      carry_commit            <= 1'b0;
-      carry_commit_count      <= '0;
-      carry_commit_lane_words <= '0;
+      group_count  <= '0;
+      carry_commit <= 1'b0;
     end else begin
       carry_commit <= state == PLAN_FINISH;
       if (state == PLAN_FINISH) begin
-        group_count             <= planned;
-        carry_commit_count      <= carry_entries;
-        for (int l = 0; l < 4; l++) begin
-          carry_commit_lane_words[10*l +: 10] <= 10'd512 - carry_room[l];
-        end
+        group_count <= planned;
       end
+    end
+  end
+
+  // The table entries and carry rooms hold from the last decision to the
+  // next plan_start, so the commit takes them as they stand
+  always_comb begin
+    carry_commit_count = carry_entries;
+    for (int l = 0; l < 4; l++) begin
+      carry_commit_lane_words[10*l +: 10] = 10'd512 - carry_room[l];
     end
   end
 
