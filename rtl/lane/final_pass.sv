@@ -250,6 +250,40 @@ module final_pass #(
     end
   end
 
+  // Carry marks
+  // A continuing group with a mismatch is marked at its carry index,
+  // which is its table index in the next batch. The sort walk reads the
+  // old marks by table index and writes new ones by carry index, never
+  // ahead of a read, and the end walks read the new ones.
+  logic [63:0] carry_marks;
+  logic [5:0]  entry_number;
+  logic [5:0]  carry_order;
+  logic        raw_reserve;
+  logic [5:0]  mark_index;
+  logic        marked;
+
+  assign raw_reserve = raw_continue && raw_status == STATUS_OK;
+  assign mark_index  = walk_mode == WALK_SORT ? entry_number : carry_order;
+  assign marked      = carry_marks[mark_index] && (walk_mode == WALK_SORT ? raw_carried : raw_reserve);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || walk_start) begin
+      entry_number <= '0;
+      carry_order  <= '0;
+    end else if (raw_valid) begin
+      entry_number <= entry_number + 6'd1;
+      carry_order  <= carry_order + 6'(raw_reserve);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      carry_marks <= '0;
+    end else if (raw_valid && raw_reserve && walk_mode == WALK_SORT) begin
+      carry_marks[carry_order] <= raw_mismatch || marked;
+    end
+  end
+
   // Stage 2: words per region and group class
   sized_t size_group;
   logic   size_valid;
@@ -268,17 +302,17 @@ module final_pass #(
       size_group.new_count   <= raw_count0 + raw_count1;
       size_group.side0_words <= 10'((raw_count0 + 11'd1) >> 1);
       size_group.side1_words <= 10'((raw_count1 + 11'd1) >> 1);
-      if (raw_status == STATUS_UNPLACED) begin
+      if (raw_status == STATUS_UNPLACED && !marked) begin
         size_group.status <= STATUS_UNPLACED;
-      end else if (raw_mismatch) begin
+      end else if (raw_mismatch || marked) begin
         size_group.status <= STATUS_MISMATCH;
       end else begin
         size_group.status <= raw_status;
       end
-      size_group.nodata  <= raw_status == STATUS_UNPLACED || raw_mismatch
+      size_group.nodata  <= raw_status == STATUS_UNPLACED || raw_mismatch || marked
                             || (raw_count0 == '0 && raw_count1 == '0 && !raw_carried);
-      size_group.reserve <= raw_continue && raw_status == STATUS_OK;
-      size_group.stored  <= raw_continue && raw_status == STATUS_OK && !raw_mismatch;
+      size_group.reserve <= raw_reserve;
+      size_group.stored  <= raw_reserve && !raw_mismatch && !marked;
     end
   end
 
@@ -1244,6 +1278,7 @@ module final_pass #(
   logic        head_valid;
   logic        head_simple;
   logic        head_large;
+  logic        head_silent;
   logic [10:0] head_blocks;
   logic [1:0]  back_pair;
   logic        any_stored;
@@ -1270,6 +1305,10 @@ module final_pass #(
   assign head_large  = head.new_count > 11'(2 * W);
   assign head_simple = !head.carried && !head.stored && !head_large;
   assign head_blocks = (head.new_count + 11'(W - 1)) / 11'(W);
+
+  // A continuing group with a mismatch keeps its carry words and gives
+  // no beat until the batch in which it ends
+  assign head_silent = head.nodata && head.reserve;
 
   assign engine_idle = main_idle && carry_idle && !info_valid && !write_busy && walker_busy == '0
                        && !fifo_valid[STREAM_A] && !fifo_valid[STREAM_B] && !fifo_valid[STREAM_C]
@@ -1357,7 +1396,9 @@ module final_pass #(
 
     case (back_state)
       BACK_IDLE: begin
-        if (head_valid && head.nodata) begin
+        if (head_valid && head_silent) begin
+          queue_pop = 1'b1;
+        end else if (head_valid && head.nodata) begin
           info_push = info_ready;
           queue_pop = info_ready;
         end else if (head_valid && head_simple) begin

@@ -165,6 +165,7 @@ module final_pass_tb #(
     bit          carried;
     bit          continuing;
     bit          mismatch;
+    bit          marked;
     logic [31:0] side0 [$];
     logic [31:0] side1 [$];
     logic [31:0] carried_keys [$];
@@ -179,11 +180,15 @@ module final_pass_tb #(
     endfunction
 
     function bit nodata();
-      return status == 1 || mismatch || (new_count() == 0 && !carried);
+      return status == 1 || mismatch || marked || (new_count() == 0 && !carried);
     endfunction
 
     function bit stored();
-      return continuing && status == 0 && !mismatch;
+      return continuing && status == 0 && !mismatch && !marked;
+    endfunction
+
+    function int nodata_status();
+      return status == 1 && !marked ? 1 : 3;
     endfunction
   endclass
 
@@ -198,6 +203,7 @@ module final_pass_tb #(
   bit          expected_last [$];
   int          errors;
   int          beats_checked;
+  int          mismatch_beats;
   int          ready_percent;
   int          group_serial;
 
@@ -251,24 +257,48 @@ module final_pass_tb #(
     end
   endtask
 
-  // Continuing groups of the last batch come first, then new groups
-  // of the given sizes while they fit
-  task automatic make_batch(int small_groups, int max_small, int large_groups, int continue_percent,
-                            int spread, bit even_split, int mismatch_percent = 3);
-    int carry_area;
-    int carry_total;
-    int carry_entries;
+  // The last batch's continuing groups, in carry order and without new
+  // rows. A group that continued with a mismatch comes back marked.
+  task automatic take_carried(output int carry_area);
     batch      = {};
     carry_area = 0;
-    foreach (carry_next[i]) begin
-      carry_area += words(carry_next[i].sorted.size());
-    end
     foreach (carry_next[i]) begin
       group_model g;
       g              = new();
       g.id           = carry_next[i].id;
       g.carried      = 1'b1;
+      g.marked       = carry_next[i].mismatch || carry_next[i].marked;
       g.carried_keys = carry_next[i].sorted;
+      carry_area    += words(g.carried_keys.size());
+      batch.push_back(g);
+    end
+    carry_next = {};
+  endtask
+
+  task automatic add_group(int count0, int count1, bit continuing, bit mismatch);
+    group_model g;
+    g            = new();
+    g.id         = group_serial++;
+    g.continuing = continuing;
+    g.mismatch   = mismatch;
+    fill_group(g, count0, count1, 0);
+    batch.push_back(g);
+  endtask
+
+  // Continuing groups of the last batch come first, then new groups
+  // of the given sizes while they fit
+  task automatic make_batch(int small_groups, int max_small, int large_groups, int continue_percent,
+                            int spread, bit even_split, int mismatch_percent = 3);
+    int         carry_area;
+    int         carry_total;
+    int         carry_entries;
+    group_model carried [$];
+    take_carried(carry_area);
+    carried = batch;
+    batch   = {};
+    foreach (carried[i]) begin
+      group_model g;
+      g = carried[i];
       if ($urandom_range(0, 9) == 0) begin
         g.status = 1;
       end else begin
@@ -283,7 +313,6 @@ module final_pass_tb #(
       end
       batch.push_back(g);
     end
-    carry_next = {};
 
     for (int i = 0; i < small_groups + large_groups; i++) begin
       group_model g;
@@ -322,6 +351,9 @@ module final_pass_tb #(
           g.status = 2;
         end
       end else if (g.status == 0 && !g.carried && g.new_count() != 0 && $urandom_range(1, 100) <= mismatch_percent) begin
+        g.mismatch = 1'b1;
+      end
+      if (g.continuing && g.new_count() != 0 && $urandom_range(1, 100) <= 4 * mismatch_percent) begin
         g.mismatch = 1'b1;
       end
     end
@@ -406,17 +438,17 @@ module final_pass_tb #(
       all = {g.side0, g.side1, g.carried_keys};
       all.sort();
       g.sorted = all;
-      if (g.nodata()) begin
+      if (g.continuing) begin
+        carry_next.push_back(g);
+      end else if (g.nodata()) begin
         expected_keys.push_back('0);
         expected_keys.push_back('0);
         expected_group.push_back(g.id);
         expected_count.push_back(g.total());
-        expected_status.push_back(g.status == 1 ? 1 : 3);
+        expected_status.push_back(g.nodata_status());
         expected_nodata.push_back(1'b1);
         expected_first.push_back(1'b1);
         expected_last.push_back(1'b1);
-      end else if (g.stored()) begin
-        carry_next.push_back(g);
       end else begin
         for (int k = 0; k < all.size(); k += 2) begin
           expected_keys.push_back(all[k]);
@@ -468,6 +500,9 @@ module final_pass_tb #(
           errors++;
         end
         beats_checked++;
+        if (sort_nodata && sort_status == 4'd3) begin
+          mismatch_beats++;
+        end
       end
     end
   end
@@ -522,10 +557,11 @@ module final_pass_tb #(
       expected_last   = {};
     end
 
-    // Carry area, packed in plan order from word 0
+    // Carry area, packed in plan order from word 0. The words of a
+    // group that continues with a mismatch hold no defined keys.
     dest = 0;
     foreach (carry_next[i]) begin
-      for (int k = 0; k < carry_next[i].sorted.size(); k += 2) begin
+      for (int k = 0; k < carry_next[i].sorted.size() && carry_next[i].stored(); k += 2) begin
         logic [63:0] want;
         logic [63:0] got;
         want = {k + 1 < carry_next[i].sorted.size() ? carry_next[i].sorted[k + 1] : PAD_KEY,
@@ -541,27 +577,47 @@ module final_pass_tb #(
     $display("%s: %0d groups, %0d carried out, %0d cycles", name, batch.size(), carry_next.size(), cycles);
   endtask
 
+  // A directed batch, with the MISMATCH nodata beats, all beats and
+  // carried groups that it must give
+  task automatic check_marked(string name, int mismatches, int beats, int carried_out);
+    int mismatch_start;
+    int beat_start;
+    int cycles;
+    mismatch_start = mismatch_beats;
+    beat_start     = beats_checked;
+    run_batch(name, cycles);
+    if (mismatch_beats - mismatch_start != mismatches || beats_checked - beat_start != beats
+        || carry_next.size() != carried_out) begin
+      $error("%s: %0d MISMATCH beats, %0d beats, %0d carried out, expected %0d, %0d and %0d", name,
+             mismatch_beats - mismatch_start, beats_checked - beat_start, carry_next.size(), mismatches,
+             beats, carried_out);
+      errors++;
+    end
+  endtask
+
   // ------------------------------------------------------------
   // Tests
   // ------------------------------------------------------------
   initial begin
     int cycles;
-    errors        = 0;
-    beats_checked = 0;
-    ready_percent = 100;
-    group_serial  = 1;
-    rst_n         = 1'b0;
-    plan_clear    = 1'b0;
-    plan_load     = 1'b0;
-    plan_count0   = '0;
-    plan_final    = 1'b0;
-    group_count   = '0;
-    carry_words   = '0;
-    wr_valid      = '0;
-    wr_word0      = '0;
-    wr_word1      = '0;
-    wr_data0      = '0;
-    wr_data1      = '0;
+    int carry_area;
+    errors         = 0;
+    beats_checked  = 0;
+    mismatch_beats = 0;
+    ready_percent  = 100;
+    group_serial   = 1;
+    rst_n          = 1'b0;
+    plan_clear     = 1'b0;
+    plan_load      = 1'b0;
+    plan_count0    = '0;
+    plan_final     = 1'b0;
+    group_count    = '0;
+    carry_words    = '0;
+    wr_valid       = '0;
+    wr_word0       = '0;
+    wr_word1       = '0;
+    wr_data0       = '0;
+    wr_data1       = '0;
     for (int i = 0; i < 64; i++) begin
       table_entry[i] = '0;
       table_group[i] = '0;
@@ -607,6 +663,44 @@ module final_pass_tb #(
     end
     make_batch(5, 30, 0, 0, 0, 1'b0);
     run_batch("carry end", cycles);
+
+    // Continuing groups with a mismatch. B, C, G and H continue with a
+    // row missing and give nothing, between A and the large E.
+    batch = {};
+    add_group(5, 4, 1'b1, 1'b0);
+    add_group(3, 6, 1'b1, 1'b1);
+    add_group(7, 0, 1'b1, 1'b1);
+    add_group(2, 2, 1'b1, 1'b1);
+    add_group(9, 8, 1'b1, 1'b1);
+    add_group(4, 5, 1'b0, 1'b0);
+    add_group(20, 13, 1'b1, 1'b0);
+    check_marked("marked start", 0, 5, 6);
+
+    // A ends whole. B ends with matching rows, G refused and H with a
+    // full carry table, all three MISMATCH. C continues again, E and
+    // the new K continue whole.
+    take_carried(carry_area);
+    fill_group(batch[0], 3, 2, 0);
+    fill_group(batch[1], 2, 2, 0);
+    fill_group(batch[2], 1, 3, 0);
+    batch[2].continuing = 1'b1;
+    batch[3].status     = 1;
+    fill_group(batch[4], 2, 1, 0);
+    batch[4].status     = 2;
+    fill_group(batch[5], 4, 4, 0);
+    batch[5].continuing = 1'b1;
+    add_group(6, 6, 1'b0, 1'b0);
+    add_group(3, 0, 1'b1, 1'b0);
+    check_marked("marked middle", 3, 7 + 3 + 6, 3);
+
+    // C ends with no rows. New groups at the table indices of G and H
+    // are not carried and ignore the marks left there.
+    take_carried(carry_area);
+    fill_group(batch[1], 2, 3, 0);
+    fill_group(batch[2], 1, 1, 0);
+    add_group(4, 4, 1'b0, 1'b0);
+    add_group(5, 2, 1'b0, 1'b0);
+    check_marked("marked end", 1, 1 + 23 + 3 + 4 + 4, 0);
 
     // Empty batch
     batch = {};

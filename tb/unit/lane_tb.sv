@@ -96,8 +96,10 @@ module lane_tb;
   logic [15:0] group_id   [GROUPS];
   int          count      [GROUPS][2];
   logic        continuing [GROUPS];
+  logic        marked     [GROUPS];
   logic [31:0] keys       [GROUPS][64];
   int          key_count  [GROUPS];
+  int          carry_rows [GROUPS];
   int          beats_seen [GROUPS];
   bit [1:0]    expected_claim [int];
   logic [15:0] fractions  [4];
@@ -160,11 +162,15 @@ module lane_tb;
       end else begin
         int fraction;
         fraction = beats_seen[index];
-        if (continuing[index] || int'(result_user[17:16]) != fraction || result_user[21:18] != 4'd0 ||
-            result_last != (fraction == fraction_total - 1)) begin
+        if (continuing[index] || int'(result_user[17:16]) != fraction
+            || result_user[21:18] != (marked[index] ? 4'd3 : 4'd0)
+            || result_last != (fraction == fraction_total - 1)) begin
           $error("group %h beat %0d: user %h last %b", group_id[index], fraction, result_user, result_last);
           errors++;
-        end else if (result_data[63:32] != disc(index, fractions[fraction])) begin
+        end else if (marked[index] && result_data != '0) begin
+          $error("group %h fraction %0d: data %h of a MISMATCH group", group_id[index], fraction, result_data);
+          errors++;
+        end else if (!marked[index] && result_data[63:32] != disc(index, fractions[fraction])) begin
           $error("group %h fraction %0d: DISC %h, expected %h", group_id[index], fraction, result_data[63:32],
                  disc(index, fractions[fraction]));
           errors++;
@@ -222,8 +228,9 @@ module lane_tb;
   endtask
 
   // One batch: carried groups first, then new ones, every group gets
-  // exactly its counts, mixed with foreign rows
-  task automatic run_batch(int batch, int carried, bit reset_in_final);
+  // exactly its counts, mixed with foreign rows, except that the short
+  // group, when there is one, gets one slot-0 row less
+  task automatic run_batch(int batch, int carried, bit reset_in_final, int short_group = -1);
     int load_cycle;
     int left [GROUPS][2];
     int sent;
@@ -235,8 +242,10 @@ module lane_tb;
     plan_clear = 1'b0;
     for (int i = 0; i < GROUPS; i++) begin
       if (i >= carried) begin
-        group_id[i]  = 16'(256 * batch + 7 * i);
-        key_count[i] = 0;
+        group_id[i]   = 16'(256 * batch + 7 * i);
+        key_count[i]  = 0;
+        carry_rows[i] = 0;
+        marked[i]     = 1'b0;
       end
       continuing[i]    = batch == 1 && i % 4 == 1;
       beats_seen[i]    = 0;
@@ -247,7 +256,7 @@ module lane_tb;
       plan_count0      = 11'(count[i][0]);
       plan_count1      = 11'(count[i][1]);
       plan_carried     = i < carried;
-      plan_carry_count = i < carried ? 11'(key_count[i]) : '0;
+      plan_carry_count = i < carried ? 11'(carry_rows[i]) : '0;
       plan_continue    = continuing[i];
       if (i == 0) begin
         load_cycle = cycle;
@@ -263,6 +272,9 @@ module lane_tb;
 
     for (int i = 0; i < GROUPS; i++) begin
       left[i] = count[i];
+    end
+    if (short_group >= 0) begin
+      left[short_group][0]--;
     end
     sent = 0;
     while (sent < GROUPS * 2) begin
@@ -353,13 +365,16 @@ module lane_tb;
     end
 
     // Every fourth group continues into the second batch, whose plan
-    // takes those groups first with their keys in the carry area
-    run_batch(1, 0, 1'b0);
+    // takes those groups first with their keys in the carry area.
+    // Group 5 continues a row short and ends there with MISMATCH.
+    run_batch(1, 0, 1'b0, 5);
     carried = 0;
     for (int i = 0; i < GROUPS; i++) begin
       if (continuing[i]) begin
-        group_id[carried]  = group_id[i];
-        key_count[carried] = key_count[i];
+        group_id[carried]   = group_id[i];
+        key_count[carried]  = key_count[i];
+        carry_rows[carried] = count[i][0] + count[i][1];
+        marked[carried]     = i == 5;
         for (int k = 0; k < key_count[i]; k++) begin
           keys[carried][k] = keys[i][k];
         end
