@@ -335,6 +335,8 @@ class PlannedGroup:
     count1: int
     carry_on: bool
     carried_keys: list = field(default_factory=list)
+    carried_rows: int = 0
+    marked: bool = False
     status: int = STATUS_OK
     continues: bool = False
     received: list = field(default_factory=lambda: [[], []])
@@ -344,7 +346,9 @@ class PlannedGroup:
 class CarryEntry:
     group: int
     lane: int
+    rows: int
     keys: list
+    marked: bool = False
 
 
 # --------------------------------------------------------------
@@ -426,7 +430,7 @@ class Aggregator:
         entries = {entry.group: entry for entry in counter.entries()}
         carried_words = [0] * LANES
         for carried in self.carry:
-            carried_words[carried.lane] += words_of(len(carried.keys))
+            carried_words[carried.lane] += words_of(carried.rows)
         loads = [LaneLoad(words) for words in carried_words]
         order = []
         unplaced = []
@@ -440,7 +444,7 @@ class Aggregator:
             count1 = entry.count1 if entry else 0
             carry_on = entry.carry_on if entry else False
             planned = PlannedGroup(carried.group, carried.lane, count0, count1, carry_on,
-                                   list(carried.keys))
+                                   list(carried.keys), carried.rows, carried.marked)
             load = loads[carried.lane]
             if load.fits(count0, count1):
                 load.add(count0, count1)
@@ -474,7 +478,7 @@ class Aggregator:
         for planned in order:
             if planned.status != STATUS_OK or not planned.carry_on:
                 continue
-            total = len(planned.carried_keys) + planned.count0 + planned.count1
+            total = planned.carried_rows + planned.count0 + planned.count1
             if (carry_entries == CARRY_ENTRIES or total > CARRY_ROWS
                     or carry_area[planned.lane] + words_of(total) > SIDE_WORDS):
                 planned.status = STATUS_CARRY_FULL
@@ -512,14 +516,20 @@ class Aggregator:
                 counts = (planned.count0, planned.count1)
                 matched = all(len(planned.received[side]) == counts[side] for side in range(2))
                 status = planned.status
-                if status != STATUS_UNPLACED and not matched:
+                if planned.marked and not planned.continues:
                     status = STATUS_MISMATCH
-                if planned.continues and status != STATUS_MISMATCH:
-                    keys = sorted(planned.carried_keys + planned.received[0] + planned.received[1])
-                    new_carry.append((planned, keys))
-                    continue
+                elif status != STATUS_UNPLACED and not matched:
+                    status = STATUS_MISMATCH
+
+                # A continuing group with a mismatch stays carried and
+                # marked, with its rows but no keys, until it ends
                 if planned.continues:
-                    raise NotImplementedError("continuing group with a pass mismatch")
+                    marked = planned.marked or status == STATUS_MISMATCH
+                    keys = []
+                    if not marked:
+                        keys = sorted(planned.carried_keys + planned.received[0] + planned.received[1])
+                    new_carry.append((planned, keys, marked))
+                    continue
                 if status in STICKY_OF_STATUS:
                     self.status |= STICKY_OF_STATUS[status]
                 keys = []
@@ -530,7 +540,9 @@ class Aggregator:
         # Carry table in plan order of the whole batch
         position = {id(planned): index for index, planned in enumerate(order)}
         new_carry.sort(key=lambda item: position[id(item[0])])
-        self.carry = [CarryEntry(planned.group, planned.lane, keys) for planned, keys in new_carry]
+        self.carry = [CarryEntry(planned.group, planned.lane,
+                                 planned.carried_rows + planned.count0 + planned.count1, keys, marked)
+                      for planned, keys, marked in new_carry]
         if not results:
             raise NotImplementedError("batch without result beats")
         self.batch_count = (self.batch_count + 1) & 0xFFFFFFFF

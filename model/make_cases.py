@@ -368,6 +368,43 @@ def case_carry():
     results = case.add(Batch(both_passes(random_pass(rows, rng, False), rng), control=1,
                              fraction01=0x4000))
     assert len(case.block.carry) == 4
+
+    # M and N continue with a row short in pass two and give no beats
+    short_m, short_n, whole_k = 0x6000 | group_at(0), 0x6000 | group_at(1), 0x6000 | group_at(2)
+    rows = []
+    for entry in case.block.carry:
+        rows += rows_for(entry.group, 2, rng)
+    rows += rows_for(short_m, 9, rng, carry_on=True) + rows_for(short_n, 6, rng, carry_on=True)
+    rows += rows_for(whole_k, 5, rng, carry_on=True)
+    for index in range(8):
+        rows += rows_for(0x6100 | group_at(index), 4, rng)
+    first = random_pass(rows, rng, False)
+    second = second_pass(first, rng)
+    for group in (short_m, short_n):
+        beat = next(beat for beat in second if any(row and row.group == group for row in beat.slots))
+        beat.slots = [None if row and row.group == group else row for row in beat.slots]
+    results = case.add(Batch(first + second, write=WRITE_NONE))
+    assert not {short_m, short_n, whole_k} & set(statuses(results))
+    assert all(entry.marked == (entry.group in (short_m, short_n)) for entry in case.block.carry)
+
+    # M ends with MISMATCH whatever its rows, N continues and stays marked
+    rows = rows_for(short_m, 4, rng) + rows_for(short_n, 3, rng, carry_on=True)
+    rows += rows_for(whole_k, 5, rng, carry_on=True)
+    for index in range(6):
+        rows += rows_for(0x6200 | group_at(index), 3, rng)
+    results = case.add(Batch(both_passes(random_pass(rows, rng, False), rng), write=WRITE_NONE))
+    found = statuses(results)
+    assert found[short_m] == model.STATUS_MISMATCH and short_n not in found and whole_k not in found
+    assert all(beat.tdata() == 0 for beats in results if beats[0].group == short_m for beat in beats)
+
+    # An empty batch right behind it: a pass-one beat and a pass-two beat,
+    # each alone with tlast. N and K end in it.
+    empty = [Beat([None, None], True, False), Beat([None, None], True, True)]
+    batches_before = case.block.batch_count
+    results = case.add(Batch(empty, write=WRITE_NONE))
+    found = statuses(results)
+    assert found == {short_n: model.STATUS_MISMATCH, whole_k: model.STATUS_OK}
+    assert case.block.batch_count == batches_before + 1 and not case.block.carry
     return case
 
 

@@ -289,6 +289,40 @@ def test_carry_across_batches():
     assert block.registers()["CARRY_COUNT"] == 0
 
 
+def test_continuing_mismatch():
+    block = Aggregator()
+    block.control = 1
+    block.fraction01 = 0x4000
+    continuing = [Row(3, encode_key(float_bits(float(value))), True) for value in (5, 1, 3)]
+    other = [Row(4, encode_key(float_bits(1.0)))]
+    results = None
+    slots = [0, 1, 0, 1]
+    for beat in (pack_rows(continuing + other, False, slots)
+                 + pack_rows(continuing[1:] + other, True, slots[1:])):
+        results = block.accept(beat)
+    assert [beats[0].group for beats in results] == [4]
+    [entry] = block.carry
+    assert entry.marked and entry.rows == 3
+    assert block.status == 0
+
+    # Continues again with matching rows: still marked, no beats
+    again = [Row(3, encode_key(float_bits(2.0)), True), Row(3, encode_key(float_bits(4.0)), True)]
+    _, results = run_one_batch(again + [Row(5, encode_key(float_bits(1.0)))], control=1,
+                               fraction01=0x4000, block=block)
+    assert [beats[0].group for beats in results] == [5]
+    [entry] = block.carry
+    assert entry.marked and entry.rows == 5
+
+    # Ends with matching rows: MISMATCH with zero data
+    _, results = run_one_batch([Row(3, encode_key(float_bits(7.0)))], control=1, fraction01=0x4000,
+                               block=block)
+    [beats] = results
+    assert beats[0].group == 3 and beats[0].status == model.STATUS_MISMATCH
+    assert beats[0].cont == 0 and beats[0].disc == 0
+    assert block.status == model.STICKY_MISMATCH
+    assert block.registers()["CARRY_COUNT"] == 0
+
+
 def test_carry_table_full():
     block = Aggregator()
     groups = [group_at(index) for index in range(66)]
