@@ -433,6 +433,7 @@ new keys, the classes are as follows.
    Group                                             Path
    ================================================  ======================================================
    UNPLACED, MISMATCH, or no rows and not carried    one nodata beat with its status
+   continuing with MISMATCH or a mark                no beat, its carry words kept (section 10.5)
    ``n <= 2W``, not carried, not continuing          small: blocks merged from the run buffer, pipelined
    ``n > 2W``                                        large: merge levels in the key store
    carried                                           the carried run is merged in by u_merge_carry
@@ -440,7 +441,8 @@ new keys, the classes are as follows.
    ================================================  ======================================================
 
 A side with rows still missing, or whose fill_over bit is set, makes
-the group MISMATCH. UNPLACED takes precedence over
+the group MISMATCH. A carried group with a mark that ends is MISMATCH
+whatever its plan_status. Otherwise UNPLACED takes precedence over
 MISMATCH, and MISMATCH over CARRY_FULL. A CARRY_FULL group is ranked as
 a normal group. sort_count is the group's total, carried keys included.
 
@@ -514,10 +516,23 @@ from word 0. The carry area is at most 512 words, so the staging area
 and the stack never meet, and the second walk copies only from words
 512 and above into words below 512.
 
-A continuing group that is MISMATCH sends its nodata beat, and its
-words in the carry area are kept but hold no defined keys. The
-specification does not say what such a group carries into the next
-batch.
+A continuing group that is MISMATCH gives no beat and is not stored.
+Its words in the carry area are kept but hold no defined keys, and
+final_pass marks it in one of 64 flops, at its place in the carry
+order. The next batch loads its carried groups first and in that
+order, so the place is also the group's table index there. The sort
+walk reads each carried group's mark at its table index. A marked
+group that ends gives one nodata beat with MISMATCH, whatever its new
+rows, and its carried words are released. One that continues again
+gives no beat and stays marked.
+
+The sort walk writes each continuing group's new mark at its carry
+index, which is never above its table index, so no mark is written
+before the group that owns it has been read. The two end walks read
+the new marks at the carry index, and so find the same stored groups as
+the sort walk. Only the lane's reset clears the marks. plan_clear keeps
+them with the carry area, and a mark is read only for a group loaded as
+carried.
 
 10.6 Key-store access
 ---------------------

@@ -133,9 +133,13 @@ design-review findings that the run covers.
    odd             odd group sizes from 1 to 65; keys equal to the pad key, infinities,      R5
                    NaNs, subnormals and both zeros; fractions 0, 1, 32767 and 0xFFFF;
                    back-to-back batches with the same IDs
-   carry           groups continuing over five batches, a group with no new rows, a          R6, R11
-                   carried group refused by its lane, CARRY_FULL past 1,024 rows, past a
-                   lane's 512 carry words and at 64 entries
+   carry           groups continuing over five batches, a group with no new rows, a carried  R6, R11,
+                   group refused by its lane, CARRY_FULL past 1,024 rows, past a lane's 512  R16, R17
+                   carry words and at 64 entries; two groups continuing a row short in pass
+                   two, with no beats until each ends with MISMATCH and zero data, one of
+                   them after continuing again; an empty batch, one beat a pass, sent right
+                   behind the pass two of a batch with continuing groups, and both batches
+                   counted in BATCH_COUNT
    registers       reset values, read-write registers and byte strobes, read-only            R15
                    registers, SLVERR and a zero read outside the map, ignored address
                    bits, a read and a write offered together, W1C of STATUS around a set,
@@ -203,8 +207,8 @@ The bench cannot see the following, or does not try:
 * Saturation of the pass-one counts at 2,047 and of DROPPED_ROWS at
   2^32 - 1, and BATCH_COUNT wrapping. No case reaches them within a run's
   time.
-* A continuing group whose pass two mismatches, and a batch with no result
-  beats: the function datasheet leaves their outcome open.
+* A batch with no result beats. The function datasheet leaves its outcome
+  open.
 * Scan shift and capture, and the flow's scan chains. A separate scan
   simulation covers them.
 * Faults in more than two of the 25 macros. Each MBIST run with its 226-bit
