@@ -74,11 +74,6 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chain wiring are put in after the floorplan; the RTL ties scan_out low"
 
-[[allow]]
-what   = "latch"
-names  = ["scan_lockup_*"]
-reason = "lockup latches where a chain passes between clock trees"
-
 # --------------------------------------------------------------
 # Power window
 # --------------------------------------------------------------
