@@ -14,10 +14,12 @@ module counter_pair #(
   input  logic          rst_n,
   input  logic          batch_start,
 
-  // Requests in age order, request 0 at the tail first
+  // Requests in age order, request 0 at the tail first. A lookup comes
+  // alone, after the last count of a batch.
   input  logic [1:0]    push_count,
-  input  logic [25:0]   push_request0,
-  input  logic [25:0]   push_request1,
+  input  logic [24:0]   push_request0,
+  input  logic [24:0]   push_request1,
+  input  logic          push_lookup,
   output logic [4:0]    queue_free,
   output logic          pair_idle,
 
@@ -95,7 +97,6 @@ module counter_pair #(
     logic        add0;
     logic        add1;
     logic        carry_on;
-    logic        lookup;
     logic [6:0]  order;
   } request_t;
 
@@ -150,6 +151,16 @@ module counter_pair #(
   logic [1:0][63:0][1:0] valid;
   logic [1:0][63:0]      spilled;
   logic [1:0][7:0]       entries;
+  logic                  lookup_mode;
+
+  // Every request from the first lookup to the next batch is a lookup
+  always_ff @(posedge clk) begin
+    if (!rst_n || batch_start) begin
+      lookup_mode <= 1'b0;
+    end else if (push_lookup) begin
+      lookup_mode <= 1'b1;
+    end
+  end
 
   // ------------------------------------------------------------
   // Request queue
@@ -205,11 +216,10 @@ module counter_pair #(
   // A spill is marked in the set and the queue entries of that set a
   // cycle after its count, and counts at once for the requests issued
   // and pushed in that cycle.
-  assign push_wide0 = push0.lookup
+  assign push_wide0 = push_lookup
                    || spilled[push0.bank][push0.word]
                    || (spill_mark && spill_marked == {push0.bank, push0.word});
-  assign push_wide1 = push1.lookup
-                   || spilled[push1.bank][push1.word]
+  assign push_wide1 = spilled[push1.bank][push1.word]
                    || (spill_mark && spill_marked == {push1.bank, push1.word});
 
   // Request 0 goes to the tail and request 1 after it, so even and odd
@@ -321,7 +331,6 @@ module counter_pair #(
   typedef struct packed {
     logic [1:0] valid;
     logic       wide;
-    logic       lookup;
     logic       bank;
     logic [1:0] active;
   } control_t;
@@ -348,7 +357,6 @@ module counter_pair #(
   always_comb begin
     issue_control.valid  = {issue1, issue0};
     issue_control.wide   = wide0;
-    issue_control.lookup = candidate0.lookup;
     issue_control.bank   = candidate0.bank;
     for (int k = 0; k < 2; k++) begin
       logic first;
@@ -575,7 +583,7 @@ module counter_pair #(
   assign present0     = count_control.valid[0];
   assign present1     = count_control.valid[1];
   assign wide         = count_control.wide;
-  assign lookup       = count_control.lookup;
+  assign lookup       = lookup_mode;
   assign primary_bank = count_control.bank;
   assign other_bank   = !primary_bank;
 

@@ -68,46 +68,53 @@ module hash_counter (
   // Two rows of one group in a beat make one request. A lookup of a
   // carried group takes the place of slot 0 after pass one. A request
   // holds the group's hash h = {g[15:8], g[7:0] ^ g[15:8]} without
-  // h[0], which is its pair.
+  // h[0], which is its pair. The requests of a beat go straight to the
+  // queues, and the port takes a beat while both queues have room for
+  // two.
   function automatic logic [15:0] hash_of(input logic [15:0] group);
     hash_of = {group[15:8], group[7:0] ^ group[15:8]};
   endfunction
 
-  logic        take_beat;
-  logic [1:0]  present;
-  logic        same_group;
-  logic [15:0] older_hash;
-  logic [15:0] younger_hash;
-  logic        older_valid;
-  logic        younger_valid;
-  logic [25:0] older_request;
-  logic [25:0] younger_request;
-  logic [6:0]  order;
+  logic             take_beat;
+  logic [1:0]       present;
+  logic             same_group;
+  logic [15:0]      older_hash;
+  logic [15:0]      younger_hash;
+  logic             older_valid;
+  logic             younger_valid;
+  logic [24:0]      older_request;
+  logic [24:0]      younger_request;
+  logic [6:0]       order;
+  logic [1:0][1:0]  push_count;
+  logic [1:0][24:0] push_first;
+  logic [1:0]       push_lookup;
+  logic [1:0][4:0]  queue_free;
 
-  assign take_beat  = count_valid && count_ready;
-  assign present    = take_beat ? count_present : 2'b00;
-  assign same_group = count_present == 2'b11 && count_group0 == count_group1;
+  assign count_ready = queue_free[0] >= 5'd2 && queue_free[1] >= 5'd2;
+  assign take_beat   = count_valid && count_ready;
+  assign present     = take_beat ? count_present : 2'b00;
+  assign same_group  = count_present == 2'b11 && count_group0 == count_group1;
 
   always_comb begin
     older_valid     = 1'b0;
     younger_valid   = 1'b0;
     older_hash      = hash_of(count_group0);
     younger_hash    = hash_of(count_group1);
-    older_request   = {older_hash[15:1], 4'b0000, order};
-    younger_request = {younger_hash[15:1], 2'b01, count_continue[1], 1'b0, 7'(order + 7'd1)};
+    older_request   = {older_hash[15:1], 3'b000, order};
+    younger_request = {younger_hash[15:1], 2'b01, count_continue[1], 7'(order + 7'd1)};
     if (lookup_valid) begin
       older_valid   = 1'b1;
       older_hash    = hash_of(lookup_group);
-      older_request = {older_hash[15:1], 4'b0001, order};
+      older_request = {older_hash[15:1], 3'b000, order};
     end else if (present[0]) begin
       older_valid   = 1'b1;
       older_request = {older_hash[15:1], 1'b1, same_group,
-                       count_continue[0] || (same_group && count_continue[1]), 1'b0, order};
+                       count_continue[0] || (same_group && count_continue[1]), order};
       younger_valid = present[1] && !same_group;
     end else if (present[1]) begin
       older_valid   = 1'b1;
       older_hash    = younger_hash;
-      older_request = {younger_hash[15:1], 2'b01, count_continue[1], 1'b0, order};
+      older_request = {younger_hash[15:1], 2'b01, count_continue[1], order};
     end
   end
 
@@ -119,41 +126,12 @@ module hash_counter (
     end
   end
 
-  // ------------------------------------------------------------
-  // Input register
-  // ------------------------------------------------------------
-  // The requests of a beat are registered before they reach the queues.
-  // The port takes a beat while both queues have room for it and for
-  // the requests in the register.
-  logic [1:0][1:0]  push_count;
-  logic [1:0][25:0] push_first;
-  logic [1:0][25:0] push_second;
-  logic [1:0][4:0]  queue_free;
-  logic [1:0]       pair_room;
-
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      pair_room[p] = queue_free[p] >= 5'd2 + 5'(push_count[p]);
-    end
-  end
-
-  assign count_ready = &pair_room;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      push_count <= '0;
-    end else begin
-      for (int p = 0; p < 2; p++) begin
-        push_count[p] <= 2'(older_valid && older_hash[0] == 1'(p))
-                       + 2'(younger_valid && younger_hash[0] == 1'(p));
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
-      push_first[p]  <= older_valid && older_hash[0] == 1'(p) ? older_request : younger_request;
-      push_second[p] <= younger_request;
+      push_count[p]  = 2'(older_valid && older_hash[0] == 1'(p))
+                     + 2'(younger_valid && younger_hash[0] == 1'(p));
+      push_first[p]  = older_valid && older_hash[0] == 1'(p) ? older_request : younger_request;
+      push_lookup[p] = lookup_valid && older_hash[0] == 1'(p);
     end
   end
 
@@ -208,7 +186,8 @@ module hash_counter (
       .batch_start         (batch_start),
       .push_count          (push_count[p]),
       .push_request0       (push_first[p]),
-      .push_request1       (push_second[p]),
+      .push_request1       (younger_request),
+      .push_lookup         (push_lookup[p]),
       .queue_free          (queue_free[p]),
       .pair_idle           (pair_idle[p]),
       .head_valid          (head_valid[p]),
@@ -254,7 +233,7 @@ module hash_counter (
     );
   end
 
-  assign counter_idle = &pair_idle && push_count == '0;
+  assign counter_idle = &pair_idle && !older_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
