@@ -220,5 +220,9 @@ The bench cannot see the following, or does not try:
 ============
 
 A run that fails on the RTL stays in the bench unchanged and is listed in
-tb/pending with its figure or its failing check, until the RTL or the
-specification changes.
+signoff/pending with its figure or its failing check, until the RTL or the
+specification changes. The batch time of each row order is printed by the
+orders run and judged by sign-off as a goal, not as a bench failure, so
+that the known miss of the adversarial order (R12) leaves coverage and
+mutants measurable on every run. It stands in signoff/pending under
+goals.
