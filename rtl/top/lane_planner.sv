@@ -422,8 +422,10 @@ module lane_planner (
       plan_load <= read_valid;
     end else begin
       plan_load <= '0;
-      if (accept || (refuse && third_entry.carried)) begin
-        plan_load[third_entry.lane] <= 1'b1;
+      for (int l = 0; l < 4; l++) begin
+        if ((accept || (refuse && third_entry.carried)) && third_entry.lane == 2'(l)) begin
+          plan_load[l] <= 1'b1;
+        end
       end
     end
   end
@@ -440,18 +442,22 @@ module lane_planner (
         plan_status[2*l +: 2]        <= STATUS_NONE;
       end
     end else if (accept || (refuse && third_entry.carried)) begin
-      plan_group[16*third_entry.lane +: 16]       <= third_entry.group;
-      plan_count0[11*third_entry.lane +: 11]      <= accept ? third_entry.count0 : 11'd0;
-      plan_count1[11*third_entry.lane +: 11]      <= accept ? third_entry.count1 : 11'd0;
-      plan_carried[third_entry.lane]              <= third_entry.carried;
-      plan_carry_count[11*third_entry.lane +: 11] <= third_entry.carry_count;
-      plan_continue[third_entry.lane]             <= carry_new;
-      if (!accept) begin
-        plan_status[2*third_entry.lane +: 2] <= STATUS_UNPLACED;
-      end else if (third_entry.carry_on && carry_full) begin
-        plan_status[2*third_entry.lane +: 2] <= STATUS_CARRY_FULL;
-      end else begin
-        plan_status[2*third_entry.lane +: 2] <= STATUS_NONE;
+      for (int l = 0; l < 4; l++) begin
+        if (third_entry.lane == 2'(l)) begin
+          plan_group[16*l +: 16]       <= third_entry.group;
+          plan_count0[11*l +: 11]      <= accept ? third_entry.count0 : 11'd0;
+          plan_count1[11*l +: 11]      <= accept ? third_entry.count1 : 11'd0;
+          plan_carried[l]              <= third_entry.carried;
+          plan_carry_count[11*l +: 11] <= third_entry.carry_count;
+          plan_continue[l]             <= carry_new;
+          if (!accept) begin
+            plan_status[2*l +: 2] <= STATUS_UNPLACED;
+          end else if (third_entry.carry_on && carry_full) begin
+            plan_status[2*l +: 2] <= STATUS_CARRY_FULL;
+          end else begin
+            plan_status[2*l +: 2] <= STATUS_NONE;
+          end
+        end
       end
     end
   end
