@@ -570,3 +570,110 @@ slot pair is held for about 25 cycles from the group's first read to
 the end of its merge. At W = 4 every 16-key group takes the large path,
 which is not pipelined across groups, so a halving of W costs far more
 than the one merge pass of 512 cycles in the plan.
+
+11 Counter
+==========
+
+The pass-one counter (hash_counter) works on two bank pairs, banks 0 and
+2 in pair 0 and banks 1 and 3 in pair 1, because a group's primary and
+second sets always lie in one pair. Each pair keeps its requests in
+arrival order in its own queue and counts them in a four-stage
+pipeline of issue, macro read, merge and count. The pairs share only
+the overflow store.
+
+11.1 Formats
+------------
+
+A register file word holds two ways, way 0 in [31:0] and way 1 in
+[63:32]. Each way has the fields below. Valid bits and the spilled
+mark of each set are kept in flops beside the banks.
+
+.. table:: Way in a register file word
+
+   ========  ==============  ==================================================
+   Bits      Field           Description
+   ========  ==============  ==================================================
+   7:0       tag             h[15:8] of the group's hash
+   18:8      n0              slot-0 rows
+   29:19     n1              slot-1 rows
+   30        continue        a row of the group had the continue bit set
+   31        second          the way lies in the group's second set
+   ========  ==============  ==================================================
+
+A queue entry holds the hash of its group without h[0], which is the
+pair, and the increments of one request.
+
+.. table:: Queue entry
+
+   ========  ==============  ==================================================
+   Bits      Field           Description
+   ========  ==============  ==================================================
+   24:17     tag             h[15:8]
+   16:11     word            h[7:2], the primary word
+   10        bank            h[1], the primary bank within the pair
+   9         add0            the request adds a slot-0 row
+   8         add1            the request adds a slot-1 row
+   7         continue        continue bit of the request
+   6:0       order           arrival number of the request, modulo 128
+   ========  ==============  ==================================================
+
+The overflow store has 32 entries with a valid bit each. An entry holds
+the hash h[15:0] of its group and its counts in the format below.
+
+.. table:: Overflow entry counts
+
+   ========  ==============  ==================================================
+   Bits      Field           Description
+   ========  ==============  ==================================================
+   10:0      n0              slot-0 rows
+   21:11     n1              slot-1 rows
+   22        continue        a row of the group had the continue bit set
+   ========  ==============  ==================================================
+
+The planner names an entry by its place in the list. A counter way is
+``{0, bank[1:0], word[5:0], way}`` and an overflow entry is
+``{1, 0000, entry[4:0]}``.
+
+11.2 Queues and pipeline
+------------------------
+
+Each queue holds 16 requests. The requests of a beat are written to
+their queues in the cycle in which the beat is taken, and the row port
+takes a beat while both queues have room for two. A request stays in
+its queue until its count is done, so that a flush can issue it again.
+Each cycle a pair issues its oldest request not yet issued, and the
+next one with it when both are narrow and read different banks. The
+two candidates are always one even and one odd entry of the queue.
+
+A request is wide when its primary set has spilled, and every lookup is
+wide. A wide request reads its second set in the other bank of the pair
+as well, is matched against the overflow store in the read stage and
+issues alone. A narrow request of a new group that finds its primary
+set full marks the set spilled and is issued again, now wide, with
+every younger request of its pair. The mark reaches the queue entries
+of the set in the next cycle, which is the cycle in which the flushed
+requests are issued again. An overflow insert also flushes the younger
+requests, whose match was made before it.
+
+A register file write reaches the macro two cycles after its count, so
+the writes of the two cycles before are merged into the read data in
+the merge stage, and the write of the previous cycle is forwarded into
+the count stage. The match of a forwarded way is decided a cycle early
+from the tags of the two requests, so the loop from a count back to
+the next is two selects after the incrementers.
+
+The overflow store has one port for counts. Pair 1 issues its request
+again when both pairs need the port in one cycle. Entries are given in
+arrival order over both pairs, so a request that would take an entry
+is issued again while the other pair's oldest request, seen a cycle
+late, is older by its order field.
+
+11.3 List summary
+-----------------
+
+The planner's fast check takes the maxima of n0, n1 and n0 + n1 over
+the entries. A count grows by at most one a request and n0 + n1 by at
+most two, so each maximum steps up when a count written to a bank or
+to the overflow store passes it, which an equal compare finds. Entries
+taken by carried groups stay in the maxima, which only makes the check
+stricter.
