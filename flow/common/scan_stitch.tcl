@@ -129,6 +129,8 @@ foreach root $roots {
 # tied low loses its tie.
 set ::port_buffer [$db findMaster BUFx2_ASAP7_75t_L]
 
+# Port buffers are kept from repair, which at the top removed the one
+# on scan_in[0] and left the port driving a flop directly.
 proc add_buffer {block master name input_net x y} {
   set buffer [odb::dbInst_create $block $master $name]
   set output_net [odb::dbNet_create $block "${name}_y"]
@@ -136,6 +138,7 @@ proc add_buffer {block master name input_net x y} {
   [$buffer findITerm Y] connect $output_net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   return $output_net
 }
 
@@ -207,6 +210,7 @@ proc attach_output {block name source_net} {
   $bterm connect $port_net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
 }
 
 proc remove_tie {net} {
