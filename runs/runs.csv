@@ -6,3 +6,8 @@ top_r2,aggregator,placed,-208.3,-86625.7,24.6,2018,,8812.2,63374
 lane_r3,lane,clock tree,25.4,0.0,23.1,0,,12874.4,73332
 top_r3,aggregator,placed,-182.8,-31926.3,18.0,2699,,8648.3,61236
 top_r3,aggregator,clock tree,-96.4,-4105.8,17.7,3666,,9455.3,64924
+lane_r4,lane,routed,25.3,0.0,8.7,0,0,12232.3,70305
+lane_r5,lane,signoff,32.6,0.0,7.6,0,0,12226.6,70703
+top_r4,aggregator,final report,,,,90,0,,
+top_r4,aggregator,gds,-28.5,-506.5,11.8,206,0,8606.9,58457
+top_r5,aggregator,gds,4.0,0.0,8.1,180,0,8631.6,60234

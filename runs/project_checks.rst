@@ -1,0 +1,91 @@
+.. ==============================================================
+.. project_checks.rst
+.. Project checks of the routed levels on good and bad inputs
+.. ==============================================================
+
+============================================
+Project checks on the routed levels
+============================================
+
+1 Checks
+========
+
+``make signoff`` runs the project's own checks for the targets that the
+sign-off command does not measure. Each is listed below with the
+targets it holds.
+
+.. table:: Project checks
+
+   ================================  ===============================================
+   Check                             Targets
+   ================================  ===============================================
+   ``tools/flat_timing.sh``          setup and hold of the whole strip, every mode,
+                                     SS and FF, on both levels' final netlists and
+                                     extracted parasitics
+   ``scripts/check_cells.py``        SLVT at most 35% of cells, hold buffers under
+                                     8% of cell area, per level and for the strip
+   ``scripts/check_floorplan.py``    lane utilization, channels, scan chain balance
+                                     within 5%, supply feed points on the 50 um
+                                     bump checkerboard
+   ================================  ===============================================
+
+2 Flat timing
+=============
+
+``scripts/flat_timing.tcl`` links the top's netlist with the lane's and
+reads the lane's parasitics once for each copy (``read_spef -path``),
+with the top's constraints of each mode. The port budgets count from
+the mean clock arrival at the registers, which in the flat netlist takes
+in the lanes' 75,000 flops, clocked about 200 ps after the band's. On
+the layouts of top_r5 the port paths then read -15.7 ps at SS, where the
+top's own sign-off, which counts the band's registers only, reads them
+met::
+
+   Startpoint: m_results_tready (input port clocked by clk)
+   Endpoint: u_egress.u_queue.read_pointer$_DFFE_PP_
+                  472.3  472.3   clock network delay (propagated)
+                  364.0  836.3 ^ input external delay
+
+The script therefore groups paths from and to the ports apart, prints
+their slack, and judges the paths between registers, which are what
+the hierarchical sign-off cannot see. It was run on the lane of lane_r5
+and the top of top_r5::
+
+   FLAT func slow setup_wns 4.0 setup_tns 0.0 hold_wns 17.2 hold_tns 0.0 port_setup_wns -15.7 port_hold_wns 62.4 unannotated 0 lanes 4
+   FLAT func fast setup_wns 232.3 setup_tns 0.0 hold_wns 8.0 hold_tns 0.0 port_setup_wns 230.3 port_hold_wns 27.3 unannotated 0 lanes 4
+   flat_timing: every mode meets setup and hold at both corners
+
+As a bad input, the lane's netlist was given the parasitics of the older
+lane of lane_r4, whose nets differ::
+
+   FLAT func slow setup_wns -1760.6 setup_tns -712118.6 hold_wns -34.6 hold_tns -308.4 ... unannotated 82176 lanes 4
+   flat_timing: FAIL
+
+3 Cell mix
+==========
+
+On the same layouts ``check_cells.py`` passed::
+
+   PASS  lane          70703 cells, SLVT 3.8% (at most 35%), 3933 hold buffers in 305.9 of 12226.6 um2, 2.50% (under 8%)
+   PASS  aggregator    60234 cells, SLVT 8.1% (at most 35%), 4101 hold buffers in 342.8 of 8631.6 um2, 3.97% (under 8%)
+   PASS  strip        343046 cells, SLVT 4.6% (at most 35%), 19833 hold buffers in 1566.3 of 57538.2 um2, 2.72% (under 8%)
+
+It failed on a lane DEF with every RVT cell turned SLVT (91.9%), and on
+a top DEF with every buffer named as a hold buffer (14.66%).
+
+4 Floorplan and scan
+====================
+
+``check_floorplan.py`` passed every rule on both final DEFs (lane
+utilization 50.4%, channels 5.62 um, chains of 4,655 to 4,658 in the
+lane and 10,661 to 10,666 at the top, 306 feed points on 68 bumps). It
+failed on a top chain file with 600 flops taken out of chain 3 (10,063
+against 10,666) and on a configuration with one VDD feed point moved
+3 um off its strap.
+
+5 Not checked
+=============
+
+The flat run above read the top's parasitics from the flow's own
+extraction, because the top had no whole sign-off run yet; the figures
+of the final run are in signoff_aggregator.rst.
