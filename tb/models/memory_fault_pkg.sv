@@ -17,16 +17,55 @@ package memory_fault_pkg;
   int    fault_bit      = 0;
   bit    fault_value    = 1'b0;
 
-  function automatic bit name_matches(string name);
-    int start;
-    start = name.len() - fault_instance.len();
-    if (fault_instance.len() == 0 || start < 0) begin
+  // A flattened netlist names the macro by one escaped identifier, which
+  // the netlist flow may also prefix (\u_u_store.g_macro[1].u_sram.u_macro
+  // in place of u_store.g_macro[1].u_sram.u_macro). So the backslash and
+  // spaces are dropped, and each part of fault_instance must appear in the
+  // model's name in order, with the last part at its end.
+  function automatic string plain_name(string name);
+    string plain;
+    plain = "";
+    for (int index = 0; index < name.len(); index++) begin
+      if (name[index] != "\\" && name[index] != " ") begin
+        plain = {plain, name.substr(index, index)};
+      end
+    end
+    return plain;
+  endfunction
+
+  function automatic int find_from(string text, string part, int from);
+    for (int index = from; index + part.len() <= text.len(); index++) begin
+      if (text.substr(index, index + part.len() - 1) == part) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit name_matches(string raw_name);
+    string name;
+    string part;
+    int    cursor;
+    int    found;
+    if (fault_instance.len() == 0) begin
       return 1'b0;
     end
-    if (name.substr(start, name.len() - 1) != fault_instance) begin
-      return 1'b0;
+    name   = plain_name(raw_name);
+    cursor = 0;
+    part   = "";
+    for (int index = 0; index <= fault_instance.len(); index++) begin
+      if (index == fault_instance.len() || fault_instance[index] == ".") begin
+        found = find_from(name, part, cursor);
+        if (found < 0) begin
+          return 1'b0;
+        end
+        cursor = found + part.len();
+        part   = "";
+      end else begin
+        part = {part, fault_instance.substr(index, index)};
+      end
     end
-    return start == 0 || name[start - 1] == ".";
+    return cursor == name.len();
   endfunction
 
   // One-hot mask of the stuck bit for a read of address in the named macro
