@@ -4,11 +4,12 @@
 // ==============================================================
 
 // Carried groups are planned first, one a cycle, each into its own lane.
-// The counter list then goes through a fast check: when every lane can
-// take all its first-round offers however large they are within the
-// counter's maxima, and no listed group continues, every offer is taken
-// whatever the order, and the counter gives four entries a cycle. Any
-// other list is planned one entry a cycle in exact order, round by round.
+// The counter list then goes through a fast check: when no group is
+// carried or continues and every lane can take all its first-round
+// offers however large they are within the counter's maxima, every
+// offer is taken whatever the order, and the counter gives four entries
+// a cycle. Any other list is planned one entry a cycle in exact order,
+// round by round.
 module lane_planner (
   input  logic         clk,
   input  logic         rst_n,
@@ -503,27 +504,28 @@ module lane_planner (
   // ------------------------------------------------------------
   // Fast check of the list
   // ------------------------------------------------------------
-  // Lane l gets ceil((size - l) / 4) first-round offers, at most k. The
-  // check holds for every lane when k groups of the largest words each
-  // fit, with the merge space of the largest n.
-  // k is rounded up to a power of two, so that each product k * W is a
-  // shift. The check is then at most twice as strict, and exact for 64
-  // offers. It follows its inputs all the time, five cycles behind.
-  logic [7:0]       check_offers;
-  logic [2:0]       check_shift;
-  logic [11:0]      check_words_rows;
-  logic [11:0]      check_words_both;
-  logic [10:0]      check_merge;
-  logic [2:0][11:0] check_words;
-  logic [2:0][11:0] check_product;
-  logic [12:0]      check_product_merge;
-  logic [3:0]       check_lane;
-  logic             check_pass;
-  logic [7:0]       offers_less;
+  // The fast order is taken only when no group is carried, so every
+  // lane starts empty. Lane l gets ceil((size - l) / 4) first-round
+  // offers, at most k, and the check holds when k groups of the largest
+  // words each fit on each side and, with the merge space of the largest
+  // n, in the lane. k is rounded up to a power of two, so that each
+  // product k * W is a shift. The check is then at most twice as strict,
+  // and exact for 64 offers. It follows the list summary all the time,
+  // three cycles behind.
+  logic [7:0]  check_offers;
+  logic [2:0]  check_shift;
+  logic [11:0] check_words0;
+  logic [11:0] check_words1;
+  logic [11:0] check_words_rows;
+  logic [11:0] check_words_both;
+  logic [10:0] check_merge;
+  logic        check_fit;
+  logic        check_pass;
+  logic [7:0]  offers_less;
 
   assign offers_less = check_offers - 8'd1;
 
-  // Products stop at 4095: no lane has more than 1024 free words
+  // Products stop at 4095: no lane has more than 1024 words
   function automatic logic [11:0] shifted(input logic [11:0] words, input logic [2:0] shift);
     logic [18:0] wide;
     wide    = 19'(words) << shift;
@@ -532,13 +534,13 @@ module lane_planner (
 
   always_ff @(posedge clk) begin
     check_offers     <= 8'((11'(list_size) + 11'd3) >> 2);
-    check_words[0]   <= 12'(list_max_count0[10:1]) + 12'(list_max_count0[0]);
-    check_words[1]   <= 12'(list_max_count1[10:1]) + 12'(list_max_count1[0]);
+    check_words0     <= 12'(list_max_count0[10:1]) + 12'(list_max_count0[0]);
+    check_words1     <= 12'(list_max_count1[10:1]) + 12'(list_max_count1[0]);
     check_words_rows <= 12'(list_max_rows[11:1]) + 12'd1;
     check_merge      <= list_max_rows > 12'd16 ? 11'(list_max_rows[11:1]) + 11'(list_max_rows[0]) : 11'd0;
     // Both sides together at most min(W0 + W1, floor(max n / 2) + 1)
-    check_words_both <= check_words[0] + check_words[1];
-    check_words[2]   <= check_words_both < check_words_rows ? check_words_both : check_words_rows;
+    check_words_both <= check_words0 + check_words1 < check_words_rows ? check_words0 + check_words1
+                                                                       : check_words_rows;
     // Bit length of k - 1, for k up to 64
     check_shift <= '0;
     for (int b = 0; b < 6; b++) begin
@@ -546,20 +548,13 @@ module lane_planner (
         check_shift <= 3'(b + 1);
       end
     end
-    for (int c = 0; c < 3; c++) begin
-      check_product[c] <= shifted(check_words[c], check_shift);
-    end
-    check_product_merge <= 13'(check_product[2]) + 13'(check_merge);
-    for (int l = 0; l < 4; l++) begin
-      check_lane[l] <= 8'(lane_groups[l]) + check_offers <= 8'd64
-                    && check_product[0] <= 12'(lane_room0[l])
-                    && check_product[1] <= 12'(lane_room1[l])
-                    && check_product[2] <= 12'(lane_room_peak[l])
-                    && check_product_merge <= 13'(lane_room_total[l]);
-    end
+    check_fit <= check_offers <= 8'd64
+              && shifted(check_words0, check_shift) <= 12'd512
+              && shifted(check_words1, check_shift) <= 12'd512
+              && 13'(shifted(check_words_both, check_shift)) + 13'(check_merge) <= 13'd1024;
   end
 
-  assign check_pass = &check_lane && !list_continuing;
+  assign check_pass = check_fit && carried_total == '0 && !list_continuing;
 
   // ------------------------------------------------------------
   // Sequence
