@@ -176,6 +176,8 @@ module hash_counter (
   logic [31:0][15:0] overflow_hash;
   logic [31:0][22:0] overflow_counts_held;
   logic              overflow_full;
+  logic              overflow_reading;
+  logic [4:0]        readout_overflow_index;
 
   for (genvar p = 0; p < 2; p++) begin : g_pair
     counter_pair #(
@@ -259,8 +261,6 @@ module hash_counter (
   logic [5:0]  overflow_next;
   logic [5:0]  overflow_entries;
   logic        settle_overflow;
-  logic        overflow_reading;
-  logic [4:0]  readout_overflow_index;
   logic        port_pair;
   logic        read_pair;
   logic [4:0]  read_index;
