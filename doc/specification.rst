@@ -186,7 +186,10 @@ JTAG sit on the west edge.
 
 The plan sized a lane from 21,000 cells. The lane as built synthesizes
 to about 61,000 cells, most of them flops that hold the writer's pending
-keys and the final pass's queues, and the top to about 54,000. The lane
+keys and the final pass's queues, and the top's own logic to about
+42,000, half of it the hash counter with its valid bits, queues and
+overflow store. Both stay within 1.5 times the sign-off's planned sizes
+of 42,000 and 32,000. The lane
 core was sized from its first synthesis at 53% utilization, and the
 band was widened until the top's logic routed around its macros. The
 sizes in use are listed below, and the run records give the figures
