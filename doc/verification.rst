@@ -132,7 +132,9 @@ design-review findings that the run covers.
                    group, then two groups of one lane in every beat
    odd             odd group sizes from 1 to 65; keys equal to the pad key, infinities,      R5
                    NaNs, subnormals and both zeros; fractions 0, 1, 32767 and 0xFFFF;
-                   back-to-back batches with the same IDs
+                   back-to-back batches with the same IDs; 256 groups, 64 in each lane,
+                   each with a row fewer or a row more on one side in pass two, so that
+                   every group slot of every lane gives MISMATCH with zero data
    carry           groups continuing over five batches, a group with no new rows, a carried  R6, R11,
                    group refused by its lane, CARRY_FULL past 1,024 rows, past a lane's 512  R16, R17
                    carry words and at 64 entries; two groups continuing a row short in pass

@@ -447,6 +447,27 @@ def case_odd():
         rows += rows_for(0x0800 + index, 1 + 2 * rng.randrange(8), rng)
     case.add(Batch(both_passes(random_pass(rows, rng, False), rng), control=3,
                    fraction01=0x5555_2AAA, fraction23=0x0000_0001))
+
+    # Every group slot of every lane holds a group whose pass two has a
+    # row fewer or a row more on one side
+    first, second = [], []
+    for index in range(256):
+        group = group_at(index)
+        pair = rows_for(group, 2, rng)
+        first += [(pair[0], 0), (pair[1], 1)]
+        kind = index // 4 % 4
+        side = kind % 2
+        if kind < 2:
+            second.append((pair[1 - side], 1 - side))
+        else:
+            second += [(pair[0], 0), (pair[1], 1), (rows_for(group, 1, rng)[0], side)]
+    rng.shuffle(first)
+    rng.shuffle(second)
+    beats = slot_beats([row for row, _ in first], [slot for _, slot in first], False)
+    beats += slot_beats([row for row, _ in second], [slot for _, slot in second], True)
+    results = case.add(Batch(beats, control=1, fraction01=0x4000))
+    assert set(statuses(results).values()) == {model.STATUS_MISMATCH}
+    assert sorted(list(lanes(results).values()).count(lane) for lane in range(4)) == [64] * 4
     return case
 
 
