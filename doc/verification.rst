@@ -152,11 +152,12 @@ design-review findings that the run covers.
                    a STATUS write and a BATCH_COUNT read, lite_rst_n in each of eight clk
                    cycles of a write and a read, trst_n in each tck cycle of the MBIST
                    enable scan, all three resets together at their minimum length
-   mbist           TAP instructions (IDCODE, BYPASS, an unused code), two MBIST runs each    R5, R8
-                   with a stuck-at fault in one macro (a lane key store, a counter bank):
-                   DONE, RUNNING, every record's pass or fail and first failing address,
-                   read after the enable is cleared, row port closed and
-                   STATE.MBIST_ACTIVE set while MBIST runs
+   mbist           TAP instructions (IDCODE, BYPASS, an unused code), two MBIST runs, the    R5, R8
+                   first with a stuck-at fault in one lane key-store macro, the second
+                   with one at the same word and bit of all 25 macros: DONE, RUNNING,
+                   every record's pass or fail and first failing address, read after
+                   the enable is cleared, row port closed and STATE.MBIST_ACTIVE set
+                   while MBIST runs
    mbist_midpass   power-up with tck stopped and trst_n low (MBIST enable stays 0, rows      R7, R8
                    accepted), MBIST requested in mid pass two and granted only after the
                    batch's last result beat, the first batch after MBIST with its carry
@@ -213,10 +214,11 @@ The bench cannot see the following, or does not try:
   open.
 * Scan shift and capture, and the flow's scan chains. A separate scan
   simulation covers them.
-* Faults in more than two of the 25 macros. Each MBIST run with its 226-bit
-  read takes about 10,000 cycles of simulation, and all runs together must
-  stay within 40 seconds, so one key-store macro and one counter bank are
-  faulted. The other records are checked to pass.
+* Faults at different words of several macros in one MBIST run. Each run
+  with its 227-bit read takes about 10,000 cycles of simulation, and all
+  runs together must stay within 40 seconds, so one run faults a single
+  key-store macro and checks the other 24 records to pass, and the other
+  faults every macro at one word.
 
 6 Open items
 ============

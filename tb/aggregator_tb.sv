@@ -1419,7 +1419,7 @@ module aggregator_tb;
     check(result[0] === 1'b1 && result[1] === 1'b0, $sformatf("%s: DONE %b RUNNING %b", what, result[0], result[1]));
     for (int index = 0; index < 25; index++) begin
       record = result[2 + 9 * index +: 9];
-      if (inject && index == fault.record) begin
+      if (inject && (fault.record < 0 || index == fault.record)) begin
         check(record === {8'(fault.address), 1'b1},
               $sformatf("%s: record %0d reads fail %b address 0x%02h, expected fail at 0x%02h", what, index,
                         record[0], record[8:1], fault.address));
@@ -1445,14 +1445,16 @@ module aggregator_tb;
     tap_instruction(IrIdcode);
     check_idcode("IDCODE instruction");
 
-    // One fault a run, in a lane key store and in a counter bank
+    // A fault in one lane key store, then one at the same word and bit of
+    // every macro, which the name matches through its last part. Record -1
+    // expects every record to fail.
     faults[0] = '{"u_lane2.u_store.g_macro[1].u_sram.u_macro", 16, 'h5A, 7, 1'b1};
-    faults[1] = '{"u_counter.g_bank[3].u_bank.u_macro", 3, 'h21, 40, 1'b0};
+    faults[1] = '{"u_macro", -1, 'h21, 21, 1'b0};
     mbist_first_cycles = 0;
     run_mbist(faults[0], 1'b1, "key-store fault");
     $display("FIGURE mbist_cycles %0d", mbist_first_cycles);
     check(mbist_first_cycles < MbistLimit, $sformatf("MBIST took %0d cycles, limit %0d", mbist_first_cycles, MbistLimit));
-    run_mbist(faults[1], 1'b1, "counter bank fault");
+    run_mbist(faults[1], 1'b1, "fault in every macro");
   endtask
 
   // ------------------------------------------------------------
