@@ -1431,7 +1431,7 @@ module aggregator_tb;
 
   task automatic test_mbist();
     logic [255:0] data_out;
-    fault_t       faults [2];
+    fault_t       faults [3];
 
     // TAP registers
     tap_reset();
@@ -1446,15 +1446,18 @@ module aggregator_tb;
     check_idcode("IDCODE instruction");
 
     // A fault in one lane key store, then one at the same word and bit of
-    // every macro, which the name matches through its last part. Record -1
-    // expects every record to fail.
+    // every macro, which the name matches through its last part, once in
+    // a middle byte and once in the lowest. Record -1 expects every record
+    // to fail.
     faults[0] = '{"u_lane2.u_store.g_macro[1].u_sram.u_macro", 16, 'h5A, 7, 1'b1};
     faults[1] = '{"u_macro", -1, 'h21, 21, 1'b0};
+    faults[2] = '{"u_macro", -1, 'h0C, 3, 1'b1};
     mbist_first_cycles = 0;
     run_mbist(faults[0], 1'b1, "key-store fault");
     $display("FIGURE mbist_cycles %0d", mbist_first_cycles);
     check(mbist_first_cycles < MbistLimit, $sformatf("MBIST took %0d cycles, limit %0d", mbist_first_cycles, MbistLimit));
     run_mbist(faults[1], 1'b1, "fault in every macro");
+    run_mbist(faults[2], 1'b1, "low-byte fault in every macro");
   endtask
 
   // ------------------------------------------------------------
