@@ -77,10 +77,10 @@ lib  = { slow = "build/lane/lane_slow.lib", typical = "build/lane/lane_typical.l
 # --------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_enable = 0 }
+hold   = { scan_enable = 0, "u_lane*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops and chain wiring are put in after the floorplan; the RTL ties scan_out low"
+reason = "scan flops and chain wiring are put in after the floorplan; the RTL ties scan_out low and the lanes' scan_in low, and the stitch chains the lanes' scan_in, which a lane reads only while scan_enable is high"
 
 [[allow]]
 what   = "latch"
@@ -88,14 +88,59 @@ names  = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes between clk and lite_clk or between clock trees"
 
 # --------------------------------------------------------------
+# Inputs the design does not read
+# --------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "the registers are 32-bit words, so address bits 1 and 0 are not decoded (interface datasheet)"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "s_rows_tdata[49]", "s_rows_tdata[50]", "s_rows_tdata[51]",
+  "s_rows_tdata[52]", "s_rows_tdata[53]", "s_rows_tdata[54]",
+  "s_rows_tdata[55]", "s_rows_tdata[56]", "s_rows_tdata[57]",
+  "s_rows_tdata[58]", "s_rows_tdata[59]", "s_rows_tdata[60]",
+  "s_rows_tdata[61]", "s_rows_tdata[62]", "s_rows_tdata[63]",
+  "s_rows_tdata[113]", "s_rows_tdata[114]",
+  "s_rows_tdata[115]", "s_rows_tdata[116]",
+  "s_rows_tdata[117]", "s_rows_tdata[118]",
+  "s_rows_tdata[119]", "s_rows_tdata[120]",
+  "s_rows_tdata[121]", "s_rows_tdata[122]",
+  "s_rows_tdata[123]", "s_rows_tdata[124]",
+  "s_rows_tdata[125]", "s_rows_tdata[126]",
+  "s_rows_tdata[127]",
+]
+reason = "bits 63 to 49 of each row slot are reserved and ignored (interface datasheet)"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+  "s_rows_tkeep[1]", "s_rows_tkeep[2]", "s_rows_tkeep[3]",
+  "s_rows_tkeep[4]", "s_rows_tkeep[5]", "s_rows_tkeep[6]",
+  "s_rows_tkeep[7]", "s_rows_tkeep[9]", "s_rows_tkeep[10]",
+  "s_rows_tkeep[11]", "s_rows_tkeep[12]", "s_rows_tkeep[13]",
+  "s_rows_tkeep[14]", "s_rows_tkeep[15]",
+]
+reason = "a slot is present when tkeep[8s] is 1; only tkeep[0] and tkeep[8] are read (interface datasheet)"
+
+# --------------------------------------------------------------
 # Clock-domain crossings
 # --------------------------------------------------------------
 
 [[crossing]]
 scheme = "reset"
-from   = ["rst_n", "lite_rst_n", "trst_n"]
+from   = ["rst_n", "lite_rst_n"]
 modes  = ["func"]
 reason = "each reset is asserted asynchronously and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+modes  = ["func"]
+reason = "trst_n clears the TAP's flops directly and is released with tck stopped, as IEEE 1149.1 requires, so no tck edge meets its release"
 
 [[crossing]]
 scheme = "other"
@@ -117,7 +162,7 @@ reason = "DONE and RUNNING are synchronized into tck before the TAP captures the
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_mbist.*fail*", "u_lane*"]
+from   = ["u_mbist.*fail*", "u_link*.bist_fail*"]
 reason = "the MBIST records are held from DONE until the next start and captured only after DONE reaches tck"
 
 [[crossing]]
