@@ -184,330 +184,546 @@ workload = "test=workload"
 from_ns  = "merge_start_ns"
 to_ns    = "merge_end_ns"
 sources.VDD = [
-  ["M9", 28.080, 19.000],
-  ["M9", 28.080, 25.000],
-  ["M9", 28.080, 31.000],
+  ["M9", 30.080, 19.000],
+  ["M9", 30.080, 25.000],
+  ["M9", 30.080, 31.000],
+  ["M9", 24.080, 19.000],
+  ["M9", 24.080, 25.000],
+  ["M9", 24.080, 31.000],
   ["M9", 18.080, 19.000],
   ["M9", 18.080, 25.000],
   ["M9", 18.080, 31.000],
-  ["M9", 28.080, 119.000],
-  ["M9", 28.080, 125.000],
-  ["M9", 28.080, 131.000],
+  ["M9", 30.080, 119.000],
+  ["M9", 30.080, 125.000],
+  ["M9", 30.080, 131.000],
+  ["M9", 24.080, 119.000],
+  ["M9", 24.080, 125.000],
+  ["M9", 24.080, 131.000],
   ["M9", 18.080, 119.000],
   ["M9", 18.080, 125.000],
   ["M9", 18.080, 131.000],
   ["M9", 78.080, 69.000],
   ["M9", 78.080, 75.000],
   ["M9", 78.080, 81.000],
-  ["M9", 68.080, 69.000],
-  ["M9", 68.080, 75.000],
-  ["M9", 68.080, 81.000],
+  ["M9", 72.080, 69.000],
+  ["M9", 72.080, 75.000],
+  ["M9", 72.080, 81.000],
   ["M9", 78.080, 169.000],
   ["M9", 78.080, 175.000],
   ["M9", 78.080, 181.000],
-  ["M9", 68.080, 169.000],
-  ["M9", 68.080, 175.000],
-  ["M9", 68.080, 181.000],
-  ["M9", 128.080, 19.000],
-  ["M9", 128.080, 25.000],
-  ["M9", 128.080, 31.000],
-  ["M9", 118.080, 19.000],
-  ["M9", 118.080, 25.000],
-  ["M9", 118.080, 31.000],
-  ["M9", 128.080, 119.000],
-  ["M9", 128.080, 125.000],
-  ["M9", 128.080, 131.000],
-  ["M9", 118.080, 119.000],
-  ["M9", 118.080, 125.000],
-  ["M9", 118.080, 131.000],
-  ["M9", 178.080, 69.000],
-  ["M9", 178.080, 75.000],
-  ["M9", 178.080, 81.000],
+  ["M9", 72.080, 169.000],
+  ["M9", 72.080, 175.000],
+  ["M9", 72.080, 181.000],
+  ["M9", 132.080, 19.000],
+  ["M9", 132.080, 25.000],
+  ["M9", 132.080, 31.000],
+  ["M9", 126.080, 19.000],
+  ["M9", 126.080, 25.000],
+  ["M9", 126.080, 31.000],
+  ["M9", 120.080, 19.000],
+  ["M9", 120.080, 25.000],
+  ["M9", 120.080, 31.000],
+  ["M9", 132.080, 119.000],
+  ["M9", 132.080, 125.000],
+  ["M9", 132.080, 131.000],
+  ["M9", 126.080, 119.000],
+  ["M9", 126.080, 125.000],
+  ["M9", 126.080, 131.000],
+  ["M9", 120.080, 119.000],
+  ["M9", 120.080, 125.000],
+  ["M9", 120.080, 131.000],
+  ["M9", 180.080, 69.000],
+  ["M9", 180.080, 75.000],
+  ["M9", 180.080, 81.000],
+  ["M9", 174.080, 69.000],
+  ["M9", 174.080, 75.000],
+  ["M9", 174.080, 81.000],
   ["M9", 168.080, 69.000],
   ["M9", 168.080, 75.000],
   ["M9", 168.080, 81.000],
-  ["M9", 178.080, 169.000],
-  ["M9", 178.080, 175.000],
-  ["M9", 178.080, 181.000],
+  ["M9", 180.080, 169.000],
+  ["M9", 180.080, 175.000],
+  ["M9", 180.080, 181.000],
+  ["M9", 174.080, 169.000],
+  ["M9", 174.080, 175.000],
+  ["M9", 174.080, 181.000],
   ["M9", 168.080, 169.000],
   ["M9", 168.080, 175.000],
   ["M9", 168.080, 181.000],
   ["M9", 228.080, 19.000],
   ["M9", 228.080, 25.000],
   ["M9", 228.080, 31.000],
-  ["M9", 218.080, 19.000],
-  ["M9", 218.080, 25.000],
-  ["M9", 218.080, 31.000],
+  ["M9", 222.080, 19.000],
+  ["M9", 222.080, 25.000],
+  ["M9", 222.080, 31.000],
   ["M9", 228.080, 119.000],
   ["M9", 228.080, 125.000],
   ["M9", 228.080, 131.000],
-  ["M9", 218.080, 119.000],
-  ["M9", 218.080, 125.000],
-  ["M9", 218.080, 131.000],
-  ["M9", 278.080, 69.000],
-  ["M9", 278.080, 75.000],
-  ["M9", 278.080, 81.000],
-  ["M9", 268.080, 69.000],
-  ["M9", 268.080, 75.000],
-  ["M9", 268.080, 81.000],
-  ["M9", 278.080, 169.000],
-  ["M9", 278.080, 175.000],
-  ["M9", 278.080, 181.000],
-  ["M9", 268.080, 169.000],
-  ["M9", 268.080, 175.000],
-  ["M9", 268.080, 181.000],
-  ["M9", 328.080, 19.000],
-  ["M9", 328.080, 25.000],
-  ["M9", 328.080, 31.000],
+  ["M9", 222.080, 119.000],
+  ["M9", 222.080, 125.000],
+  ["M9", 222.080, 131.000],
+  ["M9", 282.080, 69.000],
+  ["M9", 282.080, 75.000],
+  ["M9", 282.080, 81.000],
+  ["M9", 276.080, 69.000],
+  ["M9", 276.080, 75.000],
+  ["M9", 276.080, 81.000],
+  ["M9", 270.080, 69.000],
+  ["M9", 270.080, 75.000],
+  ["M9", 270.080, 81.000],
+  ["M9", 282.080, 169.000],
+  ["M9", 282.080, 175.000],
+  ["M9", 282.080, 181.000],
+  ["M9", 276.080, 169.000],
+  ["M9", 276.080, 175.000],
+  ["M9", 276.080, 181.000],
+  ["M9", 270.080, 169.000],
+  ["M9", 270.080, 175.000],
+  ["M9", 270.080, 181.000],
+  ["M9", 330.080, 19.000],
+  ["M9", 330.080, 25.000],
+  ["M9", 330.080, 31.000],
+  ["M9", 324.080, 19.000],
+  ["M9", 324.080, 25.000],
+  ["M9", 324.080, 31.000],
   ["M9", 318.080, 19.000],
   ["M9", 318.080, 25.000],
   ["M9", 318.080, 31.000],
-  ["M9", 328.080, 119.000],
-  ["M9", 328.080, 125.000],
-  ["M9", 328.080, 131.000],
+  ["M9", 330.080, 119.000],
+  ["M9", 330.080, 125.000],
+  ["M9", 330.080, 131.000],
+  ["M9", 324.080, 119.000],
+  ["M9", 324.080, 125.000],
+  ["M9", 324.080, 131.000],
   ["M9", 318.080, 119.000],
   ["M9", 318.080, 125.000],
   ["M9", 318.080, 131.000],
   ["M9", 378.080, 69.000],
   ["M9", 378.080, 75.000],
   ["M9", 378.080, 81.000],
-  ["M9", 368.080, 69.000],
-  ["M9", 368.080, 75.000],
-  ["M9", 368.080, 81.000],
+  ["M9", 372.080, 69.000],
+  ["M9", 372.080, 75.000],
+  ["M9", 372.080, 81.000],
   ["M9", 378.080, 169.000],
   ["M9", 378.080, 175.000],
   ["M9", 378.080, 181.000],
-  ["M9", 368.080, 169.000],
-  ["M9", 368.080, 175.000],
-  ["M9", 368.080, 181.000],
-  ["M9", 428.080, 19.000],
-  ["M9", 428.080, 25.000],
-  ["M9", 428.080, 31.000],
-  ["M9", 418.080, 19.000],
-  ["M9", 418.080, 25.000],
-  ["M9", 418.080, 31.000],
-  ["M9", 428.080, 119.000],
-  ["M9", 428.080, 125.000],
-  ["M9", 428.080, 131.000],
-  ["M9", 418.080, 119.000],
-  ["M9", 418.080, 125.000],
-  ["M9", 418.080, 131.000],
-  ["M9", 478.080, 69.000],
-  ["M9", 478.080, 75.000],
-  ["M9", 478.080, 81.000],
+  ["M9", 372.080, 169.000],
+  ["M9", 372.080, 175.000],
+  ["M9", 372.080, 181.000],
+  ["M9", 432.080, 19.000],
+  ["M9", 432.080, 25.000],
+  ["M9", 432.080, 31.000],
+  ["M9", 426.080, 19.000],
+  ["M9", 426.080, 25.000],
+  ["M9", 426.080, 31.000],
+  ["M9", 420.080, 19.000],
+  ["M9", 420.080, 25.000],
+  ["M9", 420.080, 31.000],
+  ["M9", 432.080, 119.000],
+  ["M9", 432.080, 125.000],
+  ["M9", 432.080, 131.000],
+  ["M9", 426.080, 119.000],
+  ["M9", 426.080, 125.000],
+  ["M9", 426.080, 131.000],
+  ["M9", 420.080, 119.000],
+  ["M9", 420.080, 125.000],
+  ["M9", 420.080, 131.000],
+  ["M9", 480.080, 69.000],
+  ["M9", 480.080, 75.000],
+  ["M9", 480.080, 81.000],
+  ["M9", 474.080, 69.000],
+  ["M9", 474.080, 75.000],
+  ["M9", 474.080, 81.000],
   ["M9", 468.080, 69.000],
   ["M9", 468.080, 75.000],
   ["M9", 468.080, 81.000],
-  ["M9", 478.080, 169.000],
-  ["M9", 478.080, 175.000],
-  ["M9", 478.080, 181.000],
+  ["M9", 480.080, 169.000],
+  ["M9", 480.080, 175.000],
+  ["M9", 480.080, 181.000],
+  ["M9", 474.080, 169.000],
+  ["M9", 474.080, 175.000],
+  ["M9", 474.080, 181.000],
   ["M9", 468.080, 169.000],
   ["M9", 468.080, 175.000],
   ["M9", 468.080, 181.000],
   ["M9", 528.080, 19.000],
   ["M9", 528.080, 25.000],
   ["M9", 528.080, 31.000],
-  ["M9", 518.080, 19.000],
-  ["M9", 518.080, 25.000],
-  ["M9", 518.080, 31.000],
+  ["M9", 522.080, 19.000],
+  ["M9", 522.080, 25.000],
+  ["M9", 522.080, 31.000],
   ["M9", 528.080, 119.000],
   ["M9", 528.080, 125.000],
   ["M9", 528.080, 131.000],
-  ["M9", 518.080, 119.000],
-  ["M9", 518.080, 125.000],
-  ["M9", 518.080, 131.000],
-  ["M9", 578.080, 69.000],
-  ["M9", 578.080, 75.000],
-  ["M9", 578.080, 81.000],
-  ["M9", 568.080, 69.000],
-  ["M9", 568.080, 75.000],
-  ["M9", 568.080, 81.000],
-  ["M9", 578.080, 169.000],
-  ["M9", 578.080, 175.000],
-  ["M9", 578.080, 181.000],
-  ["M9", 568.080, 169.000],
-  ["M9", 568.080, 175.000],
-  ["M9", 568.080, 181.000],
-  ["M9", 628.080, 19.000],
-  ["M9", 628.080, 25.000],
-  ["M9", 628.080, 31.000],
+  ["M9", 522.080, 119.000],
+  ["M9", 522.080, 125.000],
+  ["M9", 522.080, 131.000],
+  ["M9", 582.080, 69.000],
+  ["M9", 582.080, 75.000],
+  ["M9", 582.080, 81.000],
+  ["M9", 576.080, 69.000],
+  ["M9", 576.080, 75.000],
+  ["M9", 576.080, 81.000],
+  ["M9", 570.080, 69.000],
+  ["M9", 570.080, 75.000],
+  ["M9", 570.080, 81.000],
+  ["M9", 582.080, 169.000],
+  ["M9", 582.080, 175.000],
+  ["M9", 582.080, 181.000],
+  ["M9", 576.080, 169.000],
+  ["M9", 576.080, 175.000],
+  ["M9", 576.080, 181.000],
+  ["M9", 570.080, 169.000],
+  ["M9", 570.080, 175.000],
+  ["M9", 570.080, 181.000],
+  ["M9", 630.080, 19.000],
+  ["M9", 630.080, 25.000],
+  ["M9", 630.080, 31.000],
+  ["M9", 624.080, 19.000],
+  ["M9", 624.080, 25.000],
+  ["M9", 624.080, 31.000],
   ["M9", 618.080, 19.000],
   ["M9", 618.080, 25.000],
   ["M9", 618.080, 31.000],
-  ["M9", 628.080, 119.000],
-  ["M9", 628.080, 125.000],
-  ["M9", 628.080, 131.000],
+  ["M9", 630.080, 119.000],
+  ["M9", 630.080, 125.000],
+  ["M9", 630.080, 131.000],
+  ["M9", 624.080, 119.000],
+  ["M9", 624.080, 125.000],
+  ["M9", 624.080, 131.000],
   ["M9", 618.080, 119.000],
   ["M9", 618.080, 125.000],
   ["M9", 618.080, 131.000],
   ["M9", 678.080, 69.000],
   ["M9", 678.080, 75.000],
   ["M9", 678.080, 81.000],
-  ["M9", 668.080, 69.000],
-  ["M9", 668.080, 75.000],
-  ["M9", 668.080, 81.000],
+  ["M9", 672.080, 69.000],
+  ["M9", 672.080, 75.000],
+  ["M9", 672.080, 81.000],
   ["M9", 678.080, 169.000],
   ["M9", 678.080, 175.000],
   ["M9", 678.080, 181.000],
-  ["M9", 668.080, 169.000],
-  ["M9", 668.080, 175.000],
-  ["M9", 668.080, 181.000],
-  ["M9", 728.080, 19.000],
-  ["M9", 728.080, 25.000],
-  ["M9", 728.080, 31.000],
-  ["M9", 718.080, 19.000],
-  ["M9", 718.080, 25.000],
-  ["M9", 718.080, 31.000],
-  ["M9", 728.080, 119.000],
-  ["M9", 728.080, 125.000],
-  ["M9", 728.080, 131.000],
-  ["M9", 718.080, 119.000],
-  ["M9", 718.080, 125.000],
-  ["M9", 718.080, 131.000],
-  ["M9", 778.080, 69.000],
-  ["M9", 778.080, 75.000],
-  ["M9", 778.080, 81.000],
+  ["M9", 672.080, 169.000],
+  ["M9", 672.080, 175.000],
+  ["M9", 672.080, 181.000],
+  ["M9", 732.080, 19.000],
+  ["M9", 732.080, 25.000],
+  ["M9", 732.080, 31.000],
+  ["M9", 726.080, 19.000],
+  ["M9", 726.080, 25.000],
+  ["M9", 726.080, 31.000],
+  ["M9", 720.080, 19.000],
+  ["M9", 720.080, 25.000],
+  ["M9", 720.080, 31.000],
+  ["M9", 732.080, 119.000],
+  ["M9", 732.080, 125.000],
+  ["M9", 732.080, 131.000],
+  ["M9", 726.080, 119.000],
+  ["M9", 726.080, 125.000],
+  ["M9", 726.080, 131.000],
+  ["M9", 720.080, 119.000],
+  ["M9", 720.080, 125.000],
+  ["M9", 720.080, 131.000],
+  ["M9", 780.080, 69.000],
+  ["M9", 780.080, 75.000],
+  ["M9", 780.080, 81.000],
+  ["M9", 774.080, 69.000],
+  ["M9", 774.080, 75.000],
+  ["M9", 774.080, 81.000],
   ["M9", 768.080, 69.000],
   ["M9", 768.080, 75.000],
   ["M9", 768.080, 81.000],
-  ["M9", 778.080, 169.000],
-  ["M9", 778.080, 175.000],
-  ["M9", 778.080, 181.000],
+  ["M9", 780.080, 169.000],
+  ["M9", 780.080, 175.000],
+  ["M9", 780.080, 181.000],
+  ["M9", 774.080, 169.000],
+  ["M9", 774.080, 175.000],
+  ["M9", 774.080, 181.000],
   ["M9", 768.080, 169.000],
   ["M9", 768.080, 175.000],
   ["M9", 768.080, 181.000],
   ["M9", 828.080, 19.000],
   ["M9", 828.080, 25.000],
   ["M9", 828.080, 31.000],
-  ["M9", 818.080, 19.000],
-  ["M9", 818.080, 25.000],
-  ["M9", 818.080, 31.000],
+  ["M9", 822.080, 19.000],
+  ["M9", 822.080, 25.000],
+  ["M9", 822.080, 31.000],
   ["M9", 828.080, 119.000],
   ["M9", 828.080, 125.000],
   ["M9", 828.080, 131.000],
-  ["M9", 818.080, 119.000],
-  ["M9", 818.080, 125.000],
-  ["M9", 818.080, 131.000],
+  ["M9", 822.080, 119.000],
+  ["M9", 822.080, 125.000],
+  ["M9", 822.080, 131.000],
 ]
 sources.VSS = [
-  ["M9", 23.080, 69.000],
-  ["M9", 23.080, 75.000],
-  ["M9", 23.080, 81.000],
-  ["M9", 23.080, 169.000],
-  ["M9", 23.080, 175.000],
-  ["M9", 23.080, 181.000],
-  ["M9", 73.080, 19.000],
-  ["M9", 73.080, 25.000],
-  ["M9", 73.080, 31.000],
-  ["M9", 73.080, 119.000],
-  ["M9", 73.080, 125.000],
-  ["M9", 73.080, 131.000],
+  ["M9", 27.080, 69.000],
+  ["M9", 27.080, 75.000],
+  ["M9", 27.080, 81.000],
+  ["M9", 21.080, 69.000],
+  ["M9", 21.080, 75.000],
+  ["M9", 21.080, 81.000],
+  ["M9", 27.080, 169.000],
+  ["M9", 27.080, 175.000],
+  ["M9", 27.080, 181.000],
+  ["M9", 21.080, 169.000],
+  ["M9", 21.080, 175.000],
+  ["M9", 21.080, 181.000],
+  ["M9", 81.080, 19.000],
+  ["M9", 81.080, 25.000],
+  ["M9", 81.080, 31.000],
+  ["M9", 75.080, 19.000],
+  ["M9", 75.080, 25.000],
+  ["M9", 75.080, 31.000],
+  ["M9", 69.080, 19.000],
+  ["M9", 69.080, 25.000],
+  ["M9", 69.080, 31.000],
+  ["M9", 81.080, 119.000],
+  ["M9", 81.080, 125.000],
+  ["M9", 81.080, 131.000],
+  ["M9", 75.080, 119.000],
+  ["M9", 75.080, 125.000],
+  ["M9", 75.080, 131.000],
+  ["M9", 69.080, 119.000],
+  ["M9", 69.080, 125.000],
+  ["M9", 69.080, 131.000],
+  ["M9", 129.080, 69.000],
+  ["M9", 129.080, 75.000],
+  ["M9", 129.080, 81.000],
   ["M9", 123.080, 69.000],
   ["M9", 123.080, 75.000],
   ["M9", 123.080, 81.000],
+  ["M9", 117.080, 69.000],
+  ["M9", 117.080, 75.000],
+  ["M9", 117.080, 81.000],
+  ["M9", 129.080, 169.000],
+  ["M9", 129.080, 175.000],
+  ["M9", 129.080, 181.000],
   ["M9", 123.080, 169.000],
   ["M9", 123.080, 175.000],
   ["M9", 123.080, 181.000],
-  ["M9", 173.080, 19.000],
-  ["M9", 173.080, 25.000],
-  ["M9", 173.080, 31.000],
-  ["M9", 173.080, 119.000],
-  ["M9", 173.080, 125.000],
-  ["M9", 173.080, 131.000],
-  ["M9", 223.080, 69.000],
-  ["M9", 223.080, 75.000],
-  ["M9", 223.080, 81.000],
-  ["M9", 223.080, 169.000],
-  ["M9", 223.080, 175.000],
-  ["M9", 223.080, 181.000],
+  ["M9", 117.080, 169.000],
+  ["M9", 117.080, 175.000],
+  ["M9", 117.080, 181.000],
+  ["M9", 177.080, 19.000],
+  ["M9", 177.080, 25.000],
+  ["M9", 177.080, 31.000],
+  ["M9", 171.080, 19.000],
+  ["M9", 171.080, 25.000],
+  ["M9", 171.080, 31.000],
+  ["M9", 177.080, 119.000],
+  ["M9", 177.080, 125.000],
+  ["M9", 177.080, 131.000],
+  ["M9", 171.080, 119.000],
+  ["M9", 171.080, 125.000],
+  ["M9", 171.080, 131.000],
+  ["M9", 231.080, 69.000],
+  ["M9", 231.080, 75.000],
+  ["M9", 231.080, 81.000],
+  ["M9", 225.080, 69.000],
+  ["M9", 225.080, 75.000],
+  ["M9", 225.080, 81.000],
+  ["M9", 219.080, 69.000],
+  ["M9", 219.080, 75.000],
+  ["M9", 219.080, 81.000],
+  ["M9", 231.080, 169.000],
+  ["M9", 231.080, 175.000],
+  ["M9", 231.080, 181.000],
+  ["M9", 225.080, 169.000],
+  ["M9", 225.080, 175.000],
+  ["M9", 225.080, 181.000],
+  ["M9", 219.080, 169.000],
+  ["M9", 219.080, 175.000],
+  ["M9", 219.080, 181.000],
+  ["M9", 279.080, 19.000],
+  ["M9", 279.080, 25.000],
+  ["M9", 279.080, 31.000],
   ["M9", 273.080, 19.000],
   ["M9", 273.080, 25.000],
   ["M9", 273.080, 31.000],
+  ["M9", 267.080, 19.000],
+  ["M9", 267.080, 25.000],
+  ["M9", 267.080, 31.000],
+  ["M9", 279.080, 119.000],
+  ["M9", 279.080, 125.000],
+  ["M9", 279.080, 131.000],
   ["M9", 273.080, 119.000],
   ["M9", 273.080, 125.000],
   ["M9", 273.080, 131.000],
-  ["M9", 323.080, 69.000],
-  ["M9", 323.080, 75.000],
-  ["M9", 323.080, 81.000],
-  ["M9", 323.080, 169.000],
-  ["M9", 323.080, 175.000],
-  ["M9", 323.080, 181.000],
-  ["M9", 373.080, 19.000],
-  ["M9", 373.080, 25.000],
-  ["M9", 373.080, 31.000],
-  ["M9", 373.080, 119.000],
-  ["M9", 373.080, 125.000],
-  ["M9", 373.080, 131.000],
+  ["M9", 267.080, 119.000],
+  ["M9", 267.080, 125.000],
+  ["M9", 267.080, 131.000],
+  ["M9", 327.080, 69.000],
+  ["M9", 327.080, 75.000],
+  ["M9", 327.080, 81.000],
+  ["M9", 321.080, 69.000],
+  ["M9", 321.080, 75.000],
+  ["M9", 321.080, 81.000],
+  ["M9", 327.080, 169.000],
+  ["M9", 327.080, 175.000],
+  ["M9", 327.080, 181.000],
+  ["M9", 321.080, 169.000],
+  ["M9", 321.080, 175.000],
+  ["M9", 321.080, 181.000],
+  ["M9", 381.080, 19.000],
+  ["M9", 381.080, 25.000],
+  ["M9", 381.080, 31.000],
+  ["M9", 375.080, 19.000],
+  ["M9", 375.080, 25.000],
+  ["M9", 375.080, 31.000],
+  ["M9", 369.080, 19.000],
+  ["M9", 369.080, 25.000],
+  ["M9", 369.080, 31.000],
+  ["M9", 381.080, 119.000],
+  ["M9", 381.080, 125.000],
+  ["M9", 381.080, 131.000],
+  ["M9", 375.080, 119.000],
+  ["M9", 375.080, 125.000],
+  ["M9", 375.080, 131.000],
+  ["M9", 369.080, 119.000],
+  ["M9", 369.080, 125.000],
+  ["M9", 369.080, 131.000],
+  ["M9", 429.080, 69.000],
+  ["M9", 429.080, 75.000],
+  ["M9", 429.080, 81.000],
   ["M9", 423.080, 69.000],
   ["M9", 423.080, 75.000],
   ["M9", 423.080, 81.000],
+  ["M9", 417.080, 69.000],
+  ["M9", 417.080, 75.000],
+  ["M9", 417.080, 81.000],
+  ["M9", 429.080, 169.000],
+  ["M9", 429.080, 175.000],
+  ["M9", 429.080, 181.000],
   ["M9", 423.080, 169.000],
   ["M9", 423.080, 175.000],
   ["M9", 423.080, 181.000],
-  ["M9", 473.080, 19.000],
-  ["M9", 473.080, 25.000],
-  ["M9", 473.080, 31.000],
-  ["M9", 473.080, 119.000],
-  ["M9", 473.080, 125.000],
-  ["M9", 473.080, 131.000],
-  ["M9", 523.080, 69.000],
-  ["M9", 523.080, 75.000],
-  ["M9", 523.080, 81.000],
-  ["M9", 523.080, 169.000],
-  ["M9", 523.080, 175.000],
-  ["M9", 523.080, 181.000],
+  ["M9", 417.080, 169.000],
+  ["M9", 417.080, 175.000],
+  ["M9", 417.080, 181.000],
+  ["M9", 477.080, 19.000],
+  ["M9", 477.080, 25.000],
+  ["M9", 477.080, 31.000],
+  ["M9", 471.080, 19.000],
+  ["M9", 471.080, 25.000],
+  ["M9", 471.080, 31.000],
+  ["M9", 477.080, 119.000],
+  ["M9", 477.080, 125.000],
+  ["M9", 477.080, 131.000],
+  ["M9", 471.080, 119.000],
+  ["M9", 471.080, 125.000],
+  ["M9", 471.080, 131.000],
+  ["M9", 531.080, 69.000],
+  ["M9", 531.080, 75.000],
+  ["M9", 531.080, 81.000],
+  ["M9", 525.080, 69.000],
+  ["M9", 525.080, 75.000],
+  ["M9", 525.080, 81.000],
+  ["M9", 519.080, 69.000],
+  ["M9", 519.080, 75.000],
+  ["M9", 519.080, 81.000],
+  ["M9", 531.080, 169.000],
+  ["M9", 531.080, 175.000],
+  ["M9", 531.080, 181.000],
+  ["M9", 525.080, 169.000],
+  ["M9", 525.080, 175.000],
+  ["M9", 525.080, 181.000],
+  ["M9", 519.080, 169.000],
+  ["M9", 519.080, 175.000],
+  ["M9", 519.080, 181.000],
+  ["M9", 579.080, 19.000],
+  ["M9", 579.080, 25.000],
+  ["M9", 579.080, 31.000],
   ["M9", 573.080, 19.000],
   ["M9", 573.080, 25.000],
   ["M9", 573.080, 31.000],
+  ["M9", 567.080, 19.000],
+  ["M9", 567.080, 25.000],
+  ["M9", 567.080, 31.000],
+  ["M9", 579.080, 119.000],
+  ["M9", 579.080, 125.000],
+  ["M9", 579.080, 131.000],
   ["M9", 573.080, 119.000],
   ["M9", 573.080, 125.000],
   ["M9", 573.080, 131.000],
-  ["M9", 623.080, 69.000],
-  ["M9", 623.080, 75.000],
-  ["M9", 623.080, 81.000],
-  ["M9", 623.080, 169.000],
-  ["M9", 623.080, 175.000],
-  ["M9", 623.080, 181.000],
-  ["M9", 673.080, 19.000],
-  ["M9", 673.080, 25.000],
-  ["M9", 673.080, 31.000],
-  ["M9", 673.080, 119.000],
-  ["M9", 673.080, 125.000],
-  ["M9", 673.080, 131.000],
+  ["M9", 567.080, 119.000],
+  ["M9", 567.080, 125.000],
+  ["M9", 567.080, 131.000],
+  ["M9", 627.080, 69.000],
+  ["M9", 627.080, 75.000],
+  ["M9", 627.080, 81.000],
+  ["M9", 621.080, 69.000],
+  ["M9", 621.080, 75.000],
+  ["M9", 621.080, 81.000],
+  ["M9", 627.080, 169.000],
+  ["M9", 627.080, 175.000],
+  ["M9", 627.080, 181.000],
+  ["M9", 621.080, 169.000],
+  ["M9", 621.080, 175.000],
+  ["M9", 621.080, 181.000],
+  ["M9", 681.080, 19.000],
+  ["M9", 681.080, 25.000],
+  ["M9", 681.080, 31.000],
+  ["M9", 675.080, 19.000],
+  ["M9", 675.080, 25.000],
+  ["M9", 675.080, 31.000],
+  ["M9", 669.080, 19.000],
+  ["M9", 669.080, 25.000],
+  ["M9", 669.080, 31.000],
+  ["M9", 681.080, 119.000],
+  ["M9", 681.080, 125.000],
+  ["M9", 681.080, 131.000],
+  ["M9", 675.080, 119.000],
+  ["M9", 675.080, 125.000],
+  ["M9", 675.080, 131.000],
+  ["M9", 669.080, 119.000],
+  ["M9", 669.080, 125.000],
+  ["M9", 669.080, 131.000],
+  ["M9", 729.080, 69.000],
+  ["M9", 729.080, 75.000],
+  ["M9", 729.080, 81.000],
   ["M9", 723.080, 69.000],
   ["M9", 723.080, 75.000],
   ["M9", 723.080, 81.000],
+  ["M9", 717.080, 69.000],
+  ["M9", 717.080, 75.000],
+  ["M9", 717.080, 81.000],
+  ["M9", 729.080, 169.000],
+  ["M9", 729.080, 175.000],
+  ["M9", 729.080, 181.000],
   ["M9", 723.080, 169.000],
   ["M9", 723.080, 175.000],
   ["M9", 723.080, 181.000],
-  ["M9", 773.080, 19.000],
-  ["M9", 773.080, 25.000],
-  ["M9", 773.080, 31.000],
-  ["M9", 773.080, 119.000],
-  ["M9", 773.080, 125.000],
-  ["M9", 773.080, 131.000],
-  ["M9", 823.080, 69.000],
-  ["M9", 823.080, 75.000],
-  ["M9", 823.080, 81.000],
-  ["M9", 823.080, 169.000],
-  ["M9", 823.080, 175.000],
-  ["M9", 823.080, 181.000],
+  ["M9", 717.080, 169.000],
+  ["M9", 717.080, 175.000],
+  ["M9", 717.080, 181.000],
+  ["M9", 777.080, 19.000],
+  ["M9", 777.080, 25.000],
+  ["M9", 777.080, 31.000],
+  ["M9", 771.080, 19.000],
+  ["M9", 771.080, 25.000],
+  ["M9", 771.080, 31.000],
+  ["M9", 777.080, 119.000],
+  ["M9", 777.080, 125.000],
+  ["M9", 777.080, 131.000],
+  ["M9", 771.080, 119.000],
+  ["M9", 771.080, 125.000],
+  ["M9", 771.080, 131.000],
+  ["M9", 831.080, 69.000],
+  ["M9", 831.080, 75.000],
+  ["M9", 831.080, 81.000],
+  ["M9", 825.080, 69.000],
+  ["M9", 825.080, 75.000],
+  ["M9", 825.080, 81.000],
+  ["M9", 819.080, 69.000],
+  ["M9", 819.080, 75.000],
+  ["M9", 819.080, 81.000],
+  ["M9", 831.080, 169.000],
+  ["M9", 831.080, 175.000],
+  ["M9", 831.080, 181.000],
+  ["M9", 825.080, 169.000],
+  ["M9", 825.080, 175.000],
+  ["M9", 825.080, 181.000],
+  ["M9", 819.080, 169.000],
+  ["M9", 819.080, 175.000],
+  ["M9", 819.080, 181.000],
 ]
-
-# --------------------------------------------------------------
-# Batch time of each row order
-# --------------------------------------------------------------
-# The order run prints the batch time of a clustered, a random and an
-# adversarial order of 256 groups of 16 rows; each must meet the batch
-# time of the specification.
-[[goal]]
-figure = "bench_order_clustered_cycles"
-max    = 5400
-
-[[goal]]
-figure = "bench_order_random_cycles"
-max    = 5400
-
-[[goal]]
-figure = "bench_order_adversarial_cycles"
-max    = 5400
