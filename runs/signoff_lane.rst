@@ -1,0 +1,64 @@
+.. ==============================================================
+.. signoff_lane.rst
+.. Whole sign-off run of the lane, report excerpts
+.. ==============================================================
+
+====================================
+Lane sign-off: whole run, excerpts
+====================================
+
+1 Run
+=====
+
+The lane was built from a clean export of commit eba973c with
+``make -f flow/level.mk LEVEL=lane synth finish final-def gds views``
+and signed off with ``signoff run signoff/lane.toml --record``. The run
+took 36 minutes and ended::
+
+   SIGNOFF PASS lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are in runs/signoff.csv. The layout is the one of lane_r6;
+only the testbench changed since (faults in every macro's model, found
+by name in netlists too).
+
+2 Figures
+=========
+
+The main figures of the run are listed below.
+
+.. table:: Lane sign-off figures
+
+   ==============================  ========================================
+   Figure                          Value
+   ==============================  ========================================
+   Synthesized cells               61,426 (limit 63,000)
+   Cell area, utilization          12,387 um2, 51% with macros
+   Setup slack, every mode         +53.8 ps (SS), +234.5 ps (TT), +291.9 ps (FF)
+   Hold slack, every mode          +26.0 ps (SS), +16.6 ps (TT), +8.5 ps (FF)
+   Router violations, opens        0, 0 of 73,677 nets
+   DRC                             0 markers (42,295 in 11 rules that stock blocks break, not judged)
+   Power, merge window             45.3 mW (TT)
+   Static drop                     0.27% VDD, 0.27% VSS (limit 0.4%)
+   Coverage                        99.6% of lines, 99.2% of branches
+   Mutants                         26 of 30 (86.7%), control 17 of 20
+   ==============================  ========================================
+
+3 Report lines
+==============
+
+The tightest items of the run::
+
+   setup/func/SS   0.053816 ns (at least 0), u_final.run_keys[3]$_SDFFE_PP0P_/QN to u_final.job_b[9]$_SDFFE_PP0P_/D
+   hold/func/SS    0.025958 ns (at least 0), u_final.u_sorter.block[98]$_SDFFE_PP0P_/QN to u_final.u_sorter.block[168]...
+   drop/VDD        0.26943 % (at most 0.4), 1.89 mV at u_runs.u_sram.u_macro (103.921, 4.224)
+   drop/VSS        0.26671 % (at most 0.4), 1.87 mV at u_runs.u_sram.u_macro (103.921, 3.84)
+   mutants/all     86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+
+4 Notes of the run
+==================
+
+The macros have typical-only Liberty, so the slack near them and the
+power and drop figures are estimates. The DRC deck ran on 63 of the
+die's 315 windows. The kit has no antenna rules and no LVS deck; LVS
+traced the GDS's metal and vias to every pin, with the macros as black
+boxes.
