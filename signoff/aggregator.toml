@@ -727,3 +727,21 @@ sources.VSS = [
   ["M9", 819.080, 175.000],
   ["M9", 819.080, 181.000],
 ]
+
+# --------------------------------------------------------------
+# Batch time of each row order
+# --------------------------------------------------------------
+# The order run prints the batch time of a clustered, a random and an
+# adversarial order of 256 groups of 16 rows; each must meet the batch
+# time of the specification.
+[[goal]]
+figure = "bench_order_clustered_cycles"
+max    = 5400
+
+[[goal]]
+figure = "bench_order_random_cycles"
+max    = 5400
+
+[[goal]]
+figure = "bench_order_adversarial_cycles"
+max    = 5400
