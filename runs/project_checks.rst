@@ -83,9 +83,30 @@ failed on a top chain file with 600 flops taken out of chain 3 (10,063
 against 10,666) and on a configuration with one VDD feed point moved
 3 um off its strap.
 
-5 Not checked
+5 Final layouts
+===============
+
+On the layouts of the passing lane run and the top's final run (commit
+eba973c), with both sign-off runs' netlists and parasitics, every check
+passed. The flat run now also meets at the ports, since the top's tree
+was rebuilt on the reworked grid::
+
+   FLAT func slow setup_wns 48.6 setup_tns 0.0 hold_wns 26.0 hold_tns 0.0 port_setup_wns 31.3 port_hold_wns 73.5 unannotated 0 lanes 4
+   FLAT func fast setup_wns 259.2 setup_tns 0.0 hold_wns 8.9 hold_tns 0.0 port_setup_wns 222.9 port_hold_wns 14.9 unannotated 0 lanes 4
+   flat_timing: every mode meets setup and hold at both corners
+
+   PASS  lane          72296 cells, SLVT 4.2% (at most 35%), 5416 hold buffers in 412.3 of 12386.8 um2, 3.33% (under 8%)
+   PASS  aggregator    55546 cells, SLVT 7.1% (at most 35%), 3498 hold buffers in 307.5 of 7925.6 um2, 3.88% (under 8%)
+   PASS  strip        344730 cells, SLVT 4.6% (at most 35%), 25162 hold buffers in 1956.5 of 57472.7 um2, 3.40% (under 8%)
+
+``check_floorplan.py`` passed every rule: lane utilization 51.0%,
+channels 5.62 um, chains of 4,674 to 4,677 and 10,587 to 10,597, and
+540 feed points on 68 bumps.
+
+6 Not checked
 =============
 
-The flat run above read the top's parasitics from the flow's own
-extraction, because the top had no whole sign-off run yet; the figures
-of the final run are in signoff_aggregator.rst.
+The first flat run above read the top's parasitics from the flow's own
+extraction; the final one reads sign-off's. Flat timing takes the lane's
+extraction for every copy, so it leaves out any difference that the
+copies' surroundings at the top make to their wires.
