@@ -529,7 +529,12 @@ module aggregator_tb;
     tap_abort = 1'b0;
   endtask
 
+  // The design's assertions are off until the power-up reset has
+  // acted. In a gate-level run each lane's reset is a register of the
+  // top's netlist, which starts at a random value or at 1, so a lane's
+  // assertions would otherwise judge registers that no reset has set.
   task automatic start_up(int core_cycles, bit start_tck);
+    $assertoff;
     rst_n          = 1'b0;
     lite_rst_n     = 1'b0;
     trst_n         = 1'b0;
@@ -565,6 +570,7 @@ module aggregator_tb;
       trst_n = 1'b1;
     end
     repeat (8) @(posedge clk);
+    $asserton;
   endtask
 
   // ------------------------------------------------------------
