@@ -7,7 +7,9 @@ LEVEL ?= lane
 ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 export FLOW_HOME ?= /opt/orfs/flow
-export NUM_CORES ?= 4
+# Layouts repeat exactly only at one thread count, so it is pinned: the
+# sign-off layouts are built at 8.
+export NUM_CORES := 8
 
 include $(ROOT)/tools/flow.mk
 include $(ROOT)/flow/$(LEVEL)/config.mk
