@@ -20,6 +20,13 @@ time. The bench uses no DPI, writes no file and reaches no signal inside
 the block, so it runs unchanged in Verilator, on the synthesized netlist
 and on the final netlist.
 
+The design's assertions are turned off (``$assertoff``) for the
+power-up reset and on again eight cycles after its release. In a
+gate-level run each lane is simulated as its RTL while its reset comes
+from a register of the top's netlist, which starts at random or at 1,
+so a lane's assertions would otherwise judge registers that no reset
+has set. Resets applied later in a run leave the assertions on.
+
 clk runs at the period given by ``+period_ns``. lite_clk toggles on every
 rising edge of clk, so it rises with every second clk edge and is in phase
 with it. tck runs at 20 ns with its first edge at 7.3 ns, unrelated to
