@@ -83,7 +83,7 @@ top-level testbench.
    * - R12
      - Every beat pairs two groups of one counter bank, so pass one runs at half rate and the batch takes about 7,300 cycles.
      - high
-     - None yet. The order is legal and the bank takes one request a cycle. Listed as open.
+     - None yet. The order is legal and the bank takes one request a cycle. Listed as open. Counter banks of their own for each beat slot would take any order at full rate, but the slot then replaces h[1] as a position bit, so the tag needs nine bits and a way with one count needs 22: two ways fit a 64-bit word, which gives each slot's table 256 ways for up to 256 groups, and three do not fit. The fix needs another word format or way placement, and the reference model's counter must follow it.
      - test=orders (listed as a miss)
    * - R13
      - A reset of one clock domain that is asserted just before that domain's clock edge changes flops inside their setup window, while the other domain samples them.
