@@ -67,6 +67,7 @@ handoff:
 	for level in lane aggregator; do \
 	  $(LEVEL_MAKE) LEVEL=$$level finish final-def gds views handoff-files HANDOFF_DIR=$(abspath $(HANDOFF)) || exit 1; \
 	done
+	$(MAKE) chains CHAIN_DIR=$(abspath $(HANDOFF))
 
 # --------------------------------------------------------------
 # Tests and lint

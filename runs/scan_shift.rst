@@ -89,11 +89,37 @@ top's. The stitch gives the
 port buffer and its output net the same name, which Verilog does not
 allow in one module, so a stricter reader may refuse the netlist.
 
-4 Not checked
+4 Final netlists
+================
+
+``make scan-shift`` was run on the final databases of the sign-off
+layouts (lane_r6 and top_r7, commit eba973c; rebuilt byte for byte from
+a clean checkout at commit 1c553a0). It traced and flushed every chain
+of the lane, and every channel of the top through its lane chains, in
+28 s::
+
+   scan_shift: lane chain 0: 4677 flops, inverts 1, 0 lockup latches
+   scan_shift: lane chain 3: 4674 flops, inverts 0, 0 lockup latches
+   scan_shift: lane: 18705 scan flops, 0 off the chains, 0 plain flops
+   scan_shift: PASS
+   scan_shift: aggregator chain 0: 10597 flops, inverts 1, 2 lockup latches
+   scan_shift: aggregator chain 7: 10587 flops, inverts 1, 1 lockup latches
+   scan_shift: aggregator: 9937 scan flops, 0 off the chains, 261 plain flops
+   scan_shift: chain 0 length 10597 inverts 1: 65 bits compared, 0 wrong
+   scan_shift: chain 7 length 10587 inverts 1: 75 bits compared, 0 wrong
+   scan_shift: PASS
+
+The 261 plain flops are those that the specification lists outside the
+chains (section 7.1): the TAP's registers on tck, test_mode, the MBIST
+enable, the reset synchronizers, the result port enable and the two-flop
+synchronizers. ``make chains`` wrote the chain and TAP description of
+both levels from the same netlists in 11 s, with the same lengths,
+inversions and lockup latches.
+
+5 Not checked
 =============
 
-Both levels were simulated after placement only, with zero-delay cells
-and a 50 ps delay on flop and latch outputs, so shift timing is not
-checked here. The top's result rests on a placement outside the run
-table and is to be repeated on the top's first run and on the final
-netlists.
+Both levels were simulated with zero-delay cells and a 50 ps delay on
+flop and latch outputs, so shift timing is not checked here; sign-off
+times shift mode. The bad inputs of sections 1 and 2 were tried on the
+placed netlists, not again on the final ones.
