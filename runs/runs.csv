@@ -15,3 +15,5 @@ lane_r6,lane,signoff,53.8,0.0,8.5,2,0,12386.8,72296
 top_r6,aggregator,signoff,45.4,0.0,11.2,89,0,7898.9,55296
 lane_r7,lane,signoff pass,53.8,0.0,8.5,2,0,12386.8,72296
 top_r7,aggregator,signoff,53.8,0.0,9.5,205,0,7925.6,55546
+lane_r8,lane,signoff pass (make signoff),53.8,0.0,8.5,2,0,12386.8,72296
+top_r8,aggregator,signoff open (make signoff),53.8,0.0,9.5,205,0,7925.6,55546

@@ -19,7 +19,18 @@ took 36 minutes and ended::
 
 Its figures are in runs/signoff.csv. The layout is the one of lane_r6;
 only the testbench changed since (faults in every macro's model, found
-by name in netlists too).
+by name in netlists too). This run is lane_r7 in runs/runs.csv.
+
+``make signoff`` from a clean checkout of commit d69d5f9 rebuilt the
+lane byte for byte (the same SHA-1 for 3_place, 4_cts, 5_route and
+6_final) and signed it off again in 21 minutes, as lane_r8, with the
+bench that holds assertions off during the power-up reset::
+
+   SIGNOFF PASS lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Its ``record`` check found every figure equal to the recorded one, so
+the figures below hold for both runs; lane_r8 caught the same 26 of 30
+mutants and 17 of 20 control mutants.
 
 2 Figures
 =========

@@ -1,0 +1,132 @@
+.. ==============================================================
+.. signoff_aggregator.rst
+.. Whole sign-off runs of the top, report excerpts
+.. ==============================================================
+
+======================================
+Top sign-off: whole runs, excerpts
+======================================
+
+1 Runs
+======
+
+.. table:: Whole sign-off runs of the top
+
+   =======  =========  ===========================================  ==============================================
+   Run      Commit     How                                          Verdict
+   =======  =========  ===========================================  ==============================================
+   top_r7   eba973c    ``signoff run signoff/aggregator.toml        FAIL: gatesim, goals; 27 passed
+                       --record``, 78 minutes
+   top_r8   d69d5f9    ``make signoff`` from a clean checkout,      OPEN: goals; 29 passed
+                       after the lane's passing run (lane_r8)
+   =======  =========  ===========================================  ==============================================
+
+Both runs judged the same layout: the clean checkout of top_r8 rebuilt
+both levels and gave databases byte for byte equal to those of top_r7
+(the same SHA-1 for 3_place, 4_cts, 5_route and 6_final at both
+levels). The ``record`` check of top_r8 found every figure equal to the
+one that top_r7 wrote into runs/signoff.csv. top_r8 ended::
+
+   SIGNOFF OPEN aggregator (not signed off): 29 passed; open: goals;
+   not applicable: frozen, antenna, rebuilt, faults
+
+2 Figures
+=========
+
+The main figures of top_r8 are listed below.
+
+.. table:: Top sign-off figures, top_r8
+
+   ==============================  ==================================================
+   Figure                          Value
+   ==============================  ==================================================
+   Synthesized cells               41,874; 41,826 buffers and ties aside (limit
+                                   48,000); 287,234 with the lanes
+   Placed cells                    55,546
+   Cell area, utilization          7,926 um2, 74.7% with the lanes and memories
+   Setup slack, every mode         +53.8 ps (SS), +190.4 ps (TT), +260.6 ps (FF)
+   Hold slack, every mode          +27.0 ps (SS), +15.7 ps (TT), +9.5 ps (FF)
+   Port skew at SS                 clk 13.0 ps (limit 45.5), lite_clk 2.0 ps, tck
+                                   25.6 ps (limit 1,000)
+   Router violations, DRC          0, 0 (1,148,315 stock markers not judged)
+   LVS                             0 opens of 56,797 nets, 0 shorts
+   Power, merge window             231.8 mW (TT), each lane at its own 45.3 mW
+   Static drop                     1.77% VDD, 1.43% VSS (limit 2.0%)
+   Coverage                        99.0% of lines, 97.1% of branches
+   Mutants                         28 of 30 (93.3%), control 17 of 20 (85%)
+   Gate-level runs                 22 of 22, each from three random starts and
+                                   all ones
+   levels                          the lane's run (lane_r8) passes on this GDS
+                                   and RTL
+   ==============================  ==================================================
+
+3 Report lines
+==============
+
+The tightest items and the open goal of top_r8::
+
+   setup/func/SS   0.053848 ns (at least 0), s_rows_tlast to u_ingress.skid_beat[62]$_DFFE_PP_/D
+   hold/func/FF    0.009499 ns (at least 0), u_link0.plan_carry_count[2]$_DFF_P_/QN to u_link1.plan_carry_count[1]$_DFF_P_/SI
+   drop/VDD        1.7747 % (at most 2), 12.4 mV at u_counter.g_bank[2].u_bank.u_macro (427.54, 195.408)
+   drop/VSS        1.4271 % (at most 2), 9.99 mV at u_carry.u_table.u_macro (467.395, 206.256)
+   gatesim         final/test=mbist passes from seed1, seed2, seed3, ones
+   goals           bench_batch_cycles 5315 (at most 5400)
+   goals           bench_mbist_cycles 4818 (at most 20000)
+   goals           bench_order_adversarial_cycles 7295 (at most 5400)   [open, R12]
+
+The gate-level ``test=mbist`` run on the final netlist starts MBIST
+from the TAP three times, once with no fault, once with a fault in
+every macro at one word and once in the lowest byte of every macro, and
+checks the pass/fail bit and first failing address of all 25 records
+each time::
+
+   key-store fault: DONE seen 4818 cycles after the enable update
+   fault in every macro: DONE seen 4818 cycles after the enable update
+   low-byte fault in every macro: DONE seen 4818 cycles after the enable update
+   BENCH PASS
+
+4 Failures of top_r7 and what was done
+======================================
+
+``goals`` failed on a pending row with nothing under it, because the
+goals of the three row orders had been lost from the configuration when
+its feed points were rewritten (commit eba973c). They are back since
+commit 64c10d3, and the adversarial order's 7,295 cycles against 5,400
+stand open (signoff/pending, review item R12).
+
+``gatesim`` failed all 22 runs at time 0::
+
+   fail synth/test=workload: fails from seed1, seed2, seed3, ones: %Error: group_match.sv:133:
+   Assertion failed in aggregator_tb.dut.u_u_lane2.u_match: 'assert' failed.
+
+At the top each lane is simulated as its RTL, while its reset is a
+register of the top's netlist, which starts at random or at 1; the
+lane's assertions then judged registers that no reset had set. The
+bench now turns the assertions off for the power-up reset and on again
+eight cycles after its release (commit 52071c2), and all 22 runs pass.
+
+5 Project checks of top_r8
+==========================
+
+``make signoff`` then ran the project's own checks on the same build;
+each passed::
+
+   xcheck: 2005 clk edges checked, no unknown control output
+   scan_shift: PASS   (lane: 4 chains of 4,674 to 4,677; top: 8 channels of 10,587 to 10,597)
+   flat_timing: every mode meets setup and hold at both corners
+   FLAT func slow setup_wns 48.6 hold_wns 26.0 port_setup_wns 31.3 port_hold_wns 73.5 unannotated 0 lanes 4
+   FLAT func fast setup_wns 259.2 hold_wns 8.9 port_setup_wns 222.9 port_hold_wns 14.9 unannotated 0 lanes 4
+   PASS  strip  344730 cells, SLVT 4.6% (at most 35%), 1956.5 of 57472.7 um2 hold buffers, 3.40% (under 8%)
+   PASS  chains 8 chains of 10587 to 10597 stages, plan 8 within 5%
+
+The whole ``make signoff`` took 59 minutes: under 5 for both layouts
+from RTL to GDS with the lane's views, 21 for the lane's run, 32 for the
+top's and 2 for the project checks.
+
+6 Not checked
+=============
+
+The memories have typical-only views, so the slack near them and the
+power and drop figures are estimates. The kit has no antenna rules and
+no LVS deck; LVS traced the GDS's metal and vias to every pin, with the
+macros and the lanes as black boxes.
