@@ -137,18 +137,20 @@ design-review findings that the run covers.
                    store, and losing the rest (COUNTER_FULL); the next batch clean
    pairs           A,B,A,B beats of two groups of one lane, both rows of a beat in one       R1
                    group, then two groups of one lane in every beat
-   odd             odd group sizes from 1 to 65; keys equal to the pad key, infinities,      R5
-                   NaNs, subnormals and both zeros; fractions 0, 1, 32767 and 0xFFFF;
-                   back-to-back batches with the same IDs; 256 groups, 64 in each lane,
-                   each with a row fewer or a row more on one side in pass two, so that
-                   every group slot of every lane gives MISMATCH with zero data
+   odd             odd group sizes from 1 to 97, where 97 rows at fraction 0xFFFF carry out  R5
+                   of the low byte of the rank product; keys equal to the pad key,
+                   infinities, NaNs, subnormals and both zeros; fractions 0, 1, 32767 and
+                   0xFFFF; back-to-back batches with the same IDs; 256 groups, 64 in each
+                   lane, each with a row fewer or a row more on one side in pass two, so
+                   that every group slot of every lane gives MISMATCH with zero data
    carry           groups continuing over five batches, a group with no new rows, a carried  R6, R11,
                    group refused by its lane, CARRY_FULL past 1,024 rows, past a lane's 512  R16, R17
                    carry words and at 64 entries; two groups continuing a row short in pass
                    two, with no beats until each ends with MISMATCH and zero data, one of
                    them after continuing again; an empty batch, one beat a pass, sent right
                    behind the pass two of a batch with continuing groups, and both batches
-                   counted in BATCH_COUNT
+                   counted in BATCH_COUNT; 32 groups of 2 to 33 rows carried in lane 0,
+                   which end from its run-table entries 0 to 31
    registers       reset values, read-write registers and byte strobes, read-only            R15
                    registers, SLVERR and a zero read outside the map, ignored address
                    bits, a read and a write offered together, W1C of STATUS around a set,

@@ -405,6 +405,30 @@ def case_carry():
     found = statuses(results)
     assert found == {short_n: model.STATUS_MISMATCH, whole_k: model.STATUS_OK}
     assert case.block.batch_count == batches_before + 1 and not case.block.carry
+
+    # Lane 0 carries 32 groups of 2 to 33 rows, one in every fourth counter
+    # entry, and single-row groups fill the entries between them
+    deep = [group_at(index) for index in range(0, 128, 4)]
+    rows = []
+    for index in range(128):
+        if index % 4 == 0:
+            rows += rows_for(group_at(index), 2 + index // 4, rng, carry_on=True)
+        else:
+            rows += rows_for(group_at(index), 1, rng)
+    results = case.add(Batch(both_passes(random_pass(rows, rng, False), rng), write=WRITE_NONE))
+    assert not set(deep) & set(statuses(results))
+    assert [(entry.group, entry.lane) for entry in case.block.carry] == [(group, 0) for group in deep]
+
+    # All 32 end from carried entries 0 to 31 of lane 0, with fresh groups behind them
+    rows = []
+    for index, group in enumerate(deep):
+        rows += rows_for(group, index % 3, rng)
+    for index in range(8):
+        rows += rows_for(0x7000 | group_at(index), 4, rng)
+    results = case.add(Batch(both_passes(random_pass(rows, rng, False), rng), write=WRITE_NONE))
+    found = statuses(results)
+    assert all(found[group] == model.STATUS_OK and lanes(results)[group] == 0 for group in deep)
+    assert not case.block.carry
     return case
 
 
@@ -420,9 +444,11 @@ def case_odd():
         0x00800000, 0x3F800000, 0xBF800000,
     ]
 
-    # Odd counts with ordinary values
+    # Odd counts with ordinary values. At fraction 3 (0xFFFF), 97 rows give
+    # a rank product whose low byte carries out in carry-save form and whose
+    # carry stops below bit 24, which checks the top level of the rank adder.
     rows = []
-    for index, count in enumerate((1, 3, 5, 7, 9, 11, 13, 15, 17, 19, 31, 33, 63, 65)):
+    for index, count in enumerate((1, 3, 5, 7, 9, 11, 13, 15, 17, 19, 31, 33, 63, 65, 97)):
         rows += rows_for(0x0700 + index, count, rng)
     case.add(Batch(both_passes(random_pass(rows, rng, False), rng), fraction01=0x0001_0000,
                    fraction23=0xFFFF_7FFF))
