@@ -19,6 +19,8 @@ Top sign-off: whole runs, excerpts
                        --record``, 78 minutes
    top_r8   d69d5f9    ``make signoff`` from a clean checkout,      OPEN: goals; 29 passed
                        after the lane's passing run (lane_r8)
+   top_r9   68d78af    ``make signoff`` from a clean checkout on    OPEN: goals; 29 passed
+                       a new machine, after lane_r9
    =======  =========  ===========================================  ==============================================
 
 Both runs judged the same layout: the clean checkout of top_r8 rebuilt
@@ -123,7 +125,38 @@ The whole ``make signoff`` took 59 minutes: under 5 for both layouts
 from RTL to GDS with the lane's views, 21 for the lane's run, 32 for the
 top's and 2 for the project checks.
 
-6 Not checked
+6 Run top_r9
+============
+
+Commit 68d78af changed only the testbench's cases (32 carried groups
+in lane 0, a 97-row group at the fraction 0xFFFF). ``make signoff``
+from a clean checkout of it, on a new machine, rebuilt both levels and
+ended as top_r8 did::
+
+   SIGNOFF PASS lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF OPEN aggregator (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults
+
+The ``record`` check of both levels found every recorded figure
+unchanged, and the project checks gave the lines of section 5 again.
+The mutant check draws its mutants afresh when the bench changes, and
+the top's score moved from 28 to 27 of 30 (90.0%, at least 85), with
+17 of 20 control mutants. Its survivors::
+
+   survivor 4 (all): rtl/common/fp32_mul.sv:92: 'value[22:0] == 23'd0' inverted ..., in the logic of u_lane3.u_rank.u_scale.s1_inf
+   survivor 25 (all): rtl/lane/lane.sv:402: u_lane3.u_final.final_busy stuck at 0 in '!final_busy', in the logic of u_lane3.lane_idle
+   survivor 26 (all): rtl/top/top_mbist.sv:76: u_mbist.counter_wen[2] stuck at 1
+   survivor 95 (control): rtl/lane/merge_unit.sv:251: '!pending' stuck at 1 in '!active && !pending', in the logic of u_lane1.u_final.u_merge.idle
+   survivor 102 (control): rtl/lane/merge_unit.sv:251: u_lane2.u_final.u_merge.pending stuck at 0 in '!pending', ...
+   survivor 106 (control): rtl/lane/final_pass.sv:1669: the case match for 'if (engine_idle) begin' inverted ..., in the logic of u_lane3.u_final.final_keys_b
+
+The first is a gap in the cases: an interpolation across an infinity
+was not made in lane 3, where the mutant sat. The others are open.
+
+The whole run took 118 minutes, because CI ran beside it for its first
+hour: 6 for both layouts, 41 for the lane's run, 58 for the top's and
+the rest for the project checks.
+
+7 Not checked
 =============
 
 The memories have typical-only views, so the slack near them and the

@@ -32,6 +32,35 @@ Its ``record`` check found every figure equal to the recorded one, so
 the figures below hold for both runs; lane_r8 caught the same 26 of 30
 mutants and 17 of 20 control mutants.
 
+``make signoff`` from a clean checkout of commit 68d78af, on a new
+machine, rebuilt the lane again and signed it off in 41 minutes, as
+lane_r9::
+
+   SIGNOFF PASS lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Only the testbench's cases had changed: the carry case holds 32 carried
+groups in lane 0, and the odd case a group of 97 rows at the fraction
+0xFFFF. The ``record`` check found every recorded figure unchanged,
+and the mutant score rose to 28 of 30 (93.3%), with 17 of 20 control
+mutants. The survivors of lane_r9 are listed below, with what was
+found when each was read against the code.
+
+.. table:: Surviving mutants of lane_r9
+
+   ==============================  ==============================================
+   Mutant                          Why no port sees it
+   ==============================  ==============================================
+   sram_256x64.sv:28, the          the macro reads every cycle; read data is
+   functional request stuck at 1   taken only in the cycle after a request, so
+                                   only power changes
+   final_pass.sv:1585, a constant  not known: the report does not tell which
+   bit in the run count's logic    constant of the run count it inverts, and no
+                                   case catches it; open
+   group_match.sv:78, the reset    an entry's group is not cleared by reset,
+   term of an entry's clock-gate   but it is compared only while the entry is
+   enable (three control mutants)  valid, which needs a load first
+   ==============================  ==============================================
+
 2 Figures
 =========
 
@@ -51,7 +80,8 @@ The main figures of the run are listed below.
    Power, merge window             45.3 mW (TT)
    Static drop                     0.27% VDD, 0.27% VSS (limit 0.4%)
    Coverage                        99.6% of lines, 99.2% of branches
-   Mutants                         26 of 30 (86.7%), control 17 of 20
+   Mutants                         26 of 30 (86.7%), control 17 of 20;
+                                   28 of 30 in lane_r9
    ==============================  ========================================
 
 3 Report lines
