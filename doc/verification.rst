@@ -142,7 +142,8 @@ design-review findings that the run covers.
                    infinities, NaNs, subnormals and both zeros; fractions 0, 1, 32767 and
                    0xFFFF; back-to-back batches with the same IDs; 256 groups, 64 in each
                    lane, each with a row fewer or a row more on one side in pass two, so
-                   that every group slot of every lane gives MISMATCH with zero data
+                   that every group slot of every lane gives MISMATCH with zero data; an
+                   interpolation with an infinity at either end in every lane
    carry           groups continuing over five batches, a group with no new rows, a carried  R6, R11,
                    group refused by its lane, CARRY_FULL past 1,024 rows, past a lane's 512  R16, R17
                    carry words and at 64 entries; two groups continuing a row short in pass

@@ -494,6 +494,19 @@ def case_odd():
     results = case.add(Batch(beats, control=1, fraction01=0x4000))
     assert set(statuses(results).values()) == {model.STATUS_MISMATCH}
     assert sorted(list(lanes(results).values()).count(lane) for lane in range(4)) == [64] * 4
+
+    # An infinity at one end of the interpolation, in every lane, so that
+    # each lane's multiplier takes an infinite difference
+    inf_rng = random.Random(708)
+    rows = []
+    for index in range(16):
+        finite = random_value(inf_rng)
+        values = [finite, 0x7F800000] if index % 2 == 0 else [0xFF800000, finite]
+        rows += rows_for(0x0B00 + index, 2, inf_rng, values=values)
+    results = case.add(Batch(both_passes(random_pass(rows, inf_rng, False), inf_rng)))
+    placed = lanes(results)
+    for kind in range(2):
+        assert {placed[0x0B00 + index] for index in range(kind, 16, 2)} == set(range(4))
     return case
 
 
