@@ -19,3 +19,5 @@ lane_r8,lane,signoff pass (make signoff),53.8,0.0,8.5,2,0,12386.8,72296
 top_r8,aggregator,signoff open (make signoff),53.8,0.0,9.5,205,0,7925.6,55546
 lane_r9,lane,signoff pass (make signoff),53.8,0.0,8.5,2,0,12386.8,72296
 top_r9,aggregator,signoff open (make signoff),53.8,0.0,9.5,205,0,7925.6,55546
+lane_r10,lane,signoff pass (make signoff),53.8,0.0,8.5,2,0,12386.8,72296
+top_r10,aggregator,signoff open (make signoff),53.8,0.0,9.5,205,0,7925.6,55546

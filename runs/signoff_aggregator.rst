@@ -21,6 +21,8 @@ Top sign-off: whole runs, excerpts
                        after the lane's passing run (lane_r8)
    top_r9   68d78af    ``make signoff`` from a clean checkout on    OPEN: goals; 29 passed
                        a new machine, after lane_r9
+   top_r10  7773010    ``make signoff`` from a clean checkout,      OPEN: goals; 29 passed
+                       after lane_r10
    =======  =========  ===========================================  ==============================================
 
 Both runs judged the same layout: the clean checkout of top_r8 rebuilt
@@ -55,7 +57,8 @@ The main figures of top_r8 are listed below.
    Power, merge window             231.8 mW (TT), each lane at its own 45.3 mW
    Static drop                     1.77% VDD, 1.43% VSS (limit 2.0%)
    Coverage                        99.0% of lines, 97.1% of branches
-   Mutants                         28 of 30 (93.3%), control 17 of 20 (85%)
+   Mutants                         28 of 30 (93.3%), control 17 of 20 (85%);
+                                   27 of 30 in top_r9, 28 of 30 in top_r10
    Gate-level runs                 22 of 22, each from three random starts and
                                    all ones
    levels                          the lane's run (lane_r8) passes on this GDS
@@ -151,6 +154,26 @@ the top's score moved from 28 to 27 of 30 (90.0%, at least 85), with
 
 The first is a gap in the cases: an interpolation across an infinity
 was not made in lane 3, where the mutant sat. The others are open.
+
+Commit 7773010 added a batch to the odd case with 16 two-row groups
+that put +inf or -inf at one end of the interpolation, and the
+generator asserts that both kinds reach all four lanes. With the
+mutation made by hand in lane 3 alone, the bench failed on that batch::
+
+   fail run/test=odd: BENCH FAIL: 16 errors, ... ERROR batch 4 group 0x0b07 beat 48 at cycle 3566:
+   got tdata ff800000ff800000 tuser c00b07 tlast 0, expected tdata ff8000007fc00000 tuser c00b07 tlast 0
+
+``make signoff`` from a clean checkout of that commit (lane_r10,
+top_r10) then ended::
+
+   SIGNOFF PASS lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF OPEN aggregator (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults
+
+The mutant draw of top_r10 is that of top_r9, and the multiplier's
+mutant is now caught: 28 of 30 (93.3%), control 17 of 20. The lane kept
+28 of 30. Every recorded figure held at both levels, and the project
+checks gave the lines of section 5 again. The run took 130 minutes,
+with CI beside it for its first 35.
 
 The whole run took 118 minutes, because CI ran beside it for its first
 hour: 6 for both layouts, 41 for the lane's run, 58 for the top's and

@@ -42,7 +42,10 @@ Only the testbench's cases had changed: the carry case holds 32 carried
 groups in lane 0, and the odd case a group of 97 rows at the fraction
 0xFFFF. The ``record`` check found every recorded figure unchanged,
 and the mutant score rose to 28 of 30 (93.3%), with 17 of 20 control
-mutants. The survivors of lane_r9 are listed below, with what was
+mutants. lane_r10, from a clean checkout of commit 7773010, whose odd
+case also interpolates across an infinity in every lane, passed the
+same way with the same score and survivors. The survivors of lane_r9
+are listed below, with what was
 found when each was read against the code.
 
 .. table:: Surviving mutants of lane_r9
