@@ -115,3 +115,9 @@ max    = 5400
 [[goal]]
 figure = "bench_mbist_cycles"
 max    = 20000
+
+# Strip outline: four lanes at 53% utilization, 6 um channels and the
+# 60.5 um band, 819.9 x 210.6 um
+[[goal]]
+figure = "die_area_um2"
+max    = 172700

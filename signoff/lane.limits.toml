@@ -31,3 +31,9 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at 53% utilization of the routed lane (cells 12,387 um2 and
+# macros 2,897 um2 over a 28,840 um2 core, with its 1.08 um margin)
+[[goal]]
+figure = "die_area_um2"
+max    = 29600
