@@ -7,7 +7,8 @@
 # timed through its own cells, and each copy takes the lane's extracted
 # parasitics under its instance name. One corner a session, as sign-off
 # times them. The caller fails the run on any FLAT line with a negative
-# slack inside the strip or an unannotated net, and on a missing line.
+# slack inside the strip or an unannotated net, and on a missing FLAT,
+# LATENCY or SKEW line.
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
@@ -69,10 +70,11 @@ close $handle
 # Slack
 # --------------------------------------------------------------
 # Port budgets count from the mean clock arrival at the registers, and
-# here that mean takes in the lanes' flops, about 200 ps later than the
-# band's. The top's own sign-off counts it over the band's registers and
-# judges the ports, so paths from or to a port are grouped apart here,
-# reported, and left out of the verdict.
+# here that mean takes in the lanes' flops, which are clocked a little
+# later than the band's (LATENCY lines below). The top's own sign-off
+# counts it over the band's registers and judges the ports, so paths
+# from or to a port are grouped apart here, reported, and left out of
+# the verdict.
 group_path -name port_inputs -from [all_inputs -no_clocks]
 group_path -name port_outputs -to [all_outputs]
 
@@ -110,6 +112,62 @@ lassign [slack_figures min] hold_wns hold_tns port_hold_wns
 puts [format "FLAT %s %s setup_wns %.1f setup_tns %.1f hold_wns %.1f hold_tns %.1f port_setup_wns %.1f port_hold_wns %.1f unannotated %d lanes %d" \
   $::env(SDC_MODE) $::env(CORNER) $setup_wns $setup_tns $hold_wns $hold_tns $port_setup_wns $port_hold_wns \
   $unannotated [llength $lanes]]
+
+# --------------------------------------------------------------
+# Clock insertion delay
+# --------------------------------------------------------------
+# Each flop's insertion delay is the mean of the early and late arrival
+# of the rising clk edge, so the symmetric derates cancel. Macros and
+# latches are left out. Offsets count from the band's mean, and each
+# lane's line also gives the arrival at its clk pin.
+proc mean_arrival {pin} {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+
+set insertion [dict create band {}]
+foreach lane $lanes {
+  dict set insertion $lane {}
+}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  set lib_cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+  if {![get_property $lib_cell is_sequential] || [get_property $lib_cell is_memory]} {
+    continue
+  }
+  set group band
+  foreach lane $lanes {
+    if {[string first $lane/ [get_full_name $pin]] == 0} {
+      set group $lane
+    }
+  }
+  dict lappend insertion $group [mean_arrival $pin]
+}
+
+set band_mean 0.0
+set strip_min 1e9
+set strip_max -1e9
+set offsets {}
+dict for {group delays} $insertion {
+  if {[llength $delays] == 0} {
+    error "flat_timing.tcl: no clk flops in $group"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+  set low [tcl::mathfunc::min {*}$delays]
+  set high [tcl::mathfunc::max {*}$delays]
+  if {$group eq "band"} {
+    set band_mean $mean
+    set clock_pin "     -"
+  } else {
+    lappend offsets [expr {$mean - $band_mean}]
+    set clock_pin [format %6.1f [mean_arrival [get_pins $group/clk]]]
+  }
+  set strip_min [expr {min($strip_min, $low)}]
+  set strip_max [expr {max($strip_max, $high)}]
+  puts [format "LATENCY %s %s %-8s flops %6d min %6.1f mean %6.1f max %6.1f offset %+6.1f clk_pin %s" \
+    $::env(SDC_MODE) $::env(CORNER) $group [llength $delays] $low $mean $high [expr {$mean - $band_mean}] $clock_pin]
+}
+puts [format "SKEW %s %s strip %.1f lane_offset_min %+.1f lane_offset_max %+.1f" \
+  $::env(SDC_MODE) $::env(CORNER) [expr {$strip_max - $strip_min}] \
+  [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
