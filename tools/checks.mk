@@ -44,6 +44,9 @@ chains-aggregator:
 # --------------------------------------------------------------
 # Both levels' final netlists and parasitics from their sign-off runs,
 # timed together in laypnr, which reads the strip in about half a minute
-# where sta takes several.
+# where sta takes several. FLAT_TIMING_RUNS may name the flow's results
+# folders of the lane and the top instead, before sign-off has run.
+FLAT_TIMING_RUNS ?=
+
 flat-timing:
-	bash $(CHECKS_ROOT)/tools/flat_timing.sh
+	bash $(CHECKS_ROOT)/tools/flat_timing.sh $(FLAT_TIMING_RUNS)
