@@ -150,6 +150,50 @@ boundary, with the row port closed and every lane and result queue empty.
 When it is cleared, the carry table and lane tables are cleared and the
 row port opens again.
 
+3.1 Clock tree
+--------------
+
+The lanes' flops are meant to be clocked with the band's, and clk is
+balanced over the whole strip. Each lane has its own tree from its clk
+pin. The lane's Liberty view is written from the
+routed lane with clocks propagated and a source latency of zero, and it
+gives the delay from the clk pin to the lane's flops as
+min_clock_tree_path and max_clock_tree_path arcs (221 to 256 ps at SS for
+the sharpest clock edge). The top's tree builder counts this delay into
+the latency of each lane's clk pin, and therefore reaches the lane pins
+211 to 237 ps before the band's flops on average. No clock latency is
+set anywhere else in the constraints or the flow. A view written from
+the placed lane, as CI uses, has no tree and gives an insertion delay
+of zero, so the top's tree must only be built on views of a lane with
+its tree.
+
+The table below gives the insertion delay of clk from the port to the
+flops' clock pins, as the flat timing check measures it on the layouts
+of lane_r10 and top_r10 with sign-off's extraction. Each figure is the
+mean of a flop's early and late arrival, so the 5% derates cancel. Every
+mode gives the same figures, because case analysis changes no clock
+path.
+
+.. table:: Insertion delay of clk (ps), lane_r10 and top_r10
+
+   ==========  ======  =====================  =====================  ============  ============
+   Flops       Count   SS min / mean / max    FF min / mean / max    Offset, SS    Offset, FF
+   ==========  ======  =====================  =====================  ============  ============
+   band        9,792   425.7 / 438.8 / 464.7  251.2 / 259.4 / 280.3  0             0
+   lane 0      18,705  463.4 / 471.9 / 483.0  280.4 / 288.2 / 298.2  +33.1         +28.9
+   lane 1      18,705  446.9 / 455.4 / 466.5  266.2 / 274.0 / 284.0  +16.6         +14.7
+   lane 2      18,705  439.0 / 447.5 / 458.6  259.2 / 267.0 / 277.0  +8.7          +7.7
+   lane 3      18,705  448.7 / 457.2 / 468.3  272.0 / 279.9 / 289.9  +18.4         +20.5
+   ==========  ======  =====================  =====================  ============  ============
+
+The offset is a lane's mean less the band's mean. The lanes are clocked
+9 to 33 ps after the band at SS and 8 to 29 ps at FF, which is less than
+the 39 ps spread of the band's own flops at SS. The skew over all flops
+of the strip is 57.3 ps at SS and 47.0 ps at FF. The top's tree reaches
+the lane pins at 201.9 to 227.2 ps at SS, and each lane adds 243 to
+246 ps. Paths between the band and the lanes are timed flat with these
+offsets and meet setup and hold in every mode.
+
 4 Port budgets
 ==============
 

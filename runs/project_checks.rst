@@ -103,7 +103,43 @@ was rebuilt on the reworked grid::
 channels 5.62 um, chains of 4,674 to 4,677 and 10,587 to 10,597, and
 540 feed points on 68 bumps.
 
-6 Not checked
+6 Clock insertion delay
+=======================
+
+The flat check now also prints the insertion delay of clk at the band's
+flops and at each lane's, the offset of each lane from the band and the
+strip's skew, in every mode at SS and FF, and fails a session that
+gives none of them. An earlier note (section 2) put the lanes about
+200 ps after the band on the layouts of top_r5. The check did not print
+insertion delays then, and the current layouts do not show it.
+
+It was run with commit 10b0471 on the netlists and sign-off extraction
+of lane_r10 and top_r10. Slack was as in section 5, and every mode gave
+the same insertion delays::
+
+   LATENCY func slow band     flops   9792 min  425.7 mean  438.8 max  464.7 offset   +0.0 clk_pin      -
+   LATENCY func slow u_lane0  flops  18705 min  463.4 mean  471.9 max  483.0 offset  +33.1 clk_pin  227.2
+   LATENCY func slow u_lane2  flops  18705 min  439.0 mean  447.5 max  458.6 offset   +8.7 clk_pin  201.9
+   SKEW func slow strip 57.3 lane_offset_min +8.7 lane_offset_max +33.1
+   SKEW func fast strip 47.0 lane_offset_min +7.7 lane_offset_max +28.9
+   flat_timing: every mode meets setup and hold at both corners
+
+The same layouts were rebuilt from that commit with the flow, whose
+netlists matched those of lane_r10 and top_r10 bit for bit, and timed on
+the flow's own extraction. The offsets read within 4 ps of those above
+(+10.8 to +29.9 ps at SS, +9.1 to +26.6 ps at FF).
+
+As a bad input, the lane's netlist was given with its clock root buffer
+tied to 0, so that no lane flop is clocked. Every slack line still
+passed, since the lanes' paths were then untimed, and the new section
+failed the run, with the script's error that u_lane0 has no clk flops::
+
+   flat_timing: func slow gave no insertion delay of the band and four lanes (log .../func_slow.rpt)
+   flat_timing: FAIL
+
+The figures are summarized in the specification, section 3.1.
+
+7 Not checked
 =============
 
 The first flat run above read the top's parasitics from the flow's own
