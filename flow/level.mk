@@ -112,21 +112,61 @@ timing: $(RESULTS)/$(STAGE).odb
 # --------------------------------------------------------------
 # Views of a hardened block for the level above
 # --------------------------------------------------------------
+# Each corner's Liberty comes from a session with that corner's cells
+# alone. A routed stage is extracted first, one corner a session, and
+# the view reads the SPEF back: extracted in the same session, the view
+# came out with other tables than sign-off's parasitics give. An earlier
+# stage (VIEW_STAGE=4_cts) is only estimated and has no SPEF.
 VIEW_STAGE ?= 6_final
+VIEW_ODB    = $(RESULTS)/$(VIEW_STAGE).odb
+VIEW_ROLES  = slow typical fast
 VIEW_LIBS_slow    = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 VIEW_LIBS_typical = $(TC_NLDM_LIB_FILES) $(subst _slow.lib,_typical.lib,$(MACRO_LIBS))
 VIEW_LIBS_fast    = $(BC_NLDM_LIB_FILES) $(subst _slow.lib,_fast.lib,$(MACRO_LIBS))
+VIEW_ROUTED       = $(filter 5_% 6_%,$(VIEW_STAGE))
+
+TIMING_VIEWS = $(foreach role,$(VIEW_ROLES),$(BUILD_DIR)/$(DESIGN_NAME)_$(role).lib)
+CORNER_SPEFS = $(foreach role,$(VIEW_ROLES),$(BUILD_DIR)/$(DESIGN_NAME)_$(role).spef)
+MODE_SDCS    = $(foreach mode,$(MODES),$(BUILD_DIR)/$(DESIGN_NAME)_$(mode).sdc)
 
 .PHONY: views
-views: $(RESULTS)/$(VIEW_STAGE).odb
-	for role in slow typical fast; do \
+views: $(TIMING_VIEWS) $(BUILD_DIR)/$(DESIGN_NAME).lef $(if $(VIEW_ROUTED),$(CORNER_SPEFS) $(MODE_SDCS))
+
+$(BUILD_DIR)/$(DESIGN_NAME)_%.lib: $(VIEW_ODB) $(SDC_FILE) $(if $(VIEW_ROUTED),$(BUILD_DIR)/$(DESIGN_NAME)_%.spef)
+	SDC_MODE=func SDC_VIEWS=1 ODB=$(VIEW_ODB) SDC_FILE=$(SDC_FILE) LIBS="$(VIEW_LIBS_$*)" ROLE=$* DESIGN_NAME=$(DESIGN_NAME) \
+	PROPAGATED=$(if $(filter 3_%,$(VIEW_STAGE)),0,1) SPEF=$(if $(VIEW_ROUTED),$(BUILD_DIR)/$(DESIGN_NAME)_$*.spef) LIB_OUT=$@ \
+	  $(LAYOUT_SHELL) $(ROOT)/flow/common/write_views.tcl > $(BUILD_DIR)/views_$*.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/views_$*.log; rm -f $@; exit 1; }
+
+# The kit has one set of extraction rules, so the three corners' SPEF
+# files carry the same values under their own corner names.
+$(BUILD_DIR)/$(DESIGN_NAME)_%.spef: $(VIEW_ODB)
+	ODB=$< ROLE=$* SPEF_OUT=$@ $(LAYOUT_SHELL) $(ROOT)/flow/common/extract.tcl > $(BUILD_DIR)/extract_$*.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/extract_$*.log; rm -f $@; exit 1; }
+
+$(BUILD_DIR)/$(DESIGN_NAME).lef: $(VIEW_ODB)
+	ODB=$< LEF_OUT=$@ $(LAYOUT_SHELL) $(ROOT)/flow/common/write_lef.tcl > $(BUILD_DIR)/views_lef.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/views_lef.log; exit 1; }
+
+# Each mode's constraints, read at the slow corner on its own
+# extraction, so that the port budgets measure the routed tree.
+$(BUILD_DIR)/$(DESIGN_NAME)_%.sdc: $(VIEW_ODB) $(SDC_FILE) $(BUILD_DIR)/$(DESIGN_NAME)_slow.spef
+	SDC_MODE=$* ODB=$(VIEW_ODB) SDC_FILE=$(SDC_FILE) LIBS="$(VIEW_LIBS_slow)" SPEF=$(BUILD_DIR)/$(DESIGN_NAME)_slow.spef \
+	SDC_OUT=$@ $(LAYOUT_SHELL) $(ROOT)/flow/common/write_mode_sdc.tcl > $(BUILD_DIR)/sdc_$*.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/sdc_$*.log; rm -f $@; exit 1; }
+
+# Clock insertion delay and skew at each corner, in the functional
+# mode, for the integration notes.
+.PHONY: clock-report
+clock-report: $(TIMING_VIEWS) $(CORNER_SPEFS)
+	mkdir -p $(BUILD_DIR)/clocks
+	for role in $(VIEW_ROLES); do \
 	  case $$role in slow) libs="$(VIEW_LIBS_slow)";; typical) libs="$(VIEW_LIBS_typical)";; fast) libs="$(VIEW_LIBS_fast)";; esac; \
-	  SDC_MODE=func SDC_VIEWS=1 ODB=$< SDC_FILE=$(SDC_FILE) LIBS="$$libs" ROLE=$$role DESIGN_NAME=$(DESIGN_NAME) \
-	  PROPAGATED=$(if $(filter 3_%,$(VIEW_STAGE)),0,1) SPEF=$(RESULTS)/6_final.spef \
-	  LIB_OUT=$(BUILD_DIR)/$(DESIGN_NAME)_$$role.lib \
-	  $(LAYOUT_SHELL) $(ROOT)/flow/common/write_views.tcl > $(BUILD_DIR)/views_$$role.log 2>&1 || (tail -20 $(BUILD_DIR)/views_$$role.log; exit 1); \
+	  SDC_MODE=func ODB=$(VIEW_ODB) SDC_FILE=$(SDC_FILE) LIBS="$$libs" ROLE=$$role SPEF=$(BUILD_DIR)/$(DESIGN_NAME)_$$role.spef \
+	    $(LAYOUT_SHELL) $(ROOT)/flow/common/clock_report.tcl > $(BUILD_DIR)/clocks/$$role.rpt 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/clocks/$$role.rpt; exit 1; }; \
 	done
-	ODB=$< LEF_OUT=$(BUILD_DIR)/$(DESIGN_NAME).lef $(LAYOUT_SHELL) $(ROOT)/flow/common/write_lef.tcl > $(BUILD_DIR)/views_lef.log 2>&1
+	grep -h -A 12 "^CORNER" $(foreach role,$(VIEW_ROLES),$(BUILD_DIR)/clocks/$(role).rpt)
 
 .PHONY: placed-def final-def
 placed-def: $(BUILD_DIR)/placed.def
@@ -141,14 +181,19 @@ gds: $(BUILD_DIR)/final.gds
 $(BUILD_DIR)/final.gds: $(RESULTS)/6_final.odb
 	cp $(RESULTS)/6_final.gds $@
 
-handoff-files:
+# The hand-off folder takes every view of the routed database that
+# sign-off judged, under the level's own name.
+HANDOFF_VIEWS = $(BUILD_DIR)/$(DESIGN_NAME).lef $(TIMING_VIEWS) $(CORNER_SPEFS) $(MODE_SDCS)
+
+handoff-files: $(BUILD_DIR)/final.gds $(RESULTS)/6_final.v
+	test -n "$(HANDOFF_DIR)"
+	test "$(VIEW_STAGE)" = 6_final
+	ls $(HANDOFF_VIEWS) > /dev/null
 	mkdir -p $(HANDOFF_DIR)/$(LEVEL)
 	cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/$(LEVEL)/$(DESIGN_NAME).gds
-	cp $(BUILD_DIR)/$(DESIGN_NAME).lef $(BUILD_DIR)/$(DESIGN_NAME)_*.lib $(HANDOFF_DIR)/$(LEVEL)/
 	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/$(LEVEL)/$(DESIGN_NAME).v
-	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/$(LEVEL)/$(DESIGN_NAME).spef
-	cp $(SDC_FILE) $(HANDOFF_DIR)/$(LEVEL)/$(DESIGN_NAME).sdc
-	cp $(RESULTS)/scan_chains.txt $(HANDOFF_DIR)/$(LEVEL)/$(DESIGN_NAME)_scan_chains.txt
+	cp $(HANDOFF_VIEWS) $(HANDOFF_DIR)/$(LEVEL)/
+	cp $(RESULTS)/scan_chains.txt $(HANDOFF_DIR)/$(LEVEL)/$(DESIGN_NAME)_scan_stitch.txt
 
 # --------------------------------------------------------------
 # Picture of a layout
