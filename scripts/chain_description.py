@@ -11,9 +11,10 @@
 The chains are traced in the netlist (scan_trace.py). The TAP
 instructions and the MBIST record order are read from the interface
 datasheet, so that they are stated in one place. DIR receives
-TOP_chains.json (every cell of every chain) and TOP_chains.txt (the
-same as a listing). --rst prints the summary table of the test program
-datasheet.
+TOP_chains.json (every cell of every chain, and at the top the TAP's
+instructions and the bit fields of their data registers) and
+TOP_chains.txt (the same as a listing). --rst prints the summary table
+of the test program datasheet.
 """
 
 import argparse
@@ -55,18 +56,88 @@ def simple_table(text, title):
     return rows
 
 
+def sentence(pattern, text, what):
+    """The groups of a sentence of the interface datasheet, or a stop."""
+    match = re.search(pattern, re.sub(r"\s+", " ", text))
+    if not match:
+        raise SystemExit(f"chain_description: {what} not found in the interface datasheet")
+    return match.groups()
+
+
+def record_ranges(rows):
+    """Record numbers of each row of the record order table."""
+    ranges = []
+    for records, macros in rows:
+        match = re.fullmatch(r"(\d+)(?: to (\d+))?", records)
+        if not match:
+            raise SystemExit(f"chain_description: record range '{records}' is not 'N' or 'N to M'")
+        first = int(match.group(1))
+        last = int(match.group(2) or first)
+        ranges.append((first, last, macros))
+    return ranges
+
+
+def idcode_fields(value):
+    """The IEEE 1149.1 fields of an IDCODE value."""
+    return [{"bits": [31, 28], "field": "version", "value": f"0x{value >> 28:X}"},
+            {"bits": [27, 12], "field": "part", "value": f"0x{(value >> 12) & 0xFFFF:04X}"},
+            {"bits": [11, 1], "field": "manufacturer", "value": f"0x{(value >> 1) & 0x7FF:03X}"},
+            {"bits": [0, 0], "field": "marker", "value": "1"}]
+
+
+def mbist_fields(text, length, order_rows):
+    """Bit fields of MBIST_RESULT: DONE, RUNNING and one record a macro."""
+    total, = sentence(r"MBIST_RESULT captures (\d+) bits", text, "MBIST_RESULT length")
+    done, running = sentence(r"Bit (\d+) is DONE and bit (\d+) is RUNNING", text, "DONE and RUNNING bits")
+    count, width, base, step = sentence(r"(\d+) macro records of (\d+) bits each, record ``m`` at bits "
+                                        r"``(\d+) \+ (\d+)m``", text, "record layout")
+    fail, address_high, address_low = sentence(r"bit (\d+) of the record is FAIL, and bits (\d+) to (\d+) are "
+                                               r"the first failing word address", text, "record fields")
+    count, width, base, step = int(count), int(width), int(base), int(step)
+    if int(total) != length or base + count * width != length or step != width:
+        raise SystemExit(f"chain_description: MBIST_RESULT of {length} bits does not hold {count} records "
+                         f"of {width} bits from bit {base}")
+
+    fields = [{"bits": [int(done), int(done)], "field": "DONE"},
+              {"bits": [int(running), int(running)], "field": "RUNNING"}]
+    covered = set()
+    for first, last, macros in record_ranges(order_rows):
+        for record in range(first, last + 1):
+            low = base + step * record
+            covered.add(record)
+            fields.append({"bits": [low + int(fail), low + int(fail)], "field": f"FAIL{record}",
+                           "record": record, "macros": macros, "position_in_row": record - first})
+            fields.append({"bits": [low + int(address_high), low + int(address_low)],
+                           "field": f"ADDRESS{record}", "record": record, "macros": macros,
+                           "position_in_row": record - first})
+    if covered != set(range(count)):
+        raise SystemExit(f"chain_description: the record order covers {len(covered)} of {count} records")
+    return fields
+
+
 def tap_description(path):
     with open(path) as handle:
         text = handle.read()
     match = re.search(r"instruction register has (\d+) bits and\s+captures 0b([01]+)", text)
     if not match:
         raise SystemExit("chain_description: instruction register length not found in the interface datasheet")
+    order_rows = simple_table(text, "MBIST record order")
     instructions = []
     for code, name, length, register in simple_table(text, "TAP instructions"):
-        instructions.append({"code": code, "instruction": name,
-                             "dr_bits": int(length), "data_register": register})
-    records = [{"records": records, "macros": macros}
-               for records, macros in simple_table(text, "MBIST record order")]
+        entry = {"code": code, "instruction": name, "dr_bits": int(length), "data_register": register,
+                 "shift_order": "least significant bit first"}
+        if name == "IDCODE":
+            value = re.search(r"0x([0-9A-Fa-f_]+)", register)
+            if not value:
+                raise SystemExit("chain_description: IDCODE value not found in the interface datasheet")
+            entry["fields"] = idcode_fields(int(value.group(1).replace("_", ""), 16))
+        elif name == "MBIST_RESULT":
+            entry["fields"] = mbist_fields(text, int(length), order_rows)
+        elif int(length) == 1:
+            entry["fields"] = [{"bits": [0, 0], "field": {"TEST_MODE": "test_mode",
+                                                          "MBIST_CONTROL": "MBIST enable"}.get(name, "bypass")}]
+        instructions.append(entry)
+    records = [{"records": records, "macros": macros} for records, macros in order_rows]
     return {"ir_bits": int(match.group(1)), "ir_capture": "0b" + match.group(2),
             "instructions": instructions, "mbist_records": records}
 
@@ -121,6 +192,20 @@ def listing(description):
                 for position in range(start, start + segment["count"]):
                     _, instance, cell, clock = by_position[position]
                     lines.append(f"{chain['index']} {position} {instance} {cell} {clock}")
+    if "tap" in description:
+        tap = description["tap"]
+        lines.append(f"# TAP: instruction register {tap['ir_bits']} bits, captures {tap['ir_capture']}")
+        for instruction in tap["instructions"]:
+            unit = "bit" if instruction["dr_bits"] == 1 else "bits"
+            lines.append(f"# instruction {instruction['code']} {instruction['instruction']}: "
+                         f"{instruction['dr_bits']} {unit}, {instruction['data_register']}")
+            for field in instruction.get("fields", []):
+                high, low = field["bits"]
+                bits = f"[{high}]" if high == low else f"[{high}:{low}]"
+                detail = field.get("value") or field.get("macros", "")
+                if "position_in_row" in field:
+                    detail += f", macro {field['position_in_row']} of the row"
+                lines.append(f"#   {bits} {field['field']} {detail}".rstrip())
     return "\n".join(lines) + "\n"
 
 
