@@ -6,7 +6,8 @@
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHAIN_DIR   ?= $(CHECKS_ROOT)/build/handoff
 
-.PHONY: xcheck scan-shift scan-shift-lane scan-shift-aggregator chains chains-lane chains-aggregator flat-timing
+.PHONY: xcheck scan-shift scan-shift-lane scan-shift-aggregator chains chains-lane chains-aggregator flat-timing \
+        mbist-netlist
 
 # --------------------------------------------------------------
 # Unknown control outputs after reset
@@ -22,6 +23,15 @@ scan-shift: scan-shift-lane scan-shift-aggregator
 
 scan-shift-lane scan-shift-aggregator: scan-shift-%:
 	bash $(CHECKS_ROOT)/tools/scan_shift.sh $*
+
+# --------------------------------------------------------------
+# MBIST from the TAP on the final netlists
+# --------------------------------------------------------------
+# The testbench's mbist and mbist_midpass runs on the top's final
+# netlist with the lane's in its four places, each MBIST_RESULT scan
+# printed record by record.
+mbist-netlist:
+	bash $(CHECKS_ROOT)/tools/mbist_netlist.sh
 
 # --------------------------------------------------------------
 # Chain and TAP description for the test program

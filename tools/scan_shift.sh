@@ -45,7 +45,7 @@ fi
 python3 "$ROOT/scripts/scan_shift.py" prepare --design "$DESIGN" --out "$RUN_DIR" "${NETLISTS[@]}"
 
 status=0
-poppy sim -f "$RUN_DIR/files.f" --top scan_shift_tb -nospecify --threads 4 \
+poppy sim -f "$RUN_DIR/files.f" --top scan_shift_tb -nospecify --threads "${SIM_THREADS:-4}" \
   $(cat "$RUN_DIR/plusargs.txt") > "$RUN_DIR/scan_shift.log" 2>&1 || status=$?
 
 grep -E "^scan_shift: chain|ERROR|error:" "$RUN_DIR/scan_shift.log" | head -40 || true
