@@ -1,84 +1,334 @@
 .. ==============================================================
 .. integration.rst
-.. Notes for placing the aggregator in a chip
+.. Placing the aggregator strip in a chip
 .. ==============================================================
 
 ==================================
 Percentile aggregator: integration
 ==================================
 
-1 Hand-off views
-================
+1 Block
+=======
 
-The block is delivered as a hardened macro ``aggregator`` with four
-copies of the partition ``lane`` inside it. ``make handoff`` builds the
-views below into build/handoff from a clean checkout.
+The block is delivered as the hardened macro ``aggregator``, which holds
+four placements of the hardened partition ``lane``. It is a 4:1 strip
+meant to sit between the scan-filter engine on its north edge and the
+join engine on its south edge. Rows enter on the north edge, results
+leave on the east edge toward the output writer, and the register, JTAG
+and scan pins are on the west edge.
 
-.. table:: Hand-off views
+Every figure of this document that comes from a layout was taken from
+the hand-off trial build of commit ``d2f80bb`` (runs/test_results.rst).
+That build placed both levels at 4 threads, not at the 8 of the sign-off
+layouts, and used the outline that is being replaced. **Each such figure
+is marked (T) and must be refreshed from the hand-off of the final
+``make signoff`` run from a clean checkout.**
 
-   ===============  =======================================================
-   View             Content
-   ===============  =======================================================
-   GDS              final layout of each level, the lane inside the top
-   LEF              abstract of each level, pins and obstructions
-   Liberty          timing view of each level at the slow and fast corners
-   Netlist          final netlist of each level, with scan
-   SPEF             extracted parasitics of each level and corner
-   SDC              constraints of each level and mode
-   ===============  =======================================================
+1.1 Outline
+-----------
 
-Each timing view is written in a session of its own with one corner
-loaded, from the level's SDC without its driving-cell lines, so that a
-parent reads true clock-to-output times.
+The strip's height is a lane's height plus the band that holds the top
+logic above the lanes, and its width is four lanes with three routing
+channels between them. The core edge is 1.08 um inside the die on every
+side. The sizes as built are listed below.
 
-2 Placement in the chip
-=======================
+.. table:: Outline
 
-The block is a 4:1 strip meant to sit between the scan-filter engine on
-its north edge and the join engine on its south edge. Its pins are on
-the edges listed below.
+   ==========================  =====================  ==================================
+   Item                        Size (T)               Derivation
+   ==========================  =====================  ==================================
+   lane outline                207.792 x 147.960 um   cells and macros at 53% utilization
+   channel between lanes       5.616 um               13 steps of the 0.432 um site grid
+   band                        60.480 um              from the lanes' top to the core edge
+   strip outline               851.328 x 210.600 um   4 x 207.792 + 3 x 5.616 + margins
+   strip area                  179,290 um2            limits goal at most 172,700 um2
+   ==========================  =====================  ==================================
 
-.. table:: Pin edges
+The outline is being reduced to a lane of about 200 x 148 um at 53%
+utilization and a strip of about 819.9 x 210.6 um, which meets the goal
+of the sign-off limits. The pin positions of section 2 move with it.
 
-   ======================================  ========  ===========================================
-   Pins                                    Edge      Note
-   ======================================  ========  ===========================================
-   s_rows_*, clk, rst_n                    north     centre of the edge
-   m_results_*                             east      within the band, toward the output writer
-   s_axil_*, lite_clk, lite_rst_n          west      within the band
-   tck, tms, tdi, tdo, trst_n              west      within the band
-   scan_enable, scan_in, scan_out          west      within the band
-   ======================================  ========  ===========================================
+2 Pins
+======
 
-Signals inside the block use M1 to M7. M8 and M9 carry VDD and VSS from
-the chip's bump array at a 50 um pitch, VDD and VSS alternating in a
-checkerboard, and the block's grid connects to them over its whole area.
-Nothing of the chip may be routed over the block below M8.
+All signal pins are on M4 and M5, at the edges listed below. Positions
+run from the west end for north pins and from the south end for east
+and west pins, in um from the die origin. The table is written by
+scripts/integration_figures.py from the hand-off LEF (T).
+
+.. table:: Signal pins by edge
+
+   =====  =====================  =========  =====  =========  =======
+   Edge   Pins                   Direction  Layer  From (um)  To (um)
+   =====  =====================  =========  =====  =========  =======
+   north  s_rows_tvalid          input      M5     411.372    411.372
+   north  s_rows_tready          output     M5     411.564    411.564
+   north  s_rows_tlast           input      M5     411.756    411.756
+   north  s_rows_tuser           input      M5     411.948    411.948
+   north  s_rows_tkeep[15:0]     input      M5     412.140    415.020
+   north  clk                    input      M5     415.212    415.212
+   north  rst_n                  input      M5     415.404    415.404
+   north  s_rows_tdata[127:0]    input      M5     415.596    439.980
+   east   m_results_tvalid       output     M4     195.612    195.612
+   east   m_results_tuser[23:0]  output     M4     195.756    199.068
+   east   m_results_tready       input      M4     199.212    199.212
+   east   m_results_tlast        output     M4     199.356    199.356
+   east   m_results_tdata[63:0]  output     M4     199.500    208.572
+   west   s_axil_wvalid          input      M4     191.148    191.148
+   west   s_axil_wstrb[3:0]      input      M4     191.292    191.724
+   west   s_axil_wready          output     M4     191.868    191.868
+   west   s_axil_wdata[31:0]     input      M4     192.012    196.476
+   west   s_axil_rvalid          output     M4     196.620    196.620
+   west   s_axil_rresp[1:0]      output     M4     196.764    196.908
+   west   s_axil_rready          input      M4     197.052    197.052
+   west   s_axil_rdata[31:0]     output     M4     197.196    201.660
+   west   s_axil_bvalid          output     M4     201.804    201.804
+   west   s_axil_bresp[1:0]      output     M4     201.948    202.092
+   west   s_axil_bready          input      M4     202.236    202.236
+   west   s_axil_awvalid         input      M4     202.380    202.380
+   west   s_axil_awready         output     M4     202.524    202.524
+   west   s_axil_awaddr[7:0]     input      M4     202.668    203.676
+   west   s_axil_arvalid         input      M4     203.820    203.820
+   west   s_axil_arready         output     M4     203.964    203.964
+   west   s_axil_araddr[7:0]     input      M4     204.108    205.116
+   west   lite_rst_n             input      M4     205.260    205.260
+   west   lite_clk               input      M4     205.404    205.404
+   west   scan_out[7:0]          output     M4     205.548    206.556
+   west   scan_in[7:0]           input      M4     206.700    207.708
+   west   scan_enable            input      M4     207.852    207.852
+   west   tdo                    output     M4     207.996    207.996
+   west   tdi                    input      M4     208.140    208.140
+   west   tms                    input      M4     208.284    208.284
+   west   trst_n                 input      M4     208.428    208.428
+   west   tck                    input      M4     208.572    208.572
+
+The south edge has no pins. The west and east pins stay within the
+band's height, because the lanes below it block M1 to M6.
 
 3 Clocks and resets
 ===================
 
-clk and lite_clk must come from one source, lite_clk divided by two and
-rising with every second clk edge, with the skew between their pins held
-by the chip's clock tree as for any synchronous pair. tck is asynchronous.
+3.1 Clock pins
+--------------
 
-The resets can be asserted at any time and in any order. Each must be
-held for its minimum length (interface datasheet, section 1). After
-rst_n is released, the first batch can be sent as soon as s_rows_tready
-is high. A batch that was in progress when rst_n was asserted is lost,
-and the host must send it again from its pass one.
+The three clock pins and their measured insertion delays are listed
+below. Each figure is the earliest and latest arrival at a register
+clock pin in the functional mode, with the 5% on-chip variation of the
+sign-off and the lanes' own trees counted in, from
+``make -f flow/level.mk LEVEL=aggregator clock-report`` (T).
 
-4 Production test
-=================
+.. table:: Clock insertion delay at the registers
 
-The test program reaches scan and MBIST through the TAP. Scan shift
-runs at 10 ns on both clk and lite_clk, driven in phase by the tester,
-with test_mode set by the TEST_MODE instruction and scan_enable high.
-The chain and TAP description for the test program is generated from
-the final netlist (test program datasheet).
+   =========  =====  ==========  ================  ================  ================
+   Pin        Edge   Period      SS (ps)           TT (ps)           FF (ps)
+   =========  =====  ==========  ================  ================  ================
+   clk        north  909 ps      391.7 to 498.9    290.3 to 374.6    232.0 to 305.4
+   lite_clk   west   1,818 ps    159.9 to 190.0    121.9 to 144.2    99.8 to 117.9
+   tck        west   20 ns       384.7 to 444.7    290.7 to 339.1    235.7 to 280.3
+   =========  =====  ==========  ================  ================  ================
 
-An MBIST run is started with MBIST_CONTROL set to 1. The block grants it
-at the next batch boundary, runs all 25 macros in parallel, and sets
-DONE in MBIST_RESULT. The test program then reads the result register
-and clears MBIST_CONTROL, after which the block takes rows again with
-empty tables.
+The skew within each clock, with uncertainty and common path removed, is
+given below as the timer reports it for setup and hold (T).
+
+.. table:: Clock skew at SS
+
+   =========  ==============  =============
+   Clock      Setup skew      Hold skew
+   =========  ==============  =============
+   clk        104.9 ps        -92.8 ps
+   lite_clk   39.8 ps         -19.8 ps
+   tck        59.8 ps         -47.8 ps
+   =========  ==============  =============
+
+The clk skew is between the lanes' trees, which are built inside each
+lane, and the flops of the band. It is part of the sign-off timing and
+needs nothing from the chip.
+
+3.2 Divided clock
+-----------------
+
+lite_clk must be clk divided by two outside the block, rising with
+every second rising edge of clk, and must enter the lite_clk pin from
+the same source as clk. The block times every path between the two as
+synchronous, with both clocks at their pins at the same time. Any skew
+between the two pins therefore comes out of the slack of those paths,
+which is listed below (T).
+
+.. table:: Slack of paths between clk and lite_clk
+
+   ===================  =================  ================
+   Paths                Setup slack (SS)   Hold slack (FF)
+   ===================  =================  ================
+   clk to lite_clk      142.0 ps           178.7 ps
+   lite_clk to clk      78.5 ps            104.3 ps
+   ===================  =================  ================
+
+The chip's clock tree must hold lite_clk's arrival at its pin between
+104 ps before and 78 ps after clk's arrival at the clk pin, at every
+corner. tck is asynchronous to both and needs no balancing.
+
+3.3 Resets
+----------
+
+Each clock has its own active-low reset, asserted asynchronously and
+released inside the block. The chip can release a reset at any time, so
+it needs no timing against the clocks. The minimum lengths are the
+interface datasheet's (section 1).
+
+.. table:: Reset pins
+
+   ===========  =====  ==================  ===================================
+   Pin          Edge   Minimum assertion   Released through
+   ===========  =====  ==================  ===================================
+   rst_n        north  16 clk cycles       two-flop synchronizer on clk
+   lite_rst_n   west   8 lite_clk cycles   two-flop synchronizer on lite_clk
+   trst_n       west   20 ns               none, with tck stopped
+   ===========  =====  ==================  ===================================
+
+The resets can be asserted in any order and at any time. A batch in
+progress when rst_n is asserted is lost and must be sent again from its
+pass one.
+
+4 Port budgets
+==============
+
+The budgets below are the specification's (section 4). Each counts from
+the mean clock arrival at the block's port registers, so a chip path
+that starts or ends at a block pin is timed against the block's Liberty
+view, which includes the insertion delay of section 3.1. A minimum
+delay of zero is assumed for hold.
+
+.. table:: Chip's share of the period at each interface
+
+   ==============  ==========  ==================  ==================
+   Interface       Clock       Input delay (chip)  Output delay (chip)
+   ==============  ==========  ==================  ==================
+   s_rows_*        clk         364 ps              409 ps
+   m_results_*     clk         364 ps              409 ps
+   s_axil_*        lite_clk    909 ps              909 ps
+   tms, tdi        tck         10 ns               --
+   tdo             tck (fall)  --                  10 ns
+   scan_*          clk         shift mode only, 364 ps in and 409 ps out at 10 ns
+   ==============  ==========  ==================  ==================
+
+The driving cell assumed at every input is BUFx4_ASAP7_75t_R, and the
+load at every output 4 fF.
+
+5 Power
+=======
+
+5.1 Supply pins and bumps
+-------------------------
+
+The block has one VDD and one VSS. Its supply pins are the M8 and M9
+straps listed below, over the whole outline (T).
+
+.. table:: Supply pins on the top layers
+
+   ===  =====  ==========  =====  ==========  ==========
+   Net  Layer  Straps      Count  Width (um)  Pitch (um)
+   ===  =====  ==========  =====  ==========  ==========
+   VDD  M8     horizontal  34     2           6
+   VDD  M9     vertical    141    2           6
+   VSS  M8     horizontal  35     2           6
+   VSS  M9     vertical    142    2           6
+   ===  =====  ==========  =====  ==========  ==========
+
+The grid and its drop analysis assume bumps at a 50 um pitch over the
+whole strip, VDD and VSS alternating in a checkerboard, with a VDD bump
+at (25, 25) um from the block's origin. Each 16 um pad must land on the
+M9 straps of its own net beneath it. The drop analysis feeds each bump
+at three straps under its pad, at its centre row and 6 um above and
+below. A chip bump array with another pitch, phase or pad size voids
+the drop figures of section 5.2.
+
+5.2 Drop share
+--------------
+
+The static drop limit is 3% at 1.25 times the power of pass two with
+all lanes merging, or 2.4% at the workload's power, at which it is
+measured. The drops of the two levels add, so the limit is shared as
+below. The chip's drop from its supply to the bumps is outside this
+budget.
+
+.. table:: Static drop at the workload's power
+
+   =============  ======  ================================  =========================
+   Level          Limit   Measured                          Run
+   =============  ======  ================================  =========================
+   lane           0.4%    0.27% VDD, 0.27% VSS              lane_r10
+   top            2.0%    1.77% VDD, 1.43% VSS              top_r10
+   strip          2.4%    2.04% VDD, 1.70% VSS (sum)        lane_r10 with top_r10
+   =============  ======  ================================  =========================
+
+These figures come from the last sign-off runs, not from the trial
+build, and rest on the macros' typical-only power, so they are
+estimates. They must be refreshed from the final run. The power in the
+window was 231.8 mW at TT for the whole strip.
+
+6 Keep-outs and blockages
+=========================
+
+The block's abstract obstructs M1 to M9 over the whole outline, apart
+from its pin shapes. The chip may not route over the block on any
+layer, and reaches it only at the pins of section 2 and the supply
+straps of section 5.1. The block has no halo of its own beyond the
+1.08 um between die and core edges, so the chip's placement must keep
+its own spacing to the outline. The south edge carries no pins and can
+abut the join engine's channel.
+
+7 Hand-off views
+================
+
+``make handoff`` builds the views below into build/handoff/LEVEL for
+both levels, from a clean checkout or after ``make signoff``. Each view
+is written from the routed database that sign-off judged, and each
+corner's Liberty and SPEF in a session with that corner alone. LEVEL is
+``lane`` or ``aggregator``.
+
+.. table:: Hand-off views
+
+   ==================  ============================================  ===============================
+   View                Files                                         Source
+   ==================  ============================================  ===============================
+   GDS                 LEVEL.gds                                     final layout, lanes merged in
+   LEF                 LEVEL.lef                                     abstract of the final layout
+   Liberty             LEVEL_slow.lib, _typical.lib, _fast.lib       SS, TT and FF, functional mode
+   Netlist             LEVEL.v                                       final netlist, with scan
+   SPEF                LEVEL_slow.spef, _typical.spef, _fast.spef    extracted at each corner
+   SDC                 LEVEL_func.sdc, _shift.sdc, _capture.sdc,     each mode as the timer read it
+                       _mbist.sdc
+   Scan stitch         LEVEL_scan_stitch.txt                         the layout's stitch list
+   Chain description   LEVEL_chains.json, LEVEL_chains.txt           the test program datasheet
+   ==================  ============================================  ===============================
+
+The kit has one set of extraction rules, so the three SPEF files hold the
+same values. Each SDC stands alone: its port delays are numbers against
+a register clock pin of the layout, and times are in ps and loads in fF.
+The Liberty views are written without the driving cell on the inputs,
+which would otherwise be counted into every arc.
+
+The views in build/handoff today come from the trial build (T). Those
+delivered must come from the ``make handoff`` that follows the final
+``make signoff``.
+
+8 Memories
+==========
+
+The 25 SRAM macros are the kit's abstract views, whose Liberty has one
+typical corner. The same view stands in the SS, TT and FF runs, with a
+derate of 10% instead of 5% on its delays. Every timing figure near a
+macro, and every power and drop figure, is therefore an estimate. The
+GDS holds no layout for the macros, which must be replaced by the
+foundry's memories at the chip level.
+
+9 What was run
+==============
+
+The trial build ran the layout of both levels from RTL to GDS,
+``make handoff``, the clock report and the test program's checks
+(runs/test_results.rst). It did not run the sign-off command, so no
+figure of this document from the trial build is signed off. The drop
+figures come from the sign-off runs named in section 5.2. No chip-level
+check was run: no chip timing with these views, no chip DRC or LVS over
+the block's GDS, and no drop analysis with a real bump array.
