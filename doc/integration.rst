@@ -101,6 +101,7 @@ scripts/integration_figures.py from the hand-off LEF (T).
    west   tms                    input      M4     208.284    208.284
    west   trst_n                 input      M4     208.428    208.428
    west   tck                    input      M4     208.572    208.572
+   =====  =====================  =========  =====  =========  =======
 
 The south edge has no pins. The west and east pins stay within the
 band's height, because the lanes below it block M1 to M6.
@@ -200,16 +201,16 @@ delay of zero is assumed for hold.
 
 .. table:: Chip's share of the period at each interface
 
-   ==============  ==========  ==================  ==================
+   ==============  ==========  ==================  ===================
    Interface       Clock       Input delay (chip)  Output delay (chip)
-   ==============  ==========  ==================  ==================
+   ==============  ==========  ==================  ===================
    s_rows_*        clk         364 ps              409 ps
    m_results_*     clk         364 ps              409 ps
    s_axil_*        lite_clk    909 ps              909 ps
    tms, tdi        tck         10 ns               --
    tdo             tck (fall)  --                  10 ns
-   scan_*          clk         shift mode only, 364 ps in and 409 ps out at 10 ns
-   ==============  ==========  ==================  ==================
+   scan_*          clk         364 ps, shift only  409 ps, shift only
+   ==============  ==========  ==================  ===================
 
 The driving cell assumed at every input is BUFx4_ASAP7_75t_R, and the
 load at every output 4 fF.
