@@ -107,11 +107,17 @@ The expected records are listed below.
    mbist_midpass             none                              --
    ========================  ================================  ===============
 
-In the trial build the first run (``test=mbist``) had not ended after
-more than 40 minutes on one thread from a random register start.
-**No netlist MBIST
-figure of this build is recorded. It is open, and must be taken on the
-final build.** The last sign-off's gate-level runs, on the same RTL and
+In the trial build, ``test=mbist`` ran on one thread from a random
+register start. Its first MBIST run reached DONE after about 44 minutes
+of simulation::
+
+   key-store fault: DONE seen 4818 cycles after the enable update
+
+Ten minutes later its first readout had not yet been printed, and the
+record was closed with the run still going. **The records of the 25
+macros, the two other fault runs and ``test=mbist_midpass`` are open on
+this build, and must be taken on the final build**, which needs a few
+hours on one thread. The last sign-off's gate-level runs, on the same RTL and
 a layout built at 8 threads, read DONE 4,818 cycles after the enable
 update in all three runs and passed every record check
 (runs/signoff_aggregator.rst, top_r8).
@@ -122,4 +128,4 @@ update in all three runs and passed every record check
 Both simulations run with zero-delay cells and a 50 ps delay on flop and
 latch outputs, so shift and MBIST timing are not checked here. Sign-off
 times the shift and mbist modes. The readout was not seen to fail on a
-bad input, because no netlist run ended.
+bad input, because no netlist run had ended.
