@@ -29,6 +29,7 @@
     "plusargs": [
       "+test=workload",
       "+test=orders",
+      "+test=levels",
       "+test=capacity",
       "+test=collisions",
       "+test=pairs",

@@ -23,6 +23,7 @@
     "plusargs": [
       "+test=workload",
       "+test=orders",
+      "+test=levels",
       "+test=capacity",
       "+test=collisions",
       "+test=pairs",

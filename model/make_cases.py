@@ -553,6 +553,49 @@ def case_mbist_midpass():
     return case
 
 
+def lane_orders(results):
+    """Placed groups of each lane in the order of its final pass."""
+    orders = {}
+    for beats in results:
+        if beats[0].status != model.STATUS_UNPLACED:
+            orders.setdefault(beats[0].lane, []).append(beats[0].group)
+    return orders
+
+
+def case_levels():
+    rng = random.Random(1101)
+    case = Case("levels")
+    simple_limit = 2 * model.SORTER_WIDTH
+    ids = distinct_groups(rng, 64)
+
+    # Plan order of a trial batch. Its sizes are small enough that no lane
+    # refuses a group, so the placement holds for the sizes given below.
+    trial = copy.deepcopy(case.block)
+    rows = [row for group in ids for row in rows_for(group, 2, rng)]
+    for beat in both_passes(random_pass(rows, rng, False), rng):
+        results = trial.accept(beat)
+
+    # Small and large groups alternate in every lane. Each large group has
+    # three or four blocks, so it takes one merge level.
+    small_sizes = (2, 9, simple_limit)
+    large_sizes = (simple_limit + 1, 3 * model.SORTER_WIDTH, 4 * model.SORTER_WIDTH)
+    sizes = {}
+    for order in lane_orders(results).values():
+        for position, group in enumerate(order):
+            choices = large_sizes if position % 2 else small_sizes
+            sizes[group] = choices[position // 2 % len(choices)]
+    rows = [row for group in ids for row in rows_for(group, sizes[group], rng)]
+    results = case.add(Batch(both_passes(random_pass(rows, rng, False), rng)))
+
+    assert set(statuses(results).values()) == {model.STATUS_OK}
+    for lane, order in lane_orders(results).items():
+        behind_small = [second for first, second in zip(order, order[1:])
+                        if sizes[first] <= simple_limit < sizes[second]]
+        assert len(behind_small) >= 4, lane
+    assert sorted(lane_orders(results)) == list(range(model.LANES))
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "orders": case_orders,
@@ -564,6 +607,7 @@ CASES = {
     "registers": case_registers,
     "resets": case_resets,
     "mbist_midpass": case_mbist_midpass,
+    "levels": case_levels,
 }
 
 

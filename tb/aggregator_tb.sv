@@ -22,6 +22,7 @@ module aggregator_tb;
   localparam int  MaxErrors    = 20;
   localparam int  BatchLimit   = 5400;
   localparam int  MbistLimit   = 20000;
+  localparam int  LevelsLimit  = 2000;
   localparam int  MbistBits    = 227;
   localparam real DriveSkew    = 0.1;
   localparam real TckHalf      = 10.0;
@@ -1069,6 +1070,18 @@ module aggregator_tb;
   endtask
 
   // ------------------------------------------------------------
+  // Test: levels
+  // ------------------------------------------------------------
+  // A large group that runs more merge levels than it needs still gives
+  // the right keys, so only the batch time shows the extra levels.
+  task automatic test_levels();
+    run_plain_case("levels", 0, 100, 20000);
+    $display("FIGURE levels_batch_cycles %0d", batch_cycles(0));
+    check(batch_cycles(0) <= LevelsLimit,
+          $sformatf("batch of large groups behind small ones took %0d cycles, limit %0d", batch_cycles(0), LevelsLimit));
+  endtask
+
+  // ------------------------------------------------------------
   // Test: registers
   // ------------------------------------------------------------
   task automatic send_protocol_beat();
@@ -1566,6 +1579,7 @@ module aggregator_tb;
     case (test_name)
       "workload":      test_workload();
       "orders":        test_orders();
+      "levels":        test_levels();
       "registers":     test_registers();
       "resets":        test_resets();
       "mbist":         test_mbist();
