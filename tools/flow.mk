@@ -37,6 +37,10 @@ export POST_DETAIL_PLACE_TCL = $(TOOLS_DIR)/hooks/failing_paths.tcl
 EQUIVALENCE_SCRIPT = bash $(TOOLS_DIR)/equiv.sh
 EQUIV_VERSION      = eqcheck --version
 
+# tools/mutant_equiv.sh compares the RTL with a copy that holds one
+# surviving mutant, from the end of reset.
+MUTANT_EQUIV_SCRIPT = bash $(TOOLS_DIR)/mutant_equiv.sh
+
 # --------------------------------------------------------------
 # Simulation
 # --------------------------------------------------------------
