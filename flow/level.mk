@@ -205,3 +205,18 @@ equiv:
 	TOP=$(DESIGN_NAME) RTL_FILES="$(SYNTH_FILES)" LIBS="$(SLOW_LIB_FILES)" NETLIST=$(BUILD_DIR)/checks/$(CHECK_STAGE).v \
 	  STAGES=$(SYNTH_DIR)/stages WORK=$(BUILD_DIR)/equiv CLOCKS="$(EQUIV_CLOCKS)" SCAN_ENABLE=$(SCAN_ENABLE_PORT) \
 	  SCAN_OUT=$(SCAN_PORT_OUT) $(EQUIVALENCE_SCRIPT)
+
+# --------------------------------------------------------------
+# Surviving mutants against the RTL
+# --------------------------------------------------------------
+# MUTANTS names mutants of the lane known to the equivalence script
+# (LEVEL=lane). Each runs alone, and the target fails on the first that
+# is not proved equal.
+MUTANTS ?= match48 match30 match6 store3
+
+.PHONY: mutant-equiv
+mutant-equiv:
+	for mutant in $(MUTANTS); do \
+	  MUTANT=$$mutant TOP=$(DESIGN_NAME) RTL_FILES="$(SYNTH_FILES)" LIBS="$(SLOW_LIB_FILES)" \
+	    WORK=$(BUILD_DIR)/mutant_equiv CLOCK=clk RESET=rst_n $(MUTANT_EQUIV_SCRIPT) || exit 1; \
+	done
