@@ -132,6 +132,9 @@ design-review findings that the run covers.
    capacity        260 groups (the 65th offer of each lane is UNPLACED); 511 and 513 rows    R6, R10
                    in slot 0 of one lane and then exactly 512 words; 1,024 rows with merge
                    space filling a lane and two more rows moving on
+   levels          64 groups in one batch, small and large in turn in every lane's plan      --
+                   order, so that each lane has at least four large groups of 17 to 32
+                   keys right behind a small one; no gaps and no back-pressure; batch time
    collisions      256 random IDs from two seeds; IDs 0x0005, 0x0105 and 0x0205; 200         R2
                    IDs with one primary set, filling it, the second sets and the overflow
                    store, and losing the rest (COUNTER_FULL); the next batch clean
@@ -197,6 +200,7 @@ counts are clk cycles between the two port events named.
    merge_start_ns            workload       16 cycles after the long batch's pass-two tlast                     --
    merge_end_ns              workload       the earliest of the four lanes' last result beats of that batch     --
    order_NAME_cycles         orders         as batch_cycles, for each order                                     5,400
+   levels_batch_cycles       levels         as batch_cycles, for the run's one batch                            2,000
    mbist_cycles              mbist          Update-DR of the MBIST enable to the first Capture-DR that sees     20,000
                                             DONE, polled every 110 cycles or so
    ========================  =============  ==================================================================  =========
@@ -206,7 +210,140 @@ pass of the long batch. Its groups need three merge passes each and give
 only 256 result beats, so the four lanes merge without waiting for the
 result port.
 
-5 Not checked
+5 Surviving mutants
+===================
+
+The mutant checks of ``make signoff`` at commit ``7773010`` left the
+survivors below. The lane's mutants are applied in ``u_lane0`` of the top
+bench, and the top's in the one instance that the draw names. Each line
+was read against the mutation that the sign-off report gives for it.
+
+.. table:: Surviving mutants and their outcome
+
+   ==================  ==========  ========================================================  =====================
+   Line                Instance    Mutant                                                    Outcome
+   ==================  ==========  ========================================================  =====================
+   final_pass.sv 1585  u_lane0     the BACK_DRAIN arm of ``runs`` matches BACK_IDLE, so a    killed by ``levels``
+                                   large group gets its run count only where it reaches
+                                   the head with the engine idle
+   final_pass.sv 1669  u_lane3     the BACK_LEVEL_END arm of ``final_keys_b`` matches every  no port (argued)
+                                   other state instead
+   merge_unit.sv 251   u_lane1,    ``idle`` leaves out ``pending``                           no port (argued)
+                       u_lane2
+   lane.sv 402         u_lane3     ``lane_idle`` rises without waiting for ``final_busy``    no port (argued)
+                                   to fall
+   top_mbist.sv 76     u_mbist     the MBIST write enable of counter bank 2 held at 1        no port (argued)
+   group_match.sv 78   u_lane0     entries 48, 30 and 6 lose the reset term of their         not proved
+                                   clock-gate enable
+   sram_256x64.sv 28   u_lane0     the request of key-store macro 3 held at 1 outside MBIST  macro pins only
+   ==================  ==========  ========================================================  =====================
+
+5.1 Large group behind a small one
+----------------------------------
+
+A large group that follows a small one in its lane's plan order reaches
+the head while the small group's merge still holds the engine. Under the
+mutant its run count is then never loaded, and keeps the value of the
+previous plan, which is at most 2. The group's level count becomes 0,
+the three-bit level counter wraps, and the group runs eight merge levels
+in place of one or two. The extra levels copy runs that are already
+sorted, and the final merge reads every key as its second run, so every
+result is right and only the lane's time grows. No earlier case had a
+large group right behind a small one in lane 0.
+
+The ``levels`` run places small and large groups in turn in every lane.
+Its generator takes the plan order from the reference model and asserts
+that each lane holds at least four large groups right behind small ones,
+so the case keeps its aim if the counter's list order changes. The run
+fails when its batch takes more than 2,000 cycles, which is 13% above the
+RTL's time. The mutant was written by hand into a scratch copy of the
+RTL, in ``u_lane0`` alone, and both runs below were sign-off lock,
+design and bench checks of the top.
+
+.. table:: Runs of the levels case
+
+   ===================  ================================  ===================  ==========================
+   Run                  RTL                               levels_batch_cycles  Bench
+   ===================  ================================  ===================  ==========================
+   mut-final1585-lane0  mutant in u_lane0, scratch copy   2,510                ``levels`` fails, 11 pass
+   levels-final         commit ``6ee9ff9``                1,769                all 12 runs pass
+   ===================  ================================  ===================  ==========================
+
+5.2 Mutants that no port shows
+------------------------------
+
+The four mutants below change no port in any cycle, for the reasons
+given. They are argued from the RTL and were not proved, because a
+proof at the top would take four lanes and 25 macros.
+
+* final_pass.sv line 1669. ``final_keys_b`` is read only in BACK_FINAL.
+  The mutant loads it in any state but BACK_LEVEL_END while the engine
+  is idle. Every level starts in BACK_LEVEL with the engine idle (it is
+  entered from BACK_BLOCKS once the writer is done, or from
+  BACK_LEVEL_END on an idle engine), and neither ``run_keys`` nor the head
+  changes again before the last BACK_LEVEL_END, so BACK_FINAL reads the
+  same value.
+* merge_unit.sv line 251. ``pending`` without ``active`` lasts one cycle,
+  the one after an idle unit takes a job. Every job of the main unit is
+  given with an info push (small and final merges) or with a walker load
+  of at least one word (level merges), and either holds ``engine_idle``
+  low in that cycle. ``idle`` drives nothing else.
+* lane.sv line 402. ``final_ended`` is set one cycle after
+  ``final_done``, when ``final_busy`` has already fallen, and is cleared
+  by ``plan_clear``, which every plan sends before its loads and so
+  before ``plan_final`` sets ``final_busy`` again. ``lane_idle`` falls
+  only at a plan load, and rises again in both designs before
+  ``plan_final`` if ``final_ended`` is high, so ``final_busy`` is never
+  the term that decides.
+* top_mbist.sv line 76. At every read the held enable writes the word
+  that the read expects, because the engine drives the expected pattern
+  as write data, and in the idle cycles at both ends of a run it writes
+  zero to word 0. A read of a word being written returns the old word,
+  and the next access to every word read is a write, so no record
+  changes. The counter keeps its valid bits in flops and never reads a
+  bank's contents left by MBIST. The mutant shows only at the macro pins,
+  where a read and a write of one word meet in every read cycle of the
+  run.
+
+What would expose them: the first three are redundant terms, which only
+a change of the surrounding control would make visible. The fourth
+would be caught by an assertion in ``top_mbist`` that a bank write
+enable is high only with a write operation, or by a register-file model
+that returns an unknown word for a read of a word written in the same
+cycle, if the counter's forwarding hides every such read in functional
+operation. Neither has been tried.
+
+5.3 Equivalence of the lane's two
+---------------------------------
+
+The clock-gate reset terms and the held macro request were compared
+with the RTL by the equivalence checker (``make -f flow/level.mk
+LEVEL=lane mutant-equiv``), from the end of a reset of four cycles, with
+test_mode and scan_enable held at 0, at the lane's ports and at its
+macro pins. Neither was proved equal, so both stay listed as weaknesses.
+The table gives each result and what would expose the mutant.
+
+.. table:: Equivalence of the lane's mutants with the RTL
+
+   ==================  ====================================  ==================================================
+   Mutant              Result                                What would expose it
+   ==================  ====================================  ==================================================
+   group_match.sv 78,  no answer within the budget of        The entry's group ID is no longer reset. It is
+   entry 48            600 s; entries 30 and 6 not run       compared only while the entry's valid bit is
+                                                             set, and the final pass reads the IDs of loaded
+                                                             entries only, so no port shows it. A four-state
+                                                             simulation that requires every register of
+                                                             group_match to be known after reset would.
+   sram_256x64.sv 28,  not equal: the enable pin of macro 3  Outside MBIST the wrapper enables macro 3 in
+   macro 3             differs in the sixth cycle after      every cycle, a read at whatever address the
+                       reset                                 owner drives. The lane takes read data only two
+                                                             cycles after its own request, so no port
+                                                             changes, and the cost is read power. An
+                                                             assertion that the macro enable follows an
+                                                             owner's request would expose it.
+   ==================  ====================================  ==================================================
+
+6 Not checked
 =============
 
 The bench cannot see the following, or does not try:
@@ -230,7 +367,7 @@ The bench cannot see the following, or does not try:
   key-store macro and checks the other 24 records to pass, and the other
   faults every macro at one word.
 
-6 Open items
+7 Open items
 ============
 
 A run that fails on the RTL stays in the bench unchanged and is listed in
