@@ -269,6 +269,12 @@ design and bench checks of the top.
    levels-final         commit ``6ee9ff9``                1,769                all 12 runs pass
    ===================  ================================  ===================  ==========================
 
+The lane's sign-off mutant check, rerun on commit ``6ee9ff9`` (run
+lane-mutants), confirms the kill: the mutant of line 1585 is now caught by
+the ``levels`` run, and the lane catches 29 of 30 mutants in the draw over
+all modules and 17 of 20 in control logic. The survivors are the four of
+section 5.3.
+
 5.2 Mutants that no port shows
 ------------------------------
 
