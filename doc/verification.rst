@@ -383,3 +383,9 @@ orders run and judged by sign-off as a goal, not as a bench failure, so
 that the known miss of the adversarial order (R12) leaves coverage and
 mutants measurable on every run. It stands in signoff/pending under
 goals.
+
+The ``levels`` run is the twelfth, the most that the sign-off bench check
+takes, so a further run must join an existing one. With it the runs took
+41 s together in the bench checks of runs levels-final and
+mut-final1585-lane0, against the aim of 40 s that keeps the gate-level and
+mutant checks short. The levels run itself takes about half a second.
