@@ -385,7 +385,8 @@ mutants measurable on every run. It stands in signoff/pending under
 goals.
 
 The ``levels`` run is the twelfth, the most that the sign-off bench check
-takes, so a further run must join an existing one. With it the runs took
-41 s together in the bench checks of runs levels-final and
-mut-final1585-lane0, against the aim of 40 s that keeps the gate-level and
-mutant checks short. The levels run itself takes about half a second.
+takes, so a further run must join an existing one. The runs together
+sit near the aim of 40 s that keeps the gate-level and mutant checks
+short: sign-off counted 41 s in run mut-final1585-lane0 and raised no
+note in run levels-final, on a shared machine. The levels run itself
+takes about half a second.
