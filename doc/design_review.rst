@@ -33,7 +33,7 @@ top-level testbench.
    * - R2
      - With 256 random IDs about 26 groups find their set full, and IDs 0x0005, 0x0105 and 0x0205 collide under an identity hash.
      - high
-     - Hashed set and tag, two ways a word, a second-choice set in another bank, a 32-entry overflow store, and a status for a group still left without a place.
+     - Hashed bucket and tag, six ways a bucket in two macros of each beat slot, a 48-entry overflow store shared by the slots, and a status for a row still left without a place.
      - test=collisions
    * - R3
      - A beat with two rows of one group makes two requests to one bank, so clustered 16-row groups run pass one at half rate.
@@ -83,8 +83,8 @@ top-level testbench.
    * - R12
      - Every beat pairs two groups of one counter bank, so pass one runs at half rate and the batch takes about 7,300 cycles.
      - high
-     - None yet; listed as open. The order is legal, and a bank's register file takes one read a cycle, so no queue depth helps. Counter banks of their own for each beat slot would take any order at full rate, but the slot then replaces h[1] as a position bit: the tag needs nine bits, and a way with its count, continue bit and second-set bit needs 22. Two ways a word give each slot's table 256 ways for up to 256 groups, which its sets and the 32-entry overflow store cannot hold; three ways do not fit 64 bits. A candidate is three 19-bit ways a word with an 8-bit count, a group moving to the overflow store past 256 rows in a slot (at most 7 groups a slot), and a read-out that joins each group's two counts; the reference model's counter must follow it. Two other structures were worked through and also do not serve. Mirroring each bank in a second macro doubles the reads but also the writes, which each macro takes one a cycle, and halves the ways. Splitting each way by slot, with n0 in one macro and n1 in another at the same place and the tags in flops, keeps 512 ways, but 4,096 tag flops with their write enables and set selects come to an estimated 12,000 cells, which would take the top from 41,826 past its limit of 48,000.
-     - test=orders (listed as a miss)
+     - Each beat slot counts in two banks of its own, so the rows of a beat never meet in one macro. A word holds three 21-bit ways of tag and count, with the valid and continue bits in flops, which gives each slot 64 buckets of six ways. The slots share a 48-entry overflow store, a group split between a way and an entry is merged at the plan start, and the read-out joins each group's two counts. Pass one then never stalls, and the plan phase grows to about 136 cycles for random IDs.
+     - test=orders (adversarial, fill and same_set orders)
    * - R13
      - A reset of one clock domain that is asserted just before that domain's clock edge changes flops inside their setup window, while the other domain samples them.
      - high

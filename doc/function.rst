@@ -25,31 +25,113 @@ current batch has ended.
 
 Every row present in pass one is counted for its group, separately for
 each beat slot: ``n0`` rows in slot 0 and ``n1`` rows in slot 1. The
-counts saturate at 2047. A group is continuing when any of its pass-one
-rows has the continue bit set.
+counts saturate at 2047. A group is continuing when any of its counted
+pass-one rows has the continue bit set.
 
 2.1 Counter organisation
 ------------------------
 
-The counter has four banks of 64 words, each word with two ways. A way
-holds an 8-bit tag, ``n0``, ``n1``, the continue bit and a bit that says
-whether it is the group's second-choice set. Valid bits are in flops.
+Each beat slot counts its own rows in a table of its own. A slot's
+table has 64 buckets of six ways, three in each of its two register
+files, and the two slots share a 48-entry overflow store. The banks are
+numbered as in the table below, which is also their MBIST order.
+
+.. table:: Counter banks
+
+   ======  ======  =======================
+   Bank    Slot    Macro within the slot
+   ======  ======  =======================
+   0       0       0
+   1       0       1
+   2       1       0
+   3       1       1
+   ======  ======  =======================
 
 For group ``g`` the hash is ``h = {g[15:8], g[7:0] ^ g[15:8]}``. The
-primary set is bank ``h[1:0]``, word ``h[7:2]``. The second-choice set is
-bank ``h[1:0] ^ 2``, word ``h[7:2] ^ h[13:8]``. The tag is ``h[15:8]``.
-Both maps can be inverted, so the group ID is rebuilt from the place and
-the tag.
+bucket is ``b = h[5:0]`` and the tag is ``t = h[15:6]``. The primary
+macro is ``t[0]`` and the other macro of the slot is the second choice,
+at the same bucket. The hash can be inverted, so the group ID is
+rebuilt from the bucket and the tag. A group's bucket is the same in
+both slots.
 
 Rows are taken in arrival order, slot 0 before slot 1 within a beat. A
-group is counted where it is found, in its primary set, its second set or
-the overflow store. A new group takes the first free way of its primary
-set (way 0 first), else of its second set, else the first free entry of
-the 32-entry overflow store, else it is lost. A lost group's rows are
-counted in DROPPED_ROWS and set STATUS.COUNTER_FULL, and it has no result
-beats. Two rows of one group in one beat make a single request that adds
-to both counts. The hardware gives exactly the placement of this
+row of group ``g`` in slot ``s`` is counted in the first of these
+places that applies:
+
+1. the valid way of slot ``s`` in bucket ``b`` whose tag is ``t``;
+2. the overflow entry of ``g``, in its count for slot ``s``;
+3. a new way of slot ``s`` in bucket ``b``, the first free way (way 0
+   first) of the primary macro, else of the other macro;
+4. a new overflow entry, the lowest free one.
+
+A row that finds none of these is lost. It is counted in DROPPED_ROWS
+and sets STATUS.COUNTER_FULL.
+
+Two rows of one group in a beat are one row in each slot. When neither
+has a place yet and both need an overflow entry, the slot-0 row takes
+the entry and the slot-1 row is counted in it. When the two rows of a
+beat are of different groups and both take new entries, slot 0 takes
+the lower one. The hardware gives exactly the placement of this
 sequential rule.
+
+2.2 Merged counts
+-----------------
+
+When pass one has ended, every overflow entry whose count for one slot
+is zero takes over its group's way in that slot, if the group has one.
+The way's count and continue bit move into the entry and the way is
+freed. After this step each group is held either in one entry or in at
+most one way of each slot, and its counts are those of section 2. A
+group that has a way in only one slot has a count of zero in the other.
+
+2.3 Capacity
+------------
+
+Ways and entries are never freed during pass one. A slot's table
+therefore holds, in each bucket, the first six groups to arrive in that
+slot that had no overflow entry at their arrival. The overflow store
+holds the other groups in the order in which a first row of each found
+no way, over both slots.
+
+A group takes an entry only when it arrives in a slot as the seventh or
+later group of its bucket in that slot. No row is lost in a batch in
+which at most 48 groups do so, counting a group that does so in both
+slots once. In particular no row is lost when no bucket of either slot
+has more than six groups. Rows are lost when more than 48 groups arrive
+as the seventh or later group of their bucket in a slot, for example
+64 groups of one bucket in slot 0.
+
+A group loses either all or none of its rows in a slot, because a slot
+that has no place for its first row has none for the later ones.
+
+* A group that loses its rows in one slot and keeps a count in the
+  other is planned with a count of zero for the slot it lost. In pass
+  two its rows in that slot exceed that count, so its lane drops them
+  and the group ends with MISMATCH (section 7). Its continue bit is
+  taken from the rows that were counted.
+* A group that keeps no count in either slot has no result beats,
+  because its ID is not kept. In pass two no lane claims its rows
+  (section 7).
+
+With 256 distinct random group IDs of 16 rows each, sent in random
+order, a batch needs 20.4 overflow entries on average. The figures come
+from the reference model's counter over 10,000 such batches (Python
+seeds 0 to 9,999, IDs drawn without repeats, rows shuffled and packed
+two a beat). The store is sized from them.
+
+.. table:: Overflow entries needed by 10,000 random batches
+
+   ====================  ==========
+   Entries needed        Batches
+   ====================  ==========
+   more than 32          380
+   more than 40          26
+   more than 48          1
+   largest               50
+   ====================  ==========
+
+With 48 entries one batch in 10,000 loses rows (8 rows of two groups).
+A 32-entry store would lose rows in 3.8% of these batches.
 
 3 Plan: capacity rule
 =====================
@@ -78,10 +160,20 @@ side 0.
 ----------------------
 
 Carried groups are planned first, in carry-table order, each into the
-lane that holds its carried keys. The other groups follow in the order of
-their counter entries: bank, word and way, then the overflow store in
-entry order. A carried group that also has a counter entry is taken with
-its carried entry and skipped in this list.
+lane that holds its carried keys. A carried group that also has a
+counter entry is taken with its counts and skipped in the list below.
+
+The other groups follow in the order of the counter's list, which is
+read after the merge of section 2.2:
+
+1. buckets 0 to 63 in order;
+2. within a bucket, first the ways of slot 0 in the order bank 0 ways
+   0 to 2, then bank 1 ways 0 to 2. Each is joined with the slot-1 way
+   of the same tag in that bucket, which gives its ``n1``, else ``n1``
+   is 0;
+3. then the slot-1 ways of that bucket whose tag has no slot-0 way,
+   bank 2 ways 0 to 2, then bank 3 ways 0 to 2, with ``n0`` of 0;
+4. after bucket 63, the overflow entries in entry order.
 
 The ``i``-th group of the list (from 0) is offered to lane ``i mod 4``. A
 group that its lane refuses is offered to the next lane, ``+1 mod 4``, in
@@ -192,9 +284,11 @@ then has no side-0 word for it.
 A pass-two row whose group no lane holds is dropped, counted in
 DROPPED_ROWS and sets STATUS.MISMATCH. This includes the rows of an
 UNPLACED group that is not carried, whose passes may well match, and the
-rows of a group lost in pass one. The rows of a refused carried group are
-claimed by its lane and dropped there without being counted. A side of a group that receives more rows than its count
-drops the extra rows. A group with any side that received more or fewer
+rows of a group that kept no count in pass one. The rows of a refused carried group are
+claimed by its lane and dropped there without being counted. A side of
+a group that receives more rows than its count drops the extra rows
+without counting them, which includes the rows of a slot that the group
+lost in pass one. A group with any side that received more or fewer
 rows than its count gives MISMATCH.
 
 8 Batch time

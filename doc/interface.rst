@@ -104,10 +104,8 @@ is accepted and ignored, and a tlast on such a beat still ends the pass.
 2.1 Flow control
 ----------------
 
-* In pass one, tready is low while a counter queue is full. Rows whose
-  groups spread over the counter banks keep two rows a cycle. An order
-  in which every beat pairs two groups of one counter bank runs at half
-  rate, and its batch misses the batch time of the function datasheet.
+* In pass one, tready is high in every cycle, whatever the order of the
+  rows and their groups. Each beat slot is counted in banks of its own.
 * Between the end of pass one and the end of the plan phase of that
   batch, tready is low for beats of pass two.
 * In pass two, tready is high from the cycle after the plan phase ends
@@ -168,11 +166,22 @@ sticky bit of the same name in STATUS.
    3     MISMATCH        pass two gave a side of the group more or fewer rows than pass one  zero
    ====  ==============  ==================================================================  ================
 
-A group that finds no counter entry in pass one has no result beats,
-because its ID is not kept. Its rows are counted in DROPPED_ROWS and it
-sets STATUS.COUNTER_FULL. In pass two no lane claims its rows, so they
-are counted in DROPPED_ROWS a second time and set STATUS.MISMATCH. A row in pass two that no lane claims is counted
-in DROPPED_ROWS and sets STATUS.MISMATCH.
+The counter keeps the rows of each beat slot apart, and a row that finds
+no place in its slot is counted in DROPPED_ROWS and sets
+STATUS.COUNTER_FULL. The function datasheet, section 2.3, gives the
+batches in which this can happen.
+
+* A group that lost its rows in one slot and kept a count in the other
+  is planned with a count of zero for the lost slot. In pass two its lane
+  drops the rows of that slot without counting them, and the group ends
+  with MISMATCH and zero data.
+* A group that kept no count in either slot has no result beats,
+  because its ID is not kept. In pass two no lane claims its rows, so
+  they are counted in DROPPED_ROWS a second time and set
+  STATUS.MISMATCH.
+
+A row in pass two that no lane claims is counted in DROPPED_ROWS and
+sets STATUS.MISMATCH.
 
 4 Register interface
 ====================
@@ -286,7 +295,7 @@ record is FAIL, and bits 8 to 1 are the first failing word address
    ========  ======================================================
    Records   Macros
    ========  ======================================================
-   0 to 3    top hash counter banks 0 to 3 (fakeregfile_64x64)
+   0 to 3    top counter banks 0 to 3 (fakeregfile_64x64), slot 0 in 0 and 1
    4         top carry table (fakeram7_64x28)
    5 to 9    lane 0: key store macros 0 to 3, then its run table
    10 to 14  lane 1, in the same order

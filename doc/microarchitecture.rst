@@ -3,9 +3,9 @@
 .. Units, their boundaries and the lane partition ports
 .. ==============================================================
 
-=======================================
+========================================
 Percentile aggregator: microarchitecture
-=======================================
+========================================
 
 1 Hierarchy
 ===========
@@ -154,12 +154,12 @@ cycle on this path.
 The top units are joined by valid-qualified buses on clk. Each unit's
 ports are listed in its source. The main ones are:
 
-* row_ingress to hash_counter: ``count_valid``, ``count_ready``, two slots
-  of ``{present, group[15:0], continue}``, ``count_last`` on the beat that
-  ends pass one.
+* row_ingress to hash_counter: ``count_valid``, two slots of
+  ``{present, group[15:0], continue}``, ``count_last`` on the beat that
+  ends pass one. The counter takes a beat every cycle and has no ready.
 * hash_counter to lane_planner: a read-out stream of ``{group, n0, n1,
-  continue}`` entries, four a cycle at most, and ``counter_lost`` for the
-  DROPPED_ROWS and COUNTER_FULL accounting.
+  continue}`` entries in list order, four a cycle at most, and
+  ``counter_lost`` for the DROPPED_ROWS and COUNTER_FULL accounting.
 * lane_planner to each lane: the plan_* ports of section 2, through a
   relay and the lane's link (section 4.1), and to result_egress a queue
   of UNPLACED and CARRY_FULL group records.
@@ -574,106 +574,219 @@ than the one merge pass of 512 cycles in the plan.
 11 Counter
 ==========
 
-The pass-one counter (hash_counter) works on two bank pairs, banks 0 and
-2 in pair 0 and banks 1 and 3 in pair 1, because a group's primary and
-second sets always lie in one pair. Each pair keeps its requests in
-arrival order in its own queue and counts them in a four-stage
-pipeline of issue, macro read, merge and count. The pairs share only
-the overflow store.
+The pass-one counter (hash_counter) has a pipeline for each beat slot.
+Slot ``s`` owns banks ``2s`` and ``2s + 1``, so the two rows of a beat
+never meet in one macro and every row order is counted at two rows a
+cycle, with no queue and no stall. Pass one of 4,096 rows takes 2,048
+cycles and the pipeline's drain. The two slots share only the overflow
+store. The placement rule is the one of the function datasheet,
+section 2.
 
 11.1 Formats
 ------------
 
-A register file word holds two ways, way 0 in [31:0] and way 1 in
-[63:32]. Each way has the fields below. Valid bits and the spilled
-mark of each set are kept in flops beside the banks.
+Word ``b`` of a bank holds bucket ``b`` of that macro, as three ways.
 
-.. table:: Way in a register file word
+.. table:: Register file word
 
    ========  ==============  ==================================================
    Bits      Field           Description
    ========  ==============  ==================================================
-   7:0       tag             h[15:8] of the group's hash
-   18:8      n0              slot-0 rows
-   29:19     n1              slot-1 rows
-   30        continue        a row of the group had the continue bit set
-   31        second          the way lies in the group's second set
+   20:0      way 0           way format below
+   41:21     way 1           way format below
+   62:42     way 2           way format below
+   63        --              written 0
    ========  ==============  ==================================================
 
-A queue entry holds the hash of its group without h[0], which is the
-pair, and the increments of one request.
-
-.. table:: Queue entry
+.. table:: Way
 
    ========  ==============  ==================================================
    Bits      Field           Description
    ========  ==============  ==================================================
-   24:17     tag             h[15:8]
-   16:11     word            h[7:2], the primary word
-   10        bank            h[1], the primary bank within the pair
-   9         add0            the request adds a slot-0 row
-   8         add1            the request adds a slot-1 row
-   7         continue        continue bit of the request
-   6:0       order           arrival number of the request, modulo 128
+   9:0       tag             h[15:6] of the group's hash
+   20:10     count           rows of the group in the bank's slot
    ========  ==============  ==================================================
 
-The overflow store has 32 entries with a valid bit each. An entry holds
-the hash h[15:0] of its group and its counts in the format below.
+The valid bit and the continue bit of every way are flops beside the
+banks, 2 slots x 2 macros x 64 buckets x 3 ways = 768 ways and 1,536
+flops. The overflow store is kept in flops, 48 entries of the format
+below.
 
-.. table:: Overflow entry counts
+.. table:: Overflow entry
 
    ========  ==============  ==================================================
    Bits      Field           Description
    ========  ==============  ==================================================
-   10:0      n0              slot-0 rows
-   21:11     n1              slot-1 rows
-   22        continue        a row of the group had the continue bit set
+   0         valid           the entry is taken
+   16:1      group           group ID
+   27:17     n0              slot-0 rows
+   38:28     n1              slot-1 rows
+   39        continue        a counted row of the group had the continue bit set
    ========  ==============  ==================================================
 
-The planner names an entry by its place in the list. A counter way is
-``{0, bank[1:0], word[5:0], way}`` and an overflow entry is
-``{1, 0000, entry[4:0]}``.
+The planner names a list entry by the place that heads it, in 11 bits.
+A group read from the banks is headed by its slot-0 way, or by its
+slot-1 way when it has no slot-0 way, and is named ``{0, bank[1:0],
+bucket[5:0], way[1:0]}``. An overflow entry is ``{1, 0000,
+entry[5:0]}``.
 
-11.2 Queues and pipeline
-------------------------
+11.2 Pass-one pipeline
+----------------------
 
-Each queue holds 16 requests. The requests of a beat are written to
-their queues in the cycle in which the beat is taken, and the row port
-takes a beat while both queues have room for two. A request stays in
-its queue until its count is done, so that a flush can issue it again.
-Each cycle a pair issues its oldest request not yet issued, and the
-next one with it when both are narrow and read different banks. The
-two candidates are always one even and one odd entry of the queue.
+Each slot counts its rows in the four stages below. The two slots run
+in step, so both rows of a beat are in the same stage in the same cycle.
 
-A request is wide when its primary set has spilled, and every lookup is
-wide. A wide request reads its second set in the other bank of the pair
-as well, is matched against the overflow store in the read stage and
-issues alone. A narrow request of a new group that finds its primary
-set full marks the set spilled and is issued again, now wide, with
-every younger request of its pair. The mark reaches the queue entries
-of the set in the next cycle, which is the cycle in which the flushed
-requests are issued again. An overflow insert also flushes the younger
-requests, whose match was made before it.
+.. table:: Pass-one stages of a slot
+
+   ========  ==================================================================
+   Stage     Work
+   ========  ==================================================================
+   issue     hash of the group, read of bucket ``b`` in both macros of the slot
+   read      macro read, data two cycles after the issue
+   match     tags of the six ways compared under their valid bits, writes of
+             the two cycles before merged in, overflow store matched, place
+             chosen by the rule of the function datasheet
+   count     count incremented, way or entry written, valid bit set
+   ========  ==================================================================
 
 A register file write reaches the macro two cycles after its count, so
-the writes of the two cycles before are merged into the read data in
-the merge stage, and the write of the previous cycle is forwarded into
-the count stage. The match of a forwarded way is decided a cycle early
-from the tags of the two requests, so the loop from a count back to
-the next is two selects after the incrementers.
+the match stage merges the words written in the two cycles before into
+the read data, and the count stage forwards its own outcome to the row
+behind it. When the row in the count stage and the row behind it have
+the same bucket, the younger row takes the older one's way when the
+tags are equal, and otherwise leaves out the way that the older row has
+just taken when it chooses a free way. The match of the two rows is
+decided a cycle early from their tags, so the loop from one count to
+the next is two selects after the incrementer. A count write masks the
+21 bits of its way.
 
-The overflow store has one port for counts. Pair 1 issues its request
-again when both pairs need the port in one cycle. Entries are given in
-arrival order over both pairs, so a request that would take an entry
-is issued again while the other pair's oldest request, seen a cycle
-late, is older by its order field.
+The two slots meet only in the overflow store, and the rows of a beat
+are placed as if slot 0 came first:
 
-11.3 List summary
+* A slot-1 row whose group has just been given an entry by the slot-0
+  row of the same beat is counted in that entry, and the entry starts
+  with both counts at one.
+* When both rows of a beat take new entries for two groups, slot 0 takes
+  the lower entry and slot 1 the next.
+* A row in the match stage sees every entry given by the rows ahead of
+  it, including those of the beat in the count stage, which are
+  forwarded.
+
+The store's ports in pass one are listed below. Entries are never freed
+in pass one, so the lowest free entry is a fill pointer.
+
+.. table:: Overflow store ports
+
+   ======================  ================================================
+   Port                    Use
+   ======================  ================================================
+   2 matches               one a slot, by group ID, in the match stage
+   2 count writes          one a slot, each to its own count field
+   2 inserts               the fill pointer and the entry after it
+   1 merge port            plan phase, one entry a cycle (section 11.3)
+   4 list reads            plan phase, four entries a cycle (section 11.5)
+   ======================  ================================================
+
+A row that finds no place is counted in ``counter_lost``. Once a group
+has lost a row in a slot, it loses every later row of that slot,
+because nothing is freed in pass one.
+
+11.3 Merge of split groups
+--------------------------
+
+A group can have a way in one slot and an overflow entry that the other
+slot made. The plan phase starts by merging them, before the carried
+lookups. Each valid entry is visited in entry order, one a cycle. The
+entry reads bucket ``b`` of its group in the pair of the slot whose
+count in the entry is zero. A way of that slot with the group's tag
+moves its count and continue bit into the entry, and its valid bit is
+cleared. The slot that made the entry always has a count of at least
+one, so at most one count is zero. An entry with no zero count is
+visited and left as it is. The entries hold distinct groups, so
+successive visits touch distinct ways and the visits are pipelined.
+
+11.4 Carried lookup
+-------------------
+
+The planner looks up each carried group by its ID. The lookup reads
+bucket ``b`` in all four banks and matches the overflow store, and
+returns found, n0, n1 and the continue bit. A found group is settled
+at once (section 11.5), so the list passes it by.
+
+11.5 Read-out and join
+----------------------
+
+The read-out gives the list of the function datasheet, section 3.1, in
+list order, at most four entries a cycle. It reads one bucket a cycle
+from all four banks. The join compares the tag of each valid slot-0
+way with the tags of the six slot-1 ways of the bucket, which is 36
+compares of 10 bits. Each slot-0 way gives an entry with the count of
+its partner as ``n1``, and each slot-1 way without a partner gives an
+entry with ``n0`` of 0. A bucket of ``k`` entries takes ``ceil(k / 4)``
+cycles. Buckets with no valid way in either slot are passed over by
+their valid bits, and a bucket of more than four entries holds the
+bucket behind it. The overflow entries follow bucket 63, four a cycle.
+
+The ``i``-th entry is offered to lane ``i mod 4``, and the four entries
+of a cycle are consecutive, so they go to four different lanes. The
+list is read again in each later round of the planner. An entry keeps
+its index in every round, so a settled entry keeps its place in the
+list and is only passed by. A settle writes a zero count into the way
+that heads the entry, through its bank's write port, which is free in
+the plan phase, or zero counts into the overflow entry. A way in use
+always has a count of at least one and an entry in use at least one
+count that is not zero, so a zero marks it settled. The partner way of
+a settled slot-0 way keeps its tag, so the join is the same in every
+round.
+
+11.6 List summary
 -----------------
 
-The planner's fast check takes the maxima of n0, n1 and n0 + n1 over
-the entries. A count grows by at most one a request and n0 + n1 by at
-most two, so each maximum steps up when a count written to a bank or
-to the overflow store passes it, which an equal compare finds. Entries
-taken by carried groups stay in the maxima, which only makes the check
-stricter.
+The planner's fast check takes its figures from the summary below, which
+the counter keeps during pass one.
+
+.. table:: List summary
+
+   ==================  ============================================================
+   Figure              Value
+   ==================  ============================================================
+   list_max_count0     largest n0 over the slot-0 ways and the overflow entries
+   list_max_count1     largest n1 over the slot-1 ways and the overflow entries
+   list_max_rows       list_max_count0 + list_max_count1
+   list_size           ways taken in both slots plus entries taken, less the ways
+                       moved in the merge
+   ==================  ============================================================
+
+A count grows by one a row, so each maximum steps up when a count
+written passes it, which an equal compare finds. The merge moves counts
+without changing them, and settled entries stay in the maxima. The sum
+of the two maxima and list_size are upper bounds, which only make the
+check stricter. list_size counts a group with a way in each slot twice,
+so a batch of more than 128 such groups fails the fast check and is
+planned in list order. The read-out gives both orders at the same rate.
+
+11.7 Plan-phase length
+----------------------
+
+The plan phase of a batch without carried groups is the merge, the
+read-out and the planner's latency. The reference model's counter gives
+the first two for 10,000 batches of 256 random groups of 16 rows, the
+batches of the function datasheet, section 2.3. The latency is that of
+the present planner, so the total is an estimate.
+
+.. table:: Plan phase for 256 random groups
+
+   ======================================  ==========  ==========
+   Part                                    Mean        Largest
+   ======================================  ==========  ==========
+   merge, one cycle a valid entry          20.4        50
+   buckets, ``ceil(k / 4)`` each           84.7        96
+   overflow entries, four a cycle          5.5         13
+   planner latency                         about 25    about 25
+   total                                   about 136   about 166
+   ======================================  ==========  ==========
+
+The largest total is that of a single batch, not the sum of the column.
+The read-out of a batch whose 256 groups spread evenly, four a bucket,
+takes 64 cycles with no overflow entry, so such a batch plans in about
+90 cycles.

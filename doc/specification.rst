@@ -41,7 +41,7 @@ listed below with their lengths for a full batch.
    Phase         Where       Work                                                  Cycles
    ============  ==========  ====================================================  ===============
    Pass one      top         rows counted per group and beat slot                  2,048
-   Plan          top         groups placed in lanes, lane tables loaded            at most 96
+   Plan          top         groups placed in lanes, lane tables loaded            about 136
    Pass two      top, lanes  rows broadcast, claimed and written to the key store  2,048
    Final pass    lanes       blocks sorted, runs merged, ranks selected            512 a merge pass
    Results       top         result beats leave on the 64-bit stream               groups x fractions
@@ -57,24 +57,36 @@ them, with the latencies of the band's register stages.
    ====================================================  ========
    Step                                                  Cycles
    ====================================================  ========
-   pass one, two rows a cycle                            2,048
+   pass one, two rows a cycle in every order             2,048
    counter drain and plan start                          about 5
-   plan phase                                            at most 96
+   plan phase, mean for random group IDs                 about 136
    pass two                                              2,048
    row path to the key store and final-pass start        about 10
    first group through sort, merge and rank selection    about 28
    result chain to the port                              about 6
    result port, one beat a cycle                         1,024
-   total                                                 about 5,265
+   total                                                 about 5,305
    ====================================================  ========
 
-The workload run measures 5,333 cycles, and 5,376 with rows in random
-order, against the limit of 5,400. The difference from the budget is the
-counter's queues in pass one, which stall for about 30 to 70 cycles
-where two rows of a beat meet on one bank. The margin of 24 to 67
-cycles is small, so each phase is printed by the workload run. Pass one
-of the next batch uses only the top, and overlaps the final pass of the
-current one.
+Each beat slot has counter banks of its own, so pass one takes two rows
+a cycle in every row order and never stalls. The plan phase grows
+instead, because the read-out goes through the counter bucket by bucket
+and first merges the groups that are split between a way and the
+overflow store. The microarchitecture datasheet, section 11.7, derives
+its length. For 256 random group IDs it is about 136 cycles on average
+and about 166 at most, against 94 with the previous counter. Groups
+spread four to a bucket plan in about 90 cycles.
+
+The previous counter shared its banks between the slots and stalled
+pass one for 30 to 70 cycles where two rows of a beat met on one bank.
+With it the workload run measured 5,333 cycles and the random order
+5,376. The stalls that the new counter removes about cover its longer
+plan phase, and the worst plan phase adds about 30 cycles to the
+budget's 5,305, which leaves a margin of about 65 cycles to the limit
+of 5,400. These figures are estimates until the workload and order
+runs are repeated on the new counter's RTL. Each phase is printed by
+the workload run. Pass one of the next batch uses only the top, and
+overlaps the final pass of the current one.
 
 2.1 Sorter width
 ----------------
