@@ -20,10 +20,11 @@ LANE_WORDS = 1024
 CARRY_ENTRIES = 64
 CARRY_ROWS = 1024
 COUNT_LIMIT = 2047
-BANKS = 4
-BANK_WORDS = 64
-WAYS = 2
-OVERFLOW_ENTRIES = 32
+SLOTS = 2
+MACROS = 2
+BUCKETS = 64
+WAYS = 3
+OVERFLOW_ENTRIES = 48
 
 PAD_KEY = 0xFFFFFFFF
 QUIET_NAN = 0x7FC00000
@@ -229,65 +230,174 @@ def group_hash(group):
     return (group & 0xFF00) | ((group & 0xFF) ^ (group >> 8))
 
 
-def primary_set(group):
-    value = group_hash(group)
-    return value & 3, value >> 2 & 63
+def bucket_of(group):
+    return group_hash(group) & 0x3F
 
 
-def second_set(group):
-    value = group_hash(group)
-    return (value & 3) ^ 2, (value >> 2 & 63) ^ (value >> 8 & 63)
+def tag_of(group):
+    return group_hash(group) >> 6
+
+
+def group_of(bucket, tag):
+    value = (tag << 6) | bucket
+    return (value & 0xFF00) | ((value & 0xFF) ^ (value >> 8))
+
+
+def counter_bank(slot, macro):
+    return 2 * slot + macro
 
 
 @dataclass
-class CounterEntry:
-    group: int
-    count0: int = 0
-    count1: int = 0
+class CounterWay:
+    tag: int
+    count: int = 0
     carry_on: bool = False
-    second: bool = False
+
+
+@dataclass
+class OverflowEntry:
+    group: int
+    counts: list = field(default_factory=lambda: [0, 0])
+    carry_on: bool = False
+
+
+@dataclass
+class ListEntry:
+    group: int
+    count0: int
+    count1: int
+    carry_on: bool
 
 
 class HashCounter:
-    def __init__(self):
-        self.ways = [[[None] * WAYS for _ in range(BANK_WORDS)] for _ in range(BANKS)]
+    def __init__(self, overflow_entries=OVERFLOW_ENTRIES):
+        # ways[slot][macro][bucket][way]
+        self.ways = [[[[None] * WAYS for _ in range(BUCKETS)] for _ in range(MACROS)]
+                     for _ in range(SLOTS)]
         self.overflow = []
-        self.where = {}
+        self.overflow_entries = overflow_entries
+        self.overflow_wanted = 0
+        self.lost = [set(), set()]
 
-    def find_place(self, group):
-        for second, (bank, word) in ((False, primary_set(group)), (True, second_set(group))):
-            for way in range(WAYS):
-                if self.ways[bank][word][way] is None:
-                    entry = CounterEntry(group, second=second)
-                    self.ways[bank][word][way] = entry
-                    return entry
-        if len(self.overflow) < OVERFLOW_ENTRIES:
-            entry = CounterEntry(group)
-            self.overflow.append(entry)
-            return entry
+    def find_tag(self, slot, bucket, tag):
+        for macro in range(MACROS):
+            for way in self.ways[slot][macro][bucket]:
+                if way is not None and way.tag == tag:
+                    return way
         return None
 
-    def count(self, group, add0, add1, carry_on):
-        """Returns False when the group is lost."""
-        entry = self.where.get(group)
-        if entry is None:
-            entry = self.find_place(group)
-            if entry is None:
-                return False
-            self.where[group] = entry
-        entry.count0 = min(entry.count0 + add0, COUNT_LIMIT)
-        entry.count1 = min(entry.count1 + add1, COUNT_LIMIT)
-        entry.carry_on = entry.carry_on or carry_on
+    def find_way(self, slot, group):
+        return self.find_tag(slot, bucket_of(group), tag_of(group))
+
+    def find_entry(self, group):
+        for entry in self.overflow:
+            if entry.group == group:
+                return entry
+        return None
+
+    def new_way(self, slot, group):
+        bucket, tag = bucket_of(group), tag_of(group)
+        primary = tag & 1
+        for macro in (primary, primary ^ 1):
+            ways = self.ways[slot][macro][bucket]
+            for index in range(WAYS):
+                if ways[index] is None:
+                    ways[index] = CounterWay(tag)
+                    return ways[index]
+        return None
+
+    def new_entry(self, group):
+        self.overflow_wanted += 1
+        if len(self.overflow) == self.overflow_entries:
+            return None
+        self.overflow.append(OverflowEntry(group))
+        return self.overflow[-1]
+
+    def count(self, slot, group, carry_on):
+        """Counts one row of a slot; returns False when the row is lost."""
+        way = self.find_way(slot, group)
+        entry = None if way else self.find_entry(group)
+        if way is None and entry is None:
+            way = self.new_way(slot, group)
+        if way is None and entry is None:
+            entry = self.new_entry(group)
+
+        if way is not None:
+            way.count = min(way.count + 1, COUNT_LIMIT)
+            way.carry_on = way.carry_on or carry_on
+        elif entry is not None:
+            entry.counts[slot] = min(entry.counts[slot] + 1, COUNT_LIMIT)
+            entry.carry_on = entry.carry_on or carry_on
+        else:
+            self.lost[slot].add(group)
+            return False
         return True
 
+    def count_beat(self, beat):
+        """Counts slot 0 before slot 1; returns the number of rows lost."""
+        lost = 0
+        for slot, row in enumerate(beat.slots):
+            if row is not None and not self.count(slot, row.group, row.carry_on):
+                lost += 1
+        return lost
+
+    def migrate(self):
+        """Moves a way into the overflow entry that the other slot made for its group."""
+        for entry in self.overflow:
+            for slot in range(SLOTS):
+                way = self.find_way(slot, entry.group) if entry.counts[slot] == 0 else None
+                if way is None:
+                    continue
+                entry.counts[slot] = way.count
+                entry.carry_on = entry.carry_on or way.carry_on
+                self.free_way(slot, entry.group)
+
+    def free_way(self, slot, group):
+        bucket, tag = bucket_of(group), tag_of(group)
+        for macro in range(MACROS):
+            ways = self.ways[slot][macro][bucket]
+            for index in range(WAYS):
+                if ways[index] is not None and ways[index].tag == tag:
+                    ways[index] = None
+
+    def lookup(self, group):
+        entry = self.find_entry(group)
+        if entry is not None:
+            return ListEntry(group, entry.counts[0], entry.counts[1], entry.carry_on)
+        ways = [self.find_way(slot, group) for slot in range(SLOTS)]
+        if ways == [None, None]:
+            return None
+        counts = [way.count if way else 0 for way in ways]
+        carry_on = any(way.carry_on for way in ways if way)
+        return ListEntry(group, counts[0], counts[1], carry_on)
+
+    def bucket_entries(self, bucket):
+        entries = []
+        partnered = []
+        for macro in range(MACROS):
+            for way in self.ways[0][macro][bucket]:
+                if way is None:
+                    continue
+                partner = self.find_tag(1, bucket, way.tag)
+                count1 = 0
+                carry_on = way.carry_on
+                if partner is not None:
+                    partnered.append(partner)
+                    count1 = partner.count
+                    carry_on = carry_on or partner.carry_on
+                entries.append(ListEntry(group_of(bucket, way.tag), way.count, count1, carry_on))
+        for macro in range(MACROS):
+            for way in self.ways[1][macro][bucket]:
+                if way is not None and not any(way is other for other in partnered):
+                    entries.append(ListEntry(group_of(bucket, way.tag), 0, way.count, way.carry_on))
+        return entries
+
     def entries(self):
-        for bank in range(BANKS):
-            for word in range(BANK_WORDS):
-                for way in range(WAYS):
-                    entry = self.ways[bank][word][way]
-                    if entry is not None:
-                        yield entry
-        yield from self.overflow
+        """The list in read-out order: buckets, then the overflow store."""
+        for bucket in range(BUCKETS):
+            yield from self.bucket_entries(bucket)
+        for entry in self.overflow:
+            yield ListEntry(entry.group, entry.counts[0], entry.counts[1], entry.carry_on)
 
 
 # --------------------------------------------------------------
@@ -413,21 +523,15 @@ class Aggregator:
     def count_rows(self, beats):
         counter = HashCounter()
         for beat in beats:
-            rows = [(slot, row) for slot, row in enumerate(beat.slots) if row is not None]
-            if len(rows) == 2 and rows[0][1].group == rows[1][1].group:
-                requests = [(rows[0][1].group, 1, 1, rows[0][1].carry_on or rows[1][1].carry_on, 2)]
-            else:
-                requests = [(row.group, int(slot == 0), int(slot == 1), row.carry_on, 1)
-                            for slot, row in rows]
-            for group, add0, add1, carry_on, rows_in_request in requests:
-                if not counter.count(group, add0, add1, carry_on):
-                    self.drop(rows_in_request)
-                    self.status |= STICKY_COUNTER_FULL
+            lost = counter.count_beat(beat)
+            if lost:
+                self.drop(lost)
+                self.status |= STICKY_COUNTER_FULL
+        counter.migrate()
         return counter
 
     # Plan
     def plan(self, counter):
-        entries = {entry.group: entry for entry in counter.entries()}
         carried_words = [0] * LANES
         for carried in self.carry:
             carried_words[carried.lane] += words_of(carried.rows)
@@ -439,7 +543,7 @@ class Aggregator:
         carried_groups = set()
         for carried in self.carry:
             carried_groups.add(carried.group)
-            entry = entries.get(carried.group)
+            entry = counter.lookup(carried.group)
             count0 = entry.count0 if entry else 0
             count1 = entry.count1 if entry else 0
             carry_on = entry.carry_on if entry else False

@@ -28,13 +28,34 @@ def run_one_batch(rows, control=4, fraction01=0x4000_2000, fraction23=0x8000_600
     return block, results
 
 
+def statuses_of(results):
+    return {beats[0].group: beats[0].status for beats in results}
+
+
 def beats_by_group(results):
     return {beats[0].group: beats for beats in results}
 
 
+def group_in(bucket, tag):
+    return model.group_of(bucket, tag)
+
+
 def group_at(index):
-    """Group that takes counter entry index (bank major) when its tag is zero."""
-    return (index % 64) << 2 | index // 64
+    """Group alone in its bucket, list entry index when every bucket below holds one."""
+    return group_in(index, 0)
+
+
+def counted(rows_by_slot):
+    """Counter after pass one of beats given as (slot-0 group, slot-1 group) pairs."""
+    counter = model.HashCounter()
+    for pair in rows_by_slot:
+        counter.count_beat(model.Beat([Row(group, 0) if group is not None else None for group in pair]))
+    return counter
+
+
+def way_tags(counter, slot, bucket):
+    return [[way.tag if way else None for way in counter.ways[slot][macro][bucket]]
+            for macro in range(model.MACROS)]
 
 
 # --------------------------------------------------------------
@@ -145,38 +166,111 @@ def test_signed_zero():
 # Counter placement
 # --------------------------------------------------------------
 
-def test_hash_sets():
+def test_hash_fields():
     assert model.group_hash(0x0105) == 0x0104
-    assert model.primary_set(0x0105) == (0, 1)
-    assert model.second_set(0x0105) == (2, 1 ^ 1)
+    assert model.bucket_of(0x0105) == 0x04
+    assert model.tag_of(0x0105) == 0x004
+    assert group_in(0x04, 0x004) == 0x0105
+    for group in (0x0000, 0x1234, 0xFFFF, 0x8001):
+        assert group_in(model.bucket_of(group), model.tag_of(group)) == group
 
 
-def test_counter_overflow_and_loss():
+def test_way_choice():
+    # Odd tags start in macro 1; tag 6 finds macro 0 full and goes on to macro 1
+    tags = [1, 0, 2, 4, 6, 3, 5, 7]
+    counter = counted([(group_in(9, tag), None) for tag in tags])
+    assert way_tags(counter, 0, 9) == [[0, 2, 4], [1, 6, 3]]
+    assert way_tags(counter, 1, 9) == [[None] * 3, [None] * 3]
+    assert [entry.group for entry in counter.overflow] == [group_in(9, 5), group_in(9, 7)]
+
+
+def test_entry_before_new_way():
+    full = [group_in(3, tag) for tag in range(6)]
+    late = group_in(3, 6)
+    counter = counted([(group, None) for group in full] + [(late, late), (None, late)])
+    # The slot-0 row took an entry, so both slot-1 rows count in it
+    [entry] = counter.overflow
+    assert entry.group == late and entry.counts == [1, 2]
+    assert way_tags(counter, 1, 3) == [[None] * 3, [None] * 3]
+
+
+def test_beat_order_for_entries():
+    full = [group_in(5, tag) for tag in range(6)]
+    first, second = group_in(5, 7), group_in(5, 9)
+    counter = counted([(group, group) for group in full] + [(second, first)])
+    assert [entry.group for entry in counter.overflow] == [second, first]
+    assert counter.overflow[0].counts == [1, 0] and counter.overflow[1].counts == [0, 1]
+
+
+def test_merge_of_split_group():
+    # The group has a slot-1 way first, then finds slot 0 full and takes an entry
+    split = group_in(7, 40)
+    full = [group_in(7, tag) for tag in range(6)]
+    counter = counted([(None, split), (None, split)] + [(group, None) for group in full]
+                      + [(split, None), (split, split)])
+    [entry] = counter.overflow
+    # The way keeps counting slot 1 after the entry is made
+    assert entry.counts == [2, 0]
+    assert counter.find_way(1, split).count == 3
+    counter.migrate()
+    assert entry.counts == [2, 3]
+    assert counter.find_way(1, split) is None
+    listed = [(item.group, item.count0, item.count1) for item in counter.entries()]
+    assert listed.count((split, 2, 3)) == 1
+    assert listed[-1] == (split, 2, 3)
+
+
+def test_list_order():
+    # Bucket 2: slot 0 holds tags 1, 4 and 6, slot 1 holds tags 4, 3 and 8
+    beats = [(group_in(2, 1), group_in(2, 4)), (group_in(2, 4), group_in(2, 3)),
+             (group_in(2, 6), group_in(2, 8)), (group_in(1, 5), None), (None, group_in(63, 0))]
+    counter = counted(beats)
+    assert way_tags(counter, 0, 2) == [[4, 6, None], [1, None, None]]
+    assert way_tags(counter, 1, 2) == [[4, 8, None], [3, None, None]]
+    listed = [(item.group, item.count0, item.count1) for item in counter.entries()]
+    assert listed == [(group_in(1, 5), 1, 0),
+                      (group_in(2, 4), 1, 1), (group_in(2, 6), 1, 0), (group_in(2, 1), 1, 0),
+                      (group_in(2, 8), 0, 1), (group_in(2, 3), 0, 1),
+                      (group_in(63, 0), 0, 1)]
+
+
+def test_count_saturates():
     counter = model.HashCounter()
-    # Tags 0 to 3 of h[7:0] = 0 share both sets (h[13:8] = 0), tags 64 apart
-    colliding = [(tag << 8) | tag for tag in (0, 64, 128, 192)]
-    for group in colliding:
-        assert counter.count(group, 1, 0, False)
-    assert [entry.group for entry in counter.entries()] == [0x0000, 0x4040, 0x8080, 0xC0C0]
-    assert counter.ways[2][0][0].second
-    extra = [(tag << 8) | tag for tag in range(1, 64)]
-    for group in extra:
-        counter.count(group, 1, 0, False)
-    assert len(counter.overflow) <= model.OVERFLOW_ENTRIES
+    for _ in range(2048):
+        assert counter.count(0, 0x0042, False)
+    assert counter.find_way(0, 0x0042).count == model.COUNT_LIMIT
 
 
 def test_lost_group():
-    block = Aggregator()
+    # 256 groups of bucket 0 in slot 0: six ways and 48 entries keep a count
     groups = [(tag << 8) | tag for tag in range(256)]
+    assert {model.bucket_of(group) for group in groups} == {0}
     rows = [Row(group, encode_key(float_bits(1.0))) for group in groups]
-    block, results = run_one_batch(rows, control=1, slots=[0] * len(rows), block=block)
-    # Two ways of the primary set, 64 second sets of two ways, 32 overflow entries
-    lost = len(groups) - (2 + 64 * 2 + 32)
+    block, results = run_one_batch(rows, control=1, slots=[0] * len(rows))
+    lost = len(groups) - 6 - 48
     assert block.status & model.STICKY_COUNTER_FULL
     assert block.status & model.STICKY_MISMATCH
     # Counted once in pass one and once as unclaimed in pass two
     assert block.dropped_rows == 2 * lost
     assert len(results) == len(groups) - lost
+
+
+def test_group_lost_in_one_slot():
+    # Bucket 0 of slot 1 and the overflow store fill, then the last group loses
+    # its slot-1 rows and keeps its slot-0 count
+    filling = [group_in(0, tag) for tag in range(6 + model.OVERFLOW_ENTRIES)]
+    victim = group_in(0, 200)
+    rows = [Row(group, encode_key(float_bits(1.0))) for group in filling]
+    rows += [Row(victim, encode_key(float_bits(float(value)))) for value in range(4)]
+    slots = [1] * len(filling) + [0, 0, 1, 1]
+    block, results = run_one_batch(rows, control=1, slots=slots)
+    by_group = beats_by_group(results)
+    assert by_group[victim][0].status == model.STATUS_MISMATCH
+    assert by_group[victim][0].cont == 0
+    assert all(by_group[group][0].status == model.STATUS_OK for group in filling)
+    # The two lost rows count once: the lane claims them in pass two
+    assert block.dropped_rows == 2
+    assert block.status == model.STICKY_COUNTER_FULL | model.STICKY_MISMATCH
 
 
 # --------------------------------------------------------------
@@ -200,15 +294,17 @@ def test_side_words_refusal():
 
 
 def test_sixty_five_groups_a_lane():
-    # Four groups share way 1 of bank 3, words 60 to 63, with the last four
-    groups = [group_at(index) for index in range(256)] + [0x0100 | (group_at(252 + index) ^ 1) for index in range(4)]
+    # Four groups a bucket and a fifth in buckets 60 to 63, all in slot 0
+    groups = [group_in(bucket, tag) for bucket in range(64) for tag in range(4)]
+    groups += [group_in(bucket, 4) for bucket in range(60, 64)]
+    groups.sort(key=lambda group: (model.bucket_of(group), model.tag_of(group)))
     rows = [Row(group, encode_key(float_bits(1.0))) for group in groups]
-    block, results = run_one_batch(rows, control=1)
+    block, results = run_one_batch(rows, control=1, slots=[0] * len(rows))
     statuses = {beats[0].group: beats[0].status for beats in results}
     unplaced = [group for group, status in statuses.items() if status == model.STATUS_UNPLACED]
-    # Counter positions 256 to 259 are the 65th offer of each lane
-    assert len(unplaced) == 4
-    assert sorted(unplaced) == sorted([groups[254], groups[255], groups[258], groups[259]])
+    # Bucket 63 lists tags 0, 2, 4 of macro 0, then 1, 3 of macro 1, at places
+    # 255 to 259, and places 256 to 259 are the 65th offer of each lane
+    assert sorted(unplaced) == sorted(group_in(63, tag) for tag in (2, 4, 1, 3))
     assert block.group_count == 260
     assert block.status & model.STICKY_UNPLACED
 
@@ -324,14 +420,37 @@ def test_continuing_mismatch():
 
 
 def test_carry_table_full():
+    # One group in each bucket, then tags 1 and 3 of bucket 63 on macro 1
     block = Aggregator()
-    groups = [group_at(index) for index in range(66)]
+    groups = [group_at(index) for index in range(64)] + [group_in(63, 1), group_in(63, 3)]
     rows = [Row(group, encode_key(float_bits(1.0)), True) for group in groups]
-    _, results = run_one_batch(rows, control=1, block=block)
+    _, results = run_one_batch(rows, control=1, slots=[0] * len(rows), block=block)
     statuses = {beats[0].group: beats[0].status for beats in results}
     assert statuses == {groups[64]: model.STATUS_CARRY_FULL, groups[65]: model.STATUS_CARRY_FULL}
     assert block.registers()["CARRY_COUNT"] == 64
     assert block.status == model.STICKY_CARRY_FULL
+
+
+def test_carried_group_split_by_merge():
+    # A continuing group with a slot-1 way and a slot-0 entry is carried whole
+    block = Aggregator()
+    split = group_in(7, 40)
+    full = [group_in(7, tag) for tag in range(6)]
+    rows = [Row(split, encode_key(float_bits(1.0)), True)]
+    rows += [Row(group, encode_key(float_bits(2.0))) for group in full]
+    rows += [Row(split, encode_key(float_bits(float(value))), True) for value in (3, 4)]
+    slots = [1] + [0] * 6 + [0, 1]
+    _, results = run_one_batch(rows, control=1, slots=slots, block=block)
+    assert sorted(statuses_of(results)) == sorted(full)
+    [entry] = block.carry
+    assert entry.group == split and entry.rows == 3 and not entry.marked
+
+    # The next batch finds it by lookup and ends it with all five keys
+    rows = [Row(split, encode_key(float_bits(float(value)))) for value in (5, 6)]
+    _, results = run_one_batch(rows, control=1, fraction01=0x4000, block=block)
+    [beats] = results
+    assert beats[0].group == split and beats[0].status == model.STATUS_OK
+    assert beats[0].cont == float_bits(4.0)
 
 
 # --------------------------------------------------------------
