@@ -122,8 +122,27 @@ def alternate_slots(rows):
 
 
 def group_at(index):
-    """Group with tag zero whose primary set is counter position index."""
-    return (index % 64) << 2 | index // 64
+    """Group of bucket index % 64 and tag index // 64; list entry index when alone in its bucket."""
+    return model.group_of(index % 64, index // 64)
+
+
+def bucket_groups(rng, bucket, count, exclude=()):
+    tags = set()
+    while len(tags) < count:
+        tag = rng.randrange(1 << 10)
+        if model.group_of(bucket, tag) not in exclude:
+            tags.add(tag)
+    return [model.group_of(bucket, tag) for tag in sorted(tags)]
+
+
+def paired_beats(slot0, slot1, pass_two=False):
+    """Beats from two lists of rows, one a slot, the shorter one padded with empty slots."""
+    beats = []
+    for index in range(max(len(slot0), len(slot1))):
+        beats.append(Beat([slot0[index] if index < len(slot0) else None,
+                           slot1[index] if index < len(slot1) else None], False, pass_two))
+    beats[-1].last = True
+    return beats
 
 
 def distinct_groups(rng, count, exclude=()):
@@ -170,7 +189,7 @@ def case_workload():
 
 
 def adversarial_pass(rng):
-    """Every beat holds two groups of one counter bank, one bank at a time."""
+    """Every beat holds two groups of h[1:0], the bank of a counter shared by both slots."""
     beats = []
     for bank in range(4):
         ids = [word << 2 | bank for word in range(64)]
@@ -184,6 +203,43 @@ def adversarial_pass(rng):
     return beats
 
 
+def counter_after(beats):
+    """Counter after the pass-one beats of a batch, before the merge."""
+    counter = model.HashCounter()
+    for beat in beats:
+        if beat.pass_two:
+            break
+        counter.count_beat(beat)
+    return counter
+
+
+def fill_pass(rng):
+    """Slot 0 fills its table, slot 1 repeats one group 16 beats at a time."""
+    crowded = []
+    for bucket in range(0, 64, 4):
+        crowded += bucket_groups(rng, bucket, 8)
+    slot0 = [row for group in crowded for row in rows_for(group, 16, rng)]
+    rng.shuffle(slot0)
+    others = distinct_groups(rng, 128, exclude=set(crowded))
+    slot1 = [row for group in others for row in rows_for(group, 16, rng)]
+    return paired_beats(slot0, slot1)
+
+
+def same_bucket_pass(rng):
+    """Both rows of every beat have the same bucket."""
+    beats = []
+    taken = set()
+    for bucket in range(64):
+        ids = bucket_groups(rng, bucket, 4, exclude=taken)
+        taken |= set(ids)
+        rows = [row for group in ids for row in rows_for(group, 16, rng)]
+        rng.shuffle(rows)
+        beats += [Beat(rows[index:index + 2]) for index in range(0, len(rows), 2)]
+    rng.shuffle(beats)
+    beats[-1].last = True
+    return beats
+
+
 def case_orders():
     rng = random.Random(202)
     case = Case("orders")
@@ -193,8 +249,18 @@ def case_orders():
     ids = distinct_groups(rng, 256)
     rows = [row for group in ids for row in rows_for(group, 16, rng)]
     case.add(Batch(both_passes(random_pass(rows, rng, False), rng), write=WRITE_NONE))
-    results = case.add(Batch(both_passes(adversarial_pass(rng), rng), write=WRITE_NONE))
-    assert set(statuses(results).values()) == {model.STATUS_OK}
+    case.add(Batch(both_passes(adversarial_pass(rng), rng), write=WRITE_NONE))
+    fill = fill_pass(rng)
+    assert len(counter_after(fill).overflow) == 32
+    case.add(Batch(both_passes(fill, rng), write=WRITE_NONE))
+    same_bucket = same_bucket_pass(rng)
+    assert all(model.bucket_of(beat.slots[0].group) == model.bucket_of(beat.slots[1].group)
+               for beat in same_bucket)
+    case.add(Batch(both_passes(same_bucket, rng), write=WRITE_NONE))
+    for batch in case.batches:
+        assert len(batch.results) == 256
+        assert set(statuses(batch.results).values()) == {model.STATUS_OK}
+    assert case.block.status == 0 and case.block.dropped_rows == 0
     return case
 
 
@@ -211,14 +277,92 @@ def case_collisions():
                                  fraction01=0x4000_0000))
         assert len(results) == 256
 
-    # Identity-hash collisions, one full set, overflow and loss
-    family = [(tag << 8) | tag for tag in range(200)]
+    # Identity-hash collisions, one full bucket, overflow and loss
+    family = [(tag << 8) | tag for tag in range(100)]
     ids = [0x0005, 0x0105, 0x0205] + family
     rows = [row for group in ids for row in rows_for(group, 2, rng)]
     case.add(Batch(both_passes(clustered_pass(rows, False), rng), control=1, fraction01=0x4000))
     assert case.block.status & model.STICKY_COUNTER_FULL
     lost = len(ids) - len(case.batches[-1].results)
     assert 0 < lost < 100
+
+    # 256 groups with half their rows in each slot
+    ids = distinct_groups(rng, 256)
+    rows = [row for group in ids for row in rows_for(group, 16, rng)]
+    rng.shuffle(rows)
+    results = case.add(Batch(both_passes(slot_beats(rows, alternate_slots(rows), False), rng),
+                             control=2, fraction01=0x4000_0000))
+    assert len(results) == 256 and set(statuses(results).values()) == {model.STATUS_OK}
+
+    # One group takes all 2,048 rows of slot 0 and saturates at 2,047
+    whole = 0x1357
+    others = distinct_groups(rng, 128, exclude={whole})
+    slot1 = [row for group in others for row in rows_for(group, 16, rng)]
+    rng.shuffle(slot1)
+    beats = paired_beats(rows_for(whole, 2048, rng), slot1)
+    assert counter_after(beats).find_way(0, whole).count == model.COUNT_LIMIT
+    results = case.add(Batch(both_passes(beats, rng), control=1, fraction01=0x4000))
+    found = statuses(results)
+    assert found.pop(whole) == model.STATUS_UNPLACED
+    assert set(found) == set(others) and set(found.values()) == {model.STATUS_OK}
+
+    # Ten groups in bucket 9 of slot 0. The last two had slot-1 ways first, so
+    # their counts are split and merged at plan start; the two before them count
+    # their slot-1 rows in their entries. Slot 1 then overflows the bucket too.
+    crowd = bucket_groups(rng, 9, 10)
+    fillers = distinct_groups(rng, 40, exclude=set(crowd))
+    first = [Beat([Row(crowd[index], model.encode_key(random_value(rng))),
+                   Row(crowd[8 + index], model.encode_key(random_value(rng)))]) for index in range(2)]
+    first += [Beat([Row(group, model.encode_key(random_value(rng))), None]) for group in crowd[2:]]
+    rows = [row for group in crowd for row in rows_for(group, 6, rng)]
+    rows += [row for group in fillers for row in rows_for(group, 5, rng)]
+    beats = first + random_pass(rows, rng, False)
+    beats[len(first) - 1].last = False
+    counter = counter_after(beats)
+    assert [entry.group for entry in counter.overflow][:4] == crowd[6:]
+    assert all(counter.find_way(1, group) for group in crowd[8:])
+    results = case.add(Batch(both_passes(beats, rng), control=1, fraction01=0x4000))
+    assert set(statuses(results).values()) == {model.STATUS_OK}
+
+    # 60 groups in bucket 0 of slot 0: six ways and 48 entries, then six groups
+    # lose their slot-0 rows. Three of them kept slot-1 counts and give MISMATCH,
+    # the other three give no beats.
+    crowd = bucket_groups(rng, 0, 60)
+    slot0 = [Row(group, model.encode_key(random_value(rng))) for group in crowd]
+    slot0 += [Row(group, model.encode_key(random_value(rng))) for group in crowd]
+    slot1 = [Row(group, model.encode_key(random_value(rng))) for group in crowd[57:] * 2]
+    beats = paired_beats(slot0, slot1)
+    counter = counter_after(beats)
+    assert counter.lost == [set(crowd[54:]), set()]
+    results = case.add(Batch(both_passes(beats, rng), control=1, fraction01=0x4000))
+    found = statuses(results)
+    assert {group: found.get(group) for group in crowd[54:]} == {
+        crowd[54]: None, crowd[55]: None, crowd[56]: None,
+        crowd[57]: model.STATUS_MISMATCH, crowd[58]: model.STATUS_MISMATCH, crowd[59]: model.STATUS_MISMATCH}
+    assert set(found[group] for group in crowd[:54]) == {model.STATUS_OK}
+
+    # Both slots lose rows: 34 entries for bucket 0 of slot 0, then bucket 1 of
+    # slot 1 finds 14 left for its 24 excess groups. Group X, late in both slots
+    # of a full bucket 2, keeps no count at all.
+    crowd0 = bucket_groups(rng, 0, 40)
+    crowd1 = bucket_groups(rng, 1, 30)
+    shared = bucket_groups(rng, 2, 7)
+    late = shared.pop()
+    slot0 = [Row(group, model.encode_key(random_value(rng))) for group in crowd0]
+    slot1 = [None] * 20 + [Row(group, model.encode_key(random_value(rng))) for group in crowd1]
+    for group in shared + [late]:
+        slot0.append(Row(group, model.encode_key(random_value(rng))))
+    slot0 += [None] * (len(slot1) - len(slot0))
+    for group in shared + [late]:
+        slot1.append(Row(group, model.encode_key(random_value(rng))))
+    beats = paired_beats(slot0, slot1)
+    beats = [beat for beat in beats if beat.slots != [None, None]]
+    beats[-1].last = True
+    counter = counter_after(beats)
+    assert counter.lost[0] == {late} and late in counter.lost[1] and len(counter.lost[1]) == 11
+    results = case.add(Batch(both_passes(beats, rng), control=1, fraction01=0x4000))
+    found = statuses(results)
+    assert late not in found and not set(found) & counter.lost[1]
 
     # The counter is empty again in the next batch
     results = case.add(Batch(small_batch(rng, 96, 3), control=1, fraction01=0x4000))
@@ -271,8 +415,9 @@ def case_capacity():
     rng = random.Random(505)
     case = Case("capacity")
 
-    # 260 groups: every lane at 64, the 65th offer of each lane unplaced
-    ids = [group_at(index) for index in range(256)] + [0x0100 | (group_at(252 + index) ^ 1) for index in range(4)]
+    # 260 groups, a fifth in buckets 60 to 63: every lane at 64, the 65th
+    # offer of each lane unplaced
+    ids = [group_at(index) for index in range(256)] + [group_at(60 + index + 256) for index in range(4)]
     rows = [row for group in ids for row in rows_for(group, rng.randrange(1, 8), rng)]
     results = case.add(Batch(both_passes(random_pass(rows, rng, False), rng), control=1, fraction01=0x4000))
     assert list(statuses(results).values()).count(model.STATUS_UNPLACED) == 4
@@ -406,16 +551,19 @@ def case_carry():
     assert found == {short_n: model.STATUS_MISMATCH, whole_k: model.STATUS_OK}
     assert case.block.batch_count == batches_before + 1 and not case.block.carry
 
-    # Lane 0 carries 32 groups of 2 to 33 rows, one in every fourth counter
-    # entry, and single-row groups fill the entries between them
-    deep = [group_at(index) for index in range(0, 128, 4)]
+    # Lane 0 carries 32 groups of 2 to 33 rows, one in every fourth list
+    # entry, and single-row groups fill the entries between them. All rows
+    # are in slot 0, so bucket b lists tag 0 (bank 0) before tag 1 (bank 1).
+    deep = [group_at(index) for index in range(0, 64, 2)]
     rows = []
     for index in range(128):
-        if index % 4 == 0:
-            rows += rows_for(group_at(index), 2 + index // 4, rng, carry_on=True)
+        if index in range(0, 64, 2):
+            rows += rows_for(group_at(index), 2 + index // 2, rng, carry_on=True)
         else:
             rows += rows_for(group_at(index), 1, rng)
-    results = case.add(Batch(both_passes(random_pass(rows, rng, False), rng), write=WRITE_NONE))
+    rng.shuffle(rows)
+    beats = slot_beats(rows, [0] * len(rows), False)
+    results = case.add(Batch(both_passes(beats, rng), write=WRITE_NONE))
     assert not set(deep) & set(statuses(results))
     assert [(entry.group, entry.lane) for entry in case.block.carry] == [(group, 0) for group in deep]
 
@@ -429,6 +577,35 @@ def case_carry():
     found = statuses(results)
     assert all(found[group] == model.STATUS_OK and lanes(results)[group] == 0 for group in deep)
     assert not case.block.carry
+
+    # Continuing groups split between a slot-1 way and a slot-0 entry, merged
+    # at plan start and carried, and one that counts both slots in its entry.
+    # In the next batch they end, split the same way.
+    split = []
+    for continues in (True, False):
+        fillers = bucket_groups(rng, 11, 6, exclude=set(split))
+        split = split or bucket_groups(rng, 11, 4, exclude=set(fillers))
+        slot0 = [Row(group, model.encode_key(random_value(rng))) for group in fillers + split]
+        slot1 = [Row(group, model.encode_key(random_value(rng)), continues) for group in split[:3]]
+        slot1 += [None] * (len(slot0) - len(slot1))
+        tail = [row for group in split for row in rows_for(group, 4, rng, carry_on=continues)]
+        tail += [row for group in fillers for row in rows_for(group, 2, rng)]
+        rng.shuffle(tail)
+        for row in tail:
+            slot = 0 if row.group in fillers else rng.randrange(2)
+            (slot0 if slot == 0 else slot1).append(row)
+        beats = paired_beats(slot0, slot1)
+        counter = counter_after(beats)
+        assert [entry.group for entry in counter.overflow] == split
+        assert all(counter.find_way(1, group) for group in split[:3])
+        results = case.add(Batch(both_passes(beats, rng), write=WRITE_NONE))
+        found = statuses(results)
+        if continues:
+            assert set(found) == set(fillers)
+            assert [entry.group for entry in case.block.carry] == split
+        else:
+            assert set(found) == set(fillers) | set(split) and set(found.values()) == {model.STATUS_OK}
+            assert not case.block.carry
     return case
 
 
@@ -496,17 +673,19 @@ def case_odd():
     assert sorted(list(lanes(results).values()).count(lane) for lane in range(4)) == [64] * 4
 
     # An infinity at one end of the interpolation, in every lane, so that
-    # each lane's multiplier takes an infinite difference
+    # each lane's multiplier takes an infinite difference. Group 0x0B00 ^ b
+    # is alone in bucket b, so it is list entry b.
     inf_rng = random.Random(708)
     rows = []
-    for index in range(16):
+    infinite = [0x0B00 | (bucket ^ 0x0B) for bucket in range(16)]
+    for bucket, group in enumerate(infinite):
         finite = random_value(inf_rng)
-        values = [finite, 0x7F800000] if index % 2 == 0 else [0xFF800000, finite]
-        rows += rows_for(0x0B00 + index, 2, inf_rng, values=values)
+        values = [finite, 0x7F800000] if bucket // 4 % 2 == 0 else [0xFF800000, finite]
+        rows += rows_for(group, 2, inf_rng, values=values)
     results = case.add(Batch(both_passes(random_pass(rows, inf_rng, False), inf_rng)))
     placed = lanes(results)
     for kind in range(2):
-        assert {placed[0x0B00 + index] for index in range(kind, 16, 2)} == set(range(4))
+        assert {placed[group] for bucket, group in enumerate(infinite) if bucket // 4 % 2 == kind} == set(range(4))
     return case
 
 
