@@ -126,15 +126,22 @@ design-review findings that the run covers.
    workload        three back-to-back batches of 4,096 rows in 256 groups of 16 with four    R3, R4, R9,
                    fractions, then 64 groups of 64 rows; no gaps and no back-pressure;       R14
                    batch time, plan length and the power window
-   orders          256 groups of 16 in clustered order, random order, and the order in       R3, R12
-                   which every beat pairs two groups of one counter bank, one bank at a
-                   time; batch time of each
+   orders          five batches of 256 groups of 16: clustered order, random order, every    R3, R12
+                   beat pairing two groups of one h[1:0] value, slot 0 overflowing 16
+                   buckets into 32 entries while slot 1 repeats one group for 16 beats at
+                   a time, and both rows of every beat in one bucket; all OK, batch time
+                   of each
    capacity        260 groups (the 65th offer of each lane is UNPLACED); 511 and 513 rows    R6, R10
                    in slot 0 of one lane and then exactly 512 words; 1,024 rows with merge
                    space filling a lane and two more rows moving on
-   collisions      256 random IDs from two seeds; IDs 0x0005, 0x0105 and 0x0205; 200         R2
-                   IDs with one primary set, filling it, the second sets and the overflow
-                   store, and losing the rest (COUNTER_FULL); the next batch clean
+   collisions      256 random IDs from two seeds; IDs 0x0005, 0x0105 and 0x0205 with 100     R2, R12
+                   IDs of one bucket, filling its ways and the overflow store and losing
+                   the rest in both slots; 256 groups with half their rows in each slot;
+                   one group with all 2,048 rows of slot 0 (saturated, UNPLACED); ten
+                   groups in one bucket of slot 0, two of them split between a slot-1 way
+                   and an entry; 60 groups in one bucket of slot 0, which lose rows in
+                   that slot only (MISMATCH, or no beats without slot-1 rows); rows lost
+                   in both slots and a group lost in both; the next batch clean
    pairs           A,B,A,B beats of two groups of one lane, both rows of a beat in one       R1
                    group, then two groups of one lane in every beat
    odd             odd group sizes from 1 to 97, where 97 rows at fraction 0xFFFF carry out  R5
@@ -151,17 +158,20 @@ design-review findings that the run covers.
                    them after continuing again; an empty batch, one beat a pass, sent right
                    behind the pass two of a batch with continuing groups, and both batches
                    counted in BATCH_COUNT; 32 groups of 2 to 33 rows carried in lane 0,
-                   which end from its run-table entries 0 to 31
+                   which end from its run-table entries 0 to 31; four continuing groups
+                   split between a slot-1 way and a slot-0 entry, merged and carried,
+                   which end split the same way in the next batch
    registers       reset values, read-write registers and byte strobes, read-only            R15
                    registers, SLVERR and a zero read outside the map, ignored address
                    bits, a read and a write offered together, W1C of STATUS around a set,
                    fractions written after a batch's first beat holding for the next
                    batch only, FRACTION_COUNT 0 and 7, beats of the wrong pass
-   resets          each reset alone in mid traffic, a transfer offered on the reset edge,    R7, R13
-                   the first access after each release, rst_n in each of eight cycles of
-                   a STATUS write and a BATCH_COUNT read, lite_rst_n in each of eight clk
-                   cycles of a write and a read, trst_n in each tck cycle of the MBIST
-                   enable scan, all three resets together at their minimum length
+   resets          each reset alone in mid traffic, rst_n also in mid pass one, a            R7, R13
+                   transfer offered on the reset edge, the first access after each
+                   release, rst_n in each of eight cycles of a STATUS write and a
+                   BATCH_COUNT read, lite_rst_n in each of eight clk cycles of a write
+                   and a read, trst_n in each tck cycle of the MBIST enable scan, all
+                   three resets together at their minimum length
    mbist           TAP instructions (IDCODE, BYPASS, an unused code), two MBIST runs, the    R5, R8
                    first with a stuck-at fault in one lane key-store macro, the second
                    with one at the same word and bit of all 25 macros: DONE, RUNNING,
@@ -217,9 +227,8 @@ The bench cannot see the following, or does not try:
   it stays, in a sweep of 24 offsets.
 * test_mode. It has no port and no readable register, so after power-up
   with tck stopped only its effects are checked: resets act and rows flow.
-* Saturation of the pass-one counts at 2,047 and of DROPPED_ROWS at
-  2^32 - 1, and BATCH_COUNT wrapping. No case reaches them within a run's
-  time.
+* Saturation of DROPPED_ROWS at 2^32 - 1, and BATCH_COUNT wrapping. No
+  case reaches them within a run's time.
 * A batch with no result beats. The function datasheet leaves its outcome
   open.
 * Scan shift and capture, and the flow's scan chains. A separate scan
@@ -237,6 +246,6 @@ A run that fails on the RTL stays in the bench unchanged and is listed in
 signoff/pending with its figure or its failing check, until the RTL or the
 specification changes. The batch time of each row order is printed by the
 orders run and judged by sign-off as a goal, not as a bench failure, so
-that the known miss of the adversarial order (R12) leaves coverage and
-mutants measurable on every run. It stands in signoff/pending under
-goals.
+that a slow order leaves coverage and mutants measurable on every run.
+The adversarial order's miss on the shared-bank counter (R12) stands in
+signoff/pending under goals.

@@ -731,9 +731,11 @@ sources.VSS = [
 # --------------------------------------------------------------
 # Batch time of each row order
 # --------------------------------------------------------------
-# The order run prints the batch time of a clustered, a random and an
-# adversarial order of 256 groups of 16 rows; each must meet the batch
-# time of the specification.
+# The order run prints the batch time of five orders of 256 groups of 16
+# rows: clustered, random, adversarial (two groups of one h[1:0] in every
+# beat), fill (slot 0 overflows its buckets while slot 1 repeats a group)
+# and same_set (both rows of every beat in one bucket). Each must meet the
+# batch time of the specification.
 [[goal]]
 figure = "bench_order_clustered_cycles"
 max    = 5400
@@ -744,4 +746,12 @@ max    = 5400
 
 [[goal]]
 figure = "bench_order_adversarial_cycles"
+max    = 5400
+
+[[goal]]
+figure = "bench_order_fill_cycles"
+max    = 5400
+
+[[goal]]
+figure = "bench_order_same_set_cycles"
 max    = 5400

@@ -15,8 +15,8 @@ module aggregator_tb;
   // ------------------------------------------------------------
   // Sizes, limits and codes
   // ------------------------------------------------------------
-  localparam int  MaxBeats     = 16384;
-  localparam int  MaxResults   = 4096;
+  localparam int  MaxBeats     = 32768;
+  localparam int  MaxResults   = 8192;
   localparam int  MaxBatches   = 16;
   localparam int  MaxInstances = 64;
   localparam int  MaxErrors    = 20;
@@ -1054,14 +1054,13 @@ module aggregator_tb;
   // Test: orders
   // ------------------------------------------------------------
   // Each order's batch time is judged against its limit as a sign-off
-  // goal on the printed figure. The adversarial order is a known miss,
-  // and as a bench failure it would stop coverage and mutants from being
-  // measured on every other run.
+  // goal on the printed figure, so that a slow order shows as a missed
+  // goal and does not stop coverage and mutants on every other run.
   task automatic test_orders();
-    string names [3];
-    names = '{"clustered", "random", "adversarial"};
+    string names [5];
+    names = '{"clustered", "random", "adversarial", "fill", "same_set"};
     run_plain_case("orders", 0, 100, 40000);
-    for (int slot = 0; slot < 3; slot++) begin
+    for (int slot = 0; slot < 5; slot++) begin
       $display("FIGURE order_%s_cycles %0d", names[slot], batch_cycles(slot));
       $display("%s order: pass one %0d cycles", names[slot],
                cycles_between(instance_first_ns[slot], instance_p1_last_ns[slot]));
@@ -1211,15 +1210,19 @@ module aggregator_tb;
     wait_results(20000, what);
   endtask
 
-  // Sends the batch and applies one reset a number of cycles into its pass two
-  task automatic replay_with_reset(int kind, int cycles_into_pass_two, string what);
+  // Sends the batch and applies one reset a number of cycles into its pass one or two
+  task automatic replay_with_reset(int kind, bit in_pass_one, int cycles_into_pass, string what);
     real offset;
     offset = 0.001 + real'($urandom_range(800)) / 1000.0;
     fork
       send_batch(0, 1'b0);
       begin
-        wait (instance_count > 0 && instance_p2_first_ns[instance_count - 1] > 0.0);
-        repeat (cycles_into_pass_two) @(posedge clk);
+        if (in_pass_one) begin
+          wait (instance_count > 0 && instance_first_ns[instance_count - 1] > 0.0);
+        end else begin
+          wait (instance_count > 0 && instance_p2_first_ns[instance_count - 1] > 0.0);
+        end
+        repeat (cycles_into_pass) @(posedge clk);
         case (kind)
           0:       pulse_core_reset(16, offset);
           1:       pulse_lite_reset(8, offset);
@@ -1250,19 +1253,24 @@ module aggregator_tb;
 
     // Core reset alone in mid traffic, then the batch again from the first cycle
     write_register(RegFraction23, 32'h0000_ABCD);
-    replay_with_reset(0, 60, "core reset in pass two");
+    replay_with_reset(0, 1'b0, 60, "core reset in pass two");
     replay(1'b0, "replay after the core reset");
     expect_register(RegBatchCount, 32'hFFFF_FFFF, 32'h1, "BATCH_COUNT after the core reset and one batch");
+
+    // Core reset alone in mid count, with both counter pipelines full
+    replay_with_reset(0, 1'b1, 100, "core reset in pass one");
+    replay(1'b0, "replay after the core reset in pass one");
+    expect_register(RegBatchCount, 32'hFFFF_FFFF, 32'h1, "BATCH_COUNT after the core reset in pass one and one batch");
     expect_register(RegFraction23, 32'hFFFF_FFFF, 32'h0000_ABCD, "FRACTION23 kept through the core reset");
 
     // Register reset alone in mid traffic: the batch carries on
-    replay_with_reset(1, 40, "register reset in pass two");
+    replay_with_reset(1, 1'b0, 40, "register reset in pass two");
     expect_register(RegFraction23, 32'hFFFF_FFFF, 32'h0, "FRACTION23 after the register reset");
     expect_register(RegBatchCount, 32'hFFFF_FFFF, 32'h2, "BATCH_COUNT kept through the register reset");
 
     // TAP reset alone in mid traffic and in mid scan
     fork
-      replay_with_reset(2, 20, "TAP reset in pass two");
+      replay_with_reset(2, 1'b0, 20, "TAP reset in pass two");
       begin
         tap_instruction(IrBypass);
         tap_data('1, 250, data_out);
