@@ -762,8 +762,16 @@ written passes it, which an equal compare finds. The merge moves counts
 without changing them, and settled entries stay in the maxima. The sum
 of the two maxima and list_size are upper bounds, which only make the
 check stricter. list_size counts a group with a way in each slot twice,
-so a batch of more than 128 such groups fails the fast check and is
-planned in list order. The read-out gives both orders at the same rate.
+so it often exceeds 256 in a batch of 256 groups. The fast check
+therefore takes at most 64 first-round offers a lane, the most that a
+lane can hold. When the check passes with 64 offers, every lane accepts
+each of its first 64 offers and then holds 64 groups, so every entry of
+list index 256 or above is refused by all four lanes. In the fast order
+such an entry is UNPLACED at once, which is the outcome of the rounds
+of the function datasheet, section 3.1. The fast order then holds for
+any list size, and the list order, one entry a cycle, is left to
+batches with carried or continuing groups and to batches whose maxima
+fail the check.
 
 11.7 Plan-phase length
 ----------------------
