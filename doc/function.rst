@@ -47,12 +47,17 @@ numbered as in the table below, which is also their MBIST order.
    3       1       1
    ======  ======  =======================
 
-For group ``g`` the hash is ``h = {g[15:8], g[7:0] ^ g[15:8]}``. The
-bucket is ``b = h[5:0]`` and the tag is ``t = h[15:6]``. The primary
+For group ``g`` the hash is
+
+``h = {g[15:8], g[7:0] ^ g[15:8] ^ {g[11:8], 4'b0000}}``.
+
+The bucket is ``b = h[5:0]`` and the tag is ``t = h[15:6]``. The primary
 macro is ``t[0]`` and the other macro of the slot is the second choice,
-at the same bucket. The hash can be inverted, so the group ID is
-rebuilt from the bucket and the tag. A group's bucket is the same in
-both slots.
+at the same bucket. The high byte passes unchanged, so the group ID is
+rebuilt from the bucket and the tag with the same XORs:
+``g[15:8] = h[15:8]`` and ``g[7:0] = h[7:0] ^ h[15:8] ^ {h[11:8],
+4'b0000}``. A group's bucket is the same in both slots. For example,
+group 0x1234 has ``h = 0x1206``, bucket 6 and tag 0x048.
 
 Rows are taken in arrival order, slot 0 before slot 1 within a beat. A
 row of group ``g`` in slot ``s`` is counted in the first of these
@@ -67,12 +72,13 @@ places that applies:
 A row that finds none of these is lost. It is counted in DROPPED_ROWS
 and sets STATUS.COUNTER_FULL.
 
-Two rows of one group in a beat are one row in each slot. When neither
-has a place yet and both need an overflow entry, the slot-0 row takes
-the entry and the slot-1 row is counted in it. When the two rows of a
-beat are of different groups and both take new entries, slot 0 takes
-the lower one. The hardware gives exactly the placement of this
-sequential rule.
+Two rows of one group in a beat are one row in each slot. When the
+slot-0 row takes a new overflow entry for the group, the slot-1 row is
+counted in that entry only if slot 1 has no valid way of the group in
+its bucket. Otherwise the slot-1 row is counted in its way by rule 1.
+When the two rows of a beat are of different groups and both take new
+entries, slot 0 takes the lower one. The hardware gives exactly the
+placement of this sequential rule.
 
 2.2 Merged counts
 -----------------
@@ -93,13 +99,16 @@ slot that had no overflow entry at their arrival. The overflow store
 holds the other groups in the order in which a first row of each found
 no way, over both slots.
 
-A group takes an entry only when it arrives in a slot as the seventh or
-later group of its bucket in that slot. No row is lost in a batch in
-which at most 48 groups do so, counting a group that does so in both
-slots once. In particular no row is lost when no bucket of either slot
-has more than six groups. Rows are lost when more than 48 groups arrive
-as the seventh or later group of their bucket in a slot, for example
-64 groups of one bucket in slot 0.
+A group takes a new entry when its first row in a slot finds no way
+of its group, no entry of its group and six valid ways in its bucket of
+that slot. No row is lost in a batch in which at most 48 groups do so,
+counting a group that does so in both slots once. In particular no row
+is lost when no bucket of either slot has more than six groups. More
+than 48 such groups is a bound, not the loss condition: a group whose
+first row in a slot finds the entry that the other slot made is
+counted there and takes no new entry. Rows are lost only when a group
+needs a new entry after all 48 are taken, for example with 64 groups of
+one bucket in slot 0.
 
 A group loses either all or none of its rows in a slot, because a slot
 that has no place for its first row has none for the later ones.
@@ -161,17 +170,20 @@ side 0.
 
 Carried groups are planned first, in carry-table order, each into the
 lane that holds its carried keys. A carried group that also has a
-counter entry is taken with its counts and skipped in the list below.
+counter entry is taken with its counts. It keeps its index in the list
+below, so the index is counted, but the entry is not offered to any
+lane.
 
 The other groups follow in the order of the counter's list, which is
 read after the merge of section 2.2:
 
 1. buckets 0 to 63 in order;
-2. within a bucket, first the ways of slot 0 in the order bank 0 ways
-   0 to 2, then bank 1 ways 0 to 2. Each is joined with the slot-1 way
-   of the same tag in that bucket, which gives its ``n1``, else ``n1``
-   is 0;
-3. then the slot-1 ways of that bucket whose tag has no slot-0 way,
+2. within a bucket, first the valid ways of slot 0 in the order bank 0
+   ways 0 to 2, then bank 1 ways 0 to 2. Each is joined with the valid
+   slot-1 way of the same tag in that bucket, which gives its ``n1``,
+   else ``n1`` is 0;
+3. then the valid slot-1 ways of that bucket whose tag has no valid
+   slot-0 way,
    bank 2 ways 0 to 2, then bank 3 ways 0 to 2, with ``n0`` of 0;
 4. after bucket 63, the overflow entries in entry order.
 

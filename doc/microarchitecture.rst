@@ -255,11 +255,18 @@ to the band units.
 
 Each wrapper registers the macro inputs after its BIST multiplexer. The
 input registers have no reset: every owner holds its request low while in
-reset, so the macro enable is low from the first clock edge. Read
-data is the macro's output: it is valid two cycles after the request
-(one for the input register, one for the macro). A write leaves the read
-data unchanged. In the register file a read and a write of one address at
-one edge return the old word.
+reset, so the macro enable is low from the first clock edge. A request
+presented in cycle ``t`` is held in the input register in cycle ``t + 1``
+and performed by the macro at the end of that cycle. Read data is the
+macro's output and is valid in cycle ``t + 2``. A write leaves the read
+data unchanged.
+
+In the register file a word written by a request of cycle ``t`` is
+returned by a read presented in cycle ``t + 1`` or later. A read
+presented in the same cycle as a write of the same word meets it in
+one macro cycle, and its data are not relied on. The simulation model
+returns X for such a read, so that a reliance on either the old or the
+new word fails in simulation.
 
 .. table:: sram_256x64 and sram_64x28 ports (ADDR 8 or 6, DATA 64 or 28)
 
@@ -622,6 +629,8 @@ below.
    27:17     n0              slot-0 rows
    38:28     n1              slot-1 rows
    39        continue        a counted row of the group had the continue bit set
+   40        one_slot        rows of one slot only have been counted, so one
+                             count is zero
    ========  ==============  ==================================================
 
 The planner names a list entry by the place that heads it, in 11 bits.
@@ -633,7 +642,7 @@ entry[5:0]}``.
 11.2 Pass-one pipeline
 ----------------------
 
-Each slot counts its rows in the four stages below. The two slots run
+Each slot counts its rows in the five stages below. The two slots run
 in step, so both rows of a beat are in the same stage in the same cycle.
 
 .. table:: Pass-one stages of a slot
@@ -641,31 +650,59 @@ in step, so both rows of a beat are in the same stage in the same cycle.
    ========  ==================================================================
    Stage     Work
    ========  ==================================================================
-   issue     hash of the group, read of bucket ``b`` in both macros of the slot
-   read      macro read, data two cycles after the issue
-   match     tags of the six ways compared under their valid bits, writes of
-             the two cycles before merged in, overflow store matched, place
-             chosen by the rule of the function datasheet
-   count     count incremented, way or entry written, valid bit set
+   issue     hash of the group, read of bucket ``b`` presented to both macros
+             of the slot
+   read      macro read
+   match     read data, tags of the six ways compared under their valid
+             bits, counts of the three cycles before merged in, overflow
+             store matched, place chosen by the rule of the function
+             datasheet
+   count     count incremented, entry written, valid bit set, outcome
+             forwarded to the row behind
+   write     way registered and presented to the register file as a write
+             with a 21-bit mask
    ========  ==================================================================
 
-A register file write reaches the macro two cycles after its count, so
-the match stage merges the words written in the two cycles before into
-the read data, and the count stage forwards its own outcome to the row
-behind it. When the row in the count stage and the row behind it have
-the same bucket, the younger row takes the older one's way when the
-tags are equal, and otherwise leaves out the way that the older row has
-just taken when it chooses a free way. The match of the two rows is
-decided a cycle early from their tags, so the loop from one count to
-the next is two selects after the incrementer. A count write masks the
-21 bits of its way.
+A row whose match stage is in cycle ``m`` presented its read in cycle
+``m - 2``. The count of a row ahead made in cycle ``c`` is presented as
+a write in cycle ``c + 1``, so by section 5 the read data hold it only
+when ``c <= m - 4``. The table below gives how each row ahead reaches
+the row in the match stage. The count of cycle ``m - 3`` is written in
+the cycle of the read, which section 5 leaves undefined, and is merged
+like the two after it.
+
+.. table:: Counts ahead of the row in the match stage
+
+   ==============  ===========  ================================================
+   Count cycle     Rows ahead   Source
+   ==============  ===========  ================================================
+   ``m``           1            forward from the count stage
+   ``m - 1``       2            merge register 1
+   ``m - 2``       3            merge register 2
+   ``m - 3``       4            merge register 3, the way in the write stage
+   ``m - 4``       5 or more    read data
+   ==============  ===========  ================================================
+
+The merge window is therefore three cycles, and with the forward it
+covers the four rows ahead in the slot. A merge register holds the word
+address, the way and its 21 bits, and replaces that way in the read data
+when the bucket and the macro are the same. The youngest register wins.
+
+When the row in the count stage and the row behind it have the same
+bucket, the younger row takes the older one's way when the tags are
+equal, and otherwise leaves out the way that the older row has just
+taken when it chooses a free way. The match of the two rows is decided
+a cycle early from their tags, so the loop from one count to the next
+is two selects after the incrementer.
 
 The two slots meet only in the overflow store, and the rows of a beat
 are placed as if slot 0 came first:
 
-* A slot-1 row whose group has just been given an entry by the slot-0
-  row of the same beat is counted in that entry, and the entry starts
-  with both counts at one.
+* A slot-1 row that finds no valid slot-1 way of its group, and whose
+  group has just been given an entry by the slot-0 row of the same beat,
+  is counted in that entry, and the entry starts with both counts at
+  one. A slot-1 row that finds a valid way of its group is counted there,
+  and the new entry starts with ``n1`` at zero.
 * When both rows of a beat take new entries for two groups, slot 0 takes
   the lower entry and slot 1 the next.
 * A row in the match stage sees every entry given by the rows ahead of
@@ -696,14 +733,19 @@ because nothing is freed in pass one.
 
 A group can have a way in one slot and an overflow entry that the other
 slot made. The plan phase starts by merging them, before the carried
-lookups. Each valid entry is visited in entry order, one a cycle. The
-entry reads bucket ``b`` of its group in the pair of the slot whose
-count in the entry is zero. A way of that slot with the group's tag
-moves its count and continue bit into the entry, and its valid bit is
-cleared. The slot that made the entry always has a count of at least
-one, so at most one count is zero. An entry with no zero count is
-visited and left as it is. The entries hold distinct groups, so
-successive visits touch distinct ways and the visits are pipelined.
+lookups. Only entries with ``one_slot`` set are visited, in entry order,
+one a cycle, and a priority encoder over the flags finds the next one.
+``one_slot`` is set when an entry is taken and cleared when the other
+slot counts a row in it. The visit reads bucket ``b`` of the entry's
+group in the pair of the slot whose count is zero. A valid way of that
+slot with the group's tag moves its count and continue bit into the
+entry, and its valid bit is cleared. An entry without such a way is
+left as it is. The entries hold distinct groups, so successive visits
+touch distinct ways and the visits are pipelined.
+
+The merge starts as soon as the last pass-one count has been presented
+as a write (section 11.8), without waiting for the rest of the plan
+start. A batch without a split group has no visit.
 
 11.4 Carried lookup
 -------------------
@@ -711,90 +753,93 @@ successive visits touch distinct ways and the visits are pipelined.
 The planner looks up each carried group by its ID. The lookup reads
 bucket ``b`` in all four banks and matches the overflow store, and
 returns found, n0, n1 and the continue bit. A found group is settled
-at once (section 11.5), so the list passes it by.
+at once (section 11.5), so it keeps its list index but is passed by
+when the list is offered.
 
 11.5 Read-out and join
 ----------------------
 
 The read-out gives the list of the function datasheet, section 3.1, in
 list order, at most four entries a cycle. It reads one bucket a cycle
-from all four banks. The join compares the tag of each valid slot-0
-way with the tags of the six slot-1 ways of the bucket, which is 36
-compares of 10 bits. Each slot-0 way gives an entry with the count of
-its partner as ``n1``, and each slot-1 way without a partner gives an
-entry with ``n0`` of 0. A bucket of ``k`` entries takes ``ceil(k / 4)``
-cycles. Buckets with no valid way in either slot are passed over by
-their valid bits, and a bucket of more than four entries holds the
-bucket behind it. The overflow entries follow bucket 63, four a cycle.
+from all four banks. The join compares the tag of each valid slot-0 way
+with the tags of the valid slot-1 ways of the bucket, which is 36
+compares of 10 bits under the slot-1 valid bits. A slot-1 way whose
+valid bit is clear still holds the tag of an earlier batch or of a
+merged group and never joins. Each slot-0 way gives an entry with the
+count of its partner as ``n1``, and each valid slot-1 way without a
+partner gives an entry with ``n0`` of 0. A bucket of ``k`` entries takes
+``ceil(k / 4)`` cycles. Buckets with no valid way in either slot are
+passed over by their valid bits, and a bucket of more than four entries
+holds the bucket behind it. The overflow entries follow bucket 63, four
+a cycle.
 
-The ``i``-th entry is offered to lane ``i mod 4``, and the four entries
-of a cycle are consecutive, so they go to four different lanes. The
-list is read again in each later round of the planner. An entry keeps
-its index in every round, so a settled entry keeps its place in the
-list and is only passed by. A settle writes a zero count into the way
-that heads the entry, through its bank's write port, which is free in
-the plan phase, or zero counts into the overflow entry. A way in use
-always has a count of at least one and an entry in use at least one
-count that is not zero, so a zero marks it settled. The partner way of
-a settled slot-0 way keeps its tag, so the join is the same in every
-round.
+An entry keeps its index in every round, so a settled entry keeps its
+place in the list and is only passed by. A settle rewrites the way that
+heads the entry with its own tag and a zero count, through its bank's
+write port, which is free in the plan phase. A settled overflow entry
+has both counts written to zero. A way in use always has a count of at
+least one and an entry in use at least one count that is not zero, so
+a zero marks it settled. The partner way of a settled slot-0 way keeps
+its tag and count, and the head keeps its tag, so the join is the same
+in every round.
 
-11.6 List summary
------------------
+11.6 Planner rounds
+-------------------
 
-The planner's fast check takes its figures from the summary below, which
-the counter keeps during pass one.
+The first round is decided by four deciders in the planner, one a lane.
+The read-out's four entries of a cycle are consecutive, so entry ``i``
+goes to the decider of lane ``i mod 4`` and each decider takes at most
+one offer a cycle. A lane's first-round decisions depend only on the
+carried groups placed in it and on its own earlier first-round offers,
+so the four deciders work in parallel and give exactly the outcome of
+the rule of the function datasheet, section 3.1. The planner keeps no
+summary of the list and has no check ahead of the first round.
 
-.. table:: List summary
-
-   ==================  ============================================================
-   Figure              Value
-   ==================  ============================================================
-   list_max_count0     largest n0 over the slot-0 ways and the overflow entries
-   list_max_count1     largest n1 over the slot-1 ways and the overflow entries
-   list_max_rows       list_max_count0 + list_max_count1
-   list_size           ways taken in both slots plus entries taken, less the ways
-                       moved in the merge
-   ==================  ============================================================
-
-A count grows by one a row, so each maximum steps up when a count
-written passes it, which an equal compare finds. The merge moves counts
-without changing them, and settled entries stay in the maxima. The sum
-of the two maxima and list_size are upper bounds, which only make the
-check stricter. list_size counts a group with a way in each slot twice,
-so it often exceeds 256 in a batch of 256 groups. The fast check
-therefore takes at most 64 first-round offers a lane, the most that a
-lane can hold. When the check passes with 64 offers, every lane accepts
-each of its first 64 offers and then holds 64 groups, so every entry of
-list index 256 or above is refused by all four lanes. In the fast order
-such an entry is UNPLACED at once, which is the outcome of the rounds
-of the function datasheet, section 3.1. The fast order then holds for
-any list size, and the list order, one entry a cycle, is left to
-batches with carried or continuing groups and to batches whose maxima
-fail the check.
+A refused entry stays unsettled. Each later round reads the list again
+and offers its unsettled entries in list order, one a cycle, entry ``i``
+of round ``r`` (from 0) to lane ``(i + r) mod 4``. An entry refused in
+round 3 is UNPLACED and is settled. A batch in which every group is
+placed in the first round has no later round. This is always so for the
+batches of the function datasheet, section 3.2.
 
 11.7 Plan-phase length
 ----------------------
 
-The plan phase of a batch without carried groups is the merge, the
-read-out and the planner's latency. The reference model's counter gives
-the first two for 10,000 batches of 256 random groups of 16 rows, the
-batches of the function datasheet, section 2.3. The latency is that of
-the present planner, so the total is an estimate.
+The plan phase of a batch without carried groups, whose groups are all
+placed in the first round, is the merge, the read-out and the planner's
+latency:
 
-.. table:: Plan phase for 256 random groups
+``merge + sum over buckets of ceil(k / 4) + ceil(E / 4) + latency``
 
-   ======================================  ==========  ==========
-   Part                                    Mean        Largest
-   ======================================  ==========  ==========
-   merge, one cycle a valid entry          20.4        50
-   buckets, ``ceil(k / 4)`` each           84.7        96
-   overflow entries, four a cycle          5.5         13
-   planner latency                         about 25    about 25
-   total                                   about 136   about 166
-   ======================================  ==========  ==========
+where ``E`` is the number of overflow entries and the merge takes one
+cycle an entry with ``one_slot`` set. The latency is that of the
+present planner, about 25 cycles, so every total is an estimate.
 
-The largest total is that of a single batch, not the sum of the column.
-The read-out of a batch whose 256 groups spread evenly, four a bucket,
-takes 64 cycles with no overflow entry, so such a batch plans in about
-90 cycles.
+11.8 Order of plan-phase reads
+------------------------------
+
+Every plan-phase step reads words that the step before it, or the last
+rows of pass one, have just written. A read of a bank is presented no
+earlier than the cycle after the last write to that bank that it must
+see, which makes the write visible by section 5. The valid bits are
+flops and are sampled with the read data, two cycles after the read is
+presented. The table below gives the earliest read for each step. Cycle
+``w`` is the cycle in which the last write named in the first column is
+presented, or at whose end the last valid bit is cleared.
+
+.. table:: Earliest plan-phase reads
+
+   ========================================  ================================  ==============
+   Last write before                         Read that must see it             Earliest read
+   ========================================  ================================  ==============
+   last pass-one count (write stage)         first merge visit                 ``w + 1``
+   last merge visit's valid-bit clear        first carried lookup or           ``w - 1``
+                                             read-out of that bucket
+   settle write of the last carried lookup   first read-out                    ``w + 1``
+   last settle write of round ``r``          first read of round ``r + 1``     ``w + 1``
+   ========================================  ================================  ==============
+
+A read-out may start earlier when it forwards the settled heads still
+in flight, but the planner does not do so. In a small batch, where empty
+buckets are passed over and a round is a few cycles long, the gap
+between rounds is set by this table and not by the read-out.
