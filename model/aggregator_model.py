@@ -227,7 +227,8 @@ def result_beats(group, status, lane, keys, fractions):
 # --------------------------------------------------------------
 
 def group_hash(group):
-    return (group & 0xFF00) | ((group & 0xFF) ^ (group >> 8))
+    high = group >> 8
+    return (high << 8) | ((group & 0xFF) ^ high ^ ((high & 0xF) << 4))
 
 
 def bucket_of(group):
@@ -240,7 +241,8 @@ def tag_of(group):
 
 def group_of(bucket, tag):
     value = (tag << 6) | bucket
-    return (value & 0xFF00) | ((value & 0xFF) ^ (value >> 8))
+    high = value >> 8
+    return (high << 8) | ((value & 0xFF) ^ high ^ ((high & 0xF) << 4))
 
 
 def counter_bank(slot, macro):
@@ -277,6 +279,7 @@ class HashCounter:
         self.overflow = []
         self.overflow_entries = overflow_entries
         self.overflow_wanted = 0
+        self.merge_visits = 0
         self.lost = [set(), set()]
 
     def find_tag(self, slot, bucket, tag):
@@ -343,6 +346,7 @@ class HashCounter:
 
     def migrate(self):
         """Moves a way into the overflow entry that the other slot made for its group."""
+        self.merge_visits = sum(1 for entry in self.overflow if 0 in entry.counts)
         for entry in self.overflow:
             for slot in range(SLOTS):
                 way = self.find_way(slot, entry.group) if entry.counts[slot] == 0 else None
@@ -398,6 +402,15 @@ class HashCounter:
             yield from self.bucket_entries(bucket)
         for entry in self.overflow:
             yield ListEntry(entry.group, entry.counts[0], entry.counts[1], entry.carry_on)
+
+    def plan_cycles(self):
+        """Merge visits and first-round read-out cycles, after migrate."""
+        buckets = sum(-(-len(self.bucket_entries(bucket)) // LANES) for bucket in range(BUCKETS))
+        return {
+            "merge": self.merge_visits,
+            "buckets": buckets,
+            "overflow": -(-len(self.overflow) // LANES),
+        }
 
 
 # --------------------------------------------------------------
@@ -557,9 +570,11 @@ class Aggregator:
                 planned.status = STATUS_UNPLACED
             order.append(planned)
 
-        # Counter entries, round robin with refusals to the next lane
-        offers = [entry for entry in counter.entries() if entry.group not in carried_groups]
-        pending = [(index, index % LANES) for index in range(len(offers))]
+        # Counter entries, round robin with refusals to the next lane. A
+        # carried group keeps its list index but is not offered.
+        offers = list(counter.entries())
+        pending = [(index, index % LANES) for index, entry in enumerate(offers)
+                   if entry.group not in carried_groups]
         for _ in range(LANES):
             refused = []
             for index, lane in pending:

@@ -9,6 +9,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import aggregator_model as model  # noqa: E402
+import id_sets  # noqa: E402
 from aggregator_model import Aggregator, Row, float_bits, encode_key, pack_rows  # noqa: E402
 
 
@@ -167,12 +168,37 @@ def test_signed_zero():
 # --------------------------------------------------------------
 
 def test_hash_fields():
-    assert model.group_hash(0x0105) == 0x0104
-    assert model.bucket_of(0x0105) == 0x04
+    assert model.group_hash(0x0105) == 0x0114
+    assert model.bucket_of(0x0105) == 0x14
     assert model.tag_of(0x0105) == 0x004
-    assert group_in(0x04, 0x004) == 0x0105
-    for group in (0x0000, 0x1234, 0xFFFF, 0x8001):
+    assert group_in(0x14, 0x004) == 0x0105
+    assert model.group_hash(0x1234) == 0x1206
+    assert (model.bucket_of(0x1234), model.tag_of(0x1234)) == (6, 0x048)
+
+
+def test_hash_inverts_every_id():
+    hashes = {model.group_hash(group) for group in range(1 << 16)}
+    assert len(hashes) == 1 << 16
+    for group in range(1 << 16):
         assert group_in(model.bucket_of(group), model.tag_of(group)) == group
+
+
+def test_composite_ids_spread():
+    # Four groups a bucket, so no composite of these shapes needs an entry
+    for high, low in ((16, 16), (8, 32), (32, 8), (4, 64), (64, 4)):
+        for swapped in (False, True):
+            ids = id_sets.composite_ids(high, low, swapped)
+            buckets = [model.bucket_of(group) for group in ids]
+            assert all(buckets.count(bucket) == 4 for bucket in range(64)), (high, low, swapped)
+
+
+def test_repeated_byte_ids_lose_rows():
+    # x * 0x0101 keeps only g[11:8] in the bucket, so four buckets of 64 groups
+    ids = id_sets.repeated_byte_ids()
+    assert {model.bucket_of(group) for group in ids} == {0, 16, 32, 48}
+    rng = __import__("random").Random(0)
+    figures = id_sets.counter_figures(id_sets.shuffled_pairs(ids, rng))
+    assert figures["lost_rows"] > 0 and figures["entries"] > model.OVERFLOW_ENTRIES
 
 
 def test_way_choice():
@@ -200,6 +226,59 @@ def test_beat_order_for_entries():
     counter = counted([(group, group) for group in full] + [(second, first)])
     assert [entry.group for entry in counter.overflow] == [second, first]
     assert counter.overflow[0].counts == [1, 0] and counter.overflow[1].counts == [0, 1]
+
+
+def test_same_beat_entry_and_slot1_way():
+    # Slot 1 already holds a way of the group when slot 0 takes an entry for it
+    late = group_in(38, 40)
+    full = [group_in(38, tag) for tag in range(6)]
+    for order in ("way first", "entry first"):
+        beats = [(None, late)] + [(group, None) for group in full] + [(late, late)]
+        if order == "entry first":
+            beats = [(group, None) for group in full] + [(None, late), (late, late)]
+        counter = counted(beats)
+        [entry] = counter.overflow
+        assert entry.counts == [1, 0], order
+        assert counter.find_way(1, late).count == 2, order
+        counter.migrate()
+        listed = [(item.group, item.count0, item.count1) for item in counter.entries()]
+        assert listed.count((late, 1, 2)) == 1 and [item[0] for item in listed].count(late) == 1
+
+
+def test_loss_needs_a_new_entry_when_full():
+    # 54 groups arrive as seventh or later of bucket 12 in a slot, none is lost
+    early = [group_in(12, tag) for tag in range(6)]
+    middle = [group_in(12, tag) for tag in range(6, 54)]
+    late = [group_in(12, tag) for tag in range(54, 60)]
+    beats = [(group, None) for group in early] + [(group, group) for group in middle]
+    beats += [(None, group) for group in late]
+    counter = counted(beats)
+    assert counter.lost == [set(), set()]
+    assert len(counter.overflow) == model.OVERFLOW_ENTRIES
+    assert all(entry.counts == [1, 1] for entry in counter.overflow)
+    assert all(counter.find_way(1, group) for group in late)
+
+
+def test_merge_visits_entries_with_a_zero_count():
+    # One entry is split with a slot-1 way, the other counted in both slots
+    split, whole = group_in(7, 40), group_in(7, 41)
+    full = [group_in(7, tag) for tag in range(6)]
+    counter = counted([(None, split)] + [(group, group) for group in full[:5]]
+                      + [(full[5], None), (split, None), (whole, whole)])
+    assert [entry.counts for entry in counter.overflow] == [[1, 0], [1, 1]]
+    counter.migrate()
+    assert counter.merge_visits == 1
+    assert counter.plan_cycles() == {"merge": 1, "buckets": 2, "overflow": 1}
+
+
+def test_plan_cycles_of_crowded_sets():
+    rng = __import__("random").Random(0)
+    heavy = id_sets.counter_figures(id_sets.heavy_pairs(rng))
+    assert heavy == {"entries": 48, "lost_rows": 0, "lost_groups": 0, "merge": 0,
+                     "buckets": 98, "overflow": 12, "plan": 110}
+    crossed = id_sets.counter_figures(id_sets.crossed_pairs(rng))
+    assert crossed == {"entries": 48, "lost_rows": 0, "lost_groups": 0, "merge": 48,
+                       "buckets": 100, "overflow": 12, "plan": 160}
 
 
 def test_merge_of_split_group():
@@ -243,7 +322,7 @@ def test_count_saturates():
 
 def test_lost_group():
     # 256 groups of bucket 0 in slot 0: six ways and 48 entries keep a count
-    groups = [(tag << 8) | tag for tag in range(256)]
+    groups = [group_in(0, tag) for tag in range(256)]
     assert {model.bucket_of(group) for group in groups} == {0}
     rows = [Row(group, encode_key(float_bits(1.0))) for group in groups]
     block, results = run_one_batch(rows, control=1, slots=[0] * len(rows))
@@ -429,6 +508,47 @@ def test_carry_table_full():
     assert statuses == {groups[64]: model.STATUS_CARRY_FULL, groups[65]: model.STATUS_CARRY_FULL}
     assert block.registers()["CARRY_COUNT"] == 64
     assert block.status == model.STICKY_CARRY_FULL
+
+
+def test_carried_group_keeps_list_index():
+    # Batch 1 carries C in lane 3: three slot-0 groups of bucket 0 list ahead of it
+    block = Aggregator()
+    ahead = [group_in(0, tag) for tag in (0, 2, 4)]
+    carried = group_in(0, 6)
+    rows = [Row(group, encode_key(float_bits(1.0))) for group in ahead]
+    rows += [Row(carried, encode_key(float_bits(2.0)), True)]
+    _, results = run_one_batch(rows, control=1, slots=[0, 0, 0, 1], block=block)
+    [entry] = block.carry
+    assert entry.group == carried and entry.lane == 3
+
+    # In batch 2 C is list entry 0 and is not offered, so G1 to G4 go to lanes 1, 2, 3, 0
+    later = [group_at(index) for index in range(1, 5)]
+    rows = [Row(carried, encode_key(float_bits(3.0)))]
+    rows += [Row(group, encode_key(float_bits(4.0))) for group in later]
+    _, results = run_one_batch(rows, control=1, fraction01=0x4000, block=block)
+    lanes = {beats[0].group: beats[0].lane for beats in results}
+    assert lanes == {carried: 3, later[0]: 1, later[1]: 2, later[2]: 3, later[3]: 0}
+
+
+def test_dropped_rows_in_both_passes():
+    # Bucket 0 of slot 0 and the store fill. One group then loses its slot-0
+    # rows, one loses both slots, and one is too large for any lane.
+    filling = [group_in(0, tag) for tag in range(6 + model.OVERFLOW_ENTRIES)]
+    one_slot, both_slots = group_in(0, 100), group_in(0, 101)
+    slot1_ways = [group_in(0, tag) for tag in range(102, 107)]
+    filler, large = group_in(5, 0), group_in(9, 0)
+    value = encode_key(float_bits(1.0))
+    slot0 = filling + [one_slot] * 8 + [both_slots] * 8 + [large] * 1030
+    slot1 = [one_slot] * 8 + slot1_ways + [filler] * 60 + [both_slots] * 8
+    rows = [Row(group, value) for group in slot0 + slot1]
+    slots = [0] * len(slot0) + [1] * len(slot1)
+    block, results = run_one_batch(rows, control=1, slots=slots)
+    found = statuses_of(results)
+    assert found[one_slot] == model.STATUS_MISMATCH
+    assert both_slots not in found
+    assert found[large] == model.STATUS_UNPLACED
+    # 8 in pass one only, 16 in each pass, and 1,030 in pass two
+    assert block.dropped_rows == 8 + 2 * 16 + 1030
 
 
 def test_carried_group_split_by_merge():

@@ -1,0 +1,119 @@
+# ==============================================================
+# id_sets.py
+# Group ID sets and pass-one row orders
+# ==============================================================
+
+import aggregator_model as model
+
+GROUPS = 256
+ROWS_EACH = 16
+
+
+# --------------------------------------------------------------
+# ID sets
+# --------------------------------------------------------------
+
+def random_ids(rng):
+    return rng.sample(range(1 << 16), GROUPS)
+
+
+def composite_ids(high_count, low_count, swapped=False):
+    """IDs 0x0H0L, or 0x0L0H when swapped, for H below high_count and L below low_count."""
+    ids = []
+    for high in range(high_count):
+        for low in range(low_count):
+            ids.append((low << 8) | high if swapped else (high << 8) | low)
+    return ids
+
+
+def stride_ids(stride):
+    return [(index * stride) & 0xFFFF for index in range(GROUPS)]
+
+
+def repeated_byte_ids():
+    """IDs x * 0x0101, which the hash puts in four buckets."""
+    return [index * 0x0101 for index in range(GROUPS)]
+
+
+# --------------------------------------------------------------
+# Row orders, as (slot-0 group, slot-1 group) pairs a beat
+# --------------------------------------------------------------
+
+def shuffled_pairs(groups, rng, rows_each=ROWS_EACH, used=None):
+    """Rows of every group shuffled and packed two a beat; used gives rows already sent."""
+    used = used or {}
+    rows = [group for group in groups for _ in range(rows_each - used.get(group, 0))]
+    rng.shuffle(rows)
+    return [(rows[index], rows[index + 1]) for index in range(0, len(rows), 2)]
+
+
+def bucket_sets(rng, sizes):
+    """Distinct groups for each bucket size: sizes is a list of (buckets, groups each)."""
+    buckets = rng.sample(range(model.BUCKETS), sum(count for count, _ in sizes))
+    sets = []
+    for count, each in sizes:
+        for _ in range(count):
+            bucket = buckets.pop()
+            tags = rng.sample(range(1 << 10), each)
+            sets.append([model.group_of(bucket, tag) for tag in tags])
+    return sets
+
+
+def heavy_pairs(rng):
+    """8 buckets of 12 groups, 26 of 5 and 30 of 1. The six way groups of each
+    12-group bucket come first in both slots, so its other six take entries."""
+    sets = bucket_sets(rng, [(8, 12), (26, 5), (30, 1)])
+    head = [(group, group) for groups in sets[:8] for group in groups[:6]]
+    used = {group: 2 for group, _ in head}
+    groups = [group for groups in sets for group in groups]
+    return head + shuffled_pairs(groups, rng, used=used)
+
+
+def crossed_pairs(rng):
+    """24 buckets of 7 groups whose split groups cross between the slots, 12 of 5
+    and 28 of 1. Slot 0 holds A0 to A5 and slot 1 holds B, A0 to A4, so B and A5
+    each take an entry with one count zero, and all 48 entries are merged."""
+    sets = bucket_sets(rng, [(24, 7), (12, 5), (28, 1)])
+    head = []
+    for groups in sets[:24]:
+        crossed, single = groups[:6], groups[6]
+        head.append((crossed[0], single))
+        head += [(crossed[index], crossed[index - 1]) for index in range(1, 6)]
+        head.append((single, crossed[5]))
+    used = {group: 2 for groups in sets[:24] for group in groups}
+    groups = [group for groups in sets for group in groups]
+    return head + shuffled_pairs(groups, rng, used=used)
+
+
+# --------------------------------------------------------------
+# Counter figures of one order
+# --------------------------------------------------------------
+
+def count_pairs(pairs, overflow_entries=model.OVERFLOW_ENTRIES):
+    counter = model.HashCounter(overflow_entries)
+    lost = 0
+    for pair in pairs:
+        beat = model.Beat([model.Row(group, 0) if group is not None else None for group in pair])
+        lost += counter.count_beat(beat)
+    return counter, lost
+
+
+def counter_figures(pairs):
+    """Entries needed with an unbounded store, rows and groups lost with 48
+    entries, and the plan-phase cycles of the merge and the read-out."""
+    counter, lost = count_pairs(pairs)
+    needed = len(counter.overflow)
+    if lost:
+        needed = len(count_pairs(pairs, overflow_entries=1 << 16)[0].overflow)
+    losers = counter.lost[0] | counter.lost[1]
+    counter.migrate()
+    cycles = counter.plan_cycles()
+    return {
+        "entries": needed,
+        "lost_rows": lost,
+        "lost_groups": len(losers),
+        "merge": cycles["merge"],
+        "buckets": cycles["buckets"],
+        "overflow": cycles["overflow"],
+        "plan": cycles["merge"] + cycles["buckets"] + cycles["overflow"],
+    }
