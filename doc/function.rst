@@ -122,25 +122,64 @@ that has no place for its first row has none for the later ones.
   because its ID is not kept. In pass two no lane claims its rows
   (section 7).
 
+2.4 Group ID sets
+-----------------
+
+A bucket that holds at most six groups of the batch never needs an
+entry, whatever the row order. The hash gives the ID sets below at
+most this many groups a bucket, so no row of them is ever lost.
+
+.. table:: ID sets that never lose rows
+
+   ===============================================  ================
+   ID set of up to 256 groups                       Groups a bucket
+   ===============================================  ================
+   any 256 consecutive IDs                          at most 5
+   composites ``(H << 8) | L``, either byte order,  4
+   ``H < 2^a``, ``L < 2^b``, ``a + b = 8``
+   the first 256 multiples of 1, 2, 4 to 256        4
+   ===============================================  ================
+
+The composites include the 16 x 16, 8 x 32, 32 x 8 and 4 x 64 sets
+(for example ``0x0R0P`` for region ``R`` and product ``P``).
+
+No fixed hash with 48 entries holds every set of 256 IDs. The sets
+below are known to lose rows. The figures are the largest over three row
+orders of 256 groups of 16 rows (seeds 0 to 2), from the reference model's
+counter statistics.
+
+.. table:: ID sets known to lose rows
+
+   ==============================================  ==============  ===========  ============
+   ID set                                          Entries needed  Rows lost    Groups lost
+   ==============================================  ==============  ===========  ============
+   ``x * 0x0101``, four buckets of 64 groups       254             2,942        206
+   the first 256 multiples of 255                  253             2,920        205
+   the first 256 multiples of 13, 21, 51, 60, 68,  49 to 167       6 to 1,372   1 to 121
+   85, 91, 102, 120, 136, 153, 170, 180, 204,
+   240, 241, 249, 251 or 253
+   ==============================================  ==============  ===========  ============
+
 With 256 distinct random group IDs of 16 rows each, sent in random
-order, a batch needs 20.4 overflow entries on average. The figures come
-from the reference model's counter over 10,000 such batches (Python
-seeds 0 to 9,999, IDs drawn without repeats, rows shuffled and packed
-two a beat). The store is sized from them.
+order, a batch needs 20.5 overflow entries on average. The figures below
+come from the reference model's counter over 10,000 such batches (seeds
+0 to 9,999, IDs drawn without repeats, rows shuffled and packed two a
+beat). Entries needed are counted with an unbounded store. The store is
+sized from them.
 
 .. table:: Overflow entries needed by 10,000 random batches
 
    ====================  ==========
    Entries needed        Batches
    ====================  ==========
-   more than 32          380
-   more than 40          26
-   more than 48          1
-   largest               50
+   more than 32          399
+   more than 40          24
+   more than 48          0
+   largest               45
    ====================  ==========
 
-With 48 entries one batch in 10,000 loses rows (8 rows of two groups).
-A 32-entry store would lose rows in 3.8% of these batches.
+With 48 entries none of these batches loses rows. A 32-entry store would
+lose rows in 4.0% of them.
 
 3 Plan: capacity rule
 =====================

@@ -41,12 +41,24 @@ two-flop synchronizer on both edges of the reset, so a reset that is
 asserted between two clock edges never reaches the logic inside a setup
 window.
 
-* While rst_n is asserted, ``s_rows_tready``, ``m_results_tvalid`` and
-  every internal transfer of the core are low from the cycle in which the
-  reset is asserted. The whole core returns to its reset state: batches in
-  progress are lost, the hash counters, lane tables and carry table are
-  cleared, and the sticky status and counters in the core domain are
-  cleared. The register file keeps its contents.
+* While rst_n is asserted, ``s_rows_tready`` and ``m_results_tvalid``
+  are low from the assertion, because the port enable is cleared
+  asynchronously. The logic behind them enters its reset state at the
+  third rising clk edge after the assertion, once the reset has passed
+  its synchronizer, so internal transfers (for example the counter's
+  count writes) can go on for up to two cycles while no new row enters.
+  The whole core then returns to its reset state: batches in progress
+  are lost, the hash counters, lane tables and carry table are cleared,
+  and the sticky status and counters in the core domain are cleared. The
+  register file keeps its contents.
+* rst_n also stops a running MBIST. The engines run on clk, so their
+  results, DONE and RUNNING are cleared. The MBIST enable is kept on tck
+  and stays set, so MBIST is granted again at the first batch boundary
+  after the reset, which comes at once with the core empty, and runs
+  from its start.
+* A reset shorter than the minimum length is outside this datasheet. One
+  that no clk edge samples clears only the port enable, which closes the
+  ports for three cycles and leaves the core running.
 * While lite_rst_n is asserted, ``s_axil_awready``, ``s_axil_wready``,
   ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are low.
   The registers return to their reset values. The core keeps running and
@@ -168,8 +180,9 @@ sticky bit of the same name in STATUS.
 
 The counter keeps the rows of each beat slot apart, and a row that finds
 no place in its slot is counted in DROPPED_ROWS and sets
-STATUS.COUNTER_FULL. The function datasheet, section 2.3, gives the
-batches in which this can happen.
+STATUS.COUNTER_FULL. The function datasheet, sections 2.3 and 2.4,
+gives the batches in which this can happen and the ID sets that never
+lose rows.
 
 * A group that lost its rows in one slot and kept a count in the other
   is planned with a count of zero for the lost slot. In pass two its lane
@@ -213,7 +226,7 @@ registers.
    0x10    STATUS            W1C   0x0000_0000   [0] COUNTER_FULL, [1] UNPLACED, [2] CARRY_FULL, [3] MISMATCH, [4] PROTOCOL
    0x14    STATE             RO    --            [0] BUSY, [1] MBIST_ACTIVE, [2] PASS_TWO_OPEN
    0x18    BATCH_COUNT       RO    0             batches that have left the block (section 4.2), modulo 2^32
-   0x1C    DROPPED_ROWS      RO    0             rows dropped, saturating at 2^32-1
+   0x1C    DROPPED_ROWS      RO    0             row drops of both passes (section 4.3), saturating at 2^32-1
    0x20    GROUP_COUNT       RO    0             groups planned in the last plan phase
    0x24    CARRY_COUNT       RO    0             valid entries of the carry table
    ======  ================  ====  ============  ==========================================================
@@ -243,8 +256,30 @@ within 64 cycles. STATE.BUSY is high from a batch's first pass-one beat
 until it is counted, and STATE.PASS_TWO_OPEN while pass two of a batch
 is taken.
 
+4.3 Dropped rows
+----------------
+
+DROPPED_ROWS counts drop events of both passes, not distinct rows. A row
+that finds no place in pass one adds one. A row of pass two that no lane
+claims adds one, so a group that kept no count adds its rows in both
+passes, and an UNPLACED group that is not carried adds its rows once, in
+pass two. A row that a lane drops beyond a side's count adds nothing,
+and neither does a row of a refused carried group or of a slot that its
+group lost in pass one. The examples below are for groups of 16 rows,
+eight in each slot.
+
+.. table:: DROPPED_ROWS by case
+
+   ==============================================  ============
+   Group                                           Added
+   ==============================================  ============
+   lost in both slots in pass one                  32
+   lost in slot 0 only, counted in slot 1          8
+   UNPLACED, not carried                           16
+   ==============================================  ============
+
 5 JTAG and test ports
-=====================
+======================
 
 .. table:: JTAG and scan ports
 
@@ -267,6 +302,13 @@ cycles with tms high, clears test_mode and the MBIST enable.
 An MBIST run overwrites every macro. The carry table and the lane tables
 are cleared when the MBIST enable is cleared, so no group is carried
 across an MBIST run, and the next batch starts from empty tables.
+
+The grant does not wait for the carry table to empty. A group that is
+carried when MBIST is granted is dropped with no result beat and no
+status, and its rows in the next batch are planned as a new group whose
+results cover only those rows. Software must end every continuing group,
+with a batch in which none of its rows has the continue bit set, before
+it starts MBIST. CARRY_COUNT reads zero once no group is carried.
 
 .. table:: TAP instructions
 

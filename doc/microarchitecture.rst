@@ -815,6 +815,42 @@ where ``E`` is the number of overflow entries and the merge takes one
 cycle an entry with ``one_slot`` set. The latency is that of the
 present planner, about 25 cycles, so every total is an estimate.
 
+The merge is at most ``E`` cycles. The ``256 - E`` groups held in ways
+fill at most 64 buckets, so the buckets take at most
+``(256 - E + 3 x 64) / 4`` cycles and, with the overflow entries, the
+read-out of any batch of 256 groups takes at most 112 cycles. The merge
+and the read-out together take at most 160 cycles, with ``E = 48``.
+
+The table below gives the figures of the reference model's counter for
+batches of 256 groups of 16 rows. The random figures are those of the
+10,000 batches of the function datasheet, section 2.4, and the others
+are the largest over three row orders (seeds 0 to 2).
+
+.. table:: Plan phase for 256 groups of 16 rows
+
+   ==========================================  =====  =======  ========  =========
+   Batch                                       Merge  Buckets  Overflow  Total
+   ==========================================  =====  =======  ========  =========
+   four groups a bucket (dense, composite)     0      64       0         about 89
+   random IDs, mean                            16.6   84.8     5.5       about 132
+   random IDs, largest total                   --     --       --        about 159
+   heavy buckets                               0      98       12        about 135
+   crossed split groups                        48     100      12        about 185
+   ==========================================  =====  =======  ========  =========
+
+Each total includes the latency of 25 cycles. The largest random total
+is that of a single batch (merge, buckets and overflow of 134 cycles),
+not the sum of the column.
+
+The heavy-bucket set has 8 buckets of 12 groups, 26 of 5 and 30 of 1.
+The six groups of each 12-group bucket that arrive first take its ways
+in both slots, and the other six take all 48 entries with both counts,
+so the merge has no visit. The crossed set has 24 buckets of 7 groups, 12
+of 5 and 28 of 1. In each 7-group bucket slot 0 holds groups A0 to A5 and
+slot 1 holds B and A0 to A4, so B and A5 each take an entry with one
+count zero. All 48 entries are then merged, and the batch reaches the
+bound of 160 cycles.
+
 11.8 Order of plan-phase reads
 ------------------------------
 

@@ -41,7 +41,7 @@ listed below with their lengths for a full batch.
    Phase         Where       Work                                                  Cycles
    ============  ==========  ====================================================  ===============
    Pass one      top         rows counted per group and beat slot                  2,048
-   Plan          top         groups placed in lanes, lane tables loaded            about 136
+   Plan          top         groups placed in lanes, lane tables loaded            89 to 185
    Pass two      top, lanes  rows broadcast, claimed and written to the key store  2,048
    Final pass    lanes       blocks sorted, runs merged, ranks selected            512 a merge pass
    Results       top         result beats leave on the 64-bit stream               groups x fractions
@@ -54,39 +54,56 @@ them, with the latencies of the band's register stages.
 
 .. table:: Batch-time budget for 256 groups of 16 rows
 
-   ====================================================  ========
+   ====================================================  ================
    Step                                                  Cycles
-   ====================================================  ========
+   ====================================================  ================
    pass one, two rows a cycle in every order             2,048
-   counter drain and plan start                          about 5
-   plan phase, mean for random group IDs                 about 136
+   counter drain and merge start                         about 5
+   plan phase, merge, read-out and planner               89 to 185
    pass two                                              2,048
    row path to the key store and final-pass start        about 10
    first group through sort, merge and rank selection    about 28
    result chain to the port                              about 6
    result port, one beat a cycle                         1,024
-   total                                                 about 5,305
-   ====================================================  ========
+   total                                                 5,258 to 5,354
+   ====================================================  ================
 
 Each beat slot has counter banks of its own, so pass one takes two rows
 a cycle in every row order and never stalls. The plan phase grows
 instead, because the read-out goes through the counter bucket by bucket
 and first merges the groups that are split between a way and the
 overflow store. The microarchitecture datasheet, section 11.7, derives
-its length. For 256 random group IDs it is about 136 cycles on average
-and about 166 at most, against 94 with the previous counter. Groups
-spread four to a bucket plan in about 90 cycles.
+its length and bounds it at 185 cycles for any batch of 256 groups.
 
 The previous counter shared its banks between the slots and stalled
 pass one for 30 to 70 cycles where two rows of a beat met on one bank.
 With it the workload run measured 5,333 cycles and the random order
-5,376. The stalls that the new counter removes about cover its longer
-plan phase, and the worst plan phase adds about 30 cycles to the
-budget's 5,305, which leaves a margin of about 65 cycles to the limit
-of 5,400. These figures are estimates until the workload and order
-runs are repeated on the new counter's RTL. Each phase is printed by
-the workload run. Pass one of the next batch uses only the top, and
-overlaps the final pass of the current one.
+5,376, with a plan phase of 94 cycles. Without its stall and its plan
+phase the random order took 5,212 to 5,252 cycles, 43 to 83 more than
+the other steps of the budget. The batch time of the new counter is
+therefore estimated from that measurement, as 5,212 to 5,252 cycles
+plus the plan phase, in the table below.
+
+.. table:: Batch-time estimates for 256 groups of 16 rows
+
+   ==========================================  ==========  ================
+   Batch                                       Plan phase  Batch time
+   ==========================================  ==========  ================
+   four groups a bucket (dense, composite)     89          5,301 to 5,341
+   random IDs, mean                            132         5,344 to 5,384
+   heavy buckets                               135         5,347 to 5,387
+   random IDs, largest of 10,000               159         5,371 to 5,411
+   crossed split groups, the bound             185         5,397 to 5,437
+   ==========================================  ==========  ================
+
+A batch meets the limit of 5,400 cycles in every case only while its
+plan phase is at most 148 cycles. The crossed set and the largest
+random batches can therefore miss it by up to 37 cycles, which is an
+open item of the design review. These figures are estimates until the
+workload and order runs are repeated on the new counter's RTL. Each
+phase is printed by the workload run, and the order run prints the
+batch time of the heavy and crossed orders. Pass one of the next batch
+uses only the top, and overlaps the final pass of the current one.
 
 2.1 Sorter width
 ----------------
