@@ -31,6 +31,8 @@
       "+test=orders",
       "+test=capacity",
       "+test=collisions",
+      "+test=id_sets",
+      "+test=counter_rules",
       "+test=pairs",
       "+test=odd",
       "+test=carry",

@@ -123,25 +123,39 @@ design-review findings that the run covers.
    ==============  ========================================================================  ===============
    Run             Checks                                                                    Findings
    ==============  ========================================================================  ===============
-   workload        three back-to-back batches of 4,096 rows in 256 groups of 16 with four    R3, R4, R9,
-                   fractions, then 64 groups of 64 rows; no gaps and no back-pressure;       R14
+   workload        three back-to-back batches of 4,096 rows in 256 groups of 16 with four    R3, R4, R9, R14
+                   fractions, then 64 groups of 64 rows; no gaps and no back-pressure;
                    batch time, plan length and the power window
-   orders          five batches of 256 groups of 16: clustered order, random order, every    R3, R12
+   orders          seven batches of 256 groups of 16: clustered order, random order, every   R3, R12, R24
                    beat pairing two groups of one h[1:0] value, slot 0 overflowing 16
-                   buckets into 32 entries while slot 1 repeats one group for 16 beats at
-                   a time, and both rows of every beat in one bucket; all OK, batch time
-                   of each
+                   buckets into 32 entries while slot 1 repeats one group for 16 beats at a
+                   time, both rows of every beat in one bucket, heavy buckets taking all 48
+                   entries with no merge, and crossed split groups with all 48 entries
+                   merged; all OK, batch time of each
    capacity        260 groups (the 65th offer of each lane is UNPLACED); 511 and 513 rows    R6, R10
                    in slot 0 of one lane and then exactly 512 words; 1,024 rows with merge
                    space filling a lane and two more rows moving on
    collisions      256 random IDs from two seeds; IDs 0x0005, 0x0105 and 0x0205 with 100     R2, R12
-                   IDs of one bucket, filling its ways and the overflow store and losing
-                   the rest in both slots; 256 groups with half their rows in each slot;
-                   one group with all 2,048 rows of slot 0 (saturated, UNPLACED); ten
-                   groups in one bucket of slot 0, two of them split between a slot-1 way
-                   and an entry; 60 groups in one bucket of slot 0, which lose rows in
-                   that slot only (MISMATCH, or no beats without slot-1 rows); rows lost
-                   in both slots and a group lost in both; the next batch clean
+                   IDs ``x * 0x0101`` in four buckets, filling their ways and the overflow
+                   store and losing the rest in both slots; 256 groups with half their rows
+                   in each slot; one group with all 2,048 rows of slot 0 (saturated,
+                   UNPLACED); ten groups in one bucket of slot 0, two of them split between
+                   a slot-1 way and an entry; 60 groups in one bucket of slot 0, which lose
+                   rows in that slot only (MISMATCH, or no beats without slot-1 rows); rows
+                   lost in both slots and a group lost in both; the next batch clean
+   id_sets         256 groups of 2 rows a batch: composites 16 x 16, 8 x 32, 32 x 8 and 4 x  R23
+                   64 in both byte orders and the first 256 multiples of 1, 8, 64 and 256,
+                   all OK with no entry; multiples of 255 and of 0x0101, which lose rows
+   counter_rules   a row 1 to 6 beats behind a group that takes way 0 of a bucket where the  R22, R25, R26,
+                   last batch left another tag, in each slot, with the same group or the     R27, R28, R32,
+                   stale one behind it; same-beat entries in both slot orders, with the      R33
+                   split group of entry 0 ending in the last beat; one and then three
+                   carried groups at list positions, each other group in lane ``index mod
+                   4``; a carried group in bucket 0 with an empty merge; a group that held
+                   a slot-1 way with 9 rows and returns with one slot-0 row; a second round
+                   over settled joined groups of bucket 0; 54 groups seventh or later in
+                   one bucket with no row lost; DROPPED_ROWS of a group lost in slot 0
+                   only, one lost in both slots and an UNPLACED group
    pairs           A,B,A,B beats of two groups of one lane, both rows of a beat in one       R1
                    group, then two groups of one lane in every beat
    odd             odd group sizes from 1 to 97, where 97 rows at fraction 0xFFFF carry out  R5
@@ -151,37 +165,38 @@ design-review findings that the run covers.
                    lane, each with a row fewer or a row more on one side in pass two, so
                    that every group slot of every lane gives MISMATCH with zero data; an
                    interpolation with an infinity at either end in every lane
-   carry           groups continuing over five batches, a group with no new rows, a carried  R6, R11,
-                   group refused by its lane, CARRY_FULL past 1,024 rows, past a lane's 512  R16, R17
+   carry           groups continuing over five batches, a group with no new rows, a carried  R6, R11, R16,
+                   group refused by its lane, CARRY_FULL past 1,024 rows, past a lane's 512  R17
                    carry words and at 64 entries; two groups continuing a row short in pass
                    two, with no beats until each ends with MISMATCH and zero data, one of
                    them after continuing again; an empty batch, one beat a pass, sent right
                    behind the pass two of a batch with continuing groups, and both batches
                    counted in BATCH_COUNT; 32 groups of 2 to 33 rows carried in lane 0,
                    which end from its run-table entries 0 to 31; four continuing groups
-                   split between a slot-1 way and a slot-0 entry, merged and carried,
-                   which end split the same way in the next batch
+                   split between a slot-1 way and a slot-0 entry, merged and carried, which
+                   end split the same way in the next batch
    registers       reset values, read-write registers and byte strobes, read-only            R15
-                   registers, SLVERR and a zero read outside the map, ignored address
-                   bits, a read and a write offered together, W1C of STATUS around a set,
-                   fractions written after a batch's first beat holding for the next
-                   batch only, FRACTION_COUNT 0 and 7, beats of the wrong pass
-   resets          each reset alone in mid traffic, rst_n also in mid pass one, a            R7, R13
-                   transfer offered on the reset edge, the first access after each
-                   release, rst_n in each of eight cycles of a STATUS write and a
-                   BATCH_COUNT read, lite_rst_n in each of eight clk cycles of a write
-                   and a read, trst_n in each tck cycle of the MBIST enable scan, all
-                   three resets together at their minimum length
-   mbist           TAP instructions (IDCODE, BYPASS, an unused code), two MBIST runs, the    R5, R8
-                   first with a stuck-at fault in one lane key-store macro, the second
-                   with one at the same word and bit of all 25 macros: DONE, RUNNING,
-                   every record's pass or fail and first failing address, read after
-                   the enable is cleared, row port closed and STATE.MBIST_ACTIVE set
-                   while MBIST runs
-   mbist_midpass   power-up with tck stopped and trst_n low (MBIST enable stays 0, rows      R7, R8
+                   registers, SLVERR and a zero read outside the map, ignored address bits,
+                   a read and a write offered together, W1C of STATUS around a set,
+                   fractions written after a batch's first beat holding for the next batch
+                   only, FRACTION_COUNT 0 and 7, beats of the wrong pass
+   resets          each reset alone in mid traffic, rst_n also in mid pass one, a transfer   R7, R13
+                   offered on the reset edge, the first access after each release, rst_n in
+                   each of eight cycles of a STATUS write and a BATCH_COUNT read,
+                   lite_rst_n in each of eight clk cycles of a write and a read, trst_n in
+                   each tck cycle of the MBIST enable scan, all three resets together at
+                   their minimum length
+   mbist           TAP instructions (IDCODE, BYPASS, an unused code), four MBIST runs, the   R5, R8, R31
+                   first with a stuck-at fault in one lane key-store macro, the next two
+                   with one at one word and bit of all 25 macros: DONE, RUNNING, every
+                   record's pass or fail and first failing address, read after the enable
+                   is cleared, row port closed and STATE.MBIST_ACTIVE set while MBIST runs;
+                   the last with rst_n in mid run, after which MBIST runs again from its
+                   start and every record passes
+   mbist_midpass   power-up with tck stopped and trst_n low (MBIST enable stays 0, rows      R7, R8, R30
                    accepted), MBIST requested in mid pass two and granted only after the
                    batch's last result beat, the first batch after MBIST with its carry
-                   table cleared
+                   table cleared, so a group carried across MBIST returns as a new group
    ==============  ========================================================================  ===============
 
 Each run with a case also checks every result beat and the final
@@ -233,6 +248,15 @@ The bench cannot see the following, or does not try:
   open.
 * Scan shift and capture, and the flow's scan chains. A separate scan
   simulation covers them.
+* Two valid ways of one bucket of a slot holding one tag. The counter's
+  valid bits and ways are not yet named in the RTL, so no assertion
+  watches them, and the counter_rules run checks the outcome at the result
+  port instead.
+* A read of a register-file word in the cycle in which it is written.
+  The macro model returns X in the written bits, which a four-state
+  simulation shows. Sign-off runs the bench in a two-state simulator,
+  where the X becomes a fixed value and a reliance on the old or the new
+  word can pass unseen.
 * Faults at different words of several macros in one MBIST run. Each run
   with its 227-bit read takes about 10,000 cycles of simulation, and all
   runs together must stay within 40 seconds, so one run faults a single
@@ -248,4 +272,6 @@ specification changes. The batch time of each row order is printed by the
 orders run and judged by sign-off as a goal, not as a bench failure, so
 that a slow order leaves coverage and mutants measurable on every run.
 The adversarial order's miss on the shared-bank counter (R12) stands in
-signoff/pending under goals.
+signoff/pending under goals. The crossed order is estimated to take up to
+5,437 cycles (R24), so its goal may miss until the plan phase is
+shortened.

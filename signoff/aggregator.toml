@@ -731,11 +731,12 @@ sources.VSS = [
 # --------------------------------------------------------------
 # Batch time of each row order
 # --------------------------------------------------------------
-# The order run prints the batch time of five orders of 256 groups of 16
+# The order run prints the batch time of seven orders of 256 groups of 16
 # rows: clustered, random, adversarial (two groups of one h[1:0] in every
-# beat), fill (slot 0 overflows its buckets while slot 1 repeats a group)
-# and same_set (both rows of every beat in one bucket). Each must meet the
-# batch time of the specification.
+# beat), fill (slot 0 overflows its buckets while slot 1 repeats a group),
+# same_set (both rows of every beat in one bucket), heavy (8 buckets of 12
+# groups, all 48 entries taken) and crossed (48 split groups merged, the
+# longest plan phase). Each must meet the batch time of the specification.
 [[goal]]
 figure = "bench_order_clustered_cycles"
 max    = 5400
@@ -754,4 +755,12 @@ max    = 5400
 
 [[goal]]
 figure = "bench_order_same_set_cycles"
+max    = 5400
+
+[[goal]]
+figure = "bench_order_heavy_cycles"
+max    = 5400
+
+[[goal]]
+figure = "bench_order_crossed_cycles"
 max    = 5400

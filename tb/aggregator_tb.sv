@@ -1057,10 +1057,10 @@ module aggregator_tb;
   // goal on the printed figure, so that a slow order shows as a missed
   // goal and does not stop coverage and mutants on every other run.
   task automatic test_orders();
-    string names [5];
-    names = '{"clustered", "random", "adversarial", "fill", "same_set"};
+    string names [7];
+    names = '{"clustered", "random", "adversarial", "fill", "same_set", "heavy", "crossed"};
     run_plain_case("orders", 0, 100, 40000);
-    for (int slot = 0; slot < 5; slot++) begin
+    for (int slot = 0; slot < 7; slot++) begin
       $display("FIGURE order_%s_cycles %0d", names[slot], batch_cycles(slot));
       $display("%s order: pass one %0d cycles", names[slot],
                cycles_between(instance_first_ns[slot], instance_p1_last_ns[slot]));
@@ -1443,6 +1443,50 @@ module aggregator_tb;
     end
   endtask
 
+  // A core reset stops the engines and clears their results. The enable
+  // stays set on tck, so MBIST is granted again and runs from its start.
+  task automatic run_mbist_through_reset();
+    logic [255:0] data_out;
+    bit           previous;
+    realtime      released;
+    int           cycles;
+    int           polls;
+    fault_t       none;
+
+    none = '{"", -1, 0, 0, 1'b0};
+    set_mbist_enable(1'b1, previous);
+    check(previous == 1'b0, "reset in MBIST: MBIST enable captured 1 before the start");
+    repeat (mbist_first_cycles / 2) @(posedge clk);
+    tap_instruction(IrMbistResult);
+    tap_data('0, 2, data_out);
+    check(data_out[1:0] === 2'b10, $sformatf("reset in MBIST: DONE %b RUNNING %b before the reset",
+                                             data_out[0], data_out[1]));
+
+    pulse_core_reset(16, 0.3);
+    released = $realtime;
+    repeat (200) @(posedge clk);
+    polls = 0;
+    data_out = '0;
+    while (data_out[0] !== 1'b1 && polls < 400) begin
+      tap_data('0, 2, data_out);
+      polls++;
+      if (polls == 1) begin
+        check(data_out[1:0] === 2'b10, $sformatf("reset in MBIST: DONE %b RUNNING %b after the reset",
+                                                 data_out[0], data_out[1]));
+      end
+    end
+    cycles = cycles_between(released, tap_capture_ns);
+    $display("reset in MBIST: DONE seen %0d cycles after the reset ends", cycles);
+    check(cycles > mbist_first_cycles * 9 / 10,
+          $sformatf("reset in MBIST: DONE after %0d cycles, a whole run takes %0d", cycles, mbist_first_cycles));
+
+    set_mbist_enable(1'b0, previous);
+    repeat (100) @(posedge clk);
+    tap_instruction(IrMbistResult);
+    tap_data('0, MbistBits, data_out);
+    check_mbist_result(data_out, none, 1'b0, "reset in MBIST");
+  endtask
+
   task automatic test_mbist();
     logic [255:0] data_out;
     fault_t       faults [3];
@@ -1472,6 +1516,7 @@ module aggregator_tb;
     check(mbist_first_cycles < MbistLimit, $sformatf("MBIST took %0d cycles, limit %0d", mbist_first_cycles, MbistLimit));
     run_mbist(faults[1], 1'b1, "fault in every macro");
     run_mbist(faults[2], 1'b1, "low-byte fault in every macro");
+    run_mbist_through_reset();
   endtask
 
   // ------------------------------------------------------------
@@ -1580,6 +1625,8 @@ module aggregator_tb;
       "mbist_midpass": test_mbist_midpass();
       "capacity":      run_plain_case("capacity", 0, 90, 60000);
       "collisions":    run_plain_case("collisions", 20, 70, 40000);
+      "id_sets":       run_plain_case("id_sets", 20, 70, 40000);
+      "counter_rules": run_plain_case("counter_rules", 0, 80, 60000);
       "pairs":         run_plain_case("pairs", 20, 70, 20000);
       "odd":           run_plain_case("odd", 20, 70, 20000);
       "carry":         run_plain_case("carry", 10, 80, 60000);

@@ -25,10 +25,17 @@ module fakeregfile_64x64 (
   // ------------------------------------------------------------
   // Read port
   // ------------------------------------------------------------
-  // A read and a write of one address at one edge return the old word,
-  // because the write lands in the nonblocking update.
+  // A read of the word being written at the same edge gives X in the
+  // written bits, so that a design relying on the old or the new word
+  // fails. Both ports run on clk in the wrappers, so one edge is checked.
+  function automatic logic [63:0] collided(logic [63:0] word);
+    return (word & ~wmask_in) | ({64{1'bx}} & wmask_in);
+  endfunction
+
   always @(posedge rclk) begin
-    if (ren_in) begin
+    if (ren_in && wen_in && waddr_in == raddr_in) begin
+      rdata_out <= collided(memory_fault_pkg::apply_fault(instance_name, int'(raddr_in), memory[raddr_in]));
+    end else if (ren_in) begin
       rdata_out <= memory_fault_pkg::apply_fault(instance_name, int'(raddr_in), memory[raddr_in]);
     end
   end
