@@ -134,3 +134,90 @@ top-level testbench.
 Items R10 to R15 came from a second reading of the plan, and items R16
 to R21 from a review of the architecture as built, with the band's
 register stages, the result chain and the carry area.
+
+2 Pass-one counter
+==================
+
+The per-slot counter of item R12 changed the architecture, so it had a
+review of its own, in one round. The reviewer had only the requirements
+and the counter's sections of the datasheets, and worked cases through
+the placement rule, the pass-one pipeline, the merge, the read-out and
+the plan phase. Each finding below has the same columns as those of
+section 1. Runs named ``test=NAME`` are runs of the top-level testbench,
+and model tests are those of the reference model.
+
+.. list-table:: Review findings on the pass-one counter
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R22
+     - A new group takes way 0 of a bucket where the last batch left 0x1234. A row of 0x1234 four beats behind reads that word in the cycle in which the new count is written, sees the old tag and adds to the new group's way, so both groups end with MISMATCH.
+     - high
+     - The register file's write-to-read timing is stated, and a read in the cycle of a write to the same word is not relied on. The match stage merges the counts of the three cycles before it and the count stage forwards the fourth. The testbench's register-file model returns X in the written bits of such a read. No assertion on duplicate tags is written, because the counter's ways are not yet named in the RTL.
+     - test=counter_rules (distances 1 to 6, each slot, same and stale tag)
+   * - R23
+     - 256 composite IDs 0x0R0P fall into buckets 0 to 15 under the hash ``{g[15:8], g[7:0] ^ g[15:8]}``, and about 170 groups lose rows.
+     - high
+     - The hash also folds g[11:8] into the bucket and still inverts by the same XORs. Composites, power-of-two strides and 256 consecutive IDs need no entry. No fixed hash with 48 entries holds every set of 256 IDs, so the store stays at 48, and the sets known to lose rows (``x * 0x0101``, 20 of the 256 strides up to 256) are listed in the function datasheet.
+     - test=id_sets, test=collisions, model tests of the hash
+   * - R24
+     - 8 buckets of 12 groups, 26 of 5 and 30 of 1 use all 48 entries. With a merge over every entry the plan phase is about 183 cycles, and on the previous counter's measurements the batch takes 5,395 to 5,435 cycles.
+     - high
+     - The merge visits only entries with one count zero and starts at the last pass-one write, so this set plans in about 135 cycles. The batch time is estimated from the measured run. The item stays open, because crossed split groups reach the bound of 160 cycles of merge and read-out and are estimated at 5,397 to 5,437 cycles, and the largest random batch at 5,371 to 5,411.
+     - test=orders (heavy and crossed goals), model tests of the plan cycles
+   * - R25
+     - Slot 1 holds a way of 0x1234 when slot 0 takes an entry for it in the same beat. Counting the slot-1 row in the entry lists the group twice, in two lanes.
+     - medium
+     - The same-beat rule applies only when slot 1 has no valid way of the group, as the sequential rule gives.
+     - test=counter_rules (both slot orders), model test of the same-beat entry
+   * - R26
+     - A carried group is the first list entry. Skipping it moves every later group one lane on, while a kept index does not, so the model and the RTL differ.
+     - medium
+     - A carried group keeps its list index and is not offered. The model followed the skip and was changed.
+     - test=counter_rules (one and three carried groups), model test of the carried index
+   * - R27
+     - A carried group of bucket 0 is settled at cycle p + 3, and a read-out of bucket 0 from p + 1 offers it again, so two lanes hold it. The drain and the gap between rounds are open in the same way.
+     - medium
+     - The earliest plan-phase read after each write (the last count, the merge, the carried settles and each round) is given in cycles.
+     - test=counter_rules (carried group in bucket 0, split group ending in the last beat, second round)
+   * - R28
+     - A join without the slot-1 valid bits takes a stale count of 9. A settle that zeroes a whole way clears the head's tag, so its slot-1 partner is listed again in the next round.
+     - medium
+     - The join compares only valid slot-1 ways, and a settle rewrites the head way with its own tag and a zero count.
+     - test=counter_rules (stale slot-1 way, second round over joined groups)
+   * - R29
+     - A batch of 256 groups of 16 rows has a list size of 461 to 512, so the planner's fast check never passes and the path taken is not costed.
+     - medium
+     - The fast check and the list summary are removed. The first round is decided exactly by four deciders, one a lane, and later rounds take one entry a cycle in list order.
+     - test=orders, test=workload (plan length)
+   * - R30
+     - A carried group is dropped when MBIST is granted, and in the next batch its rows are planned as a new group with no status.
+     - medium
+     - None in the design now. The interface datasheet states that the grant does not wait for the carry table, that such a group is dropped without a status, and that software must end continuing groups first, which CARRY_COUNT shows. The item stays open until MBIST is reworked.
+     - test=mbist_midpass
+   * - R31
+     - rst_n of 300 ps is never sampled, internal transfers were said to stop at assertion, and the effect of rst_n on a running MBIST was not given.
+     - medium
+     - The interface datasheet's minimum rst_n of 16 cycles answers the first case. The logic is now said to enter reset at the third clk edge after assertion, and rst_n clears a running MBIST's results and restarts it while the enable stays set.
+     - test=resets, test=mbist (rst_n in mid MBIST)
+   * - R32
+     - Slot 1 counts 48 late groups in the entries that slot 0 made, and then six more take free ways. 54 groups arrive seventh or later and no row is lost, against the stated loss condition.
+     - low
+     - The loss condition is a new entry needed once all 48 are taken, and 48 late groups is a bound only.
+     - test=counter_rules (54 late groups), model test of the loss condition
+   * - R33
+     - A group lost in both slots adds 32 to DROPPED_ROWS, one lost in slot 0 adds 8 and an UNPLACED group 16, so the register is not a count of lost rows.
+     - low
+     - The interface datasheet states that DROPPED_ROWS counts drop events of both passes, with the three cases as a table, as the hardware does today.
+     - test=counter_rules (final registers), model test of DROPPED_ROWS
+   * - R34
+     - The plan-phase table gave a merge of 50 and 13 overflow reads, which the 48-entry store cannot reach.
+     - low
+     - The table is taken with the 48-entry store, and entries needed are marked as counted with an unbounded store.
+     - microarchitecture datasheet, section 11.7
+

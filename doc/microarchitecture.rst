@@ -265,8 +265,8 @@ In the register file a word written by a request of cycle ``t`` is
 returned by a read presented in cycle ``t + 1`` or later. A read
 presented in the same cycle as a write of the same word meets it in
 one macro cycle, and its data are not relied on. The simulation model
-returns X for such a read, so that a reliance on either the old or the
-new word fails in simulation.
+returns X in the bits that the write changes, so that a reliance on
+either the old or the new word fails in a four-state simulation.
 
 .. table:: sram_256x64 and sram_64x28 ports (ADDR 8 or 6, DATA 64 or 28)
 

@@ -126,8 +126,8 @@ design-review findings that the run covers.
    workload        three back-to-back batches of 4,096 rows in 256 groups of 16 with four    R3, R4, R9, R14
                    fractions, then 64 groups of 64 rows; no gaps and no back-pressure;
                    batch time, plan length and the power window
-   orders          seven batches of 256 groups of 16: clustered order, random order, every   R3, R12, R24
-                   beat pairing two groups of one h[1:0] value, slot 0 overflowing 16
+   orders          seven batches of 256 groups of 16: clustered order, random order, every   R3, R12, R24,
+                   beat pairing two groups of one h[1:0] value, slot 0 overflowing 16        R29
                    buckets into 32 entries while slot 1 repeats one group for 16 beats at a
                    time, both rows of every beat in one bucket, heavy buckets taking all 48
                    entries with no merge, and crossed split groups with all 48 entries
