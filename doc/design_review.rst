@@ -83,7 +83,7 @@ top-level testbench.
    * - R12
      - Every beat pairs two groups of one counter bank, so pass one runs at half rate and the batch takes about 7,300 cycles.
      - high
-     - Each beat slot counts in two banks of its own, so the rows of a beat never meet in one macro. A word holds three 21-bit ways of tag and count, with the valid and continue bits in flops, which gives each slot 64 buckets of six ways. The slots share a 48-entry overflow store, a group split between a way and an entry is merged at the plan start, and the read-out joins each group's two counts. Pass one then never stalls, and the plan phase grows to about 136 cycles for random IDs.
+     - Each beat slot counts in two banks of its own, so the rows of a beat never meet in one macro. A word holds three 21-bit ways of tag and count, with the valid and continue bits in flops, which gives each slot 64 buckets of six ways. The slots share a 48-entry overflow store, a group split between a way and an entry is merged at the plan start, and the read-out joins each group's two counts. Pass one then never stalls, and the plan phase grows to about 132 cycles on average for random IDs (item R24).
      - test=orders (adversarial, fill and same_set orders)
    * - R13
      - A reset of one clock domain that is asserted just before that domain's clock edge changes flops inside their setup window, while the other domain samples them.
