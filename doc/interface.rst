@@ -41,12 +41,24 @@ two-flop synchronizer on both edges of the reset, so a reset that is
 asserted between two clock edges never reaches the logic inside a setup
 window.
 
-* While rst_n is asserted, ``s_rows_tready``, ``m_results_tvalid`` and
-  every internal transfer of the core are low from the cycle in which the
-  reset is asserted. The whole core returns to its reset state: batches in
-  progress are lost, the hash counters, lane tables and carry table are
-  cleared, and the sticky status and counters in the core domain are
-  cleared. The register file keeps its contents.
+* While rst_n is asserted, ``s_rows_tready`` and ``m_results_tvalid``
+  are low from the assertion, because the port enable is cleared
+  asynchronously. The logic behind them enters its reset state at the
+  third rising clk edge after the assertion, once the reset has passed
+  its synchronizer, so internal transfers (for example the counter's
+  count writes) can go on for up to two cycles while no new row enters.
+  The whole core then returns to its reset state: batches in progress
+  are lost, the hash counters, lane tables and carry table are cleared,
+  and the sticky status and counters in the core domain are cleared. The
+  register file keeps its contents.
+* rst_n also stops a running MBIST. The engines run on clk, so their
+  results, DONE and RUNNING are cleared. The MBIST enable is kept on tck
+  and stays set, so MBIST is granted again at the first batch boundary
+  after the reset, which comes at once with the core empty, and runs
+  from its start.
+* A reset shorter than the minimum length is outside this datasheet. One
+  that no clk edge samples clears only the port enable, which closes the
+  ports for three cycles and leaves the core running.
 * While lite_rst_n is asserted, ``s_axil_awready``, ``s_axil_wready``,
   ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are low.
   The registers return to their reset values. The core keeps running and
@@ -104,10 +116,8 @@ is accepted and ignored, and a tlast on such a beat still ends the pass.
 2.1 Flow control
 ----------------
 
-* In pass one, tready is low while a counter queue is full. Rows whose
-  groups spread over the counter banks keep two rows a cycle. An order
-  in which every beat pairs two groups of one counter bank runs at half
-  rate, and its batch misses the batch time of the function datasheet.
+* In pass one, tready is high in every cycle, whatever the order of the
+  rows and their groups. Each beat slot is counted in banks of its own.
 * Between the end of pass one and the end of the plan phase of that
   batch, tready is low for beats of pass two.
 * In pass two, tready is high from the cycle after the plan phase ends
@@ -168,11 +178,23 @@ sticky bit of the same name in STATUS.
    3     MISMATCH        pass two gave a side of the group more or fewer rows than pass one  zero
    ====  ==============  ==================================================================  ================
 
-A group that finds no counter entry in pass one has no result beats,
-because its ID is not kept. Its rows are counted in DROPPED_ROWS and it
-sets STATUS.COUNTER_FULL. In pass two no lane claims its rows, so they
-are counted in DROPPED_ROWS a second time and set STATUS.MISMATCH. A row in pass two that no lane claims is counted
-in DROPPED_ROWS and sets STATUS.MISMATCH.
+The counter keeps the rows of each beat slot apart, and a row that finds
+no place in its slot is counted in DROPPED_ROWS and sets
+STATUS.COUNTER_FULL. The function datasheet, sections 2.3 and 2.4,
+gives the batches in which this can happen and the ID sets that never
+lose rows.
+
+* A group that lost its rows in one slot and kept a count in the other
+  is planned with a count of zero for the lost slot. In pass two its lane
+  drops the rows of that slot without counting them, and the group ends
+  with MISMATCH and zero data.
+* A group that kept no count in either slot has no result beats,
+  because its ID is not kept. In pass two no lane claims its rows, so
+  they are counted in DROPPED_ROWS a second time and set
+  STATUS.MISMATCH.
+
+A row in pass two that no lane claims is counted in DROPPED_ROWS and
+sets STATUS.MISMATCH.
 
 4 Register interface
 ====================
@@ -204,7 +226,7 @@ registers.
    0x10    STATUS            W1C   0x0000_0000   [0] COUNTER_FULL, [1] UNPLACED, [2] CARRY_FULL, [3] MISMATCH, [4] PROTOCOL
    0x14    STATE             RO    --            [0] BUSY, [1] MBIST_ACTIVE, [2] PASS_TWO_OPEN
    0x18    BATCH_COUNT       RO    0             batches that have left the block (section 4.2), modulo 2^32
-   0x1C    DROPPED_ROWS      RO    0             rows dropped, saturating at 2^32-1
+   0x1C    DROPPED_ROWS      RO    0             row drops of both passes (section 4.3), saturating at 2^32-1
    0x20    GROUP_COUNT       RO    0             groups planned in the last plan phase
    0x24    CARRY_COUNT       RO    0             valid entries of the carry table
    ======  ================  ====  ============  ==========================================================
@@ -234,8 +256,30 @@ within 64 cycles. STATE.BUSY is high from a batch's first pass-one beat
 until it is counted, and STATE.PASS_TWO_OPEN while pass two of a batch
 is taken.
 
+4.3 Dropped rows
+----------------
+
+DROPPED_ROWS counts drop events of both passes, not distinct rows. A row
+that finds no place in pass one adds one. A row of pass two that no lane
+claims adds one, so a group that kept no count adds its rows in both
+passes, and an UNPLACED group that is not carried adds its rows once, in
+pass two. A row that a lane drops beyond a side's count adds nothing,
+and neither does a row of a refused carried group or of a slot that its
+group lost in pass one. The examples below are for groups of 16 rows,
+eight in each slot.
+
+.. table:: DROPPED_ROWS by case
+
+   ==============================================  ============
+   Group                                           Added
+   ==============================================  ============
+   lost in both slots in pass one                  32
+   lost in slot 0 only, counted in slot 1          8
+   UNPLACED, not carried                           16
+   ==============================================  ============
+
 5 JTAG and test ports
-=====================
+======================
 
 .. table:: JTAG and scan ports
 
@@ -258,6 +302,13 @@ cycles with tms high, clears test_mode and the MBIST enable.
 An MBIST run overwrites every macro. The carry table and the lane tables
 are cleared when the MBIST enable is cleared, so no group is carried
 across an MBIST run, and the next batch starts from empty tables.
+
+The grant does not wait for the carry table to empty. A group that is
+carried when MBIST is granted is dropped with no result beat and no
+status, and its rows in the next batch are planned as a new group whose
+results cover only those rows. Software must end every continuing group,
+with a batch in which none of its rows has the continue bit set, before
+it starts MBIST. CARRY_COUNT reads zero once no group is carried.
 
 .. table:: TAP instructions
 
@@ -286,7 +337,7 @@ record is FAIL, and bits 8 to 1 are the first failing word address
    ========  ======================================================
    Records   Macros
    ========  ======================================================
-   0 to 3    top hash counter banks 0 to 3 (fakeregfile_64x64)
+   0 to 3    top counter banks 0 to 3 (fakeregfile_64x64), slot 0 in 0 and 1
    4         top carry table (fakeram7_64x28)
    5 to 9    lane 0: key store macros 0 to 3, then its run table
    10 to 14  lane 1, in the same order

@@ -15,8 +15,8 @@ module aggregator_tb;
   // ------------------------------------------------------------
   // Sizes, limits and codes
   // ------------------------------------------------------------
-  localparam int  MaxBeats     = 16384;
-  localparam int  MaxResults   = 4096;
+  localparam int  MaxBeats     = 32768;
+  localparam int  MaxResults   = 8192;
   localparam int  MaxBatches   = 16;
   localparam int  MaxInstances = 64;
   localparam int  MaxErrors    = 20;
@@ -1055,14 +1055,13 @@ module aggregator_tb;
   // Test: orders
   // ------------------------------------------------------------
   // Each order's batch time is judged against its limit as a sign-off
-  // goal on the printed figure. The adversarial order is a known miss,
-  // and as a bench failure it would stop coverage and mutants from being
-  // measured on every other run.
+  // goal on the printed figure, so that a slow order shows as a missed
+  // goal and does not stop coverage and mutants on every other run.
   task automatic test_orders();
-    string names [3];
-    names = '{"clustered", "random", "adversarial"};
+    string names [7];
+    names = '{"clustered", "random", "adversarial", "fill", "same_set", "heavy", "crossed"};
     run_plain_case("orders", 0, 100, 40000);
-    for (int slot = 0; slot < 3; slot++) begin
+    for (int slot = 0; slot < 7; slot++) begin
       $display("FIGURE order_%s_cycles %0d", names[slot], batch_cycles(slot));
       $display("%s order: pass one %0d cycles", names[slot],
                cycles_between(instance_first_ns[slot], instance_p1_last_ns[slot]));
@@ -1224,15 +1223,19 @@ module aggregator_tb;
     wait_results(20000, what);
   endtask
 
-  // Sends the batch and applies one reset a number of cycles into its pass two
-  task automatic replay_with_reset(int kind, int cycles_into_pass_two, string what);
+  // Sends the batch and applies one reset a number of cycles into its pass one or two
+  task automatic replay_with_reset(int kind, bit in_pass_one, int cycles_into_pass, string what);
     real offset;
     offset = 0.001 + real'($urandom_range(800)) / 1000.0;
     fork
       send_batch(0, 1'b0);
       begin
-        wait (instance_count > 0 && instance_p2_first_ns[instance_count - 1] > 0.0);
-        repeat (cycles_into_pass_two) @(posedge clk);
+        if (in_pass_one) begin
+          wait (instance_count > 0 && instance_first_ns[instance_count - 1] > 0.0);
+        end else begin
+          wait (instance_count > 0 && instance_p2_first_ns[instance_count - 1] > 0.0);
+        end
+        repeat (cycles_into_pass) @(posedge clk);
         case (kind)
           0:       pulse_core_reset(16, offset);
           1:       pulse_lite_reset(8, offset);
@@ -1263,19 +1266,24 @@ module aggregator_tb;
 
     // Core reset alone in mid traffic, then the batch again from the first cycle
     write_register(RegFraction23, 32'h0000_ABCD);
-    replay_with_reset(0, 60, "core reset in pass two");
+    replay_with_reset(0, 1'b0, 60, "core reset in pass two");
     replay(1'b0, "replay after the core reset");
     expect_register(RegBatchCount, 32'hFFFF_FFFF, 32'h1, "BATCH_COUNT after the core reset and one batch");
+
+    // Core reset alone in mid count, with both counter pipelines full
+    replay_with_reset(0, 1'b1, 100, "core reset in pass one");
+    replay(1'b0, "replay after the core reset in pass one");
+    expect_register(RegBatchCount, 32'hFFFF_FFFF, 32'h1, "BATCH_COUNT after the core reset in pass one and one batch");
     expect_register(RegFraction23, 32'hFFFF_FFFF, 32'h0000_ABCD, "FRACTION23 kept through the core reset");
 
     // Register reset alone in mid traffic: the batch carries on
-    replay_with_reset(1, 40, "register reset in pass two");
+    replay_with_reset(1, 1'b0, 40, "register reset in pass two");
     expect_register(RegFraction23, 32'hFFFF_FFFF, 32'h0, "FRACTION23 after the register reset");
     expect_register(RegBatchCount, 32'hFFFF_FFFF, 32'h2, "BATCH_COUNT kept through the register reset");
 
     // TAP reset alone in mid traffic and in mid scan
     fork
-      replay_with_reset(2, 20, "TAP reset in pass two");
+      replay_with_reset(2, 1'b0, 20, "TAP reset in pass two");
       begin
         tap_instruction(IrBypass);
         tap_data('1, 250, data_out);
@@ -1448,6 +1456,50 @@ module aggregator_tb;
     end
   endtask
 
+  // A core reset stops the engines and clears their results. The enable
+  // stays set on tck, so MBIST is granted again and runs from its start.
+  task automatic run_mbist_through_reset();
+    logic [255:0] data_out;
+    bit           previous;
+    realtime      released;
+    int           cycles;
+    int           polls;
+    fault_t       none;
+
+    none = '{"", -1, 0, 0, 1'b0};
+    set_mbist_enable(1'b1, previous);
+    check(previous == 1'b0, "reset in MBIST: MBIST enable captured 1 before the start");
+    repeat (mbist_first_cycles / 2) @(posedge clk);
+    tap_instruction(IrMbistResult);
+    tap_data('0, 2, data_out);
+    check(data_out[1:0] === 2'b10, $sformatf("reset in MBIST: DONE %b RUNNING %b before the reset",
+                                             data_out[0], data_out[1]));
+
+    pulse_core_reset(16, 0.3);
+    released = $realtime;
+    repeat (200) @(posedge clk);
+    polls = 0;
+    data_out = '0;
+    while (data_out[0] !== 1'b1 && polls < 400) begin
+      tap_data('0, 2, data_out);
+      polls++;
+      if (polls == 1) begin
+        check(data_out[1:0] === 2'b10, $sformatf("reset in MBIST: DONE %b RUNNING %b after the reset",
+                                                 data_out[0], data_out[1]));
+      end
+    end
+    cycles = cycles_between(released, tap_capture_ns);
+    $display("reset in MBIST: DONE seen %0d cycles after the reset ends", cycles);
+    check(cycles > mbist_first_cycles * 9 / 10,
+          $sformatf("reset in MBIST: DONE after %0d cycles, a whole run takes %0d", cycles, mbist_first_cycles));
+
+    set_mbist_enable(1'b0, previous);
+    repeat (100) @(posedge clk);
+    tap_instruction(IrMbistResult);
+    tap_data('0, MbistBits, data_out);
+    check_mbist_result(data_out, none, 1'b0, "reset in MBIST");
+  endtask
+
   task automatic test_mbist();
     logic [255:0] data_out;
     fault_t       faults [3];
@@ -1477,6 +1529,7 @@ module aggregator_tb;
     check(mbist_first_cycles < MbistLimit, $sformatf("MBIST took %0d cycles, limit %0d", mbist_first_cycles, MbistLimit));
     run_mbist(faults[1], 1'b1, "fault in every macro");
     run_mbist(faults[2], 1'b1, "low-byte fault in every macro");
+    run_mbist_through_reset();
   endtask
 
   // ------------------------------------------------------------
@@ -1584,8 +1637,8 @@ module aggregator_tb;
       "resets":        test_resets();
       "mbist":         test_mbist();
       "mbist_midpass": test_mbist_midpass();
-      "capacity":      run_plain_case("capacity", 0, 90, 60000);
-      "collisions":    run_plain_case("collisions", 20, 70, 40000);
+      "capacity":      run_plain_case("capacity", 0, 90, 120000);
+      "collisions":    run_plain_case("collisions", 20, 70, 80000);
       "pairs":         run_plain_case("pairs", 20, 70, 20000);
       "odd":           run_plain_case("odd", 20, 70, 20000);
       "carry":         run_plain_case("carry", 10, 80, 60000);
