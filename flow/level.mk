@@ -8,8 +8,8 @@ ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
 export FLOW_HOME ?= /opt/orfs/flow
 # Layouts repeat exactly only at one thread count, so it is pinned: the
-# sign-off layouts are built at 8.
-export NUM_CORES := 8
+# sign-off layouts are built at 5.
+export NUM_CORES := 5
 
 include $(ROOT)/tools/flow.mk
 include $(ROOT)/flow/$(LEVEL)/config.mk
