@@ -48,16 +48,16 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfi
 # --------------------------------------------------------------
 # Floorplan
 # --------------------------------------------------------------
-# Strip outline from flow/common/size_floorplan.py on the first
-# syntheses of both levels.
-export DIE_AREA  = 0 0 851.328 210.600
-export CORE_AREA = 1.080 1.080 850.248 209.520
+# Strip outline and channel from flow/common/size_floorplan.py, with
+# the lane outline above, the 60 um least band and 6 um channels.
+export DIE_AREA  = 0 0 819.288 210.600
+export CORE_AREA = 1.080 1.080 818.208 209.520
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Thirteen steps of 0.432 um, where the site grid and the M5 tracks of
-# the lanes' pins meet.
+# the lanes' pins meet. The east lane ends flush with the core edge.
 export LANE_CHANNEL        = 5.616
 export FOOTPRINT_TCL       = $(FLOW_ROOT)/flow/aggregator/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/aggregator/macros.tcl

@@ -5,11 +5,14 @@
 # ==============================================================
 """Prints the lane's core and the top's strip for config.mk.
 
-The lane core holds the synthesized cells, grown by the share that
-repair, the clock tree and scan add, plus its macros, at the planned
-utilization. Its height is chosen so that four lanes side by side under
-the top's band make a strip of about four to one, and is never less than
-the two key-store macros of a column with a routing gap between them.
+The lane core holds its cells and macros at the planned utilization.
+The cells are either a synthesis report's, grown by the share that
+repair, the clock tree and scan add, or a routed lane's, taken as they
+are. Its height is either held or chosen so that four lanes side by
+side under the top's band make a strip of about four to one, and is
+never less than the two key-store macros of a column with a routing gap
+between them. The lanes stand on the top's lane grid, where the site
+grid and the M5 tracks of their pins meet.
 """
 
 import argparse
@@ -19,7 +22,7 @@ from pathlib import Path
 
 SITE_HEIGHT = 0.270
 SITE_WIDTH = 0.054
-MANUFACTURING_GRID = 0.001
+LANE_STEP = 0.432
 
 
 def cell_area(stat_path):
@@ -47,7 +50,9 @@ def snap(value, step):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--lane-stat", required=True)
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--lane-stat", help="synthesis cell report of the lane, grown by --growth")
+    source.add_argument("--lane-cells-um2", type=float, help="standard-cell area of a routed lane, taken as it is")
     parser.add_argument("--top-stat")
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--utilization", type=float, default=0.53)
@@ -55,7 +60,8 @@ def main():
     parser.add_argument("--top-utilization", type=float, default=0.50)
     parser.add_argument("--band", type=float, default=60.0, help="least band height, for the horizontal buses to the lanes")
     parser.add_argument("--lane-core-area", type=float, help="lane core from an earlier synthesis, which then stays")
-    parser.add_argument("--channel", type=float, default=6.0)
+    parser.add_argument("--lane-height", type=float, help="lane core height to hold, um")
+    parser.add_argument("--channel", type=float, default=6.0, help="largest channel between lanes, um")
     parser.add_argument("--margin", type=float, default=1.08)
     parser.add_argument("--lane-lef", help="outline of a lane already placed, which then stays")
     parser.add_argument("--halo", type=float, default=2.0)
@@ -67,9 +73,12 @@ def main():
     counter_w, counter_h = macro_size(lef / "fakeregfile_64x64.lef")
 
     # Lane core area
-    lane_cells = cell_area(args.lane_stat)
+    if args.lane_stat:
+        lane_cells = cell_area(args.lane_stat) * (1 + args.growth)
+    else:
+        lane_cells = args.lane_cells_um2
     lane_macros = 4 * store_w * store_h + runs_w * runs_h
-    lane_core = (lane_cells * (1 + args.growth) + lane_macros) / args.utilization
+    lane_core = (lane_cells + lane_macros) / args.utilization
     if args.lane_core_area:
         lane_core = args.lane_core_area
 
@@ -80,27 +89,37 @@ def main():
     # leaves room below them for the buses to the lanes.
     least_band = max(snap(args.band, 2 * SITE_HEIGHT), snap(counter_h + 2 * args.halo + 2 * SITE_HEIGHT, 2 * SITE_HEIGHT))
     band = least_band
+    # Channels and the west lane's start on the lane grid
+    channel = math.floor(args.channel / LANE_STEP + 1e-9) * LANE_STEP
+    lanes_x = snap(args.margin, LANE_STEP)
     for _ in range(20):
-        height = (-band + math.sqrt(band * band + 4 * lane_core)) / 2
+        if args.lane_height:
+            height = args.lane_height
+        else:
+            height = (-band + math.sqrt(band * band + 4 * lane_core)) / 2
         height = max(height, 2 * store_h + 4 * SITE_HEIGHT)
         height = snap(height, 2 * SITE_HEIGHT)
-        width = snap(lane_core / height, 4 * SITE_WIDTH)
+        width = snap(lane_core / height, LANE_STEP)
         lane_die_w = width + 2 * args.margin
         lane_die_h = height + 2 * args.margin
         if args.lane_lef:
             lane_die_w, lane_die_h = macro_size(args.lane_lef)
             width, height = lane_die_w - 2 * args.margin, lane_die_h - 2 * args.margin
-        strip_w = 4 * lane_die_w + 3 * args.channel + 2 * args.margin
+        strip_w = lanes_x + 4 * lane_die_w + 3 * channel + args.margin
         if top_cells is None:
             break
         band_area = (top_cells * (1 + args.growth) + top_macros) / args.top_utilization
         band = max(least_band, snap(band_area / (strip_w - 2 * args.margin), 2 * SITE_HEIGHT))
     strip_h = band + lane_die_h + 2 * args.margin
 
-    print(f"# lane cells {lane_cells:.0f} um2, macros {lane_macros:.0f} um2, core {lane_core:.0f} um2")
+    utilization = (lane_cells + lane_macros) / (width * height)
+    print(f"# lane cells {lane_cells:.0f} um2, macros {lane_macros:.0f} um2, core {width * height:.0f} um2 "
+          f"at {100 * utilization:.1f}%, die {lane_die_w * lane_die_h:.0f} um2")
     print(f"LANE_DIE_AREA  = 0 0 {lane_die_w:.3f} {lane_die_h:.3f}")
     print(f"LANE_CORE_AREA = {args.margin:.3f} {args.margin:.3f} {args.margin + width:.3f} {args.margin + height:.3f}")
-    print(f"# top band {band:.2f} um, strip {strip_w:.2f} x {strip_h:.2f} um, aspect {strip_w / strip_h:.2f}")
+    print(f"# top band {band:.2f} um, strip {strip_w:.3f} x {strip_h:.3f} um, {strip_w * strip_h:.0f} um2, "
+          f"aspect {strip_w / strip_h:.2f}")
+    print(f"LANE_CHANNEL   = {channel:.3f}")
     print(f"TOP_DIE_AREA   = 0 0 {strip_w:.3f} {strip_h:.3f}")
     print(f"TOP_CORE_AREA  = {args.margin:.3f} {args.margin:.3f} {strip_w - args.margin:.3f} {strip_h - args.margin:.3f}")
 

@@ -41,10 +41,12 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 # --------------------------------------------------------------
 # Floorplan
 # --------------------------------------------------------------
-# Outline from flow/common/size_floorplan.py on the first synthesis:
-# cells grown by 15% plus macros at 53% utilization.
-export DIE_AREA  = 0 0 207.792 147.960
-export CORE_AREA = 1.080 1.080 206.712 146.880
+# Outline from flow/common/size_floorplan.py --lane-cells-um2 12387
+# --lane-height 145.8: the routed cells of lane_r10 and the five macros
+# at 53% utilization, on the core height of 540 rows that the strip
+# keeps.
+export DIE_AREA  = 0 0 200.016 147.960
+export CORE_AREA = 1.080 1.080 198.936 146.880
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
