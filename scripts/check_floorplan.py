@@ -24,9 +24,11 @@ FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 # --------------------------------------------------------------
 # Targets
 # --------------------------------------------------------------
-# The lane core is sized for 53%; placement moves it by a few points,
-# and RTL changes before the freeze by a few more.
-UTILIZATION = {"lane": (0.48, 0.58), "aggregator": (0.0, 0.85)}
+# The lane core is sized for 53% of its routed cells and macros. A
+# placed lane has no clock tree, hold buffers or route repair yet, which
+# added 1.6 points in lane_r11, so it may read up to two points lower.
+UTILIZATION = {"lane": (0.52, 0.54), "aggregator": (0.0, 0.85)}
+PLACED_ALLOWANCE = {"lane": 0.02, "aggregator": 0.0}
 TOP_LAYER = {"lane": "M6", "aggregator": "M7"}
 MAX_CHANNEL_UM = 10.0
 KEEP_OUT_UM = 1.9
@@ -97,7 +99,10 @@ def read_def(path):
             use = re.search(r"\+\s+USE\s+(\S+)", entry)
             if name and layer and place and not (use and use[1] in ("POWER", "GROUND")):
                 pins.append((name[1].replace("\\", ""), layer[1], int(place[1]) / units, int(place[2]) / units))
-    return die, components, pins
+    routed = False
+    if "\nNETS" in text:
+        routed = "+ ROUTED" in text[text.index("\nNETS"):text.index("END NETS")]
+    return die, components, pins, routed
 
 
 # --------------------------------------------------------------
@@ -131,7 +136,7 @@ def gap(a, b):
 # --------------------------------------------------------------
 # Rules
 # --------------------------------------------------------------
-def check_common(level, settings, die, components, pins, sizes, report):
+def check_common(level, settings, die, components, pins, sizes, routed, report):
     core = [float(v) for v in settings["CORE_AREA"].split()]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
 
@@ -147,8 +152,12 @@ def check_common(level, settings, die, components, pins, sizes, report):
                     if c[1] in cell_sizes and not c[1].startswith(("TAPCELL", "FILLER", "DECAP")))
     macro_area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in macros)
     low, high = UTILIZATION[level]
+    stage = "routed" if routed else "placed"
+    if not routed:
+        low -= PLACED_ALLOWANCE[level]
     utilization = (cell_area + macro_area) / core_area
-    report.rule("utilization", low <= utilization <= high, f"{100 * utilization:.1f}% of the core, plan {100 * low:.0f} to {100 * high:.0f}%")
+    report.rule("utilization", low <= utilization <= high,
+                f"{100 * utilization:.1f}% of the core, {stage}, plan {100 * low:.0f} to {100 * high:.0f}%")
 
     boxes = [footprint(c[1], c[2], c[3], c[4], sizes) for c in macros]
     outside = [c[0] for c, box in zip(macros, boxes)
@@ -167,8 +176,8 @@ def check_common(level, settings, die, components, pins, sizes, report):
     return core, macros, boxes
 
 
-def check_lane(settings, die, components, pins, sizes, report):
-    core, macros, boxes = check_common("lane", settings, die, components, pins, sizes, report)
+def check_lane(settings, die, components, pins, sizes, routed, report):
+    core, macros, boxes = check_common("lane", settings, die, components, pins, sizes, routed, report)
     centre = (core[0] + core[2]) / 2
 
     north = [p for p in pins if abs(p[3] - die[3]) < 0.1]
@@ -189,8 +198,8 @@ def check_lane(settings, die, components, pins, sizes, report):
     report.rule("run_table", placed, "run table at the centre of the south edge" if placed else f"run table at {[b for _, b in runs]}")
 
 
-def check_top(settings, die, components, pins, sizes, report):
-    core, macros, boxes = check_common("aggregator", settings, die, components, pins, sizes, report)
+def check_top(settings, die, components, pins, sizes, routed, report):
+    core, macros, boxes = check_common("aggregator", settings, die, components, pins, sizes, routed, report)
 
     lanes = sorted([(c, b) for c, b in zip(macros, boxes) if c[1] == "lane"], key=lambda item: item[1][0])
     names = [c[0] for c, _ in lanes]
@@ -318,11 +327,11 @@ def main():
             lefs.append(Path(args.lane_lef))
         sizes = read_lef_macros(lefs)
         sizes["TAPCELL"] = (0, 0, [])
-        die, components, pins = read_def(args.def_file)
+        die, components, pins, routed = read_def(args.def_file)
         if args.level == "lane":
-            check_lane(settings, die, components, pins, sizes, report)
+            check_lane(settings, die, components, pins, sizes, routed, report)
         else:
-            check_top(settings, die, components, pins, sizes, report)
+            check_top(settings, die, components, pins, sizes, routed, report)
             check_bumps(args.def_file, die, report)
         if args.chains:
             check_chains(args.level, args.chains, args.block_chains, report)
