@@ -103,7 +103,7 @@ def main():
     width = int(os.environ.get("WIDTH", "900"))
     view.save_image(os.environ["PNG"], width, int(width * (die[3] - die[1]) / (die[2] - die[0])) + 1)
     colour = iter(PALETTE)
-    legend = [f"{key} #{(MACRO_COLOUR if key == 'macros' else OTHER_COLOUR if key == 'other' else next(colour)):06X}"
+    legend = [f"{key} #{(MACRO_COLOUR if key == 'macros' else OTHER_COLOUR if key == 'other' else next(colour, OTHER_COLOUR)):06X}"
               for key in layers if key != "die"]
     print("picture:", ", ".join(legend))
 
