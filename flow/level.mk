@@ -175,6 +175,19 @@ routed-picture: $(BUILD_DIR)/final.gds
 	GDS=$< LYP=$(PLATFORM_DIR)/KLayout/asap7.lyp PNG=$(ROUTED_PNG) TOP_LAYER=$(PICTURE_TOP_LAYER) \
 	  WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen klayout -zz -r $(ROOT)/flow/common/routed_picture.py
 
+# Demand and overflow of the global route that detailed routing starts
+# from: the flow's guides and its last congestion report.
+CONGESTION_DEF    ?= $(BUILD_DIR)/placed.def
+CONGESTION_GUIDE  ?= $(RESULTS)/route.guide
+CONGESTION_REPORT ?= $(ORFS_DIR)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base/congestion_post_recover_power.rpt
+CONGESTION_PNG    ?= $(BUILD_DIR)/$(DESIGN_NAME)_congestion.png
+
+.PHONY: congestion-picture
+congestion-picture:
+	LEFS="$(SC_LEF) $(ADDITIONAL_LEFS)" DEF=$(CONGESTION_DEF) GUIDE=$(CONGESTION_GUIDE) REPORT=$(CONGESTION_REPORT) \
+	  PNG=$(CONGESTION_PNG) WIDTH=$(PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  klayout -zz -r $(ROOT)/flow/common/congestion_picture.py
+
 # --------------------------------------------------------------
 # Checks of a placed level, for continuous integration
 # --------------------------------------------------------------
