@@ -189,22 +189,42 @@ to about 61,000 cells, most of them flops that hold the writer's pending
 keys and the final pass's queues, and the top's own logic to about
 42,000, half of it the hash counter with its valid bits, queues and
 overflow store. Both stay within 1.5 times the sign-off's planned sizes
-of 42,000 and 32,000. The lane
-core was sized from its first synthesis at 53% utilization, and the
-band was widened until the top's logic routed around its macros. The
-sizes in use are listed below, and the run records give the figures
-behind them.
+of 42,000 and 32,000.
+
+The lane core holds the routed lane's standard cells (12,387 um2 in
+lane_r10) and its five macros (2,897 um2) at 53% utilization, which
+gives 28,838 um2. The core keeps a height of 145.8 um (540 rows), which
+holds two 42 um key-store macros in a column with room between them and
+keeps the strip's height. The width is 28,838 / 145.8 = 197.8 um, raised
+to 197.856 um, a whole number of 0.432 um steps, where the site grid and
+the M5 tracks of the lane's pins meet. A margin of 1.08 um on each side
+gives the lane outline.
+
+The strip holds the four lanes side by side under the band. The first
+lane starts at 1.296 um, on the 0.432 um grid, the channels are
+5.616 um (13 steps), and the last lane ends flush with the core's east
+edge, 1.08 um inside the die. The band is 60.48 um tall, the least that
+leaves room under the counter banks for the buses to the lanes. The
+strip is therefore 1.296 + 4 x 200.016 + 3 x 5.616 + 1.08 = 819.288 um
+wide and 1.08 + 147.96 + 60.48 + 1.08 = 210.6 um tall.
+``flow/common/size_floorplan.py`` computes these figures. The sizes in
+use are listed below.
 
 .. table:: Floorplan sizes
 
-   ============================  ======================
-   Item                          Size
-   ============================  ======================
-   lane outline                  207.8 x 148.0 um
-   die                           851.3 x 210.6 um (4.04:1)
-   band height                   60.5 um
-   channels between lanes        6.0 um
-   ============================  ======================
+   ============================  ============================  ===============
+   Item                          Size                          Goal
+   ============================  ============================  ===============
+   lane core                     197.856 x 145.8 um            28,838 um2
+   lane outline                  200.016 x 147.96 um           29,600 um2
+   lane utilization, routed      53% of the core               52% to 54%
+   band height                   60.48 um
+   channels between lanes        5.616 um                      10 um at most
+   die                           819.288 x 210.6 um (3.89:1)   172,700 um2
+   ============================  ============================  ===============
+
+A placed lane reads up to two points below its routed utilization,
+because the clock tree, hold buffers and route repair come later.
 
 5.2 Placement
 -------------
