@@ -47,32 +47,16 @@ if {[llength $left]} {
 # --------------------------------------------------------------
 # Placement on M5
 # --------------------------------------------------------------
-# The ports spread over the edge between the key-store columns, at the
-# widest whole number of M5 tracks that fits. At the old pitch of four
-# tracks the top's wires fanned out of a 71 um row and overflowed the
-# horizontal layers right above it.
+# Every fourth M5 track, centred on the edge.
 set track_offset 0.012
 set track_pitch  0.048
-set store_width  0.0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
-    set store_width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-  }
-}
-if {$store_width == 0.0} {
-  error "pins.tcl: no fakeram_256x64 instance to bound the port row"
-}
-set core      [$block getCoreArea]
-set row_lx    [expr {[$core xMin] / double($dbu) + $store_width + 2.0}]
-set row_ux    [expr {[$core xMax] / double($dbu) - $store_width - 2.0}]
-set tracks    [expr {int(floor(($row_ux - $row_lx) / ([llength $ordered] - 1) / $track_pitch))}]
-if {$tracks < 4} {
-  error "pins.tcl: [llength $ordered] ports do not fit between the key-store columns at four tracks"
-}
-set pin_pitch [expr {$tracks * $track_pitch}]
+set pin_pitch    [expr {4 * $track_pitch}]
 set span  [expr {([llength $ordered] - 1) * $pin_pitch}]
 set start [expr {($die_lx + $die_ux - $span) / 2}]
 set start [expr {$track_offset + round(($start - $track_offset) / $track_pitch) * $track_pitch}]
+if {$start < $die_lx + 2.0 || $start + $span > $die_ux - 2.0} {
+  error "pins.tcl: [llength $ordered] ports need [format %.1f $span] um of the north edge"
+}
 
 set x $start
 foreach name $ordered {
