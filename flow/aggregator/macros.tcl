@@ -78,7 +78,11 @@ set band_ly [expr {$core_ly + $lane_height}]
 # to the row ports, each with its pin edge to the west and a channel for
 # its pins; the carry table follows east of them, beside the planner.
 # The row is flush with the north core edge, because the banks block M1
-# to M4 and the buses to the lanes run below them.
+# to M4 and the buses to the lanes run below them. Banks 0 and 1 stand
+# west of banks 2 and 3, under the half of the row ports that carries
+# tdata[63:0]. The pairs are kept together: with the present counter
+# every bank takes rows of both beat slots, and a gap for the ports
+# between the pairs filled with counter logic and overflowed (top_r12).
 set banks [instances_of $block fakeregfile_64x64]
 set carry [instances_of $block fakeram7_64x28]
 if {[llength $banks] != 4 || [llength $carry] != 1} {

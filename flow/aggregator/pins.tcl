@@ -39,7 +39,19 @@ proc ports_of {signals patterns} {
   return $found
 }
 
-set north [ports_of $signals {s_rows_tvalid s_rows_tready s_rows_tlast s_rows_tuser s_rows_tkeep* clk rst_n s_rows_tdata*}]
+# Beat slot 0 (tdata[63:0]) lies west of the controls and slot 1 east,
+# each above its own pair of counter banks.
+set slot0 {}
+set slot1 {}
+foreach name [ports_of $signals {s_rows_tdata*}] {
+  if {[regexp {\[(\d+)\]$} $name -> bit] && $bit < 64} {
+    lappend slot0 $name
+  } else {
+    lappend slot1 $name
+  }
+}
+set controls [ports_of $signals {s_rows_tvalid s_rows_tready s_rows_tlast s_rows_tuser s_rows_tkeep* clk rst_n}]
+set north [concat $slot0 $controls $slot1]
 set east  [ports_of $signals {m_results_*}]
 set west  [ports_of $signals {tck trst_n tms tdi tdo scan_enable scan_in* scan_out* lite_clk lite_rst_n s_axil_*}]
 
