@@ -442,18 +442,6 @@ sources.VDD = [
   ["M9", 768.080, 169.000],
   ["M9", 768.080, 175.000],
   ["M9", 768.080, 181.000],
-  ["M9", 828.080, 19.000],
-  ["M9", 828.080, 25.000],
-  ["M9", 828.080, 31.000],
-  ["M9", 822.080, 19.000],
-  ["M9", 822.080, 25.000],
-  ["M9", 822.080, 31.000],
-  ["M9", 828.080, 119.000],
-  ["M9", 828.080, 125.000],
-  ["M9", 828.080, 131.000],
-  ["M9", 822.080, 119.000],
-  ["M9", 822.080, 125.000],
-  ["M9", 822.080, 131.000],
 ]
 sources.VSS = [
   ["M9", 27.080, 69.000],
@@ -708,24 +696,6 @@ sources.VSS = [
   ["M9", 771.080, 119.000],
   ["M9", 771.080, 125.000],
   ["M9", 771.080, 131.000],
-  ["M9", 831.080, 69.000],
-  ["M9", 831.080, 75.000],
-  ["M9", 831.080, 81.000],
-  ["M9", 825.080, 69.000],
-  ["M9", 825.080, 75.000],
-  ["M9", 825.080, 81.000],
-  ["M9", 819.080, 69.000],
-  ["M9", 819.080, 75.000],
-  ["M9", 819.080, 81.000],
-  ["M9", 831.080, 169.000],
-  ["M9", 831.080, 175.000],
-  ["M9", 831.080, 181.000],
-  ["M9", 825.080, 169.000],
-  ["M9", 825.080, 175.000],
-  ["M9", 825.080, 181.000],
-  ["M9", 819.080, 169.000],
-  ["M9", 819.080, 175.000],
-  ["M9", 819.080, 181.000],
 ]
 
 # --------------------------------------------------------------
