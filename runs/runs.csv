@@ -21,3 +21,12 @@ lane_r9,lane,signoff pass (make signoff),53.8,0.0,8.5,2,0,12386.8,72296
 top_r9,aggregator,signoff open (make signoff),53.8,0.0,9.5,205,0,7925.6,55546
 lane_r10,lane,signoff pass (make signoff),53.8,0.0,8.5,2,0,12386.8,72296
 top_r10,aggregator,signoff open (make signoff),53.8,0.0,9.5,205,0,7925.6,55546
+lane_r11,lane,routed,23.2,0.0,7.7,0,0,12172.6,69690
+top_r11,aggregator,routed,15.5,0.0,9.3,34,0,7883.6,55045
+lane_r12,lane,routed,34.4,0.0,7.9,0,0,12255.1,71010
+top_r12,aggregator,routed,,,,253,0,,
+top_r13,aggregator,routed,,,,56,0,,
+lane_r13,lane,routed,23.2,0.0,7.7,0,0,12172.6,69690
+top_r14,aggregator,routed,,,,109,0,,
+top_r15,aggregator,routed,,,,39,,,
+top_r16,aggregator,gds,36.6,0.0,8.8,4,0,7738.6,53194
