@@ -234,8 +234,17 @@ because the clock tree, hold buffers and route repair come later.
   end, and the result egress at its east end. Pins on the west and east
   edges stay within the band's height, because the lanes block M1 to M6
   below it.
+* The four counter banks stand in one row flush with the band's north
+  edge, banks 0 and 1 west of banks 2 and 3, each with its pin edge to the
+  west and a 10 um channel for its pins. The row ports lie above them,
+  tdata[63:0] west of the stream controls and tdata[127:64] east of them.
 * The four lanes sit side by side below the band, lane 0 at the west, with
-  their ports on their north edges facing the band.
+  their ports on their north edges facing the band. A lane's 370 ports
+  take every fourth M5 track in a 71 um row at the centre of its edge.
+* Rows stop 5.4 um above the lanes' port faces and below the counter
+  banks, and 2 um beside every macro. The wires of the lanes' ports and
+  the banks' pins turn in those strips, where cells would take the same
+  M2 and M4 tracks.
 * In a lane, the four key-store macros stand in two columns of two, flush
   with the west and east core edges. All pins of the macros are on their
   left edge on M4, so the west column is mirrored and every pin edge faces
@@ -250,7 +259,10 @@ Lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry VDD and
 VSS from a bump array at a 50 um pitch over the whole strip, VDD and VSS
 alternating in a checkerboard. Each lane's grid ends on M6 with its supply
 pins there, and the top reaches them through M7 straps from the M8 and M9
-mesh. M5 straps cross each macro to reach its M4 supply stripes. Each
+mesh. Over the band, M5 straps run at a 2.7 um pitch. M6 straps run at
+5.4 um in the band's lowest 20 um, where the buses to the lanes take the
+horizontal layers, and at 2.7 um above it, around the counter banks.
+M5 straps cross each macro to reach its M4 supply stripes. Each
 bump is given to the drop analysis as several source points on the M9
 straps under its pad.
 
