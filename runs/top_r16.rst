@@ -45,6 +45,9 @@ final extraction, with the tables as they stand.
    Router violations             0                     0
    Setup, SS, every mode         +15.5 ps              +36.6 ps
    Hold, FF, every mode          +9.3 ps               +8.8 ps
+   Setup, SS, sign-off           not run               +43.2 ps
+   Hold, FF, sign-off            not run               +6.8 ps
+   Static drop, VDD / VSS        not run               1.68% / 1.44%
    Cells                         55,045                53,194
    Cell area                     7,884 um2             7,739 um2
    SLVT share                    8.1%                  5.7%
@@ -55,6 +58,23 @@ final extraction, with the tables as they stand.
 
    Global-route demand on M2, M4 and M6 and overflowed edges (red),
    top_r16. Compare top_r11_congestion.png.
+
+``signoff run signoff/aggregator.toml --only slack,electrical --out
+build/so-top-1`` passed 84 of 84 slack items and 25 of 25 electrical
+items, with the lane timed by its views::
+
+   setup/func/SS   0.043204 ns (at least 0), u_reset_core.reset_stages[1]$_DFF_P_/QN to u_sequencer.cfg_fraction[15]$_DFFE_PP_/D
+   hold/func/FF    0.006802 ns (at least 0), s_rows_tdata[95] to u_ingress.skid_beat[63]$_DFFE_PP_/D
+
+Because the band's lower M6 straps were thinned, the drop was judged
+with ``signoff run signoff/aggregator.toml --only ir --out
+build/so-top-ir``, which passed::
+
+   drop/VDD 1.6783 % (at most 2), 11.7 mV at u_counter.g_bank[2].u_bank.u_macro (411.502, 195.408)
+   drop/VSS 1.4361 % (at most 2), 10.1 mV at u_counter.g_bank[1].u_bank.u_macro (393.142, 195.408)
+
+top_r10 had dropped 1.77% (VDD) and 1.43% (VSS). The drop figures rest
+on the memories' typical views and are estimates.
 
 ``scripts/check_floorplan.py`` passed every rule on the final layout
 (channels 5.62 um, 510 feed points on 64 bumps, eight chains of 10,587
@@ -78,6 +98,6 @@ not met:
 4 Not checked
 =============
 
-Sign-off groups run on this layout are listed in runs/runs.csv and the
-README. The supply feed points were written again for the 16 bump
+Only the slack, electrical and drop groups of sign-off were run on this
+layout. The supply feed points were written again for the 16 bump
 columns of the new strip.
