@@ -71,7 +71,7 @@ point that the check allows, and the outline was not sized again.
 4 Not checked
 =============
 
-Only the slack and electrical groups of sign-off were run. The lane
-was laid out again in lane_r12 with its ports spread, so this layout
-did not go on to the top's sign-off. Paths at the macros are estimates,
-because their views are typical only.
+Only the slack and electrical groups of sign-off were run. lane_r13
+rebuilt this layout byte for byte after lane_r12, and the top of
+top_r16 stands on it. Paths at the macros are estimates, because their
+views are typical only.
