@@ -43,14 +43,17 @@ ci:
 	bash .ci/run
 
 # Every level from a clean build to GDS, then the sign-off command and
-# the project's own checks.
+# the project's own checks. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	rm -rf build/lane build/aggregator
 	$(LEVEL_MAKE) LEVEL=lane finish final-def gds
 	$(LEVEL_MAKE) LEVEL=lane views
 	$(LEVEL_MAKE) LEVEL=aggregator finish final-def gds
-	signoff run signoff/lane.toml
-	signoff run signoff/aggregator.toml
+	signoff run signoff/lane.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/aggregator.toml $(SIGNOFF_FLAGS)
 	python3 scripts/check_floorplan.py lane build/lane/final.def \
 	  --chains build/lane/orfs/results/asap7/lane/base/scan_chains.txt
 	python3 scripts/check_floorplan.py aggregator build/aggregator/final.def \
