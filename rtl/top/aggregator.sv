@@ -160,10 +160,11 @@ module aggregator (
   logic [43:0]  read_count0;
   logic [43:0]  read_count1;
   logic [3:0]   read_continue;
-  logic [9:0]   read_entry;
+  logic [10:0]  read_entry;
+  logic         read_beyond;
   logic         read_end;
   logic         read_settle;
-  logic [9:0]   read_settle_entry;
+  logic [10:0]  read_settle_entry;
   logic         bist_mode;
   logic [3:0]   counter_bist_ren;
   logic [23:0]  counter_bist_raddr;
@@ -176,6 +177,7 @@ module aggregator (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .batch_start       (batch_start),
+    .pass_one_end      (pass_one_end),
     .count_valid       (count_valid),
     .count_ready       (count_ready),
     .count_present     (count_present),
@@ -207,6 +209,7 @@ module aggregator (
     .read_count1       (read_count1),
     .read_continue     (read_continue),
     .read_entry        (read_entry),
+    .read_beyond       (read_beyond),
     .read_end          (read_end),
     .read_settle       (read_settle),
     .read_settle_entry (read_settle_entry),
@@ -288,6 +291,7 @@ module aggregator (
     .read_count1             (read_count1),
     .read_continue           (read_continue),
     .read_entry              (read_entry),
+    .read_beyond             (read_beyond),
     .read_end                (read_end),
     .read_settle             (read_settle),
     .read_settle_entry       (read_settle_entry),

@@ -1,376 +1,450 @@
 // ==============================================================
 // counter_readout.sv
-// Counter entries to the planner, one stream a bank
+// Counter list to the planner, one bucket a cycle
 // ==============================================================
 
-// Each bank streams its entries in word and way order, one a step, and
-// bank 3 goes on with the overflow store. The i-th entry of the list
-// goes to lane (i + round) mod 4. In the fast order every stream starts
-// at a step that puts the four streams on four different lanes. In the
-// list order each stream starts where the previous one ends.
-module counter_readout (
-  input  logic          clk,
-  input  logic          rst_n,
+module counter_readout #(
+  parameter int ENTRIES   = 48,
+  parameter int INDEX     = 6,
+  parameter int QUAD_BITS = 4
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
 
   // Control from the planner
-  input  logic          start,
-  input  logic          fast,
-  input  logic [1:0]    round,
-  input  logic          advance,
-  output logic          finished,
+  input  logic                 start,
+  input  logic                 fast,
+  input  logic [1:0]           round,
+  input  logic                 advance,
+  output logic                 finished,
 
-  // Entries in the counter
-  input  logic [511:0]  way_valid,
-  input  logic [31:0]   bank_entries,
-  input  logic [5:0]    overflow_entries,
-  input  logic [31:0]   overflow_valid,
+  // Bucket reads through both slot pipelines
+  output logic                 walk_issue,
+  output logic [5:0]           walk_bucket,
+  input  logic [11:0]          peek_valid,
+  input  logic                 merge_walk,
+  input  logic [255:0]         merge_rdata,
+  input  logic [11:0]          merge_valid,
+  input  logic [11:0]          merge_continue,
 
-  // Overflow store read, entry a cycle ahead of its data
-  output logic          overflow_reading,
-  output logic [4:0]    overflow_index,
-  input  logic [15:0]   overflow_hash,
-  input  logic [22:0]   overflow_counts,
-
-  // Register file reads
-  output logic [3:0]    bank_ren,
-  output logic [23:0]   bank_raddr,
-  input  logic [255:0]  bank_rdata,
+  // Overflow store, four entries at a time
+  input  logic [INDEX:0]       overflow_used,
+  output logic [QUAD_BITS-1:0] quad_index,
+  input  logic [3:0]           quad_valid,
+  input  logic [63:0]          quad_group,
+  input  logic [91:0]          quad_counts,
 
   // One entry slot a lane
-  output logic [3:0]    entry_valid,
-  output logic [63:0]   entry_group,
-  output logic [43:0]   entry_count0,
-  output logic [43:0]   entry_count1,
-  output logic [3:0]    entry_continue,
-  output logic [9:0]    entry_index
+  output logic [3:0]           entry_valid,
+  output logic [63:0]          entry_group,
+  output logic [43:0]          entry_count0,
+  output logic [43:0]          entry_count1,
+  output logic [3:0]           entry_continue,
+  output logic [10:0]          entry_handle,
+  output logic                 entry_beyond
 );
 
   typedef struct packed {
-    logic       second;
-    logic       carry_on;
-    logic [10:0] count1;
-    logic [10:0] count0;
-    logic [7:0]  tag;
+    logic [10:0] count;
+    logic [9:0]  tag;
   } way_t;
 
-  typedef struct packed {
-    logic       valid;
-    logic [1:0] lane;
-    logic       overflow;
-    logic [5:0] word;
-    logic       way;
-  } slot_t;
+  // Group ID from h = {tag, bucket}
+  function automatic logic [15:0] group_of(input logic [9:0] tag, input logic [5:0] bucket);
+    logic [15:0] hash;
+    hash     = {tag, bucket};
+    group_of = {hash[15:8], hash[7:0] ^ hash[15:8]};
+  endfunction
 
-  // Lowest set bit as a one-hot vector: the lowest non-empty group of
-  // eight, then the lowest bit in it, two short priority chains
-  function automatic logic [63:0] lowest_one64(input logic [63:0] bits);
-    logic [7:0] group_any;
-    logic [7:0] group_first;
+  function automatic logic [2:0] ones6(input logic [5:0] bits);
+    ones6 = 3'(bits[0]) + 3'(bits[1]) + 3'(bits[2]) + 3'(bits[3]) + 3'(bits[4]) + 3'(bits[5]);
+  endfunction
+
+  // ------------------------------------------------------------
+  // Walk
+  // ------------------------------------------------------------
+  // Each bucket is read when it is expected to reach the emitter as the
+  // bucket before leaves it. The wait after a read is guessed from the
+  // valid bits, since the joined count needs the tags. A bucket that
+  // finds the emitter still busy is read again.
+  logic       running;
+  logic       walking;
+  logic       fast_order;
+  logic [1:0] round_held;
+  logic [6:0] pointer;
+  logic [2:0] wait_count;
+  logic [2:0] slot0_ways;
+  logic [2:0] slot1_ways;
+  logic [2:0] most_ways;
+  logic [2:0] predicted;
+  logic       squash;
+
+  assign slot0_ways = ones6(peek_valid[5:0]);
+  assign slot1_ways = ones6(peek_valid[11:6]);
+  assign most_ways  = slot0_ways > slot1_ways ? slot0_ways : slot1_ways;
+
+  always_comb begin
+    if (fast_order) begin
+      predicted = most_ways > 3'd4 ? 3'd2 : 3'd1;
+    end else begin
+      predicted = most_ways == 3'd0 ? 3'd1 : most_ways;
+    end
+  end
+
+  assign walk_bucket = pointer[5:0];
+  assign walk_issue  = walking && !pointer[6] && wait_count == '0 && !squash;
+
+  logic       read_valid;
+  logic [5:0] read_bucket;
+  logic       read_open;
+  logic       data_valid;
+  logic [5:0] data_bucket;
+  logic       data_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      read_valid <= 1'b0;
+      data_valid <= 1'b0;
+    end else begin
+      read_valid <= walk_issue;
+      data_valid <= read_valid && !squash;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_bucket <= walk_bucket;
+    read_open   <= |peek_valid;
+    data_bucket <= read_bucket;
+    data_open   <= read_open;
+  end
+
+  // ------------------------------------------------------------
+  // Join of the bucket's two slots
+  // ------------------------------------------------------------
+  // Candidates 0 to 5 are the slot-0 ways (bank 0 ways 0 to 2, then
+  // bank 1), each with the slot-1 way of its tag. Candidates 6 to 11 are
+  // the slot-1 ways (bank 2, then bank 3) that have no slot-0 way.
+  way_t [11:0]     data_way;
+  logic [5:0][5:0] partner;
+  logic [5:0]      partnered;
+  logic [11:0]     listed;
+  logic [11:0]     open;
+  logic [9:0]      list_base;
+  logic [11:0][9:0] list_index;
+  logic [3:0]      listed_count;
+
+  always_comb begin
+    for (int c = 0; c < 12; c++) begin
+      data_way[c] = way_t'(merge_rdata[64*(c/3) + 21*(c%3) +: 21]);
+    end
+    partnered = '0;
+    for (int i = 0; i < 6; i++) begin
+      for (int j = 0; j < 6; j++) begin
+        partner[i][j] = merge_valid[i] && merge_valid[6+j] && data_way[i].tag == data_way[6+j].tag;
+        partnered[j]  = partnered[j] || partner[i][j];
+      end
+    end
+    listed = {merge_valid[11:6] & ~partnered, merge_valid[5:0]};
+    // A settled entry has a zero count in the way that heads it
+    for (int c = 0; c < 12; c++) begin
+      open[c] = listed[c] && data_way[c].count != '0;
+    end
+    listed_count = '0;
+    for (int c = 0; c < 12; c++) begin
+      list_index[c] = list_base + 10'(listed_count);
+      listed_count  = listed_count + 4'(listed[c]);
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Held bucket
+  // ------------------------------------------------------------
+  logic             held_valid;
+  logic [5:0]       held_bucket;
+  way_t [11:0]      held_way;
+  logic [11:0]      held_continue;
+  logic [5:0][5:0]  held_partner;
+  logic [11:0]      held_open;
+  logic [11:0]      held_late;
+  logic [11:0][1:0] held_lane;
+  logic [11:0]      held_emitted;
+  logic             held_last;
+  logic             held_free;
+  logic             capture;
+  logic             bucket_due;
+
+  assign bucket_due = data_valid && merge_walk && data_open;
+  assign held_free  = !held_valid || held_last;
+  assign capture    = bucket_due && held_free;
+  assign squash     = bucket_due && !held_free;
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      held_bucket   <= data_bucket;
+      held_way      <= data_way;
+      held_continue <= merge_continue;
+      held_partner  <= partner;
+      held_open     <= open;
+      for (int c = 0; c < 12; c++) begin
+        held_late[c] <= fast_order && list_index[c][9:8] != 2'd0;
+        held_lane[c] <= list_index[c][1:0] + round_held;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Overflow store after the last bucket
+  // ------------------------------------------------------------
+  logic                 overflow_phase;
+  logic [QUAD_BITS-1:0] quad;
+  logic [QUAD_BITS:0]   quad_total;
+  logic [3:0]           quad_emitted;
+  logic [3:0]           quad_open;
+  logic [3:0][9:0]      quad_list_index;
+  logic [2:0]           quad_listed;
+
+  assign quad_index = quad;
+  assign quad_total = (QUAD_BITS+1)'((overflow_used + (INDEX+1)'(3)) >> 2);
+
+  always_comb begin
+    quad_listed = '0;
+    for (int c = 0; c < 4; c++) begin
+      quad_open[c]       = quad_valid[c] && quad_counts[23*c +: 22] != '0;
+      quad_list_index[c] = list_base + 10'(quad_listed);
+      quad_listed        = quad_listed + 3'(quad_valid[c]);
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Emitter: up to four entries a cycle in list order
+  // ------------------------------------------------------------
+  // Entries past the 256th in the fast order leave one at a time and
+  // are marked, since no lane can take them.
+  logic [11:0]       source_open;
+  logic [11:0]       source_late;
+  logic [11:0][1:0]  source_lane;
+  logic [11:0]       source_emitted;
+  logic [11:0][15:0] source_group;
+  logic [11:0][10:0] source_count0;
+  logic [11:0][10:0] source_count1;
+  logic [11:0]       source_continue;
+  logic [11:0][10:0] source_handle;
+  logic              source_active;
+
+  always_comb begin
+    source_open     = '0;
+    source_late     = '0;
+    source_lane     = '0;
+    source_emitted  = '0;
+    source_group    = '0;
+    source_count0   = '0;
+    source_count1   = '0;
+    source_continue = '0;
+    source_handle   = '0;
+    source_active   = held_valid || (overflow_phase && running);
+    if (held_valid) begin
+      source_open    = held_open;
+      source_late    = held_late;
+      source_lane    = held_lane;
+      source_emitted = held_emitted;
+      for (int i = 0; i < 6; i++) begin
+        source_group[i]    = group_of(held_way[i].tag, held_bucket);
+        source_count0[i]   = held_way[i].count;
+        source_continue[i] = held_continue[i];
+        for (int j = 0; j < 6; j++) begin
+          if (held_partner[i][j]) begin
+            source_count1[i]   = source_count1[i] | held_way[6+j].count;
+            source_continue[i] = source_continue[i] | held_continue[6+j];
+          end
+        end
+        source_group[6+i]    = group_of(held_way[6+i].tag, held_bucket);
+        source_count1[6+i]   = held_way[6+i].count;
+        source_continue[6+i] = held_continue[6+i];
+      end
+      // Entry name: the bank, bucket and way of the way that heads it
+      for (int c = 0; c < 12; c++) begin
+        source_handle[c] = {1'b0, 2'(c / 3), held_bucket, 2'(c % 3)};
+      end
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        source_open[c]     = quad_open[c];
+        source_late[c]     = fast_order && quad_list_index[c][9:8] != 2'd0;
+        source_lane[c]     = quad_list_index[c][1:0] + round_held;
+        source_emitted[c]  = quad_emitted[c];
+        source_group[c]    = quad_group[16*c +: 16];
+        source_count0[c]   = quad_counts[23*c +: 11];
+        source_count1[c]   = quad_counts[23*c + 11 +: 11];
+        source_continue[c] = quad_counts[23*c + 22];
+        source_handle[c]   = {1'b1, 4'd0, INDEX'({quad, 2'(c)})};
+      end
+    end
+  end
+
+  logic [11:0] remaining;
+  logic [11:0] first;
+  logic        first_late;
+  logic [11:0] eligible;
+  logic [11:0] selected;
+  logic        source_last;
+  logic        emit;
+
+  always_comb begin
     logic       seen;
-    for (int g = 0; g < 8; g++) begin
-      group_any[g] = |bits[8*g +: 8];
+    logic [3:0] taken;
+    remaining = source_open & ~source_emitted;
+    seen      = 1'b0;
+    for (int c = 0; c < 12; c++) begin
+      first[c] = remaining[c] && !seen;
+      seen     = seen || remaining[c];
     end
-    seen = 1'b0;
-    for (int g = 0; g < 8; g++) begin
-      group_first[g] = group_any[g] && !seen;
-      seen           = seen || group_any[g];
+    first_late = |(first & source_late);
+    eligible   = (first_late || !fast_order) ? first : remaining & ~source_late;
+    taken      = '0;
+    for (int c = 0; c < 12; c++) begin
+      selected[c] = eligible[c] && taken < 4'd4;
+      taken       = taken + 4'(eligible[c]);
     end
-    for (int g = 0; g < 8; g++) begin
-      logic earlier;
-      earlier = 1'b0;
-      for (int i = 0; i < 8; i++) begin
-        lowest_one64[8*g + i] = group_first[g] && bits[8*g + i] && !earlier;
-        earlier                = earlier || bits[8*g + i];
-      end
-    end
-  endfunction
-
-  function automatic logic [31:0] lowest_one32(input logic [31:0] bits);
-    lowest_one32 = 32'(lowest_one64({32'd0, bits}));
-  endfunction
-
-  function automatic logic [5:0] index64(input logic [63:0] one);
-    index64 = '0;
-    for (int i = 0; i < 64; i++) begin
-      index64 = index64 | (one[i] ? 6'(i) : 6'd0);
-    end
-  endfunction
-
-  // ------------------------------------------------------------
-  // Stream starts
-  // ------------------------------------------------------------
-  // In the list order a stream starts once every stream below it has
-  // ended. In the fast order stream b waits (base - b) mod 4 steps,
-  // where base, the list index of its bank's first entry, is needed
-  // only mod 4. The bases follow the entry counts one cycle late, which
-  // settle long before a start.
-  logic [3:0][1:0] base;
-  logic [3:0][1:0] first_step;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      base <= '0;
-    end else begin
-      base[0] <= '0;
-      base[1] <= bank_entries[1:0];
-      base[2] <= bank_entries[1:0] + bank_entries[9:8];
-      base[3] <= bank_entries[1:0] + bank_entries[9:8] + bank_entries[17:16];
-    end
+    source_last = (remaining & ~selected) == '0;
   end
+
+  logic [3:0][11:0] lane_selected;
 
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      first_step[b] = fast ? base[b] - 2'(b) : 2'd0;
-    end
-  end
-
-  // ------------------------------------------------------------
-  // Streams
-  // ------------------------------------------------------------
-  logic            running;
-  logic            fast_order;
-  logic [9:0]      step;
-  logic [3:0][63:0] pending;
-  logic [3:0]      second_pending;
-  logic [3:0][5:0] current_word;
-  logic [31:0]     overflow_pending;
-  logic [3:0][7:0] word_slots;
-  logic [5:0]      overflow_slots;
-  logic [3:0][1:0] stream_wait;
-  logic [3:0]      stream_busy;
-  logic [3:0]      stream_ready;
-  logic [3:0]      stream_on;
-  slot_t [3:0]     slot;
-
-  // Slots left are counted, so that no stream needs a wide OR in front
-  // of its step
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      stream_busy[b] = word_slots[b] != '0 || (b == 3 && overflow_slots != '0);
-    end
-    for (int b = 0; b < 4; b++) begin
-      stream_ready[b] = stream_wait[b] == '0;
-      for (int lower = 0; lower < b; lower++) begin
-        stream_ready[b] = stream_ready[b] && (fast_order || !stream_busy[lower]);
-      end
-      stream_on[b] = running && advance && stream_busy[b] && stream_ready[b];
-    end
-  end
-
-  // Lowest pending word as a one-hot vector, so that its way bits are
-  // an AND-OR rather than a multiplexer behind the encoder
-  logic [3:0][63:0] next_one;
-  logic [31:0]      overflow_next;
-
-  assign overflow_next = lowest_one32(overflow_pending);
-  logic [3:0]       next_way0;
-  logic [3:0]       next_double;
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      next_one[b]    = lowest_one64(pending[b]);
-      next_way0[b]   = 1'b0;
-      next_double[b] = 1'b0;
-      for (int w = 0; w < 64; w++) begin
-        next_way0[b]   = next_way0[b] | (next_one[b][w] & way_valid[128*b + 2*w]);
-        next_double[b] = next_double[b] | (next_one[b][w] & way_valid[128*b + 2*w] & way_valid[128*b + 2*w + 1]);
-      end
-    end
-  end
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      slot[b]        = '0;
-      slot[b].valid  = stream_on[b];
-      slot[b].lane   = step[1:0] + (fast_order ? 2'(b) : 2'd0) + round;
-      // The second way of a word reads the word again
-      if (second_pending[b]) begin
-        slot[b].word = current_word[b];
-        slot[b].way  = 1'b1;
-      end else if (word_slots[b] != '0) begin
-        slot[b].word = index64(next_one[b]);
-        slot[b].way  = !next_way0[b];
-      end else if (b == 3) begin
-        slot[b].overflow = 1'b1;
-        slot[b].word     = index64({32'd0, overflow_next});
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      running          <= 1'b0;
-      fast_order       <= 1'b0;
-      step             <= '0;
-      stream_wait      <= '0;
-      word_slots       <= '0;
-      overflow_slots   <= '0;
-      pending          <= '0;
-      second_pending   <= '0;
-      current_word     <= '0;
-      overflow_pending <= '0;
-    end else if (start) begin
-      running          <= 1'b1;
-      fast_order       <= fast;
-      step             <= '0;
-      stream_wait      <= first_step;
-      word_slots       <= bank_entries;
-      overflow_slots   <= overflow_entries;
-      second_pending   <= '0;
-      overflow_pending <= overflow_valid;
-      for (int b = 0; b < 4; b++) begin
-        for (int w = 0; w < 64; w++) begin
-          pending[b][w] <= |way_valid[128*b + 2*w +: 2];
-        end
-      end
-    end else if (running && !(|stream_busy)) begin
-      running <= 1'b0;
-    end else if (running && advance) begin
-      step <= step + 10'd1;
-      for (int b = 0; b < 4; b++) begin
-        if (stream_wait[b] != '0) begin
-          stream_wait[b] <= stream_wait[b] - 2'd1;
-        end
-        if (stream_on[b]) begin
-          if (word_slots[b] != '0) begin
-            word_slots[b] <= word_slots[b] - 8'd1;
-          end else begin
-            overflow_slots <= overflow_slots - 6'd1;
-          end
-          if (second_pending[b]) begin
-            second_pending[b] <= 1'b0;
-          end else if (|pending[b]) begin
-            pending[b]        <= pending[b] & ~next_one[b];
-            current_word[b]   <= slot[b].word;
-            second_pending[b] <= next_double[b];
-          end else if (b == 3) begin
-            overflow_pending <= overflow_pending & ~overflow_next;
-          end
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      bank_ren[b]          = slot[b].valid && !slot[b].overflow;
-      bank_raddr[6*b +: 6] = slot[b].word;
-    end
-  end
-
-  // ------------------------------------------------------------
-  // Macro read and entry decode
-  // ------------------------------------------------------------
-  slot_t [3:0]      read_slot;
-  slot_t [3:0]      data_slot;
-  logic             read_busy;
-  logic             running_end;
-  logic             draining;
-
-  assign read_busy = (|{read_slot[0].valid, read_slot[1].valid, read_slot[2].valid, read_slot[3].valid})
-                  || (|{data_slot[0].valid, data_slot[1].valid, data_slot[2].valid, data_slot[3].valid});
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_slot <= '0;
-      data_slot <= '0;
-    end else begin
-      read_slot <= slot;
-      data_slot <= read_slot;
-    end
-  end
-
-  // Group ID from place and tag: h[7:0] = {word, bank} in the primary
-  // set and {word ^ tag[5:0], bank ^ 2} in the second set
-  logic [3:0]       decoded_open;
-  logic [3:0][15:0] decoded_group;
-  logic [3:0][10:0] decoded_count0;
-  logic [3:0][10:0] decoded_count1;
-  logic [3:0]       decoded_continue;
-  logic [3:0][9:0]  decoded_index;
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      logic [63:0] word_data;
-      way_t        way;
-      logic [7:0]  hash_low;
-      logic [4:0]  entry;
-      word_data = bank_rdata[64*b +: 64];
-      way       = way_t'(data_slot[b].way ? word_data[63:32] : word_data[31:0]);
-      entry     = data_slot[b].word[4:0];
-      if (way.second) begin
-        hash_low = {data_slot[b].word ^ way.tag[5:0], 2'(b) ^ 2'd2};
-      end else begin
-        hash_low = {data_slot[b].word, 2'(b)};
-      end
-      if (b == 3 && data_slot[b].overflow) begin
-        decoded_group[b]    = {overflow_hash[15:8], overflow_hash[7:0] ^ overflow_hash[15:8]};
-        decoded_count0[b]   = overflow_counts[10:0];
-        decoded_count1[b]   = overflow_counts[21:11];
-        decoded_continue[b] = overflow_counts[22];
-        decoded_index[b]    = {5'b10000, entry};
-      end else begin
-        decoded_group[b]    = {way.tag, hash_low ^ way.tag};
-        decoded_count0[b]   = way.count0;
-        decoded_count1[b]   = way.count1;
-        decoded_continue[b] = way.carry_on;
-        decoded_index[b]    = {1'b0, 2'(b), data_slot[b].word, data_slot[b].way};
-      end
-      // A settled entry has both counts cleared
-      decoded_open[b] = data_slot[b].valid && (decoded_count0[b] != '0 || decoded_count1[b] != '0);
-    end
-  end
-
-  // ------------------------------------------------------------
-  // Lane slots
-  // ------------------------------------------------------------
-  // The entries leave straight from the macro data. No two streams
-  // give the same lane in a cycle, and the list order has one stream.
-  always_comb begin
-    entry_valid    = '0;
-    entry_group    = '0;
-    entry_count0   = '0;
-    entry_count1   = '0;
-    entry_continue = '0;
-    entry_index    = '0;
     for (int l = 0; l < 4; l++) begin
-      for (int b = 0; b < 4; b++) begin
-        logic here;
-        here                     = decoded_open[b] && data_slot[b].lane == 2'(l);
-        entry_valid[l]           = entry_valid[l] | here;
-        entry_group[16*l +: 16]  = entry_group[16*l +: 16] | (here ? decoded_group[b] : 16'd0);
-        entry_count0[11*l +: 11] = entry_count0[11*l +: 11] | (here ? decoded_count0[b] : 11'd0);
-        entry_count1[11*l +: 11] = entry_count1[11*l +: 11] | (here ? decoded_count1[b] : 11'd0);
-        entry_continue[l]        = entry_continue[l] | (here && decoded_continue[b]);
+      for (int c = 0; c < 12; c++) begin
+        lane_selected[l][c] = selected[c] && source_lane[c] == 2'(l);
       end
     end
-    for (int b = 0; b < 4; b++) begin
-      entry_index = entry_index | (data_slot[b].valid ? decoded_index[b] : 10'd0);
+  end
+
+  assign emit      = source_active && advance;
+  assign held_last = held_valid && advance && source_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      held_valid   <= 1'b0;
+      held_emitted <= '0;
+    end else if (capture) begin
+      held_valid   <= 1'b1;
+      held_emitted <= '0;
+    end else if (held_valid && emit) begin
+      held_valid   <= !source_last;
+      held_emitted <= held_emitted | selected;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      finished <= 1'b0;
+      entry_valid  <= '0;
+      entry_beyond <= 1'b0;
     end else begin
-      finished <= running_end;
+      for (int l = 0; l < 4; l++) begin
+        entry_valid[l] <= emit && |lane_selected[l];
+      end
+      entry_beyond <= emit && first_late;
     end
   end
 
-  // Finished once the streams are empty and the last entry is out
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 4; l++) begin
+      logic [15:0] group;
+      logic [10:0] count0;
+      logic [10:0] count1;
+      logic        carry_on;
+      group    = '0;
+      count0   = '0;
+      count1   = '0;
+      carry_on = 1'b0;
+      for (int c = 0; c < 12; c++) begin
+        if (lane_selected[l][c]) begin
+          group    = group | source_group[c];
+          count0   = count0 | source_count0[c];
+          count1   = count1 | source_count1[c];
+          carry_on = carry_on | source_continue[c];
+        end
+      end
+      entry_group[16*l +: 16]  <= group;
+      entry_count0[11*l +: 11] <= count0;
+      entry_count1[11*l +: 11] <= count1;
+      entry_continue[l]        <= carry_on;
+    end
+    entry_handle <= '0;
+    for (int c = 0; c < 12; c++) begin
+      if (first[c]) begin
+        entry_handle <= source_handle[c];
+      end
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Sequence and list index
+  // ------------------------------------------------------------
+  logic walk_done;
+  logic overflow_done;
+  logic ending;
+
+  assign walk_done     = walking && pointer[6] && !read_valid && !data_valid && !held_valid;
+  assign overflow_done = overflow_phase && !held_valid && (QUAD_BITS+1)'(quad) >= quad_total;
+  assign ending        = running && (overflow_done || (walk_done && quad_total == '0));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      draining <= 1'b0;
-    end else if (start) begin
-      draining <= 1'b1;
-    end else if (running_end) begin
-      draining <= 1'b0;
+      running        <= 1'b0;
+      walking        <= 1'b0;
+      overflow_phase <= 1'b0;
+      fast_order     <= 1'b0;
+      round_held     <= '0;
+      pointer        <= '0;
+      wait_count     <= '0;
+      list_base      <= '0;
+      quad           <= '0;
+      quad_emitted   <= '0;
+      finished       <= 1'b0;
+    end else begin
+      finished <= 1'b0;
+      if (start) begin
+        running        <= 1'b1;
+        walking        <= 1'b1;
+        overflow_phase <= 1'b0;
+        fast_order     <= fast;
+        round_held     <= round;
+        pointer        <= '0;
+        wait_count     <= '0;
+        list_base      <= '0;
+        quad           <= '0;
+        quad_emitted   <= '0;
+      end else if (ending) begin
+        running        <= 1'b0;
+        walking        <= 1'b0;
+        overflow_phase <= 1'b0;
+        finished       <= 1'b1;
+      end else begin
+        if (squash) begin
+          pointer    <= {1'b0, data_bucket};
+          wait_count <= '0;
+        end else if (walk_issue) begin
+          pointer    <= pointer + 7'd1;
+          wait_count <= predicted - 3'd1;
+        end else if (wait_count != '0) begin
+          wait_count <= wait_count - 3'd1;
+        end
+        if (capture) begin
+          list_base <= list_base + 10'(listed_count);
+        end
+        if (walk_done) begin
+          walking        <= 1'b0;
+          overflow_phase <= 1'b1;
+        end
+        if (overflow_phase && !held_valid && emit) begin
+          quad_emitted <= quad_emitted | selected[3:0];
+          if (source_last) begin
+            quad         <= quad + QUAD_BITS'(1);
+            quad_emitted <= '0;
+            list_base    <= list_base + 10'(quad_listed);
+          end
+        end
+      end
     end
   end
-
-  assign running_end = draining && !running && !read_busy && !start;
-
-  assign overflow_reading = draining;
-  assign overflow_index   = read_slot[3].word[4:0];
 
 endmodule

@@ -1,12 +1,15 @@
 // ==============================================================
 // hash_counter.sv
-// Pass-one group counts in four banked register files
+// Pass-one group counts, one bank pair a beat slot
 // ==============================================================
 
-module hash_counter (
+module hash_counter #(
+  parameter int ENTRIES = 48
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         batch_start,
+  input  logic         pass_one_end,
 
   // Pass-one rows
   input  logic         count_valid,
@@ -17,7 +20,7 @@ module hash_counter (
   input  logic [1:0]   count_continue,
   output logic         counter_idle,
 
-  // Groups without an entry
+  // Rows without a place
   output logic         counter_lost,
   output logic [3:0]   counter_lost_rows,
 
@@ -37,7 +40,7 @@ module hash_counter (
   output logic [10:0]  lookup_count1,
   output logic         lookup_continue,
 
-  // Entry read-out, one slot a lane
+  // List read-out, one entry slot a lane
   input  logic         read_start,
   input  logic         read_fast,
   input  logic [1:0]   read_round,
@@ -47,10 +50,11 @@ module hash_counter (
   output logic [43:0]  read_count0,
   output logic [43:0]  read_count1,
   output logic [3:0]   read_continue,
-  output logic [9:0]   read_entry,
+  output logic [10:0]  read_entry,
+  output logic         read_beyond,
   output logic         read_end,
   input  logic         read_settle,
-  input  logic [9:0]   read_settle_entry,
+  input  logic [10:0]  read_settle_entry,
 
   // MBIST access to the four banks
   input  logic         bist_mode,
@@ -62,463 +66,494 @@ module hash_counter (
   output logic [255:0] bist_rdata
 );
 
-  // ------------------------------------------------------------
-  // Requests of a beat
-  // ------------------------------------------------------------
-  // Two rows of one group in a beat make one request. A lookup of a
-  // carried group takes the place of slot 0 after pass one. A request
-  // holds the group's hash h = {g[15:8], g[7:0] ^ g[15:8]} without
-  // h[0], which is its pair. The requests of a beat go straight to the
-  // queues, and the port takes a beat while both queues have room for
-  // two.
-  function automatic logic [15:0] hash_of(input logic [15:0] group);
-    hash_of = {group[15:8], group[7:0] ^ group[15:8]};
-  endfunction
+  localparam int INDEX     = $clog2(ENTRIES);
+  localparam int QUADS     = (ENTRIES + 3) / 4;
+  localparam int QUAD_BITS = $clog2(QUADS + 1);
 
-  logic             take_beat;
-  logic [1:0]       present;
-  logic             same_group;
-  logic [15:0]      older_hash;
-  logic [15:0]      younger_hash;
-  logic             older_valid;
-  logic             younger_valid;
-  logic [24:0]      older_request;
-  logic [24:0]      younger_request;
-  logic [6:0]       order;
-  logic [1:0][1:0]  push_count;
-  logic [1:0][24:0] push_first;
-  logic [1:0]       push_lookup;
-  logic [1:0][4:0]  queue_free;
+  localparam logic [1:0] KIND_ROW     = 2'd0;
+  localparam logic [1:0] KIND_MIGRATE = 2'd1;
+  localparam logic [1:0] KIND_LOOKUP  = 2'd2;
+  localparam logic [1:0] KIND_WALK    = 2'd3;
 
-  assign count_ready = queue_free[0] >= 5'd2 && queue_free[1] >= 5'd2;
-  assign take_beat   = count_valid && count_ready;
-  assign present     = take_beat ? count_present : 2'b00;
-  assign same_group  = count_present == 2'b11 && count_group0 == count_group1;
+  // Each slot takes its row in the cycle it arrives
+  assign count_ready = 1'b1;
+
+  // ------------------------------------------------------------
+  // Overflow store
+  // ------------------------------------------------------------
+  // Entry: valid, group, n0, n1, continue. Entries are given from 0 up
+  // and freed only by the next batch, so the lowest free entry is the
+  // count of entries given.
+  logic [ENTRIES-1:0]       store_valid;
+  logic [ENTRIES-1:0][15:0] store_group;
+  logic [ENTRIES-1:0][10:0] store_count0;
+  logic [ENTRIES-1:0][10:0] store_count1;
+  logic [ENTRIES-1:0]       store_continue;
+  logic [INDEX:0]           store_used;
+  logic [ENTRIES-1:0][22:0] store_counts;
 
   always_comb begin
-    older_valid     = 1'b0;
-    younger_valid   = 1'b0;
-    older_hash      = hash_of(count_group0);
-    younger_hash    = hash_of(count_group1);
-    older_request   = {older_hash[15:1], 3'b000, order};
-    younger_request = {younger_hash[15:1], 2'b01, count_continue[1], 7'(order + 7'd1)};
+    for (int e = 0; e < ENTRIES; e++) begin
+      store_counts[e] = {store_continue[e], store_count1[e], store_count0[e]};
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Issue
+  // ------------------------------------------------------------
+  // Rows in pass one, then moves into the overflow store, then lookups
+  // of carried groups and bucket reads for the list
+  logic                        migrating;
+  logic                        migrate_issue;
+  logic [1:0]                  migrate_zero;
+  logic [15:0]                 migrate_group;
+  logic [INDEX:0]              migrate_entry;
+  logic                        walk_issue;
+  logic [5:0]                  walk_bucket;
+  logic                        same_group;
+
+  logic [1:0]                  issue_valid;
+  logic [1:0][1:0]             issue_kind;
+  logic [1:0][15:0]            issue_group;
+  logic [1:0]                  issue_continue;
+
+  assign same_group = count_present == 2'b11 && count_group0 == count_group1;
+
+  always_comb begin
+    issue_valid    = {2{count_valid}} & count_present;
+    issue_kind     = {KIND_ROW, KIND_ROW};
+    issue_group    = {count_group1, count_group0};
+    issue_continue = count_continue;
     if (lookup_valid) begin
-      older_valid   = 1'b1;
-      older_hash    = hash_of(lookup_group);
-      older_request = {older_hash[15:1], 3'b000, order};
-    end else if (present[0]) begin
-      older_valid   = 1'b1;
-      older_request = {older_hash[15:1], 1'b1, same_group,
-                       count_continue[0] || (same_group && count_continue[1]), order};
-      younger_valid = present[1] && !same_group;
-    end else if (present[1]) begin
-      older_valid   = 1'b1;
-      older_hash    = younger_hash;
-      older_request = {younger_hash[15:1], 2'b01, count_continue[1], order};
+      issue_valid = 2'b11;
+      issue_kind  = {KIND_LOOKUP, KIND_LOOKUP};
+      issue_group = {lookup_group, lookup_group};
+    end else if (migrate_issue) begin
+      issue_valid = migrate_zero;
+      issue_kind  = {KIND_MIGRATE, KIND_MIGRATE};
+      issue_group = {migrate_group, migrate_group};
+    end else if (walk_issue) begin
+      issue_valid = 2'b11;
+      issue_kind  = {KIND_WALK, KIND_WALK};
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Slot pipelines
+  // ------------------------------------------------------------
+  logic [1:0]                  slot_busy;
+  logic [1:0][1:0]             slot_ren;
+  logic [1:0][5:0]             slot_raddr;
+  logic [3:0][63:0]            bank_rdata;
+  logic [1:0][1:0]             slot_wen;
+  logic [1:0][5:0]             slot_waddr;
+  logic [1:0][63:0]            slot_wdata;
+  logic [1:0][63:0]            slot_wmask;
+  logic [1:0]                  entry_write;
+  logic [1:0][INDEX-1:0]       entry_index;
+  logic [1:0][10:0]            entry_value;
+  logic [1:0]                  entry_alloc;
+  logic [1:0][15:0]            entry_group;
+  logic [1:0]                  entry_continue;
+  logic [1:0]                  entry_take;
+  logic [1:0]                  count_row;
+  logic [1:0][15:0]            count_group;
+  logic [1:0]                  alloc_now;
+  logic [1:0][INDEX-1:0]       alloc_index;
+  logic [1:0]                  last_alloc;
+  logic [1:0][INDEX-1:0]       last_alloc_index;
+  logic [1:0]                  counted;
+  logic [1:0][10:0]            counted_value;
+  logic [1:0]                  counted_continue;
+  logic [1:0]                  lost;
+  logic [1:0]                  way_insert;
+  logic [1:0]                  way_remove;
+  logic [1:0]                  lookup_answer;
+  logic [1:0]                  lookup_way;
+  logic [1:0][10:0]            lookup_count;
+  logic [1:0]                  lookup_carry_on;
+  logic [1:0]                  lookup_entry;
+  logic [1:0][22:0]            lookup_entry_counts;
+  logic [1:0]                  merge_walk;
+  logic [1:0][5:0]             merge_valid_bits;
+  logic [1:0][5:0]             merge_continue_bits;
+  logic [1:0][5:0]             peek_valid_bits;
+
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    counter_slot #(
+      .SLOT    (s),
+      .ENTRIES (ENTRIES),
+      .INDEX   (INDEX)
+    ) u_slot (
+      .clk                    (clk),
+      .rst_n                  (rst_n),
+      .batch_start            (batch_start),
+      .issue_valid            (issue_valid[s]),
+      .issue_kind             (issue_kind[s]),
+      .issue_group            (issue_group[s]),
+      .issue_bucket           (walk_bucket),
+      .issue_continue         (issue_continue[s]),
+      .issue_entry            (migrate_entry[INDEX-1:0]),
+      .issue_pair             (same_group),
+      .slot_busy              (slot_busy[s]),
+      .bank_ren               (slot_ren[s]),
+      .bank_raddr             (slot_raddr[s]),
+      .bank_rdata             ({bank_rdata[2*s+1], bank_rdata[2*s]}),
+      .bank_wen               (slot_wen[s]),
+      .bank_waddr             (slot_waddr[s]),
+      .bank_wdata             (slot_wdata[s]),
+      .bank_wmask             (slot_wmask[s]),
+      .overflow_valid         (store_valid),
+      .overflow_group         (store_group),
+      .overflow_counts        (store_counts),
+      .overflow_used          (store_used),
+      .alloc_before           (s == 1 && alloc_now[0]),
+      .entry_write            (entry_write[s]),
+      .entry_index            (entry_index[s]),
+      .entry_value            (entry_value[s]),
+      .entry_alloc            (entry_alloc[s]),
+      .entry_group            (entry_group[s]),
+      .entry_continue         (entry_continue[s]),
+      .entry_take             (entry_take[s]),
+      .count_row              (count_row[s]),
+      .count_group            (count_group[s]),
+      .alloc_now              (alloc_now[s]),
+      .alloc_index            (alloc_index[s]),
+      .last_alloc             (last_alloc[s]),
+      .last_alloc_index       (last_alloc_index[s]),
+      .other_count_row        (count_row[1-s]),
+      .other_count_group      (count_group[1-s]),
+      .other_alloc_now        (alloc_now[1-s]),
+      .other_alloc_index      (alloc_index[1-s]),
+      .other_last_alloc       (last_alloc[1-s]),
+      .other_last_alloc_index (last_alloc_index[1-s]),
+      .counted                (counted[s]),
+      .counted_value          (counted_value[s]),
+      .counted_continue       (counted_continue[s]),
+      .lost                   (lost[s]),
+      .way_insert             (way_insert[s]),
+      .way_remove             (way_remove[s]),
+      .lookup_answer          (lookup_answer[s]),
+      .lookup_way             (lookup_way[s]),
+      .lookup_count           (lookup_count[s]),
+      .lookup_carry_on        (lookup_carry_on[s]),
+      .lookup_entry           (lookup_entry[s]),
+      .lookup_entry_counts    (lookup_entry_counts[s]),
+      .merge_walk             (merge_walk[s]),
+      .merge_valid_bits       (merge_valid_bits[s]),
+      .merge_continue_bits    (merge_continue_bits[s]),
+      .peek_bucket            (walk_bucket),
+      .peek_valid_bits        (peek_valid_bits[s])
+    );
+  end
+
+  // ------------------------------------------------------------
+  // Overflow store writes
+  // ------------------------------------------------------------
+  // Each slot writes its own count field. An entry made by one slot
+  // starts with the other field at zero, unless the other slot counts
+  // in it in the same cycle. A settle clears both counts.
+  logic settle_overflow;
+
+  assign settle_overflow = read_settle && read_settle_entry[10];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || batch_start) begin
+      store_valid <= '0;
+      store_used  <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (entry_alloc[s]) begin
+          store_valid[entry_index[s]] <= 1'b1;
+        end
+      end
+      if (entry_take[0]) begin
+        store_valid[entry_index[0]] <= 1'b0;
+      end
+      store_used <= store_used + (INDEX+1)'(entry_alloc[0]) + (INDEX+1)'(entry_alloc[1]);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      order <= '0;
-    end else begin
-      order <= order + 7'(older_valid) + 7'(younger_valid);
+    for (int e = 0; e < ENTRIES; e++) begin
+      logic [1:0] here;
+      logic [1:0] made;
+      logic [1:0] carry_on;
+      for (int s = 0; s < 2; s++) begin
+        here[s]     = entry_write[s] && entry_index[s] == INDEX'(e);
+        made[s]     = here[s] && entry_alloc[s];
+        carry_on[s] = here[s] && entry_continue[s];
+      end
+      if (made[0]) begin
+        store_group[e] <= entry_group[0];
+      end
+      if (made[1]) begin
+        store_group[e] <= entry_group[1];
+      end
+      if (here[0]) begin
+        store_count0[e] <= entry_value[0];
+      end else if (made[1] || (settle_overflow && read_settle_entry[INDEX-1:0] == INDEX'(e))) begin
+        store_count0[e] <= '0;
+      end
+      if (here[1]) begin
+        store_count1[e] <= entry_value[1];
+      end else if (made[0] || (settle_overflow && read_settle_entry[INDEX-1:0] == INDEX'(e))) begin
+        store_count1[e] <= '0;
+      end
+      if (|made) begin
+        store_continue[e] <= |carry_on;
+      end else if (|carry_on) begin
+        store_continue[e] <= 1'b1;
+      end
     end
   end
+
+  // Four entries at a time, for the moves and the read-out
+  logic [QUAD_BITS-1:0] quad_index;
+  logic [QUAD_BITS-1:0] readout_quad;
+  logic [3:0]           quad_valid;
+  logic [63:0]          quad_group;
+  logic [91:0]          quad_counts;
+
+  assign quad_index = migrating ? QUAD_BITS'(migrate_entry[INDEX:2]) : readout_quad;
 
   always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      push_count[p]  = 2'(older_valid && older_hash[0] == 1'(p))
-                     + 2'(younger_valid && younger_hash[0] == 1'(p));
-      push_first[p]  = older_valid && older_hash[0] == 1'(p) ? older_request : younger_request;
-      push_lookup[p] = lookup_valid && older_hash[0] == 1'(p);
+    quad_valid  = '0;
+    quad_group  = '0;
+    quad_counts = '0;
+    for (int q = 0; q < QUADS; q++) begin
+      if (quad_index == QUAD_BITS'(q)) begin
+        for (int c = 0; c < 4; c++) begin
+          if (4*q + c < ENTRIES) begin
+            quad_valid[c]           = store_valid[4*q + c];
+            quad_group[16*c +: 16]  = store_group[4*q + c];
+            quad_counts[23*c +: 23] = store_counts[4*q + c];
+          end
+        end
+      end
     end
   end
 
   // ------------------------------------------------------------
-  // Bank pairs 0/2 and 1/3
+  // Moves after pass one
   // ------------------------------------------------------------
-  logic [1:0]        pair_idle;
-  logic [1:0]        head_valid;
-  logic [1:0][6:0]   head_order;
-  logic [1:0]        overflow_write;
-  logic [1:0]        overflow_insert;
-  logic [1:0]        overflow_take;
-  logic [1:0]        overflow_found;
-  logic [1:0][4:0]   overflow_index;
-  logic [1:0][22:0]  overflow_counts;
-  logic [1:0][15:0]  overflow_group_hash;
-  logic [1:0]        overflow_rise;
-  logic [1:0]        overflow_need;
-  logic [22:0]       overflow_read;
-  logic [1:0][1:0]   pair_ren;
-  logic [1:0][11:0]  pair_raddr;
-  logic [1:0][127:0] pair_rdata;
-  logic [1:0][1:0]   pair_wen;
-  logic [1:0][11:0]  pair_waddr;
-  logic [1:0][127:0] pair_wdata;
-  logic [1:0][127:0] pair_wmask;
-  logic [1:0][255:0] pair_way_valid;
-  logic [1:0][15:0]  pair_entries;
-  logic [1:0][1:0]   written;
-  logic [1:0][21:0]  written_count0;
-  logic [1:0][21:0]  written_count1;
-  logic [1:0][1:0]   written_rise;
-  logic [1:0][1:0]   written_continue;
-  logic [1:0]        pair_lost;
-  logic [1:0][1:0]   pair_lost_rows;
-  logic [1:0]        pair_lookup_done;
-  logic [1:0]        pair_lookup_found;
-  logic [1:0]        pair_lookup_bank;
-  logic [1:0]        pair_lookup_overflow;
+  // A group can hold a way in one slot and an entry that the other slot
+  // made. Once the last row is counted, every entry looks in the table
+  // of each slot whose count it lacks, one entry a cycle, and takes the
+  // way it finds there.
+  logic migration_pending;
 
-  logic [31:0]       overflow_valid;
-  logic [31:0][15:0] overflow_hash;
-  logic [31:0][22:0] overflow_counts_held;
-  logic              overflow_full;
-  logic              overflow_reading;
-  logic [4:0]        readout_overflow_index;
-
-  for (genvar p = 0; p < 2; p++) begin : g_pair
-    counter_pair #(
-      .PAIR (1'(p))
-    ) u_pair (
-      .clk                 (clk),
-      .rst_n               (rst_n),
-      .batch_start         (batch_start),
-      .push_count          (push_count[p]),
-      .push_request0       (push_first[p]),
-      .push_request1       (younger_request),
-      .push_lookup         (push_lookup[p]),
-      .queue_free          (queue_free[p]),
-      .pair_idle           (pair_idle[p]),
-      .head_valid          (head_valid[p]),
-      .head_order          (head_order[p]),
-      .other_valid         (head_valid[1-p]),
-      .other_order         (head_order[1-p]),
-      .overflow_valid      (overflow_valid),
-      .overflow_hash       (overflow_hash),
-      .overflow_read       (overflow_read),
-      .overflow_full       (overflow_full),
-      .overflow_load       (p == 0 && overflow_reading),
-      .overflow_load_index (readout_overflow_index),
-      .overflow_yield      (p == 1 && overflow_need[0]),
-      .overflow_need       (overflow_need[p]),
-      .overflow_write      (overflow_write[p]),
-      .overflow_insert     (overflow_insert[p]),
-      .overflow_take       (overflow_take[p]),
-      .overflow_found      (overflow_found[p]),
-      .overflow_index      (overflow_index[p]),
-      .overflow_counts     (overflow_counts[p]),
-      .overflow_group_hash (overflow_group_hash[p]),
-      .overflow_rise       (overflow_rise[p]),
-      .bank_ren            (pair_ren[p]),
-      .bank_raddr          (pair_raddr[p]),
-      .bank_rdata          (pair_rdata[p]),
-      .bank_wen            (pair_wen[p]),
-      .bank_waddr          (pair_waddr[p]),
-      .bank_wdata          (pair_wdata[p]),
-      .bank_wmask          (pair_wmask[p]),
-      .way_valid           (pair_way_valid[p]),
-      .bank_entries        (pair_entries[p]),
-      .written             (written[p]),
-      .written_count0      (written_count0[p]),
-      .written_count1      (written_count1[p]),
-      .written_rise        (written_rise[p]),
-      .written_continue    (written_continue[p]),
-      .lost                (pair_lost[p]),
-      .lost_rows           (pair_lost_rows[p]),
-      .lookup_done         (pair_lookup_done[p]),
-      .lookup_found        (pair_lookup_found[p]),
-      .lookup_bank         (pair_lookup_bank[p]),
-      .lookup_overflow     (pair_lookup_overflow[p])
-    );
+  always_comb begin
+    migrate_group = quad_group[16*migrate_entry[1:0] +: 16];
+    for (int s = 0; s < 2; s++) begin
+      migrate_zero[s] = quad_counts[23*migrate_entry[1:0] + 11*s +: 11] == '0;
+    end
   end
 
-  assign counter_idle = &pair_idle && !older_valid;
+  assign migrate_issue = migrating && migrate_entry != store_used && |migrate_zero;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n || batch_start) begin
+      migration_pending <= 1'b0;
+      migrating         <= 1'b0;
+      migrate_entry     <= '0;
+    end else if (pass_one_end) begin
+      migration_pending <= 1'b1;
+    end else if (migration_pending && !(|slot_busy)) begin
+      migration_pending <= 1'b0;
+      migrating         <= 1'b1;
+      migrate_entry     <= '0;
+    end else if (migrating) begin
+      if (migrate_entry == store_used) begin
+        migrating <= 1'b0;
+      end else begin
+        migrate_entry <= migrate_entry + (INDEX+1)'(1);
+      end
+    end
+  end
+
+  assign counter_idle = !migration_pending && !migrating && !(|slot_busy);
+
+  // ------------------------------------------------------------
+  // Lookup answers
+  // ------------------------------------------------------------
+  // After the moves a group is wholly in the store or wholly in ways.
+  // Both slots answer a lookup in the same cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_done <= 1'b0;
+    end else begin
+      lookup_done <= lookup_answer[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_found <= lookup_way[0] || lookup_way[1] || lookup_entry[0];
+    if (lookup_entry[0]) begin
+      lookup_count0   <= lookup_entry_counts[0][10:0];
+      lookup_count1   <= lookup_entry_counts[0][21:11];
+      lookup_continue <= lookup_entry_counts[0][22];
+    end else begin
+      lookup_count0   <= lookup_way[0] ? lookup_count[0] : 11'd0;
+      lookup_count1   <= lookup_way[1] ? lookup_count[1] : 11'd0;
+      lookup_continue <= (lookup_way[0] && lookup_carry_on[0]) || (lookup_way[1] && lookup_carry_on[1]);
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Lost rows
+  // ------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       counter_lost      <= 1'b0;
       counter_lost_rows <= '0;
     end else begin
-      counter_lost      <= |pair_lost;
-      counter_lost_rows <= (pair_lost[0] ? 4'(pair_lost_rows[0]) : 4'd0)
-                         + (pair_lost[1] ? 4'(pair_lost_rows[1]) : 4'd0);
+      counter_lost      <= |lost;
+      counter_lost_rows <= 4'(lost[0]) + 4'(lost[1]);
     end
   end
-
-  // ------------------------------------------------------------
-  // Overflow store
-  // ------------------------------------------------------------
-  // Entry: hashed group ID, and {continue, n1, n0}. Entries are given in
-  // order and freed only by the lookups after pass one, so the next
-  // insert goes to the entry after the last one given. The store has
-  // one port for counts, which pair 1 takes only when pair 0 needs none.
-  // Its read side follows the matches alone, which come from registers,
-  // so that no path runs from one pair's outcome into the read-out. A
-  // settle clears the counts through the port in the plan phase.
-  logic [5:0]  overflow_next;
-  logic [5:0]  overflow_entries;
-  logic        settle_overflow;
-  logic        port_pair;
-  logic        read_pair;
-  logic [4:0]  read_index;
-  logic        port_write;
-  logic [4:0]  port_write_index;
-  logic [22:0] port_counts;
-
-  assign overflow_full   = overflow_next[5];
-  assign settle_overflow = read_settle && read_settle_entry[9];
-  assign port_pair       = overflow_need[1] && !overflow_need[0];
-  assign read_pair       = overflow_found[1] && !overflow_found[0];
-  assign read_index      = overflow_index[read_pair];
-
-  always_comb begin
-    port_write       = |overflow_write;
-    port_write_index = overflow_found[port_pair] ? overflow_index[port_pair] : overflow_next[4:0];
-    port_counts      = overflow_counts[port_pair];
-    if (settle_overflow) begin
-      port_write       = 1'b1;
-      port_write_index = read_settle_entry[4:0];
-      port_counts      = '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || batch_start) begin
-      overflow_valid   <= '0;
-      overflow_next    <= '0;
-      overflow_entries <= '0;
-    end else begin
-      if (|overflow_insert) begin
-        overflow_valid[overflow_next[4:0]] <= 1'b1;
-      end
-      if (|overflow_take) begin
-        overflow_valid[read_index] <= 1'b0;
-      end
-      overflow_next    <= overflow_next + 6'(|overflow_insert);
-      overflow_entries <= overflow_entries + 6'(|overflow_insert) - 6'(|overflow_take);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 32; e++) begin
-      if (|overflow_insert && overflow_next[4:0] == 5'(e)) begin
-        overflow_hash[e] <= overflow_group_hash[port_pair];
-      end
-      if (port_write && port_write_index == 5'(e)) begin
-        overflow_counts_held[e] <= port_counts;
-      end
-    end
-  end
-
-  // Pair 0's entry also serves the read-out, which runs after the last
-  // lookup and sets it through the pair a cycle ahead
-  assign overflow_read = overflow_counts_held[read_index];
 
   // ------------------------------------------------------------
   // List summary
   // ------------------------------------------------------------
-  // Maxima of n0, n1 and n0 + n1 over every count written. A count
-  // grows by one a request and n0 + n1 by at most two, so no count
-  // passes the maximum of the cycle before by more, and each maximum
-  // steps on an equal compare. The sums take a cycle of their own,
-  // which delays every candidate alike. Entries taken by carried groups
-  // stay in the maxima, which only makes the planner's fast check
-  // stricter.
-  logic [4:0]       candidate;
-  logic [4:0][10:0] candidate_count0;
-  logic [4:0][10:0] candidate_count1;
-  logic [4:0]       candidate_rise;
-  logic [4:0]       summed;
-  logic [4:0][11:0] summed_rows;
-  logic             overflow_written;
-  logic [10:0]      overflow_written_count0;
-  logic [10:0]      overflow_written_count1;
-  logic             overflow_written_rise;
-  logic             overflow_written_continue;
-  logic [9:0]       continuing;
-  logic [2:0]       continue_rises;
-  logic [4:0]       step_count0;
-  logic [4:0]       step_count1;
-  logic [4:0]       step_rows;
-  logic [4:0]       jump_rows;
+  // A slot's count grows by one a row, so each maximum steps up when
+  // the count written in the cycle before passes it. The largest
+  // n0 + n1 is taken as the sum of the two maxima. The size is a bound:
+  // every way and entry, with a group that has ways in both slots
+  // counted twice.
+  logic [1:0]       summed;
+  logic [1:0][10:0] summed_value;
+  logic [8:0]       ways0;
+  logic [8:0]       ways1;
+  logic [INDEX:0]   entries;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      overflow_written <= 1'b0;
-    end else begin
-      overflow_written <= |overflow_write;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    overflow_written_count0   <= overflow_counts[port_pair][10:0];
-    overflow_written_count1   <= overflow_counts[port_pair][21:11];
-    overflow_written_rise     <= overflow_rise[port_pair];
-    overflow_written_continue <= overflow_counts[port_pair][22];
-  end
-
-  always_comb begin
-    for (int c = 0; c < 4; c++) begin
-      candidate[c]        = written[c/2][c%2];
-      candidate_count0[c] = written_count0[c/2][11*(c%2) +: 11];
-      candidate_count1[c] = written_count1[c/2][11*(c%2) +: 11];
-      candidate_rise[c]   = written_rise[c/2][c%2];
-    end
-    candidate[4]        = overflow_written;
-    candidate_count0[4] = overflow_written_count0;
-    candidate_count1[4] = overflow_written_count1;
-    candidate_rise[4]   = overflow_written && overflow_written_rise;
-    for (int c = 0; c < 5; c++) begin
-      step_count0[c] = candidate[c] && 12'(candidate_count0[c]) == 12'(list_max_count0) + 12'd1;
-      step_count1[c] = candidate[c] && 12'(candidate_count1[c]) == 12'(list_max_count1) + 12'd1;
-      step_rows[c]   = summed[c] && summed_rows[c] == list_max_rows + 12'd1;
-      jump_rows[c]   = summed[c] && summed_rows[c] == list_max_rows + 12'd2;
-    end
-    continue_rises = 3'(candidate_rise[0]) + 3'(candidate_rise[1]) + 3'(candidate_rise[2])
-                   + 3'(candidate_rise[3]) + 3'(candidate_rise[4]);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || batch_start) begin
       summed <= '0;
     end else begin
-      summed <= candidate;
+      summed <= counted & ~{2{batch_start}};
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int c = 0; c < 5; c++) begin
-      summed_rows[c] <= 12'(candidate_count0[c]) + 12'(candidate_count1[c]);
-    end
+    summed_value <= counted_value;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || batch_start) begin
       list_max_count0 <= '0;
       list_max_count1 <= '0;
-      list_max_rows   <= '0;
-      continuing      <= '0;
+      list_continuing <= 1'b0;
+      ways0           <= '0;
+      ways1           <= '0;
+      entries         <= '0;
     end else begin
-      list_max_count0 <= list_max_count0 + 11'(|step_count0);
-      list_max_count1 <= list_max_count1 + 11'(|step_count1);
-      list_max_rows   <= list_max_rows + (|jump_rows ? 12'd2 : 12'(|step_rows));
-      continuing      <= continuing + 10'(continue_rises) - 10'(lookup_done && lookup_found && lookup_continue);
+      if (summed[0] && 12'(summed_value[0]) == 12'(list_max_count0) + 12'd1) begin
+        list_max_count0 <= summed_value[0];
+      end
+      if (summed[1] && 12'(summed_value[1]) == 12'(list_max_count1) + 12'd1) begin
+        list_max_count1 <= summed_value[1];
+      end
+      if (|(counted & counted_continue)) begin
+        list_continuing <= 1'b1;
+      end
+      ways0   <= ways0 + 9'(way_insert[0]) - 9'(way_remove[0]);
+      ways1   <= ways1 + 9'(way_insert[1]) - 9'(way_remove[1]);
+      entries <= entries + (INDEX+1)'(entry_alloc[0]) + (INDEX+1)'(entry_alloc[1]) - (INDEX+1)'(entry_take[0]);
     end
   end
-
-  assign list_continuing = continuing != '0;
-
-  // Lookups go one at a time, so at most one pair answers in a cycle.
-  // The answer is the way written to its bank's history or the counts
-  // that the overflow store's port took.
-  logic lookup_pair;
-  logic lookup_bank;
-
-  assign lookup_pair = pair_lookup_done[1];
-  assign lookup_bank = pair_lookup_bank[lookup_pair];
-
-  always_comb begin
-    lookup_done  = |pair_lookup_done;
-    lookup_found = pair_lookup_found[lookup_pair];
-    if (pair_lookup_overflow[lookup_pair]) begin
-      lookup_count0   = overflow_written_count0;
-      lookup_count1   = overflow_written_count1;
-      lookup_continue = overflow_written_continue;
-    end else begin
-      lookup_count0   = written_count0[lookup_pair][11*lookup_bank +: 11];
-      lookup_count1   = written_count1[lookup_pair][11*lookup_bank +: 11];
-      lookup_continue = written_continue[lookup_pair][lookup_bank];
-    end
-  end
-
-  logic [8:0] pair_sum0;
-  logic [8:0] pair_sum1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pair_sum0 <= '0;
-      pair_sum1 <= '0;
-      list_size <= '0;
+      list_max_rows <= '0;
+      list_size     <= '0;
     end else begin
-      pair_sum0 <= 9'(pair_entries[0][7:0]) + 9'(pair_entries[0][15:8]);
-      pair_sum1 <= 9'(pair_entries[1][7:0]) + 9'(pair_entries[1][15:8]);
-      list_size <= 10'(pair_sum0) + 10'(pair_sum1) + 10'(overflow_entries);
+      list_max_rows <= 12'(list_max_count0) + 12'(list_max_count1);
+      list_size     <= 10'(ways0) + 10'(ways1) + 10'(entries);
     end
   end
 
   // ------------------------------------------------------------
   // Read-out
   // ------------------------------------------------------------
-  logic [3:0]   readout_ren;
-  logic [23:0]  readout_raddr;
-  logic [255:0] bank_rdata;
-  logic [511:0] way_valid;
+  logic [255:0] merge_rdata;
 
-  // Physical bank b belongs to pair b % 2 as its bank b / 2
-  assign way_valid = {pair_way_valid[1][255:128], pair_way_valid[0][255:128],
-                      pair_way_valid[1][127:0], pair_way_valid[0][127:0]};
+  assign merge_rdata = bank_rdata;
 
-  counter_readout u_readout (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .start            (read_start),
-    .fast             (read_fast),
-    .round            (read_round),
-    .advance          (read_ready),
-    .finished         (read_end),
-    .way_valid        (way_valid),
-    .bank_entries     ({pair_entries[1][15:8], pair_entries[0][15:8], pair_entries[1][7:0], pair_entries[0][7:0]}),
-    .overflow_entries (overflow_entries),
-    .overflow_valid   (overflow_valid),
-    .overflow_reading (overflow_reading),
-    .overflow_index   (readout_overflow_index),
-    .overflow_hash    (overflow_hash[read_index]),
-    .overflow_counts  (overflow_read),
-    .bank_ren         (readout_ren),
-    .bank_raddr       (readout_raddr),
-    .bank_rdata       (bank_rdata),
-    .entry_valid      (read_valid),
-    .entry_group      (read_group),
-    .entry_count0     (read_count0),
-    .entry_count1     (read_count1),
-    .entry_continue   (read_continue),
-    .entry_index      (read_entry)
+  counter_readout #(
+    .ENTRIES   (ENTRIES),
+    .INDEX     (INDEX),
+    .QUAD_BITS (QUAD_BITS)
+  ) u_readout (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .start          (read_start),
+    .fast           (read_fast),
+    .round          (read_round),
+    .advance        (read_ready),
+    .finished       (read_end),
+    .walk_issue     (walk_issue),
+    .walk_bucket    (walk_bucket),
+    .peek_valid     ({peek_valid_bits[1], peek_valid_bits[0]}),
+    .merge_walk     (merge_walk[0]),
+    .merge_rdata    (merge_rdata),
+    .merge_valid    ({merge_valid_bits[1], merge_valid_bits[0]}),
+    .merge_continue ({merge_continue_bits[1], merge_continue_bits[0]}),
+    .overflow_used  (store_used),
+    .quad_index     (readout_quad),
+    .quad_valid     (quad_valid),
+    .quad_group     (quad_group),
+    .quad_counts    (quad_counts),
+    .entry_valid    (read_valid),
+    .entry_group    (read_group),
+    .entry_count0   (read_count0),
+    .entry_count1   (read_count1),
+    .entry_continue (read_continue),
+    .entry_handle   (read_entry),
+    .entry_beyond   (read_beyond)
   );
 
   // ------------------------------------------------------------
   // Register files
   // ------------------------------------------------------------
-  // A settled entry is cleared whole, so later rounds pass it by for its
-  // zero counts. Nothing reads its tag after the lookups.
-  for (genvar b = 0; b < 4; b++) begin : g_bank
-    localparam int P = b % 2;
-    localparam int K = b / 2;
+  // Bank 2s + m is macro m of slot s. A settle clears the count of the
+  // way that heads a planned entry, which later rounds then pass by. The
+  // tag stays, so that the join finds the same pairs.
+  logic [3:0] settle_bank;
 
-    logic        settle;
-    logic        ren;
-    logic [5:0]  raddr;
+  always_comb begin
+    settle_bank = '0;
+    if (read_settle && !read_settle_entry[10]) begin
+      settle_bank[read_settle_entry[9:8]] = 1'b1;
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+    localparam int S = b / 2;
+    localparam int M = b % 2;
+
     logic        wen;
     logic [5:0]  waddr;
     logic [63:0] wdata;
     logic [63:0] wmask;
 
-    assign settle = read_settle && !read_settle_entry[9] && read_settle_entry[8:7] == 2'(b);
-    assign ren    = pair_ren[P][K] || readout_ren[b];
-    assign raddr  = readout_ren[b] ? readout_raddr[6*b +: 6] : pair_raddr[P][6*K +: 6];
-    assign wen    = pair_wen[P][K] || settle;
-    assign waddr  = settle ? read_settle_entry[6:1] : pair_waddr[P][6*K +: 6];
-    assign wdata  = settle ? 64'd0 : pair_wdata[P][64*K +: 64];
-    assign wmask  = settle ? {{32{read_settle_entry[0]}}, {32{!read_settle_entry[0]}}}
-                           : pair_wmask[P][64*K +: 64];
+    always_comb begin
+      wen   = slot_wen[S][M] || settle_bank[b];
+      waddr = slot_waddr[S];
+      wdata = slot_wdata[S];
+      wmask = slot_wmask[S];
+      if (settle_bank[b]) begin
+        waddr = read_settle_entry[7:2];
+        wdata = '0;
+        wmask = 64'(11'h7FF) << (21*read_settle_entry[1:0] + 10);
+      end
+    end
 
     regfile_64x64 u_bank (
       .clk        (clk),
-      .ren        (ren),
-      .raddr      (raddr),
-      .rdata      (bank_rdata[64*b +: 64]),
+      .ren        (slot_ren[S][M]),
+      .raddr      (slot_raddr[S]),
+      .rdata      (bank_rdata[b]),
       .wen        (wen),
       .waddr      (waddr),
       .wdata      (wdata),
@@ -530,8 +565,6 @@ module hash_counter (
       .bist_waddr (bist_waddr[6*b +: 6]),
       .bist_wdata (bist_wdata[64*b +: 64])
     );
-
-    assign pair_rdata[P][64*K +: 64] = bank_rdata[64*b +: 64];
   end
 
   assign bist_rdata = bank_rdata;

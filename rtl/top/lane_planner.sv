@@ -42,10 +42,11 @@ module lane_planner (
   input  logic [43:0]  read_count0,
   input  logic [43:0]  read_count1,
   input  logic [3:0]   read_continue,
-  input  logic [9:0]   read_entry,
+  input  logic [10:0]  read_entry,
+  input  logic         read_beyond,
   input  logic         read_end,
   output logic         read_settle,
-  output logic [9:0]   read_settle_entry,
+  output logic [10:0]  read_settle_entry,
 
   // Carry table
   output logic         carry_read,
@@ -115,7 +116,7 @@ module lane_planner (
     logic        carry_on;
     logic        carried;
     logic [10:0] carry_count;
-    logic [9:0]  entry;
+    logic [10:0] entry;
   } entry_t;
 
   logic        arrival_valid;
@@ -211,7 +212,7 @@ module lane_planner (
   logic        input_continue;
   logic        input_carried;
   logic [10:0] input_carry_count;
-  logic [9:0]  input_entry;
+  logic [10:0] input_entry;
 
   always_comb begin
     input_valid       = 1'b0;
@@ -413,14 +414,30 @@ module lane_planner (
   logic       unplaced_space;
   logic [3:0] unplaced_level;
 
-  assign unplaced_push = refuse && !third_entry.carried && final_round && list_phase;
+  // In the fast order every lane holds 64 groups once 256 are loaded, so
+  // the counter marks each entry after those and it is UNPLACED at once,
+  // as the four rounds would find it
+  logic        beyond_push;
+  logic [15:0] beyond_group;
+  logic [15:0] unplaced_data;
+
+  assign beyond_push   = fast_accept && read_beyond;
+  assign unplaced_push = (refuse && !third_entry.carried && final_round && list_phase) || beyond_push;
+
+  always_comb begin
+    beyond_group = '0;
+    for (int l = 0; l < 4; l++) begin
+      beyond_group = beyond_group | read_group[16*l +: 16];
+    end
+    unplaced_data = beyond_push ? beyond_group : third_entry.group;
+  end
 
   // The lanes take the fields only with plan_load
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       plan_load <= '0;
     end else if (fast_accept) begin
-      plan_load <= read_valid;
+      plan_load <= read_beyond ? 4'b0000 : read_valid;
     end else begin
       plan_load <= '0;
       for (int l = 0; l < 4; l++) begin
@@ -487,7 +504,7 @@ module lane_planner (
     .rst_n     (rst_n),
     .in_valid  (unplaced_push),
     .in_ready  (unplaced_space),
-    .in_data   (third_entry.group),
+    .in_data   (unplaced_data),
     .out_valid (unplaced_valid),
     .out_ready (unplaced_ready),
     .out_data  (unplaced_group),
@@ -506,7 +523,9 @@ module lane_planner (
   // ------------------------------------------------------------
   // The fast order is taken only when no group is carried, so every
   // lane starts empty. Lane l gets ceil((size - l) / 4) first-round
-  // offers, at most k, and the check holds when k groups of the largest
+  // offers, at most k, where the counter's size is a bound and k stops
+  // at 64, since the offers past the 256th are never taken. The check
+  // holds when k groups of the largest
   // words each fit on each side and, with the merge space of the largest
   // n, in the lane. k is rounded up to a power of two, so that each
   // product k * W is a shift. The check is then at most twice as strict,
@@ -533,7 +552,7 @@ module lane_planner (
   endfunction
 
   always_ff @(posedge clk) begin
-    check_offers     <= 8'((11'(list_size) + 11'd3) >> 2);
+    check_offers     <= list_size > 10'd253 ? 8'd64 : 8'((11'(list_size) + 11'd3) >> 2);
     check_words0     <= 12'(list_max_count0[10:1]) + 12'(list_max_count0[0]);
     check_words1     <= 12'(list_max_count1[10:1]) + 12'(list_max_count1[0]);
     check_words_rows <= 12'(list_max_rows[11:1]) + 12'd1;
