@@ -3,9 +3,9 @@
 .. Units, their boundaries and the lane partition ports
 .. ==============================================================
 
-=======================================
+========================================
 Percentile aggregator: microarchitecture
-=======================================
+========================================
 
 1 Hierarchy
 ===========
@@ -154,12 +154,12 @@ cycle on this path.
 The top units are joined by valid-qualified buses on clk. Each unit's
 ports are listed in its source. The main ones are:
 
-* row_ingress to hash_counter: ``count_valid``, ``count_ready``, two slots
-  of ``{present, group[15:0], continue}``, ``count_last`` on the beat that
-  ends pass one.
+* row_ingress to hash_counter: ``count_valid``, two slots of
+  ``{present, group[15:0], continue}``, ``count_last`` on the beat that
+  ends pass one. The counter takes a beat every cycle and has no ready.
 * hash_counter to lane_planner: a read-out stream of ``{group, n0, n1,
-  continue}`` entries, four a cycle at most, and ``counter_lost`` for the
-  DROPPED_ROWS and COUNTER_FULL accounting.
+  continue}`` entries in list order, four a cycle at most, and
+  ``counter_lost`` for the DROPPED_ROWS and COUNTER_FULL accounting.
 * lane_planner to each lane: the plan_* ports of section 2, through a
   relay and the lane's link (section 4.1), and to result_egress a queue
   of UNPLACED and CARRY_FULL group records.
@@ -255,11 +255,18 @@ to the band units.
 
 Each wrapper registers the macro inputs after its BIST multiplexer. The
 input registers have no reset: every owner holds its request low while in
-reset, so the macro enable is low from the first clock edge. Read
-data is the macro's output: it is valid two cycles after the request
-(one for the input register, one for the macro). A write leaves the read
-data unchanged. In the register file a read and a write of one address at
-one edge return the old word.
+reset, so the macro enable is low from the first clock edge. A request
+presented in cycle ``t`` is held in the input register in cycle ``t + 1``
+and performed by the macro at the end of that cycle. Read data is the
+macro's output and is valid in cycle ``t + 2``. A write leaves the read
+data unchanged.
+
+In the register file a word written by a request of cycle ``t`` is
+returned by a read presented in cycle ``t + 1`` or later. A read
+presented in the same cycle as a write of the same word meets it in
+one macro cycle, and its data are not relied on. The simulation model
+returns X for such a read, so that a reliance on either the old or the
+new word fails in simulation.
 
 .. table:: sram_256x64 and sram_64x28 ports (ADDR 8 or 6, DATA 64 or 28)
 
@@ -574,106 +581,265 @@ than the one merge pass of 512 cycles in the plan.
 11 Counter
 ==========
 
-The pass-one counter (hash_counter) works on two bank pairs, banks 0 and
-2 in pair 0 and banks 1 and 3 in pair 1, because a group's primary and
-second sets always lie in one pair. Each pair keeps its requests in
-arrival order in its own queue and counts them in a four-stage
-pipeline of issue, macro read, merge and count. The pairs share only
-the overflow store.
+The pass-one counter (hash_counter) has a pipeline for each beat slot.
+Slot ``s`` owns banks ``2s`` and ``2s + 1``, so the two rows of a beat
+never meet in one macro and every row order is counted at two rows a
+cycle, with no queue and no stall. Pass one of 4,096 rows takes 2,048
+cycles and the pipeline's drain. The two slots share only the overflow
+store. The placement rule is the one of the function datasheet,
+section 2.
 
 11.1 Formats
 ------------
 
-A register file word holds two ways, way 0 in [31:0] and way 1 in
-[63:32]. Each way has the fields below. Valid bits and the spilled
-mark of each set are kept in flops beside the banks.
+Word ``b`` of a bank holds bucket ``b`` of that macro, as three ways.
 
-.. table:: Way in a register file word
+.. table:: Register file word
 
    ========  ==============  ==================================================
    Bits      Field           Description
    ========  ==============  ==================================================
-   7:0       tag             h[15:8] of the group's hash
-   18:8      n0              slot-0 rows
-   29:19     n1              slot-1 rows
-   30        continue        a row of the group had the continue bit set
-   31        second          the way lies in the group's second set
+   20:0      way 0           way format below
+   41:21     way 1           way format below
+   62:42     way 2           way format below
+   63        --              written 0
    ========  ==============  ==================================================
 
-A queue entry holds the hash of its group without h[0], which is the
-pair, and the increments of one request.
-
-.. table:: Queue entry
+.. table:: Way
 
    ========  ==============  ==================================================
    Bits      Field           Description
    ========  ==============  ==================================================
-   24:17     tag             h[15:8]
-   16:11     word            h[7:2], the primary word
-   10        bank            h[1], the primary bank within the pair
-   9         add0            the request adds a slot-0 row
-   8         add1            the request adds a slot-1 row
-   7         continue        continue bit of the request
-   6:0       order           arrival number of the request, modulo 128
+   9:0       tag             h[15:6] of the group's hash
+   20:10     count           rows of the group in the bank's slot
    ========  ==============  ==================================================
 
-The overflow store has 32 entries with a valid bit each. An entry holds
-the hash h[15:0] of its group and its counts in the format below.
+The valid bit and the continue bit of every way are flops beside the
+banks, 2 slots x 2 macros x 64 buckets x 3 ways = 768 ways and 1,536
+flops. The overflow store is kept in flops, 48 entries of the format
+below.
 
-.. table:: Overflow entry counts
+.. table:: Overflow entry
 
    ========  ==============  ==================================================
    Bits      Field           Description
    ========  ==============  ==================================================
-   10:0      n0              slot-0 rows
-   21:11     n1              slot-1 rows
-   22        continue        a row of the group had the continue bit set
+   0         valid           the entry is taken
+   16:1      group           group ID
+   27:17     n0              slot-0 rows
+   38:28     n1              slot-1 rows
+   39        continue        a counted row of the group had the continue bit set
+   40        one_slot        rows of one slot only have been counted, so one
+                             count is zero
    ========  ==============  ==================================================
 
-The planner names an entry by its place in the list. A counter way is
-``{0, bank[1:0], word[5:0], way}`` and an overflow entry is
-``{1, 0000, entry[4:0]}``.
+The planner names a list entry by the place that heads it, in 11 bits.
+A group read from the banks is headed by its slot-0 way, or by its
+slot-1 way when it has no slot-0 way, and is named ``{0, bank[1:0],
+bucket[5:0], way[1:0]}``. An overflow entry is ``{1, 0000,
+entry[5:0]}``.
 
-11.2 Queues and pipeline
-------------------------
+11.2 Pass-one pipeline
+----------------------
 
-Each queue holds 16 requests. The requests of a beat are written to
-their queues in the cycle in which the beat is taken, and the row port
-takes a beat while both queues have room for two. A request stays in
-its queue until its count is done, so that a flush can issue it again.
-Each cycle a pair issues its oldest request not yet issued, and the
-next one with it when both are narrow and read different banks. The
-two candidates are always one even and one odd entry of the queue.
+Each slot counts its rows in the five stages below. The two slots run
+in step, so both rows of a beat are in the same stage in the same cycle.
 
-A request is wide when its primary set has spilled, and every lookup is
-wide. A wide request reads its second set in the other bank of the pair
-as well, is matched against the overflow store in the read stage and
-issues alone. A narrow request of a new group that finds its primary
-set full marks the set spilled and is issued again, now wide, with
-every younger request of its pair. The mark reaches the queue entries
-of the set in the next cycle, which is the cycle in which the flushed
-requests are issued again. An overflow insert also flushes the younger
-requests, whose match was made before it.
+.. table:: Pass-one stages of a slot
 
-A register file write reaches the macro two cycles after its count, so
-the writes of the two cycles before are merged into the read data in
-the merge stage, and the write of the previous cycle is forwarded into
-the count stage. The match of a forwarded way is decided a cycle early
-from the tags of the two requests, so the loop from a count back to
-the next is two selects after the incrementers.
+   ========  ==================================================================
+   Stage     Work
+   ========  ==================================================================
+   issue     hash of the group, read of bucket ``b`` presented to both macros
+             of the slot
+   read      macro read
+   match     read data, tags of the six ways compared under their valid
+             bits, counts of the three cycles before merged in, overflow
+             store matched, place chosen by the rule of the function
+             datasheet
+   count     count incremented, entry written, valid bit set, outcome
+             forwarded to the row behind
+   write     way registered and presented to the register file as a write
+             with a 21-bit mask
+   ========  ==================================================================
 
-The overflow store has one port for counts. Pair 1 issues its request
-again when both pairs need the port in one cycle. Entries are given in
-arrival order over both pairs, so a request that would take an entry
-is issued again while the other pair's oldest request, seen a cycle
-late, is older by its order field.
+A row whose match stage is in cycle ``m`` presented its read in cycle
+``m - 2``. The count of a row ahead made in cycle ``c`` is presented as
+a write in cycle ``c + 1``, so by section 5 the read data hold it only
+when ``c <= m - 4``. The table below gives how each row ahead reaches
+the row in the match stage. The count of cycle ``m - 3`` is written in
+the cycle of the read, which section 5 leaves undefined, and is merged
+like the two after it.
 
-11.3 List summary
------------------
+.. table:: Counts ahead of the row in the match stage
 
-The planner's fast check takes the maxima of n0, n1 and n0 + n1 over
-the entries. A count grows by at most one a request and n0 + n1 by at
-most two, so each maximum steps up when a count written to a bank or
-to the overflow store passes it, which an equal compare finds. Entries
-taken by carried groups stay in the maxima, which only makes the check
-stricter.
+   ==============  ===========  ================================================
+   Count cycle     Rows ahead   Source
+   ==============  ===========  ================================================
+   ``m``           1            forward from the count stage
+   ``m - 1``       2            merge register 1
+   ``m - 2``       3            merge register 2
+   ``m - 3``       4            merge register 3, the way in the write stage
+   ``m - 4``       5 or more    read data
+   ==============  ===========  ================================================
+
+The merge window is therefore three cycles, and with the forward it
+covers the four rows ahead in the slot. A merge register holds the word
+address, the way and its 21 bits, and replaces that way in the read data
+when the bucket and the macro are the same. The youngest register wins.
+
+When the row in the count stage and the row behind it have the same
+bucket, the younger row takes the older one's way when the tags are
+equal, and otherwise leaves out the way that the older row has just
+taken when it chooses a free way. The match of the two rows is decided
+a cycle early from their tags, so the loop from one count to the next
+is two selects after the incrementer.
+
+The two slots meet only in the overflow store, and the rows of a beat
+are placed as if slot 0 came first:
+
+* A slot-1 row that finds no valid slot-1 way of its group, and whose
+  group has just been given an entry by the slot-0 row of the same beat,
+  is counted in that entry, and the entry starts with both counts at
+  one. A slot-1 row that finds a valid way of its group is counted there,
+  and the new entry starts with ``n1`` at zero.
+* When both rows of a beat take new entries for two groups, slot 0 takes
+  the lower entry and slot 1 the next.
+* A row in the match stage sees every entry given by the rows ahead of
+  it, including those of the beat in the count stage, which are
+  forwarded.
+
+The store's ports in pass one are listed below. Entries are never freed
+in pass one, so the lowest free entry is a fill pointer.
+
+.. table:: Overflow store ports
+
+   ======================  ================================================
+   Port                    Use
+   ======================  ================================================
+   2 matches               one a slot, by group ID, in the match stage
+   2 count writes          one a slot, each to its own count field
+   2 inserts               the fill pointer and the entry after it
+   1 merge port            plan phase, one entry a cycle (section 11.3)
+   4 list reads            plan phase, four entries a cycle (section 11.5)
+   ======================  ================================================
+
+A row that finds no place is counted in ``counter_lost``. Once a group
+has lost a row in a slot, it loses every later row of that slot,
+because nothing is freed in pass one.
+
+11.3 Merge of split groups
+--------------------------
+
+A group can have a way in one slot and an overflow entry that the other
+slot made. The plan phase starts by merging them, before the carried
+lookups. Only entries with ``one_slot`` set are visited, in entry order,
+one a cycle, and a priority encoder over the flags finds the next one.
+``one_slot`` is set when an entry is taken and cleared when the other
+slot counts a row in it. The visit reads bucket ``b`` of the entry's
+group in the pair of the slot whose count is zero. A valid way of that
+slot with the group's tag moves its count and continue bit into the
+entry, and its valid bit is cleared. An entry without such a way is
+left as it is. The entries hold distinct groups, so successive visits
+touch distinct ways and the visits are pipelined.
+
+The merge starts as soon as the last pass-one count has been presented
+as a write (section 11.8), without waiting for the rest of the plan
+start. A batch without a split group has no visit.
+
+11.4 Carried lookup
+-------------------
+
+The planner looks up each carried group by its ID. The lookup reads
+bucket ``b`` in all four banks and matches the overflow store, and
+returns found, n0, n1 and the continue bit. A found group is settled
+at once (section 11.5), so it keeps its list index but is passed by
+when the list is offered.
+
+11.5 Read-out and join
+----------------------
+
+The read-out gives the list of the function datasheet, section 3.1, in
+list order, at most four entries a cycle. It reads one bucket a cycle
+from all four banks. The join compares the tag of each valid slot-0 way
+with the tags of the valid slot-1 ways of the bucket, which is 36
+compares of 10 bits under the slot-1 valid bits. A slot-1 way whose
+valid bit is clear still holds the tag of an earlier batch or of a
+merged group and never joins. Each slot-0 way gives an entry with the
+count of its partner as ``n1``, and each valid slot-1 way without a
+partner gives an entry with ``n0`` of 0. A bucket of ``k`` entries takes
+``ceil(k / 4)`` cycles. Buckets with no valid way in either slot are
+passed over by their valid bits, and a bucket of more than four entries
+holds the bucket behind it. The overflow entries follow bucket 63, four
+a cycle.
+
+An entry keeps its index in every round, so a settled entry keeps its
+place in the list and is only passed by. A settle rewrites the way that
+heads the entry with its own tag and a zero count, through its bank's
+write port, which is free in the plan phase. A settled overflow entry
+has both counts written to zero. A way in use always has a count of at
+least one and an entry in use at least one count that is not zero, so
+a zero marks it settled. The partner way of a settled slot-0 way keeps
+its tag and count, and the head keeps its tag, so the join is the same
+in every round.
+
+11.6 Planner rounds
+-------------------
+
+The first round is decided by four deciders in the planner, one a lane.
+The read-out's four entries of a cycle are consecutive, so entry ``i``
+goes to the decider of lane ``i mod 4`` and each decider takes at most
+one offer a cycle. A lane's first-round decisions depend only on the
+carried groups placed in it and on its own earlier first-round offers,
+so the four deciders work in parallel and give exactly the outcome of
+the rule of the function datasheet, section 3.1. The planner keeps no
+summary of the list and has no check ahead of the first round.
+
+A refused entry stays unsettled. Each later round reads the list again
+and offers its unsettled entries in list order, one a cycle, entry ``i``
+of round ``r`` (from 0) to lane ``(i + r) mod 4``. An entry refused in
+round 3 is UNPLACED and is settled. A batch in which every group is
+placed in the first round has no later round. This is always so for the
+batches of the function datasheet, section 3.2.
+
+11.7 Plan-phase length
+----------------------
+
+The plan phase of a batch without carried groups, whose groups are all
+placed in the first round, is the merge, the read-out and the planner's
+latency:
+
+``merge + sum over buckets of ceil(k / 4) + ceil(E / 4) + latency``
+
+where ``E`` is the number of overflow entries and the merge takes one
+cycle an entry with ``one_slot`` set. The latency is that of the
+present planner, about 25 cycles, so every total is an estimate.
+
+11.8 Order of plan-phase reads
+------------------------------
+
+Every plan-phase step reads words that the step before it, or the last
+rows of pass one, have just written. A read of a bank is presented no
+earlier than the cycle after the last write to that bank that it must
+see, which makes the write visible by section 5. The valid bits are
+flops and are sampled with the read data, two cycles after the read is
+presented. The table below gives the earliest read for each step. Cycle
+``w`` is the cycle in which the last write named in the first column is
+presented, or at whose end the last valid bit is cleared.
+
+.. table:: Earliest plan-phase reads
+
+   ========================================  ================================  ==============
+   Last write before                         Read that must see it             Earliest read
+   ========================================  ================================  ==============
+   last pass-one count (write stage)         first merge visit                 ``w + 1``
+   last merge visit's valid-bit clear        first carried lookup or           ``w - 1``
+                                             read-out of that bucket
+   settle write of the last carried lookup   first read-out                    ``w + 1``
+   last settle write of round ``r``          first read of round ``r + 1``     ``w + 1``
+   ========================================  ================================  ==============
+
+A read-out may start earlier when it forwards the settled heads still
+in flight, but the planner does not do so. In a small batch, where empty
+buckets are passed over and a round is a few cycles long, the gap
+between rounds is set by this table and not by the read-out.
