@@ -156,6 +156,33 @@ module counter_readout #(
     end
   end
 
+  // Cycles that the bucket will hold the emitter: ceil(early / 4) plus
+  // one for each entry past the 256th in the fast order, one an entry
+  // in the list order, and at least one. They are counted at capture
+  // so that the next read does not wait on the emitter's selection.
+  logic [11:0] data_late;
+  logic [3:0]  early_count;
+  logic [3:0]  late_count;
+  logic [3:0]  data_cycles;
+
+  always_comb begin
+    early_count = '0;
+    late_count  = '0;
+    for (int c = 0; c < 12; c++) begin
+      data_late[c] = fast_order && list_index[c][9:8] != 2'd0;
+      early_count  = early_count + 4'(open[c] && !data_late[c]);
+      late_count   = late_count + 4'(open[c] && data_late[c]);
+    end
+    if (fast_order) begin
+      data_cycles = 4'((early_count + 4'd3) >> 2) + late_count;
+    end else begin
+      data_cycles = early_count;
+    end
+    if (data_cycles == '0) begin
+      data_cycles = 4'd1;
+    end
+  end
+
   // ------------------------------------------------------------
   // Held bucket
   // ------------------------------------------------------------
@@ -168,6 +195,7 @@ module counter_readout #(
   logic [11:0]      held_late;
   logic [11:0][1:0] held_lane;
   logic [11:0]      held_emitted;
+  logic [3:0]       held_cycles;
   logic             held_last;
   logic             held_free;
   logic             capture;
@@ -185,8 +213,8 @@ module counter_readout #(
       held_continue <= merge_continue;
       held_partner  <= partner;
       held_open     <= open;
+      held_late     <= data_late;
       for (int c = 0; c < 12; c++) begin
-        held_late[c] <= fast_order && list_index[c][9:8] != 2'd0;
         held_lane[c] <= list_index[c][1:0] + round_held;
       end
     end
@@ -318,18 +346,21 @@ module counter_readout #(
   end
 
   assign emit      = source_active && advance;
-  assign held_last = held_valid && advance && source_last;
+  assign held_last = held_valid && advance && held_cycles == 4'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       held_valid   <= 1'b0;
       held_emitted <= '0;
+      held_cycles  <= '0;
     end else if (capture) begin
       held_valid   <= 1'b1;
       held_emitted <= '0;
+      held_cycles  <= data_cycles;
     end else if (held_valid && emit) begin
-      held_valid   <= !source_last;
+      held_valid   <= !held_last;
       held_emitted <= held_emitted | selected;
+      held_cycles  <= held_cycles - 4'd1;
     end
   end
 
