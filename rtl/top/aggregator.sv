@@ -139,11 +139,6 @@ module aggregator (
   logic         counter_idle;
   logic         counter_lost;
   logic [3:0]   counter_lost_rows;
-  logic [9:0]   list_size;
-  logic [10:0]  list_max_count0;
-  logic [10:0]  list_max_count1;
-  logic [11:0]  list_max_rows;
-  logic         list_continuing;
   logic         lookup_valid;
   logic [15:0]  lookup_group;
   logic         lookup_done;
@@ -160,11 +155,10 @@ module aggregator (
   logic [43:0]  read_count0;
   logic [43:0]  read_count1;
   logic [3:0]   read_continue;
-  logic [10:0]  read_entry;
-  logic         read_beyond;
+  logic [43:0]  read_entry;
   logic         read_end;
-  logic         read_settle;
-  logic [10:0]  read_settle_entry;
+  logic [3:0]   read_settle;
+  logic [43:0]  read_settle_entry;
   logic         bist_mode;
   logic [3:0]   counter_bist_ren;
   logic [23:0]  counter_bist_raddr;
@@ -187,11 +181,6 @@ module aggregator (
     .counter_idle      (counter_idle),
     .counter_lost      (counter_lost),
     .counter_lost_rows (counter_lost_rows),
-    .list_size         (list_size),
-    .list_max_count0   (list_max_count0),
-    .list_max_count1   (list_max_count1),
-    .list_max_rows     (list_max_rows),
-    .list_continuing   (list_continuing),
     .lookup_valid      (lookup_valid),
     .lookup_group      (lookup_group),
     .lookup_done       (lookup_done),
@@ -209,7 +198,6 @@ module aggregator (
     .read_count1       (read_count1),
     .read_continue     (read_continue),
     .read_entry        (read_entry),
-    .read_beyond       (read_beyond),
     .read_end          (read_end),
     .read_settle       (read_settle),
     .read_settle_entry (read_settle_entry),
@@ -269,11 +257,6 @@ module aggregator (
     .rst_n                   (core_rst_n),
     .plan_start              (plan_start),
     .plan_done               (plan_done),
-    .list_size               (list_size),
-    .list_max_count0         (list_max_count0),
-    .list_max_count1         (list_max_count1),
-    .list_max_rows           (list_max_rows),
-    .list_continuing         (list_continuing),
     .lookup_valid            (lookup_valid),
     .lookup_group            (lookup_group),
     .lookup_done             (lookup_done),
@@ -291,7 +274,6 @@ module aggregator (
     .read_count1             (read_count1),
     .read_continue           (read_continue),
     .read_entry              (read_entry),
-    .read_beyond             (read_beyond),
     .read_end                (read_end),
     .read_settle             (read_settle),
     .read_settle_entry       (read_settle_entry),

@@ -40,8 +40,7 @@ module counter_readout #(
   output logic [43:0]          entry_count0,
   output logic [43:0]          entry_count1,
   output logic [3:0]           entry_continue,
-  output logic [10:0]          entry_handle,
-  output logic                 entry_beyond
+  output logic [43:0]          entry_handle
 );
 
   typedef struct packed {
@@ -53,7 +52,7 @@ module counter_readout #(
   function automatic logic [15:0] group_of(input logic [9:0] tag, input logic [5:0] bucket);
     logic [15:0] hash;
     hash     = {tag, bucket};
-    group_of = {hash[15:8], hash[7:0] ^ hash[15:8]};
+    group_of = {hash[15:8], hash[7:0] ^ hash[15:8] ^ {hash[11:8], 4'b0000}};
   endfunction
 
   function automatic logic [2:0] ones6(input logic [5:0] bits);
@@ -66,7 +65,8 @@ module counter_readout #(
   // Each bucket is read when it is expected to reach the emitter as the
   // bucket before leaves it. The wait after a read is guessed from the
   // valid bits, since the joined count needs the tags. A bucket that
-  // finds the emitter still busy is read again.
+  // finds the emitter still busy is read again, and the reads behind it
+  // are dropped.
   logic       running;
   logic       walking;
   logic       fast_order;
@@ -92,7 +92,7 @@ module counter_readout #(
   end
 
   assign walk_bucket = pointer[5:0];
-  assign walk_issue  = walking && !pointer[6] && wait_count == '0 && !squash;
+  assign walk_issue  = walking && !pointer[6] && wait_count == '0;
 
   logic       read_valid;
   logic [5:0] read_bucket;
@@ -100,13 +100,14 @@ module counter_readout #(
   logic       data_valid;
   logic [5:0] data_bucket;
   logic       data_open;
+  logic       bucket_due;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       read_valid <= 1'b0;
       data_valid <= 1'b0;
     end else begin
-      read_valid <= walk_issue;
+      read_valid <= walk_issue && !squash;
       data_valid <= read_valid && !squash;
     end
   end
@@ -127,11 +128,8 @@ module counter_readout #(
   way_t [11:0]     data_way;
   logic [5:0][5:0] partner;
   logic [5:0]      partnered;
-  logic [11:0]     listed;
-  logic [11:0]     open;
-  logic [9:0]      list_base;
-  logic [11:0][9:0] list_index;
-  logic [3:0]      listed_count;
+
+  assign bucket_due = data_valid && merge_walk && data_open;
 
   always_comb begin
     for (int c = 0; c < 12; c++) begin
@@ -144,42 +142,74 @@ module counter_readout #(
         partnered[j]  = partnered[j] || partner[i][j];
       end
     end
-    listed = {merge_valid[11:6] & ~partnered, merge_valid[5:0]};
-    // A settled entry has a zero count in the way that heads it
-    for (int c = 0; c < 12; c++) begin
-      open[c] = listed[c] && data_way[c].count != '0;
-    end
-    listed_count = '0;
-    for (int c = 0; c < 12; c++) begin
-      list_index[c] = list_base + 10'(listed_count);
-      listed_count  = listed_count + 4'(listed[c]);
+  end
+
+  // Joined bucket, registered ahead of the list index
+  logic            join_valid;
+  logic [5:0]      join_bucket;
+  way_t [11:0]     join_way;
+  logic [11:0]     join_continue;
+  logic [5:0][5:0] join_partner;
+  logic [11:0]     join_listed;
+  logic [11:0]     join_open;
+  logic            join_carry_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      join_valid <= 1'b0;
+    end else begin
+      join_valid <= bucket_due && !squash;
     end
   end
 
-  // Cycles that the bucket will hold the emitter: ceil(early / 4) plus
-  // one for each entry past the 256th in the fast order, one an entry
-  // in the list order, and at least one. They are counted at capture
-  // so that the next read does not wait on the emitter's selection.
-  logic [11:0] data_late;
-  logic [3:0]  early_count;
-  logic [3:0]  late_count;
-  logic [3:0]  data_cycles;
+  always_ff @(posedge clk) begin
+    logic [11:0] listed;
+    listed = {merge_valid[11:6] & ~partnered, merge_valid[5:0]};
+    join_bucket   <= data_bucket;
+    join_way      <= data_way;
+    join_continue <= merge_continue;
+    join_partner  <= partner;
+    join_listed   <= listed;
+    // A settled entry has a zero count in the way that heads it
+    for (int c = 0; c < 12; c++) begin
+      join_open[c] <= listed[c] && data_way[c].count != '0;
+    end
+    join_carry_on <= |(merge_continue & merge_valid);
+  end
+
+  // List index of each candidate
+  logic [9:0]       list_base;
+  logic [11:0][9:0] list_index;
+  logic [3:0]       listed_count;
+  logic [3:0]       open_count;
 
   always_comb begin
-    early_count = '0;
-    late_count  = '0;
+    listed_count = '0;
+    open_count   = '0;
     for (int c = 0; c < 12; c++) begin
-      data_late[c] = fast_order && list_index[c][9:8] != 2'd0;
-      early_count  = early_count + 4'(open[c] && !data_late[c]);
-      late_count   = late_count + 4'(open[c] && data_late[c]);
+      list_index[c] = list_base + 10'(listed_count);
+      listed_count  = listed_count + 4'(join_listed[c]);
+      open_count    = open_count + 4'(join_open[c]);
     end
-    if (fast_order) begin
-      data_cycles = 4'((early_count + 4'd3) >> 2) + late_count;
+  end
+
+  // In the first round a bucket leaves four entries a cycle, which are
+  // consecutive in the list and so go to four different lanes. A bucket
+  // with a settled entry, which would break that run, or with a
+  // continuing group, leaves one entry a cycle, so that the carry table
+  // takes at most one write a cycle. Later rounds take one a cycle.
+  logic       join_single;
+  logic [3:0] join_cycles;
+
+  always_comb begin
+    join_single = !fast_order || join_carry_on || (join_listed & ~join_open) != '0;
+    if (join_single) begin
+      join_cycles = open_count;
     end else begin
-      data_cycles = early_count;
+      join_cycles = 4'((open_count + 4'd3) >> 2);
     end
-    if (data_cycles == '0) begin
-      data_cycles = 4'd1;
+    if (join_cycles == '0) begin
+      join_cycles = 4'd1;
     end
   end
 
@@ -192,28 +222,26 @@ module counter_readout #(
   logic [11:0]      held_continue;
   logic [5:0][5:0]  held_partner;
   logic [11:0]      held_open;
-  logic [11:0]      held_late;
+  logic             held_single;
   logic [11:0][1:0] held_lane;
   logic [11:0]      held_emitted;
   logic [3:0]       held_cycles;
   logic             held_last;
   logic             held_free;
   logic             capture;
-  logic             bucket_due;
 
-  assign bucket_due = data_valid && merge_walk && data_open;
-  assign held_free  = !held_valid || held_last;
-  assign capture    = bucket_due && held_free;
-  assign squash     = bucket_due && !held_free;
+  assign held_free = !held_valid || held_last;
+  assign capture   = join_valid && held_free;
+  assign squash    = join_valid && !held_free;
 
   always_ff @(posedge clk) begin
     if (capture) begin
-      held_bucket   <= data_bucket;
-      held_way      <= data_way;
-      held_continue <= merge_continue;
-      held_partner  <= partner;
-      held_open     <= open;
-      held_late     <= data_late;
+      held_bucket   <= join_bucket;
+      held_way      <= join_way;
+      held_continue <= join_continue;
+      held_partner  <= join_partner;
+      held_open     <= join_open;
+      held_single   <= join_single;
       for (int c = 0; c < 12; c++) begin
         held_lane[c] <= list_index[c][1:0] + round_held;
       end
@@ -230,6 +258,7 @@ module counter_readout #(
   logic [3:0]           quad_open;
   logic [3:0][9:0]      quad_list_index;
   logic [2:0]           quad_listed;
+  logic                 quad_single;
 
   assign quad_index = quad;
   assign quad_total = (QUAD_BITS+1)'((overflow_used + (INDEX+1)'(3)) >> 2);
@@ -241,15 +270,19 @@ module counter_readout #(
       quad_list_index[c] = list_base + 10'(quad_listed);
       quad_listed        = quad_listed + 3'(quad_valid[c]);
     end
+    quad_single = !fast_order;
+    for (int c = 0; c < 4; c++) begin
+      if ((quad_valid[c] && !quad_open[c]) || (quad_open[c] && quad_counts[23*c + 22])) begin
+        quad_single = 1'b1;
+      end
+    end
   end
 
   // ------------------------------------------------------------
   // Emitter: up to four entries a cycle in list order
   // ------------------------------------------------------------
-  // Entries past the 256th in the fast order leave one at a time and
-  // are marked, since no lane can take them.
   logic [11:0]       source_open;
-  logic [11:0]       source_late;
+  logic              source_single;
   logic [11:0][1:0]  source_lane;
   logic [11:0]       source_emitted;
   logic [11:0][15:0] source_group;
@@ -261,7 +294,7 @@ module counter_readout #(
 
   always_comb begin
     source_open     = '0;
-    source_late     = '0;
+    source_single   = 1'b1;
     source_lane     = '0;
     source_emitted  = '0;
     source_group    = '0;
@@ -272,7 +305,7 @@ module counter_readout #(
     source_active   = held_valid || (overflow_phase && running);
     if (held_valid) begin
       source_open    = held_open;
-      source_late    = held_late;
+      source_single  = held_single;
       source_lane    = held_lane;
       source_emitted = held_emitted;
       for (int i = 0; i < 6; i++) begin
@@ -294,9 +327,9 @@ module counter_readout #(
         source_handle[c] = {1'b0, 2'(c / 3), held_bucket, 2'(c % 3)};
       end
     end else begin
+      source_single = quad_single;
       for (int c = 0; c < 4; c++) begin
         source_open[c]     = quad_open[c];
-        source_late[c]     = fast_order && quad_list_index[c][9:8] != 2'd0;
         source_lane[c]     = quad_list_index[c][1:0] + round_held;
         source_emitted[c]  = quad_emitted[c];
         source_group[c]    = quad_group[16*c +: 16];
@@ -310,7 +343,6 @@ module counter_readout #(
 
   logic [11:0] remaining;
   logic [11:0] first;
-  logic        first_late;
   logic [11:0] eligible;
   logic [11:0] selected;
   logic        source_last;
@@ -325,8 +357,7 @@ module counter_readout #(
       first[c] = remaining[c] && !seen;
       seen     = seen || remaining[c];
     end
-    first_late = |(first & source_late);
-    eligible   = (first_late || !fast_order) ? first : remaining & ~source_late;
+    eligible = source_single ? first : remaining;
     taken      = '0;
     for (int c = 0; c < 12; c++) begin
       selected[c] = eligible[c] && taken < 4'd4;
@@ -356,7 +387,7 @@ module counter_readout #(
     end else if (capture) begin
       held_valid   <= 1'b1;
       held_emitted <= '0;
-      held_cycles  <= data_cycles;
+      held_cycles  <= join_cycles;
     end else if (held_valid && emit) begin
       held_valid   <= !held_last;
       held_emitted <= held_emitted | selected;
@@ -366,13 +397,11 @@ module counter_readout #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      entry_valid  <= '0;
-      entry_beyond <= 1'b0;
+      entry_valid <= '0;
     end else begin
       for (int l = 0; l < 4; l++) begin
         entry_valid[l] <= emit && |lane_selected[l];
       end
-      entry_beyond <= emit && first_late;
     end
   end
 
@@ -382,6 +411,8 @@ module counter_readout #(
       logic [10:0] count0;
       logic [10:0] count1;
       logic        carry_on;
+      logic [10:0] handle;
+      handle   = '0;
       group    = '0;
       count0   = '0;
       count1   = '0;
@@ -392,18 +423,14 @@ module counter_readout #(
           count0   = count0 | source_count0[c];
           count1   = count1 | source_count1[c];
           carry_on = carry_on | source_continue[c];
+          handle   = handle | source_handle[c];
         end
       end
       entry_group[16*l +: 16]  <= group;
       entry_count0[11*l +: 11] <= count0;
       entry_count1[11*l +: 11] <= count1;
       entry_continue[l]        <= carry_on;
-    end
-    entry_handle <= '0;
-    for (int c = 0; c < 12; c++) begin
-      if (first[c]) begin
-        entry_handle <= source_handle[c];
-      end
+      entry_handle[11*l +: 11] <= handle;
     end
   end
 
@@ -414,7 +441,7 @@ module counter_readout #(
   logic overflow_done;
   logic ending;
 
-  assign walk_done     = walking && pointer[6] && !read_valid && !data_valid && !held_valid;
+  assign walk_done     = walking && pointer[6] && !read_valid && !data_valid && !join_valid && !held_valid;
   assign overflow_done = overflow_phase && !held_valid && (QUAD_BITS+1)'(quad) >= quad_total;
   assign ending        = running && (overflow_done || (walk_done && quad_total == '0));
 
@@ -451,7 +478,7 @@ module counter_readout #(
         finished       <= 1'b1;
       end else begin
         if (squash) begin
-          pointer    <= {1'b0, data_bucket};
+          pointer    <= {1'b0, join_bucket};
           wait_count <= '0;
         end else if (walk_issue) begin
           pointer    <= pointer + 7'd1;

@@ -58,14 +58,10 @@ module counter_slot #(
   input  logic [INDEX-1:0]      other_alloc_index,
   input  logic                  other_last_alloc,
   input  logic [INDEX-1:0]      other_last_alloc_index,
+  input  logic                  other_lookup_way,
 
   // Outcome of the count stage
-  output logic                  counted,
-  output logic [10:0]           counted_value,
-  output logic                  counted_continue,
   output logic                  lost,
-  output logic                  way_insert,
-  output logic                  way_remove,
   output logic                  lookup_answer,
   output logic                  lookup_way,
   output logic [10:0]           lookup_count,
@@ -116,14 +112,17 @@ module counter_slot #(
   // ------------------------------------------------------------
   // Issue
   // ------------------------------------------------------------
-  // Bucket h[5:0] and tag h[15:6] of h = {g[15:8], g[7:0] ^ g[15:8]}
-  request_t issue;
+  // Bucket h[5:0] and tag h[15:6]
+  request_t    issue;
+  logic [15:0] issue_hash;
+
+  assign issue_hash = {issue_group[15:8], issue_group[7:0] ^ issue_group[15:8] ^ {issue_group[11:8], 4'b0000}};
 
   always_comb begin
     issue.kind     = issue_kind;
     issue.group    = issue_group;
-    issue.bucket   = issue_group[5:0] ^ issue_group[13:8];
-    issue.tag      = {issue_group[15:8], issue_group[7:6] ^ issue_group[15:14]};
+    issue.bucket   = issue_hash[5:0];
+    issue.tag      = issue_hash[15:6];
     issue.carry_on = issue_continue;
     issue.entry    = issue_entry;
     issue.pair     = issue_pair;
@@ -274,13 +273,11 @@ module counter_slot #(
   logic             way_hit;
   logic [5:0]       way_match;
   logic [10:0]      way_count;
-  logic [10:0]      way_count_next;
   logic             way_carry_on;
   logic [5:0]       way_valid_read;
   logic             entry_hit;
   logic [INDEX-1:0] entry_found;
   logic [22:0]      entry_counts;
-  logic [10:0]      entry_count_next;
   logic             same_forward;
   logic             bucket_forward;
   logic             other_forward;
@@ -289,24 +286,21 @@ module counter_slot #(
     way_hit          <= merged_hit;
     way_match        <= merged_match;
     way_count        <= merged_count;
-    way_count_next   <= saturate(merged_count);
     way_carry_on     <= merged_carry_on;
     way_valid_read   <= merged_valid;
     entry_hit        <= store_hit;
     entry_found      <= store_index;
     entry_counts     <= store_counts;
-    entry_count_next <= saturate(store_counts[11*SLOT +: 11]);
     same_forward     <= forward_same;
     bucket_forward   <= forward_bucket;
     other_forward    <= forward_other;
   end
 
   // ------------------------------------------------------------
-  // Count: one compare and one select after the registers
+  // Count
   // ------------------------------------------------------------
-  // The row before in this slot is forwarded from its outcome. Its
-  // count is incremented here, beside the select, and the merged count
-  // was incremented a stage earlier.
+  // The row before in this slot is forwarded from its outcome. Both
+  // candidate counts are incremented side by side ahead of the select.
   logic             previous_way;
   logic [5:0]       previous_position;
   logic [10:0]      previous_count;
@@ -337,7 +331,7 @@ module counter_slot #(
   always_comb begin
     hit          = same_forward ? previous_way : way_hit;
     hit_position = same_forward ? previous_position : way_match;
-    hit_count    = same_forward ? saturate(previous_count) : way_count_next;
+    hit_count    = same_forward ? saturate(previous_count) : saturate(way_count);
   end
 
   // First free way of the primary macro t[0], way 0 first, else of the other
@@ -364,7 +358,7 @@ module counter_slot #(
   always_comb begin
     found       = 1'b1;
     found_index = entry_found;
-    found_count = entry_count_next;
+    found_count = saturate(entry_counts[11*SLOT +: 11]);
     if (same_forward && previous_entry) begin
       found_index = previous_index;
       found_count = saturate(previous_entry_count);
@@ -391,13 +385,16 @@ module counter_slot #(
   // ------------------------------------------------------------
   // Lookups and moves
   // ------------------------------------------------------------
-  // A lookup takes the group's way and entry. A move puts the way's count
-  // and continue bit into the entry that the other slot made.
+  // A lookup settles the way that heads the group's entry: the slot-0
+  // way, else the slot-1 way. A move puts the way's count and continue
+  // bit into the entry that the other slot made.
   logic lookup;
   logic migrate;
+  logic settle_way;
 
-  assign lookup  = count_valid && count_request.kind == KIND_LOOKUP;
-  assign migrate = count_valid && count_request.kind == KIND_MIGRATE;
+  assign lookup     = count_valid && count_request.kind == KIND_LOOKUP;
+  assign migrate    = count_valid && count_request.kind == KIND_MIGRATE;
+  assign settle_way = lookup && way_hit && (SLOT == 0 || !other_lookup_way);
 
   // ------------------------------------------------------------
   // Writes
@@ -406,9 +403,16 @@ module counter_slot #(
   way_t       write_value;
   logic       macro_write;
 
-  assign macro_write    = count_way || new_way;
-  assign write_position = count_way ? hit_position : free_position;
-  assign write_value    = {count_way ? hit_count : 11'd1, count_request.tag};
+  assign macro_write    = count_way || new_way || settle_way;
+  assign write_position = settle_way ? way_match : count_way ? hit_position : free_position;
+
+  always_comb begin
+    write_value.tag   = count_request.tag;
+    write_value.count = count_way ? hit_count : 11'd1;
+    if (settle_way) begin
+      write_value.count = '0;
+    end
+  end
 
   always_comb begin
     bank_wen   = {|write_position[5:3], |write_position[2:0]} & {2{macro_write}};
@@ -423,16 +427,13 @@ module counter_slot #(
   end
 
   always_comb begin
-    valid_write       = new_way || ((lookup || migrate) && way_hit);
+    valid_write       = new_way || (migrate && way_hit);
     valid_value       = new_way;
     valid_position    = new_way ? free_position : way_match;
     continue_write    = new_way || (count_way && count_request.carry_on);
     continue_value    = count_request.carry_on;
     continue_position = write_position;
   end
-
-  assign way_insert = new_way;
-  assign way_remove = (lookup || migrate) && way_hit;
 
   always_comb begin
     entry_write    = count_entry || new_entry || (migrate && way_hit);
@@ -501,9 +502,6 @@ module counter_slot #(
   // ------------------------------------------------------------
   // Outcome
   // ------------------------------------------------------------
-  assign counted             = count_way || new_way || count_entry || new_entry;
-  assign counted_value       = macro_write ? write_value.count : entry_value;
-  assign counted_continue    = count_request.carry_on;
   assign lookup_answer       = lookup;
   assign lookup_way          = way_hit;
   assign lookup_count        = way_count;

@@ -24,13 +24,6 @@ module hash_counter #(
   output logic         counter_lost,
   output logic [3:0]   counter_lost_rows,
 
-  // List summary for the planner
-  output logic [9:0]   list_size,
-  output logic [10:0]  list_max_count0,
-  output logic [10:0]  list_max_count1,
-  output logic [11:0]  list_max_rows,
-  output logic         list_continuing,
-
   // Carried-group lookup
   input  logic         lookup_valid,
   input  logic [15:0]  lookup_group,
@@ -50,11 +43,10 @@ module hash_counter #(
   output logic [43:0]  read_count0,
   output logic [43:0]  read_count1,
   output logic [3:0]   read_continue,
-  output logic [10:0]  read_entry,
-  output logic         read_beyond,
+  output logic [43:0]  read_entry,
   output logic         read_end,
-  input  logic         read_settle,
-  input  logic [10:0]  read_settle_entry,
+  input  logic [3:0]   read_settle,
+  input  logic [43:0]  read_settle_entry,
 
   // MBIST access to the four banks
   input  logic         bist_mode,
@@ -81,10 +73,11 @@ module hash_counter #(
   // ------------------------------------------------------------
   // Overflow store
   // ------------------------------------------------------------
-  // Entry: valid, group, n0, n1, continue. Entries are given from 0 up
-  // and freed only by the next batch, so the lowest free entry is the
-  // count of entries given.
+  // Entries are given from 0 up and freed only by the next batch, so
+  // the lowest free entry is the count of entries given. store_has
+  // marks the slots that have counted in an entry.
   logic [ENTRIES-1:0]       store_valid;
+  logic [ENTRIES-1:0][1:0]  store_has;
   logic [ENTRIES-1:0][15:0] store_group;
   logic [ENTRIES-1:0][10:0] store_count0;
   logic [ENTRIES-1:0][10:0] store_count1;
@@ -103,11 +96,10 @@ module hash_counter #(
   // ------------------------------------------------------------
   // Rows in pass one, then moves into the overflow store, then lookups
   // of carried groups and bucket reads for the list
-  logic                        migrating;
   logic                        migrate_issue;
   logic [1:0]                  migrate_zero;
   logic [15:0]                 migrate_group;
-  logic [INDEX:0]              migrate_entry;
+  logic [INDEX-1:0]            migrate_entry;
   logic                        walk_issue;
   logic [5:0]                  walk_bucket;
   logic                        same_group;
@@ -162,12 +154,7 @@ module hash_counter #(
   logic [1:0][INDEX-1:0]       alloc_index;
   logic [1:0]                  last_alloc;
   logic [1:0][INDEX-1:0]       last_alloc_index;
-  logic [1:0]                  counted;
-  logic [1:0][10:0]            counted_value;
-  logic [1:0]                  counted_continue;
   logic [1:0]                  lost;
-  logic [1:0]                  way_insert;
-  logic [1:0]                  way_remove;
   logic [1:0]                  lookup_answer;
   logic [1:0]                  lookup_way;
   logic [1:0][10:0]            lookup_count;
@@ -193,7 +180,7 @@ module hash_counter #(
       .issue_group            (issue_group[s]),
       .issue_bucket           (walk_bucket),
       .issue_continue         (issue_continue[s]),
-      .issue_entry            (migrate_entry[INDEX-1:0]),
+      .issue_entry            (migrate_entry),
       .issue_pair             (same_group),
       .slot_busy              (slot_busy[s]),
       .bank_ren               (slot_ren[s]),
@@ -227,12 +214,8 @@ module hash_counter #(
       .other_alloc_index      (alloc_index[1-s]),
       .other_last_alloc       (last_alloc[1-s]),
       .other_last_alloc_index (last_alloc_index[1-s]),
-      .counted                (counted[s]),
-      .counted_value          (counted_value[s]),
-      .counted_continue       (counted_continue[s]),
+      .other_lookup_way       (lookup_way[1-s]),
       .lost                   (lost[s]),
-      .way_insert             (way_insert[s]),
-      .way_remove             (way_remove[s]),
       .lookup_answer          (lookup_answer[s]),
       .lookup_way             (lookup_way[s]),
       .lookup_count           (lookup_count[s]),
@@ -252,14 +235,26 @@ module hash_counter #(
   // ------------------------------------------------------------
   // Each slot writes its own count field. An entry made by one slot
   // starts with the other field at zero, unless the other slot counts
-  // in it in the same cycle. A settle clears both counts.
-  logic settle_overflow;
+  // in it in the same cycle. A settle clears both counts, from a
+  // carried lookup or from up to four planner decisions.
+  logic [ENTRIES-1:0] settle_entry;
 
-  assign settle_overflow = read_settle && read_settle_entry[10];
+  always_comb begin
+    settle_entry = '0;
+    if (entry_take[0]) begin
+      settle_entry[entry_index[0]] = 1'b1;
+    end
+    for (int l = 0; l < 4; l++) begin
+      if (read_settle[l] && read_settle_entry[11*l + 10]) begin
+        settle_entry[read_settle_entry[11*l +: INDEX]] = 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || batch_start) begin
       store_valid <= '0;
+      store_has   <= '0;
       store_used  <= '0;
     end else begin
       for (int s = 0; s < 2; s++) begin
@@ -267,8 +262,12 @@ module hash_counter #(
           store_valid[entry_index[s]] <= 1'b1;
         end
       end
-      if (entry_take[0]) begin
-        store_valid[entry_index[0]] <= 1'b0;
+      for (int e = 0; e < ENTRIES; e++) begin
+        for (int s = 0; s < 2; s++) begin
+          if (entry_write[s] && entry_index[s] == INDEX'(e)) begin
+            store_has[e][s] <= 1'b1;
+          end
+        end
       end
       store_used <= store_used + (INDEX+1)'(entry_alloc[0]) + (INDEX+1)'(entry_alloc[1]);
     end
@@ -292,12 +291,12 @@ module hash_counter #(
       end
       if (here[0]) begin
         store_count0[e] <= entry_value[0];
-      end else if (made[1] || (settle_overflow && read_settle_entry[INDEX-1:0] == INDEX'(e))) begin
+      end else if (made[1] || settle_entry[e]) begin
         store_count0[e] <= '0;
       end
       if (here[1]) begin
         store_count1[e] <= entry_value[1];
-      end else if (made[0] || (settle_overflow && read_settle_entry[INDEX-1:0] == INDEX'(e))) begin
+      end else if (made[0] || settle_entry[e]) begin
         store_count1[e] <= '0;
       end
       if (|made) begin
@@ -308,14 +307,11 @@ module hash_counter #(
     end
   end
 
-  // Four entries at a time, for the moves and the read-out
+  // Four entries at a time for the read-out
   logic [QUAD_BITS-1:0] quad_index;
-  logic [QUAD_BITS-1:0] readout_quad;
   logic [3:0]           quad_valid;
   logic [63:0]          quad_group;
   logic [91:0]          quad_counts;
-
-  assign quad_index = migrating ? QUAD_BITS'(migrate_entry[INDEX:2]) : readout_quad;
 
   always_comb begin
     quad_valid  = '0;
@@ -335,44 +331,74 @@ module hash_counter #(
   end
 
   // ------------------------------------------------------------
-  // Moves after pass one
+  // Merge of split groups
   // ------------------------------------------------------------
-  // A group can hold a way in one slot and an entry that the other slot
-  // made. Once the last row is counted, every entry looks in the table
-  // of each slot whose count it lacks, one entry a cycle, and takes the
-  // way it finds there.
-  logic migration_pending;
+  // Once the last row is counted, every entry that only one slot has
+  // counted in looks for the group's way in the other slot, lowest
+  // entry first, one a cycle. The visit's group is picked a cycle
+  // ahead of its issue.
+  logic                     merge_pending;
+  logic [ENTRIES-1:0]       visit_flags;
+  logic [ENTRIES-1:0]       visit_next;
+  logic                     visit_valid;
+  logic [INDEX-1:0]         visit_entry;
+  logic [15:0]              visit_group;
+  logic [1:0]               visit_zero;
 
   always_comb begin
-    migrate_group = quad_group[16*migrate_entry[1:0] +: 16];
-    for (int s = 0; s < 2; s++) begin
-      migrate_zero[s] = quad_counts[23*migrate_entry[1:0] + 11*s +: 11] == '0;
+    logic taken;
+    taken = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      visit_next[e] = visit_flags[e] && !taken;
+      taken         = taken || visit_flags[e];
     end
   end
-
-  assign migrate_issue = migrating && migrate_entry != store_used && |migrate_zero;
 
   always_ff @(posedge clk) begin
     if (!rst_n || batch_start) begin
-      migration_pending <= 1'b0;
-      migrating         <= 1'b0;
-      migrate_entry     <= '0;
-    end else if (pass_one_end) begin
-      migration_pending <= 1'b1;
-    end else if (migration_pending && !(|slot_busy)) begin
-      migration_pending <= 1'b0;
-      migrating         <= 1'b1;
-      migrate_entry     <= '0;
-    end else if (migrating) begin
-      if (migrate_entry == store_used) begin
-        migrating <= 1'b0;
+      merge_pending <= 1'b0;
+      visit_flags   <= '0;
+      visit_valid   <= 1'b0;
+    end else begin
+      if (pass_one_end) begin
+        merge_pending <= 1'b1;
+      end else if (merge_pending && !(|slot_busy)) begin
+        merge_pending <= 1'b0;
+        for (int e = 0; e < ENTRIES; e++) begin
+          visit_flags[e] <= store_valid[e] && store_has[e] != 2'b11;
+        end
       end else begin
-        migrate_entry <= migrate_entry + (INDEX+1)'(1);
+        visit_flags <= visit_flags & ~visit_next;
       end
+      visit_valid <= |visit_next;
     end
   end
 
-  assign counter_idle = !migration_pending && !migrating && !(|slot_busy);
+  always_ff @(posedge clk) begin
+    logic [INDEX-1:0] index;
+    logic [15:0]      group;
+    logic [1:0]       zero;
+    index = '0;
+    group = '0;
+    zero  = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (visit_next[e]) begin
+        index = index | INDEX'(e);
+        group = group | store_group[e];
+        zero  = zero | ~store_has[e];
+      end
+    end
+    visit_entry <= index;
+    visit_group <= group;
+    visit_zero  <= zero;
+  end
+
+  assign migrate_issue = visit_valid;
+  assign migrate_entry = visit_entry;
+  assign migrate_group = visit_group;
+  assign migrate_zero  = visit_zero;
+
+  assign counter_idle = !merge_pending && visit_flags == '0 && !visit_valid && !(|slot_busy);
 
   // ------------------------------------------------------------
   // Lookup answers
@@ -414,66 +440,6 @@ module hash_counter #(
   end
 
   // ------------------------------------------------------------
-  // List summary
-  // ------------------------------------------------------------
-  // A slot's count grows by one a row, so each maximum steps up when
-  // the count written in the cycle before passes it. The largest
-  // n0 + n1 is taken as the sum of the two maxima. The size is a bound:
-  // every way and entry, with a group that has ways in both slots
-  // counted twice.
-  logic [1:0]       summed;
-  logic [1:0][10:0] summed_value;
-  logic [8:0]       ways0;
-  logic [8:0]       ways1;
-  logic [INDEX:0]   entries;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      summed <= '0;
-    end else begin
-      summed <= counted & ~{2{batch_start}};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    summed_value <= counted_value;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || batch_start) begin
-      list_max_count0 <= '0;
-      list_max_count1 <= '0;
-      list_continuing <= 1'b0;
-      ways0           <= '0;
-      ways1           <= '0;
-      entries         <= '0;
-    end else begin
-      if (summed[0] && 12'(summed_value[0]) == 12'(list_max_count0) + 12'd1) begin
-        list_max_count0 <= summed_value[0];
-      end
-      if (summed[1] && 12'(summed_value[1]) == 12'(list_max_count1) + 12'd1) begin
-        list_max_count1 <= summed_value[1];
-      end
-      if (|(counted & counted_continue)) begin
-        list_continuing <= 1'b1;
-      end
-      ways0   <= ways0 + 9'(way_insert[0]) - 9'(way_remove[0]);
-      ways1   <= ways1 + 9'(way_insert[1]) - 9'(way_remove[1]);
-      entries <= entries + (INDEX+1)'(entry_alloc[0]) + (INDEX+1)'(entry_alloc[1]) - (INDEX+1)'(entry_take[0]);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      list_max_rows <= '0;
-      list_size     <= '0;
-    end else begin
-      list_max_rows <= 12'(list_max_count0) + 12'(list_max_count1);
-      list_size     <= 10'(ways0) + 10'(ways1) + 10'(entries);
-    end
-  end
-
-  // ------------------------------------------------------------
   // Read-out
   // ------------------------------------------------------------
   logic [255:0] merge_rdata;
@@ -500,7 +466,7 @@ module hash_counter #(
     .merge_valid    ({merge_valid_bits[1], merge_valid_bits[0]}),
     .merge_continue ({merge_continue_bits[1], merge_continue_bits[0]}),
     .overflow_used  (store_used),
-    .quad_index     (readout_quad),
+    .quad_index     (quad_index),
     .quad_valid     (quad_valid),
     .quad_group     (quad_group),
     .quad_counts    (quad_counts),
@@ -509,8 +475,7 @@ module hash_counter #(
     .entry_count0   (read_count0),
     .entry_count1   (read_count1),
     .entry_continue (read_continue),
-    .entry_handle   (read_entry),
-    .entry_beyond   (read_beyond)
+    .entry_handle   (read_entry)
   );
 
   // ------------------------------------------------------------
@@ -518,13 +483,25 @@ module hash_counter #(
   // ------------------------------------------------------------
   // Bank 2s + m is macro m of slot s. A settle clears the count of the
   // way that heads a planned entry, which later rounds then pass by. The
-  // tag stays, so that the join finds the same pairs.
-  logic [3:0] settle_bank;
+  // tag stays, so that the join finds the same pairs. The settles of one
+  // cycle come from one bucket, so each bank takes them as one masked
+  // write.
+  logic [3:0]       settle_bank;
+  logic [5:0]       settle_bucket;
+  logic [3:0][63:0] settle_mask;
 
   always_comb begin
-    settle_bank = '0;
-    if (read_settle && !read_settle_entry[10]) begin
-      settle_bank[read_settle_entry[9:8]] = 1'b1;
+    settle_bank   = '0;
+    settle_bucket = '0;
+    settle_mask   = '0;
+    for (int l = 0; l < 4; l++) begin
+      logic [10:0] handle;
+      handle = read_settle_entry[11*l +: 11];
+      if (read_settle[l] && !handle[10]) begin
+        settle_bank[handle[9:8]]  = 1'b1;
+        settle_bucket             = settle_bucket | handle[7:2];
+        settle_mask[handle[9:8]]  = settle_mask[handle[9:8]] | (64'(11'h7FF) << (21*handle[1:0] + 10));
+      end
     end
   end
 
@@ -543,9 +520,9 @@ module hash_counter #(
       wdata = slot_wdata[S];
       wmask = slot_wmask[S];
       if (settle_bank[b]) begin
-        waddr = read_settle_entry[7:2];
+        waddr = settle_bucket;
         wdata = '0;
-        wmask = 64'(11'h7FF) << (21*read_settle_entry[1:0] + 10);
+        wmask = settle_mask[b];
       end
     end
 
