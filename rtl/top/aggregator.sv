@@ -139,11 +139,6 @@ module aggregator (
   logic         counter_idle;
   logic         counter_lost;
   logic [3:0]   counter_lost_rows;
-  logic [9:0]   list_size;
-  logic [10:0]  list_max_count0;
-  logic [10:0]  list_max_count1;
-  logic [11:0]  list_max_rows;
-  logic         list_continuing;
   logic         lookup_valid;
   logic [15:0]  lookup_group;
   logic         lookup_done;
@@ -160,10 +155,10 @@ module aggregator (
   logic [43:0]  read_count0;
   logic [43:0]  read_count1;
   logic [3:0]   read_continue;
-  logic [9:0]   read_entry;
+  logic [43:0]  read_entry;
   logic         read_end;
-  logic         read_settle;
-  logic [9:0]   read_settle_entry;
+  logic [3:0]   read_settle;
+  logic [43:0]  read_settle_entry;
   logic         bist_mode;
   logic [3:0]   counter_bist_ren;
   logic [23:0]  counter_bist_raddr;
@@ -176,6 +171,7 @@ module aggregator (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .batch_start       (batch_start),
+    .pass_one_end      (pass_one_end),
     .count_valid       (count_valid),
     .count_ready       (count_ready),
     .count_present     (count_present),
@@ -185,11 +181,6 @@ module aggregator (
     .counter_idle      (counter_idle),
     .counter_lost      (counter_lost),
     .counter_lost_rows (counter_lost_rows),
-    .list_size         (list_size),
-    .list_max_count0   (list_max_count0),
-    .list_max_count1   (list_max_count1),
-    .list_max_rows     (list_max_rows),
-    .list_continuing   (list_continuing),
     .lookup_valid      (lookup_valid),
     .lookup_group      (lookup_group),
     .lookup_done       (lookup_done),
@@ -266,11 +257,6 @@ module aggregator (
     .rst_n                   (core_rst_n),
     .plan_start              (plan_start),
     .plan_done               (plan_done),
-    .list_size               (list_size),
-    .list_max_count0         (list_max_count0),
-    .list_max_count1         (list_max_count1),
-    .list_max_rows           (list_max_rows),
-    .list_continuing         (list_continuing),
     .lookup_valid            (lookup_valid),
     .lookup_group            (lookup_group),
     .lookup_done             (lookup_done),
