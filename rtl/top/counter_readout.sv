@@ -31,6 +31,7 @@ module counter_readout #(
   input  logic [INDEX:0]       overflow_used,
   output logic [QUAD_BITS-1:0] quad_index,
   input  logic [3:0]           quad_valid,
+  input  logic [3:0]           quad_settled,
   input  logic [63:0]          quad_group,
   input  logic [91:0]          quad_counts,
 
@@ -266,7 +267,7 @@ module counter_readout #(
   always_comb begin
     quad_listed = '0;
     for (int c = 0; c < 4; c++) begin
-      quad_open[c]       = quad_valid[c] && quad_counts[23*c +: 22] != '0;
+      quad_open[c]       = quad_valid[c] && !quad_settled[c];
       quad_list_index[c] = list_base + 10'(quad_listed);
       quad_listed        = quad_listed + 3'(quad_valid[c]);
     end

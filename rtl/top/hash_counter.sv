@@ -75,9 +75,11 @@ module hash_counter #(
   // ------------------------------------------------------------
   // Entries are given from 0 up and freed only by the next batch, so
   // the lowest free entry is the count of entries given. store_has
-  // marks the slots that have counted in an entry.
+  // marks the slots that have counted in an entry, and store_settled an
+  // entry whose counts a settle has cleared.
   logic [ENTRIES-1:0]       store_valid;
   logic [ENTRIES-1:0][1:0]  store_has;
+  logic [ENTRIES-1:0]       store_settled;
   logic [ENTRIES-1:0][15:0] store_group;
   logic [ENTRIES-1:0][10:0] store_count0;
   logic [ENTRIES-1:0][10:0] store_count1;
@@ -253,10 +255,12 @@ module hash_counter #(
 
   always_ff @(posedge clk) begin
     if (!rst_n || batch_start) begin
-      store_valid <= '0;
-      store_has   <= '0;
-      store_used  <= '0;
+      store_valid   <= '0;
+      store_has     <= '0;
+      store_settled <= '0;
+      store_used    <= '0;
     end else begin
+      store_settled <= store_settled | settle_entry;
       for (int s = 0; s < 2; s++) begin
         if (entry_alloc[s]) begin
           store_valid[entry_index[s]] <= 1'b1;
@@ -310,18 +314,21 @@ module hash_counter #(
   // Four entries at a time for the read-out
   logic [QUAD_BITS-1:0] quad_index;
   logic [3:0]           quad_valid;
+  logic [3:0]           quad_settled;
   logic [63:0]          quad_group;
   logic [91:0]          quad_counts;
 
   always_comb begin
-    quad_valid  = '0;
-    quad_group  = '0;
+    quad_valid   = '0;
+    quad_settled = '0;
+    quad_group   = '0;
     quad_counts = '0;
     for (int q = 0; q < QUADS; q++) begin
       if (quad_index == QUAD_BITS'(q)) begin
         for (int c = 0; c < 4; c++) begin
           if (4*q + c < ENTRIES) begin
             quad_valid[c]           = store_valid[4*q + c];
+            quad_settled[c]         = store_settled[4*q + c];
             quad_group[16*c +: 16]  = store_group[4*q + c];
             quad_counts[23*c +: 23] = store_counts[4*q + c];
           end
@@ -335,11 +342,13 @@ module hash_counter #(
   // ------------------------------------------------------------
   // Once the last row is counted, every entry that only one slot has
   // counted in looks for the group's way in the other slot, lowest
-  // entry first, one a cycle. The visit's group is picked a cycle
-  // ahead of its issue.
+  // entry first, one a cycle. The entry is picked two cycles ahead of
+  // its issue, and its group one cycle ahead.
   logic                     merge_pending;
   logic [ENTRIES-1:0]       visit_flags;
   logic [ENTRIES-1:0]       visit_next;
+  logic                     visit_picked;
+  logic [ENTRIES-1:0]       visit_pick;
   logic                     visit_valid;
   logic [INDEX-1:0]         visit_entry;
   logic [15:0]              visit_group;
@@ -358,6 +367,7 @@ module hash_counter #(
     if (!rst_n || batch_start) begin
       merge_pending <= 1'b0;
       visit_flags   <= '0;
+      visit_picked  <= 1'b0;
       visit_valid   <= 1'b0;
     end else begin
       if (pass_one_end) begin
@@ -370,8 +380,13 @@ module hash_counter #(
       end else begin
         visit_flags <= visit_flags & ~visit_next;
       end
-      visit_valid <= |visit_next;
+      visit_picked <= |visit_next;
+      visit_valid  <= visit_picked;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    visit_pick <= visit_next;
   end
 
   always_ff @(posedge clk) begin
@@ -382,7 +397,7 @@ module hash_counter #(
     group = '0;
     zero  = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (visit_next[e]) begin
+      if (visit_pick[e]) begin
         index = index | INDEX'(e);
         group = group | store_group[e];
         zero  = zero | ~store_has[e];
@@ -398,7 +413,7 @@ module hash_counter #(
   assign migrate_group = visit_group;
   assign migrate_zero  = visit_zero;
 
-  assign counter_idle = !merge_pending && visit_flags == '0 && !visit_valid && !(|slot_busy);
+  assign counter_idle = !merge_pending && visit_flags == '0 && !visit_picked && !visit_valid && !(|slot_busy);
 
   // ------------------------------------------------------------
   // Lookup answers
@@ -468,6 +483,7 @@ module hash_counter #(
     .overflow_used  (store_used),
     .quad_index     (quad_index),
     .quad_valid     (quad_valid),
+    .quad_settled   (quad_settled),
     .quad_group     (quad_group),
     .quad_counts    (quad_counts),
     .entry_valid    (read_valid),

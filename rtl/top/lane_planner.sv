@@ -98,8 +98,6 @@ module lane_planner (
   } entry_t;
 
   // Decider stages, one a lane
-  logic [3:0]        arrival_valid;
-  entry_t [3:0]      arrival_entry;
   logic [3:0]        third_valid;
   entry_t [3:0]      third_entry;
   logic [3:0][10:0]  third_words0;
@@ -109,10 +107,22 @@ module lane_planner (
   logic [3:0][10:0]  third_words_merge;
   logic [3:0][12:0]  third_total_rows;
   logic [3:0][10:0]  third_carry_words;
-  logic              third_carry_on;
+  logic [3:0]        decided_accept;
+  logic [3:0]        decided_refuse;
+  entry_t [3:0]      decided_entry;
+  logic [3:0][12:0]  decided_total_rows;
+  logic [3:0][10:0]  decided_carry_words;
+  logic              deciding_carry_on;
 
-  assign third_carry_on = |(third_valid & {third_entry[3].carry_on, third_entry[2].carry_on,
-                                           third_entry[1].carry_on, third_entry[0].carry_on});
+  always_comb begin
+    deciding_carry_on = 1'b0;
+    for (int l = 0; l < 4; l++) begin
+      if ((third_valid[l] && third_entry[l].carry_on)
+          || ((decided_accept[l] || decided_refuse[l]) && decided_entry[l].carry_on)) begin
+        deciding_carry_on = 1'b1;
+      end
+    end
+  end
 
   // ------------------------------------------------------------
   // Carried groups: table read, counter lookup
@@ -134,7 +144,7 @@ module lane_planner (
   // is decided, since its write follows a cycle later. At most four
   // entries are read and wait for their counts.
   assign carried_issue = state == PLAN_CARRIED && carried_read != carried_total
-                      && !third_carry_on
+                      && !deciding_carry_on
                       && pending_level + 3'(carry_read) + 3'(read_pipe[0]) + 3'(read_pipe[1]) < 3'd4;
 
   always_ff @(posedge clk) begin
@@ -212,18 +222,6 @@ module lane_planner (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || plan_start) begin
-      arrival_valid <= '0;
-    end else begin
-      arrival_valid <= input_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    arrival_entry <= input_entry;
-  end
-
   // ------------------------------------------------------------
   // Words of each offer
   // ------------------------------------------------------------
@@ -234,7 +232,7 @@ module lane_planner (
     if (!rst_n || plan_start) begin
       third_valid <= '0;
     end else begin
-      third_valid <= arrival_valid;
+      third_valid <= input_valid;
     end
   end
 
@@ -245,16 +243,16 @@ module lane_planner (
       logic [10:0] merge;
       logic [12:0] words_merge;
       logic [12:0] total;
-      rows        = 12'(arrival_entry[l].count0) + 12'(arrival_entry[l].count1);
-      words       = 12'((13'(arrival_entry[l].count0) + 13'(arrival_entry[l].count1)
-                      + 13'(arrival_entry[l].count0[0]) + 13'(arrival_entry[l].count1[0])) >> 1);
+      rows        = 12'(input_entry[l].count0) + 12'(input_entry[l].count1);
+      words       = 12'((13'(input_entry[l].count0) + 13'(input_entry[l].count1)
+                      + 13'(input_entry[l].count0[0]) + 13'(input_entry[l].count1[0])) >> 1);
       merge       = rows > 12'd16 ? 11'((13'(rows) + 13'd1) >> 1) : 11'd0;
       words_merge = 13'(words) + 13'(merge);
-      total       = 13'(rows) + 13'(arrival_entry[l].carry_count);
+      total       = 13'(rows) + 13'(input_entry[l].carry_count);
 
-      third_entry[l]       <= arrival_entry[l];
-      third_words0[l]      <= 11'(arrival_entry[l].count0[10:1]) + 11'(arrival_entry[l].count0[0]);
-      third_words1[l]      <= 11'(arrival_entry[l].count1[10:1]) + 11'(arrival_entry[l].count1[0]);
+      third_entry[l]       <= input_entry[l];
+      third_words0[l]      <= 11'(input_entry[l].count0[10:1]) + 11'(input_entry[l].count0[0]);
+      third_words1[l]      <= 11'(input_entry[l].count1[10:1]) + 11'(input_entry[l].count1[0]);
       third_words[l]       <= words > 12'd2047 ? 11'd2047 : 11'(words);
       third_merge[l]       <= merge;
       third_words_merge[l] <= words_merge > 13'd2047 ? 11'd2047 : 11'(words_merge);
@@ -336,6 +334,24 @@ module lane_planner (
     end
   end
 
+  // Decisions are registered before the loads, settles and carry
+  // table, which fan out from them
+  always_ff @(posedge clk) begin
+    if (!rst_n || plan_start) begin
+      decided_accept <= '0;
+      decided_refuse <= '0;
+    end else begin
+      decided_accept <= accept;
+      decided_refuse <= refuse;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    decided_entry       <= third_entry;
+    decided_total_rows  <= third_total_rows;
+    decided_carry_words <= third_carry_words;
+  end
+
   // ------------------------------------------------------------
   // Carry table rebuild in plan order
   // ------------------------------------------------------------
@@ -348,9 +364,9 @@ module lane_planner (
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      carry_full[l] = carry_entries == 7'd64 || third_total_rows[l] > 13'd1024
-                   || third_carry_words[l] > 11'(carry_room[l]);
-      carry_new[l]  = accept[l] && third_entry[l].carry_on && !carry_full[l];
+      carry_full[l] = carry_entries == 7'd64 || decided_total_rows[l] > 13'd1024
+                   || decided_carry_words[l] > 11'(carry_room[l]);
+      carry_new[l]  = decided_accept[l] && decided_entry[l].carry_on && !carry_full[l];
     end
   end
 
@@ -362,7 +378,7 @@ module lane_planner (
       carry_entries <= carry_entries + 7'(|carry_new);
       for (int l = 0; l < 4; l++) begin
         if (carry_new[l]) begin
-          carry_room[l] <= carry_room[l] - 10'(third_carry_words[l]);
+          carry_room[l] <= carry_room[l] - 10'(decided_carry_words[l]);
         end
       end
     end
@@ -381,7 +397,7 @@ module lane_planner (
     data = '0;
     for (int l = 0; l < 4; l++) begin
       if (carry_new[l]) begin
-        data = data | {10'(third_total_rows[l] - 13'd1), 2'(l), third_entry[l].group};
+        data = data | {10'(decided_total_rows[l] - 13'd1), 2'(l), decided_entry[l].group};
       end
     end
     carry_write_index <= carry_entries[5:0];
@@ -404,10 +420,10 @@ module lane_planner (
   always_comb begin
     unplaced_data = '0;
     for (int l = 0; l < 4; l++) begin
-      unplaced_lane[l] = refuse[l] && !third_entry[l].carried && final_round && list_phase;
-      load[l]          = accept[l] || (refuse[l] && third_entry[l].carried);
+      unplaced_lane[l] = decided_refuse[l] && !decided_entry[l].carried && final_round && list_phase;
+      load[l]          = decided_accept[l] || (decided_refuse[l] && decided_entry[l].carried);
       if (unplaced_lane[l]) begin
-        unplaced_data = unplaced_data | third_entry[l].group;
+        unplaced_data = unplaced_data | decided_entry[l].group;
       end
     end
   end
@@ -426,15 +442,15 @@ module lane_planner (
   always_ff @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
       if (load[l]) begin
-        plan_group[16*l +: 16]       <= third_entry[l].group;
-        plan_count0[11*l +: 11]      <= accept[l] ? third_entry[l].count0 : 11'd0;
-        plan_count1[11*l +: 11]      <= accept[l] ? third_entry[l].count1 : 11'd0;
-        plan_carried[l]              <= third_entry[l].carried;
-        plan_carry_count[11*l +: 11] <= third_entry[l].carry_count;
+        plan_group[16*l +: 16]       <= decided_entry[l].group;
+        plan_count0[11*l +: 11]      <= decided_accept[l] ? decided_entry[l].count0 : 11'd0;
+        plan_count1[11*l +: 11]      <= decided_accept[l] ? decided_entry[l].count1 : 11'd0;
+        plan_carried[l]              <= decided_entry[l].carried;
+        plan_carry_count[11*l +: 11] <= decided_entry[l].carry_count;
         plan_continue[l]             <= carry_new[l];
-        if (!accept[l]) begin
+        if (!decided_accept[l]) begin
           plan_status[2*l +: 2] <= STATUS_UNPLACED;
-        end else if (third_entry[l].carry_on && carry_full[l]) begin
+        end else if (decided_entry[l].carry_on && carry_full[l]) begin
           plan_status[2*l +: 2] <= STATUS_CARRY_FULL;
         end else begin
           plan_status[2*l +: 2] <= STATUS_NONE;
@@ -450,18 +466,18 @@ module lane_planner (
       carry_full_event <= 1'b0;
     end else begin
       for (int l = 0; l < 4; l++) begin
-        read_settle[l] <= list_phase && !third_entry[l].carried && (accept[l] || unplaced_lane[l]);
+        read_settle[l] <= list_phase && !decided_entry[l].carried && (decided_accept[l] || unplaced_lane[l]);
       end
-      unplaced_event   <= unplaced_push || |(refuse & {third_entry[3].carried, third_entry[2].carried,
-                                                       third_entry[1].carried, third_entry[0].carried});
-      carry_full_event <= |(accept & carry_full & {third_entry[3].carry_on, third_entry[2].carry_on,
-                                                   third_entry[1].carry_on, third_entry[0].carry_on});
+      unplaced_event   <= unplaced_push || |(decided_refuse & {decided_entry[3].carried, decided_entry[2].carried,
+                                                       decided_entry[1].carried, decided_entry[0].carried});
+      carry_full_event <= |(decided_accept & carry_full & {decided_entry[3].carry_on, decided_entry[2].carry_on,
+                                                   decided_entry[1].carry_on, decided_entry[0].carry_on});
     end
   end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
-      read_settle_entry[11*l +: 11] <= third_entry[l].entry;
+      read_settle_entry[11*l +: 11] <= decided_entry[l].entry;
     end
   end
 
@@ -492,9 +508,9 @@ module lane_planner (
   // ------------------------------------------------------------
   logic any_refused;
 
-  assign sequence_busy = |arrival_valid || |third_valid || |input_valid;
-  assign any_refused   = |(refuse & ~{third_entry[3].carried, third_entry[2].carried,
-                                      third_entry[1].carried, third_entry[0].carried});
+  assign sequence_busy = |input_valid || |third_valid || |decided_accept || |decided_refuse;
+  assign any_refused   = |(decided_refuse & ~{decided_entry[3].carried, decided_entry[2].carried,
+                                              decided_entry[1].carried, decided_entry[0].carried});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
