@@ -17,7 +17,7 @@ module aggregator_tb;
   // ------------------------------------------------------------
   localparam int  MaxBeats     = 32768;
   localparam int  MaxResults   = 8192;
-  localparam int  MaxBatches   = 16;
+  localparam int  MaxBatches   = 32;
   localparam int  MaxInstances = 64;
   localparam int  MaxErrors    = 20;
   localparam int  BatchLimit   = 5400;
