@@ -5,10 +5,11 @@
 
 module hash_counter_tb;
 
-  localparam int ENTRIES     = 48;
-  localparam int BUCKETS     = 64;
-  localparam int WAYS        = 3;
-  localparam int COUNT_LIMIT = 2047;
+  localparam int ENTRIES      = 48;
+  localparam int BUCKETS      = 64;
+  localparam int WAYS         = 3;
+  localparam int COUNT_LIMIT  = 2047;
+  localparam int RESET_CYCLES = 16;
 
   // ------------------------------------------------------------
   // Clock, reset and cycle count
@@ -163,7 +164,6 @@ module hash_counter_tb;
   int         store_count [ENTRIES][2];
   bit         store_continue [ENTRIES];
   int         store_used;
-  int         store_wanted;
   int         merge_visits;
   bit         lost_in [int];
   int         lost_rows;
@@ -183,7 +183,6 @@ module hash_counter_tb;
     end
     lost_in.delete();
     store_used   = 0;
-    store_wanted = 0;
     merge_visits = 0;
     lost_rows    = 0;
     row_count0.delete();
@@ -241,7 +240,6 @@ module hash_counter_tb;
     end
 
     // New overflow entry
-    store_wanted++;
     if (store_used < ENTRIES) begin
       store_group[store_used]       = int'(group);
       store_count[store_used][0]    = 0;
@@ -864,8 +862,8 @@ module hash_counter_tb;
     read_round_check(1, 1'b0, 1'b0, round_one_cycles);
     ready_percent = 100;
 
-    $display("FIGURE %s groups %0d entries %0d store_wanted %0d lost_rows %0d idle_after %0d",
-             name, groups.size(), store_used, store_wanted, lost_rows, merge_cycles);
+    $display("FIGURE %s groups %0d entries %0d lost_rows %0d idle_after %0d", name, groups.size(), store_used,
+             lost_rows, merge_cycles);
     $display("FIGURE %s readout_round0 %0d readout_round1 %0d buckets %0d overflow %0d", name, rounds_cycles,
              round_one_cycles, bucket_cycles, overflow_cycles);
   endtask
@@ -1021,8 +1019,24 @@ module hash_counter_tb;
     end
   endtask
 
-  // Reset in the middle of pass one, then a batch of the same groups
-  // with other counts, started in the first cycle after the reset
+  // The ID set x * 0x0101 falls in four buckets of 64 groups, so both
+  // slots lose rows and some groups keep no count at all
+  task automatic case_four_buckets();
+    int groups [$];
+    model_clear();
+    for (int x = 0; x < 256; x++) begin
+      groups.push_back(x * 16'h0101);
+    end
+    add_rows(groups, 16, 10);
+    run_batch("four_buckets", 1'b1);
+    if (lost_rows == 0) begin
+      fail("four_buckets: the case lost no rows");
+    end
+  endtask
+
+  // Reset of the minimum length in the middle of pass one, with rows
+  // still in the pipeline, then a batch of the same groups with other
+  // counts, started in the first cycle after the reset
   task automatic case_reset();
     int groups [$];
     model_clear();
@@ -1031,7 +1045,7 @@ module hash_counter_tb;
     drive_pass(700 + $urandom_range(0, 300), 1'b0);
     @(negedge clk);
     rst_n = 1'b0;
-    repeat (4) @(negedge clk);
+    repeat (RESET_CYCLES) @(negedge clk);
     beats.delete();
     model_clear();
     for (int g = 0; g < 128; g++) begin
@@ -1056,7 +1070,7 @@ module hash_counter_tb;
     inject_miss   = $test$plusargs("inject_miss");
     idle_inputs();
     rst_n = 1'b0;
-    repeat (4) @(negedge clk);
+    repeat (RESET_CYCLES) @(negedge clk);
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
 
@@ -1067,6 +1081,7 @@ module hash_counter_tb;
     case_same_bucket(1'b1);
     case_same_bucket(1'b0);
     case_fill();
+    case_four_buckets();
     case_reset();
 
     if (errors == 0) begin
