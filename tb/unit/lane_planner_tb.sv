@@ -1,9 +1,27 @@
 // ==============================================================
 // lane_planner_tb.sv
-// Counter, planner and carry table against the plan rule
+// Counter and planner plans against the capacity rule
 // ==============================================================
 
 module lane_planner_tb;
+
+  localparam int ENTRIES       = 48;
+  localparam int BUCKETS       = 64;
+  localparam int WAYS          = 3;
+  localparam int COUNT_LIMIT   = 2047;
+  localparam int LANES         = 4;
+  localparam int LANE_GROUPS   = 64;
+  localparam int SIDE_WORDS    = 512;
+  localparam int LANE_WORDS    = 1024;
+  localparam int SORTER_WIDTH  = 8;
+  localparam int CARRY_ENTRIES = 64;
+  localparam int CARRY_ROWS    = 1024;
+  localparam int PLAN_LATENCY  = 25;
+  localparam int PLAN_BOUND    = 160 + PLAN_LATENCY;
+
+  localparam logic [1:0] STATUS_NONE       = 2'd0;
+  localparam logic [1:0] STATUS_UNPLACED   = 2'd1;
+  localparam logic [1:0] STATUS_CARRY_FULL = 2'd2;
 
   // ------------------------------------------------------------
   // Clock, reset and cycle count
@@ -12,10 +30,16 @@ module lane_planner_tb;
   logic rst_n;
   int   cycle;
   int   errors;
+  int   checked;
+  bit   inject_miss;
 
   initial begin
     clk = 1'b0;
     forever #5 clk = !clk;
+  end
+
+  initial begin
+    cycle = 0;
   end
 
   always @(posedge clk) begin
@@ -23,9 +47,10 @@ module lane_planner_tb;
   end
 
   // ------------------------------------------------------------
-  // Devices under test
+  // Counter, planner and carry table, joined as in the top
   // ------------------------------------------------------------
   logic         batch_start;
+  logic         pass_one_end;
   logic         count_valid;
   logic         count_ready;
   logic [1:0]   count_present;
@@ -35,11 +60,6 @@ module lane_planner_tb;
   logic         counter_idle;
   logic         counter_lost;
   logic [3:0]   counter_lost_rows;
-  logic [9:0]   list_size;
-  logic [10:0]  list_max_count0;
-  logic [10:0]  list_max_count1;
-  logic [11:0]  list_max_rows;
-  logic         list_continuing;
   logic         lookup_valid;
   logic [15:0]  lookup_group;
   logic         lookup_done;
@@ -56,10 +76,12 @@ module lane_planner_tb;
   logic [43:0]  read_count0;
   logic [43:0]  read_count1;
   logic [3:0]   read_continue;
-  logic [9:0]   read_entry;
+  logic [43:0]  read_entry;
   logic         read_end;
-  logic         read_settle;
-  logic [9:0]   read_settle_entry;
+  logic [3:0]   read_settle;
+  logic [43:0]  read_settle_entry;
+  logic         plan_start;
+  logic         plan_done;
   logic         carry_read;
   logic [5:0]   carry_read_index;
   logic [27:0]  carry_read_data;
@@ -71,8 +93,6 @@ module lane_planner_tb;
   logic [39:0]  carry_commit_lane_words;
   logic [6:0]   carry_count;
   logic [39:0]  carry_lane_words;
-  logic         plan_start;
-  logic         plan_done;
   logic         plan_clear;
   logic [3:0]   plan_load;
   logic [63:0]  plan_group;
@@ -86,19 +106,18 @@ module lane_planner_tb;
   logic         unplaced_ready;
   logic [15:0]  unplaced_group;
   logic [9:0]   group_count;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [255:0] bist_rdata;
   logic         unplaced_event;
   logic         carry_full_event;
-  logic         table_clear;
-
-  // MBIST data is read by the MBIST engine, not checked here
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [255:0] counter_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
 
   hash_counter u_counter (
     .clk               (clk),
     .rst_n             (rst_n),
     .batch_start       (batch_start),
+    .pass_one_end      (pass_one_end),
     .count_valid       (count_valid),
     .count_ready       (count_ready),
     .count_present     (count_present),
@@ -108,11 +127,6 @@ module lane_planner_tb;
     .counter_idle      (counter_idle),
     .counter_lost      (counter_lost),
     .counter_lost_rows (counter_lost_rows),
-    .list_size         (list_size),
-    .list_max_count0   (list_max_count0),
-    .list_max_count1   (list_max_count1),
-    .list_max_rows     (list_max_rows),
-    .list_continuing   (list_continuing),
     .lookup_valid      (lookup_valid),
     .lookup_group      (lookup_group),
     .lookup_done       (lookup_done),
@@ -139,7 +153,7 @@ module lane_planner_tb;
     .bist_wen          (4'b0000),
     .bist_waddr        (24'd0),
     .bist_wdata        (256'd0),
-    .bist_rdata        (counter_rdata)
+    .bist_rdata        (bist_rdata)
   );
 
   lane_planner u_planner (
@@ -147,11 +161,6 @@ module lane_planner_tb;
     .rst_n                   (rst_n),
     .plan_start              (plan_start),
     .plan_done               (plan_done),
-    .list_size               (list_size),
-    .list_max_count0         (list_max_count0),
-    .list_max_count1         (list_max_count1),
-    .list_max_rows           (list_max_rows),
-    .list_continuing         (list_continuing),
     .lookup_valid            (lookup_valid),
     .lookup_group            (lookup_group),
     .lookup_done             (lookup_done),
@@ -203,7 +212,7 @@ module lane_planner_tb;
   carry_table u_carry (
     .clk               (clk),
     .rst_n             (rst_n),
-    .clear             (table_clear),
+    .clear             (1'b0),
     .read              (carry_read),
     .read_index        (carry_read_index),
     .read_data         (carry_read_data),
@@ -222,15 +231,370 @@ module lane_planner_tb;
     .bist_wdata        (28'd0)
   );
 
+  task automatic fail(string message);
+    $error("cycle %0d: %s", cycle, message);
+    errors++;
+  endtask
+
   // ------------------------------------------------------------
-  // Reference: placement, then plan
+  // Hash
+  // ------------------------------------------------------------
+  function automatic logic [15:0] hash_of(logic [15:0] group);
+    return {group[15:8], group[7:0] ^ group[15:8] ^ {group[11:8], 4'b0000}};
+  endfunction
+
+  function automatic int bucket_of(logic [15:0] group);
+    logic [15:0] hash;
+    hash = hash_of(group);
+    return int'(hash[5:0]);
+  endfunction
+
+  function automatic logic [9:0] tag_of(logic [15:0] group);
+    logic [15:0] hash;
+    hash = hash_of(group);
+    return hash[15:6];
+  endfunction
+
+  function automatic logic [15:0] group_of(int bucket, logic [9:0] tag);
+    logic [15:0] hash;
+    hash = {tag, 6'(bucket)};
+    return {hash[15:8], hash[7:0] ^ hash[15:8] ^ {hash[11:8], 4'b0000}};
+  endfunction
+
+  // ------------------------------------------------------------
+  // Placement reference: tables, store and the sequential rule
+  // ------------------------------------------------------------
+  bit         way_valid [2][2][BUCKETS][WAYS];
+  logic [9:0] way_tag [2][2][BUCKETS][WAYS];
+  int         way_count [2][2][BUCKETS][WAYS];
+  bit         way_continue [2][2][BUCKETS][WAYS];
+  int         store_group [ENTRIES];
+  int         store_count [ENTRIES][2];
+  bit         store_continue [ENTRIES];
+  int         store_used;
+  int         merge_visits;
+  bit         lost_in [int];
+  int         lost_rows;
+
+  function automatic void model_clear();
+    for (int s = 0; s < 2; s++) begin
+      for (int m = 0; m < 2; m++) begin
+        for (int b = 0; b < BUCKETS; b++) begin
+          for (int w = 0; w < WAYS; w++) begin
+            way_valid[s][m][b][w]    = 1'b0;
+            way_tag[s][m][b][w]      = '0;
+            way_count[s][m][b][w]    = 0;
+            way_continue[s][m][b][w] = 1'b0;
+          end
+        end
+      end
+    end
+    lost_in.delete();
+    store_used   = 0;
+    merge_visits = 0;
+    lost_rows    = 0;
+  endfunction
+
+  function automatic int saturate(int count);
+    return count >= COUNT_LIMIT ? COUNT_LIMIT : count + 1;
+  endfunction
+
+  // Returns 1 when the row is counted
+  function automatic bit model_count(int slot, logic [15:0] group, bit continues);
+    int         bucket;
+    logic [9:0] tag;
+    int         primary;
+    bucket  = bucket_of(group);
+    tag     = tag_of(group);
+    primary = int'(tag[0]);
+
+    // Valid way of the group
+    for (int m = 0; m < 2; m++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        if (way_valid[slot][m][bucket][w] && way_tag[slot][m][bucket][w] == tag) begin
+          way_count[slot][m][bucket][w]    = saturate(way_count[slot][m][bucket][w]);
+          way_continue[slot][m][bucket][w] = way_continue[slot][m][bucket][w] | continues;
+          return 1'b1;
+        end
+      end
+    end
+
+    // Overflow entry of the group
+    for (int e = 0; e < store_used; e++) begin
+      if (store_group[e] == int'(group)) begin
+        store_count[e][slot] = saturate(store_count[e][slot]);
+        store_continue[e]    = store_continue[e] | continues;
+        return 1'b1;
+      end
+    end
+
+    // New way, primary macro first
+    for (int k = 0; k < 2; k++) begin
+      int m;
+      m = k == 0 ? primary : 1 - primary;
+      for (int w = 0; w < WAYS; w++) begin
+        if (!way_valid[slot][m][bucket][w]) begin
+          way_valid[slot][m][bucket][w]    = 1'b1;
+          way_tag[slot][m][bucket][w]      = tag;
+          way_count[slot][m][bucket][w]    = 1;
+          way_continue[slot][m][bucket][w] = continues;
+          return 1'b1;
+        end
+      end
+    end
+
+    // New overflow entry
+    if (store_used < ENTRIES) begin
+      store_group[store_used]       = int'(group);
+      store_count[store_used][0]    = 0;
+      store_count[store_used][1]    = 0;
+      store_count[store_used][slot] = 1;
+      store_continue[store_used]    = continues;
+      store_used++;
+      return 1'b1;
+    end
+
+    lost_in[slot << 16 | int'(group)] = 1'b1;
+    lost_rows++;
+    return 1'b0;
+  endfunction
+
+  function automatic void model_merge();
+    merge_visits = 0;
+    for (int e = 0; e < store_used; e++) begin
+      logic [15:0] group;
+      int          bucket;
+      logic [9:0]  tag;
+      group  = 16'(store_group[e]);
+      bucket = bucket_of(group);
+      tag    = tag_of(group);
+      if (store_count[e][0] == 0 || store_count[e][1] == 0) begin
+        merge_visits++;
+      end
+      for (int s = 0; s < 2; s++) begin
+        if (store_count[e][s] == 0) begin
+          for (int m = 0; m < 2; m++) begin
+            for (int w = 0; w < WAYS; w++) begin
+              if (way_valid[s][m][bucket][w] && way_tag[s][m][bucket][w] == tag) begin
+                store_count[e][s]     = way_count[s][m][bucket][w];
+                store_continue[e]     = store_continue[e] | way_continue[s][m][bucket][w];
+                way_valid[s][m][bucket][w] = 1'b0;
+              end
+            end
+          end
+        end
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------
+  // Expected list after the merge
   // ------------------------------------------------------------
   typedef struct {
-    int group;
-    int count0;
-    int count1;
-    bit carry_on;
+    int          group;
+    int          count0;
+    int          count1;
+    bit          continues;
+    logic [10:0] handle;
   } entry_t;
+
+  entry_t list [$];
+  int     list_index [int];
+  int     bucket_cycles;
+  int     overflow_cycles;
+
+  function automatic void model_list();
+    list.delete();
+    list_index.delete();
+    bucket_cycles = 0;
+    for (int b = 0; b < BUCKETS; b++) begin
+      int size;
+      size = list.size();
+      for (int m = 0; m < 2; m++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          if (way_valid[0][m][b][w]) begin
+            entry_t entry;
+            entry.group     = int'(group_of(b, way_tag[0][m][b][w]));
+            entry.count0    = way_count[0][m][b][w];
+            entry.count1    = 0;
+            entry.continues = way_continue[0][m][b][w];
+            entry.handle    = {1'b0, 2'(m), 6'(b), 2'(w)};
+            for (int p = 0; p < 2; p++) begin
+              for (int v = 0; v < WAYS; v++) begin
+                if (way_valid[1][p][b][v] && way_tag[1][p][b][v] == way_tag[0][m][b][w]) begin
+                  entry.count1    = way_count[1][p][b][v];
+                  entry.continues = entry.continues | way_continue[1][p][b][v];
+                end
+              end
+            end
+            list.push_back(entry);
+          end
+        end
+      end
+      for (int m = 0; m < 2; m++) begin
+        for (int w = 0; w < WAYS; w++) begin
+          if (way_valid[1][m][b][w]) begin
+            bit partnered;
+            partnered = 1'b0;
+            for (int p = 0; p < 2; p++) begin
+              for (int v = 0; v < WAYS; v++) begin
+                if (way_valid[0][p][b][v] && way_tag[0][p][b][v] == way_tag[1][m][b][w]) begin
+                  partnered = 1'b1;
+                end
+              end
+            end
+            if (!partnered) begin
+              entry_t entry;
+              entry.group     = int'(group_of(b, way_tag[1][m][b][w]));
+              entry.count0    = 0;
+              entry.count1    = way_count[1][m][b][w];
+              entry.continues = way_continue[1][m][b][w];
+              entry.handle    = {1'b0, 2'(2 + m), 6'(b), 2'(w)};
+              list.push_back(entry);
+            end
+          end
+        end
+      end
+      bucket_cycles += (list.size() - size + 3) / 4;
+    end
+    for (int e = 0; e < store_used; e++) begin
+      entry_t entry;
+      entry.group     = store_group[e];
+      entry.count0    = store_count[e][0];
+      entry.count1    = store_count[e][1];
+      entry.continues = store_continue[e];
+      entry.handle    = {1'b1, 4'b0000, 6'(e)};
+      list.push_back(entry);
+    end
+    overflow_cycles = (store_used + 3) / 4;
+    for (int i = 0; i < list.size(); i++) begin
+      list_index[list[i].group] = i;
+    end
+  endfunction
+
+  // ------------------------------------------------------------
+  // Beats of a batch
+  // ------------------------------------------------------------
+  typedef struct packed {
+    logic [1:0]  present;
+    logic [15:0] group0;
+    logic [15:0] group1;
+    logic [1:0]  continues;
+  } beat_t;
+
+  beat_t beats [$];
+
+  function automatic void add_beat(logic [1:0] present, logic [15:0] group0, logic [15:0] group1,
+                                   logic [1:0] continues);
+    beat_t beat;
+    beat.present   = present;
+    beat.group0    = group0;
+    beat.group1    = group1;
+    beat.continues = continues & present;
+    beats.push_back(beat);
+    if (present[0]) begin
+      void'(model_count(0, group0, continues[0]));
+    end
+    if (present[1]) begin
+      void'(model_count(1, group1, continues[1]));
+    end
+  endfunction
+
+  function automatic void shuffle(ref int values [$]);
+    for (int i = values.size() - 1; i > 0; i--) begin
+      int j;
+      int swap;
+      j         = $urandom_range(0, i);
+      swap      = values[i];
+      values[i] = values[j];
+      values[j] = swap;
+    end
+  endfunction
+
+  // One row of each group in both slots of a beat, in the given order,
+  // which decides the ways and so the list order
+  function automatic void add_prefix(int groups [$], bit continues [int]);
+    foreach (groups[g]) begin
+      bit mark;
+      mark = continues.exists(groups[g]);
+      add_beat(2'b11, 16'(groups[g]), 16'(groups[g]), {mark, mark});
+    end
+  endfunction
+
+  // The rows of each slot shuffled on their own and sent side by side
+  function automatic void add_rest(int groups [$], int rows0 [$], int rows1 [$], bit continues [int]);
+    int slot0 [$];
+    int slot1 [$];
+    int count;
+    foreach (groups[g]) begin
+      for (int r = 0; r < rows0[g]; r++) begin
+        slot0.push_back(groups[g]);
+      end
+      for (int r = 0; r < rows1[g]; r++) begin
+        slot1.push_back(groups[g]);
+      end
+    end
+    shuffle(slot0);
+    shuffle(slot1);
+    count = slot0.size() > slot1.size() ? slot0.size() : slot1.size();
+    for (int i = 0; i < count; i++) begin
+      logic [1:0]  present;
+      logic [15:0] group0;
+      logic [15:0] group1;
+      present = {i < slot1.size(), i < slot0.size()};
+      group0  = present[0] ? 16'(slot0[i]) : 16'h0;
+      group1  = present[1] ? 16'(slot1[i]) : 16'h0;
+      add_beat(present, group0, group1, {present[1] && continues.exists(int'(group1)),
+                                         present[0] && continues.exists(int'(group0))});
+    end
+  endfunction
+
+  // Rows of a group split between the slots at random
+  function automatic void split_rows(int rows, ref int rows0 [$], ref int rows1 [$]);
+    int first;
+    first = $urandom_range(0, rows);
+    rows0.push_back(first);
+    rows1.push_back(rows - first);
+  endfunction
+
+  function automatic void random_groups(int count, ref int groups [$]);
+    bit taken [int];
+    groups.delete();
+    while (groups.size() < count) begin
+      int group;
+      group = int'($urandom_range(0, 65535));
+      if (!taken.exists(group)) begin
+        taken[group] = 1'b1;
+        groups.push_back(group);
+      end
+    end
+  endfunction
+
+  function automatic void bucket_groups(int bucket, int count, ref int groups [$]);
+    bit taken [int];
+    while (count > 0) begin
+      logic [9:0] tag;
+      tag = 10'($urandom_range(0, 1023));
+      if (!taken.exists(int'(tag))) begin
+        taken[int'(tag)] = 1'b1;
+        groups.push_back(int'(group_of(bucket, tag)));
+        count--;
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------
+  // Plan reference
+  // ------------------------------------------------------------
+  typedef struct {
+    int         group;
+    int         count0;
+    int         count1;
+    bit         carried;
+    int         carry_count;
+    bit         continues;
+    logic [1:0] status;
+  } load_t;
 
   typedef struct {
     int group;
@@ -238,784 +602,859 @@ module lane_planner_tb;
     int rows;
   } carry_t;
 
-  typedef struct {
-    int group;
-    int count0;
-    int count1;
-    bit carried;
-    int carry_count;
-    bit carry_on;
-    int status;
-  } load_t;
-
-  typedef struct {
-    bit [1:0] present;
-    int       group0;
-    int       group1;
-    bit [1:0] carry_on;
-  } beat_t;
-
-  int     way_group [4][64][2];
-  entry_t way_entry [4][64][2];
-  entry_t overflow_entry[$];
-  entry_t counted[$];
-  int     expected_lost;
-  int     got_lost;
-  carry_t carry_table_model[$];
-
-  load_t  expected_carried[4][$];
-  load_t  expected_list[4][$];
-  int     expected_unplaced[$];
-  carry_t expected_carry[$];
-  int     expected_groups;
-  int     expected_unplaced_events;
-  int     expected_carry_full_events;
-  int     dump;
-
-  function automatic int hash_of(int group);
-    return (group & 'hFF00) | ((group & 'hFF) ^ (group >> 8));
-  endfunction
-
-  function automatic int place_of(int group, bit insert);
-    int h;
-    int b;
-    int w;
-    h = hash_of(group);
-    for (int pass = 0; pass < 2; pass++) begin
-      b = pass == 0 ? h & 3 : (h & 3) ^ 2;
-      w = pass == 0 ? (h >> 2) & 63 : ((h >> 2) & 63) ^ ((h >> 8) & 63);
-      for (int way = 0; way < 2; way++) begin
-        if (way_group[b][w][way] == group) begin
-          return b * 128 + w * 2 + way;
-        end
-      end
-    end
-    foreach (overflow_entry[e]) begin
-      if (overflow_entry[e].group == group) begin
-        return 512 + e;
-      end
-    end
-    if (!insert) begin
-      return -1;
-    end
-    for (int pass = 0; pass < 2; pass++) begin
-      b = pass == 0 ? h & 3 : (h & 3) ^ 2;
-      w = pass == 0 ? (h >> 2) & 63 : ((h >> 2) & 63) ^ ((h >> 8) & 63);
-      for (int way = 0; way < 2; way++) begin
-        if (way_group[b][w][way] < 0) begin
-          way_group[b][w][way] = group;
-          way_entry[b][w][way] = '{group, 0, 0, 1'b0};
-          return b * 128 + w * 2 + way;
-        end
-      end
-    end
-    if (overflow_entry.size() < 32) begin
-      overflow_entry.push_back('{group, 0, 0, 1'b0});
-      return 512 + overflow_entry.size() - 1;
-    end
-    return -1;
-  endfunction
-
-  function automatic void count_row(int group, int add0, int add1, bit carry_on);
-    int     place;
-    entry_t entry;
-    place = place_of(group, 1'b1);
-    if (place < 0) begin
-      expected_lost += add0 + add1;
-      return;
-    end
-    entry = place >= 512 ? overflow_entry[place - 512] : way_entry[place / 128][(place / 2) % 64][place % 2];
-    entry.count0   = entry.count0 + add0 > 2047 ? 2047 : entry.count0 + add0;
-    entry.count1   = entry.count1 + add1 > 2047 ? 2047 : entry.count1 + add1;
-    entry.carry_on = entry.carry_on | carry_on;
-    if (place >= 512) begin
-      overflow_entry[place - 512] = entry;
-    end else begin
-      way_entry[place / 128][(place / 2) % 64][place % 2] = entry;
-    end
-  endfunction
-
-  function automatic void reference_count(ref beat_t beats[$]);
-    for (int b = 0; b < 4; b++) begin
-      for (int w = 0; w < 64; w++) begin
-        way_group[b][w][0] = -1;
-        way_group[b][w][1] = -1;
-      end
-    end
-    overflow_entry.delete();
-    expected_lost = 0;
-    foreach (beats[i]) begin
-      if (beats[i].present == 2'b11 && beats[i].group0 == beats[i].group1) begin
-        count_row(beats[i].group0, 1, 1, beats[i].carry_on[0] | beats[i].carry_on[1]);
-      end else begin
-        if (beats[i].present[0]) begin
-          count_row(beats[i].group0, 1, 0, beats[i].carry_on[0]);
-        end
-        if (beats[i].present[1]) begin
-          count_row(beats[i].group1, 0, 1, beats[i].carry_on[1]);
-        end
-      end
-    end
-    counted.delete();
-    for (int b = 0; b < 4; b++) begin
-      for (int w = 0; w < 64; w++) begin
-        for (int way = 0; way < 2; way++) begin
-          if (way_group[b][w][way] >= 0) begin
-            counted.push_back(way_entry[b][w][way]);
-          end
-        end
-      end
-    end
-    foreach (overflow_entry[e]) begin
-      counted.push_back(overflow_entry[e]);
-    end
-  endfunction
-
-  // Lane load of the capacity rule
-  typedef struct {
-    int groups;
-    int side0;
-    int side1;
-    int total;
-    int merge;
-  } lane_t;
+  carry_t carry_table [$];
+  carry_t carry_next [$];
+  int     carry_words [LANES];
+  load_t  expect_loads [LANES][$];
+  int     expect_unplaced [int];
+  int     expect_group_count;
+  int     lane_groups [LANES];
+  int     lane_side0 [LANES];
+  int     lane_side1 [LANES];
+  int     lane_total [LANES];
+  int     lane_merge [LANES];
+  int     rounds_used;
+  int     refusals;
+  int     carry_area [LANES];
 
   function automatic int words_of(int rows);
     return (rows + 1) / 2;
   endfunction
 
   function automatic int merge_of(int count0, int count1);
-    return count0 + count1 > 16 ? words_of(count0 + count1) : 0;
+    return count0 + count1 > 2 * SORTER_WIDTH ? words_of(count0 + count1) : 0;
   endfunction
 
-  function automatic bit lane_fits(lane_t lane, int count0, int count1);
+  function automatic bit fits(int lane, int count0, int count1);
     int merge;
-    merge = lane.merge > merge_of(count0, count1) ? lane.merge : merge_of(count0, count1);
-    return lane.groups + 1 <= 64 && lane.side0 + words_of(count0) <= 512
-        && lane.side1 + words_of(count1) <= 512
-        && lane.total + words_of(count0) + words_of(count1) + merge <= 1024;
+    merge = merge_of(count0, count1) > lane_merge[lane] ? merge_of(count0, count1) : lane_merge[lane];
+    return lane_groups[lane] + 1 <= LANE_GROUPS
+        && lane_side0[lane] + words_of(count0) <= SIDE_WORDS
+        && lane_side1[lane] + words_of(count1) <= SIDE_WORDS
+        && lane_total[lane] + words_of(count0) + words_of(count1) + merge <= LANE_WORDS;
   endfunction
 
-  function automatic void lane_add(ref lane_t lane, input int count0, input int count1);
-    lane.groups++;
-    lane.side0 += words_of(count0);
-    lane.side1 += words_of(count1);
-    lane.total += words_of(count0) + words_of(count1);
-    lane.merge  = lane.merge > merge_of(count0, count1) ? lane.merge : merge_of(count0, count1);
+  function automatic void add_to(int lane, int count0, int count1);
+    lane_groups[lane]++;
+    lane_side0[lane] += words_of(count0);
+    lane_side1[lane] += words_of(count1);
+    lane_total[lane] += words_of(count0) + words_of(count1);
+    if (merge_of(count0, count1) > lane_merge[lane]) begin
+      lane_merge[lane] = merge_of(count0, count1);
+    end
   endfunction
 
-  // Continuing group in plan order: carry entry or CARRY_FULL
-  int carry_area_model[4];
+  // Carried groups first into their lanes, then the list round by round
+  function automatic void model_plan();
+    int   pending [$];
+    int   pending_lane [$];
+    bit   carried_group [int];
+    int   carry_entries;
+    int   order_lane [$];
+    int   order_index [$];
 
-  function automatic int carry_decide(int group, int lane, int rows);
-    if (expected_carry.size() == 64 || rows > 1024 || carry_area_model[lane] + words_of(rows) > 512) begin
-      expected_carry_full_events++;
-      return 2;
+    for (int l = 0; l < LANES; l++) begin
+      carry_words[l] = 0;
+      expect_loads[l].delete();
     end
-    carry_area_model[lane] += words_of(rows);
-    expected_carry.push_back('{group, lane, rows});
-    return 0;
-  endfunction
-
-  function automatic void reference_plan();
-    lane_t  lanes[4];
-    int     offer_lane[$];
-    int     offer_index[$];
-    int     refused_lane[$];
-    int     refused_index[$];
-    entry_t offers[$];
-    bit     carried_group[int];
-
-    for (int l = 0; l < 4; l++) begin
-      lanes[l]            = '{0, 0, 0, 0, 0};
-      carry_area_model[l] = 0;
-      expected_carried[l].delete();
-      expected_list[l].delete();
+    foreach (carry_table[c]) begin
+      carry_words[carry_table[c].lane] += words_of(carry_table[c].rows);
     end
-    foreach (carry_table_model[c]) begin
-      lanes[carry_table_model[c].lane].side0 += words_of(carry_table_model[c].rows);
-      lanes[carry_table_model[c].lane].total += words_of(carry_table_model[c].rows);
+    for (int l = 0; l < LANES; l++) begin
+      lane_groups[l] = 0;
+      lane_side0[l]  = carry_words[l];
+      lane_side1[l]  = 0;
+      lane_total[l]  = carry_words[l];
+      lane_merge[l]  = 0;
+      carry_area[l]  = 0;
     end
-    expected_unplaced.delete();
-    expected_carry.delete();
-    expected_groups            = 0;
-    expected_unplaced_events   = 0;
-    expected_carry_full_events = 0;
+    expect_unplaced.delete();
+    rounds_used = 0;
+    refusals    = 0;
 
-    // Carried groups
-    foreach (carry_table_model[c]) begin
-      carry_t carry;
-      entry_t entry;
-      load_t  load;
-      carry = carry_table_model[c];
-      carried_group[carry.group] = 1'b1;
-      entry = '{carry.group, 0, 0, 1'b0};
-      foreach (counted[i]) begin
-        if (counted[i].group == carry.group) begin
-          entry = counted[i];
-        end
+    foreach (carry_table[c]) begin
+      load_t load;
+      int    lane;
+      lane               = carry_table[c].lane;
+      load.group         = carry_table[c].group;
+      load.carried       = 1'b1;
+      load.carry_count   = carry_table[c].rows;
+      load.count0        = 0;
+      load.count1        = 0;
+      load.continues     = 1'b0;
+      load.status        = STATUS_NONE;
+      if (list_index.exists(load.group)) begin
+        load.count0    = list[list_index[load.group]].count0;
+        load.count1    = list[list_index[load.group]].count1;
+        load.continues = list[list_index[load.group]].continues;
       end
-      load = '{carry.group, entry.count0, entry.count1, 1'b1, carry.rows, 1'b0, 0};
-      if (lane_fits(lanes[carry.lane], entry.count0, entry.count1)) begin
-        lane_add(lanes[carry.lane], entry.count0, entry.count1);
-        if (entry.carry_on) begin
-          load.status   = carry_decide(carry.group, carry.lane, carry.rows + entry.count0 + entry.count1);
-          load.carry_on = load.status == 0;
-        end
+      carried_group[load.group] = 1'b1;
+      if (fits(lane, load.count0, load.count1)) begin
+        add_to(lane, load.count0, load.count1);
       end else begin
-        lanes[carry.lane].groups++;
-        load.status = 1;
-        load.count0 = 0;
-        load.count1 = 0;
-        expected_unplaced_events++;
+        lane_groups[lane]++;
+        load.status    = STATUS_UNPLACED;
+        load.count0    = 0;
+        load.count1    = 0;
+        load.continues = 1'b0;
+        refusals++;
       end
-      expected_carried[carry.lane].push_back(load);
-      expected_groups++;
+      expect_loads[lane].push_back(load);
+      order_lane.push_back(lane);
+      order_index.push_back(expect_loads[lane].size() - 1);
     end
 
-    // List in rounds
-    foreach (counted[i]) begin
-      if (!carried_group.exists(counted[i].group)) begin
-        offers.push_back(counted[i]);
+    for (int i = 0; i < list.size(); i++) begin
+      if (!carried_group.exists(list[i].group)) begin
+        pending.push_back(i);
+        pending_lane.push_back(i % LANES);
       end
     end
-    foreach (offers[i]) begin
-      offer_index.push_back(i);
-      offer_lane.push_back(i % 4);
-    end
-    for (int round = 0; round < 4; round++) begin
-      refused_index.delete();
-      refused_lane.delete();
-      foreach (offer_index[k]) begin
+    for (int round = 0; round < LANES; round++) begin
+      int refused [$];
+      int refused_lane [$];
+      if (pending.size() != 0) begin
+        rounds_used = round + 1;
+      end
+      foreach (pending[p]) begin
         entry_t entry;
         int     lane;
-        entry = offers[offer_index[k]];
-        lane  = offer_lane[k];
-        if (lane_fits(lanes[lane], entry.count0, entry.count1)) begin
+        entry = list[pending[p]];
+        lane  = pending_lane[p];
+        if (fits(lane, entry.count0, entry.count1)) begin
           load_t load;
-          lane_add(lanes[lane], entry.count0, entry.count1);
-          load = '{entry.group, entry.count0, entry.count1, 1'b0, 0, 1'b0, 0};
-          if (entry.carry_on) begin
-            load.status   = carry_decide(entry.group, lane, entry.count0 + entry.count1);
-            load.carry_on = load.status == 0;
-          end
-          expected_list[lane].push_back(load);
-          expected_groups++;
+          add_to(lane, entry.count0, entry.count1);
+          load.group       = entry.group;
+          load.count0      = entry.count0;
+          load.count1      = entry.count1;
+          load.carried     = 1'b0;
+          load.carry_count = 0;
+          load.continues   = entry.continues;
+          load.status      = STATUS_NONE;
+          expect_loads[lane].push_back(load);
+          order_lane.push_back(lane);
+          order_index.push_back(expect_loads[lane].size() - 1);
         end else begin
-          refused_index.push_back(offer_index[k]);
-          refused_lane.push_back((lane + 1) % 4);
+          refused.push_back(pending[p]);
+          refused_lane.push_back((lane + 1) % LANES);
+          refusals++;
         end
       end
-      offer_index = refused_index;
-      offer_lane  = refused_lane;
+      pending      = refused;
+      pending_lane = refused_lane;
     end
-    foreach (offer_index[k]) begin
-      expected_unplaced.push_back(offers[offer_index[k]].group);
-      expected_unplaced_events++;
-      expected_groups++;
+    foreach (pending[p]) begin
+      expect_unplaced[list[pending[p]].group] = 1;
+    end
+    expect_group_count = 0;
+    for (int l = 0; l < LANES; l++) begin
+      expect_group_count += expect_loads[l].size();
+    end
+    expect_group_count += pending.size();
+
+    // Carry table rebuild in plan order
+    carry_next.delete();
+    carry_entries = 0;
+    foreach (order_lane[k]) begin
+      load_t load;
+      int    total;
+      load = expect_loads[order_lane[k]][order_index[k]];
+      if (load.status != STATUS_NONE || !load.continues) begin
+        continue;
+      end
+      total = load.carry_count + load.count0 + load.count1;
+      if (carry_entries == CARRY_ENTRIES || total > CARRY_ROWS
+          || carry_area[order_lane[k]] + words_of(total) > SIDE_WORDS) begin
+        expect_loads[order_lane[k]][order_index[k]].status    = STATUS_CARRY_FULL;
+        expect_loads[order_lane[k]][order_index[k]].continues = 1'b0;
+      end else begin
+        carry_t carry;
+        carry.group = load.group;
+        carry.lane  = order_lane[k];
+        carry.rows  = total;
+        carry_next.push_back(carry);
+        carry_area[order_lane[k]] += words_of(total);
+        carry_entries++;
+      end
     end
   endfunction
 
   // ------------------------------------------------------------
-  // Monitors
+  // Drivers
   // ------------------------------------------------------------
-  load_t got_loads[4][$];
-  int    got_unplaced[$];
-  int    got_unplaced_events;
-  int    got_carry_full_events;
-  int    got_clears;
-  bit    random_ready;
+  int pass_end_cycle;
+  int plan_start_cycle;
+  int plan_done_cycle;
+  int unplaced_percent;
 
-  always @(posedge clk) begin
-    if (rst_n) begin
-      for (int l = 0; l < 4; l++) begin
-        if (plan_load[l]) begin
-          got_loads[l].push_back('{int'(plan_group[16*l +: 16]), int'(plan_count0[11*l +: 11]),
-                                   int'(plan_count1[11*l +: 11]), plan_carried[l],
-                                   int'(plan_carry_count[11*l +: 11]), plan_continue[l],
-                                   int'(plan_status[2*l +: 2])});
-        end
-      end
-      if (unplaced_valid && unplaced_ready) begin
-        got_unplaced.push_back(int'(unplaced_group));
-      end
-      got_unplaced_events   <= got_unplaced_events + int'(unplaced_event);
-      got_carry_full_events <= got_carry_full_events + int'(carry_full_event);
-      got_clears            <= got_clears + int'(plan_clear);
-      got_lost              <= got_lost + (counter_lost ? int'(counter_lost_rows) : 0);
-    end
-  end
-
-  always @(negedge clk) begin
-    unplaced_ready <= random_ready ? 1'($urandom_range(3, 0) == 0) : 1'b1;
-  end
-
-  // ------------------------------------------------------------
-  // Stimulus
-  // ------------------------------------------------------------
-  task automatic check(bit condition, string message);
-    if (!condition) begin
-      errors++;
-      if (errors <= 30) begin
-        $display("ERROR %s", message);
-      end
-    end
-  endtask
-
-  function automatic bit same_load(load_t a, load_t b);
-    return a.group == b.group && a.count0 == b.count0 && a.count1 == b.count1
-        && a.carried == b.carried && a.carry_count == b.carry_count
-        && a.carry_on == b.carry_on && a.status == b.status;
-  endfunction
-
-  function automatic string load_text(load_t load);
-    return $sformatf("%h n=%0d/%0d carried=%0d/%0d continue=%0d status=%0d", load.group, load.count0,
-                     load.count1, load.carried, load.carry_count, load.carry_on, load.status);
-  endfunction
-
-  task automatic reset_dut();
-    rst_n          = 1'b0;
+  task automatic idle_inputs();
     batch_start    = 1'b0;
+    pass_one_end   = 1'b0;
     count_valid    = 1'b0;
     count_present  = 2'b00;
     count_group0   = '0;
     count_group1   = '0;
     count_continue = 2'b00;
     plan_start     = 1'b0;
-    table_clear    = 1'b0;
-    random_ready   = 1'b0;
-    carry_table_model.delete();
-    repeat (4) @(posedge clk);
-    #1 rst_n = 1'b1;
-    @(posedge clk);
-    #1;
   endtask
 
-  task automatic count_pass(ref beat_t beats[$], output int cycles);
-    int first;
+  task automatic drive_pass();
+    @(negedge clk);
     batch_start = 1'b1;
-    got_lost    = 0;
-    @(posedge clk);
-    #1 batch_start = 1'b0;
-    first = cycle;
+    @(negedge clk);
+    batch_start = 1'b0;
+    lost_seen = 0;
     foreach (beats[i]) begin
+      if (!count_ready) begin
+        fail("count_ready low in pass one");
+      end
       count_valid    = 1'b1;
       count_present  = beats[i].present;
-      count_group0   = 16'(beats[i].group0);
-      count_group1   = 16'(beats[i].group1);
-      count_continue = beats[i].carry_on & beats[i].present;
-      @(posedge clk);
-      while (!count_ready) begin
-        @(posedge clk);
-      end
-      #1;
+      count_group0   = beats[i].group0;
+      count_group1   = beats[i].group1;
+      count_continue = beats[i].continues;
+      @(negedge clk);
     end
-    count_valid = 1'b0;
-    @(posedge clk);
-    while (!counter_idle) begin
-      @(posedge clk);
-    end
-    cycles = cycle - first;
-    repeat (3) @(posedge clk);
-    #1;
+    count_valid    = 1'b0;
+    count_present  = 2'b00;
+    pass_one_end   = 1'b1;
+    pass_end_cycle = cycle;
+    @(negedge clk);
+    pass_one_end = 1'b0;
   endtask
 
-  // One batch: count, plan, compare. Returns the plan cycles.
-  task automatic run_batch(input string name, ref beat_t beats[$], output int plan_cycles,
-                           output bit fast);
-    int count_cycles;
-    int first;
-    int list_loads;
+  // As the batch sequencer: two cycles after pass_one_end, then the
+  // counter's idle flag
+  task automatic drive_plan();
+    int guard;
+    repeat (2) @(negedge clk);
+    guard = 0;
+    while (!counter_idle && guard < 1000) begin
+      @(negedge clk);
+      guard++;
+    end
+    if (!counter_idle) begin
+      fail("counter not idle 1,000 cycles after pass one");
+    end
+    plan_start       = 1'b1;
+    plan_start_cycle = cycle;
+    plan_done_cycle  = -1;
+    @(negedge clk);
+    plan_start = 1'b0;
+    guard      = 0;
+    while (plan_done_cycle < 0 && guard < 20000) begin
+      @(negedge clk);
+      guard++;
+    end
+    if (plan_done_cycle < 0) begin
+      fail("plan_done never came");
+    end
+    guard = 0;
+    while (unplaced_valid && guard < 2000) begin
+      @(negedge clk);
+      guard++;
+    end
+    repeat (4) @(negedge clk);
+  endtask
 
-    reference_count(beats);
-    reference_plan();
-    if (dump != 0) begin
-      $fdisplay(dump, "batch %s", name);
-      foreach (carry_table_model[c]) begin
-        $fdisplay(dump, "carry %0d %0d %0d", carry_table_model[c].group, carry_table_model[c].lane,
-                  carry_table_model[c].rows);
+  // ------------------------------------------------------------
+  // Monitors of the plan
+  // ------------------------------------------------------------
+  load_t seen_loads [LANES][$];
+  int    seen_unplaced [$];
+  int    carry_written [$];
+  int    carry_committed;
+  int    lane_words_committed [LANES];
+  int    clears;
+  int    lost_seen;
+  int    first_read_cycle;
+  int    first_read_end;
+
+  function automatic load_t load_of(int lane);
+    load_t load;
+    load.group       = int'(plan_group[16*lane +: 16]);
+    load.count0      = int'(plan_count0[11*lane +: 11]);
+    load.count1      = int'(plan_count1[11*lane +: 11]);
+    load.carried     = plan_carried[lane];
+    load.carry_count = int'(plan_carry_count[11*lane +: 11]);
+    load.continues   = plan_continue[lane];
+    load.status      = plan_status[2*lane +: 2];
+    return load;
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      unplaced_ready <= 1'b1;
+    end else begin
+      if (counter_lost) begin
+        lost_seen <= lost_seen + int'(counter_lost_rows);
       end
-      foreach (beats[i]) begin
-        $fdisplay(dump, "beat %0d %0d %0d %0d", beats[i].present, beats[i].group0, beats[i].group1,
-                  beats[i].carry_on);
-      end
-    end
-    count_pass(beats, count_cycles);
-
-    for (int l = 0; l < 4; l++) begin
-      got_loads[l].delete();
-    end
-    got_unplaced.delete();
-    got_unplaced_events   = 0;
-    got_carry_full_events = 0;
-    got_clears            = 0;
-    fast                  = 1'b0;
-
-    plan_start = 1'b1;
-    first      = cycle;
-    @(posedge clk);
-    #1 plan_start = 1'b0;
-    while (!plan_done) begin
-      if (read_start && read_fast) begin
-        fast = 1'b1;
-      end
-      @(posedge clk);
-      #1;
-    end
-    plan_cycles = cycle - first;
-    repeat (3) @(posedge clk);
-    while (got_unplaced.size() < expected_unplaced.size() && cycle - first < 20000) begin
-      @(posedge clk);
-    end
-    repeat (2) @(posedge clk);
-    #1;
-
-    // Loads: carried groups in exact order, then the list, in exact
-    // order unless the fast read-out was used
-    check(got_lost == expected_lost, $sformatf("%s: %0d lost rows, expected %0d", name, got_lost,
-                                               expected_lost));
-    check(got_clears == 1, $sformatf("%s: %0d plan clears", name, got_clears));
-    list_loads = 0;
-    for (int l = 0; l < 4; l++) begin
-      int n_carried;
-      n_carried = expected_carried[l].size();
-      check(got_loads[l].size() == n_carried + expected_list[l].size(),
-            $sformatf("%s: lane %0d got %0d loads, expected %0d", name, l, got_loads[l].size(),
-                      n_carried + expected_list[l].size()));
-      foreach (expected_carried[l][k]) begin
-        if (k < got_loads[l].size()) begin
-          check(same_load(got_loads[l][k], expected_carried[l][k]),
-                $sformatf("%s: lane %0d carried load %0d: got %s, expected %s", name, l, k,
-                          load_text(got_loads[l][k]), load_text(expected_carried[l][k])));
+      for (int l = 0; l < LANES; l++) begin
+        if (plan_load[l]) begin
+          seen_loads[l].push_back(load_of(l));
         end
       end
-      foreach (expected_list[l][k]) begin
-        if (fast) begin
-          int matched;
-          matched = 0;
-          for (int g = n_carried; g < got_loads[l].size(); g++) begin
-            if (same_load(got_loads[l][g], expected_list[l][k])) begin
-              matched++;
-            end
-          end
-          check(matched == 1, $sformatf("%s: lane %0d load %s seen %0d times", name, l,
-                                        load_text(expected_list[l][k]), matched));
-        end else if (n_carried + k < got_loads[l].size()) begin
-          check(same_load(got_loads[l][n_carried + k], expected_list[l][k]),
-                $sformatf("%s: lane %0d load %0d: got %s, expected %s", name, l, n_carried + k,
-                          load_text(got_loads[l][n_carried + k]), load_text(expected_list[l][k])));
+      if (unplaced_valid && unplaced_ready) begin
+        seen_unplaced.push_back(int'(unplaced_group));
+      end
+      if (carry_write) begin
+        carry_written.push_back(int'(carry_write_index) << 28 | int'(carry_write_data));
+      end
+      if (carry_commit) begin
+        carry_committed <= int'(carry_commit_count);
+        for (int l = 0; l < LANES; l++) begin
+          lane_words_committed[l] <= int'(carry_commit_lane_words[10*l +: 10]);
         end
       end
-      list_loads += expected_list[l].size();
+      if (plan_clear) begin
+        clears <= clears + 1;
+      end
+      if (plan_done) begin
+        plan_done_cycle <= cycle;
+      end
+      if (read_start && read_round == 2'd0) begin
+        first_read_cycle <= cycle;
+      end
+      if (read_end && first_read_end < first_read_cycle) begin
+        first_read_end <= cycle;
+      end
+      unplaced_ready <= $urandom_range(0, 99) < unplaced_percent;
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Checks of one plan
+  // ------------------------------------------------------------
+  function automatic string load_text(load_t load);
+    return $sformatf("%h n0 %0d n1 %0d carried %b/%0d continue %b status %0d", load.group, load.count0,
+                     load.count1, load.carried, load.carry_count, load.continues, load.status);
+  endfunction
+
+  function automatic bit same_load(load_t seen, load_t want);
+    return seen.group == want.group && seen.count0 == want.count0 && seen.count1 == want.count1
+        && seen.carried == want.carried && seen.carry_count == want.carry_count
+        && seen.continues == want.continues && seen.status == want.status;
+  endfunction
+
+  task automatic check_plan(string name, bit timed);
+    int placed [int];
+    int most_groups;
+    int most_side_rows;
+    int most_side_words;
+    int most_total;
+    int length;
+    int estimate;
+    int carried_loads;
+    int refused_carried;
+    int carry_full;
+
+    // Placement against the reference, lane by lane in plan order
+    for (int l = 0; l < LANES; l++) begin
+      if (seen_loads[l].size() != expect_loads[l].size()) begin
+        fail($sformatf("%s: lane %0d took %0d loads, expected %0d", name, l, seen_loads[l].size(),
+                       expect_loads[l].size()));
+      end
+      for (int k = 0; k < seen_loads[l].size() && k < expect_loads[l].size(); k++) begin
+        load_t want;
+        want = expect_loads[l][k];
+        if (inject_miss && l == 0 && k == 0) begin
+          want.count0++;
+        end
+        if (!same_load(seen_loads[l][k], want)) begin
+          fail($sformatf("%s: lane %0d load %0d is %s, expected %s", name, l, k, load_text(seen_loads[l][k]),
+                         load_text(want)));
+        end
+        checked++;
+      end
     end
 
-    check(got_unplaced == expected_unplaced, $sformatf("%s: %0d UNPLACED records, expected %0d",
-                                                       name, got_unplaced.size(), expected_unplaced.size()));
-    check(int'(group_count) == expected_groups, $sformatf("%s: group count %0d, expected %0d", name,
-                                                          group_count, expected_groups));
-    check(got_unplaced_events == expected_unplaced_events,
-          $sformatf("%s: %0d unplaced events, expected %0d", name, got_unplaced_events,
-                    expected_unplaced_events));
-    check(got_carry_full_events == expected_carry_full_events,
-          $sformatf("%s: %0d carry-full events, expected %0d", name, got_carry_full_events,
-                    expected_carry_full_events));
+    // Each group once, in a lane or as an UNPLACED record
+    for (int l = 0; l < LANES; l++) begin
+      for (int k = 0; k < seen_loads[l].size(); k++) begin
+        if (placed.exists(seen_loads[l][k].group)) begin
+          fail($sformatf("%s: group %h planned twice", name, seen_loads[l][k].group));
+        end
+        placed[seen_loads[l][k].group] = l;
+      end
+    end
+    foreach (seen_unplaced[u]) begin
+      if (placed.exists(seen_unplaced[u])) begin
+        fail($sformatf("%s: group %h planned and UNPLACED", name, seen_unplaced[u]));
+      end
+      placed[seen_unplaced[u]] = LANES;
+      if (!expect_unplaced.exists(seen_unplaced[u])) begin
+        fail($sformatf("%s: group %h UNPLACED, expected placed", name, seen_unplaced[u]));
+      end
+    end
+    foreach (expect_unplaced[group]) begin
+      if (!placed.exists(group)) begin
+        fail($sformatf("%s: group %h expected UNPLACED, no record", name, group));
+      end else if (placed[group] != LANES) begin
+        fail($sformatf("%s: group %h expected UNPLACED, placed in lane %0d", name, group, placed[group]));
+      end
+    end
+    foreach (list[i]) begin
+      if (!placed.exists(list[i].group)) begin
+        fail($sformatf("%s: group %h of list index %0d never planned", name, list[i].group, i));
+      end
+    end
 
-    // Carry table contents and lane carry words
-    check(int'(carry_count) == expected_carry.size(), $sformatf("%s: carry count %0d, expected %0d",
-                                                                name, carry_count, expected_carry.size()));
-    for (int l = 0; l < 4; l++) begin
-      int words;
-      words = 0;
-      foreach (expected_carry[c]) begin
-        if (expected_carry[c].lane == l) begin
-          words += words_of(expected_carry[c].rows);
+    // Capacity rule on what the lanes were given
+    carried_loads   = 0;
+    refused_carried = 0;
+    carry_full      = 0;
+    most_groups     = 0;
+    most_side_rows  = 0;
+    most_side_words = 0;
+    most_total      = 0;
+    for (int l = 0; l < LANES; l++) begin
+      int side_rows [2];
+      int side_words [2];
+      int total;
+      int merge;
+      side_rows[0]  = 0;
+      side_rows[1]  = 0;
+      side_words[0] = carry_words[l];
+      side_words[1] = 0;
+      merge         = 0;
+      for (int k = 0; k < seen_loads[l].size(); k++) begin
+        load_t load;
+        load = seen_loads[l][k];
+        side_rows[0]  += load.count0;
+        side_rows[1]  += load.count1;
+        side_words[0] += words_of(load.count0);
+        side_words[1] += words_of(load.count1);
+        if (merge_of(load.count0, load.count1) > merge) begin
+          merge = merge_of(load.count0, load.count1);
         end
       end
-      check(int'(carry_lane_words[10*l +: 10]) == words, $sformatf("%s: lane %0d carry words %0d, expected %0d",
-                                                                  name, l, carry_lane_words[10*l +: 10], words));
+      total = side_words[0] + side_words[1] + merge;
+      if (seen_loads[l].size() > LANE_GROUPS) begin
+        fail($sformatf("%s: lane %0d holds %0d groups", name, l, seen_loads[l].size()));
+      end
+      for (int s = 0; s < 2; s++) begin
+        if (side_rows[s] > 2 * SIDE_WORDS || side_words[s] > SIDE_WORDS) begin
+          fail($sformatf("%s: lane %0d side %0d holds %0d rows in %0d words", name, l, s, side_rows[s],
+                         side_words[s]));
+        end
+        most_side_rows  = side_rows[s] > most_side_rows ? side_rows[s] : most_side_rows;
+        most_side_words = side_words[s] > most_side_words ? side_words[s] : most_side_words;
+      end
+      if (total > LANE_WORDS) begin
+        fail($sformatf("%s: lane %0d needs %0d words with merge space", name, l, total));
+      end
+      most_groups = seen_loads[l].size() > most_groups ? seen_loads[l].size() : most_groups;
+      most_total  = total > most_total ? total : most_total;
     end
-    foreach (expected_carry[c]) begin
-      logic [27:0] stored;
-      stored = u_carry.u_table.u_macro.memory[c];
-      check(stored == {10'(expected_carry[c].rows - 1), 2'(expected_carry[c].lane), 16'(expected_carry[c].group)},
-            $sformatf("%s: carry entry %0d is %h, expected group %h lane %0d rows %0d", name, c, stored,
-                      expected_carry[c].group, expected_carry[c].lane, expected_carry[c].rows));
+
+    // Carry table rebuild
+    if (lost_seen != lost_rows) begin
+      fail($sformatf("%s: %0d rows lost in pass one, expected %0d", name, lost_seen, lost_rows));
     end
-    if (dump != 0) begin
-      $fdisplay(dump, "fast %0d", fast);
-      for (int l = 0; l < 4; l++) begin
-        foreach (got_loads[l][k]) begin
-          $fdisplay(dump, "load %0d %0d %0d %0d %0d %0d %0d %0d", l, got_loads[l][k].group,
-                    got_loads[l][k].count0, got_loads[l][k].count1, got_loads[l][k].carried,
-                    got_loads[l][k].carry_count, got_loads[l][k].carry_on, got_loads[l][k].status);
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_words_committed[l] != carry_area[l]) begin
+        fail($sformatf("%s: carry area of lane %0d is %0d words, expected %0d", name, l,
+                       lane_words_committed[l], carry_area[l]));
+      end
+    end
+    if (carry_committed != carry_next.size()) begin
+      fail($sformatf("%s: carry table of %0d entries, expected %0d", name, carry_committed, carry_next.size()));
+    end
+    foreach (carry_next[c]) begin
+      bit found;
+      found = 1'b0;
+      foreach (carry_written[w]) begin
+        int index;
+        int data;
+        index = carry_written[w] >> 28;
+        data  = carry_written[w] & 32'h0FFF_FFFF;
+        if (index < carry_next.size()
+            && data == ((carry_next[c].rows - 1) << 18 | carry_next[c].lane << 16 | carry_next[c].group)) begin
+          found = 1'b1;
         end
       end
-      foreach (got_unplaced[u]) begin
-        $fdisplay(dump, "unplaced %0d", got_unplaced[u]);
+      if (!found) begin
+        fail($sformatf("%s: no carry entry for group %h lane %0d rows %0d", name, carry_next[c].group,
+                       carry_next[c].lane, carry_next[c].rows));
       end
-      for (int c = 0; c < int'(carry_count); c++) begin
-        logic [27:0] stored;
-        stored = u_carry.u_table.u_macro.memory[c];
-        $fdisplay(dump, "stored %0d %0d %0d", stored[15:0], stored[17:16], int'(stored[27:18]) + 1);
-      end
-      $fdisplay(dump, "groups %0d", group_count);
-      $fdisplay(dump, "lost %0d", got_lost);
     end
-    carry_table_model = expected_carry;
+    if (group_count != 10'(expect_group_count)) begin
+      fail($sformatf("%s: group_count %0d, expected %0d", name, group_count, expect_group_count));
+    end
+    if (clears != 1) begin
+      fail($sformatf("%s: %0d plan_clear pulses", name, clears));
+    end
 
-    $display("%-36s %4d beats %4d groups %3d unplaced %2d carried %2d carry  pass one %4d  %-4s plan %4d cycles",
-             name, beats.size(), counted.size(), expected_unplaced.size(),
-             expected_carried[0].size() + expected_carried[1].size() + expected_carried[2].size()
-             + expected_carried[3].size(), expected_carry.size(), count_cycles, fast ? "fast" : "list",
-             plan_cycles);
+    // Plan-phase length, from the cycle after the last beat
+    for (int l = 0; l < LANES; l++) begin
+      for (int k = 0; k < seen_loads[l].size(); k++) begin
+        carried_loads += int'(seen_loads[l][k].carried);
+        refused_carried += int'(seen_loads[l][k].status == STATUS_UNPLACED);
+        carry_full += int'(seen_loads[l][k].status == STATUS_CARRY_FULL);
+      end
+    end
+    length   = plan_done_cycle - pass_end_cycle;
+    estimate = merge_visits + bucket_cycles + overflow_cycles + PLAN_LATENCY;
+    $display("FIGURE %s groups %0d unplaced %0d rounds %0d refusals %0d most_groups %0d most_side_rows %0d most_side_words %0d most_lane_words %0d",
+             name, placed.size(), seen_unplaced.size(), rounds_used, refusals, most_groups, most_side_rows,
+             most_side_words, most_total);
+    $display("FIGURE %s carried %0d carried_unplaced %0d carry_full %0d carry_entries %0d", name, carried_loads,
+             refused_carried, carry_full, carry_next.size());
+    $display("FIGURE %s plan_cycles %0d from_plan_start %0d first_readout %0d estimate %0d (merge %0d buckets %0d overflow %0d latency %0d) bound %0d",
+             name, length, plan_done_cycle - plan_start_cycle, first_read_end - first_read_cycle, estimate,
+             merge_visits, bucket_cycles, overflow_cycles, PLAN_LATENCY, PLAN_BOUND);
+    if (timed && length > PLAN_BOUND) begin
+      fail($sformatf("%s: plan phase of %0d cycles, bound %0d", name, length, PLAN_BOUND));
+    end
+    if (timed && (rounds_used > 1 || carry_table.size() != 0)) begin
+      fail($sformatf("%s: %0d rounds and %0d carried groups, where the bound takes one and none", name,
+                     rounds_used, carry_table.size()));
+    end
+  endtask
+
+  task automatic run_plan(string name, bit timed);
+    for (int l = 0; l < LANES; l++) begin
+      seen_loads[l].delete();
+    end
+    seen_unplaced.delete();
+    carry_written.delete();
+    clears           = 0;
+    first_read_cycle = 0;
+    first_read_end   = -1;
+    drive_pass();
+    model_merge();
+    model_list();
+    model_plan();
+    drive_plan();
+    check_plan(name, timed);
+    carry_table = carry_next;
+    beats.delete();
   endtask
 
   // ------------------------------------------------------------
   // Batches
   // ------------------------------------------------------------
-  typedef struct {
-    int group;
-    int count0;
-    int count1;
-    bit carry_on;
-  } shape_t;
+  bit no_marks [int];
 
-  // Rows of each slot in random order, paired into beats
-  function automatic void shapes_to_beats(ref shape_t shapes[$], ref beat_t beats[$]);
-    int slot_rows[2][$];
-    bit slot_flags[2][$];
-    beats.delete();
-    foreach (shapes[s]) begin
-      for (int r = 0; r < shapes[s].count0; r++) begin
-        slot_rows[0].push_back(shapes[s].group);
-        slot_flags[0].push_back(shapes[s].carry_on && r == 0);
-      end
-      for (int r = 0; r < shapes[s].count1; r++) begin
-        slot_rows[1].push_back(shapes[s].group);
-        slot_flags[1].push_back(shapes[s].carry_on && r == 0 && shapes[s].count0 == 0);
-      end
+  task automatic batch_random(string name, bit timed);
+    int groups [$];
+    int rows0 [$];
+    int rows1 [$];
+    model_clear();
+    random_groups(256, groups);
+    foreach (groups[g]) begin
+      split_rows(16, rows0, rows1);
     end
-    for (int side = 0; side < 2; side++) begin
-      for (int i = slot_rows[side].size() - 1; i > 0; i--) begin
-        int j;
-        int row;
-        bit flag;
-        j                    = $urandom_range(i, 0);
-        row                  = slot_rows[side][i];
-        slot_rows[side][i]   = slot_rows[side][j];
-        slot_rows[side][j]   = row;
-        flag                 = slot_flags[side][i];
-        slot_flags[side][i]  = slot_flags[side][j];
-        slot_flags[side][j]  = flag;
+    add_rest(groups, rows0, rows1, no_marks);
+    run_plan(name, timed);
+  endtask
+
+  // Composites H x L with H and L below 16: four groups a bucket
+  task automatic batch_dense();
+    int groups [$];
+    int rows0 [$];
+    int rows1 [$];
+    model_clear();
+    for (int h = 0; h < 16; h++) begin
+      for (int l = 0; l < 16; l++) begin
+        groups.push_back(h << 8 | l);
+        split_rows(16, rows0, rows1);
       end
     end
-    for (int i = 0; i < slot_rows[0].size() || i < slot_rows[1].size(); i++) begin
-      beat_t beat;
-      beat.present  = {i < slot_rows[1].size(), i < slot_rows[0].size()};
-      beat.group0   = beat.present[0] ? slot_rows[0][i] : 0;
-      beat.group1   = beat.present[1] ? slot_rows[1][i] : 0;
-      beat.carry_on = {beat.present[1] && slot_flags[1][i], beat.present[0] && slot_flags[0][i]};
-      beats.push_back(beat);
-    end
-  endfunction
+    add_rest(groups, rows0, rows1, no_marks);
+    run_plan("dense", 1'b1);
+  endtask
 
-  function automatic void random_ids(input int count, ref int ids[$]);
-    int taken[int];
-    ids.delete();
-    while (ids.size() < count) begin
-      int id;
-      id = int'($urandom_range(65535, 0));
-      if (!taken.exists(id)) begin
-        taken[id] = 1;
-        ids.push_back(id);
+  // Eight buckets of 12 groups, 26 of 5 and 30 of 1. The first six of
+  // each 12-group bucket take its ways in both slots, and the other six
+  // take all 48 entries.
+  task automatic batch_heavy();
+    int groups [$];
+    int first [$];
+    int rows0 [$];
+    int rows1 [$];
+    int buckets [$];
+    model_clear();
+    for (int b = 0; b < BUCKETS; b++) begin
+      buckets.push_back(b);
+    end
+    shuffle(buckets);
+    for (int k = 0; k < 64; k++) begin
+      int size;
+      int bucket [$];
+      size = k < 8 ? 12 : (k < 34 ? 5 : 1);
+      bucket_groups(buckets[k], size, bucket);
+      foreach (bucket[g]) begin
+        if (k < 8 && g < 6) begin
+          first.push_back(bucket[g]);
+        end
+        groups.push_back(bucket[g]);
       end
     end
-  endfunction
+    add_prefix(first, no_marks);
+    foreach (groups[g]) begin
+      int rows;
+      bit early;
+      early = 1'b0;
+      foreach (first[f]) begin
+        early = early || first[f] == groups[g];
+      end
+      rows = early ? 14 : 16;
+      split_rows(rows, rows0, rows1);
+    end
+    add_rest(groups, rows0, rows1, no_marks);
+    run_plan("heavy", 1'b1);
+  endtask
 
-  // Rows split between the slots at random
-  function automatic shape_t shape_of(int group, int rows, bit carry_on);
-    shape_t shape;
-    shape.group    = group;
-    shape.count0   = $urandom_range(rows, 0);
-    shape.count1   = rows - shape.count0;
-    shape.carry_on = carry_on;
-    return shape;
-  endfunction
-
-  // A limit on the plan cycles also asks for the fast read-out
-  task automatic batch_of(input string name, ref shape_t shapes[$], input int max_plan);
-    beat_t beats[$];
-    int    plan_cycles;
-    bit    fast;
-    shapes_to_beats(shapes, beats);
-    run_batch(name, beats, plan_cycles, fast);
-    if (max_plan > 0) begin
-      check(fast, $sformatf("%s: the list was not read four a cycle", name));
-      check(plan_cycles <= max_plan, $sformatf("%s: plan took %0d cycles, more than %0d", name,
-                                               plan_cycles, max_plan));
+  // 24 buckets of 7 groups, 12 of 5 and 28 of 1. In each 7-group bucket
+  // slot 0 takes ways for B and A0 to A4 and slot 1 for A5 and A0 to A4,
+  // then A5 and B share a beat and each takes an entry with one count
+  // zero, so all 48 entries are merged.
+  task automatic batch_crossed();
+    int groups [$];
+    int rows0 [$];
+    int rows1 [$];
+    int buckets [$];
+    int spent [int];
+    model_clear();
+    for (int b = 0; b < BUCKETS; b++) begin
+      buckets.push_back(b);
+    end
+    shuffle(buckets);
+    for (int k = 0; k < 64; k++) begin
+      int size;
+      int bucket [$];
+      size = k < 24 ? 7 : (k < 36 ? 5 : 1);
+      bucket_groups(buckets[k], size, bucket);
+      if (k < 24) begin
+        add_beat(2'b11, 16'(bucket[6]), 16'(bucket[5]), 2'b00);
+        for (int a = 0; a < 5; a++) begin
+          add_beat(2'b11, 16'(bucket[a]), 16'(bucket[a]), 2'b00);
+        end
+        add_beat(2'b11, 16'(bucket[5]), 16'(bucket[6]), 2'b00);
+        foreach (bucket[g]) begin
+          spent[bucket[g]] = 2;
+        end
+      end
+      foreach (bucket[g]) begin
+        groups.push_back(bucket[g]);
+      end
+    end
+    foreach (groups[g]) begin
+      int left;
+      int first;
+      left  = spent.exists(groups[g]) ? 14 : 16;
+      first = left / 2;
+      rows0.push_back(first);
+      rows1.push_back(left - first);
+    end
+    add_rest(groups, rows0, rows1, no_marks);
+    run_plan("crossed", 1'b1);
+    if (merge_visits != ENTRIES) begin
+      fail($sformatf("crossed: %0d merge visits, the case needs %0d", merge_visits, ENTRIES));
     end
   endtask
 
+  // 256 groups in a fixed list order. List indices 0 and 4, both offered
+  // to lane 0 first, hold 900 rows each, so lane 0 refuses the second and
+  // its later small groups, and the other lanes, full at 64 groups,
+  // refuse them too.
+  task automatic batch_crowded();
+    int groups [$];
+    int rows0 [$];
+    int rows1 [$];
+    model_clear();
+    for (int h = 0; h < 16; h++) begin
+      for (int l = 0; l < 16; l++) begin
+        groups.push_back(h << 8 | l);
+      end
+    end
+    shuffle(groups);
+    add_prefix(groups, no_marks);
+    model_list();
+    foreach (groups[g]) begin
+      int rows;
+      rows = list_index[groups[g]] == 0 || list_index[groups[g]] == 4 ? 898 : 6;
+      rows0.push_back(rows / 2);
+      rows1.push_back(rows - rows / 2);
+    end
+    add_rest(groups, rows0, rows1, no_marks);
+    run_plan("crowded", 1'b0);
+    if (expect_unplaced.size() == 0 || rounds_used != 4) begin
+      fail("crowded: the case left no group UNPLACED");
+    end
+  endtask
+
+  // Few groups of skewed sizes and sides, so side limits and merge space
+  // refuse groups in the first round that later rounds place
+  task automatic batch_sizes(string name);
+    int groups [$];
+    int rows0 [$];
+    int rows1 [$];
+    int left0;
+    int left1;
+    model_clear();
+    random_groups(24, groups);
+    left0 = 2040;
+    left1 = 2040;
+    foreach (groups[g]) begin
+      int rows;
+      int share;
+      int first;
+      case ($urandom_range(0, 3))
+        0:       rows = $urandom_range(1, 16);
+        1:       rows = $urandom_range(17, 64);
+        default: rows = $urandom_range(200, 720);
+      endcase
+      share = $urandom_range(0, 4);
+      first = share == 0 ? rows : (share == 1 ? 0 : $urandom_range(0, rows));
+      first = first > left0 ? left0 : first;
+      rows  = rows - first > left1 ? first + left1 : rows;
+      left0 -= first;
+      left1 -= rows - first;
+      rows0.push_back(first);
+      rows1.push_back(rows - first);
+    end
+    add_rest(groups, rows0, rows1, no_marks);
+    run_plan(name, 1'b0);
+    if (refusals == 0) begin
+      $display("NOTE %s: no group was refused", name);
+    end
+  endtask
+
+  // 256 groups of 16 rows, every row continuing, in a batch with no
+  // carried group
+  task automatic batch_all_continuing();
+    int groups [$];
+    int rows0 [$];
+    int rows1 [$];
+    bit marks [int];
+    model_clear();
+    random_groups(256, groups);
+    foreach (groups[g]) begin
+      marks[groups[g]] = 1'b1;
+      split_rows(16, rows0, rows1);
+    end
+    add_rest(groups, rows0, rows1, marks);
+    run_plan("all_continuing", 1'b1);
+  endtask
+
+  // A batch with continuing groups, four large ones offered to lane 0
+  // first so that its carry area overflows, then a batch that carries
+  // them, one with too many new rows for its lane
+  task automatic batch_continuing();
+    int groups [$];
+    int rows0 [$];
+    int rows1 [$];
+    bit marks [int];
+    int again [$];
+    int big_groups [$];
+    model_clear();
+    random_groups(120, groups);
+    for (int g = 0; g < 20; g++) begin
+      marks[groups[g]] = 1'b1;
+    end
+    shuffle(groups);
+    add_prefix(groups, marks);
+    model_list();
+    foreach (groups[g]) begin
+      int rows;
+      rows = list_index[groups[g]] % 4 == 0 && list_index[groups[g]] < 16 ? 298 : 10;
+      if (rows == 298) begin
+        marks[groups[g]] = 1'b1;
+        big_groups.push_back(groups[g]);
+      end
+      rows0.push_back(rows / 2);
+      rows1.push_back(rows - rows / 2);
+    end
+    beats.delete();
+    model_clear();
+    add_prefix(groups, marks);
+    add_rest(groups, rows0, rows1, marks);
+    run_plan("continuing", 1'b0);
+    if (carry_next.size() == 0) begin
+      fail("continuing: no group was carried");
+    end
+
+    // Next batch: the carried groups, one of them without rows and one
+    // large, some continuing again, and new groups
+    model_clear();
+    groups.delete();
+    rows0.delete();
+    rows1.delete();
+    foreach (carry_table[c]) begin
+      if (c != 1) begin
+        again.push_back(carry_table[c].group);
+      end
+    end
+    foreach (again[g]) begin
+      bit big;
+      big = 1'b0;
+      foreach (big_groups[k]) begin
+        big = big || big_groups[k] == again[g];
+      end
+      groups.push_back(again[g]);
+      rows0.push_back(big ? 240 : 5);
+      rows1.push_back(big ? 10 : 5);
+    end
+    marks.delete();
+    for (int g = 0; g < again.size(); g += 3) begin
+      marks[again[g]] = 1'b1;
+    end
+    begin
+      int fresh [$];
+      random_groups(100, fresh);
+      foreach (fresh[g]) begin
+        bit clash;
+        clash = 1'b0;
+        foreach (carry_table[c]) begin
+          clash = clash || carry_table[c].group == fresh[g];
+        end
+        if (!clash) begin
+          groups.push_back(fresh[g]);
+          split_rows(12, rows0, rows1);
+        end
+      end
+    end
+    add_rest(groups, rows0, rows1, marks);
+    run_plan("carried", 1'b0);
+  endtask
+
+  // ------------------------------------------------------------
+  // Sequence
+  // ------------------------------------------------------------
   initial begin
-    shape_t shapes[$];
-    int     ids[$];
-    int     seeds;
-    int     seed;
+    errors           = 0;
+    checked          = 0;
+    clears           = 0;
+    carry_committed  = 0;
+    unplaced_percent = 100;
+    inject_miss      = $test$plusargs("inject_miss");
+    idle_inputs();
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (2) @(negedge clk);
 
-    errors = 0;
-    cycle  = 0;
-    seeds  = 3;
-    void'($value$plusargs("seeds=%d", seeds));
-    seed = 1;
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
-    dump = 0;
-    if ($test$plusargs("dump")) begin
-      string dump_name;
-      void'($value$plusargs("dump=%s", dump_name));
-      dump = $fopen(dump_name, "w");
-    end
+    batch_random("random_a", 1'b1);
+    batch_random("random_b", 1'b1);
+    batch_dense();
+    batch_heavy();
+    batch_crossed();
+    unplaced_percent = 40;
+    batch_crowded();
+    batch_sizes("sizes_a");
+    batch_sizes("sizes_b");
+    batch_sizes("sizes_c");
+    unplaced_percent = 100;
+    batch_continuing();
+    batch_random("random_after_carry", 1'b0);
+    batch_all_continuing();
 
-    reset_dut();
-
-    // 256 groups of 16: fast read-out within 96 cycles
-    for (int s = 0; s < seeds; s++) begin
-      random_ids(256, ids);
-      shapes.delete();
-      foreach (ids[i]) begin
-        shapes.push_back(shape_of(ids[i], 16, 1'b0));
-      end
-      batch_of($sformatf("256 random groups of 16, run %0d", s), shapes, 96);
-    end
-    shapes.delete();
-    for (int g = 0; g < 256; g++) begin
-      shapes.push_back(shape_of(g, 16, 1'b0));
-    end
-    batch_of("groups 0-255 of 16", shapes, 96);
-
-    // One group of 1024 rows, 512 a slot, and one past it
-    shapes = '{'{'h1234, 512, 512, 1'b0}};
-    batch_of("one group of 1024", shapes, 0);
-    shapes = '{'{'h1234, 513, 512, 1'b0}};
-    batch_of("one group of 1025", shapes, 0);
-
-    // 255 groups of 12 plus one of 1024
-    random_ids(256, ids);
-    shapes.delete();
-    for (int i = 0; i < 255; i++) begin
-      shapes.push_back(shape_of(ids[i], 12, 1'b0));
-    end
-    shapes.push_back('{ids[255], 512, 512, 1'b0});
-    batch_of("255 groups of 12 and one of 1024", shapes, 0);
-
-    random_ids(256, ids);
-    shapes.delete();
-    for (int i = 0; i < 255; i++) begin
-      shapes.push_back(shape_of(ids[i], 12, 1'b0));
-    end
-    shapes.push_back('{ids[255], 513, 512, 1'b0});
-    batch_of("255 groups of 12 and one of 1025", shapes, 0);
-
-    // Four groups of 1023 and one of 4
-    random_ids(5, ids);
-    shapes.delete();
-    for (int i = 0; i < 4; i++) begin
-      shapes.push_back('{ids[i], 512, 511, 1'b0});
-    end
-    shapes.push_back(shape_of(ids[4], 4, 1'b0));
-    batch_of("four groups of 1023 and one of 4", shapes, 0);
-    shapes.delete();
-    for (int i = 0; i < 4; i++) begin
-      shapes.push_back('{ids[i], 512, 512, 1'b0});
-    end
-    shapes.push_back(shape_of(ids[4], 4, 1'b0));
-    batch_of("four groups of 1024 and one of 4", shapes, 0);
-
-    // Odd counts 511 and 513 in slot 0, offered to one lane: the list
-    // is in bank order, so groups 0x0000 and 0x0004 are entries 0 and 4
-    shapes = '{'{'h0000, 511, 0, 1'b0}, '{'h0001, 1, 0, 1'b0}, '{'h0002, 1, 0, 1'b0},
-               '{'h0003, 1, 0, 1'b0}, '{'h0004, 513, 0, 1'b0}};
-    batch_of("511 and 513 rows in slot 0 of lane 0", shapes, 0);
-    shapes = '{'{'h0000, 511, 0, 1'b0}, '{'h0001, 1, 0, 1'b0}, '{'h0002, 1, 0, 1'b0},
-               '{'h0003, 1, 0, 1'b0}, '{'h0004, 1, 0, 1'b0}};
-    batch_of("511 and 1 rows in slot 0 of lane 0", shapes, 0);
-
-    // More than 256 groups: four rounds and UNPLACED records, with a
-    // slow result port
-    random_ready = 1'b1;
-    random_ids(400, ids);
-    shapes.delete();
-    foreach (ids[i]) begin
-      shapes.push_back(shape_of(ids[i], $urandom_range(12, 1), 1'b0));
-    end
-    batch_of("400 groups of 1 to 12", shapes, 0);
-    random_ids(60, ids);
-    shapes.delete();
-    foreach (ids[i]) begin
-      shapes.push_back(shape_of(ids[i], $urandom_range(200, 1), 1'b0));
-    end
-    batch_of("60 groups of 1 to 200", shapes, 0);
-    random_ready = 1'b0;
-
-    // Continuing groups over three batches: carried first, ended, new
-    // rows, no rows, continuing again, CARRY_FULL on 64 entries
-    random_ids(120, ids);
-    shapes.delete();
-    for (int i = 0; i < 100; i++) begin
-      shapes.push_back(shape_of(ids[i], $urandom_range(20, 1), i % 2 == 0));
-    end
-    batch_of("100 groups, 50 continuing", shapes, 0);
-    shapes.delete();
-    for (int i = 0; i < 120; i++) begin
-      if (i % 6 != 4) begin
-        shapes.push_back(shape_of(ids[i], $urandom_range(30, 1), i % 3 == 0));
-      end
-    end
-    batch_of("carried groups come back", shapes, 0);
-    shapes.delete();
-    for (int i = 0; i < 90; i++) begin
-      shapes.push_back(shape_of(ids[i], $urandom_range(8, 1), 1'b1));
-    end
-    batch_of("90 continuing, table full at 64", shapes, 0);
-    shapes.delete();
-    for (int i = 0; i < 90; i++) begin
-      shapes.push_back(shape_of(ids[i], 2, 1'b0));
-    end
-    batch_of("all end", shapes, 0);
-
-    // Carried total past 1024 rows, and a lane's carry area past 512
-    random_ids(6, ids);
-    shapes = '{'{ids[0], 300, 300, 1'b1}, '{ids[1], 200, 200, 1'b1}};
-    batch_of("two large continuing groups", shapes, 0);
-    shapes = '{'{ids[0], 250, 250, 1'b1}, '{ids[1], 100, 100, 1'b1}, '{ids[2], 10, 10, 1'b1}};
-    batch_of("carried total past 1024 rows", shapes, 0);
-    shapes.delete();
-    for (int i = 0; i < 4; i++) begin
-      shapes.push_back('{ids[2] + 4 * i + 1, 150, 150, 1'b1});
-    end
-    batch_of("carry areas filling", shapes, 0);
-    shapes.delete();
-    batch_of("empty batch", shapes, 0);
-
-    // A random start state of the table after clear
-    table_clear = 1'b1;
-    @(posedge clk);
-    #1 table_clear = 1'b0;
-    carry_table_model.delete();
-    random_ids(40, ids);
-    shapes.delete();
-    foreach (ids[i]) begin
-      shapes.push_back(shape_of(ids[i], $urandom_range(40, 1), i % 4 == 0));
-    end
-    batch_of("after a table clear", shapes, 0);
-
-    if (dump != 0) begin
-      $fclose(dump);
-    end
     if (errors == 0) begin
-      $display("PASS lane_planner_tb");
+      $display("PASS lane_planner_tb, %0d checks", checked);
     end else begin
-      $display("FAIL lane_planner_tb: %0d errors", errors);
+      $fatal(1, "FAIL lane_planner_tb: %0d errors in %0d checks", errors, checked);
     end
     $finish;
   end
