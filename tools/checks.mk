@@ -7,7 +7,14 @@ CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CHAIN_DIR   ?= $(CHECKS_ROOT)/build/handoff
 
 .PHONY: xcheck scan-shift scan-shift-lane scan-shift-aggregator chains chains-lane chains-aggregator flat-timing \
-        mbist-netlist
+        mbist-netlist unit
+
+# --------------------------------------------------------------
+# Unit testbenches
+# --------------------------------------------------------------
+# Each tb/unit/NAME.f with its top NAME, at UNIT_SEED (1)
+unit:
+	bash $(CHECKS_ROOT)/tools/unit.sh
 
 # --------------------------------------------------------------
 # Unknown control outputs after reset
