@@ -228,19 +228,36 @@ module memory_wrappers_tb;
     next_cycle();
     bank_ren   = 1'b1;
     bank_raddr = 6'd5;
+    next_cycle();
     bank_wen   = 1'b1;
     bank_wdata = word[2];
     bank_wmask = '1;
     next_cycle();
     bank_wen = 1'b0;
+    check64("bank masked write", bank_rdata,
+            (word[0] & 64'hFFFF_0000_FFFF_0000) | (word[1] & 64'h0000_FFFF_0000_FFFF));
     next_cycle();
     bank_ren = 1'b0;
-    check64("bank masked write, old word on a read with a write", bank_rdata,
-            (word[0] & 64'hFFFF_0000_FFFF_0000) | (word[1] & 64'h0000_FFFF_0000_FFFF));
+    check64("bank read with a write", bank_rdata, {64{1'bx}});
     next_cycle();
     check64("bank read after the write", bank_rdata, word[2]);
     idle();
     check64("bank rdata held", bank_rdata, word[2]);
+
+    // A read with a masked write keeps the unwritten bits
+    bank_ren   = 1'b1;
+    bank_wen   = 1'b1;
+    bank_wdata = word[3];
+    bank_wmask = 64'hFFFF_0000_0000_FFFF;
+    next_cycle();
+    bank_wen = 1'b0;
+    next_cycle();
+    bank_ren = 1'b0;
+    check64("bank read with a masked write", bank_rdata,
+            (word[2] & 64'h0000_FFFF_FFFF_0000) | ({64{1'bx}} & 64'hFFFF_0000_0000_FFFF));
+    next_cycle();
+    check64("bank read after the masked write", bank_rdata,
+            (word[2] & 64'h0000_FFFF_FFFF_0000) | (word[3] & 64'hFFFF_0000_0000_FFFF));
 
     // Register file BIST write goes in whole, whatever the mask
     bank_bist_mode = 1'b1;
