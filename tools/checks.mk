@@ -12,7 +12,8 @@ CHAIN_DIR   ?= $(CHECKS_ROOT)/build/handoff
 # --------------------------------------------------------------
 # Unit testbenches
 # --------------------------------------------------------------
-# Each tb/unit/NAME.f with its top NAME, at UNIT_SEED (1)
+# Each tb/unit/NAME.f with its top NAME, at UNIT_SEED (1), with
+# rank_select_tb's vectors written into build/unit first
 unit:
 	bash $(CHECKS_ROOT)/tools/unit.sh
 

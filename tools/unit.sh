@@ -9,7 +9,8 @@
 # Runs each tb/unit/NAME.f with its top module NAME, or only the names
 # given. A bench passes when poppy exits 0 and the log holds a PASS
 # line. Logs go to build/unit. UNIT_SEED sets the seed (1) and
-# SIM_THREADS poppy's thread count (1).
+# SIM_THREADS poppy's thread count (1). rank_select_tb gets vectors
+# written into build/unit/rank_select_tb at the same seed.
 
 set -uo pipefail
 
@@ -32,6 +33,26 @@ fi
 mkdir -p "$RUN_DIR"
 
 # --------------------------------------------------------------
+# Vector files
+# --------------------------------------------------------------
+# Sets plusargs for a bench that reads vectors, written fresh for each
+# run. A generator that fails fails the bench.
+prepare() {
+  local name=$1
+  local log=$2
+  local folder=$RUN_DIR/$name
+  plusargs=()
+
+  case "$name" in
+    rank_select_tb)
+      rm -rf "$folder"
+      python3 tests/cases/fp32_lerp_vectors.py --out "$folder" --seed "$SEED" >> "$log" 2>&1 || return 1
+      plusargs=(+stimulus="$folder/rank_select_stimulus.hex" +expected="$folder/rank_select_expected.hex")
+      ;;
+  esac
+}
+
+# --------------------------------------------------------------
 # Runs
 # --------------------------------------------------------------
 passed=0
@@ -48,10 +69,19 @@ for name in "$@"; do
     continue
   fi
 
+  : > "$log"
+  if ! prepare "$name" "$log"; then
+    echo "unit: FAIL $name (vectors not written, log $log)"
+    tail -5 "$log" | sed 's/^/  /'
+    failed=$((failed + 1))
+    failures+=("$name")
+    continue
+  fi
+
   start=$(date +%s)
   status=0
   poppy sim -f "$list" --top "$name" --seed "$SEED" --threads "$THREADS" --build-threads "$THREADS" \
-    > "$log" 2>&1 || status=$?
+    "${plusargs[@]}" >> "$log" 2>&1 || status=$?
   seconds=$(( $(date +%s) - start ))
 
   if [ "$status" -eq 0 ] && grep -q -w PASS "$log"; then
