@@ -69,6 +69,7 @@ export MACRO_PLACE_HALO    = 2 2
 # the same M2 and M4 tracks. Channels keep the 2 um side halo.
 export MACRO_ROWS_HALO_Y   = 5.4
 export PDN_TCL             = $(FLOW_ROOT)/flow/aggregator/pdn.tcl
+export FASTROUTE_TCL       = $(FLOW_ROOT)/flow/aggregator/fastroute.tcl
 
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/common/scan_swap.tcl
 

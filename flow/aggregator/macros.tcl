@@ -80,9 +80,10 @@ set band_ly [expr {$core_ly + $lane_height}]
 # The row is flush with the north core edge, because the banks block M1
 # to M4 and the buses to the lanes run below them. Banks 0 and 1 stand
 # west of banks 2 and 3, under the half of the row ports that carries
-# tdata[63:0]. The pairs are kept together: with the present counter
-# every bank takes rows of both beat slots, and a gap for the ports
-# between the pairs filled with counter logic and overflowed (top_r12).
+# tdata[63:0]. Banks 0 and 1 serve beat slot 0 and banks 2 and 3 slot
+# 1, but the read-out joins all four, so the row is kept whole: with
+# each pair facing a shared channel the read-out's wires crossed the gap
+# between the pairs and the route overflowed (top_r18).
 set banks [instances_of $block fakeregfile_64x64]
 set carry [instances_of $block fakeram7_64x28]
 if {[llength $banks] != 4 || [llength $carry] != 1} {

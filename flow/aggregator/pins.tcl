@@ -39,8 +39,7 @@ proc ports_of {signals patterns} {
   return $found
 }
 
-# Beat slot 0 (tdata[63:0]) lies west of the controls and slot 1 east,
-# each above its own pair of counter banks.
+# Beat slot 0 (tdata[63:0]) lies west of the controls and slot 1 east.
 set slot0 {}
 set slot1 {}
 foreach name [ports_of $signals {s_rows_tdata*}] {
@@ -69,7 +68,10 @@ if {[llength $left]} {
 # --------------------------------------------------------------
 # North edge centre, on M5
 # --------------------------------------------------------------
-set pitch [expr {4 * 0.048}]
+# Every sixth M5 track. The ports stand over the counter banks, whose
+# memory grid takes much of M5 there, and at every fourth track their
+# wires turned along the north edge on M6 and overflowed it.
+set pitch [expr {6 * 0.048}]
 set span  [expr {([llength $north] - 1) * $pitch}]
 set x [expr {0.012 + round((($die_lx + $die_ux - $span) / 2 - 0.012) / 0.048) * 0.048}]
 foreach name $north {
