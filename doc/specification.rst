@@ -260,8 +260,8 @@ JTAG sit on the west edge.
 The plan sized a lane from 21,000 cells. The lane as built synthesizes
 to about 61,000 cells, most of them flops that hold the writer's pending
 keys and the final pass's queues, and the top's own logic to about
-42,000, half of it the hash counter with its valid bits, queues and
-overflow store. Both stay within 1.5 times the sign-off's planned sizes
+47,000, the largest part of it the pass-one counter with its two bank
+pairs, overflow store and read-out. Both stay within 1.5 times the sign-off's planned sizes
 of 42,000 and 32,000.
 
 The lane core holds the routed lane's standard cells (12,387 um2 in
@@ -309,8 +309,11 @@ because the clock tree, hold buffers and route repair come later.
   below it.
 * The four counter banks stand in one row flush with the band's north
   edge, banks 0 and 1 west of banks 2 and 3, each with its pin edge to the
-  west and a 10 um channel for its pins. The row ports lie above them,
-  tdata[63:0] west of the stream controls and tdata[127:64] east of them.
+  west and a 10 um channel for its pins. The row ports lie above them on
+  every sixth M5 track, tdata[63:0] west of the stream controls and
+  tdata[127:64] east of them. The memory grid takes much of M5 over the
+  banks, and at a closer pitch the ports' wires turned along the north
+  edge on M6 and overflowed it.
 * The four lanes sit side by side below the band, lane 0 at the west, with
   their ports on their north edges facing the band. A lane's 370 ports
   take every fourth M5 track in a 71 um row at the centre of its edge.
@@ -335,7 +338,10 @@ pins there, and the top reaches them through M7 straps from the M8 and M9
 mesh. Over the band, M5 straps run at a 2.7 um pitch. M6 straps run at
 5.4 um in the band's lowest 20 um, where the buses to the lanes take the
 horizontal layers, and at 2.7 um above it, around the counter banks.
-M5 straps cross each macro to reach its M4 supply stripes. Each
+M5 straps cross each macro to reach its M4 supply stripes. The top's
+global route keeps a tenth of each layer in reserve, in place of the
+platform's quarter, because detailed routing of the band ended clean on
+guides far over the stock capacity. Each
 bump is given to the drop analysis as several source points on the M9
 straps under its pad.
 
