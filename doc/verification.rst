@@ -417,10 +417,22 @@ signoff/pending with its figure or its failing check, until the RTL or the
 specification changes. The batch time of each row order is printed by the
 orders run and judged by sign-off as a goal, not as a bench failure, so
 that a slow order leaves coverage and mutants measurable on every run.
-The adversarial order's miss on the shared-bank counter (R12) stands in
-signoff/pending under goals. The crossed order is estimated to take up to
-5,437 cycles (R24), so its goal may miss until the plan phase is
-shortened.
+With the per-slot counter every order meets its goal: adversarial 5,277,
+fill 5,358, same set 5,277, heavy 5,325 and crossed 5,380 cycles, against
+5,400 (test=orders, RTL at commit ``d89d9a5``). The crossed order keeps
+only 20 cycles of margin.
+
+The unit testbenches in tb/unit run with ``make unit``, outside CI and
+sign-off. One of them fails on the RTL and stays in as a listed miss.
+lane_planner_tb plans a batch of 256 groups of 16 rows in which every
+group continues, and its plan phase takes 387 cycles at seed 1 (362 to
+385 at seeds 2 to 6) against the 185 cycles that the microarchitecture
+datasheet bounds it to. The read-out lets one entry a cycle out of a
+bucket or overflow group that holds a continuing group, where sections
+11.5 and 11.7 of that datasheet give four. Such a batch cannot be
+carried whole, because the carry table holds 64 groups, but its plan
+phase is longer than stated, and its batch time was not measured in the
+top-level testbench. Either the read-out or the datasheet is to change.
 
 The ``levels`` run is the twelfth, the most that the sign-off bench check
 takes, so a further run must join an existing one. The runs together
