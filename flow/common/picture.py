@@ -108,4 +108,5 @@ def main():
     print("picture:", ", ".join(legend))
 
 
-main()
+if __name__ == "__main__":
+    main()
