@@ -209,6 +209,20 @@ picture: $(PICTURE_DEF)
 	LEFS="$(SC_LEF) $(ADDITIONAL_LEFS)" DEF=$< PNG=$(PICTURE_PNG) WIDTH=$(PICTURE_WIDTH) \
 	  klayout -zz -r $(ROOT)/flow/common/picture.py
 
+# The whole strip at the top, with the lane's own placement drawn into
+# each lane instance. The lane's macro LEF is not among the top's.
+STRIP_TOP_DEF  ?= $(BUILD_DIR)/final.def
+STRIP_LANE_DEF ?= $(ROOT)/build/lane/final.def
+STRIP_PNG      ?= $(BUILD_DIR)/$(DESIGN_NAME)_strip.png
+STRIP_WIDTH    ?= 800
+STRIP_LEFS      = $(SC_LEF) $(ADDITIONAL_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+.PHONY: strip-picture
+strip-picture: $(STRIP_TOP_DEF) $(STRIP_LANE_DEF)
+	test "$(LEVEL)" = aggregator
+	LEFS="$(STRIP_LEFS)" TOP_DEF=$(STRIP_TOP_DEF) LANE_DEF=$(STRIP_LANE_DEF) LANE_MASTER=lane \
+	  PNG=$(STRIP_PNG) WIDTH=$(STRIP_WIDTH) klayout -zz -r $(ROOT)/flow/common/strip_picture.py
+
 # Routed layout from the final GDS, signal layers up to the level's top.
 # At the top, the M7 supply straps hide the band's wiring, so the top's
 # picture is drawn up to M6.
