@@ -30,3 +30,8 @@ lane_r13,lane,routed,23.2,0.0,7.7,0,0,12172.6,69690
 top_r14,aggregator,routed,,,,109,0,,
 top_r15,aggregator,routed,,,,39,,,
 top_r16,aggregator,gds,36.6,0.0,8.8,4,0,7738.6,53194
+top_r17,aggregator,gds,-64.5,,,1644,0,,
+top_r18,aggregator,global route,,,,3716,,,
+top_r19,aggregator,gds,,,,7,0,,
+top_r20,aggregator,gds,40.6,0.0,9.5,1,0,,
+top_r21,aggregator,gds,49.1,0.0,8.7,7,0,,
