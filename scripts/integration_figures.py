@@ -85,7 +85,7 @@ def bus_name(name):
 
 
 def pin_rows(pins, width, height):
-    groups = defaultdict(lambda: {"indices": [], "layers": set(), "positions": [], "direction": ""})
+    entries = []
     for pin in pins:
         if pin["use"] in ("POWER", "GROUND"):
             continue
@@ -94,20 +94,31 @@ def pin_rows(pins, width, height):
             edge, position = edge_of(shape, width, height)
             if edge is None:
                 raise SystemExit(f"integration_figures: pin {pin['name']} does not touch the outline")
-            group = groups[(edge, base)]
-            group["layers"].add(shape[0])
-            group["positions"].append(position)
-            group["direction"] = pin["direction"].lower()
-            if index is not None:
-                group["indices"].append(index)
+            entries.append((EDGE_ORDER.index(edge), position, base, -1 if index is None else index,
+                            edge, shape[0], pin["direction"].lower()))
+    entries.sort()
+
+    # A bus that other pins split along the edge gets one row per run,
+    # so that no row's span covers another row's pins.
+    runs = []
+    for _, position, base, index, edge, layer, direction in entries:
+        if not runs or (runs[-1]["edge"], runs[-1]["base"]) != (edge, base):
+            runs.append({"edge": edge, "base": base, "indices": [], "layers": set(), "positions": [],
+                         "direction": direction})
+        run = runs[-1]
+        run["layers"].add(layer)
+        run["positions"].append(position)
+        if index >= 0:
+            run["indices"].append(index)
+
     rows = []
-    for (edge, base), group in sorted(groups.items(),
-                                      key=lambda item: (EDGE_ORDER.index(item[0][0]), min(item[1]["positions"]))):
-        indices = sorted(set(group["indices"]))
+    for run in runs:
+        indices = sorted(set(run["indices"]))
+        base = run["base"]
         name = f"{base}[{indices[-1]}:{indices[0]}]" if len(indices) > 1 else (
             f"{base}[{indices[0]}]" if indices else base)
-        rows.append((edge, name, group["direction"], ", ".join(sorted(group["layers"])),
-                     f"{min(group['positions']):.3f}", f"{max(group['positions']):.3f}"))
+        rows.append((run["edge"], name, run["direction"], ", ".join(sorted(run["layers"])),
+                     f"{min(run['positions']):.3f}", f"{max(run['positions']):.3f}"))
     return rows
 
 
