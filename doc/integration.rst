@@ -17,12 +17,9 @@ join engine on its south edge. Rows enter on the north edge, results
 leave on the east edge toward the output writer, and the register, JTAG
 and scan pins are on the west edge.
 
-Every figure of this document that comes from a layout was taken from
-the hand-off trial build of commit ``d2f80bb`` (runs/test_results.rst).
-That build placed both levels at 4 threads, not at the 8 of the sign-off
-layouts, and used the outline that is being replaced. **Each such figure
-is marked (T) and must be refreshed from the hand-off of the final
-``make signoff`` run from a clean checkout.**
+Every layout figure of this document comes from the layouts of commit
+``5b65e0c`` (runs top_r21 and lane_r13) and the views that ``make
+handoff`` wrote from them, unless a table names another run.
 
 1.1 Outline
 -----------
@@ -30,45 +27,50 @@ is marked (T) and must be refreshed from the hand-off of the final
 The strip's height is a lane's height plus the band that holds the top
 logic above the lanes, and its width is four lanes with three routing
 channels between them. The core edge is 1.08 um inside the die on every
-side. The sizes as built are listed below.
+side. The sizes as built are listed below, as the hand-off LEF files
+give them.
 
 .. table:: Outline
 
-   ==========================  =====================  ==================================
-   Item                        Size (T)               Derivation
-   ==========================  =====================  ==================================
-   lane outline                207.792 x 147.960 um   cells and macros at 53% utilization
+   ==========================  =====================  ==========================================
+   Item                        Size                   Derivation
+   ==========================  =====================  ==========================================
+   lane outline                200.016 x 147.960 um   cells and macros at 53%, 52.2% as routed
+   lane area                   29,594 um2
    channel between lanes       5.616 um               13 steps of the 0.432 um site grid
    band                        60.480 um              from the lanes' top to the core edge
-   strip outline               851.328 x 210.600 um   4 x 207.792 + 3 x 5.616 + margins
-   strip area                  179,290 um2            limits goal at most 172,700 um2
-   ==========================  =====================  ==================================
+   strip outline               819.288 x 210.600 um   1.296 + 4 x 200.016 + 3 x 5.616 + 1.08
+   strip area                  172,542 um2            goal of the sign-off limits 172,700 um2
+   ==========================  =====================  ==========================================
 
-The outline is being reduced to a lane of about 200 x 148 um at 53%
-utilization and a strip of about 819.9 x 210.6 um, which meets the goal
-of the sign-off limits. The pin positions of section 2 move with it.
+The lanes are placed at x = 1.296, 206.928, 412.560 and 618.192 um and
+y = 1.080 um, lane 0 at the west end. Lane 3 ends flush with the east
+core edge.
 
 2 Pins
 ======
 
 All signal pins are on M4 and M5, at the edges listed below. Positions
 run from the west end for north pins and from the south end for east
-and west pins, in um from the die origin. The table is written by
-scripts/integration_figures.py from the hand-off LEF (T).
+and west pins, in um from the die origin. The north pins are 0.288 um
+apart, on every sixth M5 track, with tdata[63:0] west of the stream
+controls and tdata[127:64] east of them. The table is written by
+scripts/integration_figures.py from the hand-off LEF.
 
 .. table:: Signal pins by edge
 
    =====  =====================  =========  =====  =========  =======
    Edge   Pins                   Direction  Layer  From (um)  To (um)
    =====  =====================  =========  =====  =========  =======
-   north  s_rows_tvalid          input      M5     411.372    411.372
-   north  s_rows_tready          output     M5     411.564    411.564
-   north  s_rows_tlast           input      M5     411.756    411.756
-   north  s_rows_tuser           input      M5     411.948    411.948
-   north  s_rows_tkeep[15:0]     input      M5     412.140    415.020
-   north  clk                    input      M5     415.212    415.212
-   north  rst_n                  input      M5     415.404    415.404
-   north  s_rows_tdata[127:0]    input      M5     415.596    439.980
+   north  s_rows_tdata[63:0]     input      M5     388.188    406.332
+   north  s_rows_tvalid          input      M5     406.620    406.620
+   north  s_rows_tready          output     M5     406.908    406.908
+   north  s_rows_tlast           input      M5     407.196    407.196
+   north  s_rows_tuser           input      M5     407.484    407.484
+   north  s_rows_tkeep[15:0]     input      M5     407.772    412.092
+   north  clk                    input      M5     412.380    412.380
+   north  rst_n                  input      M5     412.668    412.668
+   north  s_rows_tdata[127:64]   input      M5     412.956    431.100
    east   m_results_tvalid       output     M4     195.612    195.612
    east   m_results_tuser[23:0]  output     M4     195.756    199.068
    east   m_results_tready       input      M4     199.212    199.212
@@ -113,32 +115,38 @@ band's height, because the lanes below it block M1 to M6.
 --------------
 
 The three clock pins and their measured insertion delays are listed
-below. Each figure is the earliest and latest arrival at a register
-clock pin in the functional mode, with the 5% on-chip variation of the
-sign-off and the lanes' own trees counted in, from
-``make -f flow/level.mk LEVEL=aggregator clock-report`` (T).
+below. Each figure is the earliest and latest rising arrival at a
+register clock pin in the functional mode, with the 5% on-chip variation
+of the sign-off and the lanes' own trees counted in. They come from the
+clock report of flow/level.mk (flow/common/clock_report.tcl), run on the
+final database, its extracted SPEF and the views of each corner. The
+row for the lane is the hardened lane alone, from its own clk pin, and
+is contained in the clk row.
 
 .. table:: Clock insertion delay at the registers
 
    =========  =====  ==========  ================  ================  ================
    Pin        Edge   Period      SS (ps)           TT (ps)           FF (ps)
    =========  =====  ==========  ================  ================  ================
-   clk        north  909 ps      391.7 to 498.9    290.3 to 374.6    232.0 to 305.4
-   lite_clk   west   1,818 ps    159.9 to 190.0    121.9 to 144.2    99.8 to 117.9
-   tck        west   20 ns       384.7 to 444.7    290.7 to 339.1    235.7 to 280.3
+   clk        north  909 ps      374.5 to 466.5    275.9 to 351.0    220.2 to 286.8
+   lite_clk   west   1,818 ps    161.3 to 190.4    119.5 to 140.6    95.7 to 112.6
+   tck        west   20 ns       394.2 to 453.2    301.6 to 345.6    247.1 to 286.2
+   lane clk   north  909 ps      203.9 to 262.4    151.2 to 194.5    120.4 to 157.9
    =========  =====  ==========  ================  ================  ================
 
-The skew within each clock, with uncertainty and common path removed, is
-given below as the timer reports it for setup and hold (T).
+The skew within each clock is given below as the timer reports it for
+setup and hold. It includes the difference of the early and late
+derates and the uncertainty (27 ps for setup, 8 ps for hold), with the
+common path's pessimism removed.
 
 .. table:: Clock skew at SS
 
    =========  ==============  =============
    Clock      Setup skew      Hold skew
    =========  ==============  =============
-   clk        104.9 ps        -92.8 ps
-   lite_clk   39.8 ps         -19.8 ps
-   tck        59.8 ps         -47.8 ps
+   clk        92.8 ps         -74.8 ps
+   lite_clk   39.3 ps         -21.3 ps
+   tck        62.3 ps         -44.6 ps
    =========  ==============  =============
 
 The clk skew is between the lanes' trees, which are built inside each
@@ -153,20 +161,23 @@ every second rising edge of clk, and must enter the lite_clk pin from
 the same source as clk. The block times every path between the two as
 synchronous, with both clocks at their pins at the same time. Any skew
 between the two pins therefore comes out of the slack of those paths,
-which is listed below (T).
+which is listed below for the functional mode. The hold slack is
+least at FF and the setup slack at SS.
 
 .. table:: Slack of paths between clk and lite_clk
 
    ===================  =================  ================
    Paths                Setup slack (SS)   Hold slack (FF)
    ===================  =================  ================
-   clk to lite_clk      142.0 ps           178.7 ps
-   lite_clk to clk      78.5 ps            104.3 ps
+   clk to lite_clk      169.7 ps           143.1 ps
+   lite_clk to clk      150.0 ps           51.7 ps
    ===================  =================  ================
 
 The chip's clock tree must hold lite_clk's arrival at its pin between
-104 ps before and 78 ps after clk's arrival at the clk pin, at every
-corner. tck is asynchronous to both and needs no balancing.
+51 ps before and 143 ps after clk's arrival at the clk pin, at every
+corner. An early lite_clk is bounded by the hold of the lite_clk to clk
+paths, a late one by the hold of the clk to lite_clk paths. tck is
+asynchronous to both and needs no balancing.
 
 3.3 Resets
 ----------
@@ -222,7 +233,8 @@ load at every output 4 fF.
 -------------------------
 
 The block has one VDD and one VSS. Its supply pins are the M8 and M9
-straps listed below, over the whole outline (T).
+straps listed below, over the whole outline. The table is written by
+scripts/integration_figures.py from the hand-off LEF.
 
 .. table:: Supply pins on the top layers
 
@@ -230,18 +242,19 @@ straps listed below, over the whole outline (T).
    Net  Layer  Straps      Count  Width (um)  Pitch (um)
    ===  =====  ==========  =====  ==========  ==========
    VDD  M8     horizontal  34     2           6
-   VDD  M9     vertical    141    2           6
+   VDD  M9     vertical    136    2           6
    VSS  M8     horizontal  35     2           6
-   VSS  M9     vertical    142    2           6
+   VSS  M9     vertical    136    2           6
    ===  =====  ==========  =====  ==========  ==========
 
 The grid and its drop analysis assume bumps at a 50 um pitch over the
 whole strip, VDD and VSS alternating in a checkerboard, with a VDD bump
-at (25, 25) um from the block's origin. Each 16 um pad must land on the
-M9 straps of its own net beneath it. The drop analysis feeds each bump
-at three straps under its pad, at its centre row and 6 um above and
-below. A chip bump array with another pitch, phase or pad size voids
-the drop figures of section 5.2.
+at (25, 25) um from the block's origin, 32 bumps of each net. Each
+16 um pad must land on the M9 straps of its own net beneath it. The
+drop analysis feeds each bump at the two or three straps under its pad,
+each at the pad's centre row and 6 um above and below, which gives 258
+feed points for VDD and 252 for VSS. A chip bump array with another
+pitch, phase or pad size voids the drop figures of section 5.2.
 
 5.2 Drop share
 --------------
@@ -254,18 +267,26 @@ budget.
 
 .. table:: Static drop at the workload's power
 
-   =============  ======  ================================  =========================
-   Level          Limit   Measured                          Run
-   =============  ======  ================================  =========================
-   lane           0.4%    0.27% VDD, 0.27% VSS              lane_r10
-   top            2.0%    1.77% VDD, 1.43% VSS              top_r10
-   strip          2.4%    2.04% VDD, 1.70% VSS (sum)        lane_r10 with top_r10
-   =============  ======  ================================  =========================
+   =============  ======  ================================  ===================================
+   Level          Limit   Measured                          Run and layout
+   =============  ======  ================================  ===================================
+   lane           0.4%    0.27% VDD, 0.27% VSS              lane_r10, lane of 207.792 um
+   top            2.0%    1.68% VDD, 1.45% VSS              top_r21, lanes counted at 0 mW
+   top            2.0%    1.77% VDD, 1.43% VSS              top_r10, lanes at 45.3 mW each
+   strip          2.4%    1.95% VDD, 1.72% VSS (sum)        lane_r10 with top_r21
+   =============  ======  ================================  ===================================
 
-These figures come from the last sign-off runs, not from the trial
-build, and rest on the macros' typical-only power, so they are
-estimates. They must be refreshed from the final run. The power in the
-window was 231.8 mW at TT for the whole strip.
+The top's figures of top_r21 are those of the final top layout, at
+53.3 mW in the merge window at TT. That run of the sign-off power and
+ir groups counted the four lane instances at 0 mW, so its current is
+the band's and the top memories' alone. The last top run that counted
+each lane at its own 45.3 mW was top_r10, on the earlier outline, at
+231.8 mW for the whole strip. The final lane layout (lane_r11, rebuilt
+as lane_r13) had no drop analysis, so the lane's figure is that of
+lane_r10, the earlier lane of 207.792 um. The strip's sum therefore
+mixes two layouts and leaves the lanes' current out of the top's share.
+All drop figures rest on the macros' typical-only power, so they are
+estimates.
 
 6 Keep-outs and blockages
 =========================
@@ -309,9 +330,11 @@ a register clock pin of the layout, and times are in ps and loads in fF.
 The Liberty views are written without the driving cell on the inputs,
 which would otherwise be counted into every arc.
 
-The views in build/handoff today come from the trial build (T). Those
-delivered must come from the ``make handoff`` that follows the final
-``make signoff``.
+The views delivered were written by ``make handoff`` from the layouts
+of commit ``5b65e0c``. The ``make signoff`` of that commit from a clean
+checkout rebuilt both final DEF files byte for byte (SHA-256
+``58965dc6edf62110...`` for the top and ``ae8c91effe9cbd7a...`` for the
+lane), so these views are those of the sign-off layouts.
 
 8 Memories
 ==========
@@ -326,10 +349,23 @@ foundry's memories at the chip level.
 9 What was run
 ==============
 
-The trial build ran the layout of both levels from RTL to GDS,
-``make handoff``, the clock report and the test program's checks
-(runs/test_results.rst). It did not run the sign-off command, so no
-figure of this document from the trial build is signed off. The drop
-figures come from the sign-off runs named in section 5.2. No chip-level
-check was run: no chip timing with these views, no chip DRC or LVS over
-the block's GDS, and no drop analysis with a real bump array.
+Both levels were built from RTL to GDS with the RTL and layout scripts
+of commit ``5b65e0c``, and ``make handoff`` wrote every view of
+section 7 and the chain descriptions from those layouts. The figures of
+this document were then taken from those files. The outline, pin and
+supply tables were written by scripts/integration_figures.py from the
+two LEF files, and the clock figures by the clock report of each level
+on its final database, with the SPEF and Liberty views of each corner.
+
+Of the sign-off checks, the slack, electrical, power and ir groups
+were run on the final top (top_r21), and the slack and electrical
+groups on the final lane (lane_r11). All of them passed. The lane's
+drop comes from an earlier lane layout, and the top's drop counted the
+lanes at 0 mW, as section 5.2 gives. No complete sign-off run of these
+layouts is recorded in this document. The scan shift simulation and the
+netlist MBIST run were not repeated on these netlists (test program
+datasheet, section 8).
+
+No chip-level check was run. There was no chip timing with these
+views, no chip DRC or LVS over the block's GDS, and no drop analysis
+with a real bump array or with the chip's own supply network.
