@@ -44,6 +44,10 @@ build/so_s`` gave::
    drop/VSS 1.4464 % (at most 2), 10.1 mV at u_counter.g_bank[1].u_bank.u_macro (393.142, 195.408)
 
 The drop figures rest on the memories' typical views and are estimates.
+This run of the groups alone counted the four lanes at 0 W (the lanes'
+power comes from their own whole run, which it did not read), so the
+drop and the 53.3 mW are those of the band and its memories. The
+whole run of the top judges the drop with the lanes drawing.
 
 .. table:: Top before and after the per-slot counter's layout work
 
