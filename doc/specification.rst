@@ -198,30 +198,31 @@ its tree.
 
 The table below gives the insertion delay of clk from the port to the
 flops' clock pins, as the flat timing check measures it on the layouts
-of lane_r10 and top_r10 with sign-off's extraction. Each figure is the
+of lane_r14 and top_r22 with sign-off's extraction. Each figure is the
 mean of a flop's early and late arrival, so the 5% derates cancel. Every
 mode gives the same figures, because case analysis changes no clock
 path.
 
-.. table:: Insertion delay of clk (ps), lane_r10 and top_r10
+.. table:: Insertion delay of clk (ps), lane_r14 and top_r22
 
    ==========  ======  =====================  =====================  ============  ============
    Flops       Count   SS min / mean / max    FF min / mean / max    Offset, SS    Offset, FF
    ==========  ======  =====================  =====================  ============  ============
-   band        9,792   425.7 / 438.8 / 464.7  251.2 / 259.4 / 280.3  0             0
-   lane 0      18,705  463.4 / 471.9 / 483.0  280.4 / 288.2 / 298.2  +33.1         +28.9
-   lane 1      18,705  446.9 / 455.4 / 466.5  266.2 / 274.0 / 284.0  +16.6         +14.7
-   lane 2      18,705  439.0 / 447.5 / 458.6  259.2 / 267.0 / 277.0  +8.7          +7.7
-   lane 3      18,705  448.7 / 457.2 / 468.3  272.0 / 279.9 / 289.9  +18.4         +20.5
+   band        11,237  407.5 / 422.3 / 435.7  240.8 / 251.7 / 267.2  0             0
+   lane 0      18,705  428.3 / 440.2 / 451.8  265.9 / 272.7 / 283.6  +17.9         +21.0
+   lane 1      18,705  405.7 / 417.7 / 429.3  244.3 / 251.2 / 262.0  -4.6          -0.6
+   lane 2      18,705  420.9 / 432.8 / 444.4  256.2 / 263.0 / 273.9  +10.6         +11.3
+   lane 3      18,705  436.1 / 448.0 / 459.6  268.9 / 275.8 / 286.7  +25.7         +24.1
    ==========  ======  =====================  =====================  ============  ============
 
 The offset is a lane's mean less the band's mean. The lanes are clocked
-9 to 33 ps after the band at SS and 8 to 29 ps at FF, which is less than
-the 39 ps spread of the band's own flops at SS. The skew over all flops
-of the strip is 57.3 ps at SS and 47.0 ps at FF. The top's tree reaches
-the lane pins at 201.9 to 227.2 ps at SS, and each lane adds 243 to
-246 ps. Paths between the band and the lanes are timed flat with these
-offsets and meet setup and hold in every mode.
+between 5 ps before and 26 ps after the band at SS, and between 1 ps
+before and 24 ps after it at FF, which is about the 28 ps spread of the
+band's own flops at SS. The skew over all flops of the strip is 53.8 ps
+at SS and 45.9 ps at FF. The top's tree reaches the lane pins at 197.8
+to 225.7 ps at SS, and each lane adds about 220 ps. Paths between the
+band and the lanes are timed flat with these offsets and meet setup and
+hold in every mode.
 
 4 Port budgets
 ==============

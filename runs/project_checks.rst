@@ -146,3 +146,32 @@ The first flat run above read the top's parasitics from the flow's own
 extraction; the final one reads sign-off's. Flat timing takes the lane's
 extraction for every copy, so it leaves out any difference that the
 copies' surroundings at the top make to their wires.
+
+7 Clean sign-off of the per-slot counter
+========================================
+
+The project checks of ``make signoff`` of commit ``5b65e0c`` (lane_r14,
+top_r22) all passed. The four-state check saw no unknown control output
+in 2,005 clk edges. The scan shift flushed every chain of both final
+netlists with no wrong bit: the lane's chains hold 4,674 to 4,677 flops,
+the top's eight channels 10,772 to 10,777 (the top has 11,382 scan flops
+of its own and 261 plain flops, which are the specification's
+exceptions). The floorplan check read the routed lane at 52.2% of its
+core, the channels at 5.62 um, the row pins from 388.2 to 431.1 um
+around the die's centre at 409.6 um and 510 feed points on 64 bumps.
+The cell check gave::
+
+   PASS  lane          69696 cells, SLVT 3.6% (at most 35%), 3627 hold buffers in 287.3 of 12172.8 um2, 2.36% (under 8%)
+   PASS  aggregator    60386 cells, SLVT 7.8% (at most 35%), 3373 hold buffers in 299.5 of 8994.3 um2, 3.33% (under 8%)
+   PASS  strip        339170 cells, SLVT 4.4% (at most 35%), 17881 hold buffers in 1448.8 of 57685.6 um2, 2.51% (under 8%)
+
+and the flat timing of the strip::
+
+   FLAT func slow setup_wns 29.8 setup_tns 0.0 hold_wns 23.7 hold_tns 0.0 port_setup_wns 48.0 port_hold_wns 48.0 unannotated 0 lanes 4
+   FLAT func fast setup_wns 257.8 setup_tns 0.0 hold_wns 7.5 hold_tns 0.0 port_setup_wns 237.5 port_hold_wns 20.3 unannotated 0 lanes 4
+   SKEW func slow strip 53.8 lane_offset_min -4.6 lane_offset_max +25.7
+   SKEW func fast strip 45.9 lane_offset_min -0.6 lane_offset_max +24.1
+   flat_timing: every mode meets setup and hold at both corners
+
+The shift, capture and mbist modes gave the same or larger slack. The
+insertion delays of each lane are in the specification, section 3.1.

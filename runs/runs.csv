@@ -35,3 +35,5 @@ top_r18,aggregator,global route,,,,3716,,,
 top_r19,aggregator,gds,,,,7,0,,
 top_r20,aggregator,gds,40.6,0.0,9.5,1,0,,
 top_r21,aggregator,gds,49.1,0.0,8.7,7,0,,
+lane_r14,lane,signoff,30.6,0.0,7.5,0,0,12172.8,69696
+top_r22,aggregator,signoff,49.1,0.0,8.7,7,0,8994.3,60386

@@ -1,47 +1,57 @@
 name,figure,value
-aggregator,bench_batch_cycles,5315
-aggregator,bench_long_batch_cycles,7227
+aggregator,bench_batch_cycles,5332
+aggregator,bench_levels_batch_cycles,1929
+aggregator,bench_long_batch_cycles,7262
 aggregator,bench_mbist_cycles,4818
-aggregator,bench_merge_end_ns,18065
-aggregator,bench_merge_start_ns,15305
-aggregator,bench_order_adversarial_cycles,7295
-aggregator,bench_order_clustered_cycles,5281
-aggregator,bench_order_random_cycles,5339
-aggregator,bench_pass_one_cycles,2080
-aggregator,bench_plan_cycles,94
-aggregator,cell_area_um2,7925.56
-aggregator,core_area_um2,176997
-aggregator,die_area_um2,179290
+aggregator,bench_merge_end_ns,18180
+aggregator,bench_merge_start_ns,15406
+aggregator,bench_order_adversarial_cycles,5277
+aggregator,bench_order_clustered_cycles,5303
+aggregator,bench_order_crossed_cycles,5380
+aggregator,bench_order_fill_cycles,5358
+aggregator,bench_order_heavy_cycles,5325
+aggregator,bench_order_random_cycles,5331
+aggregator,bench_order_same_set_cycles,5277
+aggregator,bench_pass_one_cycles,2047
+aggregator,bench_plan_cycles,142
+aggregator,cell_area_um2,8994.33
+aggregator,core_area_um2,170322
+aggregator,die_area_um2,172542
 aggregator,excepted_endpoints,3772
 aggregator,exceptions,24
-aggregator,hold_slack_ns,0.009499
+aggregator,hold_slack_ns,0.008657
 aggregator,max_delays_ns,12.727
 aggregator,period_ns,0.909
-aggregator,power_mw,231.803
-aggregator,setup_slack_ns,0.053848
-aggregator,synth_cells,41874
-aggregator,timed_endpoints,88181
-aggregator,wire_length_um,612726
-lane,bench_batch_cycles,5315
-lane,bench_long_batch_cycles,7227
+aggregator,power_mw,231.477
+aggregator,setup_slack_ns,0.049102
+aggregator,synth_cells,46821
+aggregator,timed_endpoints,99749
+aggregator,wire_length_um,703013
+lane,bench_batch_cycles,5332
+lane,bench_levels_batch_cycles,1929
+lane,bench_long_batch_cycles,7262
 lane,bench_mbist_cycles,4818
-lane,bench_merge_end_ns,18065
-lane,bench_merge_start_ns,15305
-lane,bench_order_adversarial_cycles,7295
-lane,bench_order_clustered_cycles,5281
-lane,bench_order_random_cycles,5339
-lane,bench_pass_one_cycles,2080
-lane,bench_plan_cycles,94
-lane,cell_area_um2,12386.8
-lane,core_area_um2,29981.1
-lane,die_area_um2,30744.9
+lane,bench_merge_end_ns,18180
+lane,bench_merge_start_ns,15406
+lane,bench_order_adversarial_cycles,5277
+lane,bench_order_clustered_cycles,5303
+lane,bench_order_crossed_cycles,5380
+lane,bench_order_fill_cycles,5358
+lane,bench_order_heavy_cycles,5325
+lane,bench_order_random_cycles,5331
+lane,bench_order_same_set_cycles,5277
+lane,bench_pass_one_cycles,2047
+lane,bench_plan_cycles,142
+lane,cell_area_um2,12172.8
+lane,core_area_um2,28847.4
+lane,die_area_um2,29594.4
 lane,excepted_endpoints,24
 lane,exceptions,8
-lane,hold_slack_ns,0.008491
+lane,hold_slack_ns,0.007492
 lane,max_delays_ns,10
 lane,period_ns,0.909
-lane,power_mw,45.3029
-lane,setup_slack_ns,0.053816
+lane,power_mw,44.5461
+lane,setup_slack_ns,0.030582
 lane,synth_cells,61426
 lane,timed_endpoints,152532
-lane,wire_length_um,460685
+lane,wire_length_um,446180

@@ -23,7 +23,42 @@ Top sign-off: whole runs, excerpts
                        a new machine, after lane_r9
    top_r10  7773010    ``make signoff`` from a clean checkout,      OPEN: goals; 29 passed
                        after lane_r10
+   top_r22  5b65e0c    ``make signoff SIGNOFF_FLAGS=--record``      PASS: 29 passed
+                       from a clean checkout, after lane_r14
    =======  =========  ===========================================  ==============================================
+
+top_r22 is the first whole run of the per-slot counter (review row
+R12) and of the 53% outline. ``make signoff`` of commit ``5b65e0c`` from
+a clean checkout rebuilt both levels to GDS, byte for byte the layouts
+of lane_r13 and top_r21, and took 133 minutes in all::
+
+   SIGNOFF PASS lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS aggregator: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its tightest items were::
+
+   setup/func/SS   0.049102 ns (at least 0), u_counter.store_continue[1]$_DFFE_PP_/QN to u_counter.u_readout.entry_group[9]$_DFF_P_/D
+   hold/func/FF    0.008657 ns (at least 0), u_counter.g_slot[0].u_slot.previous_entry$_DFF_P_/QN to u_counter.g_bank[1].u_bank.macro_wdata[47]$_DFFE_PP_/SI
+   drop/VDD        1.6949 % (at most 2), 11.9 mV at u_counter.g_bank[2].u_bank.u_macro (411.502, 195.408)
+   drop/VSS        1.4797 % (at most 2), 10.4 mV at u_counter.g_bank[1].u_bank.u_macro (393.142, 195.408)
+   size/cells      46754 cells (at most 48000), buffers and ties aside; 32000 planned
+   mutants/all     96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent, 1 set aside)
+   mutants/control 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+Its other figures: 60,386 placed cells and 8,994 um2 of cells in a die
+of 172,542 um2, 231.5 mW in the merge window (TT) with each lane at the
+44.55 mW of its own run, 99.1% of lines and 97.2% of branches covered,
+setup +200.7 ps at TT and +259.9 ps at FF, hold +23.7 ps at SS and
++15.3 ps at TT, and no router or DRC violation (1,045,048 markers in
+the rules that stock blocks break, not judged). Every order of the
+orders run met its goal. The survivors were lane.sv line 402
+(lane_idle), merge_unit.sv line 251 (two) and final_pass.sv line 1669,
+all listed in the verification plan, section 5. ``--record`` wrote the
+figures of both levels into runs/signoff.csv, so its ``record`` check
+compared nothing. The project checks of the same ``make signoff``
+passed: the four-state reset check, the scan shift through every chain
+of both final netlists, the floorplan and cell checks and the flat
+timing of the strip (runs/project_checks.rst, section 7).
 
 Both runs judged the same layout: the clean checkout of top_r8 rebuilt
 both levels and gave databases byte for byte equal to those of top_r7

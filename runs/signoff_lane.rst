@@ -64,6 +64,35 @@ found when each was read against the code.
    enable (three control mutants)  valid, which needs a load first
    ==============================  ==============================================
 
+1.1 Run on the 53% outline
+--------------------------
+
+``make signoff`` from a clean checkout of commit ``5b65e0c``, with
+``SIGNOFF_FLAGS=--record``, rebuilt the lane on the outline of 200.016 x
+147.960 um and signed it off in 40 minutes, as lane_r14::
+
+   SIGNOFF PASS lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its final DEF is byte for byte the one of lane_r13 (SHA-256
+``ae8c91effe9cbd7a...``), and ``--record`` wrote its 28 main figures into
+runs/signoff.csv. Its tightest items were::
+
+   setup/func/SS   0.030582 ns (at least 0), u_rank.tag_delay[6][1]$_SDFF_PP0_/QN to u_rank.u_adder.s1_shift[3]$_SDFF_PP0_/D
+   hold/func/FF    0.007492 ns (at least 0), u_writer.g_side[1].g_group[45].pending[14]$_SDFF_PP0_/QN to u_writer.g_side[1].g_group[61].pending[9]$_SDFF_PP0_/SI
+   drop/VDD        0.26957 % (at most 0.4), 1.89 mV at u_runs.u_sram.u_macro (100.033, 4.224)
+   drop/VSS        0.26686 % (at most 0.4), 1.87 mV at u_runs.u_sram.u_macro (100.033, 3.84)
+   mutants/all     96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+   mutants/control 85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
+
+Its figures: 61,352 logic cells (limit 63,000), 69,696 placed cells,
+12,173 um2 of cells and 2,897 um2 of macros at 52.5% utilization,
+44.5 mW in the merge window (TT), 99.6% of lines and 99.2% of branches
+covered, and no router or DRC violation (40,034 markers in the 11 rules
+that stock blocks break). The survivors were the 256x64 wrapper's
+request held at 1 and three reset terms of group_match line 78, which
+the verification plan lists as weaknesses (section 5.2). The tables
+below are those of lane_r8 to lane_r10 on the earlier outline.
+
 2 Figures
 =========
 
