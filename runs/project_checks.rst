@@ -147,7 +147,7 @@ extraction; the final one reads sign-off's. Flat timing takes the lane's
 extraction for every copy, so it leaves out any difference that the
 copies' surroundings at the top make to their wires.
 
-7 Clean sign-off of the per-slot counter
+8 Clean sign-off of the per-slot counter
 ========================================
 
 The project checks of ``make signoff`` of commit ``5b65e0c`` (lane_r14,

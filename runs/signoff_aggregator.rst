@@ -58,7 +58,7 @@ figures of both levels into runs/signoff.csv, so its ``record`` check
 compared nothing. The project checks of the same ``make signoff``
 passed: the four-state reset check, the scan shift through every chain
 of both final netlists, the floorplan and cell checks and the flat
-timing of the strip (runs/project_checks.rst, section 7).
+timing of the strip (runs/project_checks.rst, section 8).
 
 Both runs judged the same layout: the clean checkout of top_r8 rebuilt
 both levels and gave databases byte for byte equal to those of top_r7
