@@ -10,34 +10,31 @@ Scan and MBIST results on the final netlists
 1 Build
 =======
 
-The results below come from a trial of the hand-off in a separate
-worktree at commit ``d2f80bb``, whose RTL, constraints and layout
-scripts are those of commit ``45a6a44``. Both levels were built from RTL
-to GDS with ``make -f flow/level.mk LEVEL=lane finish final-def gds``,
-then ``views``, then the same for the top, at 4 threads. The sign-off
-layouts are built at 8 threads, at which alone they repeat exactly, so
-this build is not a sign-off layout, and the sign-off command was not
-run on it. Its chain lengths fall in the ranges recorded for the
-sign-off runs lane_r10 and top_r10. **Every figure here is to be refreshed from the final
-``make signoff`` from a clean checkout**, with ``make scan-shift``,
-``make chains`` and ``make mbist-netlist`` run on its build.
+The results below come from the final layouts, those of commit
+``5b65e0c``, which ``make signoff`` from a clean checkout signed off as
+lane_r14 and top_r22. The scan shift ran inside that ``make signoff``.
+The chain descriptions and the netlist MBIST ran on a second build of
+the same commit's layouts at the same 5 threads, whose final DEFs are
+byte for byte those of the sign-off (SHA-256 ``58965dc6edf62110...`` at
+the top and ``ae8c91effe9cbd7a...`` at the lane), with ``make handoff``
+and ``make mbist-netlist``.
 
 2 Scan shift
 ============
 
 ``make scan-shift`` traced and flushed every chain of the lane's final
-netlist, and every channel of the top's through its lane chains, in
-1 min 7 s on one simulator thread. It reported::
+netlist, and every channel of the top's through its lane chains. It
+reported::
 
    scan_shift: lane chain 0: 4677 flops, inverts 1, 0 lockup latches
    scan_shift: lane chain 3: 4674 flops, inverts 0, 0 lockup latches
    scan_shift: lane: 18705 scan flops, 0 off the chains, 0 plain flops
    scan_shift: chain 3 length 4674 inverts 0: 68 bits compared, 0 wrong
    scan_shift: PASS
-   scan_shift: aggregator chain 0: 10597 flops, inverts 1, 2 lockup latches
-   scan_shift: aggregator chain 7: 10587 flops, inverts 1, 1 lockup latches
-   scan_shift: aggregator: 9937 scan flops, 0 off the chains, 261 plain flops
-   scan_shift: chain 7 length 10587 inverts 1: 75 bits compared, 0 wrong
+   scan_shift: aggregator chain 0: 10777 flops, inverts 1, 2 lockup latches
+   scan_shift: aggregator chain 7: 10772 flops, inverts 0, 1 lockup latches
+   scan_shift: aggregator: 11382 scan flops, 0 off the chains, 261 plain flops
+   scan_shift: chain 7 length 10772 inverts 0: 70 bits compared, 0 wrong
    scan_shift: PASS
 
 The chains of both levels are listed below.
@@ -49,13 +46,13 @@ The chains of both levels are listed below.
    ==========  =====================  =====================  ========  =======
    lane        0, 1, 2                4,677 each             yes       0
    lane        3                      4,674                  no        0
-   aggregator  0                      10,597                 yes       2
-   aggregator  2, 4, 6                10,597 each            yes       1
-   aggregator  1, 3, 5                10,594 each            no        1
-   aggregator  7                      10,587                 yes       1
+   aggregator  0                      10,777                 yes       2
+   aggregator  2, 4, 6                10,777 each            yes       1
+   aggregator  1, 3, 5                10,774 each            no        1
+   aggregator  7                      10,772                 no        1
    ==========  =====================  =====================  ========  =======
 
-The longest and shortest top channels differ by 10 flops (0.09%),
+The longest and shortest top channels differ by 5 flops (0.05%),
 within the 5% of the specification. The check was seen to fail on bad
 netlists earlier (runs/scan_shift.rst), not again on these.
 
@@ -107,25 +104,37 @@ The expected records are listed below.
    mbist_midpass             none                              --
    ========================  ================================  ===============
 
-In the trial build, ``test=mbist`` ran on one thread from a random
-register start. Its first MBIST run reached DONE after about 44 minutes
-of simulation::
+On the final netlists, from a random register start, each run took
+between 40 and 60 minutes of simulation for each MBIST run and each
+readout. The readout lines were::
 
    key-store fault: DONE seen 4818 cycles after the enable update
+   mbist_readout: readout 1 at 12927.3 ns: DONE 1 RUNNING 0
+   mbist_readout: readout 1 failing records: 16@5a
+   fault in every macro: DONE seen 4818 cycles after the enable update
+   mbist_readout: readout 2 at 23047.3 ns: DONE 1 RUNNING 0
+   mbist_readout: readout 2 failing records: 0@21 1@21 2@21 ... 23@21 24@21
+   low-byte fault in every macro: DONE seen 4818 cycles after the enable update
+   mbist_readout: readout 3 failing records: 0@0c 1@0c 2@0c ... 23@0c 24@0c
 
-Ten minutes later its first readout had not yet been printed, and the
-record was closed with the run still going. **The records of the 25
-macros, the two other fault runs and ``test=mbist_midpass`` are open on
-this build, and must be taken on the final build**, which needs a few
-hours on one thread. The last sign-off's gate-level runs, on the same RTL and
-a layout built at 8 threads, read DONE 4,818 cycles after the enable
-update in all three runs and passed every record check
-(runs/signoff_aggregator.rst, top_r8).
+and for ``test=mbist_midpass``::
+
+   mbist_readout: readout 1 at 11704.2 ns: DONE 1 RUNNING 0
+   mbist_readout: readout 1 failing records: none
+   mbist_netlist: PASS
+
+Every MBIST run ended 4,818 core cycles after the enable update, within
+the 20,000 of the specification, and each readout gave the records
+expected in the table above, so the readout does tell a failing macro
+and its first failing address from a passing one. After the third readout, ``test=mbist``
+goes on to a reset in mid MBIST and to TAP resets. Those steps were still
+running on the netlist when this record was written, so the run's own
+verdict on the netlist is open. The last sign-off's gate-level runs of
+the same test passed (top_r22, gatesim).
 
 5 Not checked
 =============
 
 Both simulations run with zero-delay cells and a 50 ps delay on flop and
 latch outputs, so shift and MBIST timing are not checked here. Sign-off
-times the shift and mbist modes. The readout was not seen to fail on a
-bad input, because no netlist run had ended.
+times the shift and mbist modes.
