@@ -134,7 +134,17 @@ design-review findings that the run covers.
                    merged; all OK, batch time of each
    capacity        260 groups (the 65th offer of each lane is UNPLACED); 511 and 513 rows    R6, R10
                    in slot 0 of one lane and then exactly 512 words; 1,024 rows with merge
-                   space filling a lane and two more rows moving on
+                   space filling a lane and two more rows moving on; ahead of these
+                   come a row 1 to 6 beats behind a group that takes way 0 of a bucket     R22, R25, R26,
+                   where the last batch left another tag, in each slot, with the same group  R27, R28, R32,
+                   or the stale one behind it; same-beat entries in both slot orders, with   R33
+                   the split group of entry 0 ending in the last beat; one and then three
+                   carried groups at list positions, each other group in lane ``index mod
+                   4``; a carried group in bucket 0 with an empty merge; a group that held
+                   a slot-1 way with 9 rows and returns with one slot-0 row; a second round
+                   over settled joined groups of bucket 0; 54 groups seventh or later in
+                   one bucket with no row lost; DROPPED_ROWS of a group lost in slot 0
+                   only, one lost in both slots and an UNPLACED group
    levels          64 groups in one batch, small and large in turn in every lane's plan      --
                    order, so that each lane has at least four large groups of 17 to 32
                    keys right behind a small one; no gaps and no back-pressure; batch time
@@ -145,20 +155,12 @@ design-review findings that the run covers.
                    UNPLACED); ten groups in one bucket of slot 0, two of them split between
                    a slot-1 way and an entry; 60 groups in one bucket of slot 0, which lose
                    rows in that slot only (MISMATCH, or no beats without slot-1 rows); rows
-                   lost in both slots and a group lost in both; the next batch clean
-   collisions      first, 256 groups of 2 rows a batch: composites 16 x 16, 8 x 32, 32 x 8 and 4 x  R23
-                   64 in both byte orders and the first 256 multiples of 1, 8, 64 and 256,
-                   all OK with no entry; multiples of 255 and of 0x0101, which lose rows
-   capacity        first, a row 1 to 6 beats behind a group that takes way 0 of a bucket where the  R22, R25, R26,
-                   last batch left another tag, in each slot, with the same group or the     R27, R28, R32,
-                   stale one behind it; same-beat entries in both slot orders, with the      R33
-                   split group of entry 0 ending in the last beat; one and then three
-                   carried groups at list positions, each other group in lane ``index mod
-                   4``; a carried group in bucket 0 with an empty merge; a group that held
-                   a slot-1 way with 9 rows and returns with one slot-0 row; a second round
-                   over settled joined groups of bucket 0; 54 groups seventh or later in
-                   one bucket with no row lost; DROPPED_ROWS of a group lost in slot 0
-                   only, one lost in both slots and an UNPLACED group
+                   lost in both slots and a group lost in both; the next batch clean; ahead
+                   of these
+                   come 256 groups of 2 rows a batch: composites 16 x 16, 8 x 32, 32 x 8   R23
+                   and 4 x 64 in both byte orders and the first 256 multiples of 1, 8, 64
+                   and 256, all OK with no entry; multiples of 255 and of 0x0101, which
+                   lose rows
    pairs           A,B,A,B beats of two groups of one lane, both rows of a beat in one       R1
                    group, then two groups of one lane in every beat
    odd             odd group sizes from 1 to 97, where 97 rows at fraction 0xFFFF carry out  R5
