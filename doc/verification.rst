@@ -135,7 +135,7 @@ design-review findings that the run covers.
    capacity        260 groups (the 65th offer of each lane is UNPLACED); 511 and 513 rows    R6, R10
                    in slot 0 of one lane and then exactly 512 words; 1,024 rows with merge
                    space filling a lane and two more rows moving on; ahead of these
-                   come a row 1 to 6 beats behind a group that takes way 0 of a bucket     R22, R25, R26,
+                   come a row 1 to 6 beats behind a group that takes way 0 of a bucket       R22, R25, R26,
                    where the last batch left another tag, in each slot, with the same group  R27, R28, R32,
                    or the stale one behind it; same-beat entries in both slot orders, with   R33
                    the split group of entry 0 ending in the last beat; one and then three
@@ -157,7 +157,7 @@ design-review findings that the run covers.
                    rows in that slot only (MISMATCH, or no beats without slot-1 rows); rows
                    lost in both slots and a group lost in both; the next batch clean; ahead
                    of these
-                   come 256 groups of 2 rows a batch: composites 16 x 16, 8 x 32, 32 x 8   R23
+                   come 256 groups of 2 rows a batch: composites 16 x 16, 8 x 32, 32 x 8     R23
                    and 4 x 64 in both byte orders and the first 256 multiples of 1, 8, 64
                    and 256, all OK with no entry; multiples of 255 and of 0x0101, which
                    lose rows
