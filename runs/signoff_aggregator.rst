@@ -221,3 +221,14 @@ The memories have typical-only views, so the slack near them and the
 power and drop figures are estimates. The kit has no antenna rules and
 no LVS deck; LVS traced the GDS's metal and vias to every pin, with the
 macros and the lanes as black boxes.
+
+Release run
+-----------
+
+``signoff run signoff/aggregator.toml --release`` on the same clean build of
+commit ``5b65e0c`` (release 1.0, tag ``v1.0``), after the ``make
+signoff`` above had written runs/signoff.csv, ended::
+
+   SIGNOFF PASS aggregator: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its ``record`` check found every main figure equal to the recorded one.

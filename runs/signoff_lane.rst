@@ -135,3 +135,14 @@ power and drop figures are estimates. The DRC deck ran on 63 of the
 die's 315 windows. The kit has no antenna rules and no LVS deck; LVS
 traced the GDS's metal and vias to every pin, with the macros as black
 boxes.
+
+Release run
+-----------
+
+``signoff run signoff/lane.toml --release`` on the same clean build of
+commit ``5b65e0c`` (release 1.0, tag ``v1.0``), after the ``make
+signoff`` above had written runs/signoff.csv, ended::
+
+   SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its ``record`` check found every main figure equal to the recorded one.

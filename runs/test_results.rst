@@ -127,10 +127,12 @@ Every MBIST run ended 4,818 core cycles after the enable update, within
 the 20,000 of the specification, and each readout gave the records
 expected in the table above, so the readout does tell a failing macro
 and its first failing address from a passing one. After the third readout, ``test=mbist``
-goes on to a reset in mid MBIST and to TAP resets. Those steps were still
-running on the netlist when this record was written, so the run's own
-verdict on the netlist is open. The last sign-off's gate-level runs of
-the same test passed (top_r22, gatesim).
+goes on to a reset in mid MBIST and to TAP resets, and then ended::
+
+   mbist_netlist: mbist: reset in MBIST: DONE seen 4692 cycles after the reset ends
+   mbist_netlist: PASS
+
+Both netlist runs passed.
 
 5 Not checked
 =============
