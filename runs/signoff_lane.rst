@@ -140,7 +140,7 @@ Release run
 -----------
 
 ``signoff run signoff/lane.toml --release`` on the same clean build of
-commit ``5b65e0c`` (release 1.0, tag ``v1.0``), after the ``make
+commit ``5b65e0c`` (release 1.0), after the ``make
 signoff`` above had written runs/signoff.csv, ended::
 
    SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
