@@ -31,8 +31,44 @@ def stride_ids(stride):
 
 
 def repeated_byte_ids():
-    """IDs x * 0x0101, which the hash puts in four buckets."""
     return [index * 0x0101 for index in range(GROUPS)]
+
+
+def consecutive_ids(offset):
+    return [(offset + index) & 0xFFFF for index in range(GROUPS)]
+
+
+def composite_shapes():
+    """(H count, L count) of every composite with a + b = 8."""
+    return [(1 << high_bits, 1 << (8 - high_bits)) for high_bits in range(9)]
+
+
+# --------------------------------------------------------------
+# Hash batches for the testbench
+# --------------------------------------------------------------
+
+HASH_GOAL_SETS = [
+    ("stride 13", stride_ids(13)),
+    ("stride 21", stride_ids(21)),
+    ("stride 51", stride_ids(51)),
+    ("stride 255", stride_ids(255)),
+    ("stride 257", stride_ids(257)),
+    ("stride 1023", stride_ids(1023)),
+    ("repeated byte", repeated_byte_ids()),
+    ("composite 16 x 16", composite_ids(16, 16)),
+    ("composite 64 x 4 swapped", composite_ids(64, 4, swapped=True)),
+    ("consecutive from 0x1235", consecutive_ids(0x1235)),
+]
+
+# Goal sets that need most entries under the quadratic hash. None loses rows.
+HASH_WORST_SETS = [
+    ("composite 2 x 128 swapped", composite_ids(2, 128, swapped=True)),
+    ("composite 128 x 2", composite_ids(128, 2)),
+    ("stride 430", stride_ids(430)),
+    ("stride 163", stride_ids(163)),
+    ("stride 259", stride_ids(259)),
+    ("stride 514", stride_ids(514)),
+]
 
 
 # --------------------------------------------------------------
