@@ -221,3 +221,25 @@ and model tests are those of the reference model.
      - The table is taken with the 48-entry store, and entries needed are marked as counted with an unbounded store.
      - microarchitecture datasheet, section 11.7
 
+
+3 Release 1.1
+=============
+
+Release 1.1 changes the counter hash of the top. The finding below came
+from a review of release 1.0 and has the same columns as those of
+section 1.
+
+.. list-table:: Review findings on release 1.0
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R35
+     - The bucket is ``g[5:0] ^ g[13:8] ^ {g[9:8], 4'b0000}``, so ID bits 6, 7, 14 and 15 never reach it. ``x * 0x0101`` loses 206 groups, the first 256 multiples of 255 lose 205, and 87 of the strides from 1 to 1,023 lose rows in at least one of three row orders. Such sets (composite keys, dictionary codes with a stride) are ordinary in an analytics query.
+     - high
+     - The bucket is ``g[5:0] ^ F(g[15:6])``, with a tag function whose bits are each a parity XOR the AND of two parities, so it depends on every ID bit and still rebuilds the ID. Every stride from 1 to 1,023, every composite in both byte orders, ``x * 0x0101`` and 256 consecutive IDs at any offset have at most 24 groups beyond six in their buckets, so no row order loses rows. Random IDs keep the same distribution of entries needed, which no hash that rebuilds the ID can change.
+     - test=collisions (hash goal sets and the sets that need most entries), model tests of the hash

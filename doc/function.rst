@@ -47,17 +47,36 @@ numbered as in the table below, which is also their MBIST order.
    3       1       1
    ======  ======  =======================
 
-For group ``g`` the hash is
+For group ``g`` the tag is ``t = g[15:6]`` and the bucket is
+``b = g[5:0] ^ F(t)``, where bit ``i`` of the tag function ``F`` is
 
-``h = {g[15:8], g[7:0] ^ g[15:8] ^ {g[11:8], 4'b0000}}``.
+``F[i] = ^(t & L[i]) ^ (^(t & P[i]) & ^(t & Q[i]))``
 
-The bucket is ``b = h[5:0]`` and the tag is ``t = h[15:6]``. The primary
-macro is ``t[0]`` and the other macro of the slot is the second choice,
-at the same bucket. The high byte passes unchanged, so the group ID is
-rebuilt from the bucket and the tag with the same XORs:
-``g[15:8] = h[15:8]`` and ``g[7:0] = h[7:0] ^ h[15:8] ^ {h[11:8],
-4'b0000}``. A group's bucket is the same in both slots. For example,
-group 0x1234 has ``h = 0x1206``, bucket 6 and tag 0x048.
+with the 10-bit masks of the table below. Each bit is a parity of the
+tag, XOR the AND of two other parities, so the bucket depends on every
+bit of the group ID. The hash is ``h = {t, b}``.
+
+.. table:: Masks of the tag function
+
+   =====  ========  ========  ========
+   Bit    L         P         Q
+   =====  ========  ========  ========
+   0      0x150     0x322     0x01A
+   1      0x1B4     0x003     0x001
+   2      0x0C6     0x005     0x322
+   3      0x199     0x040     0x020
+   4      0x19A     0x248     0x020
+   5      0x110     0x21A     0x140
+   =====  ========  ========  ========
+
+The tag holds the high ten bits of the ID unchanged, so the ID is
+rebuilt from the bucket and the tag by the same function:
+``g[15:6] = t`` and ``g[5:0] = b ^ F(t)``. The 64 IDs of one tag fall
+in 64 different buckets. The primary macro is ``t[0]`` and the other
+macro of the slot is the second choice, at the same bucket. A group's
+bucket is the same in both slots. For example, group 0x1234 has tag
+0x048 and ``F(t) = 0x3D``, so its bucket is ``0x34 ^ 0x3D = 0x09`` and
+``h = 0x1209``.
 
 Rows are taken in arrival order, slot 0 before slot 1 within a beat. A
 row of group ``g`` in slot ``s`` is counted in the first of these
@@ -126,42 +145,60 @@ that has no place for its first row has none for the later ones.
 -----------------
 
 A bucket that holds at most six groups of the batch never needs an
-entry, whatever the row order. The hash gives the ID sets below at
-most this many groups a bucket, so no row of them is ever lost.
+entry, whatever the row order. A bucket of ``k > 6`` groups sends at
+most ``k - 6`` of them to the overflow store from each slot. A batch in
+which the groups beyond six, summed over the buckets, come to at most
+24 therefore needs at most 48 entries and loses no row in any row order.
+
+The tag function was chosen so that every ID set in the table below
+stays within this bound. 256 consecutive IDs span at most five tags, and
+the 64 IDs of one tag fall in 64 buckets, so no bucket holds more than
+five of them at any offset. The largest entries needed are taken over
+three row orders of 256 groups of 16 rows (seeds 0 to 2).
 
 .. table:: ID sets that never lose rows
 
-   ===============================================  ================
-   ID set of up to 256 groups                       Groups a bucket
-   ===============================================  ================
-   any 256 consecutive IDs                          at most 5
-   composites ``(H << 8) | L``, either byte order,  4
+   ===============================================  ===============  ==============
+   ID set of up to 256 groups                       Groups beyond 6  Entries needed
+   ===============================================  ===============  ==============
+   any 256 consecutive IDs                          0                0
+   composites ``(H << 8) | L``, either byte order,  at most 24       at most 44
    ``H < 2^a``, ``L < 2^b``, ``a + b = 8``
-   the first 256 multiples of 1, 2, 4 to 256        4
-   ===============================================  ================
+   the first 256 multiples of 1 to 1,023            at most 24       at most 41
+   ``x * 0x0101`` for ``x`` below 256               16               30
+   ===============================================  ===============  ==============
 
 The composites include the 16 x 16, 8 x 32, 32 x 8 and 4 x 64 sets
-(for example ``0x0R0P`` for region ``R`` and product ``P``).
+(for example ``0x0R0P`` for region ``R`` and product ``P``). The
+multiples are taken as ``(x * s) & 0xFFFF``.
 
-No fixed hash with 48 entries holds every set of 256 IDs. The sets
-below are known to lose rows. The figures are the largest over three row
-orders of 256 groups of 16 rows (seeds 0 to 2), from the reference model's
-counter statistics.
+The sets below need the most entries. They were found by running every
+set of the table above through the reference model's counter in three
+row orders: the 1,023 strides, the 18 composites, ``x * 0x0101`` and
+256 consecutive offsets 257 apart. The other consecutive offsets were
+judged by their bucket loads, which never exceed five. None of these
+sets loses a row. The plan cycles are those of the merge and the
+read-out (microarchitecture datasheet, section 11.7), and no goal set
+needs more than 135.
 
-.. table:: ID sets known to lose rows
+.. table:: ID sets that need the most entries
 
-   ==============================================  ==============  ===========  ============
-   ID set                                          Entries needed  Rows lost    Groups lost
-   ==============================================  ==============  ===========  ============
-   ``x * 0x0101``, four buckets of 64 groups       254             2,942        206
-   the first 256 multiples of 255                  253             2,920        205
-   the first 256 multiples of 13, 21, 51, 60, 68,  49 to 167       6 to 1,372   1 to 121
-   85, 91, 102, 120, 136, 153, 170, 180, 204,
-   240, 241, 249, 251 or 253
-   ==============================================  ==============  ===========  ============
+   ===========================================  ===============  ==============  ===========
+   ID set                                       Groups beyond 6  Entries needed  Plan cycles
+   ===========================================  ===============  ==============  ===========
+   composite 2 x 128, bytes swapped             24               44              135
+   composite 128 x 2                            24               43              134
+   the first 256 multiples of 430               23               41              124
+   the first 256 multiples of 163, 259, 502,    22 to 24         40              120 to 127
+   514, 773, 947 or 1,002
+   ===========================================  ===============  ==============  ===========
+
+No fixed hash with 48 entries holds every set of 256 IDs. A set of 55
+groups in one bucket, each with rows in slot 0, always loses rows, and
+the collisions run builds such sets from the bucket and the tag.
 
 With 256 distinct random group IDs of 16 rows each, sent in random
-order, a batch needs 20.5 overflow entries on average. The figures below
+order, a batch needs 20.4 overflow entries on average. The figures below
 come from the reference model's counter over 10,000 such batches (seeds
 0 to 9,999, IDs drawn without repeats, rows shuffled and packed two a
 beat). Entries needed are counted with an unbounded store. The store is
@@ -172,14 +209,24 @@ sized from them.
    ====================  ==========
    Entries needed        Batches
    ====================  ==========
-   more than 32          399
-   more than 40          24
-   more than 48          0
-   largest               45
+   more than 32          396
+   more than 40          29
+   more than 48          2
+   largest               53
    ====================  ==========
 
-With 48 entries none of these batches loses rows. A 32-entry store would
-lose rows in 4.0% of them.
+With 48 entries two of these batches lose rows. A 32-entry store would
+lose rows in 4.0% of them. Every hash that rebuilds the ID from bucket
+and tag maps random distinct IDs to random distinct buckets and tags,
+so these figures depend on the draw and not on the tag function. The
+same seeds gave a largest of 45 and no loss under the hash of release
+1.0 (``python3 model/counter_statistics.py --jobs 4`` at commit
+a68f469), which is a different draw of the same distribution.
+
+The ID-set and random figures of this section are printed by
+``python3 model/hash_search.py --jobs 4`` at commit a68f469, and again
+by ``python3 model/counter_statistics.py --jobs 4`` once the model
+holds the tag function.
 
 3 Plan: capacity rule
 =====================

@@ -610,7 +610,7 @@ Word ``b`` of a bank holds bucket ``b`` of that macro, as three ways.
    ========  ==============  ==================================================
    Bits      Field           Description
    ========  ==============  ==================================================
-   9:0       tag             h[15:6] of the group's hash
+   9:0       tag             the group's tag, g[15:6]
    20:10     count           rows of the group in the bank's slot
    ========  ==============  ==================================================
 
@@ -831,15 +831,15 @@ are the largest over three row orders (seeds 0 to 2).
    ==========================================  =====  =======  ========  =========
    Batch                                       Merge  Buckets  Overflow  Total
    ==========================================  =====  =======  ========  =========
-   four groups a bucket (dense, composite)     0      64       0         about 89
-   random IDs, mean                            16.6   84.8     5.5       about 132
-   random IDs, largest total                   --     --       --        about 159
+   four groups a bucket (256 aligned IDs)      0      64       0         about 89
+   random IDs, mean                            16.5   84.8     5.5       about 132
+   random IDs, largest total                   --     --       --        about 161
    heavy buckets                               0      98       12        about 135
    crossed split groups                        48     100      12        about 185
    ==========================================  =====  =======  ========  =========
 
 Each total includes the latency of 25 cycles. The largest random total
-is that of a single batch (merge, buckets and overflow of 134 cycles),
+is that of a single batch (merge, buckets and overflow of 136 cycles),
 not the sum of the column.
 
 The heavy-bucket set has 8 buckets of 12 groups, 26 of 5 and 30 of 1.

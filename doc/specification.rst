@@ -89,10 +89,10 @@ plus the plan phase, in the table below.
    ==========================================  ==========  ================
    Batch                                       Plan phase  Batch time
    ==========================================  ==========  ================
-   four groups a bucket (dense, composite)     89          5,301 to 5,341
+   four groups a bucket (256 aligned IDs)      89          5,301 to 5,341
    random IDs, mean                            132         5,344 to 5,384
    heavy buckets                               135         5,347 to 5,387
-   random IDs, largest of 10,000               159         5,371 to 5,411
+   random IDs, largest of 10,000               161         5,373 to 5,413
    crossed split groups, the bound             185         5,397 to 5,437
    ==========================================  ==========  ================
 

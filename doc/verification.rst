@@ -149,7 +149,7 @@ design-review findings that the run covers.
                    order, so that each lane has at least four large groups of 17 to 32
                    keys right behind a small one; no gaps and no back-pressure; batch time
    collisions      256 random IDs from two seeds; IDs 0x0005, 0x0105 and 0x0205 with 100     R2, R12
-                   IDs ``x * 0x0101`` in four buckets, filling their ways and the overflow
+                   IDs in four buckets, 25 a bucket, filling their ways and the overflow
                    store and losing the rest in both slots; 256 groups with half their rows
                    in each slot; one group with all 2,048 rows of slot 0 (saturated,
                    UNPLACED); ten groups in one bucket of slot 0, two of them split between
@@ -157,10 +157,11 @@ design-review findings that the run covers.
                    rows in that slot only (MISMATCH, or no beats without slot-1 rows); rows
                    lost in both slots and a group lost in both; the next batch clean; ahead
                    of these
-                   come 256 groups of 2 rows a batch: composites 16 x 16, 8 x 32, 32 x 8     R23
-                   and 4 x 64 in both byte orders and the first 256 multiples of 1, 8, 64
-                   and 256, all OK with no entry; multiples of 255 and of 0x0101, which
-                   lose rows
+                   come 256 groups of 2 rows a batch for each hash goal set (multiples of    R23, R35
+                   13, 21, 51, 255, 257 and 1,023, ``x * 0x0101``, composite 16 x 16,
+                   composite 64 x 4 swapped, 256 consecutive IDs from 0x1235) and each
+                   set that needs most entries (composites 2 x 128 swapped and 128 x 2,
+                   multiples of 430, 163, 259 and 514), all OK with no row lost
    pairs           A,B,A,B beats of two groups of one lane, both rows of a beat in one       R1
                    group, then two groups of one lane in every beat
    odd             odd group sizes from 1 to 97, where 97 rows at fraction 0xFFFF carry out  R5
