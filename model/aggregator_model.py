@@ -226,23 +226,42 @@ def result_beats(group, status, lane, keys, fractions):
 # Hash counter
 # --------------------------------------------------------------
 
+# Bit i of the tag function is ^(t & HASH_LINEAR[i]) XOR the AND of
+# ^(t & HASH_LEFT[i]) and ^(t & HASH_RIGHT[i])
+HASH_LINEAR = (0x150, 0x1B4, 0x0C6, 0x199, 0x19A, 0x110)
+HASH_LEFT = (0x322, 0x003, 0x005, 0x040, 0x248, 0x21A)
+HASH_RIGHT = (0x01A, 0x001, 0x322, 0x020, 0x020, 0x140)
+
+
+def parity(value):
+    return bin(value).count("1") & 1
+
+
+def tag_function(tag):
+    value = 0
+    for bit in range(6):
+        product = parity(tag & HASH_LEFT[bit]) & parity(tag & HASH_RIGHT[bit])
+        value |= (parity(tag & HASH_LINEAR[bit]) ^ product) << bit
+    return value
+
+
+TAG_FUNCTION = [tag_function(tag) for tag in range(1 << 10)]
+
+
 def group_hash(group):
-    high = group >> 8
-    return (high << 8) | ((group & 0xFF) ^ high ^ ((high & 0xF) << 4))
+    return (group & 0xFFC0) | bucket_of(group)
 
 
 def bucket_of(group):
-    return group_hash(group) & 0x3F
+    return (group & 0x3F) ^ TAG_FUNCTION[group >> 6]
 
 
 def tag_of(group):
-    return group_hash(group) >> 6
+    return group >> 6
 
 
 def group_of(bucket, tag):
-    value = (tag << 6) | bucket
-    high = value >> 8
-    return (high << 8) | ((value & 0xFF) ^ high ^ ((high & 0xF) << 4))
+    return (tag << 6) | (bucket ^ TAG_FUNCTION[tag])
 
 
 def counter_bank(slot, macro):

@@ -239,7 +239,7 @@ def fill_pass(rng):
         crowded += bucket_groups(rng, bucket, 8)
     slot0 = [row for group in crowded for row in rows_for(group, 16, rng)]
     rng.shuffle(slot0)
-    others = distinct_groups(rng, 128, exclude=set(crowded))
+    others = [group for bucket in range(64) for group in bucket_groups(rng, bucket, 2, exclude=set(crowded))]
     slot1 = [row for group in others for row in rows_for(group, 16, rng)]
     return paired_beats(slot0, slot1)
 
@@ -310,10 +310,11 @@ def case_collisions():
                                  fraction01=0x4000_0000))
         assert len(results) == 256
 
-    # IDs that an identity hash would collide, and 100 of the x * 0x0101
-    # set, 25 a bucket in four buckets: overflow and loss
-    family = [tag * 0x0101 for tag in range(100)]
-    ids = [0x0005, 0x0105, 0x0205] + family
+    # IDs that an identity hash would collide, and 25 groups in each of
+    # four buckets: overflow and loss
+    collided = [0x0005, 0x0105, 0x0205]
+    family = [group for bucket in (0, 16, 32, 48) for group in bucket_groups(rng, bucket, 25, exclude=collided)]
+    ids = collided + family
     rows = [row for group in ids for row in rows_for(group, 2, rng)]
     case.add(Batch(both_passes(clustered_pass(rows, False), rng), control=1, fraction01=0x4000))
     assert case.block.status & model.STICKY_COUNTER_FULL
@@ -408,27 +409,13 @@ def case_id_sets(case=None):
     rng = random.Random(1101)
     case = case or Case("id_sets")
 
-    # Composites and power-of-two strides never need an entry
-    kept = [id_sets.composite_ids(high, low, swapped)
-            for high, low in ((16, 16), (8, 32), (32, 8), (4, 64)) for swapped in (False, True)]
-    kept += [id_sets.stride_ids(stride) for stride in (1, 8, 64, 256)]
-    for ids in kept:
+    # Hash goal sets and the sets that need most entries lose no row
+    for name, ids in id_sets.HASH_GOAL_SETS + id_sets.HASH_WORST_SETS:
         pairs = id_sets.shuffled_pairs(ids, rng, rows_each=2)
-        assert id_sets.counter_figures(pairs)["entries"] == 0
+        assert id_sets.counter_figures(pairs)["lost_rows"] == 0, name
         results = case.add(Batch(both_passes(pair_beats(pairs, rng), rng), control=1, fraction01=0x4000))
-        assert len(results) == 256 and set(statuses(results).values()) == {model.STATUS_OK}
+        assert len(results) == 256 and set(statuses(results).values()) == {model.STATUS_OK}, name
     assert case.block.status == 0
-
-    # Multiples of 255 and of 0x0101 lose rows
-    for ids in (id_sets.stride_ids(255), id_sets.repeated_byte_ids()):
-        pairs = id_sets.shuffled_pairs(ids, rng, rows_each=2)
-        figures = id_sets.counter_figures(pairs)
-        assert figures["lost_rows"] > 0
-        dropped = case.block.dropped_rows
-        results = case.add(Batch(both_passes(pair_beats(pairs, rng), rng), control=1, fraction01=0x4000))
-        assert len(results) < 256
-        assert case.block.dropped_rows - dropped >= figures["lost_rows"]
-    assert case.block.status & model.STICKY_COUNTER_FULL
     return case
 
 

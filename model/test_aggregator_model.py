@@ -3,6 +3,7 @@
 # Unit tests of the reference model
 # ==============================================================
 
+import random
 import sys
 from pathlib import Path
 
@@ -168,37 +169,75 @@ def test_signed_zero():
 # --------------------------------------------------------------
 
 def test_hash_fields():
-    assert model.group_hash(0x0105) == 0x0114
-    assert model.bucket_of(0x0105) == 0x14
-    assert model.tag_of(0x0105) == 0x004
-    assert group_in(0x14, 0x004) == 0x0105
-    assert model.group_hash(0x1234) == 0x1206
-    assert (model.bucket_of(0x1234), model.tag_of(0x1234)) == (6, 0x048)
+    assert model.group_hash(0x1234) == 0x1209
+    assert (model.bucket_of(0x1234), model.tag_of(0x1234)) == (0x09, 0x048)
+    assert group_in(0x09, 0x048) == 0x1234
+    assert model.group_hash(0x0105) == 0x0103
+    assert (model.bucket_of(0x0105), model.tag_of(0x0105)) == (0x03, 0x004)
 
 
 def test_hash_inverts_every_id():
     hashes = {model.group_hash(group) for group in range(1 << 16)}
     assert len(hashes) == 1 << 16
     for group in range(1 << 16):
+        assert model.tag_of(group) == group >> 6
         assert group_in(model.bucket_of(group), model.tag_of(group)) == group
 
 
-def test_composite_ids_spread():
-    # Four groups a bucket, so no composite of these shapes needs an entry
-    for high, low in ((16, 16), (8, 32), (32, 8), (4, 64), (64, 4)):
+def test_bucket_depends_on_every_id_bit():
+    for bit in range(16):
+        assert any(model.bucket_of(group) != model.bucket_of(group ^ (1 << bit))
+                   for group in range(1 << 16)), bit
+
+
+def test_tag_fills_every_bucket():
+    for tag in range(1 << 10):
+        assert {model.bucket_of((tag << 6) | low) for low in range(64)} == set(range(64))
+
+
+def excess_of(ids):
+    loads = [0] * model.BUCKETS
+    for group in set(ids):
+        loads[model.bucket_of(group)] += 1
+    return sum(max(load - 2 * model.WAYS, 0) for load in loads)
+
+
+def test_hash_sets_never_lose_rows():
+    # At most 24 groups beyond six a bucket keeps any row order within 48 entries
+    rng = random.Random(0)
+    for name, ids in id_sets.HASH_GOAL_SETS + id_sets.HASH_WORST_SETS:
+        assert len(set(ids)) == id_sets.GROUPS, name
+        assert excess_of(ids) <= model.OVERFLOW_ENTRIES // 2, name
+        figures = id_sets.counter_figures(id_sets.shuffled_pairs(ids, rng))
+        assert figures["lost_rows"] == 0 and figures["plan"] <= 160, name
+
+
+def test_worst_set_entries():
+    worst = id_sets.HASH_WORST_SETS[0][1]
+    entries = [id_sets.counter_figures(id_sets.shuffled_pairs(worst, random.Random(seed)))["entries"]
+               for seed in range(3)]
+    assert max(entries) == 44
+
+
+def test_stride_and_composite_excess():
+    for stride in range(1, 1024):
+        assert excess_of(id_sets.stride_ids(stride)) <= model.OVERFLOW_ENTRIES // 2, stride
+    for high, low in id_sets.composite_shapes():
         for swapped in (False, True):
             ids = id_sets.composite_ids(high, low, swapped)
-            buckets = [model.bucket_of(group) for group in ids]
-            assert all(buckets.count(bucket) == 4 for bucket in range(64)), (high, low, swapped)
+            assert excess_of(ids) <= model.OVERFLOW_ENTRIES // 2, (high, low, swapped)
+    assert excess_of(id_sets.repeated_byte_ids()) <= model.OVERFLOW_ENTRIES // 2
 
 
-def test_repeated_byte_ids_lose_rows():
-    # x * 0x0101 keeps only g[11:8] in the bucket, so four buckets of 64 groups
-    ids = id_sets.repeated_byte_ids()
-    assert {model.bucket_of(group) for group in ids} == {0, 16, 32, 48}
-    rng = __import__("random").Random(0)
-    figures = id_sets.counter_figures(id_sets.shuffled_pairs(ids, rng))
-    assert figures["lost_rows"] > 0 and figures["entries"] > model.OVERFLOW_ENTRIES
+def test_consecutive_ids_at_every_offset():
+    buckets = [model.bucket_of(group) for group in range(1 << 16)]
+    loads = [0] * model.BUCKETS
+    for group in range(id_sets.GROUPS):
+        loads[buckets[group]] += 1
+    for offset in range(1 << 16):
+        assert max(loads) <= 5, offset
+        loads[buckets[offset]] -= 1
+        loads[buckets[(offset + id_sets.GROUPS) & 0xFFFF]] += 1
 
 
 def test_way_choice():
