@@ -225,9 +225,9 @@ and model tests are those of the reference model.
 3 Release 1.1
 =============
 
-Release 1.1 changes the counter hash of the top. The finding below came
-from a review of release 1.0 and has the same columns as those of
-section 1.
+Release 1.1 changes the counter hash of the top and the read-out's pace
+for continuing groups. The findings below came from a review of release
+1.0 and have the same columns as those of section 1.
 
 .. list-table:: Review findings on release 1.0
    :header-rows: 1
@@ -243,3 +243,8 @@ section 1.
      - high
      - The bucket is ``g[5:0] ^ F(g[15:6])``, with a tag function whose bits are each a parity XOR the AND of two parities, so it depends on every ID bit and still rebuilds the ID. Every stride from 1 to 1,023, every composite in both byte orders, ``x * 0x0101`` and 256 consecutive IDs at any offset have at most 24 groups beyond six in their buckets, so no row order loses rows. Random IDs keep the same distribution of entries needed, which no hash that rebuilds the ID can change.
      - test=collisions (hash goal sets and the sets that need most entries), model tests of the hash
+   * - R36
+     - A batch of 256 groups of 16 rows in which every group continues plans in 362 to 387 cycles against the bound of 185, because the read-out gives one entry a cycle from every bucket that holds a continuing group, although only the first 64 such groups can take a carry-table write.
+     - medium
+     - A bucket gives one entry a cycle only while the carry table is open and only when it holds two or more continuing entries. The planner sends the open state back, and the read-out returns to four entries a cycle in the cycle in which the table is seen full. The microarchitecture datasheet, sections 11.5 to 11.7, states the pace and bounds the plan phase of this batch at about 236 cycles and of any batch at about 329.
+     - lane_planner_tb, test=orders (all-continuing batch)

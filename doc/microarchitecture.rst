@@ -767,11 +767,34 @@ compares of 10 bits under the slot-1 valid bits. A slot-1 way whose
 valid bit is clear still holds the tag of an earlier batch or of a
 merged group and never joins. Each slot-0 way gives an entry with the
 count of its partner as ``n1``, and each valid slot-1 way without a
-partner gives an entry with ``n0`` of 0. A bucket of ``k`` entries takes
-``ceil(k / 4)`` cycles. Buckets with no valid way in either slot are
-passed over by their valid bits, and a bucket of more than four entries
-holds the bucket behind it. The overflow entries follow bucket 63, four
-a cycle.
+partner gives an entry with ``n0`` of 0. Buckets with no valid way in
+either slot are passed over by their valid bits, and a bucket that is
+still giving entries holds the bucket behind it. The overflow entries
+follow bucket 63, four at a time.
+
+In the first round a bucket gives its entries four a cycle, which are
+consecutive in the list and so go to four different deciders. A bucket
+of ``k`` entries then takes ``ceil(k / 4)`` cycles. A bucket gives one
+entry a cycle instead in two cases:
+
+* it holds a settled entry, because the entries around it are then no
+  longer consecutive and two of them could reach one decider;
+* it holds two or more continuing entries while the carry table is open.
+
+The carry table is open while the planner's count of entries written in
+this plan phase is below 64 (section 11.6). Each continuing group that
+is accepted while the table is open takes a carry-table write in the
+cycle of its decision, and the table's single port takes one write a
+cycle, so two continuing entries must not be decided together. A bucket
+with at most one continuing entry gives at most one write a cycle at
+the four-entry pace, and once the table is full no decision writes it.
+The overflow entries are given under the same rule, each group of four
+as one bucket. Later rounds give one entry a cycle.
+
+The open state is a register of the planner and is read by the read-out
+in every cycle, so a bucket that is being given when the table fills
+goes on at four entries a cycle. The table is seen full four cycles
+after the read-out gives the entry whose decision takes the 64th write.
 
 An entry keeps its index in every round, so a settled entry keeps its
 place in the list and is only passed by. A settle rewrites the way that
@@ -787,13 +810,24 @@ in every round.
 -------------------
 
 The first round is decided by four deciders in the planner, one a lane.
-The read-out's four entries of a cycle are consecutive, so entry ``i``
-goes to the decider of lane ``i mod 4`` and each decider takes at most
-one offer a cycle. A lane's first-round decisions depend only on the
+The read-out's entries of a cycle are consecutive, so entry ``i`` goes
+to the decider of lane ``i mod 4`` and each decider takes at most one
+offer a cycle. A lane's first-round decisions depend only on the
 carried groups placed in it and on its own earlier first-round offers,
 so the four deciders work in parallel and give exactly the outcome of
 the rule of the function datasheet, section 3.1. The planner keeps no
 summary of the list and has no check ahead of the first round.
+
+The carry table is rebuilt in plan order, as the function datasheet,
+section 6, states. The read-out's pace gives at most one continuing
+group a cycle while the table is open, so the writes keep that order
+with one write port. The planner decides a group in the cycle after its
+words are formed and writes the table, or ends the group with
+CARRY_FULL, in the cycle after that. The open state that it sends back
+is registered with the count, so it falls in the cycle in which the
+count reaches 64. A continuing group decided after that ends with
+CARRY_FULL and writes nothing, whatever the read-out's pace, so the
+outcome is the same as with one group a cycle.
 
 A refused entry stays unsettled. Each later round reads the list again
 and offers its unsettled entries in list order, one a cycle, entry ``i``
@@ -809,17 +843,39 @@ The plan phase of a batch without carried groups, whose groups are all
 placed in the first round, is the merge, the read-out and the planner's
 latency:
 
-``merge + sum over buckets of ceil(k / 4) + ceil(E / 4) + latency``
+``merge + sum over buckets of c(b) + sum over overflow groups of c(q) + latency``
 
-where ``E`` is the number of overflow entries and the merge takes one
-cycle an entry with ``one_slot`` set. The latency is that of the
+where the merge takes one cycle an entry with ``one_slot`` set, and
+``c`` is the number of cycles of a bucket or of a group of four
+overflow entries. ``c`` is ``ceil(k / 4)`` at the four-entry pace and
+``k`` at one entry a cycle (section 11.5). The latency is that of the
 present planner, about 25 cycles, so every total is an estimate.
 
-The merge is at most ``E`` cycles. The ``256 - E`` groups held in ways
-fill at most 64 buckets, so the buckets take at most
-``(256 - E + 3 x 64) / 4`` cycles and, with the overflow entries, the
-read-out of any batch of 256 groups takes at most 112 cycles. The merge
-and the read-out together take at most 160 cycles, with ``E = 48``.
+The merge is at most ``E`` cycles, where ``E`` is the number of
+overflow entries. When no bucket takes one entry a cycle, the
+``256 - E`` groups held in ways fill at most 64 buckets, so the buckets
+take at most ``(256 - E + 3 x 64) / 4`` cycles and, with the overflow
+entries, the read-out of a batch of 256 groups takes at most 112
+cycles. The merge and the read-out together then take at most 160
+cycles, with ``E = 48``.
+
+In a batch of 256 groups of 16 rows in which every group continues,
+every group is accepted and none exceeds the carry area, so the first
+64 entries of the list take the 64 writes. The read-out gives one entry
+a cycle until the table is seen full, which is at most 67 entries. The
+other ``256 - 67`` entries, of which at most ``208 - 67`` sit in
+buckets, take at most ``(208 - 67 + 3 x 64) / 4 + 12`` cycles. The
+read-out takes at most ``67 + 84 + 12 = 163`` cycles, and with a merge
+of 48 and the latency the plan phase takes at most about 236 cycles.
+
+Any other batch of 256 groups placed in the first round gives at most
+one entry a cycle, so the read-out takes at most 256 cycles and the
+plan phase at most about ``48 + 256 + 25 = 329`` cycles. A batch comes
+near that bound only when the table stays open to its end and most
+buckets hold two continuing groups, as in a batch whose 62 continuing
+groups sit two to each of 31 buckets of eight groups. Every batch time
+of the specification, section 2, assumes a plan phase of at most 185
+cycles, which these two bounds exceed.
 
 The table below gives the figures of the reference model's counter for
 batches of 256 groups of 16 rows. The random figures are those of the
