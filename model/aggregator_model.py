@@ -26,6 +26,10 @@ BUCKETS = 64
 WAYS = 3
 OVERFLOW_ENTRIES = 48
 
+# Cycles from the read-out giving the entry of the last carry-table write
+# to its seeing the table full
+CARRY_FULL_SEEN = 4
+
 PAD_KEY = 0xFFFFFFFF
 QUIET_NAN = 0x7FC00000
 
@@ -422,14 +426,52 @@ class HashCounter:
         for entry in self.overflow:
             yield ListEntry(entry.group, entry.counts[0], entry.counts[1], entry.carry_on)
 
-    def plan_cycles(self):
-        """Merge visits and first-round read-out cycles, after migrate."""
-        buckets = sum(-(-len(self.bucket_entries(bucket)) // LANES) for bucket in range(BUCKETS))
-        return {
-            "merge": self.merge_visits,
-            "buckets": buckets,
-            "overflow": -(-len(self.overflow) // LANES),
-        }
+    def read_out_parts(self):
+        """Entries as the read-out gives them: each bucket, then the overflow
+        store four entries at a time."""
+        for bucket in range(BUCKETS):
+            entries = self.bucket_entries(bucket)
+            if entries:
+                yield "buckets", entries
+        entries = list(self.entries())[-len(self.overflow):] if self.overflow else []
+        for first in range(0, len(entries), LANES):
+            yield "overflow", entries[first:first + LANES]
+
+    def plan_cycles(self, written=(), open_writes=CARRY_ENTRIES, settled=frozenset()):
+        """Merge visits and first-round read-out cycles, after migrate.
+
+        written lists the groups of the list whose decisions write the carry
+        table, in plan order, open_writes is the number of writes left after
+        the carried groups, and settled holds the carried groups."""
+        written = list(written)
+        closing = written[open_writes - 1] if 0 < open_writes <= len(written) else None
+        full_from = 0 if open_writes <= 0 else None
+        cycles = {"merge": self.merge_visits, "buckets": 0, "overflow": 0}
+        cycle = 0
+        for part, entries in self.read_out_parts():
+            start = cycle
+            pending = [entry for entry in entries if entry.group not in settled]
+            has_settled = len(pending) != len(entries)
+            continuing = sum(1 for entry in pending if entry.carry_on)
+            if not pending:
+                cycle += 1
+            while pending:
+                table_open = full_from is None or cycle < full_from
+                single = has_settled or (table_open and continuing >= 2)
+                given, pending = pending[:1 if single else LANES], pending[1 if single else LANES:]
+                if closing is not None and any(entry.group == closing for entry in given):
+                    full_from = cycle + CARRY_FULL_SEEN
+                cycle += 1
+            cycles[part] += cycle - start
+        return cycles
+
+
+def list_carry_writes(order, carried):
+    """Groups of the list that write the carry table, in plan order, and the
+    writes left to them after the first carried planned groups."""
+    written = [planned.group for planned in order[carried:] if planned.continues]
+    open_writes = CARRY_ENTRIES - sum(1 for planned in order[:carried] if planned.continues)
+    return written, open_writes
 
 
 # --------------------------------------------------------------

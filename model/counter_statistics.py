@@ -24,19 +24,20 @@ STRIDES = range(1, 1024)
 CONSECUTIVE_OFFSETS = range(0, 1 << 16, 257)
 
 
-def random_batch(seed):
+def random_batch(job):
+    seed, continuing = job
     rng = random.Random(seed)
-    return id_sets.counter_figures(id_sets.shuffled_pairs(id_sets.random_ids(rng), rng))
+    return id_sets.counter_figures(id_sets.shuffled_pairs(id_sets.random_ids(rng), rng), continuing)
 
 
 def fixed_batch(job):
-    name, seed = job
+    name, seed, continuing = job
     rng = random.Random(seed)
     if name == "heavy":
-        return id_sets.counter_figures(id_sets.heavy_pairs(rng))
+        return id_sets.counter_figures(id_sets.heavy_pairs(rng), continuing)
     if name == "crossed":
-        return id_sets.counter_figures(id_sets.crossed_pairs(rng))
-    return id_sets.counter_figures(id_sets.shuffled_pairs(structured_ids(name), rng))
+        return id_sets.counter_figures(id_sets.crossed_pairs(rng), continuing)
+    return id_sets.counter_figures(id_sets.shuffled_pairs(structured_ids(name), rng), continuing)
 
 
 def structured_ids(name):
@@ -81,10 +82,10 @@ def print_set(name, figures):
           f"{largest(figures, 'buckets'):7d} {largest(figures, 'overflow'):8d} {largest(figures, 'plan'):5d}")
 
 
-def report(jobs, batches, seeds, initializer=None, initargs=()):
+def report(jobs, batches, seeds, initializer=None, initargs=(), continuing=False):
     """Prints the random and fixed-set figures; initializer sets up each worker."""
     with Pool(jobs, initializer, initargs) as pool:
-        figures = pool.map(random_batch, range(batches), chunksize=50)
+        figures = pool.map(random_batch, [(seed, continuing) for seed in range(batches)], chunksize=50)
 
         # Random IDs
         count = len(figures)
@@ -101,11 +102,11 @@ def report(jobs, batches, seeds, initializer=None, initargs=()):
 
         # Fixed sets, the largest figure over their row orders
         names = fixed_names()
-        jobs = [(name, seed) for name in names for seed in range(seeds)]
+        jobs = [(name, seed, continuing) for name in names for seed in range(seeds)]
         results = pool.map(fixed_batch, jobs, chunksize=4)
 
     by_name = {}
-    for (name, _), figure in zip(jobs, results):
+    for (name, _, _), figure in zip(jobs, results):
         by_name.setdefault(name, []).append(figure)
     print()
     print(f"fixed sets, largest over {seeds} row orders (seeds 0 to {seeds - 1})")
@@ -151,8 +152,9 @@ def main():
     parser.add_argument("--batches", type=int, default=10000, help="random batches, seeds from 0")
     parser.add_argument("--seeds", type=int, default=3, help="row orders of each fixed set")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--continuing", action="store_true", help="every row has the continue bit")
     arguments = parser.parse_args()
-    report(arguments.jobs, arguments.batches, arguments.seeds)
+    report(arguments.jobs, arguments.batches, arguments.seeds, continuing=arguments.continuing)
     return 0
 
 

@@ -125,25 +125,28 @@ def crossed_pairs(rng):
 # Counter figures of one order
 # --------------------------------------------------------------
 
-def count_pairs(pairs, overflow_entries=model.OVERFLOW_ENTRIES):
+def count_pairs(pairs, overflow_entries=model.OVERFLOW_ENTRIES, continuing=False):
     counter = model.HashCounter(overflow_entries)
     lost = 0
     for pair in pairs:
-        beat = model.Beat([model.Row(group, 0) if group is not None else None for group in pair])
+        beat = model.Beat([model.Row(group, 0, continuing) if group is not None else None for group in pair])
         lost += counter.count_beat(beat)
     return counter, lost
 
 
-def counter_figures(pairs):
+def counter_figures(pairs, continuing=False):
     """Entries needed with an unbounded store, rows and groups lost with 48
-    entries, and the plan-phase cycles of the merge and the read-out."""
-    counter, lost = count_pairs(pairs)
+    entries, and the plan-phase cycles of the merge and the read-out, with
+    every row continuing when asked."""
+    counter, lost = count_pairs(pairs, continuing=continuing)
     needed = len(counter.overflow)
     if lost:
         needed = len(count_pairs(pairs, overflow_entries=1 << 16)[0].overflow)
     losers = counter.lost[0] | counter.lost[1]
     counter.migrate()
-    cycles = counter.plan_cycles()
+    order, _ = model.Aggregator().plan(counter)
+    written, open_writes = model.list_carry_writes(order, 0)
+    cycles = counter.plan_cycles(written, open_writes)
     return {
         "entries": needed,
         "lost_rows": lost,

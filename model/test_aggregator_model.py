@@ -320,6 +320,50 @@ def test_plan_cycles_of_crowded_sets():
                        "buckets": 100, "overflow": 12, "plan": 160}
 
 
+def continuing_counter(buckets):
+    """Counter with one row in each slot of every group, buckets given as
+    (bucket, continue bits) with one group a bit."""
+    counter = model.HashCounter()
+    groups = []
+    for bucket, marks in buckets:
+        for tag, carry_on in enumerate(marks):
+            group = group_in(bucket, tag)
+            groups.append(group)
+            for slot in range(model.SLOTS):
+                counter.count(slot, group, carry_on)
+    counter.migrate()
+    return counter, groups
+
+
+def test_plan_cycles_of_continuing_buckets():
+    # Two continuing groups hold their bucket to one entry a cycle, one does not
+    counter, groups = continuing_counter([(5, [1, 1, 0, 0]), (6, [1, 0, 0, 0]), (7, [0, 0, 0, 0])])
+    written = [groups[0], groups[1], groups[4]]
+    assert counter.plan_cycles(written) == {"merge": 0, "buckets": 6, "overflow": 0}
+    assert counter.plan_cycles(written, open_writes=0) == {"merge": 0, "buckets": 3, "overflow": 0}
+
+
+def test_plan_cycles_once_carry_table_full():
+    # Bucket 5 lists tags 0, 2, 1 and 3, since odd tags start in macro 1.
+    # The last write is given in cycle 0 or 2 and the table seen full four
+    # cycles later, in bucket 6 or part way through it.
+    counter, groups = continuing_counter([(5, [1, 1, 0, 0]), (6, [1, 1, 0, 0]), (7, [1, 1, 1, 1, 1])])
+    assert counter.plan_cycles([groups[0]], open_writes=1) == {"merge": 0, "buckets": 4 + 1 + 2, "overflow": 0}
+    assert counter.plan_cycles([groups[1]], open_writes=1) == {"merge": 0, "buckets": 4 + 3 + 2, "overflow": 0}
+    assert counter.plan_cycles(groups) == {"merge": 0, "buckets": 4 + 4 + 5, "overflow": 0}
+
+
+def test_plan_cycles_of_all_continuing_batch():
+    rng = __import__("random").Random(0)
+    pairs = id_sets.shuffled_pairs(id_sets.random_ids(rng), rng)
+    quick = id_sets.counter_figures(pairs)
+    every = id_sets.counter_figures(pairs, continuing=True)
+    assert every["merge"] == quick["merge"] and every["overflow"] == quick["overflow"]
+    # 67 entries one a cycle, then the bound of the four-entry pace on the rest
+    assert quick["buckets"] + 40 <= every["buckets"]
+    assert every["buckets"] + every["overflow"] <= 163
+
+
 def test_merge_of_split_group():
     # The group has a slot-1 way first, then finds slot 0 full and takes an entry
     split = group_in(7, 40)
