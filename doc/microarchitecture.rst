@@ -907,6 +907,29 @@ slot 1 holds B and A0 to A4, so B and A5 each take an entry with one
 count zero. All 48 entries are then merged, and the batch reaches the
 bound of 160 cycles.
 
+The table below gives the same figures with every row continuing, from
+the reference model's read-out pace. The random figures are those of
+1,000 batches (seeds 0 to 999), and the others are again the largest
+over three row orders. Each total includes the latency of 25 cycles.
+
+.. table:: Plan phase for 256 groups of 16 rows that all continue
+
+   ==========================================  =====  =======  ========  =========
+   Batch                                       Merge  Buckets  Overflow  Total
+   ==========================================  =====  =======  ========  =========
+   four groups a bucket (dense, composite)     0      115      0         about 140
+   random IDs, mean                            16.3   128.0    5.4       about 175
+   random IDs, largest total                   --     --       --        about 194
+   heavy buckets                               0      135      12        about 172
+   crossed split groups                        48     136      12        about 221
+   ==========================================  =====  =======  ========  =========
+
+The crossed set stays within the derived bound of 236 cycles, because
+its first 67 entries lie in buckets of seven and its read-out after the
+table is full is shorter than the bound assumes. lane_planner_tb times
+this batch on the RTL, where the read-out's walk adds a few cycles that
+the model leaves out (verification plan, section 7).
+
 11.8 Order of plan-phase reads
 ------------------------------
 
