@@ -246,5 +246,5 @@ for continuing groups. The findings below came from a review of release
    * - R36
      - A batch of 256 groups of 16 rows in which every group continues plans in 362 to 387 cycles against the bound of 185, because the read-out gives one entry a cycle from every bucket that holds a continuing group, although only the first 64 such groups can take a carry-table write.
      - medium
-     - A bucket gives one entry a cycle only while the carry table is open and only when it holds two or more continuing entries. The planner sends the open state back, and the read-out returns to four entries a cycle in the cycle in which the table is seen full. The microarchitecture datasheet, sections 11.5 to 11.7, states the pace and bounds the plan phase of this batch at about 236 cycles and of any batch at about 329.
+     - While the carry table is open, a read-out cycle gives at most one continuing entry, with up to three others before it or after it in list order. The planner sends the open state back, and the read-out returns to four entries a cycle once it sees the table full. The microarchitecture datasheet, sections 11.5 to 11.7, states the pace and bounds the plan phase of this batch at about 236 cycles and of any batch of 256 groups of 16 rows at about 252.
      - lane_planner_tb, test=orders (all-continuing batch)

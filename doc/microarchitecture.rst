@@ -774,22 +774,24 @@ follow bucket 63, four at a time.
 
 In the first round a bucket gives its entries four a cycle, which are
 consecutive in the list and so go to four different deciders. A bucket
-of ``k`` entries then takes ``ceil(k / 4)`` cycles. A bucket gives one
-entry a cycle instead in two cases:
+of ``k`` entries then takes ``ceil(k / 4)`` cycles. Two rules shorten a
+cycle:
 
-* it holds a settled entry, because the entries around it are then no
-  longer consecutive and two of them could reach one decider;
-* it holds two or more continuing entries while the carry table is open.
+* A bucket that holds a settled entry gives one entry a cycle, because
+  the entries around it are no longer consecutive and two of them could
+  reach one decider.
+* While the carry table is open, a cycle gives at most one continuing
+  entry. The cycle's entries are still the next ones of the bucket in
+  list order, up to four, and end before a second continuing entry.
 
 The carry table is open while the planner's count of entries written in
 this plan phase is below 64 (section 11.6). Each continuing group that
 is accepted while the table is open takes a carry-table write in the
-cycle of its decision, and the table's single port takes one write a
-cycle, so two continuing entries must not be decided together. A bucket
-with at most one continuing entry gives at most one write a cycle at
-the four-entry pace, and once the table is full no decision writes it.
-The overflow entries are given under the same rule, each group of four
-as one bucket. Later rounds give one entry a cycle.
+cycle after its decision, and the table's single port takes one write a
+cycle, so two continuing entries must not be decided together. Once the
+table is full no decision writes it, and the cycles are four entries
+long again. The overflow entries are given under the same rules, each
+group of four as one bucket. Later rounds give one entry a cycle.
 
 The open state is a register of the planner and is read by the read-out
 in every cycle, so a bucket that is being given when the table fills
@@ -847,35 +849,35 @@ latency:
 
 where the merge takes one cycle an entry with ``one_slot`` set, and
 ``c`` is the number of cycles of a bucket or of a group of four
-overflow entries. ``c`` is ``ceil(k / 4)`` at the four-entry pace and
-``k`` at one entry a cycle (section 11.5). The latency is that of the
-present planner, about 25 cycles, so every total is an estimate.
+overflow entries. ``c`` is ``ceil(k / 4)`` when no rule of section 11.5
+shortens a cycle, ``k`` for a bucket with a settled entry, and one more
+than ``ceil(k / 4)`` at most for each continuing entry that ends a cycle
+early. The latency is that of the present planner, about 25 cycles, so
+every total is an estimate.
 
 The merge is at most ``E`` cycles, where ``E`` is the number of
-overflow entries. When no bucket takes one entry a cycle, the
-``256 - E`` groups held in ways fill at most 64 buckets, so the buckets
-take at most ``(256 - E + 3 x 64) / 4`` cycles and, with the overflow
-entries, the read-out of a batch of 256 groups takes at most 112
-cycles. The merge and the read-out together then take at most 160
-cycles, with ``E = 48``.
+overflow entries. Without a continuing group, the ``256 - E`` groups
+held in ways fill at most 64 buckets, so the buckets take at most
+``(256 - E + 3 x 64) / 4`` cycles and, with the overflow entries, the
+read-out of a batch of 256 groups takes at most 112 cycles. The merge
+and the read-out together then take at most 160 cycles, with ``E =
+48``.
 
-In a batch of 256 groups of 16 rows in which every group continues,
-every group is accepted and none exceeds the carry area, so the first
-64 entries of the list take the 64 writes. The read-out gives one entry
-a cycle until the table is seen full, which is at most 67 entries. The
-other ``256 - 67`` entries, of which at most ``208 - 67`` sit in
-buckets, take at most ``(208 - 67 + 3 x 64) / 4 + 12`` cycles. The
-read-out takes at most ``67 + 84 + 12 = 163`` cycles, and with a merge
-of 48 and the latency the plan phase takes at most about 236 cycles.
-
-Any other batch of 256 groups placed in the first round gives at most
-one entry a cycle, so the read-out takes at most 256 cycles and the
-plan phase at most about ``48 + 256 + 25 = 329`` cycles. A batch comes
-near that bound only when the table stays open to its end and most
-buckets hold two continuing groups, as in a batch whose 62 continuing
-groups sit two to each of 31 buckets of eight groups. Every batch time
-of the specification, section 2, assumes a plan phase of at most 185
-cycles, which these two bounds exceed.
+Every group of a batch of 256 groups of 16 rows is accepted in the
+first round (function datasheet, section 3.2), and none exceeds the
+carry area, so the first 64 continuing entries of the list take the 64
+writes. A cycle that ends early because of a continuing entry is
+therefore followed by at most 67 such cycles in all, the last three of
+them in the four cycles before the table is seen full. Each adds at
+most one cycle to the 112, so the read-out of any such batch takes at
+most 179 cycles and its plan phase at most about ``48 + 179 + 25 =
+252`` cycles. In a batch in which every group continues, the first 67
+entries take a cycle each and the other ``256 - 67`` take at most
+``(208 - 67 + 3 x 64) / 4 + 12`` cycles, so its read-out takes at most
+``67 + 84 + 12 = 163`` cycles and its plan phase at most about 236.
+Every batch time of the specification, section 2, assumes a plan phase
+of at most 185 cycles, which these two bounds exceed. The batch times
+are measured by the order run (specification, section 2).
 
 The table below gives the figures of the reference model's counter for
 batches of 256 groups of 16 rows. The random figures are those of the
