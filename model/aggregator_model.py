@@ -452,18 +452,31 @@ class HashCounter:
             start = cycle
             pending = [entry for entry in entries if entry.group not in settled]
             has_settled = len(pending) != len(entries)
-            continuing = sum(1 for entry in pending if entry.carry_on)
             if not pending:
                 cycle += 1
             while pending:
                 table_open = full_from is None or cycle < full_from
-                single = has_settled or (table_open and continuing >= 2)
-                given, pending = pending[:1 if single else LANES], pending[1 if single else LANES:]
+                size = 1 if has_settled else cycle_size(pending, table_open)
+                given, pending = pending[:size], pending[size:]
                 if closing is not None and any(entry.group == closing for entry in given):
                     full_from = cycle + CARRY_FULL_SEEN
                 cycle += 1
             cycles[part] += cycle - start
         return cycles
+
+
+def cycle_size(pending, table_open):
+    """Entries that the read-out gives in one cycle: up to four, and while
+    the carry table is open, none after a second continuing entry."""
+    size = 0
+    continuing = 0
+    for entry in pending[:LANES]:
+        if table_open and entry.carry_on:
+            if continuing:
+                break
+            continuing += 1
+        size += 1
+    return size
 
 
 def list_carry_writes(order, carried):

@@ -336,21 +336,35 @@ def continuing_counter(buckets):
 
 
 def test_plan_cycles_of_continuing_buckets():
-    # Two continuing groups hold their bucket to one entry a cycle, one does not
+    # Bucket 5 lists tags 0, 2, 1 and 3, so its second continuing entry,
+    # tag 1, starts a second cycle; one continuing entry ends no cycle
     counter, groups = continuing_counter([(5, [1, 1, 0, 0]), (6, [1, 0, 0, 0]), (7, [0, 0, 0, 0])])
     written = [groups[0], groups[1], groups[4]]
-    assert counter.plan_cycles(written) == {"merge": 0, "buckets": 6, "overflow": 0}
+    assert counter.plan_cycles(written) == {"merge": 0, "buckets": 2 + 1 + 1, "overflow": 0}
     assert counter.plan_cycles(written, open_writes=0) == {"merge": 0, "buckets": 3, "overflow": 0}
+
+
+def test_cycle_size():
+    entry = lambda carry_on: model.ListEntry(0, 1, 1, carry_on)
+    assert model.cycle_size([entry(0)] * 6, True) == 4
+    assert model.cycle_size([entry(0), entry(1), entry(0), entry(1), entry(0)], True) == 3
+    assert model.cycle_size([entry(1), entry(1)], True) == 1
+    assert model.cycle_size([entry(1), entry(1), entry(1)], False) == 3
 
 
 def test_plan_cycles_once_carry_table_full():
     # Bucket 5 lists tags 0, 2, 1 and 3, since odd tags start in macro 1.
     # The last write is given in cycle 0 or 2 and the table seen full four
     # cycles later, in bucket 6 or part way through it.
+    # Bucket 7 lists tags 0, 2, 4, 1 and 3, all continuing.
     counter, groups = continuing_counter([(5, [1, 1, 0, 0]), (6, [1, 1, 0, 0]), (7, [1, 1, 1, 1, 1])])
-    assert counter.plan_cycles([groups[0]], open_writes=1) == {"merge": 0, "buckets": 4 + 1 + 2, "overflow": 0}
-    assert counter.plan_cycles([groups[1]], open_writes=1) == {"merge": 0, "buckets": 4 + 3 + 2, "overflow": 0}
-    assert counter.plan_cycles(groups) == {"merge": 0, "buckets": 4 + 4 + 5, "overflow": 0}
+    # Last write in cycle 0, seen in cycle 4, where bucket 7 starts
+    assert counter.plan_cycles([groups[0]], open_writes=1) == {"merge": 0, "buckets": 2 + 2 + 2, "overflow": 0}
+    # Last write in cycle 1, seen in cycle 5, after one entry of bucket 7
+    assert counter.plan_cycles([groups[1]], open_writes=1) == {"merge": 0, "buckets": 2 + 2 + 2, "overflow": 0}
+    # Last write in cycle 3, seen in cycle 7, after three entries of bucket 7
+    assert counter.plan_cycles([groups[5]], open_writes=1) == {"merge": 0, "buckets": 2 + 2 + 4, "overflow": 0}
+    assert counter.plan_cycles(groups) == {"merge": 0, "buckets": 2 + 2 + 5, "overflow": 0}
 
 
 def test_plan_cycles_of_all_continuing_batch():
