@@ -8,6 +8,7 @@ import argparse
 import copy
 import itertools
 import random
+import re
 import sys
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -43,10 +44,20 @@ class Batch:
 
 
 @dataclass
+class HashSet:
+    batch: int
+    kind: str
+    name: str
+    dropped_rows: int
+    counter_full: bool
+
+
+@dataclass
 class Case:
     name: str
     batches: list = field(default_factory=list)
     mbist_after: set = field(default_factory=set)
+    hash_sets: list = field(default_factory=list)
     block: Aggregator = field(default_factory=Aggregator)
 
     def add(self, batch):
@@ -66,6 +77,16 @@ class Case:
         if len(self.batches) - 1 in self.mbist_after:
             self.block.carry = []
         return closed
+
+    def add_hash_set(self, kind, name, batch):
+        """Adds the batch of one ID set. The bench clears STATUS after it, so that
+        COUNTER_FULL is read for each set alone."""
+        assert self.block.status == 0
+        dropped = self.block.dropped_rows
+        self.add(batch)
+        self.hash_sets.append(HashSet(len(self.batches) - 1, kind, name, self.block.dropped_rows - dropped,
+                                      bool(self.block.status & model.STICKY_COUNTER_FULL)))
+        self.block.status = 0
 
 
 def random_value(rng):
@@ -291,15 +312,34 @@ def case_orders():
         assert len(batch.results) == 256
         assert set(statuses(batch.results).values()) == {model.STATUS_OK}
     assert case.block.status == 0 and case.block.dropped_rows == 0
+
+    # Every row continues. The carry table takes the first 64 groups in
+    # plan order, and the other 192 end with CARRY_FULL.
+    ids = distinct_groups(rng, 256)
+    rows = [row for group in ids for row in rows_for(group, 16, rng, carry_on=True)]
+    results = case.add(Batch(both_passes(random_pass(rows, rng, False), rng), write=WRITE_NONE))
+    carried = [entry.group for entry in case.block.carry]
+    assert len(carried) == model.CARRY_ENTRIES and len(results) == 256 - model.CARRY_ENTRIES
+    assert set(statuses(results).values()) == {model.STATUS_CARRY_FULL}
+    assert not set(carried) & set(statuses(results))
+
+    # The carried groups end with 16 new rows each, 32 rows in all, beside
+    # 192 new groups of 16
+    fresh = distinct_groups(rng, 256 - len(carried), exclude=set(ids))
+    rows = [row for group in carried + fresh for row in rows_for(group, 16, rng)]
+    results = case.add(Batch(both_passes(random_pass(rows, rng, False), rng), write=WRITE_NONE))
+    assert len(results) == 256 and set(statuses(results).values()) == {model.STATUS_OK}
+    assert not case.block.carry
+    assert case.block.status == model.STICKY_CARRY_FULL and case.block.dropped_rows == 0
     return case
 
 
 def case_collisions():
     rng = random.Random(303)
 
-    # The ID sets come first in the same run, because the bench takes
-    # twelve runs and they need a clean status register
-    case = case_id_sets(Case("collisions"))
+    # The hash's sets and the ID sets come first in the same run, because
+    # the bench takes twelve runs and they need a clean status register
+    case = case_id_sets(case_hash_sets(Case("collisions")))
 
     # Random IDs, two seeds
     for seed in (1, 2):
@@ -402,6 +442,41 @@ def case_collisions():
     # The counter is empty again in the next batch
     results = case.add(Batch(small_batch(rng, 96, 3), control=1, fraction01=0x4000))
     assert set(statuses(results).values()) == {model.STATUS_OK}
+    return case
+
+
+HASH_SET_LISTS = (("goal", "HASH_GOAL_SETS"), ("worst", "HASH_WORST_SETS"))
+
+
+def hash_sets():
+    """(kind, name, IDs) of every goal and worst set of the hash in model/id_sets.py."""
+    sets = []
+    for kind, attribute in HASH_SET_LISTS:
+        listed = getattr(id_sets, attribute, None)
+        if not listed:
+            raise SystemExit(f"make_cases: model/id_sets.py defines no {attribute}, or an empty one, "
+                             "and the collisions case needs it")
+        for name, ids in listed:
+            if not re.fullmatch(r"[A-Za-z0-9_]+", name):
+                raise SystemExit(f"make_cases: {attribute} name {name!r} is not a word of letters, digits and _")
+            if len(ids) != 256 or len(set(ids)) != 256 or not all(0 <= group < 1 << 16 for group in ids):
+                raise SystemExit(f"make_cases: {attribute} set {name} does not hold 256 distinct 16-bit IDs")
+            sets.append((kind, name, list(ids)))
+    names = [name for _, name, _ in sets]
+    if len(set(names)) != len(names):
+        raise SystemExit("make_cases: the hash's goal and worst sets repeat a name")
+    return sets
+
+
+def case_hash_sets(case=None):
+    rng = random.Random(1303)
+    case = case or Case("hash_sets")
+
+    # 256 groups of 16 rows a set, one fraction
+    for kind, name, ids in hash_sets():
+        pairs = id_sets.shuffled_pairs(ids, rng)
+        batch = Batch(both_passes(pair_beats(pairs, rng), rng), control=1, fraction01=0x4000)
+        case.add_hash_set(kind, name, batch)
     return case
 
 
@@ -1023,6 +1098,13 @@ def write_case(case, root):
             words = (batch.write, batch.control, batch.fraction01, batch.fraction23, len(batch.beats),
                      result_count)
             batches_file.write(" ".join(f"{word:08x}" for word in words) + "\n")
+    if case.hash_sets:
+        with open(folder / "hash_sets.txt", "w") as sets_file:
+            sets_file.write(HEADER)
+            sets_file.write("// a line a set: batch, goal or worst, DROPPED_ROWS added, COUNTER_FULL, name\n")
+            for entry in case.hash_sets:
+                sets_file.write(f"{entry.batch} {entry.kind} {entry.dropped_rows} {int(entry.counter_full)} "
+                                f"{entry.name}\n")
     registers = case.block.registers()
     with open(folder / "final.hex", "w") as final_file:
         final_file.write(HEADER)

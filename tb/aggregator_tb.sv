@@ -15,9 +15,9 @@ module aggregator_tb;
   // ------------------------------------------------------------
   // Sizes, limits and codes
   // ------------------------------------------------------------
-  localparam int  MaxBeats     = 32768;
-  localparam int  MaxResults   = 8192;
-  localparam int  MaxBatches   = 32;
+  localparam int  MaxBeats     = 131072;
+  localparam int  MaxResults   = 16384;
+  localparam int  MaxBatches   = 48;
   localparam int  MaxInstances = 64;
   localparam int  MaxErrors    = 20;
   localparam int  BatchLimit   = 5400;
@@ -38,6 +38,9 @@ module aggregator_tb;
   localparam logic [7:0] RegDropped    = 8'h1C;
   localparam logic [7:0] RegGroupCount = 8'h20;
   localparam logic [7:0] RegCarryCount = 8'h24;
+
+  localparam logic [31:0] StatusCounterFull = 32'h0000_0001;
+  localparam logic [31:0] StatusAll         = 32'h0000_001F;
 
   localparam logic [1:0] RespOkay   = 2'b00;
   localparam logic [1:0] RespSlverr = 2'b10;
@@ -1056,16 +1059,157 @@ module aggregator_tb;
   // ------------------------------------------------------------
   // Each order's batch time is judged against its limit as a sign-off
   // goal on the printed figure, so that a slow order shows as a missed
-  // goal and does not stop coverage and mutants on every other run.
+  // goal and does not stop coverage and mutants on every other run. The
+  // batch after the continuing one ends 64 groups of 32 rows, so its time
+  // is printed and not judged.
   task automatic test_orders();
-    string names [7];
-    names = '{"clustered", "random", "adversarial", "fill", "same_set", "heavy", "crossed"};
-    run_plain_case("orders", 0, 100, 40000);
-    for (int slot = 0; slot < 7; slot++) begin
-      $display("FIGURE order_%s_cycles %0d", names[slot], batch_cycles(slot));
-      $display("%s order: pass one %0d cycles", names[slot],
-               cycles_between(instance_first_ns[slot], instance_p1_last_ns[slot]));
+    string names [9];
+    names = '{"clustered", "random", "adversarial", "fill", "same_set", "heavy", "crossed", "continuing",
+              "continuing_next"};
+    run_plain_case("orders", 0, 100, 50000);
+    if (batch_total != 9) begin
+      fail($sformatf("orders case has %0d batches, the run names 9", batch_total));
+      return;
     end
+    for (int slot = 0; slot < 9; slot++) begin
+      $display("FIGURE order_%s_cycles %0d", names[slot], batch_cycles(slot));
+      $display("%s order: pass one %0d cycles, plan %0d cycles", names[slot],
+               cycles_between(instance_first_ns[slot], instance_p1_last_ns[slot]),
+               cycles_between(instance_p1_last_ns[slot], instance_p2_first_ns[slot]));
+    end
+  endtask
+
+  // ------------------------------------------------------------
+  // Test: collisions
+  // ------------------------------------------------------------
+  int    hash_set_count;
+  int    hash_set_of_batch [MaxBatches];
+  string hash_set_kind     [MaxBatches];
+  string hash_set_name     [MaxBatches];
+  int    hash_set_dropped  [MaxBatches];
+  int    hash_set_full     [MaxBatches];
+
+  // A case without the hash's goal and worst sets fails here, because the
+  // run would otherwise pass without judging them.
+  task automatic load_hash_sets(string name);
+    int    file;
+    int    batch;
+    int    dropped;
+    int    full;
+    int    goals;
+    int    worsts;
+    string line;
+    string kind;
+    string set_name;
+
+    hash_set_count = 0;
+    goals          = 0;
+    worsts         = 0;
+    for (int index = 0; index < MaxBatches; index++) begin
+      hash_set_of_batch[index] = -1;
+    end
+    file = $fopen({"tests/cases/", name, "/hash_sets.txt"}, "r");
+    if (file == 0) begin
+      fail($sformatf("case %s has no hash_sets.txt, so the hash's goal and worst sets are not tested", name));
+      finish_run();
+      return;
+    end
+
+    // One line a set
+    while ($fgets(line, file) > 0) begin
+      if (line.len() < 2 || line.substr(0, 1) == "//") begin
+        continue;
+      end
+      if ($sscanf(line, "%d %s %d %d %s", batch, kind, dropped, full, set_name) != 5
+          || batch < 0 || batch >= batch_total || !(kind == "goal" || kind == "worst")) begin
+        fail($sformatf("case %s: unreadable hash set line: %s", name, line));
+        continue;
+      end
+      hash_set_of_batch[batch]         = hash_set_count;
+      hash_set_kind[hash_set_count]    = kind;
+      hash_set_name[hash_set_count]    = set_name;
+      hash_set_dropped[hash_set_count] = dropped;
+      hash_set_full[hash_set_count]    = full;
+      hash_set_count++;
+      if (kind == "goal") begin
+        goals++;
+      end else begin
+        worsts++;
+      end
+    end
+    $fclose(file);
+
+    if (goals == 0 || worsts == 0) begin
+      fail($sformatf("case %s lists %0d goal sets and %0d worst sets of the hash, and needs both", name, goals,
+                     worsts));
+      finish_run();
+      return;
+    end
+    $display("case %s: %0d goal sets and %0d worst sets of the hash", name, goals, worsts);
+  endtask
+
+  // Each set is sent alone, with no gaps and no back-pressure, and
+  // DROPPED_ROWS is read before and after it. STATUS is cleared after the
+  // set, so that COUNTER_FULL belongs to one set.
+  task automatic run_hash_set(int batch);
+    int          entry;
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    logic [31:0] status;
+    int          added;
+
+    entry = hash_set_of_batch[batch];
+    while (!all_instances_done()) begin
+      @(posedge clk);
+    end
+    expect_register(RegStatus, StatusCounterFull, 32'h0,
+                    $sformatf("COUNTER_FULL before hash set %s", hash_set_name[entry]));
+    read_register(RegDropped, dropped_before);
+
+    gap_percent   = 0;
+    ready_percent = 100;
+    send_batch(batch, 1'b1);
+    wait_results(20000, $sformatf("hash set %s", hash_set_name[entry]));
+
+    // Rows lost, against the model and, for a goal set, against none
+    read_register(RegDropped, dropped_after);
+    read_register(RegStatus, status);
+    added = int'(dropped_after - dropped_before);
+    $display("hash %s set %s: DROPPED_ROWS +%0d, COUNTER_FULL %0d", hash_set_kind[entry], hash_set_name[entry],
+             added, status[0]);
+    check(added == hash_set_dropped[entry] && int'(status[0]) == hash_set_full[entry],
+          $sformatf("hash set %s: DROPPED_ROWS +%0d and COUNTER_FULL %0d, the model gives +%0d and %0d",
+                    hash_set_name[entry], added, status[0], hash_set_dropped[entry], hash_set_full[entry]));
+    if (hash_set_kind[entry] == "goal") begin
+      check(added == 0 && status[0] == 1'b0,
+            $sformatf("hash goal set %s lost rows: DROPPED_ROWS +%0d, COUNTER_FULL %0d", hash_set_name[entry],
+                      added, status[0]));
+    end
+    write_register(RegStatus, StatusAll);
+  endtask
+
+  task automatic test_collisions();
+    load_case("collisions");
+    load_hash_sets("collisions");
+    clear_instances();
+    case_finished = 1'b0;
+    fork
+      begin
+        for (int batch = 0; batch < batch_total; batch++) begin
+          if (hash_set_of_batch[batch] >= 0) begin
+            run_hash_set(batch);
+          end else begin
+            gap_percent   = 20;
+            ready_percent = 70;
+            send_batch(batch, 1'b1);
+          end
+        end
+        wait_results(80000, "collisions");
+        case_finished = 1'b1;
+      end
+      watch_batch_count(batch_total, "collisions");
+    join
+    check_final_registers("collisions");
   endtask
 
   // ------------------------------------------------------------
@@ -1638,7 +1782,7 @@ module aggregator_tb;
       "mbist":         test_mbist();
       "mbist_midpass": test_mbist_midpass();
       "capacity":      run_plain_case("capacity", 0, 90, 120000);
-      "collisions":    run_plain_case("collisions", 20, 70, 80000);
+      "collisions":    test_collisions();
       "pairs":         run_plain_case("pairs", 20, 70, 20000);
       "odd":           run_plain_case("odd", 20, 70, 20000);
       "carry":         run_plain_case("carry", 10, 80, 60000);
