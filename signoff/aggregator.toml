@@ -701,12 +701,16 @@ sources.VSS = [
 # --------------------------------------------------------------
 # Batch time of each row order
 # --------------------------------------------------------------
-# The order run prints the batch time of seven orders of 256 groups of 16
+# The order run prints the batch time of eight orders of 256 groups of 16
 # rows: clustered, random, adversarial (two groups of one h[1:0] in every
 # beat), fill (slot 0 overflows its buckets while slot 1 repeats a group),
 # same_set (both rows of every beat in one bucket), heavy (8 buckets of 12
-# groups, all 48 entries taken) and crossed (48 split groups merged, the
-# longest plan phase). Each must meet the batch time of the specification.
+# groups, all 48 entries taken), crossed (48 split groups merged, the
+# longest plan phase without continuing groups) and continuing (every row
+# continues, 64 groups carried and 192 ending with CARRY_FULL). Each must
+# meet the batch time of the specification. The batch after the
+# continuing one ends the carried groups with 32 rows each, so
+# bench_order_continuing_next_cycles is printed without a goal.
 [[goal]]
 figure = "bench_order_clustered_cycles"
 max    = 5400
@@ -733,4 +737,8 @@ max    = 5400
 
 [[goal]]
 figure = "bench_order_crossed_cycles"
+max    = 5400
+
+[[goal]]
+figure = "bench_order_continuing_cycles"
 max    = 5400
