@@ -105,6 +105,33 @@ phase is printed by the workload run, and the order run prints the
 batch time of the heavy and crossed orders. Pass one of the next batch
 uses only the top, and overlaps the final pass of the current one.
 
+A batch of 256 groups of 16 rows in which every row continues is held to
+the same limit. The carry table takes the first 64 groups in plan order,
+and the other 192 end with CARRY_FULL and give their results in that
+batch, 768 beats at four fractions. The batch after it ends the 64
+carried groups with 16 new rows each, beside 192 new groups of 16 rows.
+Its carried groups have 32 rows and take a merge level in the final pass,
+so it is no longer a batch of 16-row groups and the limit does not apply
+to it. The order run measured both on the RTL of commit ``2a4d169``, as
+the table below gives.
+
+.. table:: Batch times with continuing groups (test=orders, commit ``2a4d169``)
+
+   ====================================================  ==========  ==========
+   Batch                                                 Plan phase  Batch time
+   ====================================================  ==========  ==========
+   every row continuing, 64 carried, 192 CARRY_FULL      382         5,543
+   the batch after it, 64 groups of 32 and 192 of 16     1,071       6,431
+   ====================================================  ==========  ==========
+
+The continuing batch misses the limit by 143 cycles. Its read-out lets
+one entry a cycle out of a bucket or overflow group that holds a
+continuing group, where the microarchitecture datasheet, sections 11.5
+and 11.7, gives four a cycle and bounds the plan phase at 185 cycles.
+The plan phase of the batch after it is measured from its pass-one tlast
+to its first accepted pass-two beat, and the ports do not show how those
+cycles divide.
+
 2.1 Sorter width
 ----------------
 

@@ -55,6 +55,11 @@ result beat, and it must count that batch. After the last batch the bench
 reads DROPPED_ROWS, STATUS, BATCH_COUNT, GROUP_COUNT and CARRY_COUNT and
 compares them with the case.
 
+In the collisions run each ID set of the hash is sent alone, without gaps
+or back-pressure. The bench reads DROPPED_ROWS before and after the set
+and STATUS after it, compares the rows added and COUNTER_FULL with the
+model, and then clears STATUS, so that COUNTER_FULL belongs to one set.
+
 1.2 Register and test ports
 ---------------------------
 
@@ -126,12 +131,14 @@ design-review findings that the run covers.
    workload        three back-to-back batches of 4,096 rows in 256 groups of 16 with four    R3, R4, R9, R14
                    fractions, then 64 groups of 64 rows; no gaps and no back-pressure;
                    batch time, plan length and the power window
-   orders          seven batches of 256 groups of 16: clustered order, random order, every   R3, R12, R24,
+   orders          nine batches of 256 groups of 16: clustered order, random order, every    R3, R12, R24,
                    beat pairing two groups of one h[1:0] value, slot 0 overflowing 16        R29
                    buckets into 32 entries while slot 1 repeats one group for 16 beats at a
                    time, both rows of every beat in one bucket, heavy buckets taking all 48
                    entries with no merge, and crossed split groups with all 48 entries
-                   merged; all OK, batch time of each
+                   merged, all OK; every row continuing (64 groups carried, 192 ending with
+                   CARRY_FULL), then the 64 carried groups ending with 16 new rows each
+                   beside 192 new groups; batch time of each
    capacity        260 groups (the 65th offer of each lane is UNPLACED); 511 and 513 rows    R6, R10
                    in slot 0 of one lane and then exactly 512 words; 1,024 rows with merge
                    space filling a lane and two more rows moving on; ahead of these
@@ -161,7 +168,10 @@ design-review findings that the run covers.
                    13, 21, 51, 255, 257 and 1,023, ``x * 0x0101``, composite 16 x 16,
                    composite 64 x 4 swapped, 256 consecutive IDs from 0x1235) and each
                    set that needs most entries (composites 2 x 128 swapped and 128 x 2,
-                   multiples of 430, 163, 259 and 514), all OK with no row lost
+                   multiples of 430, 163, 259 and 514), all OK with no row lost; first
+                   of all, 256 groups of 16 rows for each of these sets, each sent alone,
+                   with its DROPPED_ROWS and COUNTER_FULL compared with the model and a
+                   goal set failing the run if it loses a row
    pairs           A,B,A,B beats of two groups of one lane, both rows of a beat in one       R1
                    group, then two groups of one lane in every beat
    odd             odd group sizes from 1 to 97, where 97 rows at fraction 0xFFFF carry out  R5
@@ -217,21 +227,22 @@ counts are clk cycles between the two port events named.
 
 .. table:: Figures
 
-   ========================  =============  ==================================================================  =========
-   Figure                    Run            From and to                                                         Limit
-   ========================  =============  ==================================================================  =========
-   batch_cycles              workload       first accepted pass-one beat to the last result beat, worst of the  5,400
-                                            three batches of 16-row groups
-   plan_cycles               workload       pass-one tlast to the first accepted pass-two beat                  --
-   pass_one_cycles           workload       first to last accepted pass-one beat                                --
-   long_batch_cycles         workload       as batch_cycles, for 64 groups of 64 rows                           --
-   merge_start_ns            workload       16 cycles after the long batch's pass-two tlast                     --
-   merge_end_ns              workload       the earliest of the four lanes' last result beats of that batch     --
-   order_NAME_cycles         orders         as batch_cycles, for each order                                     5,400
-   levels_batch_cycles       levels         as batch_cycles, for the run's one batch                            2,000
-   mbist_cycles              mbist          Update-DR of the MBIST enable to the first Capture-DR that sees     20,000
-                                            DONE, polled every 110 cycles or so
-   ========================  =============  ==================================================================  =========
+   ==============================  =============  ==================================================================  =========
+   Figure                          Run            From and to                                                         Limit
+   ==============================  =============  ==================================================================  =========
+   batch_cycles                    workload       first accepted pass-one beat to the last result beat, worst of the  5,400
+                                                  three batches of 16-row groups
+   plan_cycles                     workload       pass-one tlast to the first accepted pass-two beat                  --
+   pass_one_cycles                 workload       first to last accepted pass-one beat                                --
+   long_batch_cycles               workload       as batch_cycles, for 64 groups of 64 rows                           --
+   merge_start_ns                  workload       16 cycles after the long batch's pass-two tlast                     --
+   merge_end_ns                    workload       the earliest of the four lanes' last result beats of that batch     --
+   order_NAME_cycles               orders         as batch_cycles, for each order                                     5,400
+   order_continuing_next_cycles    orders         as batch_cycles, for the batch after the continuing one             --
+   levels_batch_cycles             levels         as batch_cycles, for the run's one batch                            2,000
+   mbist_cycles                    mbist          Update-DR of the MBIST enable to the first Capture-DR that sees     20,000
+                                                  DONE, polled every 110 cycles or so
+   ==============================  =============  ==================================================================  =========
 
 The power window from merge_start_ns to merge_end_ns covers the final
 pass of the long batch. Its groups need three merge passes each and give
@@ -432,14 +443,37 @@ group continues, and its plan phase takes 387 cycles at seed 1 (362 to
 385 at seeds 2 to 6) against the 185 cycles that the microarchitecture
 datasheet bounds it to. The read-out lets one entry a cycle out of a
 bucket or overflow group that holds a continuing group, where sections
-11.5 and 11.7 of that datasheet give four. Such a batch cannot be
-carried whole, because the carry table holds 64 groups, but its plan
-phase is longer than stated, and its batch time was not measured in the
-top-level testbench. Either the read-out or the datasheet is to change.
+11.5 and 11.7 of that datasheet give four. Either the read-out or the
+datasheet is to change.
+
+The orders run measures the same batch at the ports. Its plan phase
+takes 382 cycles and its batch time 5,543 cycles against 5,400, so its
+goal is missed by 143 cycles and listed in signoff/pending. The batch
+after it takes 6,431 cycles with a plan phase of 1,071 cycles, which has
+no limit, because its 64 carried groups end with 32 rows each (test=orders,
+sign-off run bench, measured on the RTL of commit ``2a4d169``, whose RTL is
+that of ``5b65e0c``).
+
+The collisions run needs the hash's goal and worst ID sets, which the
+reference model does not define yet. Until it does, the generator stops
+on the collisions case, the committed case has no hash_sets.txt, and the
+run fails at its start (listed in signoff/pending). The present hash
+loses rows on the sets of the function datasheet, section 2.4, so a goal
+set among them will fail the run until the hash is changed. The set
+batches were run once on trial sets that are not part of the model, with
+the collisions case written from them and not committed. In that run the
+three trial goal sets that lose rows failed it and the other three sets
+passed. An expected DROPPED_ROWS changed by one in the set file, a set
+file without worst sets and a case without a set file each failed the
+run as well, and the orders run failed on the case of seven batches.
 
 The ``levels`` run is the twelfth, the most that the sign-off bench check
 takes, so a further run must join an existing one. The runs together
-sit near the aim of 40 s that keeps the gate-level and mutant checks
-short: sign-off counted 41 s in run mut-final1585-lane0 and raised no
-note in run levels-final, on a shared machine. The levels run itself
-takes about half a second.
+are over the aim of 40 s that keeps the gate-level and mutant checks
+short. Sign-off counted 41 s in run mut-final1585-lane0, on a shared
+machine. With three runs side by side it counted 79 s at commit
+``a5eb82e`` and 72 s at ``2a4d169``, where the collisions run stopped at
+its start. The two continuing batches take the orders run from 12 s to
+15 s, and each hash set adds about 2 s to the collisions run, which took
+26 s with six trial sets against 13 s without them. The levels run
+itself takes about half a second.
