@@ -456,9 +456,11 @@ def hash_sets():
         if not listed:
             raise SystemExit(f"make_cases: model/id_sets.py defines no {attribute}, or an empty one, "
                              "and the collisions case needs it")
-        for name, ids in listed:
-            if not re.fullmatch(r"[A-Za-z0-9_]+", name):
-                raise SystemExit(f"make_cases: {attribute} name {name!r} is not a word of letters, digits and _")
+        for label, ids in listed:
+            # The testbench reads each name as one word
+            name = re.sub(r"\W+", "_", label).strip("_")
+            if not name:
+                raise SystemExit(f"make_cases: {attribute} name {label!r} holds no letter or digit")
             if len(ids) != 256 or len(set(ids)) != 256 or not all(0 <= group < 1 << 16 for group in ids):
                 raise SystemExit(f"make_cases: {attribute} set {name} does not hold 256 distinct 16-bit IDs")
             sets.append((kind, name, list(ids)))
