@@ -248,3 +248,39 @@ for continuing groups. The findings below came from a review of release
      - medium
      - While the carry table is open, a read-out cycle gives at most one continuing entry, with up to three others before it or after it in list order. The planner sends the open state back, and the read-out returns to four entries a cycle once it sees the table full. The microarchitecture datasheet, sections 11.5 to 11.7, states the pace and bounds the plan phase of this batch at about 236 cycles and of any batch of 256 groups of 16 rows at about 252.
      - lane_planner_tb, test=orders (all-continuing batch)
+
+Items R37 to R40 came from a review of the two changes above, made on
+the documents before their RTL was written. The reviewer had only the
+requirements and the counter's sections of the datasheets, and worked
+cases through the hash, the ID-set tables, the read-out's pace and the
+plan-phase bounds.
+
+.. list-table:: Review findings on the release 1.1 counter
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R37
+     - The byte-swapped 2 x 128 composite, one of the sets that the hash was chosen for, needs 44 entries with 40 merge visits, 84 bucket cycles and 11 overflow cycles, so its plan phase is about 160 cycles with the planner's latency. The specification's estimate of 5,212 to 5,252 cycles plus the plan phase puts its batch at up to 5,412 cycles, and 18 of the goal sets pass the 148 cycles that the estimate leaves.
+     - high
+     - None in the design. The estimate rested on the previous counter's runs and is replaced by the order run's measurements. The order run takes this set as a batch of 256 groups of 16 rows with four fractions and holds it to 5,400 cycles as a sign-off goal. The function datasheet, section 2.4, gives the latency on top of its plan cycles.
+     - test=orders (hash_worst batch and its goal)
+   * - R38
+     - The first 256 multiples of a stride have no stated range. Taken for ``x`` from 1 to 256, stride 663 needs 43 entries, where the table gives at most 41.
+     - low
+     - The table states ``x`` from 0 to 255, and the figures for ``x`` from 1 to 256 are given beside it (43 at most, no row lost).
+     - model tests of the hash (strides from 1 to 1,023)
+   * - R39
+     - A batch whose 64 carried groups lie one in each bucket has a settled entry in every bucket, so every bucket gives one entry a cycle and the read-out takes 256 cycles. The specification bounded the plan phase at 185 cycles for any batch of 256 groups.
+     - low
+     - The specification states the bounds for batches without carried groups and that a batch with carried groups has none. A read-out that offers the unsettled entries among the next four list indices would remove the single pace, and is not built.
+     - test=orders (carried_first and carried_next batches, continuing_next batch)
+   * - R40
+     - A split group's entry holds slot 0's rows with the continue bit, and its slot-1 way holds rows without it. A merge that moves the way's continue bit into the entry ends a group that should continue.
+     - low
+     - The datasheets state that the merge ORs the way's continue bit into the entry's, which the RTL and the model do.
+     - model test of the merge's continue bit, hash_counter_tb (its reference ORs the bits)

@@ -104,8 +104,8 @@ placement of this sequential rule.
 
 When pass one has ended, every overflow entry whose count for one slot
 is zero takes over its group's way in that slot, if the group has one.
-The way's count and continue bit move into the entry and the way is
-freed. After this step each group is held either in one entry or in at
+The way's count moves into the entry, its continue bit is ORed into
+the entry's, and the way is freed. After this step each group is held either in one entry or in at
 most one way of each slot, and its counts are those of section 2. A
 group that has a way in only one slot has a count of zero in the other.
 
@@ -164,13 +164,17 @@ three row orders of 256 groups of 16 rows (seeds 0 to 2).
    any 256 consecutive IDs                          0                0
    composites ``(H << 8) | L``, either byte order,  at most 24       at most 44
    ``H < 2^a``, ``L < 2^b``, ``a + b = 8``
-   the first 256 multiples of 1 to 1,023            at most 24       at most 41
+   multiples ``x * s`` of each ``s`` from 1 to      at most 24       at most 41
+   1,023, ``x`` from 0 to 255
    ``x * 0x0101`` for ``x`` below 256               16               30
    ===============================================  ===============  ==============
 
 The composites include the 16 x 16, 8 x 32, 32 x 8 and 4 x 64 sets
 (for example ``0x0R0P`` for region ``R`` and product ``P``). The
-multiples are taken as ``(x * s) & 0xFFFF``.
+multiples are taken as ``(x * s) & 0xFFFF``. Taken for ``x`` from 1 to
+256 instead, no stride loses a row either, and strides 375, 663 and 773
+need the most entries, 43 (the reference model's counter, three row
+orders of each stride).
 
 The sets below need the most entries. They were found by running every
 set of the table above through the reference model's counter in three
@@ -178,8 +182,11 @@ row orders: the 1,023 strides, the 18 composites, ``x * 0x0101`` and
 256 consecutive offsets 257 apart. The other consecutive offsets were
 judged by their bucket loads, which never exceed five. None of these
 sets loses a row. The plan cycles are those of the merge and the
-read-out (microarchitecture datasheet, section 11.7), and no goal set
-needs more than 135.
+read-out (microarchitecture datasheet, section 11.7), at most 135. The
+planner's latency of about 25 cycles comes on top, so the plan phase of
+the first set is about 160 cycles, as long as that of the crossed split
+groups. The order run measures its batch time (specification,
+section 2).
 
 .. table:: ID sets that need the most entries
 

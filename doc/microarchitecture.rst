@@ -738,8 +738,8 @@ one a cycle, and a priority encoder over the flags finds the next one.
 ``one_slot`` is set when an entry is taken and cleared when the other
 slot counts a row in it. The visit reads bucket ``b`` of the entry's
 group in the pair of the slot whose count is zero. A valid way of that
-slot with the group's tag moves its count and continue bit into the
-entry, and its valid bit is cleared. An entry without such a way is
+slot with the group's tag moves its count into the entry, ORs its
+continue bit into the entry's, and its valid bit is cleared. An entry without such a way is
 left as it is. The entries hold distinct groups, so successive visits
 touch distinct ways and the visits are pipelined.
 

@@ -73,7 +73,12 @@ a cycle in every row order and never stalls. The plan phase grows
 instead, because the read-out goes through the counter bucket by bucket
 and first merges the groups that are split between a way and the
 overflow store. The microarchitecture datasheet, section 11.7, derives
-its length and bounds it at 185 cycles for any batch of 256 groups.
+its length. It bounds the plan phase at 185 cycles for a batch of 256
+groups without carried or continuing groups, at about 252 for any batch
+of 256 groups of 16 rows without carried groups, and at about 236 for
+one whose groups all continue. A carried group's settled entry makes its
+bucket give one entry a cycle, so a batch with carried groups has no
+such bound.
 
 The previous counter shared its banks between the slots and stalled
 pass one for 30 to 70 cycles where two rows of a beat met on one bank.

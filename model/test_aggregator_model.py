@@ -396,6 +396,21 @@ def test_merge_of_split_group():
     assert listed[-1] == (split, 2, 3)
 
 
+def test_merge_keeps_either_continue_bit():
+    # Slot 1's way does not continue and the entry that slot 0 made does,
+    # so the merged group continues
+    split = group_in(7, 40)
+    counter = model.HashCounter()
+    counter.count(1, split, False)
+    for tag in range(6):
+        counter.count(0, group_in(7, tag), False)
+    counter.count(0, split, True)
+    [entry] = counter.overflow
+    assert entry.carry_on and entry.counts == [1, 0]
+    counter.migrate()
+    assert entry.carry_on and entry.counts == [1, 1]
+
+
 def test_list_order():
     # Bucket 2: slot 0 holds tags 1, 4 and 6, slot 1 holds tags 4, 3 and 8
     beats = [(group_in(2, 1), group_in(2, 4)), (group_in(2, 4), group_in(2, 3)),
