@@ -222,6 +222,8 @@ def test_worst_set_entries():
 def test_stride_and_composite_excess():
     for stride in range(1, 1024):
         assert excess_of(id_sets.stride_ids(stride)) <= model.OVERFLOW_ENTRIES // 2, stride
+        from_one = [(index * stride) & 0xFFFF for index in range(1, id_sets.GROUPS + 1)]
+        assert excess_of(from_one) <= model.OVERFLOW_ENTRIES // 2, stride
     for high, low in id_sets.composite_shapes():
         for swapped in (False, True):
             ids = id_sets.composite_ids(high, low, swapped)
