@@ -67,10 +67,15 @@ module counter_readout #(
   // bucket before leaves it. The wait after a read is guessed from the
   // valid bits, since the joined count needs the tags. A bucket that
   // finds the emitter still busy is read again, and the reads behind it
-  // are dropped.
+  // are dropped. The continue bits come only with the read data, so
+  // while the carry table is open a bucket is expected to give one entry
+  // a cycle when the last joined bucket held two continuing groups.
   logic       running;
   logic       walking;
   logic       fast_order;
+  logic       slow_guess;
+  logic       slow_wait;
+  logic       guess_single;
   logic [1:0] round_held;
   logic [6:0] pointer;
   logic [2:0] wait_count;
@@ -84,11 +89,13 @@ module counter_readout #(
   assign slot1_ways = ones6(peek_valid[11:6]);
   assign most_ways  = slot0_ways > slot1_ways ? slot0_ways : slot1_ways;
 
+  assign guess_single = !fast_order || (slow_guess && !fast);
+
   always_comb begin
-    if (fast_order) begin
-      predicted = most_ways > 3'd4 ? 3'd2 : 3'd1;
-    end else begin
+    if (guess_single) begin
       predicted = most_ways == 3'd0 ? 3'd1 : most_ways;
+    end else begin
+      predicted = most_ways > 3'd4 ? 3'd2 : 3'd1;
     end
   end
 
@@ -153,7 +160,8 @@ module counter_readout #(
   logic [5:0][5:0] join_partner;
   logic [11:0]     join_listed;
   logic [11:0]     join_open;
-  logic            join_carry_on;
+  logic            join_settled;
+  logic            join_carry_pair;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -165,6 +173,10 @@ module counter_readout #(
 
   always_ff @(posedge clk) begin
     logic [11:0] listed;
+    logic [11:0] open;
+    logic [11:0] carry_on;
+    logic        seen;
+    logic        paired;
     listed = {merge_valid[11:6] & ~partnered, merge_valid[5:0]};
     join_bucket   <= data_bucket;
     join_way      <= data_way;
@@ -173,9 +185,30 @@ module counter_readout #(
     join_listed   <= listed;
     // A settled entry has a zero count in the way that heads it
     for (int c = 0; c < 12; c++) begin
-      join_open[c] <= listed[c] && data_way[c].count != '0;
+      open[c] = listed[c] && data_way[c].count != '0;
     end
-    join_carry_on <= |(merge_continue & merge_valid);
+
+    // Continuing entries, each slot-0 way with its partner's bit
+    carry_on = {merge_continue[11:6], merge_continue[5:0]};
+    for (int i = 0; i < 6; i++) begin
+      for (int j = 0; j < 6; j++) begin
+        if (partner[i][j] && merge_continue[6+j]) begin
+          carry_on[i] = 1'b1;
+        end
+      end
+    end
+    seen   = 1'b0;
+    paired = 1'b0;
+    for (int c = 0; c < 12; c++) begin
+      if (open[c] && carry_on[c]) begin
+        paired = paired || seen;
+        seen   = 1'b1;
+      end
+    end
+
+    join_open       <= open;
+    join_settled    <= (listed & ~open) != '0;
+    join_carry_pair <= paired;
   end
 
   // List index of each candidate
@@ -196,23 +229,10 @@ module counter_readout #(
 
   // In the first round a bucket leaves four entries a cycle, which are
   // consecutive in the list and so go to four different lanes. A bucket
-  // with a settled entry, which would break that run, or with a
-  // continuing group, leaves one entry a cycle, so that the carry table
-  // takes at most one write a cycle. Later rounds take one a cycle.
-  logic       join_single;
-  logic [3:0] join_cycles;
-
-  always_comb begin
-    join_single = !fast_order || join_carry_on || (join_listed & ~join_open) != '0;
-    if (join_single) begin
-      join_cycles = open_count;
-    end else begin
-      join_cycles = 4'((open_count + 4'd3) >> 2);
-    end
-    if (join_cycles == '0) begin
-      join_cycles = 4'd1;
-    end
-  end
+  // with a settled entry, which would break that run, leaves one entry a
+  // cycle. So does a bucket with two or more continuing groups until fast
+  // shows the carry table full, because the table takes one write a
+  // cycle. Later rounds take one a cycle.
 
   // ------------------------------------------------------------
   // Held bucket
@@ -223,10 +243,11 @@ module counter_readout #(
   logic [11:0]      held_continue;
   logic [5:0][5:0]  held_partner;
   logic [11:0]      held_open;
-  logic             held_single;
+  logic             held_settled;
+  logic             held_carry_pair;
   logic [11:0][1:0] held_lane;
   logic [11:0]      held_emitted;
-  logic [3:0]       held_cycles;
+  logic [3:0]       held_remaining;
   logic             held_last;
   logic             held_free;
   logic             capture;
@@ -237,12 +258,13 @@ module counter_readout #(
 
   always_ff @(posedge clk) begin
     if (capture) begin
-      held_bucket   <= join_bucket;
-      held_way      <= join_way;
-      held_continue <= join_continue;
-      held_partner  <= join_partner;
-      held_open     <= join_open;
-      held_single   <= join_single;
+      held_bucket     <= join_bucket;
+      held_way        <= join_way;
+      held_continue   <= join_continue;
+      held_partner    <= join_partner;
+      held_open       <= join_open;
+      held_settled    <= join_settled;
+      held_carry_pair <= join_carry_pair;
       for (int c = 0; c < 12; c++) begin
         held_lane[c] <= list_index[c][1:0] + round_held;
       end
@@ -265,6 +287,8 @@ module counter_readout #(
   assign quad_total = (QUAD_BITS+1)'((overflow_used + (INDEX+1)'(3)) >> 2);
 
   always_comb begin
+    logic seen;
+    logic paired;
     quad_listed = '0;
     for (int c = 0; c < 4; c++) begin
       quad_open[c]       = quad_valid[c] && !quad_settled[c];
@@ -272,10 +296,19 @@ module counter_readout #(
       quad_listed        = quad_listed + 3'(quad_valid[c]);
     end
     quad_single = !fast_order;
+    seen        = 1'b0;
+    paired      = 1'b0;
     for (int c = 0; c < 4; c++) begin
-      if ((quad_valid[c] && !quad_open[c]) || (quad_open[c] && quad_counts[23*c + 22])) begin
+      if (quad_valid[c] && !quad_open[c]) begin
         quad_single = 1'b1;
       end
+      if (quad_open[c] && quad_counts[23*c + 22]) begin
+        paired = paired || seen;
+        seen   = 1'b1;
+      end
+    end
+    if (paired && !fast) begin
+      quad_single = 1'b1;
     end
   end
 
@@ -306,7 +339,7 @@ module counter_readout #(
     source_active   = held_valid || (overflow_phase && running);
     if (held_valid) begin
       source_open    = held_open;
-      source_single  = held_single;
+      source_single  = !fast_order || held_settled || (held_carry_pair && !fast);
       source_lane    = held_lane;
       source_emitted = held_emitted;
       for (int i = 0; i < 6; i++) begin
@@ -377,22 +410,24 @@ module counter_readout #(
     end
   end
 
+  // The pace can rise to four entries while a bucket is held, so its end
+  // is found from the entries left rather than from a cycle count
   assign emit      = source_active && advance;
-  assign held_last = held_valid && advance && held_cycles == 4'd1;
+  assign held_last = held_valid && advance && held_remaining <= (source_single ? 4'd1 : 4'd4);
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      held_valid   <= 1'b0;
-      held_emitted <= '0;
-      held_cycles  <= '0;
+      held_valid     <= 1'b0;
+      held_emitted   <= '0;
+      held_remaining <= '0;
     end else if (capture) begin
-      held_valid   <= 1'b1;
-      held_emitted <= '0;
-      held_cycles  <= join_cycles;
+      held_valid     <= 1'b1;
+      held_emitted   <= '0;
+      held_remaining <= open_count;
     end else if (held_valid && emit) begin
-      held_valid   <= !held_last;
-      held_emitted <= held_emitted | selected;
-      held_cycles  <= held_cycles - 4'd1;
+      held_valid     <= !held_last;
+      held_emitted   <= held_emitted | selected;
+      held_remaining <= held_remaining - (source_single ? 4'd1 : 4'd4);
     end
   end
 
@@ -452,6 +487,8 @@ module counter_readout #(
       walking        <= 1'b0;
       overflow_phase <= 1'b0;
       fast_order     <= 1'b0;
+      slow_guess     <= 1'b0;
+      slow_wait      <= 1'b0;
       round_held     <= '0;
       pointer        <= '0;
       wait_count     <= '0;
@@ -465,7 +502,9 @@ module counter_readout #(
         running        <= 1'b1;
         walking        <= 1'b1;
         overflow_phase <= 1'b0;
-        fast_order     <= fast;
+        fast_order     <= round == '0;
+        slow_guess     <= 1'b0;
+        slow_wait      <= 1'b0;
         round_held     <= round;
         pointer        <= '0;
         wait_count     <= '0;
@@ -484,11 +523,18 @@ module counter_readout #(
         end else if (walk_issue) begin
           pointer    <= pointer + 7'd1;
           wait_count <= predicted - 3'd1;
+          slow_wait  <= fast_order && guess_single;
+        end else if (slow_wait && fast) begin
+          // The table has just been seen full, so the bucket held now
+          // and those behind it leave four entries a cycle
+          wait_count <= '0;
+          slow_wait  <= 1'b0;
         end else if (wait_count != '0) begin
           wait_count <= wait_count - 3'd1;
         end
         if (capture) begin
-          list_base <= list_base + 10'(listed_count);
+          list_base  <= list_base + 10'(listed_count);
+          slow_guess <= join_carry_pair;
         end
         if (walk_done) begin
           walking        <= 1'b0;

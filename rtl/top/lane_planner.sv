@@ -355,8 +355,9 @@ module lane_planner (
   // ------------------------------------------------------------
   // Carry table rebuild in plan order
   // ------------------------------------------------------------
-  // At most one continuing group is decided a cycle, because the
-  // read-out gives such groups one at a time.
+  // At most one continuing group is decided a cycle while the table can
+  // take a write, because the read-out gives such groups one at a time
+  // until read_fast shows the table full.
   logic [6:0]      carry_entries;
   logic [3:0][9:0] carry_room;
   logic [3:0]      carry_full;
@@ -389,6 +390,15 @@ module lane_planner (
       carry_write <= 1'b0;
     end else begin
       carry_write <= |carry_new;
+    end
+  end
+
+  // Table full, with the count
+  always_ff @(posedge clk) begin
+    if (!rst_n || plan_start) begin
+      read_fast <= 1'b0;
+    end else begin
+      read_fast <= carry_entries + 7'(|carry_new) == 7'd64;
     end
   end
 
@@ -520,7 +530,6 @@ module lane_planner (
       round         <= '0;
       refused       <= 1'b0;
       read_start    <= 1'b0;
-      read_fast     <= 1'b0;
       read_round    <= '0;
       plan_clear    <= 1'b0;
       plan_done     <= 1'b0;
@@ -542,7 +551,6 @@ module lane_planner (
           if (carried_back == carried_total && !sequence_busy) begin
             state      <= PLAN_LIST;
             read_start <= 1'b1;
-            read_fast  <= 1'b1;
             read_round <= '0;
             round      <= '0;
             refused    <= 1'b0;
@@ -568,7 +576,6 @@ module lane_planner (
               state      <= PLAN_LIST;
               round      <= round + 2'd1;
               read_start <= 1'b1;
-              read_fast  <= 1'b0;
               read_round <= round + 2'd1;
               refused    <= 1'b0;
             end else begin
