@@ -156,12 +156,12 @@ module counter_readout #(
   logic            join_valid;
   logic [5:0]      join_bucket;
   way_t [11:0]     join_way;
-  logic [11:0]     join_continue;
   logic [5:0][5:0] join_partner;
   logic [11:0]     join_listed;
   logic [11:0]     join_open;
   logic            join_settled;
   logic            join_carry_pair;
+  logic [11:0]     join_entry_continue;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -180,7 +180,6 @@ module counter_readout #(
     listed = {merge_valid[11:6] & ~partnered, merge_valid[5:0]};
     join_bucket   <= data_bucket;
     join_way      <= data_way;
-    join_continue <= merge_continue;
     join_partner  <= partner;
     join_listed   <= listed;
     // A settled entry has a zero count in the way that heads it
@@ -206,9 +205,10 @@ module counter_readout #(
       end
     end
 
-    join_open       <= open;
-    join_settled    <= (listed & ~open) != '0;
-    join_carry_pair <= paired;
+    join_open           <= open;
+    join_settled        <= (listed & ~open) != '0;
+    join_carry_pair     <= paired;
+    join_entry_continue <= carry_on;
   end
 
   // List index of each candidate
@@ -230,8 +230,8 @@ module counter_readout #(
   // In the first round a bucket leaves four entries a cycle, which are
   // consecutive in the list and so go to four different lanes. A bucket
   // with a settled entry, which would break that run, leaves one entry a
-  // cycle. So does a bucket with two or more continuing groups until fast
-  // shows the carry table full, because the table takes one write a
+  // cycle. Until fast shows the carry table full, a cycle also ends ahead
+  // of its second continuing entry, because the table takes one write a
   // cycle. Later rounds take one a cycle.
 
   // ------------------------------------------------------------
@@ -240,14 +240,12 @@ module counter_readout #(
   logic             held_valid;
   logic [5:0]       held_bucket;
   way_t [11:0]      held_way;
-  logic [11:0]      held_continue;
   logic [5:0][5:0]  held_partner;
   logic [11:0]      held_open;
   logic             held_settled;
-  logic             held_carry_pair;
+  logic [11:0]      held_entry_continue;
   logic [11:0][1:0] held_lane;
   logic [11:0]      held_emitted;
-  logic [3:0]       held_remaining;
   logic             held_last;
   logic             held_free;
   logic             capture;
@@ -260,11 +258,10 @@ module counter_readout #(
     if (capture) begin
       held_bucket     <= join_bucket;
       held_way        <= join_way;
-      held_continue   <= join_continue;
       held_partner    <= join_partner;
       held_open       <= join_open;
-      held_settled    <= join_settled;
-      held_carry_pair <= join_carry_pair;
+      held_settled        <= join_settled;
+      held_entry_continue <= join_entry_continue;
       for (int c = 0; c < 12; c++) begin
         held_lane[c] <= list_index[c][1:0] + round_held;
       end
@@ -287,8 +284,6 @@ module counter_readout #(
   assign quad_total = (QUAD_BITS+1)'((overflow_used + (INDEX+1)'(3)) >> 2);
 
   always_comb begin
-    logic seen;
-    logic paired;
     quad_listed = '0;
     for (int c = 0; c < 4; c++) begin
       quad_open[c]       = quad_valid[c] && !quad_settled[c];
@@ -296,19 +291,10 @@ module counter_readout #(
       quad_listed        = quad_listed + 3'(quad_valid[c]);
     end
     quad_single = !fast_order;
-    seen        = 1'b0;
-    paired      = 1'b0;
     for (int c = 0; c < 4; c++) begin
       if (quad_valid[c] && !quad_open[c]) begin
         quad_single = 1'b1;
       end
-      if (quad_open[c] && quad_counts[23*c + 22]) begin
-        paired = paired || seen;
-        seen   = 1'b1;
-      end
-    end
-    if (paired && !fast) begin
-      quad_single = 1'b1;
     end
   end
 
@@ -317,6 +303,7 @@ module counter_readout #(
   // ------------------------------------------------------------
   logic [11:0]       source_open;
   logic              source_single;
+  logic              carry_limit;
   logic [11:0][1:0]  source_lane;
   logic [11:0]       source_emitted;
   logic [11:0][15:0] source_group;
@@ -325,6 +312,8 @@ module counter_readout #(
   logic [11:0]       source_continue;
   logic [11:0][10:0] source_handle;
   logic              source_active;
+
+  assign carry_limit = fast_order && !fast;
 
   always_comb begin
     source_open     = '0;
@@ -339,22 +328,20 @@ module counter_readout #(
     source_active   = held_valid || (overflow_phase && running);
     if (held_valid) begin
       source_open    = held_open;
-      source_single  = !fast_order || held_settled || (held_carry_pair && !fast);
+      source_single  = !fast_order || held_settled;
       source_lane    = held_lane;
       source_emitted = held_emitted;
+      source_continue = held_entry_continue;
       for (int i = 0; i < 6; i++) begin
-        source_group[i]    = group_of(held_way[i].tag, held_bucket);
-        source_count0[i]   = held_way[i].count;
-        source_continue[i] = held_continue[i];
+        source_group[i]  = group_of(held_way[i].tag, held_bucket);
+        source_count0[i] = held_way[i].count;
         for (int j = 0; j < 6; j++) begin
           if (held_partner[i][j]) begin
-            source_count1[i]   = source_count1[i] | held_way[6+j].count;
-            source_continue[i] = source_continue[i] | held_continue[6+j];
+            source_count1[i] = source_count1[i] | held_way[6+j].count;
           end
         end
-        source_group[6+i]    = group_of(held_way[6+i].tag, held_bucket);
-        source_count1[6+i]   = held_way[6+i].count;
-        source_continue[6+i] = held_continue[6+i];
+        source_group[6+i]  = group_of(held_way[6+i].tag, held_bucket);
+        source_count1[6+i] = held_way[6+i].count;
       end
       // Entry name: the bank, bucket and way of the way that heads it
       for (int c = 0; c < 12; c++) begin
@@ -385,6 +372,8 @@ module counter_readout #(
   always_comb begin
     logic       seen;
     logic [3:0] taken;
+    logic       carried;
+    logic       stop;
     remaining = source_open & ~source_emitted;
     seen      = 1'b0;
     for (int c = 0; c < 12; c++) begin
@@ -392,10 +381,20 @@ module counter_readout #(
       seen     = seen || remaining[c];
     end
     eligible = source_single ? first : remaining;
-    taken      = '0;
+
+    // One carry-table write a cycle while the table is open
+    taken   = '0;
+    carried = 1'b0;
+    stop    = 1'b0;
     for (int c = 0; c < 12; c++) begin
-      selected[c] = eligible[c] && taken < 4'd4;
-      taken       = taken + 4'(eligible[c]);
+      if (eligible[c] && carry_limit && carried && source_continue[c]) begin
+        stop = 1'b1;
+      end
+      selected[c] = eligible[c] && taken < 4'd4 && !stop;
+      if (eligible[c]) begin
+        taken   = taken + 4'd1;
+        carried = carried || source_continue[c];
+      end
     end
     source_last = (remaining & ~selected) == '0;
   end
@@ -410,24 +409,21 @@ module counter_readout #(
     end
   end
 
-  // The pace can rise to four entries while a bucket is held, so its end
-  // is found from the entries left rather than from a cycle count
+  // A cycle's size depends on the continue bits and the table's state, so
+  // a bucket's end is found from the entries left
   assign emit      = source_active && advance;
-  assign held_last = held_valid && advance && held_remaining <= (source_single ? 4'd1 : 4'd4);
+  assign held_last = held_valid && advance && source_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
-      held_valid     <= 1'b0;
-      held_emitted   <= '0;
-      held_remaining <= '0;
+      held_valid   <= 1'b0;
+      held_emitted <= '0;
     end else if (capture) begin
-      held_valid     <= 1'b1;
-      held_emitted   <= '0;
-      held_remaining <= open_count;
+      held_valid   <= 1'b1;
+      held_emitted <= '0;
     end else if (held_valid && emit) begin
-      held_valid     <= !held_last;
-      held_emitted   <= held_emitted | selected;
-      held_remaining <= held_remaining - (source_single ? 4'd1 : 4'd4);
+      held_valid   <= !held_last;
+      held_emitted <= held_emitted | selected;
     end
   end
 
