@@ -49,13 +49,6 @@ module counter_readout #(
     logic [9:0]  tag;
   } way_t;
 
-  // Group ID from h = {tag, bucket}
-  function automatic logic [15:0] group_of(input logic [9:0] tag, input logic [5:0] bucket);
-    logic [15:0] hash;
-    hash     = {tag, bucket};
-    group_of = {hash[15:8], hash[7:0] ^ hash[15:8] ^ {hash[11:8], 4'b0000}};
-  endfunction
-
   function automatic logic [2:0] ones6(input logic [5:0] bits);
     ones6 = 3'(bits[0]) + 3'(bits[1]) + 3'(bits[2]) + 3'(bits[3]) + 3'(bits[4]) + 3'(bits[5]);
   endfunction
@@ -333,14 +326,14 @@ module counter_readout #(
       source_emitted = held_emitted;
       source_continue = held_entry_continue;
       for (int i = 0; i < 6; i++) begin
-        source_group[i]  = group_of(held_way[i].tag, held_bucket);
+        source_group[i]  = {held_way[i].tag, held_bucket};
         source_count0[i] = held_way[i].count;
         for (int j = 0; j < 6; j++) begin
           if (held_partner[i][j]) begin
             source_count1[i] = source_count1[i] | held_way[6+j].count;
           end
         end
-        source_group[6+i]  = group_of(held_way[6+i].tag, held_bucket);
+        source_group[6+i]  = {held_way[6+i].tag, held_bucket};
         source_count1[6+i] = held_way[6+i].count;
       end
       // Entry name: the bank, bucket and way of the way that heads it
@@ -437,28 +430,50 @@ module counter_readout #(
     end
   end
 
+  // A bucket's entries carry h = {tag, bucket}, and the group ID is
+  // rebuilt once a lane's entry is chosen, so that four tag functions
+  // serve the twelve ways
+  logic [3:0][15:0] lane_source;
+  logic [3:0][5:0]  lane_tag_value;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      lane_source[l] = '0;
+      for (int c = 0; c < 12; c++) begin
+        if (lane_selected[l][c]) begin
+          lane_source[l] = lane_source[l] | source_group[c];
+        end
+      end
+    end
+  end
+
+  for (genvar l = 0; l < 4; l++) begin : g_rebuild
+    tag_function u_tag_function (
+      .tag   (lane_source[l][15:6]),
+      .value (lane_tag_value[l])
+    );
+  end
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
-      logic [15:0] group;
       logic [10:0] count0;
       logic [10:0] count1;
       logic        carry_on;
       logic [10:0] handle;
       handle   = '0;
-      group    = '0;
       count0   = '0;
       count1   = '0;
       carry_on = 1'b0;
       for (int c = 0; c < 12; c++) begin
         if (lane_selected[l][c]) begin
-          group    = group | source_group[c];
           count0   = count0 | source_count0[c];
           count1   = count1 | source_count1[c];
           carry_on = carry_on | source_continue[c];
           handle   = handle | source_handle[c];
         end
       end
-      entry_group[16*l +: 16]  <= group;
+      entry_group[16*l +: 16] <= held_valid ? {lane_source[l][15:6], lane_source[l][5:0] ^ lane_tag_value[l]}
+                                            : lane_source[l];
       entry_count0[11*l +: 11] <= count0;
       entry_count1[11*l +: 11] <= count1;
       entry_continue[l]        <= carry_on;

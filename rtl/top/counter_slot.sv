@@ -112,17 +112,20 @@ module counter_slot #(
   // ------------------------------------------------------------
   // Issue
   // ------------------------------------------------------------
-  // Bucket h[5:0] and tag h[15:6]
-  request_t    issue;
-  logic [15:0] issue_hash;
+  // Tag g[15:6] and bucket g[5:0] ^ F(tag)
+  request_t   issue;
+  logic [5:0] issue_tag_value;
 
-  assign issue_hash = {issue_group[15:8], issue_group[7:0] ^ issue_group[15:8] ^ {issue_group[11:8], 4'b0000}};
+  tag_function u_tag_function (
+    .tag   (issue_group[15:6]),
+    .value (issue_tag_value)
+  );
 
   always_comb begin
     issue.kind     = issue_kind;
     issue.group    = issue_group;
-    issue.bucket   = issue_hash[5:0];
-    issue.tag      = issue_hash[15:6];
+    issue.bucket   = issue_group[5:0] ^ issue_tag_value;
+    issue.tag      = issue_group[15:6];
     issue.carry_on = issue_continue;
     issue.entry    = issue_entry;
     issue.pair     = issue_pair;
