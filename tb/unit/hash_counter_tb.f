@@ -1,6 +1,7 @@
 tb/models/memory_fault_pkg.sv
 tb/models/fakeregfile_64x64.sv
 rtl/memory/regfile_64x64.sv
+rtl/top/tag_function.sv
 rtl/top/counter_slot.sv
 rtl/top/counter_readout.sv
 rtl/top/hash_counter.sv

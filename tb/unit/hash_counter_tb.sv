@@ -123,8 +123,18 @@ module hash_counter_tb;
   // ------------------------------------------------------------
   // Hash
   // ------------------------------------------------------------
+  // Tag function, bit by bit from its masks (linear, left, right)
+  function automatic logic [5:0] tag_value(logic [9:0] tag);
+    logic [9:0] masks [6][3];
+    masks = '{'{10'h150, 10'h322, 10'h01A}, '{10'h1B4, 10'h003, 10'h001}, '{10'h0C6, 10'h005, 10'h322},
+              '{10'h199, 10'h040, 10'h020}, '{10'h19A, 10'h248, 10'h020}, '{10'h110, 10'h21A, 10'h140}};
+    for (int i = 0; i < 6; i++) begin
+      tag_value[i] = ^(tag & masks[i][0]) ^ (^(tag & masks[i][1]) & ^(tag & masks[i][2]));
+    end
+  endfunction
+
   function automatic logic [15:0] hash_of(logic [15:0] group);
-    return {group[15:8], group[7:0] ^ group[15:8] ^ {group[11:8], 4'b0000}};
+    return {group[15:6], group[5:0] ^ tag_value(group[15:6])};
   endfunction
 
   function automatic int bucket_of(logic [15:0] group);
@@ -142,7 +152,7 @@ module hash_counter_tb;
   function automatic logic [15:0] group_of(int bucket, logic [9:0] tag);
     logic [15:0] hash;
     hash = {tag, 6'(bucket)};
-    return {hash[15:8], hash[7:0] ^ hash[15:8] ^ {hash[11:8], 4'b0000}};
+    return {hash[15:6], hash[5:0] ^ tag_value(tag)};
   endfunction
 
   // ------------------------------------------------------------
@@ -1019,13 +1029,13 @@ module hash_counter_tb;
     end
   endtask
 
-  // The ID set x * 0x0101 falls in four buckets of 64 groups, so both
-  // slots lose rows and some groups keep no count at all
+  // Four buckets of 64 groups, so both slots lose rows and some groups
+  // keep no count at all
   task automatic case_four_buckets();
     int groups [$];
     model_clear();
     for (int x = 0; x < 256; x++) begin
-      groups.push_back(x * 16'h0101);
+      groups.push_back(int'(group_of(x % 4, 10'(x / 4))));
     end
     add_rows(groups, 16, 10);
     run_batch("four_buckets", 1'b1);

@@ -239,8 +239,18 @@ module lane_planner_tb;
   // ------------------------------------------------------------
   // Hash
   // ------------------------------------------------------------
+  // Tag function, bit by bit from its masks (linear, left, right)
+  function automatic logic [5:0] tag_value(logic [9:0] tag);
+    logic [9:0] masks [6][3];
+    masks = '{'{10'h150, 10'h322, 10'h01A}, '{10'h1B4, 10'h003, 10'h001}, '{10'h0C6, 10'h005, 10'h322},
+              '{10'h199, 10'h040, 10'h020}, '{10'h19A, 10'h248, 10'h020}, '{10'h110, 10'h21A, 10'h140}};
+    for (int i = 0; i < 6; i++) begin
+      tag_value[i] = ^(tag & masks[i][0]) ^ (^(tag & masks[i][1]) & ^(tag & masks[i][2]));
+    end
+  endfunction
+
   function automatic logic [15:0] hash_of(logic [15:0] group);
-    return {group[15:8], group[7:0] ^ group[15:8] ^ {group[11:8], 4'b0000}};
+    return {group[15:6], group[5:0] ^ tag_value(group[15:6])};
   endfunction
 
   function automatic int bucket_of(logic [15:0] group);
@@ -258,7 +268,7 @@ module lane_planner_tb;
   function automatic logic [15:0] group_of(int bucket, logic [9:0] tag);
     logic [15:0] hash;
     hash = {tag, 6'(bucket)};
-    return {hash[15:8], hash[7:0] ^ hash[15:8] ^ {hash[11:8], 4'b0000}};
+    return {hash[15:6], hash[5:0] ^ tag_value(tag)};
   endfunction
 
   // ------------------------------------------------------------
