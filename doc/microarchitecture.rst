@@ -910,9 +910,11 @@ count zero. All 48 entries are then merged, and the batch reaches the
 bound of 160 cycles.
 
 The table below gives the same figures with every row continuing, from
-the reference model's read-out pace. The random figures are those of
-1,000 batches (seeds 0 to 999), and the others are again the largest
-over three row orders. Each total includes the latency of 25 cycles.
+the reference model's read-out pace and the hash of the function
+datasheet, section 2.1 (``python3 model/counter_statistics.py
+--continuing --batches 1000``). The random figures are those of 1,000
+batches (seeds 0 to 999), and the others are again the largest over
+three row orders. Each total includes the latency of 25 cycles.
 
 .. table:: Plan phase for 256 groups of 16 rows that all continue
 
@@ -920,8 +922,8 @@ over three row orders. Each total includes the latency of 25 cycles.
    Batch                                       Merge  Buckets  Overflow  Total
    ==========================================  =====  =======  ========  =========
    four groups a bucket (dense, composite)     0      115      0         about 140
-   random IDs, mean                            16.3   128.0    5.4       about 175
-   random IDs, largest total                   --     --       --        about 194
+   random IDs, mean                            16.6   128.0    5.5       about 175
+   random IDs, largest total                   --     --       --        about 193
    heavy buckets                               0      135      12        about 172
    crossed split groups                        48     136      12        about 221
    ==========================================  =====  =======  ========  =========
