@@ -65,9 +65,17 @@ ORFS = $(MAKE) --no-print-directory -C $(BUILD_DIR) -f $(FLOW_HOME)/Makefile \
        SYNTH_NETLIST_FILES=$(BUILD_DIR)/synth.v DONT_USE_CELLS="$(LAYOUT_DONT_USE)" \
        -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place cts route finish
-floorplan place cts route finish: $(SYNTH_INPUTS)
+.PHONY: floorplan place cts grt route finish
+floorplan place cts grt route finish: $(SYNTH_INPUTS)
 	$(ORFS) $@
+
+# A floorplan change is judged at global route. The flow does not see
+# its own scripts as inputs, so the floorplan and every stage after it
+# are cleared first.
+.PHONY: replan
+replan: $(SYNTH_INPUTS)
+	$(ORFS) clean_floorplan clean_place clean_cts clean_route
+	$(ORFS) grt
 
 # Placed and final layouts leave the flow as DEF.
 $(BUILD_DIR)/placed.def: $(RESULTS)/3_place.odb
