@@ -58,23 +58,18 @@ export MAX_ROUTING_LAYER = M7
 
 # Thirteen steps of 0.432 um, where the site grid and the M5 tracks of
 # the lanes' pins meet. The east lane ends flush with the core edge.
-export LANE_CHANNEL         = 5.616
-export FOOTPRINT_TCL        = $(FLOW_ROOT)/flow/aggregator/pins.tcl
-export MACRO_PLACEMENT_TCL  = $(FLOW_ROOT)/flow/aggregator/macros.tcl
-export MACRO_PLACE_HALO     = 2 2
-export POST_MACRO_PLACE_TCL = $(FLOW_ROOT)/flow/aggregator/regions.tcl
-
-# Gap between the inner pin channels of the two counter bank pairs,
-# which holds the overflow store and the read-out.
-export COUNTER_PAIR_GAP     = 80.0
+export LANE_CHANNEL        = 5.616
+export FOOTPRINT_TCL       = $(FLOW_ROOT)/flow/aggregator/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/flow/aggregator/macros.tcl
+export MACRO_PLACE_HALO    = 2 2
 
 # Rows stop 5.4 um (20 rows) above the lanes' port faces and below the
 # counter banks. The overflow sat in those strips, where the wires from
 # 370 ports a lane and 210 pins a bank turn, and cells placed there took
 # the same M2 and M4 tracks. Channels keep the 2 um side halo.
-export MACRO_ROWS_HALO_Y    = 5.4
-export PDN_TCL              = $(FLOW_ROOT)/flow/aggregator/pdn.tcl
-export FASTROUTE_TCL        = $(FLOW_ROOT)/flow/aggregator/fastroute.tcl
+export MACRO_ROWS_HALO_Y   = 5.4
+export PDN_TCL             = $(FLOW_ROOT)/flow/aggregator/pdn.tcl
+export FASTROUTE_TCL       = $(FLOW_ROOT)/flow/aggregator/fastroute.tcl
 
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/common/scan_swap.tcl
 

@@ -74,14 +74,16 @@ set band_ly [expr {$core_ly + $lane_height}]
 # --------------------------------------------------------------
 # Hash counter banks and carry table
 # --------------------------------------------------------------
-# Banks 2s and 2s+1 serve beat slot s, so each slot's pair stands on its
-# own side of the band's centre: slot 0 west, under tdata[63:0], and
-# slot 1 east. The read-out and the overflow store, which both slots
-# use, take the gap between the pairs. Every bank turns its pin edge to
-# the centre, with a channel for its pins on that side, so the pair 0
-# banks are mirrored. The rows are flush with the north core edge,
-# because the banks block M1 to M4 and the buses to the lanes run below
-# them. The carry table follows east of pair 1, beside the planner.
+# The four counter banks stand in a row at the centre of the band, next
+# to the row ports, each with its pin edge to the west and a channel for
+# its pins; the carry table follows east of them, beside the planner.
+# The row is flush with the north core edge, because the banks block M1
+# to M4 and the buses to the lanes run below them. Banks 0 and 1 stand
+# west of banks 2 and 3, under the half of the row ports that carries
+# tdata[63:0]. Banks 0 and 1 serve beat slot 0 and banks 2 and 3 slot
+# 1, but the read-out joins all four, so the row is kept whole: with
+# each pair facing a shared channel the read-out's wires crossed the gap
+# between the pairs and the route overflowed (top_r18).
 set banks [instances_of $block fakeregfile_64x64]
 set carry [instances_of $block fakeram7_64x28]
 if {[llength $banks] != 4 || [llength $carry] != 1} {
@@ -91,22 +93,13 @@ lassign [size_of $block [lindex $banks 0]] bank_width bank_height
 lassign [size_of $block $carry] carry_width carry_height
 
 set pin_channel 10.0
-set pair_gap    $::env(COUNTER_PAIR_GAP)
-set centre [expr {($core_lx + $core_ux) / 2}]
+set row_width [expr {4 * ($bank_width + $pin_channel) + $carry_width + $pin_channel}]
+set x [expr {($core_lx + $core_ux - $row_width) / 2 + $pin_channel}]
 set y [below_on_track [expr {$core_uy - $bank_height}] $track_pitch]
-
-set x [expr {$centre - $pair_gap / 2 - $pin_channel - $bank_width}]
-foreach bank [lreverse [lrange $banks 0 1]] {
-  place_macro -macro_name $bank -location [list [on_site $x $site_width] $y] -orientation MY -exact
-  set x [expr {$x - $pin_channel - $bank_width}]
-}
-
-set x [expr {$centre + $pair_gap / 2 + $pin_channel}]
-foreach bank [lrange $banks 2 3] {
+foreach bank $banks {
   place_macro -macro_name $bank -location [list [on_site $x $site_width] $y] -orientation R0 -exact
   set x [expr {$x + $bank_width + $pin_channel}]
 }
-
 set carry_y [below_on_track [expr {$core_uy - $carry_height}] $track_pitch]
 place_macro -macro_name $carry -location [list [on_site $x $site_width] $carry_y] -orientation R0 -exact
 
