@@ -331,6 +331,35 @@ def case_orders():
     assert len(results) == 256 and set(statuses(results).values()) == {model.STATUS_OK}
     assert not case.block.carry
     assert case.block.status == model.STICKY_CARRY_FULL and case.block.dropped_rows == 0
+
+    # The hash's set that needs the most entries, composite 2 x 128 with its
+    # bytes swapped. Its rows are shuffled with seed 1, the row order in
+    # which the set needs 44 entries and merges 40 of them.
+    pairs = id_sets.shuffled_pairs(id_sets.composite_ids(2, 128, swapped=True), random.Random(1))
+    figures = id_sets.counter_figures(pairs)
+    assert (figures["entries"], figures["merge"], figures["plan"], figures["lost_rows"]) == (44, 40, 135, 0)
+    results = case.add(Batch(both_passes(pair_beats(pairs, rng), rng), write=WRITE_NONE))
+    assert len(results) == 256 and set(statuses(results).values()) == {model.STATUS_OK}
+
+    # IDs 0x0000 to 0x00FF fill four entries of every bucket. The 64 of tag 0
+    # continue, one in each bucket, and all of them are carried.
+    ids = list(range(256))
+    continuing = ids[:model.CARRY_ENTRIES]
+    assert sorted(model.bucket_of(group) for group in continuing) == list(range(model.BUCKETS))
+    loads = [model.bucket_of(group) for group in ids]
+    assert all(loads.count(bucket) == 4 for bucket in range(model.BUCKETS))
+    rows = [row for group in ids for row in rows_for(group, 16, rng, carry_on=group in continuing)]
+    results = case.add(Batch(both_passes(random_pass(rows, rng, False), rng), write=WRITE_NONE))
+    assert sorted(entry.group for entry in case.block.carry) == continuing
+    assert len(results) == 256 - model.CARRY_ENTRIES and set(statuses(results).values()) == {model.STATUS_OK}
+
+    # The same IDs with 8 rows each and none continuing. Every bucket holds
+    # one settled carried group, which ends with 24 rows.
+    rows = [row for group in ids for row in rows_for(group, 8, rng)]
+    results = case.add(Batch(both_passes(random_pass(rows, rng, False), rng), write=WRITE_NONE))
+    assert len(results) == 256 and set(statuses(results).values()) == {model.STATUS_OK}
+    assert not case.block.carry
+    assert case.block.status == model.STICKY_CARRY_FULL and case.block.dropped_rows == 0
     return case
 
 

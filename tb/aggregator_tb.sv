@@ -1060,18 +1060,20 @@ module aggregator_tb;
   // Each order's batch time is judged against its limit as a sign-off
   // goal on the printed figure, so that a slow order shows as a missed
   // goal and does not stop coverage and mutants on every other run. The
-  // batch after the continuing one ends 64 groups of 32 rows, so its time
-  // is printed and not judged.
+  // batch after the continuing one ends 64 groups of 32 rows, and the
+  // carried pair ends 64 groups of 24, so those batch times are printed
+  // and not judged.
   task automatic test_orders();
-    string names [9];
+    localparam int Orders = 12;
+    string names [Orders];
     names = '{"clustered", "random", "adversarial", "fill", "same_set", "heavy", "crossed", "continuing",
-              "continuing_next"};
+              "continuing_next", "hash_worst", "carried_first", "carried_next"};
     run_plain_case("orders", 0, 100, 50000);
-    if (batch_total != 9) begin
-      fail($sformatf("orders case has %0d batches, the run names 9", batch_total));
+    if (batch_total != Orders) begin
+      fail($sformatf("orders case has %0d batches, the run names %0d", batch_total, Orders));
       return;
     end
-    for (int slot = 0; slot < 9; slot++) begin
+    for (int slot = 0; slot < Orders; slot++) begin
       $display("FIGURE order_%s_cycles %0d", names[slot], batch_cycles(slot));
       $display("%s order: pass one %0d cycles, plan %0d cycles", names[slot],
                cycles_between(instance_first_ns[slot], instance_p1_last_ns[slot]),
