@@ -742,3 +742,8 @@ max    = 5400
 [[goal]]
 figure = "bench_order_continuing_cycles"
 max    = 5400
+
+# Composite 2 x 128 with its bytes swapped, the hash set needing most entries
+[[goal]]
+figure = "bench_order_hash_worst_cycles"
+max    = 5400
