@@ -131,14 +131,20 @@ design-review findings that the run covers.
    workload        three back-to-back batches of 4,096 rows in 256 groups of 16 with four    R3, R4, R9, R14
                    fractions, then 64 groups of 64 rows; no gaps and no back-pressure;
                    batch time, plan length and the power window
-   orders          nine batches of 256 groups of 16: clustered order, random order, every    R3, R12, R24,
-                   beat pairing two groups of one h[1:0] value, slot 0 overflowing 16        R29
-                   buckets into 32 entries while slot 1 repeats one group for 16 beats at a
-                   time, both rows of every beat in one bucket, heavy buckets taking all 48
-                   entries with no merge, and crossed split groups with all 48 entries
-                   merged, all OK; every row continuing (64 groups carried, 192 ending with
-                   CARRY_FULL), then the 64 carried groups ending with 16 new rows each
-                   beside 192 new groups; batch time of each
+   orders          twelve batches of 256 groups, all of 16 rows but the last: clustered      R3, R12, R24,
+                   order, random order, every beat pairing two groups of one h[1:0] value,   R26, R27, R29,
+                   slot 0 overflowing 16 buckets into 32 entries while slot 1 repeats one    R35, R36
+                   group for 16 beats at a time, both rows of every beat in one bucket,
+                   heavy buckets taking all 48 entries with no merge, and crossed split
+                   groups with all 48 entries merged, all OK; every row continuing (64
+                   groups carried, 192 ending with CARRY_FULL), then the 64 carried groups
+                   ending with 16 new rows each beside 192 new groups of 16; the composite
+                   2 x 128 with its bytes swapped, in the row order that needs 44 entries
+                   and merges 40 of them; IDs 0x0000 to 0x00FF with the 64 IDs of tag 0
+                   continuing, one carried group in each bucket, then the same IDs with 8
+                   rows each and none continuing, so that every bucket holds a settled
+                   carried group and the carried groups end with 24 rows; batch time of
+                   each
    capacity        260 groups (the 65th offer of each lane is UNPLACED); 511 and 513 rows    R6, R10
                    in slot 0 of one lane and then exactly 512 words; 1,024 rows with merge
                    space filling a lane and two more rows moving on; ahead of these
@@ -239,6 +245,8 @@ counts are clk cycles between the two port events named.
    merge_end_ns                    workload       the earliest of the four lanes' last result beats of that batch     --
    order_NAME_cycles               orders         as batch_cycles, for each order                                     5,400
    order_continuing_next_cycles    orders         as batch_cycles, for the batch after the continuing one             --
+   order_carried_first_cycles      orders         as batch_cycles, for the batch that carries the 64 groups of tag 0  --
+   order_carried_next_cycles       orders         as batch_cycles, for the batch after it                             --
    levels_batch_cycles             levels         as batch_cycles, for the run's one batch                            2,000
    mbist_cycles                    mbist          Update-DR of the MBIST enable to the first Capture-DR that sees     20,000
                                                   DONE, polled every 110 cycles or so
@@ -248,6 +256,50 @@ The power window from merge_start_ns to merge_end_ns covers the final
 pass of the long batch. Its groups need three merge passes each and give
 only 256 result beats, so the four lanes merge without waiting for the
 result port.
+
+4.1 Hash set and carried batches
+--------------------------------
+
+The last three batches of the orders run were measured in the sign-off
+lock, design and bench checks of commit ``97ce8e3`` (run bench,
+test=orders), as the table below gives. Pass one and the plan phase are
+printed by the run for every batch.
+
+.. table:: Last three batches of the orders run (run bench, commit ``97ce8e3``)
+
+   ============================  =========================================  ========  ==========  ==========  =====
+   Figure                        Batch                                      Pass one  Plan phase  Batch time  Limit
+   ============================  =========================================  ========  ==========  ==========  =====
+   order_hash_worst_cycles       composite 2 x 128, bytes swapped,          2,047     165         5,354       5,400
+                                 44 entries with 40 merged
+   order_carried_first_cycles    IDs 0x0000 to 0x00FF, the 64 of tag 0      2,047     88          5,086       --
+                                 carried
+   order_carried_next_cycles     the same IDs with 8 rows each, 64 groups   1,023     2,416       5,672       --
+                                 ending with 24 rows
+   ============================  =========================================  ========  ==========  ==========  =====
+
+The hash_worst batch meets the batch time with 46 cycles to spare. A
+second run of the same checks with the goals check added (run
+bench_goals, same commit and figures) passed its goal at 5,354 against
+5,400, and could not judge the die-area goal, which needs a layout. The
+batch's plan phase is the 135 cycles of merge and read-out that the
+function datasheet, section 2.4, gives for this set, plus 30 cycles,
+which is about the planner's latency. The carried_first batch plans in
+88 cycles, as the adversarial and same-set orders do, so its one
+continuing entry a bucket adds no read-out cycle.
+
+In carried_next every bucket holds four groups, one of them settled, so
+its read-out gives one entry a cycle and takes at most 256 cycles. The
+other 2,160 cycles or so of its plan phase are not seen at the ports.
+Its pass two starts 3,439 cycles after its first beat, and that of
+continuing_next, which also follows a batch with 64 carried groups,
+3,123 cycles after its own. This suggests that the plan phase waits for
+the final pass of the batch before it, which has not been checked.
+
+With one bit of one expected beat of a carried group in carried_next
+changed in a scratch copy of the case (group 0x0005, fraction 2), the
+run failed on that beat alone, and the committed case passes. The three
+batches take the orders run to 19.5 s of simulation.
 
 5 Surviving mutants
 ===================
