@@ -168,7 +168,7 @@ and model tests are those of the reference model.
    * - R24
      - 8 buckets of 12 groups, 26 of 5 and 30 of 1 use all 48 entries. With a merge over every entry the plan phase is about 183 cycles, and on the previous counter's measurements the batch takes 5,395 to 5,435 cycles.
      - high
-     - The merge visits only entries with one count zero and starts at the last pass-one write, so this set plans in about 135 cycles. The batch time is estimated from the measured run. The item stays open, because crossed split groups reach the bound of 160 cycles of merge and read-out and are estimated at 5,397 to 5,437 cycles, and the largest random batch at 5,371 to 5,411.
+     - The merge visits only entries with one count zero and starts at the last pass-one write, so this set plans in about 135 cycles. The item is closed by measurement: the crossed split groups, which reach the bound of 160 cycles of merge and read-out, take 5,380 cycles at the ports, and the hash's worst set 5,354 (test=orders, commit ``fe47966``).
      - test=orders (heavy and crossed goals), model tests of the plan cycles
    * - R25
      - Slot 1 holds a way of 0x1234 when slot 0 takes an entry for it in the same beat. Counting the slot-1 row in the entry lists the group twice, in two lanes.

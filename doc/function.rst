@@ -228,10 +228,10 @@ and tag maps random distinct IDs to random distinct buckets and tags,
 so these figures depend on the draw and not on the tag function. The
 same seeds gave a largest of 45 and no loss under the hash of release
 1.0 (``python3 model/counter_statistics.py --jobs 4`` at commit
-a68f469), which is a different draw of the same distribution.
+``847a4ed``), which is a different draw of the same distribution.
 
 The ID-set and random figures of this section are printed by
-``python3 model/hash_search.py --jobs 4`` at commit a68f469, and again
+``python3 model/hash_search.py --jobs 4`` at commit ``847a4ed``, and again
 by ``python3 model/counter_statistics.py --jobs 4`` once the model
 holds the tag function.
 

@@ -41,7 +41,7 @@ listed below with their lengths for a full batch.
    Phase         Where       Work                                                  Cycles
    ============  ==========  ====================================================  ===============
    Pass one      top         rows counted per group and beat slot                  2,048
-   Plan          top         groups placed in lanes, lane tables loaded            89 to 185
+   Plan          top         groups placed in lanes, lane tables loaded            88 to 190
    Pass two      top, lanes  rows broadcast, claimed and written to the key store  2,048
    Final pass    lanes       blocks sorted, runs merged, ranks selected            512 a merge pass
    Results       top         result beats leave on the 64-bit stream               groups x fractions
@@ -80,62 +80,62 @@ one whose groups all continue. A carried group's settled entry makes its
 bucket give one entry a cycle, so a batch with carried groups has no
 such bound.
 
-The previous counter shared its banks between the slots and stalled
-pass one for 30 to 70 cycles where two rows of a beat met on one bank.
-With it the workload run measured 5,333 cycles and the random order
-5,376, with a plan phase of 94 cycles. Without its stall and its plan
-phase the random order took 5,212 to 5,252 cycles, 43 to 83 more than
-the other steps of the budget. The batch time of the new counter is
-therefore estimated from that measurement, as 5,212 to 5,252 cycles
-plus the plan phase, in the table below.
+The order run measures the batch time of each row order and ID set at
+the ports, from the first accepted pass-one beat to the last result
+beat, and the workload run that of its batch of 256 groups of 16 rows.
+Its plan figure runs from the pass-one tlast to the first accepted
+pass-two beat, so it holds the counter's drain and the planner's
+latency as well as the merge and the read-out. The table below gives
+the figures of commit ``fe47966`` (sign-off run bench).
 
-.. table:: Batch-time estimates for 256 groups of 16 rows
+.. table:: Batch times of 256 groups of 16 rows (test=orders and test=workload, commit ``fe47966``)
 
-   ==========================================  ==========  ================
-   Batch                                       Plan phase  Batch time
-   ==========================================  ==========  ================
-   four groups a bucket (256 aligned IDs)      89          5,301 to 5,341
-   random IDs, mean                            132         5,344 to 5,384
-   heavy buckets                               135         5,347 to 5,387
-   random IDs, largest of 10,000               161         5,373 to 5,413
-   crossed split groups, the bound             185         5,397 to 5,437
-   ==========================================  ==========  ================
+   ==========================================================  ==========  ==========
+   Batch                                                       Plan phase  Batch time
+   ==========================================================  ==========  ==========
+   adversarial order                                           88          5,277
+   same set order                                              88          5,277
+   clustered order                                             116         5,305
+   heavy buckets, all 48 entries                               135         5,325
+   workload, first batch                                       148         5,338
+   random order                                                150         5,340
+   fill order                                                  150         5,340
+   every row continuing, 64 carried, 192 CARRY_FULL            187         5,346
+   byte-swapped 2 x 128 composite, 44 entries, 40 merged       165         5,354
+   crossed split groups, 48 merged                             190         5,380
+   ==========================================================  ==========  ==========
 
-A batch meets the limit of 5,400 cycles in every case only while its
-plan phase is at most 148 cycles. The crossed set and the largest
-random batches can therefore miss it by up to 37 cycles, which is an
-open item of the design review. These figures are estimates until the
-workload and order runs are repeated on the new counter's RTL. Each
-phase is printed by the workload run, and the order run prints the
-batch time of the heavy and crossed orders. Pass one of the next batch
-uses only the top, and overlaps the final pass of the current one.
+Every batch meets the limit of 5,400 cycles. The crossed split groups
+reach the bound of the merge and the read-out (microarchitecture
+datasheet, section 11.7) and leave the least margin, 20 cycles. A batch
+whose groups all continue has a longer plan phase but 192 result groups
+in place of 256, so it ends sooner.
 
-A batch of 256 groups of 16 rows in which every row continues is held to
-the same limit. The carry table takes the first 64 groups in plan order,
-and the other 192 end with CARRY_FULL and give their results in that
-batch, 768 beats at four fractions. The batch after it ends the 64
-carried groups with 16 new rows each, beside 192 new groups of 16 rows.
-Its carried groups have 32 rows and take a merge level in the final pass,
-so it is no longer a batch of 16-row groups and the limit does not apply
-to it. The order run measured both on the RTL of commit ``2a4d169``, as
-the table below gives.
+The order run also measures batches that carry groups from the batch
+before, which are not batches of 256 groups of 16 rows, so the limit
+does not apply to them. They are given in the table below. After the
+all-continuing batch, the next one ends the 64 carried groups with 16
+new rows each beside 192 new groups of 16. Its carried groups hold
+lanes that the first round does not offer, so the first round refuses
+new groups at lanes that are already full and later rounds, at one
+entry a cycle, place them. A batch of IDs 0x0000 to 0x00FF in which the
+64 groups of tag 0 continue is followed by the same IDs with 8 rows
+each. That batch's pass one takes 1,023 cycles, and its plan phase
+starts when the lanes have ended the final pass of the batch before.
 
-.. table:: Batch times with continuing groups (test=orders, commit ``2a4d169``)
+.. table:: Batches with carried groups (test=orders, commit ``fe47966``)
 
-   ====================================================  ==========  ==========
-   Batch                                                 Plan phase  Batch time
-   ====================================================  ==========  ==========
-   every row continuing, 64 carried, 192 CARRY_FULL      382         5,543
-   the batch after it, 64 groups of 32 and 192 of 16     1,071       6,431
-   ====================================================  ==========  ==========
+   ==========================================================  ==========  ==========
+   Batch                                                       Plan phase  Batch time
+   ==========================================================  ==========  ==========
+   after the all-continuing batch, 64 groups of 32 and 192     1,076       6,435
+   of 16
+   IDs 0x0000 to 0x00FF, 64 continuing                         88          5,086
+   the same IDs with 8 rows, 64 carried groups of 24           2,416       5,672
+   ==========================================================  ==========  ==========
 
-The continuing batch misses the limit by 143 cycles. Its read-out lets
-one entry a cycle out of a bucket or overflow group that holds a
-continuing group, where the microarchitecture datasheet, sections 11.5
-and 11.7, gives four a cycle and bounds the plan phase at 185 cycles.
-The plan phase of the batch after it is measured from its pass-one tlast
-to its first accepted pass-two beat, and the ports do not show how those
-cycles divide.
+Pass one of the next batch uses only the top, and overlaps the final
+pass of the current one.
 
 2.1 Sorter width
 ----------------

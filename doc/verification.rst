@@ -261,11 +261,11 @@ result port.
 --------------------------------
 
 The last three batches of the orders run were measured in the sign-off
-lock, design and bench checks of commit ``97ce8e3`` (run bench,
+lock, design and bench checks of commit ``fe47966`` (run bench,
 test=orders), as the table below gives. Pass one and the plan phase are
 printed by the run for every batch.
 
-.. table:: Last three batches of the orders run (run bench, commit ``97ce8e3``)
+.. table:: Last three batches of the orders run (run bench, commit ``fe47966``)
 
    ============================  =========================================  ========  ==========  ==========  =====
    Figure                        Batch                                      Pass one  Plan phase  Batch time  Limit
@@ -280,7 +280,7 @@ printed by the run for every batch.
 
 The hash_worst batch meets the batch time with 46 cycles to spare. A
 second run of the same checks with the goals check added (run
-bench_goals, same commit and figures) passed its goal at 5,354 against
+bench_goals, on the same RTL, testbench and case) passed its goal at 5,354 against
 5,400, and could not judge the die-area goal, which needs a layout. The
 batch's plan phase is the 135 cycles of merge and read-out that the
 function datasheet, section 2.4, gives for this set, plus 30 cycles,
@@ -483,49 +483,39 @@ signoff/pending with its figure or its failing check, until the RTL or the
 specification changes. The batch time of each row order is printed by the
 orders run and judged by sign-off as a goal, not as a bench failure, so
 that a slow order leaves coverage and mutants measurable on every run.
-With the per-slot counter every order meets its goal: adversarial 5,277,
-fill 5,358, same set 5,277, heavy 5,325 and crossed 5,380 cycles, against
-5,400 (test=orders, RTL at commit ``d89d9a5``). The crossed order keeps
-only 20 cycles of margin.
+With the release 1.1 counter every batch of 256 groups of 16 rows in
+the orders and workload runs meets its goal. The crossed order keeps the
+least margin, 5,380 cycles against 5,400, and the hash's worst set takes
+5,354 and the all-continuing batch 5,346 (sign-off run bench, commit
+``fe47966``; the specification, section 2, gives every figure).
 
 The unit testbenches in tb/unit run with ``make unit``, outside CI and
 sign-off. One of them fails on the RTL and stays in as a listed miss.
 lane_planner_tb plans a batch of 256 groups of 16 rows in which every
-group continues, and its plan phase takes 387 cycles at seed 1 (362 to
-385 at seeds 2 to 6) against the 185 cycles that the microarchitecture
-datasheet bounds it to. The read-out lets one entry a cycle out of a
-bucket or overflow group that holds a continuing group, where sections
-11.5 and 11.7 of that datasheet give four. Either the read-out or the
-datasheet is to change.
+group continues and times it against 185 cycles, the bound of a batch
+without continuing groups. While the carry table is open the read-out
+gives at most one continuing entry a cycle (microarchitecture
+datasheet, section 11.5), because the table takes one write a cycle.
+The plan phase takes 190 cycles at seed 1 and 174 to 182 cycles at
+seeds 2 to 6 (``UNIT_SEED`` 1 to 6, RTL and bench at commit
+``fe47966``), within the datasheet's derived bound of about 236 for
+such a batch but over the bench's 185, which is kept unchanged. It took
+362 to 387 cycles at release 1.0. Only the hash functions of the bench
+changed for release 1.1. Every other bench, and every other batch of
+lane_planner_tb, passes.
 
-The orders run measures the same batch at the ports. Its plan phase
-takes 382 cycles and its batch time 5,543 cycles against 5,400, so its
-goal is missed by 143 cycles and listed in signoff/pending. The batch
-after it takes 6,431 cycles with a plan phase of 1,071 cycles, which has
-no limit, because its 64 carried groups end with 32 rows each (test=orders,
-sign-off run bench, measured on the RTL of commit ``2a4d169``, whose RTL is
-that of ``5b65e0c``).
-
-The collisions run needs the hash's goal and worst ID sets, which the
-reference model does not define yet. Until it does, the generator stops
-on the collisions case, the committed case has no hash_sets.txt, and the
-run fails at its start (listed in signoff/pending). The present hash
-loses rows on the sets of the function datasheet, section 2.4, so a goal
-set among them will fail the run until the hash is changed. The set
-batches were run once on trial sets that are not part of the model, with
-the collisions case written from them and not committed. In that run the
-three trial goal sets that lose rows failed it and the other three sets
-passed. An expected DROPPED_ROWS changed by one in the set file, a set
-file without worst sets and a case without a set file each failed the
-run as well, and the orders run failed on the case of seven batches.
+The collisions run takes the hash's ten goal sets and six worst sets,
+each as a batch of 256 groups of 16 rows, and every one of them loses no
+row. A goal set that lost a row would fail the run, and the run failed
+as intended on trial sets that lose rows, on an expected DROPPED_ROWS
+changed by one, on a set file without worst sets and on a case without
+a set file.
 
 The ``levels`` run is the twelfth, the most that the sign-off bench check
 takes, so a further run must join an existing one. The runs together
 are over the aim of 40 s that keeps the gate-level and mutant checks
 short. Sign-off counted 41 s in run mut-final1585-lane0, on a shared
 machine. With three runs side by side it counted 79 s at commit
-``a5eb82e`` and 72 s at ``2a4d169``, where the collisions run stopped at
-its start. The two continuing batches take the orders run from 12 s to
-15 s, and each hash set adds about 2 s to the collisions run, which took
-26 s with six trial sets against 13 s without them. The levels run
+``a5eb82e`` and 115 s at ``fe47966``, whose orders run holds five more
+batches and whose collisions run holds the sixteen hash sets. The levels run
 itself takes about half a second.
