@@ -327,7 +327,23 @@ was read against the mutation that the sign-off report gives for it.
    group_match.sv 78   u_lane0     entries 48, 30 and 6 lose the reset term of their         not proved
                                    clock-gate enable
    sram_256x64.sv 28   u_lane0     the request of key-store macro 3 held at 1 outside MBIST  macro pins only
+   lane_planner.sv     u_planner   bit 6 of a lane's group count inverted where a refused    not run (release 1.1)
+   331                             carried group takes its place, so the lane reads full
    ==================  ==========  ========================================================  =====================
+
+The release 1.1 RTL was drawn again (``signoff run signoff/aggregator.toml
+--only mutants`` at commit ``63fa7e3``, whose RTL is that of release 1.1).
+Of the top's draw, 28 of 30 mutants of all kinds were caught and 13 of 20
+control mutants, 3 more hung the bench, and the survivors were those of
+lane.sv 402, merge_unit.sv 251 (two), final_pass.sv 1669 and a new one,
+lane_planner.sv 331. That mutant makes a lane read full after one of its
+carried groups is refused, so later groups offered to the lane would be
+refused too and the plan would change. No run offers a group to a lane
+after refusing one of that lane's carried groups in the same batch. A
+batch in which a carried group of 1,024 rows is refused for want of
+side-0 words (function datasheet, section 6) and new groups follow it in
+its lane would expose the mutant. It is listed, and no such case was
+added.
 
 5.1 Large group behind a small one
 ----------------------------------
