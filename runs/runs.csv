@@ -37,3 +37,9 @@ top_r20,aggregator,gds,40.6,0.0,9.5,1,0,,
 top_r21,aggregator,gds,49.1,0.0,8.7,7,0,,
 lane_r14,lane,signoff,30.6,0.0,7.5,0,0,12172.8,69696
 top_r22,aggregator,signoff,49.1,0.0,8.7,7,0,8994.3,60386
+top_r23,aggregator,global route stopped,,,,181813,,,
+top_r24,aggregator,global route,19.4,0.0,10.1,9,,,
+top_r25,aggregator,global route stopped,,,,123826,,,
+top_r26,aggregator,global route,-147.1,-30422.6,6.3,502,,,
+top_r27,aggregator,global route,14.9,0.0,10.0,9,,,
+top_r28,aggregator,gds,51.1,0.0,9.3,1,0,,
