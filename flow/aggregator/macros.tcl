@@ -74,16 +74,20 @@ set band_ly [expr {$core_ly + $lane_height}]
 # --------------------------------------------------------------
 # Hash counter banks and carry table
 # --------------------------------------------------------------
-# The four counter banks stand in a row at the centre of the band, next
-# to the row ports, each with its pin edge to the west and a channel for
-# its pins; the carry table follows east of them, beside the planner.
-# The row is flush with the north core edge, because the banks block M1
-# to M4 and the buses to the lanes run below them. Banks 0 and 1 stand
-# west of banks 2 and 3, under the half of the row ports that carries
-# tdata[63:0]. Banks 0 and 1 serve beat slot 0 and banks 2 and 3 slot
-# 1, but the read-out joins all four, so the row is kept whole: with
-# each pair facing a shared channel the read-out's wires crossed the gap
-# between the pairs and the route overflowed (top_r18).
+# The four counter banks stand in a row just east of the row ports,
+# each with its pin edge to the west and a channel for its pins, and
+# the carry table stands just west of the ports, mirrored so that its
+# pins face them across a channel of their own. The row's logic then
+# lies under the ports, whose wires no longer turn along the north edge
+# over the banks (top_r21). Banks 1 and 2 stand astride the VDD bump at
+# x 475 um and the carry table over the one at x 375 um, which holds
+# the drop at the memories without extra M6 straps over them (top_r28,
+# top_r29). The memories are flush with the north core edge, because
+# they block M1 to M4 and the buses to the lanes run below them. Banks
+# 0 and 1 serve beat slot 0 and banks 2 and 3 slot 1, but the read-out
+# joins all four and both slots search the one overflow store, so the
+# row is kept whole: each split of it lengthened those wires and the
+# route overflowed (top_r18, top_r23 to top_r26).
 set banks [instances_of $block fakeregfile_64x64]
 set carry [instances_of $block fakeram7_64x28]
 if {[llength $banks] != 4 || [llength $carry] != 1} {
@@ -92,16 +96,28 @@ if {[llength $banks] != 4 || [llength $carry] != 1} {
 lassign [size_of $block [lindex $banks 0]] bank_width bank_height
 lassign [size_of $block $carry] carry_width carry_height
 
+set ports_lx $core_ux
+set ports_ux $core_lx
+foreach bterm [$block getBTerms] {
+  if {[string match s_rows_* [$bterm getName]]} {
+    set ports_lx [expr {min($ports_lx, [[$bterm getBBox] xMin] / double($dbu))}]
+    set ports_ux [expr {max($ports_ux, [[$bterm getBBox] xMax] / double($dbu))}]
+  }
+}
+if {$ports_ux < $ports_lx} {
+  error "macros.tcl: the row ports are not placed"
+}
+
 set pin_channel 10.0
-set row_width [expr {4 * ($bank_width + $pin_channel) + $carry_width + $pin_channel}]
-set x [expr {($core_lx + $core_ux - $row_width) / 2 + $pin_channel}]
+set x [expr {$ports_ux + $pin_channel}]
 set y [below_on_track [expr {$core_uy - $bank_height}] $track_pitch]
 foreach bank $banks {
   place_macro -macro_name $bank -location [list [on_site $x $site_width] $y] -orientation R0 -exact
   set x [expr {$x + $bank_width + $pin_channel}]
 }
+set x [expr {$ports_lx - $pin_channel - $carry_width}]
 set carry_y [below_on_track [expr {$core_uy - $carry_height}] $track_pitch]
-place_macro -macro_name $carry -location [list [on_site $x $site_width] $carry_y] -orientation R0 -exact
+place_macro -macro_name $carry -location [list [on_site $x $site_width] $carry_y] -orientation MY -exact
 
 foreach name [concat $lanes $banks $carry] {
   [$block findInst $name] setPlacementStatus FIRM

@@ -29,26 +29,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.700 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
 
-# The M6 pairs between those above run only over the band's upper part
-# (the counter banks and their logic), where the drop is highest. The
-# lowest 20 um of the band keeps the 5.4 um pitch, because the buses to
-# the lanes run there on M2, M4 and M6, and at the 2.7 um pitch the
-# straps took over a quarter of its M6 tracks and the route overflowed.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set core  [$block getCoreArea]
-set core_height [expr {([$core yMax] - [$core yMin]) / double($dbu)}]
-set lane_height 0.0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "lane"} {
-    set lane_height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-  }
-}
-set bus_height  20.0
-set upper_first [expr {3.213 + ceil(($lane_height + $bus_height - 3.213) / 5.4) * 5.4}]
-set upper_count [expr {int(floor(($core_height - $upper_first) / 5.4)) + 1}]
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset $upper_first \
-  -number_of_straps $upper_count
+# M6 keeps the 5.4 um pitch over the whole band. Extra pairs between
+# these over the band's upper part held the drop at the counter banks
+# while the banks stood between two VDD bumps, but took a seventh of
+# M6, the only layer that crosses the banks horizontally, and the route
+# overflowed there (top_r21). The bank row now stands under a VDD bump
+# (top_r28).
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.400 -offset 1.000
 add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 1.000 -pitch 6.000 -offset 2.000
 add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 1.000 -pitch 6.000 -offset 2.000
