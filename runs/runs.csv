@@ -44,3 +44,4 @@ top_r26,aggregator,global route,-147.1,-30422.6,6.3,502,,,
 top_r27,aggregator,global route,14.9,0.0,10.0,9,,,
 top_r28,aggregator,gds,51.1,0.0,9.3,1,0,,
 top_r29,aggregator,gds,34.7,0.0,7.9,2,0,,
+top_r30,aggregator,signoff,29.5,0.0,9.7,1,0,9119.3,

@@ -1,32 +1,37 @@
 name,figure,value
-aggregator,bench_batch_cycles,5332
-aggregator,bench_levels_batch_cycles,1929
-aggregator,bench_long_batch_cycles,7262
+aggregator,bench_batch_cycles,5338
+aggregator,bench_levels_batch_cycles,1813
+aggregator,bench_long_batch_cycles,7259
 aggregator,bench_mbist_cycles,4818
-aggregator,bench_merge_end_ns,18180
-aggregator,bench_merge_start_ns,15406
+aggregator,bench_merge_end_ns,18168
+aggregator,bench_merge_start_ns,15401
 aggregator,bench_order_adversarial_cycles,5277
-aggregator,bench_order_clustered_cycles,5303
+aggregator,bench_order_carried_first_cycles,5086
+aggregator,bench_order_carried_next_cycles,5672
+aggregator,bench_order_clustered_cycles,5305
+aggregator,bench_order_continuing_cycles,5346
+aggregator,bench_order_continuing_next_cycles,6435
 aggregator,bench_order_crossed_cycles,5380
-aggregator,bench_order_fill_cycles,5358
+aggregator,bench_order_fill_cycles,5340
+aggregator,bench_order_hash_worst_cycles,5354
 aggregator,bench_order_heavy_cycles,5325
-aggregator,bench_order_random_cycles,5331
+aggregator,bench_order_random_cycles,5340
 aggregator,bench_order_same_set_cycles,5277
 aggregator,bench_pass_one_cycles,2047
-aggregator,bench_plan_cycles,142
-aggregator,cell_area_um2,8994.33
+aggregator,bench_plan_cycles,148
+aggregator,cell_area_um2,9119.29
 aggregator,core_area_um2,170322
 aggregator,die_area_um2,172542
 aggregator,excepted_endpoints,3772
 aggregator,exceptions,24
-aggregator,hold_slack_ns,0.008657
+aggregator,hold_slack_ns,0.009689
 aggregator,max_delays_ns,12.727
 aggregator,period_ns,0.909
-aggregator,power_mw,231.477
-aggregator,setup_slack_ns,0.049102
-aggregator,synth_cells,46821
-aggregator,timed_endpoints,99749
-aggregator,wire_length_um,703013
+aggregator,power_mw,53.3208
+aggregator,setup_slack_ns,0.02951
+aggregator,synth_cells,47936
+aggregator,timed_endpoints,99741
+aggregator,wire_length_um,691822
 lane,bench_batch_cycles,5332
 lane,bench_levels_batch_cycles,1929
 lane,bench_long_batch_cycles,7262
