@@ -17,9 +17,10 @@ join engine on its south edge. Rows enter on the north edge, results
 leave on the east edge toward the output writer, and the register, JTAG
 and scan pins are on the west edge.
 
-Every layout figure of this document comes from the layouts of commit
-``5b65e0c`` (runs top_r21 and lane_r13) and the views that ``make
-handoff`` wrote from them, unless a table names another run.
+Every layout figure of this document comes from the layouts of release
+1.1, commit ``01aab01`` (runs top_r30 and lane_r13, signed off as top_r31
+and lane_r16), and the views that ``make handoff`` wrote from them,
+unless a table names another run.
 
 1.1 Outline
 -----------
@@ -121,16 +122,19 @@ of the sign-off and the lanes' own trees counted in. They come from the
 clock report of flow/level.mk (flow/common/clock_report.tcl), run on the
 final database, its extracted SPEF and the views of each corner. The
 row for the lane is the hardened lane alone, from its own clk pin, and
-is contained in the clk row.
+is contained in the clk row. The top's rows and the tables of this
+section were measured on the release 1.1 top (top_r30, whose final DEF
+its clean sign-off rebuilt byte for byte); the lane's row is that of
+the lane of release 1.0, which release 1.1 keeps byte for byte.
 
 .. table:: Clock insertion delay at the registers
 
    =========  =====  ==========  ================  ================  ================
    Pin        Edge   Period      SS (ps)           TT (ps)           FF (ps)
    =========  =====  ==========  ================  ================  ================
-   clk        north  909 ps      374.5 to 466.5    275.9 to 351.0    220.2 to 286.8
-   lite_clk   west   1,818 ps    161.3 to 190.4    119.5 to 140.6    95.7 to 112.6
-   tck        west   20 ns       394.2 to 453.2    301.6 to 345.6    247.1 to 286.2
+   clk        north  909 ps      372.2 to 470.2    273.2 to 355.3    217.7 to 291.1
+   lite_clk   west   1,818 ps    161.7 to 191.7    119.1 to 141.3    95.4 to 113.2
+   tck        west   20 ns       343.7 to 412.3    265.7 to 315.4    215.2 to 259.1
    lane clk   north  909 ps      203.9 to 262.4    151.2 to 194.5    120.4 to 157.9
    =========  =====  ==========  ================  ================  ================
 
@@ -144,9 +148,9 @@ common path's pessimism removed.
    =========  ==============  =============
    Clock      Setup skew      Hold skew
    =========  ==============  =============
-   clk        92.8 ps         -74.8 ps
-   lite_clk   39.3 ps         -21.3 ps
-   tck        62.3 ps         -44.6 ps
+   clk        99.4 ps         -83.7 ps
+   lite_clk   40.1 ps         -21.2 ps
+   tck        67.0 ps         -44.9 ps
    =========  ==============  =============
 
 The clk skew is between the lanes' trees, which are built inside each
@@ -169,12 +173,12 @@ least at FF and the setup slack at SS.
    ===================  =================  ================
    Paths                Setup slack (SS)   Hold slack (FF)
    ===================  =================  ================
-   clk to lite_clk      169.7 ps           143.1 ps
-   lite_clk to clk      150.0 ps           51.7 ps
+   clk to lite_clk      173.0 ps           154.2 ps
+   lite_clk to clk      242.9 ps           53.4 ps
    ===================  =================  ================
 
 The chip's clock tree must hold lite_clk's arrival at its pin between
-51 ps before and 143 ps after clk's arrival at the clk pin, at every
+53 ps before and 154 ps after clk's arrival at the clk pin, at every
 corner. An early lite_clk is bounded by the hold of the lite_clk to clk
 paths, a late one by the hold of the clk to lite_clk paths. tck is
 asynchronous to both and needs no balancing.
@@ -270,22 +274,19 @@ budget.
    =============  ======  ================================  ===================================
    Level          Limit   Measured                          Run and layout
    =============  ======  ================================  ===================================
-   lane           0.4%    0.27% VDD, 0.27% VSS              lane_r10, lane of 207.792 um
-   top            2.0%    1.68% VDD, 1.45% VSS              top_r21, lanes counted at 0 mW
-   top            2.0%    1.77% VDD, 1.43% VSS              top_r10, lanes at 45.3 mW each
-   strip          2.4%    1.95% VDD, 1.72% VSS (sum)        lane_r10 with top_r21
+   lane           0.4%    0.27% VDD, 0.27% VSS              lane_r16, layout of lane_r13
+   top            2.0%    1.62% VDD, 1.97% VSS              top_r31, layout of top_r30
+   strip          2.4%    1.89% VDD, 2.24% VSS (sum)        lane_r16 with top_r31
    =============  ======  ================================  ===================================
 
-The top's figures of top_r21 are those of the final top layout, at
-53.3 mW in the merge window at TT. That run of the sign-off power and
-ir groups counted the four lane instances at 0 mW, so its current is
-the band's and the top memories' alone. The last top run that counted
-each lane at its own 45.3 mW was top_r10, on the earlier outline, at
-231.8 mW for the whole strip. The final lane layout (lane_r11, rebuilt
-as lane_r13) had no drop analysis, so the lane's figure is that of
-lane_r10, the earlier lane of 207.792 um. The strip's sum therefore
-mixes two layouts and leaves the lanes' current out of the top's share.
-All drop figures rest on the macros' typical-only power, so they are
+The figures come from the two sign-off runs of release 1.1's clean
+checkout (commit ``01aab01``), on the final layouts that release 1.1
+delivers. The lane's run takes its current from the top's workload in
+the merge window, 44.55 mW at TT. The top's run counts each of the four
+lanes at that 44.55 mW and the band and the top's memories at their
+own, 231.5 mW for the whole strip. The strip's row adds the two
+levels' shares, as the budget above does. All
+drop figures rest on the macros' typical-only power, so they are
 estimates.
 
 6 Keep-outs and blockages
@@ -330,11 +331,12 @@ a register clock pin of the layout, and times are in ps and loads in fF.
 The Liberty views are written without the driving cell on the inputs,
 which would otherwise be counted into every arc.
 
-The views delivered were written by ``make handoff`` from the layouts
-of commit ``5b65e0c``. The ``make signoff`` of that commit from a clean
-checkout rebuilt both final DEF files byte for byte (SHA-256
-``58965dc6edf62110...`` for the top and ``ae8c91effe9cbd7a...`` for the
-lane), so these views are those of the sign-off layouts.
+The views of release 1.1 were written by ``make handoff`` on the build
+of the clean ``make signoff`` of commit ``01aab01``, from the routed
+databases that it signed off (final DEF SHA-256 ``5c34e5427698f05f...``
+for the top and ``ae8c91effe9cbd7a...`` for the lane). Release 1.0's
+views came from commit ``5b65e0c`` in the same way (top
+``58965dc6edf62110...``); its lane is the same.
 
 8 Memories
 ==========
@@ -349,22 +351,20 @@ foundry's memories at the chip level.
 9 What was run
 ==============
 
-Both levels were built from RTL to GDS with the RTL and layout scripts
-of commit ``5b65e0c``, and ``make handoff`` wrote every view of
-section 7 and the chain descriptions from those layouts. The figures of
-this document were then taken from those files. The outline, pin and
-supply tables were written by scripts/integration_figures.py from the
-two LEF files, and the clock figures by the clock report of each level
-on its final database, with the SPEF and Liberty views of each corner.
-
-Of the sign-off checks, the slack, electrical, power and ir groups
-were run on the final top (top_r21), and the slack and electrical
-groups on the final lane (lane_r11). All of them passed. The lane's
-drop comes from an earlier lane layout, and the top's drop counted the
-lanes at 0 mW, as section 5.2 gives. No complete sign-off run of these
-layouts is recorded in this document. The scan shift simulation and the
-netlist MBIST run were not repeated on these netlists (test program
-datasheet, section 8).
+Both levels were built from RTL to GDS by ``make signoff`` from a clean
+checkout of commit ``01aab01`` (release 1.1), which signed both off
+(lane_r16 and top_r31, every project check passed), and ``make
+handoff`` wrote every view of section 7 and the chain descriptions on
+that build. The outline, pin and supply tables were written by
+scripts/integration_figures.py from the two LEF files; on the top's
+LEF of release 1.1 the script printed the same tables as on release
+1.0's, so sections 1, 2 and 5.1 stand unchanged. The clock figures of
+section 3 come from the clock report of the top on its final database
+of release 1.1, with the SPEF and Liberty views of each corner, and the
+drop figures of section 5.2 from the two sign-off runs of that build.
+The scan shift ran in the same ``make signoff`` on both final netlists;
+the netlist MBIST run is reported in the test program datasheet,
+section 8.
 
 No chip-level check was run. There was no chip timing with these
 views, no chip DRC or LVS over the block's GDS, and no drop analysis

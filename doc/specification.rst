@@ -230,31 +230,32 @@ its tree.
 
 The table below gives the insertion delay of clk from the port to the
 flops' clock pins, as the flat timing check measures it on the layouts
-of lane_r14 and top_r22 with sign-off's extraction. Each figure is the
-mean of a flop's early and late arrival, so the 5% derates cancel. Every
-mode gives the same figures, because case analysis changes no clock
-path.
+of release 1.1 (lane_r13 and top_r30) with sign-off's extraction. Each
+figure is the mean of a flop's early and late arrival, so the 5%
+derates cancel. Every mode gives the same figures, because case
+analysis changes no clock path.
 
-.. table:: Insertion delay of clk (ps), lane_r14 and top_r22
+.. table:: Insertion delay of clk (ps), lane_r13 and top_r30
 
    ==========  ======  =====================  =====================  ============  ============
    Flops       Count   SS min / mean / max    FF min / mean / max    Offset, SS    Offset, FF
    ==========  ======  =====================  =====================  ============  ============
-   band        11,237  407.5 / 422.3 / 435.7  240.8 / 251.7 / 267.2  0             0
-   lane 0      18,705  428.3 / 440.2 / 451.8  265.9 / 272.7 / 283.6  +17.9         +21.0
-   lane 1      18,705  405.7 / 417.7 / 429.3  244.3 / 251.2 / 262.0  -4.6          -0.6
-   lane 2      18,705  420.9 / 432.8 / 444.4  256.2 / 263.0 / 273.9  +10.6         +11.3
-   lane 3      18,705  436.1 / 448.0 / 459.6  268.9 / 275.8 / 286.7  +25.7         +24.1
+   band        11,236  410.8 / 426.5 / 445.3  242.0 / 250.3 / 264.3  0             0
+   lane 0      18,705  436.6 / 448.5 / 460.1  270.8 / 277.7 / 288.6  +22.0         +27.4
+   lane 1      18,705  403.0 / 414.9 / 426.5  240.5 / 247.3 / 258.2  -11.6         -3.0
+   lane 2      18,705  408.8 / 420.7 / 432.3  245.8 / 252.6 / 263.5  -5.8          +2.3
+   lane 3      18,705  427.6 / 439.6 / 451.1  263.2 / 270.1 / 280.9  +13.1         +19.8
    ==========  ======  =====================  =====================  ============  ============
 
 The offset is a lane's mean less the band's mean. The lanes are clocked
-between 5 ps before and 26 ps after the band at SS, and between 1 ps
-before and 24 ps after it at FF, which is about the 28 ps spread of the
-band's own flops at SS. The skew over all flops of the strip is 53.8 ps
-at SS and 45.9 ps at FF. The top's tree reaches the lane pins at 197.8
-to 225.7 ps at SS, and each lane adds about 220 ps. Paths between the
+between 12 ps before and 22 ps after the band at SS, and between 3 ps
+before and 28 ps after it at FF, which is about the 35 ps spread of the
+band's own flops at SS. The skew over all flops of the strip is 57.2 ps
+at SS and 48.1 ps at FF. The top's tree reaches the lane pins at 192.9
+to 225.6 ps at SS, and each lane adds about 222 ps. Paths between the
 band and the lanes are timed flat with these offsets and meet setup and
-hold in every mode.
+hold in every mode. Release 1.0 (lane_r14 and top_r22) gave offsets of
+-4.6 to +25.7 ps at SS and -0.6 to +24.1 ps at FF.
 
 4 Port budgets
 ==============

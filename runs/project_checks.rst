@@ -175,3 +175,36 @@ and the flat timing of the strip::
 
 The shift, capture and mbist modes gave the same or larger slack. The
 insertion delays of each lane are in the specification, section 3.1.
+
+9 Clean sign-off of release 1.1
+===============================
+
+The project checks of ``make signoff`` of commit ``01aab01`` from a
+clean checkout (lane_r16, top_r31, on the layouts of lane_r13 and
+top_r30) all passed, and the make ended with status 0. The four-state
+check saw no unknown control output in 2,005 clk edges. The scan shift
+flushed every chain of both final netlists with no wrong bit: the
+lane's chains hold 4,674 to 4,677 flops, the top's eight channels
+10,771 to 10,777 (the top has 11,381 scan flops of its own and 261
+plain flops). The floorplan check read the routed lane at 52.2% of its
+core and the top at 75.5%, the channels at 5.62 um, the row pins from
+388.2 to 431.1 um around the die's centre at 409.6 um and 510 feed
+points on 64 bumps. The cell check gave::
+
+   PASS  lane          69696 cells, SLVT 3.6% (at most 35%), 3627 hold buffers in 287.3 of 12172.8 um2, 2.36% (under 8%)
+   PASS  aggregator    62056 cells, SLVT 7.4% (at most 35%), 4083 hold buffers in 351.4 of 9119.3 um2, 3.85% (under 8%)
+   PASS  strip        340840 cells, SLVT 4.3% (at most 35%), 18591 hold buffers in 1500.7 of 57810.5 um2, 2.60% (under 8%)
+
+and the flat timing of the strip::
+
+   FLAT func slow setup_wns 29.5 setup_tns 0.0 hold_wns 27.0 hold_tns 0.0 port_setup_wns 8.8 port_hold_wns 62.3 unannotated 0 lanes 4
+   FLAT func fast setup_wns 261.4 setup_tns 0.0 hold_wns 7.5 hold_tns 0.0 port_setup_wns 251.0 port_hold_wns 19.1 unannotated 0 lanes 4
+   SKEW func slow strip 57.2 lane_offset_min -11.6 lane_offset_max +22.0
+   SKEW func fast strip 48.1 lane_offset_min -3.0 lane_offset_max +27.4
+   flat_timing: every mode meets setup and hold at both corners
+
+The other modes gave the same or larger slack. The port paths' setup
+slack at SS fell from +48.0 ps in release 1.0 to +8.8 ps; the flat
+check prints it apart and does not judge it, since the top's own
+sign-off judges the ports against their budgets (section 2). The
+insertion delays of each lane are in the specification, section 3.1.

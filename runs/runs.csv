@@ -45,3 +45,6 @@ top_r27,aggregator,global route,14.9,0.0,10.0,9,,,
 top_r28,aggregator,gds,51.1,0.0,9.3,1,0,,
 top_r29,aggregator,gds,34.7,0.0,7.9,2,0,,
 top_r30,aggregator,signoff,29.5,0.0,9.7,1,0,9119.3,
+lane_r15,lane,signoff fail: record (make signoff),30.6,0.0,7.5,0,0,12172.8,69696
+lane_r16,lane,signoff pass (make signoff),30.6,0.0,7.5,0,0,12172.8,69696
+top_r31,aggregator,signoff pass (make signoff),29.5,0.0,9.7,1,0,9119.3,62056

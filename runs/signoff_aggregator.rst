@@ -25,6 +25,10 @@ Top sign-off: whole runs, excerpts
                        after lane_r10
    top_r22  5b65e0c    ``make signoff SIGNOFF_FLAGS=--record``      PASS: 29 passed
                        from a clean checkout, after lane_r14
+   top_r30  b59c520    ``signoff run signoff/aggregator.toml        FAIL: levels; 28 passed
+                       --record``, lane without a run of its own
+   top_r31  01aab01    ``make signoff`` from a clean checkout,      PASS: 30 passed
+                       after lane_r16 (release 1.1)
    =======  =========  ===========================================  ==============================================
 
 top_r22 is the first whole run of the per-slot counter (review row
@@ -59,6 +63,58 @@ compared nothing. The project checks of the same ``make signoff``
 passed: the four-state reset check, the scan shift through every chain
 of both final netlists, the floorplan and cell checks and the flat
 timing of the strip (runs/project_checks.rst, section 8).
+
+Release 1.1
+-----------
+
+top_r30 judged the release 1.1 top (new counter hash, one continuing
+entry a read-out cycle, the floorplan of top_r29) with ``--record``; it
+is described in runs/top_r30.rst. Its lane had no run of its own in
+that build, so levels failed and the power check counted the four lanes
+at nothing (53.32 mW). On the build of a clean checkout of ``7674ac4``,
+after the lane's plain run (lane_r15, runs/signoff_lane.rst),
+``signoff run signoff/aggregator.toml --only power --record`` counted
+each lane at the 44.55 mW of its own run::
+
+   PASS  power        5 of 5 items passed, 871 s
+           note: each lane counts with the 44.55 mW of its own run
+   figures: power_mw=231.51
+
+and the renewed records were committed as ``01aab01``. ``make signoff``
+(no flags) from a clean checkout of ``01aab01`` rebuilt both levels to
+the final DEFs of top_r30 and lane_r13 (SHA-256 ``5c34e5427698f05f...``
+and ``ae8c91effe9cbd7a...``) and took 128 minutes: about 14 for both
+layouts with the lane's views, 47 for the lane's run, 70 for the
+top's, and 4 for the project checks. The top's run, top_r31, ended::
+
+   PASS  drc          3 of 3 items passed, 4213 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        12 of 12 items passed, 0 s
+   PASS  record       35 of 35 items passed, 0 s
+   SIGNOFF PASS aggregator: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its tightest items were::
+
+   setup/func/SS   0.02951 ns (at least 0), u_planner.third_words[11]$_DFF_P_/QN to u_planner.lane_room_total[21]$_DFFE_PP_/D
+   hold/func/FF    0.009689 ns (at least 0), u_counter.g_slot[0].u_slot.previous_position[1]$_DFF_P_/QN to u_counter.g_slot[0].u_slot.previous_position[5]$_DFF_P_/SI
+   drop/VDD        1.6244 % (at most 2), 11.4 mV at u_carry.u_table.u_macro (370.843, 206.64)
+   drop/VSS        1.9709 % (at most 2), 13.8 mV at u_counter.g_bank[1].u_bank.u_macro (463.666, 195.408)
+   size/cells      47872 cells (at most 48000), buffers and ties aside; 32000 planned
+   mutants/all     96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent, 1 set aside)
+   mutants/control 80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+   goals           bench_order_crossed_cycles 5380 (at most 5400)
+   goals           bench_order_continuing_cycles 5346 (at most 5400)
+   goals           bench_order_hash_worst_cycles 5354 (at most 5400)
+
+With the lanes' current counted, the drop rose from 1.60% to 1.62% at
+VDD and from 1.91% to 1.97% at VSS, which leaves 0.03 points of the
+2.0% at counter bank 1. Its other figures: 62,056 placed cells and
+9,119 um2 of cells, 231.5 mW in the merge window (TT), 99.1% of lines
+and 97.2% of branches covered, no router violation, open or short in
+63,478 signal nets, and 293,280 logic cells over both levels. The
+survivors were those of top_r22 and lane_planner.sv line 331 (a bit of
+a lane's group count inverted), which the verification plan, section
+5, lists with the batch that would expose it.
 
 Both runs judged the same layout: the clean checkout of top_r8 rebuilt
 both levels and gave databases byte for byte equal to those of top_r7

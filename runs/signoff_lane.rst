@@ -93,6 +93,54 @@ request held at 1 and three reset terms of group_match line 78, which
 the verification plan lists as weaknesses (section 5.2). The tables
 below are those of lane_r8 to lane_r10 on the earlier outline.
 
+1.2 Release 1.1
+---------------
+
+Release 1.1 changes the top only, and the lane's layout stays that of
+lane_r13 byte for byte. The lane is tested where it stands, by the
+top's bench, so its bench figures and its power follow the top's RTL.
+
+``make signoff`` (no flags) from a clean checkout of commit ``7674ac4``
+rebuilt both levels (the lane's final DEF again ``ae8c91effe9cbd7a...``,
+the top's ``5c34e5427698f05f...``, the one of top_r30) and judged the
+lane in 54 minutes, as lane_r15::
+
+   FAIL  record       27 of 30 items passed, 0 s
+           fail listed: 5 figures are not in runs/signoff.csv (--record writes them): bench_order_carried_first_cycles, bench_order_carried_next_cycles, bench_order_continuing_cycles, bench_order_continuing_next_cycles, bench_order_hash_worst_cycles
+           fail bench_levels_batch_cycles: 1813, recorded as 1929 (within 38.6)
+           fail bench_plan_cycles: 148, recorded as 142 (within 2.84)
+   SIGNOFF FAIL lane (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The lane's rows of runs/signoff.csv still held release 1.0's bench
+figures: the five new orders of the top's bench were missing, and the
+1.1 read-out moved the plan phase from 142 to 148 cycles and the levels
+batch from 1,929 to 1,813. Every other check passed, with the figures
+of lane_r14 (setup +30.6 ps, hold +7.5 ps, drop 0.27% VDD and 0.27%
+VSS, 61,352 cells, 29 of 30 and 17 of 20 mutants caught, 99.6% of lines
+and 99.2% of branches covered, 44.55 mW). ``signoff run
+signoff/lane.toml --only bench --record`` on that build renewed the
+lane's 20 bench figures, and they were committed in ``01aab01``.
+
+``make signoff`` (no flags) from a clean checkout of commit ``01aab01``,
+release 1.1, rebuilt both levels to the same final DEFs and signed the
+lane off in 47 minutes, as lane_r16::
+
+   PASS  record       35 of 35 items passed, 0 s
+   SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its tightest items were those of lane_r14::
+
+   setup/func/SS   0.030582 ns (at least 0), u_rank.tag_delay[6][1]$_SDFF_PP0_/QN to u_rank.u_adder.s1_shift[3]$_SDFF_PP0_/D
+   hold/func/FF    0.007492 ns (at least 0), u_writer.g_side[1].g_group[45].pending[14]$_SDFF_PP0_/QN to u_writer.g_side[1].g_group[61].pending[9]$_SDFF_PP0_/SI
+   drop/VDD        0.26957 % (at most 0.4), 1.89 mV at u_runs.u_sram.u_macro (100.033, 4.224)
+   drop/VSS        0.26686 % (at most 0.4), 1.87 mV at u_runs.u_sram.u_macro (100.033, 3.84)
+   mutants/all     96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+   mutants/control 85 % (at least 70), 17 of 20 caught (2 others proved equivalent)
+   size/cells      61352 cells (at most 63000), buffers and ties aside; 42000 planned
+
+with 44.55 mW in the merge window (TT), 99.6% of lines and 99.2% of
+branches covered and no router violation or open in 71,077 signal nets.
+
 2 Figures
 =========
 
