@@ -48,3 +48,5 @@ top_r30,aggregator,signoff,29.5,0.0,9.7,1,0,9119.3,
 lane_r15,lane,signoff fail: record (make signoff),30.6,0.0,7.5,0,0,12172.8,69696
 lane_r16,lane,signoff pass (make signoff),30.6,0.0,7.5,0,0,12172.8,69696
 top_r31,aggregator,signoff pass (make signoff),29.5,0.0,9.7,1,0,9119.3,62056
+lane_r16,lane,release pass (--release),30.6,0.0,7.5,0,0,12172.8,69696
+top_r31,aggregator,release pass (--release),29.5,0.0,9.7,1,0,9119.3,62056

@@ -27,8 +27,9 @@ Top sign-off: whole runs, excerpts
                        from a clean checkout, after lane_r14
    top_r30  b59c520    ``signoff run signoff/aggregator.toml        FAIL: levels; 28 passed
                        --record``, lane without a run of its own
-   top_r31  01aab01    ``make signoff`` from a clean checkout,      PASS: 30 passed
-                       after lane_r16 (release 1.1)
+   top_r31  01aab01    ``make signoff`` from a clean checkout,      PASS: 30 passed; with ``--release``
+                       after lane_r16 (release 1.1), then           on the same build, PASS: 30 passed
+                       ``--release`` on the same build
    =======  =========  ===========================================  ==============================================
 
 top_r22 is the first whole run of the per-slot counter (review row
@@ -115,6 +116,15 @@ and 97.2% of branches covered, no router violation, open or short in
 survivors were those of top_r22 and lane_planner.sv line 331 (a bit of
 a lane's group count inverted), which the verification plan, section
 5, lists with the batch that would expose it.
+
+``signoff run signoff/aggregator.toml --release`` on the same build
+(its own ``--out``), after the lane's release run, took 86 minutes and
+ended::
+
+   PASS  drc          3 of 3 items passed, 4956 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       35 of 35 items passed, 0 s
+   SIGNOFF PASS aggregator: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Both runs judged the same layout: the clean checkout of top_r8 rebuilt
 both levels and gave databases byte for byte equal to those of top_r7

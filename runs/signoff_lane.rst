@@ -141,6 +141,12 @@ Its tightest items were those of lane_r14::
 with 44.55 mW in the merge window (TT), 99.6% of lines and 99.2% of
 branches covered and no router violation or open in 71,077 signal nets.
 
+``signoff run signoff/lane.toml --release`` on the same build (its own
+``--out``), after that ``make signoff``, took 51 minutes and ended::
+
+   PASS  record       35 of 35 items passed, 0 s
+   SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 2 Figures
 =========
 

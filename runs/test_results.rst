@@ -134,6 +134,27 @@ goes on to a reset in mid MBIST and to TAP resets, and then ended::
 
 Both netlist runs passed.
 
+4.1 Release 1.1
+---------------
+
+``make mbist-netlist`` was run again on the final netlists of release
+1.1's layouts, from a build whose final DEFs are byte for byte those of
+its clean sign-off (top ``5c34e5427698f05f...``, lane
+``ae8c91effe9cbd7a...``). ``test=mbist`` gave the records of the table
+above and passed::
+
+   key-store fault: DONE seen 4818 cycles after the enable update
+   mbist_readout: readout 1 failing records: 16@5a
+   fault in every macro: DONE seen 4818 cycles after the enable update
+   mbist_readout: readout 2 failing records: 0@21 1@21 2@21 ... 23@21 24@21
+   low-byte fault in every macro: DONE seen 4818 cycles after the enable update
+   mbist_readout: readout 3 failing records: 0@0c 1@0c 2@0c ... 23@0c 24@0c
+   reset in MBIST: DONE seen 4692 cycles after the reset ends
+   BENCH PASS
+
+The ``test=mbist_midpass`` run on those netlists had not ended when
+this record was written, so it is not reported for release 1.1.
+
 5 Not checked
 =============
 
