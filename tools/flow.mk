@@ -13,6 +13,9 @@ TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SYNTHESIZE   = gatesyn --run-record $(SYNTH_DIR)/synth.run.json $(TOOLS_DIR)/synth.tcl
 SYNTH_VERSION = gatesyn --version
 
+# Cells and registers by unit, for the area tables of the specification.
+UNIT_AREA    = gatesyn $(TOOLS_DIR)/unit_area.tcl
+
 # --------------------------------------------------------------
 # Place and route
 # --------------------------------------------------------------
