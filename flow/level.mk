@@ -41,6 +41,17 @@ $(BUILD_DIR)/synth.v: $(SYNTH_FILES) $(SDC_FILE) $(MACRO_LIBS) $(ROOT)/tools/syn
 	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -30 $(SYNTH_DIR)/synth.log; exit 1)
 	cp $(SYNTH_DIR)/synth.v $@
 
+# Cells and registers by unit, in a build of its own
+.PHONY: unit-area
+unit-area: $(BUILD_DIR)/synth/unit_cells.txt
+
+$(BUILD_DIR)/synth/unit_cells.txt: $(SYNTH_FILES) $(SDC_FILE) $(MACRO_LIBS) $(ROOT)/tools/unit_area.tcl
+	mkdir -p $(SYNTH_DIR)
+	DESIGN_NAME=$(DESIGN_NAME) SYNTH_DIR=$(SYNTH_DIR) SDC_FILE=$(SDC_FILE) SDC_MODE=$(SDC_MODE) \
+	SYNTH_FILES="$(SYNTH_FILES)" SYNTH_LIBS="$(WC_NLDM_LIB_FILES)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" \
+	SYNTH_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" DONT_USE_CELLS="$(LAYOUT_DONT_USE) SDF* ICG*" \
+	$(UNIT_AREA) > $(SYNTH_DIR)/unit.log 2>&1 || (tail -30 $(SYNTH_DIR)/unit.log; exit 1)
+
 # --------------------------------------------------------------
 # Layout
 # --------------------------------------------------------------
