@@ -21,6 +21,7 @@ foreach lef $::env(SYNTH_LEFS) {
   read_lef $lef
 }
 set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use ICGx1_ASAP7_75t_R
 
 # --------------------------------------------------------------
 # Sources
@@ -37,6 +38,10 @@ read_rtl -top $top -ignore_assertions {*}$files
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# Register enables become clock gates. Synthesis ties each new gate's
+# test enable low, and the layout's scan step joins it to test mode.
+set_clock_gating -cells ICGx1_ASAP7_75t_R
 
 # --------------------------------------------------------------
 # Constraints

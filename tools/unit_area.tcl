@@ -20,6 +20,7 @@ foreach lef $::env(SYNTH_LEFS) {
   read_lef $lef
 }
 set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use ICGx1_ASAP7_75t_R
 
 set files {}
 foreach pattern $::env(SYNTH_FILES) {
@@ -31,6 +32,7 @@ read_rtl -top $top -ignore_assertions {*}$files
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+set_clock_gating -cells ICGx1_ASAP7_75t_R
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
