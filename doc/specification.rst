@@ -406,8 +406,14 @@ eight at the top, stitched in placement order after global placement. At
 the top, scan channel ``i`` runs through top chain ``i`` and then two lane
 chains, so that the eight channels have equal length within 5%. A lockup
 latch (DLLx1) sits wherever a chain passes between clk and lite_clk or
-between two clock trees. Clock gates are the kit's ICG cell behind a
-wrapper, with the test enable on test_mode.
+between two clock trees. Clock gates are the kit's ICG cell, with the
+test enable on test_mode. The RTL's own gates stand behind a wrapper.
+Synthesis turns the other register enables into gates as well and
+leaves their test enables low, and the layout's scan step joins each of
+them to test_mode after the floorplan.
+With test_mode set, every gate is open and every scan flop takes the
+shift clock. In functional mode test_mode is low, which is the value
+that synthesis gave those pins.
 
 The flops below are kept out of the chains, because they hold the test
 setup during shift and must reset without a clock. No chain ends on a
