@@ -51,7 +51,7 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # --------------------------------------------------------------
 # Build and write
 # --------------------------------------------------------------
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells.txt
 write_netlist $out_dir/synth.v

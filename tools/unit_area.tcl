@@ -36,7 +36,7 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize
+synthesize -effort high
 report_results > $out_dir/unit_results.txt
 report_cell_usage > $out_dir/unit_cells.txt
 write_netlist $out_dir/unit.v
