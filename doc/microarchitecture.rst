@@ -59,9 +59,44 @@ synchronizer on a non-scan flop pair), clock_gate (ICGx1_ASAP7_75t_R with
 its test enable on test_mode), fifo_sync, fp32_add (add and subtract) and
 fp32_mul (an FP32 value by a 1.15 fraction). Memory wrappers live in rtl/memory: sram_256x64, sram_64x28 and
 regfile_64x64. Each wrapper registers the macro's inputs, holds the BIST
-multiplexer ahead of that register, and instantiates the kit macro. The
-simulation models of the three macros, with the kit's module and port
-names, are in tb/models.
+multiplexer ahead of that register, and instantiates the kit macro. In
+the key store the write data of a side are registered once for both of
+its macros (section 6). The simulation models of the three macros, with
+the kit's module and port names, are in tb/models.
+
+1.1 Lane unit sizes
+-------------------
+
+The table below gives the cells of each lane unit in a synthesis that
+keeps unit boundaries (``make -f flow/level.mk LEVEL=lane unit-area
+NUM_CORES=4``, read with ``scripts/unit_area.py --top lane``), for
+commit ``09efa72`` and for the same commit with the changes of sections
+6, 7 and 8.1. Cells include registers, clock gates and buffers.
+
+.. table:: Lane units at synthesis
+
+   ==================  ============  ============  ============  ============
+   Unit                Cells         Registers     Cells         Registers
+                       ``09efa72``   ``09efa72``   changed       changed
+   ==================  ============  ============  ============  ============
+   final_pass          22,456        5,686         21,805        5,686
+   lane_writer         11,638        7,240         11,319        7,112
+   rank_select         10,429        2,551         10,227        2,463
+   group_match         5,866         1,249         5,717         1,249
+   lane_mbist          1,681         379           1,674         379
+   run_table           1,305         757           1,304         757
+   key_store           1,282         300           800           172
+   lane own logic      1,015         276           1,040         276
+   result_queue        752           267           743           267
+   total               56,424        18,705        54,629        18,361
+   ==================  ============  ============  ============  ============
+
+The three changed units are 1,003 cells smaller. Each change in a
+synthesis of its own gave 163 cells in lane_writer, 484 in key_store
+and 162 in rank_select. Units whose RTL did not change moved by up to
+651 cells (final_pass), because synthesis optimizes across the unit
+boundaries before it keeps them. Only the changed units' figures
+therefore measure the changes.
 
 2 Lane partition ports
 ======================
@@ -253,9 +288,13 @@ to the band units.
 5 Memory wrappers
 =================
 
-Each wrapper registers the macro inputs after its BIST multiplexer. The
-input registers have no reset: every owner holds its request low while in
-reset, so the macro enable is low from the first clock edge. A request
+Each wrapper registers the macro inputs after its BIST multiplexer. When
+the parameter SHARED_WDATA of sram_256x64 is set, wdata reaches the
+macro without a register and bist_wdata is not used, because the owner
+registers the write data after a BIST multiplexer of its own. Only
+key_store sets it. The input registers have no reset: every owner holds
+its request low while in reset, so the macro enable is low from the
+first clock edge. A request
 presented in cycle ``t`` is held in the input register in cycle ``t + 1``
 and performed by the macro at the end of that cycle. Read data is the
 macro's output and is valid in cycle ``t + 2``. A write leaves the read
@@ -313,6 +352,16 @@ the order of words inside a region carries no meaning.
 
 Lane word ``a`` lies in macro ``2 * a[9] + a[0]``, address ``a[8:1]``.
 
+Each side has one write-data register for its two macros, placed in
+key_store behind a BIST multiplexer and the choice between the two
+owners. A side is written in at most one macro a cycle, because
+lane_writer writes one word a side and final_pass one word in all.
+Because the four key-store BIST engines run in lockstep and write equal
+data, the BIST multiplexer takes the data of the side's even macro, and
+an assertion checks that the odd macro's data are equal. The register
+loads only with a write and takes the place of the wrappers' own data
+registers. A writer word still reaches its macro at edge 8.
+
 7 Sorted key stream
 ===================
 
@@ -339,11 +388,16 @@ valid and ready. A beat carries two keys, key ``2e`` in [31:0] and key
 
 rank_select captures its fractions and fraction count from cfg_* at
 plan_clear, and gives FRACTION_COUNT result beats a group to
-result_queue. rank_select holds up to eight beats in its result
+result_queue. rank_select holds up to seven beats in its result
 entries, which it takes at issue and releases in order. result_queue
-is a FIFO of two beats behind the output register, so up to eleven
+is a FIFO of two beats behind the output register, so up to ten
 beats wait in the lane. Its ready toward rank_select is registered, and
 result_ready reaches only the output register and the read side.
+
+Seven is the fewest entries that keep the sorted stream at full rate.
+An interpolated beat holds its entry for 13 cycles from issue to its
+release, and one is issued every two cycles. The entry tags therefore
+count from 0 to 6 and wrap by compare.
 
 8 Run table and final pass
 ==========================
@@ -375,6 +429,41 @@ word 1023. lane_writer counts down the rows still missing on each side
 of a group, from the side's count at the load, and hands these counts
 over. final_pass marks a group MISMATCH when a side still misses rows
 or received one beyond its count.
+
+8.1 Writer state
+----------------
+
+lane_writer keeps the state below for each table index and side, 53
+bits in all, in flops behind one clock gate per index and side. A row
+reads its group's state through a one-hot multiplexer driven by
+group_match's select. The new state is written at the edge of the row
+register, and the next row of the group reads it from there.
+
+.. table:: Writer state of one group and side
+
+   ==========  =====  ==============================================================
+   Field       Bits   Contents
+   ==========  =====  ==============================================================
+   remaining   11     rows still expected, 0 to 1,024, or OVER (all ones)
+   address     9      next word, side 0 above the carry area, side 1 counting down
+   half        1      the next word holds the pending key
+   pending     32     first key of the next word
+   ==========  =====  ==============================================================
+
+A row that finds no rows remaining is dropped and sets remaining to
+OVER. Under the capacity rule a side holds at most 1,024 rows. No
+count therefore sets bits 10 and 9 together, and these two bits alone
+decode OVER. For an OVER side the fill read returns zero missing rows with
+fill_over set. An assertion checks that no load carries a count above
+1,024.
+
+The pending keys take 4,096 of the writer's 7,112 flops. The key macro
+has no write mask, so the first key of a word waits in the writer until
+the second arrives, and every group can be waiting on both sides at
+once. Holding the first key in the key store instead would need the
+word read back before the pair is written. That read falls in a macro
+that later rows may be writing, and the row path has no arbitration
+(section 3).
 
 9 MBIST engines
 ===============
