@@ -430,9 +430,11 @@ list. Every read port returns its data two cycles after the index.
 ------------------
 
 A fetch pipeline reads each entry and its fill counts, decides the
-group's class and rebuilds its region bases by running sums. Up to three
-groups wait in a queue ahead of the engine. With ``n = count0 + count1``
-new keys, the classes are as follows.
+group's class and rebuilds its region bases by running sums. It has
+two stages after the read, the raw entry and the word counts with the
+totals, and splits a stored group's output words on the way into the
+queue. Up to two groups wait in the queue ahead of the engine. With
+``n = count0 + count1`` new keys, the classes are as follows.
 
 .. table:: Group classes
 
@@ -441,11 +443,17 @@ new keys, the classes are as follows.
    ================================================  ======================================================
    UNPLACED, MISMATCH, or no rows and not carried    one nodata beat with its status
    continuing with MISMATCH or a mark                no beat, its carry words kept (section 10.5)
-   ``n <= 2W``, not carried, not continuing          small: blocks merged from the run buffer, pipelined
+   ``n <= 2W``, not carried                          small: blocks merged from the run buffer, pipelined
    ``n > 2W``                                        large: merge levels in the key store
    carried                                           the carried run is merged in by u_merge_carry
    continuing with status 0                          keys stored, then moved to the carry area
    ================================================  ======================================================
+
+A continuing small group takes the pipelined path once the write
+walker has finished the stored group before it. Its stack part lies in
+side-1 words of groups that the reader has already read, so no later
+read meets its writes. Large and carried groups wait until the engine
+has drained.
 
 A side with rows still missing, or whose fill_over bit is set, makes
 the group MISMATCH. A carried group with a mark that ends is MISMATCH
@@ -475,9 +483,15 @@ and the first layer's outcome selects the second layer's compares. A
 last layer left alone is not registered, because the run buffer
 registers the block. At W = 8 a block reaches the run buffer two
 cycles after its last pair. Blocks go to a run buffer of
-three slot pairs, one pair a small group. A pair is reserved at the
+two slot pairs, one pair a small group. A pair is reserved at the
 first read of its group and freed when the merge unit has taken both
-blocks, so the reader is at most three groups ahead of the merge.
+blocks, so the reader is at most two groups ahead of the merge.
+
+The reader has no walker of its own. It uses the walker of stream A
+(section 10.6), which only the merge levels, the final merges of large
+groups and the end walks need. The reader therefore takes no group
+behind a large group until the large group has left the queue, and
+stream A is loaded only while the reader is idle.
 
 10.4 Large groups
 -----------------
@@ -549,34 +563,95 @@ different macros. The carried run reads first, the two runs of a level
 merge take turns, and the reader takes the cycles left. When the read
 and the write fall in one macro, they take turns.
 
-Each read stream of the key store (the two runs of a level merge and
-the carried run) returns its words into a queue of three words, and a
-read is issued only while its queue has room for the word on its
-return. With three words a stream that the merge drains alone runs
-below one word a cycle, which makes large and carried groups about 4%
-slower than with four words.
+Each read stream of the key store returns its words into a queue, and
+a read is issued only while its queue has room for the word on its
+return. A word holds its entry for five cycles from its read until the
+credit returns, so a stream that is drained alone moves as many words
+in five cycles as its queue holds. The queue sizes are given below.
+
+.. table:: Read-stream queues
+
+   ======  =====  ==================================================
+   Stream  Words  Use
+   ======  =====  ==================================================
+   A       3      first run of a level merge, end-walk copies
+   B       2      second run of a level merge
+   C       2      carried run, into u_merge_carry
+   ======  =====  ==================================================
+
+Stream A keeps three words because the end walks copy through it
+alone. With two words there, test=carry of the sign-off run bench
+stops at its limit of 4,096 cycles between batches while lanes are
+still in the end walks. B and C are drained beside another stream. In
+the unit testbench their two words make large and carried groups 4% to
+13% slower than three would.
 
 10.7 Performance
 ----------------
 
-The figures below were measured in the unit testbench with sort_ready
-held high. The first beat of a batch leaves 28 cycles after plan_final.
+The figures below were measured in the unit testbench (final_pass_tb,
+seed 1, W set by its parameter) with sort_ready held high. At W = 8
+the first beat of a batch leaves 26 cycles after plan_final.
 
 .. table:: Final pass, 64 groups of 16 keys (8 on each side)
 
    =====  ========  ==========================================
    W      Cycles    Path of a 16-key group
    =====  ========  ==========================================
-   4      3,491     large, one level
-   8      541       small, two blocks
-   16     586       small, one block
+   4      3,792     large, one level
+   8      691       small, two blocks
+   16     852       small, one block
    =====  ========  ==========================================
 
-At W = 8 the pass is about 6% above the plan's 512 cycles, because a
-slot pair is held for about 25 cycles from the group's first read to
-the end of its merge. At W = 4 every 16-key group takes the large path,
+At W = 8 a group takes about 10.8 cycles against the 8 cycles of its
+merge, because a slot pair is held for about 21 cycles from the group's
+first read to the end of its merge and only two pairs are kept. With
+four fractions the four lanes give the result port about 1.5 beats a
+cycle, and the result port sets the length of the phase. With one
+fraction the final pass sets it, and the budget of the specification,
+section 2, then gives an estimated 5,000 cycles for a batch of 256
+groups of 16 rows. At W = 4 every 16-key group takes the large path,
 which is not pipelined across groups, so a halving of W costs far more
 than the one merge pass of 512 cycles in the plan.
+
+10.8 State
+----------
+
+The final pass is sized for the batch rate of 16-row groups, which the
+result port sets at four beats a group. Its registers are listed below
+by structure, as counted in the unit-area synthesis at W = 8
+(4,680 in all).
+
+.. table:: Final-pass registers at W = 8
+
+   ==========================  =========  ==============================================================
+   Structure                   Registers  Content
+   ==========================  =========  ==============================================================
+   run buffer                  1,079      two slot pairs of W keys, their flags and run queues
+   sorter                      582        block being assembled, first pair of a quad, one layer register
+   realigner                   101        pair toward the sorter, key held across a dropped pad
+   read-stream queues          463        3 + 2 + 2 words (section 10.6)
+   merge units, two            1,116      per run a window of five keys, an output queue of two beats
+   walkers, four               326        stream A with the reader, B, C, the write port
+   group queue                 240        two groups of 117 bits
+   fetch pipeline              163        read, raw entry, word counts and totals
+   carry marks                 76         one flop a carried group (section 10.5), two indices
+   information queue           66         two groups toward the sorted stream
+   sorted-stream register      99         the beat of section 7
+   key-store port              121        port registers, stream tags of reads in flight, credits
+   group sequencing            248        back-end state, merge-level sizes, running bases
+   ==========================  =========  ==============================================================
+
+Data registers have no reset: the run buffer, the sorter's key
+registers, the read-stream queues, the merge units' job fields and
+output queues, and the walkers' positions. Each is read only under a
+valid, filled, pending or busy flag that is reset. Without the reset,
+an enabled register takes a clock gate in place of a hold multiplexer.
+
+A second merge unit is kept for carried groups. A two-pass merge in
+u_merge alone would need the sorted new keys held while the merge with
+the carried run writes a stored group's stack part and side-0 region,
+and a stored carried group has no words left over for them.
 
 11 Counter
 ==========
