@@ -77,10 +77,10 @@ lib  = { slow = "build/lane/lane_slow.lib", typical = "build/lane/lane_typical.l
 # --------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_enable = 0, "u_lane*/scan_in*" = 0, "ICGx1_ASAP7_75t_R/SE" = 0 }
+hold   = { scan_enable = 0, "u_lane*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops and chain wiring are put in after the floorplan; the RTL ties scan_out low and the lanes' scan_in low, and the stitch chains the lanes' scan_in, which a lane reads only while scan_enable is high. The test enable of each clock gate that synthesis inferred is joined to the TAP's test_mode there, and is held at its functional value, as synthesis leaves it"
+reason = "scan flops and chain wiring are put in after the floorplan; the RTL ties scan_out low and the lanes' scan_in low, and the stitch chains the lanes' scan_in, which a lane reads only while scan_enable is high. The test enable of each clock gate that synthesis inferred is joined to scan_enable there, which synthesis leaves low"
 
 [[allow]]
 what   = "latch"

@@ -69,10 +69,10 @@ model = ["tb/models/memory_fault_pkg.sv", "tb/models/fakeregfile_64x64.sv"]
 # --------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_enable = 0, test_mode = 0 }
+hold   = { scan_enable = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops and chain wiring are put in after the floorplan, and the test enable of each clock gate that synthesis inferred is joined to test_mode there; the RTL ties scan_out low, and synthesis leaves those test enables low, the value that test_mode has in functional mode"
+reason = "scan flops and chain wiring are put in after the floorplan, and the test enable of each clock gate that synthesis inferred is joined to scan_enable there; the RTL ties scan_out low, and synthesis leaves those test enables low, the value that scan_enable has in functional mode"
 
 # --------------------------------------------------------------
 # Power window

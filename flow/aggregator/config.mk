@@ -82,7 +82,6 @@ export SCAN_CHAINS           = 8
 export SCAN_PORT_IN          = scan_in
 export SCAN_PORT_OUT         = scan_out
 export SCAN_ENABLE_PORT      = scan_enable
-export TEST_MODE_PIN         = u_lane0/test_mode
 export SCAN_EXCLUDE          = u_reset_core.* u_reset_lite.*
 export SCAN_BLOCK_CHAINS     = 2
 export EQUIV_CLOCKS          = clk lite_clk tck

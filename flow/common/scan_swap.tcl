@@ -83,37 +83,23 @@ puts "scan_swap: $swapped flops swapped to scan flops, $kept kept out of the cha
 # Test enable of inferred clock gates
 # --------------------------------------------------------------
 # Synthesis leaves the test enable of each clock gate that it infers
-# tied low. Those gates are opened by test mode, as the RTL's own gates
-# are, so that every scan flop takes the shift clock. Gates whose test
-# enable is driven by logic come from the RTL and keep it.
-set test_mode_pin $::env(TEST_MODE_PIN)
-if {[string first / $test_mode_pin] < 0} {
-  set test_mode_term [$block findBTerm $test_mode_pin]
-} else {
-  set test_mode_term [$block findITerm $test_mode_pin]
-}
-if {$test_mode_term eq "NULL"} {
-  error "scan_swap.tcl: no test mode pin $test_mode_pin"
-}
-set test_mode_net [$test_mode_term getNet]
-if {$test_mode_net eq "NULL"} {
-  error "scan_swap.tcl: test mode pin $test_mode_pin has no net"
-}
-
+# tied low. Those gates are opened by scan enable, so that every scan
+# flop takes the shift clock while their enable logic still acts, and
+# is tested, in capture. Gates whose test enable is driven by logic
+# come from the RTL and keep test_mode.
 set joined 0
 set tie_cells {}
 foreach inst [$block getInsts] {
   if {![string match ICGx* [[$inst getMaster] getName]]} {
     continue
   }
-  set enable_term [$inst findITerm SE]
-  set net [$enable_term getNet]
+  set test_term [$inst findITerm SE]
+  set net [$test_term getNet]
   set driver_kind none
   if {$net ne "NULL"} {
     foreach term [$net getITerms] {
       if {[$term isOutputSignal]} {
-        set driver_kind [[$term getInst] getMaster]
-        set driver_kind [$driver_kind getName]
+        set driver_kind [[[$term getInst] getMaster] getName]
         if {[string match TIELO* $driver_kind]} {
           dict set tie_cells [[$term getInst] getName] [$term getInst]
           set driver_kind tie
@@ -127,12 +113,12 @@ foreach inst [$block getInsts] {
   if {$driver_kind ne "none" && $driver_kind ne "tie"} {
     continue
   }
-  $enable_term disconnect
-  $enable_term connect $test_mode_net
+  $test_term disconnect
+  $test_term connect $enable_net
   incr joined
 }
 
-# Tie cells left without a load are removed with their nets.
+# Tie cells left without a load go with their nets
 dict for {name tie} $tie_cells {
   set out_net [[$tie findITerm L] getNet]
   if {$out_net ne "NULL" && [llength [$out_net getITerms]] == 1 && [llength [$out_net getBTerms]] == 0} {
@@ -140,4 +126,4 @@ dict for {name tie} $tie_cells {
     odb::dbNet_destroy $out_net
   }
 }
-puts "scan_swap: $joined inferred clock gates joined to test mode"
+puts "scan_swap: $joined inferred clock gates joined to scan enable"

@@ -67,7 +67,6 @@ export SCAN_CHAINS           = 4
 export SCAN_PORT_IN          = scan_in
 export SCAN_PORT_OUT         = scan_out
 export SCAN_ENABLE_PORT      = scan_enable
-export TEST_MODE_PIN         = test_mode
 export SCAN_EXCLUDE          = u_mbist_sync.* u_reset_*
 export EQUIV_CLOCKS          = clk
 
