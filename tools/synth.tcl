@@ -51,7 +51,13 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # --------------------------------------------------------------
 # Build and write
 # --------------------------------------------------------------
-synthesize -effort high -stages $out_dir/stages
+# Effort by level: the lane maps smaller at high effort, while the
+# top keeps the default, at which its lite_clk crossings close.
+set effort medium
+if {[info exists ::env(SYNTH_EFFORT)]} {
+  set effort $::env(SYNTH_EFFORT)
+}
+synthesize -effort $effort -stages $out_dir/stages
 report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells.txt
 write_netlist $out_dir/synth.v

@@ -36,7 +36,13 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize -effort high
+# Effort by level: the lane maps smaller at high effort, while the
+# top keeps the default, at which its lite_clk crossings close.
+set effort medium
+if {[info exists ::env(SYNTH_EFFORT)]} {
+  set effort $::env(SYNTH_EFFORT)
+}
+synthesize -effort $effort
 report_results > $out_dir/unit_results.txt
 report_cell_usage > $out_dir/unit_cells.txt
 write_netlist $out_dir/unit.v
