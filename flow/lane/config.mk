@@ -19,6 +19,9 @@ export SDC_FILE      = $(FLOW_ROOT)/constraints/lane.sdc
 export SDC_ORIGINAL  = $(SDC_FILE)
 export SDC_MODE      = all
 
+# The lane maps about 5% smaller at high effort and still meets 909 ps.
+export SYNTH_EFFORT  = high
+
 # --------------------------------------------------------------
 # Libraries and corners
 # --------------------------------------------------------------
