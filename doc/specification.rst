@@ -50,23 +50,36 @@ listed below with their lengths for a full batch.
 The final pass overlaps the result port. For 256 groups of 16 rows and
 four fractions the result port carries 1,024 beats and sets the length of
 that phase. The budget below adds the phases and the hand-overs between
-them, with the latencies of the band's register stages.
+them as measured by the workload and order runs of the sign-off run bench
+on the release 1.2 RTL. The plan phase is counted from the pass-one tlast
+to the first accepted pass-two beat, so it holds the counter's drain and
+the planner's latency as well as the merge and the read-out.
 
 .. table:: Batch-time budget for 256 groups of 16 rows
 
    ====================================================  ================
    Step                                                  Cycles
    ====================================================  ================
-   pass one, two rows a cycle in every order             2,048
-   counter drain and merge start                         about 5
-   plan phase, merge, read-out and planner               89 to 185
-   pass two                                              2,048
-   row path to the key store and final-pass start        about 10
-   first group through sort, merge and rank selection    about 28
-   result chain to the port                              about 6
+   pass one, two rows a cycle in every order             2,047
+   plan phase, from the pass-one tlast                   88 to 190
+   pass two                                              2,047
+   last pass-two beat to the first result beat           69 to 70
    result port, one beat a cycle                         1,024
-   total                                                 5,258 to 5,354
+   total                                                 5,275 to 5,378
    ====================================================  ================
+
+The hand-over from pass two to the first result beat is the difference
+between the 1,094 cycles that the workload run gives from the last
+pass-two beat to the last result beat and the 1,024 beats of the port.
+plan_final leaves the sequencer 8 cycles after the last pass-two beat,
+and the first sorted beat leaves the final pass 26 cycles after
+plan_final (microarchitecture datasheet, section 10.7). The remaining
+cycles are the lane and link registers, rank selection with its 13-cycle
+interpolation, the result queue, the result chain and the egress.
+
+A batch of 256 groups of 16 rows without continuing groups therefore
+takes 5,188 cycles plus its plan phase, and meets the limit of 5,400
+cycles with a plan phase of at most 212 cycles.
 
 Each beat slot has counter banks of its own, so pass one takes two rows
 a cycle in every row order and never stalls. The plan phase grows
@@ -74,42 +87,45 @@ instead, because the read-out goes through the counter bucket by bucket
 and first merges the groups that are split between a way and the
 overflow store. The microarchitecture datasheet, section 11.7, derives
 its length. It bounds the plan phase at 185 cycles for a batch of 256
-groups without carried or continuing groups, at about 252 for any batch
-of 256 groups of 16 rows without carried groups, and at about 236 for
-one whose groups all continue. A carried group's settled entry makes its
-bucket give one entry a cycle, so a batch with carried groups has no
-such bound.
+groups without carried or continuing groups, which meets the limit. It
+bounds it at about 252 for any batch of 256 groups of 16 rows without
+carried groups, and at about 236 for one whose groups all continue. A
+carried group's settled entry makes its bucket give one entry a cycle,
+so a batch with carried groups has no such bound.
+
+A continuing group gives no result beats, but a stored group delays the
+final pass of the groups behind it. In the batch in which every group
+continues, 192 groups give 768 beats and the batch ends 183 cycles after
+the port alone would have ended it. No batch with continuing groups and
+a plan phase above 212 cycles has been measured, so the limit is not
+shown for such batches.
 
 The order run measures the batch time of each row order and ID set at
 the ports, from the first accepted pass-one beat to the last result
 beat, and the workload run that of its batch of 256 groups of 16 rows.
-Its plan figure runs from the pass-one tlast to the first accepted
-pass-two beat, so it holds the counter's drain and the planner's
-latency as well as the merge and the read-out. The table below gives
-the figures of commit ``fe47966`` (sign-off run bench).
+The table below gives the figures of the sign-off run bench on the
+release 1.2 RTL.
 
-.. table:: Batch times of 256 groups of 16 rows (test=orders and test=workload, commit ``fe47966``)
+.. table:: Batch times of 256 groups of 16 rows (test=orders and test=workload, release 1.2)
 
    ==========================================================  ==========  ==========
    Batch                                                       Plan phase  Batch time
    ==========================================================  ==========  ==========
-   adversarial order                                           88          5,277
-   same set order                                              88          5,277
-   clustered order                                             116         5,305
-   heavy buckets, all 48 entries                               135         5,325
-   workload, first batch                                       148         5,338
-   random order                                                150         5,340
-   fill order                                                  150         5,340
-   every row continuing, 64 carried, 192 CARRY_FULL            187         5,346
-   byte-swapped 2 x 128 composite, 44 entries, 40 merged       165         5,354
-   crossed split groups, 48 merged                             190         5,380
+   adversarial order                                           88          5,275
+   same set order                                              88          5,275
+   clustered order                                             116         5,303
+   heavy buckets, all 48 entries                               135         5,323
+   workload, first batch                                       148         5,336
+   random order                                                150         5,338
+   fill order                                                  150         5,338
+   every row continuing, 64 carried, 192 CARRY_FULL            187         5,302
+   byte-swapped 2 x 128 composite, 44 entries, 40 merged       165         5,352
+   crossed split groups, 48 merged                             190         5,378
    ==========================================================  ==========  ==========
 
 Every batch meets the limit of 5,400 cycles. The crossed split groups
 reach the bound of the merge and the read-out (microarchitecture
-datasheet, section 11.7) and leave the least margin, 20 cycles. A batch
-whose groups all continue has a longer plan phase but 192 result groups
-in place of 256, so it ends sooner.
+datasheet, section 11.7) and leave the least margin, 22 cycles.
 
 The order run also measures batches that carry groups from the batch
 before, which are not batches of 256 groups of 16 rows, so the limit
@@ -120,18 +136,19 @@ lanes that the first round does not offer, so the first round refuses
 new groups at lanes that are already full and later rounds, at one
 entry a cycle, place them. A batch of IDs 0x0000 to 0x00FF in which the
 64 groups of tag 0 continue is followed by the same IDs with 8 rows
-each. That batch's pass one takes 1,023 cycles, and its plan phase
-starts when the lanes have ended the final pass of the batch before.
+each. That batch's pass one takes 1,023 cycles. Its plan phase starts
+only when every lane has ended the final pass of the batch before and
+the last result beat of that batch has left the port.
 
-.. table:: Batches with carried groups (test=orders, commit ``fe47966``)
+.. table:: Batches with carried groups (test=orders, release 1.2)
 
    ==========================================================  ==========  ==========
    Batch                                                       Plan phase  Batch time
    ==========================================================  ==========  ==========
-   after the all-continuing batch, 64 groups of 32 and 192     1,076       6,435
+   after the all-continuing batch, 64 groups of 32 and 192     1,076       6,488
    of 16
-   IDs 0x0000 to 0x00FF, 64 continuing                         88          5,086
-   the same IDs with 8 rows, 64 carried groups of 24           2,416       5,672
+   IDs 0x0000 to 0x00FF, 64 continuing                         88          5,108
+   the same IDs with 8 rows, 64 carried groups of 24           2,383       5,780
    ==========================================================  ==========  ==========
 
 Pass one of the next batch uses only the top, and overlaps the final
@@ -148,9 +165,10 @@ count at each synthesis.
 
 Larger groups take merge passes through the key store and are not
 overlapped, so a smaller W costs more than the requirement's estimate of
-one 512-cycle pass a halving. At W = 4 a full lane of 16-row groups takes
-3,491 cycles of final pass against 541 at W = 8, and the batch then
-misses its limit. W = 4 is built and tested in the unit testbenches but
+one 512-cycle pass a halving. At W = 4 every 16-row group takes the
+large path, and the final pass of a full lane of them is more than five
+times as long as at W = 8 (microarchitecture datasheet, section 10.7),
+so the batch misses its limit. W = 4 is built and tested in the unit testbenches but
 does not meet the batch time.
 
 2.2 Row path
@@ -163,6 +181,12 @@ and pair select, and the macro input register. The ingress credit loop
 outside the block is sized on this latency. The two slots of a beat go to
 different sides of the key store, so no macro ever sees two requests in a
 cycle on this path.
+
+Rows pass u_ingress and the two stages of u_scatter, which drives the
+row ports of all four lanes. The relays (u_relay_west and u_relay_east)
+and the lane links (u_link0 to u_link3) carry the plan loads, plan_final,
+the row claims and the results, not the rows, so they add no stage to
+the row path.
 
 3 Clocks, resets and modes
 ==========================
@@ -207,7 +231,10 @@ TAP data registers. scan_enable is a port.
    ========  =======  ========  ===========  =========  ===================================
 
 The MBIST enable is synchronized into clk and granted only at a batch
-boundary, with the row port closed and every lane and result queue empty.
+boundary, with the row port closed, no plan or final pass pending, and
+every lane idle. A lane is idle when its final pass, end walks included,
+has ended and its last result has been taken, and the grant also waits
+for the result chain and the egress to be empty.
 When it is cleared, the carry table and lane tables are cleared and the
 row port opens again.
 
@@ -391,9 +418,15 @@ add, and the limit is shared as 0.4% inside a lane and 2.0% at the top.
 
 A lane draws about 20 mW over about 0.031 mm2, about 0.65 W/mm2. Each
 bump is entered as several points on its straps, because a single point
-a bump overstates the drop near it. The
-workload run's power window covers a batch in which all four lanes merge
-without waiting for the result port.
+a bump overstates the drop near it.
+
+The workload run's power window covers its fourth batch, 64 groups of
+64 rows with four fractions, from 16 cycles after the last pass-two beat
+to the first lane's last result beat. Every group takes the large path,
+so all four lanes merge in the key store, and the batch's 256 result
+beats leave far below the port's rate of one beat a cycle. A batch of 16-row groups with three or four
+fractions is limited by the result port and is not used for this
+window.
 
 7 Test
 ======
