@@ -71,7 +71,8 @@ The table below gives the cells of each lane unit in a synthesis that
 keeps unit boundaries (``make -f flow/level.mk LEVEL=lane unit-area
 NUM_CORES=4``, read with ``scripts/unit_area.py --top lane``), for
 commit ``09efa72`` and for the same commit with the changes of sections
-6, 7 and 8.1. Cells include registers, clock gates and buffers.
+6, 7 and 8.1. The changed columns keep final_pass as it was at
+``09efa72``. Cells include registers, clock gates and buffers.
 
 .. table:: Lane units at synthesis
 
@@ -97,6 +98,34 @@ and 162 in rank_select. Units whose RTL did not change moved by up to
 651 cells (final_pass), because synthesis optimizes across the unit
 boundaries before it keeps them. Only the changed units' figures
 therefore measure the changes.
+
+The release 1.2 lane, with the final pass of section 10 as well, is
+given in the table below. It was synthesized by the same command with
+``NUM_CORES=2`` and the high-effort settings that synthesis now uses,
+so its cells can't be compared with the table above unit for unit. Its
+registers can.
+
+.. table:: Release 1.2 lane units at synthesis (high effort)
+
+   ==================  ============  ============
+   Unit                Cells         Registers
+   ==================  ============  ============
+   final_pass          17,101        4,680
+   lane_writer         11,516        7,112
+   rank_select         9,699         2,463
+   group_match         5,829         1,249
+   lane_mbist          1,652         379
+   run_table           1,295         757
+   lane own logic      986           276
+   key_store           851           172
+   result_queue        737           267
+   total               49,666        17,355
+   ==================  ============  ============
+
+The release 1.2 lane holds 17,355 registers against 18,705 at
+``09efa72``. The chain lengths and the clock-tree figures of the
+specification, section 3.1, were taken from layouts of the earlier
+count and must be measured again on a release 1.2 layout.
 
 2 Lane partition ports
 ======================
@@ -388,7 +417,18 @@ valid and ready. A beat carries two keys, key ``2e`` in [31:0] and key
 
 rank_select captures its fractions and fraction count from cfg_* at
 plan_clear, and gives FRACTION_COUNT result beats a group to
-result_queue. rank_select holds up to seven beats in its result
+result_queue. The sequencer starts a plan phase, and with it
+plan_clear, only once every lane is idle (section 2), so no result of
+the batch before is still in rank_select or result_queue when the
+fractions change. A group's weights, steps and fraction count are
+copied into the job buffer with its last beat in any case.
+
+The lower rank is ``lo = floor(F (n - 1) / 32768)``. When the fractional
+part of ``F (n - 1) / 32768`` is zero, the CONT result is ``x[lo]`` as it
+stands, and the upper key is neither used nor awaited. The lower rank
+is ``n - 1`` only in that case (``n = 1``, or F = 1.0), so the pad key in
+[63:32] of an odd group and the keys of the next group never enter the
+interpolation. rank_select holds up to seven beats in its result
 entries, which it takes at issue and releases in order. result_queue
 is a FIFO of two beats behind the output register, so up to ten
 beats wait in the lane. Its ready toward rank_select is registered, and
@@ -450,8 +490,11 @@ register, and the next row of the group reads it from there.
    pending     32     first key of the next word
    ==========  =====  ==============================================================
 
-A row that finds no rows remaining is dropped and sets remaining to
-OVER. Under the capacity rule a side holds at most 1,024 rows. No
+A row that finds remaining at 0 or at OVER is dropped and leaves
+remaining at OVER, which holds until the group is loaded again. No row
+of an OVER side is written, so a group with rows beyond its count never
+writes into the region of the next group. Under the capacity rule a
+side holds at most 1,024 rows. No
 count therefore sets bits 10 and 9 together, and these two bits alone
 decode OVER. For an OVER side the fill read returns zero missing rows with
 fill_over set. An assertion checks that no load carries a count above
@@ -515,6 +558,12 @@ list. Every read port returns its data two cycles after the index.
    fill_over         in     2      a side received a row beyond its count
    ================  =====  =====  =============================================================
 
+plan_final reaches every lane, also one that holds no group. With
+group_count at 0 the final pass reads no entry, runs no end walk and
+pulses final_done 5 cycles after plan_final (final_pass_tb, empty
+batch). The sequencer does not wait for final_done. It waits for
+lane_idle of every lane through the result chain.
+
 10.2 Group classes
 ------------------
 
@@ -523,15 +572,19 @@ group's class and rebuilds its region bases by running sums. It has
 two stages after the read, the raw entry and the word counts with the
 totals, and splits a stored group's output words on the way into the
 queue. Up to two groups wait in the queue ahead of the engine. With
-``n = count0 + count1`` new keys, the classes are as follows.
+``n = count0 + count1`` new keys, the classes are as follows. A group
+is continuing when its entry has continue set and status 0. The top
+sets plan_continue only for a group that it has written to the carry
+table, so a group refused with CARRY_FULL arrives with continue clear.
+The lane also ignores continue whenever the status is not 0.
 
 .. table:: Group classes
 
    ================================================  ======================================================
    Group                                             Path
    ================================================  ======================================================
-   UNPLACED, MISMATCH, or no rows and not carried    one nodata beat with its status
    continuing with MISMATCH or a mark                no beat, its carry words kept (section 10.5)
+   UNPLACED, MISMATCH, or no rows and not carried    one nodata beat with its status
    ``n <= 2W``, not carried                          small: blocks merged from the run buffer, pipelined
    ``n > 2W``                                        large: merge levels in the key store
    carried                                           the carried run is merged in by u_merge_carry
@@ -547,8 +600,10 @@ has drained.
 A side with rows still missing, or whose fill_over bit is set, makes
 the group MISMATCH. A carried group with a mark that ends is MISMATCH
 whatever its plan_status. Otherwise UNPLACED takes precedence over
-MISMATCH, and MISMATCH over CARRY_FULL. A CARRY_FULL group is ranked as
-a normal group. sort_count is the group's total, carried keys included.
+MISMATCH, and MISMATCH over CARRY_FULL. A CARRY_FULL group takes no
+carry index, no mark and no stack part. It is ranked as a normal group,
+or gives one nodata beat with MISMATCH when a side is short or over.
+sort_count is the group's total, carried keys included.
 
 10.3 Reading and sorting
 ------------------------
@@ -571,10 +626,18 @@ compares of a group of four keys are made on the registered inputs,
 and the first layer's outcome selects the second layer's compares. A
 last layer left alone is not registered, because the run buffer
 registers the block. At W = 8 a block reaches the run buffer two
-cycles after its last pair. Blocks go to a run buffer of
-two slot pairs, one pair a small group. A pair is reserved at the
-first read of its group and freed when the merge unit has taken both
-blocks, so the reader is at most two groups ahead of the merge.
+cycles after its last pair.
+
+Blocks go to a run buffer of two slot pairs, one pair a small group.
+The reader reserves a pair before the first word of every ``2W`` keys
+of a group, and waits while no pair is free. A slot is done when the
+merge unit has taken its last beat, or, for a large group, when the
+block writer has written it to the key store. A group that ends on an
+even slot marks the odd slot done at once, so a group of one block
+frees its pair when its block is taken. A pair is freed when both of
+its slots are done. A large group's blocks therefore pass through the
+two pairs while the block writer empties them, and the reader is at
+most two small groups ahead of the merge.
 
 The reader has no walker of its own. It uses the walker of stream A
 (section 10.6), which only the merge levels, the final merges of large
@@ -593,13 +656,40 @@ A large group merges its runs alternately between two areas of
 * the group's own regions R, its side-0 region followed by its side-1
   region, which hold ``w0 + w1`` words.
 
-With ``k`` the number of levels that leave more than two runs, the
-blocks are written to R when ``k`` is odd and to M when it is even, so
-the last level always writes M. Writing blocks into R while R is still
-being read is safe, because each key lands at or after the position it
-was read from, and only once its block has been sorted. The final merge
-reads both runs from M. Large groups are not overlapped with other
-groups, so each costs its reads, every level and a drain.
+M lies in the free words between the end of side 0 and the lowest
+side-1 region of the batch. Rule 3 of the capacity rule (function
+datasheet, section 3) keeps the carry words, the side words of every
+group and the largest merge space of the lane at or below 1,024 words,
+so that gap holds ``ceil(n / 2)`` words for every large group, and M
+never meets a side-1 region. The rule counts merge space for groups of
+more than 16 rows, which matches the lane at W = 8 only. At W = 4 a
+group of 9 to 16 rows is large in the lane but gets no merge space, so
+W = 4 is run in the unit testbenches alone.
+
+A group of ``b`` blocks takes ``L = ceil(log2(b)) - 1`` merge levels,
+each of which halves the number of runs, rounded up, until two runs
+remain. The final merge then reads both runs from M. The blocks are
+written to R when ``L`` is odd and to M when ``L`` is even, so the last
+level always writes M. The table below gives the first cases.
+
+.. table:: Merge levels of a large group
+
+   ==========  ======  ==================
+   Blocks      L       Blocks written to
+   ==========  ======  ==================
+   3 or 4      1       R
+   5 to 8      2       M
+   9 to 16     3       R
+   17 to 32    4       M
+   ==========  ======  ==================
+
+Writing blocks into R while R is still being read is safe. Block ``k``
+is written to words ``kW / 2`` to ``(k + 1)W / 2 - 1`` of R only after
+all of its keys have been read, and the reader reads R in order. With
+an odd count0 the side-0 pad is dropped, so each side-1 key lands one
+key position before the place it was read from, which the same
+argument covers. Large groups are not overlapped with other groups, so
+each costs its reads, every level and a drain.
 
 10.5 Carried and continuing groups
 ----------------------------------
@@ -619,17 +709,27 @@ hold at least the new keys, so the merge with the carried run never
 writes a carried word before it is read.
 
 Once every group has been processed, two more walks over the table move
-the stored keys. The first copies each group's words below word 512 to a
-staging area that starts at word 512. The second copies each group's
-stack part and staged words to the carry area, packed in plan order
-from word 0. The carry area is at most 512 words, so the staging area
-and the stack never meet, and the second walk copies only from words
-512 and above into words below 512.
+the stored keys. The first walk copies, for each stored group in plan
+order, the used output words below word 512, first those of its side-0
+region and then those of its carried run, which is their output order.
+These are ``ceil((n + c) / 2) - s`` words, with ``c`` the carried keys,
+and they fill a staging area upward from word 512. The second walk
+copies each stored group's stack part and then its staged words to the
+carry area, packed in plan order from word 0.
+
+Every continuing group takes ``ceil(t / 2)`` words of the new carry
+area, with ``t = count0 + count1 + carry_count`` as loaded. The top
+records the same ``t`` in the carry table, so the next batch's
+carry_words and the bases of its carried runs match the packed area.
+The staged words and the stack parts together fill at most the new
+carry area of 512 words, so the staging area and the stack never meet,
+and the second walk copies only from words 512 and above into words
+below 512.
 
 A continuing group that is MISMATCH gives no beat and is not stored.
-Its words in the carry area are kept but hold no defined keys, and
-final_pass marks it in one of 64 flops, at its place in the carry
-order. The next batch loads its carried groups first and in that
+The second walk still advances past its ``ceil(t / 2)`` words, which
+hold no defined keys, and final_pass marks it in one of 64 flops, at
+its place in the carry order. The next batch loads its carried groups first and in that
 order, so the place is also the group's table index there. The sort
 walk reads each carried group's mark at its table index. A marked
 group that ends gives one nodata beat with MISMATCH, whatever its new
@@ -668,29 +768,39 @@ in five cycles as its queue holds. The queue sizes are given below.
    C       2      carried run, into u_merge_carry
    ======  =====  ==================================================
 
+Alone, stream A gives 1.2 keys a cycle and stream B or C 0.8. A level
+merge reaches two keys a cycle only while both of its runs give keys.
+When one run lies wholly below the other, as with keys that arrive in
+ascending or descending order, each run is drained alone, and a level
+pass of ``n`` keys takes about ``n`` cycles in place of ``n / 2``. A
+carried group whose new keys all lie above its carried run likewise
+drains C alone. In final_pass_tb, on random keys, the two words of B
+and C make large and carried groups 4% to 13% slower than three words
+would.
+
 Stream A keeps three words because the end walks copy through it
-alone. With two words there, test=carry of the sign-off run bench
-stops at its limit of 4,096 cycles between batches while lanes are
-still in the end walks. B and C are drained beside another stream. In
-the unit testbench their two words make large and carried groups 4% to
-13% slower than three would.
+alone. The first walk copies at most the 512 words of the new carry
+area less its stack parts, and the second at most those 512 words, so
+the walks copy at most 1,024 words. At three words in five cycles
+they take at most about 1,710 cycles, against 2,560 with two words.
 
 10.7 Performance
 ----------------
 
-The figures below were measured in the unit testbench (final_pass_tb,
-seed 1, W set by its parameter) with sort_ready held high. At W = 8
-the first beat of a batch leaves 26 cycles after plan_final.
+The figures below were measured on the release 1.2 RTL in the unit
+testbench (final_pass_tb, seed 1, W set by its parameter) with
+sort_ready held high. They are the only final-pass figures of the
+design.
 
 .. table:: Final pass, 64 groups of 16 keys (8 on each side)
 
-   =====  ========  ==========================================
-   W      Cycles    Path of a 16-key group
-   =====  ========  ==========================================
-   4      3,792     large, one level
-   8      691       small, two blocks
-   16     852       small, one block
-   =====  ========  ==========================================
+   =====  ========  ==========  ==========================================
+   W      Cycles    First beat  Path of a 16-key group
+   =====  ========  ==========  ==========================================
+   4      3,792     57          large, one level
+   8      691       26          small, two blocks
+   16     852       29          small, one block
+   =====  ========  ==========  ==========================================
 
 At W = 8 a group takes about 10.8 cycles against the 8 cycles of its
 merge, because a slot pair is held for about 21 cycles from the group's
