@@ -284,3 +284,136 @@ plan-phase bounds.
      - low
      - The datasheets state that the merge ORs the way's continue bit into the entry's, which the RTL and the model do.
      - model test of the merge's continue bit, hash_counter_tb (its reference ORs the bits)
+
+4 Release 1.2
+=============
+
+Release 1.2 recovers area in the lane and at the top with the function
+at the ports unchanged (specification, section 5.1). The findings below
+came from a review of its changes, made on the documents before the
+RTL was changed. The reviewer had only the requirements, the
+specification and the datasheet sections of the changed lane units, and
+worked the commonest batches and then the limits through them. Each
+finding was then checked against the RTL with a directed simulation or
+the lines that settle it. None showed a fault of the RTL. The documents
+were corrected, and each case became a test.
+
+.. list-table:: Review findings on the release 1.2 lane
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R41
+     - The batch budget's steps add to 5,164 cycles and the plan phase, where the batches measure 5,188 and the plan phase. With the analytic plan bound of about 252 cycles, a batch of 256 groups of 16 rows would take about 5,440.
+     - medium
+     - The budget is re-derived from measured steps: 5,188 cycles and the plan phase, so the limit holds for a plan phase of up to 212 cycles. Every measured order plans in 190 cycles or fewer. No order that reaches the analytic bound has been built, which stays an open item (verification plan).
+     - test=orders (every order held to 5,400 as a goal)
+   * - R42
+     - A continuing group refused as CARRY_FULL and a row short would, by the class table, take a carry index and give no beat, and every later mark in the lane would move by one.
+     - high
+     - None in the RTL: the top loads a CARRY_FULL group with its continue bit clear, and the lane ignores the bit unless the status is 0. The datasheet, section 10.2, now says so.
+     - final_pass_tb case carry_full_short, test=carry
+   * - R43
+     - With OVER coded as all ones in the remaining count, a second row beyond the count would find remaining not zero and be written into the next group's first word.
+     - medium
+     - None in the RTL: a row is dropped while remaining is 0 or OVER, and OVER holds until the next load. The datasheet, section 8.1, now says so.
+     - lane_writer_tb case over_twice, test=odd
+   * - R44
+     - A large group's merge space could overlap a later group's unread side-1 region (48 carried groups, 256 + 256 rows beside 0 + 512).
+     - high
+     - None in the RTL: the capacity rule of the function datasheet, section 3, refuses that batch, and it is what makes the merge space fit. The datasheet, section 10.4, now derives the fit from the rule. A batch that fills the lane to exactly 1,024 words passes.
+     - final_pass_tb case capacity_edge, test=capacity
+   * - R45
+     - The level-parity rule, read as written, sends the final merge of a group of 24 or 40 keys to stale keys.
+     - high
+     - None in the RTL, which counts merge levels down to two runs. The datasheet, section 10.4, now gives the rule that the RTL follows, with a table of block counts.
+     - final_pass_tb case level_sizes (17, 24, 33, 40, 65, 1,023 and 1,024 keys, W of 4 and 8), test=levels
+   * - R46
+     - A slot pair freed only when the merge unit has taken both blocks is never freed by a group of one block, and a large group would hold more pairs than exist.
+     - medium
+     - None in the RTL: a one-block group frees its pair at once, and a large group's blocks free theirs as the block writer writes them. The datasheet, section 10.3, now says so.
+     - final_pass_tb case small_runs (30 groups of 1 to 3 rows, 40 keys between small groups, with a time limit)
+   * - R47
+     - An end walk that copied words in address order, or whole regions, would store a carried run out of order, or overrun the stack when the carry area is full.
+     - medium
+     - None in the RTL: the first walk copies only the used words in output order. The datasheet, section 10.5, now says so.
+     - final_pass_tb cases walk_order and walk_full, test=carry
+   * - R48
+     - The words that the end walks keep for a marked continuing group were not stated, so later carried runs could be read from the wrong words.
+     - medium
+     - None in the RTL: the walks advance past ceil(t / 2) words, t being the count that the top records for the group. The datasheet, section 10.5, now says so.
+     - final_pass_tb case marked_words, test=carry
+   * - R49
+     - With stream queues of 3, 2 and 2 words and a five-cycle credit loop, a level merge of runs that do not interleave moves about one key a cycle.
+     - medium
+     - None: no target sets a rate for large groups. The datasheet, section 10.6, states the one-sided rates. A group of 1,024 keys takes 7,875 cycles in ascending order against 6,213 in random order.
+     - final_pass_tb case one_sided (cycles reported)
+   * - R50
+     - MBIST granted during the final pass's end walks would take the key store while the walks read it.
+     - medium
+     - None in the RTL: the grant waits for every lane to be idle, which needs the end walks to have ended. The specification, section 3, now states the grant's conditions.
+     - batch_sequencer_tb case mbist_after_walks, test=mbist
+   * - R51
+     - final_done was not defined for a lane with no groups.
+     - medium
+     - None in the RTL: such a lane gives final_done five cycles after plan_final, and the sequencer waits for lane idle. The datasheet, section 10.1, now says so.
+     - final_pass_tb empty batch
+   * - R52
+     - The inferred clock gates, with their test enable on test_mode, are open in capture, so the logic of their enables is never tested at speed.
+     - medium
+     - The test enable of every inferred gate is joined to scan_enable instead, so the gates are open only while the chains shift (specification, section 7.1).
+     - scan shift check, sign-off equivalence and RTL checks with scan_enable held at 0
+   * - R53
+     - The equivalence of the scanned netlist and a four-state simulation depend on the value of test_mode, which the documents did not give.
+     - medium
+     - test_mode is cleared by trst_n (interface datasheet). With R52 the inferred gates no longer depend on it, and equivalence holds scan_enable at 0 only.
+     - sign-off equivalence and RTL checks, four-state reset check
+   * - R54
+     - plan_clear could take new fractions while the previous batch's results still wait in rank select.
+     - medium
+     - None in the RTL: the next plan starts only when every lane is idle, and rank select latches a group's fraction data with its last beat. The datasheet, section 7, and the specification, section 2, now say so.
+     - batch_sequencer_tb case plan_after_idle, test=registers
+   * - R55
+     - Interpolation at a group's last rank would use the pad key, giving NaN for a group of one key near -3.0e38.
+     - medium
+     - None in the RTL: a zero weight gives the lower key without the upper one. The datasheet, section 7, now states it.
+     - rank_select_tb case edge_keys, test=odd
+   * - R56
+     - The final pass's cycle counts differed between the specification and the datasheet.
+     - low
+     - One set is kept, in the datasheet, section 10.7, measured on the release 1.2 RTL.
+     - final_pass_tb at W of 4, 8 and 16
+   * - R57
+     - The lane's register totals did not include the final pass's changes.
+     - low
+     - The specification, section 5.1, gives the release 1.2 units from one synthesis.
+     - scan shift check (chain lengths)
+   * - R58
+     - Flops without reset were not listed, and the macro enable is known only from the second clock edge of reset.
+     - low
+     - The specification, section 3, and the datasheet, section 5, now say both.
+     - four-state reset check
+   * - R59
+     - The power window's condition depends on the workload's fraction count, which was not stated.
+     - low
+     - The specification, section 6, names the window's batch and its fractions.
+     - test=workload
+   * - R60
+     - The stream A queue's size rested on a testbench time limit, without a worst case.
+     - low
+     - The datasheet, section 10.5, gives the end walks' worst case, 1,024 words in about 1,710 cycles. The time limit of test=carry is not derived from it, which stays an open item (verification plan).
+     - test=carry
+   * - R61
+     - The row path's stages did not say which top instances carry rows, and through every relay and link it would take 10 cycles.
+     - low
+     - None in the RTL: rows go from the scatter router straight to the lanes. The specification, section 2.2, names the stages.
+     - aggregator_smoke_tb case row_path (port beat to macro write, each lane and slot)
+   * - R62
+     - The reason given for writing sorted blocks back into the group's own area was wrong for odd side-0 counts.
+     - low
+     - None in the RTL. The datasheet, section 10.4, gives the block argument instead.
+     - final_pass_tb case level_sizes (odd count0)

@@ -64,69 +64,6 @@ the key store the write data of a side are registered once for both of
 its macros (section 6). The simulation models of the three macros, with
 the kit's module and port names, are in tb/models.
 
-1.1 Lane unit sizes
--------------------
-
-The table below gives the cells of each lane unit in a synthesis that
-keeps unit boundaries (``make -f flow/level.mk LEVEL=lane unit-area
-NUM_CORES=4``, read with ``scripts/unit_area.py --top lane``), for
-commit ``09efa72`` and for the same commit with the changes of sections
-6, 7 and 8.1. The changed columns keep final_pass as it was at
-``09efa72``. Cells include registers, clock gates and buffers.
-
-.. table:: Lane units at synthesis
-
-   ==================  ============  ============  ============  ============
-   Unit                Cells         Registers     Cells         Registers
-                       ``09efa72``   ``09efa72``   changed       changed
-   ==================  ============  ============  ============  ============
-   final_pass          22,456        5,686         21,805        5,686
-   lane_writer         11,638        7,240         11,319        7,112
-   rank_select         10,429        2,551         10,227        2,463
-   group_match         5,866         1,249         5,717         1,249
-   lane_mbist          1,681         379           1,674         379
-   run_table           1,305         757           1,304         757
-   key_store           1,282         300           800           172
-   lane own logic      1,015         276           1,040         276
-   result_queue        752           267           743           267
-   total               56,424        18,705        54,629        18,361
-   ==================  ============  ============  ============  ============
-
-The three changed units are 1,003 cells smaller. Each change in a
-synthesis of its own gave 163 cells in lane_writer, 484 in key_store
-and 162 in rank_select. Units whose RTL did not change moved by up to
-651 cells (final_pass), because synthesis optimizes across the unit
-boundaries before it keeps them. Only the changed units' figures
-therefore measure the changes.
-
-The release 1.2 lane, with the final pass of section 10 as well, is
-given in the table below. It was synthesized by the same command with
-``NUM_CORES=2`` and the high-effort settings that synthesis now uses,
-so its cells can't be compared with the table above unit for unit. Its
-registers can.
-
-.. table:: Release 1.2 lane units at synthesis (high effort)
-
-   ==================  ============  ============
-   Unit                Cells         Registers
-   ==================  ============  ============
-   final_pass          17,101        4,680
-   lane_writer         11,516        7,112
-   rank_select         9,699         2,463
-   group_match         5,829         1,249
-   lane_mbist          1,652         379
-   run_table           1,295         757
-   lane own logic      986           276
-   key_store           851           172
-   result_queue        737           267
-   total               49,666        17,355
-   ==================  ============  ============
-
-The release 1.2 lane holds 17,355 registers against 18,705 at
-``09efa72``. The chain lengths and the clock-tree figures of the
-specification, section 3.1, were taken from layouts of the earlier
-count and must be measured again on a release 1.2 layout.
-
 2 Lane partition ports
 ======================
 
@@ -322,9 +259,9 @@ the parameter SHARED_WDATA of sram_256x64 is set, wdata reaches the
 macro without a register and bist_wdata is not used, because the owner
 registers the write data after a BIST multiplexer of its own. Only
 key_store sets it. The input registers have no reset: every owner holds
-its request low while in reset, so the macro enable is low from the
-first clock edge. A request
-presented in cycle ``t`` is held in the input register in cycle ``t + 1``
+its request low while in reset. Because the owners' resets are
+synchronous, a request is known from the first clock edge of reset, and
+the macro enable is low from the second. A request presented in cycle ``t`` is held in the input register in cycle ``t + 1``
 and performed by the macro at the end of that cycle. Read data is the
 macro's output and is valid in cycle ``t + 2``. A write leaves the read
 data unchanged.

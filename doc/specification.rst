@@ -207,9 +207,14 @@ synchronous. tck is asynchronous to both.
    ==========  =========  ======================  ===========================
 
 Each clock has its own reset port, and its behaviour is given in the
-interface datasheet. Every flop on clk and lite_clk is a scan flop with a
-synchronous reset, because ASAP7 has no scan flop with an asynchronous
-reset. The exceptions are listed in section 7.
+interface datasheet. Every flop on clk and lite_clk is a scan flop, and
+its reset is synchronous, because ASAP7 has no scan flop with an
+asynchronous reset. The flops kept out of the chains are listed in
+section 7. Data registers that are read only under a valid flag have no
+reset: the memory wrappers' input registers, the key store's write-data
+registers and the final pass's data registers (microarchitecture
+datasheet, sections 5, 6 and 10.8). Every flag, count and state register
+is reset.
 
 Setup uncertainty is 27 ps and hold uncertainty 8 ps in every mode. The
 slow corner is SS at 0.63 V and 100 C with 5% on-chip variation on cells
@@ -318,19 +323,181 @@ JTAG sit on the west edge.
 5.1 Sizes
 ---------
 
-The plan sized a lane from 21,000 cells. The lane as built synthesizes
-to about 61,000 cells, most of them flops that hold the writer's pending
-keys and the final pass's queues, and the top's own logic to about
-47,000, the largest part of it the pass-one counter with its two bank
-pairs, overflow store and read-out. Both stay within 1.5 times the sign-off's planned sizes
-of 42,000 and 32,000.
+The plan sized a lane from 21,000 cells and the top from 16,000, and the
+sign-off plans 42,000 and 32,000, with a bar of 1.5 times these. Release
+1.1 synthesized to 61,431 cells in the lane and 47,945 at the top, so
+release 1.2 recovers area with the function at the ports unchanged. Its
+aims are at most 42,000 logic cells in the lane and 45,600 at the top,
+buffers and ties aside, and a static drop of at most 1.8% at each rail
+of the top.
 
-The lane core holds the routed lane's standard cells (12,387 um2 in
-lane_r10) and its five macros (2,897 um2) at 53% utilization, which
-gives 28,838 um2. The core keeps a height of 145.8 um (540 rows), which
-holds two 42 um key-store macros in a column with room between them and
-keeps the strip's height. The width is 28,838 / 145.8 = 197.8 um, raised
-to 197.856 um, a whole number of 0.432 um steps, where the site grid and
+The cells and registers of each unit are given below. The figures come
+from ``make -f flow/level.mk LEVEL=lane unit-area`` (and
+``LEVEL=aggregator``), a synthesis that keeps each unit's boundary after
+optimizing across it, read with ``scripts/unit_area.py``. Release 1.1 is
+the RTL of commit ``01aab01`` with its synthesis script, and release 1.2
+its own lane RTL with clock gating in synthesis and, in the lane, high
+effort. The totals lie
+within 0.1% of the flat build's. Cells count registers, clock gates and
+buffers. Because synthesis optimizes across the boundaries first, a
+unit whose RTL did not change can move by a few hundred cells between
+two builds.
+
+.. table:: Lane units at synthesis
+
+   ==================  ========  =========  ========  =========
+   Unit                1.1       1.1        1.2       1.2
+                       cells     registers  cells     registers
+   ==================  ========  =========  ========  =========
+   final_pass          25,492    5,686      17,101    4,680
+   lane_writer         11,675    7,240      11,516    7,112
+   rank_select         11,963    2,551      9,699     2,463
+   group_match         5,883     1,249      5,829     1,249
+   lane_mbist          1,670     379        1,652     379
+   key_store           1,527     300        851       172
+   run_table           1,331     757        1,295     757
+   lane own logic      1,070     276        986       276
+   result_queue        820       267        737       267
+   total               61,431    18,705     49,666    17,355
+   ==================  ========  =========  ========  =========
+
+.. table:: Top units at synthesis
+
+   ========================  ========  =========  ========  =========
+   Unit                      1.1       1.1        1.2       1.2
+                             cells     registers  cells     registers
+   ========================  ========  =========  ========  =========
+   counter (hash_counter)    29,491    5,849      27,700    5,849
+   of which read-out         5,992     938        5,720     938
+   planner                   6,274     1,814      6,156     1,814
+   lane links (4)            3,202     1,427      2,714     1,427
+   link relays (2)           394       370        606       370
+   MBIST                     1,546     338        1,575     338
+   result egress             1,092     322        898       322
+   AXI4-Lite registers       892       229        893       229
+   row ingress               818       348        823       348
+   TAP                       817       246        808       246
+   scatter router            815       504        817       504
+   carry table               359       83         333       83
+   sequencer and resets      274       112        283       112
+   top own logic             1,971     0          1,642     0
+   total                     47,945    11,642     45,248    11,642
+   ========================  ========  =========  ========  =========
+
+State needed
+~~~~~~~~~~~~
+
+Most of the lane is state that its function must hold at once. The
+table below sets what each large unit holds against what it needs at
+the batch rate, with the row path's 8 cycles and the merge at two keys a
+cycle. The needed figures follow from the microarchitecture datasheet.
+
+.. table:: Lane state held and needed
+
+   ===================================  ======  ======  ======  =========================================================
+   Structure                            1.1     1.2     Needed  Reason
+   ===================================  ======  ======  ======  =========================================================
+   writer pending keys, 64 x 2 x 32     4,096   4,096   4,096   every group can wait on an odd key on both sides at
+                                                                once, and the key macro has no write mask
+   writer group state, 64 x 2           2,816   2,688   2,688   remaining rows, next word and half a side; OVER is a
+                                                                code of the remaining count
+   writer row stages and bases          300     300     240     the writer's stage of the row path
+   group IDs and match selects          1,152   1,152   1,152   every row is claimed by ID on both slots each cycle
+   run table carried counts             704     704     704     a 28-bit entry has no room for an 11-bit count
+   final pass run buffer                1,601   1,079   1,024   one slot pair merging while the next is sorted
+   final pass merge units (2)           1,116   1,116   1,116   a stored carried group has no spare words for a
+                                                                second merge pass in one unit
+   final pass queues, walkers, fetch    1,674   1,192   about   stream queues hold a word for its five-cycle credit
+                                                        1,100   loop
+   final pass sorter and realigner      683     683     680     eight keys for the network and its layer register
+   rank select stages and entries       2,551   2,463   about   seven result entries keep the sorted stream at full
+                                                        2,100   rate; the job buffer lets capture and issue overlap
+   key-store write data                 256     128     128     a side writes one of its two macros a cycle
+   ===================================  ======  ======  ======  =========================================================
+
+At the top the counter holds the valid and continue bits of its 768
+ways (1,536 flops) and the overflow store of 48 entries of 41 bits
+(1,968 flops), which the placement rule needs, and the two slot
+pipelines with their same-bucket forwarding. The top's registers did
+not change.
+
+Recovery items
+~~~~~~~~~~~~~~
+
+The items below were measured in a unit-area synthesis of each item
+against the build before it, unless marked as an estimate. Cycles are
+those of a batch of 256 groups of 16 rows in the testbench's orders.
+No item adds a cycle to the row path.
+
+.. table:: Recovery items
+
+   ====  ================================================  ============  ==========  =======  ======
+   Item  Change                                            Cells saved   Batch       Risk     Taken
+   ====  ================================================  ============  ==========  =======  ======
+   A1    synthesis turns register enables into clock       5,066 lane,   0           low      yes
+         gates, whose test enables the scan step joins to  2,670 top
+         scan_enable
+   A2    synthesis at high effort in the lane              2,557         0           low      yes
+   A3    synthesis free to join and drop registers         654           0           medium   no
+   B1    final pass run buffer of two slot pairs and a     1,250         0           medium   yes
+         group queue of two
+   B2    final pass fetch in two stages                    556           -2          low      yes
+   B3    input reader on stream A's walker                 260           0           medium   yes
+   B4    stream B and C queues of two words                369           0           low      yes
+   B5    no reset on data registers read only under a      about 1,290   0           medium   yes
+         valid flag
+   B6    writer OVER coded in the remaining count          163           0           low      yes
+   B7    one write-data register for each key-store side   484           0           low      yes
+   B8    seven result entries in rank select               162           0           low      yes
+   C1    one merge unit for carried and new runs           about 3,400   not built   high     no
+   C2    writer pending keys read back from the key store  about 5,700   not built   high     no
+   C3    writer pending keys in register-file macros       about 5,700   0           high     no
+   C4    one rank product unit for four fractions          about 700     +3          medium   no
+   C5    one MBIST sequencer for the four key-store        about 700     0           medium   no
+         engines
+   C6    rank select issues as it captures, with no job    550 to 790    not known   high     no
+         buffer
+   D1    counter way bits written as whole rows, no tag    about 1,360   0           medium   no
+         in the slot pipelines, fractions and MBIST
+         records past the links
+   D2    a clock gate for each row of way bits             about 3,230   0           medium   no
+   ====  ================================================  ============  ==========  =======  ======
+
+Three plans were followed for the lane. The first (A1, A2) changes
+only the synthesis script and takes the lane from 61,431 to 53,808
+cells and the top to 45,248. The second (B1 to B8) trims the lane's
+storage to what the function needs and drops the reset of data
+registers, which lets synthesis gate them, and takes the lane to
+49,666. The third looked at the structures that hold the rest. C1 would
+need the capacity rule to leave a carried group spare words, which
+changes which groups are placed. C2 reads the first key of a word back
+before the pair is written, in a macro that later rows may be writing,
+and the row path has no arbitration. C3 needs eight more macros than
+the 25 of the requirements. C4 to C6 together give about 2,000 cells,
+and A3 would leave registers that the sign-off's RTL check cannot pair
+by name. The lane therefore stays above 42,000 at 49,666 cells. What
+holds the rest is the writer's 6,784 flops of needed state with its two
+53-bit 64-way read multiplexers (11,516 cells), the group match's 128
+16-bit ID comparators (5,829), the two merge units and the final pass's
+run buffer, and rank select's arithmetic.
+
+The top meets its aim with A1 alone, so its RTL is unchanged. D1 and D2
+were measured in a unit-area synthesis before clock gating, on a
+prototype that was not kept.
+
+Outline
+~~~~~~~
+
+The lane core holds the routed lane's standard cells (10,946 um2 in
+lane_r20) and its five macros (2,897 um2) at 53% utilization, which
+gives 26,173 um2. Its height is chosen so that four lanes side by side
+under the band make a strip of four to one, and is then raised so that
+the strip is 200 um tall. The bumps stand at a 50 um pitch, and a row of
+them counts only where its whole pitch lies on the die, so a strip of
+199.3 um would lose its fourth row. The core is therefore 136.62 um
+(506 rows) tall, which holds two 42 um key-store macros in a column with
+room between them. The width is 26,173 / 136.62 = 191.6 um, raised to
+194.184 um, a whole number of 0.432 um steps, where the site grid and
 the M5 tracks of the lane's pins meet. A margin of 1.08 um on each side
 gives the lane outline.
 
@@ -339,23 +506,28 @@ lane starts at 1.296 um, on the 0.432 um grid, the channels are
 5.616 um (13 steps), and the last lane ends flush with the core's east
 edge, 1.08 um inside the die. The band is 60.48 um tall, the least that
 leaves room under the counter banks for the buses to the lanes. The
-strip is therefore 1.296 + 4 x 200.016 + 3 x 5.616 + 1.08 = 819.288 um
-wide and 1.08 + 147.96 + 60.48 + 1.08 = 210.6 um tall.
-``flow/common/size_floorplan.py`` computes these figures. The sizes in
-use are listed below.
+strip is therefore 1.296 + 4 x 195.264 + 3 x 5.616 + 1.08 = 800.28 um
+wide and 1.08 + 137.7 + 60.48 + 1.08 = 200.34 um tall.
+``flow/common/size_floorplan.py --lane-cells-um2 10946 --band 60.48
+--channel 5.616`` computes these figures. The sizes in use are listed
+below, and the outlines are held as sign-off goals.
 
 .. table:: Floorplan sizes
 
    ============================  ============================  ===============
    Item                          Size                          Goal
    ============================  ============================  ===============
-   lane core                     197.856 x 145.8 um            28,838 um2
-   lane outline                  200.016 x 147.96 um           29,600 um2
+   lane core                     194.184 x 136.62 um           26,530 um2
+   lane outline                  195.264 x 137.7 um            26,900 um2
    lane utilization, routed      53% of the core               52% to 54%
    band height                   60.48 um
    channels between lanes        5.616 um                      10 um at most
-   die                           819.288 x 210.6 um (3.89:1)   172,700 um2
+   die                           800.28 x 200.34 um (3.99:1)   160,400 um2
    ============================  ============================  ===============
+
+Release 1.1 had a lane outline of 200.016 x 147.96 um and a strip of
+819.288 x 210.6 um (172,542 um2), sized from the lane's 12,387 um2 of
+routed cells.
 
 A placed lane reads up to two points below its routed utilization,
 because the clock tree, hold buffers and route repair come later.
@@ -443,10 +615,10 @@ between two clock trees. Clock gates are the kit's ICG cell, with the
 test enable on test_mode. The RTL's own gates stand behind a wrapper.
 Synthesis turns the other register enables into gates as well and
 leaves their test enables low, and the layout's scan step joins each of
-them to test_mode after the floorplan.
-With test_mode set, every gate is open and every scan flop takes the
-shift clock. In functional mode test_mode is low, which is the value
-that synthesis gave those pins.
+them to scan_enable after the floorplan. While the chains shift, every
+gate is open and every scan flop takes the shift clock. In capture and
+in functional mode scan_enable is low, so those gates follow their
+enables and the enable logic is tested at speed.
 
 The flops below are kept out of the chains, because they hold the test
 setup during shift and must reset without a clock. No chain ends on a
