@@ -4,8 +4,9 @@
 // ==============================================================
 
 module fifo_sync #(
-  parameter int WIDTH = 8,
-  parameter int DEPTH = 4
+  parameter int WIDTH      = 8,
+  parameter int DEPTH      = 4,
+  parameter bit RESET_DATA = 1'b1
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -66,11 +67,21 @@ module fifo_sync #(
   // ------------------------------------------------------------
   // Storage
   // ------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      entries <= '0;
-    end else if (push) begin
-      entries[write_pointer] <= in_data;
+  // Without RESET_DATA the entries keep no reset, and out_data is
+  // undefined while out_valid is low
+  if (RESET_DATA) begin : g_reset_data
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entries <= '0;
+      end else if (push) begin
+        entries[write_pointer] <= in_data;
+      end
+    end
+  end else begin : g_plain_data
+    always_ff @(posedge clk) begin
+      if (push) begin
+        entries[write_pointer] <= in_data;
+      end
     end
   end
 

@@ -90,8 +90,6 @@ module bitonic_sorter #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      block      <= '0;
-      held       <= '0;
       pair_index <= '0;
       block_full <= 1'b0;
       block_end  <= 1'b0;
@@ -100,17 +98,24 @@ module bitonic_sorter #(
       block_end  <= in_valid && in_end;
       if (in_valid) begin
         pair_index <= launch ? '0 : pair_index + 1'b1;
-        if (!quad_write) begin
-          held <= {quad_in[3], quad_in[2]};
-        end
-        for (int q = 0; q < QUADS; q++) begin
-          if (quad_write && PAIR_W'(q) == pair_index >> 1) begin
-            block[2 * q]     <= {quad_sorted[1], quad_sorted[0]};
-            block[2 * q + 1] <= {quad_sorted[3], quad_sorted[2]};
-          end else if (PAIR_W'(2 * q) > pair_index && in_end) begin
-            block[2 * q]     <= {PAD_KEY, PAD_KEY};
-            block[2 * q + 1] <= {PAD_KEY, PAD_KEY};
-          end
+      end
+    end
+  end
+
+  // Key registers have no reset, because every key of a block is
+  // written before the block is launched
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      if (!quad_write) begin
+        held <= {quad_in[3], quad_in[2]};
+      end
+      for (int q = 0; q < QUADS; q++) begin
+        if (quad_write && PAIR_W'(q) == pair_index >> 1) begin
+          block[2 * q]     <= {quad_sorted[1], quad_sorted[0]};
+          block[2 * q + 1] <= {quad_sorted[3], quad_sorted[2]};
+        end else if (PAIR_W'(2 * q) > pair_index && in_end) begin
+          block[2 * q]     <= {PAD_KEY, PAD_KEY};
+          block[2 * q + 1] <= {PAD_KEY, PAD_KEY};
         end
       end
     end
@@ -272,14 +277,16 @@ module bitonic_sorter #(
     if (REGISTERED) begin : g_register
       always_ff @(posedge clk) begin
         if (!rst_n) begin
-          keys_out  <= '0;
           valid_out <= 1'b0;
           end_out   <= 1'b0;
         end else begin
-          keys_out  <= exchanged;
           valid_out <= valid_in;
           end_out   <= end_in;
         end
+      end
+
+      always_ff @(posedge clk) begin
+        keys_out <= exchanged;
       end
     end else begin : g_pass
       assign keys_out  = exchanged;

@@ -60,10 +60,12 @@ module final_pass #(
 
   localparam int PAIRS       = W / 2;
   localparam int PAIR_BITS   = $clog2(PAIRS);
-  localparam int PAIR_COUNT  = 3;
+  localparam int PAIR_COUNT  = 2;
   localparam int SLOTS       = 2 * PAIR_COUNT;
-  localparam int QUEUE_DEPTH = 3;
+  localparam int PAIR_INDEX  = $clog2(PAIR_COUNT);
+  localparam int QUEUE_DEPTH = 2;
   localparam int FIFO_DEPTH  = 3;
+  localparam int SHORT_DEPTH = 2;
   localparam int INFO_DEPTH  = 2;
 
   localparam logic [1:0] STATUS_OK         = 2'd0;
@@ -86,6 +88,12 @@ module final_pass #(
   localparam logic [1:0] SOURCE_LEVEL = 2'd1;
   localparam logic [1:0] SOURCE_FINAL = 2'd2;
   localparam logic [1:0] SOURCE_COPY  = 2'd3;
+
+  // Run-buffer pair and slot numbers, and a run-queue entry of a pair
+  // and a run length in beats
+  typedef logic [PAIR_INDEX-1:0] pair_t;
+  typedef logic [PAIR_INDEX:0]   slot_t;
+  typedef logic [PAIR_INDEX+4:0] run_entry_t;
 
   // A group as the fetch pipeline sizes it, and as the queue holds it
   // with its side bases. Word counts that follow from one field by a
@@ -284,16 +292,22 @@ module final_pass #(
     end
   end
 
-  // Stage 2: words per region and group class
-  sized_t size_group;
-  logic   size_valid;
+  // Stage 2: words per region, totals and group class
+  sized_t      size_group;
+  logic        size_valid;
+  logic [10:0] size_total;
+  logic [9:0]  size_new_words;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      size_valid <= 1'b0;
-      size_group <= '0;
+      size_valid     <= 1'b0;
+      size_group     <= '0;
+      size_total     <= '0;
+      size_new_words <= '0;
     end else begin
       size_valid             <= raw_valid;
+      size_total             <= raw_count0 + raw_count1 + raw_carry_count;
+      size_new_words         <= 10'((raw_count0 + raw_count1 + 11'd1) >> 1);
       size_group.group       <= raw_group;
       size_group.carried     <= raw_carried;
       size_group.carry_count <= raw_carry_count;
@@ -316,31 +330,11 @@ module final_pass #(
     end
   end
 
-  // Stage 3: totals
-  sized_t      total_group;
-  logic        total_valid;
-  logic [10:0] total_count;
-  logic [9:0]  total_new_words;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      total_valid     <= 1'b0;
-      total_group     <= '0;
-      total_count     <= '0;
-      total_new_words <= '0;
-    end else begin
-      total_valid     <= size_valid;
-      total_group     <= size_group;
-      total_count     <= size_group.new_count + size_group.carry_count;
-      total_new_words <= 10'((size_group.new_count + 11'd1) >> 1);
-    end
-  end
-
-  // Stage 4: output words, split into the stack share and the words
-  // below it. A stored group's sorted keys fill its stack share, its
-  // side-0 region and its carried run. The stack share plus side 0
-  // holds at least the new keys, so the merge with the carried run
-  // never overtakes its own reads.
+  // Stage 3, on the way into the queue: output words, split into the
+  // stack share and the words below it. A stored group's sorted keys
+  // fill its stack share, its side-0 region and its carried run. The
+  // stack share plus side 0 holds at least the new keys, so the merge
+  // with the carried run never overtakes its own reads.
   logic [9:0]  total_out_words;
   logic [10:0] stack_excess;
   sized_t      split_group;
@@ -349,33 +343,24 @@ module final_pass #(
   logic [9:0]  split_stack_words;
   logic [9:0]  split_low_words;
 
-  assign total_out_words = 10'((total_count + 11'd1) >> 1);
-  assign stack_excess    = {1'b0, total_new_words} - {1'b0, total_group.side0_words};
+  assign split_valid     = size_valid;
+  assign split_group     = size_group;
+  assign split_total     = size_total;
+  assign total_out_words = 10'((size_total + 11'd1) >> 1);
+  assign stack_excess    = {1'b0, size_new_words} - {1'b0, size_group.side0_words};
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      split_valid       <= 1'b0;
-      split_group       <= '0;
-      split_total       <= '0;
-      split_stack_words <= '0;
-      split_low_words   <= '0;
+  always_comb begin
+    if (size_group.stored && !stack_excess[10]) begin
+      split_stack_words = stack_excess[9:0];
+      split_low_words   = total_out_words - stack_excess[9:0];
     end else begin
-      split_valid <= total_valid;
-      split_group <= total_group;
-      split_total <= total_count;
-      if (total_group.stored && !stack_excess[10]) begin
-        split_stack_words <= stack_excess[9:0];
-        split_low_words   <= total_out_words - stack_excess[9:0];
-      end else begin
-        split_stack_words <= '0;
-        split_low_words   <= total_group.stored ? total_out_words : '0;
-      end
+      split_stack_words = '0;
+      split_low_words   = size_group.stored ? total_out_words : '0;
     end
   end
 
-  // Stage 5: side bases by running sums, and the queue push. Side 0
-  // runs upward from the end of the carry area, side 1 downward from
-  // word 1023.
+  // Side bases by running sums, and the queue push. Side 0 runs upward
+  // from the end of the carry area, side 1 downward from word 1023.
   logic [9:0]  side0_next;
   logic [10:0] side1_end;
   group_t      push_group;
@@ -483,13 +468,22 @@ module final_pass #(
   logic        input_grant;
   logic        reader_load;
   logic        reader_free;
+  logic        reader_hold;
   logic [10:0] reader_words;
+  group_t      reader_last_group;
 
   assign reader_words = 11'(reader_group.side0_words) + 11'(reader_group.side1_words);
 
+  // The reader shares its walker with stream A, which the merge levels
+  // of a large group use. It therefore takes no group behind a large
+  // one until the large group has left the queue.
+  assign reader_last_group = queue[2'(reader_ahead - 3'd1)];
+  assign reader_hold       = reader_ahead != '0 && !reader_last_group.nodata
+                             && reader_last_group.new_count > 11'(2 * W);
+
   assign reader_free = !reader_busy || (input_grant && input_last);
   assign reader_take = walk_mode == WALK_SORT && running && {1'b0, reader_ahead} < {1'b0, queue_level}
-                       && reader_free;
+                       && reader_free && !reader_hold;
   assign reader_load = reader_take && !reader_group.nodata && reader_group.new_count != '0;
 
   assign input_single    = (input_segment == 2'd0 && input_last_in_segment && reader_odd0)
@@ -497,24 +491,6 @@ module final_pass #(
   assign input_need_pair = reader_room < (input_single ? 6'd1 : 6'd2);
   assign input_request   = reader_busy && input_valid && !reader_bubble
                            && (!input_need_pair || pair_credit != '0);
-
-  word_walker #(.SEGMENTS(2), .SKIP(1'b0)) u_input_walker (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .load          (reader_load),
-    .load_base     ({10'd0, reader_group.side1_base, reader_group.side0_base}),
-    .load_length   ({11'd0, 1'b0, reader_group.side1_words, 1'b0, reader_group.side0_words}),
-    .load_skip     ('0),
-    .load_count    (reader_words),
-    .step          (input_grant),
-    .busy          (),
-    .valid         (input_valid),
-    .word          (input_word),
-    .segment       (input_segment),
-    .segment_first (input_first),
-    .segment_last  (input_last_in_segment),
-    .last          (input_last)
-  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -582,23 +558,35 @@ module final_pass #(
   assign stream_word[STREAM_INPUT]  = input_word;
   assign input_grant                = stream_grant[STREAM_INPUT];
 
+  // Walker A serves the input reader while reader_busy is high
+  logic        shared_busy;
+  logic        shared_valid;
+  logic [9:0]  shared_word;
+
   word_walker #(.SEGMENTS(2)) u_walker_a (
     .clk           (clk),
     .rst_n         (rst_n),
-    .load          (walker_a_load),
-    .load_base     (walker_a_base),
-    .load_length   (walker_a_length),
-    .load_skip     (walker_a_skip),
-    .load_count    (walker_a_count),
-    .step          (stream_grant[STREAM_A]),
-    .busy          (walker_busy[STREAM_A]),
-    .valid         (stream_valid[STREAM_A]),
-    .word          (stream_word[STREAM_A]),
-    .segment       (),
-    .segment_first (),
-    .segment_last  (),
-    .last          ()
+    .load          (reader_load || walker_a_load),
+    .load_base     (reader_load ? {10'd0, reader_group.side1_base, reader_group.side0_base} : walker_a_base),
+    .load_length   (reader_load ? {11'd0, 1'b0, reader_group.side1_words, 1'b0, reader_group.side0_words}
+                                : walker_a_length),
+    .load_skip     (reader_load ? '0 : walker_a_skip),
+    .load_count    (reader_load ? reader_words : walker_a_count),
+    .step          (input_grant || stream_grant[STREAM_A]),
+    .busy          (shared_busy),
+    .valid         (shared_valid),
+    .word          (shared_word),
+    .segment       (input_segment),
+    .segment_first (input_first),
+    .segment_last  (input_last_in_segment),
+    .last          (input_last)
   );
+
+  assign input_valid            = shared_valid;
+  assign input_word             = shared_word;
+  assign stream_valid[STREAM_A] = shared_valid && !reader_busy;
+  assign stream_word[STREAM_A]  = shared_word;
+  assign walker_busy[STREAM_A]  = shared_busy && !reader_busy;
 
   word_walker #(.SEGMENTS(2)) u_walker_b (
     .clk           (clk),
@@ -636,7 +624,12 @@ module final_pass #(
     .last          ()
   );
 
+  // Stream A keeps three words, because the end walks copy through it
+  // alone, at three words in five cycles. B and C take two words, which
+  // slows level and carried merges by 4% to 13%.
   for (genvar s = 1; s < 4; s++) begin : g_stream
+    localparam int DEPTH = s == int'(STREAM_A) ? FIFO_DEPTH : SHORT_DEPTH;
+
     // A read is started only while its queue has room on return. The
     // credit counts the free entries less the reads in flight.
     assign stream_room[s] = stream_credit[s] != '0;
@@ -644,14 +637,18 @@ module final_pass #(
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         stream_flight[s] <= '0;
-        stream_credit[s] <= 3'(FIFO_DEPTH);
+        stream_credit[s] <= 3'(DEPTH);
       end else begin
         stream_flight[s] <= stream_flight[s] + 3'(stream_grant[s]) - 3'(stream_return[s]);
         stream_credit[s] <= stream_credit[s] + 3'(fifo_valid[s] && fifo_ready[s]) - 3'(stream_grant[s]);
       end
     end
 
-    fifo_sync #(.WIDTH(64), .DEPTH(FIFO_DEPTH)) u_fifo (
+    logic [$clog2(DEPTH):0] level;
+
+    assign stream_level[s] = 3'(level);
+
+    fifo_sync #(.WIDTH(64), .DEPTH(DEPTH), .RESET_DATA(1'b0)) u_fifo (
       .clk       (clk),
       .rst_n     (rst_n),
       .in_valid  (stream_return[s]),
@@ -660,7 +657,7 @@ module final_pass #(
       .out_valid (fifo_valid[s]),
       .out_ready (fifo_ready[s]),
       .out_data  (fifo_keys[s]),
-      .level     (stream_level[s])
+      .level     (level)
     );
   end
 
@@ -680,9 +677,9 @@ module final_pass #(
   logic             write_data_valid;
   logic             block_take;
   logic             block_last_beat;
-  logic [1:0]       block_pair;
+  pair_t            block_pair;
   logic             block_half;
-  logic [2:0]       block_slot;
+  slot_t            block_slot;
   logic [4:0]       block_beat;
   logic [10:0]      block_words_left;
   logic [1:0]  read_pick;
@@ -883,22 +880,29 @@ module final_pass #(
   logic [SLOTS-1:0]                  slot_filled;
   logic [SLOTS-1:0]                  slot_done;
   logic [SLOTS-1:0]                  slot_finish;
-  logic [1:0]                        write_pair;
+  pair_t                             write_pair;
   logic                              write_half;
   logic                              pair_release;
-  logic [1:0]                        release_pair;
+  pair_t                             release_pair;
   logic                              pair_reserve;
 
   assign pair_reserve = input_grant && input_need_pair;
   assign pair_release = slot_done[{release_pair, 1'b0}] && slot_done[{release_pair, 1'b1}];
 
-  function automatic logic [1:0] next_pair(logic [1:0] pair);
-    return pair == 2'(PAIR_COUNT - 1) ? '0 : pair + 2'd1;
+  function automatic pair_t next_pair(pair_t pair);
+    return pair == pair_t'(PAIR_COUNT - 1) ? '0 : pair + 1'b1;
   endfunction
+
+  // Slot data have no reset, because a slot is read only while it is
+  // marked filled
+  always_ff @(posedge clk) begin
+    if (block_valid) begin
+      run_slot[{write_pair, write_half}] <= block_keys;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      run_slot     <= '0;
       slot_filled  <= '0;
       slot_done    <= '0;
       write_pair   <= '0;
@@ -920,7 +924,6 @@ module final_pass #(
         end
       end
       if (block_valid) begin
-        run_slot[{write_pair, write_half}]    <= block_keys;
         slot_filled[{write_pair, write_half}] <= 1'b1;
         if (block_end && !write_half) begin
           slot_done[{write_pair, 1'b1}]   <= 1'b1;
@@ -947,21 +950,21 @@ module final_pass #(
   logic        run_b_ready;
   logic [4:0]  run_a_beats_in;
   logic [4:0]  run_b_beats_in;
-  logic [1:0]  run_pair;
+  pair_t       run_pair;
   logic        run_a_valid;
   logic        run_b_valid;
-  logic [6:0]  run_a_head;
-  logic [6:0]  run_b_head;
+  run_entry_t  run_a_head;
+  run_entry_t  run_b_head;
   logic [4:0]  run_a_taken;
   logic [4:0]  run_b_taken;
-  logic [2:0]  run_a_slot;
-  logic [2:0]  run_b_slot;
+  slot_t       run_a_slot;
+  slot_t       run_b_slot;
   logic        buffer_a_valid;
   logic        buffer_b_valid;
   logic        buffer_a_take;
   logic        buffer_b_take;
 
-  fifo_sync #(.WIDTH(7), .DEPTH(2)) u_run_a (
+  fifo_sync #(.WIDTH($bits(run_entry_t)), .DEPTH(2)) u_run_a (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (run_a_push),
@@ -973,7 +976,7 @@ module final_pass #(
     .level     ()
   );
 
-  fifo_sync #(.WIDTH(7), .DEPTH(2)) u_run_b (
+  fifo_sync #(.WIDTH($bits(run_entry_t)), .DEPTH(2)) u_run_b (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (run_b_push),
@@ -985,14 +988,14 @@ module final_pass #(
     .level     ()
   );
 
-  assign run_a_slot     = {run_a_head[6:5], 1'b0};
-  assign run_b_slot     = {run_b_head[6:5], 1'b1};
+  assign run_a_slot     = {run_a_head[PAIR_INDEX+4:5], 1'b0};
+  assign run_b_slot     = {run_b_head[PAIR_INDEX+4:5], 1'b1};
 
   // Two read ports, even and odd slots. The block writer of a large
   // group uses them while no job reads the buffer.
   logic                 block_mode;
-  logic [2:0]           read_a_slot;
-  logic [2:0]           read_b_slot;
+  slot_t                read_a_slot;
+  slot_t                read_b_slot;
   logic [PAIR_BITS-1:0] read_a_beat;
   logic [PAIR_BITS-1:0] read_b_beat;
   logic [63:0]          slot_a_keys;
@@ -1276,11 +1279,12 @@ module final_pass #(
   back_state_t back_state;
   logic        engine_idle;
   logic        head_valid;
+  logic        head_small;
   logic        head_simple;
   logic        head_large;
   logic        head_silent;
   logic [10:0] head_blocks;
-  logic [1:0]  back_pair;
+  pair_t       back_pair;
   logic        any_stored;
   logic        walk_fetched;
 
@@ -1303,7 +1307,12 @@ module final_pass #(
   assign walk_fetched = !walk_start && fetch_index == groups && fetch_flight == '0 && queue_level == '0;
   assign head_valid  = queue_level != '0 && (walk_mode != WALK_SORT || reader_ahead != '0);
   assign head_large  = head.new_count > 11'(2 * W);
-  assign head_simple = !head.carried && !head.stored && !head_large;
+  assign head_small  = !head.carried && !head_large;
+
+  // A stored small group is taken without a drain once the write walker
+  // is free. Its stack share lies in side-1 words of groups already
+  // read, so no later read meets its writes.
+  assign head_simple = head_small && !(head.stored && write_busy);
   assign head_blocks = (head.new_count + 11'(W - 1)) / 11'(W);
 
   // A continuing group with a mismatch keeps its carry words and gives
@@ -1494,8 +1503,8 @@ module final_pass #(
     write_length = input_in_merge ? area_r_length : area_m_length;
     write_count  = 11'(new_words);
     case (back_state)
-      BACK_SMALL, BACK_FINAL: begin
-        write_load   = head.stored;
+      BACK_IDLE, BACK_SMALL, BACK_FINAL: begin
+        write_load   = back_state == BACK_IDLE ? main_job_valid && head.stored : head.stored;
         write_base   = {head_carry_base, head.side0_base, head_stack_base};
         write_length = {1'b0, head_carry_words, 1'b0, head.side0_words, 1'b0, head.stack_words};
         write_count  = 11'(head_out_words);
@@ -1569,9 +1578,11 @@ module final_pass #(
             walk_mode  <= WALK_SORT;
             any_stored <= 1'b0;
           end else if (running && walk_mode == WALK_SORT) begin
-            if (head_valid && !head.nodata && head_simple) begin
-              if (info_ready && main_job_ready && run_a_ready && run_b_ready) begin
-                back_pair <= next_pair(back_pair);
+            if (head_valid && !head.nodata && head_small) begin
+              if (head_simple && info_ready && main_job_ready && run_a_ready && run_b_ready) begin
+                back_pair    <= next_pair(back_pair);
+                any_stored   <= any_stored || head.stored;
+                write_source <= SOURCE_FINAL;
               end
             end else if (head_valid && !head.nodata) begin
               back_state <= BACK_DRAIN;
@@ -1604,8 +1615,8 @@ module final_pass #(
           back_state <= BACK_FINISH;
         end
 
-        // Count the levels that leave more than two runs, so that the
-        // last of them writes to the merge space
+        // Count the merge levels down to two runs, so that the last
+        // of them writes to the merge space
         BACK_PLAN: begin
           if (runs > 11'd2) begin
             runs   <= (runs + 11'd1) >> 1;
@@ -1752,6 +1763,9 @@ module final_pass #(
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) main_job_valid |-> main_job_ready);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) carry_job_valid |-> carry_job_ready);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) info_push |-> info_ready);
+
+  // Stream A's walks never meet a walk of the reader
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) walker_a_load |-> !reader_busy && !reader_load);
 
   // The key store takes one read and one write in different macros
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

@@ -58,23 +58,24 @@ module merge_unit (
   // to keep them off the load path
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending          <= 1'b0;
-      pending_count[0] <= '0;
-      pending_count[1] <= '0;
-      pending_beats[0] <= '0;
-      pending_beats[1] <= '0;
-      pending_empty    <= '0;
-      pending_last_odd <= '0;
+      pending <= 1'b0;
     end else if (job_valid && job_ready) begin
-      pending          <= 1'b1;
+      pending <= 1'b1;
+    end else if (load) begin
+      pending <= 1'b0;
+    end
+  end
+
+  // The job fields have no reset, because they are read only while
+  // pending is set
+  always_ff @(posedge clk) begin
+    if (job_valid && job_ready) begin
       pending_count[0] <= job_count_a;
       pending_count[1] <= job_count_b;
       pending_beats[0] <= (job_count_a + 11'd1) >> 1;
       pending_beats[1] <= (job_count_b + 11'd1) >> 1;
       pending_empty    <= {job_count_b == '0, job_count_a == '0};
       pending_last_odd <= {job_count_b == 11'd1, job_count_a == 11'd1};
-    end else if (load) begin
-      pending <= 1'b0;
     end
   end
 
@@ -235,7 +236,7 @@ module merge_unit (
 
   // The fill level is not needed here
   /* verilator lint_off PINCONNECTEMPTY */
-  fifo_sync #(.WIDTH(66), .DEPTH(2)) u_queue (
+  fifo_sync #(.WIDTH(66), .DEPTH(2), .RESET_DATA(1'b0)) u_queue (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (go),

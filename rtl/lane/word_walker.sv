@@ -79,13 +79,8 @@ module word_walker #(
   for (genvar k = 0; k < 3; k++) begin : g_segment
     if (k < SEGMENTS) begin : g_kept
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          base[k]   <= '0;
-          length[k] <= '0;
-        end else begin
-          base[k]   <= next_base[k];
-          length[k] <= next_length[k];
-        end
+        base[k]   <= next_base[k];
+        length[k] <= next_length[k];
       end
     end else begin : g_empty
       assign base[k]   = '0;
@@ -120,12 +115,14 @@ module word_walker #(
   if (SKIP) begin : g_skip
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        skip_left <= '0;
-        seeking   <= 1'b0;
+        seeking <= 1'b0;
       end else begin
-        skip_left <= next_skip;
-        seeking   <= next_seeking;
+        seeking <= next_seeking;
       end
+    end
+
+    always_ff @(posedge clk) begin
+      skip_left <= next_skip;
     end
   end else begin : g_no_skip
     assign skip_left = '0;
@@ -141,14 +138,18 @@ module word_walker #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      current        <= '0;
-      current_base   <= '0;
-      current_length <= '0;
-      segment_left   <= '0;
-      left           <= '0;
-      word           <= '0;
+      left <= '0;
     end else if (load) begin
       left <= load_count;
+    end else if (!seeking && step) begin
+      left <= left - 11'd1;
+    end
+  end
+
+  // Position registers have no reset, because they are loaded with
+  // every walk and read only while left is not zero
+  always_ff @(posedge clk) begin
+    if (load) begin
       if (!SKIP || load_skip == '0) begin
         current        <= first_used;
         current_base   <= load_base[first_used];
@@ -170,7 +171,6 @@ module word_walker #(
         segment_left <= current_length - skip_left;
       end
     end else if (step) begin
-      left <= left - 11'd1;
       if (segment_left == 11'd1) begin
         current        <= next_used;
         current_base   <= base[next_used];
