@@ -45,14 +45,16 @@ module lane_writer (
 
   localparam logic [31:0] PAD_KEY = 32'hFFFF_FFFF;
 
-  // The region is full when no rows remain. A row beyond the count
-  // is dropped and sets over.
+  // The region is full when no rows remain. A row beyond the count is
+  // dropped and sets remaining to all ones, which no count reaches,
+  // because a side holds at most 1,024 rows.
   typedef struct packed {
-    logic [10:0] remaining;  // rows still expected
+    logic [10:0] remaining;  // rows still expected, or OVER
     logic [8:0]  address;    // next word, side 0 relative to the carry area
     logic        half;       // the next word holds a pending key
-    logic        over;       // a row beyond the count was dropped
   } group_state_t;
+
+  localparam logic [10:0] OVER = '1;
 
   // ------------------------------------------------------------
   // Region bases in plan order
@@ -86,11 +88,9 @@ module lane_writer (
     load_state[0].remaining = plan_count0;
     load_state[0].address   = side0_used[8:0];
     load_state[0].half      = 1'b0;
-    load_state[0].over      = 1'b0;
     load_state[1].remaining = plan_count1;
     load_state[1].address   = ~side1_used[8:0];
     load_state[1].half      = 1'b0;
-    load_state[1].over      = 1'b0;
   end
 
   logic [63:0] load_select;
@@ -147,6 +147,7 @@ module lane_writer (
     logic [63:0]         group_write;
     group_state_t        read_state;
     logic [31:0]         read_pending;
+    logic                row_over;
     logic                row_full;
     logic [31:0]         key;
     group_state_t        next_state;
@@ -199,12 +200,14 @@ module lane_writer (
       end
     end
 
-    assign row_full = read_state.remaining == '0;
+    // Counts stay at or below 1,024, so bits 10 and 9 are both set only in OVER
+    assign row_over = read_state.remaining[10] && read_state.remaining[9];
+    assign row_full = read_state.remaining == '0 || row_over;
 
     always_comb begin
       next_state = read_state;
       if (row_full) begin
-        next_state.over = 1'b1;
+        next_state.remaining = OVER;
       end else begin
         next_state.remaining = read_state.remaining - 11'd1;
         next_state.half      = !read_state.half;
@@ -246,8 +249,8 @@ module lane_writer (
         fill_missing[s] <= '0;
         fill_over[s]    <= 1'b0;
       end else begin
-        fill_missing[s] <= read_state.remaining;
-        fill_over[s]    <= read_state.over;
+        fill_missing[s] <= row_over ? '0 : read_state.remaining;
+        fill_over[s]    <= row_over;
       end
     end
 
@@ -267,5 +270,8 @@ module lane_writer (
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(plan_load && match_valid != '0));
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    plan_load |-> plan_count0 <= 11'd1024 && plan_count1 <= 11'd1024);
 
 endmodule
