@@ -41,18 +41,16 @@ module key_store (
   logic [3:0]       request;
   logic [3:0]       write;
   logic [3:0][7:0]  address;
-  logic [3:0][63:0] wdata;
   logic [3:0][63:0] rdata;
+  logic [1:0][63:0] side_wdata;
 
   for (genvar m = 0; m < 4; m++) begin : g_macro
     localparam int SIDE = m / 2;
     localparam int BANK = m % 2;
 
     logic [8:0]  writer_word;
-    logic [63:0] writer_data;
 
     assign writer_word = SIDE == 1 ? wr_word1[8:0] : wr_word0[8:0];
-    assign writer_data = SIDE == 1 ? wr_data1 : wr_data0;
 
     assign writer_hit[m] = wr_valid[SIDE] && writer_word[0] == 1'(BANK);
     assign read_hit[m]   = fp_rd_valid && fp_rd_word[9] == 1'(SIDE) && fp_rd_word[0] == 1'(BANK);
@@ -71,14 +69,14 @@ module key_store (
       end
     end
 
-    assign wdata[m] = writer_hit[m] ? writer_data : fp_wr_data;
-
-    sram_256x64 u_sram (
+    sram_256x64 #(
+      .SHARED_WDATA (1'b1)
+    ) u_sram (
       .clk        (clk),
       .req        (request[m]),
       .write      (write[m]),
       .addr       (address[m]),
-      .wdata      (wdata[m]),
+      .wdata      (side_wdata[SIDE]),
       .rdata      (rdata[m]),
       .bist_mode  (bist_mode),
       .bist_req   (bist_req[m]),
@@ -96,6 +94,37 @@ module key_store (
     // A writer row reaches the macro input register at the next edge
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       wr_valid[SIDE] && writer_word[0] == 1'(BANK) |-> request[m] && write[m] && address[m] == writer_word[8:1]);
+  end
+
+  // ------------------------------------------------------------
+  // Write data, one register a side
+  // ------------------------------------------------------------
+  // A side is written in at most one of its macros each cycle, so its
+  // two macros share the data register. The four key-store BIST engines
+  // run in lockstep, so the even macro's BIST data serve both. The
+  // register has no reset, like the wrappers' own input registers.
+  for (genvar s = 0; s < 2; s++) begin : g_side
+    logic        side_write;
+    logic [63:0] select_wdata;
+
+    always_comb begin
+      if (bist_mode) begin
+        side_write   = bist_req[2*s] && bist_write[2*s] || bist_req[2*s+1] && bist_write[2*s+1];
+        select_wdata = bist_wdata[128*s +: 64];
+      end else begin
+        side_write   = request[2*s] && write[2*s] || request[2*s+1] && write[2*s+1];
+        select_wdata = wr_valid[s] ? (s == 1 ? wr_data1 : wr_data0) : fp_wr_data;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (side_write) begin
+        side_wdata[s] <= select_wdata;
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      bist_mode && bist_write[2*s+1] |-> bist_wdata[128*s + 64 +: 64] == bist_wdata[128*s +: 64]);
   end
 
   // ------------------------------------------------------------

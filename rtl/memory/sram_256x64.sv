@@ -3,7 +3,11 @@
 // Key-store macro wrapper with BIST port
 // ==============================================================
 
-module sram_256x64 (
+module sram_256x64 #(
+  // With SHARED_WDATA the owner registers wdata after its own BIST
+  // multiplexer, so that two macros can share one data register.
+  parameter bit SHARED_WDATA = 1'b0
+) (
   input  logic        clk,
   input  logic        req,
   input  logic        write,
@@ -53,9 +57,13 @@ module sram_256x64 (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (select_req && select_write) begin
-      macro_wdata <= select_wdata;
+  if (SHARED_WDATA) begin : g_shared
+    assign macro_wdata = wdata;
+  end else begin : g_own
+    always_ff @(posedge clk) begin
+      if (select_req && select_write) begin
+        macro_wdata <= select_wdata;
+      end
     end
   end
 
