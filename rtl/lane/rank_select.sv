@@ -31,8 +31,11 @@ module rank_select (
   output logic        result_last
 );
 
+  // Seven result entries keep the sorted stream at full rate. An
+  // interpolated beat holds its entry for 13 cycles, and one issues
+  // every two cycles. The tags therefore wrap at 7, not by overflow.
   localparam int FRACTIONS = 4;
-  localparam int ENTRIES   = 8;
+  localparam int ENTRIES   = 7;
 
   // ============================================================
   // Configuration
@@ -580,10 +583,10 @@ module rank_select (
       entries_used <= '0;
     end else begin
       if (issue) begin
-        tail <= tail + 3'd1;
+        tail <= tail == 3'(ENTRIES - 1) ? 3'd0 : tail + 3'd1;
       end
       if (pop) begin
-        head <= head + 3'd1;
+        head <= head == 3'(ENTRIES - 1) ? 3'd0 : head + 3'd1;
       end
       entries_used <= entries_used + {3'd0, issue} - {3'd0, pop};
     end
