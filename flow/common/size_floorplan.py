@@ -11,7 +11,8 @@ repair, the clock tree and scan add, or a routed lane's, taken as they
 are. Its height is either held or chosen so that four lanes side by
 side under the top's band make a strip of about four to one, and is
 never less than the two key-store macros of a column with a routing gap
-between them. The lanes stand on the top's lane grid, where the site
+between them. A strip just short of a whole number of bump pitches is
+raised to it, so that its last row of bumps lies on the die. The lanes stand on the top's lane grid, where the site
 grid and the M5 tracks of their pins meet.
 """
 
@@ -65,6 +66,8 @@ def main():
     parser.add_argument("--margin", type=float, default=1.08)
     parser.add_argument("--lane-lef", help="outline of a lane already placed, which then stays")
     parser.add_argument("--halo", type=float, default=2.0)
+    parser.add_argument("--bump-pitch", type=float, default=50.0,
+                        help="bump pitch, um: the strip is a whole number of pitches tall")
     args = parser.parse_args()
 
     lef = Path(args.lef_dir)
@@ -99,6 +102,12 @@ def main():
             height = (-band + math.sqrt(band * band + 4 * lane_core)) / 2
         height = max(height, 2 * store_h + 4 * SITE_HEIGHT)
         height = snap(height, 2 * SITE_HEIGHT)
+        # A bump row counts only if its whole pitch lies on the die, so
+        # a strip just short of a whole number of pitches is raised to it.
+        strip_height = band + height + 4 * args.margin
+        rows_height = args.bump_pitch * round(strip_height / args.bump_pitch)
+        if not args.lane_height and strip_height < rows_height:
+            height = snap(rows_height - band - 4 * args.margin, 2 * SITE_HEIGHT)
         width = snap(lane_core / height, LANE_STEP)
         lane_die_w = width + 2 * args.margin
         lane_die_h = height + 2 * args.margin
