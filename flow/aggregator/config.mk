@@ -50,8 +50,8 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfi
 # --------------------------------------------------------------
 # Strip outline and channel from flow/common/size_floorplan.py, with
 # the lane outline above, the 60 um least band and 6 um channels.
-export DIE_AREA  = 0 0 819.288 210.600
-export CORE_AREA = 1.080 1.080 818.208 209.520
+export DIE_AREA  = 0 0 800.280 200.340
+export CORE_AREA = 1.080 1.080 799.200 199.260
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -44,12 +44,12 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 # --------------------------------------------------------------
 # Floorplan
 # --------------------------------------------------------------
-# Outline from flow/common/size_floorplan.py --lane-cells-um2 12387
-# --lane-height 145.8: the routed cells of lane_r10 and the five macros
-# at 53% utilization, on the core height of 540 rows that the strip
-# keeps.
-export DIE_AREA  = 0 0 200.016 147.960
-export CORE_AREA = 1.080 1.080 198.936 146.880
+# Outline from flow/common/size_floorplan.py --lane-cells-um2 10946
+# --band 60.48 --channel 5.616: the routed cells of the release 1.2
+# lane and its five macros at 53% utilization, with the height that
+# makes the strip four to one and 200 um tall, four bump pitches.
+export DIE_AREA  = 0 0 195.264 137.700
+export CORE_AREA = 1.080 1.080 194.184 136.620
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

@@ -52,6 +52,18 @@ place_macro -macro_name [lindex $store 1] -location [list $west_x $north_y] -ori
 place_macro -macro_name [lindex $store 2] -location [list $east_x $south_y] -orientation R0 -exact
 place_macro -macro_name [lindex $store 3] -location [list $east_x $north_y] -orientation R0 -exact
 
+# The channel between the two macros of a column gets a soft placement
+# blockage. Logic placed there routes out through the channel's mouth,
+# beside the macros' pin wires, and that edge overflowed (lane_r21).
+foreach column_x [list $west_x $east_x] {
+  odb::dbBlockage_create $block \
+    [expr {round($column_x * $dbu)}] [expr {round(($south_y + $store_height) * $dbu)}] \
+    [expr {round(($column_x + $store_width) * $dbu)}] [expr {round($north_y * $dbu)}]
+}
+foreach blockage [$block getBlockages] {
+  $blockage setSoft
+}
+
 # --------------------------------------------------------------
 # Run table
 # --------------------------------------------------------------
