@@ -1,6 +1,6 @@
 // ==============================================================
 // aggregator_smoke_tb.sv
-// Two small groups through both passes of the top
+// Two batches through both passes of the top
 // ==============================================================
 
 `timescale 1ns/1ps
@@ -185,6 +185,170 @@ module aggregator_smoke_tb;
   endtask
 
   // ------------------------------------------------------------
+  // Row path batch
+  // ------------------------------------------------------------
+  // Groups 0x0100 to 0x0107 of three rows each, so that every lane holds
+  // two groups with rows in both slots. Value k of group g is
+  // 1.0 + (16g + k) ulp, and every key of the batch is unique.
+  localparam int PATH_GROUPS = 8;
+  localparam int PATH_BEATS  = 12;
+
+  function automatic logic [31:0] path_value(input int group, input int index);
+    return ONE + 32'(16 * group + index);
+  endfunction
+
+  logic [63:0] path_slot0 [PATH_BEATS];
+  logic [63:0] path_slot1 [PATH_BEATS];
+
+  // Even groups put two rows in slot 0, odd groups two in slot 1
+  task automatic build_path_rows();
+    int beat0;
+    int beat1;
+    beat0 = 0;
+    beat1 = 0;
+    for (int g = 0; g < PATH_GROUPS; g++) begin
+      if (g % 2 == 0) begin
+        path_slot0[beat0++] = row(16'h0100 + 16'(g), path_value(g, 2));
+        path_slot0[beat0++] = row(16'h0100 + 16'(g), path_value(g, 0));
+        path_slot1[beat1++] = row(16'h0100 + 16'(g), path_value(g, 1));
+      end else begin
+        path_slot0[beat0++] = row(16'h0100 + 16'(g), path_value(g, 1));
+        path_slot1[beat1++] = row(16'h0100 + 16'(g), path_value(g, 0));
+        path_slot1[beat1++] = row(16'h0100 + 16'(g), path_value(g, 2));
+      end
+    end
+  endtask
+
+  // Pass two sends the beats in reverse order, with random gaps
+  task automatic send_path_pass(input logic pass);
+    int beat;
+    for (int b = 0; b < PATH_BEATS; b++) begin
+      beat = pass ? PATH_BEATS - 1 - b : b;
+      send_beat(pass, path_slot0[beat], path_slot1[beat], 2'b11, b == PATH_BEATS - 1);
+      if (pass) begin
+        repeat ($urandom_range(0, 2)) @(negedge clk);
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------
+  // Row path probes
+  // ------------------------------------------------------------
+  // A macro write request is taken from the fakeram_256x64 ports of
+  // each lane's key store. A row is timed by the write that holds its
+  // key in [63:32], or in [31:0] beside the pad key. The key in [31:0]
+  // of a full word is rewritten there, so it must only be an earlier row
+  // of the same group and slot.
+  localparam int          ROW_PATH_CYCLES = 8;
+  localparam logic [31:0] PAD_KEY         = 32'hFFFF_FFFF;
+
+  logic [3:0][3:0]        macro_write;
+  logic [3:0][3:0][63:0]  macro_data;
+
+  for (genvar m = 0; m < 4; m++) begin : g_probe
+    assign macro_write[0][m] = dut.u_lane0.u_store.g_macro[m].u_sram.u_macro.ce_in
+                               && dut.u_lane0.u_store.g_macro[m].u_sram.u_macro.we_in;
+    assign macro_write[1][m] = dut.u_lane1.u_store.g_macro[m].u_sram.u_macro.ce_in
+                               && dut.u_lane1.u_store.g_macro[m].u_sram.u_macro.we_in;
+    assign macro_write[2][m] = dut.u_lane2.u_store.g_macro[m].u_sram.u_macro.ce_in
+                               && dut.u_lane2.u_store.g_macro[m].u_sram.u_macro.we_in;
+    assign macro_write[3][m] = dut.u_lane3.u_store.g_macro[m].u_sram.u_macro.ce_in
+                               && dut.u_lane3.u_store.g_macro[m].u_sram.u_macro.we_in;
+    assign macro_data[0][m]  = dut.u_lane0.u_store.g_macro[m].u_sram.u_macro.wd_in;
+    assign macro_data[1][m]  = dut.u_lane1.u_store.g_macro[m].u_sram.u_macro.wd_in;
+    assign macro_data[2][m]  = dut.u_lane2.u_store.g_macro[m].u_sram.u_macro.wd_in;
+    assign macro_data[3][m]  = dut.u_lane3.u_store.g_macro[m].u_sram.u_macro.wd_in;
+  end
+
+  int          cycle;
+  logic        path_armed;
+  int          path_errors;
+  int          accept_edge  [logic [31:0]];
+  int          accept_slot  [logic [31:0]];
+  logic [15:0] accept_group [logic [31:0]];
+  int          path_latency [logic [31:0]];
+  int          path_rows    [4][2];
+  int          path_min     [4][2];
+  int          path_max     [4][2];
+
+  initial begin
+    cycle = 0;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Sampled at the falling edge, so both events take place at edge
+  // cycle + 1
+  always @(negedge clk) begin
+    logic [31:0] key;
+    logic [31:0] first;
+    logic [63:0] word;
+    int          slot;
+    int          latency;
+
+    if (path_armed) begin
+
+      // Rows accepted in pass two
+      if (s_rows_tvalid && s_rows_tready && s_rows_tuser) begin
+        for (int s = 0; s < 2; s++) begin
+          if (s_rows_tkeep[8 * s]) begin
+            key               = s_rows_tdata[64 * s +: 32];
+            accept_edge[key]  = cycle + 1;
+            accept_slot[key]  = s;
+            accept_group[key] = s_rows_tdata[64 * s + 32 +: 16];
+          end
+        end
+      end
+
+      // Key-store writes
+      for (int l = 0; l < 4; l++) begin
+        for (int m = 0; m < 4; m++) begin
+          if (macro_write[l][m]) begin
+            word = macro_data[l][m];
+            key  = word[63:32] == PAD_KEY ? word[31:0] : word[63:32];
+            if (!accept_edge.exists(key)) begin
+              $error("row_path: lane %0d macro %0d writes %h at edge %0d, no pass-two row holds that key",
+                     l, m, word, cycle + 1);
+              path_errors++;
+            end else begin
+              slot    = accept_slot[key];
+              latency = cycle + 1 - accept_edge[key];
+              path_latency[key] = latency;
+              path_rows[l][slot]++;
+              if (latency < path_min[l][slot]) begin
+                path_min[l][slot] = latency;
+              end
+              if (latency > path_max[l][slot]) begin
+                path_max[l][slot] = latency;
+              end
+              if (latency != ROW_PATH_CYCLES) begin
+                $error("row_path: key %h of group 0x%04h, slot %0d, accepted at edge %0d, written at lane %0d macro %0d after %0d cycles",
+                       key, accept_group[key], slot, accept_edge[key], l, m, latency);
+                path_errors++;
+              end
+              if (m / 2 != slot) begin
+                $error("row_path: slot %0d key %h written on side %0d of lane %0d", slot, key, m / 2, l);
+                path_errors++;
+              end
+              if (word[63:32] != PAD_KEY) begin
+                first = word[31:0];
+                if (!accept_edge.exists(first) || accept_group[first] != accept_group[key]
+                    || accept_slot[first] != slot || accept_edge[first] >= accept_edge[key]) begin
+                  $error("row_path: word %h at lane %0d macro %0d does not pair an earlier row of the same group and slot",
+                         word, l, m);
+                  path_errors++;
+                end
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------
   // Results
   // ------------------------------------------------------------
   int result_beats;
@@ -193,6 +357,9 @@ module aggregator_smoke_tb;
   // Fractions 0.5 and 1.0 give the median and the largest key, and the
   // CONT and DISC results agree for three rows
   function automatic logic [31:0] expected(input logic [15:0] group, input logic [1:0] fraction);
+    if (group[15:8] == 8'h01) begin
+      return path_value(int'(group[3:0]), fraction == 2'd0 ? 1 : 2);
+    end
     if (group == 16'h0011) begin
       return fraction == 2'd0 ? TWO : THREE;
     end
@@ -257,6 +424,8 @@ module aggregator_smoke_tb;
     scan_in          = '0;
     result_beats     = 0;
     result_errors    = 0;
+    path_armed       = 1'b0;
+    path_errors      = 0;
     errors           = 0;
 
     #30;
@@ -303,7 +472,47 @@ module aggregator_smoke_tb;
     lite_read(8'h1C, value, response);
     lite_read(8'h20, value, response);
 
-    if (errors == 0 && result_errors == 0 && result_beats == 4) begin
+    // Row path
+    $display("case row_path");
+    for (int l = 0; l < 4; l++) begin
+      for (int s = 0; s < 2; s++) begin
+        path_rows[l][s] = 0;
+        path_min[l][s]  = 1000;
+        path_max[l][s]  = 0;
+      end
+    end
+    build_path_rows();
+    send_path_pass(1'b0);
+    path_armed = 1'b1;
+    send_path_pass(1'b1);
+    repeat (40) @(negedge clk);
+    path_armed = 1'b0;
+
+    foreach (accept_edge[key]) begin
+      if (!path_latency.exists(key)) begin
+        $error("row_path: key %h of group 0x%04h, slot %0d, accepted at edge %0d, never written",
+               key, accept_group[key], accept_slot[key], accept_edge[key]);
+        path_errors++;
+      end
+    end
+    for (int l = 0; l < 4; l++) begin
+      for (int s = 0; s < 2; s++) begin
+        if (path_rows[l][s] == 0) begin
+          $error("row_path: no key-store write seen from slot %0d at lane %0d", s, l);
+          path_errors++;
+        end else begin
+          $display("  lane %0d slot %0d: %0d rows, %0d to %0d cycles", l, s, path_rows[l][s],
+                   path_min[l][s], path_max[l][s]);
+        end
+      end
+    end
+    $display("  %0d rows accepted, %0d timed, %0d errors", accept_edge.num(), path_latency.num(), path_errors);
+
+    wait (result_beats == 4 + 2 * PATH_GROUPS);
+    repeat (200) @(posedge clk);
+    errors = errors + path_errors;
+
+    if (errors == 0 && result_errors == 0 && result_beats == 4 + 2 * PATH_GROUPS) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
