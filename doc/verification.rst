@@ -225,6 +225,64 @@ Each run with a case also checks every result beat and the final
 registers of that case. The minimum reset lengths used are 16 clk cycles
 for rst_n, 8 lite_clk cycles for lite_rst_n and 20 ns for trst_n.
 
+3.1 Unit testbenches
+--------------------
+
+Each unit testbench in tb/unit drives one unit, or the top with its
+lanes, and checks it against the datasheets. They run with ``make
+unit`` outside CI and sign-off, and UNIT_SEED sets the seed. A bench
+passes when it reports no error and prints its PASS line. The benches
+are listed in the table below, with the design-review findings that
+they cover.
+
+.. table:: Unit testbenches
+
+   ===================  ======================================================================  ===============
+   Bench                Checks                                                                  Findings
+   ===================  ======================================================================  ===============
+   aggregator_smoke_tb  two small groups through both passes of the top, registers and          R61
+                        results; case row_path: eight groups of three rows in both slots of
+                        every lane, each pass-two row written to its own side of the key
+                        store exactly 8 cycles after the edge that accepts its beat, and
+                        every row and every lane slot seen at a macro write
+   batch_sequencer_tb   the batch sequencer alone, with the ingress, counter, planner, lanes    R50, R54
+                        and egress modelled; case mbist_after_walks: MBIST requested the
+                        cycle after plan_final while the lanes stay busy 300 to 340 cycles
+                        after their last result, granted only once every lane is idle,
+                        with the row port closed, and the next batch planned and counted;
+                        case plan_after_idle: a batch started in the final pass, with
+                        fractions written before and after its first beat, whose plan
+                        starts only once every lane is idle and the egress has drained, and
+                        whose lanes take the fractions of its first beat at plan_clear;
+                        plan_final 8 cycles after the pass-two tlast in every batch
+   bitonic_sorter_tb    random blocks through the sorter against a reference sort               --
+   final_pass_tb        final pass on the key store against a reference sort                    R42, R44 to
+                                                                                                R49, R51,
+                                                                                                R56, R62
+   hash_counter_tb      pass-one counts and list read-out against references                    R40
+   jtag_tap_tb          TAP controller, instructions and MBIST result capture                   --
+   lane_planner_tb      counter and planner plans against the capacity rule                     R36
+   lane_tb              lane ports, claims, idle, carry, reset and MBIST                        --
+   lane_writer_tb       group table, writer, key store and run table                            R43
+   mbist_engine_tb      MBIST engine on the three macro wrappers                                --
+   memory_wrappers_tb   wrapper latency, port selection and macro model behaviour               --
+   merge_unit_tb        random run pairs through the merge unit against a reference             --
+   rank_select_tb       rank selection and interpolation against written vectors                R55
+   result_queue_tb      result queue order, depth and handshake                                 --
+   top_mbist_tb         MBIST of all 25 macros run and read through the TAP                     --
+   ===================  ======================================================================  ===============
+
+The key store writes the first key of a word at once beside the pad
+key and writes the word again with the second key, so row_path times
+every row by the write that first holds its key. The three cases pass
+at UNIT_SEED 1 to 3 (``make unit``, commit ``5e1562e``). Each check
+was seen to fail with its expected latency or grant condition changed.
+The sequencer checks also failed on copies of the RTL in which the
+grant or the plan start no longer waits for idle, or in which the
+fractions are captured at plan_start. A copy without the ten-cycle
+hold-off after plan_final still passes, because the lane model drops
+its idle at plan_clear, long before plan_final.
+
 4 Figures
 =========
 
