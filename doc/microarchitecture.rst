@@ -437,10 +437,12 @@ decode OVER. For an OVER side the fill read returns zero missing rows with
 fill_over set. An assertion checks that no load carries a count above
 1,024.
 
-The pending keys take 4,096 of the writer's 7,112 flops. The key macro
-has no write mask, so the first key of a word waits in the writer until
-the second arrives, and every group can be waiting on both sides at
-once. Holding the first key in the key store instead would need the
+The pending keys take 4,096 of the writer's 7,112 flops. Every row is
+written at edge 8. The first key of a word is written beside the pad
+key, and the second rewrites the whole word with both keys, because the
+key macro has no write mask. The writer therefore keeps a copy of each
+first key until the second arrives, and every group can be waiting on
+both sides at once. Holding the first key in the key store instead would need the
 word read back before the pair is written. That read falls in a macro
 that later rows may be writing, and the row path has no arbitration
 (section 3).
