@@ -76,7 +76,11 @@ export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/common/scan_swap.tcl
 # --------------------------------------------------------------
 # Placement and scan
 # --------------------------------------------------------------
-export PLACE_DENSITY         = 0.55
+# The band of the release 1.2 strip is 19 um narrower than before, and
+# at 0.55 its centre, round the row ports and the carry table, left 1 to
+# 3 overflowed tracks (top_r35). At 0.48 the band's cells spread toward
+# its ends, which had room to spare.
+export PLACE_DENSITY         = 0.48
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/common/scan_stitch.tcl
 export SCAN_CHAINS           = 8
 export SCAN_PORT_IN          = scan_in
@@ -92,7 +96,9 @@ export EQUIV_CLOCKS          = clk lite_clk tck
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_ROOT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
+# The wider spread lengthens the read-out's paths, which lost 2 ps from
+# global to detailed route at a margin of 0 (top_r37).
+export SETUP_SLACK_MARGIN     = 10
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # --------------------------------------------------------------
