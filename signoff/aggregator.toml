@@ -747,3 +747,17 @@ max    = 5400
 [[goal]]
 figure = "bench_order_hash_worst_cycles"
 max    = 5400
+
+# --------------------------------------------------------------
+# Release 1.2 outline and size
+# --------------------------------------------------------------
+# Strip of 800.28 x 200.34 um from the release 1.2 lanes, four bump
+# pitches tall (specification, section 5.1).
+[[goal]]
+figure = "die_area_um2"
+max    = 160400
+
+# 5% under the bar of 48,000 logic cells, buffers and ties aside
+[[goal]]
+figure = "logic_cells"
+max    = 45600
