@@ -50,3 +50,16 @@ lane_r16,lane,signoff pass (make signoff),30.6,0.0,7.5,0,0,12172.8,69696
 top_r31,aggregator,signoff pass (make signoff),29.5,0.0,9.7,1,0,9119.3,62056
 lane_r16,lane,release pass (--release),30.6,0.0,7.5,0,0,12172.8,69696
 top_r31,aggregator,release pass (--release),29.5,0.0,9.7,1,0,9119.3,62056
+lane_r17,lane,routed (1.1 RTL with clock gating),36.9,0.0,9.5,0,0,12037.2,65629
+top_r32,aggregator,routed (1.1 RTL with clock gating),22.0,0.0,9.3,0,0,8999.6,60313
+lane_r18,lane,routed (1.2 RTL on the 1.1 outline),21.0,0.0,7.6,,,10942.4,58012
+top_r33,aggregator,routed (high effort),-23.0,-23.0,10.1,,,8863.8,58507
+lane_r19,lane,routed (196.56 x 136.62 outline),16.5,0.0,7.0,0,0,10871.9,57634
+lane_r20,lane,routed (test enables on scan_enable),26.8,0.0,7.0,,,10945.7,58097
+top_r34,aggregator,routed (805.464 x 199.26 strip),29.1,0.0,6.7,1,,9120.1,62210
+lane_r21,lane,routed (195.264 x 137.7 outline),14.7,0.0,7.8,1,0,10951.9,58119
+lane_r22,lane,routed (channel blockages),21.2,0.0,7.5,0,0,10823.9,57444
+top_r35,aggregator,routed (800.28 x 200.34 strip),5.3,0.0,10.1,3,0,9007.4,60574
+top_r36,aggregator,global route (band of 62.1 um),,,,1,,,
+top_r37,aggregator,routed (placement density 0.48),-1.8,-3.2,6.5,0,,9024.6,60960
+top_r38,aggregator,routed (setup margin 10 ps),25.6,0.0,8.8,0,0,9033.6,60852
