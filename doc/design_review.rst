@@ -316,42 +316,42 @@ were corrected, and each case became a test.
      - A continuing group refused as CARRY_FULL and a row short would, by the class table, take a carry index and give no beat, and every later mark in the lane would move by one.
      - high
      - None in the RTL: the top loads a CARRY_FULL group with its continue bit clear, and the lane ignores the bit unless the status is 0. The datasheet, section 10.2, now says so.
-     - final_pass_tb case carry_full_short, test=carry
+     - final_pass_limits_tb case carry_full_short, test=carry
    * - R43
      - With OVER coded as all ones in the remaining count, a second row beyond the count would find remaining not zero and be written into the next group's first word.
      - medium
      - None in the RTL: a row is dropped while remaining is 0 or OVER, and OVER holds until the next load. The datasheet, section 8.1, now says so.
-     - lane_writer_tb case over_twice, test=odd
+     - lane_writer_limits_tb case over_twice, test=odd
    * - R44
      - A large group's merge space could overlap a later group's unread side-1 region (48 carried groups, 256 + 256 rows beside 0 + 512).
      - high
      - None in the RTL: the capacity rule of the function datasheet, section 3, refuses that batch, and it is what makes the merge space fit. The datasheet, section 10.4, now derives the fit from the rule. A batch that fills the lane to exactly 1,024 words passes.
-     - final_pass_tb case capacity_edge, test=capacity
+     - final_pass_limits_tb case capacity_edge, test=capacity
    * - R45
      - The level-parity rule, read as written, sends the final merge of a group of 24 or 40 keys to stale keys.
      - high
      - None in the RTL, which counts merge levels down to two runs. The datasheet, section 10.4, now gives the rule that the RTL follows, with a table of block counts.
-     - final_pass_tb case level_sizes (17, 24, 33, 40, 65, 1,023 and 1,024 keys, W of 4 and 8), test=levels
+     - final_pass_limits_tb case level_sizes (17, 24, 33, 40, 65, 1,023 and 1,024 keys, W of 4 and 8), test=levels
    * - R46
      - A slot pair freed only when the merge unit has taken both blocks is never freed by a group of one block, and a large group would hold more pairs than exist.
      - medium
      - None in the RTL: a one-block group frees its pair at once, and a large group's blocks free theirs as the block writer writes them. The datasheet, section 10.3, now says so.
-     - final_pass_tb case small_runs (30 groups of 1 to 3 rows, 40 keys between small groups, with a time limit)
+     - final_pass_limits_tb case small_runs (30 groups of 1 to 3 rows, 40 keys between small groups, with a time limit)
    * - R47
      - An end walk that copied words in address order, or whole regions, would store a carried run out of order, or overrun the stack when the carry area is full.
      - medium
      - None in the RTL: the first walk copies only the used words in output order. The datasheet, section 10.5, now says so.
-     - final_pass_tb cases walk_order and walk_full, test=carry
+     - final_pass_limits_tb cases walk_order and walk_full, test=carry
    * - R48
      - The words that the end walks keep for a marked continuing group were not stated, so later carried runs could be read from the wrong words.
      - medium
      - None in the RTL: the walks advance past ceil(t / 2) words, t being the count that the top records for the group. The datasheet, section 10.5, now says so.
-     - final_pass_tb case marked_words, test=carry
+     - final_pass_limits_tb case marked_words, test=carry
    * - R49
      - With stream queues of 3, 2 and 2 words and a five-cycle credit loop, a level merge of runs that do not interleave moves about one key a cycle.
      - medium
      - None: no target sets a rate for large groups. The datasheet, section 10.6, states the one-sided rates. A group of 1,024 keys takes 7,875 cycles in ascending order against 6,213 in random order.
-     - final_pass_tb case one_sided (cycles reported)
+     - final_pass_limits_tb case one_sided (cycles reported)
    * - R50
      - MBIST granted during the final pass's end walks would take the key store while the walks read it.
      - medium
@@ -381,7 +381,7 @@ were corrected, and each case became a test.
      - Interpolation at a group's last rank would use the pad key, giving NaN for a group of one key near -3.0e38.
      - medium
      - None in the RTL: a zero weight gives the lower key without the upper one. The datasheet, section 7, now states it.
-     - rank_select_tb case edge_keys, test=odd
+     - rank_select_limits_tb case edge_keys, test=odd
    * - R56
      - The final pass's cycle counts differed between the specification and the datasheet.
      - low
@@ -416,4 +416,4 @@ were corrected, and each case became a test.
      - The reason given for writing sorted blocks back into the group's own area was wrong for odd side-0 counts.
      - low
      - None in the RTL. The datasheet, section 10.4, gives the block argument instead.
-     - final_pass_tb case level_sizes (odd count0)
+     - final_pass_limits_tb case level_sizes (odd count0)
