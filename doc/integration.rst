@@ -17,10 +17,14 @@ join engine on its south edge. Rows enter on the north edge, results
 leave on the east edge toward the output writer, and the register, JTAG
 and scan pins are on the west edge.
 
-Every layout figure of this document comes from the layouts of release
-1.1, commit ``01aab01`` (runs top_r30 and lane_r13, signed off as top_r31
-and lane_r16), and the views that ``make handoff`` wrote from them,
-unless a table names another run.
+The outline of section 1.1 is that of release 1.2 (runs lane_r22 and
+top_r38). Every other layout figure of this document comes from the
+layouts of release 1.1, commit ``01aab01`` (runs top_r30 and lane_r13,
+signed off as top_r31 and lane_r16), and the views that ``make
+handoff`` wrote from them, unless a table names another run. Release
+1.2 moves the pins with the outlines and changes the clock trees, so
+those figures hold for release 1.1 only until its hand-off views are
+written.
 
 1.1 Outline
 -----------
@@ -36,17 +40,18 @@ give them.
    ==========================  =====================  ==========================================
    Item                        Size                   Derivation
    ==========================  =====================  ==========================================
-   lane outline                200.016 x 147.960 um   cells and macros at 53%, 52.2% as routed
-   lane area                   29,594 um2
+   lane outline                195.264 x 137.700 um   cells and macros at 53%, 52.4% as routed
+   lane area                   26,888 um2
    channel between lanes       5.616 um               13 steps of the 0.432 um site grid
    band                        60.480 um              from the lanes' top to the core edge
-   strip outline               819.288 x 210.600 um   1.296 + 4 x 200.016 + 3 x 5.616 + 1.08
-   strip area                  172,542 um2            goal of the sign-off limits 172,700 um2
+   strip outline               800.280 x 200.340 um   1.296 + 4 x 195.264 + 3 x 5.616 + 1.08
+   strip area                  160,328 um2            sign-off goal 160,400 um2
    ==========================  =====================  ==========================================
 
-The lanes are placed at x = 1.296, 206.928, 412.560 and 618.192 um and
+The lanes are placed at x = 1.296, 202.176, 403.056 and 603.936 um and
 y = 1.080 um, lane 0 at the west end. Lane 3 ends flush with the east
-core edge.
+core edge. The strip is 200.34 um tall, so that the fourth row of bumps,
+at y = 175 um, lies on it with its whole 50 um pitch.
 
 2 Pins
 ======
