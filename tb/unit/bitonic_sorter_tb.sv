@@ -80,6 +80,32 @@ module bitonic_sorter_tb #(
     end
   end
 
+  // Control outputs known from the first reset edge on, block keys
+  // under out_valid
+  bit reset_seen;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (reset_seen) begin
+      if ($isunknown(out_valid)) begin
+        $error("out_valid unknown");
+        errors++;
+      end
+      if (out_valid === 1'b1 && $isunknown({out_keys, out_end})) begin
+        $error("block %0d with unknown bits: end %b keys %h", blocks_checked, out_end, out_keys);
+        errors++;
+      end
+    end
+    if (errors >= 20) begin
+      $fatal(1, "FAIL bitonic_sorter_tb W=%0d: stopped after %0d errors", W, errors);
+    end
+  end
+
   // ------------------------------------------------------------
   // Groups of 1 to 3W keys, with gaps
   // ------------------------------------------------------------
@@ -124,8 +150,40 @@ module bitonic_sorter_tb #(
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
 
+    // Groups of one to three keys first, so that the pad keys fill
+    // registers that no block has written since reset
+    for (int g = 0; g < 12; g++) begin
+      send_group(g % 3 + 1);
+    end
     for (int g = 0; g < 400; g++) begin
       send_group($urandom_range(1, 3 * W));
+    end
+
+    // Reset after part of a block, then short and full groups from the
+    // first cycle after it
+    for (int r = 0; r < 4; r++) begin
+      repeat (10) @(negedge clk);
+      for (int k = 0; k < 1 + r % (W / 2 - 1); k++) begin
+        @(negedge clk);
+        in_valid  = 1'b1;
+        in_single = 1'b0;
+        in_end    = 1'b0;
+        in_keys   = {random_key(), random_key()};
+      end
+      @(negedge clk);
+      in_valid = 1'b0;
+      rst_n    = 1'b0;
+      repeat (16) @(negedge clk);
+      if (out_valid !== 1'b0) begin
+        $error("out_valid %b in reset", out_valid);
+        errors++;
+      end
+      expected_blocks = {};
+      expected_end    = {};
+      rst_n           = 1'b1;
+      send_group(r + 1);
+      send_group(W);
+      send_group(2 * W + 1);
     end
 
     // Back-to-back full blocks, one pair a cycle

@@ -467,8 +467,38 @@ module final_pass_tb #(
   // ------------------------------------------------------------
   // Sorted stream checker
   // ------------------------------------------------------------
+  int stall_percent;
+  int stall_left;
+
   always @(negedge clk) begin
-    sort_ready <= $urandom_range(1, 100) <= ready_percent;
+    if (stall_left > 0) begin
+      sort_ready <= 1'b0;
+      stall_left--;
+    end else if ($urandom_range(1, 100) <= stall_percent) begin
+      sort_ready <= 1'b0;
+      stall_left = $urandom_range(1, 40);
+    end else begin
+      sort_ready <= $urandom_range(1, 100) <= ready_percent;
+    end
+  end
+
+  // Beat held under back-pressure
+  logic        offered;
+  logic [99:0] offered_beat;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      offered <= 1'b0;
+    end else begin
+      if (offered && (!sort_valid
+                      || {sort_first, sort_last, sort_keys, sort_group, sort_count, sort_status, sort_nodata}
+                         !== offered_beat)) begin
+        $error("beat %0d changed or withdrawn before it was taken", beats_checked);
+        errors++;
+      end
+      offered      <= sort_valid && !sort_ready;
+      offered_beat <= {sort_first, sort_last, sort_keys, sort_group, sort_count, sort_status, sort_nodata};
+    end
   end
 
   always @(posedge clk) begin
@@ -508,11 +538,95 @@ module final_pass_tb #(
   end
 
   // ------------------------------------------------------------
+  // Unknown outputs and key-store port rules
+  // ------------------------------------------------------------
+  // Control outputs must be known from the first reset edge on. Data
+  // registers keep no reset, so data outputs are checked only under
+  // their valid.
+  bit reset_seen;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (reset_seen) begin
+      if ($isunknown({final_busy, final_done, run_read, fp_rd_valid, fp_wr_valid, sort_valid, fp_rd_data_valid})) begin
+        $error("control output unknown: busy %b done %b run_read %b rd %b wr %b sort %b rd_data %b", final_busy,
+               final_done, run_read, fp_rd_valid, fp_wr_valid, sort_valid, fp_rd_data_valid);
+        errors++;
+      end
+      if (sort_valid === 1'b1
+          && $isunknown({sort_first, sort_last, sort_keys, sort_group, sort_count, sort_status, sort_nodata})) begin
+        $error("sorted beat with unknown bits: keys %h group %h count %h status %h flags %b%b%b", sort_keys,
+               sort_group, sort_count, sort_status, sort_first, sort_last, sort_nodata);
+        errors++;
+      end
+      if (run_read === 1'b1 && ($isunknown({run_index, fill_index}) || fill_index != run_index)) begin
+        $error("run read at index %h with fill index %h", run_index, fill_index);
+        errors++;
+      end
+      if (fp_rd_valid === 1'b1 && $isunknown(fp_rd_word)) begin
+        $error("key-store read of an unknown word");
+        errors++;
+      end
+      if (fp_wr_valid === 1'b1 && $isunknown({fp_wr_word, fp_wr_data})) begin
+        $error("key-store write with unknown bits: word %h data %h", fp_wr_word, fp_wr_data);
+        errors++;
+      end
+      if (fp_rd_data_valid === 1'b1 && $isunknown(fp_rd_data)) begin
+        $error("key-store read data unknown under its valid");
+        errors++;
+      end
+      if (fp_rd_valid === 1'b1 && fp_wr_valid === 1'b1
+          && {fp_rd_word[9], fp_rd_word[0]} == {fp_wr_word[9], fp_wr_word[0]}) begin
+        $error("read of word %0d and write of word %0d in one macro", fp_rd_word, fp_wr_word);
+        errors++;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------
   // One batch through the final pass
   // ------------------------------------------------------------
   int first_beat;
 
-  task automatic run_batch(string name, output int cycles);
+  task automatic flush_expected();
+    expected_keys   = {};
+    expected_group  = {};
+    expected_count  = {};
+    expected_status = {};
+    expected_nodata = {};
+    expected_first  = {};
+    expected_last   = {};
+  endtask
+
+  // A reset of 16 cycles. Every output that starts a transfer must
+  // stay low from the first reset edge, and the batch and the carry
+  // area are lost.
+  task automatic reset_unit(string name);
+    rst_n = 1'b0;
+    @(negedge clk);
+    for (int i = 1; i < 16; i++) begin
+      if (sort_valid !== 1'b0 || final_busy !== 1'b0 || final_done !== 1'b0 || run_read !== 1'b0
+          || fp_rd_valid !== 1'b0 || fp_wr_valid !== 1'b0) begin
+        $error("%s: in reset sort %b busy %b done %b run_read %b rd %b wr %b", name, sort_valid, final_busy,
+               final_done, run_read, fp_rd_valid, fp_wr_valid);
+        errors++;
+      end
+      @(negedge clk);
+    end
+    flush_expected();
+    carry_next = {};
+    rst_n      = 1'b1;
+  endtask
+
+  // reset_after cuts the pass with a reset after that many cycles.
+  // repeat_final pulses plan_final again after that many cycles, which
+  // the unit must ignore while busy.
+  task automatic run_batch(string name, output int cycles, input int reset_after = -1, input int repeat_final = -1);
     int carry_area;
     int guard;
     int dest;
@@ -529,7 +643,24 @@ module final_pass_tb #(
     guard      = 0;
     first_beat = 0;
     while (!final_done && guard < 200000) begin
+      if (!final_busy) begin
+        $error("%s: final_busy low in cycle %0d of the pass", name, cycles);
+        errors++;
+      end
+      if (cycles == reset_after) begin
+        reset_unit(name);
+        $display("%s: reset after %0d cycles", name, cycles);
+        return;
+      end
+      if (cycles == repeat_final) begin
+        plan_final  = 1'b1;
+        group_count = 7'(batch.size() / 2);
+        carry_words = 10'(carry_area + 3);
+      end
       @(negedge clk);
+      plan_final  = 1'b0;
+      group_count = 'x;
+      carry_words = 'x;
       cycles++;
       guard++;
       if (sort_valid && first_beat == 0) begin
@@ -548,13 +679,7 @@ module final_pass_tb #(
     if (expected_group.size() != 0) begin
       $error("%s: %0d beats never came", name, expected_group.size());
       errors++;
-      expected_keys   = {};
-      expected_group  = {};
-      expected_count  = {};
-      expected_status = {};
-      expected_nodata = {};
-      expected_first  = {};
-      expected_last   = {};
+      flush_expected();
     end
 
     // Carry area, packed in plan order from word 0. The words of a
@@ -605,6 +730,8 @@ module final_pass_tb #(
     beats_checked  = 0;
     mismatch_beats = 0;
     ready_percent  = 100;
+    stall_percent  = 0;
+    stall_left     = 0;
     group_serial   = 1;
     rst_n          = 1'b0;
     plan_clear     = 1'b0;
@@ -638,10 +765,37 @@ module final_pass_tb #(
     run_batch("throughput", cycles);
     $display("FIGURE final_pass_cycles_64x16 %0d", cycles);
     $display("FIGURE final_pass_first_beat %0d", first_beat);
-    if (W == 8 && cycles > 600) begin
-      $error("64 groups of 16 keys took %0d cycles, above the 600 allowed", cycles);
+    // The datasheet gives 691 cycles for one seed only. The bound is its
+    // first beat at 26 cycles plus about 10.8 cycles a group, 26 + 64 x 10.8.
+    if (W == 8 && (cycles > 717 || first_beat > 26)) begin
+      $error("64 groups of 16 keys took %0d cycles with the first beat at %0d, above 717 and 26", cycles,
+             first_beat);
       errors++;
     end
+
+    // Groups of one to three rows in every split, then the sizes
+    // around 2W, small and large
+    batch = {};
+    for (int n = 1; n <= 3; n++) begin
+      for (int count0 = 0; count0 <= n; count0++) begin
+        add_group(count0, n - count0, 1'b0, 1'b0);
+      end
+    end
+    for (int n = 2 * W - 1; n <= 2 * W + 1; n++) begin
+      add_group(n / 2, n - n / 2, 1'b0, 1'b0);
+      add_group(n, 0, 1'b0, 1'b0);
+      add_group(0, n, 1'b0, 1'b0);
+    end
+    run_batch("one to three rows", cycles);
+
+    // The same sizes under stalls of up to 40 cycles
+    stall_percent = 5;
+    ready_percent = 70;
+    foreach (batch[i]) begin
+      fill_group(batch[i], batch[i].side0.size(), batch[i].side1.size(), i % 2 == 0 ? 0 : 4);
+    end
+    run_batch("one to three rows, stalls", cycles);
+    stall_percent = 0;
 
     // Small groups with odd counts, back-pressure
     ready_percent = 60;
@@ -655,6 +809,25 @@ module final_pass_tb #(
     run_batch("large", cycles);
     make_batch(3, 20, 1, 0, 8, 1'b0);
     run_batch("large narrow keys", cycles);
+
+    // The largest group, 1,024 keys in seven merge levels at W = 8,
+    // under stalls
+    stall_percent = 3;
+    batch = {};
+    add_group(512, 512, 1'b0, 1'b0);
+    run_batch("1,024 keys", cycles);
+    batch = {};
+    add_group(1, 2, 1'b0, 1'b0);
+    add_group(4 * W + 1, 0, 1'b0, 1'b0);
+    add_group(2, 1, 1'b0, 1'b0);
+    add_group(3 * W, 5 * W + 3, 1'b0, 1'b0);
+    add_group(0, 1, 1'b0, 1'b0);
+    run_batch("large between small", cycles);
+    stall_percent = 0;
+
+    // plan_final again in mid-pass is ignored
+    make_batch(30, 40, 1, 0, 0, 1'b0);
+    run_batch("plan_final while busy", cycles, -1, 20);
 
     // Continuing groups over several batches
     for (int b = 0; b < 6; b++) begin
@@ -701,6 +874,46 @@ module final_pass_tb #(
     add_group(4, 4, 1'b0, 1'b0);
     add_group(5, 2, 1'b0, 1'b0);
     check_marked("marked end", 1, 1 + 23 + 3 + 4 + 4, 0);
+
+    // A carried group that continues again with new rows, one with
+    // none and one that grows large, then each ends
+    batch = {};
+    add_group(5, 6, 1'b1, 1'b0);
+    add_group(3 * W, 2 * W, 1'b1, 1'b0);
+    add_group(1, 0, 1'b1, 1'b0);
+    add_group(2, 2, 1'b0, 1'b0);
+    check_marked("chain start", 0, 2, 3);
+    take_carried(carry_area);
+    fill_group(batch[0], 3, 4, 0);
+    batch[0].continuing = 1'b1;
+    batch[1].continuing = 1'b1;
+    fill_group(batch[2], 2 * W, W + 1, 0);
+    batch[2].continuing = 1'b1;
+    add_group(7, 7, 1'b1, 1'b0);
+    check_marked("chain again", 0, 0, 4);
+    take_carried(carry_area);
+    fill_group(batch[0], 1, 0, 0);
+    fill_group(batch[1], 1, 2, 0);
+    batch[1].continuing = 1'b1;
+    fill_group(batch[3], 8, 9, 0);
+    check_marked("chain third", 0, 10 + (3 * W + 3) / 2 + 16, 1);
+    take_carried(carry_area);
+    fill_group(batch[0], 2, 3, 0);
+    check_marked("chain end", 0, (5 * W + 3 + 5 + 1) / 2, 0);
+
+    // Reset in mid-pass with continuing and large groups, then a new
+    // batch in the first cycle after the reset
+    ready_percent = 80;
+    make_batch(20, 40, 1, 40, 0, 1'b0);
+    run_batch("reset in pass", cycles, $urandom_range(5, 150));
+    make_batch(20, 40, 1, 40, 0, 1'b0);
+    run_batch("after reset", cycles);
+    make_batch(10, 30, 0, 0, 0, 1'b0);
+    run_batch("after reset end", cycles);
+    make_batch(10, 20, 0, 0, 0, 1'b0);
+    run_batch("reset at start", cycles, 1);
+    make_batch(10, 20, 0, 0, 0, 1'b0);
+    run_batch("after reset at start", cycles);
 
     // Empty batch
     batch = {};

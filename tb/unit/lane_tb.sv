@@ -184,6 +184,39 @@ module lane_tb;
     result_ready <= $urandom_range(0, 3) != 0;
   end
 
+  // Control outputs known from the second reset edge on, because the
+  // lane registers rst_n once. Data outputs are checked under their
+  // valid.
+  int  reset_edges;
+  bit  reset_seen;
+
+  always @(posedge clk) begin
+    if (!rst_n && reset_edges < 2) begin
+      reset_edges <= reset_edges + 1;
+    end
+  end
+
+  assign reset_seen = reset_edges == 2;
+
+  always @(negedge clk) begin
+    if (reset_seen) begin
+      if ($isunknown({row_claim, result_valid, lane_idle, bist_done, scan_out})) begin
+        $error("control output unknown in cycle %0d: claim %b valid %b idle %b bist_done %b", cycle, row_claim,
+               result_valid, lane_idle, bist_done);
+        errors++;
+      end
+      if (result_valid === 1'b1 && $isunknown({result_data, result_user, result_last})) begin
+        $error("result beat with unknown bits in cycle %0d: data %h user %h last %b", cycle, result_data,
+               result_user, result_last);
+        errors++;
+      end
+      if (bist_done === 1'b1 && $isunknown({bist_fail, bist_fail_addr})) begin
+        $error("MBIST record unknown after done");
+        errors++;
+      end
+    end
+  end
+
   // ------------------------------------------------------------
   // Stimulus
   // ------------------------------------------------------------
@@ -229,8 +262,9 @@ module lane_tb;
 
   // One batch: carried groups first, then new ones, every group gets
   // exactly its counts, mixed with foreign rows, except that the short
-  // group, when there is one, gets one slot-0 row less
-  task automatic run_batch(int batch, int carried, bit reset_in_final, int short_group = -1);
+  // group, when there is one, gets one slot-0 row less and the over
+  // group one slot-1 row more. The over group ends with MISMATCH.
+  task automatic run_batch(int batch, int carried, bit reset_in_final, int short_group = -1, int over_group = -1);
     int load_cycle;
     int left [GROUPS][2];
     int sent;
@@ -275,6 +309,10 @@ module lane_tb;
     end
     if (short_group >= 0) begin
       left[short_group][0]--;
+    end
+    if (over_group >= 0) begin
+      left[over_group][1]++;
+      marked[over_group] = 1'b1;
     end
     sent = 0;
     while (sent < GROUPS * 2) begin
@@ -383,9 +421,11 @@ module lane_tb;
     end
     run_batch(2, carried, 1'b0);
 
-    // Reset during a final pass, then a batch right after it
+    // Reset during a final pass, then a batch right after it. Group 3
+    // has no slot-1 rows in its plan and gets one.
     run_batch(3, 0, 1'b1);
-    run_batch(4, 0, 1'b0);
+    run_batch(4, 0, 1'b0, -1, 3);
+    run_batch(5, 0, 1'b0, -1, 6);
 
     // MBIST of the five macros
     bist_start = 1'b1;

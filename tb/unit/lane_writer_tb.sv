@@ -265,6 +265,36 @@ module lane_writer_tb;
   end
 
   // ------------------------------------------------------------
+  // Unknown outputs
+  // ------------------------------------------------------------
+  bit reset_seen;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (reset_seen) begin
+      if ($isunknown({row_claim, wr_valid, match_valid, group_count, carry_words, fp_rd_data_valid})) begin
+        $error("control output unknown in cycle %0d: claim %b wr %b match %b groups %h carry %h rd %b", cycle,
+               row_claim, wr_valid, match_valid, group_count, carry_words, fp_rd_data_valid);
+        errors++;
+      end
+      if (wr_valid[0] === 1'b1 && $isunknown({wr_word0, wr_data0})
+          || wr_valid[1] === 1'b1 && $isunknown({wr_word1, wr_data1})) begin
+        $error("write with unknown bits in cycle %0d", cycle);
+        errors++;
+      end
+      if (fp_rd_data_valid === 1'b1 && $isunknown(fp_rd_data)) begin
+        $error("read data unknown under its valid in cycle %0d", cycle);
+        errors++;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------
   // Stimulus tasks
   // ------------------------------------------------------------
   task automatic idle_inputs();
@@ -342,13 +372,13 @@ module lane_writer_tb;
       @(negedge clk);
       fill_index = '0;
       @(negedge clk);
-      if (fill_missing0 != 11'(count[i][0] - fill[i][0]) || fill_missing1 != 11'(count[i][1] - fill[i][1])
-          || fill_over != {over[i][1], over[i][0]}) begin
+      if (fill_missing0 !== 11'(count[i][0] - fill[i][0]) || fill_missing1 !== 11'(count[i][1] - fill[i][1])
+          || fill_over !== {over[i][1], over[i][0]}) begin
         $error("group %0d: missing %0d %0d over %b, expected %0d %0d over %b", i, fill_missing0, fill_missing1,
                fill_over, count[i][0] - fill[i][0], count[i][1] - fill[i][1], {over[i][1], over[i][0]});
         errors++;
       end
-      if (read_group != group_id[i]) begin
+      if (read_group !== group_id[i]) begin
         $error("group %0d: read group %h, expected %h", i, read_group, group_id[i]);
         errors++;
       end
@@ -458,6 +488,82 @@ module lane_writer_tb;
     check_runs();
     check_image();
     $display("directed: %0d and %0d writes", writes_seen[0], writes_seen[1]);
+
+    // Each side at exactly its count, then one row beyond it. A side
+    // with a count of 0 goes OVER at its first row.
+    for (int a = 0; a < 1024; a++) begin
+      image_valid[a] = 1'b0;
+    end
+    clear_plan();
+    load(16'h0E01, 3, 1, 0);
+    load(16'h0E02, 0, 2, 0);
+    load(16'h0E03, 1, 0, 0);
+    load(16'h0E04, 2, 2, 0);
+    @(negedge clk);
+    beat(16'h0E01, 32'h8000_0001, 16'h0E01, 32'h9000_0001);
+    beat(16'h0E01, 32'h8000_0002, 16'h0E02, 32'h9000_0002);
+    beat(16'h0E01, 32'h8000_0003, 16'h0E02, 32'h9000_0003);
+    beat(16'h0E03, 32'h8000_0004, 16'h0E04, 32'h9000_0004);
+    beat(16'h0E04, 32'h8000_0005, 16'h0E04, 32'h9000_0005);
+    beat(16'h0E04, 32'h8000_0006, NONE, 0);
+    drain();
+    check_fill();
+    check_image();
+    beat(16'h0E01, 32'h8000_0007, 16'h0E01, 32'h9000_0006);
+    beat(16'h0E02, 32'h8000_0008, 16'h0E02, 32'h9000_0007);
+    beat(16'h0E03, 32'h8000_0009, NONE, 0);
+    beat(16'h0E03, 32'h8000_000A, NONE, 0);
+    drain();
+    check_fill();
+    check_runs();
+    check_image();
+    if (over[0][0] !== 1'b1 || over[0][1] !== 1'b1 || over[1][0] !== 1'b1 || over[1][1] !== 1'b1
+        || over[2][0] !== 1'b1 || over[3][0] !== 1'b0) begin
+      $error("exact and OVER plan: the model did not reach the sides meant");
+      errors++;
+    end
+    $display("exact and over: %0d and %0d writes", writes_seen[0], writes_seen[1]);
+
+    // A side of 1,024 rows, filled exactly and then one row beyond, on
+    // each side in turn, beside a group one row short of 1,023
+    for (int side = 0; side < 2; side++) begin
+      logic [15:0] big;
+      logic [15:0] odd;
+      big = 16'h0F10 + 16'(side);
+      odd = 16'h0F20 + 16'(side);
+      for (int a = 0; a < 1024; a++) begin
+        image_valid[a] = 1'b0;
+      end
+      clear_plan();
+      if (side == 0) begin
+        load(big, 1024, 0, 0);
+        load(odd, 0, 1023, 0);
+      end else begin
+        load(odd, 1023, 0, 0);
+        load(big, 0, 1024, 0);
+      end
+      @(negedge clk);
+      for (int n = 0; n < 1024; n++) begin
+        if (side == 0) begin
+          beat(big, $urandom, n < 1022 ? odd : NONE, $urandom);
+        end else begin
+          beat(n < 1022 ? odd : NONE, $urandom, big, $urandom);
+        end
+      end
+      drain();
+      check_fill();
+      check_image();
+      if (side == 0) begin
+        beat(big, $urandom, NONE, 0);
+      end else begin
+        beat(NONE, 0, big, $urandom);
+      end
+      drain();
+      check_fill();
+      check_runs();
+      check_image();
+      $display("1,024 rows on side %0d: %0d and %0d writes", side, writes_seen[0], writes_seen[1]);
+    end
 
     // Random plans: carried groups first, regions within the capacity
     // rule, back-to-back and alternating groups, rows beyond the counts

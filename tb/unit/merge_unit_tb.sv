@@ -166,6 +166,34 @@ module merge_unit_tb;
     end
   end
 
+  // ------------------------------------------------------------
+  // Unknown outputs
+  // ------------------------------------------------------------
+  bit reset_seen;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (reset_seen) begin
+      if ($isunknown({job_ready, idle, a_ready, b_ready, out_valid})) begin
+        $error("control output unknown: job_ready %b idle %b a_ready %b b_ready %b out_valid %b", job_ready, idle,
+               a_ready, b_ready, out_valid);
+        errors++;
+      end
+      if (out_valid === 1'b1 && $isunknown({out_keys, out_first, out_last})) begin
+        $error("output beat with unknown bits: %h first %b last %b", out_keys, out_first, out_last);
+        errors++;
+      end
+    end
+    if (errors >= 20) begin
+      $fatal(1, "FAIL merge_unit_tb: stopped after %0d errors", errors);
+    end
+  end
+
   task automatic wait_done();
     int guard;
     guard = 0;
@@ -207,6 +235,37 @@ module merge_unit_tb;
       add_job($urandom_range(300, 1024), $urandom_range(1, 512), j % 2 == 0 ? 16 : 0);
     end
     wait_done();
+
+    // Runs of one to three keys against each other and against long runs
+    for (int j = 0; j < 100; j++) begin
+      add_job($urandom_range(1, 3), j % 4 == 0 ? $urandom_range(40, 90) : $urandom_range(0, 3), j % 2 == 0 ? 2 : 0);
+    end
+    wait_done();
+
+    // Reset in mid-job, then new jobs from the first cycle after it
+    for (int r = 0; r < 4; r++) begin
+      for (int j = 0; j < 10; j++) begin
+        add_job($urandom_range(1, 40), $urandom_range(1, 40), 0);
+      end
+      repeat ($urandom_range(3, 60)) @(negedge clk);
+      rst_n = 1'b0;
+      repeat (16) @(negedge clk);
+      if (out_valid !== 1'b0) begin
+        $error("out_valid %b in reset", out_valid);
+        errors++;
+      end
+      jobs           = {};
+      beats_a        = {};
+      beats_b        = {};
+      expected       = {};
+      expected_first = {};
+      expected_last  = {};
+      rst_n          = 1'b1;
+      for (int j = 0; j < 10; j++) begin
+        add_job($urandom_range(0, 20), $urandom_range(1, 20), 0);
+      end
+      wait_done();
+    end
 
     // Throughput: 64 jobs of two 8-key blocks, no stalls
     stall_percent = 0;

@@ -24,6 +24,7 @@ module rank_select_tb;
   localparam logic [3:0] MODE_BACKPRESSURE = 4'd2;
   localparam logic [3:0] MODE_MEASURE      = 4'd3;
   localparam logic [3:0] MODE_RESET        = 4'd4;
+  localparam logic [3:0] MODE_HOLD         = 4'd5;
 
   logic clk;
   logic rst_n;
@@ -107,6 +108,16 @@ module rank_select_tb;
   int          batch_end;
   int          reset_countdown;
   int          resets;
+  int          hold_left;
+  int          hold_stalls;
+  int          hold_batches;
+  bit          reset_seen;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   function automatic int fraction_beats(logic [2:0] count_field);
     if (count_field == 3'd0) begin
@@ -138,6 +149,15 @@ module rank_select_tb;
         MODE_STREAM:       result_ready = 1'b1;
         MODE_MEASURE:      result_ready = 1'b1;
         MODE_BACKPRESSURE: result_ready = $urandom_range(99) < 15;
+        MODE_HOLD: begin
+          if (hold_left == 0 && $urandom_range(99) < 8) begin
+            hold_left = $urandom_range(10, 60);
+          end
+          result_ready = hold_left == 0;
+          if (hold_left > 0) begin
+            hold_left--;
+          end
+        end
         default:           result_ready = $urandom_range(99) < 70;
       endcase
 
@@ -149,11 +169,17 @@ module rank_select_tb;
         held_valid = 1'b0;
       end
 
+      if (reset_seen && $isunknown({sort_ready, result_valid})) begin
+        $display("ERROR: cycle %0d: a control output is unknown", cycle);
+        errors++;
+      end
+      if (result_valid === 1'b1 && $isunknown({result_last, result_user, result_data})) begin
+        $display("ERROR: cycle %0d: result beat with unknown bits: last %b user %h data %h", cycle, result_last,
+                 result_user, result_data);
+        errors++;
+      end
+
       if (rst_n) begin
-        if ($isunknown({sort_ready, result_valid})) begin
-          $display("ERROR: cycle %0d: a control output is unknown", cycle);
-          errors++;
-        end
 
         // A beat that was offered must be held until it is taken
         if (held_valid && (!result_valid || {result_last, result_user, result_data} !== held_beat)) begin
@@ -229,6 +255,9 @@ module rank_select_tb;
       if (mode == MODE_MEASURE && !accepted) begin
         stream_stalls++;
       end
+      if (mode == MODE_HOLD && !accepted) begin
+        hold_stalls++;
+      end
       @(negedge clk);
       waited++;
       if (waited > TIMEOUT) begin
@@ -258,6 +287,17 @@ module rank_select_tb;
     stream_batches++;
   endtask
 
+  // Holds of up to 60 cycles at result_ready are longer than seven
+  // result entries can cover, so the sorted stream must stall
+  task automatic report_hold();
+    $display("hold: sorted stream stalled for %0d cycles", hold_stalls);
+    if (hold_stalls == 0) begin
+      $display("ERROR: holds at result_ready never stalled the sorted stream");
+      errors++;
+    end
+    hold_batches++;
+  endtask
+
   // Reset in mid-batch, then skip to the next batch's beats
   task automatic reset_in_batch();
     sort_valid = 1'b0;
@@ -273,6 +313,8 @@ module rank_select_tb;
     mode                = batch_mode;
     reset_countdown     = $urandom_range(RESET_AFTER_MAX, 1);
     stream_first_beat   = -1;
+    hold_left           = 0;
+    hold_stalls         = 0;
     stream_first_result = 0;
     stream_last_result  = 0;
     stream_groups       = 0;
@@ -309,6 +351,9 @@ module rank_select_tb;
     promised       = 0;
     mode           = MODE_RANDOM;
     stream_batches = 0;
+    hold_batches   = 0;
+    hold_left      = 0;
+    hold_stalls    = 0;
     batch_end      = 0;
     resets         = 0;
     stimulus_file  = "rank_select_stimulus.hex";
@@ -330,6 +375,9 @@ module rank_select_tb;
           drain();
           if (mode == MODE_MEASURE) begin
             report_stream();
+          end
+          if (mode == MODE_HOLD) begin
+            report_hold();
           end
           beats_per_group = fraction_beats(record[66:64]);
           batch_end += int'(record[119:96]);
@@ -359,13 +407,17 @@ module rank_select_tb;
           if (mode == MODE_MEASURE) begin
             report_stream();
           end
+          if (mode == MODE_HOLD) begin
+            report_hold();
+          end
           repeat (40) @(negedge clk);
           if (result_valid) begin
             $display("ERROR: result_valid high after the last expected beat");
             errors++;
           end
-          if (stream_batches == 0) begin
-            $display("ERROR: no batch was measured");
+          if (stream_batches == 0 || hold_batches == 0) begin
+            $display("ERROR: %0d batches measured and %0d held, expected at least one of each", stream_batches,
+                     hold_batches);
             errors++;
           end
           $display("resets in mid-batch: %0d", resets);

@@ -28,6 +28,7 @@ MODE_STREAM = 1
 MODE_BACKPRESSURE = 2
 MODE_MEASURE = 3
 MODE_RESET = 4
+MODE_HOLD = 5
 
 
 # --------------------------------------------------------------
@@ -337,6 +338,24 @@ def stream_batch(vectors, rng, groups):
         vectors.group(rng.getrandbits(16), keys)
 
 
+def small_batch(vectors, rng):
+    # Groups of 1 to 3 rows and odd counts, with nodata groups between
+    vectors.config([random_fraction(rng) for _ in range(4)], 4, MODE_STREAM)
+    for count in [1, 2, 3, 1, 1, 2, 2, 3, 3, 5, 7, 9, 15, 17, 31, 33, 1, 3, 2]:
+        vectors.group(rng.getrandbits(16), random_keys(rng, count, True), rng.choice([0, 0, 2]))
+        if rng.random() < 0.3:
+            vectors.nodata_group(rng.getrandbits(16), rng.randint(1, 3), rng.choice([1, 3]))
+
+
+def hold_batch(vectors, rng, groups):
+    # 16-row groups with four fractions while the result port holds
+    vectors.config([16384, 8192, 24576, 31130], 4, MODE_HOLD)
+    for _ in range(groups):
+        keys = sorted(encode_key(make_bits(rng.getrandbits(1), rng.randint(100, 150),
+                                           rng.getrandbits(23))) for _ in range(16))
+        vectors.group(rng.getrandbits(16), keys)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write rank_select stimulus and expected beats.")
     parser.add_argument("--out", type=Path, default=Path("."),
@@ -351,6 +370,8 @@ def main():
     vectors = Vectors()
     directed_batches(vectors, rng)
     stream_batch(vectors, rng, 64)
+    small_batch(vectors, rng)
+    hold_batch(vectors, rng, 48)
     modes = [MODE_RANDOM, MODE_RANDOM, MODE_BACKPRESSURE, MODE_STREAM, MODE_RANDOM, MODE_RESET]
     for index in range(args.batches):
         random_batch(vectors, rng, rng.randint(1, 40), modes[index % len(modes)])
