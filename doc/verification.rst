@@ -225,6 +225,102 @@ Each run with a case also checks every result beat and the final
 registers of that case. The minimum reset lengths used are 16 clk cycles
 for rst_n, 8 lite_clk cycles for lite_rst_n and 20 ns for trst_n.
 
+3.1 Lane unit testbenches
+-------------------------
+
+The unit testbenches of the lane units that release 1.2 redesigns check
+each unit against the microarchitecture datasheet, sections 5 to 8 and
+10. They run with ``tools/unit.sh NAME`` (seed 1) or ``UNIT_SEED=N
+tools/unit.sh NAME``. In every one of them a control output or valid
+that is unknown after the first reset edge fails the run (the second
+edge in lane_tb, because the lane registers rst_n once), and so does a
+data output with unknown bits while its valid is high. The benches and
+their checks are listed below.
+
+.. table:: Lane unit testbenches of release 1.2
+
+   ==================  ==========================================================================
+   Bench               Checks
+   ==================  ==========================================================================
+   final_pass_tb       every sorted beat and carry word against a reference sort; 64 groups of
+                       16 keys within 717 cycles and the first beat within 26 at W = 8; groups
+                       of 1 to 3 rows in every split and of 2W - 1 to 2W + 1 rows; a group of
+                       1,024 keys; large groups between small ones; carried groups that continue
+                       twice, with and without new rows; stalls of up to 40 cycles on the sorted
+                       stream, with each offered beat held; a second plan_final in mid-pass,
+                       ignored; a reset in mid-pass and at its first cycle, each followed by a
+                       new batch; a read and a write never in one macro
+   lane_writer_tb      writes, claims, fill counts and run entries against a model; sides at
+                       exactly their count, one row beyond it and a count of 0 with a row (OVER,
+                       zero missing rows with fill_over set); 1,024 rows on each side, then one
+                       more
+   key_store_tb        both macros of a side written on consecutive cycles; writer writes in
+                       turn with final-pass reads of the same, the paired and the other side's
+                       macros; final-pass writes beside reads; a reset that keeps every word;
+                       lockstep BIST writes with data of each side; every word read back
+   rank_select_tb      every result beat against the vector model; 16-row groups with four
+                       fractions at one beat a cycle with no stall; groups of 1 to 3 rows;
+                       holds of 10 to 60 cycles at result_ready, which must stall the sorted
+                       stream and lose nothing; reset in mid-batch
+   lane_tb             lane ports, claims, results, carry, reset in a final pass and MBIST; a
+                       row beyond a group's count ends the group with MISMATCH and zero data
+   merge_unit_tb       merged runs against a reference; runs of 1 to 3 keys; reset in mid-job
+   bitonic_sorter_tb   sorted blocks against a reference; groups of 1 to 3 keys after reset;
+                       reset after part of a block
+   fifo_sync_tb        order, level and readies with RESET_DATA 0 and 1; out_data unknown after
+                       reset with 0 and zero with 1
+   ==================  ==========================================================================
+
+The microarchitecture datasheet, section 10.7, gives 691 cycles for one
+seed, and the bench takes 684 to 700 cycles at seeds 1 to 3, because the
+time depends on the keys. The bench's bound is therefore derived from
+the datasheet's first beat at 26 cycles and its 10.8 cycles a group,
+26 + 64 x 10.8 = 717 cycles.
+
+All eight benches pass at seeds 1, 2 and 3 on the release 1.2 RTL, as
+changed in a working tree of commit ``5d69598``. 64 groups of 16 keys took
+700, 684 and 699 cycles, and the holds stalled the sorted stream for
+953, 817 and 1,038 cycles. They were not run at W = 4 or W = 16 through
+``tools/unit.sh``. final_pass_tb and bitonic_sorter_tb pass at both
+widths when started by hand with ``-G W=4`` and ``-G W=16`` at seed 1,
+and final_pass_tb then takes 3,785 and 852 cycles.
+
+Each new check was seen to fail on a scratch copy of the RTL or of the
+bench with one fault, as the table below gives. One fault was not
+caught. It gives the final pass's write data priority over the writer's
+in the key store, which the two owners, never active together, cannot
+show.
+
+.. table:: Faults seen to fail the lane unit testbenches (seed 1)
+
+   ==========================================================  ==================  ==========================================
+   Fault                                                       Bench               Failing check
+   ==========================================================  ==================  ==========================================
+   bound of 690 cycles in the bench                            final_pass_tb       64 groups of 16 keys took 700 cycles
+   sort_valid without reset                                    final_pass_tb       control output unknown
+   sort_keys unknown in a nodata beat                          final_pass_tb       sorted beat with unknown bits
+   final_busy without reset                                    final_pass_tb       outputs in reset, control output unknown
+   plan_final taken while busy                                 final_pass_tb       sorted beats of the batch
+   sorted-stream register loaded while sort_ready is low       final_pass_tb       beat changed before it was taken
+   macro check on bit 9 alone in the bench                     final_pass_tb       read and write in one macro
+   carried-out count of 3 in the bench                         final_pass_tb       groups carried out
+   OVER decoded from bit 10 alone                              lane_writer_tb      1,024-row side: writes and fill counts
+   fill read returns the raw remaining count                   lane_writer_tb      2,047 missing rows in place of 0
+   fill_over held at 0                                         lane_tb             MISMATCH group gives data
+   shared write data loaded only for the even macro            key_store_tb        odd-macro words read back
+   side 1 takes the BIST data of side 0                        key_store_tb        BIST read of macros 2 and 3
+   six result entries                                          rank_select_tb      measured batch stalled 81 and 37 cycles
+   holds of 0 cycles in the bench                              rank_select_tb      holds never stalled the sorted stream
+   result_data unknown in one result entry                     rank_select_tb      result beat with unknown bits
+   sort_ready not gated by reset                               rank_select_tb      sort_ready high in reset
+   merge job pending flag without reset                        merge_unit_tb       control output unknown
+   sorter pad fill removed                                     bitonic_sorter_tb   block with unknown bits
+   sorter valid without reset                                  bitonic_sorter_tb   out_valid unknown
+   entries reset with RESET_DATA 0                             fifo_sync_tb        out_data zero after reset
+   in_ready low one entry early                                fifo_sync_tb        level and in_ready
+   lane_idle without reset                                     lane_tb             control output unknown
+   ==========================================================  ==================  ==========================================
+
 4 Figures
 =========
 
@@ -506,7 +602,8 @@ least margin, 5,380 cycles against 5,400, and the hash's worst set takes
 ``fe47966``; the specification, section 2, gives every figure).
 
 The unit testbenches in tb/unit run with ``make unit``, outside CI and
-sign-off. One of them fails on the RTL and stays in as a listed miss.
+sign-off (section 3.1 lists those of the lane units of release 1.2).
+One of them fails on the RTL and stays in as a listed miss.
 lane_planner_tb plans a batch of 256 groups of 16 rows in which every
 group continues and times it against 185 cycles, the bound of a batch
 without continuing groups. While the carry table is open the read-out
