@@ -46,7 +46,7 @@ prepare() {
   case "$name" in
     rank_select_tb)
       rm -rf "$folder"
-      python3 tests/cases/fp32_lerp_vectors.py --out "$folder" --seed "$SEED" >> "$log" 2>&1 || return 1
+      python3 tb/unit/rank_select_vectors.py --out "$folder" --seed "$SEED" >> "$log" 2>&1 || return 1
       plusargs=(+stimulus="$folder/rank_select_stimulus.hex" +expected="$folder/rank_select_expected.hex")
       ;;
   esac
