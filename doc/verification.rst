@@ -237,40 +237,48 @@ they cover.
 
 .. table:: Unit testbenches
 
-   ===================  ======================================================================  ===============
-   Bench                Checks                                                                  Findings
-   ===================  ======================================================================  ===============
-   aggregator_smoke_tb  two small groups through both passes of the top, registers and          R61
-                        results; case row_path: eight groups of three rows in both slots of
-                        every lane, each pass-two row written to its own side of the key
-                        store exactly 8 cycles after the edge that accepts its beat, and
-                        every row and every lane slot seen at a macro write
-   batch_sequencer_tb   the batch sequencer alone, with the ingress, counter, planner, lanes    R50, R54
-                        and egress modelled; case mbist_after_walks: MBIST requested the
-                        cycle after plan_final while the lanes stay busy 300 to 340 cycles
-                        after their last result, granted only once every lane is idle,
-                        with the row port closed, and the next batch planned and counted;
-                        case plan_after_idle: a batch started in the final pass, with
-                        fractions written before and after its first beat, whose plan
-                        starts only once every lane is idle and the egress has drained, and
-                        whose lanes take the fractions of its first beat at plan_clear;
-                        plan_final 8 cycles after the pass-two tlast in every batch
-   bitonic_sorter_tb    random blocks through the sorter against a reference sort               --
-   final_pass_tb        final pass on the key store against a reference sort                    R42, R44 to
-                                                                                                R49, R51,
-                                                                                                R56, R62
-   hash_counter_tb      pass-one counts and list read-out against references                    R40
-   jtag_tap_tb          TAP controller, instructions and MBIST result capture                   --
-   lane_planner_tb      counter and planner plans against the capacity rule                     R36
-   lane_tb              lane ports, claims, idle, carry, reset and MBIST                        --
-   lane_writer_tb       group table, writer, key store and run table                            R43
-   mbist_engine_tb      MBIST engine on the three macro wrappers                                --
-   memory_wrappers_tb   wrapper latency, port selection and macro model behaviour               --
-   merge_unit_tb        random run pairs through the merge unit against a reference             --
-   rank_select_tb       rank selection and interpolation against written vectors                R55
-   result_queue_tb      result queue order, depth and handshake                                 --
-   top_mbist_tb         MBIST of all 25 macros run and read through the TAP                     --
-   ===================  ======================================================================  ===============
+   =====================  ======================================================================  ===============
+   Bench                  Checks                                                                  Findings
+   =====================  ======================================================================  ===============
+   aggregator_smoke_tb    two small groups through both passes of the top, registers and          R61
+                          results; case row_path: eight groups of three rows in both slots of
+                          every lane, each pass-two row written to its own side of the key
+                          store exactly 8 cycles after the edge that accepts its beat, and
+                          every row and every lane slot seen at a macro write
+   batch_sequencer_tb     the batch sequencer alone, with the ingress, counter, planner, lanes    R50, R54
+                          and egress modelled; case mbist_after_walks: MBIST requested the
+                          cycle after plan_final while the lanes stay busy 300 to 340 cycles
+                          after their last result, granted only once every lane is idle,
+                          with the row port closed, and the next batch planned and counted;
+                          case plan_after_idle: a batch started in the final pass, with
+                          fractions written before and after its first beat, whose plan
+                          starts only once every lane is idle and the egress has drained, and
+                          whose lanes take the fractions of its first beat at plan_clear;
+                          plan_final 8 cycles after the pass-two tlast in every batch
+   bitonic_sorter_tb      random blocks through the sorter against a reference sort               --
+   final_pass_limits_tb   final-pass cases carry_full_short, capacity_edge, level_sizes,          R42, R44 to
+                          small_runs, walk_order, walk_full, marked_words and one_sided, at W     R49, R62
+                          of 8 and 4
+   final_pass_tb          final pass on the key store against a reference sort                    R42, R44 to
+                                                                                                  R49, R51,
+                                                                                                  R56, R62
+   hash_counter_tb        pass-one counts and list read-out against references                    R40
+   jtag_tap_tb            TAP controller, instructions and MBIST result capture                   --
+   lane_planner_tb        counter and planner plans against the capacity rule                     R36
+   lane_tb                lane ports, claims, idle, carry, reset and MBIST                        --
+   lane_writer_limits_tb  case over_twice: six side-0 rows for a group of count0 = 2 before,      R43
+                          between and after the rows of the next group, whose words must hold
+                          only its own keys
+   lane_writer_tb         group table, writer, key store and run table                            R43
+   mbist_engine_tb        MBIST engine on the three macro wrappers                                --
+   memory_wrappers_tb     wrapper latency, port selection and macro model behaviour               --
+   merge_unit_tb          random run pairs through the merge unit against a reference             --
+   rank_select_limits_tb  case edge_keys: groups of 1 to 3 keys near -3.0e38 and +3.0e38 at       R55
+                          fractions 0, 0.5, 1.0 and 1/3 against the reference model
+   rank_select_tb         rank selection and interpolation against written vectors                R55
+   result_queue_tb        result queue order, depth and handshake                                 --
+   top_mbist_tb           MBIST of all 25 macros run and read through the TAP                     --
+   =====================  ======================================================================  ===============
 
 The key store writes the first key of a word at once beside the pad
 key and writes the word again with the second key, so row_path times
@@ -282,6 +290,54 @@ grant or the plan start no longer waits for idle, or in which the
 fractions are captured at plan_start. A copy without the ten-cycle
 hold-off after plan_final still passes, because the lane model drops
 its idle at plan_clear, long before plan_final.
+
+The cases that the design review, section 4, names for rows R42 to
+R49, R55 and R62 are held in the three limits benches, beside the
+benches of their units. Every final-pass case starts from reset, checks
+every beat and, after each batch, the packed carry words of every stored
+group. All three benches pass at UNIT_SEED 1 to 3, each run by
+``tools/unit.sh`` with its name, and final_pass_limits_tb also with W
+set to 4 by the simulator's parameter override (commits ``3938f77``,
+``193ce7e`` and ``e779d03``).
+At seed 1 and W = 8 one group of 1,024 keys takes 7,873 cycles in
+ascending order, 7,870 in descending and 6,198 in random order, and
+8,970, 9,003 and 7,343 at W = 4. The limits that the stream rates of the
+microarchitecture datasheet, section 10.6, give are 9,840 and 11,120
+cycles.
+
+Each case was seen to fail on a copy of the RTL with the one line given
+in the table below, or, for one_sided, with its limit taken at two keys
+a cycle.
+
+.. table:: Lines that the limits cases were seen to fail on
+
+   ================  ===============  ===============================================================
+   Case              RTL              Changed line and result
+   ================  ===============  ===============================================================
+   carry_full_short  final_pass.sv    raw_reserve without the status term. Only the run with the
+                                      continue bit set fails, with G's beat missing and the carry
+                                      words of S2 moved
+   capacity_edge     final_pass.sv    merge space based one word higher, so that it reaches B's lowest
+                                      side-1 word. B's beats are wrong from its fourteenth on
+   level_sizes       final_pass.sv    levels counted while more than four runs remain. The group of
+                                      17 keys never ends and an assertion of the unit fails
+   small_runs        final_pass.sv    odd slot not marked done for a one-block group. The 30 groups
+                                      exceed the limit of 1,000 cycles
+   walk_order        final_pass.sv    first walk reads the carried run before the side-0 region. The
+                                      carry words after batch 2 are out of order, as in walk_full
+   walk_full         final_pass.sv    first walk copies every output word of a group, stack part
+                                      included. The carry words and 253 beats are wrong
+   marked_words      final_pass.sv    destination base advanced for stored groups only. The carry
+                                      words of G2 and G3 and the next batch's beats of G2, G3 and G5
+                                      are wrong
+   over_twice        lane_writer.sv   a row is dropped only at remaining 0. A's fourth row is
+                                      written into B's first word
+   edge_keys         rank_select.sv   no bypass at a zero weight. The groups of one key give
+                                      0x7FC00000 in place of the key
+   ================  ===============  ===============================================================
+
+walk_order does not fail on the walk_full line, because its one stored
+group has no neighbour in the carry area for the extra word to reach.
 
 4 Figures
 =========
