@@ -749,3 +749,18 @@ machine. With three runs side by side it counted 79 s at commit
 ``a5eb82e`` and 115 s at ``fe47966``, whose orders run holds five more
 batches and whose collisions run holds the sixteen hash sets. The levels run
 itself takes about half a second.
+
+Release 1.2 leaves these items open. A batch of 256 groups of 16 rows
+takes 5,188 cycles and its plan phase, so it meets 5,400 cycles for a
+plan phase of up to 212 cycles (specification, section 2). Every
+measured order plans in 190 cycles or fewer, but no batch has been built
+that reaches the analytic plan bound of about 252 cycles, in particular
+one with 1 to 11 stored continuing groups and a long plan phase (design
+review, row R41). Such a batch, held to 5,400 cycles as a goal, would
+close the item. The time limit of the carry run (4,096 cycles from the
+last result beat to the batch count) is not derived from the end walks'
+worst case of about 1,710 cycles after a final pass of carried groups
+(row R60). batch_sequencer_tb passes on a copy of the sequencer without
+the ten-cycle hold-off after plan_final, because its lane model drops
+idle at plan_clear; a lane with no groups, which goes busy only when
+plan_final reaches it, would expose it.
