@@ -26,6 +26,11 @@ case $MUTANT in
     old='.req        (request[m]),'
     new=".req        (m == 3 ? 1'b1 : request[m]),"
     ;;
+  rank_shift)
+    file=rtl/lane/rank_select.sv
+    old="        scale_shift_delay[k] <= '0;"
+    new="        scale_shift_delay[k] <= '1;"
+    ;;
   *)
     echo "unknown mutant $MUTANT" >&2
     exit 2
