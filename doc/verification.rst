@@ -642,17 +642,19 @@ that returns an unknown word for a read of a word written in the same
 cycle, if the counter's forwarding hides every such read in functional
 operation. Neither has been tried.
 
-* rank_select.sv line 504, new in release 1.2. The mutant resets
-  ``scale_shift_delay`` to all ones in place of zero. The delay line
-  shifts in every cycle without an enable, so its reset value is gone
-  ``ADD_STAGES`` cycles after reset, and the multiplier's output that
-  it scales is taken only with ``valid_delay``, which resets to 0 and
-  is set only by a fraction issued after reset. No port shows it. The
-  lane's equivalence proof of it (``make -f flow/level.mk LEVEL=lane
-  mutant-equiv MUTANTS=rank_shift``) ended undecided at its budget of
-  900 s, so the argument stands alone. The lane's sign-off mutant check
-  of release 1.2 (lane_r23) caught 29 of 30 over all modules and 16 of
-  20 in control logic.
+Release 1.2 adds one such mutant in the lane, at rank_select.sv line
+504. It resets ``scale_shift_delay`` to all ones in place of zero. The
+delay line shifts in every cycle without an enable, so its reset value
+is gone ``ADD_STAGES`` cycles after reset, and the multiplier's output
+that it scales is taken only with ``valid_delay``, which resets to 0
+and is set only by a fraction issued after reset. No port shows it, and
+only an assertion that the delay line is never read unknown, in a bench
+that leaves its reset value unknown, would expose it. The lane's
+equivalence proof of it (``make -f flow/level.mk LEVEL=lane
+mutant-equiv MUTANTS=rank_shift``) ended undecided at its budget of
+900 s, so the argument stands alone. The lane's sign-off mutant check
+of release 1.2 (lane_r23) caught 29 of 30 over all modules and 16 of 20
+in control logic.
 
 5.3 Equivalence of the lane's two
 ---------------------------------
