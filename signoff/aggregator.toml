@@ -761,3 +761,9 @@ max    = 160400
 [[goal]]
 figure = "logic_cells"
 max    = 45600
+
+# Static drop at each rail, at most 1.8%, with the lanes' current
+# counted (specification, section 5.1). Met at 1.7999% in top_r39.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 1.8

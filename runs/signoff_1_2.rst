@@ -1,0 +1,100 @@
+.. ==============================================================
+.. signoff_1_2.rst
+.. Recorded sign-off of the release 1.2 candidate
+.. ==============================================================
+
+=====================================================
+Release 1.2 candidate: recorded sign-off, both levels
+=====================================================
+
+1 Run
+=====
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of
+commit ``29b0981``. It rebuilt both levels to GDS in 87 minutes with
+the sign-off, and its layouts equal those of lane_r22 and top_r38 byte
+for byte (final DEF SHA-256 ``ee5c5e909c1adc68`` at the lane and
+``e4d40d57e148ff18`` at the top). The sign-off runs are named lane_r23
+and top_r39. Both wrote their figures to runs/signoff.csv, which is
+committed from that checkout::
+
+   SIGNOFF PASS lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL aggregator (not signed off): 28 passed; failed: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+Because the top failed, make stopped before the project checks. They
+were run on the same build afterwards (section 3).
+
+2 Figures
+=========
+
+The tightest items of the two runs were::
+
+   lane  setup/func/SS   0.035371 ns, u_rank.u_scale.s1_carry[6] to u_rank.u_scale.s2_frac[6]
+   lane  hold/func/FF    0.008565 ns, u_writer.g_side[0].g_group[40].pending[7] to g_group[38].pending[2]/SI
+   lane  drop/VDD        0.26957 % (at most 0.4), at u_runs.u_sram.u_macro
+   lane  size/cells      49591 cells (at most 63000), buffers and ties aside; 42000 planned
+   lane  mutants         29 of 30 caught, 16 of 20 in control logic
+   top   setup/func/SS   0.031278 ns, u_registers.toggle_seen to u_registers.status[0]
+   top   hold/func/FF    0.008978 ns, u_counter.g_slot[0].u_slot.way_continue[125] to way_continue[29]/SI
+   top   drop/VDD        1.2516 % (at most 2), 8.76 mV at u_counter.g_bank[0].u_bank.u_macro
+   top   drop/VSS        1.7999 % (at most 2), 12.6 mV at u_counter.g_bank[2].u_bank.u_macro (472.522, 185.136)
+   top   size/cells      45235 cells (at most 48000), buffers and ties aside; 32000 planned
+   top   goals           logic_cells 45235 (at most 45600)
+   top   mutants         29 of 30 caught, 16 of 20 in control logic
+
+.. table:: Release 1.2 candidate against release 1.1 (lane_r16, top_r31)
+
+   ==================================  ================  ================
+   Figure                              1.1               1.2 candidate
+   ==================================  ================  ================
+   Lane logic cells                    61,352            49,591
+   Lane placed cells                   69,696            57,469
+   Lane cell area                      12,172.8 um2      10,825.0 um2
+   Lane power, merge window            44.55 mW          36.24 mW
+   Lane drop VDD / VSS                 0.27% / 0.27%     0.27% / 0.27%
+   Top logic cells                     47,872            45,235
+   Top placed cells                    62,056            60,918
+   Top cell area                       9,119.3 um2       9,036.5 um2
+   Strip placed cells                  340,840           290,794
+   Power, merge window, with lanes     231.51 mW         193.63 mW
+   Top drop VDD / VSS                  1.62% / 1.97%     1.25% / 1.80%
+   Setup at SS, lane / top             +30.6 / +29.5 ps  +35.4 / +31.3 ps
+   Hold at FF, lane / top              +7.5 / +9.7 ps    +8.6 / +9.0 ps
+   Coverage, lines and branches, top   99.1% / 97.2%     99.1% / 97.3%
+   ==================================  ================  ================
+
+The top's VSS drop of 1.7999% meets the aim of 1.8% by 0.0001 points, at
+counter bank 2, which stands over the VDD bump at x 475 um. The lane's
+logic cells stay above its aim of 42,000 (specification, section 5.1).
+
+3 Failure and project checks
+============================
+
+The top's DRC deck found 8 markers of one rule that stock blocks do not
+break::
+
+   FAIL  drc   fail rule/M4.W.3: 8 of 'M4 vertical width may not be an even integer multiple
+               of its minimum width' at (493.84, 6.07) in aggregator, (493.84, 6.84) ...
+
+The markers are vertical M4 edges of 96 nm at x 493.842 um, at y 2.184
+to 7.656 um in steps of 0.768 um. That is inside lane 2, 0.444 um east
+of the left edge of its run table (fakeram7_64x28 at x 90.342 um in the
+lane), at the height of the macro's M4 supply stripes, which are 96 nm
+tall and 0.768 um apart. The lane's supply grid for the run table
+crosses those stripes with M5 straps of 0.312 um, and the strap at x
+90.942 um in the lane spans 90.786 to 91.098 um: the markers lie on the
+west edges of the M4 enclosures of the vias that it drops on the
+stripes (read from the lane's final DEF). The deck checks
+36 windows of 10 um or a fifth of the die, drawn at random, so the
+lane's own run did not look there, and the four lanes, being one
+layout, hold the same shapes. The run-table grid is the same as in
+release 1.1, whose runs did not draw that window either.
+
+@PROJECT_CHECKS@
+
+4 What follows
+==============
+
+The run table's grid must be changed so that no via edge of 96 nm
+stands alone on M4, checked with the kit flow's DRC deck on the whole
+lane, and both levels signed off again from a clean checkout.
