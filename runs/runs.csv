@@ -63,3 +63,5 @@ top_r35,aggregator,routed (800.28 x 200.34 strip),5.3,0.0,10.1,3,0,9007.4,60574
 top_r36,aggregator,global route (band of 62.1 um),,,,1,,,
 top_r37,aggregator,routed (placement density 0.48),-1.8,-3.2,6.5,0,,9024.6,60960
 top_r38,aggregator,routed (setup margin 10 ps),25.6,0.0,8.8,0,0,9033.6,60852
+lane_r23,lane,signoff pass (make signoff --record),35.4,0.0,8.6,0,0,10825.0,57469
+top_r39,aggregator,signoff fail: drc (make signoff --record),31.3,0.0,9.0,0,8,9036.5,60918

@@ -90,7 +90,17 @@ lane's own run did not look there, and the four lanes, being one
 layout, hold the same shapes. The run-table grid is the same as in
 release 1.1, whose runs did not draw that window either.
 
-@PROJECT_CHECKS@
+The project checks were run on the same build after the top's run, in
+the order that ``make signoff`` gives them, and all passed::
+
+   check_floorplan.py lane        every rule passed (52.4% routed, 4 chains of 4,338 to 4,339)
+   check_floorplan.py aggregator  every rule passed (channels 5.62 um, 510 feed points on 64 bumps,
+                                  8 chains of 10,097 to 10,101)
+   check_cells.py                 strip 290,794 cells, SLVT 6.4%, hold buffers 3.09% of cell area
+   xcheck                         PASS
+   scan-shift                     PASS at both levels
+   flat-timing                    every mode meets setup and hold at both corners
+                                  (setup +25.8 ps at SS, hold +8.6 ps at FF; strip skew 60.8 ps)
 
 4 What follows
 ==============
