@@ -642,8 +642,14 @@ that returns an unknown word for a read of a word written in the same
 cycle, if the counter's forwarding hides every such read in functional
 operation. Neither has been tried.
 
-Release 1.2 adds one such mutant in the lane, at rank_select.sv line
-504. It resets ``scale_shift_delay`` to all ones in place of zero. The
+In release 1.2 the top's sign-off mutant check (top_r39) leaves the
+same mutants of the lane, now at final_pass.sv line 1680 and
+merge_unit.sv line 252, with lane.sv line 402 and lane_planner.sv line
+331. The lines that their arguments rest on, the load of
+``final_keys_b`` in BACK_LEVEL_END and the ``pending`` and ``active``
+flags of the merge unit, did not change, and the arguments were read
+again against the release 1.2 RTL, not proved. Release 1.2 adds one such
+mutant in the lane, at rank_select.sv line 504. It resets ``scale_shift_delay`` to all ones in place of zero. The
 delay line shifts in every cycle without an enable, so its reset value
 is gone ``ADD_STAGES`` cycles after reset, and the multiplier's output
 that it scales is taken only with ``valid_delay``, which resets to 0
