@@ -65,3 +65,6 @@ top_r37,aggregator,routed (placement density 0.48),-1.8,-3.2,6.5,0,,9024.6,60960
 top_r38,aggregator,routed (setup margin 10 ps),25.6,0.0,8.8,0,0,9033.6,60852
 lane_r23,lane,signoff pass (make signoff --record),35.4,0.0,8.6,0,0,10825.0,57469
 top_r39,aggregator,signoff fail: drc (make signoff --record),31.3,0.0,9.0,0,8,9036.5,60918
+lane_r24,lane,routed (run-table straps of 0.120 um),21.1,0.0,6.9,0,0,10905.4,57626
+top_r40,aggregator,routed (on lane_r24),38.1,0.0,,0,0,9012.3,60537
+lane_r25,lane,signoff fail: ir (make signoff --record),35.8,0.0,7.3,0,0,10906.5,57651

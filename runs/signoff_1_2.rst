@@ -102,9 +102,38 @@ the order that ``make signoff`` gives them, and all passed::
    flat-timing                    every mode meets setup and hold at both corners
                                   (setup +25.8 ps at SS, hold +8.6 ps at FF; strip skew 60.8 ps)
 
-4 What follows
+4 A grid without the markers
+============================
+
+The lane's GDS holds four via cells with M4. Run through the kit flow's
+rule M4.W.3 alone (a one-rule copy of the deck outside the repository,
+on the whole lane GDS in 30 s), only two are flagged:
+VIA_VIA45_1_5_58_58 with an M4 enclosure of 0.312 x 0.096 um and
+VIA_VIA45_1_4_58_58 with 0.266 x 0.096 um, which the run-table grid's
+0.312 um straps make. The key store's 0.120 um straps make
+VIA_VIA45_1_2_58_58, whose enclosure is 0.104 x 0.024 um.
+
+With the run-table straps at 0.120 um (lane_r24, commit ``bf9b226``) the
+lane's DEF held only 1x2 vias and the one-rule check found nothing. The
+lane met 909 ps (+21.1 ps at SS in the flow) with no overflow. Its
+sign-off from a clean checkout of ``b6f8ccf`` (lane_r25) then failed
+the drop::
+
+   SIGNOFF FAIL lane (not signed off): 27 passed; failed: ir
+   fail drop/VDD: 0.46657 % (at most 0.4), 3.27 mV at u_runs.u_sram.u_macro (97.657, 4.224)
+   fail drop/VSS: 0.44257 % (at most 0.4), 3.1 mV at u_runs.u_sram.u_macro (97.657, 3.84)
+
+against 0.27% with the wide straps, because the run table draws its
+current near one point and the narrow straps carry it to M6 through a
+third of the metal. make stopped there, so the top was not judged. The
+wide straps were put back, and the layouts and records of lane_r23 and
+top_r39 stand.
+
+5 What follows
 ==============
 
-The run table's grid must be changed so that no via edge of 96 nm
-stands alone on M4, checked with the kit flow's DRC deck on the whole
-lane, and both levels signed off again from a clean checkout.
+A run-table grid must pass both: straps of 0.120 um at half the pitch
+(0.384 um), which keeps the 1x2 vias and gives back most of the metal,
+or another strap width whose via arrays keep their M4 enclosures off
+the rule, judged by the one-rule check and by the lane's drop, and then
+both levels signed off again from a clean checkout.
