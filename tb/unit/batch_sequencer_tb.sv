@@ -7,9 +7,17 @@ module batch_sequencer_tb;
 
   localparam int PASS_BEATS    = 64;
   localparam int FINAL_DELAY   = 8;
-  localparam int CHAIN_STAGES  = 6;
   localparam int COUNTER_DRAIN = 3;
   localparam int LANES         = 4;
+
+  // Stages of the lane links and the result chain. The chain's idle
+  // flag is modelled on the path of lane 0, the longest one.
+  localparam int RELAY_STAGES  = 2;
+  localparam int LANE_STAGES   = 2;
+  localparam int CHAIN_LINKS   = 4;
+  localparam int EGRESS_STAGES = 1;
+  localparam int CHAIN_STAGES  = CHAIN_LINKS + EGRESS_STAGES;
+  localparam int ROUND_TRIP    = RELAY_STAGES + LANE_STAGES + CHAIN_STAGES;
 
   // No latency is specified from lane idle to the plan start or the
   // grant, so this bound only catches a sequencer that never moves on.
@@ -174,7 +182,10 @@ module batch_sequencer_tb;
   // ------------------------------------------------------------
   // A loaded lane keeps its idle low through its results and end
   // walks. The chain's idle flag follows the lanes and the egress by
-  // CHAIN_STAGES cycles, both ways.
+  // CHAIN_STAGES cycles, both ways. With lanes_empty set the batch
+  // holds no group, so no lane is loaded at plan_clear, and each lane
+  // is busy for empty_cycles once plan_final has passed the relay, the
+  // link and its own registers.
   typedef enum { LANE_IDLE, LANE_LOADED, LANE_FINAL } lane_state_t;
 
   lane_state_t             lane_state    [LANES];
@@ -182,6 +193,10 @@ module batch_sequencer_tb;
   int                      walk_cycles   [LANES];
   int                      result_end    [LANES];
   int                      walk_end      [LANES];
+  int                      empty_cycles  [LANES];
+  int                      empty_start   [LANES];
+  int                      empty_end     [LANES];
+  logic                    lanes_empty;
   int                      egress_drain;
   int                      egress_end;
   int                      last_result;
@@ -194,7 +209,7 @@ module batch_sequencer_tb;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_idle[l] = lane_state[l] == LANE_IDLE;
+      lane_idle[l] = lane_state[l] == LANE_IDLE && !(cycle >= empty_start[l] && cycle < empty_end[l]);
     end
   end
 
@@ -205,7 +220,9 @@ module batch_sequencer_tb;
   always @(posedge clk) begin
     if (!rst_n) begin
       for (int l = 0; l < LANES; l++) begin
-        lane_state[l] <= LANE_IDLE;
+        lane_state[l]  <= LANE_IDLE;
+        empty_start[l] <= 0;
+        empty_end[l]   <= 0;
       end
       chain         <= '0;
       egress_end    <= 0;
@@ -223,8 +240,12 @@ module batch_sequencer_tb;
       for (int l = 0; l < LANES; l++) begin
         case (lane_state[l])
           LANE_IDLE: begin
-            if (plan_clear) begin
+            if (plan_clear && !lanes_empty) begin
               lane_state[l] <= LANE_LOADED;
+            end
+            if (plan_final && lanes_empty) begin
+              empty_start[l] <= cycle + RELAY_STAGES + LANE_STAGES;
+              empty_end[l]   <= cycle + RELAY_STAGES + LANE_STAGES + empty_cycles[l];
             end
           end
           LANE_LOADED: begin
@@ -295,6 +316,11 @@ module batch_sequencer_tb;
   int   done_count;
   int   clear_count;
   int   open_batches;
+  int   done_edge;
+  int   trip_busy_edge;
+  int   trip_idle_edge;
+  logic trip_open;
+  logic busy_seen;
   logic bist_seen;
   logic idle_seen;
   logic state_wrong;
@@ -368,11 +394,25 @@ module batch_sequencer_tb;
       if (batch_done) begin
         done_count++;
         open_batches--;
+        done_edge = cycle;
         if (!all_idle || !egress_idle) begin
           $error("batch_done at %0d before every lane was idle", cycle);
           errors++;
         end
       end
+
+      // Busy until the chain has answered plan_final
+      if (batch_done && (!trip_open || trip_idle_edge < 0)) begin
+        $error("batch_done at %0d before the chain was seen busy and idle again after plan_final at %0d (busy %0d)",
+               cycle, final_edge, trip_busy_edge);
+        errors++;
+      end
+      if (busy_seen && !state[0] && trip_open && trip_idle_edge < 0) begin
+        $error("STATE.BUSY cleared at %0d before the chain was seen busy and idle again after plan_final at %0d (busy %0d)",
+               cycle, final_edge, trip_busy_edge);
+        errors++;
+      end
+      busy_seen = state[0];
 
       // MBIST grant
       if (bist_start && !bist_seen) begin
@@ -411,6 +451,19 @@ module batch_sequencer_tb;
         errors++;
       end
       state_seen_wrong = state_wrong;
+
+      // Chain's answer to plan_final. It is taken after the checks,
+      // because the sequencer registers the flag before it acts on it.
+      if (plan_final) begin
+        trip_open      = 1'b1;
+        trip_busy_edge = -1;
+        trip_idle_edge = -1;
+      end
+      if (trip_open && trip_busy_edge < 0 && !egress_idle) begin
+        trip_busy_edge = cycle;
+      end else if (trip_open && trip_busy_edge >= 0 && trip_idle_edge < 0 && egress_idle) begin
+        trip_idle_edge = cycle;
+      end
     end
   end
 
@@ -442,6 +495,15 @@ module batch_sequencer_tb;
     end
     egress_drain = drain;
     plan_length  = $urandom_range(88, 190);
+    lanes_empty  = 1'b0;
+  endtask
+
+  task automatic set_empty_lanes(input int busy_low, input int busy_high);
+    set_lanes(0, 0, 0, 0, 0);
+    for (int l = 0; l < LANES; l++) begin
+      empty_cycles[l] = $urandom_range(busy_low, busy_high);
+    end
+    lanes_empty = 1'b1;
   endtask
 
   task automatic wait_idle();
@@ -478,6 +540,11 @@ module batch_sequencer_tb;
     done_count       = 0;
     clear_count      = 0;
     open_batches     = 0;
+    done_edge        = -1;
+    trip_busy_edge   = -1;
+    trip_idle_edge   = -1;
+    trip_open        = 1'b0;
+    busy_seen        = 1'b0;
     bist_seen        = 1'b0;
     idle_seen        = 1'b0;
     grant_early      = 1'b0;
@@ -589,6 +656,40 @@ module batch_sequencer_tb;
     wait_idle();
     if (done_count != 4 || open_batches != 0) begin
       $error("%0d batches counted, expected 4", done_count);
+      errors++;
+    end
+
+    // ----------------------------------------------------------
+    // empty_lanes
+    // ----------------------------------------------------------
+    // No lane is loaded, so the chain stays idle through the plan and
+    // goes busy only a round trip after plan_final. The first batch
+    // keeps every lane busy for one cycle.
+    $display("case empty_lanes");
+    for (int b = 0; b < 2; b++) begin
+      write_fractions(3'd1);
+      if (b == 0) begin
+        set_empty_lanes(1, 1);
+      end else begin
+        set_empty_lanes(2, 8);
+      end
+      send_pass(1'b0);
+      send_pass(1'b1);
+      wait_idle();
+      while (trip_idle_edge < 0 && cycle < final_edge + 4 * ROUND_TRIP) begin
+        @(negedge clk);
+      end
+
+      $display("  plan_final %0d, chain busy %0d, idle again %0d, batch_done %0d", final_edge,
+               trip_busy_edge, trip_idle_edge, done_edge);
+      if (trip_busy_edge != final_edge + ROUND_TRIP) begin
+        $error("lane model: chain busy at %0d, expected %0d cycles after plan_final at %0d", trip_busy_edge,
+               ROUND_TRIP, final_edge);
+        errors++;
+      end
+    end
+    if (done_count != 6 || open_batches != 0) begin
+      $error("%0d batches counted, expected 6", done_count);
       errors++;
     end
 
