@@ -254,7 +254,11 @@ they cover.
                           fractions written before and after its first beat, whose plan
                           starts only once every lane is idle and the egress has drained, and
                           whose lanes take the fractions of its first beat at plan_clear;
-                          plan_final 8 cycles after the pass-two tlast in every batch
+                          case empty_lanes: two batches without groups, whose chain idle flag
+                          falls only 9 cycles after plan_final and rises after 1 to 8
+                          cycles, with batch_done and the fall of STATE.BUSY only after the
+                          flag was seen low and high again; plan_final 8 cycles after the
+                          pass-two tlast in every batch
    bitonic_sorter_tb      random blocks through the sorter against a reference sort               --
    fifo_sync_tb           synchronous FIFO with and without reset of its entries (section 3.2)    --
    final_pass_limits_tb   final-pass cases carry_full_short, capacity_edge, level_sizes,          R42, R44 to
@@ -287,9 +291,40 @@ at UNIT_SEED 1 to 3 (``make unit``, commit ``5e1562e``). Each check
 was seen to fail with its expected latency or grant condition changed.
 The sequencer checks also failed on copies of the RTL in which the
 grant or the plan start no longer waits for idle, or in which the
-fractions are captured at plan_start. A copy without the ten-cycle
-hold-off after plan_final still passes, because the lane model drops
-its idle at plan_clear, long before plan_final.
+fractions are captured at plan_start.
+
+Case empty_lanes holds the sequencer's ten-cycle hold-off after
+plan_final to the round trip of the microarchitecture datasheet,
+section 4.1. No lane is loaded, so each lane goes busy only when
+plan_final has passed the relay, the link and the lane's port register
+and idle flag, and lane 0's flag then passes four links and the egress.
+The flag at the sequencer thus falls 9 cycles after plan_final, and
+the bench checks that its model gives exactly this delay. The copies
+of the sequencer below differ from the RTL in BACK_HOLDOFF alone. They
+were run from a scratch tree that holds the copy in place of
+rtl/top/batch_sequencer.sv, with ``UNIT_SEED=N tools/unit.sh
+batch_sequencer_tb`` at N of 1 to 3, and the results are given in the
+table below.
+
+.. table:: batch_sequencer_tb on the RTL and on copies of the sequencer
+
+   ==================  =============  ================================================================
+   Hold-off (cycles)   Bench          Result at UNIT_SEED 1 to 3
+   ==================  =============  ================================================================
+   10 (RTL)            ``6cd2c6b``    pass
+   9                   ``6cd2c6b``    pass
+   8                   ``6cd2c6b``    fail, with 4 errors of the round-trip check and 1 of batch_done
+                                      before every lane was idle
+   0                   ``6cd2c6b``    fail, with 4 errors of the round-trip check only
+   0                   ``90e8c17``    pass (bench before case empty_lanes)
+   ==================  =============  ================================================================
+
+The round-trip check fails a batch_done, or a fall of STATE.BUSY, that
+comes before the flag was seen low after plan_final and high again. A
+hold-off of 9 cycles is the shortest that is safe, because the
+sequencer loads the count a cycle after plan_final and decides on its
+registered flag a cycle after the count ends. The RTL's ten leave one
+cycle of margin.
 
 3.2 Lane unit testbenches
 -------------------------
@@ -780,7 +815,13 @@ review, row R41). Such a batch, held to 5,400 cycles as a goal, would
 close the item. The time limit of the carry run (4,096 cycles from the
 last result beat to the batch count) is not derived from the end walks'
 worst case of about 1,710 cycles after a final pass of carried groups
-(row R60). batch_sequencer_tb passes on a copy of the sequencer without
-the ten-cycle hold-off after plan_final, because its lane model drops
-idle at plan_clear; a lane with no groups, which goes busy only when
-plan_final reaches it, would expose it.
+(row R60).
+
+The item of release 1.2 on the sequencer's hold-off after plan_final
+is closed by case empty_lanes of batch_sequencer_tb (section 3.1, commit
+``6cd2c6b``), which fails on copies with a hold-off of 0 or 8 cycles.
+Note that the case is stricter than the lanes of the RTL. A lane drops
+its idle only at a plan load (``lane_idle`` in lane.sv), so a lane
+without groups stays idle through its final pass, and the flag is
+already low at plan_final whenever any lane holds a group. This was
+read from the RTL and not simulated at the top.
