@@ -129,11 +129,42 @@ third of the metal. make stopped there, so the top was not judged. The
 wide straps were put back, and the layouts and records of lane_r23 and
 top_r39 stand.
 
-5 What follows
-==============
+5 Two more grids
+================
 
-A run-table grid must pass both: straps of 0.120 um at half the pitch
-(0.384 um), which keeps the 1x2 vias and gives back most of the metal,
-or another strap width whose via arrays keep their M4 enclosures off
-the rule, judged by the one-rule check and by the lane's drop, and then
-both levels signed off again from a clean checkout.
+Two grids were laid out side by side from the same netlist, and each
+was judged by the one-rule check on its lane GDS and by
+``signoff run signoff/lane.toml --only power,ir`` in a folder of its
+own:
+
+* lane_r26: straps of 0.120 um at a pitch of 0.384 um, which keeps the
+  1x2 vias of the key store and gives back most of the metal.
+* lane_r27: the straps of 0.312 um at 0.768 um, with the M4 to M5 vias
+  held to two cuts (``add_pdn_connect -max_columns 2``). The floorplan
+  database then holds only VIA45_1_2_58_58 between M4 and M5, with its
+  M4 enclosure of 0.104 x 0.024 um. The M5 to M6 vias keep five cuts.
+
+The table gives both against the grids of lane_r22 and lane_r24.
+
+.. table:: Run-table grids
+
+   ========  ======================  =============  ===============  ===========  ==========
+   Run       M5 straps               M4 vias        M4.W.3 (lane)    Drop VDD     Drop VSS
+   ========  ======================  =============  ===============  ===========  ==========
+   lane_r22  0.312 um at 0.768 um    1x5 and 1x4    flagged          0.27%        0.27%
+   lane_r24  0.120 um at 0.768 um    1x2            none             0.47%        0.44%
+   lane_r26  0.120 um at 0.384 um    1x2            none             0.32%        0.32%
+   lane_r27  0.312 um at 0.768 um    1x2            none             0.33%        0.32%
+   ========  ======================  =============  ===============  ===========  ==========
+
+The drops of lane_r22 and lane_r24 are those of its sign-off runs
+(lane_r23, lane_r25). Both new grids meet the limit of 0.4% with
+margin. lane_r27 is taken: apart from its M4 vias over the run table it
+is the layout of lane_r22 (57,444 cells, 10,823.9 um2, +21.2 ps at SS
+and +7.5 ps at FF in the flow), whereas lane_r26 placed and repaired
+differently (57,626 cells). The kit's full rule deck, run on a
+40 x 20 um clip around the run table of each GDS, flagged no M4.W.3
+edge in either (592 in the clip of lane_r22). Its other markers in such
+a clip lie mostly on cut cells and wires at the clip's edge, so the clip
+is no substitute for the sign-off's check, which judges the grid of
+lane_r27 next.

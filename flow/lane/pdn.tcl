@@ -38,6 +38,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 # and drop vias onto them and up to the core's M6. The run table, small
 # and drawing its current near one point, gets wide straps and a narrow
 # halo, so that the core's rail vias beside it are not removed.
+# Its M4 vias are held to two cuts. A wider array gets an M4 enclosure
+# as wide as the strap and 96 nm tall, which breaks rule M4.W.3.
 define_pdn_grid -name store -macro -cells {fakeram_256x64} -halo 2.0 -voltage_domains CORE
 add_pdn_stripe -grid store -layer M5 -width 0.120 -spacing 0.072 -pitch 1.080 -offset 1.000
 add_pdn_connect -grid store -layers {M4 M5}
@@ -45,5 +47,5 @@ add_pdn_connect -grid store -layers {M5 M6}
 
 define_pdn_grid -name runs -macro -cells {fakeram7_64x28} -halo 1.0 -voltage_domains CORE
 add_pdn_stripe -grid runs -layer M5 -width 0.312 -spacing 0.072 -pitch 0.768 -offset 0.600
-add_pdn_connect -grid runs -layers {M4 M5}
+add_pdn_connect -grid runs -layers {M4 M5} -max_columns 2
 add_pdn_connect -grid runs -layers {M5 M6}
