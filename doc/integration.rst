@@ -17,14 +17,15 @@ join engine on its south edge. Rows enter on the north edge, results
 leave on the east edge toward the output writer, and the register, JTAG
 and scan pins are on the west edge.
 
-The outline of section 1.1 is that of release 1.2 (runs lane_r22 and
-top_r38). Every other layout figure of this document comes from the
-layouts of release 1.1, commit ``01aab01`` (runs top_r30 and lane_r13,
-signed off as top_r31 and lane_r16), and the views that ``make
-handoff`` wrote from them, unless a table names another run. Release
-1.2 moves the pins with the outlines and changes the clock trees, so
-those figures hold for release 1.1 only until its hand-off views are
-written.
+The layout figures of this document come from the layouts of release
+1.2 as built from commit ``ca312ee`` and from the views written from
+them (section 7). The lane is that of run lane_r27, and the top is the
+layout of run top_r38, which the build gave again with the same final
+DEF on lane_r27's views. The outline of section 1.1 was first measured
+on lane_r22 and top_r38, and lane_r27 keeps it. Only the drop figures
+of section 5.2 are still release 1.1's (runs lane_r16 and top_r31, on
+the layouts of lane_r13 and top_r30), because no sign-off run of the
+release 1.2 layouts has been recorded yet.
 
 1.1 Outline
 -----------
@@ -68,51 +69,55 @@ scripts/integration_figures.py from the hand-off LEF.
    =====  =====================  =========  =====  =========  =======
    Edge   Pins                   Direction  Layer  From (um)  To (um)
    =====  =====================  =========  =====  =========  =======
-   north  s_rows_tdata[63:0]     input      M5     388.188    406.332
-   north  s_rows_tvalid          input      M5     406.620    406.620
-   north  s_rows_tready          output     M5     406.908    406.908
-   north  s_rows_tlast           input      M5     407.196    407.196
-   north  s_rows_tuser           input      M5     407.484    407.484
-   north  s_rows_tkeep[15:0]     input      M5     407.772    412.092
-   north  clk                    input      M5     412.380    412.380
-   north  rst_n                  input      M5     412.668    412.668
-   north  s_rows_tdata[127:64]   input      M5     412.956    431.100
-   east   m_results_tvalid       output     M4     195.612    195.612
-   east   m_results_tuser[23:0]  output     M4     195.756    199.068
-   east   m_results_tready       input      M4     199.212    199.212
-   east   m_results_tlast        output     M4     199.356    199.356
-   east   m_results_tdata[63:0]  output     M4     199.500    208.572
-   west   s_axil_wvalid          input      M4     191.148    191.148
-   west   s_axil_wstrb[3:0]      input      M4     191.292    191.724
-   west   s_axil_wready          output     M4     191.868    191.868
-   west   s_axil_wdata[31:0]     input      M4     192.012    196.476
-   west   s_axil_rvalid          output     M4     196.620    196.620
-   west   s_axil_rresp[1:0]      output     M4     196.764    196.908
-   west   s_axil_rready          input      M4     197.052    197.052
-   west   s_axil_rdata[31:0]     output     M4     197.196    201.660
-   west   s_axil_bvalid          output     M4     201.804    201.804
-   west   s_axil_bresp[1:0]      output     M4     201.948    202.092
-   west   s_axil_bready          input      M4     202.236    202.236
-   west   s_axil_awvalid         input      M4     202.380    202.380
-   west   s_axil_awready         output     M4     202.524    202.524
-   west   s_axil_awaddr[7:0]     input      M4     202.668    203.676
-   west   s_axil_arvalid         input      M4     203.820    203.820
-   west   s_axil_arready         output     M4     203.964    203.964
-   west   s_axil_araddr[7:0]     input      M4     204.108    205.116
-   west   lite_rst_n             input      M4     205.260    205.260
-   west   lite_clk               input      M4     205.404    205.404
-   west   scan_out[7:0]          output     M4     205.548    206.556
-   west   scan_in[7:0]           input      M4     206.700    207.708
-   west   scan_enable            input      M4     207.852    207.852
-   west   tdo                    output     M4     207.996    207.996
-   west   tdi                    input      M4     208.140    208.140
-   west   tms                    input      M4     208.284    208.284
-   west   trst_n                 input      M4     208.428    208.428
-   west   tck                    input      M4     208.572    208.572
+   north  s_rows_tdata[63:0]     input      M5     378.684    396.828
+   north  s_rows_tvalid          input      M5     397.116    397.116
+   north  s_rows_tready          output     M5     397.404    397.404
+   north  s_rows_tlast           input      M5     397.692    397.692
+   north  s_rows_tuser           input      M5     397.980    397.980
+   north  s_rows_tkeep[15:0]     input      M5     398.268    402.588
+   north  clk                    input      M5     402.876    402.876
+   north  rst_n                  input      M5     403.164    403.164
+   north  s_rows_tdata[127:64]   input      M5     403.452    421.596
+   east   m_results_tvalid       output     M4     185.340    185.340
+   east   m_results_tuser[23:0]  output     M4     185.484    188.796
+   east   m_results_tready       input      M4     188.940    188.940
+   east   m_results_tlast        output     M4     189.084    189.084
+   east   m_results_tdata[63:0]  output     M4     189.228    198.300
+   west   s_axil_wvalid          input      M4     180.876    180.876
+   west   s_axil_wstrb[3:0]      input      M4     181.020    181.452
+   west   s_axil_wready          output     M4     181.596    181.596
+   west   s_axil_wdata[31:0]     input      M4     181.740    186.204
+   west   s_axil_rvalid          output     M4     186.348    186.348
+   west   s_axil_rresp[1:0]      output     M4     186.492    186.636
+   west   s_axil_rready          input      M4     186.780    186.780
+   west   s_axil_rdata[31:0]     output     M4     186.924    191.388
+   west   s_axil_bvalid          output     M4     191.532    191.532
+   west   s_axil_bresp[1:0]      output     M4     191.676    191.820
+   west   s_axil_bready          input      M4     191.964    191.964
+   west   s_axil_awvalid         input      M4     192.108    192.108
+   west   s_axil_awready         output     M4     192.252    192.252
+   west   s_axil_awaddr[7:0]     input      M4     192.396    193.404
+   west   s_axil_arvalid         input      M4     193.548    193.548
+   west   s_axil_arready         output     M4     193.692    193.692
+   west   s_axil_araddr[7:0]     input      M4     193.836    194.844
+   west   lite_rst_n             input      M4     194.988    194.988
+   west   lite_clk               input      M4     195.132    195.132
+   west   scan_out[7:0]          output     M4     195.276    196.284
+   west   scan_in[7:0]           input      M4     196.428    197.436
+   west   scan_enable            input      M4     197.580    197.580
+   west   tdo                    output     M4     197.724    197.724
+   west   tdi                    input      M4     197.868    197.868
+   west   tms                    input      M4     198.012    198.012
+   west   trst_n                 input      M4     198.156    198.156
+   west   tck                    input      M4     198.300    198.300
    =====  =====================  =========  =====  =========  =======
 
 The south edge has no pins. The west and east pins stay within the
-band's height, because the lanes below it block M1 to M6.
+band's height, because the lanes below it block M1 to M6. The row pins
+span 378.684 to 421.596 um around the die's centre at 400.14 um. The
+pins keep release 1.1's order, but every north pin lies 9.504 um
+further west and every east and west pin 10.272 um lower than in
+release 1.1.
 
 3 Clocks and resets
 ===================
@@ -123,25 +128,29 @@ band's height, because the lanes below it block M1 to M6.
 The three clock pins and their measured insertion delays are listed
 below. Each figure is the earliest and latest rising arrival at a
 register clock pin in the functional mode, with the 5% on-chip variation
-of the sign-off and the lanes' own trees counted in. They come from the
-clock report of flow/level.mk (flow/common/clock_report.tcl), run on the
-final database, its extracted SPEF and the views of each corner. The
-row for the lane is the hardened lane alone, from its own clk pin, and
-is contained in the clk row. The top's rows and the tables of this
-section were measured on the release 1.1 top (top_r30, whose final DEF
-its clean sign-off rebuilt byte for byte); the lane's row is that of
-the lane of release 1.0, which release 1.1 keeps byte for byte.
+of the sign-off and the lanes' own trees counted in. They come from
+``make -f flow/level.mk LEVEL=aggregator clock-report`` (and
+``LEVEL=lane`` for the lane's row), which runs
+flow/common/clock_report.tcl on the final database with the hand-off
+SPEF and Liberty views of each corner. The row for the lane is the
+hardened lane alone, from its own clk pin, and is contained in the clk
+row. They were measured on lane_r27 and on the top layout of top_r38,
+both as built from commit ``ca312ee``.
 
 .. table:: Clock insertion delay at the registers
 
    =========  =====  ==========  ================  ================  ================
    Pin        Edge   Period      SS (ps)           TT (ps)           FF (ps)
    =========  =====  ==========  ================  ================  ================
-   clk        north  909 ps      372.2 to 470.2    273.2 to 355.3    217.7 to 291.1
-   lite_clk   west   1,818 ps    161.7 to 191.7    119.1 to 141.3    95.4 to 113.2
-   tck        west   20 ns       343.7 to 412.3    265.7 to 315.4    215.2 to 259.1
-   lane clk   north  909 ps      203.9 to 262.4    151.2 to 194.5    120.4 to 157.9
+   clk        north  909 ps      331.9 to 429.0    243.9 to 324.5    193.7 to 267.1
+   lite_clk   west   1,818 ps    142.2 to 169.5    103.6 to 124.0    82.2 to 98.8
+   tck        west   20 ns       347.1 to 423.4    258.5 to 323.2    208.0 to 266.2
+   lane clk   north  909 ps      192.9 to 254.3    138.8 to 187.0    109.2 to 151.3
    =========  =====  ==========  ================  ================  ================
+
+In release 1.1 (top_r30 with the lane of lane_r13) clk arrived at 372.2
+to 470.2 ps at SS, so release 1.2 reaches its registers about 40 ps
+earlier.
 
 The skew within each clock is given below as the timer reports it for
 setup and hold. It includes the difference of the early and late
@@ -153,13 +162,17 @@ common path's pessimism removed.
    =========  ==============  =============
    Clock      Setup skew      Hold skew
    =========  ==============  =============
-   clk        99.4 ps         -83.7 ps
-   lite_clk   40.1 ps         -21.2 ps
-   tck        67.0 ps         -44.9 ps
+   clk        172.9 ps        102.0 ps
+   lite_clk   38.8 ps         -19.0 ps
+   tck        78.1 ps         -61.9 ps
    =========  ==============  =============
 
-The clk skew is between the lanes' trees, which are built inside each
-lane, and the flops of the band. It is part of the sign-off timing and
+Both clk figures at SS come from the enable check of the clock gate
+clockgate$_425, whose clock pin is reached 245 to 277 ps after the port,
+against the flop u_counter.g_slot[1].u_slot.entry_hit that drives its
+enable. At FF the clk hold skew is -67.2 ps, between the band's flop
+u_scatter.lane_row_group[9] and the clk pin of u_lane0, whose tree is
+built inside the lane. The skew is part of the sign-off timing and
 needs nothing from the chip.
 
 3.2 Divided clock
@@ -170,23 +183,25 @@ every second rising edge of clk, and must enter the lite_clk pin from
 the same source as clk. The block times every path between the two as
 synchronous, with both clocks at their pins at the same time. Any skew
 between the two pins therefore comes out of the slack of those paths,
-which is listed below for the functional mode. The hold slack is
-least at FF and the setup slack at SS.
+which is listed below for the functional mode, from the same clock
+report. The hold slack is least at FF and the setup slack at SS.
 
 .. table:: Slack of paths between clk and lite_clk
 
    ===================  =================  ================
    Paths                Setup slack (SS)   Hold slack (FF)
    ===================  =================  ================
-   clk to lite_clk      173.0 ps           154.2 ps
-   lite_clk to clk      242.9 ps           53.4 ps
+   clk to lite_clk      198.7 ps           134.3 ps
+   lite_clk to clk      110.5 ps           38.7 ps
    ===================  =================  ================
 
 The chip's clock tree must hold lite_clk's arrival at its pin between
-53 ps before and 154 ps after clk's arrival at the clk pin, at every
+38 ps before and 110 ps after clk's arrival at the clk pin, at every
 corner. An early lite_clk is bounded by the hold of the lite_clk to clk
-paths, a late one by the hold of the clk to lite_clk paths. tck is
-asynchronous to both and needs no balancing.
+paths. A late one is bounded by the setup of the lite_clk to clk paths
+at SS, which now has less slack than the hold of the clk to lite_clk
+paths at FF. tck is asynchronous to both and needs no balancing.
+Release 1.1 allowed 53 ps before and 154 ps after.
 
 3.3 Resets
 ----------
@@ -250,10 +265,10 @@ scripts/integration_figures.py from the hand-off LEF.
    ===  =====  ==========  =====  ==========  ==========
    Net  Layer  Straps      Count  Width (um)  Pitch (um)
    ===  =====  ==========  =====  ==========  ==========
-   VDD  M8     horizontal  34     2           6
-   VDD  M9     vertical    136    2           6
-   VSS  M8     horizontal  35     2           6
-   VSS  M9     vertical    136    2           6
+   VDD  M8     horizontal  33     2           6
+   VDD  M9     vertical    133    2           6
+   VSS  M8     horizontal  33     2           6
+   VSS  M9     vertical    133    2           6
    ===  =====  ==========  =====  ==========  ==========
 
 The grid and its drop analysis assume bumps at a 50 um pitch over the
@@ -336,12 +351,13 @@ a register clock pin of the layout, and times are in ps and loads in fF.
 The Liberty views are written without the driving cell on the inputs,
 which would otherwise be counted into every arc.
 
-The views of release 1.1 were written by ``make handoff`` on the build
-of the clean ``make signoff`` of commit ``01aab01``, from the routed
-databases that it signed off (final DEF SHA-256 ``5c34e5427698f05f...``
-for the top and ``ae8c91effe9cbd7a...`` for the lane). Release 1.0's
-views came from commit ``5b65e0c`` in the same way (top
-``58965dc6edf62110...``); its lane is the same.
+The views of release 1.2 were written on a build of commit ``ca312ee``
+from the lane of lane_r27 (final DEF SHA-256 ``0ee1a229b2ee92b8...``)
+and the top of top_r38 (``e4d40d57e148ff18...``), by the level targets
+of ``make handoff`` without the flow's ``finish`` (``final-def gds views
+handoff-files``), then ``make chains``. Section 9 gives the reason.
+Release 1.1's views came from the clean ``make signoff`` of commit
+``01aab01`` (top ``5c34e5427698f05f...``, lane ``ae8c91effe9cbd7a...``).
 
 8 Memories
 ==========
@@ -356,20 +372,43 @@ foundry's memories at the chip level.
 9 What was run
 ==============
 
-Both levels were built from RTL to GDS by ``make signoff`` from a clean
-checkout of commit ``01aab01`` (release 1.1), which signed both off
-(lane_r16 and top_r31, every project check passed), and ``make
-handoff`` wrote every view of section 7 and the chain descriptions on
-that build. The outline, pin and supply tables were written by
-scripts/integration_figures.py from the two LEF files; on the top's
-LEF of release 1.1 the script printed the same tables as on release
-1.0's, so sections 1, 2 and 5.1 stand unchanged. The clock figures of
-section 3 come from the clock report of the top on its final database
-of release 1.1, with the SPEF and Liberty views of each corner, and the
-drop figures of section 5.2 from the two sign-off runs of that build.
-The scan shift ran in the same ``make signoff`` on both final netlists;
-the netlist MBIST run is reported in the test program datasheet,
-section 8.
+The release 1.2 layouts were built from commit ``ca312ee`` with
+``make -f flow/level.mk LEVEL=lane finish final-def gds``, ``... LEVEL=lane
+views`` and ``... LEVEL=aggregator finish final-def gds``. The lane's
+final DEF is that of lane_r27, and the top's final DEF equals that of
+top_r38 byte for byte.
+
+``make handoff`` itself was not run on this build. Its call of the
+flow's ``finish`` target would have rerun the lane from the power grid
+onward, because the checkout's files, the lane's power grid script
+among them, are newer than the lane's databases, although the layout
+is up to date. Each level was instead given ``make -f flow/level.mk
+LEVEL=... final-def gds views handoff-files HANDOFF_DIR=build/handoff``,
+which ``make -n`` showed to start no layout step. At the top this wrote
+the SPEF, Liberty, LEF and SDC views, and at the lane it found them up
+to date. ``make chains`` then wrote the chain descriptions (four chains
+of 4,338 to 4,339 flops in the lane, eight of 10,097 to 10,101 at the
+top).
+
+The pin and supply tables were written by scripts/integration_figures.py
+from the two hand-off LEF files, on which it printed the same outline
+as for lane_r22 and top_r38 (lane 195.264 x 137.700 um, strip 800.280 x
+200.340 um). On the two final DEF files scripts/check_floorplan.py
+passed every rule and printed the same routed lane utilization (52.4%)
+and the same 510 feed points on 64 bumps as before. The clock figures
+of section 3 come from ``make -f flow/level.mk LEVEL=aggregator
+clock-report`` and ``... LEVEL=lane clock-report`` on the same build.
+
+The following was not run or not measured on this build:
+
+* The drop figures of section 5.2 are still release 1.1's, from the
+  sign-off runs lane_r16 and top_r31 of commit ``01aab01`` on the
+  layouts of lane_r13 and top_r30.
+* No sign-off run has judged lane_r27 with this top, so the views are
+  written from databases that sign-off has not yet passed.
+* The scan shift, the four-state check and the netlist MBIST run were
+  not repeated on these netlists. The netlist MBIST run of release 1.1
+  is reported in the test program datasheet, section 8.
 
 No chip-level check was run. There was no chip timing with these
 views, no chip DRC or LVS over the block's GDS, and no drop analysis
