@@ -251,43 +251,55 @@ balanced over the whole strip. Each lane has its own tree from its clk
 pin. The lane's Liberty view is written from the
 routed lane with clocks propagated and a source latency of zero, and it
 gives the delay from the clk pin to the lane's flops as
-min_clock_tree_path and max_clock_tree_path arcs (221 to 256 ps at SS for
-the sharpest clock edge). The top's tree builder counts this delay into
-the latency of each lane's clk pin, and therefore reaches the lane pins
-211 to 237 ps before the band's flops on average. No clock latency is
+min_clock_tree_path and max_clock_tree_path arcs (at SS for the
+sharpest clock edge, 181 to 219 ps rising and 191 to 230 ps falling in
+lane_r27's view). The top's tree builder counts this delay into the
+latency of each lane's clk pin, and therefore reaches the lane pins 184
+to 211 ps before the band's flops on average. No clock latency is
 set anywhere else in the constraints or the flow. A view written from
 the placed lane, as CI uses, has no tree and gives an insertion delay
 of zero, so the top's tree must only be built on views of a lane with
 its tree.
 
 The table below gives the insertion delay of clk from the port to the
-flops' clock pins, as the flat timing check measures it on the layouts
-of release 1.1 (lane_r13 and top_r30) with sign-off's extraction. Each
-figure is the mean of a flop's early and late arrival, so the 5%
-derates cancel. Every mode gives the same figures, because case
-analysis changes no clock path.
+flops' clock pins, as the flat timing check measures it on lane_r27 and
+on the top of top_r38, both as built from commit ``ca312ee``. It was
+run as ``make flat-timing`` with FLAT_TIMING_RUNS naming the flow's
+results folders of the two levels, so it reads the flow's extraction
+and not sign-off's. Each figure is the mean of a flop's early and late
+arrival, so the 5% derates cancel. Every mode gives the same figures,
+because case analysis changes no clock path. The check printed the same
+count of band flops as on release 1.1.
 
-.. table:: Insertion delay of clk (ps), lane_r13 and top_r30
+.. table:: Insertion delay of clk (ps), lane_r27 and top_r38
 
    ==========  ======  =====================  =====================  ============  ============
    Flops       Count   SS min / mean / max    FF min / mean / max    Offset, SS    Offset, FF
    ==========  ======  =====================  =====================  ============  ============
-   band        11,236  410.8 / 426.5 / 445.3  242.0 / 250.3 / 264.3  0             0
-   lane 0      18,705  436.6 / 448.5 / 460.1  270.8 / 277.7 / 288.6  +22.0         +27.4
-   lane 1      18,705  403.0 / 414.9 / 426.5  240.5 / 247.3 / 258.2  -11.6         -3.0
-   lane 2      18,705  408.8 / 420.7 / 432.3  245.8 / 252.6 / 263.5  -5.8          +2.3
-   lane 3      18,705  427.6 / 439.6 / 451.1  263.2 / 270.1 / 280.9  +13.1         +19.8
+   band        11,236  358.7 / 369.5 / 400.5  207.5 / 214.8 / 231.1  0             0
+   lane 0      17,355  383.8 / 398.5 / 409.6  232.7 / 243.7 / 255.1  +29.0         +28.8
+   lane 1      17,355  361.2 / 375.8 / 386.9  209.9 / 220.9 / 232.3  +6.4          +6.1
+   lane 2      17,355  356.3 / 370.9 / 382.0  207.6 / 218.5 / 230.0  +1.5          +3.7
+   lane 3      17,355  376.9 / 391.6 / 402.7  227.0 / 238.0 / 249.4  +22.1         +23.2
    ==========  ======  =====================  =====================  ============  ============
 
-The offset is a lane's mean less the band's mean. The lanes are clocked
-between 12 ps before and 22 ps after the band at SS, and between 3 ps
-before and 28 ps after it at FF, which is about the 35 ps spread of the
-band's own flops at SS. The skew over all flops of the strip is 57.2 ps
-at SS and 48.1 ps at FF. The top's tree reaches the lane pins at 192.9
-to 225.6 ps at SS, and each lane adds about 222 ps. Paths between the
-band and the lanes are timed flat with these offsets and meet setup and
-hold in every mode. Release 1.0 (lane_r14 and top_r22) gave offsets of
--4.6 to +25.7 ps at SS and -0.6 to +24.1 ps at FF.
+The offset is a lane's mean less the band's mean. Every lane is clocked
+after the band, by 1.5 to 29.0 ps at SS and 3.7 to 28.8 ps at FF, which
+is less than the 42 ps spread of the band's own flops at SS. The outer
+lanes are the later ones. The skew over all flops of the strip is 53.3
+ps at SS and 47.6 ps at FF. The top's tree reaches the lane pins at
+158.8 to 185.9 ps at SS, and each lane adds about 212 ps. Paths between
+the band and the lanes are timed flat with these offsets and meet setup
+and hold in every mode, with at least 21.2 ps of setup slack at SS and
+8.8 ps of hold slack at FF between registers. Release 1.1 (lane_r13 and
+top_r30) gave offsets of -11.6 to +22.0 ps at SS and -3.0 to +27.4 ps at
+FF, and a strip skew of 57.2 ps at SS.
+
+No sign-off run has extracted lane_r27 with this top yet. On sign-off's
+extraction of lane_r22, whose layout differs from lane_r27's only in the
+vias over the run table, and the same top, the flat check gave a strip
+skew of 60.8 ps (Release 1.2 candidate: recorded sign-off, both levels,
+section 3).
 
 4 Port budgets
 ==============
