@@ -21,11 +21,11 @@ The layout figures of this document come from the layouts of release
 1.2 as built from commit ``ca312ee`` and from the views written from
 them (section 7). The lane is that of run lane_r27, and the top is the
 layout of run top_r38, which the build gave again with the same final
-DEF on lane_r27's views. The outline of section 1.1 was first measured
-on lane_r22 and top_r38, and lane_r27 keeps it. Only the drop figures
-of section 5.2 are still release 1.1's (runs lane_r16 and top_r31, on
-the layouts of lane_r13 and top_r30), because no sign-off run of the
-release 1.2 layouts has been recorded yet.
+DEF on lane_r27's views. The recorded ``make signoff`` of that commit
+from a clean checkout rebuilt both layouts byte for byte and signed
+them off as lane_r28 and top_r41, whose drop figures section 5.2 gives.
+The outline of section 1.1 was first measured on lane_r22 and top_r38,
+and lane_r27 keeps it.
 
 1.1 Outline
 -----------
@@ -294,20 +294,21 @@ budget.
    =============  ======  ================================  ===================================
    Level          Limit   Measured                          Run and layout
    =============  ======  ================================  ===================================
-   lane           0.4%    0.27% VDD, 0.27% VSS              lane_r16, layout of lane_r13
-   top            2.0%    1.62% VDD, 1.97% VSS              top_r31, layout of top_r30
-   strip          2.4%    1.89% VDD, 2.24% VSS (sum)        lane_r16 with top_r31
+   lane           0.4%    0.33% VDD, 0.32% VSS              lane_r28, layout of lane_r27
+   top            2.0%    1.25% VDD, 1.80% VSS              top_r41, layout of top_r38
+   strip          2.4%    1.58% VDD, 2.12% VSS (sum)        lane_r28 with top_r41
    =============  ======  ================================  ===================================
 
-The figures come from the two sign-off runs of release 1.1's clean
-checkout (commit ``01aab01``), on the final layouts that release 1.1
-delivers. The lane's run takes its current from the top's workload in
-the merge window, 44.55 mW at TT. The top's run counts each of the four
-lanes at that 44.55 mW and the band and the top's memories at their
-own, 231.5 mW for the whole strip. The strip's row adds the two
-levels' shares, as the budget above does. All
-drop figures rest on the macros' typical-only power, so they are
-estimates.
+The figures come from the two sign-off runs of the recorded ``make
+signoff`` of commit ``ca312ee`` from a clean checkout, on the final
+layouts of release 1.2. The lane's run takes its current from the top's
+workload in the merge window, 36.24 mW at TT. The top's run counts each
+of the four lanes at that 36.24 mW and the band and the top's memories
+at their own, 193.6 mW for the whole strip. The strip's row adds the
+two levels' shares, as the budget above does. The top's VSS figure is
+1.7999%, at counter bank 2. Release 1.1 gave 1.89% VDD and 2.24% VSS
+for the strip. All drop figures rest on the macros' typical-only power,
+so they are estimates.
 
 6 Keep-outs and blockages
 =========================
@@ -399,16 +400,14 @@ and the same 510 feed points on 64 bumps as before. The clock figures
 of section 3 come from ``make -f flow/level.mk LEVEL=aggregator
 clock-report`` and ``... LEVEL=lane clock-report`` on the same build.
 
-The following was not run or not measured on this build:
-
-* The drop figures of section 5.2 are still release 1.1's, from the
-  sign-off runs lane_r16 and top_r31 of commit ``01aab01`` on the
-  layouts of lane_r13 and top_r30.
-* No sign-off run has judged lane_r27 with this top, so the views are
-  written from databases that sign-off has not yet passed.
-* The scan shift, the four-state check and the netlist MBIST run were
-  not repeated on these netlists. The netlist MBIST run of release 1.1
-  is reported in the test program datasheet, section 8.
+The recorded ``make signoff`` of commit ``ca312ee`` from a clean
+checkout rebuilt the same two final DEFs and passed the sign-off at
+both levels (lane_r28, top_r41) and every project check on them: the
+four-state check, the scan shift on both final netlists, the flat
+timing of the strip, the cell mix and the floorplan check. The drop
+figures of section 5.2 come from those two runs. The netlist MBIST run
+was not repeated on these netlists. The netlist MBIST run of release
+1.1 is reported in the test program datasheet, section 8.
 
 No chip-level check was run. There was no chip timing with these
 views, no chip DRC or LVS over the block's GDS, and no drop analysis

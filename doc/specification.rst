@@ -262,44 +262,37 @@ of zero, so the top's tree must only be built on views of a lane with
 its tree.
 
 The table below gives the insertion delay of clk from the port to the
-flops' clock pins, as the flat timing check measures it on lane_r27 and
-on the top of top_r38, both as built from commit ``ca312ee``. It was
-run as ``make flat-timing`` with FLAT_TIMING_RUNS naming the flow's
-results folders of the two levels, so it reads the flow's extraction
-and not sign-off's. Each figure is the mean of a flop's early and late
-arrival, so the 5% derates cancel. Every mode gives the same figures,
-because case analysis changes no clock path. The check printed the same
-count of band flops as on release 1.1.
+flops' clock pins, as the flat timing check of ``make signoff`` measures
+it with sign-off's extraction, on lane_r28 and top_r41 (the recorded
+sign-off of commit ``ca312ee``, whose layouts are those of lane_r27 and
+top_r38). Each figure is the mean of a flop's early and late arrival,
+so the 5% derates cancel. Every mode gives the same figures, because
+case analysis changes no clock path.
 
-.. table:: Insertion delay of clk (ps), lane_r27 and top_r38
+.. table:: Insertion delay of clk (ps), lane_r28 and top_r41
 
    ==========  ======  =====================  =====================  ============  ============
    Flops       Count   SS min / mean / max    FF min / mean / max    Offset, SS    Offset, FF
    ==========  ======  =====================  =====================  ============  ============
-   band        11,236  358.7 / 369.5 / 400.5  207.5 / 214.8 / 231.1  0             0
-   lane 0      17,355  383.8 / 398.5 / 409.6  232.7 / 243.7 / 255.1  +29.0         +28.8
-   lane 1      17,355  361.2 / 375.8 / 386.9  209.9 / 220.9 / 232.3  +6.4          +6.1
-   lane 2      17,355  356.3 / 370.9 / 382.0  207.6 / 218.5 / 230.0  +1.5          +3.7
-   lane 3      17,355  376.9 / 391.6 / 402.7  227.0 / 238.0 / 249.4  +22.1         +23.2
+   band        11,236  363.9 / 373.1 / 403.8  210.8 / 218.7 / 234.8  0             0
+   lane 0      17,355  393.8 / 408.5 / 419.7  242.1 / 253.3 / 264.5  +35.4         +34.5
+   lane 1      17,355  364.3 / 379.1 / 390.2  213.5 / 224.6 / 235.8  +6.0          +5.9
+   lane 2      17,355  358.9 / 373.7 / 384.8  210.5 / 221.7 / 232.9  +0.6          +2.9
+   lane 3      17,355  381.3 / 396.1 / 407.2  231.2 / 242.3 / 253.6  +23.0         +23.6
    ==========  ======  =====================  =====================  ============  ============
 
 The offset is a lane's mean less the band's mean. Every lane is clocked
-after the band, by 1.5 to 29.0 ps at SS and 3.7 to 28.8 ps at FF, which
-is less than the 42 ps spread of the band's own flops at SS. The outer
-lanes are the later ones. The skew over all flops of the strip is 53.3
-ps at SS and 47.6 ps at FF. The top's tree reaches the lane pins at
-158.8 to 185.9 ps at SS, and each lane adds about 212 ps. Paths between
-the band and the lanes are timed flat with these offsets and meet setup
-and hold in every mode, with at least 21.2 ps of setup slack at SS and
-8.8 ps of hold slack at FF between registers. Release 1.1 (lane_r13 and
-top_r30) gave offsets of -11.6 to +22.0 ps at SS and -3.0 to +27.4 ps at
-FF, and a strip skew of 57.2 ps at SS.
-
-No sign-off run has extracted lane_r27 with this top yet. On sign-off's
-extraction of lane_r22, whose layout differs from lane_r27's only in the
-vias over the run table, and the same top, the flat check gave a strip
-skew of 60.8 ps (Release 1.2 candidate: recorded sign-off, both levels,
-section 3).
+after the band, by 0.6 to 35.4 ps at SS and 2.9 to 34.5 ps at FF, about
+the 40 ps spread of the band's own flops at SS. The outer lanes are the
+later ones. The skew over all flops of the strip is 60.8 ps at SS and
+54.0 ps at FF. The top's tree reaches the lane pins at 162.1 to
+196.0 ps at SS, and each lane adds about 212 ps. Paths between the band
+and the lanes are timed flat with these offsets and meet setup and hold
+in every mode, with 25.8 ps of setup slack at SS and 8.6 ps of hold
+slack at FF. Release 1.1 (lane_r13 and top_r30) gave offsets of -11.6
+to +22.0 ps at SS and -3.0 to +27.4 ps at FF, and a strip skew of
+57.2 ps at SS. The flow's own extraction of the same layouts gives
+offsets within 7 ps of these and a strip skew of 53.3 ps at SS.
 
 4 Port budgets
 ==============
