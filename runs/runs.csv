@@ -70,3 +70,5 @@ top_r40,aggregator,routed (on lane_r24),38.1,0.0,,0,0,9012.3,60537
 lane_r25,lane,signoff fail: ir (make signoff --record),35.8,0.0,7.3,0,0,10906.5,57651
 lane_r26,lane,routed (run-table straps of 0.120 um at 0.384 um),21.1,0.0,6.9,0,0,10905.4,57626
 lane_r27,lane,routed (run-table vias of two cuts),21.2,0.0,7.5,0,0,10823.9,57444
+lane_r28,lane,signoff pass (make signoff --record),35.4,0.0,8.6,0,0,10825.0,57469
+top_r41,aggregator,signoff pass (make signoff --record),31.3,0.0,9.0,0,0,9036.5,60918

@@ -168,3 +168,48 @@ edge in either (592 in the clip of lane_r22). Its other markers in such
 a clip lie mostly on cut cells and wires at the clip's edge, so the clip
 is no substitute for the sign-off's check, which judges the grid of
 lane_r27 next.
+
+6 Recorded sign-off of ca312ee
+==============================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a clean checkout of
+commit ``ca312ee`` in 77 minutes. Its final DEFs equal those of
+lane_r27 (SHA-256 ``0ee1a229b2ee92b8``) and top_r38
+(``e4d40d57e148ff18``) byte for byte, and the sign-off runs are named
+lane_r28 and top_r41::
+
+   SIGNOFF PASS lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS aggregator: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's drc ran on 341 of the die's 1,701 windows and found no
+marker that it judges. The project checks that follow in ``make
+signoff`` all passed::
+
+   check_floorplan.py lane        every rule passed
+   check_floorplan.py aggregator  every rule passed
+   check_cells.py                 strip 290,794 cells, SLVT 6.4%, hold buffers 3.09% of cell area
+   xcheck                         PASS (2,005 clk edges, no unknown control output)
+   scan-shift                     PASS at both levels (4 lane chains, 8 top chains)
+   flat-timing                    setup +25.8 ps at SS, hold +8.6 ps at FF; strip skew 60.8 ps at SS
+
+Every figure that the runs wrote to runs/signoff.csv equals the value
+committed from top_r39 and lane_r23, so the file is unchanged. Only the
+lane's drop moved, because it is not a recorded figure:
+
+.. table:: Figures of the two recorded sign-offs
+
+   ============================  ===================  ===================
+   Figure                        lane_r23, top_r39    lane_r28, top_r41
+   ============================  ===================  ===================
+   Lane drop VDD / VSS           0.27% / 0.27%        0.33% / 0.32%
+   Top drop VDD / VSS            1.25% / 1.7999%      1.25% / 1.7999%
+   Setup at SS, lane / top       +35.4 / +31.3 ps     +35.4 / +31.3 ps
+   Hold at FF, lane / top        +8.6 / +9.0 ps       +8.6 / +9.0 ps
+   Power, merge window, strip    193.63 mW            193.63 mW
+   Top drc                       8 markers (M4.W.3)   none judged
+   ============================  ===================  ===================
+
+The deck draws its windows at random, so this run does not show by
+itself that the run table's vias are clean in every lane. The one-rule
+check of section 4, run on the whole lane GDS of lane_r27, which is the
+GDS that all four lanes place, found no M4.W.3 edge.
