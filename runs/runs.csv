@@ -72,3 +72,5 @@ lane_r26,lane,routed (run-table straps of 0.120 um at 0.384 um),21.1,0.0,6.9,0,0
 lane_r27,lane,routed (run-table vias of two cuts),21.2,0.0,7.5,0,0,10823.9,57444
 lane_r28,lane,signoff pass (make signoff --record),35.4,0.0,8.6,0,0,10825.0,57469
 top_r41,aggregator,signoff pass (make signoff --record),31.3,0.0,9.0,0,0,9036.5,60918
+lane_r29,lane,release pass (make signoff; --release),35.4,0.0,8.6,0,0,10825.0,57469
+top_r42,aggregator,release pass (make signoff; --release),31.3,0.0,9.0,0,0,9036.5,60918

@@ -213,3 +213,28 @@ The deck draws its windows at random, so this run does not show by
 itself that the run table's vias are clean in every lane. The one-rule
 check of section 4, run on the whole lane GDS of lane_r27, which is the
 GDS that all four lanes place, found no M4.W.3 edge.
+
+7 Release 1.2
+=============
+
+Plain ``make signoff``, with no flags, ran from a clean clone of commit
+``313d088``, which holds the records of section 6, in 77 minutes. It
+rebuilt the same final DEFs (lane ``0ee1a229b2ee92b8``, top
+``e4d40d57e148ff18``), and its sign-off runs, lane_r29 and top_r42,
+compared every figure with runs/signoff.csv in their ``record`` check::
+
+   SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS aggregator: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The project checks passed again with the figures of section 6 (flat
+timing +25.8 ps at SS and +8.6 ps at FF, strip skew 60.8 ps). make
+ended with status 0. On the same build, ``signoff run signoff/NAME.toml
+--release`` then ran at each level in a folder of its own (25 minutes
+for the lane, 45 for the top)::
+
+   SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS aggregator: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Commit ``313d088`` is release 1.2. Its top drc again drew 341 of 1,701
+windows. The netlist MBIST run (``make mbist-netlist``) was not made on
+this build.

@@ -30,6 +30,13 @@ Top sign-off: whole runs, excerpts
    top_r31  01aab01    ``make signoff`` from a clean checkout,      PASS: 30 passed; with ``--release``
                        after lane_r16 (release 1.1), then           on the same build, PASS: 30 passed
                        ``--release`` on the same build
+   top_r39  29b0981    ``make signoff SIGNOFF_FLAGS=--record``      FAIL: drc (8 markers of M4.W.3); 28 passed
+                       from a clean checkout, after lane_r23
+   top_r41  ca312ee    ``make signoff SIGNOFF_FLAGS=--record``      PASS: 29 passed
+                       from a clean checkout, after lane_r28
+   top_r42  313d088    ``make signoff`` from a clean checkout,      PASS: 30 passed; with ``--release``
+                       after lane_r29 (release 1.2), then           on the same build, PASS: 30 passed
+                       ``--release`` on the same build
    =======  =========  ===========================================  ==============================================
 
 top_r22 is the first whole run of the per-slot counter (review row
