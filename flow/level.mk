@@ -280,7 +280,7 @@ placed-checks:
 	  SDC_MODE=$$mode ODB=$(RESULTS)/$(CHECK_STAGE).odb SDC_FILE=$(SDC_FILE) LIBS="$(SLOW_LIB_FILES)" \
 	  $(LAYOUT_SHELL) $(ROOT)/flow/common/ci_checks.tcl > $(BUILD_DIR)/checks/$$mode.log 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/checks/$$mode.log; exit 1; }; \
-	  if grep -E "not found|unconstrained endpoints|^CHECK \S+ [1-9]|^Error|ERROR" $(BUILD_DIR)/checks/$$mode.log; then \
+	  if grep -E "not found|unconstrained endpoint|^CHECK \S+ [1-9]|^Error|ERROR" $(BUILD_DIR)/checks/$$mode.log; then \
 	    echo "placed checks failed in mode $$mode"; exit 1; \
 	  fi; \
 	  echo "placed checks passed in mode $$mode"; \
