@@ -294,14 +294,19 @@ eight in each slot.
    scan_out            out    8      scan channel outputs
    ==================  =====  =====  ===================================================
 
-The TAP follows IEEE 1149.1. The instruction register has 4 bits and
-captures 0b0101. tdo is driven only in Shift-IR and Shift-DR and is 0
-otherwise. Test-Logic-Reset, whether reached by trst_n or by five tck
+The TAP follows the controller, instruction register, BYPASS and IDCODE
+of IEEE 1149.1, as the TAP of an embedded block with no boundary-scan
+register. The chip's own TAP provides the boundary scan of the standard.
+The instruction register has 4 bits and captures 0b0101. tdo has no
+high-impedance state and is driven low outside Shift-IR and Shift-DR.
+Test-Logic-Reset, whether reached by trst_n or by five tck
 cycles with tms high, clears test_mode and the MBIST enable.
 
 An MBIST run overwrites every macro. The carry table and the lane tables
-are cleared when the MBIST enable is cleared, so no group is carried
-across an MBIST run, and the next batch starts from empty tables.
+are cleared when the enable of a granted run is cleared, so no group is
+carried across an MBIST run, and the next batch starts from empty tables.
+An enable that is cleared before its grant clears no table and loses no
+carried group.
 
 The grant does not wait for the carry table to empty. A group that is
 carried when MBIST is granted is dropped with no result beat and no

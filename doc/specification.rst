@@ -240,8 +240,9 @@ boundary, with the row port closed, no plan or final pass pending, and
 every lane idle. A lane is idle when its final pass, end walks included,
 has ended and its last result has been taken, and the grant also waits
 for the result chain and the egress to be empty.
-When it is cleared, the carry table and lane tables are cleared and the
-row port opens again.
+When it is cleared, the carry table and lane tables are cleared if its
+run was granted, and the row port opens again. An enable that is
+cleared before its grant clears no table.
 
 3.1 Clock tree
 --------------
