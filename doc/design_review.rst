@@ -405,8 +405,8 @@ were corrected, and each case became a test.
    * - R60
      - The stream A queue's size rested on a testbench time limit, without a worst case.
      - low
-     - The datasheet, section 10.5, gives the end walks' worst case, 1,024 words in about 1,710 cycles. The time limit of test=carry is not derived from it, which stays an open item (verification plan).
-     - test=carry
+     - The datasheet, section 10.5, gives the end walks' worst case, 1,024 words in about 1,710 cycles. Section 10.9 puts the sort and merge levels of the largest continuing group ahead of them, which bounds the lag of the batch count behind the last result beat at 11,800 cycles (interface datasheet, section 4.2).
+     - test=carry, scratch timing runs (verification plan, section 7)
    * - R61
      - The row path's stages did not say which top instances carry rows, and through every relay and link it would take 10 cycles.
      - low

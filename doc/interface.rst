@@ -249,12 +249,14 @@ until it is configured.
 -------------------------
 
 A batch is counted in BATCH_COUNT once its last result beat has left and
-every lane has ended its final pass. A lane that packs continuing groups
-into its carry area ends its final pass after its last result beat, by
-at most 4,096 cycles. Otherwise the count follows the last result beat
-within 64 cycles. STATE.BUSY is high from a batch's first pass-one beat
-until it is counted, and STATE.PASS_TWO_OPEN while pass two of a batch
-is taken.
+every lane has ended its final pass. A lane that stores continuing
+groups can end its final pass after the last result beat, and the count
+then follows that beat by at most 11,800 cycles (microarchitecture
+datasheet, section 10.9). In a batch that gives no result beat, the same
+bound counts from the accepted pass-two tlast. Otherwise the count
+follows the last result beat within 64 cycles. STATE.BUSY is high from a
+batch's first pass-one beat until it is counted, and
+STATE.PASS_TWO_OPEN while pass two of a batch is taken.
 
 4.3 Dropped rows
 ----------------

@@ -791,6 +791,51 @@ u_merge alone would need the sorted new keys held while the merge with
 the carried run writes a stored group's stack part and side-0 region,
 and a stored carried group has no words left over for them.
 
+10.9 Final pass after the last result
+-------------------------------------
+
+Continuing groups give no result beats, so the groups that a lane holds
+behind its last group with results, and the end walks, can run after
+the batch's last result beat. The interface datasheet, section 4.2,
+bounds that time by the worst case derived here.
+
+A lane's new carry area holds 512 words, so its continuing groups keep
+at most 1,024 keys, carried keys included (function datasheet,
+section 6). A carried key passes the key store once, through stream C
+in the final merge. A new key is read, written back in its block, and
+moved by every level and by the final merge. The most work therefore
+lies in one new continuing group of 1,024 keys, which has 128 blocks at
+W = 8 and six levels. Such a group fills a lane that holds no group
+with results. Behind a one-row group the largest is 1,022 keys, with
+the same six levels. More groups of fewer keys take fewer levels, which
+saves more cycles than their own fetches and drains cost.
+
+Each step of that group is taken below at the slowest rate that its
+key-store traffic allows.
+
+.. table:: Final pass of 1,024 continuing keys behind the last result
+
+   ==============================  ==============  ================================================  ======
+   Step                            Work            Slowest rate                                      Cycles
+   ==============================  ==============  ================================================  ======
+   read and block writes           512 words       a word in two cycles, the read and the block      1,024
+                                                   write taking turns in one macro
+   six levels and the final merge  7 x 1,024 keys  0.8 keys a cycle, stream B drained alone          8,960
+   end walks                       1,024 words     three words in five cycles through stream A       1,707
+   fixed latencies                 --              fetch, drains and walk starts, plan_final to the  64
+                                                   lane, and its idle flag to BATCH_COUNT
+   total                                                                                             11,755
+   ==============================  ==============  ================================================  ======
+
+The second run of a level job is never longer than its first, which
+drains from stream A at 1.2 keys a cycle. A pass of runs that do not
+interleave therefore averages about 1.04 cycles a key, and the rest of
+the 1.25 cycles a key of the table covers the start cycles of the jobs
+and the turns with the writes. The end walks are taken at their limit
+of section 10.6, which a group whose rows all arrive in slot 0 reaches,
+because it has no stack part. The interface datasheet rounds the total
+up to 11,800 cycles.
+
 11 Counter
 ==========
 

@@ -50,8 +50,9 @@ beat of the group must equal the model's beat, tdata, tuser and tlast
 bit for bit, in fraction order. A beat that no open batch expects, a
 missing group, a changed beat under back-pressure and a group left open
 at the end are errors. In the runs that play a case without other
-traffic, the bench reads BATCH_COUNT 64 cycles after each batch's last
-result beat, and it must count that batch. After the last batch the bench
+traffic, the bench reads BATCH_COUNT from each batch's last result beat
+on, every 16 cycles for up to 4,096 cycles, and it must count that batch
+and no later one. After the last batch the bench
 reads DROPPED_ROWS, STATUS, BATCH_COUNT, GROUP_COUNT and CARRY_COUNT and
 compares them with the case.
 
@@ -812,10 +813,45 @@ measured order plans in 190 cycles or fewer, but no batch has been built
 that reaches the analytic plan bound of about 252 cycles, in particular
 one with 1 to 11 stored continuing groups and a long plan phase (design
 review, row R41). Such a batch, held to 5,400 cycles as a goal, would
-close the item. The time limit of the carry run (4,096 cycles from the
-last result beat to the batch count) is not derived from the end walks'
-worst case of about 1,710 cycles after a final pass of carried groups
-(row R60).
+close the item.
+
+The lag of the batch count behind the last result beat is bounded at
+11,800 cycles (interface datasheet, section 4.2) by the derivation of
+the microarchitecture datasheet, section 10.9, which closes row R60.
+The bound was checked on scratch copies of two benches, which are not
+kept. The copy of aggregator_tb times the count from the last result
+beat in a case of eight groups whose lane 0 holds a one-row group and
+then a continuing group, played without gaps or back-pressure. The copy
+of final_pass_limits_tb times a lane whose only group continues with
+1,024 keys from plan_final to final_done, and 992 to 1,022 keys split
+over 2 to 63 continuing groups from the sorted beat of a one-row group
+ahead of them. The figures below are those of seed 1 on the RTL of
+commit ``c283dcc``.
+
+.. table:: Continuing groups behind the last result (scratch runs)
+
+   ====================  ==========================================  ===========================  ===============
+   Bench                 Continuing keys                             Key order                    Cycles
+   ====================  ==========================================  ===========================  ===============
+   aggregator_tb         1,000 behind a one-row group, both slots    random, ascending            7,011, 8,448
+   aggregator_tb         1,022 behind a one-row group, both slots    random, ascending            7,196, 8,676
+   aggregator_tb         1,022 behind a one-row group, slot 0        random, ascending            7,215, 9,216
+   final_pass_limits_tb  1,024 in one group, both slots              random, ascending,           7,524, 9,178,
+                                                                     descending                   9,204
+   final_pass_limits_tb  1,024 in one group, slot 0                  random, ascending,           7,564, 9,272,
+                                                                     descending                   9,358
+   final_pass_limits_tb  992 to 1,022 in 2 to 63 groups              random, ascending,           8,100 at most
+                                                                     descending
+   ====================  ==========================================  ===========================  ===============
+
+The slowest final pass, 9,358 cycles, lies 2,442 cycles under the
+bound, and the slowest count at the top, 9,216 cycles, 2,584 cycles.
+The carry run keeps its own wait of 4,096 cycles, which is a limit for
+its cases and not the bound of the datasheet. Its slowest batch holds
+two continuing groups of 600 rows behind the last result beat and is
+counted within 3,424 cycles in the same copy of the bench, with the
+run's gaps and back-pressure. A case that stores more keys behind its
+last result would need a longer wait.
 
 The item of release 1.2 on the sequencer's hold-off after plan_final
 is closed by case empty_lanes of batch_sequencer_tb (section 3.1, commit
