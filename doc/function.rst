@@ -244,8 +244,9 @@ holds the rows of slot 0 and side 1 those of slot 1. The words that a
 group takes on side ``s`` are ``w_s = ceil(n_s / 2)``.
 
 W is the sorter width, 8. A group of more than ``2W`` rows needs merge
-space of ``ceil(n / 2)`` words during its final pass, where
-``n = n0 + n1``.
+space of ``ceil(n / 2)`` words during its final pass. Here
+``n = n0 + n1`` counts this batch's rows only, also for a carried group,
+both in the merge space and in the test of more than ``2W`` rows.
 
 A lane accepts a group while all of the following hold after adding it:
 
@@ -285,11 +286,14 @@ group that its lane refuses is offered to the next lane, ``+1 mod 4``, in
 the next round, and each round takes the groups that the last one
 refused in list order. After four refusals the group is UNPLACED. Within
 one lane, offers are decided in the order of rounds and, within a round,
-in list order. The reference model applies exactly this order.
+in list order. Plan order is the order of the decisions: carried groups
+in carry-table order, then each round in list order. The reference model
+applies exactly this order.
 
 A carried group that its lane refuses is loaded with status UNPLACED: its
 new rows are dropped, its carried keys released, and its beats carry zero
-data.
+data. Its carried words stay charged to side 0 of its lane, and it
+counts among the lane's 64 groups, for the rest of the plan phase.
 
 3.2 Batches always placed
 -------------------------

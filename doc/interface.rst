@@ -36,10 +36,11 @@ defined from time zero and every path between them is timed as synchronous.
 
 Each reset is brought into its own clock through two paths. The port
 enable is cleared asynchronously as soon as the reset is asserted and set
-again three cycles after release. The synchronous reset of the logic is a
-two-flop synchronizer on both edges of the reset, so a reset that is
-asserted between two clock edges never reaches the logic inside a setup
-window.
+again at the third rising edge of its clock after the release, so that
+the first transfer can be made at the fourth. The synchronous reset of
+the logic is a two-flop synchronizer on both edges of the reset, so a
+reset that is asserted between two clock edges never reaches the logic
+inside a setup window.
 
 * While rst_n is asserted, ``s_rows_tready`` and ``m_results_tvalid``
   are low from the assertion, because the port enable is cleared
@@ -119,7 +120,7 @@ is accepted and ignored, and a tlast on such a beat still ends the pass.
 * In pass one, tready is high in every cycle, whatever the order of the
   rows and their groups. Each beat slot is counted in banks of its own.
 * Between the end of pass one and the end of the plan phase of that
-  batch, tready is low for beats of pass two.
+  batch, tready is low, whatever the beat's tuser.
 * In pass two, tready is high from the cycle after the plan phase ends
   until tlast. No row in pass two waits on another.
 * Pass one of the next batch is accepted while the previous batch is in
@@ -153,7 +154,8 @@ The result stream is an AXI4-Stream master on clk with 64-bit data.
    15:0      group           group ID
    17:16     fraction        fraction index, 0 to FRACTION_COUNT minus 1
    21:18     status          status code (section 3.1)
-   23:22     lane            lane that held the group, 0 for a planner status
+   23:22     lane            lane that held the group, also for a refused
+                             carried group, 0 for a group that no lane holds
    ========  ==============  ==============================================
 
 Each completed group gives exactly FRACTION_COUNT beats, in fraction
@@ -208,11 +210,14 @@ s_axil_rready, s_axil_rdata[31:0] and s_axil_rresp[1:0]. Address bits 1
 and 0 are ignored.
 
 The slave takes a write once it holds both its address and its data, and
-one read at a time. A write and a read that meet on one register in one
-lite_clk cycle are both done, and the read returns the value from before
-the write. An address that is not in the map below gives SLVERR, and a
-read of it returns zero. Byte strobes are honoured on read-write
-registers.
+one read at a time. It writes the register at the next lite_clk edge or,
+while the B response of the write before is still held, at the edge at
+which bready takes that response. A read taken at that edge is done as
+well and returns the old value. An address that is not in the map below
+gives SLVERR, and a read of it returns zero. A write to a read-only
+register changes nothing and gives OKAY. Bits that the map does not list
+read as zero and ignore writes. Byte strobes are honoured on read-write
+registers and on STATUS.
 
 .. table:: Register map
 
@@ -227,14 +232,16 @@ registers.
    0x14    STATE             RO    --            [0] BUSY, [1] MBIST_ACTIVE, [2] PASS_TWO_OPEN
    0x18    BATCH_COUNT       RO    0             batches that have left the block (section 4.2), modulo 2^32
    0x1C    DROPPED_ROWS      RO    0             row drops of both passes (section 4.3), saturating at 2^32-1
-   0x20    GROUP_COUNT       RO    0             groups planned in the last plan phase
+   0x20    GROUP_COUNT       RO    0             groups of the last plan phase, carried groups and the other
+                                                 counter entries, placed or UNPLACED
    0x24    CARRY_COUNT       RO    0             valid entries of the carry table
    ======  ================  ====  ============  ==========================================================
 
-A status bit that the core sets in the cycle in which a W1C write clears
-it stays set. STATUS, BATCH_COUNT, DROPPED_ROWS, GROUP_COUNT and
-CARRY_COUNT are kept in the core domain and cleared by rst_n, not by
-lite_rst_n.
+A W1C write clears at the first clk edge after the lite_clk edge that
+writes it, and a bit set at that edge stays set. PROTOCOL is set at the
+clk edge after the one that accepts the beat that causes it. STATUS,
+BATCH_COUNT, DROPPED_ROWS, GROUP_COUNT and CARRY_COUNT are kept in the
+core domain and cleared by rst_n, not by lite_rst_n.
 
 4.1 Fractions
 -------------
@@ -242,6 +249,9 @@ lite_rst_n.
 A fraction ``F`` is an unsigned 1.15 number, ``p = min(F, 32768) / 32768``.
 The fractions and FRACTION_COUNT are captured at the first accepted beat
 of a batch's pass one, and hold for that batch whatever is written later.
+The capture takes the registers as they stand after the clk edge that
+accepts the first beat, so a write applied at that edge or before it is
+captured.
 The reset value gives one fraction of 0.5, so the block returns the median
 until it is configured.
 
@@ -337,7 +347,8 @@ MBIST_RESULT captures 227 bits, shifted out least significant bit first.
 Bit 0 is DONE and bit 1 is RUNNING. Then follow 25 macro records of 9
 bits each, record ``m`` at bits ``2 + 9m`` to ``10 + 9m``: bit 0 of the
 record is FAIL, and bits 8 to 1 are the first failing word address
-(zero-extended for the 64-word macros). The record order is given below.
+(zero-extended for the 64-word macros), zero for a macro that passes.
+The record order is given below.
 
 .. table:: MBIST record order
 

@@ -83,32 +83,34 @@ port enable is set three cycles after it.
 2 Reference model
 =================
 
-The model follows the function datasheet. Where that datasheet leaves a
-choice open, the model takes the reading below, and the cases avoid the
-choices marked as not tested.
+The model follows the function datasheet and the register rules of the
+interface datasheet. The points below are easily read two ways, and the
+table gives the rule that the model applies and where it is stated. The
+cases avoid the point marked as not tested.
 
-.. table:: Readings taken by the model
+.. table:: Rules applied by the model
 
-   ================================  ====================================================================
-   Point                             Reading
-   ================================  ====================================================================
-   plan order                        carried groups in carry-table order, then by round and, in a round,
+   ================================  ====================================================================  ================
+   Point                             Rule                                                                  Stated in
+   ================================  ====================================================================  ================
+   plan order                        carried groups in carry-table order, then by round and, in a round,   function 3.1
                                      by place in the counter list
-   GROUP_COUNT                       every group that the plan took up: carried groups and counter
-                                     entries, placed or UNPLACED
-   rows of a lost group              counted in DROPPED_ROWS in pass one, and again in pass two as rows
+   GROUP_COUNT                       every group that the plan took up: carried groups and the other       interface 4
+                                     counter entries, placed or UNPLACED
+   rows of a lost group              counted in DROPPED_ROWS in pass one, and again in pass two as rows    interface 3.1
                                      that no lane claims, which also sets STATUS.MISMATCH
-   rows of an UNPLACED group         not claimed in pass two, so counted in DROPPED_ROWS with
+   rows of an UNPLACED group         not claimed in pass two, so counted in DROPPED_ROWS with              function 7
                                      STATUS.MISMATCH
-   refused carried group             loaded into its lane, counted among its 64 groups, its carried words
+   refused carried group             loaded into its lane, counted among its 64 groups, its carried words  function 3.1
                                      still charged to side 0; its new rows are claimed and dropped
                                      without a count
-   merge space of a carried group    ``ceil((n0 + n1) / 2)`` of the new rows only
-   subnormal FP32 results            rounded as IEEE 754 with gradual underflow, then flushed; results
+   merge space of a carried group    ``ceil((n0 + n1) / 2)`` of the new rows only, which also decide       function 3
+                                     whether the group has more than ``2W`` rows
+   subnormal FP32 results            rounded as IEEE 754 with gradual underflow, then flushed; results     function 5.1
                                      that round across the smallest normal are not tested
-   beats of the wrong pass           dropped with no count in DROPPED_ROWS; the cases send such beats
+   beats of the wrong pass           dropped with no count in DROPPED_ROWS; the cases send such beats      interface 2.1
                                      without rows
-   ================================  ====================================================================
+   ================================  ====================================================================  ================
 
 The model's own tests (model/test_aggregator_model.py) hold hand-worked
 cases: the median of 1 to 15 is 8, the median of 1.0 and 2.0 is 1.5 with
