@@ -967,27 +967,28 @@ module aggregator (
   // TAP and MBIST
   // ------------------------------------------------------------
   logic         mbist_enable;
-  logic         mbist_done;
-  logic         mbist_running;
+  logic         bist_pending;
+  logic [1:0]   mbist_status;
   logic [224:0] mbist_record;
 
   jtag_tap u_tap (
-    .tck           (tck),
-    .trst_n        (trst_n),
-    .tms           (tms),
-    .tdi           (tdi),
-    .tdo           (tdo),
-    .test_mode     (test_mode),
-    .mbist_enable  (mbist_enable),
-    .mbist_done    (mbist_done),
-    .mbist_running (mbist_running),
-    .mbist_record  (mbist_record)
+    .tck          (tck),
+    .trst_n       (trst_n),
+    .tms          (tms),
+    .tdi          (tdi),
+    .tdo          (tdo),
+    .test_mode    (test_mode),
+    .mbist_enable (mbist_enable),
+    .async_rst_n  (rst_n),
+    .mbist_status (mbist_status),
+    .mbist_record (mbist_record)
   );
 
   top_mbist u_mbist (
     .clk                 (clk),
     .rst_n               (core_rst_n),
     .bist_start          (bist_start),
+    .bist_pending        (bist_pending),
     .bist_mode           (bist_mode),
     .counter_ren         (counter_bist_ren),
     .counter_raddr       (counter_bist_raddr),
@@ -1003,8 +1004,7 @@ module aggregator (
     .lane_bist_done      (relay_bist_done),
     .lane_bist_fail      (link_bist_fail),
     .lane_bist_fail_addr (link_bist_fail_addr),
-    .mbist_done          (mbist_done),
-    .mbist_running       (mbist_running),
+    .mbist_status        (mbist_status),
     .mbist_record        (mbist_record)
   );
 
@@ -1034,6 +1034,7 @@ module aggregator (
     .cfg_count     (cfg_count),
     .result_count  (result_count),
     .mbist_enable  (mbist_enable),
+    .bist_pending  (bist_pending),
     .bist_start    (bist_start),
     .state         (state)
   );

@@ -36,6 +36,7 @@ module batch_sequencer (
 
   // MBIST
   input  logic        mbist_enable,
+  output logic        bist_pending,
   output logic        bist_start,
 
   // BUSY, MBIST_ACTIVE, PASS_TWO_OPEN
@@ -216,7 +217,8 @@ module batch_sequencer (
   // The row port is closed first and the grant waits a cycle, because
   // a beat accepted at the closing edge shows as batch_start only in
   // the next cycle. Such a batch reopens the port and the request
-  // waits for the next boundary.
+  // waits for the next boundary. bist_pending tells the MBIST collector
+  // that the results it holds are no longer current.
   typedef enum logic [1:0] {
     MBIST_OFF,
     MBIST_CLOSE,
@@ -235,7 +237,8 @@ module batch_sequencer (
     .data_out (enable_synced)
   );
 
-  assign boundary = front == FRONT_IDLE && !batch_start;
+  assign boundary     = front == FRONT_IDLE && !batch_start;
+  assign bist_pending = enable_synced && !bist_start;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -14,9 +14,9 @@ module jtag_tap (
   output logic         test_mode,
   output logic         mbist_enable,
 
-  // MBIST results, clk domain
-  input  logic         mbist_done,
-  input  logic         mbist_running,
+  // MBIST results, clk domain, and the core reset port
+  input  logic         async_rst_n,
+  input  logic [1:0]   mbist_status,
   input  logic [224:0] mbist_record
 );
 
@@ -113,28 +113,60 @@ module jtag_tap (
   // ------------------------------------------------------------
   // MBIST result crossing
   // ------------------------------------------------------------
-  // DONE and RUNNING come from clk and pass two-flop synchronizers. The
-  // 225 record bits are taken without one, because every record bit is
-  // static from before DONE rises until the next MBIST start, and a
-  // start is only given through MBIST_CONTROL, never during a capture
-  // of MBIST_RESULT. The records are therefore captured only when the
-  // synchronized DONE is 1, and read as zero otherwise.
+  // The status code (00 idle, 01 running, 11 done) changes one bit at a
+  // time while tck can sample it, so the two synchronizers give the old
+  // code or the new one. Its one change of two bits, from done to idle
+  // when a new request reaches the core, comes within a few clk cycles
+  // of the update that sets the enable, before the next tck edge. The
+  // start that clears the records follows it, and a capture of
+  // MBIST_RESULT needs an IR scan after that update, so no capture
+  // pairs an earlier run's DONE with records being cleared.
+  //
+  // rst_n clears the synchronizers directly, within the one clk period
+  // to which its path is constrained, while the core clears the code and
+  // the records at the third clk edge after the assertion, so DONE
+  // falls here first. At the release the core's code is still idle and
+  // no stage changes.
+  logic status_clear_n;
   logic done_sync;
+  logic started_sync;
   logic running_sync;
+
+  assign status_clear_n = trst_n && async_rst_n;
 
   sync_2ff u_done_sync (
     .clk      (tck),
-    .rst_n    (trst_n),
-    .data_in  (mbist_done),
+    .rst_n    (status_clear_n),
+    .data_in  (mbist_status[1]),
     .data_out (done_sync)
   );
 
-  sync_2ff u_running_sync (
+  sync_2ff u_started_sync (
     .clk      (tck),
-    .rst_n    (trst_n),
-    .data_in  (mbist_running),
-    .data_out (running_sync)
+    .rst_n    (status_clear_n),
+    .data_in  (mbist_status[0]),
+    .data_out (started_sync)
   );
+
+  assign running_sync = started_sync && !done_sync;
+
+  // The records cross without a synchronizer and are masked while DONE
+  // reads 0. The mask is held one tck cycle longer, because rst_n clears
+  // DONE at any time: a capture at that edge may take the DONE bit as 1
+  // or 0, and takes the records unmasked, still those from before the
+  // reset.
+  logic done_held;
+  logic record_valid;
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      done_held <= 1'b0;
+    end else begin
+      done_held <= done_sync;
+    end
+  end
+
+  assign record_valid = done_sync || done_held;
 
   // ------------------------------------------------------------
   // Data registers
@@ -157,7 +189,7 @@ module jtag_tap (
       IDCODE:        capture_value = RESULT_BITS'(IDCODE_VALUE);
       TEST_MODE:     capture_value = RESULT_BITS'(test_mode);
       MBIST_CONTROL: capture_value = RESULT_BITS'(mbist_enable);
-      MBIST_RESULT:  capture_value = {done_sync ? mbist_record : 225'b0, running_sync, done_sync};
+      MBIST_RESULT:  capture_value = {record_valid ? mbist_record : 225'b0, running_sync, done_sync};
       default:       capture_value = '0;
     endcase
   end

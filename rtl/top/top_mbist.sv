@@ -7,6 +7,7 @@ module top_mbist (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         bist_start,
+  input  logic         bist_pending,
 
   // wrapper BIST ports, shared mode
   output logic         bist_mode,
@@ -31,9 +32,8 @@ module top_mbist (
   input  logic [19:0]  lane_bist_fail,
   input  logic [151:0] lane_bist_fail_addr,
 
-  // to the TAP, record m in bits [9m +: 9]
-  output logic         mbist_done,
-  output logic         mbist_running,
+  // to the TAP, status 00 idle 01 running 11 done, record m in [9m +: 9]
+  output logic [1:0]   mbist_status,
   output logic [224:0] mbist_record
 );
 
@@ -108,11 +108,20 @@ module top_mbist (
   assign bist_mode = |engine_mode;
 
   // ------------------------------------------------------------
-  // Run state
+  // Run status
   // ------------------------------------------------------------
-  // A lane's done from the last run stays high for a few cycles after
-  // a new start. That cannot end the run early, because the top
-  // engines' own done is low for over a thousand cycles after the start.
+  // The status reaches the TAP through one synchronizer per bit, so
+  // every transition changes one bit but the fall from done to idle
+  // when a new request is pending. That one comes within five clk cycles
+  // of the Update-DR that set the enable, before the next tck edge, and
+  // so before any capture can see the old DONE with the records that the
+  // new run's start clears. The lanes' done from the last run stays high
+  // for a few cycles after a new start, which cannot end the run early,
+  // because the top engines' own done is low for over a thousand cycles.
+  localparam logic [1:0] STATUS_IDLE    = 2'b00;
+  localparam logic [1:0] STATUS_RUNNING = 2'b01;
+  localparam logic [1:0] STATUS_DONE    = 2'b11;
+
   logic       start_seen;
   logic       start_rise;
   logic [3:0] lane_done_q;
@@ -121,22 +130,21 @@ module top_mbist (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      start_seen    <= 1'b0;
-      lane_done_q   <= '0;
-      mbist_done    <= 1'b0;
-      mbist_running <= 1'b0;
+      start_seen   <= 1'b0;
+      lane_done_q  <= '0;
+      mbist_status <= STATUS_IDLE;
     end else begin
       start_seen  <= bist_start;
       lane_done_q <= lane_bist_done;
 
       if (start_rise) begin
-        mbist_done    <= 1'b0;
-        mbist_running <= 1'b1;
-      end else if (!bist_start) begin
-        mbist_running <= 1'b0;
-      end else if (mbist_running && &engine_done && &lane_done_q) begin
-        mbist_done    <= 1'b1;
-        mbist_running <= 1'b0;
+        mbist_status <= STATUS_RUNNING;
+      end else if (mbist_status == STATUS_RUNNING && !bist_start) begin
+        mbist_status <= STATUS_IDLE;
+      end else if (mbist_status == STATUS_DONE && bist_pending) begin
+        mbist_status <= STATUS_IDLE;
+      end else if (mbist_status == STATUS_RUNNING && &engine_done && &lane_done_q) begin
+        mbist_status <= STATUS_DONE;
       end
     end
   end
@@ -146,7 +154,7 @@ module top_mbist (
   // ------------------------------------------------------------
   // The records are not registered here. They are read only in the
   // TAP clock, qualified by DONE, and every bit has been static since
-  // before DONE rose.
+  // before the status reached done.
   for (genvar m = 0; m < 5; m++) begin : g_top_record
     assign mbist_record[9*m +: 9] = {engine_fail_addr[m], engine_fail[m]};
   end

@@ -66,6 +66,7 @@ module batch_sequencer_tb;
   logic [2:0]  cfg_count;
   logic [2:0]  result_count;
   logic        mbist_enable;
+  logic        bist_pending;
   logic        bist_start;
   logic [2:0]  state;
 
@@ -92,6 +93,7 @@ module batch_sequencer_tb;
     .cfg_count     (cfg_count),
     .result_count  (result_count),
     .mbist_enable  (mbist_enable),
+    .bist_pending  (bist_pending),
     .bist_start    (bist_start),
     .state         (state)
   );
@@ -429,6 +431,10 @@ module batch_sequencer_tb;
         end
       end
       bist_seen = bist_start;
+      if (bist_pending && bist_start) begin
+        $error("MBIST pending and running at %0d", cycle);
+        errors++;
+      end
       if (bist_start && port_open) begin
         $error("row port open at %0d while MBIST runs", cycle);
         errors++;

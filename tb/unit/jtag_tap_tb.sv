@@ -16,8 +16,8 @@ module jtag_tap_tb;
   logic         tdo;
   logic         test_mode;
   logic         mbist_enable;
-  logic         mbist_done;
-  logic         mbist_running;
+  logic         async_rst_n;
+  logic [1:0]   mbist_status;
   logic [224:0] mbist_record;
 
   jtag_tap u_tap (
@@ -28,12 +28,17 @@ module jtag_tap_tb;
     .tdo           (tdo),
     .test_mode     (test_mode),
     .mbist_enable  (mbist_enable),
-    .mbist_done    (mbist_done),
-    .mbist_running (mbist_running),
+    .async_rst_n   (async_rst_n),
+    .mbist_status  (mbist_status),
     .mbist_record  (mbist_record)
   );
 
   int errors;
+
+  // Status codes of the MBIST collector
+  localparam logic [1:0] IDLE    = 2'b00;
+  localparam logic [1:0] RUNNING = 2'b01;
+  localparam logic [1:0] DONE    = 2'b11;
 
   // ------------------------------------------------------------
   // tdo timing
@@ -134,8 +139,8 @@ module jtag_tap_tb;
     tck           = 1'b0;
     tms           = 1'b1;
     tdi           = 1'b0;
-    mbist_done    = 1'b0;
-    mbist_running = 1'b0;
+    async_rst_n   = 1'b1;
+    mbist_status  = IDLE;
     mbist_record  = '0;
 
     // Reset with tck stopped. trst_n starts high so that the simulator
@@ -214,7 +219,7 @@ module jtag_tap_tb;
     end
 
     // MBIST_RESULT while running: records read as zero
-    mbist_running = 1'b1;
+    mbist_status = RUNNING;
     for (int i = 0; i < 225; i++) begin
       mbist_record[i] = 1'($urandom);
     end
@@ -227,8 +232,7 @@ module jtag_tap_tb;
     expect_bits("MBIST_RESULT running", captured, expected, RESULT_BITS + 8);
 
     // MBIST_RESULT when done, and the register length
-    mbist_running = 1'b0;
-    mbist_done    = 1'b1;
+    mbist_status = DONE;
     for (int i = 0; i < 225; i++) begin
       mbist_record[i] = 1'($urandom);
     end
@@ -257,6 +261,47 @@ module jtag_tap_tb;
     move(1'b0);
     shift_dr(32, '0, captured);
     expect_bits("IDCODE after trst_n in Shift-DR", captured, bits_t'(32'h0A66_A001), 32);
+
+    // The results of a complete run are kept through trst_n
+    instruction(4'hA);
+    shift_dr(RESULT_BITS, '0, captured);
+    expected = {8'h00, mbist_record, 1'b0, 1'b1};
+    expect_bits("MBIST_RESULT after trst_n", captured, expected, RESULT_BITS);
+
+    // Core reset around a capture of MBIST_RESULT. The edge into
+    // Select-DR-Scan (R) comes 10 ns into shift_dr and the capture at
+    // R + 40 ns. The core clears its status and records three clk edges
+    // after the assertion, so no capture may pair DONE with them.
+    for (int offset = 5; offset <= 45; offset += 10) begin
+      string name;
+      name = $sformatf("core reset %0d ns after R", offset);
+      fork
+        shift_dr(RESULT_BITS, '0, captured);
+        begin
+          #(10 + offset);
+          async_rst_n = 1'b0;
+          #3;
+          mbist_status = IDLE;
+          mbist_record = '0;
+          #13;
+          async_rst_n = 1'b1;
+        end
+      join
+      if (offset < 40) begin
+        expect_bits(name, captured, '0, 2);
+      end else begin
+        expect_bits(name, captured, expected, RESULT_BITS);
+      end
+
+      // The core's next run, seen running and then done
+      mbist_status = RUNNING;
+      shift_dr(RESULT_BITS, '0, captured);
+      expect_bits({name, ", next run"}, captured, bits_t'(2'b10), RESULT_BITS);
+      mbist_status = DONE;
+      mbist_record = expected[226:2];
+      shift_dr(RESULT_BITS, '0, captured);
+      expect_bits({name, ", next run done"}, captured, expected, RESULT_BITS);
+    end
 
     if (errors == 0) begin
       $display("PASS jtag_tap_tb");

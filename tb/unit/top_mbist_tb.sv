@@ -3,6 +3,8 @@
 // MBIST of all 25 macros run and read through the TAP
 // ==============================================================
 
+`timescale 1ns/1ps
+
 module top_mbist_tb;
 
   localparam int RESULT_BITS = 227;
@@ -13,12 +15,20 @@ module top_mbist_tb;
 
   typedef logic [RESULT_BITS-1:0] result_t;
 
+  // Status bit paths from the collector to the TAP, within the one clk
+  // period that the constraints allow. DONE arrives first, so a tck edge
+  // can fall between the two bits of one transition.
+  localparam realtime DONE_PATH    = 0.05;
+  localparam realtime STARTED_PATH = 0.85;
+
   // ------------------------------------------------------------
   // Clocks and resets
   // ------------------------------------------------------------
+  // rst_n is the core reset port. The core takes it through its reset
+  // synchronizer, the TAP directly.
   logic clk;
   logic rst_n;
-  logic grant_rst_n;
+  logic core_rst_n;
   logic tck;
   logic trst_n;
   logic tms;
@@ -33,14 +43,28 @@ module top_mbist_tb;
   // ------------------------------------------------------------
   // TAP and MBIST grant
   // ------------------------------------------------------------
-  // The grant stands in for the batch sequencer of an idle block: the
-  // MBIST enable is synchronized into clk and starts every engine.
+  // The grant stands in for the batch sequencer: the MBIST enable is
+  // synchronized into clk, waits as pending until grant_open (a batch
+  // boundary with the block drained), and then starts every engine
+  // until it is cleared.
   logic         test_mode;
+  logic         unused_port_enable;
   logic         mbist_enable;
-  logic         mbist_done;
-  logic         mbist_running;
+  logic [1:0]   status_core;
+  logic [1:0]   status_tap;
   logic [224:0] mbist_record;
+  logic         enable_synced;
+  logic         grant_open;
+  logic         bist_pending;
   logic         bist_start;
+
+  reset_sync u_reset_core (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .port_enable (unused_port_enable),
+    .sync_rst_n  (core_rst_n)
+  );
 
   jtag_tap u_tap (
     .tck           (tck),
@@ -50,17 +74,35 @@ module top_mbist_tb;
     .tdo           (tdo),
     .test_mode     (test_mode),
     .mbist_enable  (mbist_enable),
-    .mbist_done    (mbist_done),
-    .mbist_running (mbist_running),
+    .async_rst_n   (rst_n),
+    .mbist_status  (status_tap),
     .mbist_record  (mbist_record)
   );
 
+  always @(status_core[1]) begin
+    status_tap[1] <= #(DONE_PATH) status_core[1];
+  end
+
+  always @(status_core[0]) begin
+    status_tap[0] <= #(STARTED_PATH) status_core[0];
+  end
+
   sync_2ff u_grant (
     .clk      (clk),
-    .rst_n    (grant_rst_n),
+    .rst_n    (rst_n),
     .data_in  (mbist_enable),
-    .data_out (bist_start)
+    .data_out (enable_synced)
   );
+
+  assign bist_pending = enable_synced && !bist_start;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n || !enable_synced) begin
+      bist_start <= 1'b0;
+    end else if (grant_open) begin
+      bist_start <= 1'b1;
+    end
+  end
 
   // ------------------------------------------------------------
   // Top macros
@@ -83,8 +125,9 @@ module top_mbist_tb;
 
   top_mbist u_mbist (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (core_rst_n),
     .bist_start          (bist_start),
+    .bist_pending        (bist_pending),
     .bist_mode           (top_mode),
     .counter_ren         (counter_ren),
     .counter_raddr       (counter_raddr),
@@ -100,8 +143,7 @@ module top_mbist_tb;
     .lane_bist_done      (lane_done),
     .lane_bist_fail      (lane_fail),
     .lane_bist_fail_addr (lane_fail_addr),
-    .mbist_done          (mbist_done),
-    .mbist_running       (mbist_running),
+    .mbist_status        (status_core),
     .mbist_record        (mbist_record)
   );
 
@@ -159,7 +201,7 @@ module top_mbist_tb;
     logic [37:0]  fail_addr;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!core_rst_n) begin
         start_q                     <= 1'b0;
         lane_done[l]                <= 1'b0;
         lane_fail[5*l +: 5]         <= '0;
@@ -174,7 +216,7 @@ module top_mbist_tb;
 
     lane_mbist u_mbist (
       .clk            (clk),
-      .rst_n          (rst_n),
+      .rst_n          (core_rst_n),
       .bist_start     (start_q),
       .bist_mode      (mode),
       .store_req      (store_req),
@@ -255,10 +297,10 @@ module top_mbist_tb;
     move(1'b0);
   endtask
 
-  task automatic shift_dr(input int length, input bit value, output result_t captured);
+  // From Select-DR-Scan, through the capture, back to Run-Test/Idle
+  task automatic shift_from_select(input int length, input bit value, output result_t captured);
     bit out;
     captured = '0;
-    move(1'b1);
     move(1'b0);
     move(1'b0);
     for (int i = 0; i < length; i++) begin
@@ -269,6 +311,11 @@ module top_mbist_tb;
     end
     move(1'b1);
     move(1'b0);
+  endtask
+
+  task automatic shift_dr(input int length, input bit value, output result_t captured);
+    move(1'b1);
+    shift_from_select(length, value, captured);
   endtask
 
   task automatic set_enable(input bit value);
@@ -289,9 +336,9 @@ module top_mbist_tb;
   int run_cycles;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !bist_start) begin
+    if (!core_rst_n || !bist_start) begin
       cycle_count <= 0;
-    end else if (!mbist_done || cycle_count == 0) begin
+    end else if (!status_core[1] || cycle_count == 0) begin
       cycle_count <= cycle_count + 1;
     end
   end
@@ -302,6 +349,21 @@ module top_mbist_tb;
   // Runs
   // ------------------------------------------------------------
   int errors;
+
+  task automatic check_records(input string name, input result_t result, input int fail_record,
+                               input logic [7:0] fail_address);
+    for (int m = 0; m < 25; m++) begin
+      logic [8:0] record;
+      logic [8:0] expected;
+      record   = result[2 + 9*m +: 9];
+      expected = m == fail_record ? {fail_address, 1'b1} : 9'h000;
+      if (record !== expected) begin
+        $error("%s: record %0d is fail %b address %0d, expected fail %b address %0d", name, m,
+               record[0], record[8:1], expected[0], expected[8:1]);
+        errors++;
+      end
+    end
+  endtask
 
   task automatic run_and_check(input string name, input int fail_record, input logic [7:0] fail_address);
     result_t result;
@@ -317,17 +379,7 @@ module top_mbist_tb;
       $error("%s: DONE %b RUNNING %b after %0d reads", name, result[0], result[1], polls);
       errors++;
     end
-    for (int m = 0; m < 25; m++) begin
-      logic [8:0] record;
-      logic [8:0] expected;
-      record   = result[2 + 9*m +: 9];
-      expected = m == fail_record ? {fail_address, 1'b1} : 9'h000;
-      if (record !== expected) begin
-        $error("%s: record %0d is fail %b address %0d, expected fail %b address %0d", name, m,
-               record[0], record[8:1], expected[0], expected[8:1]);
-        errors++;
-      end
-    end
+    check_records(name, result, fail_record, fail_address);
     if (run_cycles != RUN_CYCLES) begin
       $error("%s: run took %0d clk cycles, expected %0d", name, run_cycles, RUN_CYCLES);
       errors++;
@@ -345,23 +397,23 @@ module top_mbist_tb;
 
   initial begin
     result_t result;
-    errors = 0;
-    tck    = 1'b0;
-    tms    = 1'b1;
-    tdi    = 1'b0;
-    rst_n       = 1'b0;
-    grant_rst_n = 1'b1;
-    trst_n      = 1'b1;
+    int      done_reads;
+    errors     = 0;
+    tck        = 1'b0;
+    tms        = 1'b1;
+    tdi        = 1'b0;
+    rst_n      = 1'b1;
+    trst_n     = 1'b1;
+    grant_open = 1'b1;
 
     // Asynchronous resets start high so that the simulator sees them fall
     #1;
-    grant_rst_n = 1'b0;
-    trst_n      = 1'b0;
+    rst_n  = 1'b0;
+    trst_n = 1'b0;
     #40;
     trst_n = 1'b1;
     #40;
-    rst_n       = 1'b1;
-    grant_rst_n = 1'b1;
+    rst_n = 1'b1;
     move(1'b0);
 
     // Nothing run yet
@@ -412,14 +464,113 @@ module top_mbist_tb;
       errors++;
     end
 
+    // ----------------------------------------------------------
+    // Request before its grant
+    // ----------------------------------------------------------
+    // With the block busy, the request waits. DONE of the last run must
+    // not be read as the new run's, before the grant or after the
+    // request is withdrawn.
+    inject("g_counter[1].u_bank.u_macro", 'h2D, 40, 1'b1);
+    run_and_check("counter bank 1", 1, 'h2D);
+    set_enable(1'b0);
+    grant_open = 1'b0;
+    set_enable(1'b1);
+    read_result(result);
+    if (result !== '0) begin
+      $error("request before its grant: DONE %b RUNNING %b, records %s", result[0], result[1],
+             result[RESULT_BITS-1:2] == '0 ? "clear" : "of the last run");
+      errors++;
+    end
+    set_enable(1'b0);
+    read_result(result);
+    if (result !== '0) begin
+      $error("request withdrawn before its grant: DONE %b RUNNING %b", result[0], result[1]);
+      errors++;
+    end
+    if (bist_start) begin
+      $error("request withdrawn before its grant: MBIST started");
+      errors++;
+    end
+    grant_open = 1'b1;
+    inject("g_lane[1].u_runs.u_macro", 7, 3, 1'b0);
+    run_and_check("lane 1 run table after the withdrawn request", 14, 7);
+
+    // ----------------------------------------------------------
+    // DONE and RUNNING at the end of a run
+    // ----------------------------------------------------------
+    // The TAP waits in Run-Test/Idle with tck stopped, and the edge into
+    // Select-DR-Scan, which is the first synchronizer stage's sample for
+    // the capture two edges later, falls between the arrival of the two
+    // status bits of the run's last transition.
+    memory_fault_pkg::fault_enable = 1'b0;
+    set_enable(1'b0);
+    set_enable(1'b1);
+    instruction(4'hA);
+    tms = 1'b1;
+    @(posedge status_core[1]);
+    #((DONE_PATH + STARTED_PATH) / 2.0);
+    tck = 1'b1;
+    #10;
+    tck = 1'b0;
+    shift_from_select(RESULT_BITS, 1'b0, result);
+    if (result[1:0] !== 2'b01) begin
+      $error("capture at the end of a run: DONE %b RUNNING %b", result[0], result[1]);
+      errors++;
+    end
+
+    // ----------------------------------------------------------
+    // Core reset around a capture
+    // ----------------------------------------------------------
+    // rst_n is asserted for the minimum 16 cycles at steps of 3 ns from
+    // just before the edge into Select-DR-Scan (R) to just after the
+    // capture at R + 2, so that the core's reset edge, the third clk
+    // edge after the assertion, falls between R and R + 2. A capture
+    // must give the results from before the reset with DONE, or DONE 0.
+    inject("g_counter[1].u_bank.u_macro", 'h2D, 40, 1'b1);
+    done_reads = 0;
+    for (int offset = -3; offset <= 42; offset += 3) begin
+      string name;
+      name = $sformatf("core reset %0d ns after R", offset);
+      run_and_check(name, 1, 'h2D);
+      set_enable(1'b0);
+      instruction(4'hA);
+      fork
+        shift_dr(RESULT_BITS, 1'b0, result);
+        begin
+          #(10 + offset);
+          rst_n = 1'b0;
+          repeat (16) @(posedge clk);
+          rst_n = 1'b1;
+        end
+      join
+      if (result[0]) begin
+        done_reads++;
+        if (result[1]) begin
+          $error("%s: DONE and RUNNING both 1", name);
+          errors++;
+        end
+        check_records(name, result, 1, 'h2D);
+      end else if (result[1]) begin
+        $error("%s: RUNNING 1 after the reset", name);
+        errors++;
+      end
+      if (result[0] && offset < 40) begin
+        $error("%s: DONE 1 at the capture after the assertion", name);
+        errors++;
+      end
+      repeat (8) @(posedge clk);
+    end
+    $display("core reset around a capture: DONE 1 in %0d of 16 captures", done_reads);
+
     // trst_n ends a run and keeps the results of the last complete one
+    memory_fault_pkg::fault_enable = 1'b0;
     run_and_check("before trst_n", -1, 0);
     trst_n = 1'b0;
     #20;
     trst_n = 1'b1;
     #200;
-    if (!mbist_done || bist_start || test_mode) begin
-      $error("trst_n: done %b start %b test_mode %b", mbist_done, bist_start, test_mode);
+    if (!status_core[1] || bist_start || test_mode) begin
+      $error("trst_n: done %b start %b test_mode %b", status_core[1], bist_start, test_mode);
       errors++;
     end
 
