@@ -214,14 +214,14 @@ module batch_sequencer (
   // ------------------------------------------------------------
   // MBIST grant
   // ------------------------------------------------------------
-  // The row port is closed first and the grant waits a cycle, because
-  // a beat accepted at the closing edge shows as batch_start only in
-  // the next cycle. Such a batch reopens the port and the request
-  // waits for the next boundary. bist_pending tells the MBIST collector
-  // that the results it holds are no longer current.
+  // port_open falls as soon as the enable arrives. row_ingress keeps its
+  // ready for a batch that has begun, so the port shuts at that batch's
+  // pass-two tlast, or at once between batches. A first beat accepted
+  // at the closing edge shows as batch_start in the next cycle, which
+  // holds off the grant until its batch has left. bist_pending tells the
+  // MBIST collector that the results it holds are no longer current.
   typedef enum logic [1:0] {
     MBIST_OFF,
-    MBIST_CLOSE,
     MBIST_WAIT,
     MBIST_RUN
   } mbist_t;
@@ -250,24 +250,16 @@ module batch_sequencer (
       table_clear <= 1'b0;
       case (mbist)
         MBIST_OFF: begin
-          if (enable_synced && boundary) begin
-            mbist     <= MBIST_CLOSE;
+          if (enable_synced) begin
+            mbist     <= MBIST_WAIT;
             port_open <= 1'b0;
-          end
-        end
-        MBIST_CLOSE: begin
-          if (!enable_synced || !boundary) begin
-            mbist     <= MBIST_OFF;
-            port_open <= 1'b1;
-          end else begin
-            mbist <= MBIST_WAIT;
           end
         end
         MBIST_WAIT: begin
           if (!enable_synced) begin
             mbist     <= MBIST_OFF;
             port_open <= 1'b1;
-          end else if (!back_busy && !final_pending && back_drained) begin
+          end else if (boundary && !back_busy && !final_pending && back_drained) begin
             mbist      <= MBIST_RUN;
             bist_start <= 1'b1;
           end

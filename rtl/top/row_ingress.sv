@@ -75,13 +75,17 @@ module row_ingress (
   logic  keep_beat;
   logic  skid_valid;
   logic  hold_for_plan;
+  logic  between_batches;
 
   // Pass-two beats wait at the port until the plan of their batch is
   // done, so the ready is closed on the expected pass, not on tuser.
-  assign hold_for_plan = expect_two && !pass_two_open;
-  assign s_rows_tready = port_enable && port_open && !skid_valid && !hold_for_plan;
-  assign accept        = s_rows_tvalid && s_rows_tready;
-  assign pass_match    = s_rows_tuser == expect_two;
+  // port_open closes the port to new batches only, so a batch that has
+  // begun keeps its ready to its pass-two tlast.
+  assign hold_for_plan   = expect_two && !pass_two_open;
+  assign between_batches = !expect_two && !pass_one_begun;
+  assign s_rows_tready   = port_enable && (port_open || !between_batches) && !skid_valid && !hold_for_plan;
+  assign accept          = s_rows_tvalid && s_rows_tready;
+  assign pass_match      = s_rows_tuser == expect_two;
 
   // Beats with no row and no tlast, and beats of the wrong pass, are
   // accepted and go no further.

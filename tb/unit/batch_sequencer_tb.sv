@@ -23,6 +23,11 @@ module batch_sequencer_tb;
   // grant, so this bound only catches a sequencer that never moves on.
   localparam int START_LIMIT = 64;
 
+  // A first pass-one beat offered in the cycle that ends at this clk
+  // edge after the MBIST enable changes is still taken: two edges of
+  // the enable's synchronizer, then the edge that clears port_open.
+  localparam int LATEST_OFFER = 3;
+
   // ------------------------------------------------------------
   // Clock, reset and cycle count
   // ------------------------------------------------------------
@@ -101,39 +106,60 @@ module batch_sequencer_tb;
   // ------------------------------------------------------------
   // Row port and ingress
   // ------------------------------------------------------------
-  // The host offers beats at a falling edge. The ingress model takes
-  // them as row_ingress does and gives batch_start and pass_two_end one
-  // cycle after the accepting edge, pass_one_end once the counter has
-  // taken the tlast.
-  logic       offer;
-  logic       offer_pass;
-  logic       offer_last;
-  logic       tready;
-  logic       expect_two;
-  logic       pass_one_begun;
-  logic [2:0] count_pipe;
+  // The host offers beats at a falling edge, with both row slots present
+  // and the hash counter always ready.
+  logic        offer;
+  logic        offer_pass;
+  logic        offer_last;
+  logic        tready;
+  logic        protocol_error;
+  logic        count_valid;
+  logic [1:0]  count_present;
+  logic [15:0] count_group0;
+  logic [15:0] count_group1;
+  logic [1:0]  count_continue;
+  logic [1:0]  row_valid;
+  logic [31:0] row_group;
+  logic [63:0] row_key;
 
-  assign tready = port_open && !(expect_two && !pass_two_open);
+  row_ingress u_ingress (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .port_enable    (1'b1),
+    .s_rows_tvalid  (offer),
+    .s_rows_tready  (tready),
+    .s_rows_tdata   (128'h0),
+    .s_rows_tkeep   (16'h0101),
+    .s_rows_tlast   (offer_last),
+    .s_rows_tuser   (offer_pass),
+    .port_open      (port_open),
+    .pass_two_open  (pass_two_open),
+    .batch_start    (batch_start),
+    .pass_one_end   (pass_one_end),
+    .pass_two_end   (pass_two_end),
+    .protocol_error (protocol_error),
+    .count_valid    (count_valid),
+    .count_ready    (1'b1),
+    .count_present  (count_present),
+    .count_group0   (count_group0),
+    .count_group1   (count_group1),
+    .count_continue (count_continue),
+    .row_valid      (row_valid),
+    .row_group      (row_group),
+    .row_key        (row_key)
+  );
+
+  // Pass one runs from the edge that takes its first beat to the edge
+  // that takes its tlast.
+  logic in_pass_one;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      expect_two     <= 1'b0;
-      pass_one_begun <= 1'b0;
-      batch_start    <= 1'b0;
-      pass_two_end   <= 1'b0;
-      count_pipe     <= '0;
-    end else begin
-      batch_start  <= offer && tready && !expect_two && !pass_one_begun;
-      pass_two_end <= offer && tready && expect_two && offer_last;
-      count_pipe   <= {count_pipe[1:0], offer && tready && !expect_two && offer_last};
-      if (offer && tready) begin
-        expect_two     <= expect_two ^ offer_last;
-        pass_one_begun <= !expect_two && !offer_last;
-      end
+      in_pass_one <= 1'b0;
+    end else if (offer && tready && !offer_pass) begin
+      in_pass_one <= !offer_last;
     end
   end
-
-  assign pass_one_end = count_pipe[2];
 
   // ------------------------------------------------------------
   // Counter
@@ -321,6 +347,8 @@ module batch_sequencer_tb;
   int   done_edge;
   int   trip_busy_edge;
   int   trip_idle_edge;
+  int   start_edge;
+  int   starts;
   logic trip_open;
   logic busy_seen;
   logic bist_seen;
@@ -347,6 +375,8 @@ module batch_sequencer_tb;
       end
 
       if (batch_start) begin
+        starts++;
+        start_edge = cycle;
         open_batches++;
         batch_fraction01 = fraction01;
         batch_fraction23 = fraction23;
@@ -433,6 +463,10 @@ module batch_sequencer_tb;
       bist_seen = bist_start;
       if (bist_pending && bist_start) begin
         $error("MBIST pending and running at %0d", cycle);
+        errors++;
+      end
+      if (in_pass_one && !tready) begin
+        $error("tready low in pass one at %0d", cycle);
         errors++;
       end
       if (bist_start && port_open) begin
@@ -549,6 +583,8 @@ module batch_sequencer_tb;
     done_edge        = -1;
     trip_busy_edge   = -1;
     trip_idle_edge   = -1;
+    start_edge       = -1;
+    starts           = 0;
     trip_open        = 1'b0;
     busy_seen        = 1'b0;
     bist_seen        = 1'b0;
@@ -699,6 +735,101 @@ module batch_sequencer_tb;
       errors++;
     end
 
+    // ----------------------------------------------------------
+    // back_to_back
+    // ----------------------------------------------------------
+    // Five batches, each first pass-one beat offered in the cycle after
+    // the previous pass-two tlast. MBIST is requested in pass one of the
+    // first, and only that batch may run before it.
+    $display("case back_to_back");
+    set_lanes(10, 30, 0, 20, 4);
+    plans = starts;
+    fork
+      begin
+        for (int b = 0; b < 5; b++) begin
+          write_fractions(3'd2);
+          send_pass(1'b0);
+          send_pass(1'b1);
+        end
+      end
+      begin
+        wait (starts == plans + 1);
+        repeat (20) @(negedge clk);
+        @(posedge clk);
+        set_mbist(1'b1);
+        request_edge = cycle;
+        while (!bist_start && cycle < request_edge + 4000) begin
+          @(negedge clk);
+        end
+        @(negedge clk);
+        $display("  MBIST request %0d, bist_start %0d, %0d batches started before it", request_edge,
+                 grant_edge, starts - plans);
+        if (!bist_start) begin
+          $error("back_to_back: no MBIST start within 4,000 cycles of the request");
+          errors++;
+        end else if (starts - plans != 1) begin
+          $error("back_to_back: %0d batches started between the request and the grant", starts - plans - 1);
+          errors++;
+        end
+        repeat (50) @(negedge clk);
+        set_mbist(1'b0);
+      end
+    join
+    wait_idle();
+    if (done_count != 11 || open_batches != 0) begin
+      $error("back_to_back: %0d batches counted, expected 11", done_count);
+      errors++;
+    end
+
+    // ----------------------------------------------------------
+    // first_beat
+    // ----------------------------------------------------------
+    // The block is idle and MBIST is requested. The first pass-one beat
+    // of a batch is first offered in the cycle that ends at clk edge
+    // ``offset`` after the enable changes. It is taken there up to
+    // LATEST_OFFER, and its batch runs before MBIST; later it waits
+    // until the enable is cleared. tready never falls in pass one.
+    $display("case first_beat");
+    for (int offset = 1; offset <= 9; offset++) begin
+      int request;
+      set_lanes(10, 30, 0, 20, 4);
+      wait_idle();
+      repeat (4) @(negedge clk);
+      plans = starts;
+      @(posedge clk);
+      set_mbist(1'b1);
+      request = cycle;
+      fork
+        begin
+          @(negedge clk);
+          repeat (offset - 1) @(negedge clk);
+          send_pass(1'b0);
+          send_pass(1'b1);
+        end
+        begin
+          while (!bist_start && cycle < request + 2000) begin
+            @(negedge clk);
+          end
+          if (!bist_start) begin
+            $error("first_beat %0d: no MBIST start", offset);
+            errors++;
+          end else if (offset <= LATEST_OFFER && (starts != plans + 1 || start_edge != request + offset)) begin
+            $error("first_beat %0d: the beat offered before the port closed was not taken at its edge (%0d batches, edge %0d)",
+                   offset, starts - plans, start_edge - request);
+            errors++;
+          end else if (offset > LATEST_OFFER && starts != plans) begin
+            $error("first_beat %0d: a batch started at edge %0d after the port closed", offset, start_edge - request);
+            errors++;
+          end
+          repeat (20) @(negedge clk);
+          set_mbist(1'b0);
+        end
+      join
+      $display("  offered at edge %0d: taken at edge %0d, %s MBIST", offset, start_edge - request,
+               start_edge < grant_edge ? "before" : "after");
+    end
+    wait_idle();
+
     repeat (16) @(negedge clk);
     if (errors == 0) begin
       $display("PASS batch_sequencer_tb: %0d batches", done_count);
@@ -712,7 +843,7 @@ module batch_sequencer_tb;
   // Watchdog
   // ------------------------------------------------------------
   initial begin
-    repeat (20000) @(posedge clk);
+    repeat (40000) @(posedge clk);
     $fatal(1, "FAIL batch_sequencer_tb: watchdog at cycle %0d", cycle);
   end
 
