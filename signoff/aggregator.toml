@@ -134,7 +134,7 @@ reason = "a slot is present when tkeep[8s] is 1; only tkeep[0] and tkeep[8] are 
 scheme = "reset"
 from   = ["rst_n", "lite_rst_n"]
 modes  = ["func"]
-reason = "each reset is asserted asynchronously and released through its own two-flop synchronizer"
+reason = "each reset is asserted asynchronously and released through its own two-flop synchronizer. rst_n also clears the MBIST enable's synchronizer into clk and the MBIST status's synchronizers into tck directly, and their second stages hold a 0 at its release"
 
 [[crossing]]
 scheme = "other"
@@ -156,14 +156,14 @@ reason = "the MBIST enable from the TAP is synchronized into clk and granted at 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_mbist.mbist_done*", "u_mbist.mbist_running*"]
-to     = ["u_tap.u_done_sync.stages*", "u_tap.u_running_sync.stages*"]
-reason = "DONE and RUNNING are synchronized into tck before the TAP captures the results"
+from   = ["u_mbist.mbist_status*"]
+to     = ["u_tap.u_done_sync.stages*", "u_tap.u_started_sync.stages*"]
+reason = "the MBIST status (00 idle, 01 running, 11 done) changes one bit at each transition that tck can sample. Its one change of two bits, done to idle when a new request reaches the core, comes within five clk cycles of the Update-DR that sets the enable, before the next tck edge, and a core reset clears both stages in the TAP before the core clears the code"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_mbist.*fail*", "u_link*.bist_fail*"]
-reason = "the MBIST records are held from DONE until the next start and captured only after DONE reaches tck"
+reason = "the TAP takes the MBIST records only while the synchronized status reads done, or did one tck cycle before. They change at an MBIST start, which comes after the core has dropped done for the request, and that drop reaches the TAP before the IR scan that must come between the Update-DR and a capture. They also change at a core reset, which clears the TAP's status directly at least one clk period before the core's synchronized reset clears the records"
 
 [[crossing]]
 scheme = "static"
