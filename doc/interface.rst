@@ -52,7 +52,9 @@ window.
   and the sticky status and counters in the core domain are cleared. The
   register file keeps its contents.
 * rst_n also stops a running MBIST. The engines run on clk, so their
-  results, DONE and RUNNING are cleared. The MBIST enable is kept on tck
+  results, DONE and RUNNING are cleared. DONE and RUNNING read 0 from the
+  assertion, ahead of the results, so no capture reads DONE with cleared
+  results. The MBIST enable is kept on tck
   and stays set, so MBIST is granted again at the first batch boundary
   after the reset, which comes at once with the core empty, and runs
   from its start.
@@ -124,6 +126,11 @@ is accepted and ignored, and a tlast on such a beat still ends the pass.
   until tlast. No row in pass two waits on another.
 * Pass one of the next batch is accepted while the previous batch is in
   its final pass. Its pass two waits until the lanes are free.
+* From the cycle in which an MBIST request reaches the core until the
+  MBIST enable is cleared, tready is low between batches. A batch whose
+  first pass-one beat has been taken keeps the flow control above to its
+  pass-two tlast, and MBIST is granted once it has left the block. The
+  test program, section 4, gives the latest first beat that is taken.
 * A beat whose tuser differs from the pass that the block expects is
   accepted and dropped, and sets STATUS.PROTOCOL. Its rows are not
   counted in DROPPED_ROWS.
@@ -344,3 +351,24 @@ record is FAIL, and bits 8 to 1 are the first failing word address
    15 to 19  lane 2
    20 to 24  lane 3
    ========  ======================================================
+
+DONE and RUNNING read as below from the Update-DR that sets the MBIST
+enable. Each reading follows the core by two or three tck cycles, and no
+capture reads both bits at 1. The records are valid only while DONE
+reads 1.
+
+.. table:: DONE and RUNNING over an MBIST run
+
+   ======================================================  ====  =======
+   Interval                                                DONE  RUNNING
+   ======================================================  ====  =======
+   from the Update-DR that sets the enable to the grant    0     0
+   from the grant to the end of the run                    0     1
+   from the end of the run until the enable is set again   1     0
+   after the enable is cleared during the run              0     0
+   after the enable is cleared before the grant            0     0
+   ======================================================  ====  =======
+
+Clearing the enable during a run stops it, and the carry table and lane
+tables are cleared. STATE.MBIST_ACTIVE is high from the grant until the
+enable is cleared.
