@@ -146,7 +146,7 @@ reason = "trst_n clears the TAP's flops directly and is released with tck stoppe
 scheme = "other"
 from   = ["rst_n", "lite_rst_n", "trst_n"]
 modes  = ["shift", "capture", "mbist"]
-reason = "test_mode bypasses the reset synchronizers so that the tester drives the synchronous resets"
+reason = "the tester holds all three resets high in these modes (test program, sections 2 to 4), and in shift and capture test_mode bypasses the reset synchronizers so that the tester drives the synchronous resets. The MBIST synchronizers that rst_n clears directly are not bypassed and stay out of reset"
 
 [[crossing]]
 scheme = "synchroniser"
