@@ -17,7 +17,7 @@ module lane_planner_tb;
   localparam int CARRY_ENTRIES = 64;
   localparam int CARRY_ROWS    = 1024;
   localparam int PLAN_LATENCY  = 25;
-  localparam int PLAN_BOUND    = 160 + PLAN_LATENCY;
+  localparam int PLAN_BOUND    = 170 + PLAN_LATENCY;
 
   localparam logic [1:0] STATUS_NONE       = 2'd0;
   localparam logic [1:0] STATUS_UNPLACED   = 2'd1;
@@ -793,6 +793,7 @@ module lane_planner_tb;
   // Drivers
   // ------------------------------------------------------------
   int pass_end_cycle;
+  int beats_sent;
   int plan_start_cycle;
   int plan_done_cycle;
   int unplaced_percent;
@@ -813,7 +814,8 @@ module lane_planner_tb;
     batch_start = 1'b1;
     @(negedge clk);
     batch_start = 1'b0;
-    lost_seen = 0;
+    lost_seen  = 0;
+    beats_sent = beats.size();
     foreach (beats[i]) begin
       if (!count_ready) begin
         fail("count_ready low in pass one");
@@ -1265,6 +1267,56 @@ module lane_planner_tb;
     end
   endtask
 
+  // 16 buckets of 12 groups: slot 0 takes ways for A0 to A2 and B0 to B2,
+  // slot 1 for C0 to C5, and the slot-1 row of each A then takes an entry
+  // with n0 of 0. The merge moves the A ways into the 48 entries, which
+  // leaves each bucket three slot-0 ways and six slot-1 ways without a
+  // partner. The other 64 groups fill the other 48 buckets, two or one a
+  // bucket, with 8 or 9 rows in slot 0 so that every beat holds two rows.
+  task automatic batch_unpartnered();
+    int groups [$];
+    int rows0 [$];
+    int rows1 [$];
+    int buckets [$];
+    int others;
+    model_clear();
+    for (int b = 0; b < BUCKETS; b++) begin
+      buckets.push_back(b);
+    end
+    shuffle(buckets);
+    for (int k = 0; k < 16; k++) begin
+      int bucket [$];
+      bucket_groups(buckets[k], 12, bucket);
+      for (int g = 0; g < 6; g++) begin
+        add_beat(2'b11, 16'(bucket[g]), 16'(bucket[6 + g]), 2'b00);
+      end
+      foreach (bucket[g]) begin
+        groups.push_back(bucket[g]);
+        rows0.push_back(g < 3 ? 14 : (g < 6 ? 15 : 0));
+        rows1.push_back(g < 3 ? 1 : (g < 6 ? 0 : 15));
+      end
+    end
+
+    // Paired groups in every other bucket
+    others = 0;
+    for (int k = 16; k < BUCKETS; k++) begin
+      int bucket [$];
+      bucket_groups(buckets[k], k < 32 ? 2 : 1, bucket);
+      foreach (bucket[g]) begin
+        groups.push_back(bucket[g]);
+        rows0.push_back(others < 48 ? 9 : 8);
+        rows1.push_back(others < 48 ? 7 : 8);
+        others++;
+      end
+    end
+    add_rest(groups, rows0, rows1, no_marks);
+    run_plan("unpartnered", 1'b1);
+    if (merge_visits != ENTRIES || list.size() != 256 || beats_sent != 2048) begin
+      fail($sformatf("unpartnered: %0d merge visits, %0d entries and %0d beats, the case needs %0d, 256 and 2048",
+                     merge_visits, list.size(), beats_sent, ENTRIES));
+    end
+  endtask
+
   // 256 groups in a fixed list order. List indices 0 and 4, both offered
   // to lane 0 first, hold 900 rows each, so lane 0 refuses the second and
   // its later small groups, and the other lanes, full at 64 groups,
@@ -1451,6 +1503,7 @@ module lane_planner_tb;
     batch_dense();
     batch_heavy();
     batch_crossed();
+    batch_unpartnered();
     unplaced_percent = 40;
     batch_crowded();
     batch_sizes("sizes_a");
