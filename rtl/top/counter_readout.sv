@@ -49,51 +49,29 @@ module counter_readout #(
     logic [9:0]  tag;
   } way_t;
 
-  function automatic logic [2:0] ones6(input logic [5:0] bits);
-    ones6 = 3'(bits[0]) + 3'(bits[1]) + 3'(bits[2]) + 3'(bits[3]) + 3'(bits[4]) + 3'(bits[5]);
-  endfunction
+  typedef struct packed {
+    logic [5:0]      bucket;
+    way_t [11:0]     way;
+    logic [5:0][5:0] partner;
+    logic [11:0]     listed;
+    logic [11:0]     carry_on;
+  } joined_t;
 
   // ------------------------------------------------------------
   // Walk
   // ------------------------------------------------------------
-  // Each bucket is read when it is expected to reach the emitter as the
-  // bucket before leaves it. The wait after a read is guessed from the
-  // valid bits, since the joined count needs the tags. A bucket that
-  // finds the emitter still busy is read again, and the reads behind it
-  // are dropped. The continue bits come only with the read data, so
-  // while the carry table is open a bucket is expected to give one entry
-  // a cycle when the last joined bucket held two continuing groups.
+  // A bucket is read while fewer than four buckets lie between the walk
+  // and the emitter, read or joined but not yet taken, so the walk needs
+  // no guess of a bucket's length and no read is ever taken back. Four
+  // cover the four cycles from a read to its capture, so that buckets of
+  // one cycle follow each other without a gap, and the join register and
+  // the queue have room for all four.
   logic       running;
   logic       walking;
   logic       fast_order;
-  logic       slow_guess;
-  logic       slow_wait;
-  logic       guess_single;
   logic [1:0] round_held;
   logic [6:0] pointer;
-  logic [2:0] wait_count;
-  logic [2:0] slot0_ways;
-  logic [2:0] slot1_ways;
-  logic [2:0] most_ways;
-  logic [2:0] predicted;
-  logic       squash;
-
-  assign slot0_ways = ones6(peek_valid[5:0]);
-  assign slot1_ways = ones6(peek_valid[11:6]);
-  assign most_ways  = slot0_ways > slot1_ways ? slot0_ways : slot1_ways;
-
-  assign guess_single = !fast_order || (slow_guess && !fast);
-
-  always_comb begin
-    if (guess_single) begin
-      predicted = most_ways == 3'd0 ? 3'd1 : most_ways;
-    end else begin
-      predicted = most_ways > 3'd4 ? 3'd2 : 3'd1;
-    end
-  end
-
-  assign walk_bucket = pointer[5:0];
-  assign walk_issue  = walking && !pointer[6] && wait_count == '0;
+  logic [2:0] ahead;
 
   logic       read_valid;
   logic [5:0] read_bucket;
@@ -103,13 +81,20 @@ module counter_readout #(
   logic       data_open;
   logic       bucket_due;
 
+  logic       join_valid;
+  logic [1:0] queue_count;
+
+  assign ahead       = 3'(read_valid) + 3'(data_valid) + 3'(join_valid) + 3'(queue_count);
+  assign walk_bucket = pointer[5:0];
+  assign walk_issue  = walking && !pointer[6] && ahead < 3'd4;
+
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       read_valid <= 1'b0;
       data_valid <= 1'b0;
     end else begin
-      read_valid <= walk_issue && !squash;
-      data_valid <= read_valid && !squash;
+      read_valid <= walk_issue;
+      data_valid <= read_valid;
     end
   end
 
@@ -146,91 +131,115 @@ module counter_readout #(
   end
 
   // Joined bucket, registered ahead of the list index
-  logic            join_valid;
-  logic [5:0]      join_bucket;
-  way_t [11:0]     join_way;
-  logic [5:0][5:0] join_partner;
-  logic [11:0]     join_listed;
-  logic [11:0]     join_open;
-  logic            join_settled;
-  logic            join_carry_pair;
-  logic [11:0]     join_entry_continue;
+  joined_t    joined;
+  logic       join_free;
+  logic       join_load;
+  logic [3:0] listed_count;
+
+  assign join_load = bucket_due && join_free;
 
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       join_valid <= 1'b0;
-    end else begin
-      join_valid <= bucket_due && !squash;
+    end else if (join_load) begin
+      join_valid <= 1'b1;
+    end else if (join_free) begin
+      join_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    logic [11:0] listed;
-    logic [11:0] open;
     logic [11:0] carry_on;
-    logic        seen;
-    logic        paired;
-    listed = {merge_valid[11:6] & ~partnered, merge_valid[5:0]};
-    join_bucket   <= data_bucket;
-    join_way      <= data_way;
-    join_partner  <= partner;
-    join_listed   <= listed;
-    // A settled entry has a zero count in the way that heads it
-    for (int c = 0; c < 12; c++) begin
-      open[c] = listed[c] && data_way[c].count != '0;
-    end
+    if (join_load) begin
+      joined.bucket  <= data_bucket;
+      joined.way     <= data_way;
+      joined.partner <= partner;
+      joined.listed  <= {merge_valid[11:6] & ~partnered, merge_valid[5:0]};
 
-    // Continuing entries, each slot-0 way with its partner's bit
-    carry_on = {merge_continue[11:6], merge_continue[5:0]};
-    for (int i = 0; i < 6; i++) begin
-      for (int j = 0; j < 6; j++) begin
-        if (partner[i][j] && merge_continue[6+j]) begin
-          carry_on[i] = 1'b1;
+      // Continuing entries, each slot-0 way with its partner's bit
+      carry_on = {merge_continue[11:6], merge_continue[5:0]};
+      for (int i = 0; i < 6; i++) begin
+        for (int j = 0; j < 6; j++) begin
+          if (partner[i][j] && merge_continue[6+j]) begin
+            carry_on[i] = 1'b1;
+          end
         end
       end
+      joined.carry_on <= carry_on;
     end
-    seen   = 1'b0;
-    paired = 1'b0;
-    for (int c = 0; c < 12; c++) begin
-      if (open[c] && carry_on[c]) begin
-        paired = paired || seen;
-        seen   = 1'b1;
-      end
-    end
-
-    join_open           <= open;
-    join_settled        <= (listed & ~open) != '0;
-    join_carry_pair     <= paired;
-    join_entry_continue <= carry_on;
   end
-
-  // List index of each candidate
-  logic [9:0]       list_base;
-  logic [11:0][9:0] list_index;
-  logic [3:0]       listed_count;
-  logic [3:0]       open_count;
 
   always_comb begin
     listed_count = '0;
-    open_count   = '0;
     for (int c = 0; c < 12; c++) begin
-      list_index[c] = list_base + 10'(listed_count);
-      listed_count  = listed_count + 4'(join_listed[c]);
-      open_count    = open_count + 4'(join_open[c]);
+      listed_count = listed_count + 4'(joined.listed[c]);
     end
   end
 
+  // ------------------------------------------------------------
+  // Queue of joined buckets
+  // ------------------------------------------------------------
+  // The joined bucket is written at the queue's tail whenever there is
+  // room, and the emitter takes the head, or the join register itself
+  // while the queue is empty. Writes wait only on the registered count,
+  // so that the emitter's loop reaches the head and the count alone. A
+  // full queue holds the join register, which then has no bucket behind
+  // it.
+  joined_t [2:0]    queue;
+  logic [2:0][1:0] queue_lane;
+  logic [1:0]      entering_lane;
+  joined_t         next_bucket;
+  logic [1:0]      next_lane;
+  logic [1:0]      queue_head;
+  logic [2:0]      queue_sum;
+  logic [1:0]      queue_tail;
+  logic            queue_write;
+  logic [9:0]      list_base;
+  logic            held_valid;
+  logic            held_last;
+  logic            held_free;
+  logic            capture;
+
+  assign queue_sum   = 3'(queue_head) + 3'(queue_count);
+  assign queue_tail  = queue_sum > 3'd2 ? 2'(queue_sum - 3'd3) : 2'(queue_sum);
+  assign queue_write = join_valid && queue_count != 2'd3;
+  assign join_free   = !join_valid || queue_write;
+  assign held_free   = !held_valid || held_last;
+  assign capture     = held_free && (queue_count != '0 || join_valid);
+
+  // Lane of the bucket's first candidate
+  assign entering_lane = list_base[1:0] + round_held;
+  assign next_bucket   = queue_count != '0 ? queue[queue_head] : joined;
+  assign next_lane     = queue_count != '0 ? queue_lane[queue_head] : entering_lane;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      queue_head  <= '0;
+      queue_count <= '0;
+    end else begin
+      if (capture) begin
+        queue_head <= queue_head == 2'd2 ? 2'd0 : queue_head + 2'd1;
+      end
+      queue_count <= queue_count + 2'(queue_write) - 2'(capture);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_write) begin
+      queue[queue_tail]      <= joined;
+      queue_lane[queue_tail] <= entering_lane;
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Held bucket
+  // ------------------------------------------------------------
   // In the first round a bucket leaves four entries a cycle, which are
   // consecutive in the list and so go to four different lanes. A bucket
   // with a settled entry, which would break that run, leaves one entry a
   // cycle. Until fast shows the carry table full, a cycle also ends ahead
   // of its second continuing entry, because the table takes one write a
   // cycle. Later rounds take one a cycle.
-
-  // ------------------------------------------------------------
-  // Held bucket
-  // ------------------------------------------------------------
-  logic             held_valid;
   logic [5:0]       held_bucket;
   way_t [11:0]      held_way;
   logic [5:0][5:0]  held_partner;
@@ -239,25 +248,24 @@ module counter_readout #(
   logic [11:0]      held_entry_continue;
   logic [11:0][1:0] held_lane;
   logic [11:0]      held_emitted;
-  logic             held_last;
-  logic             held_free;
-  logic             capture;
-
-  assign held_free = !held_valid || held_last;
-  assign capture   = join_valid && held_free;
-  assign squash    = join_valid && !held_free;
 
   always_ff @(posedge clk) begin
+    logic [11:0] open;
+    logic [1:0]  lane;
     if (capture) begin
-      held_bucket     <= join_bucket;
-      held_way        <= join_way;
-      held_partner    <= join_partner;
-      held_open       <= join_open;
-      held_settled        <= join_settled;
-      held_entry_continue <= join_entry_continue;
+      // A settled entry has a zero count in the way that heads it
+      lane = next_lane;
       for (int c = 0; c < 12; c++) begin
-        held_lane[c] <= list_index[c][1:0] + round_held;
+        open[c]      = next_bucket.listed[c] && next_bucket.way[c].count != '0;
+        held_lane[c] <= lane;
+        lane         = lane + 2'(next_bucket.listed[c]);
       end
+      held_bucket         <= next_bucket.bucket;
+      held_way            <= next_bucket.way;
+      held_partner        <= next_bucket.partner;
+      held_open           <= open;
+      held_settled        <= (next_bucket.listed & ~open) != '0;
+      held_entry_continue <= next_bucket.carry_on;
     end
   end
 
@@ -488,7 +496,8 @@ module counter_readout #(
   logic overflow_done;
   logic ending;
 
-  assign walk_done     = walking && pointer[6] && !read_valid && !data_valid && !join_valid && !held_valid;
+  assign walk_done     = walking && pointer[6] && !read_valid && !data_valid && !join_valid
+                      && queue_count == '0 && !held_valid;
   assign overflow_done = overflow_phase && !held_valid && (QUAD_BITS+1)'(quad) >= quad_total;
   assign ending        = running && (overflow_done || (walk_done && quad_total == '0));
 
@@ -498,11 +507,8 @@ module counter_readout #(
       walking        <= 1'b0;
       overflow_phase <= 1'b0;
       fast_order     <= 1'b0;
-      slow_guess     <= 1'b0;
-      slow_wait      <= 1'b0;
       round_held     <= '0;
       pointer        <= '0;
-      wait_count     <= '0;
       list_base      <= '0;
       quad           <= '0;
       quad_emitted   <= '0;
@@ -514,11 +520,8 @@ module counter_readout #(
         walking        <= 1'b1;
         overflow_phase <= 1'b0;
         fast_order     <= round == '0;
-        slow_guess     <= 1'b0;
-        slow_wait      <= 1'b0;
         round_held     <= round;
         pointer        <= '0;
-        wait_count     <= '0;
         list_base      <= '0;
         quad           <= '0;
         quad_emitted   <= '0;
@@ -528,24 +531,11 @@ module counter_readout #(
         overflow_phase <= 1'b0;
         finished       <= 1'b1;
       end else begin
-        if (squash) begin
-          pointer    <= {1'b0, join_bucket};
-          wait_count <= '0;
-        end else if (walk_issue) begin
-          pointer    <= pointer + 7'd1;
-          wait_count <= predicted - 3'd1;
-          slow_wait  <= fast_order && guess_single;
-        end else if (slow_wait && fast) begin
-          // The table has just been seen full, so the bucket held now
-          // and those behind it leave four entries a cycle
-          wait_count <= '0;
-          slow_wait  <= 1'b0;
-        end else if (wait_count != '0) begin
-          wait_count <= wait_count - 3'd1;
+        if (walk_issue) begin
+          pointer <= pointer + 7'd1;
         end
-        if (capture) begin
-          list_base  <= list_base + 10'(listed_count);
-          slow_guess <= join_carry_pair;
+        if (queue_write) begin
+          list_base <= list_base + 10'(listed_count);
         end
         if (walk_done) begin
           walking        <= 1'b0;
