@@ -980,10 +980,40 @@ compares of 10 bits under the slot-1 valid bits. A slot-1 way whose
 valid bit is clear still holds the tag of an earlier batch or of a
 merged group and never joins. Each slot-0 way gives an entry with the
 count of its partner as ``n1``, and each valid slot-1 way without a
-partner gives an entry with ``n0`` of 0. Buckets with no valid way in
-either slot are passed over by their valid bits, and a bucket that is
-still giving entries holds the bucket behind it. The overflow entries
-follow bucket 63, four at a time.
+partner gives an entry with ``n0`` of 0, so a bucket gives up to twelve
+entries. Buckets with no valid way in either slot are passed over by
+their valid bits. The overflow entries follow bucket 63, four at a
+time.
+
+The walk reads the next bucket in every cycle in which fewer than four
+buckets lie between it and the emitter: those being read, the one in
+the join register and those in the queue. The joined buckets wait in a
+queue of three registers behind the join register, so every bucket
+read has room when it is joined, and the walk needs no estimate of a
+bucket's length. The stages of a bucket read in cycle ``t`` are listed
+below.
+
+.. table:: Read-out stages of a bucket
+
+   ===========  ===============================================================
+   Cycle        Work
+   ===========  ===============================================================
+   ``t``        walk: read of bucket ``b`` presented to all four banks, its
+                valid bits sampled to pass over an empty bucket
+   ``t + 1``    macro read
+   ``t + 2``    join: tag compares, entries listed, continue bits of each pair
+                joined
+   ``t + 3``    join register: written at the queue's tail, or taken by the
+                emitter when the queue is empty and the emitter is free
+   ``t + 4``    first cycle in which the emitter can give the bucket's entries
+   ===========  ===============================================================
+
+Four buckets ahead therefore cover the path from the walk to the
+emitter, and buckets of one cycle follow each other without a gap. An
+empty bucket still takes a cycle of the walk, which the queue hides
+while the emitter gives longer buckets. The emitter takes the head of
+the queue in the cycle in which it gives the last entries of its bucket,
+and only the queue's head and count depend on that decision.
 
 In the first round a bucket gives its entries four a cycle, which are
 consecutive in the list and so go to four different deciders. A bucket
@@ -1055,26 +1085,40 @@ batches of the function datasheet, section 3.2.
 ----------------------
 
 The plan phase of a batch without carried groups, whose groups are all
-placed in the first round, is the merge, the read-out and the planner's
-latency:
+placed in the first round, is the merge, the read-out and the latency:
 
-``merge + sum over buckets of c(b) + sum over overflow groups of c(q) + latency``
+``merge + sum over buckets of max(c(b), 1) + sum over overflow groups of c(q) + latency``
 
 where the merge takes one cycle an entry with ``one_slot`` set, and
 ``c`` is the number of cycles of a bucket or of a group of four
-overflow entries. ``c`` is ``ceil(k / 4)`` when no rule of section 11.5
-shortens a cycle, ``k`` for a bucket with a settled entry, and one more
-than ``ceil(k / 4)`` at most for each continuing entry that ends a cycle
-early. The latency is that of the present planner, about 25 cycles, so
-every total is an estimate.
+overflow entries. ``c`` is ``ceil(k / 4)`` for ``k`` entries when no
+rule of section 11.5 shortens a cycle, ``k`` for a bucket with a
+settled entry, and one more than ``ceil(k / 4)`` at most for each
+continuing entry that ends a cycle early. An empty bucket has ``c = 0``
+but takes its cycle of the walk. The queue hides these cycles while the
+emitter gives longer buckets, so the sum is reached only when the empty
+buckets come first. The latency holds the counter's drain and the
+planner's latency. It is about 25 cycles from the last pass-one beat to
+the end of the plan in lane_planner_tb, and 30 at the ports, where the
+crossed order of the specification, section 2, plans in 190 cycles
+against a merge and read-out of 160. Every total is therefore an
+estimate.
 
-The merge is at most ``E`` cycles, where ``E`` is the number of
-overflow entries. Without a continuing group, the ``256 - E`` groups
-held in ways fill at most 64 buckets, so the buckets take at most
-``(256 - E + 3 x 64) / 4`` cycles and, with the overflow entries, the
-read-out of a batch of 256 groups takes at most 112 cycles. The merge
-and the read-out together then take at most 160 cycles, with ``E =
-48``.
+The entries of a bucket are its slot-0 ways and its slot-1 ways without
+a partner, so a bucket holds up to twelve entries and takes up to three
+cycles. With ``E`` overflow entries the merge is at most ``E`` cycles,
+and without a continuing group the ``256 - E`` groups held in ways give
+``256 - E`` entries. A bucket of three cycles needs at least nine
+entries and one of two cycles at least five, so ``n3`` buckets of three
+cycles and ``n2`` of two add ``2 n3 + n2`` cycles to the 64 of the walk,
+with ``9 n3 + 5 n2 <= 256 - E``. With ``E = 48`` this is at most 46, for
+23 buckets of nine entries and 41 empty buckets, so the buckets take at
+most 110 cycles and the read-out at most 122. The merge and the read-out
+together then take at most ``48 + 110 + 12 = 170`` cycles. A smaller
+``E`` gives less, because each overflow entry costs 1.25 cycles of
+merge and read-out and frees at most 2/9 of a cycle in the buckets. The
+plan phase of such a batch is at most about 195 cycles in
+lane_planner_tb and 200 at the ports.
 
 Every group of a batch of 256 groups of 16 rows is accepted in the
 first round (function datasheet, section 3.2), and none exceeds the
@@ -1082,15 +1126,17 @@ carry area, so the first 64 continuing entries of the list take the 64
 writes. A cycle that ends early because of a continuing entry is
 therefore followed by at most 67 such cycles in all, the last three of
 them in the four cycles before the table is seen full. Each adds at
-most one cycle to the 112, so the read-out of any such batch takes at
-most 179 cycles and its plan phase at most about ``48 + 179 + 25 =
-252`` cycles. In a batch in which every group continues, the first 67
-entries take a cycle each and the other ``256 - 67`` take at most
-``(208 - 67 + 3 x 64) / 4 + 12`` cycles, so its read-out takes at most
-``67 + 84 + 12 = 163`` cycles and its plan phase at most about 236.
-Every batch time of the specification, section 2, assumes a plan phase
-of at most 185 cycles, which these two bounds exceed. The batch times
-are measured by the order run (specification, section 2).
+most one cycle to the 122, so the read-out of any such batch takes at
+most 189 cycles and its plan phase at most about ``48 + 189 + 30 =
+267`` cycles at the ports. In a batch in which every group continues,
+the first 67 entries take a cycle each. The other 141 entries held in
+ways add at most 31 cycles to the 64 of the walk (15 buckets of nine
+entries and one of five), so its read-out takes at most ``67 + 95 + 12
+= 174`` cycles and its plan phase at most about 252 at the ports. The
+specification, section 2, allows a plan phase of 212 cycles, which the
+bound of 200 meets and the two bounds with continuing groups exceed.
+The batch times are measured by the order run (specification, section
+2).
 
 The table below gives the figures of the reference model's counter for
 batches of 256 groups of 16 rows. The random figures are those of the
@@ -1111,7 +1157,11 @@ are the largest over three row orders (seeds 0 to 2).
 
 Each total includes the latency of 25 cycles. The largest random total
 is that of a single batch (merge, buckets and overflow of 136 cycles),
-not the sum of the column.
+not the sum of the column. The model counts ``c(b)`` for the buckets
+that hold entries and leaves out the walk, which the queue hides in
+these batches. lane_planner_tb, which counts its own batches in the
+same way, plans its random, heavy and crossed batches in that count or
+one cycle more.
 
 The heavy-bucket set has 8 buckets of 12 groups, 26 of 5 and 30 of 1.
 The six groups of each 12-group bucket that arrive first take its ways
@@ -1119,8 +1169,9 @@ in both slots, and the other six take all 48 entries with both counts,
 so the merge has no visit. The crossed set has 24 buckets of 7 groups, 12
 of 5 and 28 of 1. In each 7-group bucket slot 0 holds groups A0 to A5 and
 slot 1 holds B and A0 to A4, so B and A5 each take an entry with one
-count zero. All 48 entries are then merged, and the batch reaches the
-bound of 160 cycles.
+count zero. All 48 entries are then merged, and with every bucket in
+use the merge and the read-out take 160 cycles, the most for a batch
+without an empty bucket.
 
 The table below gives the same figures with every row continuing, from
 the reference model's read-out pace and the hash of the function
@@ -1141,11 +1192,15 @@ three row orders. Each total includes the latency of 25 cycles.
    crossed split groups                        48     136      12        about 221
    ==========================================  =====  =======  ========  =========
 
-The crossed set stays within the derived bound of 236 cycles, because
-its first 67 entries lie in buckets of seven and its read-out after the
-table is full is shorter than the bound assumes. lane_planner_tb times
-this batch on the RTL, where the read-out's walk adds a few cycles that
-the model leaves out (verification plan, section 7).
+The crossed set stays within the derived bound of ``48 + 174 + 25 =
+247`` cycles, because its first 67 entries lie in buckets of seven and
+its read-out after the table is full is shorter than the bound assumes.
+On the RTL, lane_planner_tb plans a random batch whose groups all
+continue in 165 to 175 cycles (seeds 1 to 6). It also plans a batch of
+16 buckets that each keep three slot-0 ways and six slot-1 ways without
+a partner, with all 48 entries merged and the other 64 groups in the
+other 48 buckets, in 181 cycles against the bound of 195 that it
+checks.
 
 11.8 Order of plan-phase reads
 ------------------------------

@@ -50,10 +50,10 @@ listed below with their lengths for a full batch.
 The final pass overlaps the result port. For 256 groups of 16 rows and
 four fractions the result port carries 1,024 beats and sets the length of
 that phase. The budget below adds the phases and the hand-overs between
-them as measured by the workload and order runs of the sign-off run bench
-on the release 1.2 RTL. The plan phase is counted from the pass-one tlast
-to the first accepted pass-two beat, so it holds the counter's drain and
-the planner's latency as well as the merge and the read-out.
+them as measured by the workload and order runs of the sign-off run
+bench. The plan phase is counted from the pass-one tlast to the first
+accepted pass-two beat, so it holds the counter's drain and the
+planner's latency as well as the merge and the read-out.
 
 .. table:: Batch-time budget for 256 groups of 16 rows
 
@@ -86,16 +86,22 @@ a cycle in every row order and never stalls. The plan phase grows
 instead, because the read-out goes through the counter bucket by bucket
 and first merges the groups that are split between a way and the
 overflow store. The microarchitecture datasheet, section 11.7, derives
-its length. It bounds the plan phase at 185 cycles for a batch of 256
-groups without carried or continuing groups, which meets the limit. It
-bounds it at about 252 for any batch of 256 groups of 16 rows without
-carried groups, and at about 236 for one whose groups all continue. A
-carried group's settled entry makes its bucket give one entry a cycle,
-so a batch with carried groups has no such bound.
+its length from the read-out as built, in which a bucket gives up to
+twelve entries, its slot-1 ways without a partner among them, and every
+bucket takes at least one cycle of the walk. It bounds the merge and
+the read-out at 170 cycles for a batch of 256 groups without carried or
+continuing groups. With the 30 cycles of the counter's drain and the
+planner's latency at the ports, the plan phase of such a batch is at
+most about 200 cycles, which meets the limit with 12 cycles to spare.
+The datasheet bounds the plan phase at about 267 cycles for any batch
+of 256 groups of 16 rows without carried groups, and at about 252 for
+one whose groups all continue. A carried group's settled entry makes
+its bucket give one entry a cycle, so a batch with carried groups has
+no such bound.
 
 A continuing group gives no result beats, but a stored group delays the
 final pass of the groups behind it. In the batch in which every group
-continues, 192 groups give 768 beats and the batch ends 183 cycles after
+continues, 192 groups give 768 beats and the batch ends 184 cycles after
 the port alone would have ended it. No batch with continuing groups and
 a plan phase above 212 cycles has been measured, so the limit is not
 shown for such batches.
@@ -103,29 +109,29 @@ shown for such batches.
 The order run measures the batch time of each row order and ID set at
 the ports, from the first accepted pass-one beat to the last result
 beat, and the workload run that of its batch of 256 groups of 16 rows.
-The table below gives the figures of the sign-off run bench on the
-release 1.2 RTL.
+The table below gives the figures of the sign-off run bench.
 
-.. table:: Batch times of 256 groups of 16 rows (test=orders and test=workload, release 1.2)
+.. table:: Batch times of 256 groups of 16 rows (test=orders and test=workload)
 
    ==========================================================  ==========  ==========
    Batch                                                       Plan phase  Batch time
    ==========================================================  ==========  ==========
-   adversarial order                                           88          5,275
-   same set order                                              88          5,275
-   clustered order                                             116         5,303
+   adversarial order                                           88          5,276
+   same set order                                              88          5,276
+   clustered order                                             115         5,303
    heavy buckets, all 48 entries                               135         5,323
-   workload, first batch                                       148         5,336
-   random order                                                150         5,338
-   fill order                                                  150         5,338
-   every row continuing, 64 carried, 192 CARRY_FULL            187         5,302
-   byte-swapped 2 x 128 composite, 44 entries, 40 merged       165         5,352
+   workload, first batch                                       147         5,335
+   random order                                                150         5,337
+   fill order                                                  150         5,337
+   every row continuing, 64 carried, 192 CARRY_FULL            183         5,299
+   byte-swapped 2 x 128 composite, 44 entries, 40 merged       165         5,353
    crossed split groups, 48 merged                             190         5,378
    ==========================================================  ==========  ==========
 
 Every batch meets the limit of 5,400 cycles. The crossed split groups
-reach the bound of the merge and the read-out (microarchitecture
-datasheet, section 11.7) and leave the least margin, 22 cycles.
+leave the least margin, 22 cycles. They use every bucket, and their
+merge and read-out of 160 cycles is the most for a batch without an
+empty bucket, against the bound of 170.
 
 The order run also measures batches that carry groups from the batch
 before, which are not batches of 256 groups of 16 rows, so the limit
@@ -140,15 +146,15 @@ each. That batch's pass one takes 1,023 cycles. Its plan phase starts
 only when every lane has ended the final pass of the batch before and
 the last result beat of that batch has left the port.
 
-.. table:: Batches with carried groups (test=orders, release 1.2)
+.. table:: Batches with carried groups (test=orders)
 
    ==========================================================  ==========  ==========
    Batch                                                       Plan phase  Batch time
    ==========================================================  ==========  ==========
-   after the all-continuing batch, 64 groups of 32 and 192     1,076       6,488
+   after the all-continuing batch, 64 groups of 32 and 192     574         5,986
    of 16
-   IDs 0x0000 to 0x00FF, 64 continuing                         88          5,108
-   the same IDs with 8 rows, 64 carried groups of 24           2,383       5,780
+   IDs 0x0000 to 0x00FF, 64 continuing                         88          5,097
+   the same IDs with 8 rows, 64 carried groups of 24           1,690       5,087
    ==========================================================  ==========  ==========
 
 Pass one of the next batch uses only the top, and overlaps the final
