@@ -138,6 +138,8 @@ module counter_readout #(
 
   assign join_load = bucket_due && join_free;
 
+  assert property (@(posedge clk) disable iff (!rst_n) bucket_due |-> join_free);
+
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       join_valid <= 1'b0;
