@@ -187,7 +187,7 @@ module counter_readout #(
   // so that the emitter's loop reaches the head and the count alone. A
   // full queue holds the join register, which then has no bucket behind
   // it.
-  joined_t [2:0]    queue;
+  joined_t [2:0]   queue;
   logic [2:0][1:0] queue_lane;
   logic [1:0]      entering_lane;
   joined_t         next_bucket;
