@@ -334,12 +334,48 @@ For fraction ``F`` (``F`` clamped to 32768) and ``n`` rows:
 * otherwise ``d = x[hi] - x[lo]``, ``m = f * d``, ``r = x[lo] + m``, each
   an FP32 operation rounded to nearest, ties to even.
 
+When ``x[lo]`` and ``x[hi]`` differ in sign, neither is infinite or NaN,
+and one of them has the exponent field 254 (a magnitude of at least
+``2^127``), the three operations take ``x[lo] / 2`` and ``x[hi] / 2`` in
+place of the keys, and ``r`` is then doubled. Halving and doubling are
+FP32 products by 0.5 and 2 under the rules below. This is the only case
+in which the difference of two finite keys can pass the FP32 range.
+
 Subnormal operands of the three operations are flushed to zero of the
 same sign before the operation. Each result is rounded as in IEEE 754
 binary32, on the subnormal grid where it falls there, and a result that
 is then subnormal is flushed to zero of the same sign. A NaN operand or an invalid operation
-(infinity minus infinity) gives 0x7FC00000. An overflow gives infinity
-of the result's sign.
+(infinity minus infinity) gives 0x7FC00000.
+
+For finite keys the result is finite and, with subnormal values read as
+zero, lies between ``x[lo]`` and ``x[hi]``. A zero ``f`` never reaches
+the operations, so it gives ``x[lo]`` bit for bit, NaN payloads and
+subnormal keys included. The reasons are as follows:
+
+* Keys of one sign give ``|d| <= max(|x[lo]|, |x[hi]|)``. Keys of
+  opposite sign that are both below ``2^127`` give ``|d|`` at most
+  ``2 (2^127 - 2^103)``, the largest finite value, and halved keys are
+  at most half of it, so ``d`` never overflows.
+* The keys are sorted, so ``d >= 0`` and ``m >= 0``, and flushing ``d``
+  or ``m`` only lowers them. Because ``f`` is at most ``1 - 2^-15`` and
+  each rounding adds at most ``2^-24`` of its value,
+  ``x[lo] <= x[lo] + m <= x[hi]`` holds before the last rounding.
+  Rounding is monotonic and keeps ``x[lo]`` and ``x[hi]``, so ``r`` lies
+  between them and cannot overflow. Flushing a result that lies between two keys, each zero or
+  normal, keeps it between them. In the halved case the same holds for
+  the halved keys, and doubling ``r``, which is then at most half the
+  largest finite value, is exact.
+* In the halved case ``d`` is at least ``2^126`` and ``m`` at least
+  ``2^111``, and the final sum is zero or at least ``2^87`` in magnitude.
+  Every rounding therefore stays in the normal range, where halving the
+  operands halves the rounded result, so ``r`` equals the result of the
+  order without halving wherever that is finite. A key below ``2^-125``,
+  which halving flushes to zero, lies below half a unit in the last
+  place of ``d`` and ``m`` and has no effect in either order. A zero
+  arises there only from an exact cancellation, as +0.
+* Infinite and NaN keys never take the halved case. An infinite
+  ``x[hi]`` with a finite ``x[lo]`` gives infinity, and an infinite
+  ``x[lo]`` gives 0x7FC00000 through infinity minus infinity.
 
 5.2 PERCENTILE_DISC
 -------------------
