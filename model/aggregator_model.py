@@ -32,6 +32,8 @@ CARRY_FULL_SEEN = 4
 
 PAD_KEY = 0xFFFFFFFF
 QUIET_NAN = 0x7FC00000
+HALF = 0x3F000000
+TWO = 0x40000000
 
 STATUS_OK = 0
 STATUS_UNPLACED = 1
@@ -125,6 +127,13 @@ def fp32_add(a_bits, b_bits):
 # Rank selection
 # --------------------------------------------------------------
 
+def halved_order(low_bits, high_bits):
+    """Finite keys of opposite sign with an exponent field of 254."""
+    exponents = ((low_bits >> 23) & 0xFF, (high_bits >> 23) & 0xFF)
+    opposite = (low_bits ^ high_bits) & 0x80000000 != 0
+    return opposite and 254 in exponents and 255 not in exponents
+
+
 def percentile_cont(keys, fraction):
     """keys sorted ascending as unsigned keys; returns FP32 bits."""
     count = len(keys)
@@ -133,12 +142,21 @@ def percentile_cont(keys, fraction):
     low = rank >> 15
     high = min(low + 1, count - 1)
     weight = rank & 0x7FFF
+    low_bits = decode_key(keys[low])
+    high_bits = decode_key(keys[high])
     if weight == 0:
-        return decode_key(keys[low])
+        return low_bits
     weight_bits = float_bits(np.float32(weight) / np.float32(32768))
-    difference = fp32_sub(decode_key(keys[high]), decode_key(keys[low]))
+    halved = halved_order(low_bits, high_bits)
+    if halved:
+        low_bits = fp32_mul(low_bits, HALF)
+        high_bits = fp32_mul(high_bits, HALF)
+    difference = fp32_sub(high_bits, low_bits)
     product = fp32_mul(weight_bits, difference)
-    return fp32_add(decode_key(keys[low]), product)
+    result = fp32_add(low_bits, product)
+    if halved:
+        result = fp32_mul(result, TWO)
+    return result
 
 
 def percentile_disc(keys, fraction):

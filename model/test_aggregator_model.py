@@ -151,11 +151,91 @@ def test_flush_to_zero():
     assert model.percentile_cont(negative, 16384) == 0x80800001
 
 
-def test_overflow_to_infinity():
-    big = float_bits(3.4e38)
-    keys = sorted([encode_key(float_bits(-3.4e38)), encode_key(big)])
-    # difference overflows to +inf, the product is +inf, -3.4e38 + inf is +inf
-    assert model.percentile_cont(keys, 16384) == float_bits(float("inf"))
+def test_opposite_keys_stay_finite():
+    keys = keys_of([-3.0e38, 3.0e38])
+    half = float(model.bits_float(float_bits(3.0e38))) / 2
+    assert model.percentile_cont(keys, 16384) == 0x00000000
+    assert model.percentile_cont(keys, 8192) == float_bits(-half)
+    assert abs(float(model.bits_float(model.percentile_cont(keys, 24576))) - half) <= 2.0 ** 104
+    assert model.percentile_cont(keys, 0) == float_bits(-3.0e38)
+    largest = 0x7F7FFFFF
+    keys = sorted([encode_key(largest), encode_key(largest | 0x80000000)])
+    assert model.percentile_cont(keys, 16384) == 0x00000000
+    assert model.percentile_cont(keys, 32767) == 0x7F7FFBFF
+
+
+# --------------------------------------------------------------
+# Interpolation order: finite, bounded, unchanged where it was finite
+# --------------------------------------------------------------
+
+EDGE_VALUES = [
+    0x00000000, 0x00000001, 0x007FFFFF, 0x00800000, 0x01000000, 0x3F800000,
+    0x72800000, 0x73000000, 0x73800000, 0x7EFFFFFF, 0x7F000000, 0x7F000001,
+    0x7F61B1E6, 0x7F7FFFFE, 0x7F7FFFFF, 0x7F800000, 0x7FC00000, 0x7F800001,
+]
+EDGE_VALUES += [value | 0x80000000 for value in EDGE_VALUES]
+EDGE_FRACTIONS = (0, 1, 8192, 16384, 24576, 32767, 32768)
+
+
+def finite(bits):
+    return (bits >> 23) & 0xFF != 0xFF
+
+
+def plain_order(keys, fraction):
+    """x[lo] + f (x[hi] - x[lo]) without halving, for n = 2 and F below 32768."""
+    low_bits, high_bits = (model.decode_key(key) for key in keys)
+    weight_bits = float_bits(fraction / 32768)
+    difference = model.fp32_sub(high_bits, low_bits)
+    return model.fp32_add(low_bits, model.fp32_mul(weight_bits, difference))
+
+
+def order_faults(low_bits, high_bits, fraction):
+    keys = sorted([encode_key(low_bits), encode_key(high_bits)])
+    low_bits, high_bits = (model.decode_key(key) for key in keys)
+    result = model.percentile_cont(keys, fraction)
+    if fraction == 0:
+        return [] if result == low_bits else ["f = 0 is not x[lo]"]
+    if fraction == 32768:
+        return [] if result == high_bits else ["f = 1 is not x[hi]"]
+    faults = []
+    plain = plain_order(keys, fraction)
+    keys_finite = finite(low_bits) and finite(high_bits)
+    if keys_finite:
+        value = float(model.bits_float(result))
+        low = float(model.bits_float(model.flush(low_bits)))
+        high = float(model.bits_float(model.flush(high_bits)))
+        if not finite(result):
+            faults.append("not finite")
+        elif not low <= value <= high:
+            faults.append("outside the keys")
+    if (finite(plain) or not keys_finite) and result != plain:
+        faults.append(f"order without halving gives {plain:08x}")
+    return [f"{low_bits:08x} {high_bits:08x} F={fraction}: {fault}, gives {result:08x}"
+            for fault in faults]
+
+
+def test_interpolation_order_edges():
+    faults = []
+    for low_bits in EDGE_VALUES:
+        for high_bits in EDGE_VALUES:
+            for fraction in EDGE_FRACTIONS:
+                faults += order_faults(low_bits, high_bits, fraction)
+    assert not faults, f"{len(faults)} faults, first {faults[:3]}"
+
+
+def test_interpolation_order_random():
+    rng = random.Random(7)
+    faults = []
+    for index in range(20000):
+        if index % 2:
+            low_bits = rng.getrandbits(32)
+            high_bits = rng.getrandbits(32)
+        else:
+            # Opposite signs near the top of the range
+            low_bits = 0x80000000 | rng.randint(230, 254) << 23 | rng.getrandbits(23)
+            high_bits = rng.randint(230, 254) << 23 | rng.getrandbits(23)
+        faults += order_faults(low_bits, high_bits, rng.randint(1, 32767))
+    assert not faults, f"{len(faults)} faults, first {faults[:3]}"
 
 
 def test_signed_zero():
