@@ -376,6 +376,12 @@ An interpolated beat holds its entry for 13 cycles from issue to its
 release, and one is issued every two cycles. The entry tags therefore
 count from 0 to 6 and wrap by compare.
 
+Keys of opposite sign of which one reaches ``2^127`` are halved as their
+fraction issues, and the sum is doubled as it is written into the result
+entry (function datasheet, section 5.1). Both steps change only the
+exponent field and take no cycle, so the 13 cycles and the issue rate
+hold for these beats as well.
+
 8 Run table and final pass
 ==========================
 

@@ -409,6 +409,23 @@ module rank_select (
   assign bypass = job_nodata | (issue_frac == 15'd0);
   assign issue  = job_full & (entries_used != 4'(ENTRIES)) & (bypass | even_cycle);
 
+  // Finite keys of opposite sign with one at 2^127 or above can differ by
+  // more than the FP32 range. They enter the arithmetic halved, and their
+  // sum is doubled as it is written back, both exactly.
+  function automatic logic [31:0] halved(logic [31:0] value);
+    return {value[31], value[30:23] - {7'd0, value[30:23] != 8'd0}, value[22:0]};
+  endfunction
+
+  logic        halve;
+  logic [31:0] operand_lo;
+  logic [31:0] operand_hi;
+
+  assign halve      = ~bypass & (issue_lo[31] ^ issue_hi[31])
+                    & (issue_lo[30:23] == 8'hFE | issue_hi[30:23] == 8'hFE)
+                    & (issue_lo[30:23] != 8'hFF) & (issue_hi[30:23] != 8'hFF);
+  assign operand_lo = halve ? halved(issue_lo) : issue_lo;
+  assign operand_hi = halve ? halved(issue_hi) : issue_hi;
+
   always_comb begin
     frac_zeros = 4'd0;
     for (int i = 0; i < 15; i++) begin
@@ -438,8 +455,8 @@ module rank_select (
       even_cycle    <= ~even_cycle;
       i_valid       <= issue & ~bypass;
       i_tag         <= tail;
-      i_lo          <= issue_lo;
-      i_hi          <= issue_hi;
+      i_lo          <= operand_lo;
+      i_hi          <= operand_hi;
       i_scale_mant  <= issue_frac << frac_zeros;
       i_scale_shift <= frac_zeros + 4'd1;
     end
@@ -468,7 +485,7 @@ module rank_select (
   logic [2:0]      tag_delay         [ALL_STAGES];
   logic [31:0]     entry_cont        [ENTRIES];
 
-  // Until its sum arrives, an entry's CONT field holds x[lo]
+  // Until its sum arrives, an entry's CONT field holds x[lo], halved or not
   assign add_turn = valid_delay[ADD_TURN];
   assign add_tag  = tag_delay[ADD_TURN];
   assign adder_a  = add_turn ? entry_cont[add_tag] : i_hi;
@@ -537,37 +554,44 @@ module rank_select (
 
   // An entry is taken at issue, so the arithmetic never waits. A bypassed
   // fraction is complete at once, the others when their sum arrives.
-  logic [31:0] entry_disc [ENTRIES];
-  logic [21:0] entry_user [ENTRIES];
-  logic        entry_last [ENTRIES];
-  logic        entry_done [ENTRIES];
+  logic [31:0] entry_disc   [ENTRIES];
+  logic [21:0] entry_user   [ENTRIES];
+  logic        entry_last   [ENTRIES];
+  logic        entry_done   [ENTRIES];
+  logic        entry_halved [ENTRIES];
   logic        complete;
   logic [2:0]  complete_tag;
   logic [31:0] issue_disc;
+  logic [31:0] doubled_sum;
 
   assign complete     = valid_delay[ALL_STAGES-1];
   assign complete_tag = tag_delay[ALL_STAGES-1];
   assign issue_disc   = job_step[issue_index] ? issue_hi : issue_lo;
 
+  // A halved sum lies within half the FP32 range, and a zero stays zero
+  assign doubled_sum = {adder_sum[31], adder_sum[30:23] + {7'd0, adder_sum[30:23] != 8'd0}, adder_sum[22:0]};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int k = 0; k < ENTRIES; k++) begin
-        entry_cont[k] <= '0;
-        entry_disc[k] <= '0;
-        entry_user[k] <= '0;
-        entry_last[k] <= 1'b0;
-        entry_done[k] <= 1'b0;
+        entry_cont[k]   <= '0;
+        entry_disc[k]   <= '0;
+        entry_user[k]   <= '0;
+        entry_last[k]   <= 1'b0;
+        entry_done[k]   <= 1'b0;
+        entry_halved[k] <= 1'b0;
       end
     end else begin
       for (int k = 0; k < ENTRIES; k++) begin
         if (issue && tail == 3'(k)) begin
-          entry_cont[k] <= job_nodata ? 32'd0 : issue_lo;
-          entry_disc[k] <= job_nodata ? 32'd0 : issue_disc;
-          entry_user[k] <= {job_status, issue_index, job_group};
-          entry_last[k] <= issue_last;
-          entry_done[k] <= bypass;
+          entry_cont[k]   <= job_nodata ? 32'd0 : operand_lo;
+          entry_disc[k]   <= job_nodata ? 32'd0 : issue_disc;
+          entry_user[k]   <= {job_status, issue_index, job_group};
+          entry_last[k]   <= issue_last;
+          entry_done[k]   <= bypass;
+          entry_halved[k] <= halve;
         end else if (complete && complete_tag == 3'(k)) begin
-          entry_cont[k] <= adder_sum;
+          entry_cont[k] <= entry_halved[k] ? doubled_sum : adder_sum;
           entry_done[k] <= 1'b1;
         end else if (pop && head == 3'(k)) begin
           entry_done[k] <= 1'b0;
