@@ -277,8 +277,11 @@ they cover.
    mbist_engine_tb        MBIST engine on the three macro wrappers                                --
    memory_wrappers_tb     wrapper latency, port selection and macro model behaviour               --
    merge_unit_tb          random run pairs through the merge unit against a reference             --
-   rank_select_limits_tb  case edge_keys: groups of 1 to 3 keys near -3.0e38 and +3.0e38 at       R55
-                          fractions 0, 0.5, 1.0 and 1/3 against the reference model
+   rank_select_limits_tb  case edge_keys: groups of 1 to 3 keys near -3.0e38 and +3.0e38, and the  R55
+                          two ends of the FP32 range, at fractions 0, 0.5, 1.0 and 1/3; case
+                          opposite_keys: keys of opposite sign whose difference overflows or
+                          just does not, with an infinity or NaN at one end, at 0.5, 0.25, 0.75
+                          and 1 - 2^-15; both against the reference model
    rank_select_tb         rank selection and interpolation against written vectors (section 3.2)  --
    result_queue_tb        result queue order, depth and handshake                                 --
    top_mbist_tb           MBIST of all 25 macros run and read through the TAP                     --
@@ -361,8 +364,9 @@ their checks are listed below.
                        lockstep BIST writes with data of each side; every word read back
    rank_select_tb      every result beat against the vector model; 16-row groups with four
                        fractions at one beat a cycle with no stall; groups of 1 to 3 rows;
-                       holds of 10 to 60 cycles at result_ready, which must stall the sorted
-                       stream and lose nothing; reset in mid-batch
+                       keys of opposite sign at the ends of the FP32 range; holds of 10 to 60
+                       cycles at result_ready, which must stall the sorted stream and lose
+                       nothing; reset in mid-batch
    lane_tb             lane ports, claims, results, carry, reset in a final pass and MBIST; a
                        row beyond a group's count ends the group with MISMATCH and zero data
    merge_unit_tb       merged runs against a reference; runs of 1 to 3 keys; reset in mid-job
@@ -468,6 +472,9 @@ a cycle.
                                       written into B's first word
    edge_keys         rank_select.sv   no bypass at a zero weight. The groups of one key give
                                       0x7FC00000 in place of the key
+   opposite_keys     rank_select.sv   keys never halved. Each of the 29 interpolations whose
+                                      difference overflows gives 0x7F800000, edge_keys at 0.5 and
+                                      1/3 for its groups 7 and 8 among them
    ================  ===============  ===============================================================
 
 walk_order does not fail on the walk_full line, because its one stored

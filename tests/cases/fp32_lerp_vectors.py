@@ -16,6 +16,8 @@ import numpy as np
 CANONICAL_NAN = 0x7FC00000
 PAD_KEY = 0xFFFFFFFF
 FULL = 32768
+HALF = 0x3F000000
+TWO = 0x40000000
 
 # Stimulus record types, bits [127:124]
 RECORD_CONFIG = 0x1
@@ -94,6 +96,13 @@ def decode_key(key):
     return key ^ 0xFFFFFFFF
 
 
+def halved_order(x_lo, x_hi):
+    """Finite keys of opposite sign, one with the exponent field 254."""
+    exponents = ((x_lo >> 23) & 0xFF, (x_hi >> 23) & 0xFF)
+    opposite = (x_lo ^ x_hi) & 0x80000000 != 0
+    return opposite and 254 in exponents and 255 not in exponents
+
+
 def percentile_cont(keys, fraction):
     count = len(keys)
     fraction = min(fraction, FULL)
@@ -106,9 +115,17 @@ def percentile_cont(keys, fraction):
         return x_lo
     x_hi = decode_key(keys[hi])
     scale = float_to_bits(np.float32(part) / np.float32(FULL))
+    # The difference of such keys can pass the FP32 range, their halves' cannot
+    halved = halved_order(x_lo, x_hi)
+    if halved:
+        x_lo = fp32_mul(x_lo, HALF)
+        x_hi = fp32_mul(x_hi, HALF)
     difference = fp32_sub(x_hi, x_lo)
     scaled = fp32_mul(scale, difference)
-    return fp32_add(x_lo, scaled)
+    result = fp32_add(x_lo, scaled)
+    if halved:
+        result = fp32_mul(result, TWO)
+    return result
 
 
 def percentile_disc(keys, fraction):
@@ -327,6 +344,40 @@ def directed_batches(vectors, rng):
         for values in cases:
             keys = sorted(encode_key(value) for value in values)
             vectors.group(rng.getrandbits(16), keys)
+
+    # Keys of opposite sign at the top of the range, whose difference
+    # overflows or nearly does (2^102 to 2^104 against the largest value,
+    # 2^127 against 2^127 less one or two steps), with infinities and NaNs
+    # that must not be halved
+    largest_negative = largest | 0x80000000
+    cases = [
+        [float_to_bits(-3.0e38), float_to_bits(3.0e38)],
+        [largest_negative, largest],
+        [largest_negative, 0x73800000],
+        [largest_negative, 0x73000000],
+        [largest_negative, 0x72800000],
+        [0xF3000000, largest],
+        [0xF2800000, largest],
+        [0xFEFFFFFF, 0x7F000000],
+        [0xFEFFFFFE, 0x7F000000],
+        [0xFEFFFFFF, 0x7EFFFFFF],
+        [0xBF800000, 0x7F000000],
+        [0x80000000, largest],
+        [largest_negative, 0x00000000],
+        [0x80800000, largest],
+        [largest_negative, 0x00000001],
+        [0xFF800000, largest],
+        [largest_negative, 0x7F800000],
+        [0xFFC00001, largest],
+        [largest_negative, 0x7FC00001],
+        [float_to_bits(-3.0e38), float_to_bits(-3.0e38), float_to_bits(3.0e38), float_to_bits(3.0e38)],
+        [largest_negative, float_to_bits(-3.0e38), float_to_bits(3.0e38), largest],
+    ]
+    for fractions in ([16384, 8192, 24576, 32767], [0, 32768, 1, 16384]):
+        vectors.config(fractions, 4, MODE_RANDOM)
+        for index, values in enumerate(cases):
+            keys = sorted(encode_key(value) for value in values)
+            vectors.group(0x0E00 + index, keys)
 
 
 def stream_batch(vectors, rng, groups):
