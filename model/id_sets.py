@@ -121,6 +121,33 @@ def crossed_pairs(rng):
     return head + shuffled_pairs(groups, rng, used=used)
 
 
+def split_pairs(rng):
+    """16 buckets of 12 groups, 16 of 2 and 32 of 1. In each 12-group bucket,
+    S0 to S2 and T0 to T2 take the six slot-0 ways and U0 to U5 the six slot-1
+    ways first, so the slot-1 rows of S0 to S2 take entries with a slot-0
+    count of zero. T has all 16 rows in slot 0, U all 16 in slot 1 and S
+    eight in each. With two rows in every beat, the 64 other groups take
+    14 slot-0 rows and 2 slot-1 rows each."""
+    sets = bucket_sets(rng, [(16, 12), (16, 2), (32, 1)])
+    head = []
+    slot0 = []
+    slot1 = []
+    for groups in sets[:16]:
+        split, whole0, whole1 = groups[:3], groups[3:6], groups[6:]
+        head += list(zip(split + whole0, whole1))
+        slot0 += [group for group in split for _ in range(7)]
+        slot0 += [group for group in whole0 for _ in range(15)]
+        slot1 += [group for group in split for _ in range(8)]
+        slot1 += [group for group in whole1 for _ in range(15)]
+    for groups in sets[16:]:
+        for group in groups:
+            slot0 += [group] * 14
+            slot1 += [group] * 2
+    rng.shuffle(slot0)
+    rng.shuffle(slot1)
+    return head + list(zip(slot0, slot1))
+
+
 # --------------------------------------------------------------
 # Counter figures of one order
 # --------------------------------------------------------------

@@ -360,6 +360,21 @@ def case_orders():
     assert len(results) == 256 and set(statuses(results).values()) == {model.STATUS_OK}
     assert not case.block.carry
     assert case.block.status == model.STICKY_CARRY_FULL and case.block.dropped_rows == 0
+
+    # 48 split groups in 16 buckets of 12. After the merge each of these
+    # buckets lists three slot-0 ways and six slot-1 ways with no partner,
+    # nine entries in three read-out cycles.
+    split_rng = random.Random(209)
+    pairs = id_sets.split_pairs(split_rng)
+    figures = id_sets.counter_figures(pairs)
+    assert (figures["entries"], figures["merge"], figures["lost_rows"]) == (48, 48, 0)
+    counter, _ = id_sets.count_pairs(pairs)
+    assert all(entry.counts[0] == 0 for entry in counter.overflow)
+    counter.migrate()
+    sizes = [len(counter.bucket_entries(bucket)) for bucket in range(model.BUCKETS)]
+    assert sizes.count(9) == 16 and max(sizes) == 9
+    results = case.add(Batch(both_passes(pair_beats(pairs, split_rng), split_rng), write=WRITE_NONE))
+    assert len(results) == 256 and set(statuses(results).values()) == {model.STATUS_OK}
     return case
 
 

@@ -748,6 +748,11 @@ max    = 5400
 figure = "bench_order_hash_worst_cycles"
 max    = 5400
 
+# 48 split groups in 16 buckets, each bucket listing nine unpaired ways after the merge
+[[goal]]
+figure = "bench_order_split_cycles"
+max    = 5400
+
 # --------------------------------------------------------------
 # Release 1.2 outline and size
 # --------------------------------------------------------------

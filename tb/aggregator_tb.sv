@@ -1064,10 +1064,10 @@ module aggregator_tb;
   // carried pair ends 64 groups of 24, so those batch times are printed
   // and not judged.
   task automatic test_orders();
-    localparam int Orders = 12;
+    localparam int Orders = 13;
     string names [Orders];
     names = '{"clustered", "random", "adversarial", "fill", "same_set", "heavy", "crossed", "continuing",
-              "continuing_next", "hash_worst", "carried_first", "carried_next"};
+              "continuing_next", "hash_worst", "carried_first", "carried_next", "split"};
     run_plain_case("orders", 0, 100, 50000);
     if (batch_total != Orders) begin
       fail($sformatf("orders case has %0d batches, the run names %0d", batch_total, Orders));
