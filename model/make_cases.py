@@ -1013,6 +1013,14 @@ def case_odd():
     placed = lanes(results)
     for kind in range(2):
         assert {placed[group] for bucket, group in enumerate(infinite) if bucket // 4 % 2 == kind} == set(range(4))
+
+    # Keys of opposite sign whose difference passes the FP32 range, one in
+    # each slot, at fractions 0.5, 0.25 and 0.75. The bench also checks
+    # these results against values of its own.
+    wide = [Row(0x0C00, model.encode_key(model.float_bits(value))) for value in (-3e38, 3e38)]
+    beats = [Beat(list(wide), True, False), Beat(list(wide), True, True)]
+    results = case.add(Batch(beats, control=3, fraction01=0x2000_4000, fraction23=0x0000_6000))
+    assert statuses(results) == {0x0C00: model.STATUS_OK}
     return case
 
 

@@ -372,6 +372,8 @@ module aggregator_tb;
   int      beats_received;
   bit      held_valid;
   logic [88:0] held_beat;
+  int      watched_group = -1;
+  logic [88:0] watched_beats [$];
 
   function automatic void take_result(logic [63:0] data, logic [23:0] user, logic last);
     int group_id;
@@ -399,6 +401,9 @@ module aggregator_tb;
         group_taken[sink_slot * 65536 + group_id] = 1;
         sink_cursor = group_start[instance_batch[sink_slot] * 65536 + group_id];
       end
+    end
+    if (group_id == watched_group) begin
+      watched_beats.push_back(got);
     end
     if (!sink_skip) begin
       if (got !== expected_memory[sink_cursor]) begin
@@ -1227,6 +1232,49 @@ module aggregator_tb;
   endtask
 
   // ------------------------------------------------------------
+  // Test: odd
+  // ------------------------------------------------------------
+  // Group 0x0C00 holds -3.0e38 and 3.0e38 at fractions 0.5, 0.25 and
+  // 0.75. Its PERCENTILE_CONT results are also held to the values below,
+  // 0, -1.5e38 and 1.5e38, the last two within one FP32 ulp.
+  localparam int WideGroup = 'h0C00;
+
+  function automatic bit within_ulp(logic [31:0] value, logic [31:0] expected);
+    int distance;
+    distance = int'(value[30:0]) - int'(expected[30:0]);
+    return value[31] == expected[31] && distance >= -1 && distance <= 1;
+  endfunction
+
+  task automatic test_odd();
+    logic [31:0] expected [3];
+    logic [88:0] beat;
+    int          fraction;
+    expected = '{32'h0000_0000, 32'hFEE1_B1E6, 32'h7EE1_B1E6};
+    watched_group = WideGroup;
+    watched_beats.delete();
+    run_plain_case("odd", 20, 70, 20000);
+
+    check(watched_beats.size() == 3,
+          $sformatf("group 0x%04h of keys -3e38 and 3e38 gave %0d result beats, expected 3", WideGroup,
+                    watched_beats.size()));
+    foreach (watched_beats[index]) begin
+      beat     = watched_beats[index];
+      fraction = int'(beat[81:80]);
+      check(beat[85:82] == 4'd0, $sformatf("keys -3e38 and 3e38, fraction %0d: status %0d", fraction, beat[85:82]));
+      if (fraction == 0) begin
+        check(beat[31:0] === expected[0],
+              $sformatf("keys -3e38 and 3e38 at fraction 0.5 give %08h, expected %08h", beat[31:0], expected[0]));
+      end else if (fraction < 3) begin
+        check(within_ulp(beat[31:0], expected[fraction]),
+              $sformatf("keys -3e38 and 3e38 at fraction %s give %08h, expected %08h within one ulp",
+                        fraction == 1 ? "0.25" : "0.75", beat[31:0], expected[fraction]));
+      end else begin
+        fail($sformatf("keys -3e38 and 3e38: beat of fraction index %0d", fraction));
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------
   // Test: registers
   // ------------------------------------------------------------
   task automatic send_protocol_beat();
@@ -1786,7 +1834,7 @@ module aggregator_tb;
       "capacity":      run_plain_case("capacity", 0, 90, 120000);
       "collisions":    test_collisions();
       "pairs":         run_plain_case("pairs", 20, 70, 20000);
-      "odd":           run_plain_case("odd", 20, 70, 20000);
+      "odd":           test_odd();
       "carry":         run_plain_case("carry", 10, 80, 60000);
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
