@@ -1067,6 +1067,33 @@ def case_mbist_midpass():
     return case
 
 
+class UnboundedAggregator(Aggregator):
+    """Block whose counter keeps every group of a batch, the outcome that the
+    counter's capacity of 256 groups a batch asks for."""
+
+    def count_rows(self, beats):
+        counter = model.HashCounter(overflow_entries=1 << 16)
+        for beat in beats:
+            assert counter.count_beat(beat) == 0
+        counter.migrate()
+        return counter
+
+
+def case_bucket_capacity():
+    rng = random.Random(1003)
+    case = Case("bucket_capacity", block=UnboundedAggregator())
+
+    # 60 groups in bucket 13, 4 rows each, all in slot 0
+    crowd = bucket_groups(rng, 13, 60)
+    rows = [row for group in crowd for row in rows_for(group, 4, rng)]
+    rng.shuffle(rows)
+    beats = slot_beats(rows, [0] * len(rows), False)
+    assert counter_after(beats).lost[0]
+    results = case.add(Batch(both_passes(beats, rng), control=1, fraction01=0x4000))
+    assert set(statuses(results)) == set(crowd) and set(statuses(results).values()) == {model.STATUS_OK}
+    return case
+
+
 def lane_orders(results):
     """Placed groups of each lane in the order of its final pass."""
     orders = {}
@@ -1121,6 +1148,7 @@ CASES = {
     "registers": case_registers,
     "resets": case_resets,
     "mbist_midpass": case_mbist_midpass,
+    "bucket_capacity": case_bucket_capacity,
     "levels": case_levels,
 }
 

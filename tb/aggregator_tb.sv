@@ -372,6 +372,7 @@ module aggregator_tb;
   int      beats_received;
   bit      held_valid;
   logic [88:0] held_beat;
+  logic [88:0] compare_mask = '1;
   int      watched_group = -1;
   logic [88:0] watched_beats [$];
 
@@ -406,7 +407,7 @@ module aggregator_tb;
       watched_beats.push_back(got);
     end
     if (!sink_skip) begin
-      if (got !== expected_memory[sink_cursor]) begin
+      if ((got & compare_mask) !== (expected_memory[sink_cursor] & compare_mask)) begin
         fail($sformatf("batch %0d group 0x%04h beat %0d at cycle %0d: got tdata %016h tuser %06h tlast %0b, expected tdata %016h tuser %06h tlast %0b",
                        instance_batch[sink_slot], group_id, sink_cursor - result_base[instance_batch[sink_slot]],
                        cycles_between(0.0, $realtime), data, user, last, expected_memory[sink_cursor][63:0],
@@ -1275,6 +1276,20 @@ module aggregator_tb;
   endtask
 
   // ------------------------------------------------------------
+  // Test: bucket_capacity
+  // ------------------------------------------------------------
+  // 60 groups of one bucket, all rows in slot 0. Every group must be
+  // counted and give its beats. The lane of a group beyond the bucket's
+  // ways depends on where the counter keeps it, so the lane field is not
+  // compared in this run.
+  task automatic test_bucket_capacity();
+    compare_mask[87:86] = 2'b00;
+    run_plain_case("bucket_capacity", 0, 100, 20000);
+    expect_register(RegDropped, 32'hFFFF_FFFF, 32'h0, "rows lost by 60 groups of one bucket");
+    expect_register(RegStatus, StatusCounterFull, 32'h0, "COUNTER_FULL after 60 groups of one bucket");
+  endtask
+
+  // ------------------------------------------------------------
   // Test: registers
   // ------------------------------------------------------------
   task automatic send_protocol_beat();
@@ -1824,19 +1839,20 @@ module aggregator_tb;
     $display("test %s, seed %0d", test_name, seed);
     start_up(20, test_name != "mbist_midpass");
     case (test_name)
-      "workload":      test_workload();
-      "orders":        test_orders();
-      "levels":        test_levels();
-      "registers":     test_registers();
-      "resets":        test_resets();
-      "mbist":         test_mbist();
-      "mbist_midpass": test_mbist_midpass();
-      "capacity":      run_plain_case("capacity", 0, 90, 120000);
-      "collisions":    test_collisions();
-      "pairs":         run_plain_case("pairs", 20, 70, 20000);
-      "odd":           test_odd();
-      "carry":         run_plain_case("carry", 10, 80, 60000);
-      default:         fail($sformatf("unknown test %s", test_name));
+      "workload":        test_workload();
+      "orders":          test_orders();
+      "levels":          test_levels();
+      "registers":       test_registers();
+      "resets":          test_resets();
+      "mbist":           test_mbist();
+      "mbist_midpass":   test_mbist_midpass();
+      "capacity":        run_plain_case("capacity", 0, 90, 120000);
+      "collisions":      test_collisions();
+      "pairs":           run_plain_case("pairs", 20, 70, 20000);
+      "odd":             test_odd();
+      "bucket_capacity": test_bucket_capacity();
+      "carry":           run_plain_case("carry", 10, 80, 60000);
+      default:           fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
   end
