@@ -1067,6 +1067,22 @@ def case_mbist_midpass():
     return case
 
 
+def case_mbist():
+    rng = random.Random(1002)
+    case = Case("mbist", mbist_after={0, 1})
+
+    # MBIST requested in pass one of a batch of 256 groups of 16
+    ids = distinct_groups(rng, 256)
+    rows = [row for group in ids for row in rows_for(group, 16, rng)]
+    results = case.add(Batch(both_passes(random_pass(rows, rng, False), rng)))
+    assert len(results) == 256 and set(statuses(results).values()) == {model.STATUS_OK}
+
+    # Offered near the closing edge of the row port, and sent again for each offset
+    results = case.add(Batch(small_batch(rng, 20, 2), control=2, fraction01=0x6000_2000))
+    assert len(results) == 20 and set(statuses(results).values()) == {model.STATUS_OK}
+    return case
+
+
 class UnboundedAggregator(Aggregator):
     """Block whose counter keeps every group of a batch, the outcome that the
     counter's capacity of 256 groups a batch asks for."""
@@ -1148,6 +1164,7 @@ CASES = {
     "registers": case_registers,
     "resets": case_resets,
     "mbist_midpass": case_mbist_midpass,
+    "mbist": case_mbist,
     "bucket_capacity": case_bucket_capacity,
     "levels": case_levels,
 }

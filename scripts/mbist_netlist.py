@@ -28,8 +28,9 @@ import scan_shift  # noqa: E402
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # Full MBIST_RESULT scans that each test makes: the mbist test reads
-# the results of its three runs, mbist_midpass of its one.
-READOUTS = {"mbist": 3, "mbist_midpass": 1}
+# the results of its three runs with faults, of the run through a core
+# reset and of the run requested in pass one, mbist_midpass of its one.
+READOUTS = {"mbist": 5, "mbist_midpass": 1}
 RECORDS = 25
 
 

@@ -500,19 +500,38 @@ module aggregator_tb;
     end
   end
 
+  // Pass-one ready, watched where a run asks for it
+  bit watch_pass_one_ready;
+  bit rows_in_pass_one;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      rows_in_pass_one <= 1'b0;
+    end else begin
+      if (watch_pass_one_ready && rows_in_pass_one) begin
+        check(s_rows_tready === 1'b1, "s_rows_tready low in pass one");
+      end
+      if (s_rows_tvalid === 1'b1 && s_rows_tready === 1'b1 && s_rows_tuser === 1'b0) begin
+        rows_in_pass_one <= s_rows_tlast !== 1'b1;
+      end
+    end
+  end
+
   // ------------------------------------------------------------
   // Resets
   // ------------------------------------------------------------
   // A core reset ends the batch being sent, so the source compares
   // the count of core resets with the one at the start of its batch.
-  int core_resets;
-  bit lite_abort;
-  bit tap_abort;
+  int      core_resets;
+  realtime core_reset_ns;
+  bit      lite_abort;
+  bit      tap_abort;
 
   task automatic pulse_core_reset(int cycles, real offset_ns);
     @(posedge clk);
     #(offset_ns);
     rst_n = 1'b0;
+    core_reset_ns = $realtime;
     core_resets++;
     kill_instances();
     repeat (cycles) @(posedge clk);
@@ -1603,6 +1622,14 @@ module aggregator_tb;
 
   int mbist_first_cycles;
 
+  task automatic select_fault(fault_t fault, bit inject);
+    memory_fault_pkg::fault_enable   = inject;
+    memory_fault_pkg::fault_instance = fault.instance_path;
+    memory_fault_pkg::fault_address  = fault.address;
+    memory_fault_pkg::fault_bit      = fault.data_bit;
+    memory_fault_pkg::fault_value    = fault.value;
+  endtask
+
   task automatic run_mbist(fault_t fault, bit inject, string what);
     logic [255:0] data_out;
     bit           previous;
@@ -1611,11 +1638,7 @@ module aggregator_tb;
     int           polls;
     logic [31:0]  state;
 
-    memory_fault_pkg::fault_enable   = inject;
-    memory_fault_pkg::fault_instance = fault.instance_path;
-    memory_fault_pkg::fault_address  = fault.address;
-    memory_fault_pkg::fault_bit      = fault.data_bit;
-    memory_fault_pkg::fault_value    = fault.value;
+    select_fault(fault, inject);
 
     set_mbist_enable(1'b1, previous);
     check(previous == 1'b0, $sformatf("%s: MBIST enable captured 1 before the start", what));
@@ -1709,9 +1732,233 @@ module aggregator_tb;
     check_mbist_result(data_out, none, 1'b0, "reset in MBIST");
   endtask
 
+  // Steps 1 to 4 of the procedure on an idle block
+  task automatic run_mbist_steps(string what);
+    logic [255:0] data_out;
+    bit           previous;
+    int           polls;
+    set_mbist_enable(1'b1, previous);
+    tap_instruction(IrMbistResult);
+    polls    = 0;
+    data_out = '0;
+    while (data_out[0] !== 1'b1 && polls < 400) begin
+      tap_data('0, 1, data_out);
+      polls++;
+    end
+    check(data_out[0] === 1'b1, $sformatf("%s: MBIST did not finish", what));
+    set_mbist_enable(1'b0, previous);
+  endtask
+
+  // ------------------------------------------------------------
+  // MBIST requested in pass one
+  // ------------------------------------------------------------
+  // The run is granted after the batch, so DONE must read 0 from the
+  // request until a whole run has followed the batch's last result beat.
+  // The fault is planted only once the batch has ended, and the records
+  // must show it.
+  task automatic run_mbist_in_batch(fault_t fault);
+    logic [255:0] data_out;
+    bit           previous;
+    int           polls;
+    int           run_floor;
+    realtime      requested;
+    string        what;
+
+    what = "MBIST requested in pass one";
+    load_case("mbist");
+    clear_instances();
+    gap_percent   = 0;
+    ready_percent = 100;
+    run_floor     = mbist_first_cycles * 9 / 10;
+    tap_instruction(IrMbistControl);
+    fork
+      send_batch(0, 1'b1);
+      begin
+        // Step 1 early in pass one
+        wait (instance_count > 0 && instance_first_ns[0] > 0.0);
+        tap_data({255'b0, 1'b1}, 1, data_out);
+        requested = tap_update_ns;
+        check(data_out[0] === 1'b0, $sformatf("%s: MBIST enable captured 1 before the start", what));
+        check(instance_p1_last_ns[0] == 0.0, $sformatf("%s: the request came after pass one", what));
+        $display("%s: enable updated %0d cycles after the first beat", what,
+                 cycles_between(instance_first_ns[0], requested));
+
+        // Steps 2 and 3
+        tap_instruction(IrMbistResult);
+        polls    = 0;
+        data_out = '0;
+        while (data_out[0] !== 1'b1 && polls < 400) begin
+          tap_data('0, 1, data_out);
+          polls++;
+        end
+        check(data_out[0] === 1'b1, $sformatf("%s: MBIST did not finish", what));
+        if (instance_done_ns[0] == 0.0) begin
+          fail($sformatf("%s: DONE read %0d cycles after the request, while the batch still runs", what,
+                         cycles_between(requested, tap_capture_ns)));
+        end else begin
+          check(cycles_between(instance_done_ns[0], tap_capture_ns) > run_floor,
+                $sformatf("%s: DONE read %0d cycles after the batch's last result beat, a run takes %0d", what,
+                          cycles_between(instance_done_ns[0], tap_capture_ns), mbist_first_cycles));
+        end
+
+        // Steps 4 and 5
+        set_mbist_enable(1'b0, previous);
+        check(previous == 1'b1, $sformatf("%s: MBIST enable did not capture 1", what));
+        tap_instruction(IrMbistResult);
+        tap_data('0, MbistBits, data_out);
+        check_mbist_result(data_out, fault, 1'b1, what);
+      end
+      begin
+        wait (instance_count > 0 && instance_done_ns[0] > 0.0);
+        select_fault(fault, 1'b1);
+      end
+    join
+    wait_results(20000, what);
+  endtask
+
+  // ------------------------------------------------------------
+  // Core reset under a capture of MBIST_RESULT
+  // ------------------------------------------------------------
+  // The TAP moves to Select-DR-Scan at tck rise R and captures at R + 2.
+  // rst_n is asserted so that the core enters reset, at the third clk
+  // edge after the assertion, 7 to 35 cycles after R. The capture must
+  // give the planted record with DONE, or DONE = 0.
+  localparam int ResultHead = 20;  // DONE, RUNNING, records 0 and 1
+
+  task automatic reset_under_capture(fault_t fault);
+    int           offsets [3];
+    logic [255:0] data_out;
+    logic [8:0]   record;
+    bit           planted_kept;
+    realtime      select_ns;
+    int           entry;
+    offsets = '{7, 21, 35};
+
+    tap_instruction(IrMbistResult);
+    tap_data('0, ResultHead, data_out);
+    planted_kept = data_out[0] === 1'b1 && data_out[2 + 9 * fault.record +: 9] === {8'(fault.address), 1'b1};
+
+    foreach (offsets[index]) begin
+      if (!planted_kept) begin
+        run_mbist_steps("planted fault before a reset");
+        tap_instruction(IrMbistResult);
+      end
+      fork
+        tap_data('0, ResultHead, data_out);
+        begin
+          @(posedge tck iff tms === 1'b1);
+          select_ns = $realtime;
+          #((real'(offsets[index]) - 3.5) * period_ns);
+          pulse_core_reset(16, 0.3);
+        end
+      join
+      entry  = cycles_between(select_ns, core_reset_ns) + 3;
+      record = data_out[2 + 9 * fault.record +: 9];
+      $display("core reset entered %0d cycles after Select-DR-Scan, capture %0d cycles after it: DONE %b RUNNING %b, record %0d fail %b at 0x%02h",
+               entry, cycles_between(select_ns, tap_capture_ns), data_out[0], data_out[1], fault.record, record[0],
+               record[8:1]);
+      if (data_out[0] === 1'b1) begin
+        check(record === {8'(fault.address), 1'b1} && data_out[2] === 1'b0,
+              $sformatf("reset %0d cycles after Select-DR-Scan: DONE 1 with record %0d fail %b at 0x%02h, expected fail at 0x%02h",
+                        entry, fault.record, record[0], record[8:1], fault.address));
+      end
+      check(data_out[1] === 1'b0, $sformatf("reset %0d cycles after Select-DR-Scan: RUNNING 1", entry));
+
+      // A later capture reads the reset's results
+      tap_data('0, 2, data_out);
+      check(data_out[1:0] === 2'b00, $sformatf("reset %0d cycles after Select-DR-Scan: later capture reads DONE %b RUNNING %b",
+                                               entry, data_out[0], data_out[1]));
+      planted_kept = 1'b0;
+    end
+  endtask
+
+  // ------------------------------------------------------------
+  // First pass-one beat near the request
+  // ------------------------------------------------------------
+  // The block is idle and the first beat of a batch is offered 8 to 31
+  // cycles after the Update-DR that sets the enable, at two phases of
+  // tck. Either the beat waits for MBIST, or tready stays high until the
+  // batch's pass-one tlast, which the pass-one monitor checks.
+  task automatic delay_tck(real delay_ns);
+    @(posedge tck);
+    tck_run = 1'b0;
+    #(2.0 * TckHalf + delay_ns);
+    tck_run = 1'b1;
+  endtask
+
+  task automatic first_beat_near_request();
+    logic [255:0] data_out;
+    logic [31:0]  state;
+    realtime      last_update;
+    int           slot;
+    int           polls;
+    int           errors;
+    string        outcome;
+    real          phases [2];
+    phases = '{0.0, 0.45};
+
+    clear_instances();
+    gap_percent   = 0;
+    ready_percent = 100;
+    write_fractions(1);
+    watch_pass_one_ready = 1'b1;
+    tap_instruction(IrMbistControl);
+    foreach (phases[phase]) begin
+      if (phases[phase] > 0.0) begin
+        delay_tck(phases[phase]);
+      end
+      outcome = "";
+      for (int offset = 8; offset <= 31; offset++) begin
+        slot        = instance_count;
+        last_update = tap_update_ns;
+        errors      = error_count;
+        fork
+          tap_data({255'b0, 1'b1}, 1, data_out);
+          begin
+            wait (tap_update_ns != last_update);
+            repeat (offset) @(posedge clk);
+            send_batch(1, 1'b0);
+          end
+          begin
+            wait (tap_update_ns != last_update);
+            repeat (offset) @(posedge clk);
+            for (int cycle = 0; cycle < 40 && !(instance_count > slot && instance_first_ns[slot] > 0.0); cycle++) begin
+              @(posedge clk);
+            end
+            if (instance_count > slot && instance_first_ns[slot] > 0.0) begin
+              outcome = {outcome, "T"};
+            end else begin
+              outcome = {outcome, "H"};
+              polls = 0;
+              state = '0;
+              while (state[1] !== 1'b1 && polls < 10) begin
+                read_register(RegState, state);
+                polls++;
+              end
+              check(state[1] === 1'b1, $sformatf("first beat %0d cycles after the request waits, but MBIST is not granted",
+                                                 offset));
+            end
+            tap_data({255'b0, 1'b0}, 1, data_out);
+          end
+        join
+        wait_results(4000, $sformatf("first beat %0d cycles after the request", offset));
+        if (error_count > errors) begin
+          $display("first beat %0d cycles after the request, tck delayed %0.2f ns: %0d errors", offset, phases[phase],
+                   error_count - errors);
+        end
+      end
+      $display("first beat 8 to 31 cycles after the request, tck delayed %0.2f ns: %s (T taken before MBIST, H held)",
+               phases[phase], outcome);
+    end
+    watch_pass_one_ready = 1'b0;
+    expect_register(RegDropped, 32'hFFFF_FFFF, final_memory[0], "DROPPED_ROWS after the first beats near a request");
+    expect_register(RegStatus, 32'h0000_001F, final_memory[1], "STATUS after the first beats near a request");
+  endtask
+
   task automatic test_mbist();
     logic [255:0] data_out;
     fault_t       faults [3];
+    fault_t       planted;
 
     // TAP registers
     tap_reset();
@@ -1739,6 +1986,13 @@ module aggregator_tb;
     run_mbist(faults[1], 1'b1, "fault in every macro");
     run_mbist(faults[2], 1'b1, "low-byte fault in every macro");
     run_mbist_through_reset();
+
+    // Counter bank 1, record 1, word 0x2D bit 40 stuck at 1
+    planted = '{"u_counter.g_bank[1].u_bank.u_macro", 1, 'h2D, 40, 1'b1};
+    run_mbist_in_batch(planted);
+    reset_under_capture(planted);
+    select_fault(planted, 1'b0);
+    first_beat_near_request();
   endtask
 
   // ------------------------------------------------------------
