@@ -1054,7 +1054,7 @@ def case_resets():
 
 def case_mbist_midpass():
     rng = random.Random(1001)
-    case = Case("mbist_midpass", mbist_after={0})
+    case = Case("mbist_midpass", mbist_after={0, 2})
     ids = distinct_groups(rng, 64)
     rows = [row for group in ids for row in rows_for(group, 12, rng)]
     rows += rows_for(0x0BAD, 9, rng, carry_on=True)
@@ -1064,6 +1064,15 @@ def case_mbist_midpass():
     rows += rows_for(0x0BAD, 4, rng)
     results = case.add(Batch(both_passes(random_pass(rows, rng, False), rng), write=WRITE_NONE))
     assert dict((beats[0].group, len(beats)) for beats in results)[0x0BAD] == 4
+
+    # Five batches of 100 groups of 8 rows, sent back to back. MBIST is
+    # requested in pass one of the first and runs before the other four.
+    for index in range(5):
+        ids = distinct_groups(rng, 100)
+        rows = [row for group in ids for row in rows_for(group, 8, rng)]
+        write = WRITE_BEFORE if index == 0 else WRITE_NONE
+        results = case.add(Batch(both_passes(random_pass(rows, rng, False), rng), write=write))
+        assert len(results) == 100 and set(statuses(results).values()) == {model.STATUS_OK}
     return case
 
 

@@ -2060,7 +2060,71 @@ module aggregator_tb;
     // The first batch after MBIST
     send_batch(1, 1'b1);
     wait_results(20000, "batch after MBIST");
+
+    mbist_back_to_back(2, 6);
     check_final_registers("mbist_midpass");
+  endtask
+
+  // Batches first to last are sent back to back, each first beat offered
+  // in the cycle after the previous pass-two tlast. MBIST is requested in
+  // pass one of the first, so the port must close at the end of that
+  // batch, and the others are taken only once the enable is cleared.
+  task automatic mbist_back_to_back(int first, int last);
+    logic [255:0] data_out;
+    bit           previous;
+    realtime      requested;
+    realtime      running_ns;
+    realtime      cleared_ns;
+    int           polls;
+    int           first_slot;
+    string        what;
+
+    what          = "MBIST under back-to-back batches";
+    first_slot    = instance_count;
+    gap_percent   = 0;
+    ready_percent = 100;
+    running_ns    = 0.0;
+    watch_pass_one_ready = 1'b1;
+    tap_instruction(IrMbistControl);
+    fork
+      play_case(first, last);
+      begin
+        wait (instance_count > first_slot && instance_first_ns[first_slot] > 0.0);
+        tap_data({255'b0, 1'b1}, 1, data_out);
+        requested = tap_update_ns;
+        check(instance_p1_last_ns[first_slot] == 0.0, $sformatf("%s: the request came after pass one", what));
+
+        // RUNNING first, then DONE, so that a DONE from the earlier run is not taken
+        tap_instruction(IrMbistResult);
+        polls    = 0;
+        data_out = '0;
+        while (!(running_ns > 0.0 && data_out[1:0] === 2'b01) && polls < 400) begin
+          tap_data('0, 2, data_out);
+          polls++;
+          if (data_out[1] === 1'b1 && running_ns == 0.0) begin
+            running_ns = tap_capture_ns;
+            $display("%s: RUNNING first read %0d cycles after the request", what,
+                     cycles_between(requested, running_ns));
+          end
+        end
+        check(running_ns > 0.0 && data_out[1:0] === 2'b01,
+              $sformatf("%s: RUNNING and then DONE not read after %0d polls", what, polls));
+        set_mbist_enable(1'b0, previous);
+        cleared_ns = tap_update_ns;
+      end
+    join
+
+    // Only the batch in progress may run before MBIST
+    for (int slot = 0; slot < instance_count; slot++) begin
+      if (instance_batch[slot] > first) begin
+        check(instance_first_ns[slot] > cleared_ns,
+              $sformatf("%s: batch %0d taken %0d cycles after the request, before the enable was cleared %0d cycles after it",
+                        what, instance_batch[slot], cycles_between(requested, instance_first_ns[slot]),
+                        cycles_between(requested, cleared_ns)));
+      end
+    end
+    watch_pass_one_ready = 1'b0;
+    wait_results(20000, what);
   endtask
 
   // ------------------------------------------------------------
