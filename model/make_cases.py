@@ -360,6 +360,21 @@ def case_orders():
     assert len(results) == 256 and set(statuses(results).values()) == {model.STATUS_OK}
     assert not case.block.carry
     assert case.block.status == model.STICKY_CARRY_FULL and case.block.dropped_rows == 0
+
+    # 48 split groups in 16 buckets of 12. After the merge each of these
+    # buckets lists three slot-0 ways and six slot-1 ways with no partner,
+    # nine entries in three read-out cycles.
+    split_rng = random.Random(209)
+    pairs = id_sets.split_pairs(split_rng)
+    figures = id_sets.counter_figures(pairs)
+    assert (figures["entries"], figures["merge"], figures["lost_rows"]) == (48, 48, 0)
+    counter, _ = id_sets.count_pairs(pairs)
+    assert all(entry.counts[0] == 0 for entry in counter.overflow)
+    counter.migrate()
+    sizes = [len(counter.bucket_entries(bucket)) for bucket in range(model.BUCKETS)]
+    assert sizes.count(9) == 16 and max(sizes) == 9
+    results = case.add(Batch(both_passes(pair_beats(pairs, split_rng), split_rng), write=WRITE_NONE))
+    assert len(results) == 256 and set(statuses(results).values()) == {model.STATUS_OK}
     return case
 
 
@@ -998,6 +1013,14 @@ def case_odd():
     placed = lanes(results)
     for kind in range(2):
         assert {placed[group] for bucket, group in enumerate(infinite) if bucket // 4 % 2 == kind} == set(range(4))
+
+    # Keys of opposite sign whose difference passes the FP32 range, one in
+    # each slot, at fractions 0.5, 0.25 and 0.75. The bench also checks
+    # these results against values of its own.
+    wide = [Row(0x0C00, model.encode_key(model.float_bits(value))) for value in (-3e38, 3e38)]
+    beats = [Beat(list(wide), True, False), Beat(list(wide), True, True)]
+    results = case.add(Batch(beats, control=3, fraction01=0x2000_4000, fraction23=0x0000_6000))
+    assert statuses(results) == {0x0C00: model.STATUS_OK}
     return case
 
 
@@ -1031,7 +1054,7 @@ def case_resets():
 
 def case_mbist_midpass():
     rng = random.Random(1001)
-    case = Case("mbist_midpass", mbist_after={0})
+    case = Case("mbist_midpass", mbist_after={0, 2})
     ids = distinct_groups(rng, 64)
     rows = [row for group in ids for row in rows_for(group, 12, rng)]
     rows += rows_for(0x0BAD, 9, rng, carry_on=True)
@@ -1041,6 +1064,58 @@ def case_mbist_midpass():
     rows += rows_for(0x0BAD, 4, rng)
     results = case.add(Batch(both_passes(random_pass(rows, rng, False), rng), write=WRITE_NONE))
     assert dict((beats[0].group, len(beats)) for beats in results)[0x0BAD] == 4
+
+    # Five batches of 100 groups of 8 rows, sent back to back. MBIST is
+    # requested in pass one of the first and runs before the other four.
+    for index in range(5):
+        ids = distinct_groups(rng, 100)
+        rows = [row for group in ids for row in rows_for(group, 8, rng)]
+        write = WRITE_BEFORE if index == 0 else WRITE_NONE
+        results = case.add(Batch(both_passes(random_pass(rows, rng, False), rng), write=write))
+        assert len(results) == 100 and set(statuses(results).values()) == {model.STATUS_OK}
+    return case
+
+
+def case_mbist():
+    rng = random.Random(1002)
+    case = Case("mbist", mbist_after={0, 1})
+
+    # MBIST requested in pass one of a batch of 256 groups of 16
+    ids = distinct_groups(rng, 256)
+    rows = [row for group in ids for row in rows_for(group, 16, rng)]
+    results = case.add(Batch(both_passes(random_pass(rows, rng, False), rng)))
+    assert len(results) == 256 and set(statuses(results).values()) == {model.STATUS_OK}
+
+    # Offered near the closing edge of the row port, and sent again for each offset
+    results = case.add(Batch(small_batch(rng, 20, 2), control=2, fraction01=0x6000_2000))
+    assert len(results) == 20 and set(statuses(results).values()) == {model.STATUS_OK}
+    return case
+
+
+class UnboundedAggregator(Aggregator):
+    """Block whose counter keeps every group of a batch, the outcome that the
+    counter's capacity of 256 groups a batch asks for."""
+
+    def count_rows(self, beats):
+        counter = model.HashCounter(overflow_entries=1 << 16)
+        for beat in beats:
+            assert counter.count_beat(beat) == 0
+        counter.migrate()
+        return counter
+
+
+def case_bucket_capacity():
+    rng = random.Random(1003)
+    case = Case("bucket_capacity", block=UnboundedAggregator())
+
+    # 60 groups in bucket 13, 4 rows each, all in slot 0
+    crowd = bucket_groups(rng, 13, 60)
+    rows = [row for group in crowd for row in rows_for(group, 4, rng)]
+    rng.shuffle(rows)
+    beats = slot_beats(rows, [0] * len(rows), False)
+    assert counter_after(beats).lost[0]
+    results = case.add(Batch(both_passes(beats, rng), control=1, fraction01=0x4000))
+    assert set(statuses(results)) == set(crowd) and set(statuses(results).values()) == {model.STATUS_OK}
     return case
 
 
@@ -1098,6 +1173,8 @@ CASES = {
     "registers": case_registers,
     "resets": case_resets,
     "mbist_midpass": case_mbist_midpass,
+    "mbist": case_mbist,
+    "bucket_capacity": case_bucket_capacity,
     "levels": case_levels,
 }
 
