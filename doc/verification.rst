@@ -194,7 +194,7 @@ design-review findings that the run covers.
                    interpolation with an infinity at either end in every lane; one
                    group of -3e38 and 3e38 at fractions 0.5, 0.25 and 0.75, whose
                    PERCENTILE_CONT must also equal values typed into the bench (0, and
-                   -1.5e38 and 1.5e38 within one ulp) with status OK
+                   -1.5e38 and 1.5e38 within two ulps) with status OK
    carry           groups continuing over five batches, a group with no new rows, a carried  R6, R11, R16,
                    group refused by its lane, CARRY_FULL past 1,024 rows, past a lane's 512  R17
                    carry words and at 64 entries; two groups continuing a row short in pass
