@@ -810,14 +810,16 @@ least margin, 5,380 cycles against 5,400, and the hash's worst set takes
 5,354 and the all-continuing batch 5,346 (sign-off run bench, commit
 ``fe47966``; the specification, section 2, gives every figure).
 
-The checks below fail on the RTL of this release and stay in the bench.
-Each was run on it in the bench's Verilator build, with the results
-given in the table.
+The checks below were added with the repairs of release 1.3. Each was
+run in the bench's Verilator build on the RTL of commit ``c283dcc``,
+before the repairs, where it failed as the table gives. On the repaired
+RTL every one of them passes but bucket_capacity (sign-off run bench at
+commit ``d21f473``: 17 of 17 runs, order_split_cycles 5,373).
 
-.. table:: Checks that fail on the present RTL
+.. table:: Checks that failed on the RTL of commit c283dcc
 
    ================  ===============================  =====================================================
-   Run               Check                            Result on the RTL
+   Run               Check                            Result on the RTL of commit c283dcc
    ================  ===============================  =====================================================
    mbist             DONE of a run requested in       the first capture, 352 cycles after the request and
                      pass one                         while the batch runs, reads DONE 1 from the earlier
@@ -848,19 +850,14 @@ bucket_capacity``.
 
 The unit testbenches in tb/unit run with ``make unit``, outside CI and
 sign-off (section 3.2 lists those of the lane units of release 1.2).
-One of them fails on the RTL and stays in as a listed miss.
-lane_planner_tb plans a batch of 256 groups of 16 rows in which every
-group continues and times it against 185 cycles, the bound of a batch
-without continuing groups. While the carry table is open the read-out
-gives at most one continuing entry a cycle (microarchitecture
-datasheet, section 11.5), because the table takes one write a cycle.
-The plan phase takes 190 cycles at seed 1 and 174 to 182 cycles at
-seeds 2 to 6 (``UNIT_SEED`` 1 to 6, RTL and bench at commit
-``fe47966``), within the datasheet's derived bound of about 236 for
-such a batch but over the bench's 185, which is kept unchanged. It took
-362 to 387 cycles at release 1.0. Only the hash functions of the bench
-changed for release 1.1. Every other bench, and every other batch of
-lane_planner_tb, passes.
+Every one of them passes at commit ``d21f473``. lane_planner_tb times
+its batches of 256 groups against 195 cycles, the bound of the
+microarchitecture datasheet, section 11.7, with the planner's latency of
+25 cycles. At ``UNIT_SEED`` 1 to 6 the batch in which every group
+continues plans in 165 to 175 cycles and the unpartnered batch in 181.
+The all-continuing batch was a listed miss up to release 1.2, at 174 to
+190 cycles against the 185 then held, and the unpartnered batch took 229
+cycles on the read-out of that release.
 
 The collisions run takes the hash's ten goal sets and six worst sets,
 each as a batch of 256 groups of 16 rows, and every one of them loses no
