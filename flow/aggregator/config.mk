@@ -96,9 +96,10 @@ export EQUIV_CLOCKS          = clk lite_clk tck
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_ROOT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
-# The wider spread lengthens the read-out's paths, which lost 2 ps from
-# global to detailed route at a margin of 0 (top_r37).
-export SETUP_SLACK_MARGIN     = 10
+# The read-out's paths lose time from global route to sign-off's
+# extraction: 2 ps at a margin of 0 (top_r37), and 17 ps on the emitter's
+# path into a clock-gate enable at a margin of 10 (top_r43).
+export SETUP_SLACK_MARGIN     = 25
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # --------------------------------------------------------------
