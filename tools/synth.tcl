@@ -41,7 +41,16 @@ set_design_rules -same_polarity
 
 # Register enables become clock gates. Synthesis ties each new gate's
 # test enable low, and the layout's scan step joins it to test mode.
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+# Registers named in UNGATED_REGISTERS keep an enable multiplexer.
+set ungated {}
+if {[info exists ::env(UNGATED_REGISTERS)]} {
+  set ungated $::env(UNGATED_REGISTERS)
+}
+if {[llength $ungated] > 0} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -except $ungated
+} else {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R
+}
 
 # --------------------------------------------------------------
 # Constraints
