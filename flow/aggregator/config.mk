@@ -81,7 +81,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/common/scan_swap.tcl
 # 3 overflowed tracks (top_r35). At 0.48 the band's cells spread toward
 # its ends, which had room to spare.
 export PLACE_DENSITY         = 0.48
-export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/flow/aggregator/post_global_place.tcl
 export SCAN_CHAINS           = 8
 export SCAN_PORT_IN          = scan_in
 export SCAN_PORT_OUT         = scan_out
