@@ -347,9 +347,9 @@ The cells and registers of each unit are given below. The figures come
 from ``make -f flow/level.mk LEVEL=lane unit-area`` (and
 ``LEVEL=aggregator``), a synthesis that keeps each unit's boundary after
 optimizing across it, read with ``scripts/unit_area.py``. Release 1.1 is
-the RTL of commit ``01aab01`` with its synthesis script, and release 1.2
+the RTL of commit ``01aab01`` with its synthesis script, release 1.2
 its own lane RTL with clock gating in synthesis and, in the lane, high
-effort. The totals lie
+effort, and release 1.3 the RTL of commit ``e7c1260``. The totals lie
 within 0.1% of the flat build's. Cells count registers, clock gates and
 buffers. Because synthesis optimizes across the boundaries first, a
 unit whose RTL did not change can move by a few hundred cells between
@@ -357,44 +357,44 @@ two builds.
 
 .. table:: Lane units at synthesis
 
-   ==================  ========  =========  ========  =========
-   Unit                1.1       1.1        1.2       1.2
-                       cells     registers  cells     registers
-   ==================  ========  =========  ========  =========
-   final_pass          25,492    5,686      17,101    4,680
-   lane_writer         11,675    7,240      11,516    7,112
-   rank_select         11,963    2,551      9,699     2,463
-   group_match         5,883     1,249      5,829     1,249
-   lane_mbist          1,670     379        1,652     379
-   key_store           1,527     300        851       172
-   run_table           1,331     757        1,295     757
-   lane own logic      1,070     276        986       276
-   result_queue        820       267        737       267
-   total               61,431    18,705     49,666    17,355
-   ==================  ========  =========  ========  =========
+   ==================  ========  =========  ========  =========  ========  =========
+   Unit                1.1       1.1        1.2       1.2        1.3       1.3
+                       cells     registers  cells     registers  cells     registers
+   ==================  ========  =========  ========  =========  ========  =========
+   final_pass          25,492    5,686      17,101    4,680      17,168    4,680
+   lane_writer         11,675    7,240      11,516    7,112      11,419    7,112
+   rank_select         11,963    2,551      9,699     2,463      9,896     2,470
+   group_match         5,883     1,249      5,829     1,249      5,768     1,249
+   lane_mbist          1,670     379        1,652     379        1,660     379
+   key_store           1,527     300        851       172        777       172
+   run_table           1,331     757        1,295     757        1,296     757
+   lane own logic      1,070     276        986       276        1,020     276
+   result_queue        820       267        737       267        739       267
+   total               61,431    18,705     49,666    17,355     49,743    17,362
+   ==================  ========  =========  ========  =========  ========  =========
 
 .. table:: Top units at synthesis
 
-   ========================  ========  =========  ========  =========
-   Unit                      1.1       1.1        1.2       1.2
-                             cells     registers  cells     registers
-   ========================  ========  =========  ========  =========
-   counter (hash_counter)    29,491    5,849      27,700    5,849
-   of which read-out         5,992     938        5,720     938
-   planner                   6,274     1,814      6,156     1,814
-   lane links (4)            3,202     1,427      2,714     1,427
-   link relays (2)           394       370        606       370
-   MBIST                     1,546     338        1,575     338
-   result egress             1,092     322        898       322
-   AXI4-Lite registers       892       229        893       229
-   row ingress               818       348        823       348
-   TAP                       817       246        808       246
-   scatter router            815       504        817       504
-   carry table               359       83         333       83
-   sequencer and resets      274       112        283       112
-   top own logic             1,971     0          1,642     0
-   total                     47,945    11,642     45,248    11,642
-   ========================  ========  =========  ========  =========
+   ========================  ========  =========  ========  =========  ========  =========
+   Unit                      1.1       1.1        1.2       1.2        1.3       1.3
+                             cells     registers  cells     registers  cells     registers
+   ========================  ========  =========  ========  =========  ========  =========
+   counter (hash_counter)    29,491    5,849      27,700    5,849      28,855    6,794
+   of which read-out         5,992     938        5,720     938        7,754     1,883
+   planner                   6,274     1,814      6,156     1,814      6,146     1,814
+   lane links (4)            3,202     1,427      2,714     1,427      2,664     1,427
+   link relays (2)           394       370        606       370        604       370
+   MBIST                     1,546     338        1,575     338        1,577     338
+   result egress             1,092     322        898       322        894       322
+   AXI4-Lite registers       892       229        893       229        867       229
+   row ingress               818       348        823       348        823       348
+   TAP                       817       246        808       246        808       247
+   scatter router            815       504        817       504        816       504
+   carry table               359       83         333       83         329       83
+   sequencer and resets      274       112        283       112        276       112
+   top own logic             1,971     0          1,642     0          1,654     0
+   total                     47,945    11,642     45,248    11,642     46,313    12,588
+   ========================  ========  =========  ========  =========  ========  =========
 
 State needed
 ~~~~~~~~~~~~
@@ -431,7 +431,13 @@ At the top the counter holds the valid and continue bits of its 768
 ways (1,536 flops) and the overflow store of 48 entries of 41 bits
 (1,968 flops), which the placement rule needs, and the two slot
 pipelines with their same-bucket forwarding. The top's registers did
-not change.
+not change in release 1.2. Release 1.3 adds 945 registers in the
+read-out, whose queue holds three joined buckets behind the join
+register so that no bucket is read twice (microarchitecture datasheet,
+section 11.5), and one in the TAP. The top then has 46,313 cells in
+the unit-area build, and 46,401 logic cells at sign-off, where the
+read-out's held bucket keeps enable multiplexers instead of clock
+gates.
 
 Recovery items
 ~~~~~~~~~~~~~~
