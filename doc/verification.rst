@@ -734,6 +734,19 @@ mutant-equiv MUTANTS=rank_shift``) ended undecided at its budget of
 of release 1.2 (lane_r23) caught 29 of 30 over all modules and 16 of 20
 in control logic.
 
+Release 1.3 adds one such mutant in the lane, at rank_select.sv line
+576 (lane_r32). It resets ``entry_halved`` to ones in place of zero. A
+result entry's ``entry_halved`` is written at every issue into that
+entry, in the same cycle as its tag, and is read only at the completion
+whose tag names the entry, which comes after that issue. The reset
+value is therefore never read, and only an assertion that no entry is
+completed before its first issue, in a bench that leaves the reset
+value unknown, would expose it. The argument is read from the RTL and
+was not proved. The lane's sign-off mutant check of release 1.3
+(lane_r32) caught 29 of 30 over all modules and 16 of 20 in control
+logic, with this survivor beside those of group_match.sv line 78 and
+the 256x64 wrapper's request.
+
 5.3 Equivalence of the lane's two
 ---------------------------------
 
