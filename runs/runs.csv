@@ -74,3 +74,11 @@ lane_r28,lane,signoff pass (make signoff --record),35.4,0.0,8.6,0,0,10825.0,5746
 top_r41,aggregator,signoff pass (make signoff --record),31.3,0.0,9.0,0,0,9036.5,60918
 lane_r29,lane,release pass (make signoff; --release),35.4,0.0,8.6,0,0,10825.0,57469
 top_r42,aggregator,release pass (make signoff; --release),31.3,0.0,9.0,0,0,9036.5,60918
+lane_r30,lane,routed (repaired rank select),72.5,0.0,8.1,,,,
+top_r43,aggregator,routed (repaired top RTL),-7.5,-8.7,8.9,,,9597.1,
+top_r44,aggregator,routed (port buffers held; setup margin 25 ps),-18.5,-93.5,7.1,,,,
+lane_r31,lane,routed (port buffers held),38.8,0.0,8.5,,,,
+top_r45,aggregator,routed (held bucket without clock gates),50.1,0.0,9.9,,,,
+top_r46,aggregator,routed (held buffers on input port nets),36.7,0.0,8.3,,,,
+lane_r32,lane,signoff pass (make signoff --record),38.8,0.0,8.5,4,0,10962.5,58593
+top_r47,aggregator,signoff pass (make signoff --record),36.7,0.0,8.3,1,0,9481.1,62266
