@@ -16,7 +16,8 @@ eight of these blocks, one for each query pipeline. Rows arrive on a
 128-bit AXI4-Stream, two rows a beat, each with a 16-bit group ID and an
 FP32 value coded as an order-preserving key. Results leave on a 64-bit
 AXI4-Stream. Fractions and status are reached over AXI4-Lite, and
-production test over an IEEE 1149.1 TAP.
+production test over a TAP with the IEEE 1149.1 controller and no
+boundary-scan register (interface datasheet, section 5).
 
 The block is built in ASAP7 at 1.1 GHz as two levels. The hardened
 partition ``lane`` holds the key store, the sorter, the merge and the rank
