@@ -82,3 +82,5 @@ top_r45,aggregator,routed (held bucket without clock gates),50.1,0.0,9.9,,,,
 top_r46,aggregator,routed (held buffers on input port nets),36.7,0.0,8.3,,,,
 lane_r32,lane,signoff pass (make signoff --record),38.8,0.0,8.5,4,0,10962.5,58593
 top_r47,aggregator,signoff pass (make signoff --record),36.7,0.0,8.3,1,0,9481.1,62266
+lane_r33,lane,release pass (make signoff),38.8,0.0,8.5,4,0,10962.5,58593
+top_r48,aggregator,release pass (make signoff),36.7,0.0,8.3,1,0,9481.1,62266

@@ -169,7 +169,24 @@ lane's global route left 4 tracks over the adjusted capacity on 4 gcell
 edges and the top's 1 on 1, all with free tracks, and detailed routing
 of both levels is clean.
 
-5 Open
+5 Release run
+=============
+
+Plain ``make signoff`` ran from a clean clone of commit ``8eb2eff``,
+which holds runs/signoff.csv of section 4. It rebuilt both levels in
+71 minutes with the same final DEFs (``5c9b78a1c1441825`` at the lane,
+``a990fca5a5091a05`` at the top), compared every recorded figure, and
+every project check passed with the figures of section 4. The runs are
+named lane_r33 and top_r48::
+
+   SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS aggregator: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make mbist-netlist`` was started on the build of section 4 and had
+not ended when this record was written; the MBIST runs passed on both
+levels' final netlists in the sign-off's gatesim check.
+
+6 Open
 ======
 
 The counter still loses the rows of a group that finds no way and no
