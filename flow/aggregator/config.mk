@@ -101,11 +101,11 @@ export HOLD_SLACK_MARGIN      = 10
 # path into a clock-gate enable at a margin of 10 (top_r43).
 export SETUP_SLACK_MARGIN     = 25
 
-# The read-out's held bucket loads on the emitter's decision, which comes
-# late in the cycle. Behind a clock gate that decision met the gate's
-# early clock and its 116 ps setup and missed by up to 18 ps (top_r43,
-# top_r44), so these registers keep an enable multiplexer.
-export UNGATED_REGISTERS      = u_counter.u_readout.held_*
+# The read-out's emitter decides late in the cycle whether its quad
+# leaves. Behind a clock gate such a decision meets the gate's early clock
+# and its 116 ps setup, so the registers it loads keep an enable
+# multiplexer.
+export UNGATED_REGISTERS      = u_counter.u_readout.emitted* u_counter.u_readout.queue_head* u_counter.u_readout.queue_count*
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # --------------------------------------------------------------

@@ -1,10 +1,10 @@
 // ==============================================================
 // hash_counter.sv
-// Pass-one group counts, one bank pair a beat slot
+// Pass-one group counts in a 256-entry directory
 // ==============================================================
 
 module hash_counter #(
-  parameter int ENTRIES = 48
+  parameter int ENTRIES = 256
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -20,7 +20,7 @@ module hash_counter #(
   input  logic [1:0]   count_continue,
   output logic         counter_idle,
 
-  // Rows without a place
+  // Rows without an entry
   output logic         counter_lost,
   output logic [3:0]   counter_lost_rows,
 
@@ -58,387 +58,340 @@ module hash_counter #(
   output logic [255:0] bist_rdata
 );
 
-  localparam int INDEX     = $clog2(ENTRIES);
-  localparam int QUADS     = (ENTRIES + 3) / 4;
-  localparam int QUAD_BITS = $clog2(QUADS + 1);
+  localparam int INDEX = $clog2(ENTRIES);
 
-  localparam logic [1:0] KIND_ROW     = 2'd0;
-  localparam logic [1:0] KIND_MIGRATE = 2'd1;
-  localparam logic [1:0] KIND_LOOKUP  = 2'd2;
-  localparam logic [1:0] KIND_WALK    = 2'd3;
+  localparam logic [10:0] COUNT_LIMIT = 11'd2047;
+
+  // Field of one entry in one slot's bank: entry e of slot s lies in
+  // bank 2s + e[0], word e[7:2], bits [32 e[1] +: 28]
+  typedef struct packed {
+    logic        carry_on;
+    logic [10:0] count;
+    logic [15:0] group;
+  } field_t;
+
+  function automatic logic [10:0] saturate(input logic [10:0] count);
+    saturate = count == COUNT_LIMIT ? count : count + 11'd1;
+  endfunction
+
+  function automatic field_t field_of(input logic [63:0] word, input logic half);
+    field_of = field_t'(half ? word[59:32] : word[27:0]);
+  endfunction
 
   // Each slot takes its row in the cycle it arrives
   assign count_ready = 1'b1;
 
   // ------------------------------------------------------------
-  // Overflow store
+  // Input register
   // ------------------------------------------------------------
-  // Entries are given from 0 up and freed only by the next batch, so
-  // the lowest free entry is the count of entries given. store_has
-  // marks the slots that have counted in an entry, and store_settled an
-  // entry whose counts a settle has cleared.
-  logic [ENTRIES-1:0]       store_valid;
-  logic [ENTRIES-1:0][1:0]  store_has;
-  logic [ENTRIES-1:0]       store_settled;
-  logic [ENTRIES-1:0][15:0] store_group;
-  logic [ENTRIES-1:0][10:0] store_count0;
-  logic [ENTRIES-1:0][10:0] store_count1;
-  logic [ENTRIES-1:0]       store_continue;
-  logic [INDEX:0]           store_used;
-  logic [ENTRIES-1:0][22:0] store_counts;
+  logic [1:0]       in_row;
+  logic             in_lookup;
+  logic [1:0][15:0] in_group;
+  logic [1:0]       in_continue;
+  logic             in_pair;
 
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      store_counts[e] = {store_continue[e], store_count1[e], store_count0[e]};
-    end
-  end
-
-  // ------------------------------------------------------------
-  // Issue
-  // ------------------------------------------------------------
-  // Rows in pass one, then moves into the overflow store, then lookups
-  // of carried groups and bucket reads for the list
-  logic                        migrate_issue;
-  logic [1:0]                  migrate_zero;
-  logic [15:0]                 migrate_group;
-  logic [INDEX-1:0]            migrate_entry;
-  logic                        walk_issue;
-  logic [5:0]                  walk_bucket;
-  logic                        same_group;
-
-  logic [1:0]                  issue_valid;
-  logic [1:0][1:0]             issue_kind;
-  logic [1:0][15:0]            issue_group;
-  logic [1:0]                  issue_continue;
-
-  assign same_group = count_present == 2'b11 && count_group0 == count_group1;
-
-  always_comb begin
-    issue_valid    = {2{count_valid}} & count_present;
-    issue_kind     = {KIND_ROW, KIND_ROW};
-    issue_group    = {count_group1, count_group0};
-    issue_continue = count_continue;
-    if (lookup_valid) begin
-      issue_valid = 2'b11;
-      issue_kind  = {KIND_LOOKUP, KIND_LOOKUP};
-      issue_group = {lookup_group, lookup_group};
-    end else if (migrate_issue) begin
-      issue_valid = migrate_zero;
-      issue_kind  = {KIND_MIGRATE, KIND_MIGRATE};
-      issue_group = {migrate_group, migrate_group};
-    end else if (walk_issue) begin
-      issue_valid = 2'b11;
-      issue_kind  = {KIND_WALK, KIND_WALK};
-    end
-  end
-
-  // ------------------------------------------------------------
-  // Slot pipelines
-  // ------------------------------------------------------------
-  logic [1:0]                  slot_busy;
-  logic [1:0][1:0]             slot_ren;
-  logic [1:0][5:0]             slot_raddr;
-  logic [3:0][63:0]            bank_rdata;
-  logic [1:0][1:0]             slot_wen;
-  logic [1:0][5:0]             slot_waddr;
-  logic [1:0][63:0]            slot_wdata;
-  logic [1:0][63:0]            slot_wmask;
-  logic [1:0]                  entry_write;
-  logic [1:0][INDEX-1:0]       entry_index;
-  logic [1:0][10:0]            entry_value;
-  logic [1:0]                  entry_alloc;
-  logic [1:0][15:0]            entry_group;
-  logic [1:0]                  entry_continue;
-  logic [1:0]                  entry_take;
-  logic [1:0]                  count_row;
-  logic [1:0][15:0]            count_group;
-  logic [1:0]                  alloc_now;
-  logic [1:0][INDEX-1:0]       alloc_index;
-  logic [1:0]                  last_alloc;
-  logic [1:0][INDEX-1:0]       last_alloc_index;
-  logic [1:0]                  lost;
-  logic [1:0]                  lookup_answer;
-  logic [1:0]                  lookup_way;
-  logic [1:0][10:0]            lookup_count;
-  logic [1:0]                  lookup_carry_on;
-  logic [1:0]                  lookup_entry;
-  logic [1:0][22:0]            lookup_entry_counts;
-  logic [1:0]                  merge_walk;
-  logic [1:0][5:0]             merge_valid_bits;
-  logic [1:0][5:0]             merge_continue_bits;
-  logic [1:0][5:0]             peek_valid_bits;
-
-  for (genvar s = 0; s < 2; s++) begin : g_slot
-    counter_slot #(
-      .SLOT    (s),
-      .ENTRIES (ENTRIES),
-      .INDEX   (INDEX)
-    ) u_slot (
-      .clk                    (clk),
-      .rst_n                  (rst_n),
-      .batch_start            (batch_start),
-      .issue_valid            (issue_valid[s]),
-      .issue_kind             (issue_kind[s]),
-      .issue_group            (issue_group[s]),
-      .issue_bucket           (walk_bucket),
-      .issue_continue         (issue_continue[s]),
-      .issue_entry            (migrate_entry),
-      .issue_pair             (same_group),
-      .slot_busy              (slot_busy[s]),
-      .bank_ren               (slot_ren[s]),
-      .bank_raddr             (slot_raddr[s]),
-      .bank_rdata             ({bank_rdata[2*s+1], bank_rdata[2*s]}),
-      .bank_wen               (slot_wen[s]),
-      .bank_waddr             (slot_waddr[s]),
-      .bank_wdata             (slot_wdata[s]),
-      .bank_wmask             (slot_wmask[s]),
-      .overflow_valid         (store_valid),
-      .overflow_group         (store_group),
-      .overflow_counts        (store_counts),
-      .overflow_used          (store_used),
-      .alloc_before           (s == 1 && alloc_now[0]),
-      .entry_write            (entry_write[s]),
-      .entry_index            (entry_index[s]),
-      .entry_value            (entry_value[s]),
-      .entry_alloc            (entry_alloc[s]),
-      .entry_group            (entry_group[s]),
-      .entry_continue         (entry_continue[s]),
-      .entry_take             (entry_take[s]),
-      .count_row              (count_row[s]),
-      .count_group            (count_group[s]),
-      .alloc_now              (alloc_now[s]),
-      .alloc_index            (alloc_index[s]),
-      .last_alloc             (last_alloc[s]),
-      .last_alloc_index       (last_alloc_index[s]),
-      .other_count_row        (count_row[1-s]),
-      .other_count_group      (count_group[1-s]),
-      .other_alloc_now        (alloc_now[1-s]),
-      .other_alloc_index      (alloc_index[1-s]),
-      .other_last_alloc       (last_alloc[1-s]),
-      .other_last_alloc_index (last_alloc_index[1-s]),
-      .other_lookup_way       (lookup_way[1-s]),
-      .lost                   (lost[s]),
-      .lookup_answer          (lookup_answer[s]),
-      .lookup_way             (lookup_way[s]),
-      .lookup_count           (lookup_count[s]),
-      .lookup_carry_on        (lookup_carry_on[s]),
-      .lookup_entry           (lookup_entry[s]),
-      .lookup_entry_counts    (lookup_entry_counts[s]),
-      .merge_walk             (merge_walk[s]),
-      .merge_valid_bits       (merge_valid_bits[s]),
-      .merge_continue_bits    (merge_continue_bits[s]),
-      .peek_bucket            (walk_bucket),
-      .peek_valid_bits        (peek_valid_bits[s])
-    );
-  end
-
-  // ------------------------------------------------------------
-  // Overflow store writes
-  // ------------------------------------------------------------
-  // Each slot writes its own count field. An entry made by one slot
-  // starts with the other field at zero, unless the other slot counts
-  // in it in the same cycle. A settle clears both counts, from a
-  // carried lookup or from up to four planner decisions.
-  logic [ENTRIES-1:0] settle_entry;
-
-  always_comb begin
-    settle_entry = '0;
-    if (entry_take[0]) begin
-      settle_entry[entry_index[0]] = 1'b1;
-    end
-    for (int l = 0; l < 4; l++) begin
-      if (read_settle[l] && read_settle_entry[11*l + 10]) begin
-        settle_entry[read_settle_entry[11*l +: INDEX]] = 1'b1;
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_row    <= '0;
+      in_lookup <= 1'b0;
+    end else begin
+      in_row    <= {2{count_valid}} & count_present;
+      in_lookup <= lookup_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || batch_start) begin
-      store_valid   <= '0;
-      store_has     <= '0;
-      store_settled <= '0;
-      store_used    <= '0;
-    end else begin
-      store_settled <= store_settled | settle_entry;
-      for (int s = 0; s < 2; s++) begin
-        if (entry_alloc[s]) begin
-          store_valid[entry_index[s]] <= 1'b1;
-        end
-      end
+    in_group[0]  <= lookup_valid ? lookup_group : count_group0;
+    in_group[1]  <= count_group1;
+    in_continue  <= count_continue;
+    in_pair      <= count_present == 2'b11 && count_group0 == count_group1;
+  end
+
+  // ------------------------------------------------------------
+  // Directory
+  // ------------------------------------------------------------
+  // Entries are given from 0 up in arrival order and freed only by the
+  // next batch. A new entry is written one cycle after it is given, so
+  // the search also compares the entries given in the cycle before.
+  logic [ENTRIES-1:0]       entry_valid;
+  logic [ENTRIES-1:0][15:0] entry_group;
+  logic [INDEX:0]           used;
+
+  logic [1:0]               given;
+  logic [1:0][15:0]         given_group;
+  logic [1:0][INDEX-1:0]    given_index;
+
+  logic [1:0]               search_hit;
+  logic [1:0][INDEX-1:0]    search_index;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      search_hit[s]   = 1'b0;
+      search_index[s] = '0;
       for (int e = 0; e < ENTRIES; e++) begin
-        for (int s = 0; s < 2; s++) begin
-          if (entry_write[s] && entry_index[s] == INDEX'(e)) begin
-            store_has[e][s] <= 1'b1;
-          end
+        if (entry_valid[e] && entry_group[e] == in_group[s]) begin
+          search_hit[s]   = 1'b1;
+          search_index[s] = search_index[s] | INDEX'(e);
         end
       end
-      store_used <= store_used + (INDEX+1)'(entry_alloc[0]) + (INDEX+1)'(entry_alloc[1]);
+      for (int p = 0; p < 2; p++) begin
+        if (given[p] && given_group[p] == in_group[s]) begin
+          search_hit[s]   = 1'b1;
+          search_index[s] = search_index[s] | given_index[p];
+        end
+      end
+    end
+  end
+
+  // Slot 0 takes the lower new entry, and a slot-1 row of the slot-0
+  // row's group counts in that row's entry
+  logic [1:0]            fresh;
+  logic [1:0]            room;
+  logic [1:0]            give;
+  logic [1:0]            lost;
+  logic [1:0]            counted;
+  logic [1:0][INDEX-1:0] row_index;
+  logic [INDEX:0]        second;
+
+  always_comb begin
+    fresh[0] = in_row[0] && !search_hit[0];
+    fresh[1] = in_row[1] && !search_hit[1] && !in_pair;
+    second   = used + (INDEX+1)'(fresh[0]);
+    room[0]  = !used[INDEX];
+    room[1]  = !second[INDEX];
+    give     = fresh & room;
+
+    lost[0]  = fresh[0] && !room[0];
+    lost[1]  = in_pair ? in_row[1] && lost[0] : fresh[1] && !room[1];
+    counted  = in_row & ~lost;
+
+    row_index[0] = search_hit[0] ? search_index[0] : used[INDEX-1:0];
+    row_index[1] = in_pair ? row_index[0] : search_hit[1] ? search_index[1] : second[INDEX-1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || batch_start) begin
+      used  <= '0;
+      given <= '0;
+    end else begin
+      used  <= used + (INDEX+1)'(give[0]) + (INDEX+1)'(give[1]);
+      given <= give;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      logic [1:0] here;
-      logic [1:0] made;
-      logic [1:0] carry_on;
-      for (int s = 0; s < 2; s++) begin
-        here[s]     = entry_write[s] && entry_index[s] == INDEX'(e);
-        made[s]     = here[s] && entry_alloc[s];
-        carry_on[s] = here[s] && entry_continue[s];
-      end
-      if (made[0]) begin
-        store_group[e] <= entry_group[0];
-      end
-      if (made[1]) begin
-        store_group[e] <= entry_group[1];
-      end
-      if (here[0]) begin
-        store_count0[e] <= entry_value[0];
-      end else if (made[1] || settle_entry[e]) begin
-        store_count0[e] <= '0;
-      end
-      if (here[1]) begin
-        store_count1[e] <= entry_value[1];
-      end else if (made[0] || settle_entry[e]) begin
-        store_count1[e] <= '0;
-      end
-      if (|made) begin
-        store_continue[e] <= |carry_on;
-      end else if (|carry_on) begin
-        store_continue[e] <= 1'b1;
-      end
-    end
+    given_group <= in_group;
+    given_index <= row_index;
   end
 
-  // Four entries at a time for the read-out
-  logic [QUAD_BITS-1:0] quad_index;
-  logic [3:0]           quad_valid;
-  logic [3:0]           quad_settled;
-  logic [63:0]          quad_group;
-  logic [91:0]          quad_counts;
+  // Two entries given in one cycle differ in their lowest bit, so each
+  // half of the directory loads from one bus
+  logic [1:0][15:0] load_group;
 
   always_comb begin
-    quad_valid   = '0;
-    quad_settled = '0;
-    quad_group   = '0;
-    quad_counts = '0;
-    for (int q = 0; q < QUADS; q++) begin
-      if (quad_index == QUAD_BITS'(q)) begin
-        for (int c = 0; c < 4; c++) begin
-          if (4*q + c < ENTRIES) begin
-            quad_valid[c]           = store_valid[4*q + c];
-            quad_settled[c]         = store_settled[4*q + c];
-            quad_group[16*c +: 16]  = store_group[4*q + c];
-            quad_counts[23*c +: 23] = store_counts[4*q + c];
-          end
-        end
-      end
-    end
-  end
-
-  // ------------------------------------------------------------
-  // Merge of split groups
-  // ------------------------------------------------------------
-  // Once the last row is counted, every entry that only one slot has
-  // counted in looks for the group's way in the other slot, lowest
-  // entry first, one a cycle. The entry is picked two cycles ahead of
-  // its issue, and its group one cycle ahead.
-  logic                     merge_pending;
-  logic [ENTRIES-1:0]       visit_flags;
-  logic [ENTRIES-1:0]       visit_next;
-  logic                     visit_picked;
-  logic [ENTRIES-1:0]       visit_pick;
-  logic                     visit_valid;
-  logic [INDEX-1:0]         visit_entry;
-  logic [15:0]              visit_group;
-  logic [1:0]               visit_zero;
-
-  always_comb begin
-    logic taken;
-    taken = 1'b0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      visit_next[e] = visit_flags[e] && !taken;
-      taken         = taken || visit_flags[e];
+    for (int h = 0; h < 2; h++) begin
+      load_group[h] = given[0] && given_index[0][0] == h[0] ? given_group[0] : given_group[1];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n || batch_start) begin
-      merge_pending <= 1'b0;
-      visit_flags   <= '0;
-      visit_picked  <= 1'b0;
-      visit_valid   <= 1'b0;
+      entry_valid <= '0;
     end else begin
-      if (pass_one_end) begin
-        merge_pending <= 1'b1;
-      end else if (merge_pending && !(|slot_busy)) begin
-        merge_pending <= 1'b0;
-        for (int e = 0; e < ENTRIES; e++) begin
-          visit_flags[e] <= store_valid[e] && store_has[e] != 2'b11;
+      for (int p = 0; p < 2; p++) begin
+        if (given[p]) begin
+          entry_valid[given_index[p]] <= 1'b1;
         end
-      end else begin
-        visit_flags <= visit_flags & ~visit_next;
       end
-      visit_picked <= |visit_next;
-      visit_valid  <= visit_picked;
     end
   end
 
   always_ff @(posedge clk) begin
-    visit_pick <= visit_next;
-  end
-
-  always_ff @(posedge clk) begin
-    logic [INDEX-1:0] index;
-    logic [15:0]      group;
-    logic [1:0]       zero;
-    index = '0;
-    group = '0;
-    zero  = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (visit_pick[e]) begin
-        index = index | INDEX'(e);
-        group = group | store_group[e];
-        zero  = zero | ~store_has[e];
+      if ((given[0] && given_index[0] == INDEX'(e)) || (given[1] && given_index[1] == INDEX'(e))) begin
+        entry_group[e] <= load_group[e % 2];
       end
     end
-    visit_entry <= index;
-    visit_group <= group;
-    visit_zero  <= zero;
   end
 
-  assign migrate_issue = visit_valid;
-  assign migrate_entry = visit_entry;
-  assign migrate_group = visit_group;
-  assign migrate_zero  = visit_zero;
+  // ------------------------------------------------------------
+  // Read stage
+  // ------------------------------------------------------------
+  // written marks the fields counted in this batch. A field not yet
+  // written reads as zero, so the banks need no clearing.
+  logic [1:0]            read_row;
+  logic                  read_lookup;
+  logic                  read_found;
+  logic [1:0][INDEX-1:0] read_index;
+  logic [1:0][15:0]      read_group_id;
+  logic [1:0]            read_carry_on;
 
-  assign counter_idle = !merge_pending && visit_flags == '0 && !visit_picked && !visit_valid && !(|slot_busy);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_row    <= '0;
+      read_lookup <= 1'b0;
+    end else begin
+      read_row    <= counted;
+      read_lookup <= in_lookup;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_found    <= search_hit[0];
+    read_index    <= in_lookup ? {2{search_index[0]}} : row_index;
+    read_group_id <= in_group;
+    read_carry_on <= in_continue;
+  end
+
+  logic [1:0][ENTRIES-1:0] written;
+  logic [1:0]              read_first;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      read_first[s] = !written[s][read_index[s]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || batch_start) begin
+      written <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (read_row[s]) begin
+          written[s][read_index[s]] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Wait and count stages
+  // ------------------------------------------------------------
+  // The bank returns a word two cycles after its read. The two rows
+  // before in the slot are still being written then, so a row of the
+  // same entry takes their values instead.
+  logic [1:0]            wait_row;
+  logic                  wait_lookup;
+  logic                  wait_found;
+  logic [1:0][INDEX-1:0] wait_index;
+  logic [1:0][15:0]      wait_group;
+  logic [1:0]            wait_carry_on;
+  logic [1:0]            wait_first;
+  logic [1:0]            wait_after_one;
+  logic [1:0]            wait_after_two;
+
+  logic [1:0]            count_row;
+  logic                  count_lookup;
+  logic                  count_found;
+  logic [1:0][INDEX-1:0] count_index;
+  logic [1:0][15:0]      count_group;
+  logic [1:0]            count_carry_on;
+  logic [1:0]            count_first;
+  logic [1:0]            count_after_one;
+  logic [1:0]            count_after_two;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_row     <= '0;
+      wait_lookup  <= 1'b0;
+      count_row    <= '0;
+      count_lookup <= 1'b0;
+    end else begin
+      wait_row     <= read_row;
+      wait_lookup  <= read_lookup;
+      count_row    <= wait_row;
+      count_lookup <= wait_lookup;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wait_found    <= read_found;
+    wait_index    <= read_index;
+    wait_group    <= read_group_id;
+    wait_carry_on <= read_carry_on;
+    wait_first    <= read_first;
+    for (int s = 0; s < 2; s++) begin
+      wait_after_one[s] <= wait_row[s] && wait_index[s] == read_index[s];
+      wait_after_two[s] <= count_row[s] && count_index[s] == read_index[s];
+    end
+    count_found     <= wait_found;
+    count_index     <= wait_index;
+    count_group     <= wait_group;
+    count_carry_on  <= wait_carry_on;
+    count_first     <= wait_first;
+    count_after_one <= wait_after_one;
+    count_after_two <= wait_after_two;
+  end
+
+  logic [3:0][63:0] bank_rdata;
+  logic [1:0]       field_write;
+  field_t [1:0]     field_new;
+  field_t [1:0]     last_field;
+  field_t [1:0]     older_field;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      field_t      stored;
+      logic [10:0] stored_next;
+      logic [10:0] last_next;
+      logic [10:0] older_next;
+      stored      = field_of(bank_rdata[2*s + int'(count_index[s][0])], count_index[s][1]);
+      stored_next = saturate(stored.count);
+      last_next   = saturate(last_field[s].count);
+      older_next  = saturate(older_field[s].count);
+
+      field_new[s].group    = count_group[s];
+      field_new[s].count    = stored_next;
+      field_new[s].carry_on = stored.carry_on;
+      if (count_first[s]) begin
+        field_new[s].count    = 11'd1;
+        field_new[s].carry_on = 1'b0;
+      end else if (count_after_one[s]) begin
+        field_new[s].count    = last_next;
+        field_new[s].carry_on = last_field[s].carry_on;
+      end else if (count_after_two[s]) begin
+        field_new[s].count    = older_next;
+        field_new[s].carry_on = older_field[s].carry_on;
+      end
+      field_new[s].carry_on = field_new[s].carry_on | count_carry_on[s];
+    end
+    field_write = count_row;
+  end
+
+  always_ff @(posedge clk) begin
+    last_field  <= field_new;
+    older_field <= last_field;
+  end
 
   // ------------------------------------------------------------
   // Lookup answers
   // ------------------------------------------------------------
-  // After the moves a group is wholly in the store or wholly in ways.
-  // Both slots answer a lookup in the same cycle.
+  // Lookups come in the plan phase, once every row has been counted
+  logic [1:0] count_written;
+  logic [1:0] wait_written;
+
+  always_ff @(posedge clk) begin
+    wait_written  <= ~read_first;
+    count_written <= wait_written;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_done <= 1'b0;
     end else begin
-      lookup_done <= lookup_answer[0];
+      lookup_done <= count_lookup;
     end
   end
 
   always_ff @(posedge clk) begin
-    lookup_found <= lookup_way[0] || lookup_way[1] || lookup_entry[0];
-    if (lookup_entry[0]) begin
-      lookup_count0   <= lookup_entry_counts[0][10:0];
-      lookup_count1   <= lookup_entry_counts[0][21:11];
-      lookup_continue <= lookup_entry_counts[0][22];
-    end else begin
-      lookup_count0   <= lookup_way[0] ? lookup_count[0] : 11'd0;
-      lookup_count1   <= lookup_way[1] ? lookup_count[1] : 11'd0;
-      lookup_continue <= (lookup_way[0] && lookup_carry_on[0]) || (lookup_way[1] && lookup_carry_on[1]);
-    end
+    field_t found0;
+    field_t found1;
+    found0 = field_of(bank_rdata[int'(count_index[0][0])], count_index[0][1]);
+    found1 = field_of(bank_rdata[2 + int'(count_index[0][0])], count_index[0][1]);
+    lookup_found    <= count_found;
+    lookup_count0   <= count_found && count_written[0] ? found0.count : 11'd0;
+    lookup_count1   <= count_found && count_written[1] ? found1.count : 11'd0;
+    lookup_continue <= count_found && ((count_written[0] && found0.carry_on) || (count_written[1] && found1.carry_on));
   end
 
   // ------------------------------------------------------------
@@ -454,18 +407,66 @@ module hash_counter #(
     end
   end
 
+  assign counter_idle = !(|in_row) && !in_lookup && !(|read_row) && !read_lookup && !(|wait_row) && !wait_lookup
+                     && !(|count_row) && !count_lookup;
+
+  // ------------------------------------------------------------
+  // Settled entries
+  // ------------------------------------------------------------
+  // A carried group's lookup and each planner decision settle the
+  // entry, which later rounds then pass by
+  logic [ENTRIES-1:0] settled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || batch_start) begin
+      settled <= '0;
+    end else begin
+      if (count_lookup && count_found) begin
+        settled[count_index[0]] <= 1'b1;
+      end
+      for (int l = 0; l < 4; l++) begin
+        if (read_settle[l]) begin
+          settled[read_settle_entry[11*l +: INDEX]] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // ------------------------------------------------------------
   // Read-out
   // ------------------------------------------------------------
-  logic [255:0] merge_rdata;
+  logic             quad_read;
+  logic [5:0]       quad_address;
+  logic [5:0]       quad_index;
+  logic [3:0][10:0] quad_count0;
+  logic [3:0][10:0] quad_count1;
+  logic [3:0][15:0] quad_group;
+  logic [3:0]       quad_continue;
+  logic [3:0]       quad_valid;
+  logic [3:0]       quad_settled;
 
-  assign merge_rdata = bank_rdata;
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      field_t      slot0;
+      field_t      slot1;
+      logic [7:0]  entry;
+      logic        has0;
+      logic        has1;
+      entry            = {quad_index, 2'(c)};
+      slot0            = field_of(bank_rdata[c % 2], c / 2 == 1);
+      slot1            = field_of(bank_rdata[2 + c % 2], c / 2 == 1);
+      has0             = written[0][entry];
+      has1             = written[1][entry];
+      quad_valid[c]    = (INDEX+1)'(entry) < used;
+      quad_settled[c]  = settled[entry];
+      quad_group[c]    = has0 ? slot0.group : slot1.group;
+      quad_count0[c]   = has0 ? slot0.count : 11'd0;
+      quad_count1[c]   = has1 ? slot1.count : 11'd0;
+      quad_continue[c] = (has0 && slot0.carry_on) || (has1 && slot1.carry_on);
+    end
+  end
 
-  counter_readout #(
-    .ENTRIES   (ENTRIES),
-    .INDEX     (INDEX),
-    .QUAD_BITS (QUAD_BITS)
-  ) u_readout (
+  counter_readout u_readout (
     .clk            (clk),
     .rst_n          (rst_n),
     .start          (read_start),
@@ -473,19 +474,16 @@ module hash_counter #(
     .round          (read_round),
     .advance        (read_ready),
     .finished       (read_end),
-    .walk_issue     (walk_issue),
-    .walk_bucket    (walk_bucket),
-    .peek_valid     ({peek_valid_bits[1], peek_valid_bits[0]}),
-    .merge_walk     (merge_walk[0]),
-    .merge_rdata    (merge_rdata),
-    .merge_valid    ({merge_valid_bits[1], merge_valid_bits[0]}),
-    .merge_continue ({merge_continue_bits[1], merge_continue_bits[0]}),
-    .overflow_used  (store_used),
+    .used           (used),
+    .quad_read      (quad_read),
+    .quad_address   (quad_address),
     .quad_index     (quad_index),
     .quad_valid     (quad_valid),
     .quad_settled   (quad_settled),
     .quad_group     (quad_group),
-    .quad_counts    (quad_counts),
+    .quad_count0    (quad_count0),
+    .quad_count1    (quad_count1),
+    .quad_continue  (quad_continue),
     .entry_valid    (read_valid),
     .entry_group    (read_group),
     .entry_count0   (read_count0),
@@ -497,55 +495,44 @@ module hash_counter #(
   // ------------------------------------------------------------
   // Register files
   // ------------------------------------------------------------
-  // Bank 2s + m is macro m of slot s. A settle clears the count of the
-  // way that heads a planned entry, which later rounds then pass by. The
-  // tag stays, so that the join finds the same pairs. The settles of one
-  // cycle come from one bucket, so each bank takes them as one masked
-  // write.
-  logic [3:0]       settle_bank;
-  logic [5:0]       settle_bucket;
-  logic [3:0][63:0] settle_mask;
-
-  always_comb begin
-    settle_bank   = '0;
-    settle_bucket = '0;
-    settle_mask   = '0;
-    for (int l = 0; l < 4; l++) begin
-      logic [10:0] handle;
-      handle = read_settle_entry[11*l +: 11];
-      if (read_settle[l] && !handle[10]) begin
-        settle_bank[handle[9:8]]  = 1'b1;
-        settle_bucket             = settle_bucket | handle[7:2];
-        settle_mask[handle[9:8]]  = settle_mask[handle[9:8]] | (64'(11'h7FF) << (21*handle[1:0] + 10));
-      end
-    end
-  end
-
+  // Bank 2s + m holds the odd (m = 1) or even entries of slot s. The
+  // read-out reads one word of all four banks a cycle, in the plan phase
+  // when no row or lookup is in flight.
   for (genvar b = 0; b < 4; b++) begin : g_bank
     localparam int S = b / 2;
     localparam int M = b % 2;
 
+    logic        ren;
+    logic [5:0]  raddr;
     logic        wen;
     logic [5:0]  waddr;
     logic [63:0] wdata;
     logic [63:0] wmask;
 
     always_comb begin
-      wen   = slot_wen[S][M] || settle_bank[b];
-      waddr = slot_waddr[S];
-      wdata = slot_wdata[S];
-      wmask = slot_wmask[S];
-      if (settle_bank[b]) begin
-        waddr = settle_bucket;
-        wdata = '0;
-        wmask = settle_mask[b];
+      ren   = (read_row[S] || read_lookup) && read_index[S][0] == M[0];
+      raddr = read_index[S][7:2];
+      if (read_lookup) begin
+        ren   = read_index[0][0] == M[0];
+        raddr = read_index[0][7:2];
       end
+      if (quad_read) begin
+        ren   = 1'b1;
+        raddr = quad_address;
+      end
+    end
+
+    always_comb begin
+      wen   = field_write[S] && count_index[S][0] == M[0];
+      waddr = count_index[S][7:2];
+      wdata = {4'b0, field_new[S], 4'b0, field_new[S]};
+      wmask = count_index[S][1] ? {4'b0, {28{1'b1}}, 32'b0} : {36'b0, {28{1'b1}}};
     end
 
     regfile_64x64 u_bank (
       .clk        (clk),
-      .ren        (slot_ren[S][M]),
-      .raddr      (slot_raddr[S]),
+      .ren        (ren),
+      .raddr      (raddr),
       .rdata      (bank_rdata[b]),
       .wen        (wen),
       .waddr      (waddr),
