@@ -5,7 +5,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 32000
+cells = 40000
 
 # The drop limit is 3% at 1.25 times pass-two power, shared with
 # the lanes, so the top keeps 2.0% at the workload's power.
