@@ -21,10 +21,7 @@ CARRY_ENTRIES = 64
 CARRY_ROWS = 1024
 COUNT_LIMIT = 2047
 SLOTS = 2
-MACROS = 2
-BUCKETS = 64
-WAYS = 3
-OVERFLOW_ENTRIES = 48
+DIRECTORY_ENTRIES = 256
 
 # Cycles from the read-out giving the entry of the last carry-table write
 # to its seeing the table full
@@ -245,63 +242,15 @@ def result_beats(group, status, lane, keys, fractions):
 
 
 # --------------------------------------------------------------
-# Hash counter
+# Pass-one counter
 # --------------------------------------------------------------
 
-# Bit i of the tag function is ^(t & HASH_LINEAR[i]) XOR the AND of
-# ^(t & HASH_LEFT[i]) and ^(t & HASH_RIGHT[i])
-HASH_LINEAR = (0x150, 0x1B4, 0x0C6, 0x199, 0x19A, 0x110)
-HASH_LEFT = (0x322, 0x003, 0x005, 0x040, 0x248, 0x21A)
-HASH_RIGHT = (0x01A, 0x001, 0x322, 0x020, 0x020, 0x140)
-
-
-def parity(value):
-    return bin(value).count("1") & 1
-
-
-def tag_function(tag):
-    value = 0
-    for bit in range(6):
-        product = parity(tag & HASH_LEFT[bit]) & parity(tag & HASH_RIGHT[bit])
-        value |= (parity(tag & HASH_LINEAR[bit]) ^ product) << bit
-    return value
-
-
-TAG_FUNCTION = [tag_function(tag) for tag in range(1 << 10)]
-
-
-def group_hash(group):
-    return (group & 0xFFC0) | bucket_of(group)
-
-
-def bucket_of(group):
-    return (group & 0x3F) ^ TAG_FUNCTION[group >> 6]
-
-
-def tag_of(group):
-    return group >> 6
-
-
-def group_of(bucket, tag):
-    return (tag << 6) | (bucket ^ TAG_FUNCTION[tag])
-
-
-def counter_bank(slot, macro):
-    return 2 * slot + macro
-
-
 @dataclass
-class CounterWay:
-    tag: int
-    count: int = 0
-    carry_on: bool = False
-
-
-@dataclass
-class OverflowEntry:
+class DirectoryEntry:
     group: int
     counts: list = field(default_factory=lambda: [0, 0])
     carry_on: bool = False
+    settled: bool = False
 
 
 @dataclass
@@ -312,69 +261,28 @@ class ListEntry:
     carry_on: bool
 
 
-class HashCounter:
-    def __init__(self, overflow_entries=OVERFLOW_ENTRIES):
-        # ways[slot][macro][bucket][way]
-        self.ways = [[[[None] * WAYS for _ in range(BUCKETS)] for _ in range(MACROS)]
-                     for _ in range(SLOTS)]
-        self.overflow = []
-        self.overflow_entries = overflow_entries
-        self.overflow_wanted = 0
-        self.merge_visits = 0
-        self.lost = [set(), set()]
+def listed(entry):
+    return ListEntry(entry.group, entry.counts[0], entry.counts[1], entry.carry_on)
 
-    def find_tag(self, slot, bucket, tag):
-        for macro in range(MACROS):
-            for way in self.ways[slot][macro][bucket]:
-                if way is not None and way.tag == tag:
-                    return way
-        return None
 
-    def find_way(self, slot, group):
-        return self.find_tag(slot, bucket_of(group), tag_of(group))
-
-    def find_entry(self, group):
-        for entry in self.overflow:
-            if entry.group == group:
-                return entry
-        return None
-
-    def new_way(self, slot, group):
-        bucket, tag = bucket_of(group), tag_of(group)
-        primary = tag & 1
-        for macro in (primary, primary ^ 1):
-            ways = self.ways[slot][macro][bucket]
-            for index in range(WAYS):
-                if ways[index] is None:
-                    ways[index] = CounterWay(tag)
-                    return ways[index]
-        return None
-
-    def new_entry(self, group):
-        self.overflow_wanted += 1
-        if len(self.overflow) == self.overflow_entries:
-            return None
-        self.overflow.append(OverflowEntry(group))
-        return self.overflow[-1]
+class DirectoryCounter:
+    def __init__(self, entries=DIRECTORY_ENTRIES):
+        self.size = entries
+        self.directory = []
+        self.index = {}
+        self.lost = set()
 
     def count(self, slot, group, carry_on):
         """Counts one row of a slot; returns False when the row is lost."""
-        way = self.find_way(slot, group)
-        entry = None if way else self.find_entry(group)
-        if way is None and entry is None:
-            way = self.new_way(slot, group)
-        if way is None and entry is None:
-            entry = self.new_entry(group)
-
-        if way is not None:
-            way.count = min(way.count + 1, COUNT_LIMIT)
-            way.carry_on = way.carry_on or carry_on
-        elif entry is not None:
-            entry.counts[slot] = min(entry.counts[slot] + 1, COUNT_LIMIT)
-            entry.carry_on = entry.carry_on or carry_on
-        else:
-            self.lost[slot].add(group)
-            return False
+        if group not in self.index:
+            if len(self.directory) == self.size:
+                self.lost.add(group)
+                return False
+            self.index[group] = len(self.directory)
+            self.directory.append(DirectoryEntry(group))
+        entry = self.directory[self.index[group]]
+        entry.counts[slot] = min(entry.counts[slot] + 1, COUNT_LIMIT)
+        entry.carry_on = entry.carry_on or carry_on
         return True
 
     def count_beat(self, beat):
@@ -385,91 +293,42 @@ class HashCounter:
                 lost += 1
         return lost
 
-    def migrate(self):
-        """Moves a way into the overflow entry that the other slot made for its group."""
-        self.merge_visits = sum(1 for entry in self.overflow if 0 in entry.counts)
-        for entry in self.overflow:
-            for slot in range(SLOTS):
-                way = self.find_way(slot, entry.group) if entry.counts[slot] == 0 else None
-                if way is None:
-                    continue
-                entry.counts[slot] = way.count
-                entry.carry_on = entry.carry_on or way.carry_on
-                self.free_way(slot, entry.group)
-
-    def free_way(self, slot, group):
-        bucket, tag = bucket_of(group), tag_of(group)
-        for macro in range(MACROS):
-            ways = self.ways[slot][macro][bucket]
-            for index in range(WAYS):
-                if ways[index] is not None and ways[index].tag == tag:
-                    ways[index] = None
-
-    def lookup(self, group):
-        entry = self.find_entry(group)
-        if entry is not None:
-            return ListEntry(group, entry.counts[0], entry.counts[1], entry.carry_on)
-        ways = [self.find_way(slot, group) for slot in range(SLOTS)]
-        if ways == [None, None]:
+    def lookup(self, group, take=False):
+        """Counts of a carried group. A taken entry is settled: it keeps
+        its index in the list but is not offered."""
+        if group not in self.index:
             return None
-        counts = [way.count if way else 0 for way in ways]
-        carry_on = any(way.carry_on for way in ways if way)
-        return ListEntry(group, counts[0], counts[1], carry_on)
+        entry = self.directory[self.index[group]]
+        if take:
+            entry.settled = True
+        return listed(entry)
 
-    def bucket_entries(self, bucket):
-        entries = []
-        partnered = []
-        for macro in range(MACROS):
-            for way in self.ways[0][macro][bucket]:
-                if way is None:
-                    continue
-                partner = self.find_tag(1, bucket, way.tag)
-                count1 = 0
-                carry_on = way.carry_on
-                if partner is not None:
-                    partnered.append(partner)
-                    count1 = partner.count
-                    carry_on = carry_on or partner.carry_on
-                entries.append(ListEntry(group_of(bucket, way.tag), way.count, count1, carry_on))
-        for macro in range(MACROS):
-            for way in self.ways[1][macro][bucket]:
-                if way is not None and not any(way is other for other in partnered):
-                    entries.append(ListEntry(group_of(bucket, way.tag), 0, way.count, way.carry_on))
-        return entries
+    def settled(self):
+        return {entry.group for entry in self.directory if entry.settled}
 
     def entries(self):
-        """The list in read-out order: buckets, then the overflow store."""
-        for bucket in range(BUCKETS):
-            yield from self.bucket_entries(bucket)
-        for entry in self.overflow:
-            yield ListEntry(entry.group, entry.counts[0], entry.counts[1], entry.carry_on)
+        """The list in read-out order, which is entry order."""
+        for entry in self.directory:
+            yield listed(entry)
 
-    def read_out_parts(self):
-        """Entries as the read-out gives them: each bucket, then the overflow
-        store four entries at a time."""
-        for bucket in range(BUCKETS):
-            entries = self.bucket_entries(bucket)
-            if entries:
-                yield "buckets", entries
-        entries = list(self.entries())[-len(self.overflow):] if self.overflow else []
-        for first in range(0, len(entries), LANES):
-            yield "overflow", entries[first:first + LANES]
-
-    def plan_cycles(self, written=(), open_writes=CARRY_ENTRIES, settled=frozenset()):
-        """Merge visits and first-round read-out cycles, after migrate.
+    def plan_cycles(self, written=(), open_writes=CARRY_ENTRIES, settled=None, later_offers=0):
+        """Read-out cycles of the plan phase: the first round by quads of
+        entries, then one a cycle for each offer of a later round.
 
         written lists the groups of the list whose decisions write the carry
         table, in plan order, open_writes is the number of writes left after
-        the carried groups, and settled holds the carried groups."""
+        the carried groups, and settled holds the carried groups, those of
+        the taken entries when not given."""
+        settled = self.settled() if settled is None else settled
         written = list(written)
         closing = written[open_writes - 1] if 0 < open_writes <= len(written) else None
         full_from = 0 if open_writes <= 0 else None
-        cycles = {"merge": self.merge_visits, "buckets": 0, "overflow": 0}
+        entries = list(self.entries())
         cycle = 0
-        for part, entries in self.read_out_parts():
-            start = cycle
-            pending = [entry for entry in entries if entry.group not in settled]
-            has_settled = len(pending) != len(entries)
+        for first in range(0, len(entries), LANES):
+            quad = entries[first:first + LANES]
+            pending = [entry for entry in quad if entry.group not in settled]
+            has_settled = len(pending) != len(quad)
             if not pending:
                 cycle += 1
             while pending:
@@ -479,8 +338,7 @@ class HashCounter:
                 if closing is not None and any(entry.group == closing for entry in given):
                     full_from = cycle + CARRY_FULL_SEEN
                 cycle += 1
-            cycles[part] += cycle - start
-        return cycles
+        return cycle + later_offers
 
 
 def cycle_size(pending, table_open):
@@ -585,6 +443,7 @@ class Aggregator:
         self.pass_one = []
         self.pass_two = []
         self.fractions = None
+        self.later_offers = 0
 
     def reset_lite(self):
         self.control = CONTROL_RESET
@@ -626,13 +485,12 @@ class Aggregator:
 
     # Pass one
     def count_rows(self, beats):
-        counter = HashCounter()
+        counter = DirectoryCounter()
         for beat in beats:
             lost = counter.count_beat(beat)
             if lost:
                 self.drop(lost)
                 self.status |= STICKY_COUNTER_FULL
-        counter.migrate()
         return counter
 
     # Plan
@@ -645,10 +503,8 @@ class Aggregator:
         unplaced = []
 
         # Carried groups first, each into its own lane
-        carried_groups = set()
         for carried in self.carry:
-            carried_groups.add(carried.group)
-            entry = counter.lookup(carried.group)
+            entry = counter.lookup(carried.group, take=True)
             count0 = entry.count0 if entry else 0
             count1 = entry.count1 if entry else 0
             carry_on = entry.carry_on if entry else False
@@ -665,9 +521,13 @@ class Aggregator:
         # Counter entries, round robin with refusals to the next lane. A
         # carried group keeps its list index but is not offered.
         offers = list(counter.entries())
+        settled = counter.settled()
         pending = [(index, index % LANES) for index, entry in enumerate(offers)
-                   if entry.group not in carried_groups]
-        for _ in range(LANES):
+                   if entry.group not in settled]
+        self.later_offers = 0
+        for round_number in range(LANES):
+            if round_number:
+                self.later_offers += len(pending)
             refused = []
             for index, lane in pending:
                 entry = offers[index]

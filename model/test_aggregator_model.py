@@ -10,7 +10,6 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import aggregator_model as model  # noqa: E402
-import id_sets  # noqa: E402
 from aggregator_model import Aggregator, Row, float_bits, encode_key, pack_rows  # noqa: E402
 
 
@@ -38,26 +37,12 @@ def beats_by_group(results):
     return {beats[0].group: beats for beats in results}
 
 
-def group_in(bucket, tag):
-    return model.group_of(bucket, tag)
-
-
-def group_at(index):
-    """Group alone in its bucket, list entry index when every bucket below holds one."""
-    return group_in(index, 0)
-
-
-def counted(rows_by_slot):
+def counted(pairs):
     """Counter after pass one of beats given as (slot-0 group, slot-1 group) pairs."""
-    counter = model.HashCounter()
-    for pair in rows_by_slot:
+    counter = model.DirectoryCounter()
+    for pair in pairs:
         counter.count_beat(model.Beat([Row(group, 0) if group is not None else None for group in pair]))
     return counter
-
-
-def way_tags(counter, slot, bucket):
-    return [[way.tag if way else None for way in counter.ways[slot][macro][bucket]]
-            for macro in range(model.MACROS)]
 
 
 # --------------------------------------------------------------
@@ -245,185 +230,145 @@ def test_signed_zero():
 
 
 # --------------------------------------------------------------
-# Counter placement
+# Pass-one counter
 # --------------------------------------------------------------
 
-def test_hash_fields():
-    assert model.group_hash(0x1234) == 0x1209
-    assert (model.bucket_of(0x1234), model.tag_of(0x1234)) == (0x09, 0x048)
-    assert group_in(0x09, 0x048) == 0x1234
-    assert model.group_hash(0x0105) == 0x0103
-    assert (model.bucket_of(0x0105), model.tag_of(0x0105)) == (0x03, 0x004)
+def test_entries_in_arrival_order():
+    # Slot 0 before slot 1 within a beat, a group's later rows in its entry
+    counter = counted([(0x0500, 0x0007), (0x0007, 0xFFFF), (None, 0x0500), (0x1234, None)])
+    assert [entry.group for entry in counter.entries()] == [0x0500, 0x0007, 0xFFFF, 0x1234]
+    listed = [(entry.count0, entry.count1) for entry in counter.entries()]
+    assert listed == [(1, 1), (1, 1), (0, 1), (1, 0)]
+    assert [counter.index[group] for group in (0x0500, 0x0007, 0xFFFF, 0x1234)] == [0, 1, 2, 3]
 
 
-def test_hash_inverts_every_id():
-    hashes = {model.group_hash(group) for group in range(1 << 16)}
-    assert len(hashes) == 1 << 16
-    for group in range(1 << 16):
-        assert model.tag_of(group) == group >> 6
-        assert group_in(model.bucket_of(group), model.tag_of(group)) == group
+def test_pair_rule():
+    # The slot-0 row makes the entry and the slot-1 row counts in it
+    counter = counted([(0x4242, 0x4242)])
+    [entry] = counter.entries()
+    assert (entry.group, entry.count0, entry.count1) == (0x4242, 1, 1)
+
+    # With one entry left, the slot-0 row takes it and the slot-1 row of
+    # another new group is lost
+    counter = counted([(group, None) for group in range(255)] + [(0x8000, 0x8001), (0x8001, 0x8000)])
+    assert len(counter.directory) == model.DIRECTORY_ENTRIES
+    assert counter.lost == {0x8001}
+    assert counter.lookup(0x8000) == model.ListEntry(0x8000, 1, 1, False)
+
+    # With none left, both rows of a new group are lost
+    counter = counted([(group, None) for group in range(256)])
+    lost = counter.count_beat(model.Beat([Row(0x9000, 0), Row(0x9000, 0)]))
+    assert lost == 2 and counter.lost == {0x9000}
 
 
-def test_bucket_depends_on_every_id_bit():
-    for bit in range(16):
-        assert any(model.bucket_of(group) != model.bucket_of(group ^ (1 << bit))
-                   for group in range(1 << 16)), bit
+def test_no_loss_within_256_groups():
+    # Any IDs and any row order, here the IDs that crowded one bucket of an
+    # old hash (equal low bits) and random sets, against a plain count
+    rng = random.Random(27)
+    sets = [[tag << 6 | 13 for tag in range(256)], [group * 0x0101 for group in range(256)],
+            list(range(256))]
+    sets += [rng.sample(range(1 << 16), rng.randint(1, 256)) for _ in range(20)]
+    for ids in sets:
+        rows = [group for group in ids for _ in range(rng.randint(1, 16))]
+        rng.shuffle(rows)
+        pairs = [(rows[index], rows[index + 1] if index + 1 < len(rows) else None)
+                 for index in range(0, len(rows), 2)]
+        counter = model.DirectoryCounter()
+        lost = sum(counter.count_beat(model.Beat([Row(group, 0) if group is not None else None
+                                                 for group in pair])) for pair in pairs)
+        assert lost == 0 and not counter.lost
+        expected = {}
+        for pair in pairs:
+            for slot, group in enumerate(pair):
+                if group is not None:
+                    expected.setdefault(group, [0, 0])[slot] += 1
+        assert {entry.group: [entry.count0, entry.count1] for entry in counter.entries()} == expected
+        first = list(dict.fromkeys(group for pair in pairs for group in pair if group is not None))
+        assert [entry.group for entry in counter.entries()] == first
 
 
-def test_tag_fills_every_bucket():
-    for tag in range(1 << 10):
-        assert {model.bucket_of((tag << 6) | low) for low in range(64)} == set(range(64))
+def test_loss_only_beyond_256_groups():
+    # 300 groups in random order: the first 256 to arrive keep every row,
+    # the other 44 lose every row in both slots
+    rng = random.Random(3)
+    ids = rng.sample(range(1 << 16), 300)
+    rows = [group for group in ids for _ in range(6)]
+    rng.shuffle(rows)
+    counter = counted([(rows[index], rows[index + 1]) for index in range(0, len(rows), 2)])
+    first = list(dict.fromkeys(rows))
+    assert [entry.group for entry in counter.entries()] == first[:256]
+    assert counter.lost == set(first[256:])
+    assert all(entry.count0 + entry.count1 == 6 for entry in counter.entries())
 
 
-def excess_of(ids):
-    loads = [0] * model.BUCKETS
-    for group in set(ids):
-        loads[model.bucket_of(group)] += 1
-    return sum(max(load - 2 * model.WAYS, 0) for load in loads)
+def test_count_saturates():
+    counter = model.DirectoryCounter()
+    for _ in range(2048):
+        assert counter.count(0, 0x0042, False)
+    for _ in range(3):
+        assert counter.count(1, 0x0042, False)
+    assert counter.lookup(0x0042) == model.ListEntry(0x0042, model.COUNT_LIMIT, 3, False)
 
 
-def test_hash_sets_never_lose_rows():
-    # At most 24 groups beyond six a bucket keeps any row order within 48 entries
-    rng = random.Random(0)
-    for name, ids in id_sets.HASH_GOAL_SETS + id_sets.HASH_WORST_SETS:
-        assert len(set(ids)) == id_sets.GROUPS, name
-        assert excess_of(ids) <= model.OVERFLOW_ENTRIES // 2, name
-        figures = id_sets.counter_figures(id_sets.shuffled_pairs(ids, rng))
-        assert figures["lost_rows"] == 0 and figures["plan"] <= 160, name
+def test_continue_bit_of_either_slot():
+    counter = model.DirectoryCounter()
+    counter.count(0, 7, False)
+    counter.count(1, 7, True)
+    counter.count(0, 7, False)
+    counter.count(0, 8, False)
+    assert counter.lookup(7).carry_on and not counter.lookup(8).carry_on
 
 
-def test_worst_set_entries():
-    worst = id_sets.HASH_WORST_SETS[0][1]
-    entries = [id_sets.counter_figures(id_sets.shuffled_pairs(worst, random.Random(seed)))["entries"]
-               for seed in range(3)]
-    assert max(entries) == 44
+def test_lookup_take():
+    counter = counted([(group, None) for group in (5, 6, 7)])
+    assert counter.lookup(6) == model.ListEntry(6, 1, 0, False)
+    assert not counter.settled()
+    assert counter.lookup(6, take=True) == model.ListEntry(6, 1, 0, False)
+    assert counter.settled() == {6}
+    assert counter.lookup(9, take=True) is None
+    # A settled entry keeps its place in the list
+    assert [entry.group for entry in counter.entries()] == [5, 6, 7]
 
 
-def test_stride_and_composite_excess():
-    for stride in range(1, 1024):
-        assert excess_of(id_sets.stride_ids(stride)) <= model.OVERFLOW_ENTRIES // 2, stride
-        from_one = [(index * stride) & 0xFFFF for index in range(1, id_sets.GROUPS + 1)]
-        assert excess_of(from_one) <= model.OVERFLOW_ENTRIES // 2, stride
-    for high, low in id_sets.composite_shapes():
-        for swapped in (False, True):
-            ids = id_sets.composite_ids(high, low, swapped)
-            assert excess_of(ids) <= model.OVERFLOW_ENTRIES // 2, (high, low, swapped)
-    assert excess_of(id_sets.repeated_byte_ids()) <= model.OVERFLOW_ENTRIES // 2
+def test_lost_group():
+    # 300 groups in slot 0: the last 44 keep no count, give no beats, and
+    # their rows are dropped in both passes
+    groups = [0x0100 + index for index in range(300)]
+    rows = [Row(group, encode_key(float_bits(1.0))) for group in groups]
+    block, results = run_one_batch(rows, control=1, slots=[0] * len(rows))
+    lost = len(groups) - model.DIRECTORY_ENTRIES
+    assert block.status == model.STICKY_COUNTER_FULL | model.STICKY_MISMATCH
+    assert block.dropped_rows == 2 * lost
+    assert sorted(statuses_of(results)) == groups[:model.DIRECTORY_ENTRIES]
+    assert set(statuses_of(results).values()) == {model.STATUS_OK}
 
 
-def test_consecutive_ids_at_every_offset():
-    buckets = [model.bucket_of(group) for group in range(1 << 16)]
-    loads = [0] * model.BUCKETS
-    for group in range(id_sets.GROUPS):
-        loads[buckets[group]] += 1
-    for offset in range(1 << 16):
-        assert max(loads) <= 5, offset
-        loads[buckets[offset]] -= 1
-        loads[buckets[(offset + id_sets.GROUPS) & 0xFFFF]] += 1
+# --------------------------------------------------------------
+# Read-out cycles
+# --------------------------------------------------------------
+
+def continuing_counter(marks):
+    """Counter with one row in each slot of group i for each continue bit."""
+    counter = model.DirectoryCounter()
+    for group, carry_on in enumerate(marks):
+        for slot in range(model.SLOTS):
+            counter.count(slot, group, carry_on)
+    return counter
 
 
-def test_way_choice():
-    # Odd tags start in macro 1; tag 6 finds macro 0 full and goes on to macro 1
-    tags = [1, 0, 2, 4, 6, 3, 5, 7]
-    counter = counted([(group_in(9, tag), None) for tag in tags])
-    assert way_tags(counter, 0, 9) == [[0, 2, 4], [1, 6, 3]]
-    assert way_tags(counter, 1, 9) == [[None] * 3, [None] * 3]
-    assert [entry.group for entry in counter.overflow] == [group_in(9, 5), group_in(9, 7)]
-
-
-def test_entry_before_new_way():
-    full = [group_in(3, tag) for tag in range(6)]
-    late = group_in(3, 6)
-    counter = counted([(group, None) for group in full] + [(late, late), (None, late)])
-    # The slot-0 row took an entry, so both slot-1 rows count in it
-    [entry] = counter.overflow
-    assert entry.group == late and entry.counts == [1, 2]
-    assert way_tags(counter, 1, 3) == [[None] * 3, [None] * 3]
-
-
-def test_beat_order_for_entries():
-    full = [group_in(5, tag) for tag in range(6)]
-    first, second = group_in(5, 7), group_in(5, 9)
-    counter = counted([(group, group) for group in full] + [(second, first)])
-    assert [entry.group for entry in counter.overflow] == [second, first]
-    assert counter.overflow[0].counts == [1, 0] and counter.overflow[1].counts == [0, 1]
-
-
-def test_same_beat_entry_and_slot1_way():
-    # Slot 1 already holds a way of the group when slot 0 takes an entry for it
-    late = group_in(38, 40)
-    full = [group_in(38, tag) for tag in range(6)]
-    for order in ("way first", "entry first"):
-        beats = [(None, late)] + [(group, None) for group in full] + [(late, late)]
-        if order == "entry first":
-            beats = [(group, None) for group in full] + [(None, late), (late, late)]
-        counter = counted(beats)
-        [entry] = counter.overflow
-        assert entry.counts == [1, 0], order
-        assert counter.find_way(1, late).count == 2, order
-        counter.migrate()
-        listed = [(item.group, item.count0, item.count1) for item in counter.entries()]
-        assert listed.count((late, 1, 2)) == 1 and [item[0] for item in listed].count(late) == 1
-
-
-def test_loss_needs_a_new_entry_when_full():
-    # 54 groups arrive as seventh or later of bucket 12 in a slot, none is lost
-    early = [group_in(12, tag) for tag in range(6)]
-    middle = [group_in(12, tag) for tag in range(6, 54)]
-    late = [group_in(12, tag) for tag in range(54, 60)]
-    beats = [(group, None) for group in early] + [(group, group) for group in middle]
-    beats += [(None, group) for group in late]
-    counter = counted(beats)
-    assert counter.lost == [set(), set()]
-    assert len(counter.overflow) == model.OVERFLOW_ENTRIES
-    assert all(entry.counts == [1, 1] for entry in counter.overflow)
-    assert all(counter.find_way(1, group) for group in late)
-
-
-def test_merge_visits_entries_with_a_zero_count():
-    # One entry is split with a slot-1 way, the other counted in both slots
-    split, whole = group_in(7, 40), group_in(7, 41)
-    full = [group_in(7, tag) for tag in range(6)]
-    counter = counted([(None, split)] + [(group, group) for group in full[:5]]
-                      + [(full[5], None), (split, None), (whole, whole)])
-    assert [entry.counts for entry in counter.overflow] == [[1, 0], [1, 1]]
-    counter.migrate()
-    assert counter.merge_visits == 1
-    assert counter.plan_cycles() == {"merge": 1, "buckets": 2, "overflow": 1}
-
-
-def test_plan_cycles_of_crowded_sets():
-    rng = __import__("random").Random(0)
-    heavy = id_sets.counter_figures(id_sets.heavy_pairs(rng))
-    assert heavy == {"entries": 48, "lost_rows": 0, "lost_groups": 0, "merge": 0,
-                     "buckets": 98, "overflow": 12, "plan": 110}
-    crossed = id_sets.counter_figures(id_sets.crossed_pairs(rng))
-    assert crossed == {"entries": 48, "lost_rows": 0, "lost_groups": 0, "merge": 48,
-                       "buckets": 100, "overflow": 12, "plan": 160}
-
-
-def continuing_counter(buckets):
-    """Counter with one row in each slot of every group, buckets given as
-    (bucket, continue bits) with one group a bit."""
-    counter = model.HashCounter()
-    groups = []
-    for bucket, marks in buckets:
-        for tag, carry_on in enumerate(marks):
-            group = group_in(bucket, tag)
-            groups.append(group)
-            for slot in range(model.SLOTS):
-                counter.count(slot, group, carry_on)
-    counter.migrate()
-    return counter, groups
-
-
-def test_plan_cycles_of_continuing_buckets():
-    # Bucket 5 lists tags 0, 2, 1 and 3, so its second continuing entry,
-    # tag 1, starts a second cycle; one continuing entry ends no cycle
-    counter, groups = continuing_counter([(5, [1, 1, 0, 0]), (6, [1, 0, 0, 0]), (7, [0, 0, 0, 0])])
-    written = [groups[0], groups[1], groups[4]]
-    assert counter.plan_cycles(written) == {"merge": 0, "buckets": 2 + 1 + 1, "overflow": 0}
-    assert counter.plan_cycles(written, open_writes=0) == {"merge": 0, "buckets": 3, "overflow": 0}
+def test_plan_cycles_by_quads():
+    counter = continuing_counter([0] * 256)
+    assert counter.plan_cycles() == 64
+    assert continuing_counter([0] * 9).plan_cycles() == 3
+    # A quad with a settled entry gives the other three one a cycle, and a
+    # quad of settled entries takes one cycle
+    counter = continuing_counter([0] * 12)
+    counter.lookup(5, take=True)
+    assert counter.plan_cycles() == 1 + 3 + 1
+    for group in (8, 9, 10, 11):
+        counter.lookup(group, take=True)
+    assert counter.plan_cycles() == 1 + 3 + 1
+    assert counter.plan_cycles(later_offers=7) == 1 + 3 + 1 + 7
 
 
 def test_cycle_size():
@@ -434,116 +379,33 @@ def test_cycle_size():
     assert model.cycle_size([entry(1), entry(1), entry(1)], False) == 3
 
 
+def test_plan_cycles_of_continuing_quads():
+    # Quad 0 holds two continuing entries, so entry 1 starts a second
+    # cycle; one continuing entry ends no cycle
+    counter = continuing_counter([1, 1, 0, 0, 1, 0, 0, 0, 0, 0, 0, 0])
+    assert counter.plan_cycles([0, 1, 4]) == 2 + 1 + 1
+    assert counter.plan_cycles([0, 1, 4], open_writes=0) == 3
+
+
 def test_plan_cycles_once_carry_table_full():
-    # Bucket 5 lists tags 0, 2, 1 and 3, since odd tags start in macro 1.
-    # The last write is given in cycle 0 or 2 and the table seen full four
-    # cycles later, in bucket 6 or part way through it.
-    # Bucket 7 lists tags 0, 2, 4, 1 and 3, all continuing.
-    counter, groups = continuing_counter([(5, [1, 1, 0, 0]), (6, [1, 1, 0, 0]), (7, [1, 1, 1, 1, 1])])
-    # Last write in cycle 0, seen in cycle 4, where bucket 7 starts
-    assert counter.plan_cycles([groups[0]], open_writes=1) == {"merge": 0, "buckets": 2 + 2 + 2, "overflow": 0}
-    # Last write in cycle 1, seen in cycle 5, after one entry of bucket 7
-    assert counter.plan_cycles([groups[1]], open_writes=1) == {"merge": 0, "buckets": 2 + 2 + 2, "overflow": 0}
-    # Last write in cycle 3, seen in cycle 7, after three entries of bucket 7
-    assert counter.plan_cycles([groups[5]], open_writes=1) == {"merge": 0, "buckets": 2 + 2 + 4, "overflow": 0}
-    assert counter.plan_cycles(groups) == {"merge": 0, "buckets": 2 + 2 + 5, "overflow": 0}
+    # Quads 0 and 1 take two cycles each while the table is open. The
+    # last write is given in cycle 0, 1 or 3 and the table is seen full
+    # four cycles later, before, within or after quad 2.
+    counter = continuing_counter([1, 1, 0, 0] * 2 + [1, 1, 1, 1])
+    assert counter.plan_cycles([0], open_writes=1) == 2 + 2 + 1
+    assert counter.plan_cycles([1], open_writes=1) == 2 + 2 + 2
+    assert counter.plan_cycles([5], open_writes=1) == 2 + 2 + 4
+    assert counter.plan_cycles(list(range(12))) == 2 + 2 + 4
 
 
 def test_plan_cycles_of_all_continuing_batch():
-    rng = __import__("random").Random(0)
-    pairs = id_sets.shuffled_pairs(id_sets.random_ids(rng), rng)
-    quick = id_sets.counter_figures(pairs)
-    every = id_sets.counter_figures(pairs, continuing=True)
-    assert every["merge"] == quick["merge"] and every["overflow"] == quick["overflow"]
-    # 67 entries one a cycle, then the bound of the four-entry pace on the rest
-    assert quick["buckets"] + 40 <= every["buckets"]
-    assert every["buckets"] + every["overflow"] <= 163
-
-
-def test_merge_of_split_group():
-    # The group has a slot-1 way first, then finds slot 0 full and takes an entry
-    split = group_in(7, 40)
-    full = [group_in(7, tag) for tag in range(6)]
-    counter = counted([(None, split), (None, split)] + [(group, None) for group in full]
-                      + [(split, None), (split, split)])
-    [entry] = counter.overflow
-    # The way keeps counting slot 1 after the entry is made
-    assert entry.counts == [2, 0]
-    assert counter.find_way(1, split).count == 3
-    counter.migrate()
-    assert entry.counts == [2, 3]
-    assert counter.find_way(1, split) is None
-    listed = [(item.group, item.count0, item.count1) for item in counter.entries()]
-    assert listed.count((split, 2, 3)) == 1
-    assert listed[-1] == (split, 2, 3)
-
-
-def test_merge_keeps_either_continue_bit():
-    # Slot 1's way does not continue and the entry that slot 0 made does,
-    # so the merged group continues
-    split = group_in(7, 40)
-    counter = model.HashCounter()
-    counter.count(1, split, False)
-    for tag in range(6):
-        counter.count(0, group_in(7, tag), False)
-    counter.count(0, split, True)
-    [entry] = counter.overflow
-    assert entry.carry_on and entry.counts == [1, 0]
-    counter.migrate()
-    assert entry.carry_on and entry.counts == [1, 1]
-
-
-def test_list_order():
-    # Bucket 2: slot 0 holds tags 1, 4 and 6, slot 1 holds tags 4, 3 and 8
-    beats = [(group_in(2, 1), group_in(2, 4)), (group_in(2, 4), group_in(2, 3)),
-             (group_in(2, 6), group_in(2, 8)), (group_in(1, 5), None), (None, group_in(63, 0))]
-    counter = counted(beats)
-    assert way_tags(counter, 0, 2) == [[4, 6, None], [1, None, None]]
-    assert way_tags(counter, 1, 2) == [[4, 8, None], [3, None, None]]
-    listed = [(item.group, item.count0, item.count1) for item in counter.entries()]
-    assert listed == [(group_in(1, 5), 1, 0),
-                      (group_in(2, 4), 1, 1), (group_in(2, 6), 1, 0), (group_in(2, 1), 1, 0),
-                      (group_in(2, 8), 0, 1), (group_in(2, 3), 0, 1),
-                      (group_in(63, 0), 0, 1)]
-
-
-def test_count_saturates():
-    counter = model.HashCounter()
-    for _ in range(2048):
-        assert counter.count(0, 0x0042, False)
-    assert counter.find_way(0, 0x0042).count == model.COUNT_LIMIT
-
-
-def test_lost_group():
-    # 256 groups of bucket 0 in slot 0: six ways and 48 entries keep a count
-    groups = [group_in(0, tag) for tag in range(256)]
-    assert {model.bucket_of(group) for group in groups} == {0}
-    rows = [Row(group, encode_key(float_bits(1.0))) for group in groups]
-    block, results = run_one_batch(rows, control=1, slots=[0] * len(rows))
-    lost = len(groups) - 6 - 48
-    assert block.status & model.STICKY_COUNTER_FULL
-    assert block.status & model.STICKY_MISMATCH
-    # Counted once in pass one and once as unclaimed in pass two
-    assert block.dropped_rows == 2 * lost
-    assert len(results) == len(groups) - lost
-
-
-def test_group_lost_in_one_slot():
-    # Bucket 0 of slot 1 and the overflow store fill, then the last group loses
-    # its slot-1 rows and keeps its slot-0 count
-    filling = [group_in(0, tag) for tag in range(6 + model.OVERFLOW_ENTRIES)]
-    victim = group_in(0, 200)
-    rows = [Row(group, encode_key(float_bits(1.0))) for group in filling]
-    rows += [Row(victim, encode_key(float_bits(float(value)))) for value in range(4)]
-    slots = [1] * len(filling) + [0, 0, 1, 1]
-    block, results = run_one_batch(rows, control=1, slots=slots)
-    by_group = beats_by_group(results)
-    assert by_group[victim][0].status == model.STATUS_MISMATCH
-    assert by_group[victim][0].cont == 0
-    assert all(by_group[group][0].status == model.STATUS_OK for group in filling)
-    # The two lost rows count once: the lane claims them in pass two
-    assert block.dropped_rows == 2
-    assert block.status == model.STICKY_COUNTER_FULL | model.STICKY_MISMATCH
+    # The 64th write is entry 63, given in cycle 63 and seen four cycles
+    # later, so entries 0 to 67 take a cycle each and the other 47 quads
+    # one cycle each
+    counter = continuing_counter([1] * 256)
+    order, _ = model.Aggregator().plan(counter)
+    written, open_writes = model.list_carry_writes(order, 0)
+    assert counter.plan_cycles(written, open_writes) == 68 + 47
 
 
 # --------------------------------------------------------------
@@ -551,35 +413,40 @@ def test_group_lost_in_one_slot():
 # --------------------------------------------------------------
 
 def test_side_words_refusal():
+    # Groups arrive in ID order, so group i is list entry i
+    groups = [0x0100 + index for index in range(5)]
     rows = []
-    slots = []
     sizes = [511, 3, 3, 3, 513]
-    for index, size in enumerate(sizes):
-        rows += [Row(group_at(index), encode_key(float_bits(float(value)))) for value in range(size)]
-        slots += [0] * size
-    block, results = run_one_batch(rows, control=1, slots=slots)
+    for group, size in zip(groups, sizes):
+        rows += [Row(group, encode_key(float_bits(float(value)))) for value in range(size)]
+    block, results = run_one_batch(rows, control=1, slots=[0] * len(rows))
     lanes = {beats[0].group: beats[0].lane for beats in results}
-    statuses = {beats[0].group: beats[0].status for beats in results}
-    assert statuses == {group_at(index): model.STATUS_OK for index in range(5)}
-    assert lanes[group_at(0)] == 0
+    assert statuses_of(results) == {group: model.STATUS_OK for group in groups}
+    assert lanes[groups[0]] == 0
     # 256 + 257 words pass 512 on side 0 of lane 0, so the group moves on
-    assert lanes[group_at(4)] == 1
+    assert lanes[groups[4]] == 1
 
 
 def test_sixty_five_groups_a_lane():
-    # Four groups a bucket and a fifth in buckets 60 to 63, all in slot 0
-    groups = [group_in(bucket, tag) for bucket in range(64) for tag in range(4)]
-    groups += [group_in(bucket, 4) for bucket in range(60, 64)]
-    groups.sort(key=lambda group: (model.bucket_of(group), model.tag_of(group)))
+    # One carried group in each lane, then 256 new groups: the 64th offer
+    # of each lane is its 65th group and is refused by every lane
+    block = Aggregator()
+    carried = [0x7000 + index for index in range(4)]
+    rows = [Row(group, encode_key(float_bits(1.0)), True) for group in carried]
+    rows.append(Row(0x7100, encode_key(float_bits(1.0))))
+    run_one_batch(rows, control=1, slots=[0] * len(rows), block=block)
+    assert [(entry.group, entry.lane) for entry in block.carry] == list(zip(carried, range(4)))
+
+    groups = [0x0100 + index for index in range(256)]
     rows = [Row(group, encode_key(float_bits(1.0))) for group in groups]
-    block, results = run_one_batch(rows, control=1, slots=[0] * len(rows))
-    statuses = {beats[0].group: beats[0].status for beats in results}
+    _, results = run_one_batch(rows, control=1, slots=[0] * len(rows), block=block)
+    statuses = statuses_of(results)
     unplaced = [group for group, status in statuses.items() if status == model.STATUS_UNPLACED]
-    # Bucket 63 lists tags 0, 2, 4 of macro 0, then 1, 3 of macro 1, at places
-    # 255 to 259, and places 256 to 259 are the 65th offer of each lane
-    assert sorted(unplaced) == sorted(group_in(63, tag) for tag in (2, 4, 1, 3))
+    assert sorted(unplaced) == groups[252:]
+    assert block.later_offers == 3 * 4
     assert block.group_count == 260
-    assert block.status & model.STICKY_UNPLACED
+    assert block.status == model.STICKY_UNPLACED | model.STICKY_MISMATCH
+    assert block.dropped_rows == 4
 
 
 def test_batch_of_small_groups_always_placed():
@@ -693,9 +560,9 @@ def test_continuing_mismatch():
 
 
 def test_carry_table_full():
-    # One group in each bucket, then tags 1 and 3 of bucket 63 on macro 1
+    # 66 continuing groups in arrival order: the last two find the table full
     block = Aggregator()
-    groups = [group_at(index) for index in range(64)] + [group_in(63, 1), group_in(63, 3)]
+    groups = [0x0200 + index for index in range(66)]
     rows = [Row(group, encode_key(float_bits(1.0)), True) for group in groups]
     _, results = run_one_batch(rows, control=1, slots=[0] * len(rows), block=block)
     statuses = {beats[0].group: beats[0].status for beats in results}
@@ -705,18 +572,18 @@ def test_carry_table_full():
 
 
 def test_carried_group_keeps_list_index():
-    # Batch 1 carries C in lane 3: three slot-0 groups of bucket 0 list ahead of it
+    # Batch 1 carries C in lane 3 as the fourth group to arrive
     block = Aggregator()
-    ahead = [group_in(0, tag) for tag in (0, 2, 4)]
-    carried = group_in(0, 6)
+    ahead = [0x0300, 0x0301, 0x0302]
+    carried = 0x0303
     rows = [Row(group, encode_key(float_bits(1.0))) for group in ahead]
     rows += [Row(carried, encode_key(float_bits(2.0)), True)]
-    _, results = run_one_batch(rows, control=1, slots=[0, 0, 0, 1], block=block)
+    _, results = run_one_batch(rows, control=1, slots=[0, 0, 0, 0], block=block)
     [entry] = block.carry
     assert entry.group == carried and entry.lane == 3
 
     # In batch 2 C is list entry 0 and is not offered, so G1 to G4 go to lanes 1, 2, 3, 0
-    later = [group_at(index) for index in range(1, 5)]
+    later = [0x0400 + index for index in range(4)]
     rows = [Row(carried, encode_key(float_bits(3.0)))]
     rows += [Row(group, encode_key(float_bits(4.0))) for group in later]
     _, results = run_one_batch(rows, control=1, fraction01=0x4000, block=block)
@@ -725,37 +592,35 @@ def test_carried_group_keeps_list_index():
 
 
 def test_dropped_rows_in_both_passes():
-    # Bucket 0 of slot 0 and the store fill. One group then loses its slot-0
-    # rows, one loses both slots, and one is too large for any lane.
-    filling = [group_in(0, tag) for tag in range(6 + model.OVERFLOW_ENTRIES)]
-    one_slot, both_slots = group_in(0, 100), group_in(0, 101)
-    slot1_ways = [group_in(0, tag) for tag in range(102, 107)]
-    filler, large = group_in(5, 0), group_in(9, 0)
+    # 256 groups take the directory, among them one too large for any
+    # lane. A 257th group then loses its rows in both slots.
+    filling = [0x0500 + index for index in range(255)]
+    large, late = 0x0800, 0x0900
     value = encode_key(float_bits(1.0))
-    slot0 = filling + [one_slot] * 8 + [both_slots] * 8 + [large] * 1030
-    slot1 = [one_slot] * 8 + slot1_ways + [filler] * 60 + [both_slots] * 8
+    slot0 = filling + [large] * 1030 + [late] * 8
+    slot1 = [filling[0]] * 300 + [late] * 8
     rows = [Row(group, value) for group in slot0 + slot1]
     slots = [0] * len(slot0) + [1] * len(slot1)
     block, results = run_one_batch(rows, control=1, slots=slots)
     found = statuses_of(results)
-    assert found[one_slot] == model.STATUS_MISMATCH
-    assert both_slots not in found
+    assert late not in found and len(found) == 256
     assert found[large] == model.STATUS_UNPLACED
-    # 8 in pass one only, 16 in each pass, and 1,030 in pass two
-    assert block.dropped_rows == 8 + 2 * 16 + 1030
+    # 16 in each pass, and 1,030 in pass two
+    assert block.dropped_rows == 2 * 16 + 1030
+    assert block.status == model.STICKY_COUNTER_FULL | model.STICKY_UNPLACED | model.STICKY_MISMATCH
 
 
-def test_carried_group_split_by_merge():
-    # A continuing group with a slot-1 way and a slot-0 entry is carried whole
+def test_carried_group_in_both_slots():
+    # A continuing group counted in both slots is carried with all its rows
     block = Aggregator()
-    split = group_in(7, 40)
-    full = [group_in(7, tag) for tag in range(6)]
+    split = 0x0A00
+    others = [0x0B00 + index for index in range(6)]
     rows = [Row(split, encode_key(float_bits(1.0)), True)]
-    rows += [Row(group, encode_key(float_bits(2.0))) for group in full]
+    rows += [Row(group, encode_key(float_bits(2.0))) for group in others]
     rows += [Row(split, encode_key(float_bits(float(value))), True) for value in (3, 4)]
     slots = [1] + [0] * 6 + [0, 1]
     _, results = run_one_batch(rows, control=1, slots=slots, block=block)
-    assert sorted(statuses_of(results)) == sorted(full)
+    assert sorted(statuses_of(results)) == sorted(others)
     [entry] = block.carry
     assert entry.group == split and entry.rows == 3 and not entry.marked
 
