@@ -31,7 +31,7 @@
       "+test=orders",
       "+test=levels",
       "+test=capacity",
-      "+test=collisions",
+      "+test=bucket_capacity",
       "+test=pairs",
       "+test=odd",
       "+test=carry",

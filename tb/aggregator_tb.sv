@@ -149,11 +149,12 @@ module aggregator_tb;
   // Errors and the end of a run
   // ------------------------------------------------------------
   int error_count = 0;
+  int error_limit = MaxErrors;
 
   function automatic void fail(string message);
     error_count++;
     $display("%0.3f ns ERROR %s", $realtime, message);
-    if (error_count >= MaxErrors) begin
+    if (error_count >= error_limit) begin
       $display("BENCH FAIL: %0d errors", error_count);
       $finish;
     end
@@ -372,7 +373,6 @@ module aggregator_tb;
   int      beats_received;
   bit      held_valid;
   logic [88:0] held_beat;
-  logic [88:0] compare_mask = '1;
   int      watched_group = -1;
   logic [88:0] watched_beats [$];
 
@@ -407,7 +407,7 @@ module aggregator_tb;
       watched_beats.push_back(got);
     end
     if (!sink_skip) begin
-      if ((got & compare_mask) !== (expected_memory[sink_cursor] & compare_mask)) begin
+      if (got !== expected_memory[sink_cursor]) begin
         fail($sformatf("batch %0d group 0x%04h beat %0d at cycle %0d: got tdata %016h tuser %06h tlast %0b, expected tdata %016h tuser %06h tlast %0b",
                        instance_batch[sink_slot], group_id, sink_cursor - result_base[instance_batch[sink_slot]],
                        cycles_between(0.0, $realtime), data, user, last, expected_memory[sink_cursor][63:0],
@@ -1107,136 +1107,134 @@ module aggregator_tb;
   endtask
 
   // ------------------------------------------------------------
-  // Test: collisions
+  // Test: bucket_capacity
   // ------------------------------------------------------------
-  int    hash_set_count;
-  int    hash_set_of_batch [MaxBatches];
-  string hash_set_kind     [MaxBatches];
-  string hash_set_name     [MaxBatches];
-  int    hash_set_dropped  [MaxBatches];
-  int    hash_set_full     [MaxBatches];
+  // No batch of the case holds more than 256 groups, so none may lose a
+  // row, whatever its IDs and row order. Each batch is sent alone, with no
+  // gaps and no back-pressure. DROPPED_ROWS is read before and after it,
+  // and STATUS is cleared after it, so that COUNTER_FULL belongs to one
+  // batch.
+  localparam string CrowdedBatch = "crowded_256";
 
-  // A case without the hash's goal and worst sets fails here, because the
-  // run would otherwise pass without judging them.
-  task automatic load_hash_sets(string name);
+  string named_batch   [MaxBatches];
+  int    named_dropped [MaxBatches];
+  int    named_full    [MaxBatches];
+
+  // A batch without a name fails here, because it would otherwise go
+  // unjudged.
+  task automatic load_named(string name);
     int    file;
     int    batch;
     int    dropped;
     int    full;
-    int    goals;
-    int    worsts;
     string line;
-    string kind;
-    string set_name;
+    string batch_name;
 
-    hash_set_count = 0;
-    goals          = 0;
-    worsts         = 0;
     for (int index = 0; index < MaxBatches; index++) begin
-      hash_set_of_batch[index] = -1;
+      named_batch[index] = "";
     end
-    file = $fopen({"tests/cases/", name, "/hash_sets.txt"}, "r");
+    file = $fopen({"tests/cases/", name, "/named.txt"}, "r");
     if (file == 0) begin
-      fail($sformatf("case %s has no hash_sets.txt, so the hash's goal and worst sets are not tested", name));
+      fail($sformatf("case %s has no named.txt", name));
       finish_run();
       return;
     end
 
-    // One line a set
+    // One line a batch
     while ($fgets(line, file) > 0) begin
       if (line.len() < 2 || line.substr(0, 1) == "//") begin
         continue;
       end
-      if ($sscanf(line, "%d %s %d %d %s", batch, kind, dropped, full, set_name) != 5
-          || batch < 0 || batch >= batch_total || !(kind == "goal" || kind == "worst")) begin
-        fail($sformatf("case %s: unreadable hash set line: %s", name, line));
+      if ($sscanf(line, "%d %d %d %s", batch, dropped, full, batch_name) != 4 || batch < 0
+          || batch >= batch_total) begin
+        fail($sformatf("case %s: unreadable line of named.txt: %s", name, line));
         continue;
       end
-      hash_set_of_batch[batch]         = hash_set_count;
-      hash_set_kind[hash_set_count]    = kind;
-      hash_set_name[hash_set_count]    = set_name;
-      hash_set_dropped[hash_set_count] = dropped;
-      hash_set_full[hash_set_count]    = full;
-      hash_set_count++;
-      if (kind == "goal") begin
-        goals++;
-      end else begin
-        worsts++;
-      end
+      named_batch[batch]   = batch_name;
+      named_dropped[batch] = dropped;
+      named_full[batch]    = full;
     end
     $fclose(file);
 
-    if (goals == 0 || worsts == 0) begin
-      fail($sformatf("case %s lists %0d goal sets and %0d worst sets of the hash, and needs both", name, goals,
-                     worsts));
-      finish_run();
-      return;
+    for (int batch_index = 0; batch_index < batch_total; batch_index++) begin
+      if (named_batch[batch_index] == "") begin
+        fail($sformatf("case %s: batch %0d has no line in named.txt", name, batch_index));
+        finish_run();
+      end
     end
-    $display("case %s: %0d goal sets and %0d worst sets of the hash", name, goals, worsts);
   endtask
 
-  // Each set is sent alone, with no gaps and no back-pressure, and
-  // DROPPED_ROWS is read before and after it. STATUS is cleared after the
-  // set, so that COUNTER_FULL belongs to one set.
-  task automatic run_hash_set(int batch);
-    int          entry;
+  // A batch whose beats are still missing at the limit is taken as ended,
+  // as the block's BATCH_COUNT takes it, so that the batches behind it are
+  // still sent and judged. It then gives no batch time.
+  task automatic run_named_batch(int batch, output int slot);
     logic [31:0] dropped_before;
     logic [31:0] dropped_after;
     logic [31:0] status;
     int          added;
+    string       what;
 
-    entry = hash_set_of_batch[batch];
+    what = $sformatf("batch %0d (%s)", batch, named_batch[batch]);
     while (!all_instances_done()) begin
       @(posedge clk);
     end
-    expect_register(RegStatus, StatusCounterFull, 32'h0,
-                    $sformatf("COUNTER_FULL before hash set %s", hash_set_name[entry]));
+    expect_register(RegStatus, StatusCounterFull, 32'h0, $sformatf("COUNTER_FULL before %s", what));
     read_register(RegDropped, dropped_before);
 
     gap_percent   = 0;
     ready_percent = 100;
+    slot          = instance_count;
     send_batch(batch, 1'b1);
-    wait_results(20000, $sformatf("hash set %s", hash_set_name[entry]));
+    wait_results(20000, what);
+    instance_left[slot] = 0;
 
-    // Rows lost, against the model and, for a goal set, against none
+    // Rows lost: none, as the model gives
     read_register(RegDropped, dropped_after);
     read_register(RegStatus, status);
     added = int'(dropped_after - dropped_before);
-    $display("hash %s set %s: DROPPED_ROWS +%0d, COUNTER_FULL %0d", hash_set_kind[entry], hash_set_name[entry],
-             added, status[0]);
-    check(added == hash_set_dropped[entry] && int'(status[0]) == hash_set_full[entry],
-          $sformatf("hash set %s: DROPPED_ROWS +%0d and COUNTER_FULL %0d, the model gives +%0d and %0d",
-                    hash_set_name[entry], added, status[0], hash_set_dropped[entry], hash_set_full[entry]));
-    if (hash_set_kind[entry] == "goal") begin
-      check(added == 0 && status[0] == 1'b0,
-            $sformatf("hash goal set %s lost rows: DROPPED_ROWS +%0d, COUNTER_FULL %0d", hash_set_name[entry],
-                      added, status[0]));
-    end
+    $display("%s: DROPPED_ROWS +%0d, COUNTER_FULL %0d", what, added, status[0]);
+    check(added == 0 && status[0] == 1'b0,
+          $sformatf("%s lost rows: DROPPED_ROWS +%0d, COUNTER_FULL %0d", what, added, status[0]));
+    check(added == named_dropped[batch] && int'(status[0]) == named_full[batch],
+          $sformatf("%s: DROPPED_ROWS +%0d and COUNTER_FULL %0d, the model gives +%0d and %0d", what, added,
+                    status[0], named_dropped[batch], named_full[batch]));
     write_register(RegStatus, StatusAll);
   endtask
 
-  task automatic test_collisions();
-    load_case("collisions");
-    load_hash_sets("collisions");
+  task automatic test_bucket_capacity();
+    int slot;
+    int crowded_slot;
+    int cycles;
+    load_case("bucket_capacity");
+    load_named("bucket_capacity");
     clear_instances();
+    crowded_slot  = -1;
     case_finished = 1'b0;
     fork
       begin
         for (int batch = 0; batch < batch_total; batch++) begin
-          if (hash_set_of_batch[batch] >= 0) begin
-            run_hash_set(batch);
-          end else begin
-            gap_percent   = 20;
-            ready_percent = 70;
-            send_batch(batch, 1'b1);
+          run_named_batch(batch, slot);
+          if (named_batch[batch] == CrowdedBatch) begin
+            crowded_slot = slot;
           end
         end
-        wait_results(80000, "collisions");
         case_finished = 1'b1;
       end
-      watch_batch_count(batch_total, "collisions");
+      watch_batch_count(batch_total, "bucket_capacity");
     join
-    check_final_registers("collisions");
+
+    // Batch time of 256 groups of 16 rows, 100 of them in one bucket of
+    // the release 1.3 counter
+    if (crowded_slot < 0) begin
+      fail($sformatf("bucket_capacity case has no batch named %s", CrowdedBatch));
+    end else if (instance_done_ns[crowded_slot] == 0.0) begin
+      fail($sformatf("%s gave no batch time, its result beats are incomplete", CrowdedBatch));
+    end else begin
+      cycles = batch_cycles(crowded_slot);
+      $display("FIGURE bucket_crowded_cycles %0d", cycles);
+      check(cycles <= BatchLimit, $sformatf("%s took %0d cycles, limit %0d", CrowdedBatch, cycles, BatchLimit));
+    end
+    check_final_registers("bucket_capacity");
   endtask
 
   // ------------------------------------------------------------
@@ -1294,20 +1292,6 @@ module aggregator_tb;
         fail($sformatf("keys -3e38 and 3e38: beat of fraction index %0d", fraction));
       end
     end
-  endtask
-
-  // ------------------------------------------------------------
-  // Test: bucket_capacity
-  // ------------------------------------------------------------
-  // 60 groups of one bucket, all rows in slot 0. Every group must be
-  // counted and give its beats. The lane of a group beyond the bucket's
-  // ways depends on where the counter keeps it, so the lane field is not
-  // compared in this run.
-  task automatic test_bucket_capacity();
-    compare_mask[87:86] = 2'b00;
-    run_plain_case("bucket_capacity", 0, 100, 20000);
-    expect_register(RegDropped, 32'hFFFF_FFFF, 32'h0, "rows lost by 60 groups of one bucket");
-    expect_register(RegStatus, StatusCounterFull, 32'h0, "COUNTER_FULL after 60 groups of one bucket");
   endtask
 
   // ------------------------------------------------------------
@@ -2155,6 +2139,7 @@ module aggregator_tb;
     end
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_errors=%d", error_limit));
     void'($urandom(seed));
     $display("test %s, seed %0d", test_name, seed);
     start_up(20, test_name != "mbist_midpass");
@@ -2167,7 +2152,6 @@ module aggregator_tb;
       "mbist":           test_mbist();
       "mbist_midpass":   test_mbist_midpass();
       "capacity":        run_plain_case("capacity", 0, 90, 120000);
-      "collisions":      test_collisions();
       "pairs":           run_plain_case("pairs", 20, 70, 20000);
       "odd":             test_odd();
       "bucket_capacity": test_bucket_capacity();
