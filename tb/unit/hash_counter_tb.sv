@@ -1,14 +1,13 @@
 // ==============================================================
 // hash_counter_tb.sv
-// Pass-one counts and list read-out against references
+// Pass-one directory and list read-out against references
 // ==============================================================
 
 module hash_counter_tb;
 
-  localparam int ENTRIES      = 48;
-  localparam int BUCKETS      = 64;
-  localparam int WAYS         = 3;
+  localparam int ENTRIES      = 256;
   localparam int COUNT_LIMIT  = 2047;
+  localparam int LANES        = 4;
   localparam int RESET_CYCLES = 16;
 
   // ------------------------------------------------------------
@@ -72,7 +71,9 @@ module hash_counter_tb;
   logic [255:0] bist_rdata;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  hash_counter u_counter (
+  hash_counter #(
+    .ENTRIES (ENTRIES)
+  ) u_counter (
     .clk               (clk),
     .rst_n             (rst_n),
     .batch_start       (batch_start),
@@ -121,261 +122,65 @@ module hash_counter_tb;
   endtask
 
   // ------------------------------------------------------------
-  // Hash
-  // ------------------------------------------------------------
-  // Tag function, bit by bit from its masks (linear, left, right)
-  function automatic logic [5:0] tag_value(logic [9:0] tag);
-    logic [9:0] masks [6][3];
-    masks = '{'{10'h150, 10'h322, 10'h01A}, '{10'h1B4, 10'h003, 10'h001}, '{10'h0C6, 10'h005, 10'h322},
-              '{10'h199, 10'h040, 10'h020}, '{10'h19A, 10'h248, 10'h020}, '{10'h110, 10'h21A, 10'h140}};
-    for (int i = 0; i < 6; i++) begin
-      tag_value[i] = ^(tag & masks[i][0]) ^ (^(tag & masks[i][1]) & ^(tag & masks[i][2]));
-    end
-  endfunction
-
-  function automatic logic [15:0] hash_of(logic [15:0] group);
-    return {group[15:6], group[5:0] ^ tag_value(group[15:6])};
-  endfunction
-
-  function automatic int bucket_of(logic [15:0] group);
-    logic [15:0] hash;
-    hash = hash_of(group);
-    return int'(hash[5:0]);
-  endfunction
-
-  function automatic logic [9:0] tag_of(logic [15:0] group);
-    logic [15:0] hash;
-    hash = hash_of(group);
-    return hash[15:6];
-  endfunction
-
-  function automatic logic [15:0] group_of(int bucket, logic [9:0] tag);
-    logic [15:0] hash;
-    hash = {tag, 6'(bucket)};
-    return {hash[15:6], hash[5:0] ^ tag_value(tag)};
-  endfunction
-
-  // ------------------------------------------------------------
   // Simple reference: rows of each group in each slot
   // ------------------------------------------------------------
   int row_count0 [int];
   int row_count1 [int];
-  bit row_continue0 [int];
-  bit row_continue1 [int];
+  bit row_continue [int];
 
   // ------------------------------------------------------------
-  // Placement reference: tables, store and the sequential rule
+  // Directory reference: entries in order of first arrival
   // ------------------------------------------------------------
-  bit         way_valid [2][2][BUCKETS][WAYS];
-  logic [9:0] way_tag [2][2][BUCKETS][WAYS];
-  int         way_count [2][2][BUCKETS][WAYS];
-  bit         way_continue [2][2][BUCKETS][WAYS];
-  int         store_group [ENTRIES];
-  int         store_count [ENTRIES][2];
-  bit         store_continue [ENTRIES];
-  int         store_used;
-  int         merge_visits;
-  bit         lost_in [int];
-  int         lost_rows;
+  int entry_of       [int];
+  int entry_group    [$];
+  int entry_count0   [$];
+  int entry_count1   [$];
+  bit entry_continue [$];
+  bit lost_group     [int];
+  int lost_rows;
 
   function automatic void model_clear();
-    for (int s = 0; s < 2; s++) begin
-      for (int m = 0; m < 2; m++) begin
-        for (int b = 0; b < BUCKETS; b++) begin
-          for (int w = 0; w < WAYS; w++) begin
-            way_valid[s][m][b][w]    = 1'b0;
-            way_tag[s][m][b][w]      = '0;
-            way_count[s][m][b][w]    = 0;
-            way_continue[s][m][b][w] = 1'b0;
-          end
-        end
-      end
-    end
-    lost_in.delete();
-    store_used   = 0;
-    merge_visits = 0;
-    lost_rows    = 0;
+    entry_of.delete();
+    entry_group.delete();
+    entry_count0.delete();
+    entry_count1.delete();
+    entry_continue.delete();
+    lost_group.delete();
+    lost_rows = 0;
     row_count0.delete();
     row_count1.delete();
-    row_continue0.delete();
-    row_continue1.delete();
+    row_continue.delete();
   endfunction
 
   function automatic int saturate(int count);
     return count >= COUNT_LIMIT ? COUNT_LIMIT : count + 1;
   endfunction
 
-  // Returns 1 when the row is counted
-  function automatic bit model_count(int slot, logic [15:0] group, bit continues);
-    int         bucket;
-    logic [9:0] tag;
-    int         primary;
-    bucket  = bucket_of(group);
-    tag     = tag_of(group);
-    primary = int'(tag[0]);
-
-    // Valid way of the group
-    for (int m = 0; m < 2; m++) begin
-      for (int w = 0; w < WAYS; w++) begin
-        if (way_valid[slot][m][bucket][w] && way_tag[slot][m][bucket][w] == tag) begin
-          way_count[slot][m][bucket][w]    = saturate(way_count[slot][m][bucket][w]);
-          way_continue[slot][m][bucket][w] = way_continue[slot][m][bucket][w] | continues;
-          return 1'b1;
-        end
+  // A group without an entry takes the next one while any is left, and
+  // every row of a group beyond the last entry is lost
+  function automatic void model_count(int slot, logic [15:0] group, bit continues);
+    int key;
+    int entry;
+    key = int'(group);
+    if (!entry_of.exists(key)) begin
+      if (entry_group.size() == ENTRIES) begin
+        lost_group[key] = 1'b1;
+        lost_rows++;
+        return;
       end
+      entry_of[key] = entry_group.size();
+      entry_group.push_back(key);
+      entry_count0.push_back(0);
+      entry_count1.push_back(0);
+      entry_continue.push_back(1'b0);
     end
-
-    // Overflow entry of the group
-    for (int e = 0; e < store_used; e++) begin
-      if (store_group[e] == int'(group)) begin
-        store_count[e][slot] = saturate(store_count[e][slot]);
-        store_continue[e]    = store_continue[e] | continues;
-        return 1'b1;
-      end
+    entry = entry_of[key];
+    if (slot == 0) begin
+      entry_count0[entry] = saturate(entry_count0[entry]);
+    end else begin
+      entry_count1[entry] = saturate(entry_count1[entry]);
     end
-
-    // New way, primary macro first
-    for (int k = 0; k < 2; k++) begin
-      int m;
-      m = k == 0 ? primary : 1 - primary;
-      for (int w = 0; w < WAYS; w++) begin
-        if (!way_valid[slot][m][bucket][w]) begin
-          way_valid[slot][m][bucket][w]    = 1'b1;
-          way_tag[slot][m][bucket][w]      = tag;
-          way_count[slot][m][bucket][w]    = 1;
-          way_continue[slot][m][bucket][w] = continues;
-          return 1'b1;
-        end
-      end
-    end
-
-    // New overflow entry
-    if (store_used < ENTRIES) begin
-      store_group[store_used]       = int'(group);
-      store_count[store_used][0]    = 0;
-      store_count[store_used][1]    = 0;
-      store_count[store_used][slot] = 1;
-      store_continue[store_used]    = continues;
-      store_used++;
-      return 1'b1;
-    end
-
-    lost_in[slot << 16 | int'(group)] = 1'b1;
-    lost_rows++;
-    return 1'b0;
-  endfunction
-
-  function automatic void model_merge();
-    merge_visits = 0;
-    for (int e = 0; e < store_used; e++) begin
-      logic [15:0] group;
-      int          bucket;
-      logic [9:0]  tag;
-      group  = 16'(store_group[e]);
-      bucket = bucket_of(group);
-      tag    = tag_of(group);
-      if (store_count[e][0] == 0 || store_count[e][1] == 0) begin
-        merge_visits++;
-      end
-      for (int s = 0; s < 2; s++) begin
-        if (store_count[e][s] == 0) begin
-          for (int m = 0; m < 2; m++) begin
-            for (int w = 0; w < WAYS; w++) begin
-              if (way_valid[s][m][bucket][w] && way_tag[s][m][bucket][w] == tag) begin
-                store_count[e][s]     = way_count[s][m][bucket][w];
-                store_continue[e]     = store_continue[e] | way_continue[s][m][bucket][w];
-                way_valid[s][m][bucket][w] = 1'b0;
-              end
-            end
-          end
-        end
-      end
-    end
-  endfunction
-
-  // ------------------------------------------------------------
-  // Expected list after the merge
-  // ------------------------------------------------------------
-  typedef struct {
-    int          group;
-    int          count0;
-    int          count1;
-    bit          continues;
-    logic [10:0] handle;
-  } entry_t;
-
-  entry_t list [$];
-  int     list_index [int];
-  int     bucket_cycles;
-  int     overflow_cycles;
-
-  function automatic void model_list();
-    list.delete();
-    list_index.delete();
-    bucket_cycles = 0;
-    for (int b = 0; b < BUCKETS; b++) begin
-      int size;
-      size = list.size();
-      for (int m = 0; m < 2; m++) begin
-        for (int w = 0; w < WAYS; w++) begin
-          if (way_valid[0][m][b][w]) begin
-            entry_t entry;
-            entry.group     = int'(group_of(b, way_tag[0][m][b][w]));
-            entry.count0    = way_count[0][m][b][w];
-            entry.count1    = 0;
-            entry.continues = way_continue[0][m][b][w];
-            entry.handle    = {1'b0, 2'(m), 6'(b), 2'(w)};
-            for (int p = 0; p < 2; p++) begin
-              for (int v = 0; v < WAYS; v++) begin
-                if (way_valid[1][p][b][v] && way_tag[1][p][b][v] == way_tag[0][m][b][w]) begin
-                  entry.count1    = way_count[1][p][b][v];
-                  entry.continues = entry.continues | way_continue[1][p][b][v];
-                end
-              end
-            end
-            list.push_back(entry);
-          end
-        end
-      end
-      for (int m = 0; m < 2; m++) begin
-        for (int w = 0; w < WAYS; w++) begin
-          if (way_valid[1][m][b][w]) begin
-            bit partnered;
-            partnered = 1'b0;
-            for (int p = 0; p < 2; p++) begin
-              for (int v = 0; v < WAYS; v++) begin
-                if (way_valid[0][p][b][v] && way_tag[0][p][b][v] == way_tag[1][m][b][w]) begin
-                  partnered = 1'b1;
-                end
-              end
-            end
-            if (!partnered) begin
-              entry_t entry;
-              entry.group     = int'(group_of(b, way_tag[1][m][b][w]));
-              entry.count0    = 0;
-              entry.count1    = way_count[1][m][b][w];
-              entry.continues = way_continue[1][m][b][w];
-              entry.handle    = {1'b0, 2'(2 + m), 6'(b), 2'(w)};
-              list.push_back(entry);
-            end
-          end
-        end
-      end
-      bucket_cycles += (list.size() - size + 3) / 4;
-    end
-    for (int e = 0; e < store_used; e++) begin
-      entry_t entry;
-      entry.group     = store_group[e];
-      entry.count0    = store_count[e][0];
-      entry.count1    = store_count[e][1];
-      entry.continues = store_continue[e];
-      entry.handle    = {1'b1, 4'b0000, 6'(e)};
-      list.push_back(entry);
-    end
-    overflow_cycles = (store_used + 3) / 4;
-    for (int i = 0; i < list.size(); i++) begin
-      list_index[list[i].group] = i;
-    end
+    entry_continue[entry] = entry_continue[entry] | continues;
   endfunction
 
   // ------------------------------------------------------------
@@ -390,6 +195,23 @@ module hash_counter_tb;
 
   beat_t beats [$];
 
+  function automatic void note_row(int slot, int group, bit continues);
+    if (slot == 0) begin
+      if (!row_count0.exists(group)) begin
+        row_count0[group] = 0;
+      end
+      row_count0[group]++;
+    end else begin
+      if (!row_count1.exists(group)) begin
+        row_count1[group] = 0;
+      end
+      row_count1[group]++;
+    end
+    if (continues) begin
+      row_continue[group] = 1'b1;
+    end
+  endfunction
+
   // Both references take the beat in arrival order, slot 0 first
   function automatic void add_beat(logic [1:0] present, logic [15:0] group0, logic [15:0] group1,
                                    logic [1:0] continues);
@@ -400,54 +222,44 @@ module hash_counter_tb;
     beat.continues = continues & present;
     beats.push_back(beat);
     if (present[0]) begin
-      if (!row_count0.exists(int'(group0))) begin
-        row_count0[int'(group0)] = 0;
-      end
-      row_count0[int'(group0)]++;
-      if (model_count(0, group0, continues[0]) && continues[0]) begin
-        row_continue0[int'(group0)] = 1'b1;
-      end
+      note_row(0, int'(group0), beat.continues[0]);
+      model_count(0, group0, beat.continues[0]);
     end
     if (present[1]) begin
-      if (!row_count1.exists(int'(group1))) begin
-        row_count1[int'(group1)] = 0;
-      end
-      row_count1[int'(group1)]++;
-      if (model_count(1, group1, continues[1]) && continues[1]) begin
-        row_continue1[int'(group1)] = 1'b1;
-      end
+      note_row(1, int'(group1), beat.continues[1]);
+      model_count(1, group1, beat.continues[1]);
     end
   endfunction
 
-  // Rows of a group list, shuffled and packed two a beat
+  function automatic void shuffle(ref int values [$]);
+    for (int i = values.size() - 1; i > 0; i--) begin
+      int j;
+      int swap;
+      j         = $urandom_range(0, i);
+      swap      = values[i];
+      values[i] = values[j];
+      values[j] = swap;
+    end
+  endfunction
+
+  // Rows of a group list, shuffled and packed two a beat. A continuing
+  // group sets the continue bit on about a quarter of its rows.
   function automatic void add_rows(int groups [$], int rows_each, int continue_percent);
     int rows [$];
-    bit marks [$];
+    bit marks [int];
     foreach (groups[g]) begin
       bit continues;
       continues = $urandom_range(0, 99) < continue_percent;
       for (int r = 0; r < rows_each; r++) begin
-        rows.push_back(groups[g]);
-        marks.push_back(continues && $urandom_range(0, 3) == 0);
+        rows.push_back(groups[g] << 1 | int'(continues && $urandom_range(0, 3) == 0));
       end
     end
-    for (int i = rows.size() - 1; i > 0; i--) begin
-      int j;
-      int swap_row;
-      bit swap_mark;
-      j         = $urandom_range(0, i);
-      swap_row  = rows[i];
-      rows[i]   = rows[j];
-      rows[j]   = swap_row;
-      swap_mark = marks[i];
-      marks[i]  = marks[j];
-      marks[j]  = swap_mark;
-    end
+    shuffle(rows);
     for (int i = 0; i < rows.size(); i += 2) begin
       if (i + 1 < rows.size()) begin
-        add_beat(2'b11, 16'(rows[i]), 16'(rows[i + 1]), {marks[i + 1], marks[i]});
+        add_beat(2'b11, 16'(rows[i] >> 1), 16'(rows[i + 1] >> 1), {1'(rows[i + 1]), 1'(rows[i])});
       end else begin
-        add_beat(2'b01, 16'(rows[i]), 16'h0, {1'b0, marks[i]});
+        add_beat(2'b01, 16'(rows[i] >> 1), 16'h0, {1'b0, 1'(rows[i])});
       end
     end
   endfunction
@@ -465,40 +277,26 @@ module hash_counter_tb;
     end
   endfunction
 
-  // Distinct groups of one bucket
-  function automatic void bucket_groups(int bucket, int count, ref int groups [$]);
-    bit taken [int];
-    groups.delete();
-    while (groups.size() < count) begin
-      logic [9:0] tag;
-      tag = 10'($urandom_range(0, 1023));
-      if (!taken.exists(int'(tag))) begin
-        taken[int'(tag)] = 1'b1;
-        groups.push_back(int'(group_of(bucket, tag)));
-      end
-    end
-  endfunction
-
   // ------------------------------------------------------------
   // Drivers
   // ------------------------------------------------------------
   int lost_seen;
   int pass_end_cycle;
-  int merge_cycles;
+  int idle_cycles;
 
   task automatic idle_inputs();
-    batch_start       = 1'b0;
-    pass_one_end      = 1'b0;
-    count_valid       = 1'b0;
-    count_present     = 2'b00;
-    count_group0      = '0;
-    count_group1      = '0;
-    count_continue    = 2'b00;
-    lookup_valid      = 1'b0;
-    lookup_group      = '0;
-    read_start        = 1'b0;
-    read_fast         = 1'b0;
-    read_round        = '0;
+    batch_start    = 1'b0;
+    pass_one_end   = 1'b0;
+    count_valid    = 1'b0;
+    count_present  = 2'b00;
+    count_group0   = '0;
+    count_group1   = '0;
+    count_continue = 2'b00;
+    lookup_valid   = 1'b0;
+    lookup_group   = '0;
+    read_start     = 1'b0;
+    read_fast      = 1'b0;
+    read_round     = '0;
   endtask
 
   // Inputs change on the falling edge. A beat is taken every cycle,
@@ -549,7 +347,7 @@ module hash_counter_tb;
     if (!counter_idle) begin
       fail("counter not idle 1,000 cycles after pass one");
     end
-    merge_cycles = cycle - pass_end_cycle;
+    idle_cycles = cycle - pass_end_cycle;
   endtask
 
   always @(posedge clk) begin
@@ -564,14 +362,16 @@ module hash_counter_tb;
   // ------------------------------------------------------------
   // Lookups
   // ------------------------------------------------------------
+  // A found group is settled at once, so it keeps its list index but is
+  // not read out again
   bit settled [int];
 
   task automatic check_lookup(logic [15:0] group);
-    int  guard;
-    bit  found;
-    int  count0;
-    int  count1;
-    bit  continues;
+    int guard;
+    bit found;
+    int count0;
+    int count1;
+    bit continues;
     @(negedge clk);
     lookup_valid = 1'b1;
     lookup_group = group;
@@ -586,15 +386,14 @@ module hash_counter_tb;
       fail($sformatf("lookup of %h not answered", group));
       return;
     end
-    // Read an index only once it is known, so that no index is made
-    found     = list_index.exists(int'(group));
+    found     = entry_of.exists(int'(group));
     count0    = 0;
     count1    = 0;
     continues = 1'b0;
     if (found) begin
-      count0    = list[list_index[int'(group)]].count0;
-      count1    = list[list_index[int'(group)]].count1;
-      continues = list[list_index[int'(group)]].continues;
+      count0    = entry_count0[entry_of[int'(group)]];
+      count1    = entry_count1[entry_of[int'(group)]];
+      continues = entry_continue[entry_of[int'(group)]];
     end
     if (lookup_found != found || (found && (int'(lookup_count0) != count0 || int'(lookup_count1) != count1
                                             || lookup_continue != continues))) begin
@@ -603,7 +402,7 @@ module hash_counter_tb;
                      continues));
     end
     if (found) begin
-      settled[int'(group)] = 1'b1;
+      settled[entry_of[int'(group)]] = 1'b1;
     end
     checked++;
   endtask
@@ -628,6 +427,7 @@ module hash_counter_tb;
   logic [3:0]  settle_next;
   logic [43:0] settle_next_entry;
   int          end_cycle;
+  logic [10:0] handle_of [int];
 
   function automatic record_t record_of(int lane);
     record_t record;
@@ -646,11 +446,15 @@ module hash_counter_tb;
     logic [47:0] settles;
     settles = '0;
     if (settling && read_valid != '0 && $urandom_range(0, 2) == 0) begin
-      for (int l = 0; l < 4; l++) begin
+      for (int l = 0; l < LANES; l++) begin
         if (read_valid[l] && $urandom_range(0, 1) == 1) begin
-          settles[44 + l]        = 1'b1;
-          settles[11*l +: 11]    = read_entry[11*l +: 11];
-          settled[int'(read_group[16*l +: 16])] = 1'b1;
+          int group;
+          group                = int'(read_group[16*l +: 16]);
+          settles[44 + l]      = 1'b1;
+          settles[11*l +: 11]  = read_entry[11*l +: 11];
+          if (entry_of.exists(group)) begin
+            settled[entry_of[group]] = 1'b1;
+          end
         end
       end
     end
@@ -665,7 +469,7 @@ module hash_counter_tb;
       settle_next <= '0;
     end else begin
       if (reading) begin
-        for (int l = 0; l < 4; l++) begin
+        for (int l = 0; l < LANES; l++) begin
           if (read_valid[l]) begin
             records.push_back(record_of(l));
           end
@@ -681,9 +485,59 @@ module hash_counter_tb;
     end
   end
 
+  // Entries of each first-round cycle, from the entries settled before the
+  // round. A quad of entries 4k to 4k + 3 leaves in one cycle, or one
+  // entry a cycle when it holds a settled entry. While the carry table is
+  // open (read_fast low) a cycle also ends ahead of its second continuing
+  // entry.
+  function automatic void first_round_cycles(bit table_full, bit settled_before [int], ref int sizes [$],
+                                             ref int starts [$], output int cycles);
+    sizes.delete();
+    starts.delete();
+    cycles = 0;
+    for (int first = 0; first < entry_group.size(); first += LANES) begin
+      int  pending [$];
+      bit  has_settled;
+      has_settled = 1'b0;
+      for (int e = first; e < first + LANES && e < entry_group.size(); e++) begin
+        if (settled_before.exists(e)) begin
+          has_settled = 1'b1;
+        end else begin
+          pending.push_back(e);
+        end
+      end
+      if (pending.size() == 0) begin
+        cycles++;
+      end
+      while (pending.size() != 0) begin
+        int size;
+        int continuing;
+        size       = 0;
+        continuing = 0;
+        foreach (pending[p]) begin
+          if (has_settled && size == 1) begin
+            break;
+          end
+          if (!table_full && entry_continue[pending[p]]) begin
+            if (continuing != 0) begin
+              break;
+            end
+            continuing++;
+          end
+          size++;
+        end
+        starts.push_back(pending[0]);
+        sizes.push_back(size);
+        pending = pending[size:$];
+        cycles++;
+      end
+    end
+  endfunction
+
   // One pass of the read-out. Every entry not settled before it must come
-  // once, in list order, at the lane of its index plus the round.
-  task automatic read_round_check(int round, bit fast, bit settle_some, output int cycles);
+  // once, in entry order, at the lane of its index plus the round, with
+  // the counts of the reference and the same handle in every round.
+  task automatic read_round_check(int round, bit table_full, bit settle_some, output int cycles);
     bit settled_before [int];
     bit seen [int];
     int start_cycle;
@@ -692,12 +546,17 @@ module hash_counter_tb;
     int cycle_index;
     int last_cycle;
     int cycle_count;
+    int cycle_starts [$];
+    int cycle_sizes [$];
+    int want_starts [$];
+    int want_sizes [$];
+    int estimate;
     settled_before = settled;
     records.delete();
     end_cycle = -1;
     @(negedge clk);
     read_start  = 1'b1;
-    read_fast   = fast;
+    read_fast   = table_full;
     read_round  = 2'(round);
     reading     = 1'b1;
     settling    = settle_some;
@@ -730,61 +589,97 @@ module hash_counter_tb;
         last_index  = cycle_index;
       end
       cycle_count++;
-      if (!fast && cycle_count > 1) begin
+      if (round != 0 && cycle_count > 1) begin
         fail($sformatf("round %0d: %0d entries in one cycle", round, cycle_count));
       end
-      if (!list_index.exists(record.group)) begin
-        fail($sformatf("round %0d: group %h is not in the list", round, record.group));
+      if (!entry_of.exists(record.group)) begin
+        fail($sformatf("round %0d: group %h has no entry", round, record.group));
         continue;
       end
-      index = list_index[record.group];
+      index = entry_of[record.group];
+      if (record.cycle != last_cycle) begin
+        cycle_starts.push_back(index);
+        cycle_sizes.push_back(0);
+      end
+      cycle_sizes[cycle_sizes.size() - 1]++;
       if (seen.exists(index)) begin
         fail($sformatf("round %0d: group %h read twice", round, record.group));
       end
       seen[index] = 1'b1;
-      if (settled_before.exists(record.group)) begin
+      if (settled_before.exists(index)) begin
         fail($sformatf("round %0d: settled group %h read", round, record.group));
       end
-      if (record.lane != (index + round) % 4) begin
-        fail($sformatf("round %0d: group %h of index %0d at lane %0d", round, record.group, index,
+      if (record.lane != (index + round) % LANES) begin
+        fail($sformatf("round %0d: group %h of entry %0d at lane %0d", round, record.group, index,
                        record.lane));
       end
       if (index <= last_index) begin
-        fail($sformatf("round %0d: group %h of index %0d after index %0d", round, record.group, index,
+        fail($sformatf("round %0d: group %h of entry %0d after entry %0d", round, record.group, index,
                        last_index));
       end
-      if (record.count0 != list[index].count0 || record.count1 != list[index].count1
-          || record.continues != list[index].continues || record.handle != list[index].handle) begin
-        fail($sformatf("round %0d: group %h n0 %0d n1 %0d c %b entry %h, expected %0d %0d %b %h", round,
-                       record.group, record.count0, record.count1, record.continues, record.handle,
-                       list[index].count0, list[index].count1, list[index].continues,
-                       list[index].handle));
+      if (record.count0 != entry_count0[index] || record.count1 != entry_count1[index]
+          || record.continues != entry_continue[index]) begin
+        fail($sformatf("round %0d: group %h n0 %0d n1 %0d c %b, expected %0d %0d %b", round, record.group,
+                       record.count0, record.count1, record.continues, entry_count0[index],
+                       entry_count1[index], entry_continue[index]));
+      end
+      if (!handle_of.exists(index)) begin
+        foreach (handle_of[other]) begin
+          if (handle_of[other] == record.handle) begin
+            fail($sformatf("round %0d: entries %0d and %0d share handle %h", round, other, index,
+                           record.handle));
+          end
+        end
+        handle_of[index] = record.handle;
+      end else if (handle_of[index] != record.handle) begin
+        fail($sformatf("round %0d: group %h of entry %0d has handle %h, earlier %h", round, record.group,
+                       index, record.handle, handle_of[index]));
       end
       cycle_index = index > cycle_index ? index : cycle_index;
       last_cycle  = record.cycle;
       checked++;
     end
-    for (int i = 0; i < list.size(); i++) begin
-      if (!seen.exists(i) && !settled_before.exists(list[i].group)) begin
-        fail($sformatf("round %0d: group %h of index %0d never read", round, list[i].group, i));
+    for (int i = 0; i < entry_group.size(); i++) begin
+      if (!seen.exists(i) && !settled_before.exists(i)) begin
+        fail($sformatf("round %0d: group %h of entry %0d never read", round, entry_group[i], i));
       end
+    end
+
+    // First-round pace, cycle by cycle
+    if (round == 0) begin
+      first_round_cycles(table_full, settled_before, want_sizes, want_starts, estimate);
+      for (int c = 0; c < cycle_starts.size() || c < want_starts.size(); c++) begin
+        int got_start;
+        int got_size;
+        int want_start;
+        int want_size;
+        got_start  = c < cycle_starts.size() ? cycle_starts[c] : -1;
+        got_size   = c < cycle_sizes.size() ? cycle_sizes[c] : 0;
+        want_start = c < want_starts.size() ? want_starts[c] : -1;
+        want_size  = c < want_sizes.size() ? want_sizes[c] : 0;
+        if (got_start != want_start || got_size != want_size) begin
+          fail($sformatf("round 0, table %s: read cycle %0d gives %0d entries from entry %0d, expected %0d from %0d",
+                         table_full ? "full" : "open", c, got_size, got_start, want_size, want_start));
+          break;
+        end
+      end
+      $display("FIGURE round0_%s cycles %0d estimate %0d", table_full ? "full" : "open", cycles, estimate);
     end
   endtask
 
   // ------------------------------------------------------------
-  // Batch check against the simple reference
+  // Batch check against both references
   // ------------------------------------------------------------
-  // A group that loses its rows in a slot is listed with a count of zero
-  // there, and one that loses both is not listed. Its rows are in the
-  // lost count instead.
-  task automatic check_counts(string name, bit lookups);
+  // A group beyond the last entry has no entry and no count, and its rows
+  // are in the lost count instead
+  task automatic check_counts(string name, bit lookups, bit table_full);
     int groups [int];
-    int rounds_cycles;
-    int round_one_cycles;
+    int round0_cycles;
+    int round1_cycles;
+    int round2_cycles;
 
-    model_merge();
-    model_list();
     settled.delete();
+    handle_of.delete();
 
     if (inject_miss) begin
       foreach (row_count0[group]) begin
@@ -793,25 +688,23 @@ module hash_counter_tb;
       end
     end
 
-    // Lost rows and COUNTER_FULL
+    // Lost rows
     if (lost_seen != lost_rows) begin
       fail($sformatf("%s: %0d rows lost, expected %0d", name, lost_seen, lost_rows));
     end
 
-    // Lookups: a few listed groups, one lost in both slots, one absent
+    // Lookups: a few groups with entries, a lost group and an absent one
     if (lookups) begin
-      for (int k = 0; k < 4 && list.size() > 4; k++) begin
+      for (int k = 0; k < 4 && entry_group.size() > 4; k++) begin
         int pick;
         do begin
-          pick = list[$urandom_range(0, list.size() - 1)].group;
+          pick = $urandom_range(0, entry_group.size() - 1);
         end while (settled.exists(pick));
-        check_lookup(16'(pick));
+        check_lookup(16'(entry_group[pick]));
       end
-      foreach (row_count0[group]) begin
-        if (lost_in.exists(group) && !list_index.exists(group)) begin
-          check_lookup(16'(group));
-          break;
-        end
+      foreach (lost_group[group]) begin
+        check_lookup(16'(group));
+        break;
       end
       begin
         logic [15:0] absent;
@@ -823,9 +716,9 @@ module hash_counter_tb;
       repeat (4) @(negedge clk);
     end
 
-    // First round, four a cycle, with settles
+    // First round without stalls or settles, so that its pace is exact
     ready_percent = 100;
-    read_round_check(0, 1'b1, 1'b1, rounds_cycles);
+    read_round_check(0, table_full, 1'b0, round0_cycles);
 
     // Every group against the simple reference
     foreach (row_count0[group]) begin
@@ -834,66 +727,81 @@ module hash_counter_tb;
     foreach (row_count1[group]) begin
       groups[group] = 1;
     end
+    if (entry_group.size() != (groups.size() < ENTRIES ? groups.size() : ENTRIES)) begin
+      fail($sformatf("%s: %0d entries for %0d groups", name, entry_group.size(), groups.size()));
+    end
     foreach (groups[group]) begin
       int want0;
       int want1;
-      bit want_continue;
-      want0 = 0;
-      want1 = 0;
-      if (row_count0.exists(group) && !lost_in.exists(group)) begin
-        want0 = row_count0[group];
-      end
-      if (row_count1.exists(group) && !lost_in.exists(1 << 16 | group)) begin
-        want1 = row_count1[group];
-      end
+      want0 = row_count0.exists(group) ? row_count0[group] : 0;
+      want1 = row_count1.exists(group) ? row_count1[group] : 0;
       want0 = want0 > COUNT_LIMIT ? COUNT_LIMIT : want0;
       want1 = want1 > COUNT_LIMIT ? COUNT_LIMIT : want1;
-      want_continue = (row_continue0.exists(group) && want0 != 0) || (row_continue1.exists(group) && want1 != 0);
-      if (want0 == 0 && want1 == 0) begin
-        if (list_index.exists(group)) begin
-          fail($sformatf("%s: group %h lost in both slots is listed", name, group));
+      if (lost_group.exists(group)) begin
+        if (entry_of.exists(group)) begin
+          fail($sformatf("%s: lost group %h has entry %0d", name, group, entry_of[group]));
         end
-      end else if (!list_index.exists(group)) begin
-        fail($sformatf("%s: group %h is not listed", name, group));
+      end else if (!entry_of.exists(group)) begin
+        fail($sformatf("%s: group %h has no entry", name, group));
       end else begin
-        entry_t entry;
-        entry = list[list_index[group]];
-        if (entry.count0 != want0 || entry.count1 != want1 || entry.continues != want_continue) begin
-          fail($sformatf("%s: group %h n0 %0d n1 %0d c %b, expected %0d %0d %b", name, group,
-                         entry.count0, entry.count1, entry.continues, want0, want1, want_continue));
+        int entry;
+        entry = entry_of[group];
+        if (entry_count0[entry] != want0 || entry_count1[entry] != want1
+            || entry_continue[entry] != bit'(row_continue.exists(group))) begin
+          fail($sformatf("%s: group %h n0 %0d n1 %0d c %b, rows give %0d %0d %b", name, group,
+                         entry_count0[entry], entry_count1[entry], entry_continue[entry], want0, want1,
+                         bit'(row_continue.exists(group))));
         end
       end
       checked++;
     end
 
-    // Second round, one a cycle, at lane index + 1, with stalls
+    // Second round, one a cycle, at lane index + 1, with stalls and settles
     repeat (4) @(negedge clk);
     ready_percent = 60;
-    read_round_check(1, 1'b0, 1'b0, round_one_cycles);
+    read_round_check(1, 1'b1, 1'b1, round1_cycles);
+
+    // Third round passes the entries settled in the second
+    repeat (4) @(negedge clk);
+    ready_percent = 80;
+    read_round_check(2, 1'b1, 1'b0, round2_cycles);
     ready_percent = 100;
 
-    $display("FIGURE %s groups %0d entries %0d lost_rows %0d idle_after %0d", name, groups.size(), store_used,
-             lost_rows, merge_cycles);
-    $display("FIGURE %s readout_round0 %0d readout_round1 %0d buckets %0d overflow %0d", name, rounds_cycles,
-             round_one_cycles, bucket_cycles, overflow_cycles);
+    $display("FIGURE %s groups %0d entries %0d lost_rows %0d idle_after %0d", name, groups.size(),
+             entry_group.size(), lost_rows, idle_cycles);
+    $display("FIGURE %s readout_round0 %0d readout_round1 %0d readout_round2 %0d", name, round0_cycles,
+             round1_cycles, round2_cycles);
   endtask
 
-  task automatic run_batch(string name, bit lookups, bit start_now = 1'b0);
+  task automatic run_batch(string name, bit lookups, bit table_full, bit start_now = 1'b0);
     drive_pass(-1, start_now);
     wait_idle();
-    check_counts(name, lookups);
+    check_counts(name, lookups, table_full);
     beats.delete();
   endtask
 
   // ------------------------------------------------------------
   // Cases
   // ------------------------------------------------------------
-  task automatic case_random();
+  task automatic case_random(string name, int count, int rows_each, int continue_percent, bit table_full);
     int groups [$];
     model_clear();
-    random_groups(256, groups);
-    add_rows(groups, 16, 10);
-    run_batch("random", 1'b1);
+    random_groups(count, groups);
+    add_rows(groups, rows_each, continue_percent);
+    run_batch(name, 1'b1, table_full);
+  endtask
+
+  // 300 groups: the first 256 to arrive take the entries and the other
+  // 44 lose every row in both slots
+  task automatic case_beyond();
+    int groups [$];
+    model_clear();
+    random_groups(300, groups);
+    add_rows(groups, 6, 20);
+    run_batch("beyond_256", 1'b1, 1'b0);
+    if (lost_group.size() != 44) begin
+      fail($sformatf("beyond_256: %0d groups lost, the case needs 44", lost_group.size()));
+    end
   endtask
 
   // Slot 0 holds one group in all 2,048 beats, so its count saturates,
@@ -901,7 +809,6 @@ module hash_counter_tb;
   task automatic case_one_group(int slot);
     int groups [$];
     int others [$];
-    int rows [$];
     model_clear();
     random_groups(256, groups);
     for (int g = 1; g < 256; g++) begin
@@ -909,14 +816,7 @@ module hash_counter_tb;
         others.push_back(groups[g]);
       end
     end
-    for (int i = others.size() - 1; i > 0; i--) begin
-      int j;
-      int swap;
-      j         = $urandom_range(0, i);
-      swap      = others[i];
-      others[i] = others[j];
-      others[j] = swap;
-    end
+    shuffle(others);
     for (int i = 0; i < 2048; i++) begin
       logic [1:0] present;
       int         other;
@@ -928,119 +828,79 @@ module hash_counter_tb;
         add_beat(present, 16'(other), 16'(groups[0]), 2'b00);
       end
     end
-    run_batch(slot == 0 ? "one_group_slot0" : "one_group_slot1", 1'b1);
+    run_batch(slot == 0 ? "one_group_slot0" : "one_group_slot1", 1'b1, 1'b1);
   endtask
 
-  // Both rows of every beat fall in one bucket. With spread set, 64
-  // buckets of four groups. Without, one bucket holds 16 groups, so
-  // both slots take entries in the same beats.
-  task automatic case_same_bucket(bit spread);
-    int by_bucket [BUCKETS][$];
-    int pairs [$];
+  // Two rows of one new group in a beat, two new groups in a beat, and
+  // the same at the last entry: with one entry left the slot-0 row takes
+  // it and a new group in slot 1 is lost, and with none left both rows
+  // of a new group are lost while groups with entries still count
+  task automatic case_pairs();
+    int groups [$];
     model_clear();
-    for (int b = 0; b < BUCKETS; b++) begin
-      int groups [$];
-      int count;
-      count = spread ? 4 : (b == 9 ? 16 : (b < 49 ? 5 : 0));
-      if (count != 0) begin
-        bucket_groups(b, count, groups);
-        foreach (groups[g]) begin
-          for (int r = 0; r < 16; r++) begin
-            by_bucket[b].push_back(groups[g]);
+    random_groups(262, groups);
+    for (int g = 0; g < 254; g += 2) begin
+      add_beat(2'b11, 16'(groups[g]), 16'(groups[g]), {1'b0, g % 16 == 0});
+      add_beat(2'b11, 16'(groups[g + 1]), 16'(groups[g]), {g % 16 == 2, 1'b0});
+    end
+    add_beat(2'b11, 16'(groups[254]), 16'(groups[3]), 2'b00);
+    add_beat(2'b11, 16'(groups[255]), 16'(groups[256]), 2'b00);
+    add_beat(2'b11, 16'(groups[256]), 16'(groups[255]), 2'b00);
+    add_beat(2'b11, 16'(groups[257]), 16'(groups[257]), 2'b00);
+    add_beat(2'b11, 16'(groups[0]), 16'(groups[258]), 2'b10);
+    add_beat(2'b01, 16'(groups[259]), 16'h0, 2'b00);
+    add_beat(2'b10, 16'h0, 16'(groups[100]), 2'b10);
+    add_beat(2'b11, 16'(groups[255]), 16'(groups[255]), 2'b00);
+    run_batch("pairs", 1'b1, 1'b0);
+    if (lost_group.size() != 4 || entry_group.size() != ENTRIES) begin
+      fail($sformatf("pairs: %0d groups lost and %0d entries, the case needs 4 and %0d", lost_group.size(),
+                     entry_group.size(), ENTRIES));
+    end
+  endtask
+
+  // A group comes back 1 to 6 beats after its first row, in the same slot
+  // or the other, with new groups between, and again in the next beats
+  task automatic case_repeats();
+    int groups [$];
+    int next;
+    model_clear();
+    random_groups(240, groups);
+    next = 0;
+    for (int distance = 1; distance <= 6; distance++) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        for (int other = 0; other < 2; other++) begin
+          int group;
+          int back;
+          group = groups[next];
+          next++;
+          add_beat(slot == 0 ? 2'b01 : 2'b10, 16'(group), 16'(group), 2'b00);
+          for (int d = 1; d < distance; d++) begin
+            add_beat(2'b11, 16'(groups[next]), 16'(groups[next + 1]), 2'b00);
+            next += 2;
           end
-        end
-        for (int i = by_bucket[b].size() - 1; i > 0; i--) begin
-          int j;
-          int swap;
-          j               = $urandom_range(0, i);
-          swap            = by_bucket[b][i];
-          by_bucket[b][i] = by_bucket[b][j];
-          by_bucket[b][j] = swap;
-        end
-        for (int i = 0; i < by_bucket[b].size(); i += 2) begin
-          pairs.push_back(b * 4096 + i);
+          back = slot ^ other;
+          add_beat(back == 0 ? 2'b01 : 2'b10, 16'(group), 16'(group), {1'(back), 1'(back == 0)});
+          add_beat(2'b11, 16'(group), 16'(group), 2'b00);
         end
       end
     end
-    for (int i = pairs.size() - 1; i > 0; i--) begin
-      int j;
-      int swap;
-      j        = $urandom_range(0, i);
-      swap     = pairs[i];
-      pairs[i] = pairs[j];
-      pairs[j] = swap;
-    end
-    foreach (pairs[p]) begin
-      int b;
-      int i;
-      b = pairs[p] / 4096;
-      i = pairs[p] % 4096;
-      add_beat(2'b11, 16'(by_bucket[b][i]), 16'(by_bucket[b][i + 1]), {1'b0, $urandom_range(0, 31) == 0});
-    end
-    run_batch(spread ? "same_bucket_spread" : "same_bucket_heavy", 1'b1);
+    run_batch("repeats", 1'b1, 1'b0);
   endtask
 
-  // Slot 0 fills the ways of 24 buckets and then the whole store, and
-  // the last groups to arrive lose their rows, while slot 1 repeats one
-  // group of a filled bucket in every beat
-  task automatic case_fill();
-    int groups [$];
-    int rows [$];
-    int repeated;
-    model_clear();
-    for (int b = 0; b < 24; b++) begin
-      int bucket [$];
-      bucket_groups(b * 2 + 1, 10, bucket);
-      foreach (bucket[g]) begin
-        groups.push_back(bucket[g]);
-      end
+  // IDs with regular structure: one low byte, one high byte, and a stride
+  task automatic case_structured();
+    int shapes [3][$];
+    string names [3];
+    names = '{"same_low_byte", "same_high_byte", "stride_257"};
+    for (int i = 0; i < 256; i++) begin
+      shapes[0].push_back(i << 8 | 32'h5A);
+      shapes[1].push_back(32'h3300 | i);
+      shapes[2].push_back((i * 257) & 32'hFFFF);
     end
-    begin
-      int spare [$];
-      bit clash;
-      do begin
-        bucket_groups(1, 1, spare);
-        clash = 1'b0;
-        foreach (groups[g]) begin
-          clash = clash || groups[g] == spare[0];
-        end
-      end while (clash);
-      repeated = spare[0];
-    end
-    foreach (groups[g]) begin
-      for (int r = 0; r < 8; r++) begin
-        rows.push_back(groups[g]);
-      end
-    end
-    for (int i = rows.size() - 1; i > 0; i--) begin
-      int j;
-      int swap;
-      j       = $urandom_range(0, i);
-      swap    = rows[i];
-      rows[i] = rows[j];
-      rows[j] = swap;
-    end
-    foreach (rows[i]) begin
-      add_beat(2'b11, 16'(rows[i]), 16'(repeated), 2'b00);
-    end
-    run_batch("fill", 1'b1);
-    if (lost_rows == 0) begin
-      fail("fill: the case lost no rows");
-    end
-  endtask
-
-  // Four buckets of 64 groups, so both slots lose rows and some groups
-  // keep no count at all
-  task automatic case_four_buckets();
-    int groups [$];
-    model_clear();
-    for (int x = 0; x < 256; x++) begin
-      groups.push_back(int'(group_of(x % 4, 10'(x / 4))));
-    end
-    add_rows(groups, 16, 10);
-    run_batch("four_buckets", 1'b1);
-    if (lost_rows == 0) begin
-      fail("four_buckets: the case lost no rows");
+    for (int s = 0; s < 3; s++) begin
+      model_clear();
+      add_rows(shapes[s], 8, 15);
+      run_batch(names[s], 1'b1, s != 1);
     end
   endtask
 
@@ -1065,7 +925,7 @@ module hash_counter_tb;
     add_rows(groups, 12, 10);
     rst_n     = 1'b1;
     lost_seen = 0;
-    run_batch("after_reset", 1'b0, 1'b1);
+    run_batch("after_reset", 1'b0, 1'b1, 1'b1);
   endtask
 
   // ------------------------------------------------------------
@@ -1084,14 +944,15 @@ module hash_counter_tb;
     rst_n = 1'b1;
     repeat (2) @(negedge clk);
 
-    case_random();
-    case_random();
+    case_random("random_full", 256, 16, 10, 1'b1);
+    case_random("random_open", 256, 16, 30, 1'b0);
+    case_random("small", 37, 5, 50, 1'b0);
+    case_beyond();
     case_one_group(0);
     case_one_group(1);
-    case_same_bucket(1'b1);
-    case_same_bucket(1'b0);
-    case_fill();
-    case_four_buckets();
+    case_pairs();
+    case_repeats();
+    case_structured();
     case_reset();
 
     if (errors == 0) begin

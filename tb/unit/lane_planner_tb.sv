@@ -5,9 +5,7 @@
 
 module lane_planner_tb;
 
-  localparam int ENTRIES       = 48;
-  localparam int BUCKETS       = 64;
-  localparam int WAYS          = 3;
+  localparam int ENTRIES       = 256;
   localparam int COUNT_LIMIT   = 2047;
   localparam int LANES         = 4;
   localparam int LANE_GROUPS   = 64;
@@ -17,7 +15,14 @@ module lane_planner_tb;
   localparam int CARRY_ENTRIES = 64;
   localparam int CARRY_ROWS    = 1024;
   localparam int PLAN_LATENCY  = 25;
-  localparam int PLAN_BOUND    = 170 + PLAN_LATENCY;
+
+  // Cycles from the read-out giving the entry of the last carry write to
+  // its seeing the table full
+  localparam int CARRY_SEEN    = 4;
+
+  // 256 entries that all continue: the first 68 leave one a cycle until
+  // the table is seen full, then 47 quads one a cycle
+  localparam int PLAN_BOUND    = 68 + 47 + PLAN_LATENCY;
 
   localparam logic [1:0] STATUS_NONE       = 2'd0;
   localparam logic [1:0] STATUS_UNPLACED   = 2'd1;
@@ -113,7 +118,9 @@ module lane_planner_tb;
   logic         carry_full_event;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  hash_counter u_counter (
+  hash_counter #(
+    .ENTRIES (ENTRIES)
+  ) u_counter (
     .clk               (clk),
     .rst_n             (rst_n),
     .batch_start       (batch_start),
@@ -237,249 +244,53 @@ module lane_planner_tb;
   endtask
 
   // ------------------------------------------------------------
-  // Hash
+  // Counter reference: entries in order of first arrival
   // ------------------------------------------------------------
-  // Tag function, bit by bit from its masks (linear, left, right)
-  function automatic logic [5:0] tag_value(logic [9:0] tag);
-    logic [9:0] masks [6][3];
-    masks = '{'{10'h150, 10'h322, 10'h01A}, '{10'h1B4, 10'h003, 10'h001}, '{10'h0C6, 10'h005, 10'h322},
-              '{10'h199, 10'h040, 10'h020}, '{10'h19A, 10'h248, 10'h020}, '{10'h110, 10'h21A, 10'h140}};
-    for (int i = 0; i < 6; i++) begin
-      tag_value[i] = ^(tag & masks[i][0]) ^ (^(tag & masks[i][1]) & ^(tag & masks[i][2]));
-    end
-  endfunction
+  typedef struct {
+    int  group;
+    int  count0;
+    int  count1;
+    bit  continues;
+  } entry_t;
 
-  function automatic logic [15:0] hash_of(logic [15:0] group);
-    return {group[15:6], group[5:0] ^ tag_value(group[15:6])};
-  endfunction
-
-  function automatic int bucket_of(logic [15:0] group);
-    logic [15:0] hash;
-    hash = hash_of(group);
-    return int'(hash[5:0]);
-  endfunction
-
-  function automatic logic [9:0] tag_of(logic [15:0] group);
-    logic [15:0] hash;
-    hash = hash_of(group);
-    return hash[15:6];
-  endfunction
-
-  function automatic logic [15:0] group_of(int bucket, logic [9:0] tag);
-    logic [15:0] hash;
-    hash = {tag, 6'(bucket)};
-    return {hash[15:6], hash[5:0] ^ tag_value(tag)};
-  endfunction
-
-  // ------------------------------------------------------------
-  // Placement reference: tables, store and the sequential rule
-  // ------------------------------------------------------------
-  bit         way_valid [2][2][BUCKETS][WAYS];
-  logic [9:0] way_tag [2][2][BUCKETS][WAYS];
-  int         way_count [2][2][BUCKETS][WAYS];
-  bit         way_continue [2][2][BUCKETS][WAYS];
-  int         store_group [ENTRIES];
-  int         store_count [ENTRIES][2];
-  bit         store_continue [ENTRIES];
-  int         store_used;
-  int         merge_visits;
-  bit         lost_in [int];
-  int         lost_rows;
+  entry_t list [$];
+  int     list_index [int];
+  int     lost_rows;
 
   function automatic void model_clear();
-    for (int s = 0; s < 2; s++) begin
-      for (int m = 0; m < 2; m++) begin
-        for (int b = 0; b < BUCKETS; b++) begin
-          for (int w = 0; w < WAYS; w++) begin
-            way_valid[s][m][b][w]    = 1'b0;
-            way_tag[s][m][b][w]      = '0;
-            way_count[s][m][b][w]    = 0;
-            way_continue[s][m][b][w] = 1'b0;
-          end
-        end
-      end
-    end
-    lost_in.delete();
-    store_used   = 0;
-    merge_visits = 0;
-    lost_rows    = 0;
+    list.delete();
+    list_index.delete();
+    lost_rows = 0;
   endfunction
 
   function automatic int saturate(int count);
     return count >= COUNT_LIMIT ? COUNT_LIMIT : count + 1;
   endfunction
 
-  // Returns 1 when the row is counted
-  function automatic bit model_count(int slot, logic [15:0] group, bit continues);
-    int         bucket;
-    logic [9:0] tag;
-    int         primary;
-    bucket  = bucket_of(group);
-    tag     = tag_of(group);
-    primary = int'(tag[0]);
-
-    // Valid way of the group
-    for (int m = 0; m < 2; m++) begin
-      for (int w = 0; w < WAYS; w++) begin
-        if (way_valid[slot][m][bucket][w] && way_tag[slot][m][bucket][w] == tag) begin
-          way_count[slot][m][bucket][w]    = saturate(way_count[slot][m][bucket][w]);
-          way_continue[slot][m][bucket][w] = way_continue[slot][m][bucket][w] | continues;
-          return 1'b1;
-        end
-      end
-    end
-
-    // Overflow entry of the group
-    for (int e = 0; e < store_used; e++) begin
-      if (store_group[e] == int'(group)) begin
-        store_count[e][slot] = saturate(store_count[e][slot]);
-        store_continue[e]    = store_continue[e] | continues;
-        return 1'b1;
-      end
-    end
-
-    // New way, primary macro first
-    for (int k = 0; k < 2; k++) begin
-      int m;
-      m = k == 0 ? primary : 1 - primary;
-      for (int w = 0; w < WAYS; w++) begin
-        if (!way_valid[slot][m][bucket][w]) begin
-          way_valid[slot][m][bucket][w]    = 1'b1;
-          way_tag[slot][m][bucket][w]      = tag;
-          way_count[slot][m][bucket][w]    = 1;
-          way_continue[slot][m][bucket][w] = continues;
-          return 1'b1;
-        end
-      end
-    end
-
-    // New overflow entry
-    if (store_used < ENTRIES) begin
-      store_group[store_used]       = int'(group);
-      store_count[store_used][0]    = 0;
-      store_count[store_used][1]    = 0;
-      store_count[store_used][slot] = 1;
-      store_continue[store_used]    = continues;
-      store_used++;
-      return 1'b1;
-    end
-
-    lost_in[slot << 16 | int'(group)] = 1'b1;
-    lost_rows++;
-    return 1'b0;
-  endfunction
-
-  function automatic void model_merge();
-    merge_visits = 0;
-    for (int e = 0; e < store_used; e++) begin
-      logic [15:0] group;
-      int          bucket;
-      logic [9:0]  tag;
-      group  = 16'(store_group[e]);
-      bucket = bucket_of(group);
-      tag    = tag_of(group);
-      if (store_count[e][0] == 0 || store_count[e][1] == 0) begin
-        merge_visits++;
-      end
-      for (int s = 0; s < 2; s++) begin
-        if (store_count[e][s] == 0) begin
-          for (int m = 0; m < 2; m++) begin
-            for (int w = 0; w < WAYS; w++) begin
-              if (way_valid[s][m][bucket][w] && way_tag[s][m][bucket][w] == tag) begin
-                store_count[e][s]     = way_count[s][m][bucket][w];
-                store_continue[e]     = store_continue[e] | way_continue[s][m][bucket][w];
-                way_valid[s][m][bucket][w] = 1'b0;
-              end
-            end
-          end
-        end
-      end
-    end
-  endfunction
-
-  // ------------------------------------------------------------
-  // Expected list after the merge
-  // ------------------------------------------------------------
-  typedef struct {
-    int          group;
-    int          count0;
-    int          count1;
-    bit          continues;
-    logic [10:0] handle;
-  } entry_t;
-
-  entry_t list [$];
-  int     list_index [int];
-  int     bucket_cycles;
-  int     overflow_cycles;
-
-  function automatic void model_list();
-    list.delete();
-    list_index.delete();
-    bucket_cycles = 0;
-    for (int b = 0; b < BUCKETS; b++) begin
-      int size;
-      size = list.size();
-      for (int m = 0; m < 2; m++) begin
-        for (int w = 0; w < WAYS; w++) begin
-          if (way_valid[0][m][b][w]) begin
-            entry_t entry;
-            entry.group     = int'(group_of(b, way_tag[0][m][b][w]));
-            entry.count0    = way_count[0][m][b][w];
-            entry.count1    = 0;
-            entry.continues = way_continue[0][m][b][w];
-            entry.handle    = {1'b0, 2'(m), 6'(b), 2'(w)};
-            for (int p = 0; p < 2; p++) begin
-              for (int v = 0; v < WAYS; v++) begin
-                if (way_valid[1][p][b][v] && way_tag[1][p][b][v] == way_tag[0][m][b][w]) begin
-                  entry.count1    = way_count[1][p][b][v];
-                  entry.continues = entry.continues | way_continue[1][p][b][v];
-                end
-              end
-            end
-            list.push_back(entry);
-          end
-        end
-      end
-      for (int m = 0; m < 2; m++) begin
-        for (int w = 0; w < WAYS; w++) begin
-          if (way_valid[1][m][b][w]) begin
-            bit partnered;
-            partnered = 1'b0;
-            for (int p = 0; p < 2; p++) begin
-              for (int v = 0; v < WAYS; v++) begin
-                if (way_valid[0][p][b][v] && way_tag[0][p][b][v] == way_tag[1][m][b][w]) begin
-                  partnered = 1'b1;
-                end
-              end
-            end
-            if (!partnered) begin
-              entry_t entry;
-              entry.group     = int'(group_of(b, way_tag[1][m][b][w]));
-              entry.count0    = 0;
-              entry.count1    = way_count[1][m][b][w];
-              entry.continues = way_continue[1][m][b][w];
-              entry.handle    = {1'b0, 2'(2 + m), 6'(b), 2'(w)};
-              list.push_back(entry);
-            end
-          end
-        end
-      end
-      bucket_cycles += (list.size() - size + 3) / 4;
-    end
-    for (int e = 0; e < store_used; e++) begin
+  // A group without an entry takes the next one while any is left, and
+  // every row of a group beyond the last entry is lost
+  function automatic void model_count(int slot, logic [15:0] group, bit continues);
+    int key;
+    key = int'(group);
+    if (!list_index.exists(key)) begin
       entry_t entry;
-      entry.group     = store_group[e];
-      entry.count0    = store_count[e][0];
-      entry.count1    = store_count[e][1];
-      entry.continues = store_continue[e];
-      entry.handle    = {1'b1, 4'b0000, 6'(e)};
+      if (list.size() == ENTRIES) begin
+        lost_rows++;
+        return;
+      end
+      entry.group     = key;
+      entry.count0    = 0;
+      entry.count1    = 0;
+      entry.continues = 1'b0;
+      list_index[key] = list.size();
       list.push_back(entry);
     end
-    overflow_cycles = (store_used + 3) / 4;
-    for (int i = 0; i < list.size(); i++) begin
-      list_index[list[i].group] = i;
+    if (slot == 0) begin
+      list[list_index[key]].count0 = saturate(list[list_index[key]].count0);
+    end else begin
+      list[list_index[key]].count1 = saturate(list[list_index[key]].count1);
     end
+    list[list_index[key]].continues = list[list_index[key]].continues | continues;
   endfunction
 
   // ------------------------------------------------------------
@@ -503,10 +314,10 @@ module lane_planner_tb;
     beat.continues = continues & present;
     beats.push_back(beat);
     if (present[0]) begin
-      void'(model_count(0, group0, continues[0]));
+      model_count(0, group0, continues[0]);
     end
     if (present[1]) begin
-      void'(model_count(1, group1, continues[1]));
+      model_count(1, group1, continues[1]);
     end
   endfunction
 
@@ -522,7 +333,7 @@ module lane_planner_tb;
   endfunction
 
   // One row of each group in both slots of a beat, in the given order,
-  // which decides the ways and so the list order
+  // which is then the list order
   function automatic void add_prefix(int groups [$], bit continues [int]);
     foreach (groups[g]) begin
       bit mark;
@@ -580,19 +391,6 @@ module lane_planner_tb;
     end
   endfunction
 
-  function automatic void bucket_groups(int bucket, int count, ref int groups [$]);
-    bit taken [int];
-    while (count > 0) begin
-      logic [9:0] tag;
-      tag = 10'($urandom_range(0, 1023));
-      if (!taken.exists(int'(tag))) begin
-        taken[int'(tag)] = 1'b1;
-        groups.push_back(int'(group_of(bucket, tag)));
-        count--;
-      end
-    end
-  endfunction
-
   // ------------------------------------------------------------
   // Plan reference
   // ------------------------------------------------------------
@@ -625,7 +423,10 @@ module lane_planner_tb;
   int     lane_merge [LANES];
   int     rounds_used;
   int     refusals;
+  int     later_offers;
   int     carry_area [LANES];
+  int     written [$];
+  int     open_writes;
 
   function automatic int words_of(int rows);
     return (rows + 1) / 2;
@@ -679,8 +480,9 @@ module lane_planner_tb;
       carry_area[l]  = 0;
     end
     expect_unplaced.delete();
-    rounds_used = 0;
-    refusals    = 0;
+    rounds_used  = 0;
+    refusals     = 0;
+    later_offers = 0;
 
     foreach (carry_table[c]) begin
       load_t load;
@@ -726,6 +528,9 @@ module lane_planner_tb;
       if (pending.size() != 0) begin
         rounds_used = round + 1;
       end
+      if (round != 0) begin
+        later_offers += pending.size();
+      end
       foreach (pending[p]) begin
         entry_t entry;
         int     lane;
@@ -762,9 +567,12 @@ module lane_planner_tb;
     end
     expect_group_count += pending.size();
 
-    // Carry table rebuild in plan order
+    // Carry table rebuild in plan order. The writes of the groups of the
+    // list pace the read-out until the table is full.
     carry_next.delete();
     carry_entries = 0;
+    written.delete();
+    open_writes = CARRY_ENTRIES;
     foreach (order_lane[k]) begin
       load_t load;
       int    total;
@@ -785,8 +593,75 @@ module lane_planner_tb;
         carry_next.push_back(carry);
         carry_area[order_lane[k]] += words_of(total);
         carry_entries++;
+        if (load.carried) begin
+          open_writes--;
+        end else begin
+          written.push_back(load.group);
+        end
       end
     end
+  endfunction
+
+  // First-round read-out by quads of entries 4k to 4k + 3, as the
+  // reference model estimates it, then one cycle for each later offer. A
+  // quad leaves in one cycle, or one entry a cycle when it holds a carried
+  // group's entry. While the table is open a cycle also ends ahead of its
+  // second continuing entry.
+  function automatic int model_readout();
+    int closing;
+    int full_from;
+    int cycles;
+    closing   = open_writes > 0 && open_writes <= written.size() ? written[open_writes - 1] : -1;
+    full_from = open_writes <= 0 ? 0 : -1;
+    cycles    = 0;
+    for (int first = 0; first < list.size(); first += LANES) begin
+      int pending [$];
+      bit has_settled;
+      has_settled = 1'b0;
+      for (int i = first; i < first + LANES && i < list.size(); i++) begin
+        bit carried;
+        carried = 1'b0;
+        foreach (carry_table[c]) begin
+          carried = carried || carry_table[c].group == list[i].group;
+        end
+        if (carried) begin
+          has_settled = 1'b1;
+        end else begin
+          pending.push_back(i);
+        end
+      end
+      if (pending.size() == 0) begin
+        cycles++;
+      end
+      while (pending.size() != 0) begin
+        bit table_open;
+        int size;
+        int continuing;
+        table_open = full_from < 0 || cycles < full_from;
+        size       = 0;
+        continuing = 0;
+        foreach (pending[p]) begin
+          if (has_settled && size == 1) begin
+            break;
+          end
+          if (table_open && list[pending[p]].continues) begin
+            if (continuing != 0) begin
+              break;
+            end
+            continuing++;
+          end
+          size++;
+        end
+        for (int p = 0; p < size; p++) begin
+          if (list[pending[p]].group == closing) begin
+            full_from = cycles + CARRY_SEEN;
+          end
+        end
+        pending = pending[size:$];
+        cycles++;
+      end
+    end
+    return cycles + later_offers;
   endfunction
 
   // ------------------------------------------------------------
@@ -1106,15 +981,15 @@ module lane_planner_tb;
       end
     end
     length   = plan_done_cycle - pass_end_cycle;
-    estimate = merge_visits + bucket_cycles + overflow_cycles + PLAN_LATENCY;
+    estimate = model_readout() + PLAN_LATENCY;
     $display("FIGURE %s groups %0d unplaced %0d rounds %0d refusals %0d most_groups %0d most_side_rows %0d most_side_words %0d most_lane_words %0d",
              name, placed.size(), seen_unplaced.size(), rounds_used, refusals, most_groups, most_side_rows,
              most_side_words, most_total);
     $display("FIGURE %s carried %0d carried_unplaced %0d carry_full %0d carry_entries %0d", name, carried_loads,
              refused_carried, carry_full, carry_next.size());
-    $display("FIGURE %s plan_cycles %0d from_plan_start %0d first_readout %0d estimate %0d (merge %0d buckets %0d overflow %0d latency %0d) bound %0d",
+    $display("FIGURE %s plan_cycles %0d from_plan_start %0d first_readout %0d estimate %0d (read-out %0d latency %0d) bound %0d",
              name, length, plan_done_cycle - plan_start_cycle, first_read_end - first_read_cycle, estimate,
-             merge_visits, bucket_cycles, overflow_cycles, PLAN_LATENCY, PLAN_BOUND);
+             estimate - PLAN_LATENCY, PLAN_LATENCY, PLAN_BOUND);
     if (timed && length > PLAN_BOUND) begin
       fail($sformatf("%s: plan phase of %0d cycles, bound %0d", name, length, PLAN_BOUND));
     end
@@ -1134,8 +1009,6 @@ module lane_planner_tb;
     first_read_cycle = 0;
     first_read_end   = -1;
     drive_pass();
-    model_merge();
-    model_list();
     model_plan();
     drive_plan();
     check_plan(name, timed);
@@ -1161,7 +1034,7 @@ module lane_planner_tb;
     run_plan(name, timed);
   endtask
 
-  // Composites H x L with H and L below 16: four groups a bucket
+  // Composites H x L with H and L below 16
   task automatic batch_dense();
     int groups [$];
     int rows0 [$];
@@ -1177,143 +1050,42 @@ module lane_planner_tb;
     run_plan("dense", 1'b1);
   endtask
 
-  // Eight buckets of 12 groups, 26 of 5 and 30 of 1. The first six of
-  // each 12-group bucket take its ways in both slots, and the other six
-  // take all 48 entries.
-  task automatic batch_heavy();
+  // Each group's first row in both slots of one beat, so every entry is
+  // made by a beat's pair of rows
+  task automatic batch_pairs();
     int groups [$];
-    int first [$];
     int rows0 [$];
     int rows1 [$];
-    int buckets [$];
     model_clear();
-    for (int b = 0; b < BUCKETS; b++) begin
-      buckets.push_back(b);
-    end
-    shuffle(buckets);
-    for (int k = 0; k < 64; k++) begin
-      int size;
-      int bucket [$];
-      size = k < 8 ? 12 : (k < 34 ? 5 : 1);
-      bucket_groups(buckets[k], size, bucket);
-      foreach (bucket[g]) begin
-        if (k < 8 && g < 6) begin
-          first.push_back(bucket[g]);
-        end
-        groups.push_back(bucket[g]);
-      end
-    end
-    add_prefix(first, no_marks);
+    random_groups(256, groups);
+    add_prefix(groups, no_marks);
     foreach (groups[g]) begin
-      int rows;
-      bit early;
-      early = 1'b0;
-      foreach (first[f]) begin
-        early = early || first[f] == groups[g];
-      end
-      rows = early ? 14 : 16;
-      split_rows(rows, rows0, rows1);
+      split_rows(14, rows0, rows1);
     end
     add_rest(groups, rows0, rows1, no_marks);
-    run_plan("heavy", 1'b1);
+    run_plan("pairs", 1'b1);
   endtask
 
-  // 24 buckets of 7 groups, 12 of 5 and 28 of 1. In each 7-group bucket
-  // slot 0 takes ways for B and A0 to A4 and slot 1 for A5 and A0 to A4,
-  // then A5 and B share a beat and each takes an entry with one count
-  // zero, so all 48 entries are merged.
-  task automatic batch_crossed();
+  // IDs that differ only in their high byte, half of the groups with all
+  // their rows in slot 0 and half in slot 1, so every beat holds two rows
+  task automatic batch_one_slot();
     int groups [$];
     int rows0 [$];
     int rows1 [$];
-    int buckets [$];
-    int spent [int];
     model_clear();
-    for (int b = 0; b < BUCKETS; b++) begin
-      buckets.push_back(b);
+    for (int i = 0; i < 256; i++) begin
+      groups.push_back(i << 8 | 32'hA5);
     end
-    shuffle(buckets);
-    for (int k = 0; k < 64; k++) begin
-      int size;
-      int bucket [$];
-      size = k < 24 ? 7 : (k < 36 ? 5 : 1);
-      bucket_groups(buckets[k], size, bucket);
-      if (k < 24) begin
-        add_beat(2'b11, 16'(bucket[6]), 16'(bucket[5]), 2'b00);
-        for (int a = 0; a < 5; a++) begin
-          add_beat(2'b11, 16'(bucket[a]), 16'(bucket[a]), 2'b00);
-        end
-        add_beat(2'b11, 16'(bucket[5]), 16'(bucket[6]), 2'b00);
-        foreach (bucket[g]) begin
-          spent[bucket[g]] = 2;
-        end
-      end
-      foreach (bucket[g]) begin
-        groups.push_back(bucket[g]);
-      end
-    end
+    shuffle(groups);
     foreach (groups[g]) begin
-      int left;
-      int first;
-      left  = spent.exists(groups[g]) ? 14 : 16;
-      first = left / 2;
-      rows0.push_back(first);
-      rows1.push_back(left - first);
+      rows0.push_back(g < 128 ? 16 : 0);
+      rows1.push_back(g < 128 ? 0 : 16);
     end
     add_rest(groups, rows0, rows1, no_marks);
-    run_plan("crossed", 1'b1);
-    if (merge_visits != ENTRIES) begin
-      fail($sformatf("crossed: %0d merge visits, the case needs %0d", merge_visits, ENTRIES));
-    end
-  endtask
-
-  // 16 buckets of 12 groups: slot 0 takes ways for A0 to A2 and B0 to B2,
-  // slot 1 for C0 to C5, and the slot-1 row of each A then takes an entry
-  // with n0 of 0. The merge moves the A ways into the 48 entries, which
-  // leaves each bucket three slot-0 ways and six slot-1 ways without a
-  // partner. The other 64 groups fill the other 48 buckets, two or one a
-  // bucket, with 8 or 9 rows in slot 0 so that every beat holds two rows.
-  task automatic batch_unpartnered();
-    int groups [$];
-    int rows0 [$];
-    int rows1 [$];
-    int buckets [$];
-    int others;
-    model_clear();
-    for (int b = 0; b < BUCKETS; b++) begin
-      buckets.push_back(b);
-    end
-    shuffle(buckets);
-    for (int k = 0; k < 16; k++) begin
-      int bucket [$];
-      bucket_groups(buckets[k], 12, bucket);
-      for (int g = 0; g < 6; g++) begin
-        add_beat(2'b11, 16'(bucket[g]), 16'(bucket[6 + g]), 2'b00);
-      end
-      foreach (bucket[g]) begin
-        groups.push_back(bucket[g]);
-        rows0.push_back(g < 3 ? 14 : (g < 6 ? 15 : 0));
-        rows1.push_back(g < 3 ? 1 : (g < 6 ? 0 : 15));
-      end
-    end
-
-    // Paired groups in every other bucket
-    others = 0;
-    for (int k = 16; k < BUCKETS; k++) begin
-      int bucket [$];
-      bucket_groups(buckets[k], k < 32 ? 2 : 1, bucket);
-      foreach (bucket[g]) begin
-        groups.push_back(bucket[g]);
-        rows0.push_back(others < 48 ? 9 : 8);
-        rows1.push_back(others < 48 ? 7 : 8);
-        others++;
-      end
-    end
-    add_rest(groups, rows0, rows1, no_marks);
-    run_plan("unpartnered", 1'b1);
-    if (merge_visits != ENTRIES || list.size() != 256 || beats_sent != 2048) begin
-      fail($sformatf("unpartnered: %0d merge visits, %0d entries and %0d beats, the case needs %0d, 256 and 2048",
-                     merge_visits, list.size(), beats_sent, ENTRIES));
+    run_plan("one_slot", 1'b1);
+    if (list.size() != 256 || beats_sent != 2048) begin
+      fail($sformatf("one_slot: %0d entries and %0d beats, the case needs 256 and 2048", list.size(),
+                     beats_sent));
     end
   endtask
 
@@ -1333,7 +1105,6 @@ module lane_planner_tb;
     end
     shuffle(groups);
     add_prefix(groups, no_marks);
-    model_list();
     foreach (groups[g]) begin
       int rows;
       rows = list_index[groups[g]] == 0 || list_index[groups[g]] == 4 ? 898 : 6;
@@ -1418,7 +1189,6 @@ module lane_planner_tb;
     end
     shuffle(groups);
     add_prefix(groups, marks);
-    model_list();
     foreach (groups[g]) begin
       int rows;
       rows = list_index[groups[g]] % 4 == 0 && list_index[groups[g]] < 16 ? 298 : 10;
@@ -1501,9 +1271,8 @@ module lane_planner_tb;
     batch_random("random_a", 1'b1);
     batch_random("random_b", 1'b1);
     batch_dense();
-    batch_heavy();
-    batch_crossed();
-    batch_unpartnered();
+    batch_pairs();
+    batch_one_slot();
     unplaced_percent = 40;
     batch_crowded();
     batch_sizes("sizes_a");
