@@ -25,7 +25,7 @@
       "+test=orders",
       "+test=levels",
       "+test=capacity",
-      "+test=collisions",
+      "+test=bucket_capacity",
       "+test=pairs",
       "+test=odd",
       "+test=carry",

@@ -4,8 +4,6 @@ tb/models/fakeram7_64x28.sv
 rtl/memory/regfile_64x64.sv
 rtl/memory/sram_64x28.sv
 rtl/common/fifo_sync.sv
-rtl/top/tag_function.sv
-rtl/top/counter_slot.sv
 rtl/top/counter_readout.sv
 rtl/top/hash_counter.sv
 rtl/top/carry_table.sv
