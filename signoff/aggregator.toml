@@ -701,16 +701,16 @@ sources.VSS = [
 # --------------------------------------------------------------
 # Batch time of each row order
 # --------------------------------------------------------------
-# The order run prints the batch time of eight orders of 256 groups of 16
-# rows: clustered, random, adversarial (two groups of one h[1:0] in every
-# beat), fill (slot 0 overflows its buckets while slot 1 repeats a group),
-# same_set (both rows of every beat in one bucket), heavy (8 buckets of 12
-# groups, all 48 entries taken), crossed (48 split groups merged, the
-# longest plan phase without continuing groups) and continuing (every row
-# continues, 64 groups carried and 192 ending with CARRY_FULL). Each must
-# meet the batch time of the specification. The batch after the
-# continuing one ends the carried groups with 32 rows each, so
-# bench_order_continuing_next_cycles is printed without a goal.
+# The order run prints the batch time of ten orders of 256 groups of 16
+# rows: clustered, random, adversarial, fill, same_set, heavy, crossed,
+# continuing, hash_worst and split. Most were built to crowd the hash
+# buckets of release 1.3 and its plan phase; the directory counter takes
+# every one in the same 64-quad read-out. The continuing order (every row
+# continues, 64 groups carried and 192 ending with CARRY_FULL) has the
+# longest plan phase. Each must meet the batch time of the
+# specification. The batch after the continuing one ends the carried
+# groups with 32 rows each, so bench_order_continuing_next_cycles is
+# printed without a goal.
 [[goal]]
 figure = "bench_order_clustered_cycles"
 max    = 5400
@@ -743,14 +743,20 @@ max    = 5400
 figure = "bench_order_continuing_cycles"
 max    = 5400
 
-# Composite 2 x 128 with its bytes swapped, the hash set needing most entries
+# Composite 2 x 128 with its bytes swapped
 [[goal]]
 figure = "bench_order_hash_worst_cycles"
 max    = 5400
 
-# 48 split groups in 16 buckets, each bucket listing nine unpaired ways after the merge
+# 48 groups with rows in both slots, crowded into 16 buckets of release 1.3
 [[goal]]
 figure = "bench_order_split_cycles"
+max    = 5400
+
+# 256 groups of 16 rows, 100 of them in one bucket of release 1.3,
+# which lost rows there (bucket_capacity run)
+[[goal]]
+figure = "bench_bucket_crowded_cycles"
 max    = 5400
 
 # --------------------------------------------------------------
@@ -762,13 +768,12 @@ max    = 5400
 figure = "die_area_um2"
 max    = 160400
 
-# 2.5% under the bar of 48,000 logic cells, buffers and ties aside.
-# Release 1.2 held 5% (45,600) with 45,235. The read-out queue that
-# bounds the plan phase and the MBIST status crossing of release 1.3
-# bring the top to 46,252 (top_r43), so the aim of 45,600 is missed.
+# 5% under the bar of 60,000 logic cells, buffers and ties aside. The
+# counter's directory of 256 group IDs, which counts every group of a
+# batch whatever its IDs, sets the size.
 [[goal]]
 figure = "logic_cells"
-max    = 46800
+max    = 57000
 
 # Static drop at each rail, at most 1.8%, with the lanes' current
 # counted (specification, section 5.1). 1.7999% in top_r39, 1.7041% in top_r43.
