@@ -31,209 +31,67 @@ pass-one rows has the continue bit set.
 2.1 Counter organisation
 ------------------------
 
-Each beat slot counts its own rows in a table of its own. A slot's
-table has 64 buckets of six ways, three in each of its two register
-files, and the two slots share a 48-entry overflow store. The banks are
-numbered as in the table below, which is also their MBIST order.
+The counter has a directory of 256 entries, each holding one group.
+Rows are taken in arrival order, slot 0 before slot 1 within a beat. A
+row whose group has an entry is counted in it, in the count of its
+slot. A row whose group has no entry yet takes the next entry. Entries
+are given from 0 upward, so entry ``i`` holds the ``(i + 1)``-th
+distinct group of the batch in that order. Every batch starts with an
+empty directory.
+
+Two rows of one group in a beat are one row in each slot. When the
+group has no entry, the slot-0 row takes the entry and the slot-1 row
+is counted in it. When the two rows of a beat are of two groups that
+both take new entries, slot 0 takes the lower one.
+
+For example, a batch whose first beat holds group 0x1234 in both slots
+and whose second beat holds 0x0042 in slot 0 and 0x1234 in slot 1 gives
+0x1234 entry 0 with ``n0 = 1`` and ``n1 = 2``, and 0x0042 entry 1 with
+``n0 = 1`` and ``n1 = 0``.
+
+Each slot keeps its counts in two register files of its own, one for
+the even and one for the odd entries. The banks are numbered as in the
+table below, which is also their MBIST order.
 
 .. table:: Counter banks
 
-   ======  ======  =======================
-   Bank    Slot    Macro within the slot
-   ======  ======  =======================
-   0       0       0
-   1       0       1
-   2       1       0
-   3       1       1
-   ======  ======  =======================
+   ======  ======  ==========
+   Bank    Slot    Entries
+   ======  ======  ==========
+   0       0       even
+   1       0       odd
+   2       1       even
+   3       1       odd
+   ======  ======  ==========
 
-For group ``g`` the tag is ``t = g[15:6]`` and the bucket is
-``b = g[5:0] ^ F(t)``, where bit ``i`` of the tag function ``F`` is
+2.2 Counts after pass one
+-------------------------
 
-``F[i] = ^(t & L[i]) ^ (^(t & P[i]) & ^(t & Q[i]))``
-
-with the 10-bit masks of the table below. Each bit is a parity of the
-tag, XOR the AND of two other parities, so the bucket depends on every
-bit of the group ID. The hash is ``h = {t, b}``.
-
-.. table:: Masks of the tag function
-
-   =====  ========  ========  ========
-   Bit    L         P         Q
-   =====  ========  ========  ========
-   0      0x150     0x322     0x01A
-   1      0x1B4     0x003     0x001
-   2      0x0C6     0x005     0x322
-   3      0x199     0x040     0x020
-   4      0x19A     0x248     0x020
-   5      0x110     0x21A     0x140
-   =====  ========  ========  ========
-
-The tag holds the high ten bits of the ID unchanged, so the ID is
-rebuilt from the bucket and the tag by the same function:
-``g[15:6] = t`` and ``g[5:0] = b ^ F(t)``. The 64 IDs of one tag fall
-in 64 different buckets. The primary macro is ``t[0]`` and the other
-macro of the slot is the second choice, at the same bucket. A group's
-bucket is the same in both slots. For example, group 0x1234 has tag
-0x048 and ``F(t) = 0x3D``, so its bucket is ``0x34 ^ 0x3D = 0x09`` and
-``h = 0x1209``.
-
-Rows are taken in arrival order, slot 0 before slot 1 within a beat. A
-row of group ``g`` in slot ``s`` is counted in the first of these
-places that applies:
-
-1. the valid way of slot ``s`` in bucket ``b`` whose tag is ``t``;
-2. the overflow entry of ``g``, in its count for slot ``s``;
-3. a new way of slot ``s`` in bucket ``b``, the first free way (way 0
-   first) of the primary macro, else of the other macro;
-4. a new overflow entry, the lowest free one.
-
-A row that finds none of these is lost. It is counted in DROPPED_ROWS
-and sets STATUS.COUNTER_FULL.
-
-Two rows of one group in a beat are one row in each slot. When the
-slot-0 row takes a new overflow entry for the group, the slot-1 row is
-counted in that entry only if slot 1 has no valid way of the group in
-its bucket. Otherwise the slot-1 row is counted in its way by rule 1.
-When the two rows of a beat are of different groups and both take new
-entries, slot 0 takes the lower one. The hardware gives exactly the
-placement of this sequential rule.
-
-2.2 Merged counts
------------------
-
-When pass one has ended, every overflow entry whose count for one slot
-is zero takes over its group's way in that slot, if the group has one.
-The way's count moves into the entry, its continue bit is ORed into
-the entry's, and the way is freed. After this step each group is held either in one entry or in at
-most one way of each slot, and its counts are those of section 2. A
-group that has a way in only one slot has a count of zero in the other.
+When pass one has ended, each entry holds its group's two counts and
+continue bit as section 2 defines them. A group with no row in a slot
+has a count of zero there. The list of section 3.1 is read from the
+entries as they stand, with no step between pass one and the plan.
 
 2.3 Capacity
 ------------
 
-Ways and entries are never freed during pass one. A slot's table
-therefore holds, in each bucket, the first six groups to arrive in that
-slot that had no overflow entry at their arrival. The overflow store
-holds the other groups in the order in which a first row of each found
-no way, over both slots.
+Every row of the first 256 distinct groups of a batch is counted,
+whatever the group IDs and the row order. A row of a later group finds
+no entry and is lost. It is counted in DROPPED_ROWS and sets
+STATUS.COUNTER_FULL. No other row is lost in pass one.
 
-A group takes a new entry when its first row in a slot finds no way
-of its group, no entry of its group and six valid ways in its bucket of
-that slot. No row is lost in a batch in which at most 48 groups do so,
-counting a group that does so in both slots once. In particular no row
-is lost when no bucket of either slot has more than six groups. More
-than 48 such groups is a bound, not the loss condition: a group whose
-first row in a slot finds the entry that the other slot made is
-counted there and takes no new entry. Rows are lost only when a group
-needs a new entry after all 48 are taken, for example with 64 groups of
-one bucket in slot 0.
-
-A group loses either all or none of its rows in a slot, because a slot
-that has no place for its first row has none for the later ones.
-
-* A group that loses its rows in one slot and keeps a count in the
-  other is planned with a count of zero for the slot it lost. In pass
-  two its rows in that slot exceed that count, so its lane drops them
-  and the group ends with MISMATCH (section 7). Its continue bit is
-  taken from the rows that were counted.
-* A group that keeps no count in either slot has no result beats,
-  because its ID is not kept. In pass two no lane claims its rows
-  (section 7).
+Entries are never freed within a batch, so a group beyond the 256th
+loses every one of its rows, in both slots. It has no result beats,
+because its ID is not kept, and in pass two no lane claims its rows
+(section 7). A carried group beyond the 256th is planned with counts of
+zero, so its lane drops its pass-two rows and it ends with MISMATCH.
 
 2.4 Group ID sets
 -----------------
 
-A bucket that holds at most six groups of the batch never needs an
-entry, whatever the row order. A bucket of ``k > 6`` groups sends at
-most ``k - 6`` of them to the overflow store from each slot. A batch in
-which the groups beyond six, summed over the buckets, come to at most
-24 therefore needs at most 48 entries and loses no row in any row order.
-
-The tag function was chosen so that every ID set in the table below
-stays within this bound. 256 consecutive IDs span at most five tags, and
-the 64 IDs of one tag fall in 64 buckets, so no bucket holds more than
-five of them at any offset. The largest entries needed are taken over
-three row orders of 256 groups of 16 rows (seeds 0 to 2).
-
-.. table:: ID sets that never lose rows
-
-   ===============================================  ===============  ==============
-   ID set of up to 256 groups                       Groups beyond 6  Entries needed
-   ===============================================  ===============  ==============
-   any 256 consecutive IDs                          0                0
-   composites ``(H << 8) | L``, either byte order,  at most 24       at most 44
-   ``H < 2^a``, ``L < 2^b``, ``a + b = 8``
-   multiples ``x * s`` of each ``s`` from 1 to      at most 24       at most 41
-   1,023, ``x`` from 0 to 255
-   ``x * 0x0101`` for ``x`` below 256               16               30
-   ===============================================  ===============  ==============
-
-The composites include the 16 x 16, 8 x 32, 32 x 8 and 4 x 64 sets
-(for example ``0x0R0P`` for region ``R`` and product ``P``). The
-multiples are taken as ``(x * s) & 0xFFFF``. Taken for ``x`` from 1 to
-256 instead, no stride loses a row either, and strides 375, 663 and 773
-need the most entries, 43 (the reference model's counter, three row
-orders of each stride).
-
-The sets below need the most entries. They were found by running every
-set of the table above through the reference model's counter in three
-row orders: the 1,023 strides, the 18 composites, ``x * 0x0101`` and
-256 consecutive offsets 257 apart. The other consecutive offsets were
-judged by their bucket loads, which never exceed five. None of these
-sets loses a row. The plan cycles are those of the merge and the
-read-out (microarchitecture datasheet, section 11.7), at most 135. The
-planner's latency of about 25 cycles comes on top, so the plan phase of
-the first set is about 160 cycles, as long as that of the crossed split
-groups. The order run measures its batch time (specification,
-section 2).
-
-.. table:: ID sets that need the most entries
-
-   ===========================================  ===============  ==============  ===========
-   ID set                                       Groups beyond 6  Entries needed  Plan cycles
-   ===========================================  ===============  ==============  ===========
-   composite 2 x 128, bytes swapped             24               44              135
-   composite 128 x 2                            24               43              134
-   the first 256 multiples of 430               23               41              124
-   the first 256 multiples of 163, 259, 502,    22 to 24         40              120 to 127
-   514, 773, 947 or 1,002
-   ===========================================  ===============  ==============  ===========
-
-No fixed hash with 48 entries holds every set of 256 IDs. A set of 55
-groups in one bucket, each with rows in slot 0, always loses rows, and
-the collisions run builds such sets from the bucket and the tag.
-
-With 256 distinct random group IDs of 16 rows each, sent in random
-order, a batch needs 20.4 overflow entries on average. The figures below
-come from the reference model's counter over 10,000 such batches (seeds
-0 to 9,999, IDs drawn without repeats, rows shuffled and packed two a
-beat). Entries needed are counted with an unbounded store. The store is
-sized from them.
-
-.. table:: Overflow entries needed by 10,000 random batches
-
-   ====================  ==========
-   Entries needed        Batches
-   ====================  ==========
-   more than 32          396
-   more than 40          29
-   more than 48          2
-   largest               53
-   ====================  ==========
-
-With 48 entries two of these batches lose rows. A 32-entry store would
-lose rows in 4.0% of them. Every hash that rebuilds the ID from bucket
-and tag maps random distinct IDs to random distinct buckets and tags,
-so these figures depend on the draw and not on the tag function. The
-same seeds gave a largest of 45 and no loss under the hash of release
-1.0 (``python3 model/counter_statistics.py --jobs 4`` at commit
-``847a4ed``), which is a different draw of the same distribution.
-
-The ID-set and random figures of this section are printed by
-``python3 model/hash_search.py --jobs 4`` at commit ``847a4ed``, and again
-by ``python3 model/counter_statistics.py --jobs 4`` once the model
-holds the tag function.
+Each entry holds the whole group ID, and every row is compared with
+every entry. No set of up to 256 group IDs therefore loses a row, in
+any row order.
 
 3 Plan: capacity rule
 =====================
@@ -268,18 +126,10 @@ counter entry is taken with its counts. It keeps its index in the list
 below, so the index is counted, but the entry is not offered to any
 lane.
 
-The other groups follow in the order of the counter's list, which is
-read after the merge of section 2.2:
-
-1. buckets 0 to 63 in order;
-2. within a bucket, first the valid ways of slot 0 in the order bank 0
-   ways 0 to 2, then bank 1 ways 0 to 2. Each is joined with the valid
-   slot-1 way of the same tag in that bucket, which gives its ``n1``,
-   else ``n1`` is 0;
-3. then the valid slot-1 ways of that bucket whose tag has no valid
-   slot-0 way,
-   bank 2 ways 0 to 2, then bank 3 ways 0 to 2, with ``n0`` of 0;
-4. after bucket 63, the overflow entries in entry order.
+The other groups follow in the order of the counter's list, which holds
+the counter's entries in entry order (0, 1, 2 and so on, section 2.1),
+each with its counts ``n0`` and ``n1``. A group's index in the list is
+therefore its entry number.
 
 The ``i``-th group of the list (from 0) is offered to lane ``i mod 4``. A
 group that its lane refuses is offered to the next lane, ``+1 mod 4``, in
@@ -429,12 +279,12 @@ then has no side-0 word for it.
 A pass-two row whose group no lane holds is dropped, counted in
 DROPPED_ROWS and sets STATUS.MISMATCH. This includes the rows of an
 UNPLACED group that is not carried, whose passes may well match, and the
-rows of a group that kept no count in pass one. The rows of a refused carried group are
-claimed by its lane and dropped there without being counted. A side of
-a group that receives more rows than its count drops the extra rows
-without counting them, which includes the rows of a slot that the group
-lost in pass one. A group with any side that received more or fewer
-rows than its count gives MISMATCH.
+rows of a group that is not carried and lost its pass-one rows (section
+2.3). The rows of
+a refused carried group are claimed by its lane and dropped there
+without being counted. A side of a group that receives more rows than
+its count drops the extra rows without counting them. A group with any
+side that received more or fewer rows than its count gives MISMATCH.
 
 8 Batch time
 ============
