@@ -157,10 +157,13 @@ ports are listed in its source. The main ones are:
 
 * row_ingress to hash_counter: ``count_valid``, two slots of
   ``{present, group[15:0], continue}``, ``count_last`` on the beat that
-  ends pass one. The counter takes a beat every cycle and has no ready.
+  ends pass one. The counter takes a beat every cycle, and its
+  count_ready is held high.
 * hash_counter to lane_planner: a read-out stream of ``{group, n0, n1,
-  continue}`` entries in list order, four a cycle at most, and
-  ``counter_lost`` for the DROPPED_ROWS and COUNTER_FULL accounting.
+  continue, entry}`` in list order, one field a lane and four a cycle at
+  most, the carried-group lookup, and ``counter_lost`` with
+  ``counter_lost_rows`` for the COUNTER_FULL and DROPPED_ROWS
+  accounting.
 * lane_planner to each lane: the plan_* ports of section 2, through a
   relay and the lane's link (section 4.1), and to result_egress a queue
   of UNPLACED and CARRY_FULL group records.
@@ -269,9 +272,10 @@ data unchanged.
 In the register file a word written by a request of cycle ``t`` is
 returned by a read presented in cycle ``t + 1`` or later. A read
 presented in the same cycle as a write of the same word meets it in
-one macro cycle, and its data are not relied on. The simulation model
-returns X in the bits that the write changes, so that a reliance on
-either the old or the new word fails in a four-state simulation.
+one macro cycle, and its data are relied on only in the bits that the
+write's mask leaves out (section 11.3). The simulation model returns X
+in the bits under the mask, so that a reliance on either the old or the
+new value of those bits fails in a four-state simulation.
 
 .. table:: sram_256x64 and sram_64x28 ports (ADDR 8 or 6, DATA 64 or 28)
 
@@ -845,274 +849,230 @@ up to 11,800 cycles.
 11 Counter
 ==========
 
-The pass-one counter (hash_counter) has a pipeline for each beat slot.
-Slot ``s`` owns banks ``2s`` and ``2s + 1``, so the two rows of a beat
-never meet in one macro and every row order is counted at two rows a
-cycle, with no queue and no stall. Pass one of 4,096 rows takes 2,048
-cycles and the pipeline's drain. The two slots share only the overflow
-store. The placement rule is the one of the function datasheet,
-section 2.
+The pass-one counter (hash_counter) takes both rows of a beat in every
+cycle, with no queue and no stall, so pass one of 4,096 rows takes 2,048
+cycles and the pipeline's drain. A directory of group IDs in flops finds
+each row's entry, and each beat slot keeps its counts in two register
+files of its own, so the two rows of a beat never meet in one macro. The
+placement rule is the one of the function datasheet, section 2.1.
 
-11.1 Formats
-------------
+11.1 Directory and formats
+--------------------------
 
-Word ``b`` of a bank holds bucket ``b`` of that macro, as three ways.
+The directory holds a group ID and a valid flag for each of its 256
+entries. A fill count gives the next entry, and reads 256 when every
+entry is taken. Beside the directory, a written flag for each entry and
+slot marks the fields that the slot has counted in this batch, and a
+settled flag for each entry marks the entries that the read-out passes
+by (section 11.5). Each batch start and each reset clear the fill count
+and all three kinds of flag. The state is given below.
 
-.. table:: Register file word
+.. table:: Counter state in flops
 
-   ========  ==============  ==================================================
-   Bits      Field           Description
-   ========  ==============  ==================================================
-   20:0      way 0           way format below
-   41:21     way 1           way format below
-   62:42     way 2           way format below
-   63        --              written 0
-   ========  ==============  ==================================================
+   ===============  ======================  ==============================================
+   Structure        Flops                   Use
+   ===============  ======================  ==============================================
+   group IDs        256 x 16 = 4,096        compared with both rows and the lookups
+   valid flags      256                     entries taken in this batch
+   written flags    2 x 256 = 512           slot fields counted in this batch
+   settled flags    256                     entries decided or carried
+   fill count       9                       next entry, 0 to 256
+   ===============  ======================  ==============================================
 
-.. table:: Way
+Entry ``e`` of slot ``s`` lies in bank ``2s + e[0]``, at word
+``e[7:2]``, in field ``e[1]``. Field 0 is bits [27:0] of the word and
+field 1 bits [59:32]. The counter never writes bits [31:28] and
+[63:60].
 
-   ========  ==============  ==================================================
-   Bits      Field           Description
-   ========  ==============  ==================================================
-   9:0       tag             the group's tag, g[15:6]
-   20:10     count           rows of the group in the bank's slot
-   ========  ==============  ==================================================
-
-The valid bit and the continue bit of every way are flops beside the
-banks, 2 slots x 2 macros x 64 buckets x 3 ways = 768 ways and 1,536
-flops. The overflow store is kept in flops, 48 entries of the format
-below.
-
-.. table:: Overflow entry
+.. table:: Count field
 
    ========  ==============  ==================================================
    Bits      Field           Description
    ========  ==============  ==================================================
-   0         valid           the entry is taken
-   16:1      group           group ID
-   27:17     n0              slot-0 rows
-   38:28     n1              slot-1 rows
-   39        continue        a counted row of the group had the continue bit set
-   40        one_slot        rows of one slot only have been counted, so one
-                             count is zero
+   15:0      group           group ID
+   26:16     count           rows of the group in the bank's slot, saturating
+                             at 2047
+   27        continue        a counted row of the slot had the continue bit set
    ========  ==============  ==================================================
 
-The planner names a list entry by the place that heads it, in 11 bits.
-A group read from the banks is headed by its slot-0 way, or by its
-slot-1 way when it has no slot-0 way, and is named ``{0, bank[1:0],
-bucket[5:0], way[1:0]}``. An overflow entry is ``{1, 0000,
-entry[5:0]}``.
+A field whose written flag is clear reads as zero, whatever its bank
+holds. The banks are therefore never cleared, neither between batches
+nor after MBIST. The planner names an entry by its number, in 11 bits
+with the top three at zero.
 
 11.2 Pass-one pipeline
 ----------------------
 
-Each slot counts its rows in the five stages below. The two slots run
-in step, so both rows of a beat are in the same stage in the same cycle.
+Both slots run in step through the stages below, so the two rows of a
+beat are in the same stage in the same cycle. A row is in the search
+stage while it is held in the input register.
 
-.. table:: Pass-one stages of a slot
+.. table:: Pass-one stages
 
    ========  ==================================================================
    Stage     Work
    ========  ==================================================================
-   issue     hash of the group, read of bucket ``b`` presented to both macros
-             of the slot
-   read      macro read
-   match     read data, tags of the six ways compared under their valid
-             bits, counts of the three cycles before merged in, overflow
-             store matched, place chosen by the rule of the function
-             datasheet
-   count     count incremented, entry written, valid bit set, outcome
-             forwarded to the row behind
-   write     way registered and presented to the register file as a write
-             with a 21-bit mask
+   search    group ID compared with every valid directory entry and with the
+             entries given in the cycle before; entry found, given or none;
+             lost rows counted
+   read      read of the entry's word presented to the slot's bank of the
+             entry's parity; written flag read and set
+   wait      macro read
+   count     field taken from the read data or forwarded (section 11.3),
+             count incremented, continue bit ORed in, field presented as a
+             write with a 28-bit mask
    ========  ==================================================================
 
-A row whose match stage is in cycle ``m`` presented its read in cycle
-``m - 2``. The count of a row ahead made in cycle ``c`` is presented as
-a write in cycle ``c + 1``, so by section 5 the read data hold it only
-when ``c <= m - 4``. The table below gives how each row ahead reaches
-the row in the match stage. The count of cycle ``m - 3`` is written in
-the cycle of the read, which section 5 leaves undefined, and is merged
-like the two after it.
+An entry given in the search stage is written to the directory in the
+cycle after, from the registers of the entries given. The search
+therefore compares each row with these registers as well as with the
+directory, so a row in the cycle after the one that gave its group's
+entry finds it there. Up to two entries are given in a cycle. They are
+consecutive, so they differ in their lowest bit, and the even and the
+odd entries of the directory each load from one of the two registers.
 
-.. table:: Counts ahead of the row in the match stage
+A flag registered with the beat marks two rows of one group. The
+slot-1 row then takes the entry of the slot-0 row, whether found or
+given, and is lost with it. When the rows of a beat are of two groups
+that both need new entries, slot 0 takes the lower one.
 
-   ==============  ===========  ================================================
-   Count cycle     Rows ahead   Source
-   ==============  ===========  ================================================
-   ``m``           1            forward from the count stage
-   ``m - 1``       2            merge register 1
-   ``m - 2``       3            merge register 2
-   ``m - 3``       4            merge register 3, the way in the write stage
-   ``m - 4``       5 or more    read data
-   ==============  ===========  ================================================
+A row that needs a new entry once the fill count has reached 256 is
+lost. counter_lost and counter_lost_rows (0 to 2) are registered from
+the search stage. The first sets STATUS.COUNTER_FULL, and the second is
+added to DROPPED_ROWS. The fill count never falls within a batch, so
+every later row of that group is lost as well.
 
-The merge window is therefore three cycles, and with the forward it
-covers the four rows ahead in the slot. A merge register holds the word
-address, the way and its 21 bits, and replaces that way in the read data
-when the bucket and the macro are the same. The youngest register wins.
-
-When the row in the count stage and the row behind it have the same
-bucket, the younger row takes the older one's way when the tags are
-equal, and otherwise leaves out the way that the older row has just
-taken when it chooses a free way. The match of the two rows is decided
-a cycle early from their tags, so the loop from one count to the next
-is two selects after the incrementer.
-
-The two slots meet only in the overflow store, and the rows of a beat
-are placed as if slot 0 came first:
-
-* A slot-1 row that finds no valid slot-1 way of its group, and whose
-  group has just been given an entry by the slot-0 row of the same beat,
-  is counted in that entry, and the entry starts with both counts at
-  one. A slot-1 row that finds a valid way of its group is counted there,
-  and the new entry starts with ``n1`` at zero.
-* When both rows of a beat take new entries for two groups, slot 0 takes
-  the lower entry and slot 1 the next.
-* A row in the match stage sees every entry given by the rows ahead of
-  it, including those of the beat in the count stage, which are
-  forwarded.
-
-The store's ports in pass one are listed below. Entries are never freed
-in pass one, so the lowest free entry is a fill pointer.
-
-.. table:: Overflow store ports
-
-   ======================  ================================================
-   Port                    Use
-   ======================  ================================================
-   2 matches               one a slot, by group ID, in the match stage
-   2 count writes          one a slot, each to its own count field
-   2 inserts               the fill pointer and the entry after it
-   1 merge port            plan phase, one entry a cycle (section 11.3)
-   4 list reads            plan phase, four entries a cycle (section 11.5)
-   ======================  ================================================
-
-A row that finds no place is counted in ``counter_lost``. Once a group
-has lost a row in a slot, it loses every later row of that slot,
-because nothing is freed in pass one.
-
-11.3 Merge of split groups
+11.3 Same-entry forwarding
 --------------------------
 
-A group can have a way in one slot and an overflow entry that the other
-slot made. The plan phase starts by merging them, before the carried
-lookups. Only entries with ``one_slot`` set are visited, in entry order,
-one a cycle, and a priority encoder over the flags finds the next one.
-``one_slot`` is set when an entry is taken and cleared when the other
-slot counts a row in it. The visit reads bucket ``b`` of the entry's
-group in the pair of the slot whose count is zero. A valid way of that
-slot with the group's tag moves its count into the entry, ORs its
-continue bit into the entry's, and its valid bit is cleared. An entry without such a way is
-left as it is. The entries hold distinct groups, so successive visits
-touch distinct ways and the visits are pipelined.
+A row presents its read in cycle ``r`` and gets the word in its count
+stage in cycle ``r + 2``, two cycles later, in which it also presents
+its write (section 5). The row one cycle ahead in the slot presents its
+write in cycle ``r + 1``, after the read, and the row two cycles ahead
+in cycle ``r``, which section 5 leaves undefined. A row of the same
+entry as either of them takes that row's new field instead of the read
+data, from one of two registers behind the count stage, the younger
+first. Rows three or more cycles ahead have written the word before the
+read. The table below gives each source.
 
-The merge starts as soon as the last pass-one count has been presented
-as a write (section 11.8), without waiting for the rest of the plan
-start. A batch without a split group has no visit.
+.. table:: Source of the field in the count stage
+
+   ==========================================  ==================================
+   Case                                        Source
+   ==========================================  ==================================
+   the row's written flag clear at the read    a zero field
+   row one cycle ahead, same entry             last field register
+   row two cycles ahead, same entry            older field register
+   otherwise                                   read data
+   ==========================================  ==================================
+
+The two matches are compared between the read and the wait stage, from
+registered entry numbers, and reach the count stage as flops. The loop
+from one count to the next runs from the last field register through
+the saturating incrementer and a four-way select back into that
+register. This read-increment with same-entry forwarding is the
+counter's one-cycle loop.
+
+The entry ``e ^ 2`` lies in the same word as entry ``e``, in the other
+field. A row of entry ``e ^ 2`` can therefore present its read in the
+cycle of a write to that word and take its own field from the read
+data. The write's mask leaves that field out, and the counter relies
+on it to come back unchanged. The register-file model returns unknown
+bits only under the mask, so a reliance on the written field fails a
+four-state simulation.
 
 11.4 Carried lookup
 -------------------
 
-The planner looks up each carried group by its ID. The lookup reads
-bucket ``b`` in all four banks and matches the overflow store, and
-returns found, n0, n1 and the continue bit. A found group is settled
-at once (section 11.5), so it keeps its list index but is passed by
-when the list is offered.
+The planner looks up each carried group by its ID. The lookup takes
+slot 0's place in the search stage, when no row is in flight, and reads
+the found entry's word in the bank of its parity in both slots. found,
+n0, n1 and the continue bit, the OR of the two fields' bits, return
+five cycles after the request. A field whose written flag is clear
+gives a count of zero. A found entry is settled, so it keeps its list
+index but is passed by when the list is offered.
 
-11.5 Read-out and join
-----------------------
+11.5 Read-out
+-------------
 
 The read-out gives the list of the function datasheet, section 3.1, in
-list order, at most four entries a cycle. It reads one bucket a cycle
-from all four banks. The join compares the tag of each valid slot-0 way
-with the tags of the valid slot-1 ways of the bucket, which is 36
-compares of 10 bits under the slot-1 valid bits. A slot-1 way whose
-valid bit is clear still holds the tag of an earlier batch or of a
-merged group and never joins. Each slot-0 way gives an entry with the
-count of its partner as ``n1``, and each valid slot-1 way without a
-partner gives an entry with ``n0`` of 0, so a bucket gives up to twelve
-entries. Buckets with no valid way in either slot are passed over by
-their valid bits. The overflow entries follow bucket 63, four at a
-time.
+list order, at most four entries a cycle. It reads one word of all four
+banks a cycle, at one address ``q``, which gives the aligned quad of
+entries ``4q`` to ``4q + 3`` with the fields of both slots. Entry
+``4q + c`` lies in banks ``c[0]`` and ``2 + c[0]``, in field ``c[1]``.
+Its group ID comes from the slot-0 field, or from the slot-1 field when
+slot 0 has not written the entry. Each count is that of a written field
+and zero otherwise, and the continue bit is the OR of the written
+fields' bits. An entry at or above the fill count is not valid. The
+valid, written and settled flags are sampled with the read data.
 
-The walk reads the next bucket in every cycle in which fewer than four
-buckets lie between it and the emitter: those being read, the one in
-the join register and those in the queue. The joined buckets wait in a
-queue of three registers behind the join register, so every bucket
-read has room when it is joined, and the walk needs no estimate of a
-bucket's length. The stages of a bucket read in cycle ``t`` are listed
-below.
+Quads are read from 0 upward, ``ceil(used / 4)`` of them, where
+``used`` is the fill count. A quad is read in every cycle in which
+fewer than four lie between the reads and the emitter: the two being
+read and those in a queue of four. The stages of a quad read in cycle
+``t`` are listed below.
 
-.. table:: Read-out stages of a bucket
+.. table:: Read-out stages of a quad
 
    ===========  ===============================================================
    Cycle        Work
    ===========  ===============================================================
-   ``t``        walk: read of bucket ``b`` presented to all four banks, its
-                valid bits sampled to pass over an empty bucket
+   ``t``        read of word ``q`` presented to all four banks
    ``t + 1``    macro read
-   ``t + 2``    join: tag compares, entries listed, continue bits of each pair
-                joined
-   ``t + 3``    join register: written at the queue's tail, or taken by the
-                emitter when the queue is empty and the emitter is free
-   ``t + 4``    first cycle in which the emitter can give the bucket's entries
+   ``t + 2``    read data and flags written at the queue's tail
+   ``t + 3``    first cycle in which the emitter can give the quad's entries
    ===========  ===============================================================
 
-Four buckets ahead therefore cover the path from the walk to the
-emitter, and buckets of one cycle follow each other without a gap. An
-empty bucket still takes a cycle of the walk, which the queue hides
-while the emitter gives longer buckets. The emitter takes the head of
-the queue in the cycle in which it gives the last entries of its bucket,
-and only the queue's head and count depend on that decision.
+Four quads ahead therefore cover the path from the read to the emitter,
+and quads of one cycle follow each other without a gap. The emitter
+takes the head of the queue in the cycle in which it gives the last
+entries of its quad. The read-out ends (read_end) once the last quad
+has left the queue.
 
-In the first round a bucket gives its entries four a cycle, which are
-consecutive in the list and so go to four different deciders. A bucket
-of ``k`` entries then takes ``ceil(k / 4)`` cycles. Two rules shorten a
-cycle:
+Entries that are settled or not valid are passed by. In the first round
+a quad gives its entries in one cycle, each to a different decider. A
+quad that holds a settled entry gives one entry a cycle. While the
+carry table is open, a cycle also ends ahead of its second continuing
+entry, and the rest of the quad follows in the next cycles under the
+same rule. Later rounds give one entry a cycle. A quad with no entry to
+give still takes one cycle.
 
-* A bucket that holds a settled entry gives one entry a cycle, because
-  the entries around it are no longer consecutive and two of them could
-  reach one decider.
-* While the carry table is open, a cycle gives at most one continuing
-  entry. The cycle's entries are still the next ones of the bucket in
-  list order, up to four, and end before a second continuing entry.
+In round ``r`` entry ``4q + c`` leaves on the lane field ``(c + r) mod
+4`` with its entry number as handle, so entry ``i`` is offered to lane
+``(i + r) mod 4``.
 
 The carry table is open while the planner's count of entries written in
 this plan phase is below 64 (section 11.6). Each continuing group that
 is accepted while the table is open takes a carry-table write in the
 cycle after its decision, and the table's single port takes one write a
-cycle, so two continuing entries must not be decided together. Once the
-table is full no decision writes it, and the cycles are four entries
-long again. The overflow entries are given under the same rules, each
-group of four as one bucket. Later rounds give one entry a cycle.
+cycle, so two continuing entries must not be decided together. The open
+state is a register of the planner and is read by the emitter in every
+cycle, so a quad that is being given when the table fills goes on at
+the pace of the full table. The table is seen full four cycles after
+the read-out gives the entry whose decision takes the 64th write.
 
-The open state is a register of the planner and is read by the read-out
-in every cycle, so a bucket that is being given when the table fills
-goes on at four entries a cycle. The table is seen full four cycles
-after the read-out gives the entry whose decision takes the 64th write.
+The emitter decides late in the cycle whether its quad leaves. The
+registers that this decision loads (the emitted entries of the head,
+the queue's head and its count) keep an enable multiplexer in place of
+a clock gate, because the decision would meet the gate's early clock
+and its setup.
 
-An entry keeps its index in every round, so a settled entry keeps its
-place in the list and is only passed by. A settle rewrites the way that
-heads the entry with its own tag and a zero count, through its bank's
-write port, which is free in the plan phase. A settled overflow entry
-has both counts written to zero. A way in use always has a count of at
-least one and an entry in use at least one count that is not zero, so
-a zero marks it settled. The partner way of a settled slot-0 way keeps
-its tag and count, and the head keeps its tag, so the join is the same
-in every round.
+A settled entry keeps its place in the list in every round and is only
+passed by. An entry is settled by a carried lookup that finds it, and by
+the planner (read_settle) when it accepts the entry or ends it as
+UNPLACED. No bank is written in the plan phase.
 
 11.6 Planner rounds
 -------------------
 
 The first round is decided by four deciders in the planner, one a lane.
-The read-out's entries of a cycle are consecutive, so entry ``i`` goes
-to the decider of lane ``i mod 4`` and each decider takes at most one
-offer a cycle. A lane's first-round decisions depend only on the
-carried groups placed in it and on its own earlier first-round offers,
-so the four deciders work in parallel and give exactly the outcome of
-the rule of the function datasheet, section 3.1. The planner keeps no
-summary of the list and has no check ahead of the first round.
+The read-out gives entry ``i`` to the decider of lane ``i mod 4`` in
+that round, and each decider takes at most one offer a cycle. A lane's
+first-round decisions depend only on the carried groups placed in it and
+on its own earlier first-round offers, so the four deciders work in
+parallel and give exactly the outcome of the rule of the function
+datasheet, section 3.1. The planner keeps no summary of the list and
+has no check ahead of the first round.
 
 The carry table is rebuilt in plan order, as the function datasheet,
 section 6, states. The read-out's pace gives at most one continuing
@@ -1136,148 +1096,79 @@ batches of the function datasheet, section 3.2.
 ----------------------
 
 The plan phase of a batch without carried groups, whose groups are all
-placed in the first round, is the merge, the read-out and the latency:
+placed in the first round, is its read-out and a fixed latency. The
+read-out takes one cycle a quad, ``ceil(used / 4)`` in all, and more
+where a continuing entry ends a cycle early. The latency is 23 cycles at
+the ports, from the pass-one tlast to the first accepted pass-two beat,
+as the table below counts it from the RTL.
 
-``merge + sum over buckets of max(c(b), 1) + sum over overflow groups of c(q) + latency``
+.. table:: Fixed latency of the plan phase at the ports
 
-where the merge takes one cycle an entry with ``one_slot`` set, and
-``c`` is the number of cycles of a bucket or of a group of four
-overflow entries. ``c`` is ``ceil(k / 4)`` for ``k`` entries when no
-rule of section 11.5 shortens a cycle, ``k`` for a bucket with a
-settled entry, and one more than ``ceil(k / 4)`` at most for each
-continuing entry that ends a cycle early. An empty bucket has ``c = 0``
-but takes its cycle of the walk. The queue hides these cycles while the
-emitter gives longer buckets, so the sum is reached only when the empty
-buckets come first. The latency holds the counter's drain and the
-planner's latency. It is about 25 cycles from the last pass-one beat to
-the end of the plan in lane_planner_tb, and 30 at the ports, where the
-crossed order of the specification, section 2, plans in 190 cycles
-against a merge and read-out of 160. Every total is therefore an
-estimate.
+   ===========================================================  ======
+   Step                                                         Cycles
+   ===========================================================  ======
+   tlast to plan_start: pass decode, the counter's drain and    7
+   the sequencer's wait for its idle flag
+   plan_start to the first quad's emission: planner start,      6
+   read-out start and the read of section 11.5
+   last quad's emission to the first pass-two beat: the         10
+   planner's last decisions, read_end, the wait of five cycles
+   for the last settles, plan_done and the row port
+   total                                                        23
+   ===========================================================  ======
 
-The entries of a bucket are its slot-0 ways and its slot-1 ways without
-a partner, so a bucket holds up to twelve entries and takes up to three
-cycles. With ``E`` overflow entries the merge is at most ``E`` cycles,
-and without a continuing group the ``256 - E`` groups held in ways give
-``256 - E`` entries. A bucket of three cycles needs at least nine
-entries and one of two cycles at least five, so ``n3`` buckets of three
-cycles and ``n2`` of two add ``2 n3 + n2`` cycles to the 64 of the walk,
-with ``9 n3 + 5 n2 <= 256 - E``. With ``E = 48`` this is at most 46, for
-23 buckets of nine entries and 41 empty buckets, so the buckets take at
-most 110 cycles and the read-out at most 122. The merge and the read-out
-together then take at most ``48 + 110 + 12 = 170`` cycles. A smaller
-``E`` gives less, because each overflow entry costs 1.25 cycles of
-merge and read-out and frees at most 2/9 of a cycle in the buckets. The
-plan phase of such a batch is at most about 195 cycles in
-lane_planner_tb and 200 at the ports.
+A batch of 256 groups without continuing groups therefore plans in
+``64 + 23 = 87`` cycles at the ports.
 
 Every group of a batch of 256 groups of 16 rows is accepted in the
 first round (function datasheet, section 3.2), and none exceeds the
 carry area, so the first 64 continuing entries of the list take the 64
-writes. A cycle that ends early because of a continuing entry is
-therefore followed by at most 67 such cycles in all, the last three of
-them in the four cycles before the table is seen full. Each adds at
-most one cycle to the 122, so the read-out of any such batch takes at
-most 189 cycles and its plan phase at most about ``48 + 189 + 30 =
-267`` cycles at the ports. In a batch in which every group continues,
-the first 67 entries take a cycle each. The other 141 entries held in
-ways add at most 31 cycles to the 64 of the walk (15 buckets of nine
-entries and one of five), so its read-out takes at most ``67 + 95 + 12
-= 174`` cycles and its plan phase at most about 252 at the ports. The
-specification, section 2, allows a plan phase of 212 cycles, which the
-bound of 200 meets and the two bounds with continuing groups exceed.
-The batch times are measured by the order run (specification, section
-2).
+writes. While the table is open a quad takes one cycle for each of its
+continuing entries, and at least one. The table is seen full four
+cycles after the 64th write's entry leaves, so at most 67 continuing
+entries leave while it is open, and they fill at least 17 quads. The
+quad that is being given when the table is seen full takes at most one
+cycle more than its continuing entries given while open. The read-out
+therefore adds at most ``67 - 17 + 1 = 51`` cycles to the 64, and takes
+at most 115 cycles. The plan phase of any batch of 256 groups of 16 rows
+without carried groups is at most ``115 + 23 = 138`` cycles at the
+ports, and a batch in which every group continues reaches it. The
+specification, section 2, allows 212 cycles.
 
-The table below gives the figures of the reference model's counter for
-batches of 256 groups of 16 rows. The random figures are those of the
-10,000 batches of the function datasheet, section 2.4, and the others
-are the largest over three row orders (seeds 0 to 2).
-
-.. table:: Plan phase for 256 groups of 16 rows
-
-   ==========================================  =====  =======  ========  =========
-   Batch                                       Merge  Buckets  Overflow  Total
-   ==========================================  =====  =======  ========  =========
-   four groups a bucket (256 aligned IDs)      0      64       0         about 89
-   random IDs, mean                            16.5   84.8     5.5       about 132
-   random IDs, largest total                   --     --       --        about 161
-   heavy buckets                               0      98       12        about 135
-   crossed split groups                        48     100      12        about 185
-   ==========================================  =====  =======  ========  =========
-
-Each total includes the latency of 25 cycles. The largest random total
-is that of a single batch (merge, buckets and overflow of 136 cycles),
-not the sum of the column. The model counts ``c(b)`` for the buckets
-that hold entries and leaves out the walk, which the queue hides in
-these batches. lane_planner_tb, which counts its own batches in the
-same way, plans its random, heavy and crossed batches in that count or
-one cycle more.
-
-The heavy-bucket set has 8 buckets of 12 groups, 26 of 5 and 30 of 1.
-The six groups of each 12-group bucket that arrive first take its ways
-in both slots, and the other six take all 48 entries with both counts,
-so the merge has no visit. The crossed set has 24 buckets of 7 groups, 12
-of 5 and 28 of 1. In each 7-group bucket slot 0 holds groups A0 to A5 and
-slot 1 holds B and A0 to A4, so B and A5 each take an entry with one
-count zero. All 48 entries are then merged, and with every bucket in
-use the merge and the read-out take 160 cycles, the most for a batch
-without an empty bucket.
-
-The table below gives the same figures with every row continuing, from
-the reference model's read-out pace and the hash of the function
-datasheet, section 2.1 (``python3 model/counter_statistics.py
---continuing --batches 1000``). The random figures are those of 1,000
-batches (seeds 0 to 999), and the others are again the largest over
-three row orders. Each total includes the latency of 25 cycles.
-
-.. table:: Plan phase for 256 groups of 16 rows that all continue
-
-   ==========================================  =====  =======  ========  =========
-   Batch                                       Merge  Buckets  Overflow  Total
-   ==========================================  =====  =======  ========  =========
-   four groups a bucket (dense, composite)     0      115      0         about 140
-   random IDs, mean                            16.6   128.0    5.5       about 175
-   random IDs, largest total                   --     --       --        about 193
-   heavy buckets                               0      135      12        about 172
-   crossed split groups                        48     136      12        about 221
-   ==========================================  =====  =======  ========  =========
-
-The crossed set stays within the derived bound of ``48 + 174 + 25 =
-247`` cycles, because its first 67 entries lie in buckets of seven and
-its read-out after the table is full is shorter than the bound assumes.
-On the RTL, lane_planner_tb plans a random batch whose groups all
-continue in 165 to 175 cycles (seeds 1 to 6). It also plans a batch of
-16 buckets that each keep three slot-0 ways and six slot-1 ways without
-a partner, with all 48 entries merged and the other 64 groups in the
-other 48 buckets, in 181 cycles against the bound of 195 that it
-checks.
+A batch with carried groups adds its lookups ahead of the read-out, and
+in the first round each quad that holds a settled entry gives one entry
+a cycle. The first round's read-out then takes at most one cycle for
+each entry that it gives and one for each quad with none to give, 256
+cycles at most. Each later round takes one cycle an unsettled entry, a
+quad with none still taking one, and starts about 12 cycles after the
+round before has given its last entry (section 11.8).
 
 11.8 Order of plan-phase reads
 ------------------------------
 
-Every plan-phase step reads words that the step before it, or the last
-rows of pass one, have just written. A read of a bank is presented no
-earlier than the cycle after the last write to that bank that it must
-see, which makes the write visible by section 5. The valid bits are
-flops and are sampled with the read data, two cycles after the read is
-presented. The table below gives the earliest read for each step. Cycle
-``w`` is the cycle in which the last write named in the first column is
-presented, or at whose end the last valid bit is cleared.
+No bank is written in the plan phase, so the plan-phase steps depend
+only on the last pass-one writes and on the settled flags. A read of a
+bank is presented no earlier than the cycle after the last write that
+it must see, which makes the write visible by section 5. The settled
+flags are sampled with the read data, two cycles after the read is
+presented. The table below gives the earliest read for each step.
+Cycle ``w`` is the cycle in which the last write named in the first
+column is presented, or at whose end the last flag is set.
 
 .. table:: Earliest plan-phase reads
 
    ========================================  ================================  ==============
    Last write before                         Read that must see it             Earliest read
    ========================================  ================================  ==============
-   last pass-one count (write stage)         first merge visit                 ``w + 1``
-   last merge visit's valid-bit clear        first carried lookup or           ``w - 1``
-                                             read-out of that bucket
-   settle write of the last carried lookup   first read-out                    ``w + 1``
-   last settle write of round ``r``          first read of round ``r + 1``     ``w + 1``
+   last pass-one count (count stage)         first carried lookup or read-out  ``w + 1``
+   settled flag of the last carried lookup   first read-out                    ``w - 1``
+   last settled flag of round ``r``          first read of round ``r + 1``     ``w - 1``
    ========================================  ================================  ==============
 
-A read-out may start earlier when it forwards the settled heads still
-in flight, but the planner does not do so. In a small batch, where empty
-buckets are passed over and a round is a few cycles long, the gap
-between rounds is set by this table and not by the read-out.
+The sequencer starts the plan only once the counter is idle, and the
+planner adds its own start, so the first lookup or read-out comes at
+least five cycles after ``w``. The read-out starts once every lookup
+has been answered and its decision made, several cycles after the last
+settled flag. The planner waits five cycles after read_end before it
+starts the next round, which puts the next round's first read five
+cycles after the last settled flag of the round before.
