@@ -22,7 +22,7 @@ boundary-scan register (interface datasheet, section 5).
 The block is built in ASAP7 at 1.1 GHz as two levels. The hardened
 partition ``lane`` holds the key store, the sorter, the merge and the rank
 selection, and is placed four times. The top level ``aggregator`` holds the
-row front end, the hash counters, the planner, the carry table, the result
+row front end, the pass-one counter, the planner, the carry table, the result
 port, the registers and the test logic.
 
 The ports and registers are given in the interface datasheet, the exact
@@ -42,7 +42,7 @@ listed below with their lengths for a full batch.
    Phase         Where       Work                                                  Cycles
    ============  ==========  ====================================================  ===============
    Pass one      top         rows counted per group and beat slot                  2,048
-   Plan          top         groups placed in lanes, lane tables loaded            88 to 190
+   Plan          top         groups placed in lanes, lane tables loaded            87 to 138
    Pass two      top, lanes  rows broadcast, claimed and written to the key store  2,048
    Final pass    lanes       blocks sorted, runs merged, ranks selected            512 a merge pass
    Results       top         result beats leave on the 64-bit stream               groups x fractions
@@ -52,9 +52,10 @@ The final pass overlaps the result port. For 256 groups of 16 rows and
 four fractions the result port carries 1,024 beats and sets the length of
 that phase. The budget below adds the phases and the hand-overs between
 them as measured by the workload and order runs of the sign-off run
-bench. The plan phase is counted from the pass-one tlast to the first
+bench, with the plan phase of the microarchitecture datasheet, section
+11.7. The plan phase is counted from the pass-one tlast to the first
 accepted pass-two beat, so it holds the counter's drain and the
-planner's latency as well as the merge and the read-out.
+planner's latency as well as the read-out.
 
 .. table:: Batch-time budget for 256 groups of 16 rows
 
@@ -62,11 +63,11 @@ planner's latency as well as the merge and the read-out.
    Step                                                  Cycles
    ====================================================  ================
    pass one, two rows a cycle in every order             2,047
-   plan phase, from the pass-one tlast                   88 to 190
+   plan phase, from the pass-one tlast                   87
    pass two                                              2,047
    last pass-two beat to the first result beat           69 to 70
    result port, one beat a cycle                         1,024
-   total                                                 5,275 to 5,378
+   total                                                 5,274 to 5,275
    ====================================================  ================
 
 The hand-over from pass two to the first result beat is the difference
@@ -83,80 +84,39 @@ takes 5,188 cycles plus its plan phase, and meets the limit of 5,400
 cycles with a plan phase of at most 212 cycles.
 
 Each beat slot has counter banks of its own, so pass one takes two rows
-a cycle in every row order and never stalls. The plan phase grows
-instead, because the read-out goes through the counter bucket by bucket
-and first merges the groups that are split between a way and the
-overflow store. The microarchitecture datasheet, section 11.7, derives
-its length from the read-out as built, in which a bucket gives up to
-twelve entries, its slot-1 ways without a partner among them, and every
-bucket takes at least one cycle of the walk. It bounds the merge and
-the read-out at 170 cycles for a batch of 256 groups without carried or
-continuing groups. With the 30 cycles of the counter's drain and the
-planner's latency at the ports, the plan phase of such a batch is at
-most about 200 cycles, which meets the limit with 12 cycles to spare.
-The datasheet bounds the plan phase at about 267 cycles for any batch
-of 256 groups of 16 rows without carried groups, and at about 252 for
-one whose groups all continue. A carried group's settled entry makes
-its bucket give one entry a cycle, so a batch with carried groups has
-no such bound.
+a cycle in every row order and never stalls. The counter keeps every
+group of a batch of up to 256 in an entry of its own, whatever the IDs
+and the row order, and its read-out gives the entries four a cycle, one
+aligned quad a cycle. The microarchitecture datasheet, section 11.7,
+derives the plan phase from the RTL as the read-out and a latency of 23
+cycles at the ports. A batch of 256 groups without carried or
+continuing groups has 64 quads, so its plan phase is 87 cycles and the
+batch takes 5,274 to 5,275 cycles, which meets the limit with 125
+cycles to spare. The figures are the same for every ID set and row
+order.
 
-A continuing group gives no result beats, but a stored group delays the
-final pass of the groups behind it. In the batch in which every group
-continues, 192 groups give 768 beats and the batch ends 184 cycles after
-the port alone would have ended it. No batch with continuing groups and
-a plan phase above 212 cycles has been measured, so the limit is not
-shown for such batches.
-
-The order run measures the batch time of each row order and ID set at
-the ports, from the first accepted pass-one beat to the last result
-beat, and the workload run that of its batch of 256 groups of 16 rows.
-The table below gives the figures of the sign-off run bench.
-
-.. table:: Batch times of 256 groups of 16 rows (test=orders and test=workload)
-
-   ==========================================================  ==========  ==========
-   Batch                                                       Plan phase  Batch time
-   ==========================================================  ==========  ==========
-   adversarial order                                           88          5,276
-   same set order                                              88          5,276
-   clustered order                                             115         5,303
-   heavy buckets, all 48 entries                               135         5,323
-   workload, first batch                                       147         5,335
-   random order                                                150         5,337
-   fill order                                                  150         5,337
-   every row continuing, 64 carried, 192 CARRY_FULL            183         5,299
-   byte-swapped 2 x 128 composite, 44 entries, 40 merged       165         5,353
-   crossed split groups, 48 merged                             190         5,378
-   ==========================================================  ==========  ==========
-
-Every batch meets the limit of 5,400 cycles. The crossed split groups
-leave the least margin, 22 cycles. They use every bucket, and their
-merge and read-out of 160 cycles is the most for a batch without an
-empty bucket, against the bound of 170.
+While the carry table is open, a read-out cycle ends ahead of its
+second continuing entry. The datasheet bounds the plan phase of any
+batch of 256 groups of 16 rows without carried groups at 138 cycles,
+which a batch in which every group continues reaches. A continuing
+group gives no result beats, but a stored group delays the final pass
+of the groups behind it, so the batch time of such a batch is measured
+by the order run and not derived. A carried group's settled entry makes
+its quad give one entry a cycle, so the first round of a batch with
+carried groups takes up to 256 cycles of read-out.
 
 The order run also measures batches that carry groups from the batch
 before, which are not batches of 256 groups of 16 rows, so the limit
-does not apply to them. They are given in the table below. After the
-all-continuing batch, the next one ends the 64 carried groups with 16
-new rows each beside 192 new groups of 16. Its carried groups hold
-lanes that the first round does not offer, so the first round refuses
-new groups at lanes that are already full and later rounds, at one
-entry a cycle, place them. A batch of IDs 0x0000 to 0x00FF in which the
-64 groups of tag 0 continue is followed by the same IDs with 8 rows
-each. That batch's pass one takes 1,023 cycles. Its plan phase starts
-only when every lane has ended the final pass of the batch before and
-the last result beat of that batch has left the port.
-
-.. table:: Batches with carried groups (test=orders)
-
-   ==========================================================  ==========  ==========
-   Batch                                                       Plan phase  Batch time
-   ==========================================================  ==========  ==========
-   after the all-continuing batch, 64 groups of 32 and 192     574         5,986
-   of 16
-   IDs 0x0000 to 0x00FF, 64 continuing                         88          5,097
-   the same IDs with 8 rows, 64 carried groups of 24           1,690       5,087
-   ==========================================================  ==========  ==========
+does not apply to them. After the all-continuing batch, the next one
+ends the 64 carried groups with 16 new rows each beside 192 new groups
+of 16. Its carried groups hold lanes that the first round does not
+offer, so the first round refuses new groups at lanes that are already
+full and later rounds, at one entry a cycle, place them. A batch of IDs
+0x0000 to 0x00FF in which IDs 0x0000 to 0x003F continue is followed by
+the same IDs with 8 rows each. That batch's pass one takes 1,023
+cycles. Its
+plan phase starts only when every lane has ended the final pass of the
+batch before and the last result beat of that batch has left the port.
 
 Pass one of the next batch uses only the top, and overlaps the final
 pass of the current one.
@@ -337,9 +297,11 @@ JTAG sit on the west edge.
 ---------
 
 The plan sized a lane from 21,000 cells and the top from 16,000, and the
-sign-off plans 42,000 and 32,000, with a bar of 1.5 times these. Release
-1.1 synthesized to 61,431 cells in the lane and 47,945 at the top, so
-release 1.2 recovers area with the function at the ports unchanged. Its
+sign-off plans 42,000 for the lane and 40,000 for the top, whose counter
+holds a directory of 256 group IDs in flops (State needed, below), with
+a bar of 1.5 times these. Release 1.1 synthesized to 61,431 cells in
+the lane and 47,945 at the top, so release 1.2 recovers area with the
+function at the ports unchanged. Its
 aims are at most 42,000 logic cells in the lane and 45,600 at the top,
 buffers and ties aside, and a static drop of at most 1.8% at each rail
 of the top.
@@ -428,17 +390,17 @@ cycle. The needed figures follow from the microarchitecture datasheet.
    key-store write data                 256     128     128     a side writes one of its two macros a cycle
    ===================================  ======  ======  ======  =========================================================
 
-At the top the counter holds the valid and continue bits of its 768
-ways (1,536 flops) and the overflow store of 48 entries of 41 bits
-(1,968 flops), which the placement rule needs, and the two slot
-pipelines with their same-bucket forwarding. The top's registers did
-not change in release 1.2. Release 1.3 adds 945 registers in the
-read-out, whose queue holds three joined buckets behind the join
-register so that no bucket is read twice (microarchitecture datasheet,
-section 11.5), and one in the TAP. The top then has 46,313 cells in
-the unit-area build, and 46,401 logic cells at sign-off, where the
-read-out's held bucket keeps enable multiplexers instead of clock
-gates.
+At the top the counter holds 256 group IDs of 16 bits (4,096 flops),
+256 valid flags, 2 x 256 written flags and 256 settled flags in flops
+(microarchitecture datasheet, section 11.1). Every row of both slots
+is compared with every entry in one cycle, which needs the IDs in
+flops, and the written flags let a batch start without clearing the
+banks. Beside them the counter holds the two slot pipelines with their
+same-entry forwarding and a read-out queue of four quads. The top's
+registers did not change in release 1.2. Release 1.3 added 945
+registers in the counter's read-out and one in the TAP, which took the
+top to 46,313 cells in the unit-area build and 46,401 logic cells at
+sign-off.
 
 Recovery items
 ~~~~~~~~~~~~~~
@@ -502,7 +464,9 @@ run buffer, and rank select's arithmetic.
 
 The top meets its aim with A1 alone, so its RTL is unchanged. D1 and D2
 were measured in a unit-area synthesis before clock gating, on a
-prototype that was not kept.
+prototype that was not kept. Both apply to the counter of releases 1.1
+to 1.3, which kept its counts in ways, and the directory counter has no
+way bits.
 
 Outline
 ~~~~~~~
@@ -554,8 +518,8 @@ because the clock tree, hold buffers and route repair come later.
 5.2 Placement
 -------------
 
-* The band runs along the whole north edge. The row ports and the hash
-  counters sit at its centre, the register, JTAG and scan logic at its west
+* The band runs along the whole north edge. The row ports and the
+  counter sit at its centre, the register, JTAG and scan logic at its west
   end, and the result egress at its east end. Pins on the west and east
   edges stay within the band's height, because the lanes block M1 to M6
   below it.
@@ -689,7 +653,7 @@ or power is an estimate.
    =====================  =====================  ==============  ==========
    Use                    Macro                  Size (um)       Count
    =====================  =====================  ==============  ==========
-   hash counters (top)    fakeregfile_64x64      8.36 x 28.0     4
+   counter banks (top)    fakeregfile_64x64      8.36 x 28.0     4
    carry table (top)      fakeram7_64x28         14.63 x 6.0     1
    key store (lane)       fakeram_256x64         16.72 x 42.0    4 a lane
    run table (lane)       fakeram7_64x28         14.63 x 6.0     1 a lane
