@@ -49,9 +49,9 @@ inside a setup window.
   its synchronizer, so internal transfers (for example the counter's
   count writes) can go on for up to two cycles while no new row enters.
   The whole core then returns to its reset state: batches in progress
-  are lost, the hash counters, lane tables and carry table are cleared,
-  and the sticky status and counters in the core domain are cleared. The
-  register file keeps its contents.
+  are lost, the counter's directory, the lane tables and the carry
+  table are cleared, and the sticky status and counters in the core
+  domain are cleared. The register file keeps its contents.
 * rst_n also stops a running MBIST. The engines run on clk, so their
   results, DONE and RUNNING are cleared. DONE and RUNNING read 0 from the
   assertion, ahead of the results, so no capture reads DONE with cleared
@@ -187,20 +187,16 @@ sticky bit of the same name in STATUS.
    3     MISMATCH        pass two gave a side of the group more or fewer rows than pass one  zero
    ====  ==============  ==================================================================  ================
 
-The counter keeps the rows of each beat slot apart, and a row that finds
-no place in its slot is counted in DROPPED_ROWS and sets
-STATUS.COUNTER_FULL. The function datasheet, sections 2.3 and 2.4,
-gives the batches in which this can happen and the ID sets that never
-lose rows.
-
-* A group that lost its rows in one slot and kept a count in the other
-  is planned with a count of zero for the lost slot. In pass two its lane
-  drops the rows of that slot without counting them, and the group ends
-  with MISMATCH and zero data.
-* A group that kept no count in either slot has no result beats,
-  because its ID is not kept. In pass two no lane claims its rows, so
-  they are counted in DROPPED_ROWS a second time and set
-  STATUS.MISMATCH.
+The counter gives an entry to each of the first 256 distinct groups of
+a batch, whatever their IDs and the row order. A pass-one row of a
+later group finds no entry, is counted in DROPPED_ROWS and sets
+STATUS.COUNTER_FULL (function datasheet, section 2.3). No other
+pass-one row is lost. Such a group loses all its rows in both slots and
+has no result beats, because its ID is not kept. In pass two no lane
+claims its rows, so they are counted in DROPPED_ROWS a second time and
+set STATUS.MISMATCH. A carried group beyond the 256th is held by its
+lane, which drops its pass-two rows without counting them, and it ends
+with MISMATCH and zero data.
 
 A row in pass two that no lane claims is counted in DROPPED_ROWS and
 sets STATUS.MISMATCH.
@@ -279,21 +275,19 @@ STATE.PASS_TWO_OPEN while pass two of a batch is taken.
 ----------------
 
 DROPPED_ROWS counts drop events of both passes, not distinct rows. A row
-that finds no place in pass one adds one. A row of pass two that no lane
-claims adds one, so a group that kept no count adds its rows in both
-passes, and an UNPLACED group that is not carried adds its rows once, in
-pass two. A row that a lane drops beyond a side's count adds nothing,
-and neither does a row of a refused carried group or of a slot that its
-group lost in pass one. The examples below are for groups of 16 rows,
-eight in each slot.
+that finds no counter entry in pass one adds one. A row of pass two that
+no lane claims adds one, so a group beyond the 256th of its batch that
+is not carried adds its rows in both passes, and an UNPLACED group that
+is not carried adds its rows once, in pass two. A row that a lane drops
+beyond a side's count adds nothing, and neither does a row of a refused
+carried group. The examples below are for groups of 16 rows.
 
 .. table:: DROPPED_ROWS by case
 
    ==============================================  ============
    Group                                           Added
    ==============================================  ============
-   lost in both slots in pass one                  32
-   lost in slot 0 only, counted in slot 1          8
+   beyond the 256th of its batch, not carried      32
    UNPLACED, not carried                           16
    ==============================================  ============
 
