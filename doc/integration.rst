@@ -169,8 +169,9 @@ common path's pessimism removed.
 
 Both clk figures at SS come from the enable check of the clock gate
 clockgate$_425, whose clock pin is reached 245 to 277 ps after the port,
-against the flop u_counter.g_slot[1].u_slot.entry_hit that drives its
-enable. At FF the clk hold skew is -67.2 ps, between the band's flop
+against the flop that drives its enable,
+u_counter.g_slot[1].u_slot.entry_hit in the counter of release 1.2. At
+FF the clk hold skew is -67.2 ps, between the band's flop
 u_scatter.lane_row_group[9] and the clk pin of u_lane0, whose tree is
 built inside the lane. The skew is part of the sign-off timing and
 needs nothing from the chip.
