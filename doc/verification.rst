@@ -56,10 +56,9 @@ and no later one. After the last batch the bench
 reads DROPPED_ROWS, STATUS, BATCH_COUNT, GROUP_COUNT and CARRY_COUNT and
 compares them with the case.
 
-In the collisions run each ID set of the hash is sent alone, without gaps
-or back-pressure. The bench reads DROPPED_ROWS before and after the set
-and STATUS after it, compares the rows added and COUNTER_FULL with the
-model, and then clears STATUS, so that COUNTER_FULL belongs to one set.
+In the bucket_capacity run each ID set is sent alone, without gaps or
+back-pressure, and none of its rows may be lost: DROPPED_ROWS must not
+grow and STATUS.COUNTER_FULL must stay clear.
 
 1.2 Register and test ports
 ---------------------------
@@ -115,7 +114,7 @@ cases avoid the point marked as not tested.
 The model's own tests (model/test_aggregator_model.py) hold hand-worked
 cases: the median of 1 to 15 is 8, the median of 1.0 and 2.0 is 1.5 with
 a DISC of 1.0, PERCENTILE_CONT at 0.25 of 1, 2, 3 and 4 is 1.75, and
-special values, counter placement, the capacity rule and the carry table
+special values, counter entries, the capacity rule and the carry table
 are covered too. They run with ``python3 model/test_aggregator_model.py``
 or with pytest.
 
@@ -128,128 +127,105 @@ design-review findings that the run covers.
 
 .. table:: Testbench runs
 
-   ==============  ========================================================================  ===============
-   Run             Checks                                                                    Findings
-   ==============  ========================================================================  ===============
-   workload        three back-to-back batches of 4,096 rows in 256 groups of 16 with four    R3, R4, R9, R14
-                   fractions, then 64 groups of 64 rows; no gaps and no back-pressure;
-                   batch time, plan length and the power window
-   orders          thirteen batches of 256 groups, all of 16 rows but the twelfth:           R3, R12, R24,
-                   clustered order, random order, every beat pairing two groups of one       R26, R27, R29,
-                   h[1:0] value, slot 0 overflowing 16 buckets into 32 entries while slot 1  R35, R36
-                   repeats one group for 16 beats at a time, both rows of every beat in one
-                   bucket, heavy buckets taking all 48 entries with no merge, and crossed
-                   split groups with all 48 entries merged, all OK; every row continuing
-                   (64 groups carried, 192 ending with CARRY_FULL), then the 64 carried
-                   groups ending with 16 new rows each beside 192 new groups of 16; the
-                   composite 2 x 128 with its bytes swapped, in the row order that needs 44
-                   entries and merges 40 of them; IDs 0x0000 to 0x00FF with the 64 IDs of
-                   tag 0 continuing, one carried group in each bucket, then the same IDs
-                   with 8 rows each and none continuing, so that every bucket holds a
-                   settled carried group and the carried groups end with 24 rows; 48 split
-                   groups in 16 buckets of 12, each of which lists three slot-0 ways and
-                   six slot-1 ways without a partner after the merge (split); batch time of
-                   each
-   capacity        260 groups (the 65th offer of each lane is UNPLACED); 511 and 513 rows    R6, R10
-                   in slot 0 of one lane and then exactly 512 words; 1,024 rows with merge
-                   space filling a lane and two more rows moving on; ahead of these
-                   come a row 1 to 6 beats behind a group that takes way 0 of a bucket       R22, R25, R26,
-                   where the last batch left another tag, in each slot, with the same group  R27, R28, R32,
-                   or the stale one behind it; same-beat entries in both slot orders, with   R33
-                   the split group of entry 0 ending in the last beat; one and then three
-                   carried groups at list positions, each other group in lane ``index mod
-                   4``; a carried group in bucket 0 with an empty merge; a group that held
-                   a slot-1 way with 9 rows and returns with one slot-0 row; a second round
-                   over settled joined groups of bucket 0; 54 groups seventh or later in
-                   one bucket with no row lost; DROPPED_ROWS of a group lost in slot 0
-                   only, one lost in both slots and an UNPLACED group
-   levels          64 groups in one batch, small and large in turn in every lane's plan      --
-                   order, so that each lane has at least four large groups of 17 to 32
-                   keys right behind a small one; no gaps and no back-pressure; batch time
-   collisions      256 random IDs from two seeds; IDs 0x0005, 0x0105 and 0x0205 with 100     R2, R12
-                   IDs in four buckets, 25 a bucket, filling their ways and the overflow
-                   store and losing the rest in both slots; 256 groups with half their rows
-                   in each slot; one group with all 2,048 rows of slot 0 (saturated,
-                   UNPLACED); ten groups in one bucket of slot 0, two of them split between
-                   a slot-1 way and an entry; 60 groups in one bucket of slot 0, which lose
-                   rows in that slot only (MISMATCH, or no beats without slot-1 rows); rows
-                   lost in both slots and a group lost in both; the next batch clean; ahead
-                   of these
-                   come 256 groups of 2 rows a batch for each hash goal set (multiples of    R23, R35
-                   13, 21, 51, 255, 257 and 1,023, ``x * 0x0101``, composite 16 x 16,
-                   composite 64 x 4 swapped, 256 consecutive IDs from 0x1235) and each
-                   set that needs most entries (composites 2 x 128 swapped and 128 x 2,
-                   multiples of 430, 163, 259 and 514), all OK with no row lost; first
-                   of all, 256 groups of 16 rows for each of these sets, each sent alone,
-                   with its DROPPED_ROWS and COUNTER_FULL compared with the model and a
-                   goal set failing the run if it loses a row
-   pairs           A,B,A,B beats of two groups of one lane, both rows of a beat in one       R1
-                   group, then two groups of one lane in every beat
-   odd             odd group sizes from 1 to 97, where 97 rows at fraction 0xFFFF carry out  R5
-                   of the low byte of the rank product; keys equal to the pad key,
-                   infinities, NaNs, subnormals and both zeros; fractions 0, 1, 32767 and
-                   0xFFFF; back-to-back batches with the same IDs; 256 groups, 64 in each
-                   lane, each with a row fewer or a row more on one side in pass two, so
-                   that every group slot of every lane gives MISMATCH with zero data; an
-                   interpolation with an infinity at either end in every lane; one
-                   group of -3e38 and 3e38 at fractions 0.5, 0.25 and 0.75, whose
-                   PERCENTILE_CONT must also equal values typed into the bench (0, and
-                   -1.5e38 and 1.5e38 within two ulps) with status OK
-   carry           groups continuing over five batches, a group with no new rows, a carried  R6, R11, R16,
-                   group refused by its lane, CARRY_FULL past 1,024 rows, past a lane's 512  R17
-                   carry words and at 64 entries; two groups continuing a row short in pass
-                   two, with no beats until each ends with MISMATCH and zero data, one of
-                   them after continuing again; an empty batch, one beat a pass, sent right
-                   behind the pass two of a batch with continuing groups, and both batches
-                   counted in BATCH_COUNT; 32 groups of 2 to 33 rows carried in lane 0,
-                   which end from its run-table entries 0 to 31; four continuing groups
-                   split between a slot-1 way and a slot-0 entry, merged and carried, which
-                   end split the same way in the next batch
-   registers       reset values, read-write registers and byte strobes, read-only            R15
-                   registers, SLVERR and a zero read outside the map, ignored address bits,
-                   a read and a write offered together, W1C of STATUS around a set,
-                   fractions written after a batch's first beat holding for the next batch
-                   only, FRACTION_COUNT 0 and 7, beats of the wrong pass
-   resets          each reset alone in mid traffic, rst_n also in mid pass one, a transfer   R7, R13
-                   offered on the reset edge, the first access after each release, rst_n in
-                   each of eight cycles of a STATUS write and a BATCH_COUNT read,
-                   lite_rst_n in each of eight clk cycles of a write and a read, trst_n in
-                   each tck cycle of the MBIST enable scan, all three resets together at
-                   their minimum length
-   mbist           TAP instructions (IDCODE, BYPASS, an unused code), four MBIST runs, the   R5, R8, R31
-                   first with a stuck-at fault in one lane key-store macro, the next two
-                   with one at one word and bit of all 25 macros: DONE, RUNNING, every
-                   record's pass or fail and first failing address, read after the enable
-                   is cleared, row port closed and STATE.MBIST_ACTIVE set while MBIST runs;
-                   the last with rst_n in mid run, after which MBIST runs again from its
-                   start and every record passes; MBIST requested early in pass one of
-                   a batch of 256 groups of 16, after an earlier run has left DONE at 1,
-                   where no capture may read DONE until a whole run has followed the
-                   batch's last result beat, and the records must show a fault (counter
-                   bank 1, word 0x2D, bit 40 stuck at 1) planted only after that beat;
-                   rst_n entering the core 7, 21 and 35 cycles after the TAP moves to
-                   Select-DR-Scan for a capture of MBIST_RESULT, which must give DONE 0
-                   or DONE 1 with the planted record, and a later capture DONE 0; the
-                   first beat of a batch of 20 groups offered 8 to 31 cycles after the
-                   Update-DR that sets the enable, at two phases of tck, which must
-                   either wait for MBIST or be taken with tready high in every cycle to
-                   the batch's pass-one tlast
-   mbist_midpass   power-up with tck stopped and trst_n low (MBIST enable stays 0, rows      R7, R8, R30
-                   accepted), MBIST requested in mid pass two and granted only after the
-                   batch's last result beat, the first batch after MBIST with its carry
-                   table cleared, so a group carried across MBIST returns as a new group;
-                   five batches of 100 groups of 8 sent back to back with MBIST
-                   requested in pass one of the first, where the other four must wait
-                   until RUNNING and then DONE have been read and the enable cleared,
-                   and tready must stay high in every pass one
-   ==============  ========================================================================  ===============
-
-A further run, ``bucket_capacity``, sends 60 groups of 4 rows in one
-bucket, all in slot 0. Every group must give its result beats, and
-DROPPED_ROWS and STATUS.COUNTER_FULL must stay 0. The lane field of its
-beats is not compared, because the lane of a group beyond the bucket's
-ways depends on where the counter keeps it. The run is not part of the
-sign-off bench (section 7).
+   ===============  ========================================================================  ===============
+   Run              Checks                                                                    Findings
+   ===============  ========================================================================  ===============
+   workload         three back-to-back batches of 4,096 rows in 256 groups of 16 with four    R3, R4, R9, R14
+                    fractions, then 64 groups of 64 rows; no gaps and no back-pressure;
+                    batch time, plan length and the power window
+   orders           thirteen batches of 256 groups, all of 16 rows but the twelfth:           R3, R12, R24,
+                    clustered order, random order, and the adversarial, fill, same-set,       R26, R27, R29,
+                    heavy, crossed and split ID sets and orders, which crowded single         R35, R36
+                    buckets of the hashed counter of release 1.3, all OK; every row
+                    continuing (64 groups carried, 192 ending with CARRY_FULL), then the 64
+                    carried groups ending with 16 new rows each beside 192 new groups of
+                    16; the composite 2 x 128 with its bytes swapped (hash_worst); IDs
+                    0x0000 to 0x00FF with 0x0000 to 0x003F continuing, then the same IDs
+                    with 8 rows each and none continuing, so that 64 settled carried
+                    entries lie among the quads of the read-out and the carried groups end
+                    with 24 rows; batch time of each
+   capacity         260 groups (the 65th offer of each lane is UNPLACED); 511 and 513 rows    R6, R10
+                    in slot 0 of one lane and then exactly 512 words; 1,024 rows with merge
+                    space filling a lane and two more rows moving on; ahead of these
+                    come rows of one group 1 to 6 beats apart in each slot, after a batch     R22, R25, R26,
+                    that wrote other groups into the same banks; same-beat rows of one        R27, R28, R32,
+                    group in both slot orders, with a group's last pass-one row in the last   R33
+                    beat; one and then three carried groups at list positions, each other
+                    group in lane ``entry mod 4``; a carried group in entry 0; a group with
+                    9 rows in slot 1 that returns with one slot-0 row; a second round over
+                    settled entries; DROPPED_ROWS of a lost group and of an UNPLACED group
+   levels           64 groups in one batch, small and large in turn in every lane's plan      --
+                    order, so that each lane has at least four large groups of 17 to 32
+                    keys right behind a small one; no gaps and no back-pressure; batch time
+   bucket_capacity  60 groups of 4 rows all in slot 0, which shared one bucket of the hashed  R2, R12, R23,
+                    counter of release 1.3; a batch of 256 groups of 16 rows, 100 of them     R35
+                    from one such bucket, with no row lost and a batch time of at most
+                    5,400 cycles; the ID sets that the collisions run of release 1.3 held
+                    (random IDs, multiples of 13, 21, 51, 255, 257 and 1,023, ``x *
+                    0x0101``, composites 16 x 16, 64 x 4 swapped, 2 x 128 swapped and 128 x
+                    2, multiples of 430, 163, 259 and 514, and 256 consecutive IDs from
+                    0x1235), each sent alone, with every group giving its beats and no row
+                    lost
+   pairs            A,B,A,B beats of two groups of one lane, both rows of a beat in one       R1
+                    group, then two groups of one lane in every beat
+   odd              odd group sizes from 1 to 97, where 97 rows at fraction 0xFFFF carry out  R5
+                    of the low byte of the rank product; keys equal to the pad key,
+                    infinities, NaNs, subnormals and both zeros; fractions 0, 1, 32767 and
+                    0xFFFF; back-to-back batches with the same IDs; 256 groups, 64 in each
+                    lane, each with a row fewer or a row more on one side in pass two, so
+                    that every group slot of every lane gives MISMATCH with zero data; an
+                    interpolation with an infinity at either end in every lane; one
+                    group of -3e38 and 3e38 at fractions 0.5, 0.25 and 0.75, whose
+                    PERCENTILE_CONT must also equal values typed into the bench (0, and
+                    -1.5e38 and 1.5e38 within two ulps) with status OK
+   carry            groups continuing over five batches, a group with no new rows, a carried  R6, R11, R16,
+                    group refused by its lane, CARRY_FULL past 1,024 rows, past a lane's 512  R17
+                    carry words and at 64 entries; two groups continuing a row short in pass
+                    two, with no beats until each ends with MISMATCH and zero data, one of
+                    them after continuing again; an empty batch, one beat a pass, sent right
+                    behind the pass two of a batch with continuing groups, and both batches
+                    counted in BATCH_COUNT; 32 groups of 2 to 33 rows carried in lane 0,
+                    which end from its run-table entries 0 to 31; four continuing groups
+                    with rows in both slots, three of them with their first row in slot 1,
+                    carried and ended the same way in the next batch
+   registers        reset values, read-write registers and byte strobes, read-only            R15
+                    registers, SLVERR and a zero read outside the map, ignored address bits,
+                    a read and a write offered together, W1C of STATUS around a set,
+                    fractions written after a batch's first beat holding for the next batch
+                    only, FRACTION_COUNT 0 and 7, beats of the wrong pass
+   resets           each reset alone in mid traffic, rst_n also in mid pass one, a transfer   R7, R13
+                    offered on the reset edge, the first access after each release, rst_n in
+                    each of eight cycles of a STATUS write and a BATCH_COUNT read,
+                    lite_rst_n in each of eight clk cycles of a write and a read, trst_n in
+                    each tck cycle of the MBIST enable scan, all three resets together at
+                    their minimum length
+   mbist            TAP instructions (IDCODE, BYPASS, an unused code), four MBIST runs, the   R5, R8, R31
+                    first with a stuck-at fault in one lane key-store macro, the next two
+                    with one at one word and bit of all 25 macros: DONE, RUNNING, every
+                    record's pass or fail and first failing address, read after the enable
+                    is cleared, row port closed and STATE.MBIST_ACTIVE set while MBIST runs;
+                    the last with rst_n in mid run, after which MBIST runs again from its
+                    start and every record passes; MBIST requested early in pass one of
+                    a batch of 256 groups of 16, after an earlier run has left DONE at 1,
+                    where no capture may read DONE until a whole run has followed the
+                    batch's last result beat, and the records must show a fault (counter
+                    bank 1, word 0x2D, bit 40 stuck at 1) planted only after that beat;
+                    rst_n entering the core 7, 21 and 35 cycles after the TAP moves to
+                    Select-DR-Scan for a capture of MBIST_RESULT, which must give DONE 0
+                    or DONE 1 with the planted record, and a later capture DONE 0; the
+                    first beat of a batch of 20 groups offered 8 to 31 cycles after the
+                    Update-DR that sets the enable, at two phases of tck, which must
+                    either wait for MBIST or be taken with tready high in every cycle to
+                    the batch's pass-one tlast
+   mbist_midpass    power-up with tck stopped and trst_n low (MBIST enable stays 0, rows      R7, R8, R30
+                    accepted), MBIST requested in mid pass two and granted only after the
+                    batch's last result beat, the first batch after MBIST with its carry
+                    table cleared, so a group carried across MBIST returns as a new group;
+                    five batches of 100 groups of 8 sent back to back with MBIST
+                    requested in pass one of the first, where the other four must wait
+                    until RUNNING and then DONE have been read and the enable cleared,
+                    and tready must stay high in every pass one
+   ===============  ========================================================================  ===============
 
 Each run with a case also checks every result beat and the final
 registers of that case. The minimum reset lengths used are 16 clk cycles
@@ -295,7 +271,8 @@ they cover.
                           small_runs, walk_order, walk_full, marked_words and one_sided, at W     R49, R62
                           of 8 and 4
    final_pass_tb          final pass on the key store against a reference sort (section 3.2)      R51, R56
-   hash_counter_tb        pass-one counts and list read-out against references                    R40
+   hash_counter_tb        directory entries, counts and continue bits, lost rows beyond 256       R40
+                          groups, lookups and the quad read-out against a reference
    jtag_tap_tb            TAP controller, instructions and MBIST result capture                   --
    key_store_tb           key-store owners, shared write data and BIST (section 3.2)              --
    lane_planner_tb        counter and planner plans against the capacity rule                     R36
@@ -530,7 +507,7 @@ counts are clk cycles between the two port events named.
    merge_end_ns                    workload       the earliest of the four lanes' last result beats of that batch     --
    order_NAME_cycles               orders         as batch_cycles, for each order                                     5,400
    order_continuing_next_cycles    orders         as batch_cycles, for the batch after the continuing one             --
-   order_carried_first_cycles      orders         as batch_cycles, for the batch that carries the 64 groups of tag 0  --
+   order_carried_first_cycles      orders         as batch_cycles, for the batch that carries 0x0000 to 0x003F        --
    order_carried_next_cycles       orders         as batch_cycles, for the batch after it                             --
    levels_batch_cycles             levels         as batch_cycles, for the run's one batch                            2,000
    mbist_cycles                    mbist          Update-DR of the MBIST enable to the first Capture-DR that sees     20,000
@@ -542,49 +519,33 @@ pass of the long batch. Its groups need three merge passes each and give
 only 256 result beats, so the four lanes merge without waiting for the
 result port.
 
-4.1 Hash set and carried batches
---------------------------------
+4.1 Carried batches
+-------------------
 
-The last three batches of the orders run were measured in the sign-off
-lock, design and bench checks of commit ``fe47966`` (run bench,
-test=orders), as the table below gives. Pass one and the plan phase are
-printed by the run for every batch.
+The orders run prints pass one and the plan phase of every batch. Two
+of its batches carry groups into the next one and are not held to the
+batch time, as the table below gives.
 
-.. table:: Last three batches of the orders run (run bench, commit ``fe47966``)
+.. table:: Batches of the orders run with carried groups
 
-   ============================  =========================================  ========  ==========  ==========  =====
-   Figure                        Batch                                      Pass one  Plan phase  Batch time  Limit
-   ============================  =========================================  ========  ==========  ==========  =====
-   order_hash_worst_cycles       composite 2 x 128, bytes swapped,          2,047     165         5,354       5,400
-                                 44 entries with 40 merged
-   order_carried_first_cycles    IDs 0x0000 to 0x00FF, the 64 of tag 0      2,047     88          5,086       --
-                                 carried
-   order_carried_next_cycles     the same IDs with 8 rows each, 64 groups   1,023     2,416       5,672       --
-                                 ending with 24 rows
-   ============================  =========================================  ========  ==========  ==========  =====
+   ============================  ================================================  =====
+   Figure                        Batch                                             Limit
+   ============================  ================================================  =====
+   order_carried_first_cycles    IDs 0x0000 to 0x00FF, 0x0000 to 0x003F carried    --
+   order_carried_next_cycles     the same IDs with 8 rows each, 64 groups ending   --
+                                 with 24 rows
+   ============================  ================================================  =====
 
-The hash_worst batch meets the batch time with 46 cycles to spare. A
-second run of the same checks with the goals check added (run
-bench_goals, on the same RTL, testbench and case) passed its goal at 5,354 against
-5,400, and could not judge the die-area goal, which needs a layout. The
-batch's plan phase is the 135 cycles of merge and read-out that the
-function datasheet, section 2.4, gives for this set, plus 30 cycles,
-which is about the planner's latency. The carried_first batch plans in
-88 cycles, as the adversarial and same-set orders do, so its one
-continuing entry a bucket adds no read-out cycle.
-
-In carried_next every bucket holds four groups, one of them settled, so
-its read-out gives one entry a cycle and takes at most 256 cycles. The
-other 2,160 cycles or so of its plan phase are not seen at the ports.
-Its pass two starts 3,439 cycles after its first beat, and that of
-continuing_next, which also follows a batch with 64 carried groups,
-3,123 cycles after its own. This suggests that the plan phase waits for
-the final pass of the batch before it, which has not been checked.
+In carried_next the 64 carried groups hold settled entries, and each
+quad that holds one gives one entry a cycle in the first round
+(microarchitecture datasheet, section 11.5). Its plan phase starts only
+once every lane has ended the final pass of the batch before
+(specification, section 2), which takes most of the time between its
+pass one and its pass two.
 
 With one bit of one expected beat of a carried group in carried_next
 changed in a scratch copy of the case (group 0x0005, fraction 2), the
-run failed on that beat alone, and the committed case passes. The three
-batches take the orders run to 19.5 s of simulation.
+run failed on that beat alone, and the committed case passes.
 
 5 Surviving mutants
 ===================
@@ -701,18 +662,20 @@ and catches 28 of 30 over all modules and 17 of 20 in control logic.
   as write data, and in the idle cycles at both ends of a run it writes
   zero to word 0. A read of a word being written returns the old word,
   and the next access to every word read is a write, so no record
-  changes. The counter keeps its valid bits in flops and never reads a
-  bank's contents left by MBIST. The mutant shows only at the macro pins,
+  changes. The counter keeps its written flags in flops and takes no
+  field that its batch has not written, so it never uses a bank's
+  contents left by MBIST. The mutant shows only at the macro pins,
   where a read and a write of one word meet in every read cycle of the
   run.
 
 What would expose them: the first three are redundant terms, which only
 a change of the surrounding control would make visible. The fourth
 would be caught by an assertion in ``top_mbist`` that a bank write
-enable is high only with a write operation, or by a register-file model
-that returns an unknown word for a read of a word written in the same
-cycle, if the counter's forwarding hides every such read in functional
-operation. Neither has been tried.
+enable is high only with a write operation, which has not been tried.
+A register-file model that returns an unknown word for a read of a word
+written in the same cycle would not serve, because the counter reads
+the field beside a masked write in functional operation
+(microarchitecture datasheet, section 11.3).
 
 In release 1.2 the top's sign-off mutant check (top_r39) leaves the
 same mutants of the lane, now at final_pass.sv line 1680 and
@@ -794,13 +757,12 @@ The bench cannot see the following, or does not try:
   open.
 * Scan shift and capture, and the flow's scan chains. A separate scan
   simulation covers them.
-* Two valid ways of one bucket of a slot holding one tag. The counter's
-  valid bits and ways are not yet named in the RTL, so no assertion
-  watches them, and the capacity run checks the outcome at the result
-  port instead.
+* Two valid directory entries holding one group ID. No assertion
+  watches the directory, and the capacity and bucket_capacity runs
+  check the outcome at the result port instead.
 * A read of a register-file word in the cycle in which it is written.
-  The macro model returns X in the written bits, which a four-state
-  simulation shows. Sign-off runs the bench in a two-state simulator,
+  The macro model returns X in the bits under the write's mask, which a
+  four-state simulation shows. Sign-off runs the bench in a two-state simulator,
   where the X becomes a fixed value and a reliance on the old or the new
   word can pass unseen.
 * Faults at different words of several macros in one MBIST run. Each run
@@ -817,11 +779,10 @@ signoff/pending with its figure or its failing check, until the RTL or the
 specification changes. The batch time of each row order is printed by the
 orders run and judged by sign-off as a goal, not as a bench failure, so
 that a slow order leaves coverage and mutants measurable on every run.
-With the release 1.1 counter every batch of 256 groups of 16 rows in
-the orders and workload runs meets its goal. The crossed order keeps the
-least margin, 5,380 cycles against 5,400, and the hash's worst set takes
-5,354 and the all-continuing batch 5,346 (sign-off run bench, commit
-``fe47966``; the specification, section 2, gives every figure).
+A batch of 256 groups of 16 rows without carried or continuing groups
+plans in 87 cycles whatever its IDs and row order (microarchitecture
+datasheet, section 11.7), and the budget of the specification, section
+2, then gives it 5,274 to 5,275 cycles against the goal of 5,400.
 
 The checks below were added with the repairs of release 1.3. Each was
 run in the bench's Verilator build on the RTL of commit ``c283dcc``,
@@ -853,53 +814,39 @@ commit ``d21f473``: 17 of 17 runs, order_split_cycles 5,373).
                                                       48, STATUS 0x09 and GROUP_COUNT 54
    ================  ===============================  =====================================================
 
-The bucket_capacity run is left out of the sign-off bench (design.json),
-so that the bench passes while a bucket of one slot keeps at most six
-ways and the overflow store 48 entries. Its case is written by the model
-with an overflow store that holds every group, the outcome that a batch
-of up to 256 groups requires, and the model's own store keeps 48
-entries. The run is made in the simulator with ``tools/bench_run.sh
-bucket_capacity``.
+The bucket_capacity run holds the ID sets of the collisions run of
+release 1.3 and takes its place in the sign-off bench. A row lost from
+any of its batches fails the run. It can also be made alone in the
+simulator with ``tools/bench_run.sh bucket_capacity``.
 
 The unit testbenches in tb/unit run with ``make unit``, outside CI and
 sign-off (section 3.2 lists those of the lane units of release 1.2).
-Every one of them passes at commit ``d21f473``. lane_planner_tb times
-its batches of 256 groups against 195 cycles, the bound of the
-microarchitecture datasheet, section 11.7, with the planner's latency of
-25 cycles. At ``UNIT_SEED`` 1 to 6 the batch in which every group
-continues plans in 165 to 175 cycles and the unpartnered batch in 181.
-The all-continuing batch was a listed miss up to release 1.2, at 174 to
-190 cycles against the 185 then held, and the unpartnered batch took 229
-cycles on the read-out of that release.
-
-The collisions run takes the hash's ten goal sets and six worst sets,
-each as a batch of 256 groups of 16 rows, and every one of them loses no
-row. A goal set that lost a row would fail the run, and the run failed
-as intended on trial sets that lose rows, on an expected DROPPED_ROWS
-changed by one, on a set file without worst sets and on a case without
-a set file.
+hash_counter_tb checks the directory counter against a reference of the
+function datasheet, section 2, and lane_planner_tb plans batches through
+the counter and the planner against the capacity rule.
 
 The ``levels`` run is the twelfth, the most that the sign-off bench check
 takes, so a further run must join an existing one. The runs together
 are over the aim of 40 s that keeps the gate-level and mutant checks
 short. Sign-off counted 41 s in run mut-final1585-lane0, on a shared
 machine. With three runs side by side it counted 79 s at commit
-``a5eb82e`` and 115 s at ``fe47966``, whose orders run holds five more
-batches and whose collisions run holds the sixteen hash sets. The levels run
+``a5eb82e`` and 115 s at ``fe47966``, whose orders run held five more
+batches and whose collisions run held sixteen ID sets. The levels run
 itself takes about half a second. At commit ``8cf9c25`` sign-off counted
 86 s for the twelve runs, four side by side: collisions 25 s, mbist 22 s
 (of which the three MBIST cases of a batch, a reset and a first beat
 near the request take about 11 s), orders 14 s and the nine others 25 s.
+bucket_capacity takes the place of collisions, so the bench keeps twelve
+runs.
 
-Release 1.2 leaves these items open. A batch of 256 groups of 16 rows
-takes 5,188 cycles and its plan phase, so it meets 5,400 cycles for a
-plan phase of up to 212 cycles (specification, section 2). Every
-measured order, the split order included, plans in 190 cycles or fewer,
-but no batch has been built that reaches the analytic plan bound of the
-microarchitecture datasheet, section 11.7, in particular
-one with 1 to 11 stored continuing groups and a long plan phase (design
-review, row R41). Such a batch, held to 5,400 cycles as a goal, would
-close the item.
+A batch of 256 groups of 16 rows takes 5,188 cycles and its plan phase,
+so it meets 5,400 cycles for a plan phase of up to 212 cycles
+(specification, section 2). The microarchitecture datasheet, section
+11.7, bounds the plan phase of every such batch without carried groups
+at 138 cycles, continuing groups included, which closes design review
+row R41 by derivation. A batch with stored continuing groups also
+delays its final pass by the keys that it stores, and the order run
+measures that in the batch in which every group continues.
 
 The lag of the batch count behind the last result beat is bounded at
 11,800 cycles (interface datasheet, section 4.2) by the derivation of
