@@ -284,8 +284,8 @@ they cover.
    mbist_engine_tb        MBIST engine on the three macro wrappers                                --
    memory_wrappers_tb     wrapper latency, port selection and macro model behaviour               --
    merge_unit_tb          random run pairs through the merge unit against a reference             --
-   rank_select_limits_tb  case edge_keys: groups of 1 to 3 keys near -3.0e38 and +3.0e38, and the  R55
-                          two ends of the FP32 range, at fractions 0, 0.5, 1.0 and 1/3; case
+   rank_select_limits_tb  case edge_keys: groups of 1 to 3 keys near -3.0e38 and +3.0e38, and     R55
+                          the two ends of the FP32 range, at fractions 0, 0.5, 1.0 and 1/3; case
                           opposite_keys: keys of opposite sign whose difference overflows or
                           just does not, with an infinity or NaN at one end, at 0.5, 0.25, 0.75
                           and 1 - 2^-15; both against the reference model
@@ -863,7 +863,29 @@ commit ``c283dcc``.
 
 .. table:: Continuing groups behind the last result (scratch runs)
 
-   ====================  ==========================================  ===========================  ========
+   ====================  ==========================================  ===========================  ===============
+   Bench                 Continuing keys                             Key order                    Cycles
+   ====================  ==========================================  ===========================  ===============
+   aggregator_tb         1,000 behind a one-row group, both slots    random, ascending            7,011, 8,448
+   aggregator_tb         1,022 behind a one-row group, both slots    random, ascending            7,196, 8,676
+   aggregator_tb         1,022 behind a one-row group, slot 0        random, ascending            7,215, 9,216
+   final_pass_limits_tb  1,024 in one group, both slots              random, ascending,           7,524, 9,178,
+                                                                     descending                   9,204
+   final_pass_limits_tb  1,024 in one group, slot 0                  random, ascending,           7,564, 9,272,
+                                                                     descending                   9,358
+   final_pass_limits_tb  992 to 1,022 in 2 to 63 groups              random, ascending,           8,100 at most
+                                                                     descending
+   ====================  ==========================================  ===========================  ===============
+
+The slowest final pass, 9,358 cycles, lies 2,442 cycles under the
+bound, and the slowest count at the top, 9,216 cycles, 2,584 cycles.
+The carry run keeps its own wait of 4,096 cycles, which is a limit for
+its cases and not the bound of the datasheet. Its slowest batch holds
+two continuing groups of 600 rows behind the last result beat and is
+counted within 3,424 cycles in the same copy of the bench, with the
+run's gaps and back-pressure. A case that stores more keys behind its
+last result would need a longer wait.
+
 The item of release 1.2 on the sequencer's hold-off after plan_final
 is closed by case empty_lanes of batch_sequencer_tb (section 3.1, commit
 ``6cd2c6b``), which fails on copies with a hold-off of 0 or 8 cycles.
