@@ -33,8 +33,8 @@ top-level testbench.
    * - R2
      - With 256 random IDs about 26 groups find their set full, and IDs 0x0005, 0x0105 and 0x0205 collide under an identity hash.
      - high
-     - Hashed bucket and tag, six ways a bucket in two macros of each beat slot, a 48-entry overflow store shared by the slots, and a status for a row still left without a place.
-     - test=collisions
+     - A directory of 256 entries, each holding a whole group ID and given in arrival order, so every group of a batch of up to 256 is counted whatever its ID, and COUNTER_FULL for the rows of a group beyond the 256th (function datasheet, section 2.3).
+     - test=bucket_capacity
    * - R3
      - A beat with two rows of one group makes two requests to one bank, so clustered 16-row groups run pass one at half rate.
      - medium
@@ -83,8 +83,8 @@ top-level testbench.
    * - R12
      - Every beat pairs two groups of one counter bank, so pass one runs at half rate and the batch takes about 7,300 cycles.
      - high
-     - Each beat slot counts in two banks of its own, so the rows of a beat never meet in one macro. A word holds three 21-bit ways of tag and count, with the valid and continue bits in flops, which gives each slot 64 buckets of six ways. The slots share a 48-entry overflow store, a group split between a way and an entry is merged at the plan start, and the read-out joins each group's two counts. Pass one then never stalls, and the plan phase grows to about 132 cycles on average for random IDs (item R24).
-     - test=orders (adversarial, fill and same_set orders)
+     - Each beat slot counts in two banks of its own, so the rows of a beat never meet in one macro, and the directory finds the entries of both rows in one cycle. Pass one never stalls. The read-out gives one aligned quad of entries a cycle from all four banks, so a batch of 256 groups without continuing groups plans in 87 cycles (microarchitecture datasheet, section 11.7).
+     - test=orders (adversarial, fill and same_set orders), test=bucket_capacity
    * - R13
      - A reset of one clock domain that is asserted just before that domain's clock edge changes flops inside their setup window, while the other domain samples them.
      - high
@@ -144,7 +144,11 @@ and the counter's sections of the datasheets, and worked cases through
 the placement rule, the pass-one pipeline, the merge, the read-out and
 the plan phase. Each finding below has the same columns as those of
 section 1. Runs named ``test=NAME`` are runs of the top-level testbench,
-and model tests are those of the reference model.
+and model tests are those of the reference model. The counter of release
+1.4 keeps its groups in a directory of 256 entries in place of buckets,
+ways and an overflow store (function datasheet, section 2.1), and the
+fixes of the findings on the counter, in this section and in sections
+1, 3 and 4, give what that counter does.
 
 .. list-table:: Review findings on the pass-one counter
    :header-rows: 1
@@ -158,23 +162,23 @@ and model tests are those of the reference model.
    * - R22
      - A new group takes way 0 of a bucket where the last batch left 0x1234. A row of 0x1234 four beats behind reads that word in the cycle in which the new count is written, sees the old tag and adds to the new group's way, so both groups end with MISMATCH.
      - high
-     - The register file's write-to-read timing is stated, and a read in the cycle of a write to the same word is not relied on. The match stage merges the counts of the three cycles before it and the count stage forwards the fourth. The testbench's register-file model returns X in the written bits of such a read. No assertion on duplicate tags is written, because the counter's ways are not yet named in the RTL.
-     - test=capacity, counter-rule batches (distances 1 to 6, each slot, same and stale tag)
+     - The register file's write-to-read timing is stated. The count stage takes the new field of the row one or two cycles ahead in the slot when it counts the same entry, and a written flag for each entry and slot makes a field that the batch has not written read as zero, so no field of the batch before is counted. The testbench's register-file model returns X in the written bits of a read in the cycle of a write.
+     - test=capacity (rows 1 to 6 beats apart in each slot), hash_counter_tb
    * - R23
      - 256 composite IDs 0x0R0P fall into buckets 0 to 15 under the hash ``{g[15:8], g[7:0] ^ g[15:8]}``, and about 170 groups lose rows.
      - high
-     - The hash also folds g[11:8] into the bucket and still inverts by the same XORs. Composites, power-of-two strides and 256 consecutive IDs need no entry. No fixed hash with 48 entries holds every set of 256 IDs, so the store stays at 48, and the sets known to lose rows (``x * 0x0101``, 20 of the 256 strides up to 256) are listed in the function datasheet.
-     - test=collisions (ID-set and collision batches), model tests of the hash
+     - Closed by the directory counter: each group ID is compared whole with every entry, so composite IDs are counted as any other set of up to 256 groups.
+     - test=bucket_capacity (the former ID sets)
    * - R24
      - 8 buckets of 12 groups, 26 of 5 and 30 of 1 use all 48 entries. With a merge over every entry the plan phase is about 183 cycles, and on the previous counter's measurements the batch takes 5,395 to 5,435 cycles.
      - high
-     - The merge visits only entries with one count zero and starts at the last pass-one write, so this set plans in about 135 cycles. The item is closed by measurement: the crossed split groups, which reach the bound of 160 cycles of merge and read-out, take 5,380 cycles at the ports, and the hash's worst set 5,354 (test=orders, commit ``fe47966``).
-     - test=orders (heavy and crossed goals), model tests of the plan cycles
+     - Closed by the directory counter, which has no merge and reads one aligned quad of entries a cycle. Every batch of 256 groups of 16 rows without continuing groups plans in 87 cycles, whatever its IDs (microarchitecture datasheet, section 11.7).
+     - test=orders (heavy and crossed goals)
    * - R25
      - Slot 1 holds a way of 0x1234 when slot 0 takes an entry for it in the same beat. Counting the slot-1 row in the entry lists the group twice, in two lanes.
      - medium
-     - The same-beat rule applies only when slot 1 has no valid way of the group, as the sequential rule gives.
-     - test=capacity, counter-rule batches (both slot orders), model test of the same-beat entry
+     - A group has one entry for both slots. When both rows of a beat are of one group without an entry, the slot-0 row takes the entry and the slot-1 row is counted in it, so no group is listed twice.
+     - test=capacity (same-beat rows in both slot orders), hash_counter_tb, model test of the pair rule
    * - R26
      - A carried group is the first list entry. Skipping it moves every later group one lane on, while a kept index does not, so the model and the RTL differ.
      - medium
@@ -183,13 +187,13 @@ and model tests are those of the reference model.
    * - R27
      - A carried group of bucket 0 is settled at cycle p + 3, and a read-out of bucket 0 from p + 1 offers it again, so two lanes hold it. The drain and the gap between rounds are open in the same way.
      - medium
-     - The earliest plan-phase read after each write (the last count, the merge, the carried settles and each round) is given in cycles.
-     - test=capacity, counter-rule batches (carried group in bucket 0, split group ending in the last beat, second round)
+     - The earliest plan-phase read after each write (the last count, the carried settles and each round) is given in cycles (microarchitecture datasheet, section 11.8). Settled flags are flops, and the read-out starts only once the last lookup has been decided.
+     - test=capacity (a carried group in entry 0, a second round over settled entries)
    * - R28
      - A join without the slot-1 valid bits takes a stale count of 9. A settle that zeroes a whole way clears the head's tag, so its slot-1 partner is listed again in the next round.
      - medium
-     - The join compares only valid slot-1 ways, and a settle rewrites the head way with its own tag and a zero count.
-     - test=capacity, counter-rule batches (stale slot-1 way, second round over joined groups)
+     - Closed by the directory counter, which has no join and writes no bank in the plan phase. A field is taken only where its written flag is set, and settled entries are marked in flops, so every round reads the same counts.
+     - test=capacity (second round over settled entries), hash_counter_tb
    * - R29
      - A batch of 256 groups of 16 rows has a list size of 461 to 512, so the planner's fast check never passes and the path taken is not costed.
      - medium
@@ -208,17 +212,17 @@ and model tests are those of the reference model.
    * - R32
      - Slot 1 counts 48 late groups in the entries that slot 0 made, and then six more take free ways. 54 groups arrive seventh or later and no row is lost, against the stated loss condition.
      - low
-     - The loss condition is a new entry needed once all 48 are taken, and 48 late groups is a bound only.
-     - test=capacity, counter-rule batches (54 late groups), model test of the loss condition
+     - Closed by the directory counter: a row is lost only when its group is beyond the 256th of its batch (function datasheet, section 2.3).
+     - test=bucket_capacity, model test of the loss condition
    * - R33
      - A group lost in both slots adds 32 to DROPPED_ROWS, one lost in slot 0 adds 8 and an UNPLACED group 16, so the register is not a count of lost rows.
      - low
-     - The interface datasheet states that DROPPED_ROWS counts drop events of both passes, with the three cases as a table, as the hardware does today.
-     - test=capacity, counter-rule batches (final registers), model test of DROPPED_ROWS
+     - The interface datasheet states that DROPPED_ROWS counts drop events of both passes, with the cases as a table, as the hardware does. A group keeps or loses all its rows, in both slots.
+     - test=capacity (final registers), model test of DROPPED_ROWS
    * - R34
      - The plan-phase table gave a merge of 50 and 13 overflow reads, which the 48-entry store cannot reach.
      - low
-     - The table is taken with the 48-entry store, and entries needed are marked as counted with an unbounded store.
+     - Closed by the directory counter, which has no merge and no overflow store. The plan-phase length is derived from the read-out as built.
      - microarchitecture datasheet, section 11.7
 
 
@@ -241,12 +245,12 @@ for continuing groups. The findings below came from a review of release
    * - R35
      - The bucket is ``g[5:0] ^ g[13:8] ^ {g[9:8], 4'b0000}``, so ID bits 6, 7, 14 and 15 never reach it. ``x * 0x0101`` loses 206 groups, the first 256 multiples of 255 lose 205, and 87 of the strides from 1 to 1,023 lose rows in at least one of three row orders. Such sets (composite keys, dictionary codes with a stride) are ordinary in an analytics query.
      - high
-     - The bucket is ``g[5:0] ^ F(g[15:6])``, with a tag function whose bits are each a parity XOR the AND of two parities, so it depends on every ID bit and still rebuilds the ID. Every stride from 1 to 1,023, every composite in both byte orders, ``x * 0x0101`` and 256 consecutive IDs at any offset have at most 24 groups beyond six in their buckets, so no row order loses rows. Random IDs keep the same distribution of entries needed, which no hash that rebuilds the ID can change.
-     - test=collisions (hash goal sets and the sets that need most entries), model tests of the hash
+     - Closed by the directory counter: each group ID is compared whole, so every set of up to 256 IDs is counted in every row order, strides, composites and ``x * 0x0101`` included.
+     - test=bucket_capacity (the former goal and worst sets)
    * - R36
      - A batch of 256 groups of 16 rows in which every group continues plans in 362 to 387 cycles against the bound of 185, because the read-out gives one entry a cycle from every bucket that holds a continuing group, although only the first 64 such groups can take a carry-table write.
      - medium
-     - While the carry table is open, a read-out cycle gives at most one continuing entry, with up to three others before it or after it in list order. The planner sends the open state back, and the read-out returns to four entries a cycle once it sees the table full. The microarchitecture datasheet, sections 11.5 to 11.7, states the pace and bounds the plan phase of this batch at about 236 cycles and of any batch of 256 groups of 16 rows at about 252.
+     - While the carry table is open, a read-out cycle ends ahead of its second continuing entry. The planner sends the open state back, and the read-out returns to one quad a cycle once it sees the table full. The microarchitecture datasheet, sections 11.5 to 11.7, states the pace and bounds the plan phase of any batch of 256 groups of 16 rows without carried groups at 138 cycles, which the all-continuing batch reaches.
      - lane_planner_tb, test=orders (all-continuing batch)
 
 Items R37 to R40 came from a review of the two changes above, made on
@@ -267,23 +271,23 @@ plan-phase bounds.
    * - R37
      - The byte-swapped 2 x 128 composite, one of the sets that the hash was chosen for, needs 44 entries with 40 merge visits, 84 bucket cycles and 11 overflow cycles, so its plan phase is about 160 cycles with the planner's latency. The specification's estimate of 5,212 to 5,252 cycles plus the plan phase puts its batch at up to 5,412 cycles, and 18 of the goal sets pass the 148 cycles that the estimate leaves.
      - high
-     - None in the design. The estimate rested on the previous counter's runs and is replaced by the order run's measurements. The order run takes this set as a batch of 256 groups of 16 rows with four fractions and holds it to 5,400 cycles as a sign-off goal. The function datasheet, section 2.4, gives the latency on top of its plan cycles.
+     - Closed by the directory counter: this set plans in 87 cycles, as every set of 256 groups of 16 rows without continuing groups does. The order run holds it to 5,400 cycles as a sign-off goal.
      - test=orders (hash_worst batch and its goal)
    * - R38
      - The first 256 multiples of a stride have no stated range. Taken for ``x`` from 1 to 256, stride 663 needs 43 entries, where the table gives at most 41.
      - low
-     - The table states ``x`` from 0 to 255, and the figures for ``x`` from 1 to 256 are given beside it (43 at most, no row lost).
-     - model tests of the hash (strides from 1 to 1,023)
+     - Closed by the directory counter, which counts every stride, and the function datasheet has no table of ID sets.
+     - test=bucket_capacity (the former ID sets)
    * - R39
      - A batch whose 64 carried groups lie one in each bucket has a settled entry in every bucket, so every bucket gives one entry a cycle and the read-out takes 256 cycles. The specification bounded the plan phase at 185 cycles for any batch of 256 groups.
      - low
-     - The specification states the bounds for batches without carried groups and that a batch with carried groups has none. A read-out that offers the unsettled entries among the next four list indices would remove the single pace, and is not built.
+     - The specification states the plan bound for batches without carried groups. A quad that holds a settled entry gives one entry a cycle, so the first round of a batch with carried groups takes up to 256 cycles of read-out, as the specification, section 2, states.
      - test=orders (carried_first and carried_next batches, continuing_next batch)
    * - R40
      - A split group's entry holds slot 0's rows with the continue bit, and its slot-1 way holds rows without it. A merge that moves the way's continue bit into the entry ends a group that should continue.
      - low
-     - The datasheets state that the merge ORs the way's continue bit into the entry's, which the RTL and the model do.
-     - model test of the merge's continue bit, hash_counter_tb (its reference ORs the bits)
+     - Closed by the directory counter, which has no merge. The continue bit of an entry is the OR of its two fields' bits, in the lookup and in the read-out.
+     - hash_counter_tb, model test of the continue bit
 
 4 Release 1.2
 =============
@@ -310,7 +314,7 @@ were corrected, and each case became a test.
    * - R41
      - The batch budget's steps add to 5,164 cycles and the plan phase, where the batches measure 5,188 and the plan phase. With the analytic plan bound of about 252 cycles, a batch of 256 groups of 16 rows would take about 5,440.
      - medium
-     - The budget is re-derived from measured steps: 5,188 cycles and the plan phase, so the limit holds for a plan phase of up to 212 cycles. Every measured order plans in 190 cycles or fewer. No order that reaches the analytic bound has been built, which stays an open item (verification plan).
+     - The budget is re-derived from measured steps: 5,188 cycles and the plan phase, so the limit holds for a plan phase of up to 212 cycles. The directory counter's read-out bounds the plan phase of every batch of 256 groups of 16 rows without carried groups at 138 cycles (microarchitecture datasheet, section 11.7), which closes the item.
      - test=orders (every order held to 5,400 as a goal)
    * - R42
      - A continuing group refused as CARRY_FULL and a row short would, by the class table, take a carry index and give no beat, and every later mark in the lane would move by one.
