@@ -787,8 +787,10 @@ datasheet, section 11.7), and the budget of the specification, section
 The checks below were added with the repairs of release 1.3. Each was
 run in the bench's Verilator build on the RTL of commit ``c283dcc``,
 before the repairs, where it failed as the table gives. On the repaired
-RTL every one of them passes but bucket_capacity (sign-off run bench at
-commit ``d21f473``: 17 of 17 runs, order_split_cycles 5,373).
+RTL every one of them passed but bucket_capacity (sign-off run bench at
+commit ``d21f473``: 17 of 17 runs, order_split_cycles 5,373). The
+one-bucket batch of bucket_capacity passes on the directory counter
+(``tools/bench_run.sh bucket_capacity`` at commit ``b593803``).
 
 .. table:: Checks that failed on the RTL of commit c283dcc
 
