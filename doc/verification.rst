@@ -817,9 +817,9 @@ one-bucket batch of bucket_capacity passes on the directory counter
    ================  ===============================  =====================================================
 
 The bucket_capacity run holds the ID sets of the collisions run of
-release 1.3 and takes its place in the sign-off bench. A row lost from
-any of its batches fails the run. It can also be made alone in the
-simulator with ``tools/bench_run.sh bucket_capacity``.
+release 1.3 and takes its place in the sign-off bench, which keeps
+twelve runs. It can also be made alone in the simulator with
+``tools/bench_run.sh bucket_capacity``.
 
 The unit testbenches in tb/unit run with ``make unit``, outside CI and
 sign-off (section 3.2 lists those of the lane units of release 1.2).
@@ -838,8 +838,6 @@ itself takes about half a second. At commit ``8cf9c25`` sign-off counted
 86 s for the twelve runs, four side by side: collisions 25 s, mbist 22 s
 (of which the three MBIST cases of a batch, a reset and a first beat
 near the request take about 11 s), orders 14 s and the nine others 25 s.
-bucket_capacity takes the place of collisions, so the bench keeps twelve
-runs.
 
 A batch of 256 groups of 16 rows takes 5,188 cycles and its plan phase,
 so it meets 5,400 cycles for a plan phase of up to 212 cycles
