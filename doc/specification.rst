@@ -312,7 +312,8 @@ from ``make -f flow/level.mk LEVEL=lane unit-area`` (and
 optimizing across it, read with ``scripts/unit_area.py``. Release 1.1 is
 the RTL of commit ``01aab01`` with its synthesis script, release 1.2
 its own lane RTL with clock gating in synthesis and, in the lane, high
-effort, and release 1.3 the RTL of commit ``e7c1260``. The totals lie
+effort, release 1.3 the RTL of commit ``e7c1260`` and release 1.4, at
+the top only, the directory counter of commit ``aa3283c``. The totals lie
 within 0.1% of the flat build's. Cells count registers, clock gates and
 buffers. Because synthesis optimizes across the boundaries first, a
 unit whose RTL did not change can move by a few hundred cells between
@@ -338,26 +339,26 @@ two builds.
 
 .. table:: Top units at synthesis
 
-   ========================  ========  =========  ========  =========  ========  =========
-   Unit                      1.1       1.1        1.2       1.2        1.3       1.3
-                             cells     registers  cells     registers  cells     registers
-   ========================  ========  =========  ========  =========  ========  =========
-   counter (hash_counter)    29,491    5,849      27,700    5,849      28,855    6,794
-   of which read-out         5,992     938        5,720     938        7,754     1,883
-   planner                   6,274     1,814      6,156     1,814      6,146     1,814
-   lane links (4)            3,202     1,427      2,714     1,427      2,664     1,427
-   link relays (2)           394       370        606       370        604       370
-   MBIST                     1,546     338        1,575     338        1,577     338
-   result egress             1,092     322        898       322        894       322
-   AXI4-Lite registers       892       229        893       229        867       229
-   row ingress               818       348        823       348        823       348
-   TAP                       817       246        808       246        808       247
-   scatter router            815       504        817       504        816       504
-   carry table               359       83         333       83         329       83
-   sequencer and resets      274       112        283       112        276       112
-   top own logic             1,971     0          1,642     0          1,654     0
-   total                     47,945    11,642     45,248    11,642     46,313    12,588
-   ========================  ========  =========  ========  =========  ========  =========
+   ========================  ========  =========  ========  =========  ========  =========  ========  =========
+   Unit                      1.1       1.1        1.2       1.2        1.3       1.3        1.4       1.4
+                             cells     registers  cells     registers  cells     registers  cells     registers
+   ========================  ========  =========  ========  =========  ========  =========  ========  =========
+   counter (hash_counter)    29,491    5,849      27,700    5,849      28,855    6,794      30,300    6,948
+   of which read-out         5,992     938        5,720     938        7,754     1,883      2,506     907
+   planner                   6,274     1,814      6,156     1,814      6,146     1,814      6,189     1,778
+   lane links (4)            3,202     1,427      2,714     1,427      2,664     1,427      2,664     1,427
+   link relays (2)           394       370        606       370        604       370        604       370
+   MBIST                     1,546     338        1,575     338        1,577     338        1,608     338
+   result egress             1,092     322        898       322        894       322        892       322
+   AXI4-Lite registers       892       229        893       229        867       229        895       229
+   row ingress               818       348        823       348        823       348        770       348
+   TAP                       817       246        808       246        808       247        816       247
+   scatter router            815       504        817       504        816       504        814       504
+   carry table               359       83         333       83         329       83         331       83
+   sequencer and resets      274       112        283       112        276       112        270       112
+   top own logic             1,971     0          1,642     0          1,654     0          1,547     0
+   total                     47,945    11,642     45,248    11,642     46,313    12,588     47,700    12,706
+   ========================  ========  =========  ========  =========  ========  =========  ========  =========
 
 State needed
 ~~~~~~~~~~~~
