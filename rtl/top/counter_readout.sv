@@ -129,10 +129,10 @@ module counter_readout (
   // Emitter: up to four entries a cycle in list order
   // ------------------------------------------------------------
   // In the first round a quad leaves in one cycle, its entries going to
-  // four different lanes. A quad with a settled entry leaves one entry a
-  // cycle. Until fast shows the carry table full, a cycle also ends ahead
-  // of its second continuing entry, because the table takes one write a
-  // cycle. Later rounds take one a cycle.
+  // four different lanes, and settled entries are passed by. Until fast
+  // shows the carry table full, a cycle also ends ahead of its second
+  // continuing entry, because the table takes one write a cycle. Later
+  // rounds take one a cycle.
   logic [3:0] emitted;
   logic [3:0] open;
   logic       single;
@@ -145,7 +145,7 @@ module counter_readout (
   logic       emit;
 
   assign open        = head.valid & ~head.settled;
-  assign single      = !fast_order || (head.valid & head.settled) != '0;
+  assign single      = !fast_order;
   assign carry_limit = fast_order && !fast;
 
   always_comb begin

@@ -74,6 +74,11 @@ module hash_counter #(
     saturate = count == COUNT_LIMIT ? count : count + 11'd1;
   endfunction
 
+  // Entries e and e ^ 2 share a word
+  function automatic logic same_word(input logic [INDEX-1:0] first, input logic [INDEX-1:0] second);
+    same_word = first[0] == second[0] && first[INDEX-1:2] == second[INDEX-1:2];
+  endfunction
+
   function automatic field_t field_of(input logic [63:0] word, input logic half);
     field_of = field_t'(half ? word[59:32] : word[27:0]);
   endfunction
@@ -269,7 +274,9 @@ module hash_counter #(
   // ------------------------------------------------------------
   // The bank returns a word two cycles after its read. The two rows
   // before in the slot are still being written then, so a row of the
-  // same entry takes their values instead.
+  // same word takes the word they wrote instead. Whole words are
+  // forwarded and written, so that no read that meets a write of its
+  // word is ever used.
   logic [1:0]            wait_row;
   logic                  wait_lookup;
   logic                  wait_found;
@@ -311,8 +318,8 @@ module hash_counter #(
     wait_carry_on <= read_carry_on;
     wait_first    <= read_first;
     for (int s = 0; s < 2; s++) begin
-      wait_after_one[s] <= wait_row[s] && wait_index[s] == read_index[s];
-      wait_after_two[s] <= count_row[s] && count_index[s] == read_index[s];
+      wait_after_one[s] <= wait_row[s] && same_word(wait_index[s], read_index[s]);
+      wait_after_two[s] <= count_row[s] && same_word(count_index[s], read_index[s]);
     end
     count_found     <= wait_found;
     count_index     <= wait_index;
@@ -323,44 +330,39 @@ module hash_counter #(
     count_after_two <= wait_after_two;
   end
 
-  logic [3:0][63:0] bank_rdata;
-  logic [1:0]       field_write;
-  field_t [1:0]     field_new;
-  field_t [1:0]     last_field;
-  field_t [1:0]     older_field;
+  logic [3:0][63:0]   bank_rdata;
+  logic [1:0]         word_write;
+  field_t [1:0][1:0]  word_new;
+  field_t [1:0][1:0]  last_word;
+  field_t [1:0][1:0]  older_word;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      field_t      stored;
-      logic [10:0] stored_next;
-      logic [10:0] last_next;
-      logic [10:0] older_next;
-      stored      = field_of(bank_rdata[2*s + int'(count_index[s][0])], count_index[s][1]);
-      stored_next = saturate(stored.count);
-      last_next   = saturate(last_field[s].count);
-      older_next  = saturate(older_field[s].count);
-
-      field_new[s].group    = count_group[s];
-      field_new[s].count    = stored_next;
-      field_new[s].carry_on = stored.carry_on;
-      if (count_first[s]) begin
-        field_new[s].count    = 11'd1;
-        field_new[s].carry_on = 1'b0;
-      end else if (count_after_one[s]) begin
-        field_new[s].count    = last_next;
-        field_new[s].carry_on = last_field[s].carry_on;
+      field_t [1:0] base;
+      field_t       updated;
+      logic         half;
+      half = count_index[s][1];
+      base = '{field_of(bank_rdata[2*s + int'(count_index[s][0])], 1'b1),
+               field_of(bank_rdata[2*s + int'(count_index[s][0])], 1'b0)};
+      if (count_after_one[s]) begin
+        base = last_word[s];
       end else if (count_after_two[s]) begin
-        field_new[s].count    = older_next;
-        field_new[s].carry_on = older_field[s].carry_on;
+        base = older_word[s];
       end
-      field_new[s].carry_on = field_new[s].carry_on | count_carry_on[s];
+
+      updated.group    = count_group[s];
+      updated.count    = count_first[s] ? 11'd1 : saturate(base[half].count);
+      updated.carry_on = (!count_first[s] && base[half].carry_on) || count_carry_on[s];
+
+      word_new[s]       = base;
+      word_new[s][half] = updated;
     end
-    field_write = count_row;
+    word_write = count_row;
   end
 
   always_ff @(posedge clk) begin
-    last_field  <= field_new;
-    older_field <= last_field;
+    last_word  <= word_new;
+    older_word <= last_word;
   end
 
   // ------------------------------------------------------------
@@ -523,10 +525,10 @@ module hash_counter #(
     end
 
     always_comb begin
-      wen   = field_write[S] && count_index[S][0] == M[0];
+      wen   = word_write[S] && count_index[S][0] == M[0];
       waddr = count_index[S][7:2];
-      wdata = {4'b0, field_new[S], 4'b0, field_new[S]};
-      wmask = count_index[S][1] ? {4'b0, {28{1'b1}}, 32'b0} : {36'b0, {28{1'b1}}};
+      wdata = {4'b0, word_new[S][1], 4'b0, word_new[S][0]};
+      wmask = '1;
     end
 
     regfile_64x64 u_bank (
