@@ -138,14 +138,15 @@ module lane_planner (
   logic        pending_valid;
   logic [27:0] pending_entry;
   logic        pending_space;
-  logic [2:0]  pending_level;
+  logic [4:0]  pending_level;
 
   // The table has one port: no read is issued while a continuing group
-  // is decided, since its write follows a cycle later. At most four
-  // entries are read and wait for their counts.
+  // is decided, since its write follows a cycle later. Up to sixteen
+  // entries are read and wait for their counts, more than the ten
+  // cycles from a read to its answer, so lookups go one a cycle.
   assign carried_issue = state == PLAN_CARRIED && carried_read != carried_total
                       && !deciding_carry_on
-                      && pending_level + 3'(carry_read) + 3'(read_pipe[0]) + 3'(read_pipe[1]) < 3'd4;
+                      && pending_level + 5'(carry_read) + 5'(read_pipe[0]) + 5'(read_pipe[1]) < 5'd16;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -168,7 +169,7 @@ module lane_planner (
 
   fifo_sync #(
     .WIDTH (28),
-    .DEPTH (4)
+    .DEPTH (16)
   ) u_pending (
     .clk       (clk),
     .rst_n     (rst_n),
