@@ -272,10 +272,12 @@ data unchanged.
 In the register file a word written by a request of cycle ``t`` is
 returned by a read presented in cycle ``t + 1`` or later. A read
 presented in the same cycle as a write of the same word meets it in
-one macro cycle, and its data are relied on only in the bits that the
-write's mask leaves out (section 11.3). The simulation model returns X
-in the bits under the mask, so that a reliance on either the old or the
-new value of those bits fails in a four-state simulation.
+one macro cycle, and the kit's views do not state what it returns. The
+counter never uses the data of such a read (section 11.3). The
+simulation model returns X in the bits under the write's mask, and the
+strict unit run uses a model that returns X over the whole word, so
+that a reliance on the old or the new word fails in a four-state
+simulation.
 
 .. table:: sram_256x64 and sram_64x28 ports (ADDR 8 or 6, DATA 64 or 28)
 
@@ -881,8 +883,8 @@ and all three kinds of flag. The state is given below.
 
 Entry ``e`` of slot ``s`` lies in bank ``2s + e[0]``, at word
 ``e[7:2]``, in field ``e[1]``. Field 0 is bits [27:0] of the word and
-field 1 bits [59:32]. The counter never writes bits [31:28] and
-[63:60].
+field 1 bits [59:32]. The counter writes whole words, with bits
+[31:28] and [63:60] at zero.
 
 .. table:: Count field
 
@@ -918,9 +920,9 @@ stage while it is held in the input register.
    read      read of the entry's word presented to the slot's bank of the
              entry's parity; written flag read and set
    wait      macro read
-   count     field taken from the read data or forwarded (section 11.3),
-             count incremented, continue bit ORed in, field presented as a
-             write with a 28-bit mask
+   count     word taken from the read data or forwarded (section 11.3),
+             the entry's count incremented and continue bit ORed in, whole
+             word presented as a write
    ========  ==================================================================
 
 An entry given in the search stage is written to the directory in the
@@ -942,44 +944,48 @@ the search stage. The first sets STATUS.COUNTER_FULL, and the second is
 added to DROPPED_ROWS. The fill count never falls within a batch, so
 every later row of that group is lost as well.
 
-11.3 Same-entry forwarding
---------------------------
+11.3 Same-word forwarding
+-------------------------
 
 A row presents its read in cycle ``r`` and gets the word in its count
 stage in cycle ``r + 2``, two cycles later, in which it also presents
 its write (section 5). The row one cycle ahead in the slot presents its
 write in cycle ``r + 1``, after the read, and the row two cycles ahead
-in cycle ``r``, which section 5 leaves undefined. A row of the same
-entry as either of them takes that row's new field instead of the read
-data, from one of two registers behind the count stage, the younger
-first. Rows three or more cycles ahead have written the word before the
-read. The table below gives each source.
+in cycle ``r``, the cycle of the read. Entries ``e`` and ``e ^ 2`` lie
+in one word, so rows are matched by word, that is by bank and address
+(entry bits 0 and 7:2). A row whose word is that of either row takes
+that row's new word instead of the read data, from one of two registers
+behind the count stage, the younger first. Rows three or more cycles
+ahead have written the word before the read. The table below gives each
+source.
 
-.. table:: Source of the field in the count stage
+.. table:: Source of the word in the count stage
 
    ==========================================  ==================================
    Case                                        Source
    ==========================================  ==================================
-   the row's written flag clear at the read    a zero field
-   row one cycle ahead, same entry             last field register
-   row two cycles ahead, same entry            older field register
+   row one cycle ahead, same word              last word register
+   row two cycles ahead, same word             older word register
    otherwise                                   read data
    ==========================================  ==================================
 
+The count stage counts in the row's own field of that word, from zero
+when the row's written flag was clear at the read, and presents the
+whole word as a write with every mask bit set. The other field goes back
+as it was taken. A read that meets a write of its word is always
+replaced by a forwarded word, so its data are never used and the
+banks need no defined read beside a write. For example, slot-0 rows of
+entries 2, 0, 1 and 2 in consecutive cycles make the second row of entry
+2 read word 0 of bank 0 in the cycle in which the row of entry 0 writes
+it, and that row takes the word of entry 0's row, which holds the first
+count of entry 2.
+
 The two matches are compared between the read and the wait stage, from
 registered entry numbers, and reach the count stage as flops. The loop
-from one count to the next runs from the last field register through
-the saturating incrementer and a four-way select back into that
-register. This read-increment with same-entry forwarding is the
-counter's one-cycle loop.
-
-The entry ``e ^ 2`` lies in the same word as entry ``e``, in the other
-field. A row of entry ``e ^ 2`` can therefore present its read in the
-cycle of a write to that word and take its own field from the read
-data. The write's mask leaves that field out, and the counter relies
-on it to come back unchanged. The register-file model returns unknown
-bits only under the mask, so a reliance on the written field fails a
-four-state simulation.
+from one count to the next runs from the last word register through the
+three-way word select and the saturating incrementer back into that
+register. This read-increment with forwarding is the counter's one-cycle
+loop.
 
 11.4 Carried lookup
 -------------------
@@ -1027,14 +1033,14 @@ Four quads ahead therefore cover the path from the read to the emitter,
 and quads of one cycle follow each other without a gap. The emitter
 takes the head of the queue in the cycle in which it gives the last
 entries of its quad. The read-out ends (read_end) once the last quad
-has left the queue.
+has left the queue. When pass one gave no entry (``used = 0``), no
+quad is read and read_end follows two cycles after read_start.
 
 Entries that are settled or not valid are passed by. In the first round
-a quad gives its entries in one cycle, each to a different decider. A
-quad that holds a settled entry gives one entry a cycle. While the
-carry table is open, a cycle also ends ahead of its second continuing
-entry, and the rest of the quad follows in the next cycles under the
-same rule. Later rounds give one entry a cycle. A quad with no entry to
+a quad gives its entries in one cycle, each to a different decider,
+whether or not it holds a settled entry. While the carry table is open,
+a cycle also ends ahead of its second continuing entry, and the rest of
+the quad follows in the next cycles under the same rule. Later rounds give one entry a cycle. A quad with no entry to
 give still takes one cycle.
 
 In round ``r`` entry ``4q + c`` leaves on the lane field ``(c + r) mod
@@ -1135,13 +1141,36 @@ without carried groups is at most ``115 + 23 = 138`` cycles at the
 ports, and a batch in which every group continues reaches it. The
 specification, section 2, allows 212 cycles.
 
-A batch with carried groups adds its lookups ahead of the read-out, and
-in the first round each quad that holds a settled entry gives one entry
-a cycle. The first round's read-out then takes at most one cycle for
-each entry that it gives and one for each quad with none to give, 256
-cycles at most. Each later round takes one cycle an unsettled entry, a
-quad with none still taking one, and starts about 12 cycles after the
-round before has given its last entry (section 11.8).
+A batch with carried groups looks them up ahead of the read-out. The
+planner reads each carried group from the carry table and presents its
+lookup three cycles later, and the counter answers five cycles after
+the request (section 11.4). The counter's search takes a lookup every
+cycle, but the planner holds at most four between the table read and
+the answer, so the lookups go in bursts of four, ten cycles apart. The
+first lookup is presented five cycles after plan_start, lookup ``j``
+(from 0) ``10 floor(j / 4) + (j mod 4)`` cycles after it, and the
+read-out starts four cycles after the last answer, once that group is
+decided. Against a batch without carried groups, ``N`` carried groups
+therefore delay the read-out by
+``12 + 10 floor((N - 1) / 4) + ((N - 1) mod 4)`` cycles, 165 for 64.
+A carried group that continues again holds the next carry-table read
+while it is decided, because the table has one port, which adds up to
+five cycles to its burst. The first round passes the settled entries
+by, so its read-out is the same as without carried groups. A batch of
+256 groups of 16 rows whose 64 carried groups all end in it, with no
+continuing group, therefore plans in ``87 + 165 = 252`` cycles at the
+ports, wherever the carried entries lie. This is 40 cycles more than
+the 212 that the specification, section 2, allows.
+
+A refused group adds later rounds. Each takes one cycle an unsettled
+entry, a quad with none still taking one, and starts about 12 cycles
+after the round before has given its last entry (section 11.8).
+
+When pass one gave no entry, the read-out ends two cycles after it
+starts (section 11.5), 67 cycles sooner than one of 64 quads. A batch
+without rows and without carried groups therefore plans in at most
+``87 - 67 = 20`` cycles at the ports, and its carried groups add their
+lookups as above.
 
 11.8 Order of plan-phase reads
 ------------------------------
