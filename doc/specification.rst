@@ -65,14 +65,15 @@ planner's latency as well as the read-out.
    pass one, two rows a cycle in every order             2,047
    plan phase, from the pass-one tlast                   87
    pass two                                              2,047
-   last pass-two beat to the first result beat           69 to 70
-   result port, one beat a cycle                         1,024
+   last pass-two beat to the first result beat           70 to 71
+   result port, 1,024 beats one a cycle                  1,023
    total                                                 5,274 to 5,275
    ====================================================  ================
 
 The hand-over from pass two to the first result beat is the difference
-between the 1,094 cycles that the workload run gives from the last
-pass-two beat to the last result beat and the 1,024 beats of the port.
+between the cycles that the workload run gives from the last pass-two
+beat to the last result beat, at most 1,094, and the 1,023 cycles from
+the port's first beat to its last.
 plan_final leaves the sequencer 8 cycles after the last pass-two beat,
 and the first sorted beat leaves the final pass 26 cycles after
 plan_final (microarchitecture datasheet, section 10.7). The remaining
@@ -95,28 +96,52 @@ batch takes 5,274 to 5,275 cycles, which meets the limit with 125
 cycles to spare. The figures are the same for every ID set and row
 order.
 
+The counter departs from the wording of the requirements, which count
+rows per group in banked hash counters. It keeps what they fix: four
+64x64 two-port register files, two for each beat slot, at most 256
+groups a batch, and the read-increment loop with forwarding between
+rows of one entry, which the counter widens to rows of one word
+(microarchitecture datasheet, section 11.3). It computes no hash. A
+fully associative directory of 256 group IDs gives entries in arrival
+order, and the banks are addressed by entry. The reason is that the
+requirements also ask for every group of a batch of up to 256 to be
+counted and for a batch of 16-row groups to complete within 5,400
+cycles. A fixed hash onto the 64 words of a bank gives each bucket
+1,024 of the 65,536 IDs, so some ID sets of 256 groups or fewer put
+more groups in a bucket than it can hold and lose their rows, whatever
+hash is chosen. The departure stays open until the owner of the
+requirements accepts it.
+
 While the carry table is open, a read-out cycle ends ahead of its
 second continuing entry. The datasheet bounds the plan phase of any
 batch of 256 groups of 16 rows without carried groups at 138 cycles,
 which a batch in which every group continues reaches. A continuing
 group gives no result beats, but a stored group delays the final pass
 of the groups behind it, so the batch time of such a batch is measured
-by the order run and not derived. A carried group's settled entry makes
-its quad give one entry a cycle, so the first round of a batch with
-carried groups takes up to 256 cycles of read-out.
+by the order run and not derived.
 
-The order run also measures batches that carry groups from the batch
-before, which are not batches of 256 groups of 16 rows, so the limit
-does not apply to them. After the all-continuing batch, the next one
-ends the 64 carried groups with 16 new rows each beside 192 new groups
-of 16. Its carried groups hold lanes that the first round does not
-offer, so the first round refuses new groups at lanes that are already
-full and later rounds, at one entry a cycle, place them. A batch of IDs
-0x0000 to 0x00FF in which IDs 0x0000 to 0x003F continue is followed by
-the same IDs with 8 rows each. That batch's pass one takes 1,023
-cycles. Its
-plan phase starts only when every lane has ended the final pass of the
-batch before and the last result beat of that batch has left the port.
+The first round passes a carried group's settled entry by, so its quad
+still leaves in one cycle. The carried groups are looked up ahead of
+the read-out, in bursts of four every ten cycles, and 64 of them add
+165 cycles (microarchitecture datasheet, section 11.7). A batch of 256
+groups of 16 rows of which 64 are carried therefore plans in 252 cycles
+at the ports, 40 more than the budget leaves, and does not meet the
+limit of 5,400 cycles, wherever its carried groups lie. A batch of
+16-row groups is held to the limit also when some of its groups are
+carried, and the order run holds such a batch to it, with one carried
+group in every quad of the read-out (carried_quads).
+
+After the all-continuing batch, the next one (continuing_next) ends the
+64 carried groups with 16 new rows each beside 192 new groups of 16.
+Its carried groups hold lanes that the first round does not offer, so
+the first round refuses new groups at lanes that are already full and
+later rounds, at one entry a cycle, place them. The order run measures
+it without holding it to the limit. A batch of IDs 0x0000 to 0x00FF in
+which IDs 0x0000 to 0x003F continue is followed by the same IDs with 8
+rows each, which are not 16-row groups. That batch's pass one takes
+1,023 cycles. Its plan phase starts only when every lane has ended the
+final pass of the batch before and the last result beat of that batch
+has left the port.
 
 Pass one of the next batch uses only the top, and overlaps the final
 pass of the current one.
