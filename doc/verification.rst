@@ -135,7 +135,7 @@ design-review findings that the run covers.
                     batch time, plan length and the power window
    orders           thirteen batches of 256 groups, all of 16 rows but the twelfth:           R3, R12, R24,
                     clustered order, random order, and the adversarial, fill, same-set,       R26, R27, R29,
-                    heavy, crossed and split ID sets and orders, which crowded single         R35, R36
+                    heavy, crossed and split ID sets and orders, which crowded single         R35, R36, R65
                     buckets of the hashed counter of release 1.3, all OK; every row
                     continuing (64 groups carried, 192 ending with CARRY_FULL), then the 64
                     carried groups ending with 16 new rows each beside 192 new groups of
@@ -143,7 +143,8 @@ design-review findings that the run covers.
                     0x0000 to 0x00FF with 0x0000 to 0x003F continuing, then the same IDs
                     with 8 rows each and none continuing, so that 64 settled carried
                     entries lie among the quads of the read-out and the carried groups end
-                    with 24 rows; batch time of each
+                    with 24 rows; carried_quads, 256 groups of 16 rows whose 64 carried
+                    groups lie one in every quad of the read-out; batch time of each
    capacity         260 groups (the 65th offer of each lane is UNPLACED); 511 and 513 rows    R6, R10
                     in slot 0 of one lane and then exactly 512 words; 1,024 rows with merge
                     space filling a lane and two more rows moving on; ahead of these
@@ -237,7 +238,9 @@ for rst_n, 8 lite_clk cycles for lite_rst_n and 20 ns for trst_n.
 Each unit testbench in tb/unit drives one unit, or the top with its
 lanes, and checks it against the datasheets. They run with ``make
 unit`` outside CI and sign-off, and UNIT_SEED sets the seed. A bench
-passes when it reports no error and prints its PASS line. The benches
+passes when it reports no error and prints its PASS line. In the strict
+unit run the benches take a register-file model that returns X over the
+whole word for a read of a word written in the same cycle. The benches
 are listed in the table below, with the design-review findings that
 they cover.
 
@@ -271,8 +274,10 @@ they cover.
                           small_runs, walk_order, walk_full, marked_words and one_sided, at W     R49, R62
                           of 8 and 4
    final_pass_tb          final pass on the key store against a reference sort (section 3.2)      R51, R56
-   hash_counter_tb        directory entries, counts and continue bits, lost rows beyond 256       R40
-                          groups, lookups and the quad read-out against a reference
+   hash_counter_tb        directory entries, counts and continue bits, lost rows beyond 256       R40, R64
+                          groups, lookups and the quad read-out against a reference; slot-0
+                          rows of entries 2, 0, 1 and 2 in consecutive cycles, whose second
+                          read of entry 2 meets the write of its word
    jtag_tap_tb            TAP controller, instructions and MBIST result capture                   --
    key_store_tb           key-store owners, shared write data and BIST (section 3.2)              --
    lane_planner_tb        counter and planner plans against the capacity rule                     R36
@@ -509,6 +514,7 @@ counts are clk cycles between the two port events named.
    order_continuing_next_cycles    orders         as batch_cycles, for the batch after the continuing one             --
    order_carried_first_cycles      orders         as batch_cycles, for the batch that carries 0x0000 to 0x003F        --
    order_carried_next_cycles       orders         as batch_cycles, for the batch after it                             --
+   order_carried_quads_cycles      orders         as batch_cycles, for the batch with a carried group in every quad   5,400
    levels_batch_cycles             levels         as batch_cycles, for the run's one batch                            2,000
    mbist_cycles                    mbist          Update-DR of the MBIST enable to the first Capture-DR that sees     20,000
                                                   DONE, polled every 110 cycles or so
@@ -524,7 +530,8 @@ result port.
 
 The orders run prints pass one and the plan phase of every batch. Two
 of its batches carry groups into the next one and are not held to the
-batch time, as the table below gives.
+batch time, as the table below gives. The carried_quads batch is held to
+it, as a batch of 16-row groups (specification, section 2).
 
 .. table:: Batches of the orders run with carried groups
 
@@ -536,10 +543,9 @@ batch time, as the table below gives.
                                  with 24 rows
    ============================  ================================================  =====
 
-In carried_next the 64 carried groups hold settled entries, and each
-quad that holds one gives one entry a cycle in the first round
-(microarchitecture datasheet, section 11.5). Its plan phase starts only
-once every lane has ended the final pass of the batch before
+In carried_next the 64 carried groups hold settled entries, which the
+first round passes by (microarchitecture datasheet, section 11.5). Its
+plan phase starts only once every lane has ended the final pass of the batch before
 (specification, section 2), which takes most of the time between its
 pass one and its pass two.
 
@@ -672,10 +678,9 @@ What would expose them: the first three are redundant terms, which only
 a change of the surrounding control would make visible. The fourth
 would be caught by an assertion in ``top_mbist`` that a bank write
 enable is high only with a write operation, which has not been tried.
-A register-file model that returns an unknown word for a read of a word
-written in the same cycle would not serve, because the counter reads
-the field beside a masked write in functional operation
-(microarchitecture datasheet, section 11.3).
+The strict unit run's register-file model, which returns an unknown
+word for a read of a word written in the same cycle, has not been run
+on top_mbist_tb with this mutant.
 
 In release 1.2 the top's sign-off mutant check (top_r39) leaves the
 same mutants of the lane, now at final_pass.sv line 1680 and
@@ -762,9 +767,10 @@ The bench cannot see the following, or does not try:
   check the outcome at the result port instead.
 * A read of a register-file word in the cycle in which it is written.
   The macro model returns X in the bits under the write's mask, which a
-  four-state simulation shows. Sign-off runs the bench in a two-state simulator,
-  where the X becomes a fixed value and a reliance on the old or the new
-  word can pass unseen.
+  four-state simulation shows. Sign-off runs the bench in a two-state
+  simulator, where the X becomes a fixed value and a reliance on the old
+  or the new word can pass unseen. The strict unit run covers the
+  counter's banks in four states instead.
 * Faults at different words of several macros in one MBIST run. Each run
   with its 227-bit read takes about 10,000 cycles of simulation, and all
   runs together must stay within 40 seconds, so one run faults a single
@@ -782,7 +788,10 @@ that a slow order leaves coverage and mutants measurable on every run.
 A batch of 256 groups of 16 rows without carried or continuing groups
 plans in 87 cycles whatever its IDs and row order (microarchitecture
 datasheet, section 11.7), and the budget of the specification, section
-2, then gives it 5,274 to 5,275 cycles against the goal of 5,400.
+2, then gives it 5,274 to 5,275 cycles against the goal of 5,400. The
+carried_quads batch plans in 252 cycles by the same section, 40 more
+than the budget leaves, so its goal is expected to be missed until the
+planner looks up carried groups faster.
 
 The checks below were added with the repairs of release 1.3. Each was
 run in the bench's Verilator build on the RTL of commit ``c283dcc``,
