@@ -162,7 +162,7 @@ fixes of the findings on the counter, in this section and in sections
    * - R22
      - A new group takes way 0 of a bucket where the last batch left 0x1234. A row of 0x1234 four beats behind reads that word in the cycle in which the new count is written, sees the old tag and adds to the new group's way, so both groups end with MISMATCH.
      - high
-     - The register file's write-to-read timing is stated. The count stage takes the new field of the row one or two cycles ahead in the slot when it counts the same entry, and a written flag for each entry and slot makes a field that the batch has not written read as zero, so no field of the batch before is counted. The testbench's register-file model returns X in the written bits of a read in the cycle of a write.
+     - The register file's write-to-read timing is stated. The count stage takes the new word of the row one or two cycles ahead in the slot when it counts in the same word (item R64), and a written flag for each entry and slot makes a field that the batch has not written read as zero, so no field of the batch before is counted. The testbench's register-file model returns X in the written bits of a read in the cycle of a write, and that of the strict unit run over the whole word.
      - test=capacity (rows 1 to 6 beats apart in each slot), hash_counter_tb
    * - R23
      - 256 composite IDs 0x0R0P fall into buckets 0 to 15 under the hash ``{g[15:8], g[7:0] ^ g[15:8]}``, and about 170 groups lose rows.
@@ -281,7 +281,7 @@ plan-phase bounds.
    * - R39
      - A batch whose 64 carried groups lie one in each bucket has a settled entry in every bucket, so every bucket gives one entry a cycle and the read-out takes 256 cycles. The specification bounded the plan phase at 185 cycles for any batch of 256 groups.
      - low
-     - The specification states the plan bound for batches without carried groups. A quad that holds a settled entry gives one entry a cycle, so the first round of a batch with carried groups takes up to 256 cycles of read-out, as the specification, section 2, states.
+     - The specification states the plan bound for batches without carried groups. The first round passes settled entries by (item R65), so its read-out takes one cycle a quad, and the carried groups' lookups come ahead of it (microarchitecture datasheet, section 11.7).
      - test=orders (carried_first and carried_next batches, continuing_next batch)
    * - R40
      - A split group's entry holds slot 0's rows with the continue bit, and its slot-1 way holds rows without it. A merge that moves the way's continue bit into the entry ends a group that should continue.
@@ -421,3 +421,48 @@ were corrected, and each case became a test.
      - low
      - None in the RTL. The datasheet, section 10.4, gives the block argument instead.
      - final_pass_limits_tb case level_sizes (odd count0)
+
+5 Release 1.4
+=============
+
+Release 1.4 counts every group of up to 256 in a directory of entries
+(function datasheet, section 2.1). The findings below came from a
+review of its documents, made after its RTL was built. The reviewer
+had only the requirements and the documents, and worked row orders, ID
+sets and carried batches through the counter and the plan phase. Each
+finding has the same columns as those of section 1.
+
+.. list-table:: Review findings on the release 1.4 counter
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R63
+     - The requirements count rows per group in banked hash counters. The counter computes no hash: a fully associative directory of 256 IDs gives entries in arrival order, and the banks are addressed by entry. No document stated the departure or its reason.
+     - medium
+     - The specification, section 2, states the departure. The four 64x64 two-port banks, two a beat slot, the limit of 256 groups and the read-increment loop with forwarding are kept. A fixed hash gives each of 64 buckets 1,024 of the 65,536 IDs, so some ID sets of 256 groups or fewer lose rows, against the requirements that every group of up to 256 is counted and that 16-row batches complete within 5,400 cycles. The departure stays open until the owner of the requirements accepts it.
+     - test=bucket_capacity
+   * - R64
+     - Entries ``e`` and ``e ^ 2`` share a word. Slot-0 rows of entries 2, 0, 1 and 2 in consecutive cycles make the second read of entry 2 meet the masked write of word 0 by the row of entry 0, and the count relied on the unwritten field reading back unchanged, which the kit's views do not state.
+     - medium
+     - Rows of one bank word forward and write the whole word, the two rows ahead in the slot matched by bank and word, so no read that meets a write of its word is used (microarchitecture datasheet, section 11.3).
+     - hash_counter_tb (the case of entries 2, 0, 1 and 2), also in the strict unit run
+   * - R65
+     - The read-out gave a quad with a carried group's settled entry one entry a cycle in the first round. With a carried group in every quad, a batch of 256 groups of 16 rows, 64 of them carried with 16 new rows each, planned in at least 273 cycles and took about 5,461 cycles.
+     - high
+     - The first round passes settled entries by, so a quad leaves in one cycle, and a cycle still ends ahead of its second continuing entry while the carry table is open. The planner's lookups of the carried groups go in bursts of four every ten cycles, so 64 carried groups still add 165 cycles, and such a batch plans in 252 cycles at the ports, 40 more than the specification's budget leaves (microarchitecture datasheet, section 11.7). The item stays open until the lookups are faster.
+     - test=orders (carried_quads, FIGURE order_carried_quads_cycles)
+   * - R66
+     - An empty pass one (``used = 0``) left the end of the read-out undefined.
+     - low
+     - None in the RTL: no quad is read, read_end follows two cycles after read_start, and the plan phase without carried groups is at most 20 cycles at the ports. The microarchitecture datasheet, sections 11.5 and 11.7, now says so.
+     - no kept test; a scratch run of the counter and planner with an empty pass one gave read_end two cycles after read_start
+   * - R67
+     - The specification's budget labels were one cycle off: 1,024 result beats span 1,023 cycles, so the first result beat leaves 70 to 71 cycles after the last pass-two beat, not 69 to 70.
+     - low
+     - The labels of the specification, section 2, are corrected. The totals do not change.
+     - test=workload
