@@ -313,7 +313,8 @@ class DirectoryCounter:
 
     def plan_cycles(self, written=(), open_writes=CARRY_ENTRIES, settled=None, later_offers=0):
         """Read-out cycles of the plan phase: the first round by quads of
-        entries, then one a cycle for each offer of a later round.
+        entries, passing settled entries by, then one a cycle for each offer
+        of a later round.
 
         written lists the groups of the list whose decisions write the carry
         table, in plan order, open_writes is the number of writes left after
@@ -328,12 +329,11 @@ class DirectoryCounter:
         for first in range(0, len(entries), LANES):
             quad = entries[first:first + LANES]
             pending = [entry for entry in quad if entry.group not in settled]
-            has_settled = len(pending) != len(quad)
             if not pending:
                 cycle += 1
             while pending:
                 table_open = full_from is None or cycle < full_from
-                size = 1 if has_settled else cycle_size(pending, table_open)
+                size = cycle_size(pending, table_open)
                 given, pending = pending[:size], pending[size:]
                 if closing is not None and any(entry.group == closing for entry in given):
                     full_from = cycle + CARRY_FULL_SEEN

@@ -360,15 +360,20 @@ def test_plan_cycles_by_quads():
     counter = continuing_counter([0] * 256)
     assert counter.plan_cycles() == 64
     assert continuing_counter([0] * 9).plan_cycles() == 3
-    # A quad with a settled entry gives the other three one a cycle, and a
-    # quad of settled entries takes one cycle
+    # Settled entries are passed by, so a quad with one still leaves in
+    # one cycle, and a quad of settled entries also takes one cycle
     counter = continuing_counter([0] * 12)
     counter.lookup(5, take=True)
-    assert counter.plan_cycles() == 1 + 3 + 1
+    assert counter.plan_cycles() == 1 + 1 + 1
     for group in (8, 9, 10, 11):
         counter.lookup(group, take=True)
-    assert counter.plan_cycles() == 1 + 3 + 1
-    assert counter.plan_cycles(later_offers=7) == 1 + 3 + 1 + 7
+    assert counter.plan_cycles() == 1 + 1 + 1
+    assert counter.plan_cycles(later_offers=7) == 1 + 1 + 1 + 7
+    # A carried group in every quad of 256 entries
+    counter = continuing_counter([0] * 256)
+    for quad in range(64):
+        counter.lookup(4 * quad + quad % 4, take=True)
+    assert counter.plan_cycles() == 64
 
 
 def test_cycle_size():
