@@ -486,9 +486,9 @@ module hash_counter_tb;
   end
 
   // Entries of each first-round cycle, from the entries settled before the
-  // round. A quad of entries 4k to 4k + 3 leaves in one cycle, or one
-  // entry a cycle when it holds a settled entry. While the carry table is
-  // open (read_fast low) a cycle also ends ahead of its second continuing
+  // round. A quad of entries 4k to 4k + 3 leaves in one cycle and its
+  // settled entries are passed by. While the carry table is open
+  // (read_fast low) a cycle also ends ahead of its second continuing
   // entry.
   function automatic void first_round_cycles(bit table_full, bit settled_before [int], ref int sizes [$],
                                              ref int starts [$], output int cycles);
@@ -497,12 +497,8 @@ module hash_counter_tb;
     cycles = 0;
     for (int first = 0; first < entry_group.size(); first += LANES) begin
       int  pending [$];
-      bit  has_settled;
-      has_settled = 1'b0;
       for (int e = first; e < first + LANES && e < entry_group.size(); e++) begin
-        if (settled_before.exists(e)) begin
-          has_settled = 1'b1;
-        end else begin
+        if (!settled_before.exists(e)) begin
           pending.push_back(e);
         end
       end
@@ -515,9 +511,6 @@ module hash_counter_tb;
         size       = 0;
         continuing = 0;
         foreach (pending[p]) begin
-          if (has_settled && size == 1) begin
-            break;
-          end
           if (!table_full && entry_continue[pending[p]]) begin
             if (continuing != 0) begin
               break;

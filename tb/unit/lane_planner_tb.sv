@@ -604,9 +604,9 @@ module lane_planner_tb;
 
   // First-round read-out by quads of entries 4k to 4k + 3, as the
   // reference model estimates it, then one cycle for each later offer. A
-  // quad leaves in one cycle, or one entry a cycle when it holds a carried
-  // group's entry. While the table is open a cycle also ends ahead of its
-  // second continuing entry.
+  // quad leaves in one cycle and a carried group's entry is passed by.
+  // While the table is open a cycle also ends ahead of its second
+  // continuing entry.
   function automatic int model_readout();
     int closing;
     int full_from;
@@ -616,17 +616,13 @@ module lane_planner_tb;
     cycles    = 0;
     for (int first = 0; first < list.size(); first += LANES) begin
       int pending [$];
-      bit has_settled;
-      has_settled = 1'b0;
       for (int i = first; i < first + LANES && i < list.size(); i++) begin
         bit carried;
         carried = 1'b0;
         foreach (carry_table[c]) begin
           carried = carried || carry_table[c].group == list[i].group;
         end
-        if (carried) begin
-          has_settled = 1'b1;
-        end else begin
+        if (!carried) begin
           pending.push_back(i);
         end
       end
@@ -641,9 +637,6 @@ module lane_planner_tb;
         size       = 0;
         continuing = 0;
         foreach (pending[p]) begin
-          if (has_settled && size == 1) begin
-            break;
-          end
           if (table_open && list[pending[p]].continues) begin
             if (continuing != 0) begin
               break;
