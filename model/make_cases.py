@@ -536,6 +536,34 @@ def case_orders():
     assert lost_rows(pairs) == 0
     results = case.add(Batch(both_passes(pair_beats(pairs, split_rng), split_rng), write=WRITE_NONE))
     assert len(results) == 256 and set(statuses(results).values()) == {model.STATUS_OK}
+
+    # A carried group in every quad of the read-out: 64 groups of one
+    # continuing row each are carried, then end with 16 rows beside 192
+    # new groups of 16, carried group q at entry 4q + q mod 4. Four groups
+    # end in the first batch, because a batch must give result beats.
+    quad_rng = random.Random(211)
+    carried = distinct_groups(quad_rng, model.CARRY_ENTRIES)
+    ending = distinct_groups(quad_rng, 4, exclude=set(carried))
+    pairs = [(carried[index], carried[index + 1]) for index in range(0, len(carried), 2)]
+    pairs += [(ending[index], ending[index + 1]) for index in range(0, len(ending), 2)]
+    results = case.add(Batch(both_passes(pair_beats(pairs, quad_rng, carry_on=set(carried)), quad_rng),
+                             write=WRITE_NONE))
+    assert sorted(statuses(results)) == ending
+    assert sorted(entry.group for entry in case.block.carry) == carried
+    fresh = iter(distinct_groups(quad_rng, 256 - len(carried), exclude=set(carried) | set(ending)))
+    order = [carried[index // 4] if index % 4 == index // 4 % 4 else next(fresh) for index in range(256)]
+    head = [(order[index], order[index + 1]) for index in range(0, 256, 2)]
+    slot0 = [group for group in order[1::2] for _ in range(8)] + [group for group in order[0::2] for _ in range(7)]
+    slot1 = [group for group in order[0::2] for _ in range(8)] + [group for group in order[1::2] for _ in range(7)]
+    quad_rng.shuffle(slot0)
+    quad_rng.shuffle(slot1)
+    beats = pair_beats(head + list(zip(slot0, slot1)), quad_rng)
+    index = listed_index(beats)
+    assert all(index[group] == 4 * quad + quad % 4 for quad, group in enumerate(carried))
+    assert len(beats) == 2048
+    results = case.add(Batch(both_passes(beats, quad_rng), write=WRITE_NONE))
+    assert len(results) == 256 and set(statuses(results).values()) == {model.STATUS_OK}
+    assert not case.block.carry and case.block.dropped_rows == 0
     return case
 
 

@@ -1087,12 +1087,16 @@ module aggregator_tb;
   // goal and does not stop coverage and mutants on every other run. The
   // batch after the continuing one ends 64 groups of 32 rows, and the
   // carried pair ends 64 groups of 24, so those batch times are printed
-  // and not judged.
+  // and not judged. The batch with a carried group in every quad of the
+  // read-out holds 256 groups of 16 rows and fails the run above the
+  // batch limit.
   task automatic test_orders();
-    localparam int Orders = 13;
+    localparam int Orders      = 15;
+    localparam int CarriedQuad = 14;
     string names [Orders];
     names = '{"clustered", "random", "adversarial", "fill", "same_set", "heavy", "crossed", "continuing",
-              "continuing_next", "hash_worst", "carried_first", "carried_next", "split"};
+              "continuing_next", "hash_worst", "carried_first", "carried_next", "split", "carried_quads_first",
+              "carried_quads"};
     run_plain_case("orders", 0, 100, 50000);
     if (batch_total != Orders) begin
       fail($sformatf("orders case has %0d batches, the run names %0d", batch_total, Orders));
@@ -1104,6 +1108,8 @@ module aggregator_tb;
                cycles_between(instance_first_ns[slot], instance_p1_last_ns[slot]),
                cycles_between(instance_p1_last_ns[slot], instance_p2_first_ns[slot]));
     end
+    check(batch_cycles(CarriedQuad) <= BatchLimit,
+          $sformatf("%s order took %0d cycles, limit %0d", names[CarriedQuad], batch_cycles(CarriedQuad), BatchLimit));
   endtask
 
   // ------------------------------------------------------------
