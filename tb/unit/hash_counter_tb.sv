@@ -386,6 +386,10 @@ module hash_counter_tb;
       fail($sformatf("lookup of %h not answered", group));
       return;
     end
+    if ($isunknown({lookup_found, lookup_count0, lookup_count1, lookup_continue})) begin
+      fail($sformatf("lookup of %h answers unknown bits: found %b n0 %h n1 %h c %b", group, lookup_found,
+                     lookup_count0, lookup_count1, lookup_continue));
+    end
     found     = entry_of.exists(int'(group));
     count0    = 0;
     count1    = 0;
@@ -470,6 +474,12 @@ module hash_counter_tb;
     end else begin
       if (reading) begin
         for (int l = 0; l < LANES; l++) begin
+          if (read_valid[l] && $isunknown({read_group[16*l +: 16], read_count0[11*l +: 11],
+                                           read_count1[11*l +: 11], read_continue[l], read_entry[11*l +: 11]})) begin
+            fail($sformatf("lane %0d reads out unknown bits: group %h n0 %h n1 %h c %b", l,
+                           read_group[16*l +: 16], read_count0[11*l +: 11], read_count1[11*l +: 11],
+                           read_continue[l]));
+          end
           if (read_valid[l]) begin
             records.push_back(record_of(l));
           end
@@ -897,6 +907,46 @@ module hash_counter_tb;
     end
   endtask
 
+  // Entries e and e ^ 2 share a bank word. Eight groups take entries 0
+  // to 7, then each slot gets rows whose read meets the write of the
+  // other entry of its word: P Q R P with P at entry 2, Q at 0 and R at
+  // 1, in slot 0, slot 1 and both, the two entries of a word alternating
+  // back to back, and random rows of the eight groups with gaps
+  task automatic case_shared_words();
+    int groups [$];
+    int order [4];
+    model_clear();
+    random_groups(8, groups);
+    for (int g = 0; g < 8; g += 2) begin
+      add_beat(2'b11, 16'(groups[g]), 16'(groups[g + 1]), 2'b00);
+    end
+    order = '{2, 0, 1, 2};
+    for (int slot = 0; slot < 3; slot++) begin
+      logic [1:0] present;
+      present = slot == 2 ? 2'b11 : 2'b01 << slot;
+      for (int repeats = 0; repeats < 3; repeats++) begin
+        foreach (order[k]) begin
+          add_beat(present, 16'(groups[order[k]]), 16'(groups[order[(k + repeats) % 4]]),
+                   {1'b0, k == 3});
+        end
+        add_beat(2'b00, 16'h0, 16'h0, 2'b00);
+      end
+    end
+    for (int word = 0; word < 4; word++) begin
+      for (int k = 0; k < 12; k++) begin
+        int low;
+        low = (word % 2) + 4 * (word / 2);
+        add_beat(2'b11, 16'(groups[low + 2 * (k % 2)]), 16'(groups[(low ^ 1) + 2 * ((k + word) % 2)]),
+                 {1'(k == 7), 1'b0});
+      end
+    end
+    for (int k = 0; k < 400; k++) begin
+      add_beat(2'($urandom_range(0, 3)), 16'(groups[$urandom_range(0, 7)]), 16'(groups[$urandom_range(0, 7)]),
+               2'($urandom_range(0, 99) < 3));
+    end
+    run_batch("shared_words", 1'b1, 1'b1);
+  endtask
+
   // Reset of the minimum length in the middle of pass one, with rows
   // still in the pipeline, then a batch of the same groups with other
   // counts, started in the first cycle after the reset
@@ -946,6 +996,7 @@ module hash_counter_tb;
     case_pairs();
     case_repeats();
     case_structured();
+    case_shared_words();
     case_reset();
 
     if (errors == 0) begin
