@@ -454,7 +454,7 @@ finding has the same columns as those of section 1.
    * - R65
      - The read-out gave a quad with a carried group's settled entry one entry a cycle in the first round. With a carried group in every quad, a batch of 256 groups of 16 rows, 64 of them carried with 16 new rows each, planned in at least 273 cycles and took about 5,461 cycles.
      - high
-     - The first round passes settled entries by, so a quad leaves in one cycle, and a cycle still ends ahead of its second continuing entry while the carry table is open. The planner's lookups of the carried groups go in bursts of four every ten cycles, so 64 carried groups still add 165 cycles, and such a batch plans in 252 cycles at the ports, 40 more than the specification's budget leaves (microarchitecture datasheet, section 11.7). The item stays open until the lookups are faster.
+     - The first round passes settled entries by, so a quad leaves in one cycle, and a cycle still ends ahead of its second continuing entry while the carry table is open. The planner holds sixteen lookups in flight instead of four, so the carried groups are looked up one a cycle, and such a batch plans in 162 cycles and takes 5,399 (microarchitecture datasheet, section 11.7).
      - test=orders (carried_quads, FIGURE order_carried_quads_cycles)
    * - R66
      - An empty pass one (``used = 0``) left the end of the read-out undefined.

@@ -1144,23 +1144,19 @@ specification, section 2, allows 212 cycles.
 A batch with carried groups looks them up ahead of the read-out. The
 planner reads each carried group from the carry table and presents its
 lookup three cycles later, and the counter answers five cycles after
-the request (section 11.4). The counter's search takes a lookup every
-cycle, but the planner holds at most four between the table read and
-the answer, so the lookups go in bursts of four, ten cycles apart. The
-first lookup is presented five cycles after plan_start, lookup ``j``
-(from 0) ``10 floor(j / 4) + (j mod 4)`` cycles after it, and the
-read-out starts four cycles after the last answer, once that group is
-decided. Against a batch without carried groups, ``N`` carried groups
-therefore delay the read-out by
-``12 + 10 floor((N - 1) / 4) + ((N - 1) mod 4)`` cycles, 165 for 64.
-A carried group that continues again holds the next carry-table read
-while it is decided, because the table has one port, which adds up to
-five cycles to its burst. The first round passes the settled entries
-by, so its read-out is the same as without carried groups. A batch of
-256 groups of 16 rows whose 64 carried groups all end in it, with no
-continuing group, therefore plans in ``87 + 165 = 252`` cycles at the
-ports, wherever the carried entries lie. This is 40 cycles more than
-the 212 that the specification, section 2, allows.
+the request (section 11.4). The planner holds up to sixteen lookups
+between the table read and the answer, more than the ten cycles of
+that loop, so the lookups go one a cycle. The read-out starts four
+cycles after the last answer, once that group is decided. A carried
+group that continues again holds the next carry-table read while it is
+decided, because the table has one port, which adds up to five cycles.
+The first round passes the settled entries by, so its read-out is the
+same as without carried groups. Against a batch without carried
+groups, ``N`` carried groups therefore delay the read-out by about
+``N + 11`` cycles. The order run's carried_quads batch, 256 groups of
+16 rows of which 64 are carried, one in every quad, plans in 162 cycles
+at the ports (87 + 75), within the 212 that the specification,
+section 2, allows.
 
 A refused group adds later rounds. Each takes one cycle an unsettled
 entry, a quad with none still taking one, and starts about 12 cycles

@@ -122,14 +122,14 @@ by the order run and not derived.
 
 The first round passes a carried group's settled entry by, so its quad
 still leaves in one cycle. The carried groups are looked up ahead of
-the read-out, in bursts of four every ten cycles, and 64 of them add
-165 cycles (microarchitecture datasheet, section 11.7). A batch of 256
-groups of 16 rows of which 64 are carried therefore plans in 252 cycles
-at the ports, 40 more than the budget leaves, and does not meet the
-limit of 5,400 cycles, wherever its carried groups lie. A batch of
-16-row groups is held to the limit also when some of its groups are
-carried, and the order run holds such a batch to it, with one carried
-group in every quad of the read-out (carried_quads).
+the read-out, one a cycle, and 64 of them add 75 cycles
+(microarchitecture datasheet, section 11.7). A batch of 16-row groups
+is held to the limit also when some of its groups are carried, and the
+order run holds such a batch to it, with one carried group in every
+quad of the read-out (carried_quads): it plans in 162 cycles and takes
+5,399 cycles, one cycle under the limit. Its carried groups end with
+32 keys and take the final pass's large path, which is what leaves so
+little margin.
 
 After the all-continuing batch, the next one (continuing_next) ends the
 64 carried groups with 16 new rows each beside 192 new groups of 16.
@@ -426,7 +426,9 @@ same-entry forwarding and a read-out queue of four quads. The top's
 registers did not change in release 1.2. Release 1.3 added 945
 registers in the counter's read-out and one in the TAP, which took the
 top to 46,313 cells in the unit-area build and 46,401 logic cells at
-sign-off.
+sign-off. The directory of release 1.4 takes the counter to 30,300
+cells and the top to 47,700 in the unit-area build, and 47,626 logic
+cells at sign-off (top_r50).
 
 Recovery items
 ~~~~~~~~~~~~~~

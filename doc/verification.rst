@@ -781,7 +781,7 @@ The bench cannot see the following, or does not try:
 ============
 
 A run that fails on the RTL stays in the bench unchanged and is listed in
-signoff/pending with its figure or its failing check, until the RTL or the
+tb/pending with its figure or its failing check, until the RTL or the
 specification changes. The batch time of each row order is printed by the
 orders run and judged by sign-off as a goal, not as a bench failure, so
 that a slow order leaves coverage and mutants measurable on every run.
@@ -789,9 +789,8 @@ A batch of 256 groups of 16 rows without carried or continuing groups
 plans in 87 cycles whatever its IDs and row order (microarchitecture
 datasheet, section 11.7), and the budget of the specification, section
 2, then gives it 5,274 to 5,275 cycles against the goal of 5,400. The
-carried_quads batch plans in 252 cycles by the same section, 40 more
-than the budget leaves, so its goal is expected to be missed until the
-planner looks up carried groups faster.
+carried_quads batch plans in 162 cycles and takes 5,399, one cycle under
+the limit.
 
 The checks below were added with the repairs of release 1.3. Each was
 run in the bench's Verilator build on the RTL of commit ``c283dcc``,

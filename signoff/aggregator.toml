@@ -753,6 +753,12 @@ max    = 5400
 figure = "bench_order_split_cycles"
 max    = 5400
 
+# 256 groups of 16 rows, 64 of them carried, one in every quad of the
+# read-out
+[[goal]]
+figure = "bench_order_carried_quads_cycles"
+max    = 5400
+
 # 256 groups of 16 rows, 100 of them in one bucket of release 1.3,
 # which lost rows there (bucket_capacity run)
 [[goal]]
