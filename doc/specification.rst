@@ -338,7 +338,7 @@ optimizing across it, read with ``scripts/unit_area.py``. Release 1.1 is
 the RTL of commit ``01aab01`` with its synthesis script, release 1.2
 its own lane RTL with clock gating in synthesis and, in the lane, high
 effort, release 1.3 the RTL of commit ``e7c1260`` and release 1.4, at
-the top only, the directory counter of commit ``aa3283c``. The totals lie
+the top only, the directory counter of commit ``8279147``. The totals lie
 within 0.1% of the flat build's. Cells count registers, clock gates and
 buffers. Because synthesis optimizes across the boundaries first, a
 unit whose RTL did not change can move by a few hundred cells between
@@ -368,21 +368,21 @@ two builds.
    Unit                      1.1       1.1        1.2       1.2        1.3       1.3        1.4       1.4
                              cells     registers  cells     registers  cells     registers  cells     registers
    ========================  ========  =========  ========  =========  ========  =========  ========  =========
-   counter (hash_counter)    29,491    5,849      27,700    5,849      28,855    6,794      30,300    6,948
-   of which read-out         5,992     938        5,720     938        7,754     1,883      2,506     907
-   planner                   6,274     1,814      6,156     1,814      6,146     1,814      6,189     1,778
-   lane links (4)            3,202     1,427      2,714     1,427      2,664     1,427      2,664     1,427
+   counter (hash_counter)    29,491    5,849      27,700    5,849      28,855    6,794      30,411    7,124
+   of which read-out         5,992     938        5,720     938        7,754     1,883      2,542     907
+   planner                   6,274     1,814      6,156     1,814      6,146     1,814      7,587     2,120
+   lane links (4)            3,202     1,427      2,714     1,427      2,664     1,427      2,628     1,427
    link relays (2)           394       370        606       370        604       370        604       370
-   MBIST                     1,546     338        1,575     338        1,577     338        1,608     338
-   result egress             1,092     322        898       322        894       322        892       322
-   AXI4-Lite registers       892       229        893       229        867       229        895       229
-   row ingress               818       348        823       348        823       348        770       348
-   TAP                       817       246        808       246        808       247        816       247
-   scatter router            815       504        817       504        816       504        814       504
-   carry table               359       83         333       83         329       83         331       83
-   sequencer and resets      274       112        283       112        276       112        270       112
-   top own logic             1,971     0          1,642     0          1,654     0          1,547     0
-   total                     47,945    11,642     45,248    11,642     46,313    12,588     47,700    12,706
+   MBIST                     1,546     338        1,575     338        1,577     338        1,570     338
+   result egress             1,092     322        898       322        894       322        895       322
+   AXI4-Lite registers       892       229        893       229        867       229        861       229
+   row ingress               818       348        823       348        823       348        823       348
+   TAP                       817       246        808       246        808       247        810       247
+   scatter router            815       504        817       504        816       504        816       504
+   carry table               359       83         333       83         329       83         327       83
+   sequencer and resets      274       112        283       112        276       112        269       112
+   top own logic             1,971     0          1,642     0          1,654     0          1,588     0
+   total                     47,945    11,642     45,248    11,642     46,313    12,588     49,189    13,224
    ========================  ========  =========  ========  =========  ========  =========  ========  =========
 
 State needed
@@ -422,13 +422,14 @@ At the top the counter holds 256 group IDs of 16 bits (4,096 flops),
 is compared with every entry in one cycle, which needs the IDs in
 flops, and the written flags let a batch start without clearing the
 banks. Beside them the counter holds the two slot pipelines with their
-same-entry forwarding and a read-out queue of four quads. The top's
+same-word forwarding and a read-out queue of four quads. The top's
 registers did not change in release 1.2. Release 1.3 added 945
 registers in the counter's read-out and one in the TAP, which took the
 top to 46,313 cells in the unit-area build and 46,401 logic cells at
-sign-off. The directory of release 1.4 takes the counter to 30,300
-cells and the top to 47,700 in the unit-area build, and 47,626 logic
-cells at sign-off (top_r50).
+sign-off. The directory of release 1.4 takes the counter to 30,411
+cells and, with the planner's sixteen pending lookups, the top to
+49,189 in the unit-area build, and 49,143 logic cells at sign-off
+(top_r52).
 
 Recovery items
 ~~~~~~~~~~~~~~

@@ -715,6 +715,13 @@ was not proved. The lane's sign-off mutant check of release 1.3
 logic, with this survivor beside those of group_match.sv line 78 and
 the 256x64 wrapper's request.
 
+In release 1.4 the top's sign-off mutant check (top_r52) caught 29 of
+30 over all modules and 17 of 20 in control logic. Its survivors are
+lane.sv line 402, merge_unit.sv line 252 (two) and the planner's group
+count, now at lane_planner.sv line 332, all argued above. No mutant of
+the directory counter or its read-out survived the draw. The lane's
+check (lane_r35) is that of release 1.3.
+
 5.3 Equivalence of the lane's two
 ---------------------------------
 

@@ -84,3 +84,9 @@ lane_r32,lane,signoff pass (make signoff --record),38.8,0.0,8.5,4,0,10962.5,5859
 top_r47,aggregator,signoff pass (make signoff --record),36.7,0.0,8.3,1,0,9481.1,62266
 lane_r33,lane,release pass (make signoff),38.8,0.0,8.5,4,0,10962.5,58593
 top_r48,aggregator,release pass (make signoff),36.7,0.0,8.3,1,0,9481.1,62266
+top_r49,aggregator,final on lane views of an earlier build (slack and electrical only),75.0,0.0,5.7,4,,9446.2,62191
+lane_r34,lane,signoff pass (make signoff --record),38.8,0.0,8.5,4,0,10962.5,58593
+top_r50,aggregator,signoff pass (make signoff --record),29.4,0.0,9.9,2,0,9488.9,62901
+top_r51,aggregator,final on lane views of lane_r34 (slack and electrical only),74.3,0.0,9.4,2,,9787.6,64840
+lane_r35,lane,signoff pass (make signoff --record),38.8,0.0,8.5,4,0,10962.5,58593
+top_r52,aggregator,signoff pass (signoff run --record on the make signoff build),74.3,0.0,9.4,2,0,9787.6,64840
