@@ -291,4 +291,8 @@ side that received more or fewer rows than its count gives MISMATCH.
 
 For a batch of 4,096 rows in 256 groups of 16, with four fractions, sent
 back to back with tready honoured, the time from the first accepted
-pass-one beat to the last result beat is at most 5,400 clk cycles.
+pass-one beat to the last result beat is at most 5,400 clk cycles. This
+holds for a batch without carried groups. A batch with carried groups
+meets it only where the first round of the plan places every group
+(section 3), which the specification, section 2, states with the
+figures of a batch that misses it.

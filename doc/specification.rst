@@ -123,13 +123,34 @@ by the order run and not derived.
 The first round passes a carried group's settled entry by, so its quad
 still leaves in one cycle. The carried groups are looked up ahead of
 the read-out, one a cycle, and 64 of them add 75 cycles
-(microarchitecture datasheet, section 11.7). A batch of 16-row groups
-is held to the limit also when some of its groups are carried, and the
-order run holds such a batch to it, with one carried group in every
-quad of the read-out (carried_quads): it plans in 162 cycles and takes
-5,399 cycles, one cycle under the limit. Its carried groups end with
-32 keys and take the final pass's large path, which is what leaves so
-little margin.
+(microarchitecture datasheet, section 11.7).
+
+Batches with carried groups are not held to the limit as a class. Such
+a batch meets it when its first round places every group, that is when
+each lane's carried groups and the new groups that the first round
+offers it come to at most 64 and fit its words. The order run's
+carried_quads batch is one: 256 groups of 16 new rows, 64 of them
+carried, one in every quad of the read-out at a list place of its own
+lane. It plans in 162 cycles and takes 5,399, one cycle under the
+limit, and sign-off holds it to 5,400 cycles as a goal. Its carried
+groups end with 17 keys and take the final pass's large path, which is
+what leaves so little margin.
+
+The first round offers entries by list place, not by the room left in
+a lane. Where a lane's carried groups and its offers exceed 64, the
+extra groups are refused and placed by later rounds, and each later
+round adds about a cycle a quad and its start (microarchitecture
+datasheet, section 11.7). With the 64 carried groups at list places of
+lane 0, lanes 1 to 3 are each offered 64 new groups beside their 16
+carried ones and refuse 48 in all, which the next three rounds place.
+In runs of the reference model's orders case with its last batch so
+changed (run record, carried groups at one lane's list places), such a
+batch planned in 435 cycles and took 5,671 cycles with 16 new rows a
+carried group. With 15 new rows a carried group, so that every group
+has 16 rows with its carried key, it took 5,593 cycles. Whether a
+carried key counts as a row of its group or not, one of these two
+batches is a batch of 16-row groups that misses the limit, so the
+item is open.
 
 After the all-continuing batch, the next one (continuing_next) ends the
 64 carried groups with 16 new rows each beside 192 new groups of 16.

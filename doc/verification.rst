@@ -144,7 +144,8 @@ design-review findings that the run covers.
                     with 8 rows each and none continuing, so that 64 settled carried
                     entries lie among the quads of the read-out and the carried groups end
                     with 24 rows; carried_quads, 256 groups of 16 rows whose 64 carried
-                    groups lie one in every quad of the read-out; batch time of each
+                    groups lie one in every quad of the read-out, each at a list place of
+                    its own lane; batch time of each
    capacity         260 groups (the 65th offer of each lane is UNPLACED); 511 and 513 rows    R6, R10
                     in slot 0 of one lane and then exactly 512 words; 1,024 rows with merge
                     space filling a lane and two more rows moving on; ahead of these
@@ -528,20 +529,38 @@ result port.
 4.1 Carried batches
 -------------------
 
-The orders run prints pass one and the plan phase of every batch. Two
-of its batches carry groups into the next one and are not held to the
-batch time, as the table below gives. The carried_quads batch is held to
-it, as a batch of 16-row groups (specification, section 2).
+The orders run prints pass one and the plan phase of every batch. A
+batch with carried groups meets the batch time only where its first
+round places every group (specification, section 2), so such a batch is
+held to it only where it is built that way. The carried_quads batch has
+one carried group in every quad of the read-out, each at a list place
+of its own lane, and is held to 5,400 cycles. The other batches of the
+run that carry groups, or end carried groups, are printed without a
+limit, as the table below gives.
 
 .. table:: Batches of the orders run with carried groups
 
    ============================  ================================================  =====
    Figure                        Batch                                             Limit
    ============================  ================================================  =====
+   order_continuing_cycles       every row continuing, 64 groups carried           5,400
+   order_continuing_next_cycles  the 64 carried groups ending with 16 new rows     --
+                                 each, at list places that the first round does
+                                 not offer to their lanes
    order_carried_first_cycles    IDs 0x0000 to 0x00FF, 0x0000 to 0x003F carried    --
    order_carried_next_cycles     the same IDs with 8 rows each, 64 groups ending   --
                                  with 24 rows
+   order_carried_quads_cycles    64 carried groups ending with 16 new rows each,   5,400
+                                 each at a list place of its own lane
    ============================  ================================================  =====
+
+A batch whose 64 carried groups lie at lane 0's list places is not in
+the bench. Lanes 1 to 3 then refuse 48 groups in the first round.
+Scratch runs of the orders case with its last batch changed so gave
+5,671 cycles with 16 new rows a carried group and 5,593 with 15, where
+every group has 16 rows with its carried key (run record, carried
+groups at one lane's list places). Both miss 5,400 cycles and are
+open (section 7).
 
 In carried_next the 64 carried groups hold settled entries, which the
 first round passes by (microarchitecture datasheet, section 11.5). Its
@@ -797,7 +816,9 @@ plans in 87 cycles whatever its IDs and row order (microarchitecture
 datasheet, section 11.7), and the budget of the specification, section
 2, then gives it 5,274 to 5,275 cycles against the goal of 5,400. The
 carried_quads batch plans in 162 cycles and takes 5,399, one cycle under
-the limit.
+the limit. The batches of section 4.1 whose carried groups make lanes
+refuse groups in the first round miss it. They are not in the bench and
+are not listed in tb/pending, and no RTL change has been made for them.
 
 The checks below were added with the repairs of release 1.3. Each was
 run in the bench's Verilator build on the RTL of commit ``c283dcc``,
