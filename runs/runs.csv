@@ -90,3 +90,5 @@ top_r50,aggregator,signoff pass (make signoff --record),29.4,0.0,9.9,2,0,9488.9,
 top_r51,aggregator,final on lane views of lane_r34 (slack and electrical only),74.3,0.0,9.4,2,,9787.6,64840
 lane_r35,lane,signoff pass (make signoff --record),38.8,0.0,8.5,4,0,10962.5,58593
 top_r52,aggregator,signoff pass (signoff run --record on the make signoff build),74.3,0.0,9.4,2,0,9787.6,64840
+lane_r36,lane,signoff pass (plain make signoff),38.8,0.0,8.5,4,0,10962.5,58593
+top_r53,aggregator,signoff pass (plain make signoff),74.3,0.0,9.4,2,0,9787.6,64840

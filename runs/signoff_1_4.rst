@@ -132,10 +132,31 @@ Every project check passed: the four-state reset check, scan shift on
 the final netlists, flat timing, cell mix and the floorplan and scan
 rules. runs/signoff.csv from this run is committed as ``3b30038``.
 
+4.1 Plain sign-off
+------------------
+
+A plain ``make signoff`` on a clean checkout of ``b383590``, which adds
+only documents to the records, rebuilt both levels (lane_r36, top_r53)
+and compared them with the committed records. Both final DEFs equal
+those of lane_r35 and top_r52 byte for byte (SHA-256 ``5c9b78a1...``
+and ``ec87a173...``), and every project check passed::
+
+   PASS  record       39 of 39 items passed, 0 s
+   SIGNOFF PASS lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  goals        18 of 18 items passed, 0 s
+   PASS  record       39 of 39 items passed, 0 s
+   SIGNOFF PASS aggregator: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat_timing: every mode meets setup and hold at both corners
+
+The run took 94 minutes on 15 cores, of which the top's sign-off took
+47 and its drc 18.
+
 5 Open
 ======
 
 R63 waits on the requirements' owner. The top's VSS drop misses the
 aim of 1.8% set in release 1.2. The carried_quads batch meets its
-5,400 cycles by one cycle. ``make mbist-netlist`` on these netlists:
+5,400 cycles by one cycle, and batches whose carried groups make lanes
+refuse groups in the first round miss them (run record, carried groups
+at one lane's list places). ``make mbist-netlist`` on these netlists:
 had not ended when this record was written. The README lists the other open items.
