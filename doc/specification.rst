@@ -664,13 +664,14 @@ synchronizer's first stage.
    ================================================  =====  ==========================================
    TAP state, IR and IR shift stage, on tck          12     reset by trst_n with tck stopped
    TAP data shift register and tdo, on tck           228    reset by trst_n with tck stopped
+   DONE hold of MBIST_RESULT, on tck                 1      reset by trst_n with tck stopped
    test_mode and MBIST enable, on tck                2      hold the test setup during shift
    reset synchronizers of rst_n and lite_rst_n       10     asynchronous assertion of each reset
    result port enable                                3      cleared asynchronously by rst_n
    two-flop synchronizers into clk and tck           6      first stage may go metastable
    ================================================  =====  ==========================================
 
-These 261 flops are all at the top; the lane has none. The count is the
+These 262 flops are all at the top, and the lane has none. The count is the
 one that the scan shift simulation finds on the final netlist
 (runs/scan_shift.rst).
 

@@ -158,5 +158,14 @@ R63 waits on the requirements' owner. The top's VSS drop misses the
 aim of 1.8% set in release 1.2. The carried_quads batch meets its
 5,400 cycles by one cycle, and batches whose carried groups make lanes
 refuse groups in the first round miss them (run record, carried groups
-at one lane's list places). ``make mbist-netlist`` on these netlists:
-had not ended when this record was written. The README lists the other open items.
+at one lane's list places). The README lists the other open items.
+
+``make mbist-netlist`` on the final netlists of the plain sign-off build
+of section 4.1 passed both runs in the simulator, in about 160 minutes
+(test=mbist 129, test=mbist_midpass 32)::
+
+   mbist_netlist: mbist: mbist_readout: readout 1 failing records: 16@5a
+   mbist_netlist: mbist: mbist_readout: readout 4 failing records: none
+   mbist_netlist: mbist: mbist_readout: readout 5 failing records: 1@2d
+   mbist_netlist: mbist_midpass: mbist_readout: readout 1 failing records: none
+   mbist_netlist: PASS
