@@ -266,10 +266,10 @@ pin. The lane's Liberty view is written from the
 routed lane with clocks propagated and a source latency of zero, and it
 gives the delay from the clk pin to the lane's flops as
 min_clock_tree_path and max_clock_tree_path arcs (at SS for the
-sharpest clock edge, 181 to 219 ps rising and 191 to 230 ps falling in
-lane_r27's view). The top's tree builder counts this delay into the
-latency of each lane's clk pin, and therefore reaches the lane pins 184
-to 211 ps before the band's flops on average. No clock latency is
+sharpest clock edge, 185 to 223 ps rising and 195 to 235 ps falling in
+the view of lane_r36). The top's tree builder counts this delay into the
+latency of each lane's clk pin, and therefore reaches the lane pins 186
+to 220 ps before the band's flops on average. No clock latency is
 set anywhere else in the constraints or the flow. A view written from
 the placed lane, as CI uses, has no tree and gives an insertion delay
 of zero, so the top's tree must only be built on views of a lane with
@@ -277,36 +277,34 @@ its tree.
 
 The table below gives the insertion delay of clk from the port to the
 flops' clock pins, as the flat timing check of ``make signoff`` measures
-it with sign-off's extraction, on lane_r28 and top_r41 (the recorded
-sign-off of commit ``ca312ee``, whose layouts are those of lane_r27 and
-top_r38). Each figure is the mean of a flop's early and late arrival,
-so the 5% derates cancel. Every mode gives the same figures, because
-case analysis changes no clock path.
+it with sign-off's extraction, on lane_r36 and top_r53 (the plain
+sign-off of commit ``b383590``, whose layouts are those of lane_r35 and
+top_r52 of release 1.4). Each figure is the mean of a flop's early and
+late arrival, so the 5% derates cancel. Every mode gives the same
+figures, because case analysis changes no clock path.
 
-.. table:: Insertion delay of clk (ps), lane_r28 and top_r41
+.. table:: Insertion delay of clk (ps), lane_r36 and top_r53
 
    ==========  ======  =====================  =====================  ============  ============
    Flops       Count   SS min / mean / max    FF min / mean / max    Offset, SS    Offset, FF
    ==========  ======  =====================  =====================  ============  ============
-   band        11,236  363.9 / 373.1 / 403.8  210.8 / 218.7 / 234.8  0             0
-   lane 0      17,355  393.8 / 408.5 / 419.7  242.1 / 253.3 / 264.5  +35.4         +34.5
-   lane 1      17,355  364.3 / 379.1 / 390.2  213.5 / 224.6 / 235.8  +6.0          +5.9
-   lane 2      17,355  358.9 / 373.7 / 384.8  210.5 / 221.7 / 232.9  +0.6          +2.9
-   lane 3      17,355  381.3 / 396.1 / 407.2  231.2 / 242.3 / 253.6  +23.0         +23.6
+   band        12,817  378.4 / 390.5 / 416.4  222.2 / 229.0 / 250.3  0             0
+   lane 0      17,362  393.4 / 406.7 / 416.7  239.5 / 248.1 / 258.3  +16.1         +19.1
+   lane 1      17,362  376.0 / 389.2 / 399.2  223.2 / 231.8 / 242.0  -1.3          +2.8
+   lane 2      17,362  388.0 / 401.3 / 411.3  230.4 / 239.1 / 249.2  +10.7         +10.0
+   lane 3      17,362  410.3 / 423.6 / 433.6  252.1 / 260.7 / 270.9  +33.0         +31.7
    ==========  ======  =====================  =====================  ============  ============
 
-The offset is a lane's mean less the band's mean. Every lane is clocked
-after the band, by 0.6 to 35.4 ps at SS and 2.9 to 34.5 ps at FF, about
-the 40 ps spread of the band's own flops at SS. The outer lanes are the
-later ones. The skew over all flops of the strip is 60.8 ps at SS and
-54.0 ps at FF. The top's tree reaches the lane pins at 162.1 to
-196.0 ps at SS, and each lane adds about 212 ps. Paths between the band
+The offset is a lane's mean less the band's mean. The lanes are clocked
+-1.3 to +33.0 ps from the band at SS and +2.8 to +31.7 ps at FF, within
+the 38 ps spread of the band's own flops at SS. The outer lanes are the
+later ones. The skew over all flops of the strip is 57.7 ps at SS and
+48.7 ps at FF. The top's tree reaches the lane pins at 170.9 to
+204.2 ps at SS, and each lane adds about 219 ps. Paths between the band
 and the lanes are timed flat with these offsets and meet setup and hold
-in every mode, with 25.8 ps of setup slack at SS and 8.6 ps of hold
-slack at FF. Release 1.1 (lane_r13 and top_r30) gave offsets of -11.6
-to +22.0 ps at SS and -3.0 to +27.4 ps at FF, and a strip skew of
-57.2 ps at SS. The flow's own extraction of the same layouts gives
-offsets within 7 ps of these and a strip skew of 53.3 ps at SS.
+in every mode, with 38.5 ps of setup slack at SS and 8.5 ps of hold
+slack at FF. Release 1.2 (lane_r28 and top_r41) gave offsets of +0.6
+to +35.4 ps at SS and a strip skew of 60.8 ps at SS.
 
 4 Port budgets
 ==============
