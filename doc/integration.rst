@@ -18,14 +18,12 @@ leave on the east edge toward the output writer, and the register, JTAG
 and scan pins are on the west edge.
 
 The layout figures of this document come from the layouts of release
-1.2 as built from commit ``ca312ee`` and from the views written from
-them (section 7). The lane is that of run lane_r27, and the top is the
-layout of run top_r38, which the build gave again with the same final
-DEF on lane_r27's views. The recorded ``make signoff`` of that commit
-from a clean checkout rebuilt both layouts byte for byte and signed
-them off as lane_r28 and top_r41, whose drop figures section 5.2 gives.
-The outline of section 1.1 was first measured on lane_r22 and top_r38,
-and lane_r27 keeps it.
+1.4 and from the views written from them (section 7). A plain ``make
+signoff`` from a clean checkout of commit ``b383590`` rebuilt the
+layouts of lane_r35 and top_r52 byte for byte and signed them off as
+lane_r36 and top_r53, whose drop figures section 5.2 gives. The outline
+of section 1.1 was first measured on lane_r22 and top_r38, and every
+later release keeps it.
 
 1.1 Outline
 -----------
@@ -41,7 +39,7 @@ give them.
    ==========================  =====================  ==========================================
    Item                        Size                   Derivation
    ==========================  =====================  ==========================================
-   lane outline                195.264 x 137.700 um   cells and macros at 53%, 52.4% as routed
+   lane outline                195.264 x 137.700 um   cells and macros at 53%, 53.0% as routed
    lane area                   26,888 um2
    channel between lanes       5.616 um               13 steps of the 0.432 um site grid
    band                        60.480 um              from the lanes' top to the core edge
@@ -134,23 +132,22 @@ of the sign-off and the lanes' own trees counted in. They come from
 flow/common/clock_report.tcl on the final database with the hand-off
 SPEF and Liberty views of each corner. The row for the lane is the
 hardened lane alone, from its own clk pin, and is contained in the clk
-row. They were measured on lane_r27 and on the top layout of top_r38,
-both as built from commit ``ca312ee``.
+row. They were measured on lane_r36 and top_r53, as built from commit
+``b383590``.
 
 .. table:: Clock insertion delay at the registers
 
    =========  =====  ==========  ================  ================  ================
    Pin        Edge   Period      SS (ps)           TT (ps)           FF (ps)
    =========  =====  ==========  ================  ================  ================
-   clk        north  909 ps      331.9 to 429.0    243.9 to 324.5    193.7 to 267.1
-   lite_clk   west   1,818 ps    142.2 to 169.5    103.6 to 124.0    82.2 to 98.8
-   tck        west   20 ns       347.1 to 423.4    258.5 to 323.2    208.0 to 266.2
-   lane clk   north  909 ps      192.9 to 254.3    138.8 to 187.0    109.2 to 151.3
+   clk        north  909 ps      347.4 to 443.9    254.8 to 335.9    202.8 to 274.9
+   lite_clk   west   1,818 ps    127.8 to 154.7    96.8 to 118.4     79.3 to 97.8
+   tck        west   20 ns       388.9 to 450.0    290.2 to 338.6    234.4 to 277.4
+   lane clk   north  909 ps      198.5 to 259.1    144.6 to 191.4    113.6 to 154.4
    =========  =====  ==========  ================  ================  ================
 
-In release 1.1 (top_r30 with the lane of lane_r13) clk arrived at 372.2
-to 470.2 ps at SS, so release 1.2 reaches its registers about 40 ps
-earlier.
+In release 1.2 (top_r38 with the lane of lane_r27) clk arrived at 331.9
+to 429.0 ps at SS.
 
 The skew within each clock is given below as the timer reports it for
 setup and hold. It includes the difference of the early and late
@@ -162,17 +159,16 @@ common path's pessimism removed.
    =========  ==============  =============
    Clock      Setup skew      Hold skew
    =========  ==============  =============
-   clk        172.9 ps        102.0 ps
-   lite_clk   38.8 ps         -19.0 ps
-   tck        78.1 ps         -61.9 ps
+   clk        163.4 ps        102.3 ps
+   lite_clk   46.0 ps         -27.7 ps
+   tck        56.9 ps         -38.2 ps
    =========  ==============  =============
 
 Both clk figures at SS come from the enable check of the clock gate
-clockgate$_425, whose clock pin is reached 245 to 277 ps after the port,
-against the flop that drives its enable,
-u_counter.g_slot[1].u_slot.entry_hit in the counter of release 1.2. At
-FF the clk hold skew is -67.2 ps, between the band's flop
-u_scatter.lane_row_group[9] and the clk pin of u_lane0, whose tree is
+clockgate$_1159, whose clock pin is reached 252 to 285 ps after the
+port, against the flop that drives its enable, u_counter.given[0]. At
+FF the clk hold skew is -66.6 ps, between the band's flop
+u_link3.cfg_fraction[17] and the clk pin of u_lane3, whose tree is
 built inside the lane. The skew is part of the sign-off timing and
 needs nothing from the chip.
 
@@ -192,17 +188,17 @@ report. The hold slack is least at FF and the setup slack at SS.
    ===================  =================  ================
    Paths                Setup slack (SS)   Hold slack (FF)
    ===================  =================  ================
-   clk to lite_clk      198.7 ps           134.3 ps
-   lite_clk to clk      110.5 ps           38.7 ps
+   clk to lite_clk      139.9 ps           131.9 ps
+   lite_clk to clk      159.9 ps           34.8 ps
    ===================  =================  ================
 
 The chip's clock tree must hold lite_clk's arrival at its pin between
-38 ps before and 110 ps after clk's arrival at the clk pin, at every
+34 ps before and 131 ps after clk's arrival at the clk pin, at every
 corner. An early lite_clk is bounded by the hold of the lite_clk to clk
-paths. A late one is bounded by the setup of the lite_clk to clk paths
-at SS, which now has less slack than the hold of the clk to lite_clk
-paths at FF. tck is asynchronous to both and needs no balancing.
-Release 1.1 allowed 53 ps before and 154 ps after.
+paths at FF. A late one is bounded by the hold of the clk to lite_clk
+paths at FF, which has less slack than the setup of the lite_clk to clk
+paths at SS. tck is asynchronous to both and needs no balancing.
+Release 1.2 allowed 38 ps before and 110 ps after.
 
 3.3 Resets
 ----------
@@ -295,21 +291,22 @@ budget.
    =============  ======  ================================  ===================================
    Level          Limit   Measured                          Run and layout
    =============  ======  ================================  ===================================
-   lane           0.4%    0.33% VDD, 0.32% VSS              lane_r28, layout of lane_r27
-   top            2.0%    1.25% VDD, 1.80% VSS              top_r41, layout of top_r38
-   strip          2.4%    1.58% VDD, 2.12% VSS (sum)        lane_r28 with top_r41
+   lane           0.4%    0.33% VDD, 0.32% VSS              lane_r36, layout of lane_r35
+   top            2.0%    1.26% VDD, 1.80% VSS              top_r53, layout of top_r52
+   strip          2.4%    1.59% VDD, 2.13% VSS (sum)        lane_r36 with top_r53
    =============  ======  ================================  ===================================
 
-The figures come from the two sign-off runs of the recorded ``make
-signoff`` of commit ``ca312ee`` from a clean checkout, on the final
-layouts of release 1.2. The lane's run takes its current from the top's
-workload in the merge window, 36.24 mW at TT. The top's run counts each
-of the four lanes at that 36.24 mW and the band and the top's memories
-at their own, 193.6 mW for the whole strip. The strip's row adds the
+The figures come from the two sign-off runs of the plain ``make
+signoff`` of commit ``b383590`` from a clean checkout, on the final
+layouts of release 1.4. The lane's run takes its current from the top's
+workload in the merge window, 36.77 mW at TT. The top's run counts each
+of the four lanes at that 36.77 mW and the band and the top's memories
+at their own, 194.71 mW for the whole strip. The strip's row adds the
 two levels' shares, as the budget above does. The top's VSS figure is
-1.7999%, at counter bank 2. Release 1.1 gave 1.89% VDD and 2.24% VSS
-for the strip. All drop figures rest on the macros' typical-only power,
-so they are estimates.
+1.8031%, at counter bank 2, and its VDD figure 1.2634%, at counter
+bank 0. Release 1.2 gave 1.58% VDD and 2.12% VSS for the strip. All
+drop figures rest on the macros' typical-only power, so they are
+estimates.
 
 6 Keep-outs and blockages
 =========================
@@ -353,13 +350,12 @@ a register clock pin of the layout, and times are in ps and loads in fF.
 The Liberty views are written without the driving cell on the inputs,
 which would otherwise be counted into every arc.
 
-The views of release 1.2 were written on a build of commit ``ca312ee``
-from the lane of lane_r27 (final DEF SHA-256 ``0ee1a229b2ee92b8...``)
-and the top of top_r38 (``e4d40d57e148ff18...``), by the level targets
-of ``make handoff`` without the flow's ``finish`` (``final-def gds views
-handoff-files``), then ``make chains``. Section 9 gives the reason.
-Release 1.1's views came from the clean ``make signoff`` of commit
-``01aab01`` (top ``5c34e5427698f05f...``, lane ``ae8c91effe9cbd7a...``).
+The views of release 1.4 were written by ``make handoff`` on the build
+of the plain ``make signoff`` of commit ``b383590``, from the lane of
+lane_r36 (final DEF SHA-256 ``5c9b78a1c1441825...``) and the top of
+top_r53 (``ec87a17383de7bc6...``). Release 1.2's views came from
+lane_r27 (``0ee1a229b2ee92b8...``) and top_r38
+(``e4d40d57e148ff18...``).
 
 8 Memories
 ==========
@@ -374,41 +370,25 @@ foundry's memories at the chip level.
 9 What was run
 ==============
 
-The release 1.2 layouts were built from commit ``ca312ee`` with
-``make -f flow/level.mk LEVEL=lane finish final-def gds``, ``... LEVEL=lane
-views`` and ``... LEVEL=aggregator finish final-def gds``. The lane's
-final DEF is that of lane_r27, and the top's final DEF equals that of
-top_r38 byte for byte.
-
-``make handoff`` itself was not run on this build. Its call of the
-flow's ``finish`` target would have rerun the lane from the power grid
-onward, because the checkout's files, the lane's power grid script
-among them, are newer than the lane's databases, although the layout
-is up to date. Each level was instead given ``make -f flow/level.mk
-LEVEL=... final-def gds views handoff-files HANDOFF_DIR=build/handoff``,
-which ``make -n`` showed to start no layout step. At the top this wrote
-the SPEF, Liberty, LEF and SDC views, and at the lane it found them up
-to date. ``make chains`` then wrote the chain descriptions (four chains
-of 4,338 to 4,339 flops in the lane, eight of 10,097 to 10,101 at the
-top).
-
-The pin and supply tables were written by scripts/integration_figures.py
-from the two hand-off LEF files, on which it printed the same outline
-as for lane_r22 and top_r38 (lane 195.264 x 137.700 um, strip 800.280 x
-200.340 um). On the two final DEF files scripts/check_floorplan.py
-passed every rule and printed the same routed lane utilization (52.4%)
-and the same 510 feed points on 64 bumps as before. The clock figures
-of section 3 come from ``make -f flow/level.mk LEVEL=aggregator
-clock-report`` and ``... LEVEL=lane clock-report`` on the same build.
-
-The recorded ``make signoff`` of commit ``ca312ee`` from a clean
-checkout rebuilt the same two final DEFs and passed the sign-off at
-both levels (lane_r28, top_r41) and every project check on them: the
+The release 1.4 layouts were built by a plain ``make signoff`` from a
+clean checkout of commit ``b383590``. Its final DEFs equal those of
+lane_r35 and top_r52 byte for byte, and it passed the sign-off at both
+levels (lane_r36, top_r53) and every project check on them: the
 four-state check, the scan shift on both final netlists, the flat
 timing of the strip, the cell mix and the floorplan check. The drop
-figures of section 5.2 come from those two runs. The netlist MBIST run
-was not repeated on these netlists. The netlist MBIST run of release
-1.1 is reported in the test program datasheet, section 8.
+figures of section 5.2 come from those two runs.
+
+``make handoff`` then ran on the same build and started no layout step.
+It wrote every view of section 7 and the chain descriptions (four
+chains of 4,339 to 4,341 flops in the lane, eight of 10,295 to 10,303
+at the top). The pin and supply tables were written by
+scripts/integration_figures.py from the two hand-off LEF files. They
+equal those of release 1.2, with the same outline (lane 195.264 x
+137.700 um, strip 800.280 x 200.340 um). The clock figures of section 3
+come from ``make -f flow/level.mk LEVEL=aggregator clock-report`` and
+``... LEVEL=lane clock-report`` on the same build. ``make
+mbist-netlist`` on the same final netlists passed both of its MBIST
+runs (test program datasheet, section 8).
 
 No chip-level check was run. There was no chip timing with these
 views, no chip DRC or LVS over the block's GDS, and no drop analysis
